@@ -1,0 +1,25 @@
+// Reset synchroniser: asynchronous assertion, release on the second clock edge.
+module pcl_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan shifts through logic that uses the reset synchronously, so test mode holds it released.
+  assign rst_n_out = stage2 | test_mode;
+
+endmodule

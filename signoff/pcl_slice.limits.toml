@@ -1,0 +1,28 @@
+# Rule slice partition of Malinau-PCL, hardened once and placed four times.
+kind = "block"
+kit = "asap7"
+cells = 50000                   # twice the 25,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.6               # this level's share of 3% at 1.25 times peak, which is 2.4% at peak
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.833               # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }   # each bank at peak rate

@@ -1,0 +1,23 @@
+// Simulation model of the fakeram_256x64 macro.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  pcl_fakeram_model #(
+    .WORDS(256),
+    .BITS(64)
+  ) u_model (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we_in),
+    .addr_in(addr_in),
+    .wd_in(wd_in),
+    .rd_out(rd_out)
+  );
+
+endmodule
