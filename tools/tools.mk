@@ -1,0 +1,53 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 4
+
+RUN_STAGE := scripts/run_stage.sh
+SYNTH_SCRIPT := tools/synth.tcl tools/libraries.tcl
+EQUIV_SCRIPT := tools/equiv_job.tcl
+
+# SOURCES
+SHARED_RTL = rtl/pcl_pkg.sv $(sort $(filter-out rtl/pcl_pkg.sv,$(wildcard rtl/*.sv)))
+SLICE_RTL = $(SHARED_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL = $(SHARED_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/pcl_slice.sv
+
+# SYNTHESIS
+# The slice is synthesised alone, and the top keeps it as a black box with its ports.
+SLICE_SYNTH := build/pcl_slice/synth
+TOP_SYNTH := build/malinau_pcl/synth
+SLICE_SDC := constraints/pcl_slice_func.sdc constraints/pcl_slice_common.sdc
+TOP_SDC := constraints/malinau_pcl_func.sdc constraints/malinau_pcl_common.sdc
+
+.PHONY: synth synth-slice synth-top equiv-slice
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
+	mkdir -p $(SLICE_SYNTH)
+	$(RUN_STAGE) $(SLICE_SYNTH)/stamp $@ $^ -- sh -c '$(SYNTH) tools/synth.tcl -top pcl_slice -out $(SLICE_SYNTH) \
+	  -sdc constraints/pcl_slice_func.sdc -resets rst_n -stages $(SLICE_SYNTH)/stages -threads $(TOOL_THREADS) \
+	  -files "$(SLICE_RTL)" > $(SLICE_SYNTH)/synth.log 2>&1'
+
+$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
+	mkdir -p $(TOP_SYNTH)
+	$(RUN_STAGE) $(TOP_SYNTH)/stamp $@ $^ -- sh -c '$(SYNTH) tools/synth.tcl -top malinau_pcl -out $(TOP_SYNTH) \
+	  -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP_SYNTH)/stages \
+	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP_SYNTH)/synth.log 2>&1'
+
+# EQUIVALENCE
+# The slice's netlist is proved against its RTL, with the banks compared at their pins.
+SLICE_EQUIV := build/pcl_slice/equiv
+
+equiv-slice: $(SLICE_EQUIV)/pass
+
+$(SLICE_EQUIV)/pass: $(SLICE_SYNTH)/synth.v $(EQUIV_SCRIPT) tools/libraries.tcl
+	rm -f $@
+	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top pcl_slice -netlist $(SLICE_SYNTH)/synth.v -stages $(SLICE_SYNTH)/stages \
+	  -work $(SLICE_EQUIV) -threads $(TOOL_THREADS) -files "$(SLICE_RTL)" > $(SLICE_EQUIV).job.log 2>&1
+	cd $$(cd $(SLICE_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
+	date -u > $@
