@@ -1,0 +1,2145 @@
+`timescale 1ns/1ps
+
+module pcl_tb;
+
+  // LIMITS
+  localparam int MAX_ENTRIES = 4096;
+  localparam int MAX_KEYS = 1024;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_VERSIONS = 8;
+  localparam int MAX_EVENTS = 64;
+  localparam int MAX_TRAFFIC = 4096;
+  localparam int RING = 512;
+  localparam real PCLK_NS = 10.0;
+  localparam real RESET_NS = 30.0;       // minimum length of either reset
+  localparam int APB_TIMEOUT = 2000;
+  localparam int STALL_TIMEOUT = 20000;  // core cycles without a handshake while work is pending
+  localparam int CORE_SETTLE = 4;        // core edges after a reset release that may still count as reset
+  localparam int APB_SETTLE = 3;         // pclk edges after a reset release that may still refuse
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_TBL_CMD = 12'h040;
+  localparam logic [11:0] ADDR_TBL_DATA = 12'h080;
+  localparam logic [11:0] ADDR_SNAP = 12'h100;
+  localparam logic [11:0] ADDR_CNT = 12'h104;
+  localparam logic [31:0] ID_VALUE = 32'h5043_4C01;
+
+  // COUNTER INDEXES
+  localparam int CNT_LOOKUPS = 0;
+  localparam int CNT_HITS = 1;
+  localparam int CNT_NOMATCH = 2;
+  localparam int CNT_EXTRA = 3;
+  localparam int CNT_STALLS = 4;
+  localparam int CNT_CREDIT = 5;
+
+  // TABLE TARGETS
+  localparam int TARGET_TREE = 0;
+  localparam int TARGET_RECORD = 4;
+  localparam int TARGET_ROOT = 9;
+  localparam int TARGET_BANK = 16;
+
+  // PINS
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         key_valid;
+  logic         key_ready;
+  logic [103:0] key_data;
+  logic [15:0]  key_tag;
+  logic         match_valid;
+  logic         match_ready;
+  logic [15:0]  match_tag;
+  logic [10:0]  match_rule;
+  logic         match_hit;
+  logic         match_last;
+  logic [11:0]  apb_addr;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+  logic         mbist_en;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  malinau_pcl dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_data(key_data),
+    .key_tag(key_tag),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_tag(match_tag),
+    .match_rule(match_rule),
+    .match_hit(match_hit),
+    .match_last(match_last),
+    .apb_addr(apb_addr),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // RUN SETTINGS
+  string       test_name;
+  int          seed;
+  real         core_ns;
+  real         core_high_ns;
+  real         core_low_ns;
+  real         pclk_high_ns;
+  bit          config_done = 1'b0;
+  int          errors = 0;
+  longint unsigned prng_state;
+
+  // TRAFFIC SETTINGS
+  int  traffic_list [MAX_TRAFFIC];
+  int  traffic_count;
+  int  traffic_next;
+  int  traffic_key;
+  int  traffic_tag;
+  int  gap_mode;                  // 0 back to back, 1 short gaps, 2 long gaps
+  int  gap_left;
+  bit  key_force;                 // present a key that must not be taken
+  bit  key_forced;
+
+  int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls
+  int  ready_left;
+
+  bit          trace;
+
+  // REQUESTS BETWEEN PROCESSES
+  bit          apb_request = 1'b0;
+  bit          op_request = 1'b0;
+  bit          versioned_pending;       // the next command is a versioned table write
+  bit          ready_low_seen;          // match_ready was low since the setup edge
+  int          slowest_slice;
+
+  function automatic int unsigned rand32();
+    prng_state ^= prng_state << 13;
+    prng_state ^= prng_state >> 7;
+    prng_state ^= prng_state << 17;
+    return prng_state[63:32] ^ prng_state[31:0];
+  endfunction
+
+  function automatic int unsigned rand_below(input int unsigned limit);
+    return (limit == 0) ? 0 : rand32() % limit;
+  endfunction
+
+  function automatic logic [103:0] rand_key();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  initial begin : error_limit
+    int limit;
+    if (!$value$plusargs("max_errors=%d", limit)) begin
+      limit = 10;
+    end
+    wait (errors >= limit);
+    $display("too many errors");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CASE DATA
+  logic [275:0] table_mem [MAX_ENTRIES];
+  logic [119:0] key_mem [MAX_KEYS];
+  logic [15:0]  beat_mem [MAX_BEATS];
+  logic [275:0] event_mem [MAX_EVENTS];
+  logic [31:0]  info_mem [8];
+  int           entry_count;
+  int           key_count;
+  int           version_count;
+  int           event_count;
+  int           split;
+  int           beat_offset [MAX_VERSIONS][MAX_KEYS];
+  int           beat_count [MAX_VERSIONS][MAX_KEYS];
+
+  task automatic load_case(input string name);
+    string prefix;
+    int    position;
+    prefix = {"tests/cases/", name};
+    for (int i = 0; i < 8; i++) begin
+      info_mem[i] = '0;
+    end
+    $readmemh({prefix, ".info.hex"}, info_mem);
+    entry_count = info_mem[1];
+    key_count = info_mem[2];
+    version_count = info_mem[3];
+    event_count = info_mem[4];
+    split = info_mem[5];
+    slowest_slice = info_mem[7];
+    if (info_mem[0] != pcl_pkg::LANES) begin
+      fail($sformatf("case %s was written for LANES = %0d, the design has %0d", name, info_mem[0], pcl_pkg::LANES));
+    end
+    if (key_count == 0 || key_count > MAX_KEYS || entry_count > MAX_ENTRIES || version_count == 0
+        || version_count > MAX_VERSIONS || event_count > MAX_EVENTS || info_mem[6] > MAX_BEATS) begin
+      fail($sformatf("case %s is missing or too large", name));
+      finish_run();
+    end
+    $readmemh({prefix, ".tables.hex"}, table_mem, 0, entry_count - 1);
+    $readmemh({prefix, ".keys.hex"}, key_mem, 0, key_count - 1);
+    $readmemh({prefix, ".beats.hex"}, beat_mem, 0, info_mem[6] - 1);
+    if (event_count > 0) begin
+      $readmemh({prefix, ".events.hex"}, event_mem, 0, event_count - 1);
+    end
+
+    // Later versions list only the keys of the second phase.
+    position = 0;
+    for (int v = 0; v < version_count; v++) begin
+      for (int i = (v == 0) ? 0 : split; i < key_count; i++) begin
+        beat_offset[v][i] = position;
+        beat_count[v][i] = 0;
+        do begin
+          beat_count[v][i]++;
+          position++;
+        end while (!beat_mem[position - 1][11] && position < info_mem[6]);
+      end
+    end
+    if (position != info_mem[6]) begin
+      fail("beat file does not match its key count");
+    end
+    $display("case %s: %0d table words, %0d keys, %0d versions, %0d events", name, entry_count, key_count,
+             version_count, event_count);
+  endtask
+
+  // CLOCKS
+  initial begin : core_clock
+    clk = 1'b0;
+    wait (config_done);
+    #(rand_below(800) / 1000.0);
+    forever begin
+      #(core_low_ns);
+      core_edge_time = $realtime;
+      core_edge();
+      clk = 1'b1;
+      #(core_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : apb_clock
+    pclk = 1'b0;
+    wait (config_done);
+    #(rand_below(10000) / 1000.0);
+    forever begin
+      #(PCLK_NS - pclk_high_ns);
+      pclk_edge_time = $realtime;
+      apb_edge();
+      pclk = 1'b1;
+      #(pclk_high_ns);
+      pclk = 1'b0;
+    end
+  end
+
+  // RESET STATE
+  real   core_edge_time;                 // latest rising edges
+  real   pclk_edge_time;
+  bit    judging = 1'b0;                 // outputs are judged once the first reset has acted
+  bit    core_reset_active;
+  int    core_reset_edges;
+  int    core_release_edges;
+  bit    apb_reset_active;
+  int    apb_reset_edges;
+  int    core_reset_pclk_edges;
+  int    core_release_pclk_edges;
+  int    apb_release_edges;
+  real   core_assert_time;
+  real   core_release_time;
+  real   apb_assert_time;
+  real   apb_release_time;
+
+  // CORE EDGE STATE
+  longint cycle;
+  longint last_progress;
+  int     mbist_edges;
+  bit     ready_before;
+  bit     ready_since_release;
+  int     idle_edges;
+  bit     key_taken;
+  bit     held_valid;
+  logic [31:0] held_beat;
+
+  // LOOKUPS IN FLIGHT
+  int     ring_key [RING];
+  int     ring_tag [RING];
+  longint ring_edge [RING];
+  int     ring_low [RING];
+  int     ring_high [RING];
+  logic [MAX_VERSIONS-1:0] ring_alive [RING];
+  int     ring_beats [RING];
+  int     ring_read;
+  int     ring_write;
+  int     version_floor;
+  int     version_started;
+  int     version_done;
+
+  // OWN COUNTS
+  longint count [6];
+  longint stalls_unsure;
+  longint extra_taken;
+  longint extra_done;
+  longint lookups_done;
+
+  // LATENCY AND RATE
+  bit     measure;
+  longint first_latency_max;
+  longint measured_keys;
+  longint measured_lookups;
+  longint key_edge_first;
+  longint key_edge_last;
+  longint done_edge_first;
+  longint done_edge_last;
+
+  function automatic int ring_size();
+    return (ring_write - ring_read + RING) % RING;
+  endfunction
+
+  function automatic logic [15:0] expected_beat(input int version, input int key, input int index);
+    return beat_mem[beat_offset[version][key] + index];
+  endfunction
+
+  function automatic void take_key();
+    int slot;
+    int key;
+    key = traffic_key;
+    if (ring_size() == RING - 1) begin
+      fail("lookup ring overflow");
+      return;
+    end
+    slot = ring_write;
+    ring_key[slot] = key;
+    ring_tag[slot] = key_tag;
+    ring_edge[slot] = cycle;
+    ring_low[slot] = version_done;
+    ring_high[slot] = version_started;
+    ring_alive[slot] = '0;
+    for (int v = 0; v < MAX_VERSIONS; v++) begin
+      if (v >= version_done && v <= version_started && v < version_count && (v == 0 || key >= split)) begin
+        ring_alive[slot][v] = 1'b1;
+      end
+    end
+    ring_beats[slot] = 0;
+    ring_write = (ring_write + 1) % RING;
+    count[CNT_LOOKUPS]++;
+    if (trace) begin
+      $display("%0.1f ns: key %0d tag %h", $realtime, key, key_tag);
+    end
+    extra_taken += key_mem[key][111:104];
+    if (measure) begin
+      if (measured_keys == 0) begin
+        key_edge_first = cycle;
+      end
+      key_edge_last = cycle;
+      measured_keys++;
+    end
+  endfunction
+
+  function automatic void take_beat();
+    int slot;
+    int key;
+    int index;
+    int chosen;
+    logic [15:0] beat;
+    logic [MAX_VERSIONS-1:0] alive;
+    beat = {3'b000, match_hit, match_last, match_rule};
+    if (trace) begin
+      $display("%0.1f ns: beat tag %h rule %0d hit %b last %b", $realtime, match_tag, match_rule, match_hit,
+               match_last);
+    end
+    if (ring_size() == 0) begin
+      fail($sformatf("beat with no lookup in flight: tag %h rule %0d hit %b last %b", match_tag, match_rule,
+                     match_hit, match_last));
+      return;
+    end
+    slot = ring_read;
+    key = ring_key[slot];
+    index = ring_beats[slot];
+    if (match_tag !== ring_tag[slot][15:0]) begin
+      fail($sformatf("beat tag %h, expected %h (key %0d, beat %0d)", match_tag, ring_tag[slot][15:0], key,
+                     index));
+    end
+
+    // Versions that a table write may have given this lookup
+    alive = ring_alive[slot];
+    for (int v = 0; v < MAX_VERSIONS; v++) begin
+      if (alive[v]) begin
+        if (v < version_floor || index >= beat_count[v][key] || expected_beat(v, key, index) !== beat) begin
+          alive[v] = 1'b0;
+        end
+      end
+    end
+    if (alive == '0) begin
+      chosen = (ring_low[slot] > version_floor) ? ring_low[slot] : version_floor;
+      if (chosen >= version_count) begin
+        chosen = version_count - 1;
+      end
+      if (index < beat_count[chosen][key]) begin
+        fail($sformatf("key %0d tag %h beat %0d: rule %0d hit %b last %b, expected rule %0d hit %b last %b",
+                       key, match_tag, index, match_rule, match_hit, match_last,
+                       expected_beat(chosen, key, index) & 16'h7FF, expected_beat(chosen, key, index) >> 12,
+                       expected_beat(chosen, key, index) >> 11 & 1));
+      end else begin
+        fail($sformatf("key %0d tag %h: extra beat %0d rule %0d", key, match_tag, index, match_rule));
+      end
+      alive = ring_alive[slot];
+    end
+    ring_alive[slot] = alive;
+    ring_beats[slot] = index + 1;
+    if (match_hit) begin
+      count[CNT_HITS]++;
+    end else begin
+      count[CNT_NOMATCH]++;
+    end
+    if (index == 0 && measure) begin
+      if (cycle - ring_edge[slot] > first_latency_max) begin
+        first_latency_max = cycle - ring_edge[slot];
+      end
+    end
+    if (match_last) begin
+      chosen = -1;
+      for (int v = MAX_VERSIONS - 1; v >= 0; v--) begin
+        if (alive[v] && beat_count[v][key] == index + 1) begin
+          chosen = v;
+        end
+      end
+      if (chosen < 0) begin
+        fail($sformatf("key %0d tag %h: last beat after %0d beats does not end any version", key, match_tag,
+                       index + 1));
+        chosen = version_floor;
+      end
+      version_floor = chosen;
+      ring_read = (ring_read + 1) % RING;
+      extra_done += key_mem[key][111:104];
+      lookups_done++;
+      if (measure) begin
+        if (measured_lookups == 0) begin
+          done_edge_first = cycle;
+        end
+        done_edge_last = cycle;
+        measured_lookups++;
+      end
+    end
+  endfunction
+
+  // Everything that the core clock edge decides, read just before the edge.
+  function automatic void core_edge();
+    logic [31:0] beat_now;
+    cycle++;
+    beat_now = {match_tag, match_rule, match_hit, match_last, 3'b000};
+    if (core_reset_active) begin
+      core_reset_edges++;
+    end else begin
+      core_release_edges++;
+    end
+    if (!judging) begin
+      key_taken = key_valid && key_ready;
+      held_valid = 1'b0;
+      return;
+    end
+
+    // UNKNOWN OUTPUTS
+    if ($isunknown({key_ready, match_valid, mbist_done, mbist_fail})) begin
+      fail($sformatf("unknown control output: key_ready %b match_valid %b mbist_done %b mbist_fail %b",
+                     key_ready, match_valid, mbist_done, mbist_fail));
+    end
+    if (match_valid === 1'b1 && $isunknown(beat_now)) begin
+      fail("unknown match fields while match_valid");
+    end
+
+    // RESET
+    if (core_reset_active && core_reset_edges >= 2) begin
+      if (key_ready !== 1'b0) begin
+        fail("key_ready high while the core is in reset");
+      end
+      if (match_valid !== 1'b0) begin
+        fail("match_valid high while the core is in reset");
+      end
+    end
+    if (core_reset_active && core_reset_edges >= 3 && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+      fail("mbist_done or mbist_fail high while the core is in reset");
+    end
+
+    // KEY SLOTS
+    if (key_ready === 1'b1 && ready_before) begin
+      fail("key_ready high in two consecutive cycles");
+    end
+    if (key_ready === 1'b1) begin
+      ready_since_release = 1'b1;
+    end
+    if (!core_reset_active && core_release_edges == 8 && !ready_since_release && mbist_edges == 0) begin
+      fail("key_ready did not return within 8 cycles of the core reset");
+    end
+    if (core_reset_active) begin
+      ready_since_release = 1'b0;
+    end
+
+    // An idle block offers a slot every second cycle.
+    if (ring_size() == 0 && !op_request && !apb_request && !core_reset_active && core_release_edges > 8
+        && mbist_edges == 0 && !mbist_en) begin
+      idle_edges++;
+    end else begin
+      idle_edges = 0;
+    end
+    if (idle_edges > 8 && key_ready === 1'b0 && !ready_before) begin
+      fail("key_ready stayed low for two cycles in an idle block");
+    end
+    ready_before = key_ready === 1'b1;
+    mbist_edges = mbist_en ? mbist_edges + 1 : 0;
+    if (mbist_edges > 3 && key_ready === 1'b1) begin
+      fail("key_ready high while mbist_en is high");
+    end
+
+    // HELD BEAT
+    if (held_valid && !(core_reset_active || core_release_edges <= 1)) begin
+      if (match_valid !== 1'b1) begin
+        fail("match_valid fell before the beat was taken");
+      end else if (beat_now !== held_beat) begin
+        fail($sformatf("match beat changed while not taken: %h then %h", held_beat, beat_now));
+      end
+    end
+    held_valid = match_valid === 1'b1 && match_ready === 1'b0;
+    held_beat = beat_now;
+
+    // KEY HANDSHAKE
+    key_taken = key_valid && key_ready === 1'b1;
+    if (key_taken) begin
+      last_progress = cycle;
+      if (key_force) begin
+        fail("key taken while it had to wait");
+      end else if (!(core_reset_active && core_reset_edges == 1)) begin
+        take_key();
+      end
+    end
+    if (key_valid && key_ready === 1'b0) begin
+      if (core_reset_active || core_release_edges <= CORE_SETTLE) begin
+        stalls_unsure++;
+      end else begin
+        count[CNT_STALLS]++;
+      end
+    end
+
+    // MATCH HANDSHAKE
+    if (!match_ready) begin
+      ready_low_seen = 1'b1;
+    end
+    if (match_valid === 1'b1 && match_ready) begin
+      last_progress = cycle;
+      take_beat();
+    end
+
+    // A core reset drops every lookup in flight and clears the counters.
+    if (core_reset_active && core_reset_edges >= 1) begin
+      ring_read = ring_write;
+      version_floor = version_done;
+      for (int i = 0; i < 6; i++) begin
+        count[i] = 0;
+      end
+      stalls_unsure = 0;
+      extra_taken = 0;
+      extra_done = 0;
+      held_valid = 1'b0;
+    end
+  endfunction
+
+  // KEY DRIVER
+  always @(negedge clk) begin : key_driver
+    if (key_force) begin
+      key_valid <= 1'b1;
+      key_data <= rand_key();
+      key_tag <= rand32();
+      key_forced = 1'b1;
+    end else if (key_forced) begin
+      key_valid <= 1'b0;
+      key_forced = 1'b0;
+    end else if (key_valid && !key_taken && gap_mode == 1 && rand_below(64) == 0) begin
+      // A key may be withdrawn before it is taken; it is offered again later.
+      if (traffic_count < MAX_TRAFFIC) begin
+        traffic_list[traffic_count] = traffic_key;
+        traffic_count++;
+      end
+      key_valid <= 1'b0;
+      key_data <= rand_key();
+      gap_left = 1;
+    end else if (!(key_valid && !key_taken)) begin
+      if (key_valid && key_taken) begin
+        case (gap_mode)
+          0: gap_left = 0;
+          1: gap_left = (rand_below(10) < 4) ? 0 : rand_below(4);
+          default: gap_left = rand_below(24);
+        endcase
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+      end
+      if (gap_left == 0 && traffic_next < traffic_count) begin
+        traffic_key = traffic_list[traffic_next];
+        traffic_next++;
+        traffic_tag = (traffic_tag + 1) % 65536;
+        key_valid <= 1'b1;
+        key_data <= key_mem[traffic_key][103:0];
+        key_tag <= traffic_tag[15:0];
+      end else begin
+        key_valid <= 1'b0;
+        key_data <= rand_key();
+        key_tag <= rand32();
+      end
+    end
+  end
+
+  // MATCH READY DRIVER
+  always @(negedge clk) begin : ready_driver
+    case (ready_mode)
+      0: match_ready <= 1'b1;
+      1: match_ready <= rand_below(10) != 0;
+      2: match_ready <= rand_below(2) != 0;
+      default: begin
+        if (ready_left > 0) begin
+          ready_left--;
+          match_ready <= 1'b0;
+        end else if (rand_below(40) == 0) begin
+          ready_left = 10 + rand_below(50);
+          match_ready <= 1'b0;
+        end else begin
+          match_ready <= rand_below(4) != 0;
+        end
+      end
+    endcase
+  end
+
+  // TRAFFIC CONTROL
+  task automatic traffic_add(input int first, input int number, input int repeats);
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < number; i++) begin
+        if (traffic_count < MAX_TRAFFIC) begin
+          traffic_list[traffic_count] = first + i;
+          traffic_count++;
+        end
+      end
+    end
+  endtask
+
+  task automatic traffic_shuffle(input int from);
+    int other;
+    int value;
+    for (int i = traffic_count - 1; i > from; i--) begin
+      other = from + rand_below(i - from + 1);
+      value = traffic_list[i];
+      traffic_list[i] = traffic_list[other];
+      traffic_list[other] = value;
+    end
+  endtask
+
+  function automatic bit traffic_busy();
+    return traffic_next < traffic_count || key_valid || ring_size() != 0;
+  endfunction
+
+  task automatic drain();
+    last_progress = cycle;
+    while (traffic_busy()) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_TIMEOUT) begin
+        fail($sformatf("traffic stalled: %0d keys to send, %0d lookups in flight, key_valid %b key_ready %b",
+                       traffic_count - traffic_next, ring_size(), key_valid, key_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic core_cycles(input int number);
+    repeat (number) @(posedge clk);
+  endtask
+
+  // APB EDGE STATE
+  bit          apb_sample_ready;
+  bit          apb_sample_error;
+  logic [31:0] apb_sample_data;
+  longint      apb_cycle;
+
+  function automatic void apb_edge();
+    apb_cycle++;
+    if (apb_reset_active) begin
+      apb_reset_edges++;
+    end else begin
+      apb_release_edges++;
+    end
+    if (core_reset_active) begin
+      core_reset_pclk_edges++;
+    end else begin
+      core_release_pclk_edges++;
+    end
+    apb_sample_ready = apb_ready === 1'b1;
+    apb_sample_error = apb_slverr === 1'b1;
+    apb_sample_data = apb_rdata;
+    if (!judging) begin
+      return;
+    end
+    if (apb_sel && apb_enable && $isunknown(apb_ready)) begin
+      fail("apb_ready unknown in an access phase");
+    end
+    if (apb_sel && apb_enable && apb_ready === 1'b1 && $isunknown(apb_slverr)) begin
+      fail("apb_slverr unknown with apb_ready");
+    end
+    if (apb_reset_active && apb_reset_edges >= 2 && apb_sel && apb_enable && apb_ready !== 1'b0) begin
+      fail("apb_ready high while presetn is asserted");
+    end
+  endfunction
+
+  // APB MASTER
+  typedef enum int {APB_OK, APB_ERROR, APB_ABORTED} apb_status_t;
+
+  real    apb_answer_time;
+  longint apb_setup_cycle;
+  longint apb_answer_cycle;
+  bit     apb_hold_in_reset;      // keep the access phase up through an APB reset, to check apb_ready
+
+  // Every access runs in this one process, which keeps the timed code in one place.
+  bit          apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  bit          apb_expect;
+  bit          mbist_seen;
+  int          setup_release_edges;
+  int          apb_window;              // 2 must be refused, 1 either answer, 0 normal
+  bit          long_access;
+  int          bound;
+  longint      command_worst;
+  apb_status_t apb_expect_status;
+  logic [31:0] apb_expect_mask;
+  logic [31:0] apb_expect_value;
+  logic [31:0] apb_result_data;
+  apb_status_t apb_result_status;
+
+  initial begin : apb_master
+    int waited;
+    real idle_time;
+    idle_time = -1.0;
+    forever begin
+      wait (apb_request);
+
+      // A request made at the falling edge that ends an access starts its setup at once.
+      if ($realtime != idle_time) begin
+        @(negedge pclk);
+      end
+      if (apb_reset_active) begin
+        apb_result_status = APB_ABORTED;
+        apb_result_data = '0;
+        apb_request = 1'b0;
+        continue;
+      end
+      apb_sel <= 1'b1;
+      apb_enable <= 1'b0;
+      apb_write <= apb_request_write;
+      apb_addr <= apb_request_addr;
+      apb_wdata <= apb_request_write ? apb_request_wdata : rand32();
+      @(posedge pclk);
+      apb_setup_cycle = apb_cycle;
+      setup_release_edges = apb_release_edges;
+      ready_low_seen = 1'b0;
+      mbist_seen = mbist_en;
+      if (versioned_pending) begin
+        version_started++;
+      end
+      @(negedge pclk);
+      apb_enable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_reset_active) begin
+          // The access phase is held through the APB reset, so that apb_ready is seen to stay low.
+          if (apb_hold_in_reset) begin
+            wait (!apb_reset_active);
+          end
+          break;
+        end else if (apb_sample_ready) begin
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail($sformatf("apb_ready stayed low for %0d pclk cycles at address %h", waited, apb_request_addr));
+          finish_run();
+        end
+      end
+      apb_answer_time = $realtime;
+      apb_answer_cycle = apb_cycle;
+      if (apb_reset_active || apb_answer_time > apb_assert_time && apb_answer_time <= apb_release_time + 0.001) begin
+        apb_result_status = APB_ABORTED;
+        apb_result_data = '0;
+        apb_sel <= 1'b0;
+        apb_enable <= 1'b0;
+        apb_request = 1'b0;
+        continue;
+      end
+      apb_result_status = apb_sample_error ? APB_ERROR : APB_OK;
+      apb_result_data = apb_sample_data;
+      versioned_pending = 1'b0;
+
+      // Core reset windows seen from APB
+      if (core_reset_active ? core_reset_pclk_edges >= 2 : core_release_pclk_edges <= 2) begin
+        apb_window = 2;
+      end else if (core_reset_active || core_release_pclk_edges == 3) begin
+        apb_window = 1;
+      end else begin
+        apb_window = 0;
+      end
+      if (apb_window == 2 && apb_result_status == APB_OK) begin
+        fail($sformatf("APB access to %h completed without an error while the core is in reset", apb_request_addr));
+      end
+
+      // Length of the access
+      long_access = apb_request_write && (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2]
+                                          || apb_request_addr[11:2] == ADDR_SNAP[11:2]) && apb_result_status == APB_OK;
+      if (!long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > (setup_release_edges < 4 ? 4 : 2)) begin
+        fail($sformatf("APB access to %h took %0d access cycles", apb_request_addr, apb_answer_cycle - apb_setup_cycle));
+      end
+      if (long_access && apb_window == 0 && !mbist_seen && !mbist_en) begin
+        bound = 10;
+        if (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2] && apb_request_wdata[5:0] >= TARGET_BANK) begin
+          if (ready_low_seen) begin
+            bound = 1000000;
+          end else begin
+            bound += int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
+          end
+        end
+        if (apb_answer_cycle - apb_setup_cycle > bound) begin
+          fail($sformatf("APB write %h to %h took %0d pclk cycles, bound %0d", apb_request_wdata, apb_request_addr,
+                         apb_answer_cycle - apb_setup_cycle, bound));
+        end
+        if (apb_answer_cycle - apb_setup_cycle > command_worst) begin
+          command_worst = apb_answer_cycle - apb_setup_cycle;
+        end
+      end
+
+      if (apb_expect && apb_window == 2) begin
+        apb_expect_status = APB_ERROR;
+      end
+      if (apb_expect && apb_window == 1) begin
+        apb_expect = 1'b0;
+      end
+      if (apb_expect && apb_result_status != apb_expect_status) begin
+        fail($sformatf("APB %s %h at %h answered %s, expected %s", apb_request_write ? "write" : "read",
+                       apb_request_wdata, apb_request_addr, apb_result_status.name(), apb_expect_status.name()));
+      end else if (apb_expect && !apb_request_write && (apb_result_data & apb_expect_mask) !== (apb_expect_value & apb_expect_mask)) begin
+        fail($sformatf("APB read of %h gave %h, expected %h (mask %h)", apb_request_addr, apb_result_data,
+                       apb_expect_value, apb_expect_mask));
+      end
+      @(negedge pclk);
+      apb_sel <= 1'b0;
+      apb_enable <= 1'b0;
+      idle_time = $realtime;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_run(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit expect_it,
+                         input apb_status_t expect_status, input logic [31:0] mask, input logic [31:0] value);
+    wait (!apb_request);
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_expect = expect_it;
+    apb_expect_status = expect_status;
+    apb_expect_mask = mask;
+    apb_expect_value = value;
+    apb_request = 1'b1;
+    wait (!apb_request);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output apb_status_t status);
+    apb_run(write, addr, wdata, 1'b0, APB_OK, '0, '0);
+    rdata = apb_result_data;
+    status = apb_result_status;
+  endtask
+
+  task automatic apb_write_expect(input logic [11:0] addr, input logic [31:0] wdata, input apb_status_t expect_status);
+    apb_run(1'b1, addr, wdata, 1'b1, expect_status, '0, '0);
+  endtask
+
+  task automatic apb_read_expect(input logic [11:0] addr, input apb_status_t expect_status, output logic [31:0] rdata);
+    apb_run(1'b0, addr, 32'h0, 1'b1, expect_status, '0, '0);
+    rdata = apb_result_data;
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    apb_run(1'b0, addr, 32'h0, 1'b1, APB_OK, mask, value);
+  endtask
+
+  // TABLE ACCESS
+  logic [255:0] staging;
+  logic [7:0]   staging_known;
+
+  function automatic int data_words(input int target);
+    if (target < TARGET_RECORD) begin
+      return 8;
+    end else if (target < TARGET_ROOT) begin
+      return 4;
+    end else if (target < TARGET_BANK) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  function automatic logic [255:0] target_mask(input int target);
+    if (target < TARGET_RECORD) begin
+      return '1;
+    end else if (target < TARGET_ROOT) begin
+      return {128'h0, {128{1'b1}}};
+    end else if (target < TARGET_BANK) begin
+      return (target == TARGET_ROOT || target == TARGET_ROOT + 1) ? 256'hFFFF_FFFF : 256'hFFFF;
+    end
+    return {192'h0, {64{1'b1}}};
+  endfunction
+
+  function automatic logic [31:0] command(input int target, input int addr, input bit write);
+    return {15'h0, write, addr[7:0], 2'b00, target[5:0]};
+  endfunction
+
+  // Table and counter operations run in one process, called through the wrappers below.
+  typedef enum int {OP_STAGE, OP_COMMAND, OP_WRITE, OP_READ, OP_CHECK, OP_LOAD, OP_SNAPSHOT, OP_COUNTERS} op_t;
+
+  op_t          op_code;
+  int           op_target;
+  int           op_addr;
+  logic [255:0] op_data;
+  bit           op_flag;
+  bit           op_flag2;
+  logic [255:0] op_result_data;
+  apb_status_t  op_result_status;
+
+  // COUNTERS
+  longint       snap_low [6];
+  longint       snap_high [6];
+  logic [31:0]  snap_values [6];
+  logic [31:0]  count_credit_read;
+  logic [31:0]  count_extra_read;
+
+  task automatic do_stage(input int target, input logic [255:0] data);
+    for (int w = 0; w < data_words(target); w++) begin
+      if (!staging_known[w] || staging[32*w +: 32] !== data[32*w +: 32]) begin
+        apb_write_expect(ADDR_TBL_DATA + 12'(4 * w), data[32*w +: 32], APB_OK);
+        staging[32*w +: 32] = data[32*w +: 32];
+        staging_known[w] = 1'b1;
+      end
+    end
+  endtask
+
+  // A table command, with the version counters of the ordering check around it.
+  task automatic do_command(input int target, input int addr, input bit write, input bit versioned,
+                            output apb_status_t status);
+    logic [31:0] rdata;
+    versioned_pending = versioned;
+    apb_access(1'b1, ADDR_TBL_CMD, command(target, addr, write), rdata, status);
+    if (versioned && status == APB_OK) begin
+      version_done++;
+    end
+    if (!write) begin
+      staging_known = '0;
+    end
+  endtask
+
+  task automatic do_write(input int target, input int addr, input logic [255:0] data);
+    apb_status_t status;
+    if (trace) begin
+      $display("%0.1f ns: table write %0d/%0d %h", $realtime, target, addr, data);
+    end
+    do_stage(target, data);
+    do_command(target, addr, 1'b1, 1'b0, status);
+    if (status != APB_OK) begin
+      fail($sformatf("table write to target %0d address %0d answered %s", target, addr, status.name()));
+    end
+  endtask
+
+  task automatic do_read(input int target, input int addr, input bit all_words, output logic [255:0] data,
+                         output apb_status_t status);
+    logic [31:0] word;
+    apb_status_t word_status;
+    do_command(target, addr, 1'b0, 1'b0, status);
+    data = '0;
+    if (status != APB_OK) begin
+      return;
+    end
+    for (int w = 0; w < (all_words ? 8 : data_words(target)); w++) begin
+      apb_access(1'b0, ADDR_TBL_DATA + 12'(4 * w), 32'h0, word, word_status);
+      if (word_status != APB_OK) begin
+        status = word_status;
+        return;
+      end
+      data[32*w +: 32] = word;
+      staging[32*w +: 32] = word;
+    end
+    staging_known = all_words ? 8'hFF : 8'((1 << data_words(target)) - 1);
+  endtask
+
+  task automatic do_check(input int target, input int addr, input logic [255:0] expected, input bit all_words);
+    logic [255:0] data;
+    logic [255:0] mask;
+    apb_status_t status;
+    do_read(target, addr, all_words, data, status);
+    mask = '1;
+    if (!all_words) begin
+      mask = '0;
+      for (int w = 0; w < data_words(target); w++) begin
+        mask[32*w +: 32] = '1;
+      end
+    end
+    if (status != APB_OK) begin
+      fail($sformatf("table read of target %0d address %0d answered %s", target, addr, status.name()));
+    end else if ((data & mask) !== (expected & target_mask(target) & mask)) begin
+      fail($sformatf("table read of target %0d address %0d gave %h, expected %h", target, addr, data & mask,
+                     expected & target_mask(target) & mask));
+    end
+  endtask
+
+  task automatic do_load();
+    logic [255:0] data;
+    for (int e = 0; e < entry_count; e++) begin
+      if (!table_mem[e][16]) begin
+        data = table_mem[e][275:20];
+      end
+      do_write(int'(table_mem[e][7:0]), int'(table_mem[e][15:8]), data);
+    end
+    $display("%0.1f ns: %0d table words loaded", $realtime, entry_count);
+  endtask
+
+  task automatic do_snapshot(output apb_status_t status);
+    logic [31:0] rdata;
+    longint low [6];
+    low = count;
+    low[CNT_EXTRA] = extra_done;
+    apb_access(1'b1, ADDR_SNAP, rand32(), rdata, status);
+    snap_low = low;
+    snap_high = count;
+    snap_high[CNT_EXTRA] = extra_taken;
+    snap_high[CNT_STALLS] = count[CNT_STALLS] + stalls_unsure;
+    if (status != APB_OK) begin
+      return;
+    end
+    for (int i = 0; i < 6; i++) begin
+      apb_read_expect(ADDR_CNT + 12'(4 * i), APB_OK, snap_values[i]);
+    end
+  endtask
+
+  // Checks every counter against the bench's own count, within the window of the snapshot.
+  task automatic do_counters(input bit check_extra, input bit check_credit);
+    apb_status_t status;
+    string names [6];
+    names = '{"lookups", "hit beats", "no-match lookups", "extra cycles", "intake stalls", "credit stalls"};
+    do_snapshot(status);
+    if (status != APB_OK) begin
+      fail($sformatf("snapshot answered %s", status.name()));
+      return;
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (i == CNT_EXTRA && !check_extra) begin
+        continue;
+      end
+      if (snap_values[i] < snap_low[i] || snap_values[i] > snap_high[i]) begin
+        fail($sformatf("counter %s reads %0d, expected %0d to %0d", names[i], snap_values[i], snap_low[i],
+                       snap_high[i]));
+      end
+    end
+    if (check_credit && snap_values[CNT_CREDIT] > snap_values[CNT_STALLS]) begin
+      fail($sformatf("credit stalls %0d exceed intake stalls %0d", snap_values[CNT_CREDIT],
+                     snap_values[CNT_STALLS]));
+    end
+    count_credit_read = snap_values[CNT_CREDIT];
+    count_extra_read = snap_values[CNT_EXTRA];
+  endtask
+
+  initial begin : operations
+    forever begin
+      wait (op_request);
+      case (op_code)
+        OP_STAGE: do_stage(op_target, op_data);
+        OP_COMMAND: do_command(op_target, op_addr, op_flag, op_flag2, op_result_status);
+        OP_WRITE: do_write(op_target, op_addr, op_data);
+        OP_READ: do_read(op_target, op_addr, op_flag, op_result_data, op_result_status);
+        OP_CHECK: do_check(op_target, op_addr, op_data, op_flag);
+        OP_LOAD: do_load();
+        OP_SNAPSHOT: do_snapshot(op_result_status);
+        default: do_counters(op_flag, op_flag2);
+      endcase
+      op_request = 1'b0;
+    end
+  end
+
+  task automatic run_op(input op_t code, input int target, input int addr, input logic [255:0] data,
+                        input bit flag, input bit flag2);
+    wait (!op_request);
+    op_code = code;
+    op_target = target;
+    op_addr = addr;
+    op_data = data;
+    op_flag = flag;
+    op_flag2 = flag2;
+    op_request = 1'b1;
+    wait (!op_request);
+  endtask
+
+  task automatic stage(input int target, input logic [255:0] data);
+    run_op(OP_STAGE, target, 0, data, 1'b0, 1'b0);
+  endtask
+
+  task automatic table_command(input int target, input int addr, input bit write, input bit versioned,
+                               output apb_status_t status);
+    run_op(OP_COMMAND, target, addr, '0, write, versioned);
+    status = op_result_status;
+  endtask
+
+  task automatic table_write(input int target, input int addr, input logic [255:0] data);
+    run_op(OP_WRITE, target, addr, data, 1'b0, 1'b0);
+  endtask
+
+  task automatic table_read(input int target, input int addr, input bit all_words, output logic [255:0] data,
+                            output apb_status_t status);
+    run_op(OP_READ, target, addr, '0, all_words, 1'b0);
+    data = op_result_data;
+    status = op_result_status;
+  endtask
+
+  task automatic table_check(input int target, input int addr, input logic [255:0] expected, input bit all_words);
+    run_op(OP_CHECK, target, addr, expected, all_words, 1'b0);
+  endtask
+
+  task automatic load_tables();
+    run_op(OP_LOAD, 0, 0, '0, 1'b0, 1'b0);
+  endtask
+
+  task automatic snapshot(output logic [31:0] values [6], output apb_status_t status);
+    run_op(OP_SNAPSHOT, 0, 0, '0, 1'b0, 1'b0);
+    values = snap_values;
+    status = op_result_status;
+  endtask
+
+  task automatic check_counters(input bit check_extra, input bit check_credit);
+    run_op(OP_COUNTERS, 0, 0, '0, check_extra, check_credit);
+  endtask
+
+  // RESETS
+  // A reset edge in the same picosecond as a rising clock edge would leave its order to the simulator.
+  function automatic bit on_edge();
+    real now;
+    now = $realtime;
+    return now - core_edge_time < 0.0005 || core_edge_time + core_high_ns + core_low_ns - now < 0.0005
+        || now - pclk_edge_time < 0.0005 || pclk_edge_time + PCLK_NS - now < 0.0005;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (on_edge()) begin
+      #0.001;
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    clear_of_edges();
+    core_assert_time = $realtime;
+    core_reset_active = 1'b1;
+    core_reset_edges = 0;
+    core_reset_pclk_edges = 0;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    clear_of_edges();
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_release_edges = 0;
+    core_release_pclk_edges = 0;
+    core_release_time = $realtime;
+    gap_left = 0;
+  endtask
+
+  task automatic apb_reset_pulse();
+    clear_of_edges();
+    apb_assert_time = $realtime;
+    apb_reset_active = 1'b1;
+    apb_reset_edges = 0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    clear_of_edges();
+    presetn = 1'b1;
+    apb_reset_active = 1'b0;
+    apb_release_edges = 0;
+    apb_release_time = $realtime;
+    staging_known = '0;
+  endtask
+
+  task automatic both_reset_pulse();
+    fork
+      core_reset_pulse();
+      apb_reset_pulse();
+    join
+  endtask
+
+  task automatic power_up();
+    key_valid = 1'b0;
+    key_data = '0;
+    key_tag = '0;
+    match_ready = 1'b1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(1.0 + rand_below(5000) / 1000.0);
+    fork
+      both_reset_pulse();
+      begin
+        repeat (2) @(posedge pclk);
+        repeat (2) @(posedge clk);
+        judging = 1'b1;
+      end
+    join
+    first_access();
+  endtask
+
+  // ID read in the first cycle after a reset, retried while the core may still be held.
+  task automatic first_access();
+    logic [31:0] rdata;
+    apb_status_t status;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1'b0, ADDR_ID, 32'h0, rdata, status);
+      tries++;
+    end while (status == APB_ERROR && apb_answer_time < core_release_time + APB_SETTLE * PCLK_NS && tries < 4);
+    if (status != APB_OK || rdata !== ID_VALUE) begin
+      fail($sformatf("first access after the reset: ID %h answered %s", rdata, status.name()));
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    load_case("workload");
+    load_tables();
+
+    // Lone key for the latency without traffic
+    measure = 1'b1;
+    traffic_add(0, 1, 1);
+    drain();
+    $display("lone lookup: first match %0d cycles after the key", first_latency_max);
+    if (first_latency_max != 21) begin
+      fail($sformatf("first beat of a lone lookup taken %0d edges after its key, expected 21", first_latency_max));
+    end
+
+    // Peak traffic
+    measured_keys = 0;
+    measured_lookups = 0;
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(1, key_count - 1, 1);
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+    drain();
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    if (measured_lookups != key_count - 1) begin
+      fail($sformatf("%0d lookups measured of %0d", measured_lookups, key_count - 1));
+    end
+    begin
+      real intake_rate;
+      real output_rate;
+      intake_rate = real'(key_edge_last - key_edge_first) / real'(measured_lookups - 1);
+      output_rate = real'(done_edge_last - done_edge_first) / real'(measured_lookups - 1);
+      $display("intake %0.3f and output %0.3f cycles per lookup over %0d lookups", intake_rate, output_rate,
+               measured_lookups);
+      $display("FIGURE cycles_per_lookup %0.3f", (intake_rate > output_rate) ? intake_rate : output_rate);
+      $display("FIGURE first_match_cycles %0d", first_latency_max);
+    end
+    check_counters(1'b1, 1'b1);
+    if (count_credit_read != 0) begin
+      fail($sformatf("credit stall counter reads %0d in conflict-free traffic", count_credit_read));
+    end
+  endtask
+
+  task automatic test_random();
+    load_case("random");
+    load_tables();
+    gap_mode = 1;
+    ready_mode = 1;
+    traffic_add(0, key_count, 1);
+    drain();
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(0, key_count, 1);
+    traffic_shuffle(key_count);
+    drain();
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic test_conflict();
+    load_case("conflict");
+    load_tables();
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    check_counters(1'b1, 1'b1);
+    if (count_extra_read != extra_taken) begin
+      fail($sformatf("extra cycle counter reads %0d, the model gives %0d", count_extra_read, extra_taken));
+    end
+    if (count_credit_read == 0) begin
+      fail("no credit stall counted while conflicts slow every slice");
+    end
+    $display("extra cycles %0d, credit stalls %0d", count_extra_read, count_credit_read);
+  endtask
+
+  task automatic test_backpressure();
+    load_case("backpressure");
+    load_tables();
+    gap_mode = 0;
+    traffic_add(0, key_count, 1);
+    fork
+      drain();
+      begin
+        while (traffic_busy()) begin
+          ready_mode = 1 + rand_below(3);
+          core_cycles(100 + rand_below(400));
+        end
+      end
+    join
+    ready_mode = 0;
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  task automatic test_tables();
+    logic [255:0] data;
+    apb_status_t status;
+    int target;
+    int addr;
+    longint worst;
+    load_case("tables");
+    load_tables();
+
+    // Read-back while the first phase runs
+    gap_mode = 1;
+    ready_mode = 1;
+    traffic_add(0, split, 2);
+    traffic_shuffle(0);
+    for (int e = 0; e < entry_count; e++) begin
+      if (!table_mem[e][16]) begin
+        data = table_mem[e][275:20];
+      end
+      target = table_mem[e][7:0];
+      if (target >= TARGET_ROOT && target < TARGET_BANK || target < TARGET_RECORD && table_mem[e][15:8] >= 36
+          || e % 4 == 0) begin
+        table_check(target, table_mem[e][15:8], data, 1'b1);
+      end
+    end
+    drain();
+
+    // Tree address bits 7:6 are ignored, and a root takes only its low W bits
+    for (int f = 0; f < 4; f++) begin
+      data = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+      addr = 36 + rand_below(28);
+      table_write(TARGET_TREE + f, addr + 64 * (1 + rand_below(3)), data);
+      table_check(TARGET_TREE + f, addr, data, 1'b1);
+      table_check(TARGET_TREE + f, addr + 64 * (1 + rand_below(3)), data, 1'b1);
+    end
+    for (int e = 0; e < entry_count; e++) begin
+      target = table_mem[e][7:0];
+      if (target >= TARGET_ROOT && target < TARGET_BANK && !table_mem[e][16]) begin
+        data = table_mem[e][275:20];
+        data[255:32] = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+        if (target >= TARGET_ROOT + 2) begin
+          data[31:16] = rand32();
+        end
+        table_write(target, table_mem[e][15:8], data);
+        table_check(target, table_mem[e][15:8], data, 1'b1);
+      end
+    end
+
+    // Versioned writes into a bank that the hot keys read in every cycle
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(split, key_count - split, 4);
+    worst = 0;
+    core_cycles(40);
+    for (int e = 0; e < event_count; e++) begin
+      target = event_mem[e][7:0];
+      addr = event_mem[e][15:8];
+      data = event_mem[e][275:20];
+      stage(target, data);
+      core_cycles(10 + rand_below(60));
+      if (traffic_next >= traffic_count - 200) begin
+        traffic_add(split, key_count - split, 2);
+      end
+      table_command(target, addr, 1'b1, 1'b1, status);
+      if (status != APB_OK) begin
+        fail($sformatf("versioned write %0d answered %s", e, status.name()));
+      end
+      if (apb_answer_cycle - apb_setup_cycle > worst) begin
+        worst = apb_answer_cycle - apb_setup_cycle;
+      end
+      table_check(target, addr, data, 1'b0);
+    end
+    traffic_count = traffic_next;
+    drain();
+    $display("versioned writes: %0d, slowest took %0d pclk cycles, final version %0d of %0d", event_count, worst,
+             version_floor, version_count - 1);
+    if (version_floor != version_count - 1) begin
+      fail("the last lookups did not see the last table version");
+    end
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] values [6];
+    apb_status_t status;
+    load_case("conflict");
+    load_tables();
+    ready_mode = 0;
+    traffic_add(0, key_count, 2);
+    traffic_shuffle(0);
+    fork
+      begin
+        gap_mode = 1;
+        while (traffic_next < traffic_count / 2) begin
+          core_cycles(1);
+        end
+        gap_mode = 0;
+        while (traffic_next < traffic_count * 3 / 4) begin
+          core_cycles(1);
+        end
+        gap_mode = 2;
+        drain();
+      end
+      begin
+        while (traffic_busy()) begin
+          core_cycles(200 + rand_below(300));
+          check_counters(1'b1, 1'b1);
+        end
+      end
+    join
+    check_counters(1'b1, 1'b1);
+    if (count_extra_read != extra_taken) begin
+      fail($sformatf("extra cycle counter reads %0d, the model gives %0d", count_extra_read, extra_taken));
+    end
+
+    // An APB reset alone keeps the counts
+    apb_reset_pulse();
+    repeat (3) @(posedge pclk);
+    check_counters(1'b1, 1'b1);
+
+    // A core reset clears them
+    core_reset_pulse();
+    first_access();
+    snapshot(values, status);
+    for (int i = 0; i < 6; i++) begin
+      if (status != APB_OK || values[i] != 0) begin
+        fail($sformatf("counter %0d reads %0d after a core reset (%s)", i, values[i], status.name()));
+      end
+    end
+  endtask
+
+  task automatic test_apb_errors();
+    logic [31:0] rdata;
+    logic [31:0] ctrl;
+    logic [11:0] addr;
+    apb_status_t status;
+    bit readable;
+    bit writable;
+    logic [31:0] roots [3];
+
+    // Registers that answer
+    for (int low = 0; low < 4; low++) begin
+      apb_check(ADDR_ID | 12'(low), '1, ID_VALUE);
+    end
+    apb_check(ADDR_CTRL, '1, 32'h0);
+    apb_check(ADDR_STATUS, '1, 32'h0);
+    apb_write_expect(ADDR_CTRL, 32'hFFFF_FFFF, APB_OK);
+    apb_check(ADDR_CTRL, '1, 32'h13F);
+    apb_write_expect(ADDR_CTRL, 32'hA5A5_A525, APB_OK);
+    apb_check(ADDR_CTRL, '1, 32'h125);
+    apb_write_expect(ADDR_CTRL | 12'h3, 32'h0000_001A, APB_OK);
+    apb_check(ADDR_CTRL, '1, 32'h01A);
+    ctrl = 32'h01A;
+    for (int w = 0; w < 8; w++) begin
+      apb_write_expect(ADDR_TBL_DATA + 12'(4 * w), 32'hA5A5_0000 | w, APB_OK);
+    end
+    for (int w = 0; w < 8; w++) begin
+      apb_check(ADDR_TBL_DATA + 12'(4 * w), '1, 32'hA5A5_0000 | w);
+    end
+
+    // Root flops that refused commands must leave alone
+    for (int k = 0; k < 3; k++) begin
+      roots[k] = rand32();
+      table_write(TARGET_ROOT, k, {224'h0, roots[k]});
+    end
+
+    // Every register and a sample of the rest, read and written
+    for (int word = 0; word < 1024; word++) begin
+      if (!(word < 80 || word >= 1000 || rand_below(16) == 0)) begin
+        continue;
+      end
+      addr = 12'(4 * word) | 12'(rand_below(4));
+      readable = word <= 2 || (word >= 32 && word <= 39) || (word >= 65 && word <= 70);
+      writable = word == 1 || word == 16 || (word >= 32 && word <= 39) || word == 64;
+      apb_access(1'b0, addr, 32'h0, rdata, status);
+      if (status != (readable ? APB_OK : APB_ERROR)) begin
+        fail($sformatf("read of %h answered %s", addr, status.name()));
+      end
+      if (word == 16) begin
+        apb_access(1'b1, addr, command(13, 0, 1'b1), rdata, status);
+        if (status != APB_ERROR) begin
+          fail("TBL_CMD to an unused target was not refused");
+        end
+      end else begin
+        apb_access(1'b1, addr, (word == 1) ? ctrl : rand32(), rdata, status);
+        if (status != (writable ? APB_OK : APB_ERROR)) begin
+          fail($sformatf("write to %h answered %s", addr, status.name()));
+        end
+      end
+    end
+    apb_check(ADDR_ID, '1, ID_VALUE);
+    apb_check(ADDR_CTRL, '1, ctrl);
+    apb_check(ADDR_STATUS, '1, 32'h0);
+
+    // Table commands that must be refused
+    staging_known = '0;
+    stage(TARGET_BANK, ~256'h0);
+    for (int t = 0; t < 64; t++) begin
+      if (t == 13 || t == 14 || t == 15 || t >= 48) begin
+        apb_access(1'b1, ADDR_TBL_CMD, command(t, rand_below(256), rand_below(2)), rdata, status);
+        if (status != APB_ERROR) begin
+          fail($sformatf("table command to unused target %0d answered %s", t, status.name()));
+        end
+      end
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int a = 3; a < 256; a += (a < 8) ? 1 : 37) begin
+        apb_access(1'b1, ADDR_TBL_CMD, command(TARGET_ROOT + f, a, rand_below(2)), rdata, status);
+        if (status != APB_ERROR) begin
+          fail($sformatf("table command to root %0d address %0d answered %s", f, a, status.name()));
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      table_check(TARGET_ROOT, k, {224'h0, roots[k]}, 1'b0);
+    end
+
+    // Every access while the core is in reset is refused
+    for (int trial = 0; trial < 2; trial++) begin
+      fork
+        core_reset_pulse();
+        begin
+          @(posedge pclk);
+          apb_access(trial == 1, trial ? ADDR_CTRL : ADDR_ID, 32'h0, rdata, status);
+          if (status != APB_ERROR) begin
+            fail($sformatf("%s while the core is in reset answered %s", trial ? "CTRL write" : "ID read",
+                           status.name()));
+          end
+        end
+      join
+      repeat (APB_SETTLE + 1) @(posedge pclk);
+    end
+    apb_check(ADDR_CTRL, '1, ctrl);
+    apb_check(ADDR_ID, '1, ID_VALUE);
+
+    // A snapshot pending at a core reset is dropped and refused
+    fork
+      begin
+        apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #(0.3);
+        core_reset_pulse();
+      end
+    join
+    if (status != APB_ERROR && apb_answer_time > core_assert_time) begin
+      fail($sformatf("snapshot pending at a core reset answered %s", status.name()));
+    end
+    repeat (APB_SETTLE + 1) @(posedge pclk);
+    apb_write_expect(ADDR_CTRL, 32'h0, APB_OK);
+  endtask
+
+  // SCRATCH WORDS
+  // Words that no lookup reads take the commands that a reset cuts, so the lookups stay checkable.
+  logic [7:0]   scratch_target [8];
+  logic [7:0]   scratch_addr [8];
+  logic [255:0] scratch_value [8];
+  int           scratch_used;
+  int           sweep_index;
+
+  function automatic int scratch_index(input int target, input int addr);
+    for (int i = 0; i < scratch_used; i++) begin
+      if (scratch_target[i] == target && scratch_addr[i] == addr) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int table_entry(input int target, input int addr);
+    for (int e = 0; e < entry_count; e++) begin
+      if (table_mem[e][7:0] == target && table_mem[e][15:8] == addr && !table_mem[e][16]) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic find_scratch();
+    int target;
+    int addr;
+    int e;
+    scratch_used = 0;
+    for (int v = 0; v < event_count && scratch_used < 8; v++) begin
+      target = event_mem[v][7:0];
+      addr = event_mem[v][15:8];
+      if (scratch_index(target, addr) < 0) begin
+        e = table_entry(target, addr);
+        if (e < 0) begin
+          fail($sformatf("scratch word %0d/%0d is not in the tables", target, addr));
+        end
+        scratch_target[scratch_used] = target;
+        scratch_addr[scratch_used] = addr;
+        scratch_value[scratch_used] = (e < 0) ? '0 : table_mem[e][275:20] & target_mask(target);
+        scratch_used++;
+      end
+    end
+  endtask
+
+  // One reset, timed against a table command or a snapshot.
+  task automatic reset_trial(input int which, input int offset_ps, input bit snap);
+    int target;
+    int addr;
+    int slot;
+    logic [255:0] old_value;
+    logic [255:0] new_value;
+    logic [255:0] data;
+    logic [31:0] rdata;
+    apb_status_t status;
+    apb_status_t read_status;
+    real reset_time;
+    real answer_time;
+    int tries;
+    bit core_hit;
+    bit apb_hit;
+
+    core_hit = which != 1;
+    apb_hit = which != 0;
+    target = event_mem[sweep_index % event_count][7:0];
+    addr = event_mem[sweep_index % event_count][15:8];
+    new_value = event_mem[sweep_index % event_count][275:20] & target_mask(target);
+    slot = scratch_index(target, addr);
+    old_value = scratch_value[slot];
+    if (!snap) begin
+      stage(target, new_value);
+    end
+
+    // Command and reset side by side
+    apb_hold_in_reset = 1'b1;
+    fork
+      begin
+        if (snap) begin
+          apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
+        end else begin
+          table_command(target, addr, 1'b1, 1'b0, status);
+        end
+        answer_time = apb_answer_time;
+      end
+      begin
+        @(negedge pclk);
+        #(offset_ps / 1000.0);
+        reset_time = $realtime;
+        case (which)
+          0: core_reset_pulse();
+          1: apb_reset_pulse();
+          default: both_reset_pulse();
+        endcase
+      end
+    join
+    apb_hold_in_reset = 1'b0;
+
+    // Answer of the cut access
+    if (answer_time < reset_time) begin
+      if (status != APB_OK) begin
+        fail($sformatf("access answered %s before the reset", status.name()));
+      end
+    end else if (apb_hit) begin
+      if (status != APB_ABORTED) begin
+        fail($sformatf("access pending at an APB reset answered %s", status.name()));
+      end
+    end else if (status == APB_OK && answer_time > reset_time + PCLK_NS) begin
+      fail($sformatf("%s pending at a core reset was answered without an error", snap ? "snapshot" : "command"));
+    end else if (answer_time > reset_time + 3.0 * PCLK_NS + 0.001) begin
+      fail($sformatf("%s pending at a core reset was answered %0.1f ns after it", snap ? "snapshot" : "command",
+                     answer_time - reset_time));
+    end
+
+    // New access in the first cycle after the reset
+    first_access();
+    tries = 0;
+    do begin
+      table_read(target, addr, 1'b0, data, read_status);
+      tries++;
+    end while (read_status == APB_ERROR && core_hit && apb_answer_time < core_release_time + APB_SETTLE * PCLK_NS
+               && tries < 4);
+    if (read_status != APB_OK) begin
+      fail($sformatf("read-back after the reset answered %s", read_status.name()));
+      return;
+    end
+    data &= target_mask(target);
+    if (snap) begin
+      if (data !== old_value) begin
+        fail($sformatf("word %0d/%0d changed across a snapshot and reset: %h, expected %h", target, addr, data,
+                       old_value));
+      end
+    end else if (status == APB_OK && answer_time < reset_time) begin
+      if (data !== new_value) begin
+        fail($sformatf("word %0d/%0d written before the reset reads %h, expected %h", target, addr, data,
+                       new_value));
+      end
+    end else if (data !== old_value && data !== new_value) begin
+      fail($sformatf("word %0d/%0d cut by the reset reads %h, expected %h or %h", target, addr, data, old_value,
+                     new_value));
+    end
+    scratch_value[slot] = data;
+  endtask
+
+  task automatic test_resets(input int which);
+    apb_status_t status;
+    int duration_ps;
+    int step_ps;
+    int trials;
+    int bank;
+    real start;
+
+    load_case("reset");
+    load_tables();
+    find_scratch();
+
+    // Length of an undisturbed bank command, which bounds the sweep
+    bank = scratch_used - 1;
+    stage(scratch_target[bank], scratch_value[bank]);
+    @(negedge pclk);
+    start = $realtime;
+    table_command(scratch_target[bank], scratch_addr[bank], 1'b1, 1'b0, status);
+    duration_ps = int'(($realtime - start) * 1000.0) + 2000;
+    $display("undisturbed bank command: %0.1f ns", $realtime - start);
+
+    // Traffic through every trial
+    gap_mode = 1;
+    ready_mode = 1;
+    traffic_add(0, key_count, 4);
+    traffic_shuffle(0);
+
+    // A reset in each core cycle while the command is in the core domain, elsewhere three per pclk period
+    trials = 0;
+    for (int offset = 0; offset < duration_ps; offset += step_ps) begin
+      step_ps = (offset >= 10000 && offset < 45000) ? int'(core_ns * 1000.0) : int'(PCLK_NS * 1000.0) / 3;
+      reset_trial(which, offset + rand_below(step_ps), 1'b0);
+      sweep_index++;
+      trials++;
+      if (traffic_next > traffic_count - 100) begin
+        traffic_add(0, key_count, 1);
+      end
+    end
+
+    // Snapshots cut by the reset
+    for (int i = 0; i < 6; i++) begin
+      reset_trial(which, rand_below(40000), 1'b1);
+      trials++;
+    end
+    $display("%0d reset trials", trials);
+
+    // The loaded tables outlive every reset
+    traffic_count = traffic_next;
+    drain();
+    for (int s = 0; s < scratch_used; s++) begin
+      table_check(scratch_target[s], scratch_addr[s], scratch_value[s], 1'b0);
+    end
+    for (int e = 0; e < entry_count; e += 7) begin
+      if (!table_mem[e][16] && scratch_index(table_mem[e][7:0], table_mem[e][15:8]) < 0) begin
+        table_check(table_mem[e][7:0], table_mem[e][15:8], table_mem[e][275:20], 1'b0);
+      end
+    end
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    check_counters(1'b0, 1'b1);
+
+    // CTRL is cleared by the APB reset alone
+    if (which != 0) begin
+      apb_write_expect(ADDR_CTRL, 32'h0000_002A, APB_OK);
+      apb_reset_pulse();
+      first_access();
+      apb_check(ADDR_CTRL, '1, 32'h0);
+    end
+  endtask
+
+  // BIST runs once after each core reset, with a waiting key that must not be taken.
+  task automatic test_bist(input bit inject);
+    logic [8:0] ctrl [6];
+    int runs;
+    int macro;
+    int unit_bit;
+    int waited;
+    bit expect_fail;
+    real fall_time;
+    logic [31:0] root;
+    apb_status_t status;
+    if (!inject) begin
+      ctrl[0] = {3'b000, 6'(rand_below(41))};
+      ctrl[1] = {3'b100, 6'(41 + rand_below(23))};
+      runs = 2;
+    end else begin
+      ctrl[0] = {3'b100, 6'(rand_below(4))};
+      ctrl[1] = {3'b100, 6'(4 + rand_below(5))};
+      for (int s = 0; s < 4; s++) begin
+        ctrl[2 + s] = {3'b100, 6'(9 + 8 * s + rand_below(8))};
+      end
+      runs = 6;
+    end
+    for (int r = 0; r < runs; r++) begin
+      macro = ctrl[r][5:0];
+      expect_fail = ctrl[r][8] && macro < 41;
+      unit_bit = (macro < 9) ? macro : 9 + (macro - 9) / 8;
+      core_reset_pulse();
+      core_cycles(2);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b mbist_fail %b after a core reset", mbist_done, mbist_fail));
+      end
+      first_access();
+      apb_check(ADDR_STATUS, '1, 32'h0);
+      apb_write_expect(ADDR_CTRL, {23'h0, ctrl[r]}, APB_OK);
+      apb_check(ADDR_CTRL, '1, {23'h0, ctrl[r]});
+      @(negedge clk);
+      mbist_en = 1'b1;
+      core_cycles(4);
+      key_force = 1'b1;
+      waited = 4;
+      root = rand32();
+      fork
+        begin
+          // A table command waits for mbist_en to fall
+          if (r == 0) begin
+            table_write(TARGET_ROOT, 0, {224'h0, root});
+            if (apb_answer_time < fall_time) begin
+              fail("table command completed while mbist_en was high");
+            end
+          end
+        end
+        begin
+          fall_time = 1.0e12;
+          while (mbist_done !== 1'b1) begin
+            @(posedge clk);
+            waited++;
+            if (!expect_fail && mbist_fail !== 1'b0) begin
+              fail("mbist_fail rose with no fault injected");
+              break;
+            end
+            if (waited > 3003) begin
+              fail("mbist_done did not rise within 3,000 cycles");
+              finish_run();
+            end
+          end
+          $display("BIST with CTRL %h: done after %0d cycles", ctrl[r], waited);
+          core_cycles(8);
+          if (mbist_fail !== expect_fail) begin
+            fail($sformatf("mbist_fail %b with CTRL %h", mbist_fail, ctrl[r]));
+          end
+          key_force = 1'b0;
+          core_cycles(4);
+          fall_time = $realtime;
+          mbist_en = 1'b0;
+        end
+      join
+      repeat (4) @(posedge pclk);
+      apb_check(ADDR_STATUS, '1, expect_fail ? (32'h3 | (32'h1 << (2 + unit_bit))) : 32'h1);
+      if (r == 0) begin
+        table_check(TARGET_ROOT, 0, {224'h0, root}, 1'b0);
+      end
+      core_cycles(8);
+      if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) begin
+        fail("BIST result did not hold after mbist_en fell");
+      end
+    end
+  endtask
+
+  // RUNS
+  // Each run has its own process, which keeps every compiled function small.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_conflict
+    wait (test_started);
+    if (test_name == "conflict") begin
+      test_conflict();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_tables
+    wait (test_started);
+    if (test_name == "tables") begin
+      test_tables();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_counters
+    wait (test_started);
+    if (test_name == "counters") begin
+      test_counters();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_apb_errors
+    wait (test_started);
+    if (test_name == "apb_errors") begin
+      test_apb_errors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_resets(0);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_apb_reset
+    wait (test_started);
+    if (test_name == "apb_reset") begin
+      test_resets(1);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_both_resets
+    wait (test_started);
+    if (test_name == "both_resets") begin
+      test_resets(2);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_bist
+    wait (test_started);
+    if (test_name == "bist") begin
+      test_bist(1'b0);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_bist_inject
+    wait (test_started);
+    if (test_name == "bist_inject") begin
+      test_bist(1'b1);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : unknown_run
+    wait (test_started);
+    #1;
+    if (!test_finished && test_name != "workload" && test_name != "random" && test_name != "conflict"
+        && test_name != "backpressure" && test_name != "tables" && test_name != "counters"
+        && test_name != "apb_errors" && test_name != "core_reset" && test_name != "apb_reset"
+        && test_name != "both_resets" && test_name != "bist" && test_name != "bist_inject") begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+  end
+
+  // MAIN
+  initial begin : main
+    int period_ps;
+    cycle = 0;
+    apb_cycle = 0;
+    ring_read = 0;
+    ring_write = 0;
+    traffic_count = 0;
+    traffic_next = 0;
+    traffic_tag = 0;
+    gap_mode = 0;
+    gap_left = 0;
+    ready_mode = 0;
+    ready_left = 0;
+    version_floor = 0;
+    version_started = 0;
+    version_done = 0;
+    measure = 1'b0;
+    first_latency_max = 0;
+    measured_lookups = 0;
+    key_taken = 1'b0;
+    key_force = 1'b0;
+    key_forced = 1'b0;
+    mbist_edges = 0;
+    ready_before = 1'b0;
+    ready_since_release = 1'b1;
+    idle_edges = 0;
+    command_worst = 0;
+    held_valid = 1'b0;
+    staging_known = '0;
+    apb_assert_time = -1.0;
+    apb_release_time = -1.0;
+    core_assert_time = -1.0;
+    core_release_time = -1.0;
+    apb_hold_in_reset = 1'b0;
+    core_reset_active = 1'b0;
+    apb_reset_active = 1'b0;
+    core_reset_edges = 0;
+    apb_reset_edges = 0;
+    core_release_edges = 100;
+    apb_release_edges = 100;
+    core_reset_pclk_edges = 0;
+    core_release_pclk_edges = 100;
+    versioned_pending = 1'b0;
+    ready_low_seen = 1'b0;
+    mbist_seen = 1'b0;
+    slowest_slice = 0;
+    stalls_unsure = 0;
+    extra_taken = 0;
+    extra_done = 0;
+    lookups_done = 0;
+    sweep_index = 0;
+    scratch_used = 0;
+    for (int i = 0; i < 6; i++) begin
+      count[i] = 0;
+    end
+
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_ns)) begin
+      core_ns = 0.833;
+    end
+    core_edge_time = -10.0;
+    pclk_edge_time = -10.0;
+    prng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h1000_0001;
+    for (int i = 0; i < test_name.len(); i++) begin
+      prng_state = prng_state * 31 + test_name[i];
+    end
+    if (prng_state == 0) begin
+      prng_state = 1;
+    end
+    period_ps = int'(core_ns * 1000.0);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    pclk_high_ns = PCLK_NS / 2.0;
+    $display("test %s seed %0d clk %0.3f ns pclk %0.1f ns", test_name, seed, core_ns, PCLK_NS);
+    config_done = 1'b1;
+
+    if (test_name == "both_resets") begin
+      random_start();
+    end
+    power_up();
+    test_started = 1'b1;
+    wait (test_finished);
+    drain();
+    $display("%0d lookups checked, %0d core cycles, slowest table command or snapshot %0d pclk cycles", lookups_done,
+             cycle, command_worst);
+    finish_run();
+  end
+
+  // Inputs wander before the first reset, so that both resets start from an arbitrary state.
+  task automatic random_start();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    repeat (200) begin
+      #(0.7 + rand_below(2000) / 1000.0);
+      key_valid = rand32();
+      key_data = rand_key();
+      key_tag = rand32();
+      match_ready = rand32();
+      apb_sel = rand32();
+      apb_enable = rand32();
+      apb_write = rand32();
+      apb_addr = rand32();
+      apb_wdata = rand32();
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin : watchdog
+    real limit_ns;
+    limit_ns = 4.0e6;
+    if ($value$plusargs("limit_ns=%f", limit_ns)) begin
+    end
+    #(limit_ns);
+    $display("ERROR watchdog: %0.0f ns without an end", limit_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
