@@ -1,0 +1,650 @@
+=========================
+Malinau-PCL specification
+=========================
+
+Malinau-PCL classifies the five-tuple key of a packet against 2,048 rules and returns every rule that matches, lowest rule number first. It is the header classifier of one 400G port of the network security processor, built in ASAP7 for a 1.2 GHz core clock. The parser hands it a 104-bit key and a 16-bit tag on a valid/ready link, and the action engine takes the matches on a second valid/ready link. APB on its own clock loads the tables and reads the counters.
+
+The classifier works on bit vectors. Each field value falls into an interval between sorted boundaries, and each interval carries the vector of rules whose range covers it. A key matches the rules whose bits are set in all five vectors. We cut each vector into chunks of 64 rules and store only the chunks that the interval needs, with an 8-bit summary of which chunk positions are present.
+
+The block has two levels. The top, ``malinau_pcl``, searches the four range fields in boundary trees, indexes the protocol field directly, reads one interval record per field and sends the surviving chunk positions to four rule slices. Each slice, ``pcl_slice``, holds 512 rules in eight chunk banks. It reads the chunks, aligns them through a crossbar, ANDs them and encodes the hits. The top merges the four hit streams into one stream in rule order.
+
+
+Levels and sizing
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Cell estimate
+     - Cell ceiling
+   * - top
+     - ``malinau_pcl``
+     - 1
+     - 4 tree, 5 record
+     - 16,000
+     - 32,000
+   * - slice
+     - ``pcl_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 8 banks
+     - 25,000
+     - 50,000
+
+The slice is hardened once and placed four times. The top instantiates its RTL with no parameter override. Placed cells total about 116,000, of which 41,000 are unique. The ceiling in each level's limits is twice the estimate, because synthesis settings alone move the count by half. The estimates stay the planned size, and we track the synthesised and placed counts against them.
+
+The sizing parameter is ``LANES`` in ``pcl_pkg``, the number of chunk positions that one slice pass fetches and ANDs. The statement of work accepts 2 to 3 and we plan 3. It is fixed after the first synthesis, at the setting that brings the total nearest 116,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Operand registers
+     - AND tree bits
+     - Passes for three positions
+     - Cycles per lookup, peak workload
+   * - 3
+     - 15 x 64 bits
+     - 192
+     - 1
+     - 2
+   * - 2
+     - 10 x 64 bits
+     - 128
+     - 2
+     - 4
+
+At ``LANES = 2`` the peak workload's three positions need two passes of at least two cycles each, and the rate target is missed. The target is not relaxed. At that setting it stays on the pending list as a miss.
+
+
+Lookup pipeline
+===============
+
+Keys are taken only in the even cycle of a two-cycle slot. Edges are counted from the key's handshake at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - intake
+     - key and tag registered, tag into the tag FIFO
+   * - 1
+     - field search
+     - root compare, level-one address
+   * - 2
+     - field search
+     - tree macro reads level one
+   * - 3
+     - field search
+     - level-one word registered
+   * - 4
+     - field search
+     - seven compares, level-two address
+   * - 5
+     - field search
+     - tree macro reads level two
+   * - 6
+     - field search
+     - level-two word registered
+   * - 7
+     - field search
+     - interval number registered, protocol byte aligned
+   * - 8
+     - record read
+     - five record macros read
+   * - 9
+     - record read
+     - records registered at the centre of the spine
+   * - 10
+     - slice input
+     - summaries ANDed, surviving positions and pointers registered in each slice
+   * - 11
+     - address generation
+     - chunk addresses for the first ``LANES`` positions
+   * - 12
+     - bank scheduler
+     - first read of each bank to slot 0, second to slot 1
+   * - 13, 14
+     - banks
+     - slot 0 and slot 1 reads
+   * - 14, 15
+     - banks
+     - read data registered beside each bank
+   * - 15, 16
+     - crossbar
+     - chunks into the ``5 x LANES`` operand registers
+   * - 17
+     - AND tree
+     - ``64 x LANES`` hit bits registered
+   * - 18
+     - multi-hit encoder
+     - lowest hit into the slice's hit FIFO
+   * - 19
+     - merge
+     - slice heads registered in the top
+   * - 20
+     - merge
+     - match beat registered at the output
+   * - 21
+     - match stream
+     - first match taken by the action engine
+
+Because keys arrive in even cycles, each tree macro reads level one in even cycles and level two in odd ones, and each record macro reads in even cycles only. A stage holds about ten to twelve gate levels at the slow corner plus its wire. Every macro output goes straight into a register beside the macro.
+
+The first match is taken at edge 21, one cycle inside the specification's bound of 22. The bound is set by the action engine, and an added stage cannot absorb a long wire. The record fan-out to four slices (edges 9 to 10) and the merge across the spine (edges 18 to 20) therefore get no added stage, and the floorplan keeps both short. A third read in a bank, or more than ``LANES`` positions, adds cycles in the slice only.
+
+
+Rate
+----
+
+The core clock follows from the line. 595 Mpps of minimum frames at two cycles per lookup needs 1.19 GHz, and we run at 1.2 GHz (0.833 ns).
+
+On a steady stream of lookups the cycles per lookup are the largest of these figures:
+
+- two, for the key slot
+- the time of the slowest slice, which is the sum over its passes of the larger of two and the number of reads in the pass's busiest bank
+- the number of beats that the lookup gives, since the match stream carries one rule a cycle
+
+A slice with ``p`` surviving positions makes ``ceil(p / LANES)`` passes and reads five chunks per position, one per field. A slice without surviving positions makes no pass.
+
+At ``LANES = 3`` the rate is therefore one lookup per two cycles while at most three positions survive in each slice, no bank serves more than two reads of a pass, and the lookup gives at most two beats. Each further read in a bank costs a cycle, and so does each further beat. The peak workload stays inside these rules. It has three dense positions in every slice and no bank read more than twice, and its chunks AND to at most two beats per lookup.
+
+
+Credit loop
+-----------
+
+The intake holds eight credits for each slice and takes a key only when each slice has one. The loop below answers finding R2 of the Malinau-PCL design review. A credit is spent at edge 0. The entry reaches the slice at edge 10 and is freed at edge 11, when address generation takes it. The slice returns the credit as a ``dsp_credit`` pulse, which the top counts at edge 12. The ``key_ready`` register sees it at edge 13 and the credit can be spent again at edge 14, the next even slot.
+
+A credit is therefore out for 14 cycles, which is seven slots, and full rate needs seven credits. Five credits would allow five keys per 14 cycles (2.8 cycles per lookup). We provide eight, one more than needed. The spare lets a slice fall up to two cycles behind the intake, for example after one third read in a bank, before the intake loses a slot. The dispatch FIFO has one entry per credit and cannot overflow.
+
+
+Memories and table formats
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Level
+     - Size (um)
+     - Reads per lookup
+   * - boundary tree, one per range field
+     - ``fakeram7_64x256``
+     - 4
+     - top
+     - 33.25 x 46.8
+     - 2
+   * - interval record, one per field
+     - ``fakeram_256x128``
+     - 5
+     - top
+     - 16.72 x 84.0
+     - 1
+   * - rule chunk bank
+     - ``fakeram_256x64``
+     - 8 per slice, 32 in all
+     - slice
+     - 16.72 x 42.0
+     - up to 2 at full rate
+
+Each macro is single-port, and a table access takes a cycle in which that macro is not read. Each macro sits behind the wrapper ``pcl_sram``, which holds its BIST multiplexer and read compare. We use one model of our own for all three, in which a write replaces the word, because the kit ships no model for ``fakeram7_64x256`` and its other models OR their writes. A read in a write cycle gives undefined data and is never used. The sizes come from the kit's abstract views and are estimates.
+
+Boundary trees
+--------------
+
+A range field has up to 255 sorted boundaries ``S[0]`` to ``S[254]``. The interval of a key value is the number of boundaries that are at most the value, 0 to 255. Unused boundaries hold the field's maximum value. The maximum value then always falls in interval 255, and the intervals between the last real boundary and 255 repeat the last record.
+
+The search runs in three levels:
+
+- the root is three boundaries in flops, ``S[63]``, ``S[127]`` and ``S[191]``, and ``r`` is the count of them at most the key
+- tree word ``r`` (0 to 3) is a level-one node with ``S[64r + 8k + 7]`` for k = 0 to 6, and ``a`` is the count at most the key
+- tree word ``4 + 8r + a`` (4 to 35) is a level-two node with ``S[64r + 8a + k]`` for k = 0 to 6, and ``b`` is the count at most the key
+
+The interval is ``64r + 8a + b``. A tree word holds boundary k at bits ``[kW +: W]``, where W is the field width (32 for the addresses, 16 for the ports). The bits above ``7W`` and words 36 to 63 are stored and read back but not used by lookups. The protocol field needs no search, and its byte addresses its record macro directly.
+
+Records and chunks
+------------------
+
+A record word holds 32 bits for each slice, slice s at bits ``[32s +: 32]``:
+
+- ``summary[7:0]``, in which bit c is set when chunk position c (rules 64c to 64c + 63 of the slice) holds a rule that this interval matches
+- ``pointer[18:8]``, the chunk address of the interval's first chunk
+- 13 spare bits, stored and ignored
+
+The chunks of the set summary bits are stored in position order from the pointer. The chunk for position c of field f is at chunk address ``pointer_f + popcount(summary_f & ((1 << c) - 1))``, modulo 2,048. The low three bits of a chunk address select the bank and the upper eight the word. Consecutive chunks of one interval therefore lie in consecutive banks. A slice stores 2,048 chunks, shared by its five fields. Bit j of a chunk is set when rule 64c + j of the slice matches that interval of the field. A set summary bit may point at an all-zero chunk, and the lookup is still correct.
+
+A slice ANDs the five summaries to find the surviving positions. For each surviving position it ANDs the five chunks, and every set bit is a matching rule ``512s + 64c + j``.
+
+
+Flow control
+============
+
+Intake and dispatch
+-------------------
+
+The intake takes a key in an even cycle when it holds a credit for each slice, the tag FIFO has room, no table command is waiting for that slot, the core is out of reset and BIST is not enabled. ``key_ready`` is a register computed one cycle ahead from these conditions. No path runs from ``match_ready`` to ``key_ready``.
+
+Dispatch sends every lookup to all four slices, with or without survivors, as positions, summaries and pointers. The top pipeline from the intake to dispatch never stalls. Each entry in it already holds a credit of each slice that it goes to and always finds room in the slice's dispatch FIFO.
+
+Inside a slice, address generation picks the lowest ``LANES`` surviving positions, and positions beyond ``LANES`` take further passes. The scheduler gives each bank one read per cycle. The crossbar selects, for each operand register, the bank and slot of its chunk, and carries 512 bits a cycle. Lanes that a pass does not use are masked in the AND tree. The encoder emits one rule a cycle, lowest first, with ``hit_last`` on the last hit of the lookup, and a lookup without a hit in the slice gives one entry with ``hit_any = 0``.
+
+Merge and back-pressure
+-----------------------
+
+The merge reads the four hit FIFO heads each cycle in slice order. It gives the hits of slice 0 first and slice 3 last, drops the no-hit entries of a lookup in one cycle, and pairs the beats with the tag at the head of the tag FIFO. A lookup without a hit in any slice gives one beat with ``match_hit = 0``.
+
+Back-pressure passes from the action engine to the parser in steps:
+
+- with ``match_ready`` low the output register holds its beat and the merge stops
+- the merge's head buffers fill and the top lowers ``hit_ready``
+- a full hit FIFO stops the slice from its encoder back to its scheduler, and no pass is dropped or repeated
+- the slice frees no dispatch entry and returns no credit
+- the intake stops when any slice is out of credits or the tag FIFO is full
+
+No beat is lost, duplicated or reordered on the way, and the top pipeline ahead of dispatch keeps running on its credits.
+
+Buffer sizes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 10 55
+
+   * - Buffer
+     - Where
+     - Entries
+     - Derivation
+   * - dispatch FIFO
+     - each slice
+     - 8
+     - one per credit
+   * - tag FIFO
+     - top intake
+     - 16
+     - a two-beat lookup frees its tag at edge 22, the intake sees it at 23 and takes the next key at 24, so a tag is held 12 slots at full rate and 4 entries are spare
+   * - hit FIFO
+     - each slice
+     - 4
+     - twice the two entries that one entry a cycle needs between a registered ``hit_valid`` and a registered ``hit_ready``
+   * - head buffer
+     - top merge, per slice
+     - 2
+     - ``hit_ready`` is a register, so one entry can arrive in the cycle after it falls
+
+
+Table access
+============
+
+The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, and only the toggle passes through synchronisers. The answer and the read data return the same way.
+
+In the core the intake gives the command the next key slot. It skips the key, and the access travels down the lookup pipeline in that slot as a marked entry. A bank access also needs a credit of its slice, and takes it ahead of any key. Each macro is accessed when the entry reaches the stage that reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Accessed at
+   * - root flops
+     - edge 1, the root compare
+   * - tree words 0 to 3 (level one)
+     - edge 2, the level-one read
+   * - tree words 4 to 63 (level two and unused)
+     - edge 5, the level-two read
+   * - record macro
+     - edge 8, the record read
+   * - bank
+     - the slice's scheduler, one cycle in place of a pass, in dispatch order
+
+A tree word is written at the stage that reads its level. The key taken one slot before the entry reads level two at edge 3, counted from the entry, so a level-two word written at edge 2 would give that key an old level-one word and a new level-two word. Written at edge 5 it gives that key both old words and the next key both new ones.
+
+Because every access takes a slot of its own, it never waits on a free macro cycle and it is ordered against the lookups. This answers finding R6 of the Malinau-PCL design review, where a write waited for a free cycle in a bank that traffic kept busy. Keys taken before it see the old word and keys taken after it see the new one. A read returns the word that a key in its slot would read. A top-macro or root access never waits on traffic. A bank access waits behind the entries ahead of it in its slice's dispatch FIFO and for a credit. It is bounded by the passes ahead of it, and it waits for the action engine while ``match_ready`` holds the slice. The bounds are given in the Malinau-PCL interface, section Requests that meet.
+
+Each access is ordered on its own. A rule change that spans several words is seen word by word. The rule compiler therefore orders the writes of an update, or traffic is held while it loads.
+
+A command withdrawn by an APB reset may already be on its way down the pipeline. The datapath completes such an entry, gives no acknowledge for it, and takes the next command only after that entry is done. A later command thus cannot take an earlier entry's acknowledge. A core reset clears the pipeline and leaves no such entry.
+
+
+Counters
+========
+
+Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, intake stalls and credit stalls. They are 32 bits wide, wrap, and are cleared by the core reset. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 166 APB cycles.
+
+A write to ``SNAP`` crosses to ``clk`` by the handshake and copies all six counters into a snapshot at one core edge. The snapshot is held until the next ``SNAP``, and APB reads it from ``pclk`` while it stands still. Because all six are copied at the same edge, the events of a cycle are either in every counter or in none.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` and ``bist``
+     - ``shift``
+     - Domain
+   * - core
+     - ``clk``
+     - 0.833 ns
+     - 10 ns
+     - all logic but APB, both levels
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave, its registers and the staging registers
+
+The two clocks are asynchronous in every mode. In scan shift the tester drives both at 100 MHz. The slice has ``clk`` only.
+
+Both clocks enter on the south edge at the channel between ``u_slice2`` and ``u_slice3`` and reach the spine through that channel. The core tree drives the top's registers, its nine macros and the four slices' clock pins, which sit at the slice corners nearest the die centre. The four insertion points are therefore close together.
+
+Clock gates (``pcl_clock_gate``) cover register groups of 16 bits or more that load on a shared, mostly idle enable, such as the staging registers, the root flops, the dispatch FIFO entries and the snapshot. Their test enable is ``scan_en``.
+
+Every crossing between the two domains is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Method
+   * - table command and staged data
+     - ``pclk`` to ``clk``
+     - toggle through ``pcl_sync``, data held
+   * - table acknowledge and read data
+     - ``clk`` to ``pclk``
+     - toggle through ``pcl_sync``, data held
+   * - snapshot request, acknowledge and values
+     - both
+     - toggles through ``pcl_sync``, values held
+   * - BIST status and self-test selection
+     - both
+     - ``pcl_sync`` on each bit, static while BIST runs
+   * - ``mbist_en`` pin
+     - into ``clk``
+     - ``pcl_sync``
+   * - resets
+     - into both
+     - ``pcl_reset_sync``
+
+Every control bit that crosses passes two synchroniser stages, and multi-bit data cross only while held and qualified by a synchronised toggle. The data paths of a crossing are bounded by one core period and settle before the toggle is seen.
+
+
+Resets
+======
+
+Each reset (``rst_n`` for the core, ``presetn`` for APB) is an asynchronous input that enters a two-stage synchroniser in each domain that it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronised to ``clk``, resets
+     - Synchronised to ``pclk``, resets
+   * - ``rst_n``
+     - all core logic, the four slices and the ``clk`` ends of the crossings
+     - the ``pclk`` ends of the crossings, and marks the core as in reset for APB
+   * - ``presetn``
+     - the ``clk`` ends of the crossings
+     - the APB slave, its registers and the ``pclk`` ends of the crossings
+
+Assertion is asynchronous and release takes two edges of the receiving clock. All other flops use the synchronised reset synchronously, because ASAP7's scan flops have no reset pin, and only flops that need a reset get one. The tables (macros and root flops), the staging registers and the snapshot have none. In ``test_mode`` the synchronised resets are held inactive, so that scan shift does not reset the logic it passes through.
+
+Both ends of each crossing are reset by either reset. Without that, ``rst_n`` alone after a completed write would reset the core's toggle copy while the APB request stayed at 1, and the core would see an edge at release and write the word again from half-updated staging registers.
+
+Minimum length
+--------------
+
+Each reset must be held for at least 30 ns, three ``pclk`` periods, with both clocks running. Assertion clears every synchroniser of that reset at once, in both domains. The length then covers the slower clock:
+
+- two ``pclk`` periods for the two stages of the ``pclk`` synchroniser
+- one more ``pclk`` edge for the synchronous flops of that domain
+
+Each domain's logic is thus reset at a clock edge while the input is still low, and no part of the reset rests on the release path. The core domain sees 36 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
+
+One domain alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Part
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - key link
+     - ``key_ready`` low, lookups in flight dropped
+     - unchanged
+   * - match stream
+     - ``match_valid`` low, beats not yet taken dropped
+     - unchanged
+   * - tables
+     - kept
+     - kept
+   * - counters
+     - cleared
+     - keep counting
+   * - BIST result
+     - cleared, BIST runs again if ``mbist_en`` is high at release
+     - unchanged
+   * - APB registers
+     - kept
+     - ``CTRL`` cleared, staging undefined
+   * - pending ``TBL_CMD`` or ``SNAP``
+     - dropped and answered with ``apb_slverr``
+     - dropped, no answer
+   * - APB accesses
+     - answered with ``apb_slverr`` until the core leaves reset
+     - held by ``apb_ready`` low until APB leaves reset
+
+A dropped write may or may not have reached its table, but none is repeated after the reset. The exact port behaviour around each reset is given in the Malinau-PCL interface, section Resets.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 0.833 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 0.833 ns
+     - 10 ns
+
+Each mode has its own SDC with case analysis on the three pins, and the names are the same at both levels. In ``func`` the block classifies keys and APB loads tables and reads counters. In ``shift`` the chains shift, the synchronised resets are held inactive and the clock gates are open. In ``bist`` the BIST controllers own every macro, the intake takes no keys and no table command, and APB reads the BIST status.
+
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice core is first cut at 150 x 107 um (1.4:1). Its eight banks take 8 x 702 = 5,618 um2 and its 25,000 cells about 2,800 um2, so at 52% utilization the core needs (5,618 + 2,800) / 0.52 = 16,190 um2. At 1.4:1 that is 150.5 x 107.5 um, and 150 x 107 um is 52.4% used. The core is recomputed the same way from the first synthesised area with scan. The bank area rests on the kit's abstract and is an estimate.
+
+The port edge is the south edge of the slice's own frame. The slice has 280 pins. The dispatch, hit and clock pins (120) sit at its east end, which is the corner nearest the die centre in each copy, and the table, BIST, status and scan pins take the rest of that edge.
+
+The macros are placed along three edges:
+
+- two banks on the west edge, 84 um of the 107 um height
+- four along the north edge in facing pairs, 67 um of the 117 um between the side banks
+- two on the east edge above the pin corner
+
+A bank has its pins on one long edge (M4), and each bank faces that edge toward the logic. The crossbar, operand registers and AND tree fill the middle, and the encoder sits by the hit pins.
+
+Signals route on M1 to M6. One third of the M6 tracks are held by routing blockages in horizontal bands that leave the slice's M6 straps clear. The slice's abstract leaves those bands open for the top, which routes across the slice on M6 as well as on M7.
+
+Top
+---
+
+::
+
+    north (die edge)
+    +----------------+----+----------------+
+    | u_slice0   R0  | 12 | u_slice1   MY  |
+    | ports south    | um | ports south    |
+    +----------------+----+----------------+
+    | keys | 4 tree macros | 5 record macros | merge | matches |   spine, 100 um
+    +----------------+----+----------------+
+    | u_slice2   MX  |    | u_slice3  R180 |
+    | ports north    |    | ports north    |
+    +----------------+----+----------------+
+         south: clk, resets, APB and test pins at the channel
+
+The top is first cut at 322 x 324 um. Two slices and a 12 um channel span 312 um, and two slice rows and the 100 um spine span 314 um, with 5 um left at each die edge. The orientations put each slice's port edge on the spine and its pin corner at the die centre.
+
+The spine runs west to east between the slice rows and follows the data. Keys enter on the west edge within the spine's height. The tree macros stand in the west part, the record macros at the centre, and the merge and output registers in the east part by the match pins on the east edge. The spine holds 6,224 um2 of tree macros, 7,022 um2 of record macros and about 1,800 um2 of cells, 47% of its 32,200 um2 (estimates from the abstracts and the cell estimate). Two tree macros stacked take 93.6 um and a record macro 84 um of the spine's height.
+
+The channels between slices are 12 um at most. The top has 261 pins:
+
+- keys on the west edge (122)
+- matches on the east edge (31)
+- clocks, resets, APB and test pins on the south edge at the channel between ``u_slice2`` and ``u_slice3`` (108), whose wires reach the spine through that channel and over the slices on M7
+
+The top routes signals on M1 to M7 and carries supply up to M9.
+
+
+Power grid
+==========
+
+The package places bumps at 50 um pitch in both directions, in an array centred on the die, with VDD where column plus row is even and VSS elsewhere. A bump lands on M9 and M8 straps of its own net under a 20 um square pad, which is our assumption for IR until the package states the pad. Sign-off is fed at points on those straps within each pad. An array of n bumps with 20 um pads fits a side of length L when (n - 1) x 50 + 20 <= L, so the first-cut die takes 6 x 6 bumps, 18 of each net.
+
+The slice grid has M1 and M2 rails, M5 straps and M6 straps, and the M6 straps are its supply pins. The M5 straps cross and meet the banks' M4 supply stripes. The top has M7 straps over the whole die, which meet the slices' M6 straps, and M8 and M9 straps under the bumps. In the spine the top repeats the slice's lower grid to reach its cells and macros.
+
+The drops of the two levels add. The 3% limit at 1.25 times peak power is shared out as 0.75% in the slice and 2.25% in the top, because the top carries the whole die's current from the bumps through M9, M8 and M7 while a slice carries only its own from its M6 pins down. Static drop scales with load current, and the limits hold 0.6% and 1.8% at peak power.
+
+Peak power is the logic power of the workload run plus the macros at the peak rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Each
+     - Count
+     - Total
+   * - bank
+     - 3 mW
+     - 32
+     - 96 mW
+   * - tree and record
+     - 5 mW
+     - 9
+     - 45 mW
+
+The macro figures rest on abstract models, and any IR figure that uses them is an estimate. BIST accesses every macro in every cycle, twice the record macros' peak rate, while the datapath logic is idle. Its power is to be compared with the workload's once that is measured. The grid keeps its size through routing and timing closure.
+
+
+Test
+====
+
+Scan
+----
+
+Scan replaces every flop but the synchronisers after the floorplan, and chains are stitched by location after global placement. No chain mixes clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Contents
+   * - slice
+     - 2 (``scan_in[1:0]``, ``scan_out[1:0]``)
+     - ``clk``
+     - every slice flop
+   * - top
+     - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
+     - ``clk``
+     - chain i runs through chain i mod 2 of slice i / 2 and a share of the top's core flops
+   * - top
+     - 1 (``scan_in[8]``, ``scan_out[8]``)
+     - ``pclk``
+     - the flops of the APB domain
+
+Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops have an asynchronous reset, which no ASAP7 scan flop has, and stay out of the chains. In ``test_mode`` the synchronised resets are held inactive. In RTL the scan inputs are unread and the scan outputs tied to 0, and the flow connects them.
+
+Memory BIST
+-----------
+
+BIST runs March C- at speed on all 41 macros in parallel:
+
+- up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0)
+- ten operations per word, so 10N cycles for N words and a few to drain
+- about 2,570 cycles (2.1 us) for the 256-word macros, 640 and a few for the trees
+
+Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word, and the wrapper compares each read over two cycles and holds a sticky fail until reset. ``mbist_done`` rises when the last controller is done, and ``mbist_fail`` is the OR of all fails. The ``STATUS`` register gives both and a fail map by unit.
+
+A self-test control inverts one macro's compare, selected in ``CTRL``, so that the testbench can show a failure being reported. The tables are loaded after BIST, which overwrites the macros.
+
+
+Constraints
+===========
+
+Setup is closed at SS (0.63 V, 100 C) and hold at every corner. Constraints are arranged by mode, clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+   * - derates
+     - 5% on cells and nets, early and late
+   * - macros
+     - 10% derate, because the three macros have only a typical view
+   * - macro clock to output
+     - 240 ps budget (the typical 218 ps plus 10%)
+   * - keys
+     - 330 ps on ``key_valid``, ``key_data`` and ``key_tag`` in, and on ``key_ready`` out
+   * - matches
+     - 420 ps on ``match_*`` out, and on ``match_ready`` in
+   * - APB
+     - 45% of ``pclk`` each way
+   * - scan ports
+     - 45% of the shift clock each way
+   * - drivers and loads
+     - every input driven by ``BUFx2_ASAP7_75t_R``, every output loaded with 4 fF
+   * - crossings and asynchronous inputs
+     - bounded by one core period, 0.833 ns
+   * - Vt mix
+     - SLVT at most 35% of cells at each level
+
+Port delays count from the mean clock arrival at the registers. The key and match budgets apply in ``func`` and ``bist``. The budget on the ready of each link assumes that the neighbour keeps the same share of the period on its side.
+
+A macro stage has 833 - 25 - 240 = 568 ps left for the wire to its register and the register's setup. The key budget leaves 478 ps from the west pins to the intake registers, and the match budget 388 ps from the output registers to the east pins. Both sets of registers therefore sit at their edges.
+
+Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC sets 60% of the core period (500 ps) as input and output delay on its core-domain ports. That gives the top 60% for the record fan-out, the dispatch AND and the wires to the merge, and leaves the slice 40% less the uncertainty from pin to register.
+
+The crossing bound of one core period is a timing exception with a written reason. The data of a crossing are held for at least two cycles of the receiving clock before its toggle is seen, and a bound of one core period lets them settle first.
