@@ -1,0 +1,130 @@
+# LAYOUT THROUGH PLACEMENT
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PICTURE_WIDTH ?= 800
+
+LAYOUT_COMMON := flow/platform.tcl $(RUN_STAGE)
+SLICE_LAYOUT := build/pcl_slice
+TOP_LAYOUT := build/malinau_pcl
+SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/pcl_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/pcl_slice_$(corner).lib)
+
+# Environment of a stage: $(1) level, $(2) constraints of the level
+layout_env = FLOW_DIR=flow LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=build/$(1)/synth/synth.v SDC_FILE=$(firstword $(2))
+
+# One stage: $(1) level, $(2) constraints, $(3) script, $(4) log name, $(5) further environment.
+# PNR and RUN_STAGE come from the tools' make include.
+define layout_stage
+	mkdir -p $(dir $@)
+	$(RUN_STAGE) $(dir $@).$(4).stamp $@ $^ -- sh -c '$(call layout_env,$(1),$(2)) $(5) \
+	  $(PNR) -exit flow/$(3).tcl > $(dir $@)$(4).log 2>&1'
+endef
+
+.PHONY: floorplan place abstract ir check-floorplan layout-pictures place-slice place-top \
+  ir-slice ir-top check-floorplan-slice check-floorplan-top
+
+floorplan: $(SLICE_LAYOUT)/floorplan/floorplan.odb $(TOP_LAYOUT)/floorplan/floorplan.odb
+place: place-slice place-top
+place-slice: $(SLICE_LAYOUT)/place/dplace.odb
+place-top: $(TOP_LAYOUT)/place/dplace.odb
+abstract: $(SLICE_VIEW_FILES)
+ir: ir-slice ir-top
+ir-slice: $(SLICE_LAYOUT)/place/ir.rpt
+ir-top: $(TOP_LAYOUT)/place/ir.rpt
+
+# SLICE
+$(SLICE_LAYOUT)/floorplan/floorplan.odb: $(SLICE_SYNTH)/synth.v $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/slice_floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),slice_floorplan,floorplan)
+
+$(SLICE_LAYOUT)/pdn/pdn.odb: $(SLICE_LAYOUT)/floorplan/floorplan.odb flow/pcl_slice.tcl flow/slice_pdn.tcl \
+  $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),slice_pdn,pdn)
+
+$(SLICE_LAYOUT)/scan/scan.odb: $(SLICE_LAYOUT)/pdn/pdn.odb flow/pcl_slice.tcl flow/scan_replace.tcl \
+  $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),scan_replace,scan)
+
+$(SLICE_LAYOUT)/place/gplace.odb: $(SLICE_LAYOUT)/scan/scan.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/global_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),global_place,gplace)
+
+$(SLICE_LAYOUT)/place/stitch.odb: $(SLICE_LAYOUT)/place/gplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/scan_stitch.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),scan_stitch,stitch)
+
+$(SLICE_LAYOUT)/place/dplace.odb: $(SLICE_LAYOUT)/place/stitch.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/detail_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),detail_place,dplace)
+
+$(SLICE_LAYOUT)/place/dplace.def: $(SLICE_LAYOUT)/place/dplace.odb
+
+$(SLICE_VIEWS)/pcl_slice.lef: $(SLICE_LAYOUT)/place/dplace.odb flow/pcl_slice.tcl flow/abstract_lef.tcl \
+  $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),abstract_lef,abstract)
+
+# Each corner's view is written in a session of its own, so that no view takes another corner's
+# delays.
+$(SLICE_VIEWS)/pcl_slice_%.lib: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/timing_view.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),timing_view,view_$*,CORNER=$*)
+
+$(SLICE_LAYOUT)/place/ir.rpt: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/ir_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),ir_report,ir,CORNER=TT)
+
+# TOP
+$(TOP_LAYOUT)/floorplan/floorplan.odb: $(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_VIEW_FILES) \
+  flow/malinau_pcl.tcl flow/top_floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_floorplan,floorplan)
+
+$(TOP_LAYOUT)/pdn/pdn.odb: $(TOP_LAYOUT)/floorplan/floorplan.odb flow/malinau_pcl.tcl flow/top_pdn.tcl \
+  $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_pdn,pdn)
+
+$(TOP_LAYOUT)/scan/scan.odb: $(TOP_LAYOUT)/pdn/pdn.odb flow/malinau_pcl.tcl flow/scan_replace.tcl \
+  $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),scan_replace,scan)
+
+$(TOP_LAYOUT)/place/gplace.odb: $(TOP_LAYOUT)/scan/scan.odb $(TOP_SDC) flow/malinau_pcl.tcl \
+  flow/global_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),global_place,gplace)
+
+$(TOP_LAYOUT)/place/stitch.odb: $(TOP_LAYOUT)/place/gplace.odb $(TOP_SDC) flow/malinau_pcl.tcl \
+  flow/scan_stitch.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),scan_stitch,stitch)
+
+$(TOP_LAYOUT)/place/dplace.odb: $(TOP_LAYOUT)/place/stitch.odb $(TOP_SDC) flow/malinau_pcl.tcl \
+  flow/detail_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_place,dplace)
+
+$(TOP_LAYOUT)/place/dplace.def: $(TOP_LAYOUT)/place/dplace.odb
+
+$(TOP_LAYOUT)/place/ir.rpt: $(TOP_LAYOUT)/place/dplace.odb $(SLICE_LAYOUT)/place/ir.rpt $(TOP_SDC) \
+  flow/malinau_pcl.tcl flow/ir_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),ir_report,ir,CORNER=TT)
+
+# FLOORPLAN CHECK
+check_floorplan = FLOW_DIR=flow LEVEL=$(1) BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$(1)/place/check_floorplan.log 2>&1 \
+  || { grep FAIL build/$(1)/place/check_floorplan.log; exit 1; }
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE_LAYOUT)/place/dplace.def
+	$(call check_floorplan,pcl_slice)
+
+check-floorplan-top: $(TOP_LAYOUT)/place/dplace.def
+	$(call check_floorplan,malinau_pcl)
+
+# PICTURES
+# The placed layouts of both levels, for the documents, drawn from the DEF. Cells narrower than a
+# pixel are not drawn, so the picture is drawn at twice its width and then scaled down.
+layout-pictures: runs/pcl_slice_placed.png runs/malinau_pcl_placed.png
+
+runs/%_placed.png: build/%/place/dplace.def flow/picture.tcl flow/%.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=$* BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF=$< PICTURE=build/$*/place/placed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/place/picture.log 2>&1
+	convert build/$*/place/placed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
