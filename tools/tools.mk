@@ -21,7 +21,7 @@ TOP_SYNTH := build/malinau_pcl/synth
 SLICE_SDC := constraints/pcl_slice_func.sdc constraints/pcl_slice_common.sdc
 TOP_SDC := constraints/malinau_pcl_func.sdc constraints/malinau_pcl_common.sdc
 
-.PHONY: synth synth-slice synth-top equiv-slice
+.PHONY: synth synth-slice synth-top equiv-slice equiv-slice-placed
 
 synth: synth-slice synth-top
 synth-slice: $(SLICE_SYNTH)/synth.v
@@ -50,4 +50,17 @@ $(SLICE_EQUIV)/pass: $(SLICE_SYNTH)/synth.v $(EQUIV_SCRIPT) tools/libraries.tcl
 	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top pcl_slice -netlist $(SLICE_SYNTH)/synth.v -stages $(SLICE_SYNTH)/stages \
 	  -work $(SLICE_EQUIV) -threads $(TOOL_THREADS) -files "$(SLICE_RTL)" > $(SLICE_EQUIV).job.log 2>&1
 	cd $$(cd $(SLICE_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
+	date -u > $@
+
+# The placed slice, with its scan chains stitched, against its RTL in functional mode.
+SLICE_PLACED_EQUIV := build/pcl_slice/equiv_placed
+
+equiv-slice-placed: $(SLICE_PLACED_EQUIV)/pass
+
+$(SLICE_PLACED_EQUIV)/pass: build/pcl_slice/place/dplace.odb $(EQUIV_SCRIPT) tools/libraries.tcl
+	rm -f $@
+	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top pcl_slice -netlist build/pcl_slice/place/dplace.v -scan 1 \
+	  -stages $(SLICE_SYNTH)/stages -work $(SLICE_PLACED_EQUIV) -threads $(TOOL_THREADS) -files "$(SLICE_RTL)" \
+	  > $(SLICE_PLACED_EQUIV).job.log 2>&1
+	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
