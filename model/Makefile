@@ -1,6 +1,6 @@
 PYTHON ?= python3
 CASES := ../tests/cases
-NAMES := workload random conflict backpressure tables reset
+NAMES := workload random conflict backpressure tables reset dense
 
 .PHONY: cases clean
 

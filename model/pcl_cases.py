@@ -1,4 +1,5 @@
 import argparse
+import heapq
 import os
 import random
 import sys
@@ -507,6 +508,131 @@ def tables_attempt(seed):
     return case
 
 
+def dense_case(seed):
+    """Every rule of the block, with keys chosen so that every lane of every slice hits on each bit.
+
+    Each range field has five intervals. The rules of one position share a gate interval set in one
+    field, so the surviving positions, and with them the lanes that a position takes, change from key
+    to key. The keys are picked from random candidates until each (slice, lane, bit) has a hit and each
+    (slice, lane, field, bit) has a near miss, where only that field's chunk lacks the bit.
+    """
+    rng = random.Random(seed)
+    intervals = 5
+    bounds = []
+    for f in range(m.RANGE_FIELDS):
+        maximum = m.field_max(f)
+        cuts = sorted(rng.sample(range(1, maximum), intervals - 1))
+        bounds.append([0] + cuts + [maximum + 1])
+    protos = [1, 6, 17]
+
+    def span(f, first, last):
+        return (bounds[f][first], bounds[f][last + 1] - 1)
+
+    rules = []
+    for s in range(m.SLICES):
+        for c in range(m.POSITIONS):
+            gate_field = rng.randrange(m.RANGE_FIELDS)
+            gate_first = rng.randrange(intervals - 1)
+            gate_last = min(gate_first + rng.randrange(1, intervals - 1), intervals - 1)
+
+            def pick():
+                ranges = []
+                for f in range(m.RANGE_FIELDS):
+                    low, high = (gate_first, gate_last) if f == gate_field else (0, intervals - 1)
+                    if rng.random() < 0.9:
+                        first = rng.randint(low, high)
+                        last = min(high, first + rng.randrange(2))
+                    else:
+                        first, last = low, high
+                    ranges.append(span(f, first, last))
+                return ranges, rng.choice(protos) if rng.random() < 0.3 else None
+
+            # Most rules of a group of eight share one of its two patterns, so that groups hit in clusters.
+            for j in range(m.RULES_PER_POSITION):
+                if j % 8 == 0:
+                    patterns = [pick(), pick()]
+                roll = rng.random()
+                ranges, proto = patterns[0] if roll < 0.35 else patterns[1] if roll < 0.7 else pick()
+                rules.append(m.Rule(m.RULES_PER_SLICE * s + m.RULES_PER_POSITION * c + j, ranges, proto))
+    tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
+
+    # The encoder counts the hits of a pass by groups of eight bits, so each group should hold one to
+    # four hits above some lower hit.
+    def group_hits(items, s, vector):
+        counts = [m.popcount((vector >> (8 * g)) & 0xFF) for g in range(m.LANES * 8)]
+        for g in range(1, len(counts)):
+            if counts[g] and any(counts[:g]):
+                items.add((s, "group", g, min(counts[g], 4)))
+
+    def candidate():
+        values = []
+        for f in range(m.RANGE_FIELDS):
+            interval = rng.randrange(intervals)
+            low, high = bounds[f][interval], bounds[f][interval + 1] - 1
+            values.append(rng.choice([low, high, rng.randint(low, high)]))
+        values.append(rng.choice(protos + [rng.randrange(256)]))
+        return m.join_key(values)
+
+    def reached(key):
+        items = set()
+        for s in range(m.SLICES):
+            reads = tables.slice_reads(key, s)
+            vector = 0
+            for index, (c, addresses) in enumerate(reads):
+                lane = index % m.LANES
+                chunks = [tables.chunks[s][a] for a in addresses]
+                every = m.CHUNK_MASK
+                for chunk in chunks:
+                    every &= chunk
+                vector |= every << (m.RULES_PER_POSITION * lane)
+                if lane == m.LANES - 1 or index == len(reads) - 1:
+                    group_hits(items, s, vector)
+                    vector = 0
+                for j in range(m.RULES_PER_POSITION):
+                    if every >> j & 1:
+                        items.add((s, lane, j))
+                for f in range(m.FIELDS):
+                    others = m.CHUNK_MASK
+                    for g in range(m.FIELDS):
+                        if g != f:
+                            others &= chunks[g]
+                    miss = others & ~chunks[f]
+                    for j in range(m.RULES_PER_POSITION):
+                        if miss >> j & 1:
+                            items.add((s, lane, f, j))
+        return items
+
+    pool = []
+    for _ in range(5000):
+        key = candidate()
+        hits = len(tables.lookup(key))
+        if hits <= 90:
+            pool.append((key, reached(key)))
+    wanted = set()
+    for _, items in pool:
+        wanted |= items
+    keys = []
+    seen = set()
+    gains = [(-len(items), index) for index, (_, items) in enumerate(pool)]
+    heapq.heapify(gains)
+    while gains and len(keys) < 300:
+        _, index = heapq.heappop(gains)
+        key, items = pool[index]
+        gain = len(items - seen)
+        if gain == 0:
+            continue
+        if gains and gain < -gains[0][0]:
+            heapq.heappush(gains, (-gain, index))
+            continue
+        keys.append(key)
+        seen |= items
+    missing = len([item for item in wanted - seen if item[1] != "group"])
+    if missing:
+        raise m.CompileError("dense keys leave %d lane bits unreached" % missing)
+    rng.shuffle(keys)
+    return Case("dense", rules, tables, keys)
+
+
 def reset_case(seed):
     rng = random.Random(seed)
     pools = make_pools(rng, (4, 4, 3, 3), edges=False)
@@ -547,6 +673,7 @@ CASES = {
     "backpressure": (backpressure_case, 14),
     "tables": (tables_case, 15),
     "reset": (reset_case, 16),
+    "dense": (dense_case, 17),
 }
 
 

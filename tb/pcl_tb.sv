@@ -241,6 +241,9 @@ module pcl_tb;
   endtask
 
   // CLOCKS
+  real   core_edge_time;                 // latest rising edges
+  real   pclk_edge_time;
+
   initial begin : core_clock
     clk = 1'b0;
     wait (config_done);
@@ -270,8 +273,6 @@ module pcl_tb;
   end
 
   // RESET STATE
-  real   core_edge_time;                 // latest rising edges
-  real   pclk_edge_time;
   bit    judging = 1'b0;                 // outputs are judged once the first reset has acted
   bit    core_reset_active;
   int    core_reset_edges;
@@ -412,7 +413,7 @@ module pcl_tb;
         chosen = version_count - 1;
       end
       if (index < beat_count[chosen][key]) begin
-        fail($sformatf("key %0d tag %h beat %0d: rule %0d hit %b last %b, expected rule %0d hit %b last %b",
+        fail($sformatf("key %0d tag %h beat %0d: rule %0d hit %b last %b, expected rule %0d hit %0b last %0b",
                        key, match_tag, index, match_rule, match_hit, match_last,
                        expected_beat(chosen, key, index) & 16'h7FF, expected_beat(chosen, key, index) >> 12,
                        expected_beat(chosen, key, index) >> 11 & 1));
@@ -646,6 +647,14 @@ module pcl_tb;
 
   // TRAFFIC CONTROL
   task automatic traffic_add(input int first, input int number, input int repeats);
+    // Keys already sent make room for new ones.
+    if (traffic_count + number * repeats > MAX_TRAFFIC) begin
+      for (int i = traffic_next; i < traffic_count; i++) begin
+        traffic_list[i - traffic_next] = traffic_list[i];
+      end
+      traffic_count -= traffic_next;
+      traffic_next = 0;
+    end
     for (int r = 0; r < repeats; r++) begin
       for (int i = 0; i < number; i++) begin
         if (traffic_count < MAX_TRAFFIC) begin
@@ -671,15 +680,20 @@ module pcl_tb;
     return traffic_next < traffic_count || key_valid || ring_size() != 0;
   endfunction
 
+  // One core cycle of waiting on traffic, which ends the run once nothing has moved for too long.
+  task automatic traffic_step();
+    @(posedge clk);
+    if (cycle - last_progress > STALL_TIMEOUT) begin
+      fail($sformatf("traffic stalled: %0d keys to send, %0d lookups in flight, key_valid %b key_ready %b",
+                     traffic_count - traffic_next, ring_size(), key_valid, key_ready));
+      finish_run();
+    end
+  endtask
+
   task automatic drain();
     last_progress = cycle;
     while (traffic_busy()) begin
-      @(posedge clk);
-      if (cycle - last_progress > STALL_TIMEOUT) begin
-        fail($sformatf("traffic stalled: %0d keys to send, %0d lookups in flight, key_valid %b key_ready %b",
-                       traffic_count - traffic_next, ring_size(), key_valid, key_ready));
-        finish_run();
-      end
+      traffic_step();
     end
   endtask
 
@@ -746,6 +760,7 @@ module pcl_tb;
   logic [31:0] apb_expect_value;
   logic [31:0] apb_result_data;
   apb_status_t apb_result_status;
+  longint      snap_setup_count [6];     // own counts at the setup edge of the latest SNAP
 
   initial begin : apb_master
     int waited;
@@ -772,6 +787,10 @@ module pcl_tb;
       @(posedge pclk);
       apb_setup_cycle = apb_cycle;
       setup_release_edges = apb_release_edges;
+      if (apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2]) begin
+        snap_setup_count = count;
+        snap_setup_count[CNT_EXTRA] = extra_done;
+      end
       ready_low_seen = 1'b0;
       mbist_seen = mbist_en;
       if (versioned_pending) begin
@@ -1039,13 +1058,11 @@ module pcl_tb;
     $display("%0.1f ns: %0d table words loaded", $realtime, entry_count);
   endtask
 
+  // The counts may be copied from the first access cycle on, so the window opens at the setup edge.
   task automatic do_snapshot(output apb_status_t status);
     logic [31:0] rdata;
-    longint low [6];
-    low = count;
-    low[CNT_EXTRA] = extra_done;
     apb_access(1'b1, ADDR_SNAP, rand32(), rdata, status);
-    snap_low = low;
+    snap_low = snap_setup_count;
     snap_high = count;
     snap_high[CNT_EXTRA] = extra_taken;
     snap_high[CNT_STALLS] = count[CNT_STALLS] + stalls_unsure;
@@ -1057,12 +1074,19 @@ module pcl_tb;
     end
   endtask
 
-  // Checks every counter against the bench's own count, within the window of the snapshot.
-  task automatic do_counters(input bit check_extra, input bit check_credit);
+  // Checks every counter against the bench's own count, within the window of the snapshot. As the first
+  // access after a reset, the snapshot is retried while the core may still refuse it.
+  task automatic do_counters(input bit check_extra, input bit check_credit, input bit first);
     apb_status_t status;
     string names [6];
+    int tries;
     names = '{"lookups", "hit beats", "no-match lookups", "extra cycles", "intake stalls", "credit stalls"};
-    do_snapshot(status);
+    tries = 0;
+    do begin
+      do_snapshot(status);
+      tries++;
+    end while (first && status == APB_ERROR && apb_answer_time < core_release_time + APB_SETTLE * PCLK_NS
+               && tries < 4);
     if (status != APB_OK) begin
       fail($sformatf("snapshot answered %s", status.name()));
       return;
@@ -1095,14 +1119,14 @@ module pcl_tb;
         OP_CHECK: do_check(op_target, op_addr, op_data, op_flag);
         OP_LOAD: do_load();
         OP_SNAPSHOT: do_snapshot(op_result_status);
-        default: do_counters(op_flag, op_flag2);
+        default: do_counters(op_flag, op_flag2, op_addr != 0);
       endcase
       op_request = 1'b0;
     end
   end
 
-  task automatic run_op(input op_t code, input int target, input int addr, input logic [255:0] data,
-                        input bit flag, input bit flag2);
+  task automatic op_start(input op_t code, input int target, input int addr, input logic [255:0] data,
+                          input bit flag, input bit flag2);
     wait (!op_request);
     op_code = code;
     op_target = target;
@@ -1111,7 +1135,16 @@ module pcl_tb;
     op_flag = flag;
     op_flag2 = flag2;
     op_request = 1'b1;
+  endtask
+
+  task automatic op_wait();
     wait (!op_request);
+  endtask
+
+  task automatic run_op(input op_t code, input int target, input int addr, input logic [255:0] data,
+                        input bit flag, input bit flag2);
+    op_start(code, target, addr, data, flag, flag2);
+    op_wait();
   endtask
 
   task automatic stage(input int target, input logic [255:0] data);
@@ -1153,6 +1186,10 @@ module pcl_tb;
     run_op(OP_COUNTERS, 0, 0, '0, check_extra, check_credit);
   endtask
 
+  task automatic first_counters();
+    run_op(OP_COUNTERS, 0, 1, '0, 1'b1, 1'b1);
+  endtask
+
   // RESETS
   // A reset edge in the same picosecond as a rising clock edge would leave its order to the simulator.
   function automatic bit on_edge();
@@ -1168,43 +1205,121 @@ module pcl_tb;
     end
   endtask
 
-  task automatic core_reset_pulse();
+  // Both resets of a joint pulse fall and rise in the same step.
+  task automatic reset_pulse(input bit core, input bit apb);
     clear_of_edges();
-    core_assert_time = $realtime;
-    core_reset_active = 1'b1;
-    core_reset_edges = 0;
-    core_reset_pclk_edges = 0;
-    rst_n = 1'b0;
+    if (core) begin
+      core_assert_time = $realtime;
+      core_reset_active = 1'b1;
+      core_reset_edges = 0;
+      core_reset_pclk_edges = 0;
+      rst_n = 1'b0;
+    end
+    if (apb) begin
+      apb_assert_time = $realtime;
+      apb_reset_active = 1'b1;
+      apb_reset_edges = 0;
+      presetn = 1'b0;
+    end
     #(RESET_NS);
     clear_of_edges();
-    rst_n = 1'b1;
-    core_reset_active = 1'b0;
-    core_release_edges = 0;
-    core_release_pclk_edges = 0;
-    core_release_time = $realtime;
-    gap_left = 0;
+    if (core) begin
+      rst_n = 1'b1;
+      core_reset_active = 1'b0;
+      core_release_edges = 0;
+      core_release_pclk_edges = 0;
+      core_release_time = $realtime;
+      gap_left = 0;
+    end
+    if (apb) begin
+      presetn = 1'b1;
+      apb_reset_active = 1'b0;
+      apb_release_edges = 0;
+      apb_release_time = $realtime;
+      staging_known = '0;
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    reset_pulse(1'b1, 1'b0);
   endtask
 
   task automatic apb_reset_pulse();
-    clear_of_edges();
-    apb_assert_time = $realtime;
-    apb_reset_active = 1'b1;
-    apb_reset_edges = 0;
-    presetn = 1'b0;
-    #(RESET_NS);
-    clear_of_edges();
-    presetn = 1'b1;
-    apb_reset_active = 1'b0;
-    apb_release_edges = 0;
-    apb_release_time = $realtime;
-    staging_known = '0;
+    reset_pulse(1'b0, 1'b1);
   endtask
 
   task automatic both_reset_pulse();
-    fork
-      core_reset_pulse();
-      apb_reset_pulse();
-    join
+    reset_pulse(1'b1, 1'b1);
+  endtask
+
+  // SIDE PROCESS
+  // Work that runs beside the calling test goes through this process. Verilator may split a long
+  // process into several functions and then loses the join of a fork inside it, so the bench has no fork.
+  typedef enum int {SIDE_RESET, SIDE_READY_WANDER, SIDE_GAP_PHASES} side_t;
+
+  bit    side_request = 1'b0;
+  side_t side_code;
+  int    side_which;                    // 0 core, 1 APB, 2 both
+  int    side_pclk_edges;               // rising pclk edges before the delay
+  bit    side_negedge;                  // then a falling pclk edge
+  real   side_delay_ns;
+  real   side_reset_time;
+
+  initial begin : side
+    forever begin
+      wait (side_request);
+      case (side_code)
+        SIDE_RESET: begin
+          repeat (side_pclk_edges) @(posedge pclk);
+          if (side_negedge) begin
+            @(negedge pclk);
+          end
+          #(side_delay_ns);
+          side_reset_time = $realtime;
+          reset_pulse(side_which != 1, side_which != 0);
+        end
+        SIDE_READY_WANDER: begin
+          while (traffic_busy()) begin
+            ready_mode = 1 + rand_below(3);
+            core_cycles(100 + rand_below(400));
+          end
+        end
+        default: begin
+          last_progress = cycle;
+          gap_mode = 1;
+          while (traffic_next < traffic_count / 2) begin
+            traffic_step();
+          end
+          gap_mode = 0;
+          while (traffic_next < traffic_count * 3 / 4) begin
+            traffic_step();
+          end
+          gap_mode = 2;
+          drain();
+        end
+      endcase
+      side_request = 1'b0;
+    end
+  end
+
+  task automatic side_start(input side_t code);
+    wait (!side_request);
+    side_code = code;
+    side_request = 1'b1;
+  endtask
+
+  task automatic side_wait();
+    wait (!side_request);
+  endtask
+
+  // A reset pulse beside the caller, after the given pclk edges and delay.
+  task automatic side_reset(input int which, input int pclk_edges, input bit negedge_first, input real delay_ns);
+    wait (!side_request);
+    side_which = which;
+    side_pclk_edges = pclk_edges;
+    side_negedge = negedge_first;
+    side_delay_ns = delay_ns;
+    side_start(SIDE_RESET);
   endtask
 
   task automatic power_up();
@@ -1224,14 +1339,11 @@ module pcl_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     #(1.0 + rand_below(5000) / 1000.0);
-    fork
-      both_reset_pulse();
-      begin
-        repeat (2) @(posedge pclk);
-        repeat (2) @(posedge clk);
-        judging = 1'b1;
-      end
-    join
+    side_reset(2, 0, 1'b0, 0.0);
+    repeat (2) @(posedge pclk);
+    repeat (2) @(posedge clk);
+    judging = 1'b1;
+    side_wait();
     first_access();
   endtask
 
@@ -1329,15 +1441,19 @@ module pcl_tb;
     load_tables();
     gap_mode = 0;
     traffic_add(0, key_count, 1);
-    fork
-      drain();
-      begin
-        while (traffic_busy()) begin
-          ready_mode = 1 + rand_below(3);
-          core_cycles(100 + rand_below(400));
-        end
-      end
-    join
+    side_start(SIDE_READY_WANDER);
+    drain();
+    side_wait();
+    ready_mode = 0;
+    check_counters(1'b1, 1'b1);
+
+    // Every bit of every lane in every slice
+    load_case("dense");
+    load_tables();
+    traffic_add(0, key_count, 1);
+    side_start(SIDE_READY_WANDER);
+    drain();
+    side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
   endtask
@@ -1364,6 +1480,20 @@ module pcl_tb;
       if (target >= TARGET_ROOT && target < TARGET_BANK || target < TARGET_RECORD && table_mem[e][15:8] >= 36
           || e % 4 == 0) begin
         table_check(target, table_mem[e][15:8], data, 1'b1);
+      end
+    end
+
+    // A read command changes no word, whatever the staging registers hold
+    for (int e = 0; e < entry_count; e++) begin
+      if (!table_mem[e][16]) begin
+        data = table_mem[e][275:20];
+      end
+      target = table_mem[e][7:0];
+      if (target >= TARGET_ROOT && target < TARGET_BANK || e % 16 == 1) begin
+        stage(target, {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()});
+        table_check(target, table_mem[e][15:8], data, 1'b0);
+        stage(target, {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()});
+        table_check(target, table_mem[e][15:8], data, 1'b0);
       end
     end
     drain();
@@ -1430,26 +1560,12 @@ module pcl_tb;
     ready_mode = 0;
     traffic_add(0, key_count, 2);
     traffic_shuffle(0);
-    fork
-      begin
-        gap_mode = 1;
-        while (traffic_next < traffic_count / 2) begin
-          core_cycles(1);
-        end
-        gap_mode = 0;
-        while (traffic_next < traffic_count * 3 / 4) begin
-          core_cycles(1);
-        end
-        gap_mode = 2;
-        drain();
-      end
-      begin
-        while (traffic_busy()) begin
-          core_cycles(200 + rand_below(300));
-          check_counters(1'b1, 1'b1);
-        end
-      end
-    join
+    side_start(SIDE_GAP_PHASES);
+    while (traffic_busy()) begin
+      core_cycles(200 + rand_below(300));
+      check_counters(1'b1, 1'b1);
+    end
+    side_wait();
     check_counters(1'b1, 1'b1);
     if (count_extra_read != extra_taken) begin
       fail($sformatf("extra cycle counter reads %0d, the model gives %0d", count_extra_read, extra_taken));
@@ -1559,34 +1675,23 @@ module pcl_tb;
 
     // Every access while the core is in reset is refused
     for (int trial = 0; trial < 2; trial++) begin
-      fork
-        core_reset_pulse();
-        begin
-          @(posedge pclk);
-          apb_access(trial == 1, trial ? ADDR_CTRL : ADDR_ID, 32'h0, rdata, status);
-          if (status != APB_ERROR) begin
-            fail($sformatf("%s while the core is in reset answered %s", trial ? "CTRL write" : "ID read",
-                           status.name()));
-          end
-        end
-      join
+      side_reset(0, 0, 1'b0, 0.0);
+      @(posedge pclk);
+      apb_access(trial == 1, trial ? ADDR_CTRL : ADDR_ID, 32'h0, rdata, status);
+      if (status != APB_ERROR) begin
+        fail($sformatf("%s while the core is in reset answered %s", trial ? "CTRL write" : "ID read",
+                       status.name()));
+      end
+      side_wait();
       repeat (APB_SETTLE + 1) @(posedge pclk);
     end
     apb_check(ADDR_CTRL, '1, ctrl);
     apb_check(ADDR_ID, '1, ID_VALUE);
 
     // A snapshot pending at a core reset is dropped and refused
-    fork
-      begin
-        apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
-      end
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        #(0.3);
-        core_reset_pulse();
-      end
-    join
+    side_reset(0, 2, 1'b0, 0.3);
+    apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
+    side_wait();
     if (status != APB_ERROR && apb_answer_time > core_assert_time) begin
       fail($sformatf("snapshot pending at a core reset answered %s", status.name()));
     end
@@ -1642,7 +1747,7 @@ module pcl_tb;
   endtask
 
   // One reset, timed against a table command or a snapshot.
-  task automatic reset_trial(input int which, input int offset_ps, input bit snap);
+  task automatic reset_trial(input int which, input int offset_ps, input bit snap, input int wait_edges);
     int target;
     int addr;
     int slot;
@@ -1671,26 +1776,15 @@ module pcl_tb;
 
     // Command and reset side by side
     apb_hold_in_reset = 1'b1;
-    fork
-      begin
-        if (snap) begin
-          apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
-        end else begin
-          table_command(target, addr, 1'b1, 1'b0, status);
-        end
-        answer_time = apb_answer_time;
-      end
-      begin
-        @(negedge pclk);
-        #(offset_ps / 1000.0);
-        reset_time = $realtime;
-        case (which)
-          0: core_reset_pulse();
-          1: apb_reset_pulse();
-          default: both_reset_pulse();
-        endcase
-      end
-    join
+    side_reset(which, 0, 1'b1, offset_ps / 1000.0);
+    if (snap) begin
+      apb_access(1'b1, ADDR_SNAP, 32'h0, rdata, status);
+    end else begin
+      table_command(target, addr, 1'b1, 1'b0, status);
+    end
+    answer_time = apb_answer_time;
+    side_wait();
+    reset_time = side_reset_time;
     apb_hold_in_reset = 1'b0;
 
     // Answer of the cut access
@@ -1709,7 +1803,11 @@ module pcl_tb;
                      answer_time - reset_time));
     end
 
-    // New access in the first cycle after the reset
+    // New access in the first cycle after the reset, or a snapshot under traffic after a cut snapshot
+    if (snap) begin
+      repeat (wait_edges) @(posedge pclk);
+      first_counters();
+    end
     first_access();
     tries = 0;
     do begin
@@ -1770,7 +1868,7 @@ module pcl_tb;
     trials = 0;
     for (int offset = 0; offset < duration_ps; offset += step_ps) begin
       step_ps = (offset >= 10000 && offset < 45000) ? int'(core_ns * 1000.0) : int'(PCLK_NS * 1000.0) / 3;
-      reset_trial(which, offset + rand_below(step_ps), 1'b0);
+      reset_trial(which, offset + rand_below(step_ps), 1'b0, 0);
       sweep_index++;
       trials++;
       if (traffic_next > traffic_count - 100) begin
@@ -1778,10 +1876,14 @@ module pcl_tb;
       end
     end
 
-    // Snapshots cut by the reset
-    for (int i = 0; i < 6; i++) begin
-      reset_trial(which, rand_below(40000), 1'b1);
+    // Snapshots cut by the reset, with the release swept over the pclk period and the next snapshot
+    // started in the first or the second cycle after it
+    for (int i = 0; i < 10; i++) begin
+      reset_trial(which, 10000 * rand_below(4) + 1000 * i + rand_below(1000), 1'b1, i % 2);
       trials++;
+      if (traffic_next > traffic_count - 100) begin
+        traffic_add(0, key_count, 1);
+      end
     end
     $display("%0d reset trials", trials);
 
@@ -1853,41 +1955,38 @@ module pcl_tb;
       key_force = 1'b1;
       waited = 4;
       root = rand32();
-      fork
-        begin
-          // A table command waits for mbist_en to fall
-          if (r == 0) begin
-            table_write(TARGET_ROOT, 0, {224'h0, root});
-            if (apb_answer_time < fall_time) begin
-              fail("table command completed while mbist_en was high");
-            end
-          end
+      // A table command waits for mbist_en to fall
+      fall_time = 1.0e12;
+      if (r == 0) begin
+        op_start(OP_WRITE, TARGET_ROOT, 0, {224'h0, root}, 1'b0, 1'b0);
+      end
+      while (mbist_done !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (!expect_fail && mbist_fail !== 1'b0) begin
+          fail("mbist_fail rose with no fault injected");
+          break;
         end
-        begin
-          fall_time = 1.0e12;
-          while (mbist_done !== 1'b1) begin
-            @(posedge clk);
-            waited++;
-            if (!expect_fail && mbist_fail !== 1'b0) begin
-              fail("mbist_fail rose with no fault injected");
-              break;
-            end
-            if (waited > 3003) begin
-              fail("mbist_done did not rise within 3,000 cycles");
-              finish_run();
-            end
-          end
-          $display("BIST with CTRL %h: done after %0d cycles", ctrl[r], waited);
-          core_cycles(8);
-          if (mbist_fail !== expect_fail) begin
-            fail($sformatf("mbist_fail %b with CTRL %h", mbist_fail, ctrl[r]));
-          end
-          key_force = 1'b0;
-          core_cycles(4);
-          fall_time = $realtime;
-          mbist_en = 1'b0;
+        if (waited > 3003) begin
+          fail("mbist_done did not rise within 3,000 cycles");
+          finish_run();
         end
-      join
+      end
+      $display("BIST with CTRL %h: done after %0d cycles", ctrl[r], waited);
+      core_cycles(8);
+      if (mbist_fail !== expect_fail) begin
+        fail($sformatf("mbist_fail %b with CTRL %h", mbist_fail, ctrl[r]));
+      end
+      key_force = 1'b0;
+      core_cycles(4);
+      fall_time = $realtime;
+      mbist_en = 1'b0;
+      if (r == 0) begin
+        op_wait();
+        if (apb_answer_time < fall_time) begin
+          fail("table command completed while mbist_en was high");
+        end
+      end
       repeat (4) @(posedge pclk);
       apb_check(ADDR_STATUS, '1, expect_fail ? (32'h3 | (32'h1 << (2 + unit_bit))) : 32'h1);
       if (r == 0) begin
