@@ -1,0 +1,240 @@
+// APB3 slave with the control, status, table and counter registers.
+module pcl_apb (
+  input  logic                pclk,
+  input  logic                rst_n,          // presetn in the APB domain
+  input  logic                core_rst_n,     // rst_n in the APB domain
+  input  logic                scan_en,
+
+  // APB PINS
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]         apb_addr,       // bits 1 and 0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                apb_sel,
+  input  logic                apb_enable,
+  input  logic                apb_write,
+  input  logic [31:0]         apb_wdata,
+  output logic [31:0]         apb_rdata,
+  output logic                apb_ready,
+  output logic                apb_slverr,
+
+  // TABLE COMMAND
+  output logic                table_start,
+  output logic                table_write,
+  output logic [5:0]          table_target,
+  output logic [7:0]          table_addr,
+  output logic [7:0][31:0]    table_data,
+  input  logic                table_done,
+  input  logic [7:0][31:0]    table_read_data,
+
+  // COUNTER SNAPSHOT
+  output logic                snap_start,
+  input  logic                snap_done,
+  input  logic [5:0][31:0]    snapshot,
+
+  // BIST
+  output logic [5:0]          inject_macro,
+  output logic                inject_en,
+  input  logic [14:0]         status
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5043_4C01;
+
+  // WORD ADDRESSES
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CTRL = 10'h001;
+  localparam logic [9:0] WORD_STATUS = 10'h002;
+  localparam logic [9:0] WORD_TBL_CMD = 10'h010;
+  localparam logic [6:0] WORD_TBL_DATA = 7'h04;    // 0x080 to 0x09C
+  localparam logic [9:0] WORD_SNAP = 10'h040;
+  localparam logic [9:0] WORD_CNT_FIRST = 10'h041;
+  localparam logic [9:0] WORD_CNT_LAST = 10'h046;
+
+  logic [9:0] word;
+  logic       is_data;
+  logic [2:0] data_index;
+  logic       is_counter;
+  logic [2:0] counter_index;
+  logic       readable;
+  logic       writable;
+  logic [31:0] read_value;
+
+  logic [5:0] command_target;
+  logic [7:0] command_addr;
+  logic       target_valid;
+
+  logic ready;
+  logic error;
+  logic [31:0] read_data;
+  logic table_wait;
+  logic snap_wait;
+  logic snapshot_valid;
+
+  logic access;
+  logic refused;
+  logic answer_now;
+  logic register_write;
+  logic read_back;
+
+  // ADDRESS DECODE
+  assign word = apb_addr[11:2];
+  assign is_data = (word[9:3] == WORD_TBL_DATA);
+  assign data_index = word[2:0];
+  assign is_counter = (word >= WORD_CNT_FIRST) && (word <= WORD_CNT_LAST);
+  assign counter_index = word[2:0] - 3'd1;
+
+  always_comb begin
+    readable = 1'b0;
+    writable = 1'b0;
+    read_value = '0;
+    if (word == WORD_ID) begin
+      readable = 1'b1;
+      read_value = ID_VALUE;
+    end else if (word == WORD_CTRL) begin
+      readable = 1'b1;
+      writable = 1'b1;
+      read_value = {23'd0, inject_en, 2'd0, inject_macro};
+    end else if (word == WORD_STATUS) begin
+      readable = 1'b1;
+      read_value = {17'd0, status};
+    end else if (word == WORD_TBL_CMD) begin
+      writable = 1'b1;
+    end else if (is_data) begin
+      readable = 1'b1;
+      writable = 1'b1;
+      read_value = table_data[data_index];
+    end else if (word == WORD_SNAP) begin
+      writable = 1'b1;
+    end else if (is_counter) begin
+      readable = 1'b1;
+      for (int index = 0; index < 6; index++) begin
+        if (snapshot_valid && (counter_index == 3'(index))) begin
+          read_value = snapshot[index];
+        end
+      end
+    end
+  end
+
+  // TABLE TARGET CHECK
+  assign command_target = apb_wdata[5:0];
+  assign command_addr = apb_wdata[15:8];
+
+  always_comb begin
+    if (command_target < 6'd9) begin
+      target_valid = 1'b1;
+    end else if (command_target < 6'd13) begin
+      target_valid = (command_addr < 8'd3);
+    end else begin
+      target_valid = (command_target >= 6'd16) && (command_target < 6'd48);
+    end
+  end
+
+  // ACCESS DECODE
+  assign access = apb_sel && apb_enable && !ready && !table_wait && !snap_wait;
+  assign refused = !core_rst_n || (apb_write ? !writable : !readable)
+                || (apb_write && (word == WORD_TBL_CMD) && !target_valid);
+  assign table_start = access && !refused && apb_write && (word == WORD_TBL_CMD);
+  assign snap_start = access && !refused && apb_write && (word == WORD_SNAP);
+  assign answer_now = access && !table_start && !snap_start;
+  assign register_write = answer_now && !refused && apb_write;
+  assign read_back = table_wait && table_done && core_rst_n && !table_write;
+
+  // TRANSFER CONTROL
+  // The answer is registered, so every transfer has at least one wait state.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      error <= 1'b0;
+      read_data <= '0;
+      table_wait <= 1'b0;
+      snap_wait <= 1'b0;
+    end else begin
+      ready <= 1'b0;
+      error <= 1'b0;
+      read_data <= '0;
+      if (answer_now) begin
+        ready <= 1'b1;
+        error <= refused;
+        if (!refused && !apb_write) begin
+          read_data <= read_value;
+        end
+      end
+      if (table_start) begin
+        table_wait <= 1'b1;
+      end
+      if (snap_start) begin
+        snap_wait <= 1'b1;
+      end
+
+      // A core reset drops the pending command and answers it with an error.
+      if (table_wait && (table_done || !core_rst_n)) begin
+        table_wait <= 1'b0;
+        ready <= 1'b1;
+        error <= !core_rst_n;
+      end
+      if (snap_wait && (snap_done || !core_rst_n)) begin
+        snap_wait <= 1'b0;
+        ready <= 1'b1;
+        error <= !core_rst_n;
+      end
+    end
+  end
+
+  // No transfer completes while the APB domain is in reset, including the cycle in which presetn falls.
+  assign apb_ready = ready && rst_n;
+  assign apb_slverr = error;
+  assign apb_rdata = read_data;
+
+  // SNAPSHOT VALID
+  // The snapshot copy has no reset, so the counters read 0 after either reset until a SNAP completes.
+  always_ff @(posedge pclk) begin
+    if (!rst_n || !core_rst_n) begin
+      snapshot_valid <= 1'b0;
+    end else if (snap_wait && snap_done) begin
+      snapshot_valid <= 1'b1;
+    end
+  end
+
+  // CONTROL REGISTER
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      inject_macro <= '0;
+      inject_en <= 1'b0;
+    end else if (register_write && (word == WORD_CTRL)) begin
+      inject_macro <= apb_wdata[5:0];
+      inject_en <= apb_wdata[8];
+    end
+  end
+
+  // TABLE COMMAND FIELDS
+  always_ff @(posedge pclk) begin
+    if (table_start) begin
+      table_write <= apb_wdata[16];
+      table_target <= command_target;
+      table_addr <= command_addr;
+    end
+  end
+
+  // TABLE STAGING
+  // A read command loads the words from the core's held copy when its answer has been synchronised.
+  for (genvar index = 0; index < 8; index++) begin : g_stage
+    logic        load;
+    logic        gated_clk;
+    logic [31:0] value;
+
+    assign load = (register_write && is_data && (data_index == 3'(index))) || read_back;
+
+    pcl_clock_gate u_gate (
+      .clk(pclk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gclk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= read_back ? table_read_data[index] : apb_wdata;
+    end
+
+    assign table_data[index] = value;
+  end
+
+endmodule

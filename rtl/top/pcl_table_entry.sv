@@ -1,0 +1,113 @@
+// Table command decode, answer capture and acknowledgement.
+module pcl_table_entry
+  import pcl_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // COMMAND
+  input  logic                                 tbl_write,
+  input  logic [5:0]                           tbl_target,
+  input  logic [5:2]                           tbl_addr,
+  output logic                                 tbl_ack,
+  output logic [STAGE_BITS-1:0]                tbl_rdata,
+
+  // TARGET SELECTS
+  output logic [RANGE_FIELDS-1:0]              select_tree,
+  output logic [RANGE_FIELDS-1:0]              select_root,
+  output logic [FIELDS-1:0]                    select_record,
+  output logic [SLICES-1:0]                    select_bank,
+
+  // ENTRY
+  input  logic                                 table_start,
+  input  logic                                 table_stage0,
+  input  logic                                 table_stage2,
+  input  logic                                 table_stage5,
+  input  logic                                 table_stage8,
+  output logic                                 table_busy,
+
+  // ANSWERS
+  input  logic [RANGE_FIELDS-1:0][31:0]        root_rdata,
+  input  logic [RANGE_FIELDS-1:0][TREE_BITS-1:0] tree_rdata,
+  input  logic [FIELDS-1:0][RECORD_BITS-1:0]   record_rdata,
+  input  logic                                 bank_ack,
+  input  logic [CHUNK_W-1:0]                   bank_rdata
+);
+
+  logic                  level_two_word;
+  logic                  capture;
+  logic [STAGE_BITS-1:0] answer;
+  logic                  answer_clk;
+
+  // TARGET DECODE
+  // The command and its fields are held until the ack, so the decode needs no register.
+  for (genvar field = 0; field < RANGE_FIELDS; field++) begin : g_range
+    assign select_tree[field] = (tbl_target == 6'(TARGET_TREE + field));
+    assign select_root[field] = (tbl_target == 6'(TARGET_ROOT + field));
+  end
+
+  for (genvar field = 0; field < FIELDS; field++) begin : g_record
+    assign select_record[field] = (tbl_target == 6'(TARGET_RECORD + field));
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_bank
+    assign select_bank[slice] = (tbl_target[5:3] == 3'(TARGET_BANK / BANKS + slice));
+  end
+
+  // CAPTURE POINTS
+  assign level_two_word = (tbl_addr[5:2] != 4'd0);
+  assign capture = (table_stage0 && (select_root != '0))
+                || (table_stage2 && (select_tree != '0) && !level_two_word)
+                || (table_stage5 && (select_tree != '0) && level_two_word)
+                || (table_stage8 && (select_record != '0))
+                || bank_ack;
+
+  always_comb begin
+    answer = '0;
+    for (int field = 0; field < RANGE_FIELDS; field++) begin
+      if (select_tree[field]) begin
+        answer = answer | tree_rdata[field];
+      end
+      if (select_root[field]) begin
+        answer = answer | STAGE_BITS'(root_rdata[field]);
+      end
+    end
+    for (int field = 0; field < FIELDS; field++) begin
+      if (select_record[field]) begin
+        answer = answer | STAGE_BITS'(record_rdata[field]);
+      end
+    end
+    if (select_bank != '0) begin
+      answer = answer | STAGE_BITS'(bank_rdata);
+    end
+    if (tbl_write) begin
+      answer = '0;
+    end
+  end
+
+  // ANSWER REGISTER
+  pcl_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gclk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    tbl_rdata <= answer;
+  end
+
+  // BUSY AND ACK
+  // Busy stays set through the ack cycle, so the command is not taken again before tbl_valid falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_ack <= 1'b0;
+      table_busy <= 1'b0;
+    end else begin
+      tbl_ack <= capture;
+      table_busy <= table_start || (table_busy && !tbl_ack);
+    end
+  end
+
+endmodule
