@@ -1,0 +1,36 @@
+# Build, check and hand-off targets of Malinau-PCL. Tool commands come from tools/tools.mk.
+
+BUILD := build
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
+
+# CONTINUOUS INTEGRATION
+ci: lint bench-signoff early-top ci-flow early-slice equiv-slice-placed check-floorplan-slice
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  --top-module malinau_pcl $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) sim/*.sv > $(BUILD)/lint.log 2>&1 \
+	  || { cat $(BUILD)/lint.log; exit 1; }
+
+# SIGN-OFF
+bench-signoff:
+	mkdir -p $(BUILD)
+	signoff run signoff/malinau_pcl.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench \
+	  > $(BUILD)/bench_signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/bench_signoff.log; exit $$status
+
+early: early-slice early-top
+
+early-slice: $(SLICE_LAYOUT)/place/dplace.def
+	signoff run signoff/pcl_slice.toml --early $< --out $(BUILD)/signoff/ci_early_slice \
+	  > $(BUILD)/early_slice.log 2>&1; status=$$?; tail -20 $(BUILD)/early_slice.log; exit $$status
+
+early-top: $(TOP_SYNTH)/synth.v
+	signoff run signoff/malinau_pcl.toml --early $< --out $(BUILD)/signoff/ci_early_top \
+	  > $(BUILD)/early_top.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top.log; exit $$status
+
+# The slice through placement with its chains stitched, the flow's share of CI.
+ci-flow: $(SLICE_LAYOUT)/place/dplace.odb

@@ -1,0 +1,74 @@
+include = "signoff/pcl_slice.limits.toml"
+design = "designs/pcl_slice.json"
+
+[files]
+synth = "build/pcl_slice/synth/synth.v"
+def = "build/pcl_slice/place/dplace.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_slice_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pcl_slice_bist.sdc"]
+
+[[timing.port]]
+name = "hit_ready"
+input_ns = [0.0, 0.300]         # from a merge register in the top
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.300]         # mbist_en and mbist_inject from control registers in the top
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]         # the synchronised reset through its tree across the die
+
+[[timing.port]]
+name = "dsp_*"
+input_ns = [0.0, 0.450]         # record registers, five-input AND and the spine
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "tw_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "hit_*"
+output_ns = [0.0, 0.400]        # registered in the top at edge 19
+
+[[timing.port]]
+name = "stat_extra"
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]         # the tester's share of the shift clock
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 20.0]         # nothing samples the chains outside scan shift
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv", "sim/pcl_fakeram_model.sv"]
