@@ -97,8 +97,8 @@ module pcl_mbist #(
       we <= running && !is_read;
       addr <= address;
       data <= op_value;
-      check <= ce && !we;
-      expected <= data;
+      check <= running && is_read;
+      expected <= op_value;
     end
   end
 

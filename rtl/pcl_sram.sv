@@ -28,16 +28,34 @@ module pcl_sram #(
 
   localparam int GROUPS = (BITS + 15) / 16;
 
+  logic            active_local;
+  logic            check_local;
+  logic            expect_local;
   logic            macro_ce;
   logic            macro_we;
   logic [AW-1:0]   macro_addr;
   logic [BITS-1:0] macro_wdata;
 
+  // LOCAL BIST CONTROLS
+  // The controller may stand far from the macro, so its select and compare controls are
+  // registered here. It issues the compare with the read, one cycle ahead of the read data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_local <= 1'b0;
+      check_local <= 1'b0;
+      expect_local <= 1'b0;
+    end else begin
+      active_local <= bist_active;
+      check_local <= bist_check;
+      expect_local <= bist_expect ^ bist_inject;
+    end
+  end
+
   // BIST MULTIPLEXER
-  assign macro_ce = bist_active ? bist_ce : ce;
-  assign macro_we = bist_active ? bist_we : we;
-  assign macro_addr = bist_active ? bist_addr : addr;
-  assign macro_wdata = bist_active ? {BITS{bist_data}} : wdata;
+  assign macro_ce = active_local ? bist_ce : ce;
+  assign macro_we = active_local ? bist_we : we;
+  assign macro_addr = active_local ? bist_addr : addr;
+  assign macro_wdata = active_local ? {BITS{bist_data}} : wdata;
 
   // MACRO
   if (WORDS == 256 && BITS == 64) begin : g_256x64
@@ -74,7 +92,7 @@ module pcl_sram #(
   logic [BITS-1:0]   mismatch;
   logic [GROUPS-1:0] group_fail;
 
-  assign mismatch = rdata ^ {BITS{bist_expect ^ bist_inject}};
+  assign mismatch = rdata ^ {BITS{expect_local}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +100,7 @@ module pcl_sram #(
       bist_fail <= 1'b0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
-        group_fail[group] <= bist_check & (|mismatch[group*16 +: 16]);
+        group_fail[group] <= check_local & (|mismatch[group*16 +: 16]);
       end
       if (|group_fail) begin
         bist_fail <= 1'b1;
