@@ -2,6 +2,8 @@
 
 BUILD := build
 SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
@@ -12,6 +14,7 @@ include flow/flow.mk
 ci: lint bench-signoff early-top ci-flow early-slice equiv-slice-placed check-floorplan-slice
 
 lint:
+	mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
 	  --top-module malinau_pcl $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) sim/*.sv > $(BUILD)/lint.log 2>&1 \
 	  || { cat $(BUILD)/lint.log; exit 1; }
