@@ -76,7 +76,6 @@ module malinau_pcl
   logic                                       key_stage1;
   logic                                       key_stage3;
   logic                                       key_stage5;
-  logic                                       key_stage6;
   logic                                       key_stage7;
   logic                                       key_stage8;
   logic                                       table_stage0;
@@ -214,12 +213,11 @@ module malinau_pcl
     .key_data(key_data),
     .key_tag(key_tag),
     .key(key),
-    .tag(tag),
+    .tag_copy(tag),
     .key_stage0(key_stage0),
     .key_stage1(key_stage1),
     .key_stage3(key_stage3),
     .key_stage5(key_stage5),
-    .key_stage6(key_stage6),
     .key_stage7(key_stage7),
     .key_stage8(key_stage8),
     .table_stage0(table_stage0),
@@ -244,7 +242,8 @@ module malinau_pcl
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .push(key_stage0),
+    .pending(key_stage0),
+    .push(key_stage1),
     .push_tag(tag),
     .pop(tag_pop),
     .head(tag_head),
@@ -293,7 +292,6 @@ module malinau_pcl
       .key_stage1(key_stage1),
       .key_stage3(key_stage3),
       .key_stage5(key_stage5),
-      .key_stage6(key_stage6),
       .interval(interval[field]),
       .table_stage0(table_stage0),
       .table_stage3(table_stage3),
@@ -509,6 +507,7 @@ module malinau_pcl
   pcl_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .hit_valid(hit_valid),
     .hit_ready(hit_ready),
     .hit_rule(hit_rule),

@@ -21,16 +21,23 @@ module pcl_counters (
   output logic [5:0][31:0] snapshot
 );
 
-  logic [5:0][2:0]  increment;
-  logic [5:0][31:0] counters;
-  logic [5:0][31:0] held;
+  localparam int PARTS = 4;
+  localparam int PART_W = 8;
 
-  logic request;        // toggles once per snapshot request
-  logic request_sync;
-  logic request_seen;   // also the answer to the APB side
-  logic answer_sync;
-  logic answer_seen;
-  logic capture;
+  logic [5:0][2:0]                   increment;
+  logic [5:0][PARTS-1:0][PART_W-1:0] part;
+  logic [5:0][PARTS-1:1]             carry;    // carry into a part, not yet added to it
+  logic [5:0][31:0]                  held;
+
+  logic             request;        // toggles once per snapshot request
+  logic             request_sync;
+  logic             request_seen;
+  logic             answer_sync;
+  logic             answer_seen;
+  logic             capture;
+  logic [PARTS-1:1] capture_part;   // part k is copied k edges after part 0
+  logic [PARTS-1:0] copy;
+  logic             answer;         // request_seen once every part is held
 
   // EVENT REGISTERS
   // The events are registered first to keep the datapath's event logic off the adders.
@@ -48,12 +55,19 @@ module pcl_counters (
   end
 
   // COUNTERS
+  // Each counter is split into bytes with registered carries, so no add is wider than 8 bits. Byte k taken
+  // k edges after byte 0 gives, with byte 0, the exact count at the edge of byte 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counters <= '0;
+      part <= '0;
+      carry <= '0;
     end else begin
       for (int index = 0; index < 6; index++) begin
-        counters[index] <= counters[index] + 32'(increment[index]);
+        {carry[index][1], part[index][0]} <= (PART_W+1)'(part[index][0]) + (PART_W+1)'(increment[index]);
+        for (int k = 1; k < PARTS - 1; k++) begin
+          {carry[index][k+1], part[index][k]} <= (PART_W+1)'(part[index][k]) + (PART_W+1)'(carry[index][k]);
+        end
+        part[index][PARTS-1] <= part[index][PARTS-1] + PART_W'(carry[index][PARTS-1]);
       end
     end
   end
@@ -85,34 +99,48 @@ module pcl_counters (
   always_ff @(posedge clk) begin
     if (!core_crossing_rst_n) begin
       request_seen <= 1'b0;
-    end else if (capture) begin
-      request_seen <= request_sync;
+      capture_part <= '0;
+      answer <= 1'b0;
+    end else begin
+      if (capture) begin
+        request_seen <= request_sync;
+      end
+      capture_part <= {capture_part[PARTS-2:1], capture};
+      if (capture_part[PARTS-1]) begin
+        answer <= request_seen;
+      end
     end
   end
 
-  for (genvar index = 0; index < 6; index++) begin : g_held
-    logic        gated_clk;
-    logic [31:0] value;
+  assign copy = {capture_part, capture};
+
+  for (genvar k = 0; k < PARTS; k++) begin : g_held
+    logic                   gated_clk;
+    logic [5:0][PART_W-1:0] value;
 
     pcl_clock_gate u_gate (
       .clk(clk),
-      .enable(capture),
+      .enable(copy[k]),
       .test_enable(scan_en),
       .gclk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= counters[index];
+      for (int index = 0; index < 6; index++) begin
+        value[index] <= part[index][k];
+      end
     end
 
-    assign held[index] = value;
+    for (genvar index = 0; index < 6; index++) begin : g_counter
+      assign held[index][k*PART_W +: PART_W] = value[index];
+    end
   end
 
   // APB COPY
   pcl_sync u_answer_sync (
     .clk(pclk),
     .rst_n(1'b1),
-    .d(request_seen),
+    .d(answer),
     .q(answer_sync)
   );
 

@@ -14,7 +14,6 @@ module pcl_field_search
   input  logic                 key_stage1,
   input  logic                 key_stage3,
   input  logic                 key_stage5,
-  input  logic                 key_stage6,
   output logic [7:0]           interval,
 
   // TABLE ENTRY
@@ -41,7 +40,7 @@ module pcl_field_search
 );
 
   localparam int NODE_BITS = TREE_NODE_KEYS * WIDTH;
-  localparam logic [5:0] LEVEL_TWO_BASE = 6'd4;
+  localparam int LOW_KEYS = 4;                 // boundaries served by the first key copy
 
   logic [WIDTH-1:0]          root [ROOT_KEYS];
   logic [ROOT_KEYS-1:0]      root_below;
@@ -52,28 +51,49 @@ module pcl_field_search
   logic                      tree_we;
   logic [5:0]                tree_addr;
   logic [NODE_BITS-1:0]      node;
-  logic [WIDTH-1:0]          compare_key;
-  logic [TREE_NODE_KEYS-1:0] node_below;
-  logic [2:0]                node_interval;
+  logic [TREE_NODE_KEYS-1:0] level_one_below;
+  logic [TREE_NODE_KEYS-1:0] level_two_below;
+  logic [2:0]                level_one_interval;
+  logic [2:0]                level_two_interval;
   logic [5:0]                level_two_address;
 
-  logic [WIDTH-1:0]          key2;
+  logic [WIDTH-1:0]          key2_low;
+  logic [WIDTH-1:0]          key2_high;
   logic [WIDTH-1:0]          key4;
-  logic [WIDTH-1:0]          key6;
+  logic [WIDTH-1:0]          key6_low;
+  logic [WIDTH-1:0]          key6_high;
   logic [1:0]                path2;
+  logic [2:0]                path2_next;       // root interval plus one
   logic [4:0]                path4;
   logic [4:0]                path6;
   logic                      key2_clk;
   logic                      key4_clk;
   logic                      key6_clk;
 
-  // The compares are counted, not decoded as a thermometer code, so that a node written out of order
-  // still gives the number of its boundaries at most the key.
-  function automatic logic [2:0] count_below(input logic [TREE_NODE_KEYS-1:0] below);
-    count_below = 3'd0;
-    for (int index = 0; index < TREE_NODE_KEYS; index++) begin
-      count_below = count_below + 3'(below[index]);
+  // The compare is a balanced tree of less and equal flags, so its depth grows with the log of the width.
+  function automatic logic at_most(input logic [WIDTH-1:0] boundary, input logic [WIDTH-1:0] value);
+    logic [WIDTH-1:0] less;
+    logic [WIDTH-1:0] equal;
+    less = ~boundary & value;
+    equal = ~(boundary ^ value);
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      for (int index = 0; index + span < WIDTH; index = index + 2 * span) begin
+        less[index] = less[index + span] | (equal[index + span] & less[index]);
+        equal[index] = equal[index + span] & equal[index];
+      end
     end
+    at_most = less[0] | equal[0];
+  endfunction
+
+  // The compares are counted, not decoded as a thermometer code, so that a node written out of order
+  // still gives the number of its boundaries at most the key. Two sums of three and the last bit are
+  // added, to keep the count shallow.
+  function automatic logic [2:0] count_below(input logic [TREE_NODE_KEYS-1:0] below);
+    logic [1:0] first;
+    logic [1:0] second;
+    first = {(below[0] & below[1]) | (below[2] & (below[0] | below[1])), below[0] ^ below[1] ^ below[2]};
+    second = {(below[3] & below[4]) | (below[5] & (below[3] | below[4])), below[3] ^ below[4] ^ below[5]};
+    count_below = 3'(first) + 3'(second) + 3'(below[6]);
   endfunction
 
   // ROOT FLOPS
@@ -93,7 +113,7 @@ module pcl_field_search
     end
 
     assign root[index] = value;
-    assign root_below[index] = (root[index] <= key_field);
+    assign root_below[index] = at_most(root[index], key_field);
   end
 
   always_comb begin
@@ -156,7 +176,8 @@ module pcl_field_search
   );
 
   // KEY COPIES
-  // A key holds each copy for two cycles, so copies advance only at every second edge.
+  // A key holds each copy for two cycles, so copies advance only at every second edge. Each level has its
+  // own copies, one for each group of compares, so that no select and no wide fan-out precede them.
   pcl_clock_gate u_key2_gate (
     .clk(clk),
     .enable(key_stage1),
@@ -180,40 +201,58 @@ module pcl_field_search
 
   // The root interval is taken back from the level-one address.
   always_ff @(posedge key2_clk) begin
-    key2 <= key_field;
+    key2_low <= key_field;
+    key2_high <= key_field;
     path2 <= tree_addr[1:0];
+    path2_next <= 3'(tree_addr[1:0]) + 3'd1;
   end
 
   always_ff @(posedge key4_clk) begin
-    key4 <= key2;
-    path4 <= {path2, node_interval};
+    key4 <= key2_high;
+    path4 <= {path2, level_one_interval};
   end
 
   always_ff @(posedge key6_clk) begin
-    key6 <= key4;
+    key6_low <= key4;
+    key6_high <= key4;
     path6 <= path4;
   end
 
-  // NODE COMPARE
-  // One register and one set of compares serve both levels, since each tree word is used in the cycle after its read.
+  // NODE REGISTER
   always_ff @(posedge clk) begin
     node <= tree_rdata[NODE_BITS-1:0];
   end
 
-  assign compare_key = key_stage3 ? key2 : key6;
-
-  for (genvar index = 0; index < TREE_NODE_KEYS; index++) begin : g_compare
-    assign node_below[index] = (node[index*WIDTH +: WIDTH] <= compare_key);
+  // LEVEL-ONE COMPARE
+  for (genvar index = 0; index < TREE_NODE_KEYS; index++) begin : g_level_one
+    if (index < LOW_KEYS) begin : g_low
+      assign level_one_below[index] = at_most(node[index*WIDTH +: WIDTH], key2_low);
+    end else begin : g_high
+      assign level_one_below[index] = at_most(node[index*WIDTH +: WIDTH], key2_high);
+    end
   end
 
-  assign node_interval = count_below(node_below);
-  assign level_two_address = LEVEL_TWO_BASE + {1'b0, path2, node_interval};
+  assign level_one_interval = count_below(level_one_below);
+
+  // Word 4 + 8r + a, with r + 1 taken from its register when a carries into the root bits.
+  assign level_two_address = level_one_interval[2] ? {path2_next, 1'b0, level_one_interval[1:0]}
+                                                   : {1'b0, path2, 1'b1, level_one_interval[1:0]};
+
+  // LEVEL-TWO COMPARE
+  for (genvar index = 0; index < TREE_NODE_KEYS; index++) begin : g_level_two
+    if (index < LOW_KEYS) begin : g_low
+      assign level_two_below[index] = at_most(node[index*WIDTH +: WIDTH], key6_low);
+    end else begin : g_high
+      assign level_two_below[index] = at_most(node[index*WIDTH +: WIDTH], key6_high);
+    end
+  end
+
+  assign level_two_interval = count_below(level_two_below);
 
   // INTERVAL
+  // The register loads in every cycle, because the record macro samples it only at the edge after key stage 6.
   always_ff @(posedge clk) begin
-    if (key_stage6) begin
-      interval <= {path6, node_interval};
-    end
+    interval <= {path6, level_two_interval};
   end
 
 endmodule

@@ -4,6 +4,7 @@ module pcl_hit_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // SLICE SIDE
   input  logic              hit_valid,
@@ -20,46 +21,67 @@ module pcl_hit_buffer
   input  logic              pop
 );
 
-  logic              spare_valid;
-  logic [RULE_W-1:0] spare_rule;
-  logic              spare_any;
-  logic              spare_last;
-  logic              push;
-  logic              head_free;
-  logic              spare_next;
+  localparam int ENTRY_W = RULE_W + 2;
+
+  logic                  push;
+  logic                  take;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic [ENTRY_W-1:0]    entry [2];
+  logic [ENTRY_W-1:0]    head;
 
   assign push = hit_valid && hit_ready;
-  assign head_free = !head_valid || pop;
-  assign spare_next = head_free ? (spare_valid && push) : (spare_valid || push);
+  assign take = pop && head_valid;
+  assign count_next = count + 2'(push) - 2'(take);
 
   // OCCUPANCY
-  // hit_ready is the registered inverse of the spare entry's valid, so a push always finds room.
+  // hit_ready is registered and low once both entries are taken, so a push always finds room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       head_valid <= 1'b0;
-      spare_valid <= 1'b0;
       hit_ready <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= spare_valid || push;
+      count <= count_next;
+      if (push) begin
+        write_pointer <= !write_pointer;
       end
-      spare_valid <= spare_next;
-      hit_ready <= !spare_next;
+      if (take) begin
+        read_pointer <= !read_pointer;
+      end
+      head_valid <= (count_next != 2'd0);
+      hit_ready <= (count_next != 2'd2);
     end
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_rule <= spare_valid ? spare_rule : hit_rule;
-      head_any <= spare_valid ? spare_any : hit_any;
-      head_last <= spare_valid ? spare_last : hit_last;
+  // The slice's outputs reach the entry registers by wire alone, because each entry loads behind its
+  // own clock gate and the choice of entry moves to the merge side.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic               gated_clk;
+    logic [ENTRY_W-1:0] value;
+
+    pcl_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (write_pointer == 1'(index))),
+      .test_enable(scan_en),
+      .gclk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= {hit_rule, hit_any, hit_last};
     end
-    if (push) begin
-      spare_rule <= hit_rule;
-      spare_any <= hit_any;
-      spare_last <= hit_last;
-    end
+
+    assign entry[index] = value;
   end
+
+  assign head = read_pointer ? entry[1] : entry[0];
+  assign head_rule = head[ENTRY_W-1:2];
+  assign head_any = head[1];
+  assign head_last = head[0];
 
 endmodule

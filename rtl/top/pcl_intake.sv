@@ -14,12 +14,11 @@ module pcl_intake
 
   // PIPELINE ENTRY
   output logic [KEY_W-1:0]   key,
-  output logic [TAG_W-1:0]   tag,
+  output logic [TAG_W-1:0]   tag_copy,
   output logic               key_stage0,
   output logic               key_stage1,
   output logic               key_stage3,
   output logic               key_stage5,
-  output logic               key_stage6,
   output logic               key_stage7,
   output logic               key_stage8,
   output logic               table_stage0,
@@ -58,15 +57,19 @@ module pcl_intake
   logic [8:0]        key_pipe;
   logic [8:0]        table_pipe;
   logic              key_clk;
+  logic              tag_clk;
+  logic [TAG_W-1:0]  tag;
 
   // CREDITS
   assign table_bank = tbl_target >= 6'(TARGET_BANK);
   assign table_slice = {tbl_target[5], tbl_target[3]};
   assign take_key = key_valid && key_ready;
 
+  // A key's credits are taken off at the edge after its handshake, so that key_valid reaches only a few
+  // registers. Until then the key stage flag stands for the credit.
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
-    assign credit_left[s] = (credit[s] != 4'd0);
-    assign spend[s] = take_key || (table_start && table_bank && (table_slice == 2'(s)));
+    assign credit_left[s] = key_stage0 ? (credit[s] > 4'd1) : (credit[s] != 4'd0);
+    assign spend[s] = key_stage0 || (table_start && table_bank && (table_slice == 2'(s)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -108,6 +111,19 @@ module pcl_intake
     tag <= key_tag;
   end
 
+  // TAG COPY
+  // The tag is copied once more before the tag FIFO, so that its first register can stay by the key pins.
+  pcl_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(key_stage0),
+    .test_enable(scan_en),
+    .gclk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_copy <= tag;
+  end
+
   // STAGE TRACKING
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +139,6 @@ module pcl_intake
   assign key_stage1 = key_pipe[1];
   assign key_stage3 = key_pipe[3];
   assign key_stage5 = key_pipe[5];
-  assign key_stage6 = key_pipe[6];
   assign key_stage7 = key_pipe[7];
   assign key_stage8 = key_pipe[8];
   assign table_stage0 = table_pipe[0];

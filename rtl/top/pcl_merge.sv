@@ -4,6 +4,7 @@ module pcl_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // SLICE HITS
   input  logic [SLICES-1:0]             hit_valid,
@@ -61,6 +62,7 @@ module pcl_merge
     pcl_hit_buffer u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .hit_valid(hit_valid[slice]),
       .hit_ready(hit_ready[slice]),
       .hit_rule(hit_rule[slice]),

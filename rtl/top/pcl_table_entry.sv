@@ -35,10 +35,21 @@ module pcl_table_entry
   input  logic [CHUNK_W-1:0]                   bank_rdata
 );
 
-  logic                  level_two_word;
-  logic                  capture;
-  logic [STAGE_BITS-1:0] answer;
-  logic                  answer_clk;
+  logic                    level_two_word;
+  logic                    tree_stage;     // the tree macro gives the entry's word
+  logic                    tree_read;
+  logic                    tree_done;
+  logic                    tree_clk;
+  logic [TREE_BITS-1:0]    tree_word;
+  logic [TREE_BITS-1:0]    tree_next;
+  logic                    capture;
+  logic [STAGE_BITS-1:0]   answer;
+  logic                    answer_clk;
+  logic [RANGE_FIELDS-1:0] answer_tree;
+  logic [RANGE_FIELDS-1:0] answer_root;
+  logic [FIELDS-1:0]       answer_record;
+  logic                    answer_bank;
+  logic                    answer_write;
 
   // TARGET DECODE
   // The command and its fields are held until the ack, so the decode needs no register.
@@ -55,33 +66,77 @@ module pcl_table_entry
     assign select_bank[slice] = (tbl_target[5:3] == 3'(TARGET_BANK / BANKS + slice));
   end
 
-  // CAPTURE POINTS
+  // ANSWER SELECTS
+  // The answer multiplexer takes registered copies of the selects, which are steady from the cycle of
+  // table_start, so that the decode stays off its wide fan-out.
+  always_ff @(posedge clk) begin
+    answer_tree <= select_tree;
+    answer_root <= select_root;
+    answer_record <= select_record;
+    answer_bank <= (select_bank != '0);
+    answer_write <= tbl_write;
+  end
+
+  // TREE READ-BACK
+  // A tree word is registered near the tree macros in the cycle after the macro read, and the answer
+  // register takes it one cycle later, so that no macro output crosses the spine in one cycle.
   assign level_two_word = (tbl_addr[5:2] != 4'd0);
+  assign tree_stage = (select_tree != '0) && ((table_stage2 && !level_two_word) || (table_stage5 && level_two_word));
+  assign tree_read = tree_stage && !tbl_write;
+
+  always_comb begin
+    tree_next = '0;
+    for (int field = 0; field < RANGE_FIELDS; field++) begin
+      if (answer_tree[field]) begin
+        tree_next = tree_next | tree_rdata[field];
+      end
+    end
+  end
+
+  pcl_clock_gate u_tree_gate (
+    .clk(clk),
+    .enable(tree_read),
+    .test_enable(scan_en),
+    .gclk(tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    tree_word <= tree_next;
+  end
+
+  // CAPTURE POINTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tree_done <= 1'b0;
+    end else begin
+      tree_done <= tree_stage;
+    end
+  end
+
   assign capture = (table_stage0 && (select_root != '0))
-                || (table_stage2 && (select_tree != '0) && !level_two_word)
-                || (table_stage5 && (select_tree != '0) && level_two_word)
+                || tree_done
                 || (table_stage8 && (select_record != '0))
                 || bank_ack;
 
   always_comb begin
     answer = '0;
+    if (answer_tree != '0) begin
+      answer = answer | tree_word;
+    end
     for (int field = 0; field < RANGE_FIELDS; field++) begin
-      if (select_tree[field]) begin
-        answer = answer | tree_rdata[field];
-      end
-      if (select_root[field]) begin
+      if (answer_root[field]) begin
         answer = answer | STAGE_BITS'(root_rdata[field]);
       end
     end
     for (int field = 0; field < FIELDS; field++) begin
-      if (select_record[field]) begin
+      if (answer_record[field]) begin
         answer = answer | STAGE_BITS'(record_rdata[field]);
       end
     end
-    if (select_bank != '0) begin
+    if (answer_bank) begin
       answer = answer | STAGE_BITS'(bank_rdata);
     end
-    if (tbl_write) begin
+    if (answer_write) begin
       answer = '0;
     end
   end

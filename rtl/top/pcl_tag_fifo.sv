@@ -8,11 +8,12 @@ module pcl_tag_fifo
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             pending,   // a key is taken and its push comes at the next edge
   input  logic             push,
   input  logic [TAG_W-1:0] push_tag,
   input  logic             pop,
   output logic [TAG_W-1:0] head,
-  output logic             room      // a key can be taken after the pending push
+  output logic             room      // a key can be taken after the pending pushes
 );
 
   logic [AW-1:0]    write_pointer;
@@ -57,6 +58,6 @@ module pcl_tag_fifo
   end
 
   assign head = stored[read_pointer];
-  assign room = (count + (AW+1)'(push)) < (AW+1)'(DEPTH);
+  assign room = (count + (AW+1)'(push) + (AW+1)'(pending)) < (AW+1)'(DEPTH);
 
 endmodule
