@@ -11,7 +11,7 @@ include flow/flow.mk
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff early-top ci-flow early-slice equiv-slice-placed check-floorplan-slice
+ci: lint bench-signoff ci-flow early-slice equiv-slice-placed check-floorplan-slice early-top
 
 lint:
 	mkdir -p $(BUILD)
@@ -31,7 +31,7 @@ early-slice: $(SLICE_LAYOUT)/place/dplace.def
 	signoff run signoff/pcl_slice.toml --early $< --out $(BUILD)/signoff/ci_early_slice \
 	  > $(BUILD)/early_slice.log 2>&1; status=$$?; tail -20 $(BUILD)/early_slice.log; exit $$status
 
-early-top: $(TOP_SYNTH)/synth.v
+early-top: $(TOP_SYNTH)/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/malinau_pcl.toml --early $< --out $(BUILD)/signoff/ci_early_top \
 	  > $(BUILD)/early_top.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top.log; exit $$status
 

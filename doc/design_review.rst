@@ -19,46 +19,46 @@ The plan was reviewed before design work against the statement of work. Each fin
      - serious
      - The stream carries one rule a cycle and each beat beyond two costs a cycle (Malinau-PCL specification, section Rate). ``hit_last`` rides on the last hit, and a no-hit entry comes only from a slice without a hit. The peak workload ANDs to at most two beats.
      - ``workload`` run (``cycles_per_lookup`` at 2.0 with two hits in one slice), ``backpressure`` run
-     - open, run written, not yet passing
+     - closed: the ``workload`` run gives 2.000 cycles per lookup and the ``backpressure`` run passes, under ``signoff run --only bench``
    * - R2
      - A credit spent at edge 0 returns for the slot at edge 14. Five credits gave 5 keys per 14 cycles, 2.8 cycles per lookup without conflicts.
      - serious
      - 8 credits and an 8-entry dispatch FIFO per slice, with the loop derived in the Malinau-PCL specification, section Credit loop.
      - ``workload`` run (``cycles_per_lookup`` at 2.0, ``CNT_CREDIT_STALLS`` at 0)
-     - open, run written, not yet passing
+     - closed: the ``workload`` run passes with ``CNT_CREDIT_STALLS`` at 0
    * - R3
      - At ``LANES = 2`` three positions need two passes of at least two cycles, 4 cycles per lookup on the peak workload.
      - serious
      - The choice by cell count stays within the accepted 2 to 3. The specification states the rate of each setting, and at 2 the rate target stays a miss, unrelaxed.
      - synthesised counts at both settings in runs/ and the README, ``workload`` run against the locked goal
-     - open, counts not yet recorded
+     - closed: counts at both settings in runs/, ``LANES = 3`` kept, ``workload`` at 2.000
    * - R4
      - 1,000 back-to-back lookups take 2,000 core cycles but 166 APB cycles, so a counter on ``pclk`` reads at most 166.
      - serious
      - Counters run on ``clk``, and ``SNAP`` copies them into a held snapshot by the handshake.
      - ``counters`` run
-     - open, run written, not yet passing
+     - closed: the ``counters`` run passes
    * - R5
      - After a completed write, ``rst_n`` alone resets the core's toggle copy while the APB request stays at 1. At release the core writes the word again from half-updated staging. ``presetn`` alone gives the mirror case.
      - serious
      - Both ends of each crossing are reset by either reset, through its own synchroniser. A pending access is dropped and answered with ``apb_slverr``, and APB answers ``apb_slverr`` while the core is in reset.
      - ``core_reset`` and ``apb_reset`` runs
-     - open, run written, not yet passing
+     - closed: the ``core_reset``, ``apb_reset`` and ``both_resets`` runs pass
    * - R6
      - One flow at line rate puts five reads into bank 3, so every pass lasts 5 cycles and the bank is never free. A write to it never landed and held ``apb_ready`` low.
      - serious
      - A table access travels down the lookup pipeline in a skipped key slot and is done at the macro's read stage, ordered against the lookups.
      - ``tables`` run
-     - open, run written, not yet passing
+     - closed: the ``tables`` run passes
    * - R7
      - The three macros have only a typical view. With a 5% derate the sign-off ``sdc`` check fails on all 41 instances.
      - serious
      - Every mode's SDC derates the macros by 10%, and macro stages are budgeted at 240 ps clock to output.
      - ``signoff run --early`` at both levels in every mode, in CI
-     - open, not yet in CI
+     - closed: ``signoff run --early`` passes its sdc check at both levels in CI
    * - R8
      - ``cells`` is twice the estimate and the size check allows 1.5 times it, so a 70,000-cell slice would pass.
      - serious as reported
      - None. The ceiling stays at twice each estimate, because synthesis settings alone move the count by half. The estimates stay the planned size.
      - synthesised and placed counts against the estimates in runs/ and the README
-     - open, counts not yet recorded
+     - closed: synthesised and placed counts in runs/ and the README

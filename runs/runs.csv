@@ -7,3 +7,9 @@ place-1,pcl_slice,3,global placement,0.0528,0.000,,,,8677,17417,first_placement.
 place-1,pcl_slice,3,detailed placement,0.0537,0.000,,,,8677,17418,first_placement.rst
 place-1,malinau_pcl,3,global placement,-0.1140,-2.328,,,,84017,19795,first_placement.rst
 place-1,malinau_pcl,3,detailed placement,-0.0749,-1.227,,,,84021,19852,first_placement.rst
+place-2,pcl_slice,3,global placement,0.0279,0.000,,,,8730,17986,top_timing_fix.rst
+place-2,pcl_slice,3,detailed placement,0.0365,0.000,,,,8730,17986,top_timing_fix.rst
+place-2-before,malinau_pcl,3,global placement,-0.1382,-2.626,,,,,,top_timing_fix.rst
+place-2-before,malinau_pcl,3,detailed placement,-0.1845,-1.837,,,,,,top_timing_fix.rst
+place-2,malinau_pcl,3,global placement,0.0063,0.000,,,,84885,24112,top_timing_fix.rst
+place-2,malinau_pcl,3,detailed placement,0.0365,0.000,,,,84885,24112,top_timing_fix.rst

@@ -1,0 +1,107 @@
+# Malinau-PCL
+
+Malinau-PCL is the 2,048-rule header classifier of one 400G port: it takes a 104-bit five-tuple
+key every two cycles at 1.2 GHz and returns every matching rule, lowest first. The top
+(`malinau_pcl`) searches the four range fields in boundary trees, indexes the protocol, reads one
+interval record per field and dispatches the surviving chunk positions to four hardened rule
+slices (`pcl_slice`), which read, AND and encode 64-bit rule chunks from eight banks each. The
+design is SystemVerilog in ASAP7 with 41 SRAM macros. The specification, interface and
+integration notes are in `doc/`.
+
+![Placed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_placed.png)
+
+The placed top (run place-2 of commit 4e9df1b): slices in the corners, the tree and record macros
+in the spine, keys entering on the west edge and matches leaving on the east.
+
+## Status
+
+The design is **not signed off**. The RTL of both levels is complete at full size, the testbench
+passes on it, and both levels are placed within the timing target at SS. The flow ends at
+detailed placement: the clock tree, routing, hold, the other corners, GDS and the sign-off run
+(`make signoff`) do not exist yet.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, CI of 4e9df1b |
+| Key to first match | 22 cycles | 21 | bench `workload`, CI of 4e9df1b |
+| Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 28 s | `signoff run --only bench`, 4e9df1b |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, 3dc1dd2 |
+| Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage`, cd0e2fd |
+| Setup at SS, slice, placed | no worse than -42 ps before the tree | +27.9 ps global, +36.5 ps detailed | place-2, 4e9df1b |
+| Setup at SS, top, placed | no worse than -42 ps before the tree | +6.3 ps global, +36.5 ps detailed | place-2, 4e9df1b |
+| Constraints against the limits | `signoff run --early` passes | PARTIAL (lock, sdc, constrained, exceptions, taps pass) at both levels | CI, 4e9df1b |
+| Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, 4e9df1b |
+| Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside) | place-2, 4e9df1b |
+| Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,406 synthesised, 24,112 placed (taps aside) | place-2, 4e9df1b |
+| Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
+| SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
+| Slice outline | 1.4:1 at 52% | 151.2 x 108.0 um core, 51.9% at start | place-2, 4e9df1b |
+| Top channels | at most 12 um | 11.976 um | place-2, 4e9df1b |
+| Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
+
+Figures of run place-2 come from `runs/top_timing_fix.rst`; the run table is `runs/runs.csv`.
+The IR figures rest on the macros' abstract views and an assumed switching activity, so they are
+estimates. Timing before the clock tree uses ideal clocks.
+
+Closed in this milestone:
+- the specification, interface, integration notes and the review table (`doc/`), with every
+  finding of the design review covered by a run that passes;
+- the reference model and the twelve-run testbench, passing on RTL, with mutants and coverage;
+- the RTL of both levels at `LANES = 3`, chosen from the counts at both settings
+  (`runs/synthesis_lanes.rst`);
+- per-mode constraints at both levels, held to the limits in CI;
+- floorplan, power grid, scan replacement and stitching, and placement of both levels, with the
+  floorplan check in CI.
+
+Open:
+- clock tree, hold repair, routing, GDS, the slice's final abstract, and the sign-off run at both
+  levels;
+- the whole design places 96,056 cells without taps against the planned 116,000, at the
+  largest `LANES` the statement of work accepts;
+- gate-level simulation of the bench and of BIST on the final netlist, and the scan shift
+  simulation through every chain;
+- power and IR from the workload's real activity;
+- four surviving mutants that no port can observe (`runs/` and the sign-off report list them).
+
+## Using the repository
+
+The test command, which CI runs on a clean checkout:
+
+    make ci
+
+It lints the RTL, runs the testbench and mutants under sign-off, takes the slice through
+synthesis, floorplan, power grid, scan and placement, holds the placed slice and the top's
+synthesised netlist to their constraints with `signoff run --early`, proves the placed slice
+netlist equal to its RTL and checks the floorplan. Other targets:
+
+| Target | What it builds |
+|---|---|
+| `make synth` | both levels' netlists in `build/<level>/synth/` |
+| `make place` | both levels through detailed placement, a database and DEF a stage |
+| `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF |
+| `make check-floorplan` | the floorplan, layer and scan checks on both placed levels |
+| `make ir` | the static IR estimate of both placed levels |
+| `make layout-pictures` | `runs/pcl_slice_placed.png` and `runs/malinau_pcl_placed.png` |
+| `make -C model cases` | the test cases in `tests/cases/` from the reference model |
+
+The project needs the `signoff` command (the sign-off tool, configured in `signoff/`), the
+OpenROAD flow scripts' ASAP7 platform (`FLOW_HOME`), Verilator, OpenROAD, ImageMagick for the
+pictures, Python 3 and Tcl. The team's synthesis, layout, simulation and equivalence tools, their
+versions and the steps each runs are described in `tools/README.rst`. `build/` is made by the
+targets and is never committed.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/` and `rtl/top/` |
+| `sim/` | the simulation model of the three macro types and of the clock gate |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model and its generated cases |
+| `constraints/` | one SDC per mode at each level |
+| `flow/` | layout scripts and per-level settings, and `flow.mk` |
+| `scripts/` | the stage runner and the floorplan check |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `designs/`, `design.json` | the slice's and the top's design descriptions |
+| `runs/` | run table, run records and the layout pictures |
+| `doc/` | specification, interface, integration notes and design review |
+| `tools/` | everything that names the team's tools |
