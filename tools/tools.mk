@@ -64,3 +64,23 @@ $(SLICE_PLACED_EQUIV)/pass: build/pcl_slice/place/dplace.odb $(EQUIV_SCRIPT) too
 	  > $(SLICE_PLACED_EQUIV).job.log 2>&1
 	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
+
+# FOUR-STATE SIMULATION
+# Every run of the bench in the simulator's four states, where an unknown control output after
+# reset shows as X and fails the bench's checks. Each run must end with BENCH PASS.
+SIM_FILES = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv)) tb/pcl_tb.sv
+SIM_OUT := build/sim4
+
+.PHONY: bench-4state
+
+bench-4state:
+	mkdir -p $(SIM_OUT)
+	printf '%s\n' $(SIM_FILES) > $(SIM_OUT)/files.f
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(SIM_OUT)/runs.txt
+	status=0; number=0; while read -r run; do number=$$((number + 1)); \
+	  $(SIM) sim -f $(SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833 \
+	    > $(SIM_OUT)/run$$number.log 2>&1; \
+	  if [ "$$(tail -n 1 $(SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
+	done < $(SIM_OUT)/runs.txt; exit $$status
