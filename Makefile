@@ -1,5 +1,3 @@
-# Build, check and hand-off targets of Malinau-PCL. Tool commands come from tools/tools.mk.
-
 BUILD := build
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Runs a flow stage only when the content of its inputs differs from the last run.
-# Usage: run_stage.sh STAMP OUTPUT INPUTS... -- COMMAND...
 set -eu
 
 stamp=$1
