@@ -10,7 +10,7 @@ integration notes are in `doc/`.
 
 ![Placed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_placed.png)
 
-The placed top (run place-2 of commit 4e9df1b): slices in the corners, the tree and record macros
+The placed top (run place-2, RTL of commit 4e9df1b): slices in the corners, the tree and record macros
 in the spine, keys entering on the west edge and matches leaving on the east.
 
 ## Status
@@ -22,20 +22,20 @@ detailed placement: the clock tree, routing, hold, the other corners, GDS and th
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, CI of 4e9df1b |
-| Key to first match | 22 cycles | 21 | bench `workload`, CI of 4e9df1b |
-| Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 28 s | `signoff run --only bench`, 4e9df1b |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, 3dc1dd2 |
-| Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage`, cd0e2fd |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, CI run at e18d0a3 |
+| Key to first match | 22 cycles | 21 | bench `workload`, CI run at e18d0a3 |
+| Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 39 s on a loaded machine | `signoff run --only bench`, CI run at e18d0a3 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, CI run at e18d0a3 |
+| Line and branch coverage | 90% | 100% (863 lines) and 100% (307 branches) | `signoff run --only coverage` at e18d0a3 |
 | Setup at SS, slice, placed | no worse than -42 ps before the tree | +27.9 ps global, +36.5 ps detailed | place-2, 4e9df1b |
 | Setup at SS, top, placed | no worse than -42 ps before the tree | +6.3 ps global, +36.5 ps detailed | place-2, 4e9df1b |
-| Constraints against the limits | `signoff run --early` passes | PARTIAL (lock, sdc, constrained, exceptions, taps pass) at both levels | CI, 4e9df1b |
-| Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, 4e9df1b |
+| Constraints against the limits | `signoff run --early` passes | PARTIAL, every judged check passing, at both levels | CI run at e18d0a3 |
+| Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, CI run at e18d0a3 |
 | Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside) | place-2, 4e9df1b |
 | Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,406 synthesised, 24,112 placed (taps aside) | place-2, 4e9df1b |
 | Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
 | SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
-| Slice outline | 1.4:1 at 52% | 151.2 x 108.0 um core, 51.9% at start | place-2, 4e9df1b |
+| Slice outline | 1.4:1 at 52% | 151.6 x 108.3 um core (1.40:1), 51.9% at start, 53.2% placed | place-2, 4e9df1b |
 | Top channels | at most 12 um | 11.976 um | place-2, 4e9df1b |
 | Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
 
@@ -61,7 +61,11 @@ Open:
 - gate-level simulation of the bench and of BIST on the final netlist, and the scan shift
   simulation through every chain;
 - power and IR from the workload's real activity;
-- four surviving mutants that no port can observe (`runs/` and the sign-off report list them).
+- four surviving mutants in the CI run at e18d0a3, which no test at the ports has caught: the
+  write flag of the table answer register (`pcl_table_entry`, read data of a write is never used),
+  the SNAP answer synchroniser's output inverted (`pcl_counters`, only moves a snapshot's answer
+  earlier after a reset), a reset of the crossbar's `load_end` that a longer reset makes redundant,
+  and the record BIST's drain counter (its controller ends with the slices' controllers).
 
 ## Using the repository
 
@@ -69,10 +73,12 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It lints the RTL, runs the testbench and mutants under sign-off, takes the slice through
+It lints the RTL, runs the testbench and mutants under sign-off and every bench run in the
+simulator's four states, takes the slice through
 synthesis, floorplan, power grid, scan and placement, holds the placed slice and the top's
 synthesised netlist to their constraints with `signoff run --early`, proves the placed slice
-netlist equal to its RTL and checks the floorplan. Other targets:
+netlist equal to its RTL and checks the floorplan. It took 13 minutes on 15 cores at e18d0a3.
+Other targets:
 
 | Target | What it builds |
 |---|---|
