@@ -36,7 +36,7 @@ detailed placement: the clock tree, routing, hold, the other corners, GDS and th
 | Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
 | SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
 | Slice outline | 1.4:1 at 52% | 151.6 x 108.3 um core (1.40:1), 51.9% at start, 53.2% placed | place-2, 4e9df1b |
-| Top channels | at most 12 um | 11.976 um | place-2, 4e9df1b |
+| Top channels | at most 12 um | 11.988 um | place-2, 4e9df1b |
 | Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
 
 Figures of run place-2 come from `runs/top_timing_fix.rst`; the run table is `runs/runs.csv`.
