@@ -132,9 +132,9 @@ A table word is written in two steps:
 #. Write the ``TBL_DATA`` registers that the word needs (one for a root, two for a bank, four for a record, eight for a tree word).
 #. Write ``TBL_CMD`` with ``write = 1``, the target and the address.
 
-The ``TBL_CMD`` write completes when the core has written the word. A completion with ``apb_slverr`` means that the word was not written, and the cases are listed in the Malinau-PCL interface, section Errors. The staging registers keep their value, and words that share staged data need only the changed registers. A read is a ``TBL_CMD`` with ``write = 0``, after which the word stands in ``TBL_DATA``.
+The ``TBL_CMD`` write completes when the core has written the word. A completion with ``apb_slverr`` means that the word was not written, and the cases are listed in the Malinau-PCL interface, section Errors. The staging registers keep their value through a write command, and words that share staged data need only the changed registers. A read is a ``TBL_CMD`` with ``write = 0``, after which the word stands in ``TBL_DATA`` in place of the staged data. A command written while ``mbist_en`` is high waits until it falls.
 
-A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of two ``pclk`` cycles and 9,628 commands of at most eleven cycles each without traffic, so it takes at most about 1.5 ms.
+A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands of at most eleven cycles each without traffic, so it takes at most about 1.7 ms.
 
 The block orders each word against the lookups, but not a set of words. A change that adds or removes rules within the existing intervals can be made in traffic, by writing the new chunks into free chunk space first and then the records that point at them. A change that moves a boundary renumbers the intervals of its field, so traffic is held while it loads. Tables are undefined at power-up and after BIST, and a core reset keeps them.
 

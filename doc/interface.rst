@@ -108,7 +108,7 @@ Top ports
      - out
      - 32
      - ``pclk``
-     - read data, valid when a read completes without error
+     - read data in the cycle that completes a read without error, 0 in every other cycle
    * - ``apb_ready``
      - out
      - 1
@@ -118,7 +118,7 @@ Top ports
      - out
      - 1
      - ``pclk``
-     - error, valid with ``apb_ready`` in the access phase
+     - error, high only in the cycle that completes a refused access
    * - ``test_mode``
      - in
      - 1
@@ -155,7 +155,7 @@ Top ports
      - ``clk``
      - BIST found a fault, valid with ``mbist_done``
 
-``key_ready``, ``match_valid``, ``apb_ready``, ``apb_slverr``, ``mbist_done`` and ``mbist_fail`` are never unknown once a reset has acted. The other outputs are undefined while their qualifier is low.
+``key_ready``, ``match_valid``, ``apb_ready``, ``apb_slverr``, ``mbist_done`` and ``mbist_fail`` are never unknown once the reset of their domain has acted. The other outputs are undefined while their qualifier is low.
 
 
 Lookup
@@ -188,7 +188,7 @@ A key is taken at a rising ``clk`` edge where ``key_valid`` and ``key_ready`` ar
 - ``mbist_en`` is high, as seen through a synchroniser up to three cycles late
 - a table command takes the slot
 - a slice has no credit left
-- the tag FIFO is full
+- the tag FIFO is full, that is 16 keys have been taken whose last beat has not yet left the merge
 
 Otherwise ``key_ready`` is high in every second cycle. The block does not need ``key_valid`` to be held until the key is taken, and tags need not be unique.
 
@@ -221,7 +221,7 @@ On a steady stream of lookups the cycles per lookup are the largest of these fig
 - the slowest slice's time ``T``
 - the number of beats of the lookup
 
-A slice makes one pass for each ``LANES`` surviving positions, rounded up, and none without survivors. Each pass reads five chunks per position and lasts the larger of 2 and the reads in its busiest bank. ``T`` is the sum over the passes. The peak workload (three dense positions in every slice, no bank read more than twice, at most two beats per lookup) therefore runs at 2.0 cycles per lookup.
+A slice with surviving positions makes one pass for each ``LANES`` of them, rounded up. Each pass reads five chunks per position and lasts the larger of 2 and the reads in its busiest bank. ``T`` is the sum over the passes, and 0 for a slice without survivors. The peak workload (three dense positions in every slice, no bank read more than twice, at most two beats per lookup) therefore runs at 2.0 cycles per lookup.
 
 
 APB
@@ -229,7 +229,7 @@ APB
 
 The slave follows APB3. An access starts with a setup cycle (``apb_sel = 1``, ``apb_enable = 0``) and continues with access cycles (``apb_enable = 1``) until ``apb_ready`` is high. It completes at the rising ``pclk`` edge where ``apb_sel``, ``apb_enable`` and ``apb_ready`` are high, and ``apb_slverr`` and, for a read, ``apb_rdata`` are valid at that edge. An access with ``apb_slverr = 1`` has no effect.
 
-All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``TBL_CMD`` or ``SNAP`` holds ``apb_ready`` low until the core has done the work (section Requests that meet). Every other access completes within its first two access cycles.
+All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``TBL_CMD`` or ``SNAP`` holds ``apb_ready`` low until the core has done the work (section Requests that meet). Every other access, and every refused one, completes in its second access cycle, because the answer is registered. Every access therefore has at least one wait state. Around an APB reset, section Resets applies.
 
 
 Registers
@@ -277,35 +277,35 @@ Registers
    * - 0x104
      - ``CNT_LOOKUPS``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the lookup counter
    * - 0x108
      - ``CNT_HIT_BEATS``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the hit beat counter
    * - 0x10C
      - ``CNT_NOMATCH``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the no-match counter
    * - 0x110
      - ``CNT_EXTRA_CYCLES``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the extra cycle counter
    * - 0x114
      - ``CNT_INTAKE_STALLS``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the intake stall counter
    * - 0x118
      - ``CNT_CREDIT_STALLS``
      - RO
-     - undefined
+     - 0x0000_0000
      - snapshot of the credit stall counter
 
-``CTRL`` is reset by ``presetn`` and ``STATUS`` by ``rst_n``. ``TBL_DATA`` is undefined until written or filled by a read command. The ``CNT`` registers are undefined after either reset until a ``SNAP`` completes. Bits that the tables below leave out read 0 and ignore writes.
+``CTRL`` is reset by ``presetn`` and ``STATUS`` by ``rst_n``. ``TBL_DATA`` has no reset. It is undefined until written or filled by a read command, and it then keeps its contents through either reset. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes. Bits that the tables below leave out read 0 and ignore writes.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -448,9 +448,9 @@ The counters count on ``clk`` from the core reset, are 32 bits wide and wrap.
    * - ``CNT_INTAKE_STALLS``
      - cycles with ``key_valid = 1`` and ``key_ready = 0``
    * - ``CNT_CREDIT_STALLS``
-     - cycles with ``key_valid = 1`` while a slice has no credit
+     - cycles with ``key_valid = 1`` while a slice has no credit, the credit of a key taken at the previous edge counted as spent
 
-Note that ``CNT_INTAKE_STALLS`` also counts the second cycle of each slot, so a source that holds ``key_valid`` high at full rate adds one every two cycles. ``key_ready`` is low whenever a slice has no credit, so ``CNT_CREDIT_STALLS`` never exceeds ``CNT_INTAKE_STALLS``. It stays at 0 while ``match_ready`` is high and every lookup is without conflict and gives at most two beats.
+Because ``key_ready`` is high in at most every second cycle, ``CNT_INTAKE_STALLS`` counts the other cycle of each slot while ``key_valid`` is high. A source that holds ``key_valid`` high at full rate therefore adds one to it every two cycles, although no slot is lost. ``key_ready`` is low whenever a slice has no credit, so ``CNT_CREDIT_STALLS`` never exceeds ``CNT_INTAKE_STALLS``. It stays at 0 while ``match_ready`` is high and every lookup is without conflict and gives at most two beats.
 
 A ``SNAP`` copies all six at one core edge between the first access cycle and the completing edge. Each ``CNT`` register then holds the events of every cycle up to that edge and none after it, the same edge for all six. The snapshot stays until the next ``SNAP``.
 
@@ -510,7 +510,7 @@ With ``match_ready`` high, a ``TBL_CMD`` completes within 10 ``pclk`` periods of
    * - ``mbist_en`` and traffic
      - No key is taken while ``mbist_en`` is high. Lookups already taken still end with a ``match_last`` beat, but their rules are undefined, because BIST overwrites the tables. ``mbist_en`` is raised only while the core is in reset or idle.
    * - ``TBL_CMD`` and ``mbist_en``
-     - The command waits with ``apb_ready`` low until ``mbist_en`` is low.
+     - The command waits with ``apb_ready`` low until ``mbist_en`` is low, and then completes without an error.
    * - ``CTRL`` and a running BIST
      - A change takes effect at an undefined point of the run. ``CTRL`` is written before ``mbist_en`` rises.
    * - ``match_ready`` held low
@@ -530,7 +530,7 @@ While ``rst_n`` is low:
 - every APB access that completes after the first ``pclk`` edge after ``rst_n`` falls gets ``apb_slverr``
 - the counters, ``STATUS``, ``mbist_done`` and ``mbist_fail`` are 0
 
-While ``presetn`` is low, ``apb_ready`` is low from the first rising ``pclk`` edge after ``presetn`` falls, and ``CTRL`` is 0. The core goes on with its lookups.
+While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL`` is 0 from the first rising ``pclk`` edge after it. An access that is in its access phase while ``presetn`` is low is not taken and writes no register. The core goes on with its lookups.
 
 After ``rst_n`` rises, ``key_ready`` is high again within 8 ``clk`` cycles, unless another condition of section Key link holds. An APB access that completes within two ``pclk`` edges of the release gets ``apb_slverr``, and one that completes from the fourth edge on is served. In between, either outcome is correct.
 
@@ -639,7 +639,7 @@ The slice is seen only by the top. Every port but ``clk`` is in the ``clk`` doma
    * - ``stat_extra``
      - out
      - 1
-     - high in each extra cycle, from a register
+     - high for each extra cycle of a lookup, one cycle after it, from a register
    * - ``mbist_en``
      - in
      - 1
@@ -681,12 +681,12 @@ Hits
 
 An entry is taken at a rising edge where ``hit_valid`` and ``hit_ready`` are both high. Once ``hit_valid`` is high, it and the ``hit_*`` outputs hold until the entry is taken. For each lookup entry, in dispatch order, the slice gives either its hits in increasing ``hit_rule`` with ``hit_any = 1`` and ``hit_last = 1`` on the last, or one entry with ``hit_any = 0``, ``hit_last = 1`` and ``hit_rule = 0``. A table entry gives nothing here.
 
-With ``hit_ready`` high and no entry ahead, the first entry of a lookup without conflict can be taken at the 9th edge after the edge that samples ``dsp_valid``. ``stat_extra`` is high for ``T - 2`` cycles of each lookup whose slice time ``T`` exceeds 2.
+With ``hit_ready`` high and no entry ahead, the first entry of a lookup without conflict can be taken at the 9th edge after the edge that samples ``dsp_valid``. ``stat_extra`` is high for ``T - 2`` cycles of each lookup whose slice time ``T`` exceeds 2. These are the cycles of its first pass beyond the first two and every cycle of its later passes, and ``stat_extra`` follows each of them by one cycle.
 
 Table entries
 -------------
 
-A table entry is done in dispatch order among the lookups. Lookups dispatched before it see the old word and those after it the new. ``tw_ack`` pulses once when it is done, with the read word on ``tw_rdata`` for a read and 0 for a write. Its credit returns by ``dsp_credit`` like a lookup's. At most one table entry is outstanding, since APB serialises the commands. With no entry ahead, ``tw_ack`` pulses within 6 edges of the edge that samples ``tw_valid``, and each entry ahead adds at most its own slice time.
+A table entry is done in dispatch order among the lookups. Lookups dispatched before it see the old word and those after it the new. ``tw_ack`` pulses once when it is done, with the read word on ``tw_rdata`` for a read and 0 for a write. Its credit returns by ``dsp_credit`` like a lookup's. At most one table entry is outstanding, since APB serialises the commands. The slice takes a table entry when no pass holds its scheduler, and ``tw_ack`` pulses four edges later. With no entry ahead, ``tw_ack`` therefore pulses within 6 edges of the edge that samples ``tw_valid``, and each entry ahead adds at most its own slice time.
 
 Reset and BIST
 --------------

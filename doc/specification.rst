@@ -74,7 +74,7 @@ Keys are taken only in the even cycle of a two-cycle slot. Edges are counted fro
      - Work
    * - 0
      - intake
-     - key and tag registered, tag into the tag FIFO
+     - key and tag registered, the tag copied once more at edge 1 and written into the tag FIFO at edge 2
    * - 1
      - field search
      - root compare, level-one address
@@ -92,10 +92,10 @@ Keys are taken only in the even cycle of a two-cycle slot. Edges are counted fro
      - tree macro reads level two
    * - 6
      - field search
-     - level-two word registered
+     - level-two word registered, protocol byte aligned
    * - 7
      - field search
-     - interval number registered, protocol byte aligned
+     - interval number registered
    * - 8
      - record read
      - five record macros read
@@ -152,7 +152,7 @@ On a steady stream of lookups the cycles per lookup are the largest of these fig
 - the time of the slowest slice, which is the sum over its passes of the larger of two and the number of reads in the pass's busiest bank
 - the number of beats that the lookup gives, since the match stream carries one rule a cycle
 
-A slice with ``p`` surviving positions makes ``ceil(p / LANES)`` passes and reads five chunks per position, one per field. A slice without surviving positions makes no pass.
+A slice with ``p`` surviving positions makes ``ceil(p / LANES)`` passes and reads five chunks per position, one per field. A slice without surviving positions makes one pass of two cycles without reads, which carries its no-hit entry to the encoder. It therefore never sets the rate, and we count its time as 0.
 
 At ``LANES = 3`` the rate is therefore one lookup per two cycles while at most three positions survive in each slice, no bank serves more than two reads of a pass, and the lookup gives at most two beats. Each further read in a bank costs a cycle, and so does each further beat. The peak workload stays inside these rules. It has three dense positions in every slice and no bank read more than twice, and its chunks AND to at most two beats per lookup.
 
@@ -160,7 +160,7 @@ At ``LANES = 3`` the rate is therefore one lookup per two cycles while at most t
 Credit loop
 -----------
 
-The intake holds eight credits for each slice and takes a key only when each slice has one. The loop below answers finding R2 of the Malinau-PCL design review. A credit is spent at edge 0. The entry reaches the slice at edge 10 and is freed at edge 11, when address generation takes it. The slice returns the credit as a ``dsp_credit`` pulse, which the top counts at edge 12. The ``key_ready`` register sees it at edge 13 and the credit can be spent again at edge 14, the next even slot.
+The intake holds eight credits for each slice and takes a key only when each slice has one. The loop below answers finding R2 of the Malinau-PCL design review. A credit is spent at edge 0. The count itself drops at edge 1, to keep ``key_valid`` off the credit counts, and until then the key's stage flag stands for the credit, so every decision sees the same count as if it had dropped at edge 0. The entry reaches the slice at edge 10 and is freed at edge 11, when address generation takes it. The slice returns the credit as a ``dsp_credit`` pulse, which the top counts at edge 12. The ``key_ready`` register sees it at edge 13 and the credit can be spent again at edge 14, the next even slot.
 
 A credit is therefore out for 14 cycles, which is seven slots, and full rate needs seven credits. Five credits would allow five keys per 14 cycles (2.8 cycles per lookup). We provide eight, one more than needed. The spare lets a slice fall up to two cycles behind the intake, for example after one third read in a bank, before the intake loses a slot. The dispatch FIFO has one entry per credit and cannot overflow.
 
@@ -196,7 +196,7 @@ Memories and table formats
      - 16.72 x 42.0
      - up to 2 at full rate
 
-Each macro is single-port, and a table access takes a cycle in which that macro is not read. Each macro sits behind the wrapper ``pcl_sram``, which holds its BIST multiplexer and read compare. We use one model of our own for all three, in which a write replaces the word, because the kit ships no model for ``fakeram7_64x256`` and its other models OR their writes. A read in a write cycle gives undefined data and is never used. The sizes come from the kit's abstract views and are estimates.
+Each macro is single-port, and a table access takes a cycle in which that macro is not read. Each macro sits behind the wrapper ``pcl_sram``, which holds its BIST multiplexer and read compare, and registers the BIST select and compare controls beside the macro, because the controller may stand far from it. We use one model of our own for all three, in which a write replaces the word, because the kit ships no model for ``fakeram7_64x256`` and its other models OR their writes. A read in a write cycle gives undefined data and is never used. The sizes come from the kit's abstract views and are estimates.
 
 Boundary trees
 --------------
@@ -209,7 +209,7 @@ The search runs in three levels:
 - tree word ``r`` (0 to 3) is a level-one node with ``S[64r + 8k + 7]`` for k = 0 to 6, and ``a`` is the count at most the key
 - tree word ``4 + 8r + a`` (4 to 35) is a level-two node with ``S[64r + 8a + k]`` for k = 0 to 6, and ``b`` is the count at most the key
 
-The interval is ``64r + 8a + b``. A tree word holds boundary k at bits ``[kW +: W]``, where W is the field width (32 for the addresses, 16 for the ports). The bits above ``7W`` and words 36 to 63 are stored and read back but not used by lookups. The protocol field needs no search, and its byte addresses its record macro directly.
+The interval is ``64r + 8a + b``. Each level counts its compares rather than decoding them, so the result is the count of boundaries at most the key even when a node or the root is not sorted. Level one and level two have their own seven comparators, each fed by its own copies of the key field, and both read the one node register beside the tree macro. A tree word holds boundary k at bits ``[kW +: W]``, where W is the field width (32 for the addresses, 16 for the ports). The bits above ``7W`` and words 36 to 63 are stored and read back but not used by lookups. The protocol field needs no search, and its byte addresses its record macro directly.
 
 Records and chunks
 ------------------
@@ -231,7 +231,7 @@ Flow control
 Intake and dispatch
 -------------------
 
-The intake takes a key in an even cycle when it holds a credit for each slice, the tag FIFO has room, no table command is waiting for that slot, the core is out of reset and BIST is not enabled. ``key_ready`` is a register computed one cycle ahead from these conditions. No path runs from ``match_ready`` to ``key_ready``.
+The intake takes a key in an even cycle when it holds a credit for each slice, the tag FIFO has room for the key after the tags still on their way into it, no table command is waiting for that slot, the core is out of reset and BIST is not enabled. ``key_ready`` is a register computed one cycle ahead from these conditions. No path runs from ``match_ready`` to ``key_ready``.
 
 Dispatch sends every lookup to all four slices, with or without survivors, as positions, summaries and pointers. The top pipeline from the intake to dispatch never stalls. Each entry in it already holds a credit of each slice that it goes to and always finds room in the slice's dispatch FIFO.
 
@@ -240,17 +240,17 @@ Inside a slice, address generation picks the lowest ``LANES`` surviving position
 Merge and back-pressure
 -----------------------
 
-The merge reads the four hit FIFO heads each cycle in slice order. It gives the hits of slice 0 first and slice 3 last, drops the no-hit entries of a lookup in one cycle, and pairs the beats with the tag at the head of the tag FIFO. A lookup without a hit in any slice gives one beat with ``match_hit = 0``.
+The merge reads the heads of its four head buffers, which take the slices' hit FIFO entries, each cycle in slice order. It gives the hits of slice 0 first and slice 3 last, drops the no-hit entries of a lookup in one cycle, and pairs the beats with the tag at the head of the tag FIFO. A lookup without a hit in any slice gives one beat with ``match_hit = 0``.
 
 Back-pressure passes from the action engine to the parser in steps:
 
-- with ``match_ready`` low the output register holds its beat and the merge stops
+- with ``match_ready`` low the output register holds its beat, a skid register takes one more, and the merge stops
 - the merge's head buffers fill and the top lowers ``hit_ready``
-- a full hit FIFO stops the slice from its encoder back to its scheduler, and no pass is dropped or repeated
+- a full hit FIFO stops the encoder, and the scheduler issues no pass once the encoder's five pass slots are taken, so no pass is dropped or repeated
 - the slice frees no dispatch entry and returns no credit
 - the intake stops when any slice is out of credits or the tag FIFO is full
 
-No beat is lost, duplicated or reordered on the way, and the top pipeline ahead of dispatch keeps running on its credits.
+No beat is lost, duplicated or reordered on the way, and the top pipeline ahead of dispatch keeps running on its credits. Under a long stop the tag FIFO fills first. A lookup returns its credits when its last pass is issued, but keeps its tag until its last beat leaves the merge, and the output and skid registers, head buffers, hit FIFOs and pass slots can hold 13 lookups of one beat each whose credits are already back.
 
 Buffer sizes
 ------------
@@ -270,7 +270,11 @@ Buffer sizes
    * - tag FIFO
      - top intake
      - 16
-     - a two-beat lookup frees its tag at edge 22, the intake sees it at 23 and takes the next key at 24, so a tag is held 12 slots at full rate and 4 entries are spare
+     - a two-beat lookup frees its tag at edge 21, when its last beat enters the output register, the ``key_ready`` register sees it at 23 and the next key is taken at 24, so a tag is held 12 slots at full rate and 4 entries are spare
+   * - pass slots
+     - encoder of each slice
+     - 5
+     - a pass holds its slot from issue at edge 11 until the encoder releases it at edge 19, and the scheduler sees the slot free one cycle later, so passes every two cycles need five
    * - hit FIFO
      - each slice
      - 4
@@ -278,13 +282,17 @@ Buffer sizes
    * - head buffer
      - top merge, per slice
      - 2
-     - ``hit_ready`` is a register, so one entry can arrive in the cycle after it falls
+     - ``hit_ready`` is a register, so a second entry keeps one entry a cycle coming while the merge holds the first
+   * - skid register
+     - top merge
+     - 1
+     - ``match_ready`` reaches only the output and skid registers and never the merge
 
 
 Table access
 ============
 
-The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, and only the toggle passes through synchronisers. The answer and the read data return the same way.
+The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, and only the toggle passes through synchronisers. The answer returns the same way. A read answer replaces the core's held copy of the staged data with the word read, and the APB side then loads it into the staging registers. A write answer carries no data and leaves the staging registers as they were.
 
 In the core the intake gives the command the next key slot. It skips the key, and the access travels down the lookup pipeline in that slot as a marked entry. A bank access also needs a credit of its slice, and takes it ahead of any key. Each macro is accessed when the entry reaches the stage that reads it:
 
@@ -302,15 +310,19 @@ In the core the intake gives the command the next key slot. It skips the key, an
    * - record macro
      - edge 8, the record read
    * - bank
-     - the slice's scheduler, one cycle in place of a pass, in dispatch order
+     - the slice's scheduler, one cycle in place of a pass, in dispatch order, with the bank accessed two edges later
 
 A tree word is written at the stage that reads its level. The key taken one slot before the entry reads level two at edge 3, counted from the entry, so a level-two word written at edge 2 would give that key an old level-one word and a new level-two word. Written at edge 5 it gives that key both old words and the next key both new ones.
+
+A tree word that is read back is registered beside the trees in the cycle after the macro read, and crosses the spine to the answer register in the next cycle, so that no macro output crosses the spine in one cycle. This adds one cycle to a tree access and none to a lookup. In a slice, ``tw_ack`` leaves four edges after the scheduler takes the entry. The scheduler takes a table entry only when no pass holds it. A second table entry right behind another would wait one cycle, but APB serialises the commands, so that case does not occur.
+
+A command written while ``mbist_en`` is high waits in the core, with ``apb_ready`` low and no error, until the synchronised ``mbist_en`` falls, because the BIST controllers own the macros.
 
 Because every access takes a slot of its own, it never waits on a free macro cycle and it is ordered against the lookups. This answers finding R6 of the Malinau-PCL design review, where a write waited for a free cycle in a bank that traffic kept busy. Keys taken before it see the old word and keys taken after it see the new one. A read returns the word that a key in its slot would read. A top-macro or root access never waits on traffic. A bank access waits behind the entries ahead of it in its slice's dispatch FIFO and for a credit. It is bounded by the passes ahead of it, and it waits for the action engine while ``match_ready`` holds the slice. The bounds are given in the Malinau-PCL interface, section Requests that meet.
 
 Each access is ordered on its own. A rule change that spans several words is seen word by word. The rule compiler therefore orders the writes of an update, or traffic is held while it loads.
 
-A command withdrawn by an APB reset may already be on its way down the pipeline. The datapath completes such an entry, gives no acknowledge for it, and takes the next command only after that entry is done. A later command thus cannot take an earlier entry's acknowledge. A core reset clears the pipeline and leaves no such entry.
+A command withdrawn by an APB reset may already be in the core, waiting for its slot or on its way down the pipeline. The datapath completes such an entry, gives no acknowledge for it, and takes the next command only after that entry is done. A later command thus cannot take an earlier entry's acknowledge. A core reset clears the pipeline and leaves no such entry.
 
 
 Counters
@@ -318,7 +330,9 @@ Counters
 
 Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, intake stalls and credit stalls. They are 32 bits wide, wrap, and are cleared by the core reset. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 166 APB cycles.
 
-A write to ``SNAP`` crosses to ``clk`` by the handshake and copies all six counters into a snapshot at one core edge. The snapshot is held until the next ``SNAP``, and APB reads it from ``pclk`` while it stands still. Because all six are copied at the same edge, the events of a cycle are either in every counter or in none.
+Each event is registered where it occurs and again at the counters, so every event is counted the same number of edges after its cycle. A counter is four 8-bit parts with registered carries, to keep the adds short. Part k is copied k edges after part 0, which gives exactly the count at the edge of part 0.
+
+A write to ``SNAP`` crosses to ``clk`` by the handshake and copies all six counters into a snapshot in this way. The snapshot is held until the next ``SNAP``, and APB reads it from ``pclk`` while it stands still. Because all six are cut at the same edge, the events of a cycle are either in every counter or in none. The snapshot has no reset, so the ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
 
 
 Clocking
@@ -347,7 +361,7 @@ The two clocks are asynchronous in every mode. In scan shift the tester drives b
 
 Both clocks enter on the south edge at the channel between ``u_slice2`` and ``u_slice3`` and reach the spine through that channel. The core tree drives the top's registers, its nine macros and the four slices' clock pins, which sit at the slice corners nearest the die centre. The four insertion points are therefore close together.
 
-Clock gates (``pcl_clock_gate``) cover register groups of 16 bits or more that load on a shared, mostly idle enable, such as the staging registers, the root flops, the dispatch FIFO entries and the snapshot. Their test enable is ``scan_en``.
+Clock gates (``pcl_clock_gate``) cover register groups of 16 bits or more that load on a shared, mostly idle enable, such as the staging registers, the root flops, the dispatch FIFO entries and the snapshot. The 11-bit entries of the merge's head buffers are gated as well, so that the slices' hit pins reach them by wire alone. Their test enable is ``scan_en``.
 
 Every crossing between the two domains is one of these:
 
@@ -397,19 +411,22 @@ Each reset (``rst_n`` for the core, ``presetn`` for APB) is an asynchronous inpu
      - the ``clk`` ends of the crossings
      - the APB slave, its registers and the ``pclk`` ends of the crossings
 
-Assertion is asynchronous and release takes two edges of the receiving clock. All other flops use the synchronised reset synchronously, because ASAP7's scan flops have no reset pin, and only flops that need a reset get one. The tables (macros and root flops), the staging registers and the snapshot have none. In ``test_mode`` the synchronised resets are held inactive, so that scan shift does not reset the logic it passes through.
+Assertion is asynchronous and release takes two edges of the receiving clock. All other flops use the synchronised reset synchronously, because ASAP7's scan flops have no reset pin, and only flops that need a reset get one. The tables (macros and root flops), the staging registers, the snapshot and the ``pcl_sync`` stages of the crossings have none. In ``test_mode`` the synchronised resets are held inactive, so that scan shift does not reset the logic it passes through.
 
 Both ends of each crossing are reset by either reset. Without that, ``rst_n`` alone after a completed write would reset the core's toggle copy while the APB request stayed at 1, and the core would see an edge at release and write the word again from half-updated staging registers.
 
 Minimum length
 --------------
 
-Each reset must be held for at least 30 ns, three ``pclk`` periods, with both clocks running. Assertion clears every synchroniser of that reset at once, in both domains. The length then covers the slower clock:
+Each reset must be held for at least 30 ns, three ``pclk`` periods, with both clocks running.
 
-- two ``pclk`` periods for the two stages of the ``pclk`` synchroniser
-- one more ``pclk`` edge for the synchronous flops of that domain
+The outputs of the reset synchronisers fall as soon as the input falls, in both domains, and the logic of each domain is reset at its next clock edge while the input is still low. The core logic needs one ``clk`` edge and the APB logic one ``pclk`` edge.
 
-Each domain's logic is thus reset at a clock edge while the input is still low, and no part of the reset rests on the release path. The core domain sees 36 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
+The floor is set by the crossings, because their ``pcl_sync`` stages have no reset and are flushed by the cleared toggles. The APB side clears its request toggles at the first ``pclk`` edge after the reset starts, up to one ``pclk`` period (Tp) later. The cleared value then needs two ``clk`` edges through the core's stages, and the core end of the crossing leaves reset two ``clk`` edges after the input rises, so the two counts cancel. The length w must therefore cover the wait for that ``pclk`` edge:
+
+- w > Tp + clock-to-output + setup, about 10.1 ns
+
+The core clears its answer toggles at the first ``clk`` edge, and the two ``pclk`` release edges cover the APB side's stages in the same way. The 30 ns leave about two ``pclk`` periods above the floor. The core domain sees 36 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
 
 One domain alone
 ----------------
@@ -437,8 +454,8 @@ One domain alone
      - cleared, BIST runs again if ``mbist_en`` is high at release
      - unchanged
    * - APB registers
-     - kept
-     - ``CTRL`` cleared, staging undefined
+     - kept, but the ``CNT`` registers read 0 until a ``SNAP`` completes
+     - ``CTRL`` cleared, the ``CNT`` registers read 0 until a ``SNAP`` completes, staging undefined
    * - pending ``TBL_CMD`` or ``SNAP``
      - dropped and answered with ``apb_slverr``
      - dropped, no answer
@@ -491,7 +508,7 @@ Slice
 
 The slice core is first cut at 150 x 107 um (1.4:1). Its eight banks take 8 x 702 = 5,618 um2 and its 25,000 cells about 2,800 um2, so at 52% utilization the core needs (5,618 + 2,800) / 0.52 = 16,190 um2. At 1.4:1 that is 150.5 x 107.5 um, and 150 x 107 um is 52.4% used. The core is recomputed the same way from the first synthesised area with scan. The bank area rests on the kit's abstract and is an estimate.
 
-The port edge is the south edge of the slice's own frame. The slice has 280 pins. The dispatch, hit and clock pins (120) sit at its east end, which is the corner nearest the die centre in each copy, and the table, BIST, status and scan pins take the rest of that edge.
+The port edge is the south edge of the slice's own frame. The slice has 280 pins. The dispatch, hit, clock and reset pins (120) sit at its east end, which is the corner nearest the die centre in each copy, and the table, BIST, status and scan pins take the rest of that edge.
 
 The macros are placed along three edges:
 
@@ -591,7 +608,7 @@ Scan replaces every flop but the synchronisers after the floorplan, and chains a
      - ``pclk``
      - the flops of the APB domain
 
-Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops have an asynchronous reset, which no ASAP7 scan flop has, and stay out of the chains. In ``test_mode`` the synchronised resets are held inactive. In RTL the scan inputs are unread and the scan outputs tied to 0, and the flow connects them.
+Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops stay out of the chains. Those of the reset synchronisers have an asynchronous reset, which no ASAP7 scan flop has. In ``test_mode`` the synchronised resets are held inactive. In RTL the scan inputs are unread and the scan outputs tied to 0, and the flow connects them.
 
 Memory BIST
 -----------
@@ -602,7 +619,7 @@ BIST runs March C- at speed on all 41 macros in parallel:
 - ten operations per word, so 10N cycles for N words and a few to drain
 - about 2,570 cycles (2.1 us) for the 256-word macros, 640 and a few for the trees
 
-Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word, and the wrapper compares each read over two cycles and holds a sticky fail until reset. ``mbist_done`` rises when the last controller is done, and ``mbist_fail`` is the OR of all fails. The ``STATUS`` register gives both and a fail map by unit.
+Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word and issues the compare controls with each read. The wrapper registers them beside its macro, compares the read data over the next two cycles and holds a sticky fail until reset. ``mbist_done`` rises when the last controller is done, and ``mbist_fail`` is the OR of all fails. The ``STATUS`` register gives both and a fail map by unit.
 
 A self-test control inverts one macro's compare, selected in ``CTRL``, so that the testbench can show a failure being reported. The tables are loaded after BIST, which overwrites the macros.
 
@@ -645,6 +662,13 @@ Port delays count from the mean clock arrival at the registers. The key and matc
 
 A macro stage has 833 - 25 - 240 = 568 ps left for the wire to its register and the register's setup. The key budget leaves 478 ps from the west pins to the intake registers, and the match budget 388 ps from the output registers to the east pins. Both sets of registers therefore sit at their edges.
 
-Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC sets 60% of the core period (500 ps) as input and output delay on its core-domain ports. That gives the top 60% for the record fan-out, the dispatch AND and the wires to the merge, and leaves the slice 40% less the uncertainty from pin to register.
+Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC gives the top a share of the period on each port, 1.6 to 3 times the top's own path at SS:
+
+- 450 ps on the dispatch and table inputs, which leave the record registers at edge 9 and cross the spine, the dispatch inputs through the five-input AND
+- 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, which come from top registers near the slice
+- 400 ps on ``rst_n``, which crosses the die from the reset synchroniser
+- 400 ps on every output, which the top registers after its wire and a load multiplexer
+
+The slice keeps at least 383 ps of each period, less the uncertainty, from pin to register.
 
 The crossing bound of one core period is a timing exception with a written reason. The data of a crossing are held for at least two cycles of the receiving clock before its toggle is seen, and a bound of one core period lets them settle first.
