@@ -129,7 +129,8 @@ module pcl_apb (
   end
 
   // ACCESS DECODE
-  assign access = apb_sel && apb_enable && !ready && !table_wait && !snap_wait;
+  // A transfer in its access phase while the APB domain is in reset is not taken, so it writes nothing.
+  assign access = rst_n && apb_sel && apb_enable && !ready && !table_wait && !snap_wait;
   assign refused = !core_rst_n || (apb_write ? !writable : !readable)
                 || (apb_write && (word == WORD_TBL_CMD) && !target_valid);
   assign table_start = access && !refused && apb_write && (word == WORD_TBL_CMD);
