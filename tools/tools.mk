@@ -84,3 +84,55 @@ bench-4state:
 	  if [ "$$(tail -n 1 $(SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
+
+# SCAN SHIFT
+# Every chain of the placed netlists is flushed with zeros and ones and then shifts a random pattern,
+# in the simulator's four states from an unknown start. The kit models its RVT cells only, so each
+# LVT and SLVT cell runs as an alias of its RVT twin. Each run must end with SCAN PASS.
+SCAN_OUT ?= build/scan
+SCAN_SEED ?= 1
+SCAN_SLICE_NETLIST ?= build/pcl_slice/place/dplace.v
+SCAN_TOP_NETLIST ?= build/malinau_pcl/place/dplace.v
+SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELL_MODELS := $(sort $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v))
+SCAN_MODELS = $(SCAN_CELL_MODELS) $(SCAN_CELLS)/empty.v $(SCAN_OUT)/vt_cells.v \
+  $(sort $(wildcard sim/fakeram*.sv)) sim/pcl_fakeram_model.sv
+SCAN_BENCH := tests/scan/scan_shift_tb.sv tests/scan/chain_lengths.tcl
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top
+
+scan-shift: scan-shift-slice scan-shift-top
+
+build/pcl_slice/place/dplace.v: build/pcl_slice/place/dplace.odb
+build/malinau_pcl/place/dplace.v: build/malinau_pcl/place/dplace.odb
+build/pcl_slice/place/scan_chains.txt: build/pcl_slice/place/stitch.odb
+build/malinau_pcl/place/scan_chains.txt: build/malinau_pcl/place/stitch.odb
+
+$(SCAN_OUT)/vt_cells.v: tests/scan/vt_aliases.tcl $(SCAN_CELL_MODELS)
+	mkdir -p $(SCAN_OUT)
+	tclsh tests/scan/vt_aliases.tcl $@ $(SCAN_CELL_MODELS)
+
+# One level: $(1) bench folder, $(2) netlists, $(3) stitching records, the level's own first
+define scan_shift
+	mkdir -p $(SCAN_OUT)/$(1)
+	printf '%s\n' $(2) $(SCAN_MODELS) tests/scan/$(1)/scan_shift_dut.sv tests/scan/scan_shift_tb.sv \
+	  > $(SCAN_OUT)/$(1)/files.f
+	tclsh tests/scan/chain_lengths.tcl $(3) > $(SCAN_OUT)/$(1)/lengths.f
+	start=$$(date +%s); \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(SCAN_OUT)/$(1)/files.f -f $(SCAN_OUT)/$(1)/lengths.f \
+	  --top scan_shift_tb -G CHAINS=$$(wc -l < $(SCAN_OUT)/$(1)/lengths.f) --seed $(SCAN_SEED) \
+	  > $(SCAN_OUT)/$(1)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^chain [0-9]+ ' $(SCAN_OUT)/$(1)/run.log; \
+	echo "scan shift $(1): $$(tail -n 1 $(SCAN_OUT)/$(1)/run.log) in $$(( $$(date +%s) - start )) s ($(SCAN_OUT)/$(1)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_OUT)/$(1)/run.log)" = "SCAN PASS" ]
+endef
+
+scan-shift-slice: $(SCAN_SLICE_NETLIST) build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v \
+  tests/scan/slice/scan_shift_dut.sv $(SCAN_BENCH)
+	$(call scan_shift,slice,$(SCAN_SLICE_NETLIST),build/pcl_slice/place/scan_chains.txt)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) build/malinau_pcl/place/scan_chains.txt \
+  build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
+	$(call scan_shift,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
+	  build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
