@@ -9,7 +9,7 @@ include flow/flow.mk
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff bench-4state ci-flow early-slice equiv-slice-placed check-floorplan-slice early-top
+ci: lint bench-signoff bench-4state ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice early-top
 
 lint:
 	mkdir -p $(BUILD)
