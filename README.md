@@ -51,15 +51,17 @@ Closed in this milestone:
   (`runs/synthesis_lanes.rst`);
 - per-mode constraints at both levels, held to the limits in CI;
 - floorplan, power grid, scan replacement and stitching, and placement of both levels, with the
-  floorplan check in CI.
+  floorplan check in CI;
+- a scan shift simulation through every chain of both placed levels (2 slice chains of 2,149
+  flops, 9 top chains of 511 to 2,669 flops, all passing), the slice's in CI.
 
 Open:
 - clock tree, hold repair, routing, GDS, the slice's final abstract, and the sign-off run at both
   levels;
 - the whole design places 96,056 cells without taps against the planned 116,000, at the
   largest `LANES` the statement of work accepts;
-- gate-level simulation of the bench and of BIST on the final netlist, and the scan shift
-  simulation through every chain;
+- gate-level simulation of the bench and of BIST on the final netlist (the scan shift simulation
+  runs on the placed netlists only, before the clock tree);
 - power and IR from the workload's real activity;
 - four surviving mutants in the CI run at e18d0a3, which no test at the ports has caught: the
   write flag of the table answer register (`pcl_table_entry`, read data of a write is never used),
@@ -77,7 +79,8 @@ It lints the RTL, runs the testbench and mutants under sign-off and every bench 
 simulator's four states, takes the slice through
 synthesis, floorplan, power grid, scan and placement, holds the placed slice and the top's
 synthesised netlist to their constraints with `signoff run --early`, proves the placed slice
-netlist equal to its RTL and checks the floorplan. It took 13 minutes on 15 cores at e18d0a3.
+netlist equal to its RTL, checks the floorplan and shifts a pattern through both slice chains.
+It took 13 minutes on 15 cores at e18d0a3.
 Other targets:
 
 | Target | What it builds |
@@ -87,6 +90,8 @@ Other targets:
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF |
 | `make check-floorplan` | the floorplan, layer and scan checks on both placed levels |
 | `make ir` | the static IR estimate of both placed levels |
+| `make scan-shift` | the scan shift simulation through every chain of both placed levels |
+| `make bench-4state` | every bench run in the simulator's four states |
 | `make layout-pictures` | `runs/pcl_slice_placed.png` and `runs/malinau_pcl_placed.png` |
 | `make -C model cases` | the test cases in `tests/cases/` from the reference model |
 
