@@ -530,7 +530,7 @@ While ``rst_n`` is low:
 - every APB access that completes after the first ``pclk`` edge after ``rst_n`` falls gets ``apb_slverr``
 - the counters, ``STATUS``, ``mbist_done`` and ``mbist_fail`` are 0
 
-While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL`` is 0 from the first rising ``pclk`` edge after it. An access that is in its access phase while ``presetn`` is low is not taken and writes no register. The core goes on with its lookups.
+While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL`` is 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. The core goes on with its lookups.
 
 After ``rst_n`` rises, ``key_ready`` is high again within 8 ``clk`` cycles, unless another condition of section Key link holds. An APB access that completes within two ``pclk`` edges of the release gets ``apb_slverr``, and one that completes from the fourth edge on is served. In between, either outcome is correct.
 

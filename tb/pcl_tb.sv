@@ -1837,6 +1837,47 @@ module pcl_tb;
     scratch_value[slot] = data;
   endtask
 
+  // TBL_DATA THROUGH AN APB RESET
+  // The bus is driven here rather than by the master, which would wait for an apb_ready that stays low in
+  // the reset. The reset lands offset_ps after the falling pclk edge that starts the setup phase.
+  task automatic held_data_write(input int which, input int offset_ps);
+    logic [31:0] value [8];
+    logic [31:0] rdata;
+    int word;
+
+    // Known words
+    for (int w = 0; w < 8; w++) begin
+      value[w] = rand32();
+      apb_write_expect(ADDR_TBL_DATA + 12'(4 * w), value[w], APB_OK);
+    end
+
+    // Write held through the reset
+    word = rand_below(8);
+    @(posedge pclk);
+    side_reset(which, 0, 1'b1, offset_ps / 1000.0);
+    @(negedge pclk);
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write <= 1'b1;
+    apb_addr <= ADDR_TBL_DATA + 12'(4 * word);
+    apb_wdata <= ~value[word];
+    @(negedge pclk);
+    apb_enable <= 1'b1;
+    side_wait();
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+
+    // Every word as written before the reset
+    first_access();
+    for (int w = 0; w < 8; w++) begin
+      apb_read_expect(ADDR_TBL_DATA + 12'(4 * w), APB_OK, rdata);
+      if (rdata !== value[w]) begin
+        fail($sformatf("TBL_DATA%0d reads %h, expected %h, after a reset %0.3f ns into a write of %h to TBL_DATA%0d",
+                       w, rdata, value[w], offset_ps / 1000.0, ~value[word], word));
+      end
+    end
+  endtask
+
   task automatic test_resets(input int which);
     apb_status_t status;
     int duration_ps;
@@ -1910,6 +1951,12 @@ module pcl_tb;
       apb_reset_pulse();
       first_access();
       apb_check(ADDR_CTRL, '1, 32'h0);
+
+      // TBL_DATA keeps its words through a reset that cuts a write to it, wherever the reset lands
+      // between the start of the setup phase and the first access edge
+      for (int i = 0; i < 8; i++) begin
+        held_data_write(which, 1800 * i + rand_below(1800));
+      end
     end
   endtask
 
