@@ -136,3 +136,8 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) build/malinau_pcl/plac
   build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
 	$(call scan_shift,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
 	  build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
+
+# LAYOUT HOOKS
+# Options that only the place-and-route tool takes, added to the flow's own commands.
+PNR_HOOKS ?= tools/hooks
+export PNR_HOOKS
