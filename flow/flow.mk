@@ -128,3 +128,44 @@ runs/%_placed.png: build/%/place/dplace.def flow/picture.tcl flow/%.tcl
 	  DEF=$< PICTURE=build/$*/place/placed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/place/picture.log 2>&1
 	convert build/$*/place/placed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+
+# CLOCK TREE AND ROUTING OF THE SLICE
+# Settings of these stages stand in a file of their own, which the placement stages do not read.
+SLICE_CLOSURE := flow/pcl_slice.tcl flow/pcl_slice_closure.tcl flow/stage_report.tcl $(LAYOUT_COMMON)
+
+.PHONY: cts-slice groute-slice droute-slice
+
+cts-slice: $(SLICE_LAYOUT)/cts/cts.odb $(SLICE_LAYOUT)/cts/cts_clock_TT.rpt
+groute-slice: $(SLICE_LAYOUT)/route/groute.odb $(SLICE_LAYOUT)/route/groute_clock_FF.rpt \
+  $(SLICE_LAYOUT)/route/groute_clock_TT.rpt
+droute-slice: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_LAYOUT)/route/droute_clock_FF.rpt \
+  $(SLICE_LAYOUT)/route/droute_clock_TT.rpt
+
+$(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/clock_tree.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),clock_tree,tree)
+
+# Hold is repaired in a session of the fast corner alone.
+$(SLICE_LAYOUT)/cts/cts.odb: $(SLICE_LAYOUT)/cts/tree.odb $(SLICE_SDC) flow/hold_repair.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),hold_repair,hold,CORNER=FF)
+
+$(SLICE_LAYOUT)/cts/cts.def: $(SLICE_LAYOUT)/cts/cts.odb
+
+$(SLICE_LAYOUT)/route/groute.odb: $(SLICE_LAYOUT)/cts/cts.odb $(SLICE_SDC) flow/global_route.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),global_route,groute)
+
+$(SLICE_LAYOUT)/route/groute.def: $(SLICE_LAYOUT)/route/groute.odb
+
+$(SLICE_LAYOUT)/route/droute.odb: $(SLICE_LAYOUT)/route/groute.odb $(SLICE_SDC) flow/detail_route.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),detail_route,droute)
+
+# Timing and clock reports of a stage at another corner, one corner a session.
+$(SLICE_LAYOUT)/cts/cts_clock_%.rpt: $(SLICE_LAYOUT)/cts/cts.odb $(SLICE_SDC) flow/stage_check.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_$*,CORNER=$* STAGE=cts/cts)
+
+$(SLICE_LAYOUT)/route/groute_clock_%.rpt: $(SLICE_LAYOUT)/route/groute.odb $(SLICE_SDC) flow/stage_check.tcl \
+  $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_$*,CORNER=$* STAGE=route/groute)
+
+$(SLICE_LAYOUT)/route/droute_clock_%.rpt: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_SDC) flow/stage_check.tcl \
+  $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_droute_$*,CORNER=$* STAGE=route/droute)

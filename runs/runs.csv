@@ -13,3 +13,7 @@ place-2-before,malinau_pcl,3,global placement,-0.1382,-2.626,,,,,,top_timing_fix
 place-2-before,malinau_pcl,3,detailed placement,-0.1845,-1.837,,,,,,top_timing_fix.rst
 place-2,malinau_pcl,3,global placement,0.0063,0.000,,,,84885,24112,top_timing_fix.rst
 place-2,malinau_pcl,3,detailed placement,0.0365,0.000,,,,84885,24112,top_timing_fix.rst
+cts-1,pcl_slice,3,clock tree,0.0149,0.000,-0.0337,,,8783,18286,slice_clock_tree_and_routing.rst
+cts-1,pcl_slice,3,hold repair,0.0081,0.000,0.0041,,,8825,18843,slice_clock_tree_and_routing.rst
+cts-1,pcl_slice,3,global route,0.0014,0.000,0.0039,0,,8825,18843,slice_clock_tree_and_routing.rst
+cts-1,pcl_slice,3,detailed route,-0.0035,-0.013,0.0025,0,2,8825,18843,slice_clock_tree_and_routing.rst

@@ -1,0 +1,20 @@
+# CLOCK TREE
+# The tree is built from LVT buffers, whose shorter insertion delay leaves less latency under the
+# 5% derates than RVT.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
+set clock_max_slew 60                 ;# ps at SS, the clock pin limit at TT
+
+# BANK CLOCKS
+set bank_clock_lead 80                ;# ps at SS, taken up by the two bank buffers and their wire
+set bank_clock_buffer BUFx6f_ASAP7_75t_L   ;# at the bank
+set bank_tap_buffer BUFx12f_ASAP7_75t_L    ;# at the tree
+
+# HOLD
+set hold_corner FF
+set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block
+
+# GLOBAL ROUTE
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
