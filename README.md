@@ -16,9 +16,9 @@ in the spine, keys entering on the west edge and matches leaving on the east.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full size, the testbench
-passes on it, and both levels are placed within the timing target at SS. The flow ends at
-detailed placement: the clock tree, routing, hold, the other corners, GDS and the sign-off run
-(`make signoff`) do not exist yet.
+passes on it, and both levels are placed within the timing target at SS. The slice has a first
+clock tree and detailed route; the top's flow ends at detailed placement. GDS, the other modes and
+the sign-off run (`make signoff`) do not exist yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -37,6 +37,7 @@ detailed placement: the clock tree, routing, hold, the other corners, GDS and th
 | SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
 | Slice outline | 1.4:1 at 52% | 151.6 x 108.3 um core (1.40:1), 51.9% at start, 53.2% placed | place-2, 4e9df1b |
 | Top channels | at most 12 um | 11.988 um | place-2, 4e9df1b |
+| Slice after detailed routing | setup and hold met, no router markers | setup at SS -3.5 ps (6 endpoints), hold at FF +2.5 ps, 0 overflow, 2 markers | cts-1, d83ad3e |
 | Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
 
 Figures of run place-2 come from `runs/top_timing_fix.rst`; the run table is `runs/runs.csv`.
@@ -56,7 +57,10 @@ Closed in this milestone:
   flops, 9 top chains of 511 to 2,669 flops, all passing), the slice's in CI.
 
 Open:
-- clock tree, hold repair, routing, GDS, the slice's final abstract, and the sign-off run at both
+- the slice's routed setup miss of 3.5 ps on the address carry registers (a full adder driving
+  six loads) and its two M4 spacing markers where stacked banks meet
+  (`runs/slice_clock_tree_and_routing.rst`);
+- the top's clock tree and routing, GDS, the slice's final abstract, and the sign-off run at both
   levels;
 - the whole design places 96,056 cells without taps against the planned 116,000, at the
   largest `LANES` the statement of work accepts;
