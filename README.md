@@ -22,15 +22,15 @@ the sign-off run (`make signoff`) do not exist yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, CI run at e18d0a3 |
-| Key to first match | 22 cycles | 21 | bench `workload`, CI run at e18d0a3 |
-| Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 39 s on a loaded machine | `signoff run --only bench`, CI run at e18d0a3 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, CI run at e18d0a3 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, CI run at cb88fbf |
+| Key to first match | 22 cycles | 21 | bench `workload`, CI run at cb88fbf |
+| Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 33 s | `signoff run --only bench`, CI run at cb88fbf |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, CI run at cb88fbf |
 | Line and branch coverage | 90% | 100% (863 lines) and 100% (307 branches) | `signoff run --only coverage` at e18d0a3 |
 | Setup at SS, slice, placed | no worse than -42 ps before the tree | +27.9 ps global, +36.5 ps detailed | place-2, 4e9df1b |
 | Setup at SS, top, placed | no worse than -42 ps before the tree | +6.3 ps global, +36.5 ps detailed | place-2, 4e9df1b |
-| Constraints against the limits | `signoff run --early` passes | PARTIAL, every judged check passing, at both levels | CI run at e18d0a3 |
-| Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, CI run at e18d0a3 |
+| Constraints against the limits | `signoff run --early` passes | PARTIAL, every judged check passing, at both levels | CI run at cb88fbf |
+| Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, CI run at cb88fbf |
 | Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside) | place-2, 4e9df1b |
 | Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,406 synthesised, 24,112 placed (taps aside) | place-2, 4e9df1b |
 | Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
@@ -67,7 +67,7 @@ Open:
 - gate-level simulation of the bench and of BIST on the final netlist (the scan shift simulation
   runs on the placed netlists only, before the clock tree);
 - power and IR from the workload's real activity;
-- four surviving mutants in the CI run at e18d0a3, which no test at the ports has caught: the
+- four surviving mutants in the CI run at cb88fbf, which no test at the ports has caught: the
   write flag of the table answer register (`pcl_table_entry`, read data of a write is never used),
   the SNAP answer synchroniser's output inverted (`pcl_counters`, only moves a snapshot's answer
   earlier after a reset), a reset of the crossbar's `load_end` that a longer reset makes redundant,
@@ -84,7 +84,7 @@ simulator's four states, takes the slice through
 synthesis, floorplan, power grid, scan and placement, holds the placed slice and the top's
 synthesised netlist to their constraints with `signoff run --early`, proves the placed slice
 netlist equal to its RTL, checks the floorplan and shifts a pattern through both slice chains.
-It took 13 minutes on 15 cores at e18d0a3.
+It took 11 minutes on 15 cores at cb88fbf.
 Other targets:
 
 | Target | What it builds |
