@@ -43,16 +43,50 @@ module pcl_slice_address
 
   logic [POSITIONS-1:0]                done;
   logic [POSITIONS-1:0]                remaining;
-  logic [POSITIONS-1:0][2:0]           rank;
+  logic [POSITIONS-1:0][POSITIONS-1:0] rank_hot;          // survivors below, one-hot
   logic [LANES-1:0][POSITIONS-1:0]     lane_hot;
   logic [POSITIONS-1:0]                taken;
   logic                                last;
-  logic [FIELDS-1:0][POSITIONS-1:0][3:0] low_sum;
+  logic [FIELDS-1:0][POSITIONS-1:0][POSITIONS-1:0] count_hot;  // chunks below, one-hot
+  logic [FIELDS-1:0][2:0][POSITIONS-1:0] bank_table;      // bank bit by count of chunks below
+  logic [FIELDS-1:0][POSITIONS-1:0]    carry_table;
+  logic [FIELDS-1:0][2:0][POSITIONS-1:0] position_bank;   // bank bit by position
+  logic [FIELDS-1:0][POSITIONS-1:0]    position_carry;
+  logic [3:0]                          table_sum;
 
   logic [READS-1:0][2:0]               next_bank;
   logic [READS-1:0]                    next_carry;
   logic [FIELDS-1:0][WORD_W-1:0]       next_plus;
   logic [LANES-1:0][2:0]               next_pos;
+
+  // ONE-HOT COUNTS
+  // Counts are kept one-hot and added in a balanced tree, so that no adder cell and no position's
+  // count lies on the path of another.
+  function automatic logic [POSITIONS-1:0] add_counts(input logic [POSITIONS-1:0] left,
+                                                      input logic [POSITIONS-1:0] right);
+    logic [POSITIONS-1:0] terms;
+    for (int total = 0; total < POSITIONS; total++) begin
+      terms = '0;
+      for (int part = 0; part <= total; part++) begin
+        terms[part] = left[part] & right[total - part];
+      end
+      add_counts[total] = |terms;
+    end
+  endfunction
+
+  function automatic logic [POSITIONS-1:0] count_below(input logic [POSITIONS-2:0] bits, input int position);
+    logic [POSITIONS-2:0]                below;
+    logic [POSITIONS-2:0][POSITIONS-1:0] single;
+    logic [POSITIONS-1:0]                first_four;
+    logic [POSITIONS-1:0]                last_three;
+    below = bits & ~({(POSITIONS - 1){1'b1}} << position);
+    for (int index = 0; index < POSITIONS - 1; index++) begin
+      single[index] = {(POSITIONS - 2)'(0), below[index], !below[index]};
+    end
+    first_four = add_counts(add_counts(single[0], single[1]), add_counts(single[2], single[3]));
+    last_three = add_counts(add_counts(single[4], single[5]), single[6]);
+    count_below = add_counts(first_four, last_three);
+  endfunction
 
   // LANE CHOICE
   // Position c goes to lane l when l surviving positions lie below it.
@@ -60,15 +94,10 @@ module pcl_slice_address
 
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
-      rank[position] = '0;
-      for (int below = 0; below < position; below++) begin
-        rank[position] = rank[position] + 3'(remaining[below]);
-      end
-      taken[position] = remaining[position] & (rank[position] < 3'(LANES));
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int position = 0; position < POSITIONS; position++) begin
-        lane_hot[lane][position] = remaining[position] & (rank[position] == 3'(lane));
+      rank_hot[position] = count_below(remaining[POSITIONS-2:0], position);
+      taken[position] = remaining[position] & |rank_hot[position][LANES-1:0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_hot[lane][position] = remaining[position] & rank_hot[position][lane];
       end
     end
   end
@@ -89,14 +118,24 @@ module pcl_slice_address
   end
 
   // CHUNK ADDRESSES
-  // The low three bits of every position's address are formed first, and the lanes then pick theirs.
+  // The bank and the carry into the word address are tabled by the count of chunks below, from the
+  // pointer alone, while the counts are formed. Every position then looks its own up, and the lanes
+  // pick theirs.
   always_comb begin
     for (int field = 0; field < FIELDS; field++) begin
-      for (int position = 0; position < POSITIONS; position++) begin
-        low_sum[field][position] = {1'b0, head_pointer[field][2:0]};
-        for (int below = 0; below < position; below++) begin
-          low_sum[field][position] = low_sum[field][position] + 4'(head_summary[field][below]);
+      for (int count = 0; count < POSITIONS; count++) begin
+        table_sum = {1'b0, head_pointer[field][2:0]} + 4'(count);
+        carry_table[field][count] = table_sum[3];
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          bank_table[field][bit_index][count] = table_sum[bit_index];
         end
+      end
+      for (int position = 0; position < POSITIONS; position++) begin
+        count_hot[field][position] = count_below(head_summary[field][POSITIONS-2:0], position);
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          position_bank[field][bit_index][position] = |(count_hot[field][position] & bank_table[field][bit_index]);
+        end
+        position_carry[field][position] = |(count_hot[field][position] & carry_table[field]);
       end
       next_plus[field] = head_pointer[field][CHUNK_ADDR_W-1:3] + 1'b1;
     end
@@ -105,14 +144,10 @@ module pcl_slice_address
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int field = 0; field < FIELDS; field++) begin
-        next_bank[lane * FIELDS + field] = '0;
-        next_carry[lane * FIELDS + field] = 1'b0;
-        for (int position = 0; position < POSITIONS; position++) begin
-          if (lane_hot[lane][position]) begin
-            next_bank[lane * FIELDS + field] = next_bank[lane * FIELDS + field] | low_sum[field][position][2:0];
-            next_carry[lane * FIELDS + field] = next_carry[lane * FIELDS + field] | low_sum[field][position][3];
-          end
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          next_bank[lane * FIELDS + field][bit_index] = |(lane_hot[lane] & position_bank[field][bit_index]);
         end
+        next_carry[lane * FIELDS + field] = |(lane_hot[lane] & position_carry[field]);
       end
     end
   end
