@@ -75,7 +75,16 @@ if {$channel - 2 * $macro_halo < $channel_row_min} {
 # Bank pins lie on the fourth metal, so a bank sits on that layer's pitch to keep them on track.
 set pin_pitch [expr {[[[$block getTech] findLayer M4] getPitch] / double($dbu)}]
 set north_y [expr {floor(($core_top - $bank_height) / $pin_pitch) * $pin_pitch}]
-set lower_y [expr {$north_y - $bank_height}]
+
+# STACKED BANKS
+# The banks' obstructions cover their whole M4 and count as wide metal, so stacked banks stand apart
+# by the wide-metal spacing, on the pin pitch. The same gap lets the upper bank's lowest read pin,
+# 48 nm above its edge, be reached clear of the lower bank.
+set m4 [[$block getTech] findLayer M4]
+set wide_spacing [expr {[$m4 getSpacing [$bank_master getWidth]] / double($dbu)}]
+set stack_gap [expr {ceil($wide_spacing / $pin_pitch - 1e-6) * $pin_pitch}]
+puts [format "stacked banks: M4 wide spacing %.3f um, gap %.3f um" $wide_spacing $stack_gap]
+set lower_y [expr {$north_y - $bank_height - $stack_gap}]
 set north_x0 [expr {$core_left + $bank_width + $channel}]
 set north_x2 [expr {$north_x0 + 2 * $bank_width + $channel}]
 set east_x [expr {$core_right - $bank_width}]
