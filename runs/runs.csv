@@ -17,3 +17,7 @@ cts-1,pcl_slice,3,clock tree,0.0149,0.000,-0.0337,,,8783,18286,slice_clock_tree_
 cts-1,pcl_slice,3,hold repair,0.0081,0.000,0.0041,,,8825,18843,slice_clock_tree_and_routing.rst
 cts-1,pcl_slice,3,global route,0.0014,0.000,0.0039,0,,8825,18843,slice_clock_tree_and_routing.rst
 cts-1,pcl_slice,3,detailed route,-0.0035,-0.013,0.0025,0,2,8825,18843,slice_clock_tree_and_routing.rst
+cts-2,pcl_slice,3,detailed placement,0.0262,0.000,,,,,,slice_routing_fix.rst
+cts-2,pcl_slice,3,hold repair,0.0005,0.000,0.0046,,,,,slice_routing_fix.rst
+cts-2,pcl_slice,3,global route,0.0011,0.000,0.0034,0,,,,slice_routing_fix.rst
+cts-2,pcl_slice,3,detailed route,0.0125,0.000,-0.0019,0,0,8862,,slice_routing_fix.rst

@@ -31,13 +31,13 @@ the sign-off run (`make signoff`) do not exist yet.
 | Setup at SS, top, placed | no worse than -42 ps before the tree | +6.3 ps global, +36.5 ps detailed | place-2, 4e9df1b |
 | Constraints against the limits | `signoff run --early` passes | PARTIAL, every judged check passing, at both levels | CI run at cb88fbf |
 | Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, CI run at cb88fbf |
-| Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside) | place-2, 4e9df1b |
+| Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside); 16,492 synthesised at cts-2 | place-2, 4e9df1b |
 | Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,406 synthesised, 24,112 placed (taps aside) | place-2, 4e9df1b |
 | Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
 | SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
 | Slice outline | 1.4:1 at 52% | 151.6 x 108.3 um core (1.40:1), 51.9% at start, 53.2% placed | place-2, 4e9df1b |
 | Top channels | at most 12 um | 11.988 um | place-2, 4e9df1b |
-| Slice after detailed routing | setup and hold met, no router markers | setup at SS -3.5 ps (6 endpoints), hold at FF +2.5 ps, 0 overflow, 2 markers | cts-1, d83ad3e |
+| Slice after detailed routing | setup and hold met, no router markers | setup at SS +12.5 ps, hold at FF -1.9 ps (1 endpoint), 0 overflow, 0 markers | cts-2, 48bd5be |
 | Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
 
 Figures of run place-2 come from `runs/top_timing_fix.rst`; the run table is `runs/runs.csv`.
@@ -57,9 +57,8 @@ Closed in this milestone:
   flops, 9 top chains of 511 to 2,669 flops, all passing), the slice's in CI.
 
 Open:
-- the slice's routed setup miss of 3.5 ps on the address carry registers (a full adder driving
-  six loads) and its two M4 spacing markers where stacked banks meet
-  (`runs/slice_clock_tree_and_routing.rst`);
+- the routed slice's hold miss of 1.9 ps at FF on one scan input path, which needs a hold repair
+  after routing (`runs/slice_routing_fix.rst`);
 - the top's clock tree and routing, GDS, the slice's final abstract, and the sign-off run at both
   levels;
 - the whole design places 96,056 cells without taps against the planned 116,000, at the
