@@ -16,7 +16,7 @@ Causes and fixes
   balanced tree, and tables the bank bits and carry for every count from the pointer register in
   parallel. Each position picks its entry with an AND-OR. Registers, ports and pipeline edges are
   unchanged. A first attempt with balanced binary counts and a compare for the carry mapped onto
-  more full adders (289 against 139) and lost 17 ps at placement, so it was dropped.
+  more full adders (289 against 139) and lost 7 ps at placement against the kept version, so it was dropped.
 - Stacked banks abutted, and the upper bank's ``rd_out[0]`` pin lies on the shared edge. The
   floorplan now reads the M4 wide-metal spacing (0.072 um) from the technology LEF and rounds it up
   to the M4 pitch, a gap of 0.096 um. A gap of 0.048 um, derived from the pin's offset alone,
@@ -37,7 +37,7 @@ Detailed route, setup SS         -3.5 ps (6 ends)  +12.5 ps
 Detailed route, hold FF          +2.5 ps           -1.9 ps (1 end)
 Detailed route, setup / hold TT  +111.5 / +6.0 ps  +118.3 / +6.7 ps
 Router markers                   2                 0
-Synthesised cells                16,309            16,492
+Synthesised cells                16,192            16,492
 Cell area after routing          8,825 um2         8,862 um2
 ================================ ================= =================
 
