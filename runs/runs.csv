@@ -21,3 +21,7 @@ cts-2,pcl_slice,3,detailed placement,0.0262,0.000,,,,,,slice_routing_fix.rst
 cts-2,pcl_slice,3,hold repair,0.0005,0.000,0.0046,,,,,slice_routing_fix.rst
 cts-2,pcl_slice,3,global route,0.0011,0.000,0.0034,0,,,,slice_routing_fix.rst
 cts-2,pcl_slice,3,detailed route,0.0125,0.000,-0.0019,0,0,8862,,slice_routing_fix.rst
+place-3,pcl_slice,3,global placement,0.0212,0.000,,,,8768,18230,placement_after_fixes.rst
+place-3,pcl_slice,3,detailed placement,0.0262,0.000,,,,8768,18230,placement_after_fixes.rst
+place-3,malinau_pcl,3,global placement,-0.0257,-0.253,,,,85249,24234,placement_after_fixes.rst
+place-3,malinau_pcl,3,detailed placement,-0.0115,-0.180,,,,85249,24234,placement_after_fixes.rst

@@ -10,13 +10,13 @@ integration notes are in `doc/`.
 
 ![Placed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_placed.png)
 
-The placed top (run place-2, RTL of commit 4e9df1b): slices in the corners, the tree and record macros
+The placed top (run place-3, commit a13f01f): slices in the corners, the tree and record macros
 in the spine, keys entering on the west edge and matches leaving on the east.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full size, the testbench
-passes on it, and both levels are placed within the timing target at SS. The slice has a first
+passes on it, and both levels are placed within the timing target at SS, the top with little margin. The slice has a first
 clock tree and detailed route; the top's flow ends at detailed placement. GDS, the other modes and
 the sign-off run (`make signoff`) do not exist yet.
 
@@ -27,20 +27,20 @@ the sign-off run (`make signoff`) do not exist yet.
 | Bench runs on RTL | all pass, under 40 s | 12 of 12 pass, 33 s | `signoff run --only bench`, CI run at cb88fbf |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, CI run at cb88fbf |
 | Line and branch coverage | 90% | 100% (863 lines) and 100% (307 branches) | `signoff run --only coverage` at e18d0a3 |
-| Setup at SS, slice, placed | no worse than -42 ps before the tree | +27.9 ps global, +36.5 ps detailed | place-2, 4e9df1b |
-| Setup at SS, top, placed | no worse than -42 ps before the tree | +6.3 ps global, +36.5 ps detailed | place-2, 4e9df1b |
+| Setup at SS, slice, placed | no worse than -42 ps before the tree | +21.2 ps global, +26.2 ps detailed | place-3, a13f01f |
+| Setup at SS, top, placed | no worse than -42 ps before the tree | -25.7 ps global, -11.5 ps detailed | place-3, a13f01f |
 | Constraints against the limits | `signoff run --early` passes | PARTIAL, every judged check passing, at both levels | CI run at cb88fbf |
 | Placed slice netlist against RTL | equivalent | equivalent (scan held off) | `make equiv-slice-placed`, CI run at cb88fbf |
-| Cells, slice | 25,000 estimate, 50,000 ceiling | 16,192 synthesised, 17,986 placed (taps aside); 16,492 synthesised at cts-2 | place-2, 4e9df1b |
-| Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,406 synthesised, 24,112 placed (taps aside) | place-2, 4e9df1b |
-| Cells, whole design | about 116,000 placed | 96,056 placed, taps aside (108,252 with taps) | place-2, 4e9df1b |
-| SLVT share | at most 35% | 2.3% slice, 1.6% top (placed) | place-2, 4e9df1b |
-| Slice outline | 1.4:1 at 52% | 151.6 x 108.3 um core (1.40:1), 51.9% at start, 53.2% placed | place-2, 4e9df1b |
-| Top channels | at most 12 um | 11.988 um | place-2, 4e9df1b |
+| Cells, slice | 25,000 estimate, 50,000 ceiling | 16,492 synthesised, 18,230 placed (taps aside) | place-3, a13f01f |
+| Cells, top's own logic | 16,000 estimate, 32,000 ceiling | 18,416 synthesised, 24,234 placed (taps aside) | place-3, a13f01f |
+| Cells, whole design | about 116,000 placed | 97,154 placed, taps aside (109,528 with taps) | place-3, a13f01f |
+| SLVT share | at most 35% | 1.5% slice, 1.4% top (placed) | place-3, a13f01f |
+| Slice outline | 1.4:1 at 52% | 152.0 x 108.5 um core (1.40:1), 51.9% at start, 53% placed | place-3, a13f01f |
+| Top channels | at most 12 um | 12.000 um | place-3, a13f01f |
 | Slice after detailed routing | setup and hold met, no router markers | setup at SS +12.5 ps, hold at FF -1.9 ps (1 endpoint), 0 overflow, 0 markers | cts-2, 48bd5be |
-| Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.20% and 1.26% (assumed activity 0.25) | place-2, 4e9df1b |
+| Static IR drop, estimate | 0.6% slice, 1.8% top at peak | 0.19% and 1.32% (assumed activity 0.25) | place-3, a13f01f |
 
-Figures of run place-2 come from `runs/top_timing_fix.rst`; the run table is `runs/runs.csv`.
+Figures of run place-3 come from `runs/placement_after_fixes.rst`, and the earlier runs' from the other records in `runs/`; the run table is `runs/runs.csv`.
 The IR figures rest on the macros' abstract views and an assumed switching activity, so they are
 estimates. Timing before the clock tree uses ideal clocks.
 
@@ -61,7 +61,9 @@ Open:
   after routing (`runs/slice_routing_fix.rst`);
 - the top's clock tree and routing, GDS, the slice's final abstract, and the sign-off run at both
   levels;
-- the whole design places 96,056 cells without taps against the planned 116,000, at the
+- the top's placed margin: table access and BIST control fan-outs at -11.5 ps, to be cut in the
+  RTL (`runs/placement_after_fixes.rst`);
+- the whole design places 97,154 cells without taps against the planned 116,000, at the
   largest `LANES` the statement of work accepts;
 - gate-level simulation of the bench and of BIST on the final netlist (the scan shift simulation
   runs on the placed netlists only, before the clock tree);
