@@ -44,3 +44,11 @@ IR estimate, worst rail           0.19%         1.32%
 
 The whole design places 4 x 18,230 + 24,234 = 97,154 cells without taps. The floorplan check
 passes on both levels.
+
+A first attempt at those fixes was placed once and not kept. It registered the held command's load
+enable per 32-bit word, gave the BIST select one copy per 64 bits, decoded the root read-back
+address in each field search, and moved each range field's key register into its field search.
+Global placement rose to +28.1 ps, but detailed placement fell to -26.1 ps on one endpoint, a tree
+macro's read data through a chain of wire buffers into its BIST compare, and the top grew to 20,367
+synthesised cells. The next attempt has to keep the tree word's long read-back wire off the
+compare's branch as well.
