@@ -65,11 +65,13 @@ module pcl_apb (
   logic ready;
   logic error;
   logic [31:0] read_data;
-  logic table_wait;
+  logic table_busy;
+  logic table_dropped;
   logic snap_wait;
   logic snapshot_valid;
 
   logic access;
+  logic table_locked;
   logic refused;
   logic answer_now;
   logic register_write;
@@ -95,7 +97,7 @@ module pcl_apb (
       read_value = {23'd0, inject_en, 2'd0, inject_macro};
     end else if (word == WORD_STATUS) begin
       readable = 1'b1;
-      read_value = {17'd0, status};
+      read_value = {14'd0, table_dropped, table_busy, 1'b0, status};
     end else if (word == WORD_TBL_CMD) begin
       writable = 1'b1;
     end else if (is_data) begin
@@ -130,14 +132,16 @@ module pcl_apb (
 
   // ACCESS DECODE
   // A transfer in its access phase while the APB domain is in reset is not taken, so it writes nothing.
-  assign access = rst_n && apb_sel && apb_enable && !ready && !table_wait && !snap_wait;
-  assign refused = !core_rst_n || (apb_write ? !writable : !readable)
+  // While a table command is pending its fields and staging words feed the crossing, so they are locked.
+  assign access = rst_n && apb_sel && apb_enable && !ready && !snap_wait;
+  assign table_locked = table_busy && (is_data || (apb_write && (word == WORD_TBL_CMD)));
+  assign refused = !core_rst_n || (apb_write ? !writable : !readable) || table_locked
                 || (apb_write && (word == WORD_TBL_CMD) && !target_valid);
   assign table_start = access && !refused && apb_write && (word == WORD_TBL_CMD);
   assign snap_start = access && !refused && apb_write && (word == WORD_SNAP);
-  assign answer_now = access && !table_start && !snap_start;
+  assign answer_now = access && !snap_start;
   assign register_write = answer_now && !refused && apb_write;
-  assign read_back = table_wait && table_done && core_rst_n && !table_write;
+  assign read_back = table_busy && table_done && core_rst_n && !table_write;
 
   // TRANSFER CONTROL
   // The answer is registered, so every transfer has at least one wait state.
@@ -146,7 +150,6 @@ module pcl_apb (
       ready <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
-      table_wait <= 1'b0;
       snap_wait <= 1'b0;
     end else begin
       ready <= 1'b0;
@@ -159,19 +162,11 @@ module pcl_apb (
           read_data <= read_value;
         end
       end
-      if (table_start) begin
-        table_wait <= 1'b1;
-      end
       if (snap_start) begin
         snap_wait <= 1'b1;
       end
 
-      // A core reset drops the pending command and answers it with an error.
-      if (table_wait && (table_done || !core_rst_n)) begin
-        table_wait <= 1'b0;
-        ready <= 1'b1;
-        error <= !core_rst_n;
-      end
+      // A core reset drops the pending snapshot and answers it with an error.
       if (snap_wait && (snap_done || !core_rst_n)) begin
         snap_wait <= 1'b0;
         ready <= 1'b1;
@@ -184,6 +179,23 @@ module pcl_apb (
   assign apb_ready = ready && rst_n;
   assign apb_slverr = error;
   assign apb_rdata = read_data;
+
+  // TABLE BUSY
+  // A core reset drops the pending command, which then never answers, and marks it dropped.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      table_busy <= 1'b0;
+      table_dropped <= 1'b0;
+    end else if (table_start) begin
+      table_busy <= 1'b1;
+      table_dropped <= 1'b0;
+    end else if (table_busy && !core_rst_n) begin
+      table_busy <= 1'b0;
+      table_dropped <= 1'b1;
+    end else if (table_done) begin
+      table_busy <= 1'b0;
+    end
+  end
 
   // SNAPSHOT VALID
   // The snapshot copy has no reset, so the counters read 0 after either reset until a SNAP completes.
