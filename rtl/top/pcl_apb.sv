@@ -141,7 +141,8 @@ module pcl_apb (
   assign snap_start = access && !refused && apb_write && (word == WORD_SNAP);
   assign answer_now = access && !snap_start;
   assign register_write = answer_now && !refused && apb_write;
-  assign read_back = table_busy && table_done && core_rst_n && !table_write;
+  // A read answer that meets either reset is not loaded, so the staging words keep their contents.
+  assign read_back = rst_n && core_rst_n && table_busy && table_done && !table_write;
 
   // TRANSFER CONTROL
   // The answer is registered, so every transfer has at least one wait state.
