@@ -4,6 +4,8 @@ Malinau-PCL design review
 
 The plan was reviewed before design work against the statement of work. Each finding below was shown with a failing case worked through the plan, and the plan was then fixed. No requirement was eased. A finding stays open until the test or run that covers it passes.
 
+Findings R9 to R13 come from a second review of the plan, made in the same way. We worked each case through the design as built. R9 changed the table command, R10 to R12 already held in the design, and R13 had been settled by R3.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 27 22 13
@@ -62,3 +64,33 @@ The plan was reviewed before design work against the statement of work. Each fin
      - None. The ceiling stays at twice each estimate, because synthesis settings alone move the count by half. The estimates stay the planned size.
      - synthesised and placed counts against the estimates in runs/ and the README
      - closed: synthesised and placed counts in runs/ and the README
+   * - R9
+     - ``match_ready`` is held low until every slice's dispatch FIFO is full and the intake has no credit left. A bank write then waits behind the stalled lookups, and because ``TBL_CMD`` held ``apb_ready`` low until the answer, APB stayed held for as long as the match stream was stalled.
+     - serious
+     - No entry was lost, since a bank access already spent a credit of its slice ahead of any key. ``TBL_CMD`` is now posted. It completes at once and sets ``tbl_busy`` in ``STATUS``, which falls with the core's answer, and ``TBL_CMD`` and ``TBL_DATA`` are refused while it is set. A bank access waits behind the lookups ahead of it for as long as the stall lasts, in place of the plan's rule that a table access never waits on traffic (Malinau-PCL specification, section Table access).
+     - ``backpressure`` run (a bank write and read with ``match_ready`` held low until the intake stops)
+     - open
+   * - R10
+     - A bank command waits behind a stalled slice and ``presetn`` is pulsed alone. Software stages new data and starts a second command. When the stall ends, the first entry could write the second command's data to its own address or take the second command's answer.
+     - serious as reported
+     - None needed, as built. The core keeps the command and data of an entry in its own registers until the acknowledge, completes a withdrawn entry without an answer, and takes the next command only after it. The posted command keeps this, and ``presetn`` clears ``tbl_busy``. A withdrawn write either reached its word or did not (Malinau-PCL interface, section Requests that meet).
+     - ``apb_reset`` run (``presetn`` while a bank command waits behind a stalled slice)
+     - open
+   * - R11
+     - Bank passes start without room reserved for their hits, so the hits of a multi-hit lookup are overwritten.
+     - serious as reported
+     - None needed, as built. The scheduler issues a pass only while one of the encoder's five pass slots is free, and the encoder frees the slot when the pass is fully encoded.
+     - ``conflict`` run (five-hit lookups back to back in one slice)
+     - open
+   * - R12
+     - A core reset clears the root boundaries but keeps the tree and record words that depend on them.
+     - serious as reported
+     - None needed, as built. The root flops and the macros have no reset, and the tables keep their words through either reset.
+     - ``core_reset`` run (lookups after ``rst_n`` without reloading, with non-zero roots)
+     - open
+   * - R13
+     - ``LANES`` is chosen by cell count, which can select a design at half the required rate.
+     - serious as reported
+     - None. This was already settled by R3, and ``LANES`` is fixed at 3.
+     - synthesised counts at both settings (run record First synthesis and the choice of LANES)
+     - closed: ``LANES = 3`` kept, counts at both settings recorded

@@ -229,7 +229,9 @@ APB
 
 The slave follows APB3. An access starts with a setup cycle (``apb_sel = 1``, ``apb_enable = 0``) and continues with access cycles (``apb_enable = 1``) until ``apb_ready`` is high. It completes at the rising ``pclk`` edge where ``apb_sel``, ``apb_enable`` and ``apb_ready`` are high, and ``apb_slverr`` and, for a read, ``apb_rdata`` are valid at that edge. An access with ``apb_slverr = 1`` has no effect.
 
-All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``TBL_CMD`` or ``SNAP`` holds ``apb_ready`` low until the core has done the work (section Requests that meet). Every other access, and every refused one, completes in its second access cycle, because the answer is registered. Every access therefore has at least one wait state. Around an APB reset, section Resets applies.
+All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``SNAP`` holds ``apb_ready`` low until the core has copied the counters (section Requests that meet). Every other access, and every refused one, completes in its second access cycle, because the answer is registered. Every access therefore has at least one wait state. Around an APB reset, section Resets applies.
+
+A table command is posted. A ``TBL_CMD`` write that is not refused completes like any other write, hands the command to the core and sets ``tbl_busy`` in ``STATUS``. ``tbl_busy`` falls when the core's answer arrives, and for a read command ``TBL_DATA0`` to ``TBL_DATA7`` hold the word read from the same edge on. While ``tbl_busy`` is 1, a ``TBL_CMD`` write and every ``TBL_DATA`` access are refused, and all other registers are served as usual. Software therefore writes ``TBL_CMD`` and polls ``STATUS`` until ``tbl_busy`` reads 0, and it then checks ``tbl_dropped``.
 
 
 Registers
@@ -258,7 +260,7 @@ Registers
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - BIST result
+     - BIST result and table command state
    * - 0x040
      - ``TBL_CMD``
      - WO
@@ -305,7 +307,7 @@ Registers
      - 0x0000_0000
      - snapshot of the credit stall counter
 
-``CTRL`` is reset by ``presetn`` and ``STATUS`` by ``rst_n``. ``TBL_DATA`` has no reset. It is undefined until written or filled by a read command, and it then keeps its contents through either reset. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes. Bits that the tables below leave out read 0 and ignore writes.
+``CTRL`` is reset by ``presetn``. ``STATUS`` bits 14:0 are reset by ``rst_n``, and bits 17:16 as given below. ``TBL_DATA`` has no reset. It is undefined until written or filled by a read command, and it then keeps its contents through either reset. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes. Bits that the tables below leave out read 0 and ignore writes.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -337,8 +339,39 @@ Registers
    * - 14:2
      - fail map
      - bit 2 + u is set when unit u failed: u = 0 to 3 tree macro of field u, 4 to 8 record macro of field u - 4, 9 to 12 any bank of slice u - 9
+   * - 16
+     - ``tbl_busy``
+     - a table command is pending, set by an accepted ``TBL_CMD``
+   * - 17
+     - ``tbl_dropped``
+     - the last command was dropped by a core reset
 
-``STATUS`` follows the core's BIST state through synchronisers, up to three ``pclk`` periods late.
+Bits 14:0 follow the core's BIST state through synchronisers, up to three ``pclk`` periods late. Bits 16 and 17 are registers on ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - ``tbl_busy``
+     - ``tbl_dropped``
+   * - ``TBL_CMD`` accepted
+     - 1
+     - 0
+   * - answer of the core
+     - 0
+     - unchanged
+   * - ``rst_n`` seen on ``pclk`` with ``tbl_busy = 1``
+     - 0
+     - 1
+   * - ``rst_n`` seen on ``pclk`` with ``tbl_busy = 0``
+     - unchanged
+     - unchanged
+   * - ``presetn``
+     - 0
+     - 0
+
+``tbl_busy`` is set at the first access edge of the ``TBL_CMD``, so a ``STATUS`` read that starts after the ``TBL_CMD`` completes always sees the command. Both bits are 0 after both resets.
 
 .. list-table:: TBL_CMD
    :header-rows: 1
@@ -464,16 +497,17 @@ An access completes with ``apb_slverr = 1`` and has no effect in these cases:
 - a write to ``ID``, ``STATUS`` or a ``CNT`` register
 - a read of ``TBL_CMD`` or ``SNAP``
 - a ``TBL_CMD`` with an unused target, or with a root target and ``addr`` above 2
+- a write to ``TBL_CMD``, or a read or write of a ``TBL_DATA`` word, while ``tbl_busy`` is 1
 - any access while the core is in reset (section Resets)
-- a ``TBL_CMD`` or ``SNAP`` that is pending when ``rst_n`` is asserted
+- a ``SNAP`` that is pending when ``rst_n`` is asserted
 
-A refused ``TBL_CMD`` is never sent to the core. An access pending when ``presetn`` is asserted gets no answer, since APB itself is then in reset.
+A refused ``TBL_CMD`` is never sent to the core. An access pending when ``presetn`` is asserted gets no answer, since APB itself is then in reset. A table command that a core reset drops is not answered with an error, because its ``TBL_CMD`` has already completed. It is reported by ``tbl_dropped``.
 
 
 Requests that meet
 ==================
 
-With ``match_ready`` high, a ``TBL_CMD`` completes within 10 ``pclk`` periods of its first access cycle for a root, tree or record target. For a bank target it completes within 10 ``pclk`` periods plus ``8 T`` core cycles, where ``T`` is the longest slice time in the target slice of the lookups taken before it. A ``SNAP`` completes within 10 ``pclk`` periods of its first access cycle.
+The bounds below are measured from the first access cycle of the ``TBL_CMD`` to the fall of ``tbl_busy``. For a root, tree or record target ``tbl_busy`` falls within 10 ``pclk`` periods, whatever ``match_ready`` does. For a bank target with ``match_ready`` high it falls within 10 ``pclk`` periods plus ``8 T`` core cycles, where ``T`` is the longest slice time in the target slice of the lookups taken before it. A ``SNAP`` completes within 10 ``pclk`` periods of its first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -482,35 +516,39 @@ With ``match_ready`` high, a ``TBL_CMD`` completes within 10 ``pclk`` periods of
    * - Requests
      - Outcome
    * - table write and lookups on the same macro
-     - Keys taken before the first access cycle of the ``TBL_CMD`` see the old word, and keys taken after it completes see the new one. Of the keys between, those up to some key see the old word and all later ones the new. This holds for every target, root and both tree levels included.
+     - Keys taken before the first access cycle of the ``TBL_CMD`` see the old word, and keys taken after ``tbl_busy`` falls see the new one. Of the keys between, those up to some key see the old word and all later ones the new. This holds for every target, root and both tree levels included.
    * - table read and lookups
      - The read changes nothing for the lookups.
    * - table read and table write of the same word
-     - In APB order. A read returns the word after every write command that completed before it.
+     - In APB order. A read returns the word after every write command accepted before it.
    * - two table commands, or a command and ``TBL_DATA``
-     - Serialised by APB, because ``TBL_CMD`` holds the bus until its access is done.
+     - Serialised by ``tbl_busy``. While it is 1 the second ``TBL_CMD`` and every ``TBL_DATA`` access get ``apb_slverr`` and have no effect.
    * - key and table command in the same slot
      - The table command takes the slot. ``key_ready`` is low in it and the key is taken in a later slot.
    * - bank access and traffic in its slice
      - The access waits behind the entries ahead of it in that slice, within the bound above.
    * - table access and ``match_ready`` low
-     - Root, tree and record accesses are done within the bound. A bank access waits until its slice can drain and then keeps the bound.
+     - Root, tree and record accesses are done within the bound. A bank access spends a credit of its slice and waits behind the lookups ahead of it, so ``tbl_busy`` stays 1 for as long as ``match_ready`` holds that slice. Once the slice drains the bound applies again. APB is not held, and the other registers are served meanwhile.
    * - ``SNAP`` and traffic
      - One cut for all six counters, as in section Counters.
    * - ``SNAP`` and a table command
-     - Serialised by APB.
+     - Independent. A ``SNAP`` written while ``tbl_busy`` is 1 completes within its bound.
    * - APB access and core reset
      - ``apb_slverr``, no effect.
-   * - ``rst_n`` during a pending ``TBL_CMD`` or ``SNAP``
-     - Dropped and answered with ``apb_slverr`` within three ``pclk`` periods. A dropped write either reached its word or did not, and no other word changed. It is not repeated after the reset.
-   * - ``presetn`` during a pending ``TBL_CMD`` or ``SNAP``
-     - Dropped without an answer. A dropped write either reached its word or did not, and it is not repeated. The next command after the reset completes on its own access.
+   * - ``rst_n`` during a pending table command
+     - Dropped. ``tbl_busy`` is 0 and ``tbl_dropped`` is 1 when the core leaves reset. A dropped write either reached its word or did not, and no other word changed. A dropped read leaves ``TBL_DATA`` as it was. The command is not repeated after the reset.
+   * - ``rst_n`` during a pending ``SNAP``
+     - Dropped and answered with ``apb_slverr`` within three ``pclk`` periods.
+   * - ``presetn`` during a pending table command
+     - ``tbl_busy`` and ``tbl_dropped`` are cleared. A command that has reached the core is carried out there without an answer, and one that has not is dropped, so a write either reached its word or did not. A read leaves ``TBL_DATA`` as it was. The command is not repeated. The next ``TBL_CMD`` is accepted at once, is carried out after the earlier command, and gets its own answer.
+   * - ``presetn`` during a pending ``SNAP``
+     - Dropped without an answer. The next ``SNAP`` completes on its own access.
    * - both resets together
      - ``apb_ready`` is low until APB leaves reset, then accesses get ``apb_slverr`` until the core leaves reset.
    * - ``mbist_en`` and traffic
      - No key is taken while ``mbist_en`` is high. Lookups already taken still end with a ``match_last`` beat, but their rules are undefined, because BIST overwrites the tables. ``mbist_en`` is raised only while the core is in reset or idle.
    * - ``TBL_CMD`` and ``mbist_en``
-     - The command waits with ``apb_ready`` low until ``mbist_en`` is low, and then completes without an error.
+     - The ``TBL_CMD`` completes at once. The command waits in the core with ``tbl_busy`` at 1 until the synchronised ``mbist_en`` is low, and is then carried out.
    * - ``CTRL`` and a running BIST
      - A change takes effect at an undefined point of the run. ``CTRL`` is written before ``mbist_en`` rises.
    * - ``match_ready`` held low
@@ -528,9 +566,10 @@ While ``rst_n`` is low:
 - a key or beat transferred at that edge may or may not be counted, and such a key gives no beat
 - every lookup in flight is dropped, and no beat of a key taken before the reset appears afterwards
 - every APB access that completes after the first ``pclk`` edge after ``rst_n`` falls gets ``apb_slverr``
-- the counters, ``STATUS``, ``mbist_done`` and ``mbist_fail`` are 0
+- the counters, ``STATUS`` bits 14:0, ``mbist_done`` and ``mbist_fail`` are 0
+- ``tbl_busy`` is 0, and ``tbl_dropped`` is 1 if a table command was pending
 
-While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL`` is 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. The core goes on with its lookups.
+While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL``, ``tbl_busy`` and ``tbl_dropped`` are 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. A ``TBL_CMD`` cut in this way may have reached the core. The core goes on with its lookups.
 
 After ``rst_n`` rises, ``key_ready`` is high again within 8 ``clk`` cycles, unless another condition of section Key link holds. An APB access that completes within two ``pclk`` edges of the release gets ``apb_slverr``, and one that completes from the fourth edge on is served. In between, either outcome is correct.
 
@@ -686,7 +725,7 @@ With ``hit_ready`` high and no entry ahead, the first entry of a lookup without 
 Table entries
 -------------
 
-A table entry is done in dispatch order among the lookups. Lookups dispatched before it see the old word and those after it the new. ``tw_ack`` pulses once when it is done, with the read word on ``tw_rdata`` for a read and 0 for a write. Its credit returns by ``dsp_credit`` like a lookup's. At most one table entry is outstanding, since APB serialises the commands. The slice takes a table entry when no pass holds its scheduler, and ``tw_ack`` pulses four edges later. With no entry ahead, ``tw_ack`` therefore pulses within 6 edges of the edge that samples ``tw_valid``, and each entry ahead adds at most its own slice time.
+A table entry is done in dispatch order among the lookups. Lookups dispatched before it see the old word and those after it the new. ``tw_ack`` pulses once when it is done, with the read word on ``tw_rdata`` for a read and 0 for a write. Its credit returns by ``dsp_credit`` like a lookup's. At most one table entry is outstanding, since the crossing takes a new command only after the core has finished the one before. The slice takes a table entry when no pass holds its scheduler, and ``tw_ack`` pulses four edges later. With no entry ahead, ``tw_ack`` therefore pulses within 6 edges of the edge that samples ``tw_valid``, and each entry ahead adds at most its own slice time.
 
 Reset and BIST
 --------------

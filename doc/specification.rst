@@ -292,7 +292,9 @@ Buffer sizes
 Table access
 ============
 
-The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, and only the toggle passes through synchronisers. The answer returns the same way. A read answer replaces the core's held copy of the staged data with the word read, and the APB side then loads it into the staging registers. A write answer carries no data and leaves the staging registers as they were.
+The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command is posted. Its write completes in the second access cycle like any register write and sets ``tbl_busy`` in ``STATUS``, and software polls ``STATUS`` until the bit falls.
+
+The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, because it refuses a ``TBL_CMD`` and every ``TBL_DATA`` access while ``tbl_busy`` is 1, and only the toggle passes through synchronisers. The answer returns the same way and clears ``tbl_busy``. A read answer replaces the core's held copy of the staged data with the word read, and the APB side loads it into the staging registers at the edge where ``tbl_busy`` falls. A write answer carries no data and leaves the staging registers as they were.
 
 In the core the intake gives the command the next key slot. It skips the key, and the access travels down the lookup pipeline in that slot as a marked entry. A bank access also needs a credit of its slice, and takes it ahead of any key. Each macro is accessed when the entry reaches the stage that reads it:
 
@@ -314,15 +316,17 @@ In the core the intake gives the command the next key slot. It skips the key, an
 
 A tree word is written at the stage that reads its level. The key taken one slot before the entry reads level two at edge 3, counted from the entry, so a level-two word written at edge 2 would give that key an old level-one word and a new level-two word. Written at edge 5 it gives that key both old words and the next key both new ones.
 
-A tree word that is read back is registered beside the trees in the cycle after the macro read, and crosses the spine to the answer register in the next cycle, so that no macro output crosses the spine in one cycle. This adds one cycle to a tree access and none to a lookup. In a slice, ``tw_ack`` leaves four edges after the scheduler takes the entry. The scheduler takes a table entry only when no pass holds it. A second table entry right behind another would wait one cycle, but APB serialises the commands, so that case does not occur.
+A tree word that is read back is registered beside the trees in the cycle after the macro read, and crosses the spine to the answer register in the next cycle, so that no macro output crosses the spine in one cycle. This adds one cycle to a tree access and none to a lookup. In a slice, ``tw_ack`` leaves four edges after the scheduler takes the entry. The scheduler takes a table entry only when no pass holds it. A second table entry right behind another would wait one cycle, but the crossing takes a command only after the one before it is done, so that case does not occur.
 
-A command written while ``mbist_en`` is high waits in the core, with ``apb_ready`` low and no error, until the synchronised ``mbist_en`` falls, because the BIST controllers own the macros.
+A command written while ``mbist_en`` is high waits in the core, with ``tbl_busy`` at 1, until the synchronised ``mbist_en`` falls, because the BIST controllers own the macros.
 
-Because every access takes a slot of its own, it never waits on a free macro cycle and it is ordered against the lookups. This answers finding R6 of the Malinau-PCL design review, where a write waited for a free cycle in a bank that traffic kept busy. Keys taken before it see the old word and keys taken after it see the new one. A read returns the word that a key in its slot would read. A top-macro or root access never waits on traffic. A bank access waits behind the entries ahead of it in its slice's dispatch FIFO and for a credit. It is bounded by the passes ahead of it, and it waits for the action engine while ``match_ready`` holds the slice. The bounds are given in the Malinau-PCL interface, section Requests that meet.
+Because every access takes a slot of its own, it never waits for a free macro cycle and it is ordered against the lookups. This answers finding R6 of the Malinau-PCL design review, where a write waited for a free cycle in a bank that traffic kept busy. Keys taken before it see the old word and keys taken after it see the new one. A read returns the word that a key in its slot would read.
+
+A top-macro or root access needs no credit, and the pipeline ahead of dispatch never stalls, so it is done within a fixed time whatever the match stream does. A bank access is a dispatch entry like a lookup. It spends a credit of its slice and waits for one when the slice has none, and it is then done in dispatch order behind the lookups ahead of it. It is bounded by the passes ahead of it while ``match_ready`` is high. While ``match_ready`` holds the slice, the bank access waits as long as the stall lasts. APB is not held meanwhile, because the command is posted, so only ``tbl_busy`` stays set and every other register is served. The bounds are given in the Malinau-PCL interface, section Requests that meet.
 
 Each access is ordered on its own. A rule change that spans several words is seen word by word. The rule compiler therefore orders the writes of an update, or traffic is held while it loads.
 
-A command withdrawn by an APB reset may already be in the core, waiting for its slot or on its way down the pipeline. The datapath completes such an entry, gives no acknowledge for it, and takes the next command only after that entry is done. A later command thus cannot take an earlier entry's acknowledge. A core reset clears the pipeline and leaves no such entry.
+A command withdrawn by an APB reset may already be in the core, waiting for its slot or on its way down the pipeline. The APB reset clears ``tbl_busy``, and the next ``TBL_CMD`` is accepted at once. The datapath completes the earlier entry from its own held copy of the command and data, gives no acknowledge for it, and takes the next command only after that entry is done. A later command thus cannot take an earlier entry's acknowledge or its data. A core reset clears the pipeline and leaves no such entry. It drops a pending command, clears ``tbl_busy`` and sets ``tbl_dropped`` in ``STATUS``, which stays set until the next accepted ``TBL_CMD`` or an APB reset.
 
 
 Counters
@@ -455,8 +459,11 @@ One domain alone
      - unchanged
    * - APB registers
      - kept, but the ``CNT`` registers read 0 until a ``SNAP`` completes
-     - ``CTRL`` cleared, the ``CNT`` registers read 0 until a ``SNAP`` completes, staging undefined
-   * - pending ``TBL_CMD`` or ``SNAP``
+     - ``CTRL`` cleared, the ``CNT`` registers read 0 until a ``SNAP`` completes, staging kept
+   * - pending table command
+     - dropped, ``tbl_busy`` cleared and ``tbl_dropped`` set
+     - ``tbl_busy`` and ``tbl_dropped`` cleared, an entry already in the core completed without an answer
+   * - pending ``SNAP``
      - dropped and answered with ``apb_slverr``
      - dropped, no answer
    * - APB accesses
