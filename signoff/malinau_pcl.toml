@@ -62,3 +62,53 @@ model = ["sim/fakeram_256x64.sv", "sim/pcl_fakeram_model.sv"]
 name = "pcl_slice"
 lef = "build/pcl_slice/abstract/pcl_slice.lef"
 lib = { slow = "build/pcl_slice/abstract/pcl_slice_SS.lib", typical = "build/pcl_slice/abstract/pcl_slice_TT.lib", fast = "build/pcl_slice/abstract/pcl_slice_FF.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_table_cdc.request", "u_control.u_table_cdc.answer"]
+reason = "table command and answer toggles, one register each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_counters.request", "u_control.u_counters.answer"]
+reason = "snapshot request and answer toggles, one register each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bist.mbist_done", "u_control.u_bist.mbist_fail", "u_control.u_bist.unit_fail"]
+reason = "BIST status into STATUS, registered levels that change once per run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.inject_en", "u_control.u_apb.inject_macro"]
+reason = "self-test selection from CTRL, written before mbist_en rises and static while BIST runs"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_en"]
+reason = "asynchronous pin, static within a mode and held by case analysis, entering clk through pcl_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, each through its own reset synchroniser in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.table_write", "u_control.u_apb.table_target", "u_control.u_apb.table_addr",
+        "u_control.u_apb.g_stage[*].value"]
+to = ["u_control.u_table_cdc.tbl_write", "u_control.u_table_cdc.tbl_target", "u_control.u_table_cdc.tbl_addr",
+      "u_control.u_table_cdc.g_data[*].value"]
+reason = "table command and staged words, held while tbl_busy is set and captured on the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_table_cdc.g_data[*].value"]
+to = ["u_control.u_apb.g_stage[*].value"]
+reason = "read word, held in the core until the next capture and loaded on the synchronised answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_counters.g_held[*].value"]
+to = ["u_control.u_counters.g_snapshot[*].value"]
+reason = "counter snapshot, held in the core until the next request and loaded on the synchronised answer toggle"
