@@ -131,10 +131,11 @@ A table word is written in two steps:
 
 #. Write the ``TBL_DATA`` registers that the word needs (one for a root, two for a bank, four for a record, eight for a tree word).
 #. Write ``TBL_CMD`` with ``write = 1``, the target and the address.
+#. Read ``STATUS`` until ``tbl_busy`` is 0, then check that ``tbl_dropped`` is 0.
 
-The ``TBL_CMD`` write completes when the core has written the word. A completion with ``apb_slverr`` means that the word was not written, and the cases are listed in the Malinau-PCL interface, section Errors. The staging registers keep their value through a write command, and words that share staged data need only the changed registers. A read is a ``TBL_CMD`` with ``write = 0``, after which the word stands in ``TBL_DATA`` in place of the staged data. A command written while ``mbist_en`` is high waits until it falls.
+The ``TBL_CMD`` write completes at once and sets ``tbl_busy``, so a stalled match stream never holds the bus. The bit falls when the core has done the access. A bank access waits behind the lookups already in its slice, so while ``match_ready`` is held low it can stay busy for as long as the stall lasts. While ``tbl_busy`` is 1, ``TBL_CMD`` and ``TBL_DATA`` accesses are refused with ``apb_slverr``. ``tbl_dropped`` is set when a core reset drops the command, and such a write may or may not have reached its word. The staging registers keep their value through a write command, and words that share staged data need only the changed registers. A read is a ``TBL_CMD`` with ``write = 0``, after which the word stands in ``TBL_DATA`` in place of the staged data once ``tbl_busy`` is 0. A command written while ``mbist_en`` is high waits in the core until it falls. The other refusals are listed in the Malinau-PCL interface, section Errors.
 
-A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands of at most eleven cycles each without traffic, so it takes at most about 1.7 ms.
+A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done, at most eleven cycles a command without traffic, so it takes at most about 1.7 ms.
 
 The block orders each word against the lookups, but not a set of words. A change that adds or removes rules within the existing intervals can be made in traffic, by writing the new chunks into free chunk space first and then the records that point at them. A change that moves a boundary renumbers the intervals of its field, so traffic is held while it loads. Tables are undefined at power-up and after BIST, and a core reset keeps them.
 
