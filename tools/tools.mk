@@ -137,6 +137,28 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) build/malinau_pcl/plac
 	$(call scan_shift,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
 	  build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
 
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+# The top's netlist with the slice's, from an unknown start in the simulator's four states, after
+# both resets of their least length in functional mode. The run must end with XCHECK PASS.
+XCHECK_OUT ?= build/xcheck
+XCHECK_SEED ?= 1
+XCHECK_TOP_NETLIST ?= build/malinau_pcl/place/dplace.v
+XCHECK_SLICE_NETLIST ?= build/pcl_slice/place/dplace.v
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+
+.PHONY: xcheck
+
+xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_OUT)/vt_cells.v $(XCHECK_BENCH)
+	mkdir -p $(XCHECK_OUT)
+	printf '%s\n' $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_MODELS) $(XCHECK_BENCH) > $(XCHECK_OUT)/files.f
+	start=$$(date +%s); \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(XCHECK_OUT)/files.f --top xcheck_tb --seed $(XCHECK_SEED) \
+	  > $(XCHECK_OUT)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(unknown|[0-9]+ core)' $(XCHECK_OUT)/run.log; \
+	echo "unknown outputs: $$(tail -n 1 $(XCHECK_OUT)/run.log) in $$(( $$(date +%s) - start )) s ($(XCHECK_OUT)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_OUT)/run.log)" = "XCHECK PASS" ]
+
 # LAYOUT HOOKS
 # Options that only the place-and-route tool takes, added to the flow's own commands.
 PNR_HOOKS ?= tools/hooks
