@@ -100,7 +100,11 @@ foreach row $rows {
   puts $row
 }
 if {$table ne ""} {
+  set fresh [expr {![file exists $table]}]
   set channel [open $table a]
+  if {$fresh} {
+    puts $channel $header
+  }
   foreach row $rows {
     puts $channel $row
   }

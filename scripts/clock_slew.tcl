@@ -128,12 +128,17 @@ if {$sdc_limit eq ""} {
   }
 }
 
-puts [format "%-12s %-5s %-3s %-8s %6s %7s %7s %7s  %-4s %s" level mode cor kind pins worst sdc liberty verdict pin]
+set header [format "%-12s %-5s %-3s %-8s %6s %7s %7s %7s  %-4s %s" level mode cor kind pins worst sdc liberty verdict pin]
+puts $header
 foreach row $rows {
   puts $row
 }
 if {$table ne ""} {
+  set fresh [expr {![file exists $table]}]
   set channel [open $table a]
+  if {$fresh} {
+    puts $channel $header
+  }
   foreach row $rows {
     puts $channel $row
   }
