@@ -15,26 +15,36 @@ if {[info exists ::env(MAX_SKEW)]} {
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 
 # SLICE LATENCY
-# A slice view carries its internal insertion delay as clock tree path arcs on its clock pin.
-# A view written before the slice's tree holds zero there.
-proc tree_path {cell pin kind} {
-  set text [get_property [get_lib_cells */$cell] filename]
-  set channel [open $text]
+# A slice view carries its internal insertion delay as clock tree path arcs on its clock pin, a
+# table by the slew at the pin. A view written before the slice's tree holds zero there.
+proc tree_path {cell pin kind slew} {
+  set channel [open [get_property [lindex [get_lib_cells */$cell] 0] filename]]
   set text [read $channel]
   close $channel
-  set at [string first "pin(\"$pin\")" $text]
-  if {$at < 0} {
-    set at [string first "pin($pin)" $text]
-  }
-  if {$at < 0} {
+  if {![regexp -indices "pin\\(\"?$pin\"?\\)" $text at]} {
     error "no pin $pin in the view of $cell"
   }
-  set text [string range $text $at end]
-  if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*cell_rise\[^\}\]*values\\(\"(\[-0-9.e\]+)\"\\)" \
-      $text -> value]} {
+  set pin_text [string range $text [lindex $at 0] end]
+  if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\\s*cell_rise\\((\\w+)\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" \
+      $pin_text -> template values]} {
     error "no ${kind}_clock_tree_path on $cell/$pin"
   }
-  return $value
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  if {![regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+    error "no index of $template in the view of $cell"
+  }
+  set index [split $index ,]
+  if {[llength $index] != [llength $values]} {
+    error "$template has [llength $index] slews and ${kind}_clock_tree_path [llength $values] values"
+  }
+  for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+  set low [lindex $index [expr {$i - 1}]]
+  set high [lindex $index $i]
+  set fraction [expr {($slew - $low) / ($high - $low)}]
+  return [expr {[lindex $values [expr {$i - 1}]] + $fraction * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
 }
 
 # ARRIVALS
@@ -56,8 +66,9 @@ foreach clock [get_clocks *] {
       continue
     }
     if {$cell eq "pcl_slice"} {
-      set low [expr {$arrival + [tree_path $cell [get_property $pin lib_pin_name] min]}]
-      set high [expr {$arrival + [tree_path $cell [get_property $pin lib_pin_name] max]}]
+      set slew [get_property $pin slew_max]
+      set low [expr {$arrival + [tree_path $cell [get_property $pin lib_pin_name] min $slew]}]
+      set high [expr {$arrival + [tree_path $cell [get_property $pin lib_pin_name] max $slew]}]
       lappend slices $low $high
       puts [format "INFO %s %s pin %.1f ps, internal %.1f to %.1f ps" [get_full_name $inst] $name $arrival \
         [expr {$low - $arrival}] [expr {$high - $arrival}]]

@@ -99,7 +99,13 @@ foreach mode $modes {
 
     # Worst path of each kind that crosses a slice edge, among the worst of every endpoint.
     set crossing [dict create]
-    foreach path [find_timing_paths -path_delay $side -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+    set paths [find_timing_paths -path_delay $side -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts [format "INFO %s %s %s worst path: %.1f ps, %s -> %s" $mode $corner $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    foreach path $paths {
       set from [part_of [get_property $path startpoint]]
       set to [part_of [get_property $path endpoint]]
       if {$from eq $to} {
