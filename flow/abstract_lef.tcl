@@ -1,14 +1,18 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $build_dir/place/dplace.odb
+# The views are written from the placed database for an early top, and from the final one for
+# the hand-off.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place/dplace"}]
+set view_dir $build_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "abstract"}]
+read_db $build_dir/$view_stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-file mkdir $build_dir/abstract
+file mkdir $view_dir
 
 # ABSTRACT
 # Every layer up to M6 is closed over the block but for the M6 bands, which are the routing
 # blockages of the grid stage and stay open for the top's wires.
-set lef $build_dir/abstract/$design.lef
+set lef $view_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 
 set die [$block getDieArea]

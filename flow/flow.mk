@@ -169,3 +169,61 @@ $(SLICE_LAYOUT)/route/groute_clock_%.rpt: $(SLICE_LAYOUT)/route/groute.odb $(SLI
 $(SLICE_LAYOUT)/route/droute_clock_%.rpt: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_SDC) flow/stage_check.tcl \
   $(SLICE_CLOSURE)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_droute_$*,CORNER=$* STAGE=route/droute)
+
+# ROUTED ECO, FILL AND HAND-OFF OF THE SLICE
+# The ECO repairs hold on extracted wires of the routed slice and routes the new cells. The views
+# of the hand-off are written from the final database with its extracted wires, one corner a
+# session. The GDS is merged from the final DEF by the project's own script.
+PYTHON_EXE ?= python3
+SLICE_FINAL := $(SLICE_LAYOUT)/final
+SLICE_FINAL_VIEWS := $(SLICE_FINAL)/views
+SLICE_CORNERS := SS TT FF
+SLICE_FINAL_VIEW_FILES := $(SLICE_FINAL_VIEWS)/pcl_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL_VIEWS)/pcl_slice_$(corner).lib)
+SLICE_GDS := $(SLICE_FINAL)/pcl_slice.gds
+SLICE_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --abstract fakeram_256x64
+
+.PHONY: eco-slice slice-final signoff-slice
+
+eco-slice: $(SLICE_LAYOUT)/eco/eco.odb
+slice-final: $(SLICE_GDS) $(SLICE_FINAL_VIEW_FILES) $(SLICE_FINAL)/final.v $(SLICE_FINAL)/power_sources.toml \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/final_clock_$(corner).rpt)
+
+# The ECO loads the slow and the fast corner, so that hold is mended without losing setup.
+$(SLICE_LAYOUT)/eco/eco.odb: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_SDC) flow/route_eco.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),route_eco,eco,CORNERS="SS FF")
+
+$(SLICE_FINAL)/final.odb: $(SLICE_LAYOUT)/eco/eco.odb flow/final.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),final,final)
+
+$(SLICE_FINAL)/final.def $(SLICE_FINAL)/final.v: $(SLICE_FINAL)/final.odb
+
+# Timing, clock reports and parasitics (final_CORNER.spef) of the final database, one corner a
+# session.
+$(SLICE_FINAL)/final_clock_%.rpt: $(SLICE_FINAL)/final.odb $(SLICE_SDC) flow/stage_check.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_$*,CORNER=$* STAGE=final/final)
+
+$(SLICE_GDS): $(SLICE_FINAL)/final.def flow/gds_merge.py $(RUN_STAGE)
+	$(RUN_STAGE) $(SLICE_FINAL)/.gds.stamp $@ $^ -- sh -c '$(PYTHON_EXE) flow/gds_merge.py --def $< --top pcl_slice \
+	  $(SLICE_GDS_SOURCES) --out $@ > $(SLICE_FINAL)/gds.log 2>&1'
+
+$(SLICE_FINAL_VIEWS)/pcl_slice.lef: $(SLICE_FINAL)/final.odb flow/pcl_slice.tcl flow/abstract_lef.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),abstract_lef,abstract,VIEW_STAGE=final/final VIEW_DIR=final/views)
+
+$(SLICE_FINAL_VIEWS)/pcl_slice_%.lib: $(SLICE_FINAL)/final.odb $(SLICE_FINAL)/final_clock_%.rpt $(SLICE_SDC) \
+  flow/pcl_slice.tcl flow/timing_view.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),timing_view,view_$*,CORNER=$* VIEW_STAGE=final/final \
+	  VIEW_DIR=final/views VIEW_SPEF=$(SLICE_FINAL)/final_$*.spef)
+
+# Feed points of the drop analysis, where the top's straps meet the slice's.
+$(SLICE_FINAL)/power_sources.toml: $(SLICE_FINAL)/final.odb flow/power_sources.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),power_sources,power_sources)
+
+# SIGN-OFF OF THE SLICE
+# The whole run, every mode and check, on the final database and GDS.
+signoff-slice: slice-final
+	signoff run signoff/pcl_slice.toml --out build/signoff/slice_full > build/signoff_slice.log 2>&1; \
+	  status=$$?; tail -60 build/signoff_slice.log; exit $$status

@@ -18,3 +18,24 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 
 # GLOBAL ROUTE
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# ROUTED ECO
+# Hold is repaired again on extracted wires, to the margin of the placed repair.
+set setup_corner SS
+set eco_setup_margin 10               ;# ps, kept on the paths that the port buffers lengthen
+set eco_hold_margin $hold_margin
+
+# FILL
+# Each threshold flavour has fillers of its own, which the gaps between cells of that flavour take.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk}            ;# the tree's root buffer stands at the clock port
+
+# SUPPLY FROM THE TOP
+set top_strap_pitch 5.4               ;# the top's M7 straps of one net
+set top_strap_offset 1.0

@@ -19,25 +19,33 @@ foreach lef $block_lefs {
 
 # LIBERTY
 # A session holds one corner, because views and reports mixed from several corners take the
-# slow clock-to-output into the fast view.
+# slow clock-to-output into the fast view. Only a repair that must keep setup at one corner
+# while it mends hold at another loads several (CORNERS), and writes no view or report of a corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set library_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavours {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set pattern $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*
-    # The kit holds a later second view of one group at the fast corner. The first view is read,
-    # as for every other group.
-    foreach file [lsort [glob $pattern]] {
-      if {[string match *250407* $file]} {
-        continue
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach vt $threshold_flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set pattern $library_dir/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib*
+      # The kit holds a later second view of one group at the fast corner. The first view is read,
+      # as for every other group.
+      foreach file [lsort [glob $pattern]] {
+        if {[string match *250407* $file]} {
+          continue
+        }
+        read_liberty {*}$corner_option $file
       }
-      read_liberty $file
     }
   }
-}
-foreach macro $sram_cells {
-  read_liberty $library_dir/$macro.lib
-}
-foreach {cell views} $block_libs {
-  read_liberty [dict get $views $corner]
+  foreach macro $sram_cells {
+    read_liberty {*}$corner_option $library_dir/$macro.lib
+  }
+  foreach {cell views} $block_libs {
+    read_liberty {*}$corner_option [dict get $views $library_corner]
+  }
 }

@@ -11,8 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A globally routed stage is timed on its routes, which the database keeps as guides.
-if {$stage eq "route/droute"} {
+# A globally routed stage is timed on its routes, which the database keeps as guides, and a
+# detailed route on wires extracted with the kit's rules.
+if {$stage in {route/droute eco/eco final/final}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/${stage}_$corner.spef
   read_spef $build_dir/${stage}_$corner.spef
