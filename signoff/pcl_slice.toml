@@ -1,9 +1,11 @@
-include = "signoff/pcl_slice.limits.toml"
+# The feed points of the drop analysis are written from the final database by make slice-final.
+include = ["signoff/pcl_slice.limits.toml", "build/pcl_slice/final/power_sources.toml"]
 design = "designs/pcl_slice.json"
 
 [files]
 synth = "build/pcl_slice/synth/synth.v"
-def = "build/pcl_slice/place/dplace.def"
+def = "build/pcl_slice/final/final.def"
+gds = "build/pcl_slice/final/pcl_slice.gds"
 
 [[mode]]
 name = "func"
@@ -72,3 +74,23 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv", "sim/pcl_fakeram_model.sv"]
+
+# The slice is tested where it stands, in the top's bench, which holds the top's memories too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv", "sim/pcl_fakeram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv", "sim/pcl_fakeram_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into two chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's clock gates take scan_en and its reset comes synchronised from the top, so test_mode has no load inside the slice"
