@@ -181,6 +181,7 @@ SLICE_CORNERS := SS TT FF
 SLICE_FINAL_VIEW_FILES := $(SLICE_FINAL_VIEWS)/pcl_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL_VIEWS)/pcl_slice_$(corner).lib)
 SLICE_GDS := $(SLICE_FINAL)/pcl_slice.gds
+SLICE_SOURCES := signoff/pcl_slice_sources.toml
 SLICE_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -189,7 +190,7 @@ SLICE_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 .PHONY: eco-slice slice-final signoff-slice
 
 eco-slice: $(SLICE_LAYOUT)/eco/eco.odb
-slice-final: $(SLICE_GDS) $(SLICE_FINAL_VIEW_FILES) $(SLICE_FINAL)/final.v $(SLICE_FINAL)/power_sources.toml \
+slice-final: $(SLICE_GDS) $(SLICE_FINAL_VIEW_FILES) $(SLICE_FINAL)/final.v $(SLICE_SOURCES) \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/final_clock_$(corner).rpt)
 
 # The ECO loads the slow and the fast corner, so that hold is mended without losing setup.
@@ -218,9 +219,11 @@ $(SLICE_FINAL_VIEWS)/pcl_slice_%.lib: $(SLICE_FINAL)/final.odb $(SLICE_FINAL)/fi
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),timing_view,view_$*,CORNER=$* VIEW_STAGE=final/final \
 	  VIEW_DIR=final/views VIEW_SPEF=$(SLICE_FINAL)/final_$*.spef)
 
-# Feed points of the drop analysis, where the top's straps meet the slice's.
-$(SLICE_FINAL)/power_sources.toml: $(SLICE_FINAL)/final.odb flow/power_sources.tcl $(SLICE_CLOSURE)
-	$(call layout_stage,pcl_slice,$(SLICE_SDC),power_sources,power_sources)
+# Feed points of the drop analysis, where the top's straps meet the slice's. The file is committed,
+# so that the sign-off configuration can be read before the slice is routed.
+$(SLICE_SOURCES): $(SLICE_LAYOUT)/pdn/pdn.odb flow/power_sources.tcl $(SLICE_CLOSURE)
+	$(call layout_env,pcl_slice,$(SLICE_SDC)) SOURCES_FILE=$@ $(PNR) -exit flow/power_sources.tcl \
+	  > $(SLICE_LAYOUT)/pdn/power_sources.log 2>&1
 
 # SIGN-OFF OF THE SLICE
 # The whole run, every mode and check, on the final database and GDS.

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
 
-read_db $build_dir/final/final.odb
+read_db $build_dir/pdn/pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -11,7 +11,7 @@ set die [$block getDieArea]
 # arrays. The top's straps of one net stand one pitch apart, VDD and VSS half a pitch from each
 # other, so each M6 strap of a net gets a feed point at every crossing with a strap of its net.
 set m6 [[$block getTech] findLayer M6]
-set lines [list "# Written by flow/power_sources.tcl from the final database: the top's M7 straps over the slice's M6 straps." \
+set lines [list "# Written by flow/power_sources.tcl from the slice's power grid (make $::env(SOURCES_FILE))." \
   "\[power\]"]
 foreach net {VDD VSS} shift [list 0.0 [expr {$top_strap_pitch / 2.0}]] {
   set points {}
@@ -33,6 +33,6 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$top_strap_pitch / 2.0}]] {
   lappend lines "sources.$net = \[" "  [join $points ",\n  "]" "\]"
   puts "power sources: $net [llength $points] points"
 }
-set channel [open $build_dir/final/power_sources.toml w]
+set channel [open $::env(SOURCES_FILE) w]
 puts $channel [join $lines "\n"]
 close $channel

@@ -1,5 +1,4 @@
-# The feed points of the drop analysis are written from the final database by make slice-final.
-include = ["signoff/pcl_slice.limits.toml", "build/pcl_slice/final/power_sources.toml"]
+include = ["signoff/pcl_slice.limits.toml", "signoff/pcl_slice_sources.toml"]
 design = "designs/pcl_slice.json"
 
 [files]
