@@ -30,7 +30,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pcl_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "flow/pcl_slice.tcl", "sdc": ["constraints/pcl_slice_func.sdc"]},
   "goal": {"figure": null, "claimed": null},

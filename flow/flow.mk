@@ -171,9 +171,10 @@ $(SLICE_LAYOUT)/route/droute_clock_%.rpt: $(SLICE_LAYOUT)/route/droute.odb $(SLI
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_droute_$*,CORNER=$* STAGE=route/droute)
 
 # ROUTED ECO, FILL AND HAND-OFF OF THE SLICE
-# The ECO repairs hold on extracted wires of the routed slice and routes the new cells. The views
-# of the hand-off are written from the final database with its extracted wires, one corner a
-# session. The GDS is merged from the final DEF by the project's own script.
+# The ECO buffers the ports, repairs setup and hold on the routed slice's extracted wires and
+# routes the new cells. The views of the hand-off are written from the final database with its
+# extracted wires, one corner a session. The GDS is merged from the final DEF by the project's own
+# script.
 PYTHON_EXE ?= python3
 SLICE_FINAL := $(SLICE_LAYOUT)/final
 SLICE_FINAL_VIEWS := $(SLICE_FINAL)/views
@@ -228,5 +229,6 @@ $(SLICE_SOURCES): $(SLICE_LAYOUT)/pdn/pdn.odb flow/power_sources.tcl $(SLICE_CLO
 # SIGN-OFF OF THE SLICE
 # The whole run, every mode and check, on the final database and GDS.
 signoff-slice: slice-final
-	signoff run signoff/pcl_slice.toml --out build/signoff/slice_full > build/signoff_slice.log 2>&1; \
-	  status=$$?; tail -60 build/signoff_slice.log; exit $$status
+	mkdir -p build/signoff
+	signoff run signoff/pcl_slice.toml --out build/signoff/slice_full > build/signoff/slice_full.log 2>&1; \
+	  status=$$?; tail -60 build/signoff/slice_full.log; exit $$status
