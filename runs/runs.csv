@@ -25,3 +25,7 @@ place-3,pcl_slice,3,global placement,0.0212,0.000,,,,8768,18230,placement_after_
 place-3,pcl_slice,3,detailed placement,0.0262,0.000,,,,8768,18230,placement_after_fixes.rst
 place-3,malinau_pcl,3,global placement,-0.0257,-0.253,,,,85249,24234,placement_after_fixes.rst
 place-3,malinau_pcl,3,detailed placement,-0.0115,-0.180,,,,85249,24234,placement_after_fixes.rst
+route-signoff-1,pcl_slice,3,sign-off of the routed database,0.0270,0.000,-0.0029,0,0,8862,,slice_signoff.rst
+eco-1,pcl_slice,3,routed ECO at FF alone,-0.0080,-0.051,0.0121,,0,8931,,slice_signoff.rst
+eco-2,pcl_slice,3,routed ECO at SS and FF,0.0093,0.000,0.0121,,0,8932,19994,slice_signoff.rst
+signoff-1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,slice_signoff.rst

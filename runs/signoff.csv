@@ -1,0 +1,17 @@
+name,figure,value
+pcl_slice,bench_cycles_per_lookup,2
+pcl_slice,bench_first_match_cycles,21
+pcl_slice,bench_traffic_end_ns,48561.8
+pcl_slice,bench_traffic_start_ns,47545.5
+pcl_slice,cell_area_um2,3255.52
+pcl_slice,core_area_um2,16493.3
+pcl_slice,die_area_um2,17060.6
+pcl_slice,excepted_endpoints,0
+pcl_slice,exceptions,9
+pcl_slice,hold_slack_ns,0.010943
+pcl_slice,period_ns,0.833
+pcl_slice,power_mw,53.6683
+pcl_slice,setup_slack_ns,0.016129
+pcl_slice,synth_cells,16484
+pcl_slice,timed_endpoints,27906
+pcl_slice,wire_length_um,169469
