@@ -68,8 +68,8 @@ DEF's nets:
 Figure                            Value
 ================================= ===================================================
 File size                         51.6 MB
-Components, masters               267,180 of 156 masters, all placed as in the DEF
-Vias on the DEF's nets            275,660 (296,643 via instances in the GDS)
+Components, masters               267,157 of 156 masters, all placed as in the DEF
+Vias on the DEF's nets            275,712 (296,684 via instances in the GDS)
 Layers                            M1 to M6, V0 to V5, pin and label layers of M5, M6
 ================================= ===================================================
 
@@ -144,8 +144,8 @@ DEF's nets:
 Figure                            Value
 ================================= ===================================================
 File size                         51.6 MB
-Components, masters               267,180 of 156 masters, all placed as in the DEF
-Vias on the DEF's nets            275,660 (296,643 via instances in the GDS)
+Components, masters               267,157 of 156 masters, all placed as in the DEF
+Vias on the DEF's nets            275,712 (296,684 via instances in the GDS)
 Layers                            M1 to M6, V0 to V5, pin and label layers of M5, M6
 ================================= ===================================================
 
@@ -223,6 +223,9 @@ GDS merge                                   20 s
 Abstract LEF, Liberty of each corner        2 s, 6 s
 Whole sign-off run                          20 to 22 min
 =========================================== ==========
+
+``make slice-final`` in a clean checkout took 2 min 48 s from synthesis to the views, and wrote
+the same final DEF, byte for byte.
 
 Not checked
 -----------
