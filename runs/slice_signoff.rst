@@ -111,78 +111,6 @@ beside it::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS pcl_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
-=============== ============ ============ ============ ============
-Run                                      Setup SS     Hold FF      Setup TT     Hold TT
-======================================== ============ ============ ============ ============
-Routed, before the ECO (flow)            +12.5 ps     -1.9 ps      +118.3 ps    +6.7 ps
-Routed, before the ECO (sign-off)        +27.0 ps     -2.9 ps      +121.9 ps    +5.7 ps
-ECO at FF alone (flow, not kept)         -8.0 ps      +12.1 ps     +99.5 ps     +18.5 ps
-ECO at SS and FF, no setup margin (flow) +2.9 ps      +12.1 ps     +105.3 ps    +19.0 ps
-ECO at SS and FF, 10 ps margin (flow)    +9.3 ps      +12.1 ps     +109.2 ps    +19.0 ps
-Same, final database (sign-off)          +16.1 ps     +10.9 ps     +113.5 ps    +18.7 ps
-======================================== ============ ============ ============ ============
-
-The kept ECO added 244 port buffers and 726 hold buffers (970 cells, 0.6% of the cell area),
-and routed 1,937 nets again. The router ended with no violation after three iterations. Sign-off
-reads setup 7 ps better and hold 1 ps worse than the flow on the same layout, so the flow's
-figures stay the ones to steer by.
-
-Fill, GDS and views
--------------------
-
-The rows are filled with the kit's FILLER and FILLERxp5 cells of all three flavours (245,133
-cells). Decap cells are left out, since after routing they can break the spacing to wires.
-
-The GDS is merged by ``flow/gds_merge.py`` from the final DEF, the technology and cell LEFs with
-their full paths, the platform's layer map and the cells' GDS of the three flavours. The kit ships
-no layout for ``fakeram_256x64``, so its cell stays empty, and sign-off takes the banks as black
-boxes with the LEF's pins. The script checks that every component of the DEF is placed in the GDS,
-that every master but the bank has a layout, and that the GDS holds at least as many vias as the
-DEF's nets:
-
-================================= ===================================================
-Figure                            Value
-================================= ===================================================
-File size                         51.6 MB
-Components, masters               267,157 of 156 masters, all placed as in the DEF
-Vias on the DEF's nets            275,712 (296,684 via instances in the GDS)
-Layers                            M1 to M6, V0 to V5, pin and label layers of M5, M6
-================================= ===================================================
-
-The abstract LEF and the Liberty of each corner are written from the final database, each view in
-a session of its own corner, from the constraints without port drivers and with the extracted
-parasitics of that corner. The kit has one set of extraction rules, so the three SPEF files hold
-the same wires. The top balances its tree to these latencies (rising edge, clock slew of 20 ps):
-
-====== ======================== ======================= =======================
-Corner Mean register latency    Clock tree path, min    Clock tree path, max
-====== ======================== ======================= =======================
-SS     189.8 ps                 162.3 ps                212.6 ps
-TT     139.7 ps                 122.9 ps                159.9 ps
-FF     112.0 ps                 100.7 ps                130.1 ps
-====== ======================== ======================= =======================
-
-Sign-off reads the mean latency 13 ps later at SS (203.1 ps), because its constraints drive the
-clock port through a BUFx2, which the views leave out.
-
-Sign-off
---------
-
-The whole run (``signoff run signoff/pcl_slice.toml --record``) passed every check but one, in
-22 minutes. The failing check was ``design``, since the configuration now names the top's
-memories for the bench while the design description listed only the bank::
-
-    FAIL  design       13 of 14 items passed, 107 s
-            fail macros: 2 macros of the RTL are missing from "macros": fakeram_256x128, fakeram7_64x256
-
-The slice's RTL holds all three memories in the branches of its memory wrapper, so the design
-description now lists them. A second whole run, ``make signoff-slice`` at the same database, then
-gave ``SIGNOFF PASS pcl_slice: 27 passed`` in 20 minutes, with the lock check not applicable in a
-checkout without the locked files beside it. The first whole run, before the
-configuration was mended, had also failed on the bench, which could not be built without the
-top's memory models, on ``structure`` (``test_mode`` has no load in the slice), and on ``equiv``
-and ``rtl``, which compared the scan chains until the scan ports were listed as inserted.
-
 =============== =========================================================================
 Check           Result of the final database
 =============== =========================================================================
