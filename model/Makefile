@@ -1,6 +1,6 @@
 PYTHON ?= python3
 CASES := ../tests/cases
-NAMES := workload random conflict backpressure tables reset dense
+NAMES := workload random conflict backpressure tables reset dense multihit roots
 
 .PHONY: cases clean
 

@@ -355,7 +355,104 @@ def backpressure_case(seed):
         values.append(rng.choice([6, 17]))
         keys.append(m.join_key(values))
     tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
-    return Case("backpressure", rules, tables, keys)
+    case = Case("backpressure", rules, tables, keys)
+
+    # Second phase: keys that read one chunk, written while they stand behind a stopped match stream
+    hot_slice = rng.randrange(m.SLICES)
+    hot_key = keys[0]
+    position, addresses = tables.slice_reads(hot_key, hot_slice)[0]
+    address = addresses[0]
+    others = m.CHUNK_MASK
+    for a in addresses[1:]:
+        others &= tables.chunks[hot_slice][a]
+    bits = [j for j in range(64) if others >> j & 1]
+    changed = tables.copy()
+    changed.chunks[hot_slice][address] ^= 1 << rng.choice(bits)
+    readers = [k for k in keys if tables.lookup(k) != changed.lookup(k)]
+    if len(readers) < 8:
+        raise m.CompileError("the backpressure write changes only %d keys" % len(readers))
+    case.split = len(keys)
+    case.keys = keys + [rng.choice(readers) for _ in range(32)]
+    case.versions.append(changed)
+    case.events.append((m.TARGET_BANK + 8 * hot_slice + address % m.BANKS, address // m.BANKS,
+                        changed.chunks[hot_slice][address], 1 << VERSIONED_BIT))
+    return case
+
+
+def multihit_case(seed):
+    """Groups of three keys: five hits in one chunk of slice 0, then two keys with a few hits of their own."""
+    rng = random.Random(seed)
+    first_position, second_position = rng.sample(range(m.POSITIONS), 2)
+    regions = [(0x1000_0000 * (g + 1), 0x1000_0000 * (g + 1) + 0x0FFF_FFFF) for g in range(6)]
+    groups = [
+        [(0, first_position, 5)],
+        [(0, second_position, 2), (2, rng.randrange(m.POSITIONS), 1)],
+        [(0, first_position, 1), (3, rng.randrange(m.POSITIONS), 1)],
+        [(0, first_position, 3), (0, second_position, 2), (1, rng.randrange(m.POSITIONS), 2)],
+        [(1, rng.randrange(m.POSITIONS), 3)],
+        [],
+    ]
+    taken = set()
+    rules = []
+    for region, group in zip(regions, groups):
+        for s, c, count in group:
+            base = m.RULES_PER_SLICE * s + m.RULES_PER_POSITION * c
+            numbers = rng.sample([n for n in range(base, base + m.RULES_PER_POSITION) if n not in taken], count)
+            for n in numbers:
+                taken.add(n)
+                ranges = [region] + [(0, m.field_max(f)) for f in range(1, m.RANGE_FIELDS)]
+                rules.append(m.Rule(n, ranges, None))
+    rules.sort(key=lambda r: r.number)
+
+    def key(group):
+        values = [rng.randint(*regions[group])] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.FIELDS)]
+        return m.join_key(values)
+
+    # A five-hit key first in every group, then two keys that queue behind it in slice 0
+    keys = []
+    for _ in range(6):
+        keys += [key(0), key(rng.choice([1, 2, 3])), key(rng.choice([1, 2, 3, 4, 5]))]
+    for _ in range(2):
+        keys += [key(3), key(0), key(2)]
+    tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
+    return Case("multihit", rules, tables, keys)
+
+
+def roots_case(seed):
+    """Bands of the source address with the root boundaries at 1000, 2000 and 3000, and keys on each side."""
+    rng = random.Random(seed)
+    roots = (1000, 2000, 3000)
+    boundaries = []
+    for low, high, count in ((1, 1000, 63), (1000, 2000, 64), (2000, 3000, 64), (3000, 4000, 9)):
+        boundaries += [low] + sorted(rng.sample(range(low + 1, high), count - 1))
+    boundaries = sorted(set(boundaries))
+    if len(boundaries) != 200 or [boundaries[63], boundaries[127], boundaries[191]] != list(roots):
+        raise m.CompileError("root boundaries at %s" % boundaries[63::64])
+
+    # Rule b covers [S[2b], S[2b+3] - 1] and one more rule [S[0], S[1] - 1], so that every interval from
+    # S[0] on holds one or two rules and the two sides of each boundary differ.
+    numbers = rng.sample(range(m.RULES), len(boundaries) // 2 + 1)
+    spans = [(2 * band, min(2 * band + 3, len(boundaries) - 1)) for band in range(len(boundaries) // 2)] + [(0, 1)]
+    rules = []
+    for (first, end), n in zip(spans, numbers):
+        ranges = [(boundaries[first], boundaries[end] - 1)]
+        ranges += [(0, m.field_max(f)) for f in range(1, m.RANGE_FIELDS)]
+        rules.append(m.Rule(n, ranges, None))
+    rules.sort(key=lambda r: r.number)
+
+    def key(source):
+        values = [source] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.FIELDS)]
+        return m.join_key(values)
+
+    keys = []
+    for root in roots:
+        index = boundaries.index(root)
+        for source in (root - 1, root, boundaries[index - 1], boundaries[index + 1] - 1):
+            keys.append(key(source))
+    tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
+    if tables.roots[0] != list(roots):
+        raise m.CompileError("source roots %s" % tables.roots[0])
+    return Case("roots", rules, tables, keys)
 
 
 def tables_case(seed):
@@ -674,6 +771,8 @@ CASES = {
     "tables": (tables_case, 15),
     "reset": (reset_case, 16),
     "dense": (dense_case, 17),
+    "multihit": (multihit_case, 18),
+    "roots": (roots_case, 19),
 }
 
 
