@@ -10,6 +10,7 @@ module pcl_tb;
   localparam int MAX_EVENTS = 64;
   localparam int MAX_TRAFFIC = 4096;
   localparam int RING = 512;
+  localparam int MAX_ORDER = 64;
   localparam real PCLK_NS = 10.0;
   localparam real RESET_NS = 30.0;       // minimum length of either reset
   localparam int APB_TIMEOUT = 2000;
@@ -126,7 +127,7 @@ module pcl_tb;
   bit  key_force;                 // present a key that must not be taken
   bit  key_forced;
 
-  int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls
+  int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls, 4 held low
   int  ready_left;
 
   bit          trace;
@@ -236,6 +237,9 @@ module pcl_tb;
     if (position != info_mem[6]) begin
       fail("beat file does not match its key count");
     end
+    version_floor = 0;
+    version_started = 0;
+    version_done = 0;
     $display("case %s: %0d table words, %0d keys, %0d versions, %0d events", name, entry_count, key_count,
              version_count, event_count);
   endtask
@@ -328,6 +332,11 @@ module pcl_tb;
   longint key_edge_last;
   longint done_edge_first;
   longint done_edge_last;
+  longint last_key_cycle;
+  longint order_first_beat [MAX_ORDER];   // beat edges of the first measured lookups
+  longint order_last_beat [MAX_ORDER];
+  int     order_key [MAX_ORDER];
+  longint order_key_edge [MAX_ORDER];
 
   function automatic int ring_size();
     return (ring_write - ring_read + RING) % RING;
@@ -433,6 +442,14 @@ module pcl_tb;
       if (cycle - ring_edge[slot] > first_latency_max) begin
         first_latency_max = cycle - ring_edge[slot];
       end
+    end
+    if (measure && measured_lookups < MAX_ORDER) begin
+      if (index == 0) begin
+        order_first_beat[measured_lookups] = cycle;
+        order_key[measured_lookups] = key;
+        order_key_edge[measured_lookups] = ring_edge[slot];
+      end
+      order_last_beat[measured_lookups] = cycle;
     end
     if (match_last) begin
       chosen = -1;
@@ -543,6 +560,7 @@ module pcl_tb;
     key_taken = key_valid && key_ready === 1'b1;
     if (key_taken) begin
       last_progress = cycle;
+      last_key_cycle = cycle;
       if (key_force) begin
         fail("key taken while it had to wait");
       end else if (!(core_reset_active && core_reset_edges == 1)) begin
@@ -631,6 +649,7 @@ module pcl_tb;
       0: match_ready <= 1'b1;
       1: match_ready <= rand_below(10) != 0;
       2: match_ready <= rand_below(2) != 0;
+      4: match_ready <= 1'b0;
       default: begin
         if (ready_left > 0) begin
           ready_left--;
@@ -1434,18 +1453,84 @@ module pcl_tb;
       fail("no credit stall counted while conflicts slow every slice");
     end
     $display("extra cycles %0d, credit stalls %0d", count_extra_read, count_credit_read);
+    multihit_queue();
+  endtask
+
+  // FIVE HITS WITH LOOKUPS QUEUED BEHIND
+  // A key with five hits in one chunk of slice 0 keeps the encoder busy for five cycles, and the two keys
+  // taken in the next slots have their passes issued meanwhile. Each must follow with its own hits.
+  function automatic bit five_in_one_chunk(input int key);
+    logic [15:0] beat;
+    logic [15:0] first;
+    if (beat_count[0][key] != 5) begin
+      return 1'b0;
+    end
+    first = expected_beat(0, key, 0);
+    for (int i = 0; i < 5; i++) begin
+      beat = expected_beat(0, key, i);
+      if (!beat[12] || beat[10:6] != {2'b00, first[8:6]}) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic multihit_queue();
+    int groups;
+    longint gap_worst;
+    load_case("multihit");
+    load_tables();
+    gap_mode = 0;
+    ready_mode = 0;
+    measure = 1'b1;
+    measured_keys = 0;
+    measured_lookups = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    measure = 1'b0;
+
+    // Each five-hit lookup had the next two keys in the next two slots, and was followed at once by them
+    groups = 0;
+    gap_worst = 0;
+    for (int i = 0; i + 2 < measured_lookups && i + 2 < MAX_ORDER; i++) begin
+      if (five_in_one_chunk(order_key[i]) && order_key_edge[i + 1] == order_key_edge[i] + 2
+          && order_key_edge[i + 2] == order_key_edge[i] + 4) begin
+        groups++;
+        for (int k = i + 1; k <= i + 2; k++) begin
+          // A pass issued only after the five hits would leave a gap of six cycles or more.
+          if (order_first_beat[k] - order_last_beat[k - 1] > 2) begin
+            fail($sformatf("lookup %0d behind a five-hit lookup: first beat %0d cycles after the last beat ahead",
+                           k - i, order_first_beat[k] - order_last_beat[k - 1]));
+          end
+          if (order_first_beat[k] - order_last_beat[k - 1] > gap_worst) begin
+            gap_worst = order_first_beat[k] - order_last_beat[k - 1];
+          end
+        end
+      end
+    end
+    if (groups < 4) begin
+      fail($sformatf("%0d five-hit lookups of one slice-0 chunk with two keys in the next slots, expected at least 4", groups));
+    end
+    $display("five-hit lookups with two queued behind: %0d, longest gap behind them %0d cycles", groups, gap_worst);
+
+    // Again under random back-pressure
+    ready_mode = 1;
+    traffic_add(0, key_count, 2);
+    drain();
+    ready_mode = 0;
   endtask
 
   task automatic test_backpressure();
     load_case("backpressure");
     load_tables();
     gap_mode = 0;
-    traffic_add(0, key_count, 1);
+    traffic_add(0, split, 1);
     side_start(SIDE_READY_WANDER);
     drain();
     side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
+    stalled_write();
 
     // Every bit of every lane in every slice
     load_case("dense");
@@ -1456,6 +1541,77 @@ module pcl_tb;
     side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
+  endtask
+
+  // Waits until the intake has taken no key for the given number of cycles while one is offered.
+  task automatic wait_intake_stop(input int quiet);
+    last_progress = cycle;
+    last_key_cycle = cycle;
+    while (!(key_valid && cycle - last_key_cycle > quiet)) begin
+      traffic_step();
+    end
+  endtask
+
+  // BANK WRITE BEHIND A STOPPED MATCH STREAM
+  // Keys that read the written chunk queue up while match_ready is low, until the intake has no credit.
+  // The write must wait behind them without holding the bus, and neither the lookups nor the write may
+  // be lost or reordered.
+  task automatic stalled_write();
+    logic [31:0] counts_before [6];
+    logic [31:0] counts_after [6];
+    apb_status_t status;
+    int target;
+    int addr;
+    int queued;
+    int waited;
+    target = event_mem[0][7:0];
+    addr = event_mem[0][15:8];
+    stage(target, event_mem[0][275:20]);
+
+    // Queue until the credits run out
+    ready_mode = 4;
+    core_cycles(4);
+    traffic_add(split, key_count - split, 1);
+    wait_intake_stop(200);
+    queued = ring_size();
+    snapshot(counts_before, status);
+    core_cycles(100);
+    snapshot(counts_after, status);
+    $display("stalled write: %0d lookups queued, credit stalls %0d then %0d", queued, counts_before[CNT_CREDIT],
+             counts_after[CNT_CREDIT]);
+    if (queued == 0 || queued >= 16) begin
+      fail($sformatf("%0d lookups queued behind the stopped match stream, expected 1 to 15", queued));
+    end
+    if (counts_after[CNT_CREDIT] - counts_before[CNT_CREDIT] < 100) begin
+      fail($sformatf("credit stalls rose by %0d in 100 cycles of a stopped intake", counts_after[CNT_CREDIT] - counts_before[CNT_CREDIT]));
+    end
+    if (ring_size() != queued || match_ready !== 1'b0) begin
+      fail("the match stream moved while it was held");
+    end
+
+    // The command may not hold APB while the match stream stops
+    op_start(OP_COMMAND, target, addr, '0, 1'b1, 1'b1);
+    waited = 0;
+    while (op_request && waited < 12) begin
+      @(posedge pclk);
+      waited++;
+    end
+    if (op_request) begin
+      fail($sformatf("table write held APB for %0d pclk cycles behind the stopped match stream", waited));
+    end
+    core_cycles(200);
+    ready_mode = 0;
+    op_wait();
+    if (op_result_status != APB_OK) begin
+      fail($sformatf("table write behind the stopped match stream answered %s", op_result_status.name()));
+    end
+
+    // Every key from here on reads the new word
+    traffic_add(split, key_count - split, 1);
+    drain();
+    if (version_floor != 1) begin
+      fail("the last lookups did not see the word written behind the stopped match stream");
+    end
   endtask
 
   task automatic test_tables();
@@ -1944,6 +2100,10 @@ module pcl_tb;
     traffic_add(0, key_count, 1);
     drain();
     check_counters(1'b0, 1'b1);
+    if (which != 0) begin
+      reset_behind_stall(which, 1'b0);
+      reset_behind_stall(which, 1'b1);
+    end
 
     // CTRL is cleared by the APB reset alone
     if (which != 0) begin
@@ -1957,6 +2117,139 @@ module pcl_tb;
       for (int i = 0; i < 8; i++) begin
         held_data_write(which, 1800 * i + rand_below(1800));
       end
+    end
+    if (which == 0) begin
+      roots_through_reset();
+    end
+  endtask
+
+  // ROOTS THROUGH A CORE RESET
+  // Source-address roots at 1000, 2000 and 3000, with keys on both sides of each, give the same
+  // matches before and after a core reset without a reload.
+  task automatic roots_through_reset();
+    logic [255:0] data;
+    apb_status_t status;
+    bit below;
+    bit above;
+    load_case("roots");
+    load_tables();
+    for (int k = 0; k < 3; k++) begin
+      table_read(TARGET_ROOT, k, 1'b0, data, status);
+      below = 1'b0;
+      above = 1'b0;
+      for (int i = 0; i < key_count; i++) begin
+        below |= key_mem[i][103:72] < data[31:0];
+        above |= key_mem[i][103:72] >= data[31:0];
+      end
+      if (status != APB_OK || data[31:0] == 0 || data[31:0] == '1 || !below || !above) begin
+        fail($sformatf("source root %0d reads %h (%s), keys below %b and above %b", k, data[31:0], status.name(),
+                       below, above));
+      end
+    end
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    core_reset_pulse();
+    first_access();
+    traffic_add(0, key_count, 1);
+    drain();
+  endtask
+
+  // A TABLE COMMAND CUT BEHIND A STOPPED MATCH STREAM
+  // Command A waits in a slice behind lookups that match_ready holds, an APB reset (alone or with the
+  // core reset) cuts it, and command B to another word of the same slice follows with its own data. A
+  // must not take B's data, B must not take A's answer, and a read B must return its own word.
+  task automatic reset_behind_stall(input int which, input bit reads);
+    int first;
+    int second;
+    logic [255:0] first_data;
+    logic [255:0] second_data;
+    logic [255:0] data;
+    apb_status_t status;
+    real answer_time;
+    int waited;
+
+    // Two bank scratch words, of one slice where the case has such a pair
+    first = -1;
+    second = -1;
+    for (int i = 0; i < scratch_used; i++) begin
+      for (int j = 0; j < scratch_used; j++) begin
+        if (i != j && scratch_target[i] >= TARGET_BANK && scratch_target[j] >= TARGET_BANK
+            && (first < 0 || (scratch_target[i] - TARGET_BANK) / 8 == (scratch_target[j] - TARGET_BANK) / 8)) begin
+          first = i;
+          second = j;
+        end
+      end
+    end
+    first_data = {192'h0, rand32(), rand32()};
+    second_data = {192'h0, rand32(), rand32()};
+    if (!reads) begin
+      stage(scratch_target[first], first_data);
+    end
+
+    // Lookups queue until the intake stops, and A waits behind them
+    ready_mode = 4;
+    gap_mode = 0;
+    traffic_add(0, key_count, 1);
+    wait_intake_stop(100);
+    apb_hold_in_reset = 1'b1;
+    side_reset(which, 24, 1'b1, 0.3);
+    table_command(scratch_target[first], scratch_addr[first], !reads, 1'b0, status);
+    answer_time = apb_answer_time;
+    side_wait();
+    apb_hold_in_reset = 1'b0;
+    if (status == APB_OK && answer_time < side_reset_time) begin
+      fail("command A was done before the reset, so nothing waited behind the stopped match stream");
+    end
+    if (which == 2) begin
+      ready_mode = 0;
+    end
+
+    // B, which waits for A's entry while the match stream stays stopped
+    first_access();
+    if (!reads) begin
+      stage(scratch_target[second], second_data);
+      op_start(OP_COMMAND, scratch_target[second], scratch_addr[second], '0, 1'b1, 1'b0);
+    end else begin
+      op_start(OP_READ, scratch_target[second], scratch_addr[second], '0, 1'b0, 1'b0);
+    end
+    if (which == 1) begin
+      waited = 0;
+      while (op_request && waited < 30) begin
+        @(posedge pclk);
+        waited++;
+      end
+      if (!op_request) begin
+        fail("command B was answered while command A still waited behind the stopped match stream");
+      end
+    end
+    ready_mode = 0;
+    op_wait();
+    if (op_result_status != APB_OK) begin
+      fail($sformatf("command B after the reset answered %s", op_result_status.name()));
+    end
+    if (reads && (op_result_data & target_mask(scratch_target[second])) !== scratch_value[second]) begin
+      fail($sformatf("read B returned %h, its word holds %h (word A holds %h)", op_result_data & target_mask(scratch_target[second]),
+                     scratch_value[second], scratch_value[first]));
+    end
+    drain();
+
+    // A's word has its old value or A's data, and B's word B's data
+    if (!reads) begin
+      table_read(scratch_target[first], scratch_addr[first], 1'b0, data, status);
+      data &= target_mask(scratch_target[first]);
+      if (status != APB_OK || data !== scratch_value[first] && data !== first_data) begin
+        fail($sformatf("word A cut by the reset reads %h (%s), expected %h or %h, B wrote %h", data, status.name(),
+                       scratch_value[first], first_data, second_data));
+      end
+      scratch_value[first] = data;
+      table_read(scratch_target[second], scratch_addr[second], 1'b0, data, status);
+      data &= target_mask(scratch_target[second]);
+      if (status != APB_OK || data !== second_data) begin
+        fail($sformatf("word B reads %h (%s), expected %h", data, status.name(), second_data));
+      end
+      scratch_value[second] = data;
     end
   endtask
 
@@ -2179,6 +2472,7 @@ module pcl_tb;
     measure = 1'b0;
     first_latency_max = 0;
     measured_lookups = 0;
+    last_key_cycle = 0;
     key_taken = 1'b0;
     key_force = 1'b0;
     key_forced = 1'b0;
