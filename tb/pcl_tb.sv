@@ -27,6 +27,8 @@ module pcl_tb;
   localparam logic [11:0] ADDR_SNAP = 12'h100;
   localparam logic [11:0] ADDR_CNT = 12'h104;
   localparam logic [31:0] ID_VALUE = 32'h5043_4C01;
+  localparam int STATUS_BUSY = 16;
+  localparam int STATUS_DROPPED = 17;
 
   // COUNTER INDEXES
   localparam int CNT_LOOKUPS = 0;
@@ -137,6 +139,8 @@ module pcl_tb;
   bit          op_request = 1'b0;
   bit          versioned_pending;       // the next command is a versioned table write
   bit          ready_low_seen;          // match_ready was low since the setup edge
+  bit          command_ready_low;       // match_ready was low since the latest TBL_CMD
+  bit          command_mbist;           // mbist_en was high since the latest TBL_CMD
   int          slowest_slice;
 
   function automatic int unsigned rand32();
@@ -578,6 +582,10 @@ module pcl_tb;
     // MATCH HANDSHAKE
     if (!match_ready) begin
       ready_low_seen = 1'b1;
+      command_ready_low = 1'b1;
+    end
+    if (mbist_en) begin
+      command_mbist = 1'b1;
     end
     if (match_valid === 1'b1 && match_ready) begin
       last_progress = cycle;
@@ -760,6 +768,7 @@ module pcl_tb;
 
   real    apb_answer_time;
   longint apb_setup_cycle;
+  real    apb_setup_time;
   longint apb_answer_cycle;
   bit     apb_hold_in_reset;      // keep the access phase up through an APB reset, to check apb_ready
 
@@ -772,7 +781,6 @@ module pcl_tb;
   int          setup_release_edges;
   int          apb_window;              // 2 must be refused, 1 either answer, 0 normal
   bit          long_access;
-  int          bound;
   longint      command_worst;
   apb_status_t apb_expect_status;
   logic [31:0] apb_expect_mask;
@@ -805,6 +813,7 @@ module pcl_tb;
       apb_wdata <= apb_request_write ? apb_request_wdata : rand32();
       @(posedge pclk);
       apb_setup_cycle = apb_cycle;
+      apb_setup_time = $realtime;
       setup_release_edges = apb_release_edges;
       if (apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2]) begin
         snap_setup_count = count;
@@ -812,6 +821,10 @@ module pcl_tb;
       end
       ready_low_seen = 1'b0;
       mbist_seen = mbist_en;
+      if (apb_request_write && apb_request_addr[11:2] == ADDR_TBL_CMD[11:2]) begin
+        command_ready_low = !match_ready;
+        command_mbist = mbist_en;
+      end
       if (versioned_pending) begin
         version_started++;
       end
@@ -862,27 +875,15 @@ module pcl_tb;
       end
 
       // Length of the access
-      long_access = apb_request_write && (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2]
-                                          || apb_request_addr[11:2] == ADDR_SNAP[11:2]) && apb_result_status == APB_OK;
+      long_access = apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2] && apb_result_status == APB_OK;
       if (!long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > (setup_release_edges < 4 ? 4 : 2)) begin
         fail($sformatf("APB access to %h took %0d access cycles", apb_request_addr, apb_answer_cycle - apb_setup_cycle));
       end
-      if (long_access && apb_window == 0 && !mbist_seen && !mbist_en) begin
-        bound = 10;
-        if (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2] && apb_request_wdata[5:0] >= TARGET_BANK) begin
-          if (ready_low_seen) begin
-            bound = 1000000;
-          end else begin
-            bound += int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
-          end
-        end
-        if (apb_answer_cycle - apb_setup_cycle > bound) begin
-          fail($sformatf("APB write %h to %h took %0d pclk cycles, bound %0d", apb_request_wdata, apb_request_addr,
-                         apb_answer_cycle - apb_setup_cycle, bound));
-        end
-        if (apb_answer_cycle - apb_setup_cycle > command_worst) begin
-          command_worst = apb_answer_cycle - apb_setup_cycle;
-        end
+      if (long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > 10) begin
+        fail($sformatf("SNAP took %0d pclk cycles, bound 10", apb_answer_cycle - apb_setup_cycle));
+      end
+      if (long_access && apb_answer_cycle - apb_setup_cycle > command_worst) begin
+        command_worst = apb_answer_cycle - apb_setup_cycle;
       end
 
       if (apb_expect && apb_window == 2) begin
@@ -989,27 +990,145 @@ module pcl_tb;
   logic [31:0]  count_credit_read;
   logic [31:0]  count_extra_read;
 
+  // POSTED COMMANDS
+  // TBL_CMD completes at once and tbl_busy stays set until the core has done the access. The next
+  // TBL_CMD or TBL_DATA access is simply made, and repeated while it is refused, so that a load does not
+  // poll STATUS after every word. Only accesses that start within the bound may be refused.
+  bit     command_pending;              // accepted, and not yet seen done
+  longint command_setup;                // setup edge of its TBL_CMD
+  real    command_time;
+  int     command_target;
+  longint command_length;               // pclk cycles from that setup edge to the access that saw it done
+
+  // Pclk cycles within which tbl_busy falls, 0 where no bound applies.
+  function automatic int busy_bound();
+    if (command_mbist || core_assert_time >= command_time || apb_assert_time >= command_time) begin
+      return 0;
+    end else if (command_target < TARGET_BANK) begin
+      return 10;
+    end else if (command_ready_low) begin
+      return 0;
+    end
+    return 10 + int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
+  endfunction
+
+  function automatic void command_done();
+    command_pending = 1'b0;
+    command_length = apb_setup_cycle - command_setup;
+    if (command_length > command_worst) begin
+      command_worst = command_length;
+    end
+  endfunction
+
+  // A refusal whose value was taken after the bound ends the wait with a failure.
+  function automatic bit beyond_bound(input string what);
+    int bound;
+    bound = busy_bound();
+    if (bound > 0 && apb_setup_cycle - command_setup > bound) begin
+      fail($sformatf("%s: tbl_busy still set %0d pclk cycles after TBL_CMD to target %0d, bound %0d", what,
+                     apb_setup_cycle - command_setup, command_target, bound));
+      command_pending = 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic table_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output apb_status_t status);
+    int tries;
+    tries = 0;
+    forever begin
+      apb_access(write, addr, wdata, rdata, status);
+      if (status == APB_OK && command_pending) begin
+        command_done();
+      end
+      if (status != APB_ERROR || !command_pending || beyond_bound("table access refused")) begin
+        return;
+      end
+      tries++;
+      if (tries > APB_TIMEOUT) begin
+        fail($sformatf("access to %h refused %0d times behind a table command", addr, tries));
+        command_pending = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Polls STATUS until tbl_busy falls. OK is a command done, ERROR one dropped by a core reset, and
+  // ABORTED a poll cut by an APB reset.
+  task automatic wait_command(output apb_status_t status);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    status = APB_OK;
+    while (command_pending) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, value, status);
+      if (status == APB_ABORTED) begin
+        command_pending = 1'b0;
+      end else if (status == APB_OK && !value[STATUS_BUSY]) begin
+        command_done();
+        status = value[STATUS_DROPPED] ? APB_ERROR : APB_OK;
+      end else if (status == APB_OK && beyond_bound("STATUS")) begin
+        status = APB_ERROR;
+      end else begin
+        tries++;
+        if (tries > APB_TIMEOUT) begin
+          fail($sformatf("tbl_busy stayed set through %0d STATUS reads", tries));
+          command_pending = 1'b0;
+          status = APB_ERROR;
+        end
+      end
+    end
+  endtask
+
   task automatic do_stage(input int target, input logic [255:0] data);
+    logic [31:0] rdata;
+    apb_status_t status;
     for (int w = 0; w < data_words(target); w++) begin
       if (!staging_known[w] || staging[32*w +: 32] !== data[32*w +: 32]) begin
-        apb_write_expect(ADDR_TBL_DATA + 12'(4 * w), data[32*w +: 32], APB_OK);
+        table_access(1'b1, ADDR_TBL_DATA + 12'(4 * w), data[32*w +: 32], rdata, status);
+        if (status != APB_OK) begin
+          fail($sformatf("TBL_DATA%0d write answered %s", w, status.name()));
+        end
         staging[32*w +: 32] = data[32*w +: 32];
         staging_known[w] = 1'b1;
       end
     end
   endtask
 
-  // A table command, with the version counters of the ordering check around it.
-  task automatic do_command(input int target, input int addr, input bit write, input bit versioned,
-                            output apb_status_t status);
+  // The TBL_CMD alone, with the version counters of the ordering check around it.
+  task automatic command_start(input int target, input int addr, input bit write, input bit versioned,
+                               output apb_status_t status);
     logic [31:0] rdata;
+    apb_status_t done_status;
+
+    // A refused TBL_CMD would start a version of its own.
+    if (versioned && command_pending) begin
+      wait_command(done_status);
+    end
     versioned_pending = versioned;
-    apb_access(1'b1, ADDR_TBL_CMD, command(target, addr, write), rdata, status);
-    if (versioned && status == APB_OK) begin
-      version_done++;
+    table_access(1'b1, ADDR_TBL_CMD, command(target, addr, write), rdata, status);
+    versioned_pending = 1'b0;
+    if (status == APB_OK) begin
+      command_pending = 1'b1;
+      command_setup = apb_setup_cycle;
+      command_time = apb_setup_time;
+      command_target = target;
     end
     if (!write) begin
       staging_known = '0;
+    end
+  endtask
+
+  // A table command, waited for when it is versioned or wait_done is set.
+  task automatic do_command(input int target, input int addr, input bit write, input bit versioned,
+                            input bit wait_done, output apb_status_t status);
+    command_start(target, addr, write, versioned, status);
+    if (status == APB_OK && (versioned || wait_done)) begin
+      wait_command(status);
+      if (versioned && status == APB_OK) begin
+        version_done++;
+      end
     end
   endtask
 
@@ -1019,7 +1138,7 @@ module pcl_tb;
       $display("%0.1f ns: table write %0d/%0d %h", $realtime, target, addr, data);
     end
     do_stage(target, data);
-    do_command(target, addr, 1'b1, 1'b0, status);
+    do_command(target, addr, 1'b1, 1'b0, 1'b0, status);
     if (status != APB_OK) begin
       fail($sformatf("table write to target %0d address %0d answered %s", target, addr, status.name()));
     end
@@ -1029,13 +1148,13 @@ module pcl_tb;
                          output apb_status_t status);
     logic [31:0] word;
     apb_status_t word_status;
-    do_command(target, addr, 1'b0, 1'b0, status);
+    do_command(target, addr, 1'b0, 1'b0, 1'b0, status);
     data = '0;
     if (status != APB_OK) begin
       return;
     end
     for (int w = 0; w < (all_words ? 8 : data_words(target)); w++) begin
-      apb_access(1'b0, ADDR_TBL_DATA + 12'(4 * w), 32'h0, word, word_status);
+      table_access(1'b0, ADDR_TBL_DATA + 12'(4 * w), 32'h0, word, word_status);
       if (word_status != APB_OK) begin
         status = word_status;
         return;
@@ -1068,11 +1187,16 @@ module pcl_tb;
 
   task automatic do_load();
     logic [255:0] data;
+    apb_status_t status;
     for (int e = 0; e < entry_count; e++) begin
       if (!table_mem[e][16]) begin
         data = table_mem[e][275:20];
       end
       do_write(int'(table_mem[e][7:0]), int'(table_mem[e][15:8]), data);
+    end
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("last table write of the load answered %s", status.name()));
     end
     $display("%0.1f ns: %0d table words loaded", $realtime, entry_count);
   endtask
@@ -1132,7 +1256,7 @@ module pcl_tb;
       wait (op_request);
       case (op_code)
         OP_STAGE: do_stage(op_target, op_data);
-        OP_COMMAND: do_command(op_target, op_addr, op_flag, op_flag2, op_result_status);
+        OP_COMMAND: do_command(op_target, op_addr, op_flag, op_flag2, 1'b1, op_result_status);
         OP_WRITE: do_write(op_target, op_addr, op_data);
         OP_READ: do_read(op_target, op_addr, op_flag, op_result_data, op_result_status);
         OP_CHECK: do_check(op_target, op_addr, op_data, op_flag);
@@ -1560,10 +1684,10 @@ module pcl_tb;
     logic [31:0] counts_before [6];
     logic [31:0] counts_after [6];
     apb_status_t status;
+    logic [31:0] rdata;
     int target;
     int addr;
     int queued;
-    int waited;
     target = event_mem[0][7:0];
     addr = event_mem[0][15:8];
     stage(target, event_mem[0][275:20]);
@@ -1589,22 +1713,32 @@ module pcl_tb;
       fail("the match stream moved while it was held");
     end
 
-    // The command may not hold APB while the match stream stops
-    op_start(OP_COMMAND, target, addr, '0, 1'b1, 1'b1);
-    waited = 0;
-    while (op_request && waited < 12) begin
-      @(posedge pclk);
-      waited++;
+    // The command completes at once and waits with tbl_busy set, while the other registers are served
+    command_start(target, addr, 1'b1, 1'b1, status);
+    if (status != APB_OK || apb_answer_cycle - apb_setup_cycle > 2) begin
+      fail($sformatf("TBL_CMD behind the stopped match stream answered %s after %0d pclk cycles", status.name(),
+                     apb_answer_cycle - apb_setup_cycle));
     end
-    if (op_request) begin
-      fail($sformatf("table write held APB for %0d pclk cycles behind the stopped match stream", waited));
+    for (int i = 0; i < 3; i++) begin
+      core_cycles(60);
+      apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
     end
-    core_cycles(200);
+    apb_check(ADDR_ID, '1, ID_VALUE);
+    apb_read_expect(ADDR_TBL_DATA, APB_ERROR, rdata);
+    apb_write_expect(ADDR_TBL_DATA + 12'h4, rand32(), APB_ERROR);
+    apb_write_expect(ADDR_TBL_CMD, command(target, addr, 1'b0), APB_ERROR);
+    snapshot(counts_after, status);
+    if (status != APB_OK || ring_size() != queued) begin
+      fail($sformatf("SNAP answered %s, or the match stream moved, while the write waited", status.name()));
+    end
+
+    // The write is done once the stream runs again
     ready_mode = 0;
-    op_wait();
-    if (op_result_status != APB_OK) begin
-      fail($sformatf("table write behind the stopped match stream answered %s", op_result_status.name()));
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("table write behind the stopped match stream answered %s", status.name()));
     end
+    version_done++;
 
     // Every key from here on reads the new word
     traffic_add(split, key_count - split, 1);
@@ -1694,8 +1828,8 @@ module pcl_tb;
       if (status != APB_OK) begin
         fail($sformatf("versioned write %0d answered %s", e, status.name()));
       end
-      if (apb_answer_cycle - apb_setup_cycle > worst) begin
-        worst = apb_answer_cycle - apb_setup_cycle;
+      if (command_length > worst) begin
+        worst = command_length;
       end
       table_check(target, addr, data, 1'b0);
     end
@@ -1943,10 +2077,23 @@ module pcl_tb;
     reset_time = side_reset_time;
     apb_hold_in_reset = 1'b0;
 
-    // Answer of the cut access
+    // A poll asked for during the APB reset is aborted without an access of its own.
+    if (status == APB_ABORTED && answer_time < reset_time) begin
+      answer_time = reset_time;
+    end
+
+    // Answer of the cut access. For a table command it is the fall of tbl_busy, with tbl_dropped as the
+    // error, and an APB reset clears both bits, so that a fall seen after it says nothing.
     if (answer_time < reset_time) begin
       if (status != APB_OK) begin
         fail($sformatf("access answered %s before the reset", status.name()));
+      end
+    end else if (!snap) begin
+      if (status == APB_ABORTED && !apb_hit) begin
+        fail("table command aborted by a core reset alone");
+      end
+      if (status == APB_ERROR && apb_hit) begin
+        fail("tbl_dropped set after an APB reset");
       end
     end else if (apb_hit) begin
       if (status != APB_ABORTED) begin
@@ -1981,7 +2128,7 @@ module pcl_tb;
         fail($sformatf("word %0d/%0d changed across a snapshot and reset: %h, expected %h", target, addr, data,
                        old_value));
       end
-    end else if (status == APB_OK && answer_time < reset_time) begin
+    end else if (status == APB_OK && (answer_time < reset_time || !apb_hit)) begin
       if (data !== new_value) begin
         fail($sformatf("word %0d/%0d written before the reset reads %h, expected %h", target, addr, data,
                        new_value));
@@ -2166,9 +2313,8 @@ module pcl_tb;
     logic [255:0] first_data;
     logic [255:0] second_data;
     logic [255:0] data;
+    logic [31:0] value;
     apb_status_t status;
-    real answer_time;
-    int waited;
 
     // Two bank scratch words, of one slice where the case has such a pair
     first = -1;
@@ -2188,50 +2334,57 @@ module pcl_tb;
       stage(scratch_target[first], first_data);
     end
 
-    // Lookups queue until the intake stops, and A waits behind them
+    // Lookups queue until the intake stops, and A waits behind them when the reset comes
     ready_mode = 4;
     gap_mode = 0;
     traffic_add(0, key_count, 1);
     wait_intake_stop(100);
-    apb_hold_in_reset = 1'b1;
-    side_reset(which, 24, 1'b1, 0.3);
-    table_command(scratch_target[first], scratch_addr[first], !reads, 1'b0, status);
-    answer_time = apb_answer_time;
-    side_wait();
-    apb_hold_in_reset = 1'b0;
-    if (status == APB_OK && answer_time < side_reset_time) begin
-      fail("command A was done before the reset, so nothing waited behind the stopped match stream");
+    command_start(scratch_target[first], scratch_addr[first], !reads, 1'b0, status);
+    core_cycles(40);
+    apb_read_expect(ADDR_STATUS, APB_OK, value);
+    if (status != APB_OK || !value[STATUS_BUSY]) begin
+      fail($sformatf("command A answered %s and STATUS reads %h, so nothing waited behind the stopped match stream",
+                     status.name(), value));
     end
+    reset_pulse(which != 1, 1'b1);
+    command_pending = 1'b0;
+    first_access();
+    apb_check(ADDR_STATUS, 32'h3_0000, 32'h0);
     if (which == 2) begin
       ready_mode = 0;
     end
 
     // B, which waits for A's entry while the match stream stays stopped
-    first_access();
     if (!reads) begin
       stage(scratch_target[second], second_data);
-      op_start(OP_COMMAND, scratch_target[second], scratch_addr[second], '0, 1'b1, 1'b0);
-    end else begin
-      op_start(OP_READ, scratch_target[second], scratch_addr[second], '0, 1'b0, 1'b0);
+    end
+    command_start(scratch_target[second], scratch_addr[second], !reads, 1'b0, status);
+    if (status != APB_OK) begin
+      fail($sformatf("command B after the reset answered %s", status.name()));
     end
     if (which == 1) begin
-      waited = 0;
-      while (op_request && waited < 30) begin
-        @(posedge pclk);
-        waited++;
-      end
-      if (!op_request) begin
-        fail("command B was answered while command A still waited behind the stopped match stream");
+      for (int i = 0; i < 3; i++) begin
+        core_cycles(80);
+        apb_read_expect(ADDR_STATUS, APB_OK, value);
+        if (!value[STATUS_BUSY]) begin
+          fail("tbl_busy of command B fell while command A still waited behind the stopped match stream");
+        end
       end
     end
     ready_mode = 0;
-    op_wait();
-    if (op_result_status != APB_OK) begin
-      fail($sformatf("command B after the reset answered %s", op_result_status.name()));
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("command B after the reset ended %s", status.name()));
     end
-    if (reads && (op_result_data & target_mask(scratch_target[second])) !== scratch_value[second]) begin
-      fail($sformatf("read B returned %h, its word holds %h (word A holds %h)", op_result_data & target_mask(scratch_target[second]),
-                     scratch_value[second], scratch_value[first]));
+    if (reads) begin
+      for (int w = 0; w < 2; w++) begin
+        apb_read_expect(ADDR_TBL_DATA + 12'(4 * w), APB_OK, value);
+        data[32*w +: 32] = value;
+      end
+      if (data[63:0] !== scratch_value[second][63:0]) begin
+        fail($sformatf("read B returned %h, its word holds %h (word A holds %h)", data[63:0],
+                       scratch_value[second][63:0], scratch_value[first][63:0]));
+      end
     end
     drain();
 
@@ -2261,7 +2414,6 @@ module pcl_tb;
     int unit_bit;
     int waited;
     bit expect_fail;
-    real fall_time;
     logic [31:0] root;
     apb_status_t status;
     if (!inject) begin
@@ -2296,7 +2448,6 @@ module pcl_tb;
       waited = 4;
       root = rand32();
       // A table command waits for mbist_en to fall
-      fall_time = 1.0e12;
       if (r == 0) begin
         op_start(OP_WRITE, TARGET_ROOT, 0, {224'h0, root}, 1'b0, 1'b0);
       end
@@ -2317,14 +2468,19 @@ module pcl_tb;
       if (mbist_fail !== expect_fail) begin
         fail($sformatf("mbist_fail %b with CTRL %h", mbist_fail, ctrl[r]));
       end
-      key_force = 1'b0;
-      core_cycles(4);
-      fall_time = $realtime;
-      mbist_en = 1'b0;
+
+      // The command was taken at once and waits with tbl_busy set
       if (r == 0) begin
         op_wait();
-        if (apb_answer_time < fall_time) begin
-          fail("table command completed while mbist_en was high");
+        apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
+      end
+      key_force = 1'b0;
+      core_cycles(4);
+      mbist_en = 1'b0;
+      if (r == 0) begin
+        wait_command(status);
+        if (status != APB_OK) begin
+          fail($sformatf("table command after BIST answered %s", status.name()));
         end
       end
       repeat (4) @(posedge pclk);
