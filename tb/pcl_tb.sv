@@ -2248,8 +2248,9 @@ module pcl_tb;
     drain();
     check_counters(1'b0, 1'b1);
     if (which != 0) begin
-      reset_behind_stall(which, 1'b0);
-      reset_behind_stall(which, 1'b1);
+      for (int trial = 0; trial < 4; trial++) begin
+        reset_behind_stall(which, trial[0], trial[1]);
+      end
     end
 
     // CTRL is cleared by the APB reset alone
@@ -2304,10 +2305,25 @@ module pcl_tb;
   endtask
 
   // A TABLE COMMAND CUT BEHIND A STOPPED MATCH STREAM
-  // Command A waits in a slice behind lookups that match_ready holds, an APB reset (alone or with the
-  // core reset) cuts it, and command B to another word of the same slice follows with its own data. A
-  // must not take B's data, B must not take A's answer, and a read B must return its own word.
-  task automatic reset_behind_stall(input int which, input bit reads);
+  // Command A waits behind lookups that match_ready holds, an APB reset (alone or with the core reset)
+  // cuts it, and command B to another word of the same slice follows with its own data. A must not take
+  // B's data, B must not take A's answer, and a read B must return its own word. With a full queue A
+  // waits for a credit of its slice. A short queue of keys without hits in that slice leaves credits, so
+  // that A waits inside the slice behind the lookups that fill its encoder.
+  function automatic bit slice_hit(input int key, input int slice);
+    logic [15:0] beat;
+    for (int i = 0; i < beat_count[0][key]; i++) begin
+      beat = expected_beat(0, key, i);
+      if (beat[12] && beat[10:9] == 2'(slice)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic reset_behind_stall(input int which, input bit reads, input bit short_queue);
+    int slice;
+    int queued;
     int first;
     int second;
     logic [255:0] first_data;
@@ -2334,17 +2350,39 @@ module pcl_tb;
       stage(scratch_target[first], first_data);
     end
 
-    // Lookups queue until the intake stops, and A waits behind them when the reset comes
+    // Lookups queue until the intake stops, or until the short queue is in, and A waits behind them
     ready_mode = 4;
     gap_mode = 0;
-    traffic_add(0, key_count, 1);
-    wait_intake_stop(100);
+    slice = (scratch_target[first] - TARGET_BANK) / 8;
+    if (short_queue) begin
+      queued = 0;
+      for (int k = 0; k < key_count && queued < 14; k++) begin
+        if (!slice_hit(k, slice)) begin
+          traffic_add(k, 1, 1);
+          queued++;
+        end
+      end
+      last_progress = cycle;
+      while (traffic_next < traffic_count || key_valid) begin
+        traffic_step();
+      end
+      core_cycles(100);
+    end else begin
+      traffic_add(0, key_count, 1);
+      wait_intake_stop(100);
+    end
     command_start(scratch_target[first], scratch_addr[first], !reads, 1'b0, status);
     core_cycles(40);
     apb_read_expect(ADDR_STATUS, APB_OK, value);
     if (status != APB_OK || !value[STATUS_BUSY]) begin
       fail($sformatf("command A answered %s and STATUS reads %h, so nothing waited behind the stopped match stream",
                      status.name(), value));
+    end
+    $display("%0.1f ns: %s %s to %0d/%0d cut behind %0d queued lookups, STATUS %h, then %0d/%0d", $realtime,
+             (which == 1) ? "APB reset" : "both resets", reads ? "read" : "write", scratch_target[first],
+             scratch_addr[first], ring_size(), value, scratch_target[second], scratch_addr[second]);
+    if (short_queue && ring_size() != queued) begin
+      fail($sformatf("%0d of the %0d keys of the short queue in flight", ring_size(), queued));
     end
     reset_pulse(which != 1, 1'b1);
     command_pending = 1'b0;
