@@ -404,9 +404,10 @@ def multihit_case(seed):
                 rules.append(m.Rule(n, ranges, None))
     rules.sort(key=lambda r: r.number)
 
+    # One protocol value keeps the protocol records to load at one.
     def key(group):
-        values = [rng.randint(*regions[group])] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.FIELDS)]
-        return m.join_key(values)
+        values = [rng.randint(*regions[group])] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.RANGE_FIELDS)]
+        return m.join_key(values + [6])
 
     # A five-hit key first in every group, then two keys that queue behind it in slice 0
     keys = []
@@ -441,8 +442,8 @@ def roots_case(seed):
     rules.sort(key=lambda r: r.number)
 
     def key(source):
-        values = [source] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.FIELDS)]
-        return m.join_key(values)
+        values = [source] + [rng.randrange(m.field_max(f) + 1) for f in range(1, m.RANGE_FIELDS)]
+        return m.join_key(values + [17])
 
     keys = []
     for root in roots:
