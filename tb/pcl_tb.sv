@@ -1679,7 +1679,7 @@ module pcl_tb;
   // BANK WRITE BEHIND A STOPPED MATCH STREAM
   // Keys that read the written chunk queue up while match_ready is low, until the intake has no credit.
   // The write must wait behind them without holding the bus, and neither the lookups nor the write may
-  // be lost or reordered.
+  // be lost or reordered. A read of the word then waits behind a second queue.
   task automatic stalled_write();
     logic [31:0] counts_before [6];
     logic [31:0] counts_after [6];
@@ -1740,8 +1740,18 @@ module pcl_tb;
     end
     version_done++;
 
-    // Every key from here on reads the new word
+    // Every key from here on reads the new word, and so does a read that queues behind them
+    ready_mode = 4;
     traffic_add(split, key_count - split, 1);
+    wait_intake_stop(100);
+    command_start(target, addr, 1'b0, 1'b0, status);
+    core_cycles(100);
+    apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
+    ready_mode = 0;
+    wait_command(status);
+    for (int w = 0; w < 2; w++) begin
+      apb_check(ADDR_TBL_DATA + 12'(4 * w), '1, event_mem[0][20 + 32 * w +: 32]);
+    end
     drain();
     if (version_floor != 1) begin
       fail("the last lookups did not see the word written behind the stopped match stream");
