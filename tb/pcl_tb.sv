@@ -10,6 +10,7 @@ module pcl_tb;
   localparam int MAX_EVENTS = 64;
   localparam int MAX_TRAFFIC = 4096;
   localparam int RING = 512;
+  localparam int MAX_ORDER = 64;
   localparam real PCLK_NS = 10.0;
   localparam real RESET_NS = 30.0;       // minimum length of either reset
   localparam int APB_TIMEOUT = 2000;
@@ -26,6 +27,8 @@ module pcl_tb;
   localparam logic [11:0] ADDR_SNAP = 12'h100;
   localparam logic [11:0] ADDR_CNT = 12'h104;
   localparam logic [31:0] ID_VALUE = 32'h5043_4C01;
+  localparam int STATUS_BUSY = 16;
+  localparam int STATUS_DROPPED = 17;
 
   // COUNTER INDEXES
   localparam int CNT_LOOKUPS = 0;
@@ -126,7 +129,7 @@ module pcl_tb;
   bit  key_force;                 // present a key that must not be taken
   bit  key_forced;
 
-  int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls
+  int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls, 4 held low
   int  ready_left;
 
   bit          trace;
@@ -136,6 +139,8 @@ module pcl_tb;
   bit          op_request = 1'b0;
   bit          versioned_pending;       // the next command is a versioned table write
   bit          ready_low_seen;          // match_ready was low since the setup edge
+  bit          command_ready_low;       // match_ready was low since the latest TBL_CMD
+  bit          command_mbist;           // mbist_en was high since the latest TBL_CMD
   int          slowest_slice;
 
   function automatic int unsigned rand32();
@@ -236,6 +241,9 @@ module pcl_tb;
     if (position != info_mem[6]) begin
       fail("beat file does not match its key count");
     end
+    version_floor = 0;
+    version_started = 0;
+    version_done = 0;
     $display("case %s: %0d table words, %0d keys, %0d versions, %0d events", name, entry_count, key_count,
              version_count, event_count);
   endtask
@@ -328,6 +336,11 @@ module pcl_tb;
   longint key_edge_last;
   longint done_edge_first;
   longint done_edge_last;
+  longint last_key_cycle;
+  longint order_first_beat [MAX_ORDER];   // beat edges of the first measured lookups
+  longint order_last_beat [MAX_ORDER];
+  int     order_key [MAX_ORDER];
+  longint order_key_edge [MAX_ORDER];
 
   function automatic int ring_size();
     return (ring_write - ring_read + RING) % RING;
@@ -433,6 +446,14 @@ module pcl_tb;
       if (cycle - ring_edge[slot] > first_latency_max) begin
         first_latency_max = cycle - ring_edge[slot];
       end
+    end
+    if (measure && measured_lookups < MAX_ORDER) begin
+      if (index == 0) begin
+        order_first_beat[measured_lookups] = cycle;
+        order_key[measured_lookups] = key;
+        order_key_edge[measured_lookups] = ring_edge[slot];
+      end
+      order_last_beat[measured_lookups] = cycle;
     end
     if (match_last) begin
       chosen = -1;
@@ -543,6 +564,7 @@ module pcl_tb;
     key_taken = key_valid && key_ready === 1'b1;
     if (key_taken) begin
       last_progress = cycle;
+      last_key_cycle = cycle;
       if (key_force) begin
         fail("key taken while it had to wait");
       end else if (!(core_reset_active && core_reset_edges == 1)) begin
@@ -560,6 +582,10 @@ module pcl_tb;
     // MATCH HANDSHAKE
     if (!match_ready) begin
       ready_low_seen = 1'b1;
+      command_ready_low = 1'b1;
+    end
+    if (mbist_en) begin
+      command_mbist = 1'b1;
     end
     if (match_valid === 1'b1 && match_ready) begin
       last_progress = cycle;
@@ -631,6 +657,7 @@ module pcl_tb;
       0: match_ready <= 1'b1;
       1: match_ready <= rand_below(10) != 0;
       2: match_ready <= rand_below(2) != 0;
+      4: match_ready <= 1'b0;
       default: begin
         if (ready_left > 0) begin
           ready_left--;
@@ -741,6 +768,7 @@ module pcl_tb;
 
   real    apb_answer_time;
   longint apb_setup_cycle;
+  real    apb_setup_time;
   longint apb_answer_cycle;
   bit     apb_hold_in_reset;      // keep the access phase up through an APB reset, to check apb_ready
 
@@ -753,7 +781,6 @@ module pcl_tb;
   int          setup_release_edges;
   int          apb_window;              // 2 must be refused, 1 either answer, 0 normal
   bit          long_access;
-  int          bound;
   longint      command_worst;
   apb_status_t apb_expect_status;
   logic [31:0] apb_expect_mask;
@@ -786,6 +813,7 @@ module pcl_tb;
       apb_wdata <= apb_request_write ? apb_request_wdata : rand32();
       @(posedge pclk);
       apb_setup_cycle = apb_cycle;
+      apb_setup_time = $realtime;
       setup_release_edges = apb_release_edges;
       if (apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2]) begin
         snap_setup_count = count;
@@ -793,6 +821,10 @@ module pcl_tb;
       end
       ready_low_seen = 1'b0;
       mbist_seen = mbist_en;
+      if (apb_request_write && apb_request_addr[11:2] == ADDR_TBL_CMD[11:2]) begin
+        command_ready_low = !match_ready;
+        command_mbist = mbist_en;
+      end
       if (versioned_pending) begin
         version_started++;
       end
@@ -843,27 +875,15 @@ module pcl_tb;
       end
 
       // Length of the access
-      long_access = apb_request_write && (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2]
-                                          || apb_request_addr[11:2] == ADDR_SNAP[11:2]) && apb_result_status == APB_OK;
+      long_access = apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2] && apb_result_status == APB_OK;
       if (!long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > (setup_release_edges < 4 ? 4 : 2)) begin
         fail($sformatf("APB access to %h took %0d access cycles", apb_request_addr, apb_answer_cycle - apb_setup_cycle));
       end
-      if (long_access && apb_window == 0 && !mbist_seen && !mbist_en) begin
-        bound = 10;
-        if (apb_request_addr[11:2] == ADDR_TBL_CMD[11:2] && apb_request_wdata[5:0] >= TARGET_BANK) begin
-          if (ready_low_seen) begin
-            bound = 1000000;
-          end else begin
-            bound += int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
-          end
-        end
-        if (apb_answer_cycle - apb_setup_cycle > bound) begin
-          fail($sformatf("APB write %h to %h took %0d pclk cycles, bound %0d", apb_request_wdata, apb_request_addr,
-                         apb_answer_cycle - apb_setup_cycle, bound));
-        end
-        if (apb_answer_cycle - apb_setup_cycle > command_worst) begin
-          command_worst = apb_answer_cycle - apb_setup_cycle;
-        end
+      if (long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > 10) begin
+        fail($sformatf("SNAP took %0d pclk cycles, bound 10", apb_answer_cycle - apb_setup_cycle));
+      end
+      if (long_access && apb_answer_cycle - apb_setup_cycle > command_worst) begin
+        command_worst = apb_answer_cycle - apb_setup_cycle;
       end
 
       if (apb_expect && apb_window == 2) begin
@@ -970,27 +990,145 @@ module pcl_tb;
   logic [31:0]  count_credit_read;
   logic [31:0]  count_extra_read;
 
+  // POSTED COMMANDS
+  // TBL_CMD completes at once and tbl_busy stays set until the core has done the access. The next
+  // TBL_CMD or TBL_DATA access is simply made, and repeated while it is refused, so that a load does not
+  // poll STATUS after every word. Only accesses that start within the bound may be refused.
+  bit     command_pending;              // accepted, and not yet seen done
+  longint command_setup;                // setup edge of its TBL_CMD
+  real    command_time;
+  int     command_target;
+  longint command_length;               // pclk cycles from that setup edge to the access that saw it done
+
+  // Pclk cycles within which tbl_busy falls, 0 where no bound applies.
+  function automatic int busy_bound();
+    if (command_mbist || core_assert_time >= command_time || apb_assert_time >= command_time) begin
+      return 0;
+    end else if (command_target < TARGET_BANK) begin
+      return 10;
+    end else if (command_ready_low) begin
+      return 0;
+    end
+    return 10 + int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
+  endfunction
+
+  function automatic void command_done();
+    command_pending = 1'b0;
+    command_length = apb_setup_cycle - command_setup;
+    if (command_length > command_worst) begin
+      command_worst = command_length;
+    end
+  endfunction
+
+  // A refusal whose value was taken after the bound ends the wait with a failure.
+  function automatic bit beyond_bound(input string what);
+    int bound;
+    bound = busy_bound();
+    if (bound > 0 && apb_setup_cycle - command_setup > bound) begin
+      fail($sformatf("%s: tbl_busy still set %0d pclk cycles after TBL_CMD to target %0d, bound %0d", what,
+                     apb_setup_cycle - command_setup, command_target, bound));
+      command_pending = 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic table_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output apb_status_t status);
+    int tries;
+    tries = 0;
+    forever begin
+      apb_access(write, addr, wdata, rdata, status);
+      if (status == APB_OK && command_pending) begin
+        command_done();
+      end
+      if (status != APB_ERROR || !command_pending || beyond_bound("table access refused")) begin
+        return;
+      end
+      tries++;
+      if (tries > APB_TIMEOUT) begin
+        fail($sformatf("access to %h refused %0d times behind a table command", addr, tries));
+        command_pending = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Polls STATUS until tbl_busy falls. OK is a command done, ERROR one dropped by a core reset, and
+  // ABORTED a poll cut by an APB reset.
+  task automatic wait_command(output apb_status_t status);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    status = APB_OK;
+    while (command_pending) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, value, status);
+      if (status == APB_ABORTED) begin
+        command_pending = 1'b0;
+      end else if (status == APB_OK && !value[STATUS_BUSY]) begin
+        command_done();
+        status = value[STATUS_DROPPED] ? APB_ERROR : APB_OK;
+      end else if (status == APB_OK && beyond_bound("STATUS")) begin
+        status = APB_ERROR;
+      end else begin
+        tries++;
+        if (tries > APB_TIMEOUT) begin
+          fail($sformatf("tbl_busy stayed set through %0d STATUS reads", tries));
+          command_pending = 1'b0;
+          status = APB_ERROR;
+        end
+      end
+    end
+  endtask
+
   task automatic do_stage(input int target, input logic [255:0] data);
+    logic [31:0] rdata;
+    apb_status_t status;
     for (int w = 0; w < data_words(target); w++) begin
       if (!staging_known[w] || staging[32*w +: 32] !== data[32*w +: 32]) begin
-        apb_write_expect(ADDR_TBL_DATA + 12'(4 * w), data[32*w +: 32], APB_OK);
+        table_access(1'b1, ADDR_TBL_DATA + 12'(4 * w), data[32*w +: 32], rdata, status);
+        if (status != APB_OK) begin
+          fail($sformatf("TBL_DATA%0d write answered %s", w, status.name()));
+        end
         staging[32*w +: 32] = data[32*w +: 32];
         staging_known[w] = 1'b1;
       end
     end
   endtask
 
-  // A table command, with the version counters of the ordering check around it.
-  task automatic do_command(input int target, input int addr, input bit write, input bit versioned,
-                            output apb_status_t status);
+  // The TBL_CMD alone, with the version counters of the ordering check around it.
+  task automatic command_start(input int target, input int addr, input bit write, input bit versioned,
+                               output apb_status_t status);
     logic [31:0] rdata;
+    apb_status_t done_status;
+
+    // A refused TBL_CMD would start a version of its own.
+    if (versioned && command_pending) begin
+      wait_command(done_status);
+    end
     versioned_pending = versioned;
-    apb_access(1'b1, ADDR_TBL_CMD, command(target, addr, write), rdata, status);
-    if (versioned && status == APB_OK) begin
-      version_done++;
+    table_access(1'b1, ADDR_TBL_CMD, command(target, addr, write), rdata, status);
+    versioned_pending = 1'b0;
+    if (status == APB_OK) begin
+      command_pending = 1'b1;
+      command_setup = apb_setup_cycle;
+      command_time = apb_setup_time;
+      command_target = target;
     end
     if (!write) begin
       staging_known = '0;
+    end
+  endtask
+
+  // A table command, waited for when it is versioned or wait_done is set.
+  task automatic do_command(input int target, input int addr, input bit write, input bit versioned,
+                            input bit wait_done, output apb_status_t status);
+    command_start(target, addr, write, versioned, status);
+    if (status == APB_OK && (versioned || wait_done)) begin
+      wait_command(status);
+      if (versioned && status == APB_OK) begin
+        version_done++;
+      end
     end
   endtask
 
@@ -1000,7 +1138,7 @@ module pcl_tb;
       $display("%0.1f ns: table write %0d/%0d %h", $realtime, target, addr, data);
     end
     do_stage(target, data);
-    do_command(target, addr, 1'b1, 1'b0, status);
+    do_command(target, addr, 1'b1, 1'b0, 1'b0, status);
     if (status != APB_OK) begin
       fail($sformatf("table write to target %0d address %0d answered %s", target, addr, status.name()));
     end
@@ -1010,13 +1148,13 @@ module pcl_tb;
                          output apb_status_t status);
     logic [31:0] word;
     apb_status_t word_status;
-    do_command(target, addr, 1'b0, 1'b0, status);
+    do_command(target, addr, 1'b0, 1'b0, 1'b0, status);
     data = '0;
     if (status != APB_OK) begin
       return;
     end
     for (int w = 0; w < (all_words ? 8 : data_words(target)); w++) begin
-      apb_access(1'b0, ADDR_TBL_DATA + 12'(4 * w), 32'h0, word, word_status);
+      table_access(1'b0, ADDR_TBL_DATA + 12'(4 * w), 32'h0, word, word_status);
       if (word_status != APB_OK) begin
         status = word_status;
         return;
@@ -1049,11 +1187,16 @@ module pcl_tb;
 
   task automatic do_load();
     logic [255:0] data;
+    apb_status_t status;
     for (int e = 0; e < entry_count; e++) begin
       if (!table_mem[e][16]) begin
         data = table_mem[e][275:20];
       end
       do_write(int'(table_mem[e][7:0]), int'(table_mem[e][15:8]), data);
+    end
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("last table write of the load answered %s", status.name()));
     end
     $display("%0.1f ns: %0d table words loaded", $realtime, entry_count);
   endtask
@@ -1113,7 +1256,7 @@ module pcl_tb;
       wait (op_request);
       case (op_code)
         OP_STAGE: do_stage(op_target, op_data);
-        OP_COMMAND: do_command(op_target, op_addr, op_flag, op_flag2, op_result_status);
+        OP_COMMAND: do_command(op_target, op_addr, op_flag, op_flag2, 1'b1, op_result_status);
         OP_WRITE: do_write(op_target, op_addr, op_data);
         OP_READ: do_read(op_target, op_addr, op_flag, op_result_data, op_result_status);
         OP_CHECK: do_check(op_target, op_addr, op_data, op_flag);
@@ -1434,18 +1577,84 @@ module pcl_tb;
       fail("no credit stall counted while conflicts slow every slice");
     end
     $display("extra cycles %0d, credit stalls %0d", count_extra_read, count_credit_read);
+    multihit_queue();
+  endtask
+
+  // FIVE HITS WITH LOOKUPS QUEUED BEHIND
+  // A key with five hits in one chunk of slice 0 keeps the encoder busy for five cycles, and the two keys
+  // taken in the next slots have their passes issued meanwhile. Each must follow with its own hits.
+  function automatic bit five_in_one_chunk(input int key);
+    logic [15:0] beat;
+    logic [15:0] first;
+    if (beat_count[0][key] != 5) begin
+      return 1'b0;
+    end
+    first = expected_beat(0, key, 0);
+    for (int i = 0; i < 5; i++) begin
+      beat = expected_beat(0, key, i);
+      if (!beat[12] || beat[10:6] != {2'b00, first[8:6]}) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic multihit_queue();
+    int groups;
+    longint gap_worst;
+    load_case("multihit");
+    load_tables();
+    gap_mode = 0;
+    ready_mode = 0;
+    measure = 1'b1;
+    measured_keys = 0;
+    measured_lookups = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    measure = 1'b0;
+
+    // Each five-hit lookup had the next two keys in the next two slots, and was followed at once by them
+    groups = 0;
+    gap_worst = 0;
+    for (int i = 0; i + 2 < measured_lookups && i + 2 < MAX_ORDER; i++) begin
+      if (five_in_one_chunk(order_key[i]) && order_key_edge[i + 1] == order_key_edge[i] + 2
+          && order_key_edge[i + 2] == order_key_edge[i] + 4) begin
+        groups++;
+        for (int k = i + 1; k <= i + 2; k++) begin
+          // A pass issued only after the five hits would leave a gap of six cycles or more.
+          if (order_first_beat[k] - order_last_beat[k - 1] > 2) begin
+            fail($sformatf("lookup %0d behind a five-hit lookup: first beat %0d cycles after the last beat ahead",
+                           k - i, order_first_beat[k] - order_last_beat[k - 1]));
+          end
+          if (order_first_beat[k] - order_last_beat[k - 1] > gap_worst) begin
+            gap_worst = order_first_beat[k] - order_last_beat[k - 1];
+          end
+        end
+      end
+    end
+    if (groups < 4) begin
+      fail($sformatf("%0d five-hit lookups of one slice-0 chunk with two keys in the next slots, expected at least 4", groups));
+    end
+    $display("five-hit lookups with two queued behind: %0d, longest gap behind them %0d cycles", groups, gap_worst);
+
+    // Again under random back-pressure
+    ready_mode = 1;
+    traffic_add(0, key_count, 2);
+    drain();
+    ready_mode = 0;
   endtask
 
   task automatic test_backpressure();
     load_case("backpressure");
     load_tables();
     gap_mode = 0;
-    traffic_add(0, key_count, 1);
+    traffic_add(0, split, 1);
     side_start(SIDE_READY_WANDER);
     drain();
     side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
+    stalled_write();
 
     // Every bit of every lane in every slice
     load_case("dense");
@@ -1456,6 +1665,97 @@ module pcl_tb;
     side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
+  endtask
+
+  // Waits until the intake has taken no key for the given number of cycles while one is offered.
+  task automatic wait_intake_stop(input int quiet);
+    last_progress = cycle;
+    last_key_cycle = cycle;
+    while (!(key_valid && cycle - last_key_cycle > quiet)) begin
+      traffic_step();
+    end
+  endtask
+
+  // BANK WRITE BEHIND A STOPPED MATCH STREAM
+  // Keys that read the written chunk queue up while match_ready is low, until the intake has no credit.
+  // The write must wait behind them without holding the bus, and neither the lookups nor the write may
+  // be lost or reordered. A read of the word then waits behind a second queue.
+  task automatic stalled_write();
+    logic [31:0] counts_before [6];
+    logic [31:0] counts_after [6];
+    apb_status_t status;
+    logic [31:0] rdata;
+    int target;
+    int addr;
+    int queued;
+    target = event_mem[0][7:0];
+    addr = event_mem[0][15:8];
+    stage(target, event_mem[0][275:20]);
+
+    // Queue until the credits run out
+    ready_mode = 4;
+    core_cycles(4);
+    traffic_add(split, key_count - split, 1);
+    wait_intake_stop(200);
+    queued = ring_size();
+    snapshot(counts_before, status);
+    core_cycles(100);
+    snapshot(counts_after, status);
+    $display("stalled write: %0d lookups queued, credit stalls %0d then %0d", queued, counts_before[CNT_CREDIT],
+             counts_after[CNT_CREDIT]);
+    if (queued == 0 || queued >= 16) begin
+      fail($sformatf("%0d lookups queued behind the stopped match stream, expected 1 to 15", queued));
+    end
+    if (counts_after[CNT_CREDIT] - counts_before[CNT_CREDIT] < 100) begin
+      fail($sformatf("credit stalls rose by %0d in 100 cycles of a stopped intake", counts_after[CNT_CREDIT] - counts_before[CNT_CREDIT]));
+    end
+    if (ring_size() != queued || match_ready !== 1'b0) begin
+      fail("the match stream moved while it was held");
+    end
+
+    // The command completes at once and waits with tbl_busy set, while the other registers are served
+    command_start(target, addr, 1'b1, 1'b1, status);
+    if (status != APB_OK || apb_answer_cycle - apb_setup_cycle > 2) begin
+      fail($sformatf("TBL_CMD behind the stopped match stream answered %s after %0d pclk cycles", status.name(),
+                     apb_answer_cycle - apb_setup_cycle));
+    end
+    for (int i = 0; i < 3; i++) begin
+      core_cycles(60);
+      apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
+    end
+    apb_check(ADDR_ID, '1, ID_VALUE);
+    apb_read_expect(ADDR_TBL_DATA, APB_ERROR, rdata);
+    apb_write_expect(ADDR_TBL_DATA + 12'h4, rand32(), APB_ERROR);
+    apb_write_expect(ADDR_TBL_CMD, command(target, addr, 1'b0), APB_ERROR);
+    snapshot(counts_after, status);
+    if (status != APB_OK || ring_size() != queued) begin
+      fail($sformatf("SNAP answered %s, or the match stream moved, while the write waited", status.name()));
+    end
+
+    // The write is done once the stream runs again
+    ready_mode = 0;
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("table write behind the stopped match stream answered %s", status.name()));
+    end
+    version_done++;
+
+    // Every key from here on reads the new word, and so does a read that queues behind them
+    ready_mode = 4;
+    traffic_add(split, key_count - split, 1);
+    wait_intake_stop(100);
+    command_start(target, addr, 1'b0, 1'b0, status);
+    core_cycles(100);
+    apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
+    ready_mode = 0;
+    wait_command(status);
+    for (int w = 0; w < 2; w++) begin
+      apb_check(ADDR_TBL_DATA + 12'(4 * w), '1, event_mem[0][20 + 32 * w +: 32]);
+    end
+    drain();
+    if (version_floor != 1) begin
+      fail("the last lookups did not see the word written behind the stopped match stream");
+    end
   endtask
 
   task automatic test_tables();
@@ -1538,8 +1838,8 @@ module pcl_tb;
       if (status != APB_OK) begin
         fail($sformatf("versioned write %0d answered %s", e, status.name()));
       end
-      if (apb_answer_cycle - apb_setup_cycle > worst) begin
-        worst = apb_answer_cycle - apb_setup_cycle;
+      if (command_length > worst) begin
+        worst = command_length;
       end
       table_check(target, addr, data, 1'b0);
     end
@@ -1787,10 +2087,23 @@ module pcl_tb;
     reset_time = side_reset_time;
     apb_hold_in_reset = 1'b0;
 
-    // Answer of the cut access
+    // A poll asked for during the APB reset is aborted without an access of its own.
+    if (status == APB_ABORTED && answer_time < reset_time) begin
+      answer_time = reset_time;
+    end
+
+    // Answer of the cut access. For a table command it is the fall of tbl_busy, with tbl_dropped as the
+    // error, and an APB reset clears both bits, so that a fall seen after it says nothing.
     if (answer_time < reset_time) begin
       if (status != APB_OK) begin
         fail($sformatf("access answered %s before the reset", status.name()));
+      end
+    end else if (!snap) begin
+      if (status == APB_ABORTED && !apb_hit) begin
+        fail("table command aborted by a core reset alone");
+      end
+      if (status == APB_ERROR && apb_hit) begin
+        fail("tbl_dropped set after an APB reset");
       end
     end else if (apb_hit) begin
       if (status != APB_ABORTED) begin
@@ -1825,7 +2138,7 @@ module pcl_tb;
         fail($sformatf("word %0d/%0d changed across a snapshot and reset: %h, expected %h", target, addr, data,
                        old_value));
       end
-    end else if (status == APB_OK && answer_time < reset_time) begin
+    end else if (status == APB_OK && (answer_time < reset_time || !apb_hit)) begin
       if (data !== new_value) begin
         fail($sformatf("word %0d/%0d written before the reset reads %h, expected %h", target, addr, data,
                        new_value));
@@ -1944,6 +2257,11 @@ module pcl_tb;
     traffic_add(0, key_count, 1);
     drain();
     check_counters(1'b0, 1'b1);
+    if (which != 0) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        reset_behind_stall(which, trial[0], trial[1]);
+      end
+    end
 
     // CTRL is cleared by the APB reset alone
     if (which != 0) begin
@@ -1958,6 +2276,182 @@ module pcl_tb;
         held_data_write(which, 1800 * i + rand_below(1800));
       end
     end
+    if (which == 0) begin
+      roots_through_reset();
+    end
+  endtask
+
+  // ROOTS THROUGH A CORE RESET
+  // Source-address roots at 1000, 2000 and 3000, with keys on both sides of each, give the same
+  // matches before and after a core reset without a reload.
+  task automatic roots_through_reset();
+    logic [255:0] data;
+    apb_status_t status;
+    bit below;
+    bit above;
+    load_case("roots");
+    load_tables();
+    for (int k = 0; k < 3; k++) begin
+      table_read(TARGET_ROOT, k, 1'b0, data, status);
+      below = 1'b0;
+      above = 1'b0;
+      for (int i = 0; i < key_count; i++) begin
+        below |= key_mem[i][103:72] < data[31:0];
+        above |= key_mem[i][103:72] >= data[31:0];
+      end
+      if (status != APB_OK || data[31:0] == 0 || data[31:0] == '1 || !below || !above) begin
+        fail($sformatf("source root %0d reads %h (%s), keys below %b and above %b", k, data[31:0], status.name(),
+                       below, above));
+      end
+    end
+    gap_mode = 0;
+    ready_mode = 0;
+    traffic_add(0, key_count, 1);
+    drain();
+    core_reset_pulse();
+    first_access();
+    traffic_add(0, key_count, 1);
+    drain();
+  endtask
+
+  // A TABLE COMMAND CUT BEHIND A STOPPED MATCH STREAM
+  // Command A waits behind lookups that match_ready holds, an APB reset (alone or with the core reset)
+  // cuts it, and command B to another word of the same slice follows with its own data. A must not take
+  // B's data, B must not take A's answer, and a read B must return its own word. With a full queue A
+  // waits for a credit of its slice. A short queue of keys without hits in that slice leaves credits, so
+  // that A waits inside the slice behind the lookups that fill its encoder.
+  function automatic bit slice_hit(input int key, input int slice);
+    logic [15:0] beat;
+    for (int i = 0; i < beat_count[0][key]; i++) begin
+      beat = expected_beat(0, key, i);
+      if (beat[12] && beat[10:9] == 2'(slice)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic reset_behind_stall(input int which, input bit reads, input bit short_queue);
+    int slice;
+    int queued;
+    int first;
+    int second;
+    logic [255:0] first_data;
+    logic [255:0] second_data;
+    logic [255:0] data;
+    logic [31:0] value;
+    apb_status_t status;
+
+    // Two bank scratch words, of one slice where the case has such a pair
+    first = -1;
+    second = -1;
+    for (int i = 0; i < scratch_used; i++) begin
+      for (int j = 0; j < scratch_used; j++) begin
+        if (i != j && scratch_target[i] >= TARGET_BANK && scratch_target[j] >= TARGET_BANK
+            && (first < 0 || (scratch_target[i] - TARGET_BANK) / 8 == (scratch_target[j] - TARGET_BANK) / 8)) begin
+          first = i;
+          second = j;
+        end
+      end
+    end
+    first_data = {192'h0, rand32(), rand32()};
+    second_data = {192'h0, rand32(), rand32()};
+    if (!reads) begin
+      stage(scratch_target[first], first_data);
+    end
+
+    // Lookups queue until the intake stops, or until the short queue is in, and A waits behind them
+    ready_mode = 4;
+    gap_mode = 0;
+    slice = (scratch_target[first] - TARGET_BANK) / 8;
+    if (short_queue) begin
+      queued = 0;
+      for (int k = 0; k < key_count && queued < 14; k++) begin
+        if (!slice_hit(k, slice)) begin
+          traffic_add(k, 1, 1);
+          queued++;
+        end
+      end
+      last_progress = cycle;
+      while (traffic_next < traffic_count || key_valid) begin
+        traffic_step();
+      end
+      core_cycles(100);
+    end else begin
+      traffic_add(0, key_count, 1);
+      wait_intake_stop(100);
+    end
+    command_start(scratch_target[first], scratch_addr[first], !reads, 1'b0, status);
+    core_cycles(40);
+    apb_read_expect(ADDR_STATUS, APB_OK, value);
+    if (status != APB_OK || !value[STATUS_BUSY]) begin
+      fail($sformatf("command A answered %s and STATUS reads %h, so nothing waited behind the stopped match stream",
+                     status.name(), value));
+    end
+    $display("%0.1f ns: %s %s to %0d/%0d cut behind %0d queued lookups, STATUS %h, then %0d/%0d", $realtime,
+             (which == 1) ? "APB reset" : "both resets", reads ? "read" : "write", scratch_target[first],
+             scratch_addr[first], ring_size(), value, scratch_target[second], scratch_addr[second]);
+    if (short_queue && ring_size() != queued) begin
+      fail($sformatf("%0d of the %0d keys of the short queue in flight", ring_size(), queued));
+    end
+    reset_pulse(which != 1, 1'b1);
+    command_pending = 1'b0;
+    first_access();
+    apb_check(ADDR_STATUS, 32'h3_0000, 32'h0);
+    if (which == 2) begin
+      ready_mode = 0;
+    end
+
+    // B, which waits for A's entry while the match stream stays stopped
+    if (!reads) begin
+      stage(scratch_target[second], second_data);
+    end
+    command_start(scratch_target[second], scratch_addr[second], !reads, 1'b0, status);
+    if (status != APB_OK) begin
+      fail($sformatf("command B after the reset answered %s", status.name()));
+    end
+    if (which == 1) begin
+      for (int i = 0; i < 3; i++) begin
+        core_cycles(80);
+        apb_read_expect(ADDR_STATUS, APB_OK, value);
+        if (!value[STATUS_BUSY]) begin
+          fail("tbl_busy of command B fell while command A still waited behind the stopped match stream");
+        end
+      end
+    end
+    ready_mode = 0;
+    wait_command(status);
+    if (status != APB_OK) begin
+      fail($sformatf("command B after the reset ended %s", status.name()));
+    end
+    if (reads) begin
+      for (int w = 0; w < 2; w++) begin
+        apb_read_expect(ADDR_TBL_DATA + 12'(4 * w), APB_OK, value);
+        data[32*w +: 32] = value;
+      end
+      if (data[63:0] !== scratch_value[second][63:0]) begin
+        fail($sformatf("read B returned %h, its word holds %h (word A holds %h)", data[63:0],
+                       scratch_value[second][63:0], scratch_value[first][63:0]));
+      end
+    end
+    drain();
+
+    // A's word has its old value or A's data, and B's word B's data
+    if (!reads) begin
+      table_read(scratch_target[first], scratch_addr[first], 1'b0, data, status);
+      data &= target_mask(scratch_target[first]);
+      if (status != APB_OK || data !== scratch_value[first] && data !== first_data) begin
+        fail($sformatf("word A cut by the reset reads %h (%s), expected %h or %h, B wrote %h", data, status.name(),
+                       scratch_value[first], first_data, second_data));
+      end
+      scratch_value[first] = data;
+      table_read(scratch_target[second], scratch_addr[second], 1'b0, data, status);
+      data &= target_mask(scratch_target[second]);
+      if (status != APB_OK || data !== second_data) begin
+        fail($sformatf("word B reads %h (%s), expected %h", data, status.name(), second_data));
+      end
+      scratch_value[second] = data;
+    end
   endtask
 
   // BIST runs once after each core reset, with a waiting key that must not be taken.
@@ -1968,7 +2462,6 @@ module pcl_tb;
     int unit_bit;
     int waited;
     bit expect_fail;
-    real fall_time;
     logic [31:0] root;
     apb_status_t status;
     if (!inject) begin
@@ -2003,7 +2496,6 @@ module pcl_tb;
       waited = 4;
       root = rand32();
       // A table command waits for mbist_en to fall
-      fall_time = 1.0e12;
       if (r == 0) begin
         op_start(OP_WRITE, TARGET_ROOT, 0, {224'h0, root}, 1'b0, 1'b0);
       end
@@ -2024,14 +2516,19 @@ module pcl_tb;
       if (mbist_fail !== expect_fail) begin
         fail($sformatf("mbist_fail %b with CTRL %h", mbist_fail, ctrl[r]));
       end
-      key_force = 1'b0;
-      core_cycles(4);
-      fall_time = $realtime;
-      mbist_en = 1'b0;
+
+      // The command was taken at once and waits with tbl_busy set
       if (r == 0) begin
         op_wait();
-        if (apb_answer_time < fall_time) begin
-          fail("table command completed while mbist_en was high");
+        apb_check(ADDR_STATUS, 32'h3_0000, 32'h1_0000);
+      end
+      key_force = 1'b0;
+      core_cycles(4);
+      mbist_en = 1'b0;
+      if (r == 0) begin
+        wait_command(status);
+        if (status != APB_OK) begin
+          fail($sformatf("table command after BIST answered %s", status.name()));
         end
       end
       repeat (4) @(posedge pclk);
@@ -2179,6 +2676,7 @@ module pcl_tb;
     measure = 1'b0;
     first_latency_max = 0;
     measured_lookups = 0;
+    last_key_cycle = 0;
     key_taken = 1'b0;
     key_force = 1'b0;
     key_forced = 1'b0;
