@@ -21,7 +21,7 @@ lint:
 # SIGN-OFF
 bench-signoff:
 	mkdir -p $(BUILD)
-	signoff run signoff/malinau_pcl.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench \
+	signoff run signoff/malinau_pcl.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
 	  > $(BUILD)/bench_signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/bench_signoff.log; exit $$status
 
 early: early-slice early-top

@@ -69,25 +69,25 @@ Findings R9 to R13 come from a second review of the plan, made in the same way. 
      - serious
      - No entry was lost, since a bank access already spent a credit of its slice ahead of any key. ``TBL_CMD`` is now posted. It completes at once and sets ``tbl_busy`` in ``STATUS``, which falls with the core's answer, and ``TBL_CMD`` and ``TBL_DATA`` are refused while it is set. A bank access waits behind the lookups ahead of it for as long as the stall lasts, in place of the plan's rule that a table access never waits on traffic (Malinau-PCL specification, section Table access).
      - ``backpressure`` run (a bank write and read with ``match_ready`` held low until the intake stops)
-     - open
+     - closed: ``backpressure`` passes, no lookup lost and ``TBL_CMD`` done in two access cycles with the slice stopped
    * - R10
      - A bank command waits behind a stalled slice and ``presetn`` is pulsed alone. Software stages new data and starts a second command. When the stall ends, the first entry could write the second command's data to its own address or take the second command's answer.
      - serious as reported
      - None needed, as built. The core keeps the command and data of an entry in its own registers until the acknowledge, completes a withdrawn entry without an answer, and takes the next command only after it. The posted command keeps this, and ``presetn`` clears ``tbl_busy``. A withdrawn write either reached its word or did not (Malinau-PCL interface, section Requests that meet).
      - ``apb_reset`` run (``presetn`` while a bank command waits behind a stalled slice)
-     - open
+     - closed: ``apb_reset`` and ``both_resets`` pass, with the cut command behind a full queue and behind a short one
    * - R11
      - Bank passes start without room reserved for their hits, so the hits of a multi-hit lookup are overwritten.
      - serious as reported
      - None needed, as built. The scheduler issues a pass only while one of the encoder's five pass slots is free, and the encoder frees the slot when the pass is fully encoded.
      - ``conflict`` run (five-hit lookups back to back in one slice)
-     - open
+     - closed: ``conflict`` passes on five-hit lookups followed by two keys, back to back and under random ``match_ready``
    * - R12
      - A core reset clears the root boundaries but keeps the tree and record words that depend on them.
      - serious as reported
      - None needed, as built. The root flops and the macros have no reset, and the tables keep their words through either reset.
      - ``core_reset`` run (lookups after ``rst_n`` without reloading, with non-zero roots)
-     - open
+     - closed: ``core_reset`` passes with roots at 1000, 2000 and 3000 before and after ``rst_n`` alone
    * - R13
      - ``LANES`` is chosen by cell count, which can select a design at half the required rate.
      - serious as reported
