@@ -1,8 +1,8 @@
 name,figure,value
 pcl_slice,bench_cycles_per_lookup,2
 pcl_slice,bench_first_match_cycles,21
-pcl_slice,bench_traffic_end_ns,48561.8
-pcl_slice,bench_traffic_start_ns,47545.5
+pcl_slice,bench_traffic_end_ns,45251.4
+pcl_slice,bench_traffic_start_ns,44235.1
 pcl_slice,cell_area_um2,3255.52
 pcl_slice,core_area_um2,16493.3
 pcl_slice,die_area_um2,17060.6
