@@ -169,3 +169,5 @@ $(SLICE_LAYOUT)/route/groute_clock_%.rpt: $(SLICE_LAYOUT)/route/groute.odb $(SLI
 $(SLICE_LAYOUT)/route/droute_clock_%.rpt: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_SDC) flow/stage_check.tcl \
   $(SLICE_CLOSURE)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),stage_check,check_droute_$*,CORNER=$* STAGE=route/droute)
+
+include flow/top_closure.mk

@@ -1,0 +1,45 @@
+# CLOCK TREE
+# LVT buffers, as in the slice, and the tree's wire estimated on M5.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
+set clock_max_slew 60                 ;# ps at SS, the clock pin limit at TT
+set macro_clock_pin clk
+
+# BANK CLOCKS
+# The tree and record macros are hung on the register tree as the slice's banks are.
+set bank_clock_lead 80                ;# ps at SS, taken up by the two bank buffers and their wire
+set bank_clock_buffer BUFx6f_ASAP7_75t_L
+set bank_tap_buffer BUFx12f_ASAP7_75t_L
+
+# SLICE CLOCKS
+# A slice's registers lie behind its clock pin by the insertion delay of its view, so the pin is
+# hung on a tree net that leads the top's register mean by that delay and the two buffers' share.
+set slice_clock_lead 60               ;# ps at SS, the two buffers and their wire
+set slice_clock_buffer BUFx12f_ASAP7_75t_L
+set slice_tap_buffer BUFx12f_ASAP7_75t_L
+
+# HOLD
+set hold_corner FF
+set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block
+
+# GLOBAL ROUTE
+# The spine carries the lookup from west to east on the horizontal layers M2, M4 and M6, and with
+# a quarter of every layer held back its southern rows overflowed by 1,519 gcell edges, 1,141 of
+# them on M6. The horizontal layers above M2 keep less in hand.
+set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+
+# ROUTE ECO
+set eco_hold_margin 2                 ;# ps at FF on extracted wires
+set eco_max_passes 1
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break the spacing to wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# FINAL VIEWS
+set spef_corners {SS TT FF}
+
+# GDS
+set slice_gds $::env(BUILD_ROOT)/pcl_slice/final/pcl_slice.gds

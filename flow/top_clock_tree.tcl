@@ -1,0 +1,187 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $flow_dir/$::env(LEVEL)_closure.tcl
+source $flow_dir/stage_report.tcl
+source $flow_dir/top_report.tcl
+
+read_db $build_dir/place/dplace.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would put the macros and the slices on a tree of their own and balance it
+# against the registers only coarsely. Their clock pins leave the clock net here and join the
+# register tree once it is built.
+set banks {}
+set slices {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  [$inst findITerm $macro_clock_pin] disconnect
+  if {[lsearch -exact $block_cells [$master getName]] >= 0} {
+    lappend slices $inst
+  } else {
+    lappend banks $inst
+  }
+}
+
+# CLOCK TREE
+set clock_tree_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)/clock_tree.tcl
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+
+# CLOCK PORT BUFFER
+# The clock port lies on the south edge, 110 um below the spine, and the channel between the
+# southern slices holds no rows. The port's driver alone gave that wire 240 ps of slew with the
+# root buffer and the slices' taps on it, so one strong buffer takes the wire where it reaches
+# the spine and drives them.
+set port_box [[$block findBTerm clk] getBBox]
+set spine_bottom 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMax] < [[$block getDieArea] yCenter]} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+set port_location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$spine_bottom / double($dbu) + 1.0}]]
+set root_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+set port_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads -location $port_location \
+  -buffer_name clock_port -net_name clock_port]
+set_dont_touch [get_cells [get_name $port_buffer]]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_latency [mean_clock_arrival clk]
+puts [format "register mean latency %.1f ps" $register_latency]
+
+# UNGATED TREE NETS
+# Each net of the clk tree ahead of the clock gates and leaf buffers, with the arrival at its
+# driver. A tap on a leaf net slowed the clock gates on it and the registers behind them by up to
+# 60 ps, so only nets that drive buffers alone take taps. The first is the port buffer's output,
+# since taps on the port's own wire slowed the whole tree by 40 ps.
+set root_net [[[$block findInst [get_name $port_buffer]] findITerm Y] getNet]
+set tree_nets [list $root_net [get_property [get_pins [get_name $port_buffer]/Y] arrival_max_rise]]
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend pending $output
+    set branch 1
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set branch 0
+        break
+      }
+    }
+    if {$branch} {
+      lappend tree_nets $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    }
+  }
+}
+
+# HANGING A MACRO ON THE TREE
+# The pin is hung on the nearest tree net whose driver leads the registers' mean by the lead, or
+# on the earliest net if none does. One buffer stands at the tap, so that the tree net carries no
+# long wire, and one at the macro's pin.
+proc hang_clock_pin {inst lead tap_cell pin_cell prefix} {
+  global tree_nets register_latency dbu macro_clock_pin
+  set pin [$inst findITerm $macro_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set earliest ""
+  foreach {net arrival} $tree_nets {
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+    if {$arrival > $register_latency - $lead} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+        set tap [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "clock lead short: %s needs %.1f ps ahead of the mean of %.1f ps, hung on %s at %.1f ps" \
+      [$inst getName] $lead $register_latency [$earliest getName] $earliest_arrival]
+    set best $earliest
+    set iterm [lindex [$best getITerms] 0]
+    lassign [$iterm getAvgXY] found load_x load_y
+    set nearest [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    set tap [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]]
+  }
+  $pin connect $best
+  set box [$inst getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set location [list [expr {($x + $side * 2 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+  set near [insert_buffer -buffer_cell $pin_cell -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+    -location $location -buffer_name ${prefix}_clock -net_name ${prefix}_clock]
+  set far [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins [get_name $near]/A] \
+    -location $tap -buffer_name ${prefix}_tap -net_name ${prefix}_tap]
+  set_dont_touch [get_cells [list [get_name $near] [get_name $far]]]
+  puts [format "%s clock: %s from %s, %.1f um away" $prefix [$inst getName] [$best getName] \
+    [expr {$nearest / double($dbu)}]]
+}
+
+# BANK CLOCKS
+foreach bank $banks {
+  hang_clock_pin $bank $bank_clock_lead $bank_tap_buffer $bank_clock_buffer bank
+}
+
+# SLICE CLOCKS
+# The lead holds the mean of the view's shortest and longest insertion.
+foreach slice $slices {
+  set cell [[$slice getMaster] getName]
+  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+  hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
+}
+detailed_placement
+
+estimate_parasitics -placement
+puts [format "register mean latency with the macros hung %.1f ps" [mean_clock_arrival clk]]
+
+# PORT BUDGETS AFTER THE TREE
+# The constraints are read again, so that the port delays count from the registers' mean arrival.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file mkdir $build_dir/cts
+report_stage_slack $build_dir/cts/tree_before_repair.rpt $corner
+
+# TIMING REPAIR
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_cts -out_file $build_dir/cts/tree_cts.rpt
+report_clock_structure $build_dir/cts/tree_clock.rpt $corner
+report_slice_clocks $build_dir/cts/tree_slices.rpt $corner
+report_stage_slack $build_dir/cts/tree_timing.rpt $corner
+report_buffer_counts $build_dir/cts/tree_buffers.rpt
+report_design_area
+puts [format "register mean latency after repair %.1f ps" [mean_clock_arrival clk]]
+write_db $build_dir/cts/tree.odb
+write_def $build_dir/cts/tree.def

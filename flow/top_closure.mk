@@ -1,0 +1,83 @@
+# CLOCK TREE AND ROUTING OF THE TOP
+# Settings of these stages stand in a file of their own, which the placement stages do not read.
+TOP_CLOSURE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/stage_report.tcl flow/top_report.tcl \
+  $(LAYOUT_COMMON)
+TOP_FINAL := $(TOP_LAYOUT)/final
+TOP_SLICE_GDS ?= $(SLICE_LAYOUT)/final/pcl_slice.gds
+GDS_MERGE ?= flow/gds_merge.py
+PYTHON_EXE ?= python3
+TOP_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/pcl_slice.lef \
+  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS) \
+  --abstract fakeram7_64x256 fakeram_256x128 fakeram_256x64
+
+.PHONY: cts-top groute-top droute-top eco-top final-top gds-top top-final signoff-top top-picture
+
+cts-top: $(TOP_LAYOUT)/cts/cts.odb $(TOP_LAYOUT)/cts/cts_check_SS.rpt
+groute-top: $(TOP_LAYOUT)/route/groute.odb $(TOP_LAYOUT)/route/groute_check_FF.rpt
+droute-top: $(TOP_LAYOUT)/route/droute.odb
+eco-top: $(TOP_LAYOUT)/route/eco.odb $(TOP_LAYOUT)/route/eco_check_SS.rpt $(TOP_LAYOUT)/route/eco_check_FF.rpt \
+  $(TOP_LAYOUT)/route/eco_check_TT.rpt
+final-top: $(TOP_FINAL)/malinau_pcl.def
+gds-top: $(TOP_FINAL)/malinau_pcl.gds
+top-final: eco-top final-top gds-top
+
+$(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/place/dplace.odb $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top_clock_tree.tcl \
+  $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_tree,tree)
+
+# Hold is repaired in a session of the fast corner alone.
+$(TOP_LAYOUT)/cts/cts.odb: $(TOP_LAYOUT)/cts/tree.odb $(TOP_SDC) flow/hold_repair.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),hold_repair,hold,CORNER=FF)
+
+$(TOP_LAYOUT)/route/groute.odb: $(TOP_LAYOUT)/cts/cts.odb $(TOP_SDC) flow/top_global_route.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_global_route,groute)
+
+$(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/groute.odb $(TOP_SDC) flow/detail_route.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute)
+
+# ROUTE ECO
+# Hold is repaired on extracted wires in a session of the fast corner, and what setup then lacks
+# in one of the slow corner.
+$(TOP_LAYOUT)/route/eco_hold.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_hold,CORNER=FF STAGE_IN=route/droute \
+	  STAGE_OUT=route/eco_hold)
+
+$(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_hold.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/eco_hold \
+	  STAGE_OUT=route/eco)
+
+# FINAL DATABASE AND VIEWS
+$(TOP_FINAL)/malinau_pcl.def: $(TOP_LAYOUT)/route/eco.odb $(TOP_SDC) flow/top_final.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_final,final)
+
+$(TOP_FINAL)/malinau_pcl.odb $(TOP_FINAL)/malinau_pcl.v $(TOP_FINAL)/power_sources.toml: $(TOP_FINAL)/malinau_pcl.def
+
+# The slice's GDS comes from its own final stage, and the merge script is the slice's too.
+$(TOP_FINAL)/malinau_pcl.gds: $(TOP_FINAL)/malinau_pcl.def $(TOP_SLICE_GDS) $(SLICE_VIEWS)/pcl_slice.lef $(GDS_MERGE) \
+  $(RUN_STAGE)
+	$(RUN_STAGE) $(TOP_FINAL)/.gds.stamp $@ $^ -- sh -c '$(PYTHON_EXE) $(GDS_MERGE) --def $< --top malinau_pcl \
+	  $(TOP_GDS_SOURCES) --out $@ > $(TOP_FINAL)/gds.log 2>&1'
+
+# Timing and clock reports of a stage at each corner, one corner a session.
+define top_check
+$(TOP_LAYOUT)/$(1)_check_%.rpt: $(TOP_LAYOUT)/$(1).odb $(TOP_SDC) flow/top_stage_check.tcl $(TOP_CLOSURE)
+	$$(call layout_stage,malinau_pcl,$(TOP_SDC),top_stage_check,$(notdir $(1))_check_$$*,CORNER=$$* STAGE=$(1))
+endef
+$(foreach stage,cts/cts route/groute route/droute route/eco,$(eval $(call top_check,$(stage))))
+
+# PICTURE
+top-picture: runs/malinau_pcl_routed.png
+
+runs/malinau_pcl_routed.png: $(TOP_FINAL)/malinau_pcl.def flow/picture.tcl flow/malinau_pcl.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=malinau_pcl BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF=$< PICTURE=$(TOP_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+	convert $(TOP_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+
+# SIGN-OFF
+signoff-top: top-final
+	signoff run signoff/malinau_pcl.toml --out $(BUILD)/signoff/top_full > $(BUILD)/signoff_top.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff_top.log; exit $$status
