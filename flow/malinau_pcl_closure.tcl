@@ -32,11 +32,14 @@ set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
 set eco_hold_margin 2                 ;# ps at FF on extracted wires
-set eco_max_passes 1
 
 # FILL
-# Plain fillers only, since decap cells placed after routing can break the spacing to wires.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, since decap cells placed after routing can break the spacing to wires. Each
+# threshold flavour has its own, because a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # FINAL VIEWS
 set spef_corners {SS TT FF}

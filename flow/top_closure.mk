@@ -6,10 +6,12 @@ TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_SLICE_GDS ?= $(SLICE_LAYOUT)/final/pcl_slice.gds
 GDS_MERGE ?= flow/gds_merge.py
 PYTHON_EXE ?= python3
+# The reader takes a relative LEF path from the DEF's folder, and made the slice an empty cell with
+# only a warning, so the slice's LEF is named by its full path.
 TOP_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_VIEWS)/pcl_slice.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(SLICE_VIEWS)/pcl_slice.lef) \
   --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS) \
   --abstract fakeram7_64x256 fakeram_256x128 fakeram_256x64
 

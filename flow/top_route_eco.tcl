@@ -24,13 +24,15 @@ set_propagated_clock [all_clocks]
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
 # WHAT IS LEFT
-# The session of the fast corner repairs hold, and that of the slow corner setup.
+# The session of the fast corner repairs hold, and that of the slow corner setup and then the few
+# hold misses that only the slow corner has, at the record macros' outputs.
+set hold_left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$corner eq $hold_corner} {
-  set repair [list repair_timing -hold -hold_margin $eco_hold_margin]
-  set left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
+  set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
+  set left $hold_left
 } else {
-  set repair [list repair_timing -setup -skip_last_gasp]
-  set left [expr {[sta::worst_slack_cmd max] < 0}]
+  set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
+  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0}]
 }
 
 if {$left} {
@@ -47,7 +49,9 @@ if {$left} {
     }
   }
   global_route -start_incremental
-  {*}$repair
+  foreach repair $repairs {
+    {*}$repair
+  }
   detailed_placement
   foreach inst $placed_cells {
     $inst setPlacementStatus PLACED
