@@ -4,7 +4,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
-set clock_max_slew 60                 ;# ps at SS, the clock pin limit at TT
+# The slew aim is below the clock pin limit of 60 ps at TT, because the routed leaves came out 26 ps
+# slower at SS than the tree's estimate and missed the limit at TT by 11 ps.
+set clock_max_slew 45                 ;# ps at SS
 set macro_clock_pin clk
 
 # BANK CLOCKS
@@ -19,6 +21,7 @@ set bank_tap_buffer BUFx12f_ASAP7_75t_L
 set slice_clock_lead 60               ;# ps at SS, the two buffers and their wire
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set slice_tap_buffer BUFx12f_ASAP7_75t_L
+set slice_pin_slew 10                 ;# ps at the slice's clock pin, behind its own buffer
 
 # HOLD
 set hold_corner FF

@@ -12,6 +12,17 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TEST ENABLE NETS
+# The functional constraints hold the test inputs by case analysis, and repair leaves the nets of
+# such ports with all their loads: the clock gates' test enables saw 470 ps of slew at SS against
+# a limit of 320 ps. These nets are repaired with the case analysis lifted.
+set test_ports [get_ports {test_mode scan_en mbist_en}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+read_sdc $::env(SDC_FILE)
+
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the macros and the slices on a tree of their own and balance it
 # against the registers only coarsely. Their clock pins leave the clock net here and join the
@@ -38,12 +49,11 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
-# CLOCK PORT BUFFER
-# The clock port lies on the south edge, 110 um below the spine, and the channel between the
+# CLOCK PORT BUFFERS
+# The clock ports lie on the south edge, 110 um below the spine, and the channel between the
 # southern slices holds no rows. The port's driver alone gave that wire 240 ps of slew with the
-# root buffer and the slices' taps on it, so one strong buffer takes the wire where it reaches
-# the spine and drives them.
-set port_box [[$block findBTerm clk] getBBox]
+# root buffer and the slices' taps on it, so one strong buffer takes each clock's wire where it
+# reaches the spine and drives them.
 set spine_bottom 0
 foreach slice $slices {
   set box [$slice getBBox]
@@ -51,11 +61,14 @@ foreach slice $slices {
     set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
   }
 }
-set port_location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$spine_bottom / double($dbu) + 1.0}]]
-set root_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
-set port_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads -location $port_location \
-  -buffer_name clock_port -net_name clock_port]
-set_dont_touch [get_cells [get_name $port_buffer]]
+foreach clock_port {pclk clk} {
+  set port_box [[$block findBTerm $clock_port] getBBox]
+  set port_location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$spine_bottom / double($dbu) + 1.0}]]
+  set root_loads [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"]
+  set port_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads -location $port_location \
+    -buffer_name ${clock_port}_port -net_name ${clock_port}_port]
+  set_dont_touch [get_cells [get_name $port_buffer]]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

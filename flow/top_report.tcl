@@ -1,8 +1,8 @@
 # Insertion delay behind a block's clock pin from its view at a corner, in ps, for a clock slew
-# at the pin of clock_max_slew: the rise value of the view's max_clock_tree_path, or of its
+# at the pin of slice_pin_slew: the rise value of the view's max_clock_tree_path, or of its
 # min_clock_tree_path with side min.
 proc view_insertion {cell corner {side max}} {
-  global block_libs macro_clock_pin clock_max_slew
+  global block_libs macro_clock_pin slice_pin_slew
   set channel [open [dict get [dict get $block_libs $cell] $corner]]
   set text [read $channel]
   close $channel
@@ -24,12 +24,12 @@ proc view_insertion {cell corner {side max}} {
   set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
   regexp $pattern $text -> index
   set index [split $index ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $clock_max_slew} {incr i} {}
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slice_pin_slew} {incr i} {}
   set x0 [lindex $index [expr {$i - 1}]]
   set x1 [lindex $index $i]
   set y0 [lindex $values [expr {$i - 1}]]
   set y1 [lindex $values $i]
-  return [expr {$y0 + ($y1 - $y0) * ($clock_max_slew - $x0) / double($x1 - $x0)}]
+  return [expr {$y0 + ($y1 - $y0) * ($slice_pin_slew - $x0) / double($x1 - $x0)}]
 }
 
 # Clock arrival at the top's registers and, through the views' insertion delays, at the slices'

@@ -47,6 +47,12 @@ output_pct = [0.0, 20.0]
 name = "mbist_*"
 output_pct = [0.0, 45.0]        # BIST status on the south edge
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into nine chains after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv", "sim/pcl_fakeram_model.sv"]
