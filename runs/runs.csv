@@ -25,3 +25,14 @@ place-3,pcl_slice,3,global placement,0.0212,0.000,,,,8768,18230,placement_after_
 place-3,pcl_slice,3,detailed placement,0.0262,0.000,,,,8768,18230,placement_after_fixes.rst
 place-3,malinau_pcl,3,global placement,-0.0257,-0.253,,,,85249,24234,placement_after_fixes.rst
 place-3,malinau_pcl,3,detailed placement,-0.0115,-0.180,,,,85249,24234,placement_after_fixes.rst
+top-1,malinau_pcl,3,clock tree,0.0392,0.000,-0.0412,,,85152,23078,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,hold repair,0.0300,0.000,0.0040,,,85210,23842,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,global route,-0.0255,-0.046,-0.0229,107,,85707,28199,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,detailed route,0.0237,0.000,,,0,85707,28199,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,route eco,0.0121,0.000,0.0100,,0,85806,29497,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,signoff,0.0172,0.000,0.0091,,0,,29497,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,clock tree,0.0438,0.000,-0.0509,,,85167,22968,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,hold repair,,,0.0015,,,85235,23867,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,global route,0.0407,0.000,,88,,85327,23959,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,detailed route,0.0569,0.000,,,0,85327,23959,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,route eco,0.0568,0.000,0.0110,,0,85403,24985,top_clock_tree_and_routing.rst
