@@ -136,9 +136,10 @@ The failing checks, each with its cause::
 
 - The configuration had no ``[[inserted]]`` entry for the scan chains, which are stitched in the
   layout. It has one now, holding ``scan_en`` at 0.
-- The clock gates' test enables come from ``test_mode``, which the functional constraints hold by
-  case analysis, and repair had left that net unbuffered. The clock tree stage now repairs the
-  nets of the test inputs with their case analysis lifted.
+- The clock gates' test enables come from ``scan_en``, which every mode holds by case analysis.
+  24 of them hang on one BUFx5 of the placement's buffer tree, spread over the die. The clock tree
+  stage now repairs the nets of the test inputs with their case analysis lifted, which did not
+  cure it (top-2 below).
 - One register clock pin is 9.6 ps over the limit at TT. The tree now aims at 45 ps at SS.
 - The slice's GDS was judged by its own sign-off in its own build, and the levels check looks
   for that run in this one.
@@ -149,8 +150,10 @@ Second run
 
 Run top-2 took the same placement through the stages again after three changes: the tree aims
 at 45 ps of slew, the test inputs' nets are repaired in the tree stage with their case analysis
-lifted (143 buffers on 72 nets), and pclk gets a buffer at the spine. A slice's insertion delay is
+lifted, and pclk gets a buffer at the spine. A slice's insertion delay is
 now read at the 10 ps of slew at its own pin buffer, which moved the slices 7 ps earlier.
+That repair added 143 buffers on 72 nets but left the 24 clock gate enables on their one buffer,
+whose routed net reaches 0.50 ns of slew at SS. Its slew on placement wires was not looked at.
 
 ========================================= ============ ============
 Figure                                    top-1        top-2
