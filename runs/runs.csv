@@ -36,3 +36,4 @@ top-2,malinau_pcl,3,hold repair,,,0.0015,,,85235,23867,top_clock_tree_and_routin
 top-2,malinau_pcl,3,global route,0.0407,0.000,,88,,85327,23959,top_clock_tree_and_routing.rst
 top-2,malinau_pcl,3,detailed route,0.0569,0.000,,,0,85327,23959,top_clock_tree_and_routing.rst
 top-2,malinau_pcl,3,route eco,0.0568,0.000,0.0110,,0,85403,24985,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,signoff,0.0691,0.000,0.0098,,0,,24985,top_clock_tree_and_routing.rst

@@ -177,6 +177,35 @@ Placed cells, taps and fillers aside      29,497       24,985
 The setup repair on global routes added about 4,300 buffers in top-1 and few in top-2, from
 -235 and -389 ps before it. Which of the three changes made that difference was not traced.
 
+The whole sign-off of top-2, run with ``--record``, ends ``SIGNOFF FAIL`` on the items that
+``signoff/pending`` now lists. Setup, hold, clocks, routing, DRC, LVS, IR drop and the bench pass:
+
+=============================== ================ ================
+Figure                          top-1            top-2
+=============================== ================ ================
+Setup, worst                    +17.2 ps         +69.1 ps
+Hold, worst                     +9.1 ps          +9.8 ps
+Clock latency, skew             365, 42.0 ps     347, 38.0 ps
+Port skew                       12.2 ps          22.1 ps
+Clock pin slew at TT            69.6 ps          43.2 ps
+IR drop                         1.64%            1.64%
+Power                           80.8 mW          80.6 mW
+Wire length                     577,144 um       563,323 um
+Failing checks                  8                6
+=============================== ================ ================
+
+What still fails::
+
+    FAIL  equiv, rtl   fail macros: 8 of 2543 macro inputs differ ...: u_slice3/scan_in[0], ...
+    FAIL  structure    2 unread inputs not listed under [[allow]]: apb_addr[0], apb_addr[1]
+    FAIL  crossings    753 crossings with no [[crossing]] entry (func and bist)
+    FAIL  electrical   slew/func/SS: 33 pins over; worst u_control.u_apb/g_stage[4].u_gate.u_icg/SE
+                       0.5035 ns (at most 0.32)
+    FAIL  levels       pcl_slice: no run of its own has judged this GDS
+
+The next step for the electrical item is a repair of the scan_en tree on routed wires in the
+route ECO, with its case analysis lifted there too.
+
 Open
 ----
 
