@@ -6,7 +6,8 @@ PICTURE_WIDTH ?= 800
 LAYOUT_COMMON := flow/platform.tcl $(RUN_STAGE)
 SLICE_LAYOUT := build/pcl_slice
 TOP_LAYOUT := build/malinau_pcl
-SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
+# The top reads the slice's views of its final, routed database.
+SLICE_VIEWS := $(SLICE_LAYOUT)/final/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pcl_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/pcl_slice_$(corner).lib)
 
 # Environment of a stage: $(1) level, $(2) constraints of the level
@@ -59,16 +60,6 @@ $(SLICE_LAYOUT)/place/dplace.odb: $(SLICE_LAYOUT)/place/stitch.odb $(SLICE_SDC) 
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),detail_place,dplace)
 
 $(SLICE_LAYOUT)/place/dplace.def: $(SLICE_LAYOUT)/place/dplace.odb
-
-$(SLICE_VIEWS)/pcl_slice.lef: $(SLICE_LAYOUT)/place/dplace.odb flow/pcl_slice.tcl flow/abstract_lef.tcl \
-  $(LAYOUT_COMMON)
-	$(call layout_stage,pcl_slice,$(SLICE_SDC),abstract_lef,abstract)
-
-# Each corner's view is written in a session of its own, so that no view takes another corner's
-# delays.
-$(SLICE_VIEWS)/pcl_slice_%.lib: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
-  flow/timing_view.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,pcl_slice,$(SLICE_SDC),timing_view,view_$*,CORNER=$*)
 
 $(SLICE_LAYOUT)/place/ir.rpt: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
   flow/ir_report.tcl $(LAYOUT_COMMON)
@@ -177,7 +168,7 @@ $(SLICE_LAYOUT)/route/droute_clock_%.rpt: $(SLICE_LAYOUT)/route/droute.odb $(SLI
 # script.
 PYTHON_EXE ?= python3
 SLICE_FINAL := $(SLICE_LAYOUT)/final
-SLICE_FINAL_VIEWS := $(SLICE_FINAL)/views
+SLICE_FINAL_VIEWS := $(SLICE_VIEWS)
 SLICE_CORNERS := SS TT FF
 SLICE_FINAL_VIEW_FILES := $(SLICE_FINAL_VIEWS)/pcl_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL_VIEWS)/pcl_slice_$(corner).lib)
@@ -232,3 +223,4 @@ signoff-slice: slice-final
 	mkdir -p build/signoff
 	signoff run signoff/pcl_slice.toml --out build/signoff/slice_full > build/signoff/slice_full.log 2>&1; \
 	  status=$$?; tail -60 build/signoff/slice_full.log; exit $$status
+include flow/top_closure.mk

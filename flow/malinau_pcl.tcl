@@ -2,7 +2,7 @@
 set design malinau_pcl
 set sram_cells {fakeram7_64x256 fakeram_256x128}
 set block_cells {pcl_slice}
-set slice_views $::env(BUILD_ROOT)/pcl_slice/abstract
+set slice_views $::env(BUILD_ROOT)/pcl_slice/final/views
 set block_lefs [list $slice_views/pcl_slice.lef]
 set block_libs [list pcl_slice [dict create SS $slice_views/pcl_slice_SS.lib \
   TT $slice_views/pcl_slice_TT.lib FF $slice_views/pcl_slice_FF.lib]]
@@ -30,7 +30,7 @@ set key_ports {key_*}
 set match_ports {match_*}
 set south_ports {clk rst_n pclk presetn apb_* test_mode scan_en scan_in* scan_out* mbist_*}
 set side_pin_layers {M4 M6}
-set south_pin_layers {M5 M7}
+set south_pin_layers {M3 M5}          ;# the M7 straps reach the die edge and shorted pins there
 set channel_pin_margin 0.5
 
 # POWER GRID

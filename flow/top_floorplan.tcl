@@ -93,7 +93,12 @@ set trees [instances_of fakeram7_64x256 4]
 lassign [master_size fakeram7_64x256] tree_width tree_height
 set tree_gap [expr {($spine_height - 2 * $tree_height) / 2.0}]
 set upper_y [on_pin_track [expr {$spine_top - $tree_gap - $tree_height}]]
-set lower_y [expr {$upper_y - $tree_height}]
+# The stacked trees stand apart by the M4 wide-metal spacing, on the pin pitch, as the slice's
+# banks do. Abutting, they left M4 markers at their common edge.
+set m4 [[$block getTech] findLayer M4]
+set wide_spacing [expr {[$m4 getSpacing [[$db findMaster fakeram7_64x256] getWidth]] / double($dbu)}]
+set stack_gap [expr {ceil($wide_spacing / $pin_pitch - 1e-6) * $pin_pitch}]
+set lower_y [expr {$upper_y - $tree_height - $stack_gap}]
 set west_column [expr {$core_left + $key_space}]
 set east_column [expr {$west_column + $tree_width + $tree_channel}]
 set tree_places [list \

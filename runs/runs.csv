@@ -29,3 +29,15 @@ route-signoff-1,pcl_slice,3,sign-off of the routed database,0.0270,0.000,-0.0029
 eco-1,pcl_slice,3,routed ECO at FF alone,-0.0080,-0.051,0.0121,,0,8931,,slice_signoff.rst
 eco-2,pcl_slice,3,routed ECO at SS and FF,0.0093,0.000,0.0121,,0,8932,19994,slice_signoff.rst
 signoff-1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,slice_signoff.rst
+top-1,malinau_pcl,3,clock tree,0.0392,0.000,-0.0412,,,85152,23078,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,hold repair,0.0300,0.000,0.0040,,,85210,23842,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,global route,-0.0255,-0.046,-0.0229,107,,85707,28199,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,detailed route,0.0237,0.000,,,0,85707,28199,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,route eco,0.0121,0.000,0.0100,,0,85806,29497,top_clock_tree_and_routing.rst
+top-1,malinau_pcl,3,signoff,0.0172,0.000,0.0091,,0,,29497,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,clock tree,0.0438,0.000,-0.0509,,,85167,22968,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,hold repair,,,0.0015,,,85235,23867,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,global route,0.0407,0.000,,88,,85327,23959,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,detailed route,0.0569,0.000,,,0,85327,23959,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,route eco,0.0568,0.000,0.0110,,0,85403,24985,top_clock_tree_and_routing.rst
+top-2,malinau_pcl,3,signoff,0.0691,0.000,0.0098,,0,,24985,top_clock_tree_and_routing.rst

@@ -309,7 +309,7 @@ if {$level eq "pcl_slice"} {
     ([llength $band_wires] nets: [lrange $band_wires 0 4])"
 
   # The abstract keeps the bands open: no M6 obstruction of it may cover a band.
-  set abstract [expr {[info exists ::env(ABSTRACT)] ? $::env(ABSTRACT) : "$build_dir/abstract/pcl_slice.lef"}]
+  set abstract [expr {[info exists ::env(ABSTRACT)] ? $::env(ABSTRACT) : "$build_dir/final/views/pcl_slice.lef"}]
   set channel [open $abstract]
   set text [read $channel]
   close $channel

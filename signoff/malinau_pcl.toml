@@ -1,10 +1,11 @@
-include = "signoff/malinau_pcl.limits.toml"
+include = ["signoff/malinau_pcl.limits.toml", "signoff/malinau_pcl_sources.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/malinau_pcl/synth/synth.v"
-def = "build/malinau_pcl/place/dplace.def"
+def = "build/malinau_pcl/final/malinau_pcl.def"
+gds = "build/malinau_pcl/final/malinau_pcl.gds"
 
 [[mode]]
 name = "func"
@@ -46,6 +47,17 @@ output_pct = [0.0, 20.0]
 name = "mbist_*"
 output_pct = [0.0, 45.0]        # BIST status on the south edge
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into nine chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every access is 32 bits wide, so the slave ignores the byte address bits"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv", "sim/pcl_fakeram_model.sv"]
@@ -60,8 +72,9 @@ model = ["sim/fakeram_256x64.sv", "sim/pcl_fakeram_model.sv"]
 
 [[macro]]
 name = "pcl_slice"
-lef = "build/pcl_slice/abstract/pcl_slice.lef"
-lib = { slow = "build/pcl_slice/abstract/pcl_slice_SS.lib", typical = "build/pcl_slice/abstract/pcl_slice_TT.lib", fast = "build/pcl_slice/abstract/pcl_slice_FF.lib" }
+lef = "build/pcl_slice/final/views/pcl_slice.lef"
+gds = "build/pcl_slice/final/pcl_slice.gds"
+lib = { slow = "build/pcl_slice/final/views/pcl_slice_SS.lib", typical = "build/pcl_slice/final/views/pcl_slice_TT.lib", fast = "build/pcl_slice/final/views/pcl_slice_FF.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
