@@ -48,7 +48,8 @@ proc distance {box x y} {
 }
 
 # BLOCK CHAINS
-# A hardened block's own chains join the top's core chains, one each, at the chain's end.
+# A hardened block's own chains begin the top's core chains, one each, so that the block's scan
+# inputs take the top's scan input ports as the RTL connects them.
 set hardened {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $block_cells [[$inst getMaster] getName]] >= 0} {
@@ -128,17 +129,17 @@ foreach {domain count} $scan_domains {
       error "chain $chain has no scan_in\[$chain\] or scan_out\[$chain\] port"
     }
 
-    # The stretch runs in the direction that puts its ends nearer the scan input and whatever
-    # follows it, a block's chain or the scan output.
+    # The stretch runs in the direction that puts its ends nearer whatever leads into it, the scan
+    # input or a block's chain, and the scan output.
     set segment [lrange $flops $first $last]
     set exit_box [$scan_out getBBox]
-    set follower {}
+    set entry_box [$scan_in getBBox]
+    set leader {}
     if {$domain eq $block_scan_domain && $block_index < [llength $block_chains]} {
-      set follower [lindex $block_chains $block_index]
-      set exit_box [[[lindex $follower 0] findITerm "scan_in\[[lindex $follower 1]\]"] getBBox]
+      set leader [lindex $block_chains $block_index]
+      set entry_box [[[lindex $leader 0] findITerm "scan_out\[[lindex $leader 1]\]"] getBBox]
       incr block_index
     }
-    set entry_box [$scan_in getBBox]
     lassign [lindex $segment 0] head head_x head_y
     lassign [lindex $segment end] tail tail_x tail_y
     set forward [expr {[distance $entry_box $head_x $head_y] + [distance $exit_box $tail_x $tail_y]}]
@@ -147,11 +148,11 @@ foreach {domain count} $scan_domains {
       set segment [lreverse $segment]
     }
     set elements {}
+    if {$leader ne ""} {
+      lappend elements $leader
+    }
     foreach flop $segment {
       lappend elements [list [lindex $flop 0] ""]
-    }
-    if {$follower ne ""} {
-      lappend elements $follower
     }
     set net [$scan_in getNet]
     if {$net eq "NULL"} {

@@ -34,7 +34,7 @@ module malinau_pcl
   // TEST
   input  logic                    test_mode,
   input  logic                    scan_en,
-  // Scan chains are stitched after placement, so the RTL leaves scan_in unread.
+  // Chains 0 to 7 begin with a slice's own chain, and the rest is stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -406,7 +406,7 @@ module malinau_pcl
     .mbist_fail(slice_bist_fail[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[1:0]),
     .scan_out(slice_scan_out[0])
   );
 
@@ -437,7 +437,7 @@ module malinau_pcl
     .mbist_fail(slice_bist_fail[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[3:2]),
     .scan_out(slice_scan_out[1])
   );
 
@@ -468,7 +468,7 @@ module malinau_pcl
     .mbist_fail(slice_bist_fail[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[5:4]),
     .scan_out(slice_scan_out[2])
   );
 
@@ -499,7 +499,7 @@ module malinau_pcl
     .mbist_fail(slice_bist_fail[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[7:6]),
     .scan_out(slice_scan_out[3])
   );
 
