@@ -9,6 +9,9 @@ set clock_max_skew 40                 ;# ps, the port registers' window of 5% of
 set clock_max_slew 45                 ;# ps at SS
 set macro_clock_pin clk
 
+# TEST ENABLES
+set test_enable_slew_margin 40        ;# percent of each slew limit kept in the test input repair
+
 # BANK CLOCKS
 # The tree and record macros are hung on the register tree as the slice's banks are.
 set bank_clock_lead 80                ;# ps at SS, taken up by the two bank buffers and their wire

@@ -15,11 +15,15 @@ set dbu [$block getDbUnitsPerMicron]
 # TEST ENABLE NETS
 # The functional constraints hold the test inputs by case analysis, and repair leaves the nets of
 # such ports with all their loads: the clock gates' test enables saw 470 ps of slew at SS against
-# a limit of 320 ps. These nets are repaired with the case analysis lifted.
+# a limit of 320 ps. These nets are repaired with the case analysis lifted. Their routed wires
+# came out far slower than the placement's estimate (500 ps at SS on one net that the estimate
+# passed), so the repair keeps 40% of each slew limit in hand. A repair after routing buffered
+# 2,400 other nets against their neighbours' switching as well and left the router 18,000
+# violations, so it is done here.
 set test_ports [get_ports {test_mode scan_en mbist_en}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $test_enable_slew_margin
 detailed_placement
 read_sdc $::env(SDC_FILE)
 

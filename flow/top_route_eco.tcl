@@ -23,17 +23,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
-# TEST ENABLE NETS
-# The functional constraints hold the test inputs by case analysis, so setup repair took the clock
-# gates' test enables onto one rebuffer across the die (0.50 ns of slew at SS against 0.32 ns).
-# The slow corner's session repairs their slew last, with the case analysis lifted.
-proc repair_test_enables {} {
-  unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
-  repair_design
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
-
 # WHAT IS LEFT
 # The session of the fast corner repairs hold, and that of the slow corner setup and then the few
 # hold misses that only the slow corner has, at the record macros' outputs.
@@ -42,9 +31,8 @@ if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
   set left $hold_left
 } else {
-  set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0] \
-    [list repair_test_enables]]
-  set left 1
+  set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
+  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0}]
 }
 
 if {$left} {
