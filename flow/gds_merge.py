@@ -35,8 +35,9 @@ def def_figures(path):
             elif section == "COMPONENTS" and words[0] == "-":
                 masters[words[2]] += 1
             elif section == "NETS":
-                # A via follows the point at which it stands: ( x y ) NAME, or ( x y ext ) NAME.
-                vias += len(re.findall(r"\)\s+(?!\()([A-Za-z_]\S*)", line))
+                # A via follows the point at which it stands: ( x y ) NAME, or ( x y ext ) NAME. A
+                # patch of metal (RECT) and a mask number stand there too and are no vias.
+                vias += len(re.findall(r"\)\s+(?!\()(?!(?:RECT|MASK|VIRTUAL)\b)([A-Za-z_]\S*)", line))
     return masters, vias
 
 
