@@ -6,8 +6,8 @@ CHECK_LEVELS := pcl_slice malinau_pcl
 CHECK_MODES := func shift bist
 CHECK_CORNERS := SS TT FF
 FLAT_CORNERS := SS FF
-SIGNOFF_SLICE ?= build/signoff/pcl_slice
-SIGNOFF_TOP ?= build/signoff/malinau_pcl
+SIGNOFF_SLICE ?= build/signoff/slice_full
+SIGNOFF_TOP ?= build/signoff/top_full
 signoff_out = $(if $(filter pcl_slice,$(1)),$(SIGNOFF_SLICE),$(SIGNOFF_TOP))
 
 SLICE_FINAL_DEF ?= $(SIGNOFF_SLICE)/layout/final.def
@@ -22,8 +22,8 @@ SLICE_ABSTRACT ?= $(SLICE_VIEWS)/pcl_slice.lef
 final_def = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL_DEF),$(TOP_FINAL_DEF))
 level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(TOP_SPEF)))
 
-# IR maps: the drop analysis's voltages at its own power, scaled to 1.25 times the peak.
-IR_VOLTAGES ?= build/LEVEL/place/ir_NET.csv
+# IR maps: the sign-off drop analysis's voltages at the peak workload's power, scaled to 1.25 times it.
+IR_VOLTAGES ?= build/signoff/RUN/ir/NET.voltage.csv
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
 
@@ -103,7 +103,7 @@ ir-maps:
 	mkdir -p $(CHECKS_OUT)/ir
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach net,VDD VSS, \
-	tclsh scripts/ir_map.tcl $(subst NET,$(net),$(subst LEVEL,$(level),$(IR_VOLTAGES))) $(net) $(IR_SUPPLY) $(IR_SCALE) \
+	tclsh scripts/ir_map.tcl $(subst NET,$(net),$(subst RUN,$(notdir $(call signoff_out,$(level))),$(IR_VOLTAGES))) $(net) $(IR_SUPPLY) $(IR_SCALE) \
 	  $(CHECKS_OUT)/ir/$(level)_$(net).ppm \
 	  && convert $(CHECKS_OUT)/ir/$(level)_$(net).ppm -scale 800x -strip $(CHECKS_OUT)/ir/$(level)_$(net).png \
 	  || status=1; \
