@@ -41,3 +41,8 @@ top-2,malinau_pcl,3,global route,0.0407,0.000,,88,,85327,23959,top_clock_tree_an
 top-2,malinau_pcl,3,detailed route,0.0569,0.000,,,0,85327,23959,top_clock_tree_and_routing.rst
 top-2,malinau_pcl,3,route eco,0.0568,0.000,0.0110,,0,85403,24985,top_clock_tree_and_routing.rst
 top-2,malinau_pcl,3,signoff,0.0691,0.000,0.0098,,0,,24985,top_clock_tree_and_routing.rst
+top-3,malinau_pcl,3,global route,-0.0474,-0.207,-0.0076,326,,,,release_signoff.rst
+top-3,malinau_pcl,3,detailed route,0.0049,0.000,0.0111,,0,,,release_signoff.rst
+top-3,malinau_pcl,3,route eco,0.0032,0.000,0.0107,,0,85738,,release_signoff.rst
+release-1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_signoff.rst
+release-1,malinau_pcl,3,sign-off of the final database,0.0134,0.000,0.0104,,0,85738,28767,release_signoff.rst
