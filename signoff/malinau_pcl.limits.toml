@@ -73,3 +73,7 @@ max = 2.0                       # one lookup every two cycles at peak traffic
 [[goal]]
 figure = "bench_first_match_cycles"
 max = 22                        # key to first match without conflicts
+
+[[goal]]
+figure = "die_area_um2"
+max = 106000                    # four slices, 12 um channels and the spine, 324.6 x 325.9 um of die

@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }   # each bank at peak rate
+
+[[goal]]
+figure = "die_area_um2"
+max = 17100                     # outline at 52% starting utilization and 1.4:1, 154.1 x 110.7 um of die
