@@ -6,6 +6,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
