@@ -19,24 +19,24 @@ Levels and sizing
      - Module
      - Instances
      - Macros
-     - Cell estimate
+     - Planned cells, placed
      - Cell ceiling
    * - top
      - ``malinau_pcl``
      - 1
      - 4 tree, 5 record
-     - 16,000
+     - 28,800
      - 32,000
    * - slice
      - ``pcl_slice``
      - ``u_slice0`` to ``u_slice3``
      - 8 banks
-     - 25,000
+     - 20,000
      - 50,000
 
-The slice is hardened once and placed four times. The top instantiates its RTL with no parameter override. Placed cells total about 116,000, of which 41,000 are unique. The ceiling in each level's limits is twice the estimate, because synthesis settings alone move the count by half. The estimates stay the planned size, and we track the synthesised and placed counts against them.
+The slice is hardened once and placed four times. The top instantiates its RTL with no parameter override. The design places about 108,800 cells, of which 48,800 are unique. Cell counts here leave out taps, fillers and macros, and the top's count leaves out its slices.
 
-The sizing parameter is ``LANES`` in ``pcl_pkg``, the number of chunk positions that one slice pass fetches and ANDs. The statement of work accepts 2 to 3 and we plan 3. It is fixed after the first synthesis, at the setting that brings the total nearest 116,000 placed cells.
+The sizing parameter is ``LANES`` in ``pcl_pkg``, the number of chunk positions that one slice pass fetches and ANDs. The statement of work accepts 2 to 3. We set 3 after the first synthesis, because it brings the total nearest the 116,000 placed cells of the statement of work and is the only setting at which the rate target can be met.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,56 @@ The sizing parameter is ``LANES`` in ``pcl_pkg``, the number of chunk positions 
      - 4
 
 At ``LANES = 2`` the peak workload's three positions need two passes of at least two cycles each, and the rate target is missed. The target is not relaxed. At that setting it stays on the pending list as a miss.
+
+Planned size
+------------
+
+The statement of work estimated 25,000 cells per slice and 16,000 for the top's own logic, about 116,000 placed cells in all and 41,000 unique. The estimates stayed the planned size until both levels had been routed and signed off once. The planned size now follows the measured counts of each level, because the count is set by the function at the largest ``LANES`` accepted. Reaching 116,000 would take cells that serve no function, and we neither pad the design nor cut its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Slice
+     - Top
+     - Whole design
+   * - estimate of the statement of work
+     - 25,000
+     - 16,000
+     - 116,000
+   * - first synthesis
+     - 15,776
+     - 13,595
+     - 76,699
+   * - synthesised, release-1
+     - 16,484
+     - 18,369
+     - 84,305
+   * - synthesised without buffers and ties, release-1
+     - 16,481
+     - 18,358
+     - 84,282
+   * - placed, release-1
+     - 19,994
+     - 28,767
+     - 108,743
+   * - growth from synthesis to placement, release-1
+     - 21%
+     - 57%
+     - 29%
+   * - planned size, placed
+     - 20,000
+     - 28,800
+     - 108,800
+
+The first synthesis is given in the run record First synthesis and the choice of ``LANES``, with the slice's cells by unit at both settings. The release-1 figures are those of the sign-off runs of both levels in the run record Release run: both levels from a clean checkout.
+
+The two levels moved in opposite directions:
+
+- The slice synthesises to 66% of its estimate. At ``LANES = 3`` its crossbar, operand registers, AND tree and encoder are as wide as the function needs, and only a larger ``LANES`` would widen them. Placement, the clock tree, hold repair and the routed ECO add 21%, of which the ECO's 244 port buffers and 726 hold buffers are the largest single step.
+- The top's own logic grew from 13,595 cells to 18,369 with the second compare set of the field search, the key copies, the tree read-back register and the pipelined counters, which its timing needed. Placement adds 57%, most of it buffers on the long wires across the spine and around the slices (6,051 at first placement), and hold repair (781 buffers) and the route ECO (1,027 buffers) add more.
+
+The whole design thus places 108,743 cells, 94% of the estimated 116,000, and 48,761 unique cells against the estimated 41,000. The planned size is 20,000 placed cells per slice and 28,800 for the top's own logic, and we track the synthesised counts of about 16,500 and 18,400 against it. The ceiling in each level's limits stays at twice the first estimate (50,000 and 32,000), because synthesis settings alone move the count by half, and the synthesised counts of both levels lie well inside it.
 
 
 Lookup pipeline
