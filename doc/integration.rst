@@ -2,53 +2,219 @@
 Malinau-PCL integration notes
 =============================
 
-Malinau-PCL is the 2,048-rule header classifier of one 400G port. The processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. It runs its core at 1.2 GHz, takes keys from the parser and gives matches to the action engine, and is programmed over APB at 100 MHz.
+Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
+
+These notes cover what the chip team needs to place, power, clock, test and program the block. Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout. They are replaced by those of the closure run when it is signed off.
 
 
-Instancing
-==========
+Placement and pins
+==================
 
-``malinau_pcl`` has no parameters. Its outline is first cut at 322 x 324 um, and the final size comes with its abstract. It is placed with its west edge toward the parser, which abuts it, and its east edge toward the action engine. APB, clocks, resets and test pins sit on the south edge near the middle. The block routes signals on M1 to M7 and carries its supply straps on M8 and M9 under the bumps.
+``malinau_pcl`` has no parameters. Its die is 324.6 x 325.9 um (release-1). It is placed with its west edge toward the parser, which abuts it, and its east edge toward the action engine. The slices are part of the block's layout and need no placement at chip level.
 
-The slices are part of the block's layout and need no placement at chip level. Their views are delivered for the block's own flat timing and for reuse.
-
-
-Clocks and resets
-=================
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply straps under the bumps. Every signal pin is on the die edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 40 45
+   :widths: 10 46 8 12 24
 
-   * - Port
-     - Requirement
-     - Notes
+   * - Edge
+     - Signals
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - west
+     - ``key_valid``, ``key_ready``, ``key_data[103:0]``, ``key_tag[15:0]``
+     - 122
+     - M4, M6
+     - 129.2 to 197.2
+   * - east
+     - ``match_valid``, ``match_ready``, ``match_tag[15:0]``, ``match_rule[10:0]``, ``match_hit``, ``match_last``
+     - 31
+     - M4, M6
+     - 155.9 to 172.1
+   * - south
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB ports, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 108
+     - M3, M5
+     - 156.8 to 167.8
+
+The west and east pins lie within the spine's height, and the south pins at the channel between ``u_slice2`` and ``u_slice3``. The port list and the behaviour at each port are given in the Malinau-PCL interface, section Top ports.
+
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` and ``bist``
+     - ``shift``
+     - Domain
    * - ``clk``
-     - 0.833 ns in ``func`` and ``bist``, 10 ns in ``shift``
+     - 0.833 ns
+     - 10 ns
      - core, both levels
    * - ``pclk``
-     - 10 ns in every mode
+     - 10 ns
+     - 10 ns
      - APB, asynchronous to ``clk``
-   * - ``rst_n``
-     - low for at least 30 ns with both clocks running
-     - core reset, asynchronous
-   * - ``presetn``
-     - low for at least 30 ns with both clocks running
-     - APB reset, asynchronous
 
-The block synchronises both resets itself. They can come from any source and be released in any order. The minimum length and what each reset does alone are derived in the Malinau-PCL specification, section Resets, and the port behaviour is given in the Malinau-PCL interface, section Resets. A core reset keeps the tables, and traffic can resume after it without a reload.
+Every port budget counts from the mean clock arrival at the block's registers, so the chip balances its own registers on each link to that arrival. The block's mean register latency from each clock pin, as the sign-off run of release-1 measured it:
 
-The block was closed against the port budgets of the Malinau-PCL specification, section Constraints, counted from the mean clock arrival at its registers. The chip keeps the rest of each period on its side. The block's Liberty views give its actual arcs at each corner.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 365.5 ps
+     - 262.5 ps
+     - 207.0 ps
+   * - ``pclk``
+     - 304.5 ps
+     - 216.0 ps
+     - 168.0 ps
+
+The block was closed against these budgets, which leave the rest of each period to the chip. Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Budget outside the block
+     - Modes
+   * - ``key_valid``, ``key_data``, ``key_tag`` in, ``key_ready`` out
+     - 330 ps
+     - every mode
+   * - ``match_ready`` in, ``match_*`` out
+     - 420 ps
+     - every mode
+   * - APB ports
+     - 4.5 ns, 45% of ``pclk``
+     - every mode
+   * - ``scan_in``, ``scan_out``
+     - 45% of the shift clock
+     - ``shift``
+   * - ``scan_in``, ``scan_out``
+     - 20% of the clock
+     - ``func``, ``bist``
+   * - ``mbist_done``, ``mbist_fail``
+     - 45% of ``clk``
+     - every mode
+   * - ``rst_n``, ``presetn``
+     - asynchronous, to reach the synchronisers within 0.833 ns
+     - every mode
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - static within a mode
+     - every mode
+
+Slice latency
+-------------
+
+The top's clock tree is balanced against the slice's clock insertion, which the slice's Liberty views give as clock tree paths from its ``clk`` pin. The table gives the mean register latency of each view and the range of its clock tree paths at a 40 ps slew on ``clk`` (release-1). The slice's own sign-off measured 203.1, 148.7 and 118.3 ps on its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register latency
+     - Clock tree paths at 40 ps
+   * - SS
+     - 189.8 ps
+     - 166.6 to 217.0 ps
+   * - TT
+     - 139.7 ps
+     - 125.9 to 162.9 ps
+   * - FF
+     - 112.0 ps
+     - 102.8 to 132.2 ps
+
+The slice's own SDC gives the top 450 ps on the dispatch and table inputs, 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, 400 ps on ``rst_n`` and 400 ps on every output, counted from the slice's mean register arrival. A reuse of the slice views must keep these shares.
 
 
 Power
 =====
 
-The block expects bumps at 50 um pitch in both directions, in an array centred on it, with VDD where column plus row is even and VSS elsewhere. The first-cut outline takes 6 x 6 bumps. Each bump lands on the block's M9 and M8 straps under a pad that we assume to be 20 um square. If the package's pad differs, the IR analysis is run again with it.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7, M8 and M9 straps, which span the die. The grid has these layers:
 
-The block holds static drop to 3% per rail at 1.25 times its peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
 
-Peak power is that of back-to-back minimum frames. The macros draw 141 mW of it (3 mW per bank and 5 mW per tree or record macro), and the logic's share comes from the workload's activity. Both rest on abstract SRAM models, and the power and IR figures delivered are estimates. The block has one supply, VDD and VSS.
+   * - Level
+     - Layer
+     - Straps
+     - Use
+   * - slice
+     - M1, M2
+     - rails on the cell rows
+     - cells
+   * - slice
+     - M5
+     - 0.12 um at 2.7 um
+     - meet the banks' M4 supply stripes
+   * - slice
+     - M6
+     - 0.288 um at 5.4 um, horizontal
+     - the slice's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as in the slice
+     - the spine's cells and macros
+   * - top
+     - M7
+     - 0.544 um at 5.4 um, over the whole die
+     - meet the slices' M6 straps
+   * - top
+     - M8, M9
+     - 1.6 um, four under each bump row or column at a 5 um step, VDD and VSS in turn
+     - receive the bumps
+
+The block expects bumps at a 50 um pitch in both directions, in an array centred on it, with VDD where column plus row is even and VSS elsewhere. The release-1 die takes 7 x 7 bumps, 25 VDD and 24 VSS, the first at (12.3, 12.9) um. Each bump lands on the M9 and M8 straps of its own net under a pad that we assume to be 20 um square. If the package's pad differs, the IR analysis is run again with it.
+
+The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1 the slice drops 0.31% at the workload and meets its share. The top drops 2.00% on VDD and 2.63% on VSS, over the slices, and misses its share, because its grid over the slices needs more straps. Release-1 is therefore not signed off, and 61 pins over the slew limit in the top are also open.
+
+Peak power is that of back-to-back minimum frames. The sign-off of release-1 gives 295.7 mW for the block at the workload at TT, of which each slice takes 53.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
+
+
+M6 bands over the slices
+========================
+
+Each slice leaves a third of its M6 tracks to the top. Routing blockages hold 20 horizontal bands, each 1.8 um high at a 5.4 um pitch, between the slice's M6 strap pairs, and the slice's abstract leaves exactly those bands open. In the slice's own frame the first band runs from y = 4.136 um to 5.936 um. Together they hold 560 of the slice's 1,730 M6 tracks (32.4%, release-1), and no slice wire crosses them. The top routes over the slices on M6 in these bands and on M7, and the mirrored copies carry the bands mirrored with them. The chip sees the bands only through the block's layout, since the top uses them.
+
+
+Resets and start-up
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - core
+     - 30 ns, low with both clocks running
+   * - ``presetn``
+     - APB
+     - 30 ns, low with both clocks running
+
+The block synchronises both resets itself. They can come from any source, and be asserted and released in any order, alone or together. The minimum length and what each reset does alone are derived in the Malinau-PCL specification, section Resets, and the port behaviour around each reset is given in the Malinau-PCL interface, section Resets. A core reset keeps the tables, so traffic can resume after it without a reload.
+
+A start-up runs in this order:
+
+#. Start both clocks at their functional rates, with ``test_mode``, ``scan_en`` and ``mbist_en`` at 0.
+#. Hold ``rst_n`` and ``presetn`` low for at least 30 ns, and release them.
+#. Wait four ``pclk`` periods, after which APB accesses are served.
+#. Load the tables (section Programming). ``key_ready`` is already high at most 8 ``clk`` cycles after ``rst_n`` rises, so keys must be held back until the load is done.
+#. Offer keys.
+
+After ``shift`` both resets are applied again, because scan leaves the block in an arbitrary state. After ``bist`` the tables are loaded again, because BIST overwrites them.
 
 
 Modes
@@ -78,75 +244,41 @@ Modes
      - 1
      - ``clk`` 1.2 GHz, ``pclk`` 100 MHz
 
-The three pins are static within a mode, and each mode has its own SDC. Both resets are applied after ``shift``, which leaves the block in an arbitrary state. The tables are loaded after ``bist``, which overwrites them.
-
-
-Scan
-====
-
-The block has nine chains. No chain mixes clock domains.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Ports
-     - Clock
-     - Contents
-   * - 0 to 7
-     - ``scan_in[i]``, ``scan_out[i]``
-     - ``clk``
-     - chain i mod 2 of slice i / 2 and a share of the top's core flops
-   * - 8
-     - ``scan_in[8]``, ``scan_out[8]``
-     - ``pclk``
-     - the flops of the APB domain
-
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive, and the clock gates pass the clock. Synchroniser flops are not in the chains. The chains are stitched by location, and the order of the flops in a chain is given by the final netlist's connections.
-
-
-Memory BIST
-===========
-
-BIST runs March C- at speed on all 41 macros in parallel:
-
-#. Hold ``rst_n`` low, set ``mbist_en`` to 1 with ``test_mode`` and ``scan_en`` at 0, and run both clocks at their functional rates.
-#. Release the resets.
-#. Wait for ``mbist_done``, within 3,000 core cycles (2.5 us).
-#. Read ``mbist_fail``, or ``STATUS`` over APB for the failing unit.
-#. Set ``mbist_en`` to 0 and load the tables.
-
-To see a failure reported, release the resets with ``mbist_en`` at 0, write ``CTRL`` with ``inject_en = 1`` and the macro's number, and then raise ``mbist_en``. BIST ends with ``mbist_fail = 1`` and the unit's bit set in ``STATUS``. Clear ``CTRL`` and reset the core before a real run.
+The three pins are static within a mode, and each mode has its own SDC at both levels.
 
 
 Programming
 ===========
 
-Register fields, table targets and word formats are given in the Malinau-PCL interface, sections Registers and Tables.
+Register fields, table targets and word formats are given in the Malinau-PCL interface, sections Registers and Tables. Every access is 32 bits wide and has at least one wait state.
 
 Loading tables
 --------------
 
-A table word is written in two steps:
+A table word is written in three steps:
 
-#. Write the ``TBL_DATA`` registers that the word needs (one for a root, two for a bank, four for a record, eight for a tree word).
-#. Write ``TBL_CMD`` with ``write = 1``, the target and the address.
-#. Read ``STATUS`` until ``tbl_busy`` is 0, then check that ``tbl_dropped`` is 0.
+#. Write the ``TBL_DATA`` registers (0x080 to 0x09C) that the word needs: one for a root, two for a bank, four for a record and eight for a tree word.
+#. Write ``TBL_CMD`` (0x040) with ``write = 1`` (bit 16), the target (bits 5:0) and the address (bits 15:8).
+#. Read ``STATUS`` (0x008) until ``tbl_busy`` (bit 16) is 0, and then check that ``tbl_dropped`` (bit 17) is 0.
 
-The ``TBL_CMD`` write completes at once and sets ``tbl_busy``, so a stalled match stream never holds the bus. The bit falls when the core has done the access. A bank access waits behind the lookups already in its slice, so while ``match_ready`` is held low it can stay busy for as long as the stall lasts. While ``tbl_busy`` is 1, ``TBL_CMD`` and ``TBL_DATA`` accesses are refused with ``apb_slverr``. ``tbl_dropped`` is set when a core reset drops the command, and such a write may or may not have reached its word. The staging registers keep their value through a write command, and words that share staged data need only the changed registers. A read is a ``TBL_CMD`` with ``write = 0``, after which the word stands in ``TBL_DATA`` in place of the staged data once ``tbl_busy`` is 0. A command written while ``mbist_en`` is high waits in the core until it falls. The other refusals are listed in the Malinau-PCL interface, section Errors.
+The ``TBL_CMD`` write completes at once and sets ``tbl_busy``, so a stalled match stream never holds the bus. The bit falls when the core has done the access. A bank access waits behind the lookups already in its slice, so while ``match_ready`` is held low it can stay busy for as long as the stall lasts. While ``tbl_busy`` is 1, ``TBL_CMD`` and ``TBL_DATA`` accesses are refused with ``apb_slverr``. ``tbl_dropped`` is set when a core reset drops the command, and such a write may or may not have reached its word. The staging registers keep their value through a write command, so words that share staged data need only the changed registers.
 
-A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done, at most eleven cycles a command without traffic, so it takes at most about 1.7 ms.
+A read is a ``TBL_CMD`` with ``write = 0``. Once ``tbl_busy`` is 0 the word stands in ``TBL_DATA`` in place of the staged data. A command written while ``mbist_en`` is high waits in the core until it falls. The other refusals are listed in the Malinau-PCL interface, section Errors.
+
+A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done, at most eleven cycles a command without traffic. A full load therefore takes at most about 1.7 ms.
 
 The block orders each word against the lookups, but not a set of words. A change that adds or removes rules within the existing intervals can be made in traffic, by writing the new chunks into free chunk space first and then the records that point at them. A change that moves a boundary renumbers the intervals of its field, so traffic is held while it loads. Tables are undefined at power-up and after BIST, and a core reset keeps them.
 
 Reading counters
 ----------------
 
-Write ``SNAP``, then read the six ``CNT`` registers. They are one cut of the core's counters, taken at one core cycle. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. At the full rate of 600 million lookups a second the lookup counter wraps after 7.2 s and is read more often than that.
+#. Write ``SNAP`` (0x100). The write completes once the core has copied its counters, within 10 ``pclk`` periods.
+#. Read the six ``CNT`` registers (0x104 to 0x118).
 
+The six values are one cut of the core's counters, taken at one core edge. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. At the full rate of 600 million lookups a second the lookup counter wraps after 7.2 s, so it must be read more often than that. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
 
 Rule compiler
-=============
+-------------
 
 The reference model compiles a rule set into the tree, root, record and chunk tables, and gives the expected beats for each key. Its images are written with the sequence above. The rules of the formats are these:
 
@@ -160,39 +292,98 @@ The reference model compiles a rule set into the tree, root, record and chunk ta
 The low three bits of a chunk address pick the bank. The compiler chooses where each run starts and can spread the five chunks of a position over different banks. Any placement gives correct matches, and placements with at most two reads per bank in a pass keep the full rate.
 
 
-Hand-off views
-==============
+Memory BIST
+===========
 
-The Makefile builds every view from a clean checkout.
+BIST runs March C- at speed on all 41 macros in parallel:
+
+#. Hold ``rst_n`` low, set ``mbist_en`` to 1 with ``test_mode`` and ``scan_en`` at 0, and run both clocks at their functional rates.
+#. Release the resets.
+#. Wait for ``mbist_done``, within 3,000 core cycles (2.5 us).
+#. Read ``mbist_fail``, or ``STATUS`` over APB for the failing unit.
+#. Set ``mbist_en`` to 0 and load the tables.
+
+To see a failure reported, release the resets with ``mbist_en`` at 0, write ``CTRL`` (0x004) with ``inject_en = 1`` and the macro's number, and then raise ``mbist_en``. BIST ends with ``mbist_fail = 1`` and the unit's bit set in ``STATUS``. Clear ``CTRL`` and reset the core before a real run. The macro numbers are given in the Malinau-PCL interface, section Registers.
+
+
+Scan
+====
+
+The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each begin with one chain of a slice and continue through the top's core flops. Chain 8 holds the flops of the APB domain. The lengths are those of release-1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
 
-   * - View
-     - Levels
-     - Notes
-   * - GDS
-     - top and slice
-     - the top's GDS contains the slices
-   * - LEF abstract
-     - top and slice
-     - the slice's abstract leaves a third of M6 open for the top
-   * - Liberty
-     - top and slice
-     - each sign-off corner, the slice's as its timing model
-   * - netlist
-     - top and slice
-     - synthesised with scan, and final
-   * - SPEF
-     - top and slice
-     - each sign-off corner
-   * - SDC
-     - top and slice
-     - ``func``, ``shift`` and ``bist``
-   * - IR maps
-     - top and slice
-     - VDD and VSS at 1.25 times peak power, estimates
-   * - BIST simulation
-     - top
-     - BIST and its self-test on the final netlist
+   * - Chain
+     - Ports
+     - Clock
+     - Contents
+     - Flops
+   * - 0 to 7
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - chain i mod 2 of slice i / 2 (2,149 flops), then 519 or 520 of the top's core flops
+     - 2,668 (chains 0, 1, 3, 4, 6), 2,669 (chains 2, 5, 7)
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - the flops of the APB domain
+     - 512
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched by location, and the order of the flops in a chain is given by the final netlist's connections. The shift simulation through every chain passes on the placed netlists of release-1, but it has not been run on the final netlists.
+
+
+Hand-off views
+==============
+
+The views are built from a clean checkout with the whole flow and both sign-off runs, and then gathered by one target::
+
+    make signoff
+    make handoff HANDOFF_RUN=<run>
+
+``make handoff`` takes the final databases of both levels, the outputs of both sign-off runs and the IR maps of the project's checks, and fails when one of them is missing. It also fails when the GDS, the slice's views or a mode's SDC differ from the files that the sign-off runs judged. Everything lands in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Files
+     - Contents
+   * - ``gds/malinau_pcl.gds``
+     - the block, merged with the slices' layout, with each macro as an empty cell
+   * - ``gds/pcl_slice.gds``
+     - the slice alone
+   * - ``lef/pcl_slice.lef``
+     - the slice's abstract, with the M6 bands open
+   * - ``lib/pcl_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the slice's timing model at each corner, with its clock tree paths
+   * - ``lib/pcl_slice_SS.latency``, ``_TT``, ``_FF``
+     - the slice's mean register latency and clock tree paths by slew
+   * - ``netlist/layout/LEVEL.v``
+     - every cell of the layout, fillers and taps included, with the supply pins
+   * - ``netlist/simulation/LEVEL.v``
+     - the cells with a function, without supply pins, for simulation and timing
+   * - ``spef/LEVEL_CORNER.spef``
+     - the sign-off run's extraction at SS, TT and FF
+   * - ``sdc/LEVEL_MODE.sdc``, ``sdc/LEVEL_common.sdc``
+     - the constraints of ``func``, ``shift`` and ``bist``, as the sign-off read them
+   * - ``ir/LEVEL_RAIL.png``
+     - static drop of VDD and VSS at 1.25 times peak power, estimates
+   * - ``MANIFEST``
+     - size and sha256 of every file, the run's name, the commit, the sign-off verdict of each level and the slice's clock insertion at each corner
+
+The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which places each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
+
+
+Estimates
+=========
+
+The three macro types (``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_64x256``) have abstract views and one typical Liberty view each. Every figure that rests on them is an estimate:
+
+- Timing through the macros. Every corner uses the typical view, derated by 10% early and late, and macro stages were budgeted with 240 ps of clock to output. Setup at SS and hold at FF are met in release-1 on that basis.
+- Power. The macros draw 3 mW per bank and 5 mW per tree or record macro at the peak rate, 141 mW in all, and the block's 295.7 mW at the workload includes the macros' modelled power.
+- IR drop and the IR maps, which take that power.
+- Area and the floorplan around the macros, which take the abstracts' sizes.
+- The macros' layout. The kit ships only their abstracts, so each macro is an empty cell in the GDS, and DRC and LVS take it as a black box with the abstract's pins.
+
+The package's pad size is also assumed (20 um square), and the IR figures move with it.
