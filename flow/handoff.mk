@@ -85,6 +85,6 @@ handoff-run:
 
 handoff: handoff-run slice-final top-final $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CONFIGS) \
   scripts/handoff_manifest.py
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
+	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
 	  --reports $(HANDOFF_REPORTS) --configs $(HANDOFF_CONFIGS) --judged $(HANDOFF_JUDGED) \
 	  --files $(HANDOFF_FILES)
