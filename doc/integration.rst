@@ -4,7 +4,7 @@ Malinau-PCL integration notes
 
 Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
 
-These notes cover what the chip team needs to place, power, clock, test and program the block. Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout. They are replaced by those of the closure run when it is signed off.
+Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout.
 
 
 Placement and pins
@@ -22,7 +22,7 @@ Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply strap
      - Signals
      - Pins
      - Layers
-     - Span along the edge (um)
+     - Span along the edge, um from the south-west corner
    * - west
      - ``key_valid``, ``key_ready``, ``key_data[103:0]``, ``key_tag[15:0]``
      - 122
@@ -116,7 +116,7 @@ The block was closed against these budgets, which leave the rest of each period 
 Slice latency
 -------------
 
-The top's clock tree is balanced against the slice's clock insertion, which the slice's Liberty views give as clock tree paths from its ``clk`` pin. The table gives the mean register latency of each view and the range of its clock tree paths at a 40 ps slew on ``clk`` (release-1). The slice's own sign-off measured 203.1, 148.7 and 118.3 ps on its extraction.
+The top's clock tree is balanced against the slice's clock insertion, which the slice's Liberty views give as clock tree paths from its ``clk`` pin. The table gives the mean register latency of each view and the range of its clock tree paths at a 40 ps slew on ``clk`` (release-1). The slice's sign-off measured a mean of 203.1, 148.7 and 118.3 ps on its own extraction.
 
 .. list-table::
    :header-rows: 1
