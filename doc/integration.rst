@@ -372,7 +372,7 @@ The views are built from a clean checkout with the whole flow and both sign-off 
    * - ``MANIFEST``
      - size and sha256 of every file, the run's name, the commit, the sign-off verdict of each level and the slice's clock insertion at each corner
 
-The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which places each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
+The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
 
 
 Estimates
