@@ -22,19 +22,21 @@ SLICE_ABSTRACT ?= $(SLICE_VIEWS)/pcl_slice.lef
 final_def = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL_DEF),$(TOP_FINAL_DEF))
 level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(TOP_SPEF)))
 
-# IR maps: the sign-off drop analysis's voltages at the peak workload's power, scaled to 1.25 times it.
-IR_VOLTAGES ?= build/signoff/RUN/ir/NET.voltage.csv
+# IR sum and maps: the sign-off drop analysis of each level, scaled to 1.25 times peak power.
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
+IR_SUM ?= $(CHECKS_OUT)/ir/ir_sum.txt
+SLICE_PEAK_MW ?=
+TOP_PEAK_MW ?=
 
 check_env = FLOW_DIR=flow BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps
+.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps
 
 # Every check runs, and the target fails after them if any failed.
 checks:
 	@status=0; \
-	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps; do \
+	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -98,15 +100,33 @@ xcheck-final:
 	$(MAKE) --no-print-directory xcheck XCHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) XCHECK_OUT=$(CHECKS_OUT)/xcheck
 
+# IR SUM
+# The slice's drop and the top's drop at each slice add up on each rail, against 3% at 1.25 times peak power.
+ir-sum:
+	mkdir -p $(CHECKS_OUT)/ir
+	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(TOP_PEAK_MW) \
+	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM)
+
 # IR MAPS
+# Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run.
 ir-maps:
 	mkdir -p $(CHECKS_OUT)/ir
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach net,VDD VSS, \
-	tclsh scripts/ir_map.tcl $(subst NET,$(net),$(subst RUN,$(notdir $(call signoff_out,$(level))),$(IR_VOLTAGES))) $(net) $(IR_SUPPLY) $(IR_SCALE) \
-	  $(CHECKS_OUT)/ir/$(level)_$(net).ppm \
-	  && convert $(CHECKS_OUT)/ir/$(level)_$(net).ppm -scale 800x -strip $(CHECKS_OUT)/ir/$(level)_$(net).png \
+	scale=$$(awk '$$1 == "SCALE" && $$2 == "$(level)" && $$4 == "$(call signoff_out,$(level))" {print $$3}' $(IR_SUM) 2>/dev/null); \
+	if [ -z "$$scale" ]; then \
+	  echo "FAIL $(level) $(net): $(IR_SUM) gives no peak scale for $(call signoff_out,$(level))"; status=1; \
+	else \
+	  summary=$$(tclsh scripts/ir_map.tcl $(call signoff_out,$(level))/ir/$(net).voltage.csv $(net) $(IR_SUPPLY) $$scale \
+	    $(CHECKS_OUT)/ir/$(level)_$(net).ppm $(CHECKS_OUT)/ir/$(level)_$(net).csv) \
+	  && echo "$$summary" \
+	  && worst=$$(echo "$$summary" | sed -n 's/.*worst drop \([0-9.]*\) mV.*/\1/p') \
+	  && convert $(CHECKS_OUT)/ir/$(level)_$(net).ppm -scale 800x -strip -background white -font DejaVu-Sans \
+	    -pointsize 18 -gravity south -splice 0x30 -annotate +0+6 \
+	    "$(level) $(net) static drop at $(IR_SCALE) times peak power, blue 0 to red $$worst mV" \
+	    $(CHECKS_OUT)/ir/$(level)_$(net).png \
 	  || status=1; \
+	fi; \
 	)) \
 	exit $$status
 

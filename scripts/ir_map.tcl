@@ -1,6 +1,6 @@
-lassign $argv voltages net supply scale picture
+lassign $argv voltages net supply scale picture table
 if {$picture eq ""} {
-  error "usage: ir_map.tcl VOLTAGE_CSV NET SUPPLY_V SCALE PICTURE.ppm"
+  error "usage: ir_map.tcl VOLTAGE_CSV NET SUPPLY_V SCALE PICTURE.ppm \[TABLE.csv\]"
 }
 set pixel_um [expr {[info exists ::env(PIXEL_UM)] ? $::env(PIXEL_UM) : 1.0}]
 
@@ -92,6 +92,21 @@ for {set row 0} {$row < 2 * $bar_height} {incr row} {
   puts -nonewline $out $text
 }
 close $out
+
+# PIXEL TABLE
+if {$table ne ""} {
+  set out [open $table w]
+  puts $out "x_um,y_um,drop_mv"
+  for {set row 0} {$row < $height} {incr row} {
+    for {set column 0} {$column < $width} {incr column} {
+      if {[info exists cell($column,$row)]} {
+        puts $out [format "%.2f,%.2f,%.4f" [expr {$x_min + ($column + 0.5) * $pixel_um}] \
+          [expr {$y_min + ($height - $row - 0.5) * $pixel_um}] [expr {1000 * $cell($column,$row)}]]
+      }
+    }
+  }
+  close $out
+}
 
 puts [format "%s %s: %d pins, worst drop %.2f mV (%.2f%% of %.2f V) at %.2f times the analysed power, scale 0 to %.2f mV,\
   %.1f x %.1f um in %.1f um pixels" $voltages $net [expr {[llength $points] / 3}] [expr {1000 * $worst}] \
