@@ -103,7 +103,8 @@ xcheck-final:
 # IR SUM
 # The slice's drop and the top's drop at each slice add up on each rail, against 3% at 1.25 times peak power.
 ir-sum:
-	mkdir -p $(CHECKS_OUT)/ir
+	mkdir -p $(dir $(IR_SUM))
+	rm -f $(IR_SUM)
 	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(TOP_PEAK_MW) \
 	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM)
 
