@@ -26,6 +26,7 @@ level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(T
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
 IR_SUM ?= $(CHECKS_OUT)/ir/ir_sum.txt
+IR_COMBINED ?= $(CHECKS_OUT)/ir/combined
 SLICE_PEAK_MW ?=
 TOP_PEAK_MW ?=
 
@@ -104,31 +105,46 @@ xcheck-final:
 # The slice's drop and the top's drop at each slice add up on each rail, against 3% at 1.25 times peak power.
 ir-sum:
 	mkdir -p $(dir $(IR_SUM))
-	rm -f $(IR_SUM)
+	rm -rf $(IR_SUM) $(IR_COMBINED)
 	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(TOP_PEAK_MW) \
-	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM)
+	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM) $(IR_COMBINED)
 
 # IR MAPS
-# Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run.
+# Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run, and the die
+# with each slice's drop added to the top's, which ir-sum writes already scaled.
+# $(1) voltage file, $(2) net, $(3) scale, $(4) picture name, $(5) title
+define ir_map
+	summary=$$(tclsh scripts/ir_map.tcl $(1) $(2) $(IR_SUPPLY) $(3) $(CHECKS_OUT)/ir/$(4).ppm $(CHECKS_OUT)/ir/$(4).csv) \
+	&& echo "$$summary" \
+	&& worst=$$(echo "$$summary" | sed -n 's/.*worst drop \([0-9.]*\) mV.*/\1/p') \
+	&& convert $(CHECKS_OUT)/ir/$(4).ppm -scale 800x -strip -background white -font DejaVu-Sans -pointsize 18 \
+	  -gravity south -splice 0x30 -annotate +0+6 "$(5) at $(IR_SCALE) times peak power, blue 0 to red $$worst mV" \
+	  $(CHECKS_OUT)/ir/$(4).png
+endef
+
+ir_scale = $$(awk '$$1 == "SCALE" && $$2 == "$(1)" && $$4 == "$(call signoff_out,$(1))" {print $$3}' $(IR_SUM) 2>/dev/null)
+
 ir-maps:
 	mkdir -p $(CHECKS_OUT)/ir
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach net,VDD VSS, \
-	scale=$$(awk '$$1 == "SCALE" && $$2 == "$(level)" && $$4 == "$(call signoff_out,$(level))" {print $$3}' $(IR_SUM) 2>/dev/null); \
+	scale=$(call ir_scale,$(level)); \
 	if [ -z "$$scale" ]; then \
 	  echo "FAIL $(level) $(net): $(IR_SUM) gives no peak scale for $(call signoff_out,$(level))"; status=1; \
 	else \
-	  summary=$$(tclsh scripts/ir_map.tcl $(call signoff_out,$(level))/ir/$(net).voltage.csv $(net) $(IR_SUPPLY) $$scale \
-	    $(CHECKS_OUT)/ir/$(level)_$(net).ppm $(CHECKS_OUT)/ir/$(level)_$(net).csv) \
-	  && echo "$$summary" \
-	  && worst=$$(echo "$$summary" | sed -n 's/.*worst drop \([0-9.]*\) mV.*/\1/p') \
-	  && convert $(CHECKS_OUT)/ir/$(level)_$(net).ppm -scale 800x -strip -background white -font DejaVu-Sans \
-	    -pointsize 18 -gravity south -splice 0x30 -annotate +0+6 \
-	    "$(level) $(net) static drop at $(IR_SCALE) times peak power, blue 0 to red $$worst mV" \
-	    $(CHECKS_OUT)/ir/$(level)_$(net).png \
+	  $(call ir_map,$(call signoff_out,$(level))/ir/$(net).voltage.csv,$(net),$$scale,$(level)_$(net),$(level) $(net) drop) \
 	  || status=1; \
 	fi; \
 	)) \
+	$(foreach net,VDD VSS, \
+	if [ -n "$(call ir_scale,pcl_slice)" ] && [ -n "$(call ir_scale,malinau_pcl)" ] \
+	  && grep -q "^COMBINED $(IR_COMBINED)$$" $(IR_SUM); then \
+	  $(call ir_map,$(IR_COMBINED)/$(net).voltage.csv,$(net),1.0,malinau_pcl_sum_$(net),$(net) drop of both levels) \
+	  || status=1; \
+	else \
+	  echo "FAIL $(net) drop of both levels: $(IR_SUM) holds no map of both runs at their peak"; status=1; \
+	fi; \
+	) \
 	exit $$status
 
 # WHOLE SIGN-OFF

@@ -1,8 +1,8 @@
 package require json
 
-lassign $argv slice_run top_run supply scale table
+lassign $argv slice_run top_run supply scale table combined
 if {$table eq ""} {
-  error "usage: ir_sum.tcl SLICE_RUN TOP_RUN SUPPLY_V SCALE TABLE"
+  error "usage: ir_sum.tcl SLICE_RUN TOP_RUN SUPPLY_V SCALE TABLE \[COMBINED_DIR\]"
 }
 if {![string is double -strict $supply] || $supply <= 0 || ![string is double -strict $scale] || $scale <= 0} {
   error "supply '$supply' and scale '$scale' must be positive numbers"
@@ -228,6 +228,99 @@ foreach {cell run report path} $levels {
     ratio [expr {$peak / [dict get $window power]}]]]
 }
 
+# SLICE PLACEMENT
+# Die size of the slice and the origin and orientation of each of its instances, in um
+proc read_def {path cell} {
+  set channel [open $path]
+  set units ""
+  set die ""
+  set placed {}
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      continue
+    }
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+      continue
+    }
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp "^\\s*- (\\S+) $cell \\+ (?:PLACED|FIXED) \\( (-?\\d+) (-?\\d+) \\) (N|FN|FS|S) " $line -> name x y orient]} {
+      lappend placed [string map {\\ {}} $name] $x $y $orient
+    }
+  }
+  close $channel
+  if {$units eq "" || $die eq ""} {
+    error "$path: no UNITS or DIEAREA line"
+  }
+  set scaled {}
+  foreach {name x y orient} $placed {
+    lappend scaled $name [expr {double($x) / $units}] [expr {double($y) / $units}] $orient
+  }
+  return [list [lmap value $die {expr {double($value) / $units}}] $scaled]
+}
+
+# Only a map at a known peak is drawn.
+dict for {cell u} $unit {
+  if {[string match nowhere* [dict get $u source]]} {
+    set combined ""
+  }
+}
+if {$combined ne ""} {
+  lassign [read_def [file join $slice_run layout final.def] $slice_cell] slice_die
+  lassign $slice_die x0 y0 x1 y1
+  set slice_width [expr {$x1 - $x0}]
+  set slice_height [expr {$y1 - $y0}]
+  lassign [read_def [file join $top_run layout final.def] $slice_cell] top_die placements
+  if {[llength $placements] / 4 != [dict size $slice_instances]} {
+    error "$top_run/layout/final.def places [expr {[llength $placements] / 4}] of the\
+      [dict size $slice_instances] $slice_cell instances"
+  }
+  file mkdir $combined
+}
+
+# The top's drop everywhere and each slice's own drop on top of the top's drop at that slice, both at
+# the scaled power, in the sign-off's voltage format, so that ir_map.tcl draws the die at scale 1.
+proc write_combined {path net supply rows_top rows_slice top_scale slice_scale placements die} {
+  lassign $die x0 y0 x1 y1
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set under {}
+  foreach {name origin_x origin_y orient} $placements {
+    dict set under $name ""
+  }
+  set out [open $path w]
+  puts $out "Instance,Terminal,Layer,X location,Y location,Voltage"
+  foreach {instance x y drop} $rows_top {
+    if {[dict exists $under $instance]} {
+      dict set under $instance $drop
+      continue
+    }
+    set total [expr {$drop * $top_scale}]
+    puts $out [format "%s,%s,,%.4f,%.4f,%.6f" $instance $net $x $y [expr {$net eq "VSS" ? $total : $supply - $total}]]
+  }
+  foreach {name origin_x origin_y orient} $placements {
+    set base [expr {[dict get $under $name] * $top_scale}]
+    foreach {instance x y drop} $rows_slice {
+      set u [expr {$x - $x0}]
+      set v [expr {$y - $y0}]
+      if {$orient in {FN S}} {
+        set u [expr {$width - $u}]
+      }
+      if {$orient in {FS S}} {
+        set v [expr {$height - $v}]
+      }
+      set total [expr {$base + $drop * $slice_scale}]
+      puts $out [format "%s/%s,%s,,%.4f,%.4f,%.6f" $name $instance $net [expr {$origin_x + $u}] \
+        [expr {$origin_y + $v}] [expr {$net eq "VSS" ? $total : $supply - $total}]]
+    }
+  }
+  close $out
+}
+
 # DROPS
 set rows_out {}
 foreach net $nets {
@@ -269,6 +362,10 @@ foreach net $nets {
   set rail_scaled [expr {$scale * $rail_peak}]
   set rail_pct [expr {100.0 * $rail_scaled / $supply}]
   lappend rows_out [list $net $slice_drop $slice_worst $top_worst $own_worst $at_peak $own_peak $rail_scaled $rail_pct]
+  if {$combined ne ""} {
+    write_combined [file join $combined $net.voltage.csv] $net $supply $top_rows $slice_rows \
+      [expr {$scale * $top_ratio}] [expr {$scale * $slice_ratio}] $placements $slice_die
+  }
   if {$rail_pct > $limit_pct} {
     fail [format "%s: %.2f mV (%.3f%% of %.2f V) at %.2f times peak power, against %.1f%%" $net \
       [expr {1000 * $rail_scaled}] $rail_pct $supply $scale $limit_pct]
@@ -310,6 +407,9 @@ foreach row $rows_out {
   lappend lines [format "%s worst in the slice %.3f mV at %s (%s, %s), of the top's own cells %.3f mV at %s (%s, %s) scaled" \
     $net [expr {1000 * $slice_drop * $slice_scale}] {*}[lrange $slice_worst 0 2] \
     [expr {1000 * $own_peak * $scale}] {*}[lrange $own_worst 0 2]]
+}
+if {$combined ne ""} {
+  lappend lines "COMBINED $combined"
 }
 # The maps take their scale from these lines, and only where the peak is known.
 foreach {cell run report path} $levels {
