@@ -68,13 +68,22 @@ proc notes {report check} {
 }
 
 # A run's power is the peak when its activity was counted over the workload's peak traffic alone, which
-# the bench brackets with its traffic_start_ns and traffic_end_ns figures. Over a whole run, the table
-# loads before the traffic dilute the activity, so that power is below the peak.
-proc power_window {report path} {
+# the bench brackets with its traffic_start_ns and traffic_end_ns figures in the log of the run that gave
+# the activity. Over a whole run, the table loads before the traffic dilute the activity, so that power
+# is below the peak.
+proc power_window {report path run} {
   set power [figure $report power_mw $path]
   set counted [figure $report workload_ns $path]
-  set start [figure $report bench_traffic_start_ns $path]
-  set end [figure $report bench_traffic_end_ns $path]
+  set log [file join $run activity run.log]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  foreach name {start end} {
+    if {![regexp -line "^FIGURE traffic_${name}_ns (\\S+)$" $text -> $name]} {
+      error "$log: no FIGURE traffic_${name}_ns"
+    }
+    number [set $name] "$log traffic_${name}_ns"
+  }
   set traffic [expr {$end - $start}]
   if {$traffic <= 0} {
     error "$path: peak traffic from $start to $end ns"
@@ -208,7 +217,7 @@ if {[dict size $slice_instances] == 0} {
 # peak traffic, and the ratio of totals then stands in for a current whose spread is unchanged.
 set unit {}
 foreach {cell run report path} $levels {
-  set window [power_window $report $path]
+  set window [power_window $report $path $run]
   set variable [expr {$cell eq $slice_cell ? "SLICE_PEAK_MW" : "TOP_PEAK_MW"}]
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     set peak [number $::env($variable) $variable]
