@@ -69,8 +69,8 @@ proc notes {report check} {
 
 # A run's power is the peak when its activity was counted over the workload's peak traffic alone, which
 # the bench brackets with its traffic_start_ns and traffic_end_ns figures in the log of the run that gave
-# the activity. Over a whole run, the table loads before the traffic dilute the activity, so that power
-# is below the peak.
+# the activity, and which the power check then notes. Over a whole run, the table loads before the
+# traffic dilute the activity, so that power is below the peak.
 proc power_window {report path run} {
   set power [figure $report power_mw $path]
   set counted [figure $report workload_ns $path]
@@ -92,7 +92,12 @@ proc power_window {report path run} {
   if {![regexp {on the run (\S+), mode (\S+), corner (\S+)} $text -> workload mode corner]} {
     error "$path: can't read the power item '$text'"
   }
-  set peak [expr {abs($counted - $traffic) <= 0.01 * $traffic}]
+  set peak 0
+  foreach note [notes $report power] {
+    if {[regexp {activity is counted from (\S+) to (\S+) ns} $note -> from to]} {
+      set peak [expr {abs($from - $start) < 0.5 && abs($to - $end) < 0.5 && abs($counted - $traffic) < 1.0}]
+    }
+  }
   return [dict create power $power counted $counted start $start end $end traffic $traffic peak $peak \
             workload [string trimright $workload ,] mode [string trimright $mode ,] corner $corner]
 }
