@@ -84,10 +84,10 @@ is 11.2% above the release-1 figure in the slice and 10.8% in the top.
 Sign-off counts each macro at its Liberty clock energy plus ``power.macro_mw``. A bank's clock pin
 takes 1.345 pJ per edge, 3.23 mW at 1.2 GHz, so with its leakage and the 3 mW of ``macro_mw`` a
 bank counts 6.4 mW at peak against the specification's 3 mW. A tree macro counts 8.8 mW and a
-record macro 8.4 mW against 5 mW. By the specification's own count, the logic at peak (4 x 8.56 + 11.45 mW) and the
-macros' 141 mW give 186.7 mW, where sign-off counts 327.65 mW. The drops below are taken at
-sign-off's power, as the sign-off checks of both levels are, and are pessimistic by up to that
-ratio.
+record macro 8.4 mW against 5 mW. By the specification's own count, the logic at peak
+(4 x 8.56 + 11.45 mW) and the macros' 141 mW give 186.7 mW, where sign-off counts 327.65 mW. The
+drops below are taken at sign-off's power, as the sign-off checks of both levels are, and are
+pessimistic by up to that ratio.
 
 Drop of both levels
 -------------------
