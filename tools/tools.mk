@@ -112,30 +112,67 @@ $(SCAN_OUT)/vt_cells.v: tests/scan/vt_aliases.tcl $(SCAN_CELL_MODELS)
 	mkdir -p $(SCAN_OUT)
 	tclsh tests/scan/vt_aliases.tcl $@ $(SCAN_CELL_MODELS)
 
-# One level: $(1) bench folder, $(2) netlists, $(3) stitching records, the level's own first
+# One level: $(1) output folder, $(2) bench folder, $(3) netlists, $(4) command that writes the chain lengths
 define scan_shift
-	mkdir -p $(SCAN_OUT)/$(1)
-	printf '%s\n' $(2) $(SCAN_MODELS) tests/scan/$(1)/scan_shift_dut.sv tests/scan/scan_shift_tb.sv \
-	  > $(SCAN_OUT)/$(1)/files.f
-	tclsh tests/scan/chain_lengths.tcl $(3) > $(SCAN_OUT)/$(1)/lengths.f
+	mkdir -p $(1)
+	printf '%s\n' $(3) $(SCAN_MODELS) tests/scan/$(2)/scan_shift_dut.sv tests/scan/scan_shift_tb.sv \
+	  > $(1)/files.f
+	$(4) > $(1)/lengths.f
 	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(SCAN_OUT)/$(1)/files.f -f $(SCAN_OUT)/$(1)/lengths.f \
-	  --top scan_shift_tb -G CHAINS=$$(wc -l < $(SCAN_OUT)/$(1)/lengths.f) --seed $(SCAN_SEED) \
-	  > $(SCAN_OUT)/$(1)/run.log 2>&1; \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f -f $(1)/lengths.f \
+	  --top scan_shift_tb -G CHAINS=$$(wc -l < $(1)/lengths.f) --seed $(SCAN_SEED) \
+	  > $(1)/run.log 2>&1; \
 	status=$$?; \
-	grep -E '^chain [0-9]+ ' $(SCAN_OUT)/$(1)/run.log; \
-	echo "scan shift $(1): $$(tail -n 1 $(SCAN_OUT)/$(1)/run.log) in $$(( $$(date +%s) - start )) s ($(SCAN_OUT)/$(1)/run.log)"; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_OUT)/$(1)/run.log)" = "SCAN PASS" ]
+	grep -E '^chain [0-9]+ ' $(1)/run.log; \
+	echo "scan shift $(2): $$(tail -n 1 $(1)/run.log) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "SCAN PASS" ]
 endef
 
 scan-shift-slice: $(SCAN_SLICE_NETLIST) build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v \
   tests/scan/slice/scan_shift_dut.sv $(SCAN_BENCH)
-	$(call scan_shift,slice,$(SCAN_SLICE_NETLIST),build/pcl_slice/place/scan_chains.txt)
+	$(call scan_shift,$(SCAN_OUT)/slice,slice,$(SCAN_SLICE_NETLIST), \
+	  tclsh tests/scan/chain_lengths.tcl build/pcl_slice/place/scan_chains.txt)
 
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) build/malinau_pcl/place/scan_chains.txt \
   build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
-	$(call scan_shift,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
-	  build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
+	$(call scan_shift,$(SCAN_OUT)/top,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
+	  tclsh tests/scan/chain_lengths.tcl build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
+
+# SCAN SHIFT ON THE FINAL NETLISTS
+# Fill and tap cells have no function and no model, so the bench reads copies of the netlists
+# without them. The chains are traced through the final netlists, which gives the lengths, and
+# must follow the stitching records element by element, since buffers or a new stitch may have
+# come in after placement. Like the project checks, these rules read the layouts that are there
+# and never start the flow.
+SCAN_FINAL_OUT ?= build/scan_final
+SCAN_FINAL_SLICE_NETLIST ?= build/pcl_slice/final/final.v
+SCAN_FINAL_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
+SCAN_SLICE_RECORD ?= build/pcl_slice/place/scan_chains.txt
+SCAN_TOP_RECORD ?= build/malinau_pcl/place/scan_chains.txt
+SIM_NETLIST := tests/scan/netlist.py
+SIM_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+sim_netlist = python3 $(SIM_NETLIST) simulation $(addprefix --lef ,$(SIM_LEFS)) $(1) $(2)
+trace_chains = python3 $(SIM_NETLIST) chains $(addprefix --lef ,$(SIM_LEFS))
+
+.PHONY: scan-shift-final scan-shift-final-slice scan-shift-final-top
+
+scan-shift-final: scan-shift-final-slice scan-shift-final-top
+
+scan-shift-final-slice: $(SCAN_OUT)/vt_cells.v tests/scan/slice/scan_shift_dut.sv $(SCAN_BENCH) $(SIM_NETLIST)
+	mkdir -p $(SCAN_FINAL_OUT)
+	$(call sim_netlist,$(SCAN_FINAL_SLICE_NETLIST),$(SCAN_FINAL_OUT)/pcl_slice.v)
+	$(call scan_shift,$(SCAN_FINAL_OUT)/slice,slice,$(SCAN_FINAL_OUT)/pcl_slice.v, \
+	  $(trace_chains) --record $(SCAN_SLICE_RECORD) --report $(SCAN_FINAL_OUT)/slice/chains.txt \
+	  $(SCAN_FINAL_OUT)/pcl_slice.v)
+
+scan-shift-final-top: $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH) $(SIM_NETLIST)
+	mkdir -p $(SCAN_FINAL_OUT)
+	$(call sim_netlist,$(SCAN_FINAL_SLICE_NETLIST),$(SCAN_FINAL_OUT)/pcl_slice.v)
+	$(call sim_netlist,$(SCAN_FINAL_TOP_NETLIST),$(SCAN_FINAL_OUT)/malinau_pcl.v)
+	$(call scan_shift,$(SCAN_FINAL_OUT)/top,top,$(SCAN_FINAL_OUT)/malinau_pcl.v $(SCAN_FINAL_OUT)/pcl_slice.v, \
+	  $(trace_chains) --block $(SCAN_FINAL_OUT)/pcl_slice.v --block-record $(SCAN_SLICE_RECORD) \
+	  --record $(SCAN_TOP_RECORD) --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # The top's netlist with the slice's, from an unknown start in the simulator's four states, after
