@@ -29,12 +29,12 @@ IR_SUPPLY ?= 0.7
 
 check_env = FLOW_DIR=flow BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps
+.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps scan-final
 
 # Every check runs, and the target fails after them if any failed.
 checks:
 	@status=0; \
-	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps; do \
+	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-maps scan-final; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -97,6 +97,12 @@ flat-timing:
 xcheck-final:
 	$(MAKE) --no-print-directory xcheck XCHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) XCHECK_OUT=$(CHECKS_OUT)/xcheck
+
+# SCAN SHIFT ON THE FINAL NETLISTS
+# The layout's own final netlists, with their fill and tap cells, and the chains traced through them.
+scan-final:
+	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
+	  SCAN_FINAL_TOP_NETLIST=$(TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
 
 # IR MAPS
 ir-maps:
