@@ -196,6 +196,32 @@ xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_OUT)/vt_cells.v $(X
 	echo "unknown outputs: $$(tail -n 1 $(XCHECK_OUT)/run.log) in $$(( $$(date +%s) - start )) s ($(XCHECK_OUT)/run.log)"; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_OUT)/run.log)" = "XCHECK PASS" ]
 
+# MEMORY BIST ON THE FINAL NETLISTS
+# The top's final netlist with the slice's in its four places, from an unknown start in the
+# simulator's four states: a clean run that counts every macro's accesses, then a run with each
+# macro's compare inverted. The run must end with BIST PASS.
+BIST_OUT ?= build/bist_final
+BIST_SEED ?= 1
+BIST_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
+BIST_SLICE_NETLIST ?= build/pcl_slice/final/final.v
+BIST_BENCH := tests/bist/bist_macro_monitor.sv tests/bist/bist_final_tb.sv
+
+.PHONY: bist-final
+
+bist-final: $(SCAN_OUT)/vt_cells.v $(BIST_BENCH) $(SIM_NETLIST)
+	mkdir -p $(BIST_OUT)
+	sha256sum $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) > $(BIST_OUT)/netlists.sha256
+	$(call sim_netlist,$(BIST_SLICE_NETLIST),$(BIST_OUT)/pcl_slice.v)
+	$(call sim_netlist,$(BIST_TOP_NETLIST),$(BIST_OUT)/malinau_pcl.v)
+	printf '%s\n' $(BIST_OUT)/malinau_pcl.v $(BIST_OUT)/pcl_slice.v $(SCAN_MODELS) $(BIST_BENCH) > $(BIST_OUT)/files.f
+	start=$$(date +%s); \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(BIST_OUT)/files.f --top bist_final_tb --seed $(BIST_SEED) \
+	  > $(BIST_OUT)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(run [0-9]+ |[0-9]+ macros|[0-9]+ runs)' $(BIST_OUT)/run.log; \
+	echo "memory BIST: $$(tail -n 1 $(BIST_OUT)/run.log) in $$(( $$(date +%s) - start )) s ($(BIST_OUT)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BIST_OUT)/run.log)" = "BIST PASS" ]
+
 # LAYOUT HOOKS
 # Options that only the place-and-route tool takes, added to the flow's own commands.
 PNR_HOOKS ?= tools/hooks
