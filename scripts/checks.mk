@@ -32,12 +32,12 @@ TOP_PEAK_MW ?=
 
 check_env = FLOW_DIR=flow BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps
+.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final
 
 # Every check runs, and the target fails after them if any failed.
 checks:
 	@status=0; \
-	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps; do \
+	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -108,6 +108,12 @@ ir-sum:
 	rm -rf $(IR_SUM) $(IR_COMBINED)
 	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(TOP_PEAK_MW) \
 	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM) $(IR_COMBINED)
+
+# SCAN SHIFT ON THE FINAL NETLISTS
+# The layout's own final netlists, with their fill and tap cells, and the chains traced through them.
+scan-final:
+	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
+	  SCAN_FINAL_TOP_NETLIST=$(TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
 
 # IR MAPS
 # Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run, and the die
