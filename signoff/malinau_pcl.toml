@@ -1,5 +1,8 @@
 include = ["signoff/malinau_pcl.limits.toml", "signoff/malinau_pcl_sources.toml"]
 design = "design.json"
+# Power and drop are judged over the peak traffic of the workload run, not its table loading.
+power.from_ns = "traffic_start_ns"
+power.to_ns = "traffic_end_ns"
 patience = 3
 
 [files]

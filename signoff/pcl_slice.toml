@@ -1,5 +1,8 @@
 include = ["signoff/pcl_slice.limits.toml", "signoff/pcl_slice_sources.toml"]
 design = "designs/pcl_slice.json"
+# Power and drop are judged over the peak traffic of the workload run, not its table loading.
+power.from_ns = "traffic_start_ns"
+power.to_ns = "traffic_end_ns"
 
 [files]
 synth = "build/pcl_slice/synth/synth.v"
