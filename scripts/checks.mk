@@ -71,26 +71,32 @@ define clock_sessions
 	exit $$status
 endef
 
+# The top's skew is measured flat, slices included, in the flat timing sessions.
+clock-skew: CHECK_LEVELS := pcl_slice
 clock-skew:
 	$(call clock_sessions,clock_skew,$(CHECKS_OUT)/clock_skew.txt)
 
 clock-slew:
 	$(call clock_sessions,clock_slew,$(CHECKS_OUT)/clock_slew.txt)
 
-# FLAT TIMING
+# FLAT TIMING AND SKEW
+# One session for each corner links both levels' final netlists. It checks setup and hold at the
+# sign-off corners and the clock skew of the hierarchy at every corner.
 flat-timing:
 	mkdir -p $(CHECKS_OUT)/flat
-	rm -f $(CHECKS_OUT)/flat_timing.txt
+	rm -f $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt
 	@status=0; \
-	$(foreach corner,$(FLAT_CORNERS), \
+	$(foreach corner,$(CHECK_CORNERS), \
 	CORNER=$(corner) TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	  TOP_SPEF=$(subst CORNER,$(corner),$(TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(corner),$(SLICE_SPEF)) \
 	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/malinau_pcl_MODE.sdc TOP_REPORT=$(TOP_SIGNOFF_REPORT) \
-	  TABLE=$(CHECKS_OUT)/flat_timing.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CHECKS="$(if $(filter $(corner),$(FLAT_CORNERS)),timing skew,skew)" \
+	  TABLE=$(CHECKS_OUT)/flat_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_flat.txt $(check_env) \
 	  $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/flat_$(corner).log 2>&1 || status=1; \
 	grep -h -E '^(INFO|Error)' $(CHECKS_OUT)/flat/flat_$(corner).log; \
 	) \
-	touch $(CHECKS_OUT)/flat_timing.txt; cat $(CHECKS_OUT)/flat_timing.txt; \
+	touch $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
+	cat $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
 	exit $$status
 
 # UNKNOWN OUTPUTS AFTER RESET

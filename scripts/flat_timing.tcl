@@ -7,9 +7,16 @@ set modes $::env(MODES)
 set sdc_pattern $::env(SDC_PATTERN)
 set top_report [expr {[info exists ::env(TOP_REPORT)] ? $::env(TOP_REPORT) : ""}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
+set skew_table [expr {[info exists ::env(SKEW_TABLE)] ? $::env(SKEW_TABLE) : ""}]
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "timing skew"}]
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count 4
-foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef] {
+set inputs [list $top_netlist $slice_netlist $top_spef $slice_spef]
+if {"skew" in $checks} {
+  set closure $::env(FLOW_DIR)/malinau_pcl_closure.tcl
+  lappend inputs $closure
+}
+foreach file $inputs {
   if {![file readable $file]} {
     error "can't read $file"
   }
@@ -35,6 +42,13 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 
 read_verilog $top_netlist
 read_verilog $slice_netlist
+
+# SKEW TARGET
+# The top's tree bound in its closure settings holds for every register of the hierarchy.
+if {"skew" in $checks} {
+  source $closure
+  set max_skew $clock_max_skew
+}
 
 # TOP SIGN-OFF FIGURES
 # The report's figures are flat pairs of a name and a number, read here without a JSON package,
@@ -62,6 +76,151 @@ proc part_of {pin} {
   return top
 }
 
+# CLOCK SKEW
+# Late rising arrivals at every register clock pin of the hierarchy, grouped by the top and each
+# slice. The banks of both levels are listed apart, because their clock pins are placed early on
+# purpose to give the read data its time.
+set skew_failures 0
+set skew_rows {}
+proc skew_row {mode part clock values period} {
+  global corner
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [format "%-5s %-3s %-6s %-8s %7d %7.1f %7.1f %7.1f %7.1f" $mode $corner $clock $part [llength $values] \
+    $low $high $mean [expr {$high - $low}]]
+}
+proc range_text {values} {
+  if {[llength $values] == 0} {
+    return "-"
+  }
+  return [format "%.1f..%.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+# The leaf buffer on a clock pin, and the clock gate above it if there is one.
+proc clock_driver {pin} {
+  set leaf ""
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver [get_cells -of_objects $other]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_property $driver ref_name]
+    if {$leaf eq ""} {
+      set leaf "[get_full_name $driver] $cell"
+    }
+    if {[string match ICG* $cell]} {
+      return "$leaf under gate [get_full_name $driver]"
+    }
+    if {![string match BUF* $cell] && ![string match INV* $cell]} {
+      return "$leaf under $cell [get_full_name $driver]"
+    }
+    set pin [get_pins [get_full_name $driver]/A]
+  }
+  return "$leaf on the plain tree"
+}
+
+proc clock_skew {mode} {
+  global corner max_skew skew_failures skew_rows
+  set parts top
+  foreach cell [get_cells u_slice*] {
+    lappend parts [get_full_name $cell]
+  }
+  set mode_rows 0
+  foreach clock [get_clocks *] {
+    set name [get_full_name $clock]
+    set period [get_property $clock period]
+    set registers [dict create]
+    set banks [dict create]
+    set unclocked 0
+    set top_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        incr unclocked
+        continue
+      }
+      set part [part_of $pin]
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict lappend banks $part $arrival
+      } else {
+        dict lappend registers $part $arrival
+        if {$part eq "top"} {
+          lappend top_pins [list $arrival $pin]
+        }
+      }
+    }
+    if {$unclocked} {
+      puts "INFO $mode $corner $name $unclocked register clock pins without an arrival"
+    }
+    if {[dict size $registers] == 0} {
+      puts "INFO $mode $corner $name reaches no register"
+      continue
+    }
+
+    set all {}
+    foreach part $parts {
+      if {![dict exists $registers $part]} {
+        continue
+      }
+      set values [dict get $registers $part]
+      lappend all {*}$values
+      set bank_values [expr {[dict exists $banks $part] ? [dict get $banks $part] : {}}]
+      set row [skew_row $mode $part $name $values $period]
+      lappend skew_rows [format "%s %6s %6s %-14s" $row - - [range_text $bank_values]]
+      if {$part ne "top"} {
+        set entry {}
+        foreach load [get_pins -of_objects [get_nets $part/clk]] {
+          if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {
+            lappend entry [get_property $load arrival_max_rise]
+          }
+        }
+        puts [format "INFO %s %s %s %s clock entry %s ps" $mode $corner $name $part [range_text $entry]]
+      }
+    }
+    set bank_values {}
+    foreach part [dict keys $banks] {
+      lappend bank_values {*}[dict get $banks $part]
+    }
+    set row [skew_row $mode all $name $all $period]
+    set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    set verdict [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr skew_failures
+    }
+    lappend skew_rows [format "%s %6.1f %6.1f %-14s %s" $row $max_skew [expr {0.05 * $period}] [range_text $bank_values] $verdict]
+    incr mode_rows
+
+    # Earliest and latest top registers of five different gates or the plain tree, with the
+    # cells that clock them.
+    set top_pins [lsort -real -index 0 $top_pins]
+    foreach {label pins} [list earliest $top_pins latest [lreverse $top_pins]] {
+      set seen {}
+      foreach entry $pins {
+        lassign $entry arrival pin
+        set driver [clock_driver $pin]
+        set source [lrange $driver 2 end]
+        if {$source in $seen} {
+          continue
+        }
+        lappend seen $source
+        puts [format "INFO %s %s %s %s top register %.1f ps %s driven by %s" $mode $corner $name $label $arrival \
+          [get_full_name $pin] $driver]
+        if {[llength $seen] == 5} {
+          break
+        }
+      }
+    }
+  }
+  if {$mode_rows == 0} {
+    error "no clock reaches a register in $mode"
+  }
+}
+
 # MODES
 set failures 0
 set rows {}
@@ -85,6 +244,13 @@ foreach mode $modes {
     read_spef -path $slice $slice_spef
   }
   set_propagated_clock [all_clocks]
+
+  if {"skew" in $checks} {
+    clock_skew $mode
+  }
+  if {"timing" ni $checks} {
+    continue
+  }
 
   foreach {check side} {setup max hold min} {
     set worst [ps [sta::worst_slack_cmd $side]]
@@ -135,14 +301,16 @@ foreach mode $modes {
     -fields {slew cap fanout} -digits 1
 }
 
-set header [format "%-5s %-3s %-5s %9s %11s %9s  %s" mode cor check wns_ps tns_ps top_ps verdict]
-puts $header
-foreach row $rows {
-  puts $row
-}
-if {$table ne ""} {
-  set fresh [expr {![file exists $table]}]
-  set channel [open $table a]
+proc write_table {file header rows} {
+  puts $header
+  foreach row $rows {
+    puts $row
+  }
+  if {$file eq ""} {
+    return
+  }
+  set fresh [expr {![file exists $file]}]
+  set channel [open $file a]
   if {$fresh} {
     puts $channel $header
   }
@@ -151,5 +319,14 @@ if {$table ne ""} {
   }
   close $channel
 }
-puts "$failures failures"
-exit [expr {$failures > 0}]
+
+if {"skew" in $checks} {
+  write_table $skew_table [format "%-5s %-3s %-6s %-8s %7s %7s %7s %7s %7s %6s %6s %-14s %s" mode cor clock part \
+    sinks min_ps max_ps mean_ps skew_ps target 5%win banks_ps verdict] $skew_rows
+  puts "$skew_failures skew failures"
+}
+if {"timing" in $checks} {
+  write_table $table [format "%-5s %-3s %-5s %9s %11s %9s  %s" mode cor check wns_ps tns_ps top_ps verdict] $rows
+  puts "$failures timing failures"
+}
+exit [expr {$failures + $skew_failures > 0}]
