@@ -65,6 +65,37 @@ $(SLICE_PLACED_EQUIV)/pass: build/pcl_slice/place/dplace.odb $(EQUIV_SCRIPT) too
 	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
 
+# EQUIVALENT MUTANTS
+# A mutant that no test can catch is proved equal to the original RTL in the surroundings that the design
+# gives it. The crossbar's load_end without its reset sits behind the top's core reset synchroniser,
+# which holds rst_n low for at least two edges, so the lost reset is never seen. The proof holds
+# test_mode at 0, because in test mode rst_n is 1 and the mutant is the design itself. The same job
+# without that constant must find the difference, which shows that the proof rests on it.
+MUTANT_EQUIV := build/equiv_mutant
+LOAD_END_WORK := $(MUTANT_EQUIV)/load_end
+LOAD_END_SHARED := rtl/pcl_pkg.sv rtl/pcl_reset_sync.sv rtl/pcl_clock_gate.sv
+LOAD_END_WRAPPER := tests/equiv_mutant/crossbar_with_reset.sv
+
+.PHONY: equiv-mutants equiv-mutant-load-end
+
+equiv-mutants: equiv-mutant-load-end
+equiv-mutant-load-end: $(LOAD_END_WORK)/pass
+
+$(LOAD_END_WORK)/pass: $(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER) \
+  tests/equiv_mutant/load_end_reset.sed tools/equiv_mutant.tcl tools/libraries.tcl
+	rm -f $@
+	mkdir -p $(LOAD_END_WORK)/mutated
+	sed -f tests/equiv_mutant/load_end_reset.sed rtl/slice/pcl_slice_crossbar.sv > $(LOAD_END_WORK)/mutated/pcl_slice_crossbar.sv
+	! cmp -s rtl/slice/pcl_slice_crossbar.sv $(LOAD_END_WORK)/mutated/pcl_slice_crossbar.sv
+	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top crossbar_with_reset -work $(LOAD_END_WORK) \
+	  -original "$(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER)" \
+	  -mutated "$(LOAD_END_SHARED) $(LOAD_END_WORK)/mutated/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER)" \
+	  -reset "arst_n 0" -constants "test_mode 0" -threads $(TOOL_THREADS) > $(LOAD_END_WORK).job.log 2>&1
+	cd $$(cd $(LOAD_END_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
+	  && $(EQUIV) --config job.yaml > run.log 2>&1
+	grep -h Verdict $(LOAD_END_WORK)/run_free.log $(LOAD_END_WORK)/run.log
+	date -u > $@
+
 # FOUR-STATE SIMULATION
 # Every run of the bench in the simulator's four states, where an unknown control output after
 # reset shows as X and fails the bench's checks. Each run must end with BENCH PASS.
