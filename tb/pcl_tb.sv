@@ -17,6 +17,7 @@ module pcl_tb;
   localparam int STALL_TIMEOUT = 20000;  // core cycles without a handshake while work is pending
   localparam int CORE_SETTLE = 4;        // core edges after a reset release that may still count as reset
   localparam int APB_SETTLE = 3;         // pclk edges after a reset release that may still refuse
+  localparam int SNAP_LEAST = 5;         // pclk edges from the setup edge to the earliest SNAP answer
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -881,6 +882,12 @@ module pcl_tb;
       end
       if (long_access && apb_window == 0 && apb_answer_cycle - apb_setup_cycle > 10) begin
         fail($sformatf("SNAP took %0d pclk cycles, bound 10", apb_answer_cycle - apb_setup_cycle));
+      end
+      // The request toggles at the first access edge and crosses two core stages, and the core's answer comes
+      // back through two pclk stages and the answer register. A SNAP answered sooner took a stale answer.
+      if (long_access && apb_answer_cycle - apb_setup_cycle < SNAP_LEAST) begin
+        fail($sformatf("SNAP answered %0d pclk cycles after its setup edge, before its own request could return",
+                       apb_answer_cycle - apb_setup_cycle));
       end
       if (long_access && apb_answer_cycle - apb_setup_cycle > command_worst) begin
         command_worst = apb_answer_cycle - apb_setup_cycle;
