@@ -44,10 +44,13 @@ set m6_offset 1.0
 set m7_width 0.544
 set m7_pitch 5.4
 set m7_offset 1.0
+set v6_cut_pitch 0.08                 ;# um, both ways
+set slice_m7_pitches 28               ;# M7 strap pitches across a slice, a VSS and a VDD in each
+set mesh_width 2.0                    ;# M8 and M9 mesh
+set mesh_pitch 6.4                    ;# a VDD and a VSS strap in each
+set mesh_offset 1.0
 set bump_pitch 50.0
 set pad_size 20.0
-set bump_strap_width 1.6
-set bump_straps 4                     ;# M8 and M9 straps under each pad, VDD and VSS in turn
 
 # SCAN
 set synchroniser_cells {*_sync.* *_sync/*}

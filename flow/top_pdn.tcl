@@ -37,9 +37,10 @@ close $bump_file
 puts [format "bumps: %d x %d at %.1f um from (%.3f, %.3f)" $columns $rows $bump_pitch $first_x $first_y]
 
 # CORE GRID
-# The top's cells get rails and M5 and M6 straps. M7 straps run over the whole die and meet the
-# slices' M6 straps. M8 and M9 straps run under the pads, VDD and VSS in turn, so that every pad
-# has straps of its own net beneath it.
+# The top's cells get rails and M5 and M6 straps, and M7 straps run over the die between the
+# slices. M8 and M9 form a mesh over the whole die, a VDD and a VSS strap in every pitch, so that
+# a slice's current reaches the bumps through the mesh above it rather than through straps under
+# the pads alone. The 20 um pads stand over three straps of each net.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -47,27 +48,37 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
   -extend_to_boundary
-set strap_step [expr {$pad_size / $bump_straps}]
-set strap_spacing [expr {$strap_step - $bump_strap_width}]
-set first_strap [expr {($strap_step - $bump_strap_width - $pad_size) / 2.0}]
-for {set pair 0} {$pair < $bump_straps / 2} {incr pair} {
-  set shift [expr {$first_strap + 2 * $pair * $strap_step}]
-  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \
-    -pitch $bump_pitch -offset [expr {$first_x + $shift - $core_x}] -extend_to_boundary
-  add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
-    -pitch $bump_pitch -offset [expr {$first_y + $shift - $core_y}] -extend_to_boundary
-}
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+  -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+  -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The kit's default V6 and V8 arrays break the cut spacing rules, so their cut pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The kit's default V6 and V8 arrays break the cut spacing rules, so their cut pitch is set: V6
+# cuts are 32 nm with 34 nm spacing, so an 80 nm pitch fills each crossing with a dense array.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-define_pdn_grid -name slices -macro -cells {pcl_slice} -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+# A slice's supply pins are its M6 straps, VDD and VSS pairs across its whole width, and the
+# drop analysis feeds each pin's current at its two ends and its middle. The slice takes M7
+# straps of its own: VSS at the left edge and the middle, VDD at the right edge and beside the
+# middle, and the rest evenly between, so that every feed point meets an M7 strap of its net
+# and every crossing a full via array. The right strap stands one width inside the edge, since
+# the grid checks a strap's far side against the cell's outline.
+set slice_master [[$block getDb] findMaster [lindex $block_cells 0]]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_m7_pitch [expr {($slice_width - 2.0 * $m7_width) / ($slice_m7_pitches - 0.5)}]
+set slice_m7_spacing [expr {$slice_m7_pitch / 2.0 - $m7_width}]
+puts [format "slice M7 straps: %.3f um wide at a pitch of %.3f um over %.3f um" $m7_width $slice_m7_pitch $slice_width]
+define_pdn_grid -name slices -macro -cells $block_cells -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -pitch $slice_m7_pitch -spacing $slice_m7_spacing \
+  -offset 0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # MEMORY GRID
 define_pdn_grid -name memories -macro -cells $sram_cells -voltage_domains CORE \
