@@ -12,6 +12,9 @@ file mkdir $view_dir
 # count the clock port's driver into every arc, and the top adds its own.
 set ::skip_port_drivers 1
 read_sdc $::env(SDC_FILE)
+# mbist_en is held at 0 in the functional constraints, which would leave the view without its
+# input check; the top times the BIST enable synchroniser into the slice through this arc.
+unset_case_analysis [get_ports mbist_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(VIEW_SPEF)]} {
