@@ -10,7 +10,11 @@ set clock_max_slew 45                 ;# ps at SS
 set macro_clock_pin clk
 
 # TEST ENABLES
-set test_enable_slew_margin 40        ;# percent of each slew limit kept in the test input repair
+set test_enable_slew_margin 40        ;# percent of each slew and capacitance limit kept there
+# Resistance (kohm/um) and capacitance (fF/um) of signal wire, fitted to the extracted SS wires of
+# run release-1 against their routed length; used in the test input repair only, since in the
+# timing repairs it doubled the hold buffers and the router could not finish their ECO.
+set signal_wire_rc {0.0290 0.1995}
 
 # BANK CLOCKS
 # The tree and record macros are hung on the register tree as the slice's banks are.
@@ -25,6 +29,9 @@ set slice_clock_lead 60               ;# ps at SS, the two buffers and their wir
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set slice_tap_buffer BUFx12f_ASAP7_75t_L
 set slice_pin_slew 10                 ;# ps at the slice's clock pin, behind its own buffer
+set slice_clock_route_growth 24       ;# ps that routing added to the top's leaves in release-1
+set slice_delay_step 12               ;# ps, about one strong buffer and its short wire
+set slice_delay_buffers 4             ;# at most, ahead of a slice's pin buffer
 
 # HOLD
 set hold_corner FF
@@ -38,6 +45,8 @@ set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
 set eco_hold_margin 2                 ;# ps at FF on extracted wires
+set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
+set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
 
 # FILL
 # Plain fillers only, since decap cells placed after routing can break the spacing to wires. Each

@@ -20,12 +20,50 @@ set dbu [$block getDbUnitsPerMicron]
 # passed), so the repair keeps 40% of each slew limit in hand. A repair after routing buffered
 # 2,400 other nets against their neighbours' switching as well and left the router 18,000
 # violations, so it is done here.
+#
+# The wire estimate of this repair takes the resistance and capacitance per micron fitted to the
+# extracted wires of the last routed run of the top, which were higher than the layer estimate,
+# and keeps a margin on capacitance as well as on slew. The trees that it builds from the test
+# ports are then kept from later repairs: the setup repair after the tree removed or downsized
+# 1,709 of their buffers, since the functional constraints hold these nets constant.
 set test_ports [get_ports {test_mode scan_en mbist_en}]
 unset_case_analysis $test_ports
+lassign $signal_wire_rc wire_r wire_c
+set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
 estimate_parasitics -placement
-repair_design -slew_margin $test_enable_slew_margin
+repair_design -slew_margin $test_enable_slew_margin -cap_margin $test_enable_slew_margin
 detailed_placement
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 read_sdc $::env(SDC_FILE)
+
+# The buffer trees from the test ports, through buffers and inverters.
+set test_tree {}
+set pending {}
+foreach port {test_mode scan_en mbist_en} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master] || [lsearch -exact $test_tree $inst] >= 0} {
+      continue
+    }
+    lappend test_tree $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+foreach inst $test_tree {
+  $inst setDoNotTouch 1
+}
+puts [format "test enable trees: %d buffers and inverters kept" [llength $test_tree]]
 
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the macros and the slices on a tree of their own and balance it
@@ -159,6 +197,7 @@ proc hang_clock_pin {inst lead tap_cell pin_cell prefix} {
   set_dont_touch [get_cells [list [get_name $near] [get_name $far]]]
   puts [format "%s clock: %s from %s, %.1f um away" $prefix [$inst getName] [$best getName] \
     [expr {$nearest / double($dbu)}]]
+  return [get_name $near]
 }
 
 # BANK CLOCKS
@@ -168,12 +207,46 @@ foreach bank $banks {
 
 # SLICE CLOCKS
 # The lead holds the mean of the view's shortest and longest insertion.
+set slice_pin_buffers [dict create]
 foreach slice $slices {
   set cell [[$slice getMaster] getName]
   set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
-  hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
+  dict set slice_pin_buffers $slice [hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] \
+    $slice_tap_buffer $slice_clock_buffer slice]
 }
 detailed_placement
+
+# SLICE CLOCK DELAY
+# A tree net is taken where its driver leads by enough, so a slice hung on an early net gets its
+# clock early: in run release-1 the registers of the two southern slices came 30 ps ahead of the
+# northern ones and of the top's own. A slice whose registers, by the longest insertion of its
+# view, come ahead of the top's mean and the growth that routing gives the top's leaves, takes
+# buffers ahead of its pin buffer, one step at a time.
+set register_mean [mean_clock_arrival clk]
+dict for {slice near} $slice_pin_buffers {
+  set name [$slice getName]
+  set cell [[$slice getMaster] getName]
+  set target [expr {$register_mean + $slice_clock_route_growth - [view_insertion $cell $corner max]}]
+  set added 0
+  while {$added < $slice_delay_buffers} {
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]
+    if {$arrival > $target - $slice_delay_step} {
+      break
+    }
+    set buffer [[$block findInst $near] getBBox]
+    set location [list [expr {[$buffer xMin] / double($dbu)}] [expr {[$buffer yMin] / double($dbu)}]]
+    unset_dont_touch [get_cells $near]
+    set delay [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $near/A] \
+      -location $location -buffer_name slice_delay -net_name slice_delay]
+    set_dont_touch [get_cells $near]
+    set_dont_touch [get_cells [get_name $delay]]
+    incr added
+  }
+  puts [format "slice delay: %s pin at %.1f ps against %.1f ps, %d buffers added" $name \
+    [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise] $target $added]
+  detailed_placement
+}
 
 estimate_parasitics -placement
 puts [format "register mean latency with the macros hung %.1f ps" [mean_clock_arrival clk]]
