@@ -23,6 +23,110 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
+# SLEW ON EXTRACTED WIRES
+# The session of the slow corner finds the pins whose slew passes the ECO's aim, below the
+# Liberty limit, with the test inputs' case analysis lifted so that the test enables are judged
+# as in the test modes, and takes each such net's driver to a stronger cell of the same
+# threshold flavour and footprint family. The wires stay; a resized cell's nets are routed again.
+proc slew_violators {aim} {
+  unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+  set_max_transition $aim [current_design]
+  set text [captured {report_check_types -max_slew -violators -digits 1}]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+proc stronger_cell {lib_cell} {
+  global dont_use_cells
+  set name [get_name $lib_cell]
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+  set area [get_property $lib_cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $lib_cell] {
+    set other_name [get_name $other]
+    if {![string match "*_ASAP7_75t_$flavour" $other_name]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $other_name]} {
+        set skip 1
+      }
+    }
+    set other_area [get_property $other area]
+    if {$skip || $other_area < 1.5 * $area} {
+      continue
+    }
+    if {$best eq "" || $other_area < $best_area} {
+      set best $other_name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc slew_drivers {aim} {
+  set drivers [dict create]
+  foreach {pin slew} [slew_violators $aim] {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    if {[string first / $pin] < 0} {
+      set net [get_nets -of_objects [get_ports $pattern]]
+    } else {
+      set net [get_nets -of_objects [get_pins $pattern]]
+    }
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $slew} {
+        dict set drivers $inst $slew
+      }
+    }
+  }
+  return $drivers
+}
+
+set slew_cells [dict create]
+set slew_first [dict create]
+if {$corner ne $hold_corner} {
+  set slew_first [slew_drivers $eco_max_slew]
+  puts "slew: [dict size $slew_first] drivers over $eco_max_slew ps"
+}
+
+proc resize_slew_drivers {first} {
+  global block eco_slew_rounds eco_max_slew slew_cells
+  set db [ord::get_db]
+  set drivers $first
+  for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+    if {$round > 1} {
+      set drivers [slew_drivers $eco_max_slew]
+    }
+    set resized 0
+    dict for {name slew} $drivers {
+      set inst [$block findInst $name]
+      set stronger [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
+      if {$stronger eq ""} {
+        puts [format "slew: %s (%s) at %.1f ps has no stronger cell" $name [[$inst getMaster] getName] $slew]
+        continue
+      }
+      puts [format "slew: %s at %.1f ps, %s to %s" $name $slew [[$inst getMaster] getName] $stronger]
+      $inst swapMaster [$db findMaster $stronger]
+      $inst setPlacementStatus PLACED
+      dict set slew_cells $name $inst
+      incr resized
+    }
+    puts "slew round $round: [dict size $drivers] drivers over $eco_max_slew ps, $resized resized"
+    if {!$resized} {
+      break
+    }
+  }
+}
+
 # WHAT IS LEFT
 # The session of the fast corner repairs hold, and that of the slow corner setup and then the few
 # hold misses that only the slow corner has, at the record macros' outputs.
@@ -32,7 +136,7 @@ if {$corner eq $hold_corner} {
   set left $hold_left
 } else {
   set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
-  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0}]
+  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first]}]
 }
 
 if {$left} {
@@ -49,6 +153,9 @@ if {$left} {
     }
   }
   global_route -start_incremental
+  if {[dict size $slew_first]} {
+    resize_slew_drivers $slew_first
+  }
   foreach repair $repairs {
     {*}$repair
   }
@@ -62,10 +169,12 @@ if {$left} {
   set touched [dict create]
   set added 0
   foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]]} {
+    if {[dict exists $old_cells [$inst getName]] && ![dict exists $slew_cells [$inst getName]]} {
       continue
     }
-    incr added
+    if {![dict exists $old_cells [$inst getName]]} {
+      incr added
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -79,7 +188,7 @@ if {$left} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco $corner: $added cells added, [dict size $touched] nets routed again"
+  puts "eco $corner: $added cells added, [dict size $slew_cells] resized, [dict size $touched] nets routed again"
   global_route -end_incremental
 
   # DETAILED ROUTE
