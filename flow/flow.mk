@@ -132,7 +132,8 @@ groute-slice: $(SLICE_LAYOUT)/route/groute.odb $(SLICE_LAYOUT)/route/groute_cloc
 droute-slice: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_LAYOUT)/route/droute_clock_FF.rpt \
   $(SLICE_LAYOUT)/route/droute_clock_TT.rpt
 
-$(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/clock_tree.tcl $(SLICE_CLOSURE)
+$(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/clock_tree.tcl $(PNR_HOOKS)/clock_tree.tcl \
+  $(SLICE_CLOSURE)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),clock_tree,tree)
 
 # Hold is repaired in a session of the fast corner alone.
