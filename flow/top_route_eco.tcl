@@ -199,6 +199,55 @@ if {$left} {
   set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   puts "router violations: $violations"
+
+  # REROUTE AROUND THE MARKERS
+  # The hold ECO of a trial run left 13 to 28 shorts on M2 and M6 at the foot of the spine beside
+  # the record macros, where the south pins' wires enter, and taking off the two nets of each
+  # marker alone did not clear them. The wires of every net on a cell within a few microns of a
+  # marker are taken off and routed again on their guides, a few times at most.
+  set reroute_rounds 3
+  set dbu [$block getDbUnitsPerMicron]
+  set reroute_reach [expr {3 * $dbu}]
+  for {set round 1} {$violations && $round <= $reroute_rounds} {incr round} {
+    set channel [open $build_dir/${stage_out}_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set markers {}
+    foreach {line x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+      lappend markers [list [expr {round($x0 * $dbu) - $reroute_reach}] [expr {round($y0 * $dbu) - $reroute_reach}] \
+        [expr {round($x1 * $dbu) + $reroute_reach}] [expr {round($y1 * $dbu) + $reroute_reach}]]
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach marker $markers {
+        lassign $marker x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $build_dir/${stage_out}_drc.rpt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set channel [open $build_dir/${stage_out}_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "reroute round $round: [llength $markers] markers, [dict size $nets] nets, router violations: $violations"
+  }
   check_placement -verbose
 } else {
   puts "eco $corner: nothing to repair"
