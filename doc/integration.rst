@@ -12,7 +12,7 @@ Placement and pins
 
 ``malinau_pcl`` has no parameters. Its die is 324.6 x 325.9 um (release-1). It is placed with its west edge toward the parser, which abuts it, and its east edge toward the action engine. The slices are part of the block's layout and need no placement at chip level.
 
-Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply straps under the bumps. Every signal pin is on the die edge:
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply mesh. Every signal pin is on the die edge:
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +168,16 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7, M8 an
      - the spine's cells and macros
    * - top
      - M7
-     - 0.544 um at 5.4 um, over the whole die
-     - meet the slices' M6 straps
+     - 0.544 um at 5.4 um, over the spine and channels
+     - meet the spine's M6 straps
+   * - top
+     - M7
+     - 0.544 um at 5.565 um over each slice, VSS at its west edge and middle, VDD at its east edge
+     - meet the slices' M6 straps with 80 nm pitch via arrays
    * - top
      - M8, M9
-     - 1.6 um, four under each bump row or column at a 5 um step, VDD and VSS in turn
-     - receive the bumps
+     - 2.0 um at 6.4 um, a VDD and a VSS strap in each pitch, over the whole die
+     - mesh, receives the bumps
 
 The block expects bumps at a 50 um pitch in both directions, in an array centred on it, with VDD where column plus row is even and VSS elsewhere. The release-1 die takes 7 x 7 bumps, 25 VDD and 24 VSS, the first at (12.3, 12.9) um. Each bump lands on the M9 and M8 straps of its own net under a pad that we assume to be 20 um square. If the package's pad differs, the IR analysis is run again with it.
 

@@ -612,7 +612,9 @@ Power grid
 
 The package places bumps at 50 um pitch in both directions, in an array centred on the die, with VDD where column plus row is even and VSS elsewhere. A bump lands on M9 and M8 straps of its own net under a 20 um square pad, which is our assumption for IR until the package states the pad. Sign-off is fed at points on those straps within each pad. An array of n bumps with 20 um pads fits a side of length L when (n - 1) x 50 + 20 <= L, so the first-cut die takes 6 x 6 bumps, 18 of each net.
 
-The slice grid has M1 and M2 rails, M5 straps and M6 straps, and the M6 straps are its supply pins. The M5 straps cross and meet the banks' M4 supply stripes. The top has M7 straps over the whole die, which meet the slices' M6 straps, and M8 and M9 straps under the bumps. In the spine the top repeats the slice's lower grid to reach its cells and macros.
+The slice grid has M1 and M2 rails, M5 straps and M6 straps, and the M6 straps are its supply pins. The M5 straps cross and meet the banks' M4 supply stripes. In the spine the top repeats the slice's lower grid to reach its cells and macros, with M7 straps of 0.544 um at 5.4 um.
+
+The top grid is sized from the current that it carries. The drop analysis feeds a slice's current into each of its M6 pins at the two ends and the middle, so over each slice the top places M7 straps of its own, 0.544 um wide at a 5.565 um pitch (28 pitches across the slice), with VSS at the slice's west edge and middle and VDD at its east edge and on both sides of the middle. Every feed point then has a strap of its net within a few microns, and every crossing of a slice pin and a top strap holds a V6 array at an 80 nm cut pitch. M8 and M9 form a mesh over the whole die, 2.0 um straps at a 6.4 um pitch with one VDD and one VSS strap in each pitch, so that a slice's current spreads to every bump around it rather than to the straps under the nearest pads. A 20 um pad covers three straps of its own net.
 
 The drops of the two levels add. The 3% limit at 1.25 times peak power is shared out as 0.75% in the slice and 2.25% in the top, because the top carries the whole die's current from the bumps through M9, M8 and M7 while a slice carries only its own from its M6 pins down. Static drop scales with load current, and the limits hold 0.6% and 1.8% at peak power.
 
