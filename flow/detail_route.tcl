@@ -2,8 +2,9 @@ source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 
-read_db $build_dir/route/groute.odb
-read_guides $build_dir/route/groute.guide
+set route_in [expr {[info exists ::env(ROUTE_IN)] ? $::env(ROUTE_IN) : "route/groute"}]
+read_db $build_dir/$route_in.odb
+read_guides $build_dir/$route_in.guide
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

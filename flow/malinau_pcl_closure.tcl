@@ -49,6 +49,7 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
+set groute_hold_margin 0              ;# ps at FF on global routes, which came out pessimistic for hold
 set eco_hold_margin 2                 ;# ps at FF on extracted wires
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires

@@ -37,8 +37,12 @@ $(TOP_LAYOUT)/cts/cts.odb: $(TOP_LAYOUT)/cts/tree.odb $(TOP_SDC) flow/hold_repai
 $(TOP_LAYOUT)/route/groute.odb: $(TOP_LAYOUT)/cts/cts.odb $(TOP_SDC) flow/top_global_route.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_global_route,groute)
 
-$(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/groute.odb $(TOP_SDC) flow/detail_route.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute)
+# Hold is repaired on the global routes in a session of the fast corner.
+$(TOP_LAYOUT)/route/ghold.odb: $(TOP_LAYOUT)/route/groute.odb $(TOP_SDC) flow/top_groute_hold.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_groute_hold,ghold,CORNER=FF)
+
+$(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/ghold.odb $(TOP_SDC) flow/detail_route.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute,ROUTE_IN=route/ghold)
 
 # ROUTE ECO
 # Hold is repaired on extracted wires in a session of the fast corner, and what setup then lacks
