@@ -115,7 +115,11 @@ proc resize_slew_drivers {first} {
         continue
       }
       puts [format "slew: %s at %.1f ps, %s to %s" $name $slew [[$inst getMaster] getName] $stronger]
+      # The test enable trees are kept from the timing repairs, not from this sizing.
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [$db findMaster $stronger]
+      $inst setDoNotTouch $kept
       $inst setPlacementStatus PLACED
       dict set slew_cells $name $inst
       incr resized
