@@ -7,11 +7,6 @@ set clock_max_skew 40                 ;# ps, the port registers' window of 5% of
 # The slew aim is below the clock pin limit of 60 ps at TT, because the routed leaves came out 26 ps
 # slower at SS than the tree's estimate and missed the limit at TT by 11 ps.
 set clock_max_slew 45                 ;# ps at SS
-# In run release-1 and its successor, 53 clock gates of the top drove registers spread over more
-# than 40 um, some over the whole spine, and their branches crossed the record macros and came
-# late, which set the top's skew and most hold misses after routing. The tree copies such gates
-# near their registers.
-set clock_gate_copies 1
 set macro_clock_pin clk
 
 # TEST ENABLES
