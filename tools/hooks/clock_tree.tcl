@@ -1,6 +1,2 @@
 # The tree builder of laypnr spends skew on timing unless it is bounded, and takes a slew bound too.
 lappend clock_tree_options -max_skew $clock_max_skew -max_slew $clock_max_slew
-# It copies clock gates only when asked.
-if {[info exists clock_gate_copies] && $clock_gate_copies} {
-  lappend clock_tree_options -clone_clock_gates
-}
