@@ -29,9 +29,6 @@ set slice_clock_lead 60               ;# ps at SS, the two buffers and their wir
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set slice_tap_buffer BUFx12f_ASAP7_75t_L
 set slice_pin_slew 10                 ;# ps at the slice's clock pin, behind its own buffer
-set slice_clock_route_growth 24       ;# ps that routing added to the top's leaves in release-1
-set slice_delay_step 12               ;# ps, about one strong buffer and its short wire
-set slice_delay_buffers 4             ;# at most, ahead of a slice's pin buffer
 
 # HOLD
 set hold_corner FF

@@ -197,7 +197,6 @@ proc hang_clock_pin {inst lead tap_cell pin_cell prefix} {
   set_dont_touch [get_cells [list [get_name $near] [get_name $far]]]
   puts [format "%s clock: %s from %s, %.1f um away" $prefix [$inst getName] [$best getName] \
     [expr {$nearest / double($dbu)}]]
-  return [get_name $near]
 }
 
 # BANK CLOCKS
@@ -207,46 +206,12 @@ foreach bank $banks {
 
 # SLICE CLOCKS
 # The lead holds the mean of the view's shortest and longest insertion.
-set slice_pin_buffers [dict create]
 foreach slice $slices {
   set cell [[$slice getMaster] getName]
   set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
-  dict set slice_pin_buffers $slice [hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] \
-    $slice_tap_buffer $slice_clock_buffer slice]
+  hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
 }
 detailed_placement
-
-# SLICE CLOCK DELAY
-# A tree net is taken where its driver leads by enough, so a slice hung on an early net gets its
-# clock early: in run release-1 the registers of the two southern slices came 30 ps ahead of the
-# northern ones and of the top's own. A slice whose registers, by the longest insertion of its
-# view, come ahead of the top's mean and the growth that routing gives the top's leaves, takes
-# buffers ahead of its pin buffer, one step at a time.
-set register_mean [mean_clock_arrival clk]
-dict for {slice near} $slice_pin_buffers {
-  set name [$slice getName]
-  set cell [[$slice getMaster] getName]
-  set target [expr {$register_mean + $slice_clock_route_growth - [view_insertion $cell $corner max]}]
-  set added 0
-  while {$added < $slice_delay_buffers} {
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]
-    if {$arrival > $target - $slice_delay_step} {
-      break
-    }
-    set buffer [[$block findInst $near] getBBox]
-    set location [list [expr {[$buffer xMin] / double($dbu)}] [expr {[$buffer yMin] / double($dbu)}]]
-    unset_dont_touch [get_cells $near]
-    set delay [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $near/A] \
-      -location $location -buffer_name slice_delay -net_name slice_delay]
-    set_dont_touch [get_cells $near]
-    set_dont_touch [get_cells [get_name $delay]]
-    incr added
-  }
-  puts [format "slice delay: %s pin at %.1f ps against %.1f ps, %d buffers added" $name \
-    [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise] $target $added]
-  detailed_placement
-}
 
 estimate_parasitics -placement
 puts [format "register mean latency with the macros hung %.1f ps" [mean_clock_arrival clk]]
