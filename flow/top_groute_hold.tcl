@@ -29,17 +29,18 @@ report_stage_slack $build_dir/route/ghold_before_$corner.rpt $corner
 # estimate does not see. A trial run left 156 hold misses at FF after detailed routing, up to
 # 57 ps, 126 of them at scan inputs between registers of different clock gates, and the router
 # could not finish the ECO's 1,521 buffers. The scan inputs' hold is repaired here on the global
-# routes, so that detailed routing takes their buffers with every other net. Register data inputs are
-# left to the route ECO, whose slow-corner session sees their setup: a trial that repaired them
-# here too put hold buffers on paths that then missed setup at SS by 14 ps.
-set data_inputs {}
+# routes, so that detailed routing takes their buffers with every other net. Every other input of
+# registers, macros and slices stays with the route ECO: trials that repaired them here too put
+# hold buffers for a tree macro's address ahead of setup paths, which then missed by 14 ps and,
+# with the register data inputs left out alone, by 230 ps at SS.
+set other_inputs {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend data_inputs $pin
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    lappend other_inputs $pin
   }
 }
-set_false_path -hold -to $data_inputs
-puts "hold repair on global routes: [llength $data_inputs] register data inputs left out"
+set_false_path -hold -to $other_inputs
+puts "hold repair on global routes: [llength $other_inputs] inputs of registers, macros and slices left out"
 global_route -start_incremental
 repair_timing -hold -hold_margin $groute_hold_margin
 detailed_placement
