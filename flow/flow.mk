@@ -222,6 +222,6 @@ $(SLICE_SOURCES): $(SLICE_LAYOUT)/pdn/pdn.odb flow/power_sources.tcl $(SLICE_CLO
 # The whole run, every mode and check, on the final database and GDS.
 signoff-slice: slice-final
 	mkdir -p build/signoff
-	signoff run signoff/pcl_slice.toml --out build/signoff/slice_full > build/signoff/slice_full.log 2>&1; \
+	signoff run signoff/pcl_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/slice_full > build/signoff/slice_full.log 2>&1; \
 	  status=$$?; tail -60 build/signoff/slice_full.log; exit $$status
 include flow/top_closure.mk

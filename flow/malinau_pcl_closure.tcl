@@ -42,8 +42,10 @@ set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
 set groute_hold_margin 0              ;# ps at FF on global routes, which came out pessimistic for hold
-set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs, 34 ps at FF and 67 at SS
-set scan_hold_step 30                 ;# ps at FF that each cell is counted for
+set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
+# Counted at 30 ps, six cells stood in front of a scan input and took 690 ps at SS, and the input
+# then missed setup in the functional mode by 70 ps once the route ECO had run.
+set scan_hold_step 50                 ;# ps at FF that each cell is counted for, its falling delay
 set scan_hold_rounds 3
 set eco_hold_margin 2                 ;# ps at FF on extracted wires
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing

@@ -85,5 +85,5 @@ runs/malinau_pcl_routed.png: $(TOP_FINAL)/malinau_pcl.def flow/picture.tcl flow/
 
 # SIGN-OFF
 signoff-top: top-final
-	signoff run signoff/malinau_pcl.toml --out $(BUILD)/signoff/top_full > $(BUILD)/signoff_top.log 2>&1; \
+	signoff run signoff/malinau_pcl.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full > $(BUILD)/signoff_top.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff_top.log; exit $$status

@@ -161,7 +161,8 @@ ir-maps:
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the checks above.
-# The slice's whole run comes first, since the top's run judges its levels against it.
+# The slice's whole run comes first, since the top's run judges its levels against it. A release
+# applies the release bars and records the figures: make signoff SIGNOFF_FLAGS="--release --record".
 .PHONY: signoff
 
 signoff:
