@@ -48,6 +48,7 @@ set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 set scan_hold_step 50                 ;# ps at FF that each cell is counted for, its falling delay
 set scan_hold_rounds 3
 set eco_hold_margin 2                 ;# ps at FF on extracted wires
+set eco_hold_setup_derate 2.0         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
 

@@ -160,9 +160,16 @@ if {$left} {
   if {[dict size $slew_first]} {
     resize_slew_drivers $slew_first
   }
+  # The fast corner's session sees setup at FF only, where it has 200 ps to spare, and its hold
+  # buffers in front of shared register inputs then missed setup at SS by 17 ps. Its data delays
+  # are scaled up for setup to about those of SS, so that the hold repair keeps off such paths.
+  if {$corner eq $hold_corner} {
+    set_timing_derate -late -data $eco_hold_setup_derate
+  }
   foreach repair $repairs {
     {*}$repair
   }
+  reset_timing_derate
   detailed_placement
   foreach inst $placed_cells {
     $inst setPlacementStatus PLACED
