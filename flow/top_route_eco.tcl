@@ -169,7 +169,7 @@ if {$left} {
   foreach repair $repairs {
     {*}$repair
   }
-  reset_timing_derate
+  unset_timing_derate
   detailed_placement
   foreach inst $placed_cells {
     $inst setPlacementStatus PLACED
