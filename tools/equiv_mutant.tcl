@@ -1,10 +1,11 @@
 # OPTIONS
-array set option {-synth gatesyn -clocks clk -reset {} -reset_cycles 3 -constants {} -wall 1800 -threads 4}
+array set option {-synth gatesyn -clocks clk -reset {} -reset_cycles 3 -constants {} -kept_constants {} -keys {}
+  -wall 1800 -threads 4}
 array set option $argv
 foreach word {-top -original -mutated -work} {
   if {![info exists option($word)]} {
     error "equiv_mutant.tcl: $word is missing; give -top -original -mutated -work and optionally -synth -clocks -reset\
-      -reset_cycles -constants -wall -threads"
+      -reset_cycles -constants -kept_constants -keys -wall -threads"
   }
 }
 source [file join [file dirname [info script]] libraries.tcl]
@@ -41,8 +42,8 @@ lappend command {*}$option(-mutated)
 exec {*}$command >@ stdout 2>@ stderr
 
 # JOBS
-# job.yaml is the proof. job_free.yaml drops the constant inputs and must find the difference, which
-# shows that the proof rests on them.
+# job.yaml is the proof. job_free.yaml holds only the -kept_constants inputs and must find the difference,
+# which shows that the proof rests on the constants it drops.
 set findings [open $inputs/original.findings]
 set golden_x free
 foreach line [split [read $findings] "\n"] {
@@ -79,11 +80,14 @@ proc write_job {path constants report} {
   puts $job "hints: \['in/stages'\]"
   puts $job "threads: $option(-threads)"
   puts $job "budget_wall_s: $option(-wall)"
+  foreach {key value} $option(-keys) {
+    puts $job "$key: $value"
+  }
   puts $job "report_json: $report.json"
   puts $job "log_file: $report.log"
   close $job
 }
 
 write_job $work/job.yaml $option(-constants) result
-write_job $work/job_free.yaml {} result_free
+write_job $work/job_free.yaml $option(-kept_constants) result_free
 puts $work

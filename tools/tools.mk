@@ -96,6 +96,65 @@ $(LOAD_END_WORK)/pass: $(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD
 	grep -h Verdict $(LOAD_END_WORK)/run_free.log $(LOAD_END_WORK)/run.log
 	date -u > $@
 
+# The two proofs below are set up but do not close yet, so equiv-mutants leaves them out.
+# The table answer register's write flag stuck at 0 leaves a write's answer in the register. The
+# crossing copies the answer only on a read's ack, and a read captures its own answer first. The
+# wrapper holds the path from the APB slave to the slices' table ports, with each slice acking only
+# an entry that it was sent. Its pclk ticks at most once in twelve core cycles. A faster pclk could
+# bring a command within reach of its predecessor's stage pulses, which run on after an early ack.
+ANSWER_WRITE_WORK := $(MUTANT_EQUIV)/answer_write
+ANSWER_WRITE_SHARED := rtl/pcl_pkg.sv rtl/pcl_reset_sync.sv rtl/pcl_clock_gate.sv rtl/pcl_sync.sv rtl/top/pcl_resets.sv \
+  rtl/top/pcl_apb.sv rtl/top/pcl_table_cdc.sv rtl/top/pcl_intake.sv rtl/top/pcl_dispatch.sv
+ANSWER_WRITE_WRAPPER := tests/equiv_mutant/table_answer_path.sv
+
+.PHONY: equiv-mutant-answer-write equiv-mutant-drain
+
+equiv-mutant-answer-write: $(ANSWER_WRITE_WORK)/pass
+
+$(ANSWER_WRITE_WORK)/pass: $(ANSWER_WRITE_SHARED) rtl/top/pcl_table_entry.sv $(ANSWER_WRITE_WRAPPER) \
+  tests/equiv_mutant/answer_write_stuck.sed tools/equiv_mutant.tcl tools/libraries.tcl
+	rm -f $@
+	mkdir -p $(ANSWER_WRITE_WORK)/mutated
+	sed -f tests/equiv_mutant/answer_write_stuck.sed rtl/top/pcl_table_entry.sv > $(ANSWER_WRITE_WORK)/mutated/pcl_table_entry.sv
+	! cmp -s rtl/top/pcl_table_entry.sv $(ANSWER_WRITE_WORK)/mutated/pcl_table_entry.sv
+	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top table_answer_path -work $(ANSWER_WRITE_WORK) \
+	  -original "$(ANSWER_WRITE_SHARED) rtl/top/pcl_table_entry.sv $(ANSWER_WRITE_WRAPPER)" \
+	  -mutated "$(ANSWER_WRITE_SHARED) $(ANSWER_WRITE_WORK)/mutated/pcl_table_entry.sv $(ANSWER_WRITE_WRAPPER)" \
+	  -reset "rst_n 0 presetn 0" -constants "test_mode 0 scan_en 0 slices_follow_entries 1" \
+	  -kept_constants "test_mode 0 scan_en 0" -threads $(TOOL_THREADS) > $(ANSWER_WRITE_WORK).job.log 2>&1
+	cd $$(cd $(ANSWER_WRITE_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
+	  && $(EQUIV) --config job.yaml > run.log 2>&1
+	grep -h Verdict $(ANSWER_WRITE_WORK)/run_free.log $(ANSWER_WRITE_WORK)/run.log
+	date -u > $@
+
+# The record BIST's drain counter with bit 0 stuck at 1 ends the record BIST two cycles early, but
+# mbist_done also waits for the slices, whose controllers run in step with it. The status
+# synchroniser runs on pclk, so the job counts one reset tick of each clock.
+DRAIN_WORK := $(MUTANT_EQUIV)/drain
+DRAIN_SHARED := rtl/pcl_pkg.sv rtl/pcl_reset_sync.sv rtl/pcl_sync.sv rtl/pcl_mbist.sv
+DRAIN_WRAPPER := tests/equiv_mutant/bist_results.sv
+
+equiv-mutant-drain: $(DRAIN_WORK)/pass
+
+$(DRAIN_WORK)/pass: $(DRAIN_SHARED) rtl/top/pcl_top_bist.sv $(DRAIN_WRAPPER) tests/equiv_mutant/drain_stuck_mbist.sed \
+  tests/equiv_mutant/drain_stuck_top_bist.sed tools/equiv_mutant.tcl tools/libraries.tcl
+	rm -f $@
+	mkdir -p $(DRAIN_WORK)/mutated
+	sed -f tests/equiv_mutant/drain_stuck_mbist.sed rtl/pcl_mbist.sv > $(DRAIN_WORK)/mutated/pcl_mbist_drain_stuck.sv
+	sed -f tests/equiv_mutant/drain_stuck_top_bist.sed rtl/top/pcl_top_bist.sv > $(DRAIN_WORK)/mutated/pcl_top_bist.sv
+	! cmp -s rtl/top/pcl_top_bist.sv $(DRAIN_WORK)/mutated/pcl_top_bist.sv
+	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top bist_results -work $(DRAIN_WORK) \
+	  -original "$(DRAIN_SHARED) rtl/top/pcl_top_bist.sv $(DRAIN_WRAPPER)" \
+	  -mutated "$(DRAIN_SHARED) $(DRAIN_WORK)/mutated/pcl_mbist_drain_stuck.sv $(DRAIN_WORK)/mutated/pcl_top_bist.sv \
+	  $(DRAIN_WRAPPER)" -clocks "clk pclk" -reset "arst_n 0" -reset_cycles 1 \
+	  -constants "test_mode 0 slices_run_bist 1" -kept_constants "test_mode 0" \
+	  -keys "settle_on two_clocks unset_registers chosen_after_reset" -threads $(TOOL_THREADS) \
+	  > $(DRAIN_WORK).job.log 2>&1
+	cd $$(cd $(DRAIN_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
+	  && $(EQUIV) --config job.yaml > run.log 2>&1
+	grep -h Verdict $(DRAIN_WORK)/run_free.log $(DRAIN_WORK)/run.log
+	date -u > $@
+
 # FOUR-STATE SIMULATION
 # Every run of the bench in the simulator's four states, where an unknown control output after
 # reset shows as X and fails the bench's checks. Each run must end with BENCH PASS.
