@@ -1,0 +1,103 @@
+Surviving mutants after release-1
+=================================
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must
+catch 26 and 14 of them. Run release-1 left four survivors: the write flag of the table answer
+register, the SNAP answer synchroniser inverted, the crossbar's redundant ``load_end`` reset and the
+record BIST's drain counter. Before this run the branch had caught the synchroniser with a bench
+check on the SNAP answer time (4be87d7) and proved the ``load_end`` mutant equivalent behind the core
+reset synchroniser (873316c, 443c9f8).
+
+We ran the function checks on the branch at 795b65f::
+
+    signoff run signoff/malinau_pcl.toml --only design,bench,mutants -j 4 --out build/signoff/mut0
+
+The lock check was left out, because this checkout has no copy of the locked files beside it to
+compare with. The sign-off's own proofs left all three survivors undecided on the whole design.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 370 s
+            all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+            note: survivor 19 (all): rtl/top/pcl_table_entry.sv:72: u_table_entry.answer_write stuck at 0
+            note: survivor 95 (control): rtl/slice/pcl_slice_crossbar.sv:65: ... in the logic of u_slice0.u_crossbar.load_end
+            note: survivor 98 (control): rtl/pcl_mbist.sv:47: u_control.u_bist.u_record_bist.drain[0] stuck at 1
+
+Mutant 25, the SNAP synchroniser, is now caught by run ``test=both_resets,seed=8``.
+
+Table answer write flag (19)
+----------------------------
+
+With ``answer_write`` stuck at 0 the answer register keeps the table word that a write addressed
+instead of zeros. The crossing copies the answer register into its data words only on the ack of a
+read, and every read captures its own answer a cycle before its ack, so the stale word is
+overwritten before anything reads it. A bench case at the ports cannot tell the two apart.
+
+We set up an equivalence check of the mutated RTL against the original
+(``make equiv-mutant-answer-write``). A first wrapper held the reset synchronisers, the crossing,
+the intake, the table entry and the dispatch, with each slice acking only a table entry that it was
+sent, and the crossing's APB side and ``pclk`` free. With the slices acking at any time the check
+found the difference, as it must. The proof found a difference too, at the crossing's data words,
+with a witness that the checker marks incomplete.
+
+Reading the RTL, we see one path for it. The stage pulses of a root or tree command run on through
+the table pipeline after its ack. A record read that reached the core exactly seven core cycles
+after a root write's ack would be captured by the write's stage 8 pulse, while the delayed write
+flag still stands. With the specification's 10 ns ``pclk`` and the APB slave's busy flag, the next
+command comes at least three ``pclk`` periods after the ack, by when the pipeline is empty. We have
+not confirmed the path in simulation.
+
+The committed wrapper therefore adds the APB slave and lets ``pclk`` tick at most once in twelve
+core cycles, in any phase. With it even the free check found nothing within 13.7 minutes, so the
+target stops before the proof.
+
+Record BIST drain counter (98)
+------------------------------
+
+With ``drain[0]`` stuck at 1 the record controller drains for two cycles instead of four, so its
+``done`` rises two cycles early. ``mbist_done`` is the AND of every controller's ``done``, and the
+four slice controllers run the same March C- on 256 words from the same ``bist_run`` and reset, so
+they finish in the same cycle as the record controller would have. The record macros' select also
+falls two cycles early, but the BIST issues no access in the drain and no key or table command is
+taken while ``mbist_en`` is high, so only idle macro pins change. The specification requires
+``mbist_en`` to stay high until ``mbist_done``, so no legal bench case reaches the difference.
+
+``make equiv-mutant-drain`` checks the top's BIST block with the four slice controllers behind it,
+and leaves the record macros' select out of the comparison. With the slices' done bits taken from
+free inputs it finds the early done at ``mbist_done``, 5,140 frames into the run. With the
+controllers in, the proof is inconclusive after about a minute, because the checker finds no relation
+between the record controller and the slices' copies, which is the invariant that the proof needs.
+A property check of the same two designs with the open tools (PDR, pclk tied to clk) was still
+undecided after 800 s at frame 902, and is not kept.
+
+Results
+-------
+
+======================= ======== ============ ============= =========================
+Run                     Commit   All          Control       Survivors
+======================= ======== ============ ============= =========================
+release-1               1530b7f  28 of 30     18 of 20      four, as above
+mut0                    795b65f  29 of 30     18 of 20      19, 95, 98
+mut1                    795b65f  29 of 30     18 of 20      19, 95, 98
+======================= ======== ============ ============= =========================
+
+The bars are 26 and 14. The sign-off counts 95 as a survivor although the project proves it, since
+it replaces only mutants that its own proof closes.
+
+Run mut1 repeated mut0 with the equivalence set-ups in place, which change neither RTL nor bench,
+and gave the same score and survivors. The twelve bench runs took 16.7 s of simulation together in
+mut0 and 31.1 s in mut1, which shared the machine with a layout job, against the limit of 40 s.
+This run adds nothing to the bench.
+
+Open
+----
+
+- The proof of mutant 19 is set up with the APB slave and a bounded ``pclk``, but does not close.
+- The proof of mutant 98 needs the lockstep of the record and slice controllers as an invariant
+  that the checker can use.
+- Neither ``equiv-mutant-answer-write`` nor ``equiv-mutant-drain`` (2cabea7, 7c0b39e) is part of
+  ``make equiv-mutants``, and both fail today. ``make equiv-mutants`` still proves the ``load_end``
+  mutant after the change to its job writer.
+- Until then 19 and 98 stay survivors, which the bars allow. The README still lists the four
+  survivors of release-1.
