@@ -164,9 +164,7 @@ if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
   set left $hold_left
 } else {
-  # The finish of setup repair, which may also change the clock tree a little, closes the near
-  # misses: without it the table write acknowledge from u_slice2 stayed 7.8 ps short.
-  set repairs [list [list repair_timing -setup] [list repair_timing -hold -hold_margin 0]]
+  set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
   set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first]}]
 }
 
