@@ -91,31 +91,6 @@ proc slew_drivers {aim} {
   return $drivers
 }
 
-# CELLS OF THE FAILING SETUP PATHS
-# Placed cells are locked in the ECO, which leaves setup repair only new buffers. At the slow
-# corner the cells of the paths that miss setup may be sized and moved too, and their nets are
-# routed again: the table write acknowledge from u_slice2 stayed 6.6 ps short with them locked.
-set setup_cells [dict create]
-if {$corner ne $hold_corner} {
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
-          || [regexp {^(SDF|DFF|ICG)} [$master getName]] || [[$iterm getNet] getSigType] eq "CLOCK"} {
-        continue
-      }
-      dict set setup_cells [$inst getName] $inst
-    }
-  }
-  puts "setup: [dict size $setup_cells] cells on failing paths free to move"
-}
-
 set slew_cells [dict create]
 set slew_first [dict create]
 if {$corner ne $hold_corner} {
@@ -182,9 +157,6 @@ if {$left} {
     }
   }
   global_route -start_incremental
-  dict for {name inst} $setup_cells {
-    $inst setPlacementStatus PLACED
-  }
   if {[dict size $slew_first]} {
     resize_slew_drivers $slew_first
   }
@@ -208,8 +180,7 @@ if {$left} {
   set touched [dict create]
   set added 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_cells $name] && ![dict exists $slew_cells $name] && ![dict exists $setup_cells $name]} {
+    if {[dict exists $old_cells [$inst getName]] && ![dict exists $slew_cells [$inst getName]]} {
       continue
     }
     if {![dict exists $old_cells [$inst getName]]} {
