@@ -41,7 +41,9 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
-set groute_hold_margin 0              ;# ps at FF on global routes, which came out pessimistic for hold
+# Sign-off's extraction put a record register's scan input 16 ps worse at FF than the route ECO's
+# did, and the scan inputs take their delay cells on global routes with that margin.
+set groute_hold_margin 20             ;# ps at FF, scan inputs on global routes
 set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 # Counted at 30 ps, six cells stood in front of a scan input and took 690 ps at SS, and the input
 # then missed setup in the functional mode by 70 ps once the route ECO had run.
