@@ -161,8 +161,9 @@ ir-maps:
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the checks above.
-# The slice's whole run comes first, since the top's run judges its levels against it. A release
-# applies the release bars and records the figures: make signoff SIGNOFF_FLAGS="--release --record".
+# The slice's whole run comes first, since the top's run judges its levels against it. A release run
+# records its figures (make signoff SIGNOFF_FLAGS=--record), and make release then applies the
+# release bars to both levels, which compare their figures with that record.
 .PHONY: signoff
 
 signoff:
@@ -172,4 +173,18 @@ signoff:
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+# RELEASE
+.PHONY: release
+
+release:
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/pcl_slice.toml --release --out build/signoff/slice_release \
+	  > build/signoff/slice_release.log 2>&1 || status=1; \
+	tail -3 build/signoff/slice_release.log; \
+	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
+	  > build/signoff/top_release.log 2>&1 || status=1; \
+	tail -3 build/signoff/top_release.log; \
 	exit $$status
