@@ -131,13 +131,64 @@ proc resize_slew_drivers {first} {
   }
 }
 
+# FASTER CELLS ON THE CLOSEST SETUP PATHS
+# At the slow corner, the cells of the paths within a few picoseconds of missing setup are taken to
+# their SLVT twins, which have the same layout, so that no wire moves. Sign-off read the table
+# write acknowledge from u_slice2 5 ps short, where the ECO's own extraction read it 12 ps short
+# and its setup repair, which may only add buffers, left it.
+set setup_vt_margin 10                ;# ps at SS
+set db [ord::get_db]
+if {$corner ne $hold_corner} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_vt_margin -group_path_count 50 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG)} $name]
+          || [[$iterm getNet] getSigType] eq "CLOCK"
+          || ![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set master [$db findMaster $faster]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  puts "setup: $swapped cells on paths within $setup_vt_margin ps taken to SLVT"
+}
+
+# SCAN INPUTS ON EXTRACTED WIRES
+# Sign-off's extraction put five scan inputs of the record registers 15 ps worse at FF than this
+# session's, and one of them had no delay cell from the global routes. At the fast corner every
+# scan input within that margin gets delay cells of its own in front of it, as on the global routes.
+set scan_margin 25                    ;# ps at FF
+set scan_misses {}
+if {$corner eq $hold_corner} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $scan_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend scan_misses $pin [get_property $path slack]
+    }
+  }
+  puts "scan hold: [expr {[llength $scan_misses] / 2}] scan inputs short of $scan_margin ps"
+}
+
 # WHAT IS LEFT
 # The session of the fast corner repairs hold, and that of the slow corner setup and then the few
 # hold misses that only the slow corner has, at the record macros' outputs.
 set hold_left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
-  set left $hold_left
+  set left [expr {$hold_left || [llength $scan_misses]}]
 } else {
   set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
   set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first]}]
@@ -159,6 +210,16 @@ if {$left} {
   global_route -start_incremental
   if {[dict size $slew_first]} {
     resize_slew_drivers $slew_first
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {pin slack} $scan_misses {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set count [expr {max(1, int(ceil(($scan_margin - $slack) / $scan_hold_step)))}]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      insert_buffer -buffer_cell $scan_hold_cell -load_pins $pin -location $location -buffer_name scan_hold \
+        -net_name scan_hold
+    }
   }
   # The fast corner's session sees setup at FF only, where it has 200 ps to spare, and its hold
   # buffers in front of shared register inputs then missed setup at SS by 17 ps. Its data delays
