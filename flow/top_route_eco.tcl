@@ -236,6 +236,16 @@ if {$left} {
     $inst setPlacementStatus PLACED
   }
 
+  # The slow corner's setup repair took the delay cells out of a record register's scan input in
+  # trial closure-9, which then missed hold at FF by 6.5 ps, so they are kept from here on.
+  if {$corner eq $hold_corner} {
+    foreach inst [$block getInsts] {
+      if {[string match scan_hold* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+
   # NETS TO ROUTE AGAIN
   # A net on a new cell has lost or gained pins, so its wire is taken off and routed anew.
   set touched [dict create]
