@@ -45,14 +45,16 @@ $(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/ghold.odb $(TOP_SDC) flow/de
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute,ROUTE_IN=route/ghold)
 
 # ROUTE ECO
-# Hold is repaired on extracted wires in a session of the fast corner, and what setup then lacks
-# in one of the slow corner.
-$(TOP_LAYOUT)/route/eco_hold.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_hold,CORNER=FF STAGE_IN=route/droute \
-	  STAGE_OUT=route/eco_hold)
+# The slow corner's session sizes slew drivers and repairs setup on extracted wires, and the fast
+# corner's then repairs hold. The fast corner's session comes last, since the slow corner's rerouted
+# a record clock branch that its sizing had strengthened, which moved that branch 84 ps earlier at
+# FF and broke hold behind it after the hold repair had run (trial closure-10).
+$(TOP_LAYOUT)/route/eco_setup.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/droute \
+	  STAGE_OUT=route/eco_setup)
 
-$(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_hold.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/eco_hold \
+$(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_setup.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_hold,CORNER=FF STAGE_IN=route/eco_setup \
 	  STAGE_OUT=route/eco)
 
 # FINAL DATABASE AND VIEWS

@@ -166,9 +166,10 @@ if {$corner ne $hold_corner} {
 }
 
 # SCAN INPUTS ON EXTRACTED WIRES
-# Sign-off's extraction put five scan inputs of the record registers 15 ps worse at FF than this
-# session's, and one of them had no delay cell from the global routes. At the fast corner every
-# scan input within that margin gets delay cells of its own in front of it, as on the global routes.
+# Scan inputs that the global routes passed can still miss hold once routed: five record registers'
+# scan inputs missed it at FF in sign-off in closure-8. At the fast corner every scan input within
+# the margin gets delay cells of its own in front of it, as on the global routes. Sign-off read such
+# an input 1.5 ps worse than this session's extraction did.
 set scan_margin 25                    ;# ps at FF
 set scan_misses {}
 if {$corner eq $hold_corner} {
@@ -234,16 +235,6 @@ if {$left} {
   detailed_placement
   foreach inst $placed_cells {
     $inst setPlacementStatus PLACED
-  }
-
-  # The slow corner's setup repair took the delay cells out of a record register's scan input in
-  # trial closure-9, which then missed hold at FF by 6.5 ps, so they are kept from here on.
-  if {$corner eq $hold_corner} {
-    foreach inst [$block getInsts] {
-      if {[string match scan_hold* [$inst getName]]} {
-        $inst setDoNotTouch 1
-      }
-    }
   }
 
   # NETS TO ROUTE AGAIN

@@ -46,3 +46,26 @@ top-3,malinau_pcl,3,detailed route,0.0049,0.000,0.0111,,0,,,release_signoff.rst
 top-3,malinau_pcl,3,route eco,0.0032,0.000,0.0107,,0,85738,,release_signoff.rst
 release-1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_signoff.rst
 release-1,malinau_pcl,3,sign-off of the final database,0.0134,0.000,0.0104,,0,85738,28767,release_signoff.rst
+closure-1,malinau_pcl,3,global route,-0.0241,-0.102,-0.0780,320,,,,top_closure.rst
+closure-1,malinau_pcl,3,detailed route,0.0151,0.000,-0.0310,,0,85757,,top_closure.rst
+closure-1,malinau_pcl,3,route eco hold (FF),0.2204,0.000,-0.0571,,13,85874,,top_closure.rst
+closure-2,malinau_pcl,3,hold on global routes (FF),0.2098,0.000,-0.0091,1900,,,,top_closure.rst
+closure-2,malinau_pcl,3,detailed route,-0.0441,-0.094,0.0062,,0,,,top_closure.rst
+closure-2,malinau_pcl,3,route eco hold (FF),0.2187,0.000,0.0093,,0,,,top_closure.rst
+closure-2,malinau_pcl,3,route eco setup (SS),-0.0446,-0.097,0.0205,,0,,,top_closure.rst
+closure-3,malinau_pcl,3,hold on global routes (FF),0.1681,0.000,0.0094,1003,,,,top_closure.rst
+closure-3,malinau_pcl,3,detailed route,-0.2298,-2.434,-0.0631,,0,,,top_closure.rst
+closure-3,malinau_pcl,3,route eco setup (SS),-0.2299,-2.454,0.0265,,0,,,top_closure.rst
+closure-5,malinau_pcl,3,detailed route,0.0001,0.000,-0.0628,,0,,,top_closure.rst
+closure-5,malinau_pcl,3,route eco hold (FF),0.2178,0.000,0.0099,,0,,,top_closure.rst
+closure-5,malinau_pcl,3,route eco setup (SS),-0.0699,-0.188,0.0262,,0,,,top_closure.rst
+closure-6,malinau_pcl,3,detailed route,-0.0062,-0.006,-0.0627,,0,,,top_closure.rst
+closure-6,malinau_pcl,3,route eco hold (FF),0.2141,0.000,0.0104,,0,,,top_closure.rst
+closure-6,malinau_pcl,3,route eco setup (SS),-0.0166,-0.023,0.0245,,0,,,top_closure.rst
+closure-7,malinau_pcl,3,route eco hold (FF),0.2008,0.000,0.0104,,0,,,top_closure.rst
+closure-7,malinau_pcl,3,route eco setup (SS),-0.0066,-0.007,0.0230,,0,,,top_closure.rst
+closure-7,malinau_pcl,3,sign-off slack and drop,0.0046,0.000,-0.0054,,,,,top_closure.rst
+closure-8,malinau_pcl,3,detailed route,-0.0111,-0.011,-0.0628,,0,,,top_closure.rst
+closure-8,malinau_pcl,3,route eco hold (FF),0.2018,0.000,0.0097,,0,,,top_closure.rst
+closure-8,malinau_pcl,3,route eco setup (SS),-0.0124,-0.012,0.0266,,0,,,top_closure.rst
+closure-8,malinau_pcl,3,sign-off slack,-0.0049,-0.005,-0.0053,,,,,top_closure.rst
