@@ -69,3 +69,9 @@ closure-8,malinau_pcl,3,detailed route,-0.0111,-0.011,-0.0628,,0,,,top_closure.r
 closure-8,malinau_pcl,3,route eco hold (FF),0.2018,0.000,0.0097,,0,,,top_closure.rst
 closure-8,malinau_pcl,3,route eco setup (SS),-0.0124,-0.012,0.0266,,0,,,top_closure.rst
 closure-8,malinau_pcl,3,sign-off slack,-0.0049,-0.005,-0.0053,,,,,top_closure.rst
+closure-9,malinau_pcl,3,route eco setup (SS),-0.0040,-0.004,0.0253,,0,,,top_closure.rst
+closure-9,malinau_pcl,3,sign-off slack,0.0034,0.000,-0.0065,,,,,top_closure.rst
+closure-10,malinau_pcl,3,route eco setup (SS),-0.0031,-0.003,0.0276,,0,,,top_closure.rst
+closure-10,malinau_pcl,3,sign-off slack,0.0048,0.000,-0.0042,,,,,top_closure.rst
+closure-11,malinau_pcl,3,route eco setup (SS),-0.0042,-0.004,0.0262,,0,,,top_closure.rst
+closure-11,malinau_pcl,3,route eco hold (FF),0.2098,0.000,0.0129,,0,,,top_closure.rst
