@@ -1,6 +1,8 @@
 Memory BIST on the final netlists
 =================================
 
+Run release-1.0 repeated this on its own final netlists with the same result (``release_1_0.rst``).
+
 The requirements ask for the memory BIST of all 41 macros to pass in simulation on the final
 netlist, as a deliverable of the hand-off. We ran it with ``make bist-final`` on the final netlists
 of run release-1: the top's netlist with the slice's netlist in each of its four places, and the

@@ -1,6 +1,8 @@
 Hand-off views of run release-1
 ===============================
 
+Run release-1.0 built the hand-off again from its own databases: 31 files (``release_1_0.rst``).
+
 The hand-off views were gathered with ``make handoff HANDOFF_RUN=release-1`` from the release-1
 build of both levels, its two whole sign-off runs and the IR maps of its checks. The build was
 reused as it stood, so no stage of the flow ran again. The target copies the GDS of both levels,

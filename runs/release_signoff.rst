@@ -90,7 +90,7 @@ Own checks
   against the flow's 40 ps aim; the slice's own skew is 18.3 ps
 - clock slew: no constraint limits clock-path slew, so the script only lists the worst slews
 - unknown control outputs after both resets: none in 400 ns on the final netlists
-- IR maps of both rails and levels at 1.25 times the workload's power: ``runs/ir_*.png``
+- IR maps of both rails and levels at 1.25 times the workload's power: ``runs/ir_*_release1.png``
 
 Not done: the scan shift simulation ran on the placed netlists, not on the final ones, whose
 filler cells have no simulation model in the kit's set.

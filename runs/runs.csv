@@ -75,3 +75,7 @@ closure-10,malinau_pcl,3,route eco setup (SS),-0.0031,-0.003,0.0276,,0,,,top_clo
 closure-10,malinau_pcl,3,sign-off slack,0.0048,0.000,-0.0042,,,,,top_closure.rst
 closure-11,malinau_pcl,3,route eco setup (SS),-0.0042,-0.004,0.0262,,0,,,top_closure.rst
 closure-11,malinau_pcl,3,route eco hold (FF),0.2098,0.000,0.0129,,0,,,top_closure.rst
+release-1.0,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_1_0.rst
+release-1.0,malinau_pcl,3,route eco setup (SS),-0.0042,-0.004,0.0262,,0,,,release_1_0.rst
+release-1.0,malinau_pcl,3,route eco hold (FF),0.2098,0.000,0.0129,,0,,,release_1_0.rst
+release-1.0,malinau_pcl,3,sign-off of the final database,0.0030,0.000,0.0128,,0,86128,32086,release_1_0.rst

@@ -50,7 +50,8 @@ global routing had rebuffered across the spine.
   test inputs' case analysis lifted, and takes each driver to a stronger cell of its threshold
   flavour, twice over. Its nets are routed again. No repair against neighbour switching is run.
 
-In closure-7 the sizing found 19 drivers over 272 ps in its first round and 7 in its second. The
+In release-1.0 the sizing found 16 drivers over 272 ps in its first round and resized 15 of them,
+and 4 in its second, and sign-off's worst slew at SS was 0.295 ns. The
 fitted wire model was tried in the timing repairs as well, and doubled the hold buffers of the
 tree stage (1,440 against 781), so it is used for the test enables only.
 

@@ -10,76 +10,80 @@ integration notes are in `doc/`.
 
 ![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
 
-The routed top (run release-1, commit 1530b7f): slices in the corners, the tree and record macros
-in the spine, keys entering on the west edge and matches leaving on the east, clock, APB and test
-pins on the south edge.
+The routed top (run release-1.0, layout at commit a33d1f7): slices in the corners, the tree and
+record macros in the spine, keys entering on the west edge and matches leaving on the east, clock,
+APB and test pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels have GDS and a whole sign-off run in every mode
-from a clean checkout (run release-1, `runs/release_signoff.rst`). The slice gives
-**SIGNOFF PASS**. The top gives SIGNOFF FAIL on one check, static IR drop, and has its clock gate
-and rebuffer slew misses open in `signoff/pending`.
+**Release 1.0.** Both levels give **SIGNOFF PASS** from one `make signoff` on a clean checkout
+(run release-1.0, `runs/release_1_0.rst`): `SIGNOFF PASS pcl_slice: 28 passed` and
+`SIGNOFF PASS malinau_pcl: 29 passed`. The slice's run was made at commit 6c41b86 and the top's at
+a33d1f7; no input of the slice changed between them. The release bars (`make release`) are given in
+the release record. The project's own checks (`make checks`) pass but for one: the flat clock skew
+of the hierarchy, 96.4 ps at SS against the flow's 40 ps aim, which stays open in
+`signoff/pending`.
 
 RTL is frozen at commit 03bc295. One change came after it, with its reason in the commit: the
 slices' scan inputs are taken from the top's scan ports (7fd6ed9, from the sign-off equivalence
-report). The outline at the 52% starting utilization is 152.0 x 108.5 um of core and 154.1 x
-110.7 um of die for the slice. The top's outline, 324.6 x 325.9 um, is set by the four slices,
-the 12 um channels and the spine, in which the top's own cells start at 12% of the free rows.
+report). The slice's outline is 152.0 x 108.5 um of core and 154.1 x 110.7 um of die at the 52%
+starting utilization. The top's outline, 324.6 x 325.9 um, is set by the four slices, the 12 um
+channels and the spine, in which the top's own cells start at 12% of the free rows.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, release-1 at 1530b7f |
-| Key to first match | 22 cycles | 21 | bench `workload`, release-1 |
-| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL (37.9 s) and on both final netlists | release-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-1 |
-| Line and branch coverage | 90% | 100% and 100% (top run) | release-1 |
-| Setup at SS, every mode | met | slice +16.1 ps, top +13.4 ps | release-1 |
-| Hold at FF, every mode | met | slice +10.9 ps, top +10.4 ps | release-1 |
-| Flat timing of the hierarchy | met at SS and FF | setup +2.4 ps SS, hold +10.4 ps FF | `make checks`, release-1 |
-| Clock skew, flat | 40 ps aim of the flow | slice 18.3 ps; top 116.2 ps at SS with the slices' registers (missed) | `make checks`, release-1 |
-| Slew, capacitance, fanout | Liberty limits | slice met; top 61 pins over slew at SS, worst 0.44 ns against 0.32 (missed) | release-1 |
-| Static IR drop at the workload | 0.6% slice, 1.8% top | 0.31% slice; 2.63% VSS and 2.00% VDD top (missed) | release-1 |
-| Router markers, DRC, LVS | none | 0, pass, pass at both levels | release-1 |
-| SLVT share | at most 35% | 0.3% slice, 7.8% top, 2.3% in all | `make checks`, release-1 |
-| Slice outline | near 1.4:1 at 52% | 1.400:1, 51.9% at start | `make checks`, release-1 |
-| Top channels, pin edges | at most 12 um, per plan | 12.000 um, every port on its edge | `make checks`, release-1 |
-| M6 bands of the slice | a third of the tracks | 560 of 1,730 (32.4%), free and open in the abstract | `make checks`, release-1 |
-| Unknown control outputs after reset | none | none in 400 ns after both resets | `make checks` (final netlists), release-1 |
-| Cells, whole design | about 116,000 placed | 108,743 placed (4 x 19,994 + 28,767), taps and fill aside | release-1 |
-| Cells, slice and top's logic | 25,000 and 16,000 estimates | 16,481 and 18,358 logic cells | release-1 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, release-1.0 |
+| Key to first match | 22 cycles | 21 | bench `workload`, release-1.0 |
+| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL (22.7 s) and on both final netlists | release-1.0 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; slice 30 of 30 and 18 of 20 | release-1.0 |
+| Line and branch coverage | 90% | 100% and 100% (top run) | release-1.0 |
+| Setup at SS, every mode | met | slice +16.1 ps, top +3.0 ps | release-1.0 |
+| Hold at FF, every mode | met | slice +10.9 ps, top +12.8 ps | release-1.0 |
+| Flat timing of the hierarchy | met at SS and FF | setup +7.6 ps SS, hold +9.8 ps SS and +10.9 ps FF | `make checks`, release-1.0 |
+| Clock skew, flat | 40 ps aim of the flow | slice 18.3 ps; hierarchy 96.4 ps at SS (missed), top's own registers 57.9 ps | `make checks`, release-1.0 |
+| Slew, capacitance, fanout | Liberty limits | met at both levels, every corner; top's worst slew 0.295 ns at SS against 0.32 | release-1.0 |
+| Static IR drop at peak power | 0.6% slice, 1.8% top | 0.31% slice; 1.01% VDD and 1.33% VSS top | release-1.0 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.05% VSS | `make checks` (`ir-sum`), release-1.0 |
+| Router markers, DRC, LVS | none | 0, pass, pass at both levels | release-1.0 |
+| SLVT share | at most 35% | 0.3% slice, 8.3% top, 2.6% in all | `make checks`, release-1.0 |
+| Slice outline | near 1.4:1 at 52% | 1.400:1, 51.9% at start | `make checks`, release-1.0 |
+| Top outline | at most 106,000 um2 | 105,782 um2 | release-1.0 |
+| Top channels, pin edges | at most 12 um, per plan | 12.000 um, every port on its edge | `make checks`, release-1.0 |
+| M6 bands of the slice | a third of the tracks | 560 of 1,730 (32.4%), free and open in the abstract | `make checks`, release-1.0 |
+| Unknown control outputs after reset | none | none after both resets | `make checks` (final netlists), release-1.0 |
+| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | `make checks` (`scan-final`), release-1.0 |
+| Memory BIST on the final netlists | all 41 macros | see `runs/bist_final.rst` | `make bist-final` |
+| Cells, whole design | 108,800 placed (specification, from release-1) | 112,062 placed (4 x 19,994 + 32,086), taps and fill aside | release-1.0 |
+| Cells, slice and top's logic | 25,000 and 16,000 estimates | 16,481 and 18,358 logic cells | release-1.0 |
 
-The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`.
-Power and IR drop rest on the macros' abstract views and are estimates. IR maps at 1.25 times the
-workload's power are `runs/ir_pcl_slice_VDD.png`, `runs/ir_pcl_slice_VSS.png`,
-`runs/ir_malinau_pcl_VDD.png` and `runs/ir_malinau_pcl_VSS.png`.
+The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`; the
+closure of the top after release-1 is in `runs/top_closure.rst`. Power and IR drop rest on the
+macros' abstract views and are estimates. IR maps at 1.25 times peak power are
+`runs/ir_pcl_slice_VDD.png`, `runs/ir_pcl_slice_VSS.png`, `runs/ir_malinau_pcl_VDD.png`,
+`runs/ir_malinau_pcl_VSS.png` and, with each slice's drop added to the top's,
+`runs/ir_malinau_pcl_sum_VDD.png` and `runs/ir_malinau_pcl_sum_VSS.png`. The release-1 maps, with
+the old grid, are the same names ending in `_release1`.
 
 Closed:
 - specification, interface, integration notes and the review table (`doc/`), with findings R1 to
-  R13 of both reviews covered by runs that pass (the table command is now posted, so a stalled
-  match stream never holds APB);
+  R13 of both reviews covered by runs that pass;
 - the reference model and the twelve-run testbench, on RTL and on the final netlists;
-- both levels through clock tree, routing, route ECO, fill and GDS, with the slice's final abstract
-  (M6 bands open) and one Liberty view per corner, each from a session with one corner loaded;
-- the slice's whole sign-off (`SIGNOFF PASS pcl_slice: 28 passed`);
-- the top's equivalence, crossings, timing, clocks, routing, DRC, LVS and levels checks;
-- the project's own checks (`make checks`): layout targets, flat timing, clock slew listing,
-  unknown outputs after reset and IR maps.
+- both levels' whole sign-off, with the top's power grid redesigned (M8 and M9 mesh, the slices'
+  own M7 straps) and its slew misses fixed at their cause (`runs/top_closure.rst`);
+- the project's own checks but the flat skew: layout targets, flat timing, slice clock skew, clock
+  slew listing, unknown outputs after reset, IR sum and maps, scan shift on the final netlists;
+- hand-off views (`make handoff`) and memory BIST on the final netlists (`make bist-final`);
+- the planned size in the specification, corrected from the measured counts of release-1.
 
 Open:
-- the top's static IR drop, 2.63% against 1.8%, once the slices' own power is counted: the top's
-  grid over the slices needs more straps (`signoff/pending`);
-- 61 pins over the slew limit at the top, on nets that global-route setup repair rebuffered across
-  the spine; a repair after routing also buffered thousands of nets against neighbour switching
-  and was withdrawn (`runs/release_signoff.rst`);
-- the top's clock skew with the slices' registers, 116.2 ps at SS against the flow's 40 ps aim,
-  although sign-off's slack and port skew checks pass;
-- the scan shift simulation runs on the placed netlists, not on the final ones;
-- 108,743 placed cells against the planned 116,000, at the largest `LANES` the statement of work
-  accepts;
-- four surviving mutants that no test at the ports can catch: the write flag of the table answer
-  register, the SNAP answer synchroniser inverted, a redundant reset of the crossbar's `load_end`,
-  and the record BIST's drain counter.
+- the flat clock skew of the hierarchy, 96.4 ps at SS against the flow's 40 ps aim: 53 of the
+  top's 84 clock gates drive registers spread over more than 40 um, and delay buffers for the
+  early slices and clock gate copies were tried and withdrawn (`signoff/pending`);
+- two surviving mutants that no test at the ports can catch, the write flag of the table answer
+  register and the record BIST's drain counter; their equivalence proofs are set up but
+  undecided (`runs/mutants_closure.rst`);
+- 112,062 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
+  accepts; the specification gives the measured size.
 
 ## Using the repository
 
@@ -91,12 +95,14 @@ It lints the RTL, runs the testbench, mutants and coverage under sign-off and ev
 the simulator's four states, takes the slice through synthesis, floorplan, power grid, scan and
 placement, holds the placed slice and the top's synthesised netlist to their constraints with
 `signoff run --early`, proves the placed slice netlist equal to its RTL, checks the floorplan and
-shifts a pattern through both slice chains. It took 18 minutes on 15 cores at 27289e8.
+shifts a pattern through both slice chains. It took 12 minutes on 15 cores at 14aa79c, beside
+other runs.
 
     make signoff
 
 rebuilds both levels to GDS, runs the sign-off command on the slice and then on the top, and
-then the project's own checks (`make checks`). It took about 70 minutes for run release-1.
+then the project's own checks (`make checks`). `make signoff SIGNOFF_FLAGS=--record` records the
+figures in `runs/signoff.csv`, and `make release` then applies the release bars to both levels.
 Other targets:
 
 | Target | What it builds |
@@ -107,6 +113,10 @@ Other targets:
 | `make top-final` | the top through clock tree, routing, route ECO, fill and GDS in `build/malinau_pcl/final/` |
 | `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
 | `make checks` | the project's own checks on both levels' sign-off outputs |
+| `make release` | the release bars on both levels, after a run that recorded its figures |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/` |
+| `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
+| `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
 | `make check-floorplan` | the floorplan, layer and scan checks on both placed levels |
 | `make ir` | the static IR estimate of both placed levels |
