@@ -2781,6 +2781,30 @@ module pcl_tb;
     end
   endtask
 
+  // INTERNAL CHECKS
+  // Two behaviours that no port shows in legal operation. They name signals inside the design, which
+  // the sign-off bench may not do and a netlist does not keep, so only the four-state RTL run sets
+  // PCL_RTL_HIERARCHY.
+`ifdef PCL_RTL_HIERARCHY
+  // A write answer carries no data, so the answer register holds zeros in the ack cycle of a write.
+  always @(negedge clk) begin : write_answer_check
+    if (judging && dut.u_table_entry.tbl_ack === 1'b1 && dut.u_table_entry.tbl_write === 1'b1
+        && dut.u_table_entry.tbl_rdata !== '0) begin
+      fail($sformatf("answer register holds %h in the ack cycle of a table write",
+                     dut.u_table_entry.tbl_rdata));
+    end
+  end
+
+  // The record controller and the four slice controllers run March C- on 256 words from one start
+  // and one reset, so every done must rise in the same cycle.
+  always @(negedge clk) begin : bist_lockstep_check
+    if (judging && dut.slice_bist_done !== {4{dut.u_control.u_bist.u_record_bist.done}}) begin
+      fail($sformatf("record BIST done %b, slice BIST done %b", dut.u_control.u_bist.u_record_bist.done,
+                     dut.slice_bist_done));
+    end
+  end
+`endif
+
   // WATCHDOG
   initial begin : watchdog
     real limit_ns;
