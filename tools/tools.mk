@@ -157,7 +157,8 @@ $(DRAIN_WORK)/pass: $(DRAIN_SHARED) rtl/top/pcl_top_bist.sv $(DRAIN_WRAPPER) tes
 
 # FOUR-STATE SIMULATION
 # Every run of the bench in the simulator's four states, where an unknown control output after
-# reset shows as X and fails the bench's checks. Each run must end with BENCH PASS.
+# reset shows as X and fails the bench's checks. PCL_RTL_HIERARCHY turns on the bench's checks of
+# signals inside the design, which the sign-off bench leaves out. Each run must end with BENCH PASS.
 SIM_FILES = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv)) tb/pcl_tb.sv
 SIM_OUT := build/sim4
 
@@ -169,7 +170,7 @@ bench-4state:
 	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(SIM_OUT)/runs.txt
 	status=0; number=0; while read -r run; do number=$$((number + 1)); \
-	  $(SIM) sim -f $(SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833 \
+	  $(SIM) sim -DPCL_RTL_HIERARCHY -f $(SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833 \
 	    > $(SIM_OUT)/run$$number.log 2>&1; \
 	  if [ "$$(tail -n 1 $(SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
