@@ -71,6 +71,54 @@ between the record controller and the slices' copies, which is the invariant tha
 A property check of the same two designs with the open tools (PDR, pclk tied to clk) was still
 undecided after 800 s at frame 902, and is not kept.
 
+Internal checks (mut2)
+----------------------
+
+Since neither mutant shows at the ports, we wrote two checks of internal signals into the
+testbench, each stated from the design's intent:
+
+- In the ack cycle of a table write, the answer register (``u_table_entry.tbl_rdata``) holds zeros,
+  because a write answer carries no data.
+- The record BIST controller's ``done`` equals each slice controller's ``done`` in every cycle once
+  the first reset has acted, because all five run March C- on 256 words from one start and one
+  reset.
+
+Both report through the bench's ``fail`` path. We ran the twelve runs on the RTL and on the
+stuck-at copies that the equivalence targets make with their sed scripts. In the two-state build
+that the sign-off's bench also uses, mutant 19 failed six runs (``conflict``, ``backpressure``,
+``tables`` and the three reset runs) and mutant 98 failed ``bist`` and ``bist_inject``. In the
+four-state simulation mutant 19 failed all twelve, since the register then holds the unknown words
+of unloaded macros, and mutant 98 the same two. The RTL passed every run in both.
+
+The checks name signals inside ``dut``, which the sign-off does not accept. A trial with the
+bench's define set in design.json, not committed, gave::
+
+    FAIL  design       13 of 14 items passed, 3 s
+            fail bench/inside: 8 places where the bench reaches inside the design: tb/pcl_tb.sv:2791 dut.u_table_entry, ...
+    ERROR mutants      0 of 1 items passed, 32 s
+            error run: the bench does not build: %Error: tb/pcl_tb.sv:2791:24: Can't find definition of 'u_table_entry' in dotted scope/variable: 'dut.u_table_entry'
+
+The mutant runs build the bench against a flattened copy of the design, in which only the clock
+gates and macros keep their instances, so the checks cannot count there in any form. They are
+therefore compiled only when ``PCL_RTL_HIERARCHY`` is set, which ``make bench-4state`` does and the
+sign-off's bench does not. We then ran the function checks at 9afc95f::
+
+    signoff run signoff/malinau_pcl.toml --only design,bench,mutants -j 4 --out build/signoff/mut2
+
+::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  mutants      2 of 2 items passed, 375 s
+            all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+            note: survivor 19 (all): rtl/top/pcl_table_entry.sv:72: u_table_entry.answer_write stuck at 0
+            note: survivor 95 (control): rtl/slice/pcl_slice_crossbar.sv:65: ... in the logic of u_slice0.u_crossbar.load_end
+            note: survivor 98 (control): rtl/pcl_mbist.sv:47: u_control.u_bist.u_record_bist.drain[0] stuck at 1
+
+The score and survivors are those of mut1. The twelve bench runs took 15.8 s of simulation together,
+against the limit of 40 s. ``make bench-4state`` passed all twelve runs with the checks on, in 9 s.
+
 Results
 -------
 
@@ -80,6 +128,7 @@ Run                     Commit   All          Control       Survivors
 release-1               1530b7f  28 of 30     18 of 20      four, as above
 mut0                    795b65f  29 of 30     18 of 20      19, 95, 98
 mut1                    795b65f  29 of 30     18 of 20      19, 95, 98
+mut2                    9afc95f  29 of 30     18 of 20      19, 95, 98
 ======================= ======== ============ ============= =========================
 
 The bars are 26 and 14. The sign-off counts 95 as a survivor although the project proves it, since
@@ -88,7 +137,7 @@ it replaces only mutants that its own proof closes.
 Run mut1 repeated mut0 with the equivalence set-ups in place, which change neither RTL nor bench,
 and gave the same score and survivors. The twelve bench runs took 16.7 s of simulation together in
 mut0 and 31.1 s in mut1, which shared the machine with a layout job, against the limit of 40 s.
-This run adds nothing to the bench.
+Run mut1 added nothing to the bench.
 
 Open
 ----
@@ -99,5 +148,7 @@ Open
 - Neither ``equiv-mutant-answer-write`` nor ``equiv-mutant-drain`` (2cabea7, 7c0b39e) is part of
   ``make equiv-mutants``, and both fail today. ``make equiv-mutants`` still proves the ``load_end``
   mutant after the change to its job writer.
-- Until then 19 and 98 stay survivors, which the bars allow. The README still lists the four
-  survivors of release-1.
+- Until then 19 and 98 stay survivors for the sign-off, which the bars allow. Only the four-state
+  simulation catches them, with the internal checks.
+- Neither the slice's sign-off, whose bench is the same file, nor the netlist simulations were run
+  for this change. Neither sets ``PCL_RTL_HIERARCHY``, so both build the bench without the checks.
