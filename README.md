@@ -80,8 +80,9 @@ Open:
   top's 84 clock gates drive registers spread over more than 40 um, and delay buffers for the
   early slices and clock gate copies were tried and withdrawn (`signoff/pending`);
 - two surviving mutants that no test at the ports can catch, the write flag of the table answer
-  register and the record BIST's drain counter; their equivalence proofs are set up but
-  undecided (`runs/mutants_closure.rst`);
+  register and the record BIST's drain counter; the four-state simulation catches both with checks
+  of internal signals, which the sign-off's bench may not hold, and their equivalence proofs are
+  set up but undecided (`runs/mutants_closure.rst`);
 - 112,062 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
   accepts; the specification gives the measured size.
 
