@@ -4,10 +4,20 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
+# At 40 ps the tree came out at 27 ps on the placement estimate and the routed top registers spread
+# by 40.2 ps at SS (trial skew-2), so the tree itself aims at 25 ps.
+set clock_tree_skew 25                ;# ps
 # The slew aim is below the clock pin limit of 60 ps at TT, because the routed leaves came out 26 ps
 # slower at SS than the tree's estimate and missed the limit at TT by 11 ps.
 set clock_max_slew 45                 ;# ps at SS
 set macro_clock_pin clk
+
+# CLOCK GATE COPIES
+set clock_gate_span 40                ;# um of half-perimeter over a gate's registers
+set clock_gate_min_sinks 8            ;# registers at least behind each copy
+# Delay buffers that level the slices' clock pins
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 27               ;# ps, one delay buffer at SS
 
 # TEST ENABLES
 set test_enable_slew_margin 40        ;# percent of each slew and capacitance limit kept there

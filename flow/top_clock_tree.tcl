@@ -12,6 +12,102 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATE COPIES
+# 53 of the 84 clock gates drive registers spread over more than 40 um, some over the whole spine,
+# and their gated branches came out up to 60 ps late after routing, which the placement's wire
+# estimate does not see. Each such gate's registers are split by location, halving the longer side
+# until a group spans at most clock_gate_span, and every group but the nearest takes a copy of the
+# gate with the same clock, enable and test enable, placed at its centre.
+proc sink_groups {sinks} {
+  global clock_gate_span clock_gate_min_sinks dbu
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $clock_gate_span * $dbu || [llength $sinks] < 2 * $clock_gate_min_sinks} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$axis ? $y : $x}] $sink]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $pair 1]
+  }
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]]] [sink_groups [lrange $ordered $half end]]]
+}
+
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [sink_groups $sinks]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split_gates
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set groups_at {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set distance [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
+    lappend groups_at [list $group $centre_x $centre_y]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $group
+      set nearest_distance $distance
+    }
+  }
+  set copy 0
+  foreach entry $groups_at {
+    lassign $entry group centre_x centre_y
+    if {$group eq $nearest} {
+      continue
+    }
+    incr copy
+    set name [$gate getName]_copy$copy
+    set twin [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gate getName]_gclk$copy]
+    [$twin findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    $twin setLocation $centre_x $centre_y
+    $twin setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts [format "clock gate copies: %d gates split, %d copies" $split_gates $gate_copies]
+
 # TEST ENABLE NETS
 # The functional constraints hold the test inputs by case analysis, and repair leaves the nets of
 # such ports with all their loads: the clock gates' test enables saw 470 ps of slew at SS against
@@ -87,7 +183,7 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 set clock_tree_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)/clock_tree.tcl
+  source $::env(PNR_HOOKS)/top_clock_tree.tcl
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
@@ -210,6 +306,40 @@ foreach slice $slices {
   set cell [[$slice getMaster] getName]
   set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
   hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
+}
+
+# The northern slices' pins lie 100 um from the port buffer's net and the southern ones beside it,
+# which put the southern slices' registers 27 ps early. Delay buffers ahead of the early slices'
+# tap buffers bring every slice's pin within half a step of the latest.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+estimate_parasitics -placement
+set latest_pin 0
+foreach slice $slices {
+  set latest_pin [expr {max($latest_pin, [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise])}]
+}
+foreach slice $slices {
+  set count 0
+  while {[get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] < $latest_pin - $clock_delay_step / 2.0} {
+    set near [driver_of [[$slice findITerm $macro_clock_pin] getNet]]
+    set tap [driver_of [[$near findITerm A] getNet]]
+    lassign [$tap getLocation] tap_x tap_y
+    unset_dont_touch [get_cells [$tap getName]]
+    set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
+      -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+      -buffer_name slice_delay -net_name slice_delay]
+    set_dont_touch [get_cells [list [$tap getName] [get_name $delay]]]
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "%s clock pin %.1f ps after %d delay buffers, latest %.1f ps" [$slice getName] \
+    [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] $count $latest_pin]
 }
 detailed_placement
 

@@ -26,7 +26,7 @@ final-top: $(TOP_FINAL)/malinau_pcl.def
 gds-top: $(TOP_FINAL)/malinau_pcl.gds
 top-final: eco-top final-top gds-top
 
-$(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/place/dplace.odb $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top_clock_tree.tcl $(PNR_HOOKS)/clock_tree.tcl \
+$(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/place/dplace.odb $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top_clock_tree.tcl $(PNR_HOOKS)/top_clock_tree.tcl \
   $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_tree,tree)
 
