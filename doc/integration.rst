@@ -4,7 +4,7 @@ Malinau-PCL integration notes
 
 Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
 
-Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, and those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout.
+Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt.
 
 
 Placement and pins
@@ -181,9 +181,9 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7, M8 an
 
 The block expects bumps at a 50 um pitch in both directions, in an array centred on it, with VDD where column plus row is even and VSS elsewhere. The release-1 die takes 7 x 7 bumps, 25 VDD and 24 VSS, the first at (12.3, 12.9) um. Each bump lands on the M9 and M8 straps of its own net under a pad that we assume to be 20 um square. If the package's pad differs, the IR analysis is run again with it.
 
-The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1.0, at peak power, the slice drops 0.31% and the top 1.01% on VDD and 1.33% on VSS, and the two levels together 1.63% and 2.05% at 1.25 times peak power. Both levels meet their shares.
+The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1.1, at peak power, the slice drops 0.31% and the top 1.01% on VDD and 1.33% on VSS, and the two levels together 1.63% and 2.05% at 1.25 times peak power. Both levels meet their shares.
 
-Peak power is that of back-to-back minimum frames. The sign-off of release-1.0 gives 328.1 mW for the block over the workload's peak traffic at TT, of which each slice takes 59.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
+Peak power is that of back-to-back minimum frames. The sign-off of release-1.1 gives 328.3 mW for the block over the workload's peak traffic at TT, of which each slice takes 59.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
 
 
 M6 bands over the slices

@@ -99,12 +99,16 @@ The statement of work estimated 25,000 cells per slice and 16,000 for the top's 
      - 19,994
      - 32,086
      - 112,062
+   * - placed, release-1.1
+     - 19,994
+     - 30,393
+     - 110,369
    * - planned size, placed
      - 20,000
      - 28,800
      - 108,800
 
-The first synthesis is given in the run record First synthesis and the choice of ``LANES``, with the slice's cells by unit at both settings. The release-1 figures are those of the sign-off runs of both levels in the run record Release run: both levels from a clean checkout, and the release-1.0 figures those of the run record Release 1.0: both levels from a clean checkout. The top of release-1.0 holds 3,319 cells more than that of release-1: delay cells at scan inputs and hold buffers of the closure in the run record Closure of the top after release-1, which puts the whole design 3% over the planned size.
+The first synthesis is given in the run record First synthesis and the choice of ``LANES``, with the slice's cells by unit at both settings. The release-1 figures are those of the sign-off runs of both levels in the run record Release run: both levels from a clean checkout, and the release-1.0 figures those of the run record Release 1.0: both levels from a clean checkout. The top of release-1.0 holds 3,319 cells more than that of release-1: delay cells at scan inputs and hold buffers of the closure in the run record Closure of the top after release-1, which puts the whole design 3% over the planned size. The top of release-1.1, with its clock tree rebuilt in the run record Release 1.1: the top's clock tree rebuilt, holds 1,693 cells fewer than that of release-1.0, which puts the whole design 1.4% over the planned size: 164 clock gate copies, and 1,704 fewer buffers and 123 fewer delay cells at scan inputs.
 
 The two levels moved in opposite directions:
 

@@ -79,3 +79,15 @@ release-1.0,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,89
 release-1.0,malinau_pcl,3,route eco setup (SS),-0.0042,-0.004,0.0262,,0,,,release_1_0.rst
 release-1.0,malinau_pcl,3,route eco hold (FF),0.2098,0.000,0.0129,,0,,,release_1_0.rst
 release-1.0,malinau_pcl,3,sign-off of the final database,0.0030,0.000,0.0128,,0,86128,32086,release_1_0.rst
+skew-1,malinau_pcl,3,route eco (SS),-0.0057,-0.006,0.0330,,0,,,top_closure.rst
+skew-1,malinau_pcl,3,route eco (FF),0.2039,0.000,0.0121,,0,,,top_closure.rst
+skew-2,malinau_pcl,3,route eco (SS),0.0092,0.000,0.0274,,0,,,top_closure.rst
+skew-2,malinau_pcl,3,route eco (FF),0.2021,0.000,0.0121,,0,,,top_closure.rst
+skew-2,malinau_pcl,3,sign-off slack,0.0143,0.000,0.0106,,,,,top_closure.rst
+skew-3,malinau_pcl,3,route eco (SS),0.0072,0.000,0.0400,,0,,,top_closure.rst
+skew-3,malinau_pcl,3,route eco (FF),0.1984,0.000,0.0148,,0,,,top_closure.rst
+skew-3,malinau_pcl,3,sign-off slack,0.0127,0.000,0.0131,,,,,top_closure.rst
+release-1.1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_1_1.rst
+release-1.1,malinau_pcl,3,route eco (SS),0.0072,0.000,0.0400,,0,,,release_1_1.rst
+release-1.1,malinau_pcl,3,route eco (FF),0.1984,0.000,0.0148,,0,,,release_1_1.rst
+release-1.1,malinau_pcl,3,sign-off of the final database,0.0127,0.000,0.0131,,0,,30393,release_1_1.rst

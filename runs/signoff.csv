@@ -3,19 +3,19 @@ malinau_pcl,bench_cycles_per_lookup,2
 malinau_pcl,bench_first_match_cycles,21
 malinau_pcl,bench_traffic_end_ns,45251.4
 malinau_pcl,bench_traffic_start_ns,44235.1
-malinau_pcl,cell_area_um2,4513.44
+malinau_pcl,cell_area_um2,4396.7
 malinau_pcl,core_area_um2,31390.1
 malinau_pcl,die_area_um2,105782
 malinau_pcl,excepted_endpoints,4518
 malinau_pcl,exceptions,15
-malinau_pcl,hold_slack_ns,0.012798
+malinau_pcl,hold_slack_ns,0.013141
 malinau_pcl,max_delays_ns,0.833
 malinau_pcl,period_ns,0.833
-malinau_pcl,power_mw,328.066
-malinau_pcl,setup_slack_ns,0.003019
+malinau_pcl,power_mw,328.316
+malinau_pcl,setup_slack_ns,0.012682
 malinau_pcl,synth_cells,18369
-malinau_pcl,timed_endpoints,36209
-malinau_pcl,wire_length_um,610117
+malinau_pcl,timed_endpoints,36701
+malinau_pcl,wire_length_um,611689
 pcl_slice,bench_cycles_per_lookup,2
 pcl_slice,bench_first_match_cycles,21
 pcl_slice,bench_traffic_end_ns,45251.4

@@ -134,8 +134,8 @@ input within 25 ps of hold delay cells of its own.
 Clock skew
 ----------
 
-The flat skew of release-1 was 74.3 ps at SS against the flow's 40 ps aim (``clock_skew_flat.rst``).
-Two fixes were tried and withdrawn:
+The flat skew of release-1 was 74.3 ps at SS against the flow's 40 ps aim (``clock_skew_flat.rst``),
+and 96.4 ps in release-1.0. Two fixes were tried and withdrawn:
 
 - Delay buffers ahead of the southern slices' pin buffers (closure-1 and closure-2) brought those
   slices' pins from 154 to 188 and 193 ps, level with the northern ones, but the table write
@@ -144,10 +144,49 @@ Two fixes were tried and withdrawn:
 - The tree builder was asked to copy clock gates whose registers lie far apart. It made no copy,
   and the tree was the same to the picosecond (latency 338.2 to 358.0 ps, tree skew 19.8 ps).
 
-The top's own registers spread by about 70 ps by the timer (CTS-0928), and the far-spread clock
-gates set most of that. The fix that remains is placement: keeping each gate's registers together,
-or splitting the gates in the RTL, which is frozen. The flat skew is in the release record and
-stays open in ``signoff/pending``.
+We then read release-1.0's routed arrivals at SS register by register. The top's registers spread
+from 393.1 to 451.1 ps, and the late tail sat behind far-spread gates
+(``u_control.u_table_cdc/g_data[7]`` 406 to 453 ps over 138 x 93 um, ``u_record_read/g_field[2]``,
+``g_field[1].u_search/g_root[0]``), whose clock pins the tree had reached 90 ps apart to make up
+for the long wires behind them. The tree's own estimate had put the same registers within 28.5 ps.
+The slices hung on the port buffer's net, which lies at the southern edge of the spine, so the
+southern slices' pins came 27 ps before the northern ones (152 against 179 and 192 ps), and
+slices 2 and 3 set the earliest arrivals of the whole chip. The acknowledge path from ``u_slice2``
+zigzagged through the answer multiplexer between the northern and southern slices' data, and its
+slack depended on the repair's outcome more than on the slice's clock.
+
+The third fix has three parts, in ``flow/top_clock_tree.tcl``:
+
+- every clock gate whose registers span more than 40 um of half-perimeter is copied, its
+  registers split by location into groups of at most 40 um and at least 8 registers, each copy
+  with the same clock, enable and test enable (53 gates split, 164 copies);
+- a delay buffer ahead of each southern slice's tap buffer brings all four slices' clock pins
+  within 2 ps of each other (184.2 to 185.6 ps on the placement estimate);
+- the tree builder aims at 25 ps rather than the 40 ps bound, since in trial skew-2 its tree of
+  27 ps on the estimate spread the routed registers over 40.2 ps.
+
+The trials ran the whole top from the tree stage on the slice's release-1.0 views, and were
+measured with the flat timing script on the flow's extraction and, for the last two, on
+sign-off's (``signoff run --only slack,electrical,clocks,corners``):
+
+=========== ========================================== ===================== ================== ==================
+Trial       Change                                     Flat skew SS/TT/FF    Top's own at SS    Setup SS, hold FF
+=========== ========================================== ===================== ================== ==================
+release-1.0 (flow's extraction)                        100.4 / 83.1 / 74.1   58.1 ps            -3.4, +12.1 ps
+skew-1      gate copies, registers' tree held back     93.8 / 68.7 / 54.7    46.4 ps            -5.7, +12.1 ps
+            by two buffers
+skew-2      and slices' pins level, one buffer         40.2 / 37.1 / 38.4    40.2 ps            +4.7, +12.1 ps
+skew-2      sign-off's extraction                      40.9 / 39.4 / 40.7    40.9 ps            +14.3, +10.6 ps
+skew-3      and a 25 ps tree aim, no buffer            34.0 / 25.1 / 28.0    33.6 ps            +9.0, +12.1 ps
+skew-3      sign-off's extraction                      33.3 / 28.4 / 30.4    33.3 ps            +12.7, +13.1 ps
+=========== ========================================== ===================== ================== ==================
+
+Setup and hold are the flat script's on the flow's extraction and sign-off's own on its
+extraction. With the 25 ps aim the registers' tree came 12 ps later than in skew-2 by itself, so
+the buffers that held it back were no longer needed and were taken out of the script; the tree
+stage then wrote the same DEF as in skew-3. In skew-3 the acknowledge from ``u_slice2`` is
+again the top's closest path (+7.2 ps at SS on the flow's extraction, slice 2 now level with the
+others). The release run is in ``release_1_1.rst``.
 
 BIST enable into the slices
 ---------------------------

@@ -10,19 +10,19 @@ integration notes are in `doc/`.
 
 ![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
 
-The routed top (run release-1.0, layout at commit a33d1f7): slices in the corners, the tree and
+The routed top (run release-1.1, layout at commit 087a98f): slices in the corners, the tree and
 record macros in the spine, keys entering on the west edge and matches leaving on the east, clock,
 APB and test pins on the south edge.
 
 ## Status
 
-**Release 1.0.** Both levels give **SIGNOFF PASS** from a clean checkout, by the steps of
-`make signoff` (run release-1.0, `runs/release_1_0.rst`): `SIGNOFF PASS pcl_slice: 28 passed` and
-`SIGNOFF PASS malinau_pcl: 29 passed`. The slice's run was made at commit 6c41b86 and the top's at
-a33d1f7; no input of the slice changed between them. With the release bars (`make release`) both
-pass again and nothing is open (29 and 30 passed). The project's own checks (`make checks`) pass but for one: the flat clock skew
-of the hierarchy, 96.4 ps at SS against the flow's 40 ps aim, which stays open in
-`signoff/pending`.
+**Release 1.1.** Both levels give **SIGNOFF PASS** by the steps of `make signoff` (run
+release-1.1, `runs/release_1_1.rst`, at commit 087a98f): `SIGNOFF PASS pcl_slice: 28 passed` and
+`SIGNOFF PASS malinau_pcl: 29 passed`. With the release bars (`make release`) both pass again and
+nothing is open. The project's own checks (`make checks`) all pass, the flat clock skew of the
+hierarchy among them (33.3 ps at SS against the flow's 40 ps aim, after the top's clock tree was
+rebuilt in `runs/top_closure.rst`), and no row is pending in `signoff/`. Release 1.0
+(`runs/release_1_0.rst`) was the first to sign off both levels.
 
 RTL is frozen at commit 03bc295. One change came after it, with its reason in the commit: the
 slices' scan inputs are taken from the top's scan ports (7fd6ed9, from the sign-off equivalence
@@ -32,29 +32,29 @@ channels and the spine, in which the top's own cells start at 12% of the free ro
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, release-1.0 |
-| Key to first match | 22 cycles | 21 | bench `workload`, release-1.0 |
-| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL (22.7 s) and on both final netlists | release-1.0 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; slice 30 of 30 and 18 of 20 | release-1.0 |
-| Line and branch coverage | 90% | 100% and 100% (top run) | release-1.0 |
-| Setup at SS, every mode | met | slice +16.1 ps, top +3.0 ps | release-1.0 |
-| Hold at FF, every mode | met | slice +10.9 ps, top +12.8 ps | release-1.0 |
-| Flat timing of the hierarchy | met at SS and FF | setup +7.6 ps SS, hold +9.8 ps SS and +10.9 ps FF | `make checks`, release-1.0 |
-| Clock skew, flat | 40 ps aim of the flow | slice 18.3 ps; hierarchy 96.4 ps at SS (missed), top's own registers 57.9 ps | `make checks`, release-1.0 |
-| Slew, capacitance, fanout | Liberty limits | met at both levels, every corner; top's worst slew 0.295 ns at SS against 0.32 | release-1.0 |
-| Static IR drop at peak power | 0.6% slice, 1.8% top | 0.31% slice; 1.01% VDD and 1.33% VSS top | release-1.0 |
-| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.05% VSS | `make checks` (`ir-sum`), release-1.0 |
-| Router markers, DRC, LVS | none | 0, pass, pass at both levels | release-1.0 |
-| SLVT share | at most 35% | 0.3% slice, 8.3% top, 2.6% in all | `make checks`, release-1.0 |
-| Slice outline | near 1.4:1 at 52% | 1.400:1, 51.9% at start | `make checks`, release-1.0 |
-| Top outline | at most 106,000 um2 | 105,782 um2 | release-1.0 |
-| Top channels, pin edges | at most 12 um, per plan | 12.000 um, every port on its edge | `make checks`, release-1.0 |
-| M6 bands of the slice | a third of the tracks | 560 of 1,730 (32.4%), free and open in the abstract | `make checks`, release-1.0 |
-| Unknown control outputs after reset | none | none after both resets | `make checks` (final netlists), release-1.0 |
-| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | `make checks` (`scan-final`), release-1.0 |
-| Memory BIST on the final netlists | all 41 macros | 44 runs pass: clean, each macro's corrupt control, two unused numbers | `make bist-final`, release-1.0 |
-| Cells, whole design | 108,800 placed (specification, from release-1) | 112,062 placed (4 x 19,994 + 32,086), taps and fill aside | release-1.0 |
-| Cells, slice and top's logic | 25,000 and 16,000 estimates | 16,481 and 18,358 logic cells | release-1.0 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | bench `workload`, release-1.1 |
+| Key to first match | 22 cycles | 21 | bench `workload`, release-1.1 |
+| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL (28.6 s) and on both final netlists | release-1.1 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; slice 30 of 30 and 18 of 20 | release-1.1 |
+| Line and branch coverage | 90% | 100% and 100% (top run) | release-1.1 |
+| Setup at SS, every mode | met | slice +16.1 ps, top +12.7 ps | release-1.1 |
+| Hold at FF, every mode | met | slice +10.9 ps, top +13.1 ps | release-1.1 |
+| Flat timing of the hierarchy | met at SS and FF | setup +17.0 ps SS, hold +29.2 ps SS and +10.9 ps FF | `make checks`, release-1.1 |
+| Clock skew, flat | 40 ps aim of the flow | slice 18.3 ps; hierarchy 33.3 ps at SS, 28.4 at TT, 30.4 at FF | `make checks`, release-1.1 |
+| Slew, capacitance, fanout | Liberty limits | met at both levels, every corner; top's worst slew 0.263 ns at SS against 0.32 | release-1.1 |
+| Static IR drop at peak power | 0.6% slice, 1.8% top | 0.31% slice; 1.01% VDD and 1.33% VSS top | release-1.1 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.05% VSS | `make checks` (`ir-sum`), release-1.1 |
+| Router markers, DRC, LVS | none | 0, pass, pass at both levels | release-1.1 |
+| SLVT share | at most 35% | 0.3% slice, 7.0% top, 2.2% in all | `make checks`, release-1.1 |
+| Slice outline | near 1.4:1 at 52% | 1.400:1, 51.9% at start | `make checks`, release-1.1 |
+| Top outline | at most 106,000 um2 | 105,782 um2 | release-1.1 |
+| Top channels, pin edges | at most 12 um, per plan | 12.000 um, every port on its edge | `make checks`, release-1.1 |
+| M6 bands of the slice | a third of the tracks | 560 of 1,730 (32.4%), free and open in the abstract | `make checks`, release-1.1 |
+| Unknown control outputs after reset | none | none after both resets | `make checks` (final netlists), release-1.1 |
+| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | `make checks` (`scan-final`), release-1.1 |
+| Memory BIST on the final netlists | all 41 macros | 44 runs pass: clean, each macro's corrupt control, two unused numbers | `make bist-final`, release-1.1 |
+| Cells, whole design | 108,800 placed (specification, from release-1) | 110,369 placed (4 x 19,994 + 30,393), taps and fill aside | release-1.1 |
+| Cells, slice and top's logic | 25,000 and 16,000 estimates | 16,481 and 18,358 logic cells | release-1.1 |
 
 The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`; the
 closure of the top after release-1 is in `runs/top_closure.rst`. Power and IR drop rest on the
@@ -70,20 +70,18 @@ Closed:
 - the reference model and the twelve-run testbench, on RTL and on the final netlists;
 - both levels' whole sign-off, with the top's power grid redesigned (M8 and M9 mesh, the slices'
   own M7 straps) and its slew misses fixed at their cause (`runs/top_closure.rst`);
-- the project's own checks but the flat skew: layout targets, flat timing, slice clock skew, clock
-  slew listing, unknown outputs after reset, IR sum and maps, scan shift on the final netlists;
+- every project check: layout targets, flat timing, slice clock skew, flat clock skew of the
+  hierarchy, clock slew listing, unknown outputs after reset, IR sum and maps, scan shift on the
+  final netlists;
 - hand-off views (`make handoff`) and memory BIST on the final netlists (`make bist-final`);
 - the planned size in the specification, corrected from the measured counts of release-1.
 
 Open:
-- the flat clock skew of the hierarchy, 96.4 ps at SS against the flow's 40 ps aim: 53 of the
-  top's 84 clock gates drive registers spread over more than 40 um, and delay buffers for the
-  early slices and clock gate copies were tried and withdrawn (`signoff/pending`);
 - two surviving mutants that no test at the ports can catch, the write flag of the table answer
   register and the record BIST's drain counter; the four-state simulation catches both with checks
   of internal signals, which the sign-off's bench may not hold, and their equivalence proofs are
   set up but undecided (`runs/mutants_closure.rst`);
-- 112,062 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
+- 110,369 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
   accepts; the specification gives the measured size.
 
 ## Using the repository
