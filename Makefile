@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/eco_tree.mk
 
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
