@@ -39,6 +39,20 @@ $(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
 	  -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP_SYNTH)/stages \
 	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP_SYNTH)/synth.log 2>&1'
 
+# The ECO's top, from the patched copy of the sources, by the same script and settings as the top.
+ECO_SYNTH := build/malinau_pcl_eco/synth
+ECO_TOP_RTL = $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+
+.PHONY: synth-eco
+
+synth-eco: $(ECO_SYNTH)/synth.v
+
+$(ECO_SYNTH)/synth.v: $(ECO_TREE)/patched $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
+	mkdir -p $(ECO_SYNTH)
+	$(RUN_STAGE) $(ECO_SYNTH)/stamp $@ $(ECO_TOP_RTL) $(filter-out $(ECO_TREE)/patched,$^) -- sh -c '$(SYNTH) tools/synth.tcl \
+	  -top malinau_pcl -out $(ECO_SYNTH) -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice \
+	  -stages $(ECO_SYNTH)/stages -threads $(TOOL_THREADS) -files "$(ECO_TOP_RTL)" > $(ECO_SYNTH)/synth.log 2>&1'
+
 # EQUIVALENCE
 # The slice's netlist is proved against its RTL, with the banks compared at their pins.
 SLICE_EQUIV := build/pcl_slice/equiv
