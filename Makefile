@@ -3,11 +3,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+include scripts/eco_tree.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/top_eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include scripts/eco_tree.mk
 
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
