@@ -55,3 +55,20 @@ $(ECO_FINAL)/malinau_pcl.gds: $(ECO_FINAL)/malinau_pcl.def $(TOP_SLICE_GDS) $(SL
 $(ECO_FINAL)/malinau_pcl_check_%.rpt: $(ECO_FINAL)/malinau_pcl.def $(TOP_SDC) flow/top_stage_check.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_stage_check,check_$*,BUILD_DIR=$(ECO_LAYOUT) CORNER=$* \
 	  STAGE=final/malinau_pcl)
+
+# PICTURE
+eco-picture: runs/malinau_pcl_eco_routed.png
+
+runs/malinau_pcl_eco_routed.png: $(ECO_FINAL)/malinau_pcl.def flow/picture.tcl flow/malinau_pcl.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=malinau_pcl BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF=$< PICTURE=$(ECO_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
+	convert $(ECO_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+
+# SIGN-OFF
+.PHONY: signoff-eco
+
+signoff-eco: eco-final
+	mkdir -p build/signoff
+	signoff run signoff/malinau_pcl_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco_full > build/signoff/eco_full.log 2>&1; \
+	  status=$$?; tail -40 build/signoff/eco_full.log; exit $$status
