@@ -7,12 +7,12 @@ ECO_PLAN := $(ECO_LAYOUT)/plan
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,'$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*')
 ECO_STAGE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/malinau_pcl_eco.tcl $(LAYOUT_COMMON)
 
-.PHONY: eco-plan eco-top eco-gds eco-final eco-picture
+.PHONY: eco-plan eco-layout eco-gds eco-final eco-picture
 
 eco-plan: $(ECO_PLAN)/plan.txt
-eco-top: $(ECO_FINAL)/malinau_pcl.def
+eco-layout: $(ECO_FINAL)/malinau_pcl.def
 eco-gds: $(ECO_FINAL)/malinau_pcl.gds
-eco-final: eco-top eco-gds
+eco-final: eco-layout eco-gds
 
 # Connections of both synthesis netlists and of the start database, with the layout's flat names.
 define eco_dump
