@@ -1,45 +1,19 @@
 {
   "top": "malinau_pcl",
-  "files": [
-    "build/eco/tree/rtl/pcl_pkg.sv",
-    "build/eco/tree/rtl/pcl_[!p]*.sv",
-    "build/eco/tree/rtl/slice/*.sv",
-    "build/eco/tree/rtl/top/*.sv"
-  ],
+  "files": ["build/eco/tree/rtl/pcl_pkg.sv", "build/eco/tree/rtl/pcl_[!p]*.sv", "build/eco/tree/rtl/slice/*.sv",
+            "build/eco/tree/rtl/top/*.sv"],
   "inc": [],
   "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10,
-      "target_ns": 10
-    }
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "pcl_tb",
-    "files": [
-      "build/eco/tree/tb/pcl_tb.sv"
-    ],
+    "files": ["build/eco/tree/tb/pcl_tb.sv"],
     "inc": [],
-    "data": [
-      "build/eco/tree/tests/cases"
-    ],
+    "data": ["build/eco/tree/tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -58,25 +32,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/tree/model/pcl_model.py",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_64x256",
-    "fakeram_256x64",
-    "pcl_slice"
-  ],
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "pcl_slice"],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/malinau_pcl.tcl",
-    "sdc": [
-      "constraints/malinau_pcl_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_lookup",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "flow": {"config": "flow/malinau_pcl.tcl", "sdc": ["constraints/malinau_pcl_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_lookup", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }
