@@ -279,7 +279,7 @@ Reading counters
 #. Write ``SNAP`` (0x100). The write completes once the core has copied its counters, within 10 ``pclk`` periods.
 #. Read the six ``CNT`` registers (0x104 to 0x118).
 
-The six values are one cut of the core's counters, taken at one core edge. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. At the full rate of 600 million lookups a second the lookup counter wraps after 7.2 s, so it must be read more often than that. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
+The six values are one cut of the core's counters, taken at one core edge. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. ``CNT_INTAKE_STALLS`` gives the key slots that the parser lost to the block, and stays at 0 while a full-rate parser is never held off. Release 1.2 (``ID`` 0x5043_4C02) introduced this meaning. Release 1.1 (``ID`` 0x5043_4C01) counted stalled cycles there, about one in two cycles of a full-rate parser, so software that reads the counter checks ``ID`` first. At the full rate of 600 million lookups a second the lookup counter wraps after 7.2 s, so it must be read more often than that. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
 
 Rule compiler
 -------------

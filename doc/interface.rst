@@ -182,7 +182,7 @@ Key link
 
 A key is taken at a rising ``clk`` edge where ``key_valid`` and ``key_ready`` are both high. ``key_data`` and ``key_tag`` are sampled at that edge and at no other.
 
-``key_ready`` comes from a register and is never high in two consecutive cycles, because a key slot lasts two cycles. It does not depend on ``key_valid`` or ``match_ready`` in the same cycle. It is low in a slot while any of these holds:
+``key_ready`` comes from a register and is never high in two consecutive cycles, because a key slot lasts two cycles. The second cycle of a slot, the only one in which ``key_ready`` can be high, is its ready cycle. The ready cycles fall in every second cycle from the core reset on, so each ``key_ready`` pulse shows their parity. ``key_ready`` does not depend on ``key_valid`` or ``match_ready`` in the same cycle. It is low in a slot while any of these holds:
 
 - the core is in reset or still leaving it (section Resets)
 - ``mbist_en`` is high, as seen through a synchroniser up to three cycles late
@@ -249,8 +249,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5043_4C01
-     - block identity
+     - 0x5043_4C02
+     - block identity, release 1.2
    * - 0x004
      - ``CTRL``
      - RW
@@ -479,11 +479,24 @@ The counters count on ``clk`` from the core reset, are 32 bits wide and wrap.
    * - ``CNT_EXTRA_CYCLES``
      - for each lookup and slice, the cycles of ``T`` beyond 2 (section Rate and latency)
    * - ``CNT_INTAKE_STALLS``
-     - cycles with ``key_valid = 1`` and ``key_ready = 0``
+     - lost key slots, as defined below
    * - ``CNT_CREDIT_STALLS``
      - cycles with ``key_valid = 1`` while a slice has no credit, the credit of a key taken at the previous edge counted as spent
 
-Because ``key_ready`` is high in at most every second cycle, ``CNT_INTAKE_STALLS`` counts the other cycle of each slot while ``key_valid`` is high. A source that holds ``key_valid`` high at full rate therefore adds one to it every two cycles, although no slot is lost. ``key_ready`` is low whenever a slice has no credit, so ``CNT_CREDIT_STALLS`` never exceeds ``CNT_INTAKE_STALLS``. It stays at 0 while ``match_ready`` is high and every lookup is without conflict and gives at most two beats.
+A key slot is lost when ``key_valid`` is high in its ready cycle (section Key link) and ``key_ready`` is held low in that cycle by one of these:
+
+- a table command takes the slot
+- a slice has no credit left
+- the tag FIFO is full
+- ``mbist_en`` is high
+
+``CNT_INTAKE_STALLS`` adds one for each lost slot. Slots in which the core is in reset or still leaving it are not counted. ``key_valid`` in the first cycle of a slot does not count, so a key that is withdrawn before the ready cycle loses no slot. A source that holds ``key_valid`` high at full rate leaves the counter at 0 while none of the conditions holds. Release 1.1 counted cycles instead, every cycle with ``key_valid = 1`` and ``key_ready = 0``, so such a source added one every two cycles although no slot was lost.
+
+``CNT_CREDIT_STALLS`` still counts cycles. A slice without credit in either cycle of a slot holds ``key_ready`` low in that slot's ready cycle, so every cycle that it counts lies in a slot held low, and a slot has two cycles. With W the number of slots held low in which ``key_valid`` was high in the first cycle and low in the ready cycle, a snapshot therefore gives
+
+``CNT_CREDIT_STALLS <= 2 * CNT_INTAKE_STALLS + W + 1``
+
+where the 1 allows for a slot whose first cycle is in the snapshot and whose ready cycle is not. W is 0 for a source that holds ``key_valid`` until its key is taken. ``CNT_CREDIT_STALLS`` stays at 0 while ``match_ready`` is high and every lookup is without conflict and gives at most two beats.
 
 A ``SNAP`` copies all six at one core edge between the first access cycle and the completing edge. Each ``CNT`` register then holds the events of every cycle up to that edge and none after it, the same edge for all six. The snapshot stays until the next ``SNAP``.
 

@@ -390,7 +390,7 @@ A command withdrawn by an APB reset may already be in the core, waiting for its 
 Counters
 ========
 
-Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, intake stalls and credit stalls. They are 32 bits wide, wrap, and are cleared by the core reset. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 166 APB cycles.
+Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, lost key slots and credit stall cycles. They are 32 bits wide, wrap, and are cleared by the core reset. The intake counts a lost slot in the slot's ready cycle, the cycle in which its slot flag is set, when ``key_valid`` is high and ``key_ready`` low, so a full-rate source that is never held off adds nothing. Release 1.1 counted every cycle with ``key_valid`` high and ``key_ready`` low. The exact rule is given in the Malinau-PCL interface, section Counters. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 166 APB cycles.
 
 Each event is registered where it occurs and again at the counters, so every event is counted the same number of edges after its cycle. A counter is four 8-bit parts with registered carries, to keep the adds short. Part k is copied k edges after part 0, which gives exactly the count at the edge of part 0.
 
