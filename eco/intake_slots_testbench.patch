@@ -259,7 +259,36 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    task automatic test_apb_errors();
      logic [31:0] rdata;
      logic [31:0] ctrl;
-@@ -2599,6 +2771,15 @@
+@@ -2499,6 +2671,9 @@
+       @(negedge clk);
+       mbist_en = 1'b1;
+       core_cycles(4);
++`ifdef PCL_RTL_HIERARCHY
++      cause_base = cause_count;
++`endif
+       key_force = 1'b1;
+       waited = 4;
+       root = rand32();
+@@ -2531,6 +2706,18 @@
+       end
+       key_force = 1'b0;
+       core_cycles(4);
++
++      // The forced key lost every slot while BIST held the intake off
++      check_counters(1'b0, 1'b1);
++      if (longint'(count_intake_read) != count[CNT_STALLS] || count_intake_read < waited / 2) begin
++        fail($sformatf("intake stall counter reads %0d after BIST, the ports give %0d over %0d cycles",
++                       count_intake_read, count[CNT_STALLS], waited));
++      end
++`ifdef PCL_RTL_HIERARCHY
++      if (cause_count[3] - cause_base[3] < waited / 2) begin
++        fail($sformatf("%0d slots lost to BIST over %0d cycles", cause_count[3] - cause_base[3], waited));
++      end
++`endif
+       mbist_en = 1'b0;
+       if (r == 0) begin
+         wait_command(status);
+@@ -2599,6 +2786,15 @@
      wait (test_started);
      if (test_name == "counters") begin
        test_counters();
@@ -275,7 +304,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        test_finished = 1'b1;
      end
    end
-@@ -2657,7 +2838,8 @@
+@@ -2657,7 +2853,8 @@
      if (!test_finished && test_name != "workload" && test_name != "random" && test_name != "conflict"
          && test_name != "backpressure" && test_name != "tables" && test_name != "counters"
          && test_name != "apb_errors" && test_name != "core_reset" && test_name != "apb_reset"
@@ -285,7 +314,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -2712,6 +2894,14 @@
+@@ -2712,6 +2909,14 @@
      mbist_seen = 1'b0;
      slowest_slice = 0;
      stalls_unsure = 0;
@@ -300,7 +329,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      extra_taken = 0;
      extra_done = 0;
      lookups_done = 0;
-@@ -2782,9 +2972,9 @@
+@@ -2782,9 +2987,9 @@
    endtask
  
    // INTERNAL CHECKS
@@ -313,7 +342,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  `ifdef PCL_RTL_HIERARCHY
    // A write answer carries no data, so the answer register holds zeros in the ack cycle of a write.
    always @(negedge clk) begin : write_answer_check
-@@ -2803,6 +2993,19 @@
+@@ -2803,6 +3008,19 @@
                       dut.slice_bist_done));
      end
    end
