@@ -22,6 +22,9 @@ SLICE_ABSTRACT ?= $(SLICE_VIEWS)/pcl_slice.lef
 final_def = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL_DEF),$(TOP_FINAL_DEF))
 level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(TOP_SPEF)))
 
+# The top's final layout folder, whose netlist the scan shift reads.
+CHECKS_TOP_FINAL ?= $(TOP_FINAL)
+
 # IR sum and maps: the sign-off drop analysis of each level, scaled to 1.25 times peak power.
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
@@ -119,7 +122,7 @@ ir-sum:
 # The layout's own final netlists, with their fill and tap cells, and the chains traced through them.
 scan-final:
 	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
-	  SCAN_FINAL_TOP_NETLIST=$(TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
+	  SCAN_FINAL_TOP_NETLIST=$(CHECKS_TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
 
 # IR MAPS
 # Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run, and the die
@@ -158,6 +161,33 @@ ir-maps:
 	fi; \
 	) \
 	exit $$status
+
+# CHECKS OF THE ECO'D TOP
+# The same checks on the ECO'd top's whole sign-off run and final layout, with the slice's own run, which
+# the ECO leaves as it is. Every top input of the checks above comes from SIGNOFF_TOP or CHECKS_TOP_FINAL,
+# and both are set here. The ECO adds no register and keeps the scan chains, so its final netlist is
+# traced against the frozen top's stitching record, and a chain that the ECO changed fails there.
+ECO_TOP_FINAL ?= build/malinau_pcl_eco/final
+ECO_SIGNOFF_TOP ?= build/signoff/eco_full
+ECO_CHECKS_OUT ?= build/checks_eco
+ECO_SCAN_RECORD ?= $(SCAN_TOP_RECORD)
+
+.PHONY: checks-eco bist-final-eco
+
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECKS_OUT=$(ECO_CHECKS_OUT) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
+	  CHECKS_TOP_FINAL=$(ECO_TOP_FINAL) SCAN_TOP_RECORD=$(ECO_SCAN_RECORD)
+
+# MEMORY BIST OF THE ECO'D TOP
+# The bench reads CTRL and STATUS alone, which the ECO leaves as they are, and the tree's copy of it
+# is taken all the same, so that a later patch of the bench is run here.
+BIST_ECO_OUT ?= build/bist_final_eco
+BIST_ECO_TOP_NETLIST ?= $(ECO_TOP_FINAL)/malinau_pcl.v
+
+bist-final-eco:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory bist-final BIST_TOP_NETLIST=$(BIST_ECO_TOP_NETLIST) \
+	  BIST_SLICE_NETLIST=$(BIST_SLICE_NETLIST) BIST_OUT=$(BIST_ECO_OUT) BIST_BENCH="$(addprefix $(ECO_TREE)/,$(BIST_BENCH))"
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the checks above.
