@@ -378,6 +378,8 @@ The views are built from a clean checkout with the whole flow and both sign-off 
 
 The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
 
+Release 1.2 hands off the ECO'd top, which keeps the module name, the ports and every file name, with the slice's views unchanged. ``make handoff`` takes the top from ``build/malinau_pcl_eco/final``, its sign-off run ``build/signoff/eco_full`` (configuration ``signoff/malinau_pcl_eco.toml``) and its IR maps from ``make checks-eco`` in ``build/checks_eco``. ``make handoff HANDOFF_TOP=frozen`` gives release 1.1's form from the frozen top, its run ``build/signoff/top_full`` and ``make checks``, in ``build/handoff_frozen``.
+
 
 Estimates
 =========

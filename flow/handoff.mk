@@ -2,9 +2,35 @@
 # The views for chip integration, gathered into one folder from the final databases of both levels
 # and from the whole sign-off run of each, with a manifest of every file. The run's name is given on
 # the command line (make handoff HANDOFF_RUN=release-1) and goes into the manifest.
-HANDOFF := build/handoff
-HANDOFF_LOGS := build/handoff_logs
 HANDOFF_RUN ?=
+
+# RELEASE
+# Release 1.2 hands off the ECO'd top, from its own final folder, sign-off run and checks, beside the
+# slice's views, which the ECO leaves as they are. The ECO'd top keeps the module name and ports, so every
+# hand-off file keeps its name. HANDOFF_TOP=frozen gives release 1.1's form from the frozen top. Each form
+# has a folder of its own, because make copies a file only when its source is newer, and a copy of one
+# form would otherwise stand in the other's folder.
+HANDOFF_TOP ?= eco
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF := build/handoff
+HANDOFF_TOP_FINAL := $(ECO_TOP_FINAL)
+HANDOFF_TOP_REPORT := $(ECO_SIGNOFF_TOP)/report.json
+HANDOFF_TOP_SPEF := $(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef
+HANDOFF_CHECKS := $(ECO_CHECKS_OUT)
+HANDOFF_TOP_CONFIG := signoff/malinau_pcl_eco.toml
+HANDOFF_BUILD ?= slice-final
+else ifeq ($(HANDOFF_TOP),frozen)
+HANDOFF := build/handoff_frozen
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TOP_REPORT := $(TOP_SIGNOFF_REPORT)
+HANDOFF_TOP_SPEF := $(TOP_SPEF)
+HANDOFF_CHECKS := $(CHECKS_OUT)
+HANDOFF_TOP_CONFIG := signoff/malinau_pcl.toml
+HANDOFF_BUILD ?= slice-final top-final
+else
+$(error HANDOFF_TOP is eco or frozen, not $(HANDOFF_TOP))
+endif
+HANDOFF_LOGS := $(HANDOFF)_logs
 HANDOFF_LEVELS := pcl_slice malinau_pcl
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
@@ -12,12 +38,13 @@ HANDOFF_RAILS := VDD VSS
 HANDOFF_PYTHON ?= python3
 
 # SOURCES
-handoff_odb = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL)/final.odb,$(TOP_FINAL)/malinau_pcl.odb)
-handoff_gds = $(if $(filter pcl_slice,$(1)),$(SLICE_GDS),$(TOP_FINAL)/malinau_pcl.gds)
-HANDOFF_REPORTS := $(SIGNOFF_SLICE)/report.json $(TOP_SIGNOFF_REPORT)
-HANDOFF_CONFIGS := $(foreach level,$(HANDOFF_LEVELS),signoff/$(level).toml)
+handoff_odb = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL)/final.odb,$(HANDOFF_TOP_FINAL)/malinau_pcl.odb)
+handoff_gds = $(if $(filter pcl_slice,$(1)),$(SLICE_GDS),$(HANDOFF_TOP_FINAL)/malinau_pcl.gds)
+handoff_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(HANDOFF_TOP_SPEF)))
+HANDOFF_REPORTS := $(SIGNOFF_SLICE)/report.json $(HANDOFF_TOP_REPORT)
+HANDOFF_CONFIGS := signoff/pcl_slice.toml $(HANDOFF_TOP_CONFIG)
 # The IR maps at 1.25 times peak power come from the project's checks, one a level and rail.
-IR_MAP_FILES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(CHECKS_OUT)/ir/$(level)_$(rail).png))
+IR_MAP_FILES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_CHECKS)/ir/$(level)_$(rail).png))
 
 # One copied file: $(1) the copy, $(2) its source
 define handoff_copy
@@ -44,7 +71,7 @@ $(foreach corner,$(SLICE_CORNERS),$(foreach kind,lib latency, \
 # PARASITICS
 # The sign-off run's own extraction, which its timing read.
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_copy,$(HANDOFF)/spef/$(level)_$(corner).spef,$(call level_spef,$(level),$(corner))))))
+  $(eval $(call handoff_copy,$(HANDOFF)/spef/$(level)_$(corner).spef,$(call handoff_spef,$(level),$(corner))))))
 
 # CONSTRAINTS
 # Each mode's SDC with the common file that it sources. The manifest holds them to the sign-off
@@ -83,7 +110,7 @@ HANDOFF_JUDGED := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(level).gds)
 handoff-run:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, as in make handoff HANDOFF_RUN=release-1"; exit 1; }
 
-handoff: handoff-run slice-final top-final $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CONFIGS) \
+handoff: handoff-run $(HANDOFF_BUILD) $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CONFIGS) \
   scripts/handoff_manifest.py
 	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) \
 	  --reports $(HANDOFF_REPORTS) --configs $(HANDOFF_CONFIGS) --judged $(HANDOFF_JUDGED) \

@@ -37,13 +37,22 @@ def commit():
     return head
 
 
+def config_modes(config):
+    # A configuration's modes may stand in the files that it includes, which are named from the checkout.
+    with open(config, "rb") as stream:
+        settings = tomllib.load(stream)
+    modes = list(settings.get("mode", []))
+    for included in settings.get("include", []):
+        modes += config_modes(included)
+    return modes
+
+
 def mode_sdc_faults(configs, folder, hashes):
     # Every mode's SDC and the files that it sources from its own folder, as the sign-off read them
     faults = []
     expected = set()
     for config in configs:
-        with open(config, "rb") as stream:
-            modes = tomllib.load(stream).get("mode", [])
+        modes = config_modes(config)
         if not modes:
             faults.append(f"{config} has no [[mode]]")
         for mode in modes:
