@@ -190,10 +190,12 @@ bist-final-eco:
 	  BIST_SLICE_NETLIST=$(BIST_SLICE_NETLIST) BIST_OUT=$(BIST_ECO_OUT) BIST_BENCH="$(addprefix $(ECO_TREE)/,$(BIST_BENCH))"
 
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, then the checks above.
-# The slice's whole run comes first, since the top's run judges its levels against it. A release run
-# records its figures (make signoff SIGNOFF_FLAGS=--record), and make release then applies the
-# release bars to both levels, which compare their figures with that record.
+# Both levels from a clean checkout to GDS, then the ECO on the top's final database, the proof of
+# the ECO'd netlist against the patched RTL, the sign-off command on the slice, the top and the ECO'd
+# top, the checks above on both tops, and memory BIST on the ECO'd top. The slice's whole run comes
+# first, since the top runs judge their levels against it.
+# A release run records its figures (make signoff SIGNOFF_FLAGS=--record), and make release then
+# applies the release bars to all three, which compare their figures with that record.
 .PHONY: signoff
 
 signoff:
@@ -202,7 +204,12 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) eco-final || exit 1; \
+	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) bist-final-eco || status=1; \
 	exit $$status
 
 # RELEASE
@@ -217,4 +224,7 @@ release:
 	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
 	  > build/signoff/top_release.log 2>&1 || status=1; \
 	tail -3 build/signoff/top_release.log; \
+	signoff run signoff/malinau_pcl_eco.toml --release --out build/signoff/eco_release \
+	  > build/signoff/eco_release.log 2>&1 || status=1; \
+	tail -3 build/signoff/eco_release.log; \
 	exit $$status
