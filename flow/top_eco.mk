@@ -72,3 +72,19 @@ signoff-eco: eco-final
 	mkdir -p build/signoff
 	signoff run signoff/malinau_pcl_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco_full > build/signoff/eco_full.log 2>&1; \
 	  status=$$?; tail -40 build/signoff/eco_full.log; exit $$status
+
+# TIMING AT THE CHANGED REGISTERS
+# Before and after the ECO, for its record: the start database with its own extraction, and the ECO'd one.
+.PHONY: eco-endpoints
+
+eco-endpoints: $(foreach corner,SS FF,$(ECO_LAYOUT)/eco/endpoints_start_$(corner).rpt $(ECO_LAYOUT)/eco/endpoints_eco_$(corner).rpt)
+
+$(ECO_LAYOUT)/eco/endpoints_start_%.rpt: $(ECO_PLAN)/plan.txt $(TOP_FINAL)/malinau_pcl.def flow/eco_endpoints.tcl $(ECO_STAGE)
+	$(call layout_env,malinau_pcl,$(TOP_SDC)) BUILD_DIR=$(ECO_LAYOUT) CORNER=$* ECO_PLAN=$< \
+	  ENDPOINT_DB=$(TOP_FINAL)/malinau_pcl.odb ENDPOINT_SPEF=$(TOP_FINAL)/malinau_pcl_$*.spef ENDPOINT_REPORT=$@ \
+	  $(PNR) -exit flow/eco_endpoints.tcl > $(ECO_LAYOUT)/eco/endpoints_start_$*.log 2>&1
+
+$(ECO_LAYOUT)/eco/endpoints_eco_%.rpt: $(ECO_PLAN)/plan.txt $(ECO_FINAL)/malinau_pcl.def flow/eco_endpoints.tcl $(ECO_STAGE)
+	$(call layout_env,malinau_pcl,$(TOP_SDC)) BUILD_DIR=$(ECO_LAYOUT) CORNER=$* ECO_PLAN=$< \
+	  ENDPOINT_DB=$(ECO_FINAL)/malinau_pcl.odb ENDPOINT_SPEF=$(ECO_FINAL)/malinau_pcl_$*.spef ENDPOINT_REPORT=$@ \
+	  $(PNR) -exit flow/eco_endpoints.tcl > $(ECO_LAYOUT)/eco/endpoints_eco_$*.log 2>&1
