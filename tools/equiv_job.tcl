@@ -1,12 +1,14 @@
 # OPTIONS
-array set option {-synth gatesyn -scan 0 -clocks clk -wall 3600 -threads 4}
+array set option {-synth gatesyn -scan 0 -clocks clk -blackboxes {} -constants {} -wall 3600 -threads 4}
 array set option $argv
 foreach word {-top -netlist -stages -work -files} {
   if {![info exists option($word)]} {
-    error "equiv_job.tcl: $word is missing; give -top -netlist -stages -work -files and optionally -synth -scan -clocks -wall -threads"
+    error "equiv_job.tcl: $word is missing; give -top -netlist -stages -work -files and optionally -synth -scan -clocks\
+      -blackboxes -constants -wall -threads"
   }
 }
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] equiv_copy.tcl]
 
 # FOLDERS
 # The checker refuses paths through links and inputs beside its job, so the job lies in the real folder
@@ -25,6 +27,9 @@ set command [list $option(-synth) ref --top $option(-top) --threads $option(-thr
 foreach file $liberty_files {
   lappend command --lib $file
 }
+foreach module $option(-blackboxes) {
+  lappend command --blackbox $module
+}
 if {$option(-scan)} {
   lappend command --remove-port scan_out
 }
@@ -33,21 +38,7 @@ exec {*}$command >@ stdout 2>@ stderr
 
 # NETLIST
 # With scan stitched, scan_out is left out of both designs and scan_en is held off.
-set source [open $option(-netlist)]
-set text [read $source]
-close $source
-if {$option(-scan)} {
-  set header_start [string first "module $option(-top)(" $text]
-  set header_end [string first ";" $text $header_start]
-  set header [string range $text $header_start $header_end]
-  regsub {,\s*scan_out\M} $header {} header
-  regsub {\(\s*scan_out\s*,} $header {(} header
-  set text [string replace $text $header_start $header_end $header]
-  regsub {output\s+(\[[0-9]+:[0-9]+\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
-}
-set copy [open $inputs/netlist.v w]
-puts -nonewline $copy $text
-close $copy
+copy_netlist $option(-netlist) $inputs/netlist.v $option(-top) $option(-scan) $lef_files
 
 file copy $option(-stages) $inputs/stages
 
@@ -76,8 +67,12 @@ puts $job "clock: \[[join $option(-clocks) {, }]\]"
 if {[llength $option(-clocks)] > 1} {
   puts $job "control_rule: off"
 }
+array set constant $option(-constants)
 if {$option(-scan)} {
-  puts $job "constants: {scan_en: 0}"
+  set constant(scan_en) 0
+}
+if {[array size constant] > 0} {
+  puts $job "constants: {[join [lmap name [lsort [array names constant]] {string cat $name ": " $constant($name)}] {, }]}"
 }
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $option(-threads)"

@@ -79,6 +79,51 @@ $(SLICE_PLACED_EQUIV)/pass: build/pcl_slice/place/dplace.odb $(EQUIV_SCRIPT) too
 	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
 
+# ECO'D TOP
+# The ECO'd top's final netlist against the patched sources of the ECO tree, in functional mode: the test
+# inputs are held as the functional constraints hold them, and the scan outputs are taken off both
+# designs. The slices and the macros are compared at their pins. One proof from the sources to the final
+# netlist stays undecided, because layout copies clock gates, so the proof takes two steps through the
+# ECO's synthesis netlist: the sources against it, then it against the final netlist register by register.
+# Both must pass, and an undecided step fails. The target reads the netlists that are there and never
+# starts the flow.
+EQUIV_ECO_NETLIST ?= build/malinau_pcl_eco/final/malinau_pcl.v
+EQUIV_ECO_SYNTH ?= build/malinau_pcl_eco/synth/synth.v
+EQUIV_ECO_STAGES ?= $(dir $(EQUIV_ECO_SYNTH))stages
+EQUIV_ECO_SOURCES ?= build/eco/tree
+EQUIV_ECO_CONSTANTS ?= test_mode 0 scan_en 0 mbist_en 0
+EQUIV_ECO_OUT ?= build/malinau_pcl_eco/equiv
+EQUIV_ECO_RTL = $(addprefix $(EQUIV_ECO_SOURCES)/,$(TOP_RTL))
+EQUIV_NETLISTS_SCRIPT := tools/equiv_netlists.tcl tools/equiv_copy.tcl
+
+.PHONY: equiv-eco
+
+equiv-eco: $(EQUIV_SCRIPT) $(EQUIV_NETLISTS_SCRIPT) tools/libraries.tcl
+	$(MAKE) --no-print-directory eco-tree
+	rm -rf $(EQUIV_ECO_OUT)/rtl $(EQUIV_ECO_OUT)/final $(EQUIV_ECO_OUT)/pass
+	mkdir -p $(EQUIV_ECO_OUT)
+	sha256sum $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_SYNTH) $(EQUIV_ECO_RTL) > $(EQUIV_ECO_OUT)/inputs.sha256
+	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top malinau_pcl -netlist $(EQUIV_ECO_SYNTH) -clocks "clk pclk" \
+	  -blackboxes pcl_slice -constants "$(EQUIV_ECO_CONSTANTS)" -stages $(EQUIV_ECO_STAGES) -work $(EQUIV_ECO_OUT)/rtl \
+	  -threads $(TOOL_THREADS) -files "$(EQUIV_ECO_RTL)" > $(EQUIV_ECO_OUT)/rtl.job.log 2>&1 \
+	  || { tail -5 $(EQUIV_ECO_OUT)/rtl.job.log; exit 1; }
+	tclsh tools/equiv_netlists.tcl -top malinau_pcl -golden $(EQUIV_ECO_SYNTH) -netlist $(EQUIV_ECO_NETLIST) \
+	  -boxes $(EQUIV_ECO_OUT)/rtl/in/reference.v.boxes -scan 1 -clocks "clk pclk" -constants "$(EQUIV_ECO_CONSTANTS)" \
+	  -work $(EQUIV_ECO_OUT)/final -threads $(TOOL_THREADS) > $(EQUIV_ECO_OUT)/final.job.log 2>&1 \
+	  || { tail -5 $(EQUIV_ECO_OUT)/final.job.log; exit 1; }
+	@status=0; \
+	for step in rtl final; do \
+	  start=$$(date +%s); \
+	  (cd $$(cd $(EQUIV_ECO_OUT)/$$step && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
+	  verdict=$$(grep -h -o 'Verdict: [A-Z-]*' $(EQUIV_ECO_OUT)/$$step/run.log | tail -n 1); \
+	  echo "equivalence $$step: $$verdict, exit $$result in $$(( $$(date +%s) - start )) s ($(EQUIV_ECO_OUT)/$$step/run.log)"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] && outcome=PASS || outcome=FAIL; \
+	echo "equivalence of $(EQUIV_ECO_NETLIST) with $(EQUIV_ECO_SOURCES): $$outcome"; \
+	exit $$status
+	date -u > $(EQUIV_ECO_OUT)/pass
+
 # EQUIVALENT MUTANTS
 # A mutant that no test can catch is proved equal to the original RTL in the surroundings that the design
 # gives it. The crossbar's load_end without its reset sits behind the top's core reset synchroniser,
