@@ -113,8 +113,12 @@ Other targets:
 | `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
 | `make checks` | the project's own checks on both levels' sign-off outputs |
 | `make release` | the release bars on both levels, after a run that recorded its figures |
-| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/` |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of release 1.2 (the ECO'd top with the slice) and their manifest in `build/handoff/`; `HANDOFF_TOP=frozen` gives release 1.1's in `build/handoff_frozen/` |
 | `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
+| `make eco-tree` | the sources with the patches in `eco/` applied, in `build/eco/tree/` |
+| `make equiv-eco` | the equivalence proof of the ECO'd top's final netlist against the patched RTL, in functional mode |
+| `make checks-eco` | the project's own checks on the ECO'd top's sign-off run and final layout, in `build/checks_eco/` |
+| `make bist-final-eco` | memory BIST on the ECO'd top's final netlist with the slice's, in `build/bist_final_eco/` |
 | `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
 | `make check-floorplan` | the floorplan, layer and scan checks on both placed levels |
