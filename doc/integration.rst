@@ -4,7 +4,7 @@ Malinau-PCL integration notes
 
 Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
 
-Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt.
+Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 is release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which leaves the figures below as they were to within 0.2 ps and 0.1 mW.
 
 
 Placement and pins

@@ -103,12 +103,16 @@ The statement of work estimated 25,000 cells per slice and 16,000 for the top's 
      - 19,994
      - 30,393
      - 110,369
+   * - placed, release-1.2
+     - 19,994
+     - 30,398
+     - 110,374
    * - planned size, placed
      - 20,000
      - 28,800
      - 108,800
 
-The first synthesis is given in the run record First synthesis and the choice of ``LANES``, with the slice's cells by unit at both settings. The release-1 figures are those of the sign-off runs of both levels in the run record Release run: both levels from a clean checkout, and the release-1.0 figures those of the run record Release 1.0: both levels from a clean checkout. The top of release-1.0 holds 3,319 cells more than that of release-1: delay cells at scan inputs and hold buffers of the closure in the run record Closure of the top after release-1, which puts the whole design 3% over the planned size. The top of release-1.1, with its clock tree rebuilt in the run record Release 1.1: the top's clock tree rebuilt, holds 1,693 cells fewer than that of release-1.0, which puts the whole design 1.4% over the planned size: 164 clock gate copies, and 1,704 fewer buffers and 123 fewer delay cells at scan inputs.
+The first synthesis is given in the run record First synthesis and the choice of ``LANES``, with the slice's cells by unit at both settings. The release-1 figures are those of the sign-off runs of both levels in the run record Release run: both levels from a clean checkout, and the release-1.0 figures those of the run record Release 1.0: both levels from a clean checkout. The top of release-1.0 holds 3,319 cells more than that of release-1: delay cells at scan inputs and hold buffers of the closure in the run record Closure of the top after release-1, which puts the whole design 3% over the planned size. The top of release-1.1, with its clock tree rebuilt in the run record Release 1.1: the top's clock tree rebuilt, holds 1,693 cells fewer than that of release-1.0, which puts the whole design 1.4% over the planned size: 164 clock gate copies, and 1,704 fewer buffers and 123 fewer delay cells at scan inputs. Release-1.2 is release-1.1 with the five cells of the ECO in the run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database.
 
 The two levels moved in opposite directions:
 
