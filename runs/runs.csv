@@ -91,3 +91,7 @@ release-1.1,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,89
 release-1.1,malinau_pcl,3,route eco (SS),0.0072,0.000,0.0400,,0,,,release_1_1.rst
 release-1.1,malinau_pcl,3,route eco (FF),0.1984,0.000,0.0148,,0,,,release_1_1.rst
 release-1.1,malinau_pcl,3,sign-off of the final database,0.0127,0.000,0.0131,,0,,30393,release_1_1.rst
+eco-1,malinau_pcl,3,functional ECO on the final database,,,,,0,,30398,eco_intake_stalls.rst
+release-1.2,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_1_2.rst
+release-1.2,malinau_pcl,3,sign-off of the final database,0.0127,0.000,0.0131,,0,,30393,release_1_2.rst
+release-1.2,malinau_pcl_eco,3,sign-off of the ECO'd database,0.0125,0.000,0.0131,,0,,30398,release_1_2.rst
