@@ -27,18 +27,19 @@ memory BIST passes on the ECO'd top's final netlist. No row is pending in `signo
 Release 1.2 is one functional ECO of release 1.1's top (`runs/eco_intake_stalls.rst`):
 `CNT_INTAKE_STALLS` counts lost key slots rather than stalled cycles, and `ID` reads 0x5043_4C02
 (`doc/interface.rst`, sections Key link and Counters). The RTL and testbench changes are patches in
-`eco/` that make applies to a copy of the sources, so `rtl/`, `tb/` and the layout scripts are
-those of release 1.1, and make rebuilds release 1.1's DEF, netlists and parasitics to the byte (its GDS differs only in header dates). The patch adds five
-cells into runs of fill, moves and resizes none and reroutes 223 nets, against the ECO's goals of
-10 cells and 326 nets. The slice is unchanged. Release 1.1 (`runs/release_1_1.rst`) was the first
-release with every project check passing, and release 1.0 (`runs/release_1_0.rst`) the first to
-sign off both levels.
+`eco/` that make applies to a copy of the sources, so `rtl/`, `tb/` and the layout scripts are those
+of release 1.1, and make rebuilds release 1.1's DEF, netlists and parasitics to the byte (its GDS
+differs only in header dates). The patch adds five cells into runs of fill, moves and resizes none
+and reroutes 223 nets, against the ECO's goals of 10 cells and 326 nets. The slice is unchanged.
+Release 1.1 (`runs/release_1_1.rst`) was the first release with every project check passing, and
+release 1.0 (`runs/release_1_0.rst`) the first to sign off both levels.
 
 RTL is frozen at commit 03bc295. One change came after it, with its reason in the commit: the
 slices' scan inputs are taken from the top's scan ports (7fd6ed9, from the sign-off equivalence
-report). The slice's outline is 152.0 x 108.5 um of core and 154.1 x 110.7 um of die at the 52%
-starting utilization. The top's outline, 324.6 x 325.9 um, is set by the four slices, the 12 um
-channels and the spine, in which the top's own cells start at 12% of the free rows.
+report), and release 1.2 changes it only by the patch in `eco/`. The slice's outline is 152.0 x
+108.5 um of core and 154.1 x 110.7 um of die at the 52% starting utilization. The top's outline,
+324.6 x 325.9 um, is set by the four slices, the 12 um channels and the spine, in which the top's
+own cells start at 12% of the free rows.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
