@@ -121,7 +121,7 @@ the simulator's four states, on the frozen sources and on the patched ones of re
 the slice through synthesis, floorplan, power grid, scan and placement, holds the placed slice and
 the top's synthesised netlist to their constraints with `signoff run --early`, proves the placed
 slice netlist equal to its RTL, checks the floorplan and shifts a pattern through both slice
-chains. It took 16 minutes on 15 cores at f470a08, beside a release run.
+chains. It took 15 minutes on 15 cores at 0b0e123.
 
     make signoff
 
