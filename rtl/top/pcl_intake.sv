@@ -156,7 +156,7 @@ module pcl_intake
       evt_credit_stall <= 1'b0;
     end else begin
       evt_lookup <= take_key;
-      evt_intake_stall <= key_valid && !key_ready;
+      evt_intake_stall <= slot && key_valid && !key_ready;
       evt_credit_stall <= key_valid && !(&credit_left);
     end
   end
