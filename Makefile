@@ -9,12 +9,11 @@ include flow/flow.mk
 include flow/top_eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include scripts/eco_bench.mk
 
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff bench-4state bench-signoff-eco bench-4state-eco ci-flow early-slice equiv-slice-placed \
+ci: lint bench-signoff bench-4state ci-flow early-slice equiv-slice-placed \
   check-floorplan-slice scan-shift-slice early-top
 
 lint:

@@ -1,6 +1,8 @@
 # FUNCTIONAL ECO OF THE TOP
-# The patched RTL is synthesised, the registers whose next state changed are found against the top's
-# own synthesis netlist, and their patch is placed and routed into release 1.1's final database.
+# The method of release 1.2, kept for the next change and left out of sign-off. The RTL patched by
+# eco/*.patch is synthesised, the registers whose next state changed are found against the top's own
+# synthesis netlist, and their patch is placed and routed into the top's final database. A later ECO
+# adds its own patches and sign-off configuration.
 ECO_LAYOUT := build/malinau_pcl_eco
 ECO_FINAL := $(ECO_LAYOUT)/final
 ECO_PLAN := $(ECO_LAYOUT)/plan
@@ -64,14 +66,6 @@ runs/malinau_pcl_eco_routed.png: $(ECO_FINAL)/malinau_pcl.def flow/picture.tcl f
 	  DEF=$< PICTURE=$(ECO_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 	convert $(ECO_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
-
-# SIGN-OFF
-.PHONY: signoff-eco
-
-signoff-eco: eco-final
-	mkdir -p build/signoff
-	signoff run signoff/malinau_pcl_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco_full > build/signoff/eco_full.log 2>&1; \
-	  status=$$?; tail -40 build/signoff/eco_full.log; exit $$status
 
 # TIMING AT THE CHANGED REGISTERS
 # Before and after the ECO, for its record: the start database with its own extraction, and the ECO'd one.

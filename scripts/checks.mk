@@ -162,40 +162,11 @@ ir-maps:
 	) \
 	exit $$status
 
-# CHECKS OF THE ECO'D TOP
-# The same checks on the ECO'd top's whole sign-off run and final layout, with the slice's own run, which
-# the ECO leaves as it is. Every top input of the checks above comes from SIGNOFF_TOP or CHECKS_TOP_FINAL,
-# and both are set here. The ECO adds no register and keeps the scan chains, so its final netlist is
-# traced against the frozen top's stitching record, and a chain that the ECO changed fails there.
-ECO_TOP_FINAL ?= build/malinau_pcl_eco/final
-ECO_SIGNOFF_TOP ?= build/signoff/eco_full
-ECO_CHECKS_OUT ?= build/checks_eco
-ECO_SCAN_RECORD ?= $(SCAN_TOP_RECORD)
-
-.PHONY: checks-eco bist-final-eco
-
-checks-eco:
-	$(MAKE) --no-print-directory checks CHECKS_OUT=$(ECO_CHECKS_OUT) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
-	  CHECKS_TOP_FINAL=$(ECO_TOP_FINAL) SCAN_TOP_RECORD=$(ECO_SCAN_RECORD)
-
-# MEMORY BIST OF THE ECO'D TOP
-# The bench reads CTRL and STATUS alone, which the ECO leaves as they are, and the tree's copy of it
-# is taken all the same, so that a later patch of the bench is run here.
-BIST_ECO_OUT ?= build/bist_final_eco
-BIST_ECO_TOP_NETLIST ?= $(ECO_TOP_FINAL)/malinau_pcl.v
-
-bist-final-eco:
-	$(MAKE) --no-print-directory eco-tree
-	$(MAKE) --no-print-directory bist-final BIST_TOP_NETLIST=$(BIST_ECO_TOP_NETLIST) \
-	  BIST_SLICE_NETLIST=$(BIST_SLICE_NETLIST) BIST_OUT=$(BIST_ECO_OUT) BIST_BENCH="$(addprefix $(ECO_TREE)/,$(BIST_BENCH))"
-
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, then the ECO on the top's final database, the proof of
-# the ECO'd netlist against the patched RTL, the sign-off command on the slice, the top and the ECO'd
-# top, the checks above on both tops, and memory BIST on the ECO'd top. The slice's whole run comes
-# first, since the top runs judge their levels against it.
-# A release run records its figures (make signoff SIGNOFF_FLAGS=--record), and make release then
-# applies the release bars to all three, which compare their figures with that record.
+# Both levels from a clean checkout to GDS, the sign-off command on each, the checks above and memory
+# BIST on the final netlists. The slice's whole run comes first, since the top's run judges its level
+# against it. A release run records its figures (make signoff SIGNOFF_FLAGS=--record), and make release
+# then applies the release bars to both, which compare their figures with that record.
 .PHONY: signoff
 
 signoff:
@@ -204,12 +175,8 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) eco-final || exit 1; \
-	$(MAKE) equiv-eco || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco || status=1; \
-	$(MAKE) bist-final-eco || status=1; \
+	$(MAKE) bist-final || status=1; \
 	exit $$status
 
 # RELEASE
@@ -224,7 +191,4 @@ release:
 	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
 	  > build/signoff/top_release.log 2>&1 || status=1; \
 	tail -3 build/signoff/top_release.log; \
-	signoff run signoff/malinau_pcl_eco.toml --release --out build/signoff/eco_release \
-	  > build/signoff/eco_release.log 2>&1 || status=1; \
-	tail -3 build/signoff/eco_release.log; \
 	exit $$status

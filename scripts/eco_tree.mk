@@ -1,6 +1,6 @@
 # ECO TREE
-# The frozen design's sources stay as they are, so that make rebuilds release 1.1's database. The ECO's
-# sources are a copy of them with every patch in eco/ applied, in file name order.
+# Under an ECO the frozen design's sources stay as they are, so that make rebuilds the released
+# database. The ECO's sources are a copy of them with every patch in eco/ applied, in file name order.
 ECO_TREE := build/eco/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(shell git ls-files rtl sim tb model tests design.json 2>/dev/null))
