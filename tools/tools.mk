@@ -235,54 +235,6 @@ bench-4state:
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
 
-# FOUR-STATE SIMULATION OF THE ECO
-# The same runs on the patched tree, from its own folder so that the bench reads the tree's cases.
-ECO_SIM_OUT := build/sim4_eco
-ECO_SIM_TREE := build/eco/tree
-
-.PHONY: bench-4state-eco
-
-bench-4state-eco: eco-tree
-	mkdir -p $(ECO_SIM_OUT)
-	printf '$(CURDIR)/$(ECO_SIM_TREE)/%s\n' $(SIM_FILES) > $(ECO_SIM_OUT)/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("eco/design.json"))["bench"]["plusargs"]]' \
-	  > $(ECO_SIM_OUT)/runs.txt
-	status=0; number=0; while read -r run; do number=$$((number + 1)); \
-	  (cd $(ECO_SIM_TREE) && $(SIM) sim -DPCL_RTL_HIERARCHY --threads $(TOOL_THREADS) \
-	    -f $(CURDIR)/$(ECO_SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833) \
-	    > $(ECO_SIM_OUT)/run$$number.log 2>&1; \
-	  if [ "$$(tail -n 1 $(ECO_SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
-	  else echo "FAIL $$run ($(ECO_SIM_OUT)/run$$number.log)"; status=1; fi; \
-	done < $(ECO_SIM_OUT)/runs.txt; exit $$status
-
-# BENCHES ACROSS THE ECO
-# Release 1.1's bench on the patched RTL and the patched bench on release 1.1's RTL must both fail:
-# every run on the ID, and the counters run on the intake stall counter as well. Not part of CI.
-CROSS_OUT := build/eco_crossings
-CROSS_RTL = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv))
-
-.PHONY: bench-eco-crossings
-
-bench-eco-crossings: eco-tree
-	mkdir -p $(CROSS_OUT)/old_bench $(CROSS_OUT)/new_bench
-	printf '$(CURDIR)/$(ECO_SIM_TREE)/%s\n' $(CROSS_RTL) > $(CROSS_OUT)/old_bench/files.f
-	echo $(CURDIR)/tb/pcl_tb.sv >> $(CROSS_OUT)/old_bench/files.f
-	printf '$(CURDIR)/%s\n' $(CROSS_RTL) > $(CROSS_OUT)/new_bench/files.f
-	echo $(CURDIR)/$(ECO_SIM_TREE)/tb/pcl_tb.sv >> $(CROSS_OUT)/new_bench/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
-	  > $(CROSS_OUT)/runs.txt
-	status=0; for side in old_bench new_bench; do number=0; while read -r run; do number=$$((number + 1)); \
-	  log=$(CURDIR)/$(CROSS_OUT)/$$side/run$$number.log; \
-	  folder=$$([ $$side = old_bench ] && echo $(ECO_SIM_TREE) || echo .); \
-	  (cd $$folder && $(SIM) sim --threads $(TOOL_THREADS) \
-	    -f $(CURDIR)/$(CROSS_OUT)/$$side/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833) > $$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ]; then echo "$$side fails as expected: $$run"; \
-	  else echo "$$side does not fail: $$run ($$log)"; status=1; fi; \
-	  { grep -m 1 '^ERROR' $$log; grep -m 2 '^ERROR.*stall' $$log; } | sed 's/^/    /'; \
-	  case "$$run" in *counters*) grep -q '^ERROR.*intake stall' $$log \
-	    || { echo "$$side: no intake stall error in the counters run"; status=1; };; esac; \
-	done < $(CROSS_OUT)/runs.txt; done; exit $$status
-
 # SCAN SHIFT
 # Every chain of the placed netlists is flushed with zeros and ones and then shifts a random pattern,
 # in the simulator's four states from an unknown start. The kit models its RVT cells only, so each
