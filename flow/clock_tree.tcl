@@ -95,24 +95,8 @@ foreach bank $banks {
 }
 detailed_placement
 
-# PORT BUDGETS AFTER THE TREE
-# The constraints are read again, so that the port delays count from the registers' mean arrival.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# TIMING REPAIR
-repair_timing -setup
-detailed_placement
-improve_placement
-check_placement -verbose
-
 estimate_parasitics -placement
 file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/tree_cts.rpt
-report_clock_structure $build_dir/cts/tree_clock.rpt $corner
-report_stage_slack $build_dir/cts/tree_timing.rpt $corner
-report_buffer_counts $build_dir/cts/tree_buffers.rpt
 report_design_area
-write_db $build_dir/cts/tree.odb
-write_def $build_dir/cts/tree.def
+write_db $build_dir/cts/built.odb

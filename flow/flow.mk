@@ -51,11 +51,11 @@ $(SLICE_LAYOUT)/place/gplace.odb: $(SLICE_LAYOUT)/scan/scan.odb $(SLICE_SDC) flo
   flow/global_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),global_place,gplace)
 
-$(SLICE_LAYOUT)/place/stitch.odb: $(SLICE_LAYOUT)/place/gplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
-  flow/scan_stitch.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,pcl_slice,$(SLICE_SDC),scan_stitch,stitch)
+$(SLICE_LAYOUT)/place/spares.odb: $(SLICE_LAYOUT)/place/gplace.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+  flow/spare_cells.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),spare_cells,spares)
 
-$(SLICE_LAYOUT)/place/dplace.odb: $(SLICE_LAYOUT)/place/stitch.odb $(SLICE_SDC) flow/pcl_slice.tcl \
+$(SLICE_LAYOUT)/place/dplace.odb: $(SLICE_LAYOUT)/place/spares.odb $(SLICE_SDC) flow/pcl_slice.tcl \
   flow/detail_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),detail_place,dplace)
 
@@ -82,11 +82,11 @@ $(TOP_LAYOUT)/place/gplace.odb: $(TOP_LAYOUT)/scan/scan.odb $(TOP_SDC) flow/mali
   flow/global_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),global_place,gplace)
 
-$(TOP_LAYOUT)/place/stitch.odb: $(TOP_LAYOUT)/place/gplace.odb $(TOP_SDC) flow/malinau_pcl.tcl \
-  flow/scan_stitch.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),scan_stitch,stitch)
+$(TOP_LAYOUT)/place/spares.odb: $(TOP_LAYOUT)/place/gplace.odb $(TOP_SDC) flow/malinau_pcl.tcl \
+  flow/spare_cells.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_cells,spares)
 
-$(TOP_LAYOUT)/place/dplace.odb: $(TOP_LAYOUT)/place/stitch.odb $(TOP_SDC) flow/malinau_pcl.tcl \
+$(TOP_LAYOUT)/place/dplace.odb: $(TOP_LAYOUT)/place/spares.odb $(TOP_SDC) flow/malinau_pcl.tcl \
   flow/detail_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_place,dplace)
 
@@ -132,9 +132,21 @@ groute-slice: $(SLICE_LAYOUT)/route/groute.odb $(SLICE_LAYOUT)/route/groute_cloc
 droute-slice: $(SLICE_LAYOUT)/route/droute.odb $(SLICE_LAYOUT)/route/droute_clock_FF.rpt \
   $(SLICE_LAYOUT)/route/droute_clock_TT.rpt
 
-$(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/clock_tree.tcl $(PNR_HOOKS)/clock_tree.tcl \
-  $(SLICE_CLOSURE)
+# The tree is built at SS, the chains are stitched in the order of the tree's arrivals at FF, and
+# the design and setup repairs then see the chains' load.
+$(SLICE_LAYOUT)/cts/built.odb: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow/clock_tree.tcl \
+  $(PNR_HOOKS)/clock_tree.tcl $(SLICE_CLOSURE)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),clock_tree,tree)
+
+$(SLICE_LAYOUT)/cts/stitch.odb: $(SLICE_LAYOUT)/cts/built.odb $(SLICE_SDC) flow/scan_stitch.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),scan_stitch,stitch,CORNER=FF)
+
+$(SLICE_LAYOUT)/cts/scan_chains.txt $(SLICE_LAYOUT)/cts/scan_hops.txt: $(SLICE_LAYOUT)/cts/stitch.odb
+
+$(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/cts/stitch.odb $(SLICE_SDC) flow/tree_repair.tcl $(SLICE_CLOSURE)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),tree_repair,repair)
+
+$(SLICE_LAYOUT)/cts/tree.def $(SLICE_LAYOUT)/cts/tree.v: $(SLICE_LAYOUT)/cts/tree.odb
 
 # Hold is repaired in a session of the fast corner alone.
 $(SLICE_LAYOUT)/cts/cts.odb: $(SLICE_LAYOUT)/cts/tree.odb $(SLICE_SDC) flow/hold_repair.tcl $(SLICE_CLOSURE)

@@ -40,6 +40,14 @@ set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set slice_tap_buffer BUFx12f_ASAP7_75t_L
 set slice_pin_slew 10                 ;# ps at the slice's clock pin, behind its own buffer
 
+# SCAN ORDER
+# Chains are ordered on the clock arrivals at FF, where hold is judged. A window of 1 ps let the
+# distance pick a group that captured after its predecessor launched, and the slice's scan inputs
+# then took twice the delay cells, so only groups of equal arrival count as tied.
+set scan_order_corner FF
+set scan_order_tie 0.0                ;# ps at FF
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
 # HOLD
 set hold_corner FF
 set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block

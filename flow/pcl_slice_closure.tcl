@@ -12,6 +12,14 @@ set bank_clock_lead 80                ;# ps at SS, taken up by the two bank buff
 set bank_clock_buffer BUFx6f_ASAP7_75t_L   ;# at the bank
 set bank_tap_buffer BUFx12f_ASAP7_75t_L    ;# at the tree
 
+# SCAN ORDER
+# Chains are ordered on the clock arrivals at FF, where hold is judged. A window of 1 ps let the
+# distance pick a group that captured after its predecessor launched, and the slice's scan inputs
+# then took twice the delay cells, so only groups of equal arrival count as tied.
+set scan_order_corner FF
+set scan_order_tie 0.0                ;# ps at FF
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
 # HOLD
 set hold_corner FF
 set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block

@@ -26,9 +26,19 @@ final-top: $(TOP_FINAL)/malinau_pcl.def
 gds-top: $(TOP_FINAL)/malinau_pcl.gds
 top-final: eco-top final-top gds-top
 
-$(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/place/dplace.odb $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top_clock_tree.tcl $(PNR_HOOKS)/top_clock_tree.tcl \
-  $(TOP_CLOSURE)
+$(TOP_LAYOUT)/cts/built.odb: $(TOP_LAYOUT)/place/dplace.odb $(TOP_SDC) $(SLICE_VIEW_FILES) flow/top_clock_tree.tcl \
+  $(PNR_HOOKS)/top_clock_tree.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_tree,tree)
+
+$(TOP_LAYOUT)/cts/stitch.odb: $(TOP_LAYOUT)/cts/built.odb $(TOP_SDC) flow/scan_stitch.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),scan_stitch,stitch,CORNER=FF)
+
+$(TOP_LAYOUT)/cts/scan_chains.txt $(TOP_LAYOUT)/cts/scan_hops.txt: $(TOP_LAYOUT)/cts/stitch.odb
+
+$(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/cts/stitch.odb $(TOP_SDC) flow/tree_repair.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),tree_repair,repair)
+
+$(TOP_LAYOUT)/cts/tree.def $(TOP_LAYOUT)/cts/tree.v: $(TOP_LAYOUT)/cts/tree.odb
 
 # Hold is repaired in a session of the fast corner alone.
 $(TOP_LAYOUT)/cts/cts.odb: $(TOP_LAYOUT)/cts/tree.odb $(TOP_SDC) flow/hold_repair.tcl $(TOP_CLOSURE)
