@@ -59,15 +59,20 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
-# Sign-off's extraction put a record register's scan input 16 ps worse at FF than the route ECO's
-# did, and the scan inputs take their delay cells on global routes with that margin.
-set groute_hold_margin 20             ;# ps at FF, scan inputs on global routes
+# Scan inputs are held to the flow's hold margin plus what sign-off read worse than the route ECO's
+# extraction (3 ps, the 99th percentile at the scan inputs of release 1.2), and on global routes plus
+# the mean by which those routes read the near-critical inputs better than extraction (3 ps). The
+# margins are derived in the specification.
+set scan_extraction_margin 3          ;# ps at FF, route ECO's extraction to sign-off's
+set scan_route_margin 3               ;# ps at FF, global routes to extraction
+set scan_eco_margin [expr {$hold_margin + $scan_extraction_margin}]
+set groute_hold_margin [expr {$scan_eco_margin + $scan_route_margin}]
 set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 # Counted at 30 ps, six cells stood in front of a scan input and took 690 ps at SS, and the input
 # then missed setup in the functional mode by 70 ps once the route ECO had run.
 set scan_hold_step 50                 ;# ps at FF that each cell is counted for, its falling delay
 set scan_hold_rounds 3
-set eco_hold_margin 2                 ;# ps at FF on extracted wires
+set eco_hold_margin $hold_margin      ;# ps at FF on extracted wires
 set eco_hold_setup_derate 2.0         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires

@@ -98,6 +98,15 @@ if {$corner ne $hold_corner} {
   puts "slew: [dict size $slew_first] drivers over $eco_max_slew ps"
 }
 
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc resize_slew_drivers {first} {
   global block eco_slew_rounds eco_max_slew slew_cells
   set db [ord::get_db]
@@ -109,6 +118,12 @@ proc resize_slew_drivers {first} {
     set resized 0
     dict for {name slew} $drivers {
       set inst [$block findInst $name]
+      # A slice drives its pins from its own port buffers, and the clock tree stays as the chains
+      # were ordered on it.
+      if {[[$inst getMaster] isBlock] || [drives_clock $inst]} {
+        puts [format "slew: %s (%s) at %.1f ps is left as it is" $name [[$inst getMaster] getName] $slew]
+        continue
+      }
       set stronger [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
       if {$stronger eq ""} {
         puts [format "slew: %s (%s) at %.1f ps has no stronger cell" $name [[$inst getMaster] getName] $slew]
@@ -166,11 +181,9 @@ if {$corner ne $hold_corner} {
 }
 
 # SCAN INPUTS ON EXTRACTED WIRES
-# Scan inputs that the global routes passed can still miss hold once routed: five record registers'
-# scan inputs missed it at FF in sign-off in closure-8. At the fast corner every scan input within
-# the margin gets delay cells of its own in front of it, as on the global routes. Sign-off read such
-# an input 1.5 ps worse than this session's extraction did.
-set scan_margin 25                    ;# ps at FF
+# Scan inputs that the global routes passed can still miss hold once routed. At the fast corner every
+# scan input within its margin gets delay cells of its own in front of it, as on the global routes.
+set scan_margin $scan_eco_margin
 set scan_misses {}
 if {$corner eq $hold_corner} {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
