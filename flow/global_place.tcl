@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_repair_overflow
 
 # DESIGN REPAIR
 estimate_parasitics -placement

@@ -61,6 +61,10 @@ set block_scan_domain clk
 
 # PLACEMENT
 set place_density 0.60
+# Only the placer's timing repairs at an overflow of 0.2 or less are kept. Its first one ran at 0.33,
+# while the cells were still spreading, and its buffers stayed in: setup after placement read
+# -56.9 ps with it and +14.6 ps without it (run recover-2).
+set place_keep_repair_overflow 0.2
 
 # POWER ANALYSIS
 set ir_activity 0.25                  ;# switching per cycle of every net, until the workload gives it

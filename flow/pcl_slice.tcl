@@ -47,6 +47,7 @@ set block_scan_domain clk
 
 # PLACEMENT
 set place_density 0.60
+set place_keep_repair_overflow 1.0    ;# every pass of the placer's timing repair is kept
 
 # POWER ANALYSIS
 set ir_activity 0.25                  ;# switching per cycle of every net, until the workload gives it
