@@ -32,7 +32,13 @@ report_stage_slack $build_dir/route/groute_before_repair.rpt $corner
 # nets that the repair and legalisation touched are routed again. A design repair here buffered
 # 15,000 nets over the slices against coupling, which no limit asks for, and is left out.
 global_route -start_incremental
-repair_timing -setup
+# Sizing comes before buffering. On release 1.2's database the full repair added 3,728 buffers, many
+# in chains along detoured routes, and left 1,207 overflowing gcell edges. Held to sizing, it added
+# 322 buffers, met setup and left 142 edges (run recover-e1).
+repair_timing -setup -skip_buffering
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_timing.rpt
 check_placement -verbose
