@@ -46,7 +46,10 @@ proc slew_violators {aim} {
 proc stronger_cell {lib_cell} {
   global dont_use_cells
   set name [get_name $lib_cell]
-  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+  # Macros and the slices drive some of these nets, and have no stronger cell.
+  if {![regexp {_ASAP7_75t_(\w+)$} $name -> flavour]} {
+    return ""
+  }
   set area [get_property $lib_cell area]
   set best ""
   foreach other [sta::find_equiv_cells $lib_cell] {
