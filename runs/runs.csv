@@ -95,3 +95,29 @@ eco-1,malinau_pcl,3,functional ECO on the final database,,,,,0,,30398,eco_intake
 release-1.2,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_1_2.rst
 release-1.2,malinau_pcl,3,sign-off of the final database,0.0127,0.000,0.0131,,0,,30393,release_1_2.rst
 release-1.2,malinau_pcl_eco,3,sign-off of the ECO'd database,0.0125,0.000,0.0131,,0,,30398,release_1_2.rst
+recover-0,malinau_pcl,3,global placement,-0.0569,-0.360,,,,85180,23563,buffer_recovery.rst
+recover-0,malinau_pcl,3,detailed placement,-0.0447,-0.167,,,,85184,23623,buffer_recovery.rst
+recover-0,malinau_pcl,3,clock tree,0.0380,0.000,-0.0641,,,85224,23186,buffer_recovery.rst
+recover-0,malinau_pcl,3,hold repair (FF),0.0343,0.000,-0.0009,,,85252,23538,buffer_recovery.rst
+recover-0,malinau_pcl,3,global route,0.0420,0.000,-0.0087,66,,85340,23537,buffer_recovery.rst
+recover-0,malinau_pcl,3,hold on global routes (FF),0.2275,0.000,-0.0147,,,85501,25117,buffer_recovery.rst
+recover-0,malinau_pcl,3,detailed route,0.0475,0.000,0.0009,,0,85501,25117,buffer_recovery.rst
+recover-0,malinau_pcl,3,route eco (SS),0.0373,0.000,0.0346,,0,,,buffer_recovery.rst
+recover-0,malinau_pcl,3,route eco (FF),0.2180,0.000,0.0135,,0,85608,26171,buffer_recovery.rst
+recover-e1,malinau_pcl,3,global route (full repair on release-1.2's tree),-0.0275,-0.117,,1207,,,27689,buffer_recovery.rst
+recover-e1,malinau_pcl,3,global route (sized first on release-1.2's tree),0.0193,0.000,,142,,,24323,buffer_recovery.rst
+recover-1a,malinau_pcl,3,global route,0.0354,0.000,,61,,85287,23242,buffer_recovery.rst
+recover-1b,malinau_pcl,3,global route,0.0217,0.000,,76,,85352,23398,buffer_recovery.rst
+recover-2,malinau_pcl,3,global placement,0.0146,0.000,,,,85207,23642,buffer_recovery.rst
+recover-2,malinau_pcl,3,detailed placement,0.0320,0.000,,,,85211,23710,buffer_recovery.rst
+recover-2,malinau_pcl,3,clock tree,0.0557,0.000,-0.0626,,,85201,22979,buffer_recovery.rst
+recover-2,malinau_pcl,3,hold repair (FF),0.0456,0.000,0.0040,,,85224,23278,buffer_recovery.rst
+recover-2,malinau_pcl,3,global route,0.0345,0.000,-0.0115,74,,85280,23278,buffer_recovery.rst
+recover-2,malinau_pcl,3,hold on global routes (FF),0.2119,0.000,-0.0093,,,85439,24839,buffer_recovery.rst
+recover-2,malinau_pcl,3,detailed route,0.0419,0.000,0.0147,,0,85439,24839,buffer_recovery.rst
+recover-2,malinau_pcl,3,route eco (SS),0.0333,0.000,0.0353,,0,,,buffer_recovery.rst
+recover-2,malinau_pcl,3,route eco (FF),0.2022,0.000,0.0122,,0,85554,25979,buffer_recovery.rst
+recover-3a,malinau_pcl,3,global route,0.0305,0.000,-0.0094,79,,85312,23507,buffer_recovery.rst
+recover-3b,malinau_pcl,3,global route,0.0467,0.000,-0.0060,57,,85275,23350,buffer_recovery.rst
+recover-4a,malinau_pcl,3,global route,-0.0269,-0.166,,145,,85559,25543,buffer_recovery.rst
+recover-4b,malinau_pcl,3,global route,0.0368,0.000,,33,,85420,24528,buffer_recovery.rst
