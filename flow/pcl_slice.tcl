@@ -58,6 +58,7 @@ set spare_group {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_
 
 # PLACEMENT
 set place_density 0.60
+set place_keep_repair_overflow 1.0    ;# every pass of the placer's timing repair is kept
 
 # POWER ANALYSIS
 set ir_activity 0.25                  ;# switching per cycle of every net, until the workload gives it
