@@ -657,7 +657,7 @@ Test
 Scan
 ----
 
-Scan replaces every flop but the synchronisers after the floorplan, and chains are stitched by location after global placement. No chain mixes clock domains.
+Scan replaces every flop but the synchronisers after the floorplan. The chains are stitched after the clock tree, in the order of its clock arrivals, so that a hop between flops launches no earlier than it captures. No chain mixes clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +669,7 @@ Scan replaces every flop but the synchronisers after the floorplan, and chains a
    * - slice
      - 2 (``scan_in[1:0]``, ``scan_out[1:0]``)
      - ``clk``
-     - every slice flop
+     - every slice flop but the spares
    * - top
      - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
      - ``clk``
@@ -679,7 +679,92 @@ Scan replaces every flop but the synchronisers after the floorplan, and chains a
      - ``pclk``
      - the flops of the APB domain
 
-Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops stay out of the chains. Those of the reset synchronisers have an asynchronous reset, which no ASAP7 scan flop has. In ``test_mode`` the synchronised resets are held inactive. In RTL the scan inputs are unread and the scan outputs tied to 0, and the flow connects them.
+The clock tree stage runs in three sessions at each level:
+
+#. The tree is built at SS.
+#. The chains are stitched at FF on global routes of the tree's nets. The routes are dropped again afterwards.
+#. ``repair_design`` and setup repair run at SS, and they see the chains' wires on the output of every scan flop.
+
+Each domain's flops are cut into chains by location as before. They are taken up and down vertical strips, 10 um wide in the slice and 20 um at the top, and divided into equal shares, so that each chain covers one stretch of the core. Inside a chain the order follows the tree:
+
+- The flops whose clock pins one leaf of the tree drives, a buffer or a clock gate copy, form a group.
+- The groups follow each other in falling mean clock arrival at FF. Groups of exactly equal arrival are taken nearest first.
+- Inside a group the nearest flop comes next.
+
+Each slice chain heads its top chain, because the RTL connects the slices' scan inputs to the top's scan ports, and only the top's flops are ordered behind it. Each chain ends in a buffer of its own (``BUFx2_ASAP7_75t_R``) at its scan output, because a port register at the end of a chain would otherwise share its output net with a functional port. Chain count, balance, ports and domains are those of release 1.2. The stitch lists every hop with its launch and capture clock arrivals at FF and its length.
+
+Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from every later repair and from the route ECO's slew sizing. The order holds only while the arrivals stay as they were read.
+
+A hop whose capture clock splits from its launch clock near the root loses 12 to 17 ps to the 5% derates at FF, so any hop that captures after it launches needs delay cells. We therefore count only groups of exactly equal arrival as tied. A window of a few picoseconds lets the distance pick a group that captures after its predecessor launches, and the slice's scan inputs then took more hold cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of the slice's chains
+     - Hold cells at scan inputs after the route ECO
+     - Run
+   * - by location after global placement
+     - 1,005
+     - release-1.2
+   * - by the tree, 4 ps tie window
+     - 120
+     - development run of the slice
+   * - by the tree, 1 ps tie window
+     - 82
+     - development run of the slice
+   * - by the tree, exact ties
+     - 41
+     - development run of the slice
+
+The development runs were made on the slice before commit 4e0a95d, while the stitch was written.
+
+Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops stay out of the chains. Those of the reset synchronisers have an asynchronous reset, which no ASAP7 scan flop has. The spare flops (section Spare cells) are scan flops on no chain, and the stitch and the project's scan checks know them by their name prefix. In ``test_mode`` the synchronised resets are held inactive. In RTL the top passes ``scan_in[7:0]`` to the slices' scan inputs, two to each slice. The other scan inputs are unread and the scan outputs are tied to 0, and the flow connects them.
+
+Scan hold margin
+----------------
+
+Hold is repaired at FF. The flow repairs every endpoint at each level to a 6 ps hold margin, which protects flat timing across the hierarchy. At the top, scan inputs get delay cells (``HB4xp67_ASAP7_75t_R``) of their own with a wider margin, first on the global routes and then in the route ECO on extracted wires:
+
+- 9 ps on extracted wires, which is the 6 ps margin plus 3 ps for what sign-off's extraction reads worse than the route ECO's
+- 12 ps on global routes, which adds 3 ps for what the global routes read better than extraction
+
+The gaps were measured at the top's scan inputs, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Scan inputs
+     - Mean
+     - 95th percentile
+     - 99th percentile
+     - Worst
+     - Run
+   * - sign-off's extraction worse than the route ECO's
+     - all 4,667
+     - 0.9 ps
+     - 2.0 ps
+     - 2.7 ps
+     - 6.8 ps
+     - release-1.2 databases
+   * - sign-off's extraction worse than the route ECO's
+     - 1,490 within 35 ps of failing
+     -
+     -
+     -
+     - 4.0 ps
+     - release-1.2 databases
+   * - extraction worse than the global routes
+     - near-critical
+     - 2.9 ps
+     - 18 ps
+     -
+     -
+     - development run of the respin
+
+The extraction margin of 3 ps covers the 99th percentile. The worst input near failing, 4.0 ps worse at sign-off, would still keep 5 ps of its 9 ps. The route margin of 3 ps is the mean gap. Its spread, 18 ps at the 95th percentile, is left to the route ECO, which reads every scan input again on extracted wires. Padding the global routes to the 95th percentile would have put delay cells on about 1,400 inputs that extraction passes.
+
+Release 1.2 padded the top's scan inputs to 20 ps on global routes and to 25 ps on extracted wires, and its route ECO repaired the top's other endpoints to 2 ps. The route ECO now repairs them to the flow's 6 ps. In the slice, scan inputs are repaired with every other endpoint to the 6 ps margin, at the hold stage and in the route ECO.
 
 Memory BIST
 -----------
