@@ -618,6 +618,60 @@ The channels between slices are 12 um at most. The top has 261 pins:
 
 The top routes signals on M1 to M7 and carries supply up to M9.
 
+Spare cells
+-----------
+
+Each level carries groups of spare cells for metal-only changes to its control logic. A group holds ten RVT cells: a tie cell (``TIELOx1``), two inverters (``INVx1``), a ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, a buffer (``BUFx2``) and two scan flops (``SDFHx1``). Every input but the flops' clock is tied low by the group's own tie cell, and every output is open. Every name begins with ``spare_``, which the stitch and the project's scan and floorplan checks recognise. The instance names and locations are given in the Malinau-PCL integration notes, section Spare cells.
+
+The groups are placed after global placement at the points of a grid, legalised with the other cells and fixed once legal. The gates, the tie cells and their nets are kept (``dont_touch``) from every repair. The flops are left free, because the tree builder stops on a kept register and would leave it off the tree. No data path reaches the spare flops, so no repair changes them.
+
+Every flop of a level must have a group within reach of one routing stage. We take the reach as the wire that an x1 spare drives at SS within half the Liberty slew limit of 320 ps, that is within 160 ps:
+
+- At SS and a 40 ps input slew, ``INVx1_ASAP7_75t_R`` rises in 87.0 ps into 5.76 fF and in 166.4 ps into 11.52 fF, so it reaches 160 ps at 11.1 fF.
+- Less a flop's input pin (0.51 fF at ``D`` of ``SDFHx1_ASAP7_75t_R``) this leaves 10.5 fF of wire, which is 61 um at 0.173 fF/um.
+- Routing detours add a quarter to the Manhattan distance, which leaves 61 / 1.25 = 49 um. We use 48 um.
+
+The wire's resistance (0.0323 kohm/um) adds about 11 ps of Elmore delay over 61 um, well inside the other half of the limit.
+
+A square grid of pitch p leaves no point farther than p from a grid point, half a pitch each way, so the pitch may be at most the reach. The core is divided into the fewest columns and rows whose pitch stays within 48 um, with a point at the centre of each cell of the grid. Points that fall on a macro or a slice, with the macro halo, are dropped. A flop that is then out of reach of every point, as beside a macro, gets a group at its own place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Grid
+     - Pitch
+     - Points kept
+     - Groups added beside flops
+     - Groups
+     - Spare cells
+     - Farthest flop from a group
+   * - slice
+     - 151.96 x 108.54 um
+     - 4 x 3
+     - 38.0 x 36.2 um
+     - 10 of 12, 2 fell on banks
+     - 0
+     - 10
+     - 100
+     - 41.6 um
+   * - top
+     - 320.27 x 321.57 um
+     - 7 x 7
+     - 45.8 x 45.9 um
+     - 16 of 49
+     - 6
+     - 22
+     - 220
+     - 44.0 um
+
+The groups and distances are those of the placed databases of the development run of the respin, with each distance taken in Manhattan measure from a flop to the nearest group's tie cell. Four of the top's 16 points lie in the channels between the slices, which hold no cell rows. Legalisation moves their groups to the nearest rows at the spine's south and north edges, next to the groups of the points above and below them (``spare_g00`` and ``spare_g01`` next to ``spare_g03``, ``spare_g14`` and ``spare_g15`` next to ``spare_g10``), so the top's 22 groups stand at 18 places.
+
+The spares are planned at about 1% of each level's logic cells. The README gives their share of the final cell counts.
+
+The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced.
+
 
 Power grid
 ==========
