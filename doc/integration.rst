@@ -4,7 +4,9 @@ Malinau-PCL integration notes
 
 Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
 
-Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 is release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which leaves the figures below as they were to within 0.2 ps and 0.1 mW.
+Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 was release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which left the figures below as they were to within 0.2 ps and 0.1 mW. Its patches are now part of the sources.
+
+Release 1.3 lays both levels out again from release 1.2's function, with spare cells and the chains stitched in the clock tree's order. It keeps the outlines, pins, macro placement, power grid and clock structure of release 1.2, and the figures below stay those of the releases named with them until release 1.3 signs off.
 
 
 Placement and pins
@@ -334,7 +336,7 @@ The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each 
      - the flops of the APB domain
      - 512
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched by location, and the order of the flops in a chain is given by the final netlist's connections. The shift simulation through every chain passes on the placed netlists of release-1, but it has not been run on the final netlists.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
 
 
 Hand-off views
@@ -378,7 +380,7 @@ The views are built from a clean checkout with the whole flow and both sign-off 
 
 The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
 
-Release 1.2 hands off the ECO'd top, which keeps the module name, the ports and every file name, with the slice's views unchanged. ``make handoff`` takes the top from ``build/malinau_pcl_eco/final``, its sign-off run ``build/signoff/eco_full`` (configuration ``signoff/malinau_pcl_eco.toml``) and its IR maps from ``make checks-eco`` in ``build/checks_eco``. ``make handoff HANDOFF_TOP=frozen`` gives release 1.1's form from the frozen top, its run ``build/signoff/top_full`` and ``make checks``, in ``build/handoff_frozen``.
+``make handoff`` takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, the top from ``build/malinau_pcl/final`` and its run ``build/signoff/top_full``, and the IR maps from ``make checks`` in ``build/checks``. The hand-off of release 1.2, with its ECO'd top, is rebuilt from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
 
 
 Estimates
