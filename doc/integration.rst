@@ -6,7 +6,7 @@ Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the proces
 
 Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 was release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which left the figures below as they were to within 0.2 ps and 0.1 mW. Its patches are now part of the sources.
 
-Release 1.3 lays both levels out again from release 1.2's function, with spare cells and the chains stitched in the clock tree's order. It keeps the outlines, pins, macro placement, power grid and clock structure of release 1.2, and the figures below stay those of the releases named with them until release 1.3 signs off.
+Release 1.3 lays both levels out again from release 1.2's function, with spare cells (section Spare cells) and the chains stitched in the clock tree's order. It keeps the outlines, pins, macro placement, power grid and clock structure of release 1.2, and the figures below stay those of the releases named with them until release 1.3 signs off.
 
 
 Placement and pins
@@ -336,7 +336,216 @@ The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each 
      - the flops of the APB domain
      - 512
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells). The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
+
+
+Spare cells
+===========
+
+Both levels hold groups of spare cells for a metal-only ECO. Their grid and its pitch are derived in the Malinau-PCL specification, section Spare cells, and every flop of a level lies within 48 um of a group in Manhattan distance. Group NN holds ten RVT cells, all named from the group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs on ``spare_gNN_low``
+     - Output
+   * - ``spare_gNN_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - none
+     - ``L``, which drives ``spare_gNN_low``
+   * - ``spare_gNN_c0``, ``spare_gNN_c1``
+     - ``INVx1_ASAP7_75t_R``
+     - ``A``
+     - ``Y``
+   * - ``spare_gNN_c2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``
+   * - ``spare_gNN_c3``
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``A``, ``B``
+     - ``Y``
+   * - ``spare_gNN_c4``
+     - ``AO21x1_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B``
+     - ``Y``
+   * - ``spare_gNN_c5``
+     - ``OA21x2_ASAP7_75t_R``
+     - ``A1``, ``A2``, ``B``
+     - ``Y``
+   * - ``spare_gNN_c6``
+     - ``BUFx2_ASAP7_75t_R``
+     - ``A``
+     - ``Y``
+   * - ``spare_gNN_c7``, ``spare_gNN_c8``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``D``, ``SE``, ``SI``, with ``CLK`` on ``clk``
+     - ``QN``
+
+The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets are kept (``dont_touch``) from every repair, and every spare cell is fixed. The spare flops are hung on the clock tree with the registers around them.
+
+Locations
+---------
+
+The tables give the origin of each group's tie cell in the level's own frame, as placed in the development run of the respin. The other nine cells of a group stand within 1.5 um of it, except in the top's groups ``spare_g00``, ``spare_g01``, ``spare_g14`` and ``spare_g15``, which share rows with their neighbours and spread over up to 8 um. The final DEF of each level holds the release's own positions. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180).
+
+Slice, 10 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+   * - ``spare_g00``
+     - 19.818
+     - 19.440
+   * - ``spare_g01``
+     - 57.834
+     - 19.440
+   * - ``spare_g02``
+     - 95.202
+     - 19.440
+   * - ``spare_g03``
+     - 133.704
+     - 19.170
+   * - ``spare_g04``
+     - 19.818
+     - 55.620
+   * - ``spare_g05``
+     - 58.104
+     - 55.080
+   * - ``spare_g06``
+     - 95.526
+     - 55.350
+   * - ``spare_g07``
+     - 133.596
+     - 55.350
+   * - ``spare_g08``
+     - 19.764
+     - 91.530
+   * - ``spare_g09``
+     - 133.542
+     - 91.530
+
+Top, 22 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Point
+   * - ``spare_g00``
+     - 158.976
+     - 113.940
+     - grid, moved from the channel south of the spine
+   * - ``spare_g01``
+     - 159.462
+     - 113.940
+     - grid, moved from the channel south of the spine
+   * - ``spare_g02``
+     - 116.100
+     - 116.910
+     - grid
+   * - ``spare_g03``
+     - 161.676
+     - 116.910
+     - grid
+   * - ``spare_g04``
+     - 207.630
+     - 116.910
+     - grid
+   * - ``spare_g05``
+     - 253.476
+     - 116.910
+     - grid
+   * - ``spare_g06``
+     - 299.376
+     - 116.910
+     - grid
+   * - ``spare_g07``
+     - 253.260
+     - 163.080
+     - grid
+   * - ``spare_g08``
+     - 299.052
+     - 163.080
+     - grid
+   * - ``spare_g09``
+     - 116.262
+     - 209.250
+     - grid
+   * - ``spare_g10``
+     - 162.054
+     - 208.980
+     - grid
+   * - ``spare_g11``
+     - 207.630
+     - 208.710
+     - grid
+   * - ``spare_g12``
+     - 253.422
+     - 208.980
+     - grid
+   * - ``spare_g13``
+     - 299.106
+     - 208.710
+     - grid
+   * - ``spare_g14``
+     - 158.976
+     - 211.680
+     - grid, moved from the channel north of the spine
+   * - ``spare_g15``
+     - 159.462
+     - 211.680
+     - grid, moved from the channel north of the spine
+   * - ``spare_g16``
+     - 182.034
+     - 146.340
+     - beside flops out of reach
+   * - ``spare_g17``
+     - 128.088
+     - 164.430
+     - beside flops out of reach
+   * - ``spare_g18``
+     - 57.780
+     - 209.520
+     - beside flops out of reach
+   * - ``spare_g19``
+     - 57.510
+     - 137.970
+     - beside flops out of reach
+   * - ``spare_g20``
+     - 14.742
+     - 123.930
+     - beside flops out of reach
+   * - ``spare_g21``
+     - 14.958
+     - 174.150
+     - beside flops out of reach
+
+The channel points have no cell rows, so their groups stand at the spine's edges next to ``spare_g03`` and ``spare_g10``, and the channels themselves hold no spares.
+
+Using the spares
+----------------
+
+A metal-only ECO changes wires and vias only, and the base layers stay as they are. It uses the spares in these steps:
+
+#. For each gate of the change, choose a spare of that function in a group near the logic that it joins.
+#. Lift ``dont_touch`` from the spare cells and the ``spare_gNN_low`` nets that the ECO edits. Every other spare stays kept.
+#. Cut each input that the change needs off ``spare_gNN_low`` and connect it to its new net. The tie net belongs to one group, and the group's other cells stay tied to it.
+#. Connect the outputs that the change needs. Outputs left unused stay open.
+#. Route the new connections on M1 to M6 only, at both levels.
+
+A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconnecting those two pins is enough. Its ``CLK`` is already on the tree and balanced. With ``SE`` and ``SI`` still tied, the flop captures ``D`` in every mode and is on no chain.
+
+To put a spare flop on a chain, cut ``SE`` and ``SI`` off the tie net, connect ``SE`` to the ``scan_en`` net that serves the flops around it and ``SI`` to the output of the chain's element before it, and move the next element's ``SI`` to the spare's ``QN``. The chain then holds one flop more and its output polarity flips. The stitch's chain record (``build/LEVEL/cts/scan_chains.txt``) must list the flop at its place, because the scan shift check compares the traced chains with that record element by element. The new hops' hold in ``shift`` at FF must be checked with the rest.
+
+The ECO method of release 1.2 stays in the flow, out of ``make signoff``, for such a change (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database). The RTL change is a patch in ``eco/``, which make applies to a copy of the sources (``make eco-tree``), and the copy is synthesised. The cone finder (``make eco-plan``) finds the registers whose next state changed and the cells of their new cones, and the ECO stage (``make eco-layout``) puts them into the top's final database. A later ECO adds its own patches and a sign-off configuration of its own with the same limits. Release 1.2's stage placed its new cells into runs of fill, which changes the base layers, so for a metal-only change the stage must map the new cells onto spares instead. The stage works on the top only.
 
 
 Hand-off views
