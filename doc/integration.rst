@@ -342,7 +342,7 @@ To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clo
 Spare cells
 ===========
 
-Both levels hold groups of spare cells for a metal-only ECO. Their grid and its pitch are derived in the Malinau-PCL specification, section Spare cells, and every flop of a level lies within 48 um of a group in Manhattan distance. Group NN holds ten RVT cells, all named from the group:
+Both levels hold groups of spare cells for a metal-only ECO. Their grid and its pitch are derived in the Malinau-PCL specification, section Spare cells, and each flop of a level lies within 48 um of a group in Manhattan distance. Group NN holds ten RVT cells, all named from the group:
 
 .. list-table::
    :header-rows: 1
@@ -384,12 +384,12 @@ Both levels hold groups of spare cells for a metal-only ECO. Their grid and its 
      - ``D``, ``SE``, ``SI``, with ``CLK`` on ``clk``
      - ``QN``
 
-The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets are kept (``dont_touch``) from every repair, and every spare cell is fixed. The spare flops are hung on the clock tree with the registers around them.
+The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets are kept (``dont_touch``) from all repairs, and all spare cells are fixed. The spare flops are hung on the clock tree with the registers around them.
 
 Locations
 ---------
 
-The tables give the origin of each group's tie cell in the level's own frame, as placed in the development run of the respin. The other nine cells of a group stand within 1.5 um of it, except in the top's groups ``spare_g00``, ``spare_g01``, ``spare_g14`` and ``spare_g15``, which share rows with their neighbours and spread over up to 8 um. The final DEF of each level holds the release's own positions. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180).
+The tables give the origin of each group's tie cell in the level's frame, as placed in the development run of the respin. The other nine cells of a group stand within 1.5 um of it, except in the top's groups ``spare_g00``, ``spare_g01``, ``spare_g14`` and ``spare_g15``, which share rows with their neighbours and spread over up to 8 um. The final DEF of each level holds the release's own positions. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180).
 
 Slice, 10 groups:
 
@@ -536,12 +536,12 @@ Using the spares
 A metal-only ECO changes wires and vias only, and the base layers stay as they are. It uses the spares in these steps:
 
 #. For each gate of the change, choose a spare of that function in a group near the logic that it joins.
-#. Lift ``dont_touch`` from the spare cells and the ``spare_gNN_low`` nets that the ECO edits. Every other spare stays kept.
+#. Lift ``dont_touch`` from the spare cells and the ``spare_gNN_low`` nets that the ECO edits. The other spares stay kept.
 #. Cut each input that the change needs off ``spare_gNN_low`` and connect it to its new net. The tie net belongs to one group, and the group's other cells stay tied to it.
 #. Connect the outputs that the change needs. Outputs left unused stay open.
 #. Route the new connections on M1 to M6 only, at both levels.
 
-A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconnecting those two pins is enough. Its ``CLK`` is already on the tree and balanced. With ``SE`` and ``SI`` still tied, the flop captures ``D`` in every mode and is on no chain.
+A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconnecting those two pins is enough. Its ``CLK`` is already on the tree and balanced. With ``SE`` and ``SI`` still tied, the flop captures ``D`` in all modes and is on no chain.
 
 To put a spare flop on a chain, cut ``SE`` and ``SI`` off the tie net, connect ``SE`` to the ``scan_en`` net that serves the flops around it and ``SI`` to the output of the chain's element before it, and move the next element's ``SI`` to the spare's ``QN``. The chain then holds one flop more and its output polarity flips. The stitch's chain record (``build/LEVEL/cts/scan_chains.txt``) must list the flop at its place, because the scan shift check compares the traced chains with that record element by element. The new hops' hold in ``shift`` at FF must be checked with the rest.
 

@@ -621,11 +621,11 @@ The top routes signals on M1 to M7 and carries supply up to M9.
 Spare cells
 -----------
 
-Each level carries groups of spare cells for metal-only changes to its control logic. A group holds ten RVT cells: a tie cell (``TIELOx1``), two inverters (``INVx1``), a ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, a buffer (``BUFx2``) and two scan flops (``SDFHx1``). Every input but the flops' clock is tied low by the group's own tie cell, and every output is open. Every name begins with ``spare_``, which the stitch and the project's scan and floorplan checks recognise. The instance names and locations are given in the Malinau-PCL integration notes, section Spare cells.
+Each level carries groups of spare cells for metal-only changes to its control logic. A group holds ten RVT cells: a tie cell (``TIELOx1``), two inverters (``INVx1``), a ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, a buffer (``BUFx2``) and two scan flops (``SDFHx1``). All inputs but the flops' clock are tied low by the group's tie cell, and the outputs are open. All names begin with ``spare_``, which the stitch and the project's scan and floorplan checks recognise. The instance names and locations are given in the Malinau-PCL integration notes, section Spare cells.
 
-The groups are placed after global placement at the points of a grid, legalised with the other cells and fixed once legal. The gates, the tie cells and their nets are kept (``dont_touch``) from every repair. The flops are left free, because the tree builder stops on a kept register and would leave it off the tree. No data path reaches the spare flops, so no repair changes them.
+The groups are placed after global placement at the points of a grid, legalised with the other cells and fixed once legal. The gates, the tie cells and their nets are kept (``dont_touch``) from all repairs. The flops are left free, because the tree builder stops on a kept register and would leave it off the tree. No data path reaches the spare flops, so no repair changes them.
 
-Every flop of a level must have a group within reach of one routing stage. We take the reach as the wire that an x1 spare drives at SS within half the Liberty slew limit of 320 ps, that is within 160 ps:
+Each flop of a level must have a group within reach of one routing stage. We take the reach as the wire that an x1 spare drives at SS within half the Liberty slew limit of 320 ps, that is within 160 ps:
 
 - At SS and a 40 ps input slew, ``INVx1_ASAP7_75t_R`` rises in 87.0 ps into 5.76 fF and in 166.4 ps into 11.52 fF, so it reaches 160 ps at 11.1 fF.
 - Less a flop's input pin (0.51 fF at ``D`` of ``SDFHx1_ASAP7_75t_R``) this leaves 10.5 fF of wire, which is 61 um at 0.173 fF/um.
@@ -737,7 +737,7 @@ The clock tree stage runs in three sessions at each level:
 
 #. The tree is built at SS.
 #. The chains are stitched at FF on global routes of the tree's nets. The routes are dropped again afterwards.
-#. ``repair_design`` and setup repair run at SS, and they see the chains' wires on the output of every scan flop.
+#. ``repair_design`` and setup repair run at SS, and they see the chains' wires on each scan flop's output.
 
 Each domain's flops are cut into chains by location as before. They are taken up and down vertical strips, 10 um wide in the slice and 20 um at the top, and divided into equal shares, so that each chain covers one stretch of the core. Inside a chain the order follows the tree:
 
@@ -745,11 +745,11 @@ Each domain's flops are cut into chains by location as before. They are taken up
 - The groups follow each other in falling mean clock arrival at FF. Groups of exactly equal arrival are taken nearest first.
 - Inside a group the nearest flop comes next.
 
-Each slice chain heads its top chain, because the RTL connects the slices' scan inputs to the top's scan ports, and only the top's flops are ordered behind it. Each chain ends in a buffer of its own (``BUFx2_ASAP7_75t_R``) at its scan output, because a port register at the end of a chain would otherwise share its output net with a functional port. Chain count, balance, ports and domains are those of release 1.2. The stitch lists every hop with its launch and capture clock arrivals at FF and its length.
+Each slice chain heads its top chain, because the RTL connects the slices' scan inputs to the top's scan ports, and only the top's flops are ordered behind it. Each chain ends in a buffer (``BUFx2_ASAP7_75t_R``) at its scan output, because a port register at the end of a chain would otherwise share its output net with a functional port. Chain count, balance, ports and domains are those of release 1.2. The stitch lists every hop with its launch and capture clock arrivals at FF and its length.
 
-Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from every later repair and from the route ECO's slew sizing. The order holds only while the arrivals stay as they were read.
+Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from all later repairs and from the route ECO's slew sizing. The order holds only while the arrivals stay as they were read.
 
-A hop whose capture clock splits from its launch clock near the root loses 12 to 17 ps to the 5% derates at FF, so any hop that captures after it launches needs delay cells. We therefore count only groups of exactly equal arrival as tied. A window of a few picoseconds lets the distance pick a group that captures after its predecessor launches, and the slice's scan inputs then took more hold cells:
+A hop whose capture clock splits from its launch clock near the root loses 12 to 17 ps to the 5% derates at FF, so any hop that captures after it launches needs delay cells. We therefore count only equal arrivals as tied. A window of a few picoseconds lets the distance pick a group that captures after its predecessor launches, and the slice's scan inputs then took more hold cells:
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +777,7 @@ Clock gates have their test enable on ``scan_en`` and pass the clock while the c
 Scan hold margin
 ----------------
 
-Hold is repaired at FF. The flow repairs every endpoint at each level to a 6 ps hold margin, which protects flat timing across the hierarchy. At the top, scan inputs get delay cells (``HB4xp67_ASAP7_75t_R``) of their own with a wider margin, first on the global routes and then in the route ECO on extracted wires:
+Hold is repaired at FF. The flow repairs all endpoints at each level to a 6 ps hold margin, which protects flat timing across the hierarchy. At the top, scan inputs get delay cells (``HB4xp67_ASAP7_75t_R``) with a wider margin, first on the global routes and then in the route ECO on extracted wires:
 
 - 9 ps on extracted wires, which is the 6 ps margin plus 3 ps for what sign-off's extraction reads worse than the route ECO's
 - 12 ps on global routes, which adds 3 ps for what the global routes read better than extraction
@@ -816,7 +816,7 @@ The gaps were measured at the top's scan inputs, at FF:
      -
      - development run of the respin
 
-The extraction margin of 3 ps covers the 99th percentile. The worst input near failing, 4.0 ps worse at sign-off, would still keep 5 ps of its 9 ps. The route margin of 3 ps is the mean gap. Its spread, 18 ps at the 95th percentile, is left to the route ECO, which reads every scan input again on extracted wires. Padding the global routes to the 95th percentile would have put delay cells on about 1,400 inputs that extraction passes.
+The extraction margin of 3 ps covers the 99th percentile. The worst of the inputs within 35 ps of failing, 4.0 ps worse at sign-off, would still keep 5 ps of its 9 ps. The route margin of 3 ps is the mean gap. Its spread, 18 ps at the 95th percentile, is left to the route ECO, which reads every scan input again on extracted wires. Padding the global routes to the 95th percentile would have put delay cells on about 1,400 inputs that extraction passes.
 
 Release 1.2 padded the top's scan inputs to 20 ps on global routes and to 25 ps on extracted wires, and its route ECO repaired the top's other endpoints to 2 ps. The route ECO now repairs them to the flow's 6 ps. In the slice, scan inputs are repaired with every other endpoint to the 6 ps margin, at the hold stage and in the route ECO.
 
