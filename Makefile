@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top_eco.mk
 include scripts/checks.mk
+include scripts/diagnosis.mk
 include flow/handoff.mk
 
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
