@@ -18,30 +18,6 @@ proc leaf_name {name} {
   return [lindex [split [string map {\\ ""} $name] /] end]
 }
 
-# STAGE THAT ADDED EACH CELL
-# Stages are given in flow order as label=database, the last being the final database. A cell
-# belongs to the first stage whose database holds its name.
-set added [dict create]
-set labels {}
-foreach entry $stage_dbs {
-  if {![regexp {^([^=]+)=(.+)$} $entry -> label file]} {
-    error "stage '$entry' is not label=database"
-  }
-  lappend labels $label
-  set block [load_db $file]
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $added $name]} {
-      dict set added $name $label
-      incr count
-    }
-  }
-  puts "stage $label: [llength [$block getInsts]] cells, $count first seen"
-}
-set start_label [lindex $labels 0]
-set final_db $file
-
 # NAMES OF ADDED CELLS
 # Leaf name patterns of the cells that layout steps add, in order of trial, with class and kind.
 set added_patterns {
@@ -106,6 +82,31 @@ proc classify {inst stage} {
   error "can't classify [$inst getName] ($cell), first seen at $stage"
 }
 
+# STAGE THAT ADDED EACH CELL
+# Stages are given in flow order as label=database, the last being the final database. A cell
+# belongs to the first stage whose database holds its name, and is classified there.
+set added [dict create]
+set first_seen [dict create]
+set start_label [lindex [split [lindex $stage_dbs 0] =] 0]
+foreach entry $stage_dbs {
+  if {![regexp {^([^=]+)=(.+)$} $entry -> label file]} {
+    error "stage '$entry' is not label=database"
+  }
+  set block [load_db $file]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $added $name]} {
+      lassign [classify $inst $label] class kind
+      dict set added $name [list $label $class $kind]
+      dict incr first_seen [list $class $kind $label]
+      incr count
+    }
+  }
+  puts "stage $label: [llength [$block getInsts]] cells, $count first seen"
+}
+set final_db $file
+
 # SCAN INPUTS BEHIND A CELL
 # The output is followed through buffers and delay cells to the pins that it reaches.
 proc reaches_scan_input {inst} {
@@ -146,8 +147,7 @@ set counts [dict create]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set stage [dict get $added $name]
-  lassign [classify $inst $stage] class kind
+  lassign [dict get $added $name] stage class kind
   if {$class eq "physical"} {
     set stage -
   }
@@ -188,5 +188,16 @@ foreach key [lsort [dict keys $counts]] {
   }
 }
 puts $summary [format "placed cells %d, of which SLVT %d (%.1f%%)" $placed $placed_slvt [expr {100.0 * $placed_slvt / $placed}]]
+
+# Cells that each stage added, with those that the final database still holds.
+puts $summary [format "\n%-11s %-20s %-14s %7s %7s" class kind stage added final]
+foreach key [lsort [dict keys $first_seen]] {
+  lassign $key class kind stage
+  if {$class eq "physical" || $stage eq $start_label} {
+    continue
+  }
+  set kept [expr {[dict exists $counts $key] ? [lindex [dict get $counts $key] 0] : 0}]
+  puts $summary [format "%-11s %-20s %-14s %7d %7d" $class $kind $stage [dict get $first_seen $key] $kept]
+}
 close $summary
 puts "classes: $placed placed cells in [dict size $counts] rows, table $table_file"
