@@ -1,5 +1,6 @@
 # RELEASE DIAGNOSIS
-# Cells by class and by the stage that added them, and power by class at the workload. Everything is
+# Cells by class and by the stage that added them, power by class at the workload, hold at the scan
+# inputs by stage and the chains' hops. Everything is
 # read from the stage databases of one build (DIAG_BUILD) and the whole sign-off run of each level,
 # and written to DIAG_OUT alone, so a finished release's build can be read in place.
 DIAG_BUILD ?= build
@@ -22,16 +23,34 @@ DIAG_TOP_STAGES ?= scan=$(DIAG_TOP)/scan/scan.odb gplace=$(DIAG_TOP)/place/gplac
   droute=$(DIAG_TOP)/route/droute.odb eco_setup=$(DIAG_TOP)/route/eco_setup.odb eco_hold=$(DIAG_TOP)/route/eco.odb \
   final=$(DIAG_TOP)/final/malinau_pcl.odb $(if $(DIAG_TOP_ECO),functional_eco=$(DIAG_TOP_ECO))
 
+# Hold sessions of the flow's stages at FF, as label,database,parasitics: placement, global_routing=GUIDES
+# or an extracted file. The flow's extraction writes the same values for every corner.
+DIAG_SLICE_HOLD ?= tree,$(DIAG_SLICE)/cts/tree.odb,placement hold,$(DIAG_SLICE)/cts/cts.odb,placement \
+  droute,$(DIAG_SLICE)/route/droute.odb,$(DIAG_SLICE)/route/droute_SS.spef \
+  eco,$(DIAG_SLICE)/eco/eco.odb,$(DIAG_SLICE)/eco/eco.spef
+DIAG_TOP_HOLD ?= hold,$(DIAG_TOP)/cts/cts.odb,placement \
+  groute,$(DIAG_TOP)/route/groute.odb,global_routing=$(DIAG_TOP)/route/groute.guide \
+  ghold,$(DIAG_TOP)/route/ghold.odb,global_routing=$(DIAG_TOP)/route/ghold.guide \
+  droute,$(DIAG_TOP)/route/droute.odb,$(DIAG_TOP)/route/droute_SS.spef \
+  eco_before,$(DIAG_TOP)/route/eco_setup.odb,$(DIAG_TOP)/route/eco_before_FF.spef \
+  eco,$(DIAG_TOP)/route/eco.odb,$(DIAG_TOP)/route/eco_FF.spef
+
+# Sign-off holds hold at zero slack, the clock uncertainty of the constraints aside.
+DIAG_SIGNOFF_MARGIN ?= 0
+
 diag_env = FLOW_DIR=flow BUILD_ROOT=$(DIAG_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 diag_signoff = $(if $(filter pcl_slice,$(1)),$(DIAG_SIGNOFF_SLICE),$(DIAG_SIGNOFF_TOP))
 diag_stages = $(if $(filter pcl_slice,$(1)),$(DIAG_SLICE_STAGES),$(DIAG_TOP_STAGES))
+diag_hold_stages = $(if $(filter pcl_slice,$(1)),$(DIAG_SLICE_HOLD),$(DIAG_TOP_HOLD))
+diag_layout = $(if $(filter pcl_slice,$(1)),$(DIAG_SLICE),$(DIAG_TOP))
+comma := ,
 
 DIAG_LEVELS := pcl_slice malinau_pcl
 
-.PHONY: diagnosis diagnosis-classes diagnosis-power
+.PHONY: diagnosis diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops
 
 # Every step runs each time, since its inputs are another build's databases.
-diagnosis: diagnosis-classes diagnosis-power
+diagnosis: diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops
 
 # CELL CLASSES
 # $(1) level
@@ -62,3 +81,49 @@ endef
 diagnosis-power: diagnosis-classes
 	$(call diag_power,pcl_slice)
 	$(call diag_power,malinau_pcl,BLOCK_POWER="pcl_slice $$(awk '$$1 == "total_mw" {print $$2}' $(DIAG_OUT)/pcl_slice_power.txt)")
+
+# HOLD AT THE SCAN INPUTS
+# Each stage of the flow in its own session with the flow's functional constraints, and sign-off's
+# layout and extraction in the scan shift mode, then the stages against sign-off pin by pin.
+# $(1) level, $(2) label, $(3) layout, $(4) parasitics, $(5) mode, $(6) check and corner, $(7) pins
+define diag_slack_session
+	LEVEL=$(1) CORNER=$(word 2,$(6)) SIDE=$(word 1,$(6)) PINS='$(7)' LAYOUT=$(3) PARASITICS=$(4) SDC=constraints/$(1)_$(5).sdc \
+	  OUT=$(DIAG_OUT)/$(1)_$(word 1,$(6))_$(2).tsv $(diag_env) $(PNR) -exit scripts/pin_slack.tcl \
+	  > $(DIAG_OUT)/$(1)_$(word 1,$(6))_$(2).log 2>&1 || { tail -5 $(DIAG_OUT)/$(1)_$(word 1,$(6))_$(2).log; exit 1; }
+
+endef
+diag_hold_session = $(call diag_slack_session,$(1),$(2),$(3),$(4),$(5),min FF,*/SI)
+
+diag_field = $(word $(2),$(subst $(comma), ,$(1)))
+
+# $(1) level
+define diag_hold
+	$(call diag_hold_session,$(1),signoff,$(call diag_signoff,$(1))/layout/final.def,$(call diag_signoff,$(1))/parasitics/FF.spef,shift)
+	$(foreach entry,$(call diag_hold_stages,$(1)),$(call diag_hold_session,$(1),$(call diag_field,$(entry),1),$(call diag_field,$(entry),2),$(call diag_field,$(entry),3),func))
+	tclsh scripts/slack_stats.tcl $(DIAG_OUT)/$(1)_min_signoff.tsv $(DIAG_SIGNOFF_MARGIN) \
+	  $(foreach entry,$(call diag_hold_stages,$(1)),$(call diag_field,$(entry),1)=$(DIAG_OUT)/$(1)_min_$(call diag_field,$(entry),1).tsv) \
+	  > $(DIAG_OUT)/$(1)_scan_hold.txt
+	cat $(DIAG_OUT)/$(1)_scan_hold.txt
+
+endef
+
+diagnosis-hold:
+	mkdir -p $(DIAG_OUT)
+	$(foreach level,$(DIAG_LEVELS),$(call diag_hold,$(level)))
+
+# HOPS OF THE CHAINS
+# Sign-off's layout and extraction at FF in the scan shift mode.
+# $(1) level
+define diag_hops
+	LEVEL=$(1) MODE=shift CORNER=FF LAYOUT=$(call diag_signoff,$(1))/layout/final.def \
+	  SPEF=$(call diag_signoff,$(1))/parasitics/FF.spef SDC=constraints/$(1)_shift.sdc \
+	  CHAINS=$(call diag_layout,$(1))/place/scan_chains.txt HOPS=$(DIAG_OUT)/$(1)_hops.tsv \
+	  HOP_SUMMARY=$(DIAG_OUT)/$(1)_hops.txt $(diag_env) $(PNR) -exit scripts/scan_hops.tcl \
+	  > $(DIAG_OUT)/$(1)_hops.log 2>&1 || { tail -5 $(DIAG_OUT)/$(1)_hops.log; exit 1; }
+	cat $(DIAG_OUT)/$(1)_hops.txt
+
+endef
+
+diagnosis-hops:
+	mkdir -p $(DIAG_OUT)
+	$(foreach level,$(DIAG_LEVELS),$(call diag_hops,$(level)))
