@@ -1,6 +1,6 @@
 # RELEASE DIAGNOSIS
 # Cells by class and by the stage that added them, power by class at the workload, hold at the scan
-# inputs by stage and the chains' hops. Everything is
+# inputs by stage, the chains' hops, the spine's rows, the chains of rebuffers and setup by stage. Everything is
 # read from the stage databases of one build (DIAG_BUILD) and the whole sign-off run of each level,
 # and written to DIAG_OUT alone, so a finished release's build can be read in place.
 DIAG_BUILD ?= build
@@ -35,8 +35,18 @@ DIAG_TOP_HOLD ?= hold,$(DIAG_TOP)/cts/cts.odb,placement \
   eco_before,$(DIAG_TOP)/route/eco_setup.odb,$(DIAG_TOP)/route/eco_before_FF.spef \
   eco,$(DIAG_TOP)/route/eco.odb,$(DIAG_TOP)/route/eco_FF.spef
 
+# Setup sessions of the top's stages at SS, against the detailed route's extraction.
+DIAG_TOP_SETUP ?= tree,$(DIAG_TOP)/cts/cts.odb,placement \
+  groute,$(DIAG_TOP)/route/groute.odb,global_routing=$(DIAG_TOP)/route/groute.guide
+
 # Sign-off holds hold at zero slack, the clock uncertainty of the constraints aside.
 DIAG_SIGNOFF_MARGIN ?= 0
+
+# The spine's rows in bins across the top, at these stages, with totals over ranges of x in um.
+DIAG_SPINE_BIN ?= 10
+DIAG_SPINE_LAYOUTS ?= gplace=$(DIAG_TOP)/place/gplace.odb dplace=$(DIAG_TOP)/place/dplace.odb \
+  groute=$(DIAG_TOP)/route/groute.odb final=$(lastword $(subst =, ,$(lastword $(DIAG_TOP_STAGES))))
+DIAG_SPINE_RANGES ?= {50 230} {230 330}
 
 diag_env = FLOW_DIR=flow BUILD_ROOT=$(DIAG_BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 diag_signoff = $(if $(filter pcl_slice,$(1)),$(DIAG_SIGNOFF_SLICE),$(DIAG_SIGNOFF_TOP))
@@ -47,10 +57,12 @@ comma := ,
 
 DIAG_LEVELS := pcl_slice malinau_pcl
 
-.PHONY: diagnosis diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops
+.PHONY: diagnosis diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops diagnosis-spine \
+  diagnosis-rebuffers diagnosis-setup
 
 # Every step runs each time, since its inputs are another build's databases.
-diagnosis: diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops
+diagnosis: diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops diagnosis-spine diagnosis-rebuffers \
+  diagnosis-setup
 
 # CELL CLASSES
 # $(1) level
@@ -127,3 +139,39 @@ endef
 diagnosis-hops:
 	mkdir -p $(DIAG_OUT)
 	$(foreach level,$(DIAG_LEVELS),$(call diag_hops,$(level)))
+
+# SPINE ROWS
+diagnosis-spine: diagnosis-classes
+	LEVEL=malinau_pcl LAYOUTS="$(DIAG_SPINE_LAYOUTS)" RANGES="$(DIAG_SPINE_RANGES)" BIN=$(DIAG_SPINE_BIN) \
+	  CLASS_TABLE=$(DIAG_OUT)/malinau_pcl_classes.tsv SPINE_SUMMARY=$(DIAG_OUT)/malinau_pcl_spine.txt $(diag_env) \
+	  $(PNR) -exit scripts/spine_rows.tcl > $(DIAG_OUT)/malinau_pcl_spine.log 2>&1 \
+	  || { tail -5 $(DIAG_OUT)/malinau_pcl_spine.log; exit 1; }
+	grep -E "^[a-z]+:|^ +[0-9]+ to [0-9]+ +[0-9.]+ .*$$" $(DIAG_OUT)/malinau_pcl_spine.txt | grep -E ":|^ +(0|50|230) to (330|230)"
+
+# CHAINS OF REBUFFERS
+# Sign-off's layout and extraction at SS in the functional mode.
+# $(1) level
+define diag_rebuffers
+	LEVEL=$(1) MODE=func CORNER=SS LAYOUT=$(call diag_signoff,$(1))/layout/final.def \
+	  SPEF=$(call diag_signoff,$(1))/parasitics/SS.spef SDC=constraints/$(1)_func.sdc \
+	  CLASS_TABLE=$(DIAG_OUT)/$(1)_classes.tsv CHAIN_SUMMARY=$(DIAG_OUT)/$(1)_rebuffers.txt $(diag_env) \
+	  $(PNR) -exit scripts/rebuffer_chains.tcl > $(DIAG_OUT)/$(1)_rebuffers.log 2>&1 \
+	  || { tail -5 $(DIAG_OUT)/$(1)_rebuffers.log; exit 1; }
+	cat $(DIAG_OUT)/$(1)_rebuffers.txt
+
+endef
+
+diagnosis-rebuffers: diagnosis-classes
+	$(foreach level,$(DIAG_LEVELS),$(call diag_rebuffers,$(level)))
+
+# SETUP BY STAGE
+# The top's stages at SS against the detailed route's extraction of the same netlist, at every data
+# input of a register.
+diagnosis-setup:
+	mkdir -p $(DIAG_OUT)
+	$(call diag_slack_session,malinau_pcl,droute,$(DIAG_TOP)/route/droute.odb,$(DIAG_TOP)/route/droute_SS.spef,func,max SS,*/D)
+	$(foreach entry,$(DIAG_TOP_SETUP),$(call diag_slack_session,malinau_pcl,$(call diag_field,$(entry),1),$(call diag_field,$(entry),2),$(call diag_field,$(entry),3),func,max SS,*/D))
+	tclsh scripts/slack_stats.tcl $(DIAG_OUT)/malinau_pcl_max_droute.tsv 0 \
+	  $(foreach entry,$(DIAG_TOP_SETUP),$(call diag_field,$(entry),1)=$(DIAG_OUT)/malinau_pcl_max_$(call diag_field,$(entry),1).tsv) \
+	  > $(DIAG_OUT)/malinau_pcl_setup.txt
+	cat $(DIAG_OUT)/malinau_pcl_setup.txt
