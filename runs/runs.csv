@@ -95,3 +95,5 @@ eco-1,malinau_pcl,3,functional ECO on the final database,,,,,0,,30398,eco_intake
 release-1.2,pcl_slice,3,sign-off of the final database,0.0161,0.000,0.0109,,0,8932,19994,release_1_2.rst
 release-1.2,malinau_pcl,3,sign-off of the final database,0.0127,0.000,0.0131,,0,,30393,release_1_2.rst
 release-1.2,malinau_pcl_eco,3,sign-off of the ECO'd database,0.0125,0.000,0.0131,,0,,30398,release_1_2.rst
+diagnosis-1.2,pcl_slice,3,diagnosis of the release-1.2 databases,,,,,,,19994,diagnosis_release_1_2.rst
+diagnosis-1.2,malinau_pcl_eco,3,diagnosis of the release-1.2 databases,,,,,,,30398,diagnosis_release_1_2.rst
