@@ -121,3 +121,5 @@ recover-3a,malinau_pcl,3,global route,0.0305,0.000,-0.0094,79,,85312,23507,buffe
 recover-3b,malinau_pcl,3,global route,0.0467,0.000,-0.0060,57,,85275,23350,buffer_recovery.rst
 recover-4a,malinau_pcl,3,global route,-0.0269,-0.166,,145,,85559,25543,buffer_recovery.rst
 recover-4b,malinau_pcl,3,global route,0.0368,0.000,,33,,85420,24528,buffer_recovery.rst
+diagnosis-1.2,pcl_slice,3,diagnosis of the release-1.2 databases,,,,,,,19994,diagnosis_release_1_2.rst
+diagnosis-1.2,malinau_pcl_eco,3,diagnosis of the release-1.2 databases,,,,,,,30398,diagnosis_release_1_2.rst
