@@ -62,9 +62,11 @@ set block_scan_domain clk
 # SPARE CELLS
 # Groups on a grid over the core, after global placement, for metal-only changes. The reach is the
 # wire that an x1 spare drives at SS within half the Liberty slew limit, less a quarter for detours.
+# The grid is made finer where the reach alone gives fewer spares than the share.
 set spare_prefix spare_
 set spare_reach 48.0                  ;# um of Manhattan distance from a flop to its group
 set spare_pitch $spare_reach          ;# um, largest grid pitch that keeps every point in reach
+set spare_share 0.01                  ;# spare cells over the logic cells at global placement
 set spare_clock clk
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R

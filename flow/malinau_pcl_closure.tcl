@@ -59,14 +59,12 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # ROUTE ECO
-# Scan inputs are held to the flow's hold margin plus what sign-off read worse than the route ECO's
-# extraction (3 ps, the 99th percentile at the scan inputs of release 1.2), and on global routes plus
-# the mean by which those routes read the near-critical inputs better than extraction (3 ps). The
-# margins are derived in the specification.
-set scan_extraction_margin 3          ;# ps at FF, route ECO's extraction to sign-off's
-set scan_route_margin 3               ;# ps at FF, global routes to extraction
-set scan_eco_margin [expr {$hold_margin + $scan_extraction_margin}]
-set groute_hold_margin [expr {$scan_eco_margin + $scan_route_margin}]
+# Scan inputs are held to sign-off's margin plus the worst gap by which sign-off read a scan input
+# of release 1.2 below the route ECO's extraction (6.8 ps), on global routes and on extracted wires.
+# Global routes read 95% of the inputs near that margin within 6.5 ps, and the route ECO's repair
+# on extracted wires takes the rest. The margin is derived in the specification.
+set scan_hold_margin 7                ;# ps at FF
+set groute_hold_margin $scan_hold_margin
 set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 # Counted at 30 ps, six cells stood in front of a scan input and took 690 ps at SS, and the input
 # then missed setup in the functional mode by 70 ps once the route ECO had run.

@@ -10,12 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GRID
-# The grid covers the core with the fewest columns and rows whose pitch stays within the spare
-# pitch, so that no point of the core lies farther than the reach from a grid point. Points that
-# fall on a macro or a hardened block are dropped, and the flops are checked against the rest.
+# The grid covers the core with columns and rows whose pitch stays within the reach, so that no point
+# of the core lies farther than the reach from a grid point. Points on a macro or a hardened block,
+# or off the rows, as in the channels between slices, are dropped. Where the grid holds fewer groups
+# than the spare share of the level's logic cells asks for, the longer pitch is cut until it does.
 set core [$block getCoreArea]
-set columns [expr {int(ceil([$core dx] / double($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil([$core dy] / double($spare_pitch * $dbu)))}]
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,8 +24,13 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-proc is_blocked {x y} {
-  foreach box $::blocked {
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc inside {boxes x y} {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       return 1
@@ -35,17 +39,47 @@ proc is_blocked {x y} {
   return 0
 }
 
-set points {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
-    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
-    if {![is_blocked $x $y]} {
-      lappend points [list $x $y]
-    }
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && ![regexp {^(SDF|DFF|DHL|DLL|TIE|TAP|FILL|DECAP)} [$master getName]]} {
+    incr logic_cells
   }
 }
-puts "spare grid: $columns x $rows points, [llength $points] off the macros"
+set group_size [expr {[llength $spare_group] + 1}]
+set wanted [expr {int(ceil($spare_share * $logic_cells / double($group_size)))}]
+
+proc grid_points {columns rows} {
+  global core blocked row_boxes
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}]
+      set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
+      if {![inside $blocked $x $y] && [inside $row_boxes $x $y]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+set columns [expr {int(ceil([$core dx] / double($spare_pitch * $dbu)))}]
+set rows [expr {int(ceil([$core dy] / double($spare_pitch * $dbu)))}]
+set points [grid_points $columns $rows]
+while {[llength $points] < $wanted} {
+  if {$columns * $rows > 4 * $wanted + 100} {
+    error "no grid gives $wanted spare groups on the rows"
+  }
+  if {[$core dx] / double($columns) >= [$core dy] / double($rows)} {
+    incr columns
+  } else {
+    incr rows
+  }
+  set points [grid_points $columns $rows]
+}
+puts [format "spare grid: %d x %d points at %.1f x %.1f um, %d on rows off the macros, %d wanted for %d logic cells" \
+  $columns $rows [expr {[$core dx] / double($columns) / $dbu}] [expr {[$core dy] / double($rows) / $dbu}] \
+  [llength $points] $wanted $logic_cells]
 
 # FLOPS OUT OF REACH
 # A flop farther than the reach from every grid point, as beside a macro, gets a group of its own

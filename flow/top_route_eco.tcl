@@ -186,7 +186,7 @@ if {$corner ne $hold_corner} {
 # SCAN INPUTS ON EXTRACTED WIRES
 # Scan inputs that the global routes passed can still miss hold once routed. At the fast corner every
 # scan input within its margin gets delay cells of its own in front of it, as on the global routes.
-set scan_margin $scan_eco_margin
+set scan_margin $scan_hold_margin
 set scan_misses {}
 if {$corner eq $hold_corner} {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
