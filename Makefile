@@ -31,7 +31,9 @@ bench-signoff:
 
 early: early-slice early-top
 
-early-slice: $(SLICE_LAYOUT)/place/dplace.def
+# The slice's check reads the tree stage, whose chains are stitched, so that the scan ports' paths
+# and the exceptions on them are judged too.
+early-slice: $(SLICE_LAYOUT)/cts/tree.def
 	signoff run signoff/pcl_slice.toml --early $< --out $(BUILD)/signoff/ci_early_slice \
 	  > $(BUILD)/early_slice.log 2>&1; status=$$?; tail -20 $(BUILD)/early_slice.log; exit $$status
 
@@ -39,5 +41,5 @@ early-top: $(TOP_SYNTH)/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/malinau_pcl.toml --early $< --out $(BUILD)/signoff/ci_early_top \
 	  > $(BUILD)/early_top.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top.log; exit $$status
 
-# The slice through placement with its chains stitched, the flow's share of CI.
-ci-flow: $(SLICE_LAYOUT)/place/dplace.odb
+# The slice through its clock tree and the stitch of its chains, the flow's share of CI.
+ci-flow: $(SLICE_LAYOUT)/cts/tree.odb

@@ -97,16 +97,18 @@ $(TOP_LAYOUT)/place/ir.rpt: $(TOP_LAYOUT)/place/dplace.odb $(SLICE_LAYOUT)/place
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),ir_report,ir,CORNER=TT)
 
 # FLOORPLAN CHECK
+# The floorplan is judged on the placed layout, and the chains on the tree stage's with its
+# stitching record.
 check_floorplan = FLOW_DIR=flow LEVEL=$(1) BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > build/$(1)/place/check_floorplan.log 2>&1 \
   || { grep FAIL build/$(1)/place/check_floorplan.log; exit 1; }
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
-check-floorplan-slice: $(SLICE_LAYOUT)/place/dplace.def
+check-floorplan-slice: $(SLICE_LAYOUT)/place/dplace.def $(SLICE_LAYOUT)/cts/tree.def $(SLICE_LAYOUT)/cts/scan_chains.txt
 	$(call check_floorplan,pcl_slice)
 
-check-floorplan-top: $(TOP_LAYOUT)/place/dplace.def
+check-floorplan-top: $(TOP_LAYOUT)/place/dplace.def $(TOP_LAYOUT)/cts/tree.def $(TOP_LAYOUT)/cts/scan_chains.txt
 	$(call check_floorplan,malinau_pcl)
 
 # PICTURES

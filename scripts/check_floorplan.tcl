@@ -3,10 +3,11 @@ set ::env(FLOW_DIR) [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "f
 set ::env(BUILD_ROOT) [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set ::env(BUILD_DIR) $::env(BUILD_ROOT)/$level
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$::env(BUILD_DIR)/place/dplace.def"}]
+set scan_def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$::env(BUILD_DIR)/cts/tree.def"}]
+set scan_record [expr {[info exists ::env(SCAN_RECORD)] ? $::env(SCAN_RECORD) : "$::env(BUILD_DIR)/cts/scan_chains.txt"}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${level}_func.sdc"}]
 source $::env(FLOW_DIR)/platform.tcl
 read_def $def
-read_sdc $sdc
 
 set block [ord::get_db_block]
 set tech [$block getTech]
@@ -302,6 +303,25 @@ if {$level eq "pcl_slice"} {
 }
 
 # SCAN CHAINS
+# The chains are stitched after the clock tree, so they are checked on the tree stage's layout and
+# against its stitching record.
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $scan_def
+read_sdc $sdc
+set block [ord::get_db_block]
+set cells {}
+set spares {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    lappend spares $inst
+  } else {
+    lappend cells $inst
+  }
+}
 set scan_flops [dict create]
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -312,6 +332,20 @@ set chains 0
 foreach {domain count} $scan_domains {
   incr chains $count
 }
+
+# STITCHING RECORD
+set channel [open $scan_record]
+set record {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^chain (\d+) domain \S+ elements \d+$} $line -> chain]} {
+    dict set record $chain {}
+  } elseif {[regexp {^\s+(\S+)(?: scan_in\[(\d+)\])?$} $line -> name block_chain]} {
+    dict lappend record $chain [expr {$block_chain eq "" ? $name : "$name chain $block_chain"}]
+  }
+}
+close $channel
+check [expr {[dict size $record] == $chains}] "$scan_record lists [dict size $record] chains of $chains"
+
 # A chain is followed from its scan input through scan flops, block chains, and the buffers
 # that repair put on its nets, to its scan output.
 proc scan_successor {net chain depth} {
@@ -348,11 +382,12 @@ proc scan_successor {net chain depth} {
   return [list none]
 }
 
-set chained 0
+set spares_chained {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set clocks {}
+  set elements {}
   set last ""
   set ended 0
   while {$net ne "NULL"} {
@@ -370,35 +405,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set name [$inst getName]
         if {[dict exists $scan_flops $name]} {
           dict incr scan_flops $name
+        } elseif {[string match $spare_prefix* $name]} {
+          lappend spares_chained $name
         }
         incr length
         lappend clocks {*}[get_full_name [get_property [get_pins -of_objects [get_cells $name] -filter "name == CLK"] clocks]]
+        lappend elements $name
         set last $name
         set net [lindex $step 2]
       }
       block {
+        lappend elements [lindex $step 1]
         set last [lindex $step 1]
         set net [lindex $step 2]
       }
     }
   }
-  incr chained $length
   set clocks [lsort -unique $clocks]
   check [expr {$ended && $length > 0 && [llength $clocks] <= 1}] \
     "chain $chain from scan_in to scan_out: $length flops, clock $clocks, last $last"
   check [expr {![string match *_sync* $last]}] "chain $chain does not end on a synchroniser"
+  set stitched [expr {[dict exists $record $chain] ? [dict get $record $chain] : {}}]
+  set index 0
+  while {$index < [llength $elements] && [lindex $elements $index] eq [lindex $stitched $index]} {
+    incr index
+  }
+  check [expr {$elements eq $stitched}] "chain $chain follows the stitching record\
+    ([llength $elements] elements traced, [llength $stitched] recorded, [expr {$elements eq $stitched ? "no difference" : "first difference at element $index"}])"
 }
 set unchained 0
 set twice 0
+set first_unchained ""
 dict for {name uses} $scan_flops {
   if {$uses == 0} {
     incr unchained
+    if {$first_unchained eq ""} {
+      set first_unchained $name
+    }
   } elseif {$uses > 1} {
     incr twice
   }
 }
 check [expr {$unchained == 0 && $twice == 0}] \
-  "every scan flop in exactly one chain ([dict size $scan_flops] flops, $unchained left out, $twice twice)"
+  "every scan flop in exactly one chain ([dict size $scan_flops] flops, $unchained left out, $twice twice[expr {$unchained ? ", first $first_unchained" : ""}])"
 set plain 0
 foreach inst $cells {
   set name [$inst getName]
@@ -415,6 +464,55 @@ foreach inst $cells {
   }
 }
 check [expr {$plain == 0}] "no flop but the synchronisers left without scan ($plain found)"
+
+# SPARE CELLS
+# A spare is known by its name alone. Every input but a flop's clock must hang on a tie cell's net,
+# and no output may drive anything, so a spare flop is never on a chain.
+set spare_flops 0
+set loose {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    incr spare_flops
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIE* $master]} {
+        continue
+      }
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend loose "$name/$pin drives [$net getName]"
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net eq "NULL"} {
+        lappend loose "$name/$pin has no clock"
+      }
+    } else {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend loose "$name/$pin is not tied"
+      }
+    }
+  }
+}
+check [expr {[llength $spares_chained] == 0}] \
+  "no spare flop on a chain ([llength $spares_chained] found[expr {[llength $spares_chained] ? ", first [lindex $spares_chained 0]" : ""}])"
+check [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
+  "spares ($spare_prefix*) tied and open: [llength $spares] cells, $spare_flops of them flops\
+  ([llength $loose] pins astray[expr {[llength $loose] ? ": [lrange $loose 0 2]" : ""}])"
 
 puts "$failures failures"
 exit [expr {$failures > 0}]

@@ -124,6 +124,56 @@ scan-final:
 	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
 	  SCAN_FINAL_TOP_NETLIST=$(CHECKS_TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
 
+# BAD INPUTS
+# Each chain check and release target must fail on a copy of the slice's layout with one fault: a
+# design flop's scan input taken off its net, a spare flop renamed without the spare prefix, or every
+# spare group but one removed. The count targets, which no small fault exceeds, must fail on the flow's
+# own final layouts with each limit set one below the layout's figure. The target fails if any check
+# passes.
+BAD_OUT ?= $(CHECKS_OUT)/bad
+BAD_TREE_DEF ?= $(SLICE_LAYOUT)/cts/tree.def
+BAD_FINAL_DEF ?= $(SLICE_FINAL)/final.def
+BAD_TOP_DEF ?= $(TOP_FINAL)/malinau_pcl.def
+
+# $(1) layout, $(2) fault, $(3) copy
+bad_layout = FAULT=$(2) LEVEL=pcl_slice LAYOUT=$(1) RECORD=$(SCAN_SLICE_RECORD) OUT=$(BAD_OUT)/$(3) $(check_env) \
+  $(OPENROAD) -no_init -no_splash -exit tests/scan/bad_layout.tcl > $(BAD_OUT)/$(3).log 2>&1 \
+  || { tail -5 $(BAD_OUT)/$(3).log; exit 1; }; grep -h '^bad layout' $(BAD_OUT)/$(3).log
+# $(1) run name, $(2) command that must fail
+expect_failure = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "FAIL $(1) passed"; status=1; \
+  else echo "$(1) failed as it must:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; fi
+floorplan_on = SCAN_DEF=$(1) LEVEL=pcl_slice $(check_env) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+targets_on = LEVEL=$(1) LAYOUT=$(2) $(check_env) $(PNR) -exit scripts/layout_targets.tcl
+
+.PHONY: bad-inputs
+
+bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD) tests/scan/bad_layout.tcl $(SIM_NETLIST)
+	rm -rf $(BAD_OUT)
+	mkdir -p $(BAD_OUT)
+	$(call bad_layout,$(BAD_TREE_DEF),scan_input,tree_scan_input)
+	$(call bad_layout,$(BAD_TREE_DEF),spare_name,tree_spare_name)
+	$(call bad_layout,$(BAD_FINAL_DEF),scan_input,final_scan_input)
+	$(call bad_layout,$(BAD_FINAL_DEF),spare_name,final_spare_name)
+	$(call bad_layout,$(BAD_FINAL_DEF),spare_groups,final_spare_groups)
+	@status=0; \
+	$(call expect_failure,chains_scan_input,$(call floorplan_on,$(BAD_OUT)/tree_scan_input.def)); \
+	$(call expect_failure,chains_spare_name,$(call floorplan_on,$(BAD_OUT)/tree_spare_name.def)); \
+	$(call expect_failure,netlist_scan_input,$(trace_chains) --settings flow/pcl_slice.tcl \
+	  --record $(SCAN_SLICE_RECORD) --report $(BAD_OUT)/netlist_scan_input.txt $(BAD_OUT)/final_scan_input.v); \
+	$(call expect_failure,netlist_spare_name,$(trace_chains) --settings flow/pcl_slice.tcl \
+	  --record $(SCAN_SLICE_RECORD) --report $(BAD_OUT)/netlist_spare_name.txt $(BAD_OUT)/final_spare_name.v); \
+	$(call expect_failure,targets_spare_groups,$(call targets_on,pcl_slice,$(BAD_OUT)/final_spare_groups.def)); \
+	FIGURES=$(BAD_OUT)/slice_figures.txt $(call targets_on,pcl_slice,$(BAD_FINAL_DEF)) > /dev/null 2>&1; \
+	FIGURES=$(BAD_OUT)/top_figures.txt $(call targets_on,malinau_pcl,$(BAD_TOP_DEF)) > /dev/null 2>&1; \
+	below() { echo $$(( $$(awk -v name=$$1 '$$1 == name {print $$2}' $$2) - 1 )); }; \
+	$(call expect_failure,targets_slice_counts,SCAN_HOLD_LIMIT=$$(below scan_hold_cells $(BAD_OUT)/slice_figures.txt) \
+	  $(call targets_on,pcl_slice,$(BAD_FINAL_DEF))); \
+	$(call expect_failure,targets_top_counts,SCAN_HOLD_LIMIT=$$(below scan_hold_cells $(BAD_OUT)/top_figures.txt) \
+	  ENTRY_STAGE_LIMIT=$$(below entry_delay_stages $(BAD_OUT)/top_figures.txt) \
+	  SETUP_BUFFER_LIMIT=$$(below setup_repair_buffers $(BAD_OUT)/top_figures.txt) \
+	  $(call targets_on,malinau_pcl,$(BAD_TOP_DEF))); \
+	exit $$status
+
 # IR MAPS
 # Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run, and the die
 # with each slice's drop added to the top's, which ir-sum writes already scaled.

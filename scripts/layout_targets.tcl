@@ -128,6 +128,189 @@ if {[info exists ::env(SLICE_FIGURES)]} {
     $copies $chip_slvt $chip_cells [expr {100 * $share}]]
 }
 
+# RELEASE 1.3 TARGETS
+# Hold cells at scan inputs and the top's setup repair buffers are told by the names that repair
+# gives them. The spares are told by the level's spare prefix, and about 1% of the logic cells is
+# read as half to twice that share. The environment can lower a count limit, to see its check fail.
+proc limit {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set scan_hold_limit [limit SCAN_HOLD_LIMIT [dict get {pcl_slice 100 malinau_pcl 300} $level]]
+set entry_stage_limit [limit ENTRY_STAGE_LIMIT 8]   ;# delay stages on all the slice-to-top hops together
+set setup_buffer_limit [limit SETUP_BUFFER_LIMIT [dict get {pcl_slice {} malinau_pcl 5500} $level]]
+set spare_share_low 0.005
+set spare_share_high 0.02
+
+proc leaf_name {inst} {
+  return [lindex [split [string map {\\ ""} [$inst getName]] /] end]
+}
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The repeaters from a net to the first scan input that it reaches through buffers and delay
+# cells, or "none".
+set path_memo [dict create]
+proc scan_path {net} {
+  if {$net eq "NULL"} {
+    return none
+  }
+  set key [$net getName]
+  if {[dict exists $::path_memo $key]} {
+    return [dict get $::path_memo $key]
+  }
+  dict set ::path_memo $key none
+  set path none
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set path {}
+      break
+    }
+  }
+  if {$path eq "none"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        set rest [scan_path [output_net $inst]]
+        if {$rest ne "none"} {
+          set path [concat [list [$inst getName]] $rest]
+          break
+        }
+      }
+    }
+  }
+  dict set ::path_memo $key $path
+  return $path
+}
+
+# SLICE-TO-TOP HOPS
+set entry_cells [dict create]
+set entry_stages {}
+foreach macro $macros {
+  if {[lsearch -exact $block_cells [[$macro getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^scan_out\[\d+\]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set path [scan_path [$iterm getNet]]
+    if {$path eq "none"} {
+      check 0 "[$macro getName] [[$iterm getMTerm] getName] reaches a scan input of the top"
+      continue
+    }
+    lappend entry_stages [llength $path]
+    foreach name $path {
+      dict set entry_cells $name 1
+    }
+  }
+}
+if {[llength $entry_stages]} {
+  set total [tcl::mathop::+ {*}$entry_stages]
+  figure entry_delay_stages $total
+  check [expr {$total <= $entry_stage_limit}] [format "%d delay stages on the %d slice-to-top hops, at most %d (%s by hop)" \
+    $total [llength $entry_stages] $entry_stage_limit [join $entry_stages " "]]
+}
+
+# HOLD CELLS AT SCAN INPUTS
+set hold_cells 0
+set scan_hold_cells 0
+foreach inst $cells {
+  if {![regexp {^(scan_)?hold} [leaf_name $inst]]} {
+    continue
+  }
+  incr hold_cells
+  if {![dict exists $entry_cells [$inst getName]] && [scan_path [output_net $inst]] ne "none"} {
+    incr scan_hold_cells
+  }
+}
+figure scan_hold_cells $scan_hold_cells
+check [expr {$scan_hold_cells <= $scan_hold_limit}] [format "%d of %d hold cells feed scan inputs%s, at most %d" \
+  $scan_hold_cells $hold_cells [expr {[dict size $entry_cells] ? " beside the slice-to-top hops" : ""}] $scan_hold_limit]
+
+# SETUP REPAIR BUFFERS
+set setup_buffers 0
+foreach inst $cells {
+  if {[regexp {^(rebuffer|split)} [leaf_name $inst]]} {
+    incr setup_buffers
+  }
+}
+figure setup_repair_buffers $setup_buffers
+if {$setup_buffer_limit ne ""} {
+  check [expr {$setup_buffers <= $setup_buffer_limit}] "$setup_buffers setup repair buffers (rebuffer*, split*), at most $setup_buffer_limit"
+} else {
+  puts "INFO $setup_buffers setup repair buffers (rebuffer*, split*)"
+}
+
+# SPARE CELLS
+# Logic cells are the standard cells less fill, tap and decap cells and less the spares. A group's
+# centre is the mean of its cells' centres.
+set groups [dict create]
+set spare_cells 0
+set flops {}
+foreach inst $cells {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set centre [list [$box xCenter] [$box yCenter]]
+  if {[string match $spare_prefix* $name]} {
+    incr spare_cells
+    set group [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
+    dict lappend groups $group $centre
+  } elseif {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+    lappend flops $centre
+  }
+}
+set logic_cells [expr {[llength $cells] - $spare_cells}]
+set share [expr {double($spare_cells) / $logic_cells}]
+figure spare_cells $spare_cells
+figure spare_groups [dict size $groups]
+figure spare_share_pct [format %.2f [expr {100 * $share}]]
+check [expr {$share >= $spare_share_low && $share <= $spare_share_high}] [format \
+  "%d spare cells in %d groups, %.2f%% of %d logic cells, within %.1f%% to %.1f%%" $spare_cells [dict size $groups] \
+  [expr {100 * $share}] $logic_cells [expr {100 * $spare_share_low}] [expr {100 * $spare_share_high}]]
+
+set centres {}
+dict for {group members} $groups {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 0]}]
+    set y [expr {$y + [lindex $member 1]}]
+  }
+  lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+set reach [expr {$spare_reach * $dbu}]
+set worst 0.0
+set far 0
+foreach flop $flops {
+  lassign $flop x y
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $reach} {
+    incr far
+  }
+  if {$nearest ne "" && $nearest > $worst} {
+    set worst $nearest
+  }
+}
+figure spare_worst_um [format %.1f [um $worst]]
+check [expr {[llength $centres] > 0 && $far == 0}] [format \
+  "%d of %d flops, latches and clock gates beyond %.0f um of a spare group's centre, farthest %.1f um" \
+  $far [llength $flops] $spare_reach [um $worst]]
+
 # FINAL UTILIZATION
 set core [core_box]
 set cell_area 0.0

@@ -47,7 +47,7 @@ output_pct = [0.0, 45.0]        # BIST status on the south edge
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched into nine chains after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched into nine chains after the clock tree"
 
 [[allow]]
 what = "unread_input"

@@ -90,7 +90,7 @@ model = ["sim/fakeram7_64x256.sv", "sim/pcl_fakeram_model.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched into two chains after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched into two chains after the clock tree"
 
 [[allow]]
 what = "unread_input"

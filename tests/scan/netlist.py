@@ -269,11 +269,51 @@ def flop_output(master, masters):
     return outputs[0]
 
 
-def trace(module, masters, blocks, block_chains):
+def spare_prefix(settings):
+    # The prefix is a plain word in the level's flow settings.
+    with open(settings) as handle:
+        match = re.search(r"^set spare_prefix ([A-Za-z0-9_]+)\s*(?:;.*)?$", handle.read(), re.M)
+    if not match:
+        sys.exit(f"netlist: {settings} sets no spare_prefix")
+    return match.group(1)
+
+
+def has_inputs(master, masters):
+    return any(pin["direction"] == "INPUT" and pin["use"] == "SIGNAL" for pin in masters.get(master, {}).values())
+
+
+def check_spares(module, connectivity, masters, prefix):
+    # Every input of a spare but a clock hangs on a tie cell's net, and no output drives anything.
+    problems = []
+    cells = flops = 0
+    for name, (master, signal) in module.instances.items():
+        if not plain(name).startswith(prefix):
+            continue
+        cells += 1
+        flops += name in connectivity.flops
+        pins = masters.get(master, {})
+        for pin, net in signal.items():
+            if pins.get(pin, {}).get("use", "SIGNAL") != "SIGNAL":
+                continue
+            if pins[pin]["direction"] == "OUTPUT":
+                if has_inputs(master, masters) and (connectivity.loads.get(net) or net in connectivity.assigned
+                                                    or net in connectivity.outputs):
+                    problems.append(f"spare {plain(name)} {pin} drives {net}")
+            elif pin != "CLK":
+                drivers = [module.instances[driver][0] for driver, _ in connectivity.drivers.get(net, [])]
+                if not any(not has_inputs(driver, masters) for driver in drivers):
+                    problems.append(f"spare {plain(name)} {pin} is not tied")
+    if cells == 0:
+        problems.append(f"no spare cell named {prefix}*")
+    return cells, flops, problems
+
+
+def trace(module, masters, blocks, block_chains, prefix):
     connectivity = Connectivity(module, masters, blocks)
     chains = []
     problems = []
     on_chain = {}
+    spares = {name for name in connectivity.flops if plain(name).startswith(prefix)}
     for chain, scan_in in enumerate(reversed(module.nets(["scan_in"]))):
         elements = []
         net = scan_in
@@ -291,6 +331,9 @@ def trace(module, masters, blocks, block_chains):
             if name in on_chain:
                 problems.append(f"chain {chain} enters {name} of chain {on_chain[name]} again")
                 break
+            if name in spares:
+                problems.append(f"chain {chain} enters spare flop {plain(name)}")
+                break
             master, signal = module.instances[name]
             if kind == "flop":
                 on_chain[name] = chain
@@ -301,9 +344,12 @@ def trace(module, masters, blocks, block_chains):
                 elements.append((name, block_chain))
                 net = signal[f"scan_out[{block_chain}]"]
         chains.append(elements)
-    missing = sorted(connectivity.flops - set(on_chain))
+    missing = sorted(connectivity.flops - spares - set(on_chain))
     if missing:
-        problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+        problems.append(f"{len(missing)} scan flops on no chain, first {plain(missing[0])}")
+    cells, flops, spare_problems = check_spares(module, connectivity, masters, prefix)
+    problems += spare_problems
+    print(f"{module.name}: {cells} spare cells ({prefix}*), {flops} of them scan flops, off the chains", file=sys.stderr)
     lengths = []
     for elements in chains:
         length = 0
@@ -357,12 +403,14 @@ def trace_chains(args):
     block_chains = []
     problems = []
     if args.block:
+        if not args.block_settings:
+            sys.exit("netlist: --block needs --block-settings")
         block = Module(read_text(args.block), masters)
-        block_chains, _, block_problems = trace(block, masters, {}, [])
+        block_chains, _, block_problems = trace(block, masters, {}, [], spare_prefix(args.block_settings))
         problems += [f"{block.name}: {problem}" for problem in block_problems]
         blocks[block.name] = block
     module = Module(read_text(args.netlist), masters)
-    chains, lengths, top_problems = trace(module, masters, blocks, block_chains)
+    chains, lengths, top_problems = trace(module, masters, blocks, block_chains, spare_prefix(args.settings))
     problems += [f"{module.name}: {problem}" for problem in top_problems]
     compared = []
     if args.record:
@@ -398,7 +446,9 @@ def main():
     simulation.add_argument("output")
     chains = commands.add_parser("chains")
     chains.add_argument("--lef", action="append", required=True)
+    chains.add_argument("--settings", required=True)
     chains.add_argument("--block")
+    chains.add_argument("--block-settings")
     chains.add_argument("--record")
     chains.add_argument("--block-record")
     chains.add_argument("--report", required=True)
