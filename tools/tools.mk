@@ -66,14 +66,16 @@ $(SLICE_EQUIV)/pass: $(SLICE_SYNTH)/synth.v $(EQUIV_SCRIPT) tools/libraries.tcl
 	cd $$(cd $(SLICE_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
 
-# The placed slice, with its scan chains stitched, against its RTL in functional mode.
+# The slice after its clock tree, with its scan chains stitched, against its RTL in functional mode.
+# The spare flops have no counterpart in the RTL and drive nothing.
 SLICE_PLACED_EQUIV := build/pcl_slice/equiv_placed
+SLICE_PLACED_NETLIST := build/pcl_slice/cts/tree.v
 
 equiv-slice-placed: $(SLICE_PLACED_EQUIV)/pass
 
-$(SLICE_PLACED_EQUIV)/pass: build/pcl_slice/place/dplace.odb $(EQUIV_SCRIPT) tools/libraries.tcl
+$(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_NETLIST) $(EQUIV_SCRIPT) tools/libraries.tcl
 	rm -f $@
-	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top pcl_slice -netlist build/pcl_slice/place/dplace.v -scan 1 \
+	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top pcl_slice -netlist $(SLICE_PLACED_NETLIST) -scan 1 \
 	  -stages $(SLICE_SYNTH)/stages -work $(SLICE_PLACED_EQUIV) -threads $(TOOL_THREADS) -files "$(SLICE_RTL)" \
 	  > $(SLICE_PLACED_EQUIV).job.log 2>&1
 	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
@@ -236,13 +238,16 @@ bench-4state:
 	done < $(SIM_OUT)/runs.txt; exit $$status
 
 # SCAN SHIFT
-# Every chain of the placed netlists is flushed with zeros and ones and then shifts a random pattern,
-# in the simulator's four states from an unknown start. The kit models its RVT cells only, so each
-# LVT and SLVT cell runs as an alias of its RVT twin. Each run must end with SCAN PASS.
+# Every chain of the tree stage's netlists, where the chains are stitched, is flushed with zeros and
+# ones and then shifts a random pattern, in the simulator's four states from an unknown start. The
+# kit models its RVT cells only, so each LVT and SLVT cell runs as an alias of its RVT twin. Each run
+# must end with SCAN PASS.
 SCAN_OUT ?= build/scan
 SCAN_SEED ?= 1
-SCAN_SLICE_NETLIST ?= build/pcl_slice/place/dplace.v
-SCAN_TOP_NETLIST ?= build/malinau_pcl/place/dplace.v
+SCAN_SLICE_NETLIST ?= build/pcl_slice/cts/tree.v
+SCAN_TOP_NETLIST ?= build/malinau_pcl/cts/tree.v
+SCAN_SLICE_RECORD ?= build/pcl_slice/cts/scan_chains.txt
+SCAN_TOP_RECORD ?= build/malinau_pcl/cts/scan_chains.txt
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS := $(sort $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v))
 SCAN_MODELS = $(SCAN_CELL_MODELS) $(SCAN_CELLS)/empty.v $(SCAN_OUT)/vt_cells.v \
@@ -252,11 +257,6 @@ SCAN_BENCH := tests/scan/scan_shift_tb.sv tests/scan/chain_lengths.tcl
 .PHONY: scan-shift scan-shift-slice scan-shift-top
 
 scan-shift: scan-shift-slice scan-shift-top
-
-build/pcl_slice/place/dplace.v: build/pcl_slice/place/dplace.odb
-build/malinau_pcl/place/dplace.v: build/malinau_pcl/place/dplace.odb
-build/pcl_slice/place/scan_chains.txt: build/pcl_slice/place/stitch.odb
-build/malinau_pcl/place/scan_chains.txt: build/malinau_pcl/place/stitch.odb
 
 $(SCAN_OUT)/vt_cells.v: tests/scan/vt_aliases.tcl $(SCAN_CELL_MODELS)
 	mkdir -p $(SCAN_OUT)
@@ -278,27 +278,26 @@ define scan_shift
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "SCAN PASS" ]
 endef
 
-scan-shift-slice: $(SCAN_SLICE_NETLIST) build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v \
+scan-shift-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_RECORD) $(SCAN_OUT)/vt_cells.v \
   tests/scan/slice/scan_shift_dut.sv $(SCAN_BENCH)
 	$(call scan_shift,$(SCAN_OUT)/slice,slice,$(SCAN_SLICE_NETLIST), \
-	  tclsh tests/scan/chain_lengths.tcl build/pcl_slice/place/scan_chains.txt)
+	  tclsh tests/scan/chain_lengths.tcl $(SCAN_SLICE_RECORD))
 
-scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) build/malinau_pcl/place/scan_chains.txt \
-  build/pcl_slice/place/scan_chains.txt $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_RECORD) $(SCAN_SLICE_RECORD) \
+  $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
 	$(call scan_shift,$(SCAN_OUT)/top,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
-	  tclsh tests/scan/chain_lengths.tcl build/malinau_pcl/place/scan_chains.txt build/pcl_slice/place/scan_chains.txt)
+	  tclsh tests/scan/chain_lengths.tcl $(SCAN_TOP_RECORD) $(SCAN_SLICE_RECORD))
 
 # SCAN SHIFT ON THE FINAL NETLISTS
 # Fill and tap cells have no function and no model, so the bench reads copies of the netlists
 # without them. The chains are traced through the final netlists, which gives the lengths, and
 # must follow the stitching records element by element, since buffers or a new stitch may have
-# come in after placement. Like the project checks, these rules read the layouts that are there
-# and never start the flow.
+# come in after the tree stage. Spare flops are known by their level's spare prefix and must stay
+# off the chains, tied and with open outputs. Like the project checks, these rules read the layouts
+# that are there and never start the flow.
 SCAN_FINAL_OUT ?= build/scan_final
 SCAN_FINAL_SLICE_NETLIST ?= build/pcl_slice/final/final.v
 SCAN_FINAL_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
-SCAN_SLICE_RECORD ?= build/pcl_slice/place/scan_chains.txt
-SCAN_TOP_RECORD ?= build/malinau_pcl/place/scan_chains.txt
 SIM_NETLIST := tests/scan/netlist.py
 SIM_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -313,24 +312,25 @@ scan-shift-final-slice: $(SCAN_OUT)/vt_cells.v tests/scan/slice/scan_shift_dut.s
 	mkdir -p $(SCAN_FINAL_OUT)
 	$(call sim_netlist,$(SCAN_FINAL_SLICE_NETLIST),$(SCAN_FINAL_OUT)/pcl_slice.v)
 	$(call scan_shift,$(SCAN_FINAL_OUT)/slice,slice,$(SCAN_FINAL_OUT)/pcl_slice.v, \
-	  $(trace_chains) --record $(SCAN_SLICE_RECORD) --report $(SCAN_FINAL_OUT)/slice/chains.txt \
-	  $(SCAN_FINAL_OUT)/pcl_slice.v)
+	  $(trace_chains) --settings flow/pcl_slice.tcl --record $(SCAN_SLICE_RECORD) \
+	  --report $(SCAN_FINAL_OUT)/slice/chains.txt $(SCAN_FINAL_OUT)/pcl_slice.v)
 
 scan-shift-final-top: $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH) $(SIM_NETLIST)
 	mkdir -p $(SCAN_FINAL_OUT)
 	$(call sim_netlist,$(SCAN_FINAL_SLICE_NETLIST),$(SCAN_FINAL_OUT)/pcl_slice.v)
 	$(call sim_netlist,$(SCAN_FINAL_TOP_NETLIST),$(SCAN_FINAL_OUT)/malinau_pcl.v)
 	$(call scan_shift,$(SCAN_FINAL_OUT)/top,top,$(SCAN_FINAL_OUT)/malinau_pcl.v $(SCAN_FINAL_OUT)/pcl_slice.v, \
-	  $(trace_chains) --block $(SCAN_FINAL_OUT)/pcl_slice.v --block-record $(SCAN_SLICE_RECORD) \
-	  --record $(SCAN_TOP_RECORD) --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
+	  $(trace_chains) --settings flow/malinau_pcl.tcl --block $(SCAN_FINAL_OUT)/pcl_slice.v \
+	  --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(SCAN_TOP_RECORD) \
+	  --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # The top's netlist with the slice's, from an unknown start in the simulator's four states, after
 # both resets of their least length in functional mode. The run must end with XCHECK PASS.
 XCHECK_OUT ?= build/xcheck
 XCHECK_SEED ?= 1
-XCHECK_TOP_NETLIST ?= build/malinau_pcl/place/dplace.v
-XCHECK_SLICE_NETLIST ?= build/pcl_slice/place/dplace.v
+XCHECK_TOP_NETLIST ?= build/malinau_pcl/cts/tree.v
+XCHECK_SLICE_NETLIST ?= build/pcl_slice/cts/tree.v
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 
 .PHONY: xcheck
