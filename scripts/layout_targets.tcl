@@ -191,7 +191,12 @@ proc scan_path {net} {
   return $path
 }
 
-# SLICE-TO-TOP HOPS
+# HOLD CELLS AT SCAN INPUTS
+# The delay stages of a slice-to-top hop are the hold cells between a slice's scan output and the
+# first scan input of the top. Repair buffers on that hop are no delay stages.
+proc is_hold_cell {inst} {
+  return [regexp {^(scan_)?hold} [leaf_name $inst]]
+}
 set entry_cells [dict create]
 set entry_stages {}
 foreach macro $macros {
@@ -207,10 +212,14 @@ foreach macro $macros {
       check 0 "[$macro getName] [[$iterm getMTerm] getName] reaches a scan input of the top"
       continue
     }
-    lappend entry_stages [llength $path]
+    set stages 0
     foreach name $path {
-      dict set entry_cells $name 1
+      if {[is_hold_cell [$block findInst $name]]} {
+        dict set entry_cells $name 1
+        incr stages
+      }
     }
+    lappend entry_stages $stages
   }
 }
 if {[llength $entry_stages]} {
@@ -220,11 +229,10 @@ if {[llength $entry_stages]} {
     $total [llength $entry_stages] $entry_stage_limit [join $entry_stages " "]]
 }
 
-# HOLD CELLS AT SCAN INPUTS
 set hold_cells 0
 set scan_hold_cells 0
 foreach inst $cells {
-  if {![regexp {^(scan_)?hold} [leaf_name $inst]]} {
+  if {![is_hold_cell $inst]} {
     continue
   }
   incr hold_cells
@@ -234,7 +242,7 @@ foreach inst $cells {
 }
 figure scan_hold_cells $scan_hold_cells
 check [expr {$scan_hold_cells <= $scan_hold_limit}] [format "%d of %d hold cells feed scan inputs%s, at most %d" \
-  $scan_hold_cells $hold_cells [expr {[dict size $entry_cells] ? " beside the slice-to-top hops" : ""}] $scan_hold_limit]
+  $scan_hold_cells $hold_cells [expr {[llength $entry_stages] ? " beside the slice-to-top hops" : ""}] $scan_hold_limit]
 
 # SETUP REPAIR BUFFERS
 set setup_buffers 0
