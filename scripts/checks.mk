@@ -126,8 +126,8 @@ scan-final:
 
 # BAD INPUTS
 # Each chain check and release target must fail on a copy of the slice's layout with one fault: a
-# design flop's scan input taken off its net, a spare flop renamed without the spare prefix, or every
-# spare group but one removed. The count targets, which no small fault exceeds, must fail on the flow's
+# design flop's scan input taken off its net, a spare flop renamed without the spare prefix, a spare
+# flop's input taken off its tie net, or every spare group but one removed. The count targets, which no small fault exceeds, must fail on the flow's
 # own final layouts with each limit set one below the layout's figure. The target fails if any check
 # passes.
 BAD_OUT ?= $(CHECKS_OUT)/bad
@@ -152,16 +152,21 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	mkdir -p $(BAD_OUT)
 	$(call bad_layout,$(BAD_TREE_DEF),scan_input,tree_scan_input)
 	$(call bad_layout,$(BAD_TREE_DEF),spare_name,tree_spare_name)
+	$(call bad_layout,$(BAD_TREE_DEF),spare_tie,tree_spare_tie)
 	$(call bad_layout,$(BAD_FINAL_DEF),scan_input,final_scan_input)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_name,final_spare_name)
+	$(call bad_layout,$(BAD_FINAL_DEF),spare_tie,final_spare_tie)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_groups,final_spare_groups)
 	@status=0; \
 	$(call expect_failure,chains_scan_input,$(call floorplan_on,$(BAD_OUT)/tree_scan_input.def)); \
 	$(call expect_failure,chains_spare_name,$(call floorplan_on,$(BAD_OUT)/tree_spare_name.def)); \
+	$(call expect_failure,chains_spare_tie,$(call floorplan_on,$(BAD_OUT)/tree_spare_tie.def)); \
 	$(call expect_failure,netlist_scan_input,$(trace_chains) --settings flow/pcl_slice.tcl \
 	  --record $(SCAN_SLICE_RECORD) --report $(BAD_OUT)/netlist_scan_input.txt $(BAD_OUT)/final_scan_input.v); \
 	$(call expect_failure,netlist_spare_name,$(trace_chains) --settings flow/pcl_slice.tcl \
 	  --record $(SCAN_SLICE_RECORD) --report $(BAD_OUT)/netlist_spare_name.txt $(BAD_OUT)/final_spare_name.v); \
+	$(call expect_failure,netlist_spare_tie,$(trace_chains) --settings flow/pcl_slice.tcl \
+	  --record $(SCAN_SLICE_RECORD) --report $(BAD_OUT)/netlist_spare_tie.txt $(BAD_OUT)/final_spare_tie.v); \
 	$(call expect_failure,targets_spare_groups,$(call targets_on,pcl_slice,$(BAD_OUT)/final_spare_groups.def)); \
 	FIGURES=$(BAD_OUT)/slice_figures.txt $(call targets_on,pcl_slice,$(BAD_FINAL_DEF)) > /dev/null 2>&1; \
 	FIGURES=$(BAD_OUT)/top_figures.txt $(call targets_on,malinau_pcl,$(BAD_TOP_DEF)) > /dev/null 2>&1; \

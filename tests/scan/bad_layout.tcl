@@ -20,6 +20,7 @@ proc spares_matching {pattern} {
 # FAULTS
 # scan_input: the middle flop of chain 0 in the stitching record loses its scan input.
 # spare_name: the first spare flop loses the spare prefix from its name.
+# spare_tie: the first spare flop's scan enable is taken off its tie net.
 # spare_groups: every spare group but the first is removed.
 switch $fault {
   scan_input {
@@ -44,6 +45,15 @@ switch $fault {
         set name [$inst getName]
         $inst rename [string range $name [string length $spare_prefix] end]
         puts "bad layout: $name renamed [$inst getName]"
+        break
+      }
+    }
+  }
+  spare_tie {
+    foreach inst [spares_matching *] {
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        [$inst findITerm SE] disconnect
+        puts "bad layout: [$inst getName] SE taken off its tie net"
         break
       }
     }

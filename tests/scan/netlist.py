@@ -291,15 +291,16 @@ def check_spares(module, connectivity, masters, prefix):
             continue
         cells += 1
         flops += name in connectivity.flops
-        pins = masters.get(master, {})
-        for pin, net in signal.items():
-            if pins.get(pin, {}).get("use", "SIGNAL") != "SIGNAL":
+        # An unconnected pin is missing from the netlist, so the pins are taken from the cell's view.
+        for pin, view in masters.get(master, {}).items():
+            net = signal.get(pin)
+            if view["use"] in ("POWER", "GROUND", "CLOCK") or pin == "CLK":
                 continue
-            if pins[pin]["direction"] == "OUTPUT":
-                if has_inputs(master, masters) and (connectivity.loads.get(net) or net in connectivity.assigned
-                                                    or net in connectivity.outputs):
+            if view["direction"] == "OUTPUT":
+                if net is not None and has_inputs(master, masters) and (
+                        connectivity.loads.get(net) or net in connectivity.assigned or net in connectivity.outputs):
                     problems.append(f"spare {plain(name)} {pin} drives {net}")
-            elif pin != "CLK":
+            else:
                 drivers = [module.instances[driver][0] for driver, _ in connectivity.drivers.get(net, [])]
                 if not any(not has_inputs(driver, masters) for driver in drivers):
                     problems.append(f"spare {plain(name)} {pin} is not tied")
