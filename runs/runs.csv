@@ -123,3 +123,5 @@ recover-4a,malinau_pcl,3,global route,-0.0269,-0.166,,145,,85559,25543,buffer_re
 recover-4b,malinau_pcl,3,global route,0.0368,0.000,,33,,85420,24528,buffer_recovery.rst
 diagnosis-1.2,pcl_slice,3,diagnosis of the release-1.2 databases,,,,,,,19994,diagnosis_release_1_2.rst
 diagnosis-1.2,malinau_pcl_eco,3,diagnosis of the release-1.2 databases,,,,,,,30398,diagnosis_release_1_2.rst
+checks-1.3,pcl_slice,3,final database of the flow (flow's reports),0.0130,0.000,0.0116,,0,,19045,scan_checks_release_1_3.rst
+checks-1.3,malinau_pcl,3,final database of the flow (flow's reports),0.0234,0.000,0.0133,,0,,25241,scan_checks_release_1_3.rst
