@@ -389,146 +389,11 @@ The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets ar
 Locations
 ---------
 
-The tables give the origin of each group's tie cell in the level's frame, as placed in the development run of the respin. The other nine cells of a group stand within 1.5 um of it, except in the top's groups ``spare_g00``, ``spare_g01``, ``spare_g14`` and ``spare_g15``, which share rows with their neighbours and spread over up to 8 um. The final DEF of each level holds the release's own positions. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180).
+The tables give the origin of each group's tie cell in the level's frame, from the final DEF of each level. The other nine cells of a group stand within a few microns of it. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180). The tables are written by ``make spare-tables``.
 
-Slice, 10 groups:
+.. include:: spare_cells_pcl_slice.rst
 
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - x (um)
-     - y (um)
-   * - ``spare_g00``
-     - 19.818
-     - 19.440
-   * - ``spare_g01``
-     - 57.834
-     - 19.440
-   * - ``spare_g02``
-     - 95.202
-     - 19.440
-   * - ``spare_g03``
-     - 133.704
-     - 19.170
-   * - ``spare_g04``
-     - 19.818
-     - 55.620
-   * - ``spare_g05``
-     - 58.104
-     - 55.080
-   * - ``spare_g06``
-     - 95.526
-     - 55.350
-   * - ``spare_g07``
-     - 133.596
-     - 55.350
-   * - ``spare_g08``
-     - 19.764
-     - 91.530
-   * - ``spare_g09``
-     - 133.542
-     - 91.530
-
-Top, 22 groups:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Point
-   * - ``spare_g00``
-     - 158.976
-     - 113.940
-     - grid, moved from the channel south of the spine
-   * - ``spare_g01``
-     - 159.462
-     - 113.940
-     - grid, moved from the channel south of the spine
-   * - ``spare_g02``
-     - 116.100
-     - 116.910
-     - grid
-   * - ``spare_g03``
-     - 161.676
-     - 116.910
-     - grid
-   * - ``spare_g04``
-     - 207.630
-     - 116.910
-     - grid
-   * - ``spare_g05``
-     - 253.476
-     - 116.910
-     - grid
-   * - ``spare_g06``
-     - 299.376
-     - 116.910
-     - grid
-   * - ``spare_g07``
-     - 253.260
-     - 163.080
-     - grid
-   * - ``spare_g08``
-     - 299.052
-     - 163.080
-     - grid
-   * - ``spare_g09``
-     - 116.262
-     - 209.250
-     - grid
-   * - ``spare_g10``
-     - 162.054
-     - 208.980
-     - grid
-   * - ``spare_g11``
-     - 207.630
-     - 208.710
-     - grid
-   * - ``spare_g12``
-     - 253.422
-     - 208.980
-     - grid
-   * - ``spare_g13``
-     - 299.106
-     - 208.710
-     - grid
-   * - ``spare_g14``
-     - 158.976
-     - 211.680
-     - grid, moved from the channel north of the spine
-   * - ``spare_g15``
-     - 159.462
-     - 211.680
-     - grid, moved from the channel north of the spine
-   * - ``spare_g16``
-     - 182.034
-     - 146.340
-     - beside flops out of reach
-   * - ``spare_g17``
-     - 128.088
-     - 164.430
-     - beside flops out of reach
-   * - ``spare_g18``
-     - 57.780
-     - 209.520
-     - beside flops out of reach
-   * - ``spare_g19``
-     - 57.510
-     - 137.970
-     - beside flops out of reach
-   * - ``spare_g20``
-     - 14.742
-     - 123.930
-     - beside flops out of reach
-   * - ``spare_g21``
-     - 14.958
-     - 174.150
-     - beside flops out of reach
-
-The channel points have no cell rows, so their groups stand at the spine's edges next to ``spare_g03`` and ``spare_g10``, and the channels themselves hold no spares.
+.. include:: spare_cells_malinau_pcl.rst
 
 Using the spares
 ----------------
@@ -539,7 +404,7 @@ A metal-only ECO changes wires and vias only, and the base layers stay as they a
 #. Lift ``dont_touch`` from the spare cells and the ``spare_gNN_low`` nets that the ECO edits. The other spares stay kept.
 #. Cut each input that the change needs off ``spare_gNN_low`` and connect it to its new net. The tie net belongs to one group, and the group's other cells stay tied to it.
 #. Connect the outputs that the change needs. Outputs left unused stay open.
-#. Route the new connections on M1 to M6 only, at both levels.
+#. Route the new connections on the level's signal layers, M2 to M6 in the slice and M2 to M7 at the top. The slice's M6 bands stay free for the top.
 
 A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconnecting those two pins is enough. Its ``CLK`` is already on the tree and balanced. With ``SE`` and ``SI`` still tied, the flop captures ``D`` in all modes and is on no chain.
 

@@ -633,42 +633,40 @@ Each flop of a level must have a group within reach of one routing stage. We tak
 
 The wire's resistance (0.0323 kohm/um) adds about 11 ps of Elmore delay over 61 um, well inside the other half of the limit.
 
-A square grid of pitch p leaves no point farther than p from a grid point, half a pitch each way, so the pitch may be at most the reach. The core is divided into the fewest columns and rows whose pitch stays within 48 um, with a point at the centre of each cell of the grid. Points that fall on a macro or a slice, with the macro halo, are dropped. A flop that is then out of reach of every point, as beside a macro, gets a group at its own place.
+A square grid of pitch p leaves no point farther than p from a grid point, half a pitch each way, so the pitch may be at most the reach. The core is divided into the fewest columns and rows whose pitch stays within 48 um, with a point at the centre of each cell of the grid. Points that fall on a macro or a slice, with the macro halo, or off the cell rows, as in the channels between the slices, are dropped. Where the points left give fewer groups than 1% of the level's logic cells at global placement (every standard cell but flops, latches, ties, taps and fill), the longer pitch is cut by one column or row at a time until they do. A flop that is then out of reach of every point, as beside a macro, gets a group at its own place.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Core
+     - Logic cells at global placement
+     - Groups for 1%
      - Grid
      - Pitch
      - Points kept
      - Groups added beside flops
      - Groups
      - Spare cells
-     - Farthest flop from a group
    * - slice
-     - 151.96 x 108.54 um
-     - 4 x 3
-     - 38.0 x 36.2 um
-     - 10 of 12, 2 fell on banks
+     - 13,929
+     - 14
+     - 6 x 5
+     - 25.3 x 21.7 um
+     - 14 of 30
      - 0
-     - 10
-     - 100
-     - 41.6 um
+     - 14
+     - 140
    * - top
-     - 320.27 x 321.57 um
-     - 7 x 7
-     - 45.8 x 45.9 um
-     - 16 of 49
-     - 6
-     - 22
-     - 220
-     - 44.0 um
+     - 18,850
+     - 19
+     - 9 x 10
+     - 35.6 x 32.2 um
+     - 26 of 90
+     - 2
+     - 28
+     - 280
 
-The groups and distances are those of the placed databases of the development run of the respin, with each distance taken in Manhattan measure from a flop to the nearest group's tie cell. Four of the top's 16 points lie in the channels between the slices, which hold no cell rows. Legalisation moves their groups to the nearest rows at the spine's south and north edges, next to the groups of the points above and below them (``spare_g00`` and ``spare_g01`` next to ``spare_g03``, ``spare_g14`` and ``spare_g15`` next to ``spare_g10``), so the top's 22 groups stand at 18 places.
-
-The spares are planned at about 1% of each level's logic cells. The README gives their share of the final cell counts.
+At the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
 
 The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced.
 
@@ -777,48 +775,37 @@ Clock gates have their test enable on ``scan_en`` and pass the clock while the c
 Scan hold margin
 ----------------
 
-Hold is repaired at FF. The flow repairs all endpoints at each level to a 6 ps hold margin, which protects flat timing across the hierarchy. At the top, scan inputs get delay cells (``HB4xp67_ASAP7_75t_R``) with a wider margin, first on the global routes and then in the route ECO on extracted wires:
+Hold is repaired at FF. The flow repairs every endpoint at each level to a 6 ps hold margin, which protects flat timing across the hierarchy. At the top, scan inputs that are still short of their own margin also get delay cells (``HB4xp67_ASAP7_75t_R``), first on the global routes and then in the route ECO on extracted wires. That margin is sign-off's margin plus the worst gap by which sign-off's extraction read a scan input below the flow's, 6.8 ps, rounded to 7 ps.
 
-- 9 ps on extracted wires, which is the 6 ps margin plus 3 ps for what sign-off's extraction reads worse than the route ECO's
-- 12 ps on global routes, which adds 3 ps for what the global routes read better than extraction
-
-The gaps were measured at the top's scan inputs, at FF:
+The gaps are flow slack less sign-off slack at FF, on the scan inputs of release 1.2 whose path did not change after the stage (run record Diagnosis of release 1.2):
 
 .. list-table::
    :header-rows: 1
 
-   * - Gap
-     - Scan inputs
+   * - Stage
      - Mean
      - 95th percentile
-     - 99th percentile
      - Worst
-     - Run
-   * - sign-off's extraction worse than the route ECO's
-     - all 4,667
-     - 0.9 ps
-     - 2.0 ps
-     - 2.7 ps
+   * - top, global routes after the scan repair
+     - 0.50 ps
+     - 5.4 ps (9.5 ps at the 99th)
+     - 63 ps
+   * - top, route ECO's extraction
+     - 0.87 ps
+     - 1.96 ps
      - 6.8 ps
-     - release-1.2 databases
-   * - sign-off's extraction worse than the route ECO's
-     - 1,490 within 35 ps of failing
-     -
-     -
-     -
-     - 4.0 ps
-     - release-1.2 databases
-   * - extraction worse than the global routes
-     - near-critical
+   * - slice, placement estimate
+     - 0.30 ps
+     - 2.4 ps
+     - 15.2 ps
+   * - slice, route ECO's extraction
+     - 0.59 ps
+     - 1.42 ps
      - 2.9 ps
-     - 18 ps
-     -
-     -
-     - development run of the respin
 
-The extraction margin of 3 ps covers the 99th percentile. The worst of the inputs within 35 ps of failing, 4.0 ps worse at sign-off, would still keep 5 ps of its 9 ps. The route margin of 3 ps is the mean gap. Its spread, 18 ps at the 95th percentile, is left to the route ECO, which reads every scan input again on extracted wires. Padding the global routes to the 95th percentile would have put delay cells on about 1,400 inputs that extraction passes.
+The same 7 ps serves on the global routes, since they read 95% of the inputs near that margin within 6.5 ps and the route ECO reads every scan input again on extracted wires. A margin for the global routes' worst gap would have padded inputs that extraction passes.
 
-Release 1.2 padded the top's scan inputs to 20 ps on global routes and to 25 ps on extracted wires, and its route ECO repaired the top's other endpoints to 2 ps. The route ECO now repairs them to the flow's 6 ps. In the slice, scan inputs are repaired with every other endpoint to the 6 ps margin, at the hold stage and in the route ECO.
+Release 1.2 padded the top's scan inputs to 20 ps on global routes and to 25 ps on extracted wires, and its route ECO repaired the top's other endpoints to 2 ps. The route ECO now repairs them to the flow's 6 ps. In the slice, scan inputs are repaired with every other endpoint to the 6 ps margin, at the hold stage and in the route ECO, where the extraction gap is at most 2.9 ps.
 
 Memory BIST
 -----------

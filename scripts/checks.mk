@@ -247,3 +247,11 @@ release:
 	  > build/signoff/top_release.log 2>&1 || status=1; \
 	tail -3 build/signoff/top_release.log; \
 	exit $$status
+
+# SPARE TABLES
+# The integration notes list each level's spare groups from its final DEF.
+.PHONY: spare-tables
+
+spare-tables:
+	python3 scripts/spare_table.py $(SLICE_FINAL_DEF) --prefix spare_ --title Slice > doc/spare_cells_pcl_slice.rst
+	python3 scripts/spare_table.py $(TOP_FINAL_DEF) --prefix spare_ --title Top > doc/spare_cells_malinau_pcl.rst
