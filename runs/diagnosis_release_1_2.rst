@@ -6,7 +6,7 @@ the respin changes the flow. Nothing was rebuilt and the sign-off command was no
 databases of both levels, the top's functional ECO and the sign-off runs of the slice and of the
 ECO'd top (layout, extraction, workload activity and timing reports) were read in place, by::
 
-    make diagnosis DIAG_BUILD=$REL12 DIAG_SIGNOFF_SLICE=$REL12/signoff/slice_full \
+    make diagnosis DIAG_FLOW=1.2 DIAG_BUILD=$REL12 DIAG_SIGNOFF_SLICE=$REL12/signoff/slice_full \
       DIAG_SIGNOFF_TOP=$REL12/signoff/eco_full DIAG_TOP_ECO=$REL12/malinau_pcl_eco/final/malinau_pcl.odb
 
 where ``$REL12`` is release 1.2's build folder. The run took about a minute at four threads a

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set stage_dbs $::env(STAGE_DBS)
 set table_file $::env(CLASS_TABLE)
 set summary_file $::env(CLASS_SUMMARY)
+source $::env(FLOW_DIR)/$level.tcl
 
 proc load_db {file} {
   if {![file readable $file]} {
@@ -39,6 +40,7 @@ set added_patterns {
   {^scan_hold\d+$}              hold scan_hold
   {^hold\d+$}                   hold hold
   {^eco\d+_cell_\d+$}           eco {functional patch}
+  {^scan_out_buffer_\d+$}       scan {scan output buffer}
 }
 
 proc classify {inst stage} {
@@ -58,6 +60,9 @@ proc classify {inst stage} {
   }
   if {[$master isBlock]} {
     return [list macro $cell]
+  }
+  if {[string match $::spare_prefix* $name]} {
+    return [list spare [expr {[string match SDF* $cell] ? "flop" : [string match TIE* $cell] ? "tie" : "gate"}]]
   }
   if {[string match TIE* $cell]} {
     return {tie tie}

@@ -12,7 +12,10 @@ DIAG_TOP := $(DIAG_BUILD)/malinau_pcl
 # The final database of a functional ECO on the top, if there is one, ends the top's stages.
 DIAG_TOP_ECO ?=
 
-# Stage databases in flow order, as label=database, the last being the final database.
+# Stage databases in flow order, as label=database, the last being the final database. Release 1.2's
+# flow (DIAG_FLOW=1.2) stitched after global placement and had no spare or tree sessions.
+DIAG_FLOW ?= 1.3
+ifeq ($(DIAG_FLOW),1.2)
 DIAG_SLICE_STAGES ?= scan=$(DIAG_SLICE)/scan/scan.odb gplace=$(DIAG_SLICE)/place/gplace.odb \
   stitch=$(DIAG_SLICE)/place/stitch.odb dplace=$(DIAG_SLICE)/place/dplace.odb tree=$(DIAG_SLICE)/cts/tree.odb \
   hold=$(DIAG_SLICE)/cts/cts.odb groute=$(DIAG_SLICE)/route/groute.odb droute=$(DIAG_SLICE)/route/droute.odb \
@@ -22,6 +25,21 @@ DIAG_TOP_STAGES ?= scan=$(DIAG_TOP)/scan/scan.odb gplace=$(DIAG_TOP)/place/gplac
   hold=$(DIAG_TOP)/cts/cts.odb groute=$(DIAG_TOP)/route/groute.odb ghold=$(DIAG_TOP)/route/ghold.odb \
   droute=$(DIAG_TOP)/route/droute.odb eco_setup=$(DIAG_TOP)/route/eco_setup.odb eco_hold=$(DIAG_TOP)/route/eco.odb \
   final=$(DIAG_TOP)/final/malinau_pcl.odb $(if $(DIAG_TOP_ECO),functional_eco=$(DIAG_TOP_ECO))
+DIAG_CHAINS := place
+else
+DIAG_SLICE_STAGES ?= scan=$(DIAG_SLICE)/scan/scan.odb gplace=$(DIAG_SLICE)/place/gplace.odb \
+  spares=$(DIAG_SLICE)/place/spares.odb dplace=$(DIAG_SLICE)/place/dplace.odb built=$(DIAG_SLICE)/cts/built.odb \
+  stitch=$(DIAG_SLICE)/cts/stitch.odb tree=$(DIAG_SLICE)/cts/tree.odb hold=$(DIAG_SLICE)/cts/cts.odb \
+  groute=$(DIAG_SLICE)/route/groute.odb droute=$(DIAG_SLICE)/route/droute.odb eco=$(DIAG_SLICE)/eco/eco.odb \
+  final=$(DIAG_SLICE)/final/final.odb
+DIAG_TOP_STAGES ?= scan=$(DIAG_TOP)/scan/scan.odb gplace=$(DIAG_TOP)/place/gplace.odb \
+  spares=$(DIAG_TOP)/place/spares.odb dplace=$(DIAG_TOP)/place/dplace.odb built=$(DIAG_TOP)/cts/built.odb \
+  stitch=$(DIAG_TOP)/cts/stitch.odb tree=$(DIAG_TOP)/cts/tree.odb hold=$(DIAG_TOP)/cts/cts.odb \
+  groute=$(DIAG_TOP)/route/groute.odb ghold=$(DIAG_TOP)/route/ghold.odb droute=$(DIAG_TOP)/route/droute.odb \
+  eco_setup=$(DIAG_TOP)/route/eco_setup.odb eco_hold=$(DIAG_TOP)/route/eco.odb \
+  final=$(DIAG_TOP)/final/malinau_pcl.odb $(if $(DIAG_TOP_ECO),functional_eco=$(DIAG_TOP_ECO))
+DIAG_CHAINS := cts
+endif
 
 # Hold sessions of the flow's stages at FF, as label,database,parasitics: placement, global_routing=GUIDES
 # or an extracted file. The flow's extraction writes the same values for every corner.
@@ -129,7 +147,7 @@ diagnosis-hold:
 define diag_hops
 	LEVEL=$(1) MODE=shift CORNER=FF LAYOUT=$(call diag_signoff,$(1))/layout/final.def \
 	  SPEF=$(call diag_signoff,$(1))/parasitics/FF.spef SDC=constraints/$(1)_shift.sdc \
-	  CHAINS=$(call diag_layout,$(1))/place/scan_chains.txt HOPS=$(DIAG_OUT)/$(1)_hops.tsv \
+	  CHAINS=$(call diag_layout,$(1))/$(DIAG_CHAINS)/scan_chains.txt HOPS=$(DIAG_OUT)/$(1)_hops.tsv \
 	  HOP_SUMMARY=$(DIAG_OUT)/$(1)_hops.txt $(diag_env) $(PNR) -exit scripts/scan_hops.tcl \
 	  > $(DIAG_OUT)/$(1)_hops.log 2>&1 || { tail -5 $(DIAG_OUT)/$(1)_hops.log; exit 1; }
 	cat $(DIAG_OUT)/$(1)_hops.txt
