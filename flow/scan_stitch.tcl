@@ -203,7 +203,7 @@ proc connect_input {iterm net} {
 
 set report [open $build_dir/cts/scan_chains.txt w]
 set hops [open $build_dir/cts/scan_hops.txt w]
-puts $hops "chain hop from to launch_ps capture_ps length_um"
+puts $hops "chain hop from to launch_ps capture_ps length_um leaf"
 set chain 0
 set block_index 0
 foreach {domain count} $scan_domains {
@@ -230,22 +230,23 @@ foreach {domain count} $scan_domains {
     set segment [order_chain [lrange $flops $first $last] [$entry xCenter] [$entry yCenter]]
     set elements {}
     if {$leader ne ""} {
-      lappend elements [concat $leader [list ""]]
+      lappend elements [concat $leader [list "" ""]]
     }
     foreach flop $segment {
-      lappend elements [list [lindex $flop 0] "" [lindex $flop 4]]
+      lappend elements [list [lindex $flop 0] "" [lindex $flop 4] [lindex $flop 3]]
     }
 
-    # Each hop with the clock arrivals at both flops and the length between output and input.
+    # Each hop with the clock arrivals at both flops, the length between output and input, and
+    # whether it stays on the leaf or starts a new group.
     for {set hop 1} {$hop < [llength $elements]} {incr hop} {
-      lassign [lindex $elements [expr {$hop - 1}]] from from_chain launch
-      lassign [lindex $elements $hop] to to_chain capture
+      lassign [lindex $elements [expr {$hop - 1}]] from from_chain launch from_leaf
+      lassign [lindex $elements $hop] to to_chain capture to_leaf
       set from_pin [expr {$from_chain eq "" ? "QN" : "scan_out\[$from_chain\]"}]
       lassign [[$from findITerm $from_pin] getAvgXY] found x0 y0
       lassign [[$to findITerm SI] getAvgXY] found x1 y1
-      puts $hops [format "%d %d %s %s %s %.1f %.1f" $chain $hop [$from getName] [$to getName] \
+      puts $hops [format "%d %d %s %s %s %.1f %.1f %s" $chain $hop [$from getName] [$to getName] \
         [expr {$launch eq "" ? "block" : [format %.1f $launch]}] $capture \
-        [expr {[manhattan $x0 $y0 $x1 $y1] / double($dbu)}]]
+        [expr {[manhattan $x0 $y0 $x1 $y1] / double($dbu)}] [expr {$from_leaf eq $to_leaf ? "same" : "new"}]]
     }
 
     set net [$scan_in getNet]
