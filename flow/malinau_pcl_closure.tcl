@@ -75,6 +75,10 @@ set eco_hold_setup_derate 2.0         ;# data delays for setup in the hold sessi
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
 
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk pclk}       ;# the tree's port buffers stand at the clock ports
+
 # FILL
 # Plain fillers only, since decap cells placed after routing can break the spacing to wires. Each
 # threshold flavour has its own, because a gap takes the implant of the cells beside it.

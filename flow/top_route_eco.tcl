@@ -202,13 +202,35 @@ if {$corner eq $hold_corner} {
 # WHAT IS LEFT
 # The session of the fast corner repairs hold, and that of the slow corner setup and then the few
 # hold misses that only the slow corner has, at the record macros' outputs.
+# PORTS WITHOUT A BUFFER
+# Every port but the clocks must meet a buffer before logic. The placer's early repairs, which the
+# top no longer keeps, had put one at each, and apb_addr[10] and apb_addr[11] were left meeting
+# logic. The slow corner's session gives such a port a buffer of its own, as the slice's ECO does.
+set bare_ports {}
+if {$corner ne $hold_corner} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$bterm getName] in $unbuffered_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend bare_ports $bterm
+        break
+      }
+    }
+  }
+  puts "ports: [llength $bare_ports] meet logic without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
+}
+
 set hold_left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
   set left [expr {$hold_left || [llength $scan_misses]}]
 } else {
   set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
-  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first]}]
+  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first] || [llength $bare_ports]}]
 }
 
 if {$left} {
@@ -227,6 +249,12 @@ if {$left} {
   global_route -start_incremental
   if {[dict size $slew_first]} {
     resize_slew_drivers $slew_first
+  }
+  foreach bterm $bare_ports {
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]] -buffer_name port_buffer -net_name port_net
   }
   set dbu [$block getDbUnitsPerMicron]
   foreach {pin slack} $scan_misses {
