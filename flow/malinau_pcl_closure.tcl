@@ -15,9 +15,14 @@ set macro_clock_pin clk
 # CLOCK GATE COPIES
 set clock_gate_span 40                ;# um of half-perimeter over a gate's registers
 set clock_gate_min_sinks 8            ;# registers at least behind each copy
-# Delay buffers that level the slices' clock pins
-set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step 27               ;# ps, one delay buffer at SS
+# Delay buffers that level the slices' clock pins. Levelled to the latest pin alone, the slices'
+# registers came out 19 ps ahead of the top's at SS in flat timing and the hierarchy spread over 53 ps
+# (development run at dd1cff7). The slices' registers are now aimed a little behind the top's mean
+# at the tree's estimate, since release 1.2 moved them 3 ps ahead of the top from the tree's estimate
+# to sign-off and that run 8.5 ps behind.
+set clock_delay_buffer BUFx3_ASAP7_75t_L
+set clock_delay_step 22               ;# ps, one delay buffer at SS
+set slice_register_offset 10          ;# ps after the top's register mean at the tree's estimate
 
 # TEST ENABLES
 set test_enable_slew_margin 40        ;# percent of each slew and capacitance limit kept there

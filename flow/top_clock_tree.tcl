@@ -309,8 +309,9 @@ foreach slice $slices {
 }
 
 # The northern slices' pins lie 100 um from the port buffer's net and the southern ones beside it,
-# which put the southern slices' registers 27 ps early. Delay buffers ahead of the early slices'
-# tap buffers bring every slice's pin within half a step of the latest.
+# which put the southern slices' registers 27 ps early. Delay buffers ahead of the slices' tap
+# buffers bring every slice's pin within half a step of the latest pin, or of the pin that puts the
+# slice's registers the offset behind the top's mean, whichever is later.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -321,8 +322,12 @@ proc driver_of {net} {
 }
 estimate_parasitics -placement
 set latest_pin 0
+set register_mean [mean_clock_arrival clk]
 foreach slice $slices {
-  set latest_pin [expr {max($latest_pin, [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise])}]
+  set cell [[$slice getMaster] getName]
+  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+  set latest_pin [expr {max($latest_pin, [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise],
+    $register_mean + $slice_register_offset - $insertion)}]
 }
 foreach slice $slices {
   set count 0

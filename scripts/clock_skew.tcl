@@ -24,9 +24,15 @@ foreach clock [get_clocks *] {
   set period [get_property $clock period]
   set registers {}
   set banks {}
+  set spares 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [get_cells -of_objects $pin]
     set cell [get_property $inst ref_name]
+    # Spare flops carry no data path until an ECO uses them, and the ECO times the flop it uses.
+    if {[string match $spare_prefix* [lindex [split [get_full_name $inst] /] end]]} {
+      incr spares
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       continue
@@ -39,6 +45,7 @@ foreach clock [get_clocks *] {
       lappend registers $arrival
     }
   }
+  puts "INFO $name $spares spare flops left out of the skew"
   if {[llength $registers] == 0} {
     puts "INFO $name reaches no register in this mode"
     continue

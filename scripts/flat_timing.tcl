@@ -45,9 +45,12 @@ read_verilog $slice_netlist
 
 # SKEW TARGET
 # The top's tree bound in its closure settings holds for every register of the hierarchy.
+# Spare flops carry no data path until an ECO uses them, so they are left out of the skew, and the
+# ECO times the flop it uses.
 if {"skew" in $checks} {
   source $closure
   set max_skew $clock_max_skew
+  source $::env(FLOW_DIR)/malinau_pcl.tcl
 }
 
 # TOP SIGN-OFF FIGURES
@@ -137,8 +140,13 @@ proc clock_skew {mode} {
     set registers [dict create]
     set banks [dict create]
     set unclocked 0
+    set spares 0
     set top_pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match $::spare_prefix* [lindex [split [get_full_name [get_cells -of_objects $pin]] /] end]]} {
+        incr spares
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         incr unclocked
@@ -157,6 +165,7 @@ proc clock_skew {mode} {
     if {$unclocked} {
       puts "INFO $mode $corner $name $unclocked register clock pins without an arrival"
     }
+    puts "INFO $mode $corner $name $spares spare flops left out of the skew"
     if {[dict size $registers] == 0} {
       puts "INFO $mode $corner $name reaches no register"
       continue
