@@ -101,28 +101,28 @@ Findings R14 to R18 come from a review of the release 1.3 respin, made on the pl
      - serious
      - Each slice chain heads its top chain, and only the top's flops are ordered behind it. The eight hops from a slice into the top take delay cells where they need them (Malinau-PCL specification, section Scan).
      - sign-off equivalence of the top, the scan shift simulation through every chain on the final netlists, hold at FF in ``shift`` at the top and flat
-     - open: release 1.3 sign-off pending
+     - closed: sign-off equivalence of the top passes, the scan shift passes through all 9 top chains and both slice chains on the final netlists, and hold at FF in ``shift`` is +14.5 ps at the top and +11.9 ps flat (run release-1.3)
    * - R15
      - The top's hold of +13.1 ps at FF in release 1.2 rests on padding every scan input within 20 to 25 ps. A hop between groups in the right order, whose clock paths split near the root, loses 12 to 17 ps to the 5% early and late derates at FF and lands at +1 to +18 ps. Keeping +13.1 ps on every hop, with the gap between the flow and sign-off on top, would need the padding back.
      - serious
      - Hold is met at every corner and mode with the flow's 6 ps margin, which protects flat timing, and the functional modes' worst hold at FF stays no worse than release 1.2's. Scan inputs at the top get a wider margin only by the measured gap between the flow's wires and sign-off's extraction (Malinau-PCL specification, section Scan hold margin). The setup targets stay at release 1.2's figures.
      - sign-off timing at both levels and the flat timing check, reported by mode in the release record
-     - open: release 1.3 sign-off pending
+     - closed: hold is met at every corner and mode at both levels, at FF +11.9 ps in the slice and +14.5 ps at the top in each of ``func``, ``shift`` and ``bist`` against release 1.2's +10.9 and +13.1 ps, flat +11.9 ps at FF, and setup no worse than release 1.2's (runs/release_1_3.rst)
    * - R16
      - The chain check in CI and the scan netlist check count every flop with a scan input. A spare scan flop fails as a flop on no chain, and a spare plain flop as a flop without scan. The stitch stops on a scan flop whose clock has no chains. With the stitch after the tree, the placed database that CI reads has no chains.
      - serious
      - Spares carry the prefix ``spare_``, their flops are scan flops, and the stitch leaves them off the chains (Malinau-PCL specification, sections Spare cells and Scan). The scan and floorplan checks take the same prefix and still fail on any other flop off a chain, and CI runs the slice through its tree and the stitch and checks that database.
      - the floorplan and scan checks in CI, each seen to fail once on a flop left off a chain
-     - open: release 1.3 sign-off pending
+     - closed: CI checks the slice's chains on its tree stage, and ``make bad-inputs`` shows the floorplan and netlist checks failing on a design flop left off a chain and on a spare renamed without the prefix (runs/scan_checks_release_1_3.rst)
    * - R17
      - A scan flop drives its logic and the next scan input from one output. A hop of 45 to 55 um adds about 10 fF, which slows an RVT flop's clock to output at SS from 91 to 150 ps on every functional path that it starts, against +12.5 ps of setup.
      - serious
      - The tree stage builds the tree, stitches the chains and only then runs ``repair_design`` and setup repair, which see the chains' load. Groups of equal arrival are taken nearest first, so that hops stay short (Malinau-PCL specification, section Scan).
      - setup at SS at placement, after the tree and at sign-off in the respin's record, with the chains' hop lengths
-     - open: release 1.3 sign-off pending
+     - closed: setup at SS is +28.1 ps at placement, -16.9 ps before and +14.7 ps after the tree's repair and +19.9 ps at sign-off in the slice, and +45.8, -211.5, +72.2 and +51.7 ps at the top, with the hop lengths listed by chain (runs/scan_chains_release_1_3.rst)
    * - R18
      - Earlier records show tree estimates that moved by 12 to 60 ps once routed, a clock branch that arrived 84 ps earlier at FF after the route ECO sized its driver, and leaves in a different order at SS and at FF. A group ordered on such figures captures 20 to 80 ps after its predecessor launches.
      - serious
      - The order is taken at FF on global routes of the clock nets. Once it is taken, every cell of the tree is kept from later repair and from the route ECO's slew sizing, and a tree cell changed after that would need its hops timed and repaired again (Malinau-PCL specification, section Scan).
      - hold at FF in ``shift`` at sign-off, and the listing of each chain's hops with the launch and capture arrivals at FF in the respin's record
-     - open: release 1.3 sign-off pending
+     - closed: hold at FF in ``shift`` at sign-off is +11.9 ps in the slice and +14.5 ps at the top, and no hop captures more than 20 ps after it launches on sign-off's extraction; the hop tables give each chain's hops from the stitch's arrivals at FF (runs/scan_chains_release_1_3.rst)

@@ -185,7 +185,7 @@ The block expects bumps at a 50 um pitch in both directions, in an array centred
 
 The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1.1, at peak power, the slice drops 0.31% and the top 1.01% on VDD and 1.33% on VSS, and the two levels together 1.63% and 2.05% at 1.25 times peak power. Both levels meet their shares.
 
-Peak power is that of back-to-back minimum frames. The sign-off of release-1.1 gives 328.3 mW for the block over the workload's peak traffic at TT, of which each slice takes 59.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
+Peak power is that of back-to-back minimum frames. The sign-off of release-1.3 gives 327.0 mW for the block over the workload's peak traffic at TT, of which each slice takes 59.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
 
 
 M6 bands over the slices
@@ -463,7 +463,7 @@ Estimates
 The three macro types (``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_64x256``) have abstract views and one typical Liberty view each. Every figure that rests on them is an estimate:
 
 - Timing through the macros. Every corner uses the typical view, derated by 10% early and late, and macro stages were budgeted with 240 ps of clock to output. Setup at SS and hold at FF are met in release-1 on that basis.
-- Power. The macros draw 3 mW per bank and 5 mW per tree or record macro at the peak rate, 141 mW in all, and the block's 295.7 mW at the workload includes the macros' modelled power.
+- Power. The macros draw 3 mW per bank and 5 mW per tree or record macro at the peak rate, 141 mW in all, and the block's 327.0 mW at the workload (release-1.3) includes the macros' modelled power.
 - IR drop and the IR maps, which take that power.
 - Area and the floorplan around the macros, which take the abstracts' sizes.
 - The macros' layout. The kit ships only their abstracts, so each macro is an empty cell in the GDS, and DRC and LVS take it as a black box with the abstract's pins.
