@@ -668,7 +668,7 @@ A square grid of pitch p leaves no point farther than p from a grid point, half 
 
 At the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
 
-The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced.
+The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced. Where the tree builder gives the spares of two groups a leaf of their own, as in the empty east of the top's spine, that leaf runs about 10 ps ahead of the other registers at SS. The project's skew checks leave spare flops out, since they carry no data path until an ECO uses one, and the ECO times the flop it uses. Hanging the spare flops on the nearest leaf after the tree was tried and dropped, because the tree builder then built another tree whose top registers spread 8 ps wider.
 
 
 Power grid
