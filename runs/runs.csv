@@ -125,3 +125,5 @@ diagnosis-1.2,pcl_slice,3,diagnosis of the release-1.2 databases,,,,,,,19994,dia
 diagnosis-1.2,malinau_pcl_eco,3,diagnosis of the release-1.2 databases,,,,,,,30398,diagnosis_release_1_2.rst
 checks-1.3,pcl_slice,3,final database of the flow (flow's reports),0.0130,0.000,0.0116,,0,,19045,scan_checks_release_1_3.rst
 checks-1.3,malinau_pcl,3,final database of the flow (flow's reports),0.0234,0.000,0.0133,,0,,25241,scan_checks_release_1_3.rst
+release-1.3,pcl_slice,3,sign-off of the final database,0.0199,0.000,0.0119,,0,,19149,release_1_3.rst
+release-1.3,malinau_pcl,3,sign-off of the final database,0.0517,0.000,0.0145,,0,,23957,release_1_3.rst
