@@ -36,10 +36,25 @@ DIAG_TOP_STAGES ?= scan=$(DIAG_TOP)/scan/scan.odb gplace=$(DIAG_TOP)/place/gplac
   spares=$(DIAG_TOP)/place/spares.odb dplace=$(DIAG_TOP)/place/dplace.odb built=$(DIAG_TOP)/cts/built.odb \
   stitch=$(DIAG_TOP)/cts/stitch.odb tree=$(DIAG_TOP)/cts/tree.odb hold=$(DIAG_TOP)/cts/cts.odb \
   groute=$(DIAG_TOP)/route/groute.odb ghold=$(DIAG_TOP)/route/ghold.odb droute=$(DIAG_TOP)/route/droute.odb \
+  $(if $(filter 1.3,$(DIAG_FLOW)),,clock=$(DIAG_TOP)/route/clock.odb) \
   eco_setup=$(DIAG_TOP)/route/eco_setup.odb eco_hold=$(DIAG_TOP)/route/eco.odb \
   final=$(DIAG_TOP)/final/malinau_pcl.odb $(if $(DIAG_TOP_ECO),functional_eco=$(DIAG_TOP_ECO))
 DIAG_CHAINS := cts
 endif
+
+# Points at which the top's clock branches are read at SS, as label,database,parasitics: the tree as
+# built and after the stitch and its repair on the placement's estimate, the global routes once hold
+# is repaired on them, the detailed routes, the clock ECO (release 1.3.1 on) on the flow's
+# extraction, and sign-off's extraction of the final layout. Release 1.3 (DIAG_FLOW=1.3) has no
+# clock ECO; release 1.2 (DIAG_FLOW=1.2) had no separate built tree either.
+DIAG_BRANCH_POINTS ?= $(if $(filter 1.2,$(DIAG_FLOW)),,built,$(DIAG_TOP)/cts/built.odb,placement) \
+  tree,$(DIAG_TOP)/cts/tree.odb,placement \
+  groute,$(DIAG_TOP)/route/ghold.odb,global_routing=$(DIAG_TOP)/route/ghold.guide \
+  droute,$(DIAG_TOP)/route/droute.odb,$(DIAG_TOP)/route/droute_SS.spef \
+  $(if $(filter 1.2 1.3,$(DIAG_FLOW)),,clock,$(DIAG_TOP)/route/clock.odb,$(DIAG_TOP)/route/clock_SS.spef) \
+  signoff,$(DIAG_TOP)/final/malinau_pcl.odb,$(DIAG_SIGNOFF_TOP)/parasitics/SS.spef
+DIAG_BRANCH_TITLE ?= Clock branches of the top
+DIAG_BRANCH_TABLE ?= $(DIAG_OUT)/clock_branches.rst
 
 # Hold sessions of the flow's stages at FF, as label,database,parasitics: placement, global_routing=GUIDES
 # or an extracted file. The flow's extraction writes the same values for every corner.
@@ -76,6 +91,7 @@ comma := ,
 DIAG_LEVELS := pcl_slice malinau_pcl
 
 .PHONY: diagnosis diagnosis-classes diagnosis-power diagnosis-hold diagnosis-hops diagnosis-spine \
+  diagnosis-functional-hold diagnosis-clock-branches \
   diagnosis-rebuffers diagnosis-setup
 
 # Every step runs each time, since its inputs are another build's databases.
@@ -140,6 +156,52 @@ endef
 diagnosis-hold:
 	mkdir -p $(DIAG_OUT)
 	$(foreach level,$(DIAG_LEVELS),$(call diag_hold,$(level)))
+
+# HOLD OF THE FUNCTIONAL ENDPOINTS
+# Sign-off's layout and extraction at FF in each mode, with the scan inputs left out, beside the
+# worst over all endpoints in the same session and sign-off's own figure for the mode.
+# $(1) level, $(2) mode
+define diag_functional_hold
+	$(call diag_slack_session,$(1),functional_$(2),$(call diag_signoff,$(1))/layout/final.def,$(call diag_signoff,$(1))/parasitics/FF.spef,$(2),min FF,functional)
+	grep -q '"hold_slack_$(2)_FF_ns"' $(call diag_signoff,$(1))/report.json \
+	  || { echo "$(call diag_signoff,$(1))/report.json has no hold_slack_$(2)_FF_ns"; exit 1; }
+	{ printf '%-11s %-5s ' $(1) $(2); \
+	  awk '/^functional endpoints:/ {f = $$(NF - 3); at = $$NF} /^pins functional:/ {a = $$(NF - 4)} \
+	    END {if (f == "" || a == "") exit 1; printf "functional %7s ps  all %7s ps  ", f, a}' \
+	    $(DIAG_OUT)/$(1)_min_functional_$(2).log; \
+	  grep -o '"hold_slack_$(2)_FF_ns": *[-0-9.e]*' $(call diag_signoff,$(1))/report.json \
+	    | head -1 | awk '{printf "signoff %6.1f ps  ", $$2 * 1000}'; \
+	  awk '/^functional endpoints:/ {print "at " $$NF}' $(DIAG_OUT)/$(1)_min_functional_$(2).log; \
+	} >> $(DIAG_OUT)/functional_hold.txt
+
+endef
+
+diagnosis-functional-hold:
+	mkdir -p $(DIAG_OUT)
+	rm -f $(DIAG_OUT)/functional_hold.txt
+	$(foreach level,$(DIAG_LEVELS),$(foreach mode,func shift bist,$(call diag_functional_hold,$(level),$(mode))))
+	cat $(DIAG_OUT)/functional_hold.txt
+
+# CLOCK BRANCHES
+# The leaf groups, the clock paths of sign-off's earliest and latest registers, and every tree net at
+# each point, then their tables. The sign-off session runs first and names the two registers.
+# $(1) label, $(2) database, $(3) parasitics, $(4) registers of the paths
+define diag_branch_session
+	LEVEL=malinau_pcl CORNER=SS DB=$(2) PARASITICS=$(3) SDC=$(firstword $(TOP_SDC)) PATH_SINKS='$(4)' \
+	  OUT=$(DIAG_OUT)/branches_$(1).txt PATHS_OUT=$(DIAG_OUT)/branches_$(1)_paths.txt \
+	  TREE_OUT=$(DIAG_OUT)/branches_$(1)_tree.txt $(diag_env) $(PNR) -exit scripts/clock_branches.tcl \
+	  > $(DIAG_OUT)/branches_$(1).log 2>&1 || { tail -5 $(DIAG_OUT)/branches_$(1).log; exit 1; }
+
+endef
+diag_branch_labels = $(foreach entry,$(DIAG_BRANCH_POINTS),$(call diag_field,$(entry),1))
+
+diagnosis-clock-branches:
+	mkdir -p $(DIAG_OUT)
+	$(foreach entry,$(filter signoff$(comma)%,$(DIAG_BRANCH_POINTS)),$(call diag_branch_session,signoff,$(call diag_field,$(entry),2),$(call diag_field,$(entry),3),auto))
+	$(foreach entry,$(filter-out signoff$(comma)%,$(DIAG_BRANCH_POINTS)),$(call diag_branch_session,$(call diag_field,$(entry),1),$(call diag_field,$(entry),2),$(call diag_field,$(entry),3),from:$(DIAG_OUT)/branches_signoff_paths.txt))
+	python3 scripts/clock_branches.py --title "$(DIAG_BRANCH_TITLE)" --out $(DIAG_BRANCH_TABLE) \
+	  $(foreach label,$(diag_branch_labels),$(label)=$(DIAG_OUT)/branches_$(label))
+	sed -n '/^Top registers/,/^Every leaf/p' $(DIAG_BRANCH_TABLE)
 
 # HOPS OF THE CHAINS
 # Sign-off's layout and extraction at FF in the scan shift mode.

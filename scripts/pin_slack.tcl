@@ -57,15 +57,48 @@ puts "INFO $level $corner: $layout, $parasitics, $sdc"
 
 # SLACK AT EVERY PIN
 # Hold at the scan inputs by default, with the hold cells and buffers in front of each pin.
+# PINS=functional lists instead every endpoint but the scan inputs, from the worst path of each
+# endpoint, so that the worst of them is the functional paths' worst slack alone.
 source [file join [file dirname [info script]] scan_path.tcl]
 set table [open $table_file w]
 puts $table [join {pin slack_ps hold_cells buffers} \t]
 set pins 0
-foreach pin [get_pins -hierarchical $pattern] {
-  set slack [get_property $pin slack_$side]
-  lassign [hold_cells_in_front $pin] count buffers
-  puts $table [join [list [string map {\\ ""} [get_full_name $pin]] [format %.2f $slack] $count $buffers] \t]
-  incr pins
+if {$pattern eq "functional"} {
+  set worst ""
+  set scan_inputs 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set slack [expr {[get_property $path slack]}]
+    if {[get_property $pin is_port]} {
+      set count 0
+      set buffers 0
+    } else {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        incr scan_inputs
+        continue
+      }
+      lassign [hold_cells_in_front $pin] count buffers
+    }
+    if {$worst eq ""} {
+      set worst [list $slack [get_full_name $pin]]
+    }
+    puts $table [join [list [string map {\\ ""} [get_full_name $pin]] [format %.2f $slack] $count $buffers] \t]
+    incr pins
+  }
+  close $table
+  if {$worst eq ""} {
+    error "no functional endpoint timed"
+  }
+  puts [format "functional endpoints: %d, %d scan inputs left out, worst %s slack %.2f ps at %s" $pins $scan_inputs \
+    $side {*}$worst]
+  puts "pins functional: $pins, worst $side slack [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps over all endpoints"
+} else {
+  foreach pin [get_pins -hierarchical $pattern] {
+    set slack [get_property $pin slack_$side]
+    lassign [hold_cells_in_front $pin] count buffers
+    puts $table [join [list [string map {\\ ""} [get_full_name $pin]] [format %.2f $slack] $count $buffers] \t]
+    incr pins
+  }
+  close $table
+  puts "pins $pattern: $pins, worst $side slack [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps over all endpoints"
 }
-close $table
-puts "pins $pattern: $pins, worst $side slack [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]] ps over all endpoints"
