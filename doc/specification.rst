@@ -458,6 +458,27 @@ Every crossing between the two domains is one of these:
 
 Every control bit that crosses passes two synchroniser stages, and multi-bit data cross only while held and qualified by a synchronised toggle. The data paths of a crossing are bounded by one core period and settle before the toggle is seen.
 
+Clock tree
+----------
+
+The registers of the whole hierarchy, read flat with the slices, spread over at most 40 ps at SS, TT and FF in every mode: the 5% window of the port registers, which the project's check ``flat-timing`` applies. Spare flops stay out of that figure until an ECO uses them. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
+
+After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3). The slice's tree, with shorter branches, stays under 20 ps.
+
+The top therefore takes its skew back after detailed routing, in a clock ECO on the flow's extraction at SS:
+
+- the registers fall into leaf groups, each clock gate or layout copy of one with its registers and each plain leaf buffer with its registers, and each group's earliest and latest arrival is read;
+- a window of 34 ps is centred on the mean arrival of the top's registers, behind which the tree stage set the slices' registers;
+- for each group outside the window, the highest tree buffer above it below which every group lies outside on the same side goes to the next threshold flavour: faster (LVT to SLVT) for late groups, slower (LVT to RVT) for early ones. The flavours share their layout, so no cell moves and no wire changes, and the extraction stays valid;
+- a change that pushes a group below it outside the other edge, or gives a slower buffer an output slew above the tree's aim of 45 ps, is taken back. Rounds repeat until the spread fits the window.
+
+The 6 ps between the ECO's 34 ps and the bound cover TT, FF and sign-off's own extraction. The buffers above a slice's clock pin, the clock port buffers, the slices' and macros' tap and delay buffers and the clock gates keep their cells.
+
+Clock changes after the scan stitch
+-----------------------------------
+
+The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The clock ECO is the one change allowed after the stitch: it may take tree buffers of the top to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. No tree cell is resized, moved, added or removed after the stitch.
+
 
 Resets
 ======
@@ -745,7 +766,7 @@ Each domain's flops are cut into chains by location as before. They are taken up
 
 Each slice chain heads its top chain, because the RTL connects the slices' scan inputs to the top's scan ports, and only the top's flops are ordered behind it. Each chain ends in a buffer (``BUFx2_ASAP7_75t_R``) at its scan output, because a port register at the end of a chain would otherwise share its output net with a functional port. Chain count, balance, ports and domains are those of release 1.2. The stitch lists every hop with its launch and capture clock arrivals at FF and its length.
 
-Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from all later repairs and from the route ECO's slew sizing. The order holds only while the arrivals stay as they were read.
+Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from the timing repairs and from the route ECO's slew sizing, since the order holds only while the arrivals stay as they were read. The top's clock ECO after detailed routing may still change tree buffers' threshold flavour, and every hop is then timed again and its misses repaired (section Clock changes after the scan stitch).
 
 A hop whose capture clock splits from its launch clock near the root loses 12 to 17 ps to the 5% derates at FF, so any hop that captures after it launches needs delay cells. We therefore count only equal arrivals as tied. A window of a few picoseconds lets the distance pick a group that captures after its predecessor launches, and the slice's scan inputs then took more hold cells:
 

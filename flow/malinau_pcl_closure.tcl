@@ -63,6 +63,15 @@ set hold_margin 6                     ;# ps, what flat timing across the hierarc
 # them on M6. The horizontal layers above M2 keep less in hand.
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
+# CLOCK ECO
+# On extracted wires, tree buffers change threshold flavour until the top's registers spread over
+# at most this aim at SS. The 6 ps left to the tree's bound of 40 ps cover sign-off's own
+# extraction, which read the release 1.3 top within 1 ps of the flow's at each corner, and TT and
+# FF, where a flavour changes a buffer's delay by a different share (run record Clock branches of
+# release 1.3).
+set clock_eco_skew 34                 ;# ps at SS
+set clock_eco_rounds 8
+
 # ROUTE ECO
 # Scan inputs are held to sign-off's margin plus the worst gap by which sign-off read a scan input
 # of release 1.2 below the route ECO's extraction (6.8 ps), on global routes and on extracted wires.

@@ -15,11 +15,12 @@ TOP_GDS_SOURCES := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS) \
   --abstract fakeram7_64x256 fakeram_256x128 fakeram_256x64
 
-.PHONY: cts-top groute-top droute-top eco-top final-top gds-top top-final signoff-top top-picture
+.PHONY: cts-top groute-top droute-top clock-eco-top eco-top final-top gds-top top-final signoff-top top-picture
 
 cts-top: $(TOP_LAYOUT)/cts/cts.odb $(TOP_LAYOUT)/cts/cts_check_SS.rpt
 groute-top: $(TOP_LAYOUT)/route/groute.odb $(TOP_LAYOUT)/route/groute_check_FF.rpt
 droute-top: $(TOP_LAYOUT)/route/droute.odb
+clock-eco-top: $(TOP_LAYOUT)/route/clock.odb
 eco-top: $(TOP_LAYOUT)/route/eco.odb $(TOP_LAYOUT)/route/eco_check_SS.rpt $(TOP_LAYOUT)/route/eco_check_FF.rpt \
   $(TOP_LAYOUT)/route/eco_check_TT.rpt
 final-top: $(TOP_FINAL)/malinau_pcl.def
@@ -54,13 +55,22 @@ $(TOP_LAYOUT)/route/ghold.odb: $(TOP_LAYOUT)/route/groute.odb $(TOP_SDC) flow/to
 $(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/ghold.odb $(TOP_SDC) flow/detail_route.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute,ROUTE_IN=route/ghold)
 
+# CLOCK ECO
+# On extracted wires at SS, tree buffers change threshold flavour until the top's registers spread
+# within the clock ECO's aim. No wire moves, and the route ECO's fast-corner session times the
+# scan hops again after it.
+$(TOP_LAYOUT)/route/clock.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_clock_eco.tcl flow/clock_groups.tcl \
+  $(SLICE_VIEW_FILES) $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_eco,clock,CORNER=SS STAGE_IN=route/droute \
+	  STAGE_OUT=route/clock)
+
 # ROUTE ECO
 # The slow corner's session sizes slew drivers and repairs setup on extracted wires, and the fast
 # corner's then repairs hold. The fast corner's session comes last, since the slow corner's rerouted
 # a record clock branch that its sizing had strengthened, which moved that branch 84 ps earlier at
 # FF and broke hold behind it after the hold repair had run (trial closure-10).
-$(TOP_LAYOUT)/route/eco_setup.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/droute \
+$(TOP_LAYOUT)/route/eco_setup.odb: $(TOP_LAYOUT)/route/clock.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/clock \
 	  STAGE_OUT=route/eco_setup)
 
 $(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_setup.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)

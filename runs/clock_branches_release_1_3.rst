@@ -93,7 +93,7 @@ back there, in a clock ECO on the routed database that reads each branch's arriv
 branches that lie outside the bound. Since the error sits on the nets' wires, not on the tree's
 structure, the ECO changes how fast a branch's buffers drive, not where they stand or how they are
 wired: the threshold flavour of a buffer, whose layout is the same in each flavour. Its record is
-``runs/clock_eco_release_1_3_1.rst``.
+the run record Clock ECO of release 1.3.1.
 
 .. include:: clock_branches_release_1_3_table.rst
 

@@ -164,7 +164,9 @@ The one check that fails. The slices' registers lie inside the top's range (slic
      - the top's own routed spread
      - 43.0 ps (sign-off extraction)
 
-A fourth trial held the tree builder to 20 ps in place of 25 ps. It gave the same tree, since the built tree's skew is 16.7 ps and the builder expects routing to add 24.9 ps, so the figure did not move. The routed top adds about 25 ps to the tree's own skew, mostly on the gated branches of the clock gate copies, and the tree is kept unchanged after the stitch (finding R18), so the route ECO no longer strengthens slow branches as it did in release 1.2. The miss stands in the pending list with its figure and cause. Sign-off's own clock checks and the ports' skew windows pass.
+A fourth trial held the tree builder to 20 ps in place of 25 ps. It gave the same tree, since the built tree's skew is 16.7 ps and the builder expects routing to add 24.9 ps, so the figure did not move. The routed top adds about 25 ps to the tree's own skew. The miss stands in the pending list with its figure and cause. Sign-off's own clock checks and the ports' skew windows pass.
+
+Corrected in release 1.3.1: this record first said that the spread sat mostly on the gated branches of the clock gate copies, that finding R18 keeps the tree unchanged after the stitch, and that release 1.2's route ECO had strengthened slow branches. None of the three holds. The run record Clock branches of release 1.3 finds the spread regional, on the deep west branches, plain leaves as much as gated ones; release 1.2's detailed routes already spread 33.6 ps and its route ECO changed no clock cell. Finding R18 lets a tree cell change after the stitch provided every hop is timed again and its misses repaired, which the route ECO's fast-corner session does.
 
 Cells and power by class
 ------------------------

@@ -13,8 +13,9 @@ DIAG_TOP := $(DIAG_BUILD)/malinau_pcl
 DIAG_TOP_ECO ?=
 
 # Stage databases in flow order, as label=database, the last being the final database. Release 1.2's
-# flow (DIAG_FLOW=1.2) stitched after global placement and had no spare or tree sessions.
-DIAG_FLOW ?= 1.3
+# flow (DIAG_FLOW=1.2) stitched after global placement and had no spare or tree sessions, and
+# release 1.3's (DIAG_FLOW=1.3) had no clock ECO.
+DIAG_FLOW ?= 1.3.1
 ifeq ($(DIAG_FLOW),1.2)
 DIAG_SLICE_STAGES ?= scan=$(DIAG_SLICE)/scan/scan.odb gplace=$(DIAG_SLICE)/place/gplace.odb \
   stitch=$(DIAG_SLICE)/place/stitch.odb dplace=$(DIAG_SLICE)/place/dplace.odb tree=$(DIAG_SLICE)/cts/tree.odb \

@@ -19,11 +19,9 @@ leaving on the east, clock, APB and test pins on the south edge.
 `runs/release_1_3.rst`, at commit f09f3ce) gives **SIGNOFF PASS** for both levels:
 `SIGNOFF PASS pcl_slice: 28 passed` and `SIGNOFF PASS malinau_pcl: 29 passed`, and with the release
 bars (`make release`) both pass again with nothing open (29 and 30 passed). Memory BIST and every project check on the final netlists pass but one:
-the hierarchy's clock skew at SS, 43.0 ps against the clock tree's 40 ps bound. **`make signoff` therefore
-fails** (exit 1) at the project's check `flat-timing` in `make checks`, and release 1.3 is not signed
-off: the design counts as signed off only when one run gives SIGNOFF PASS at both levels and every
-project check passes. The miss stands in `signoff/pending` under the project's key `flat-clock-skew`
-with its figure and cause; release 1.3.1 (issue in work) is to close it.
+the hierarchy's clock skew at SS, 43.0 ps against the clock tree's 40 ps bound, so `make signoff`
+fails (exit 1) at the project's check `flat-timing` at this release's commit, and release 1.3 is not
+signed off. Release 1.3.1 (in work) takes the skew back with a clock ECO on the routed top.
 
 Release 1.3 lays both levels out again with no functional change. The ECO of release 1.2 is folded
 into `rtl/` and `tb/`, `ID` stays 0x5043_4C02, and the testbench is release 1.2's as locked. Its
