@@ -107,7 +107,7 @@ Findings R14 to R18 come from a review of the release 1.3 respin, made on the pl
      - serious
      - Hold is met at every corner and mode with the flow's 6 ps margin, which protects flat timing, and the functional modes' worst hold at FF stays no worse than release 1.2's. Scan inputs at the top get a wider margin only by the measured gap between the flow's wires and sign-off's extraction (Malinau-PCL specification, section Scan hold margin). The setup targets stay at release 1.2's figures.
      - sign-off timing at both levels and the flat timing check, reported by mode in the release record
-     - closed: hold is met at every corner and mode at both levels, at FF +11.9 ps in the slice and +14.5 ps at the top in each of ``func``, ``shift`` and ``bist`` against release 1.2's +10.9 and +13.1 ps, flat +11.9 ps at FF, and setup no worse than release 1.2's (runs/release_1_3.rst)
+     - closed on run release-1.3.1: hold is met at every corner and mode at both levels, at FF +11.9 ps in the slice and +14.4 ps at the top in each of ``func``, ``shift`` and ``bist`` against release 1.2's +10.9 and +13.1 ps, flat +11.9 ps at FF; on the functional endpoints alone, scan inputs left out, +16.26 ps in the slice and +15.05 ps at the top against release 1.2's +14.40 and +12.78 ps by the project's slack script; setup no worse than release 1.2's (runs/release_1_3_1.rst; first closed on run release-1.3)
    * - R16
      - The chain check in CI and the scan netlist check count every flop with a scan input. A spare scan flop fails as a flop on no chain, and a spare plain flop as a flop without scan. The stitch stops on a scan flop whose clock has no chains. With the stitch after the tree, the placed database that CI reads has no chains.
      - serious
@@ -123,6 +123,6 @@ Findings R14 to R18 come from a review of the release 1.3 respin, made on the pl
    * - R18
      - Earlier records show tree estimates that moved by 12 to 60 ps once routed, a clock branch that arrived 84 ps earlier at FF after the route ECO sized its driver, and leaves in a different order at SS and at FF. A group ordered on such figures captures 20 to 80 ps after its predecessor launches.
      - serious
-     - The order is taken at FF on global routes of the clock nets. Once it is taken, every cell of the tree is kept from later repair and from the route ECO's slew sizing, and a tree cell changed after that would need its hops timed and repaired again (Malinau-PCL specification, section Scan).
-     - hold at FF in ``shift`` at sign-off, and the listing of each chain's hops with the launch and capture arrivals at FF in the respin's record
-     - closed: hold at FF in ``shift`` at sign-off is +11.9 ps in the slice and +14.5 ps at the top, and no hop captures more than 20 ps after it launches on sign-off's extraction; the hop tables give each chain's hops from the stitch's arrivals at FF (runs/scan_chains_release_1_3.rst)
+     - The order is taken at FF on global routes of the clock nets. Once it is taken, every cell of the tree is kept from the timing repairs and from the route ECO's slew sizing. A tree cell may change after that only if every hop is timed again and its misses repaired: the one such change is the top's clock ECO after detailed routing, which takes tree buffers to another threshold flavour, and the route ECO's fast-corner session after it times every scan input and repairs those within the 7 ps margin (Malinau-PCL specification, sections Scan and Clock changes after the scan stitch).
+     - hold at FF in ``shift`` at sign-off, and the listing of each chain's hops with the launch and capture arrivals at FF in the respin's record; after the clock ECO, the route ECO's timing of the scan inputs and the hops at sign-off's extraction
+     - closed on run release-1.3.1: the clock ECO changed ten tree buffers, the route ECO's fast-corner session then timed every scan input and gave delay cells to the one within 7 ps, hold at FF in ``shift`` at sign-off is +11.9 ps in the slice and +14.4 ps at the top, no hop captures more than 20 ps after it launches on sign-off's extraction and the worst hop holds +14.46 ps (runs/release_1_3_1.rst); first closed on run release-1.3 with the hop tables of runs/scan_chains_release_1_3.rst

@@ -3,19 +3,19 @@ malinau_pcl,bench_cycles_per_lookup,2
 malinau_pcl,bench_first_match_cycles,21
 malinau_pcl,bench_traffic_end_ns,45251.4
 malinau_pcl,bench_traffic_start_ns,44235.1
-malinau_pcl,cell_area_um2,3745.91
+malinau_pcl,cell_area_um2,3745.95
 malinau_pcl,core_area_um2,31390.1
 malinau_pcl,die_area_um2,105782
 malinau_pcl,excepted_endpoints,4518
 malinau_pcl,exceptions,15
-malinau_pcl,hold_slack_ns,0.014459
+malinau_pcl,hold_slack_ns,0.014444
 malinau_pcl,max_delays_ns,0.833
 malinau_pcl,period_ns,0.833
-malinau_pcl,power_mw,327.025
-malinau_pcl,setup_slack_ns,0.051722
+malinau_pcl,power_mw,327.032
+malinau_pcl,setup_slack_ns,0.075258
 malinau_pcl,synth_cells,18393
 malinau_pcl,timed_endpoints,36623
-malinau_pcl,wire_length_um,549679
+malinau_pcl,wire_length_um,549698
 malinau_pcl_eco,bench_cycles_per_lookup,2
 malinau_pcl_eco,bench_first_match_cycles,21
 malinau_pcl_eco,bench_traffic_end_ns,45251.4

@@ -10,64 +10,64 @@ integration notes are in `doc/`.
 
 ![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
 
-The routed top of release 1.3 (run release-1.3, commit f09f3ce): slices in the corners, the tree and record macros in the spine, keys entering on the west edge and matches
+The routed top of release 1.3.1 (run release-1.3.1, commit 1701c82): slices in the corners, the tree and record macros in the spine, keys entering on the west edge and matches
 leaving on the east, clock, APB and test pins on the south edge.
 
 ## Status
 
-**Release 1.3.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run release-1.3,
-`runs/release_1_3.rst`, at commit f09f3ce) gives **SIGNOFF PASS** for both levels:
-`SIGNOFF PASS pcl_slice: 28 passed` and `SIGNOFF PASS malinau_pcl: 29 passed`, and with the release
-bars (`make release`) both pass again with nothing open (29 and 30 passed). Memory BIST and every project check on the final netlists pass but one:
-the hierarchy's clock skew at SS, 43.0 ps against the clock tree's 40 ps bound, so `make signoff`
-fails (exit 1) at the project's check `flat-timing` at this release's commit, and release 1.3 is not
-signed off. Release 1.3.1 (in work) takes the skew back with a clock ECO on the routed top.
+**Release 1.3.1, signed off.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run
+release-1.3.1, `runs/release_1_3_1.rst`, at commit 1701c82, empty build folder) exits 0 in 28
+minutes: `SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed`, every project
+check (`make checks`) and memory BIST on the final netlists pass. With the release bars (`make
+release`) both pass again with nothing open (29 and 30 passed), and `signoff/pending` holds no row.
+`make handoff` gives release 1.3.1's views with the spares in them as in release 1.3.
 
-Release 1.3 lays both levels out again with no functional change. The ECO of release 1.2 is folded
-into `rtl/` and `tb/`, `ID` stays 0x5043_4C02, and the testbench is release 1.2's as locked. Its
-three changes:
-- the scan chains are stitched after the clock tree, in the order of its arrivals at FF, so that the
-  hold cells at scan inputs fall from 1,005 to 27 in the slice and from 3,020 to 47 at the top
-  (`runs/scan_chains_release_1_3.rst`);
-- the top's setup repair buffers are recovered at their cause, the placer's early repairs and one
-  buffering step on global routes (`runs/buffer_recovery.rst`), from 7,375 to 3,338;
-- spare cells for metal-only ECOs stand on a grid at both levels: 14 groups (140 cells) in the slice
-  and 28 (280) at the top, listed in `doc/integration.rst`.
+Release 1.3.1 closes release 1.3's one miss, the hierarchy's clock skew at SS (43.0 ps against the
+tree's 40 ps bound), with no functional change and no change to the slice, whose final layout is
+release 1.3's byte for byte. The diagnosis (`runs/clock_branches_release_1_3.rst`) found that routing,
+not the tree, spread the top's registers: each routed clock net lands a few picoseconds off the
+placement's estimate, and the errors added 22 ps along the deep west branches while the east leaves
+came out 9 ps early. A new stage after detailed routing, the clock ECO (`flow/top_clock_eco.tcl`,
+`runs/clock_eco_release_1_3_1.rst`), reads every leaf group on extracted wires and moves ten tree
+buffers to another threshold flavour, which keeps every cell's place and every wire; the route ECO
+then times every scan hop again at FF. The skew is now 33.5 ps at SS, 29.9 at TT and 32.3 at FF.
 
-The diagnosis that led to the changes is `runs/diagnosis_release_1_2.rst`. Release 1.2 rebuilds by
-`make signoff` at commit 9adb446 and release 1.1 at commit 0dd8f8f. RTL is frozen at commit 03bc295,
-and two changes came after it: the slices' scan inputs from the top's scan ports (7fd6ed9) and the
-fold of release 1.2's patches (58ed312). The slice's outline is 152.0 x 108.5 um of core and 154.1 x
-110.7 um of die, and the top's 324.6 x 325.9 um, as in release 1.2.
+Release 1.3 rebuilds by `make signoff` at commit a8c2205, where `make signoff` ends in the
+`flat-timing` failure; release 1.2 rebuilds at commit 9adb446 and release 1.1 at commit 0dd8f8f. RTL
+is frozen at commit 03bc295, and two changes came after it: the slices' scan inputs from the top's scan
+ports (7fd6ed9) and the fold of release 1.2's patches (58ed312). The slice's outline is 152.0 x 108.5
+um of core and 154.1 x 110.7 um of die, and the top's 324.6 x 325.9 um, as in release 1.2.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Run |
+| Target | Limit | Release 1.3.1 | Release 1.3 | Run |
 |---|---|---|---|---|
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | 2.000 | bench `workload`, release-1.3 |
-| Key to first match | 22 cycles | 21 | 21 | bench `workload`, release-1.3 |
-| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL and on both final netlists | the same | release-1.3 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; slice 30 of 30 and 18 of 20 | top 29 of 30 and 18 of 20 | release-1.3 |
-| Line and branch coverage | 90% | 100% and 100% (top run), 99.3% and 99.3% (slice run) | 100% and 100% | release-1.3 |
-| Setup at SS, every mode | no worse than release 1.2 | slice +19.9 ps, top +51.7 ps | slice +16.1, top +12.5 | release-1.3 |
-| Hold at FF, each of func, shift, bist | met, and func no worse than release 1.2 | slice +11.9 ps, top +14.5 ps in every mode | slice +10.9, top +13.1 | release-1.3 |
-| Flat timing of the hierarchy | setup no worse than release 1.2, hold met | setup +18.7 ps SS, hold +30.3 ps SS and +11.9 ps FF | setup +16.9 SS, hold +29.2 SS and +10.9 FF | `make checks`, release-1.3 |
-| Clock skew | 40 ps aim of the flow | slice 18.7 ps; hierarchy **43.0 ps at SS (miss)**, 33.5 at TT, 34.2 at FF | slice 18.3; hierarchy 33.3 SS, 28.4 TT, 30.3 FF | `make checks`, release-1.3 |
-| Hold cells feeding scan inputs | at most 100 slice, 300 top | 27 of 206 slice, 47 of 342 top | 1,005 of 1,191, 3,020 of 3,117 | `make checks` (`layout-targets`), release-1.3 |
-| Delay stages on slice-to-top hops | at most 8 | 2, on one of the 8 hops | not counted | `make checks` (`layout-targets`), release-1.3 |
-| Setup repair buffers at the top | at most 5,500 | 3,338 | 7,375 | `make checks` (`layout-targets`), release-1.3 |
-| Spare cells | about 1% of logic cells, every flop within 48 um | 0.74% slice, 1.18% top; farthest flop 34.9 um and 38.8 um | none | `make checks` (`layout-targets`), release-1.3 |
-| Power at the workload | at most release 1.2's | 327.0 mW | 328.3 mW | sign-off `power`, release-1.3 |
-| Static IR drop at peak power | 0.6% slice, 1.8% top | 0.31% slice; 1.01% VDD and 1.33% VSS top | 0.31%; 1.01% VDD, 1.33% VSS | release-1.3 |
-| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.04% VSS | 1.63% VDD, 2.05% VSS | `make checks` (`ir-sum`), release-1.3 |
-| Slew, capacitance, fanout | Liberty limits | met at both levels, every corner | met | release-1.3 |
-| Router markers, DRC, LVS | none | 0, pass, pass at both levels | the same | release-1.3 |
-| Outlines, pins, macros, grid, clock structure | as in release 1.2 | the same floorplan, pin and grid scripts and settings, outlines and pin edges checked; the slices' clock taps take 1 to 4 BUFx3 delay stages (release 1.2: 0 to 1 BUFx4), to align them with the top's registers | | `make checks` (`layout-targets`), release-1.3 |
-| SLVT share | at most 35% | 0.7% slice, 6.5% top, 2.1% in all | 0.3%, 7.0%, 2.2% | `make checks`, release-1.3 |
-| Unknown control outputs after reset | none | none after both resets | none | `make checks` (final netlists), release-1.3 |
-| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | the same | `make checks` (`scan-final`), release-1.3 |
-| Memory BIST on the final netlists | all 41 macros | 44 runs pass: clean, each macro's corrupt control, two unused numbers | 44 runs pass | `make bist-final`, release-1.3 |
-| Cells, whole design | about 116,000 placed (statement of work) | 100,553 placed (4 x 19,149 + 23,957), taps and fill aside | 110,374 | release-1.3 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 | 2.000 | bench `workload`, release-1.3.1 |
+| Key to first match | 22 cycles | 21 | 21 | bench `workload`, release-1.3.1 |
+| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on RTL and on both final netlists | the same | release-1.3.1 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20; slice 30 of 30 and 18 of 20 | the same | release-1.3.1 |
+| Line and branch coverage | 90% | 100% and 100% (top run), 99.3% and 99.3% (slice run) | the same | release-1.3.1 |
+| Clock skew of the hierarchy, flat | at most 40 ps at SS, TT and FF, every mode | **33.5 ps SS**, 29.9 TT, 32.3 FF; slice 18.7 | 43.0 SS (miss), 33.5 TT, 34.2 FF; slice 18.7 | `make checks`, release-1.3.1 |
+| Setup at SS, every mode | no worse than release 1.2 (slice +16.1, top +12.5, flat +16.9 ps) | slice +19.9 ps, top +75.3 ps, flat +18.7 ps | slice +19.9, top +51.7, flat +18.7 | release-1.3.1 |
+| Hold at FF, each of func, shift, bist | met with the 6 ps flow margin, func no worse than release 1.2 (slice +10.9, top +13.1 ps) | slice +11.9 ps, top +14.4 ps, flat +11.9 ps | slice +11.9, top +14.5, flat +11.9 | release-1.3.1 |
+| Hold at FF, functional endpoints alone | no worse than release 1.2 (slice +14.40, top +12.78 ps) | slice +16.26 ps, top +15.05 ps in each mode | slice +16.26, top +17.68 | `make diagnosis-functional-hold`, release-1.3.1 |
+| Hold at SS and TT | met | top +25.7 and +21.3 ps; slice +30.4 and +18.6 | top +38.4 and +27.2 | release-1.3.1 |
+| Hold cells feeding scan inputs | at most 100 slice, 300 top | 27 of 206 slice, 47 of 343 top | 27 of 206, 47 of 342 | `make checks` (`layout-targets`), release-1.3.1 |
+| Delay stages on slice-to-top hops | at most 8 | 2, on one of the 8 hops | 2 | `make checks` (`layout-targets`), release-1.3.1 |
+| Setup repair buffers at the top | at most 5,500 | 3,338 | 3,338 | `make checks` (`layout-targets`), release-1.3.1 |
+| Spare cells | as release 1.3 placed them | the same 140 and 280 cells, names, locations and tie nets (final DEFs compared) | 0.74% slice, 1.18% top; farthest flop 34.9 and 38.8 um | release-1.3.1 |
+| Power at the workload | at most 328.3 mW | 327.03 mW | 327.02 mW | sign-off `power`, release-1.3.1 |
+| Static IR drop at peak power | 0.6% slice, 1.8% top | 0.31% slice; 1.01% VDD and 1.33% VSS top | the same | release-1.3.1 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.04% VSS | the same | `make checks` (`ir-sum`), release-1.3.1 |
+| Slew, capacitance, fanout | Liberty limits | met at both levels, every corner | met | release-1.3.1 |
+| Router markers, DRC, LVS | none | 0, pass, pass at both levels | the same | release-1.3.1 |
+| Outlines, pins, macros, grid, clock structure | as in release 1.3 | the same floorplan, pin and grid scripts and settings, outlines and pin edges checked; the same tree, with 6 buffers LVT to SLVT and 4 LVT to RVT by the clock ECO | | `make checks` (`layout-targets`), release-1.3.1 |
+| SLVT share | at most 35% | 0.7% slice, 6.5% top, 2.1% in all | the same | `make checks`, release-1.3.1 |
+| Unknown control outputs after reset | none | none after both resets | none | `make checks` (final netlists), release-1.3.1 |
+| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | the same | `make checks` (`scan-final`), release-1.3.1 |
+| Memory BIST on the final netlists | all 41 macros | 44 runs pass: clean, each macro's corrupt control, two unused numbers | the same | `make bist-final`, release-1.3.1 |
+| Cells, whole design | about 116,000 placed (statement of work) | 100,554 placed (4 x 19,149 + 23,958), taps and fill aside | 100,553 | release-1.3.1 |
 
-Cells by class at the final databases (`make diagnosis`, release-1.3 against the release-1.2 build):
+Cells by class at the final databases (`make diagnosis`, release-1.3 against the release-1.2 build;
+release 1.3.1's slice is release 1.3's, and its top has one hold cell more):
 
 | Class | Slice 1.2 | Slice 1.3 | Top 1.2 | Top 1.3 |
 |---|---|---|---|---|
@@ -90,32 +90,33 @@ top's, `runs/ir_malinau_pcl_sum_VDD.png` and `runs/ir_malinau_pcl_sum_VSS.png`.
 
 Closed:
 - specification, interface, integration notes and the review table (`doc/`), with findings R1 to
-  R18 covered by runs that pass; the specification derives the spare grid and the scan hold margin;
+  R18 covered by runs that pass; the specification derives the spare grid and the scan hold margin,
+  and its section Clock tree says how the skew bound is met after routing and which clock change is
+  allowed after the stitch;
 - the reference model and the twelve-run testbench, on RTL and on the final netlists;
 - both levels' whole sign-off from a clean checkout, memory BIST and every project check on the final
-  netlists but the hierarchy's skew at SS, and the hand-off views of release 1.3 (`make handoff`),
-  with the spares in the GDS and netlists;
-- the release 1.3 targets above: scan-input hold cells, slice-to-top delay stages, the top's setup
+  netlists, the hierarchy's clock skew included, and the hand-off views of release 1.3.1 (`make
+  handoff`), with the spares in the GDS and netlists;
+- the release 1.3 targets, kept: scan-input hold cells, slice-to-top delay stages, the top's setup
   repair buffers, spares and their reach, setup no worse than release 1.2 at each level and flat,
-  hold with the 6 ps flow margin and no worse than release 1.2's in each mode, power no higher;
-- CI runs the slice through its tree and the new stitch and checks its chains there.
+  hold with the 6 ps flow margin and no worse than release 1.2's in each mode in both readings,
+  power no higher;
+- CI runs the slice through its tree and the stitch and checks its chains there.
 
 Open:
-- the hierarchy's flat clock skew at SS is 43.0 ps against the flow's 40 ps aim (33.5 at TT, 34.2
-  at FF; release 1.2 33.3 at SS): the top's routed gated branches spread its own registers, and
-  since the tree is kept unchanged after the stitch, the route ECO no longer strengthens slow
-  branches. Three attempts and a fourth trial are in `runs/release_1_3.rst`; sign-off's clock and
-  port skew checks pass;
 - two surviving mutants that no test at the ports can catch, the write flag of the table answer
   register and the record BIST's drain counter; the four-state simulation catches both with checks
   of internal signals, which the sign-off's bench may not hold, and their equivalence proofs are
   set up but undecided (`runs/mutants_closure.rst`);
 - sign-off times the scan inputs in every mode, because the kit's scan flops have no condition on
-  their scan input checks, so its worst hold of `func` is that of `shift`; release 1.2's and 1.3's
-  figures are given by mode, and 1.3's is no worse in each;
+  their scan input checks, so its worst hold of `func` is that of `shift`; the project's slack script
+  gives the functional endpoints alone beside it (`runs/release_1_3_1.rst`);
+- the clock ECO centres its window on the top's mean and does not read the slices' registers, which
+  the tree stage sets behind that mean; the flat check confirms them inside (410.0 ps against the top's
+  410.9 ps earliest at SS), but the stage itself would not see a slice drift out;
 - the job's figures of 1,702 chained rebuffers and of the top's cells at 12% of the spine's rows were
   not reproduced by the diagnosis, which counts 1,945 and 18.0%;
-- 100,553 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
+- 100,554 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
   accepts; the specification gives the measured size.
 
 ## Using the repository
@@ -143,7 +144,7 @@ Other targets:
 | `make synth` | both levels' netlists in `build/<level>/synth/` |
 | `make place` | both levels through spare cells and detailed placement, a database and DEF a stage |
 | `make slice-final` | the slice through clock tree, stitch, routing, route ECO, fill, GDS and its final views in `build/pcl_slice/final/` |
-| `make top-final` | the top through clock tree, stitch, routing, route ECO, fill and GDS in `build/malinau_pcl/final/` |
+| `make top-final` | the top through clock tree, stitch, routing, clock ECO, route ECO, fill and GDS in `build/malinau_pcl/final/` |
 | `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
 | `make checks` | the project's own checks on both levels' sign-off outputs |
 | `make bad-inputs` | the scan and floorplan checks on faulty copies of the slice's layouts, each of which must fail |
@@ -151,6 +152,8 @@ Other targets:
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/` |
 | `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
 | `make diagnosis` | cells and power by class and stage, scan hold and hops, spine rows and rebuffer chains of a build, in `build/diagnosis/` |
+| `make diagnosis-clock-branches` | the top's leaf-group clock arrivals at SS from the built tree to sign-off, with the clock paths of the earliest and latest registers |
+| `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode beside sign-off's figure |
 | `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs |
 | `make eco-final`, `make equiv-eco` | the ECO method of release 1.2 (patches in `eco/`, cone finder, ECO stage), kept for the next change and out of sign-off |
 | `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
