@@ -46,3 +46,29 @@ proc leaf_group {pin} {
   }
   return [list leaf [lindex $chain 0]]
 }
+
+# The register clock pins of a clock, each as {pin kind group}, with a slice's clock pin as kind
+# slice; macros are left out, and so are spare flops, which carry no data path until an ECO uses
+# them. Returns the list and the number of spare flops left out.
+proc register_groups {clock} {
+  global spare_prefix block_cells
+  set entries {}
+  set spares 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match $spare_prefix* [get_full_name $inst]]} {
+      incr spares
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {[string match fakeram* $master]} {
+      continue
+    }
+    if {$master in $block_cells} {
+      lappend entries [list $pin slice [get_full_name $inst]]
+    } else {
+      lappend entries [list $pin {*}[leaf_group $pin]]
+    }
+  }
+  return [list $entries $spares]
+}

@@ -21,48 +21,25 @@ source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/top_report.tcl
 source $flow_dir/clock_groups.tcl
+source $flow_dir/routed_session.tcl
 
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)
-read_db $build_dir/$stage_in.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_propagated_clock [all_clocks]
+open_routed_stage $stage_in
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${stage_out}_$corner.spef
-read_spef $build_dir/${stage_out}_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+time_extracted $build_dir/${stage_out}_$corner.spef
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
 # LEAF GROUPS AND THE BUFFERS ABOVE THEM
 set group_pins [dict create]
 set group_kind [dict create]
 set node_groups [dict create]
-set spares 0
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set inst [get_cells -of_objects $pin]
-  set master [get_property $inst ref_name]
-  if {[string match $spare_prefix* [get_full_name $inst]]} {
-    incr spares
-    continue
-  }
-  if {[string match fakeram* $master]} {
-    continue
-  }
-  if {$master in $block_cells} {
-    set key [list slice [get_full_name $inst]]
-  } else {
-    set key [leaf_group $pin]
-  }
-  lassign $key kind group
+lassign [register_groups [get_clocks clk]] registers spares
+foreach entry $registers {
+  lassign $entry pin kind group
   dict lappend group_pins $group $pin
   dict set group_kind $group $kind
   foreach node [clock_chain $pin] {
@@ -74,8 +51,8 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 puts [format "clock eco: %d leaf groups, %d buffers and gates above them, %d spare flops left out" \
   [dict size $group_pins] [dict size $node_groups] $spares]
 
-# Earliest and latest register arrival of each group of the top, in ps, and the mean of all the
-# top's registers under the key "mean".
+# Earliest and latest register arrival of each group of the top, in ps, and the mean arrival of
+# all the top's registers.
 proc group_ranges {} {
   global group_pins group_kind
   set ranges [dict create]

@@ -60,7 +60,7 @@ $(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/ghold.odb $(TOP_SDC) flow/de
 # within the clock ECO's aim. No wire moves, and the route ECO's fast-corner session times the
 # scan hops again after it.
 $(TOP_LAYOUT)/route/clock.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_clock_eco.tcl flow/clock_groups.tcl \
-  $(SLICE_VIEW_FILES) $(TOP_CLOSURE)
+  flow/routed_session.tcl $(SLICE_VIEW_FILES) $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_eco,clock,CORNER=SS STAGE_IN=route/droute \
 	  STAGE_OUT=route/clock)
 
@@ -69,11 +69,13 @@ $(TOP_LAYOUT)/route/clock.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/to
 # corner's then repairs hold. The fast corner's session comes last, since the slow corner's rerouted
 # a record clock branch that its sizing had strengthened, which moved that branch 84 ps earlier at
 # FF and broke hold behind it after the hold repair had run (trial closure-10).
-$(TOP_LAYOUT)/route/eco_setup.odb: $(TOP_LAYOUT)/route/clock.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+$(TOP_LAYOUT)/route/eco_setup.odb: $(TOP_LAYOUT)/route/clock.odb $(TOP_SDC) flow/top_route_eco.tcl \
+  flow/routed_session.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_setup,CORNER=SS STAGE_IN=route/clock \
 	  STAGE_OUT=route/eco_setup)
 
-$(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_setup.odb $(TOP_SDC) flow/top_route_eco.tcl $(TOP_CLOSURE)
+$(TOP_LAYOUT)/route/eco.odb: $(TOP_LAYOUT)/route/eco_setup.odb $(TOP_SDC) flow/top_route_eco.tcl \
+  flow/routed_session.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_route_eco,eco_hold,CORNER=FF STAGE_IN=route/eco_setup \
 	  STAGE_OUT=route/eco)
 

@@ -2,25 +2,15 @@ source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/top_report.tcl
+source $flow_dir/routed_session.tcl
 
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)
-read_db $build_dir/$stage_in.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
+open_routed_stage $stage_in
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${stage_out}_before_$corner.spef
-read_spef $build_dir/${stage_out}_before_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+time_extracted $build_dir/${stage_out}_before_$corner.spef
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
 # SLEW ON EXTRACTED WIRES
@@ -375,10 +365,5 @@ report_design_area
 write_db $build_dir/$stage_out.odb
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${stage_out}_$corner.spef
-read_spef $build_dir/${stage_out}_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+time_extracted $build_dir/${stage_out}_$corner.spef
 report_stage_slack $build_dir/${stage_out}_timing_$corner.rpt $corner

@@ -20,26 +20,6 @@ def fail(message):
     sys.exit(f"clock_branches.py: {message}")
 
 
-def read_groups(path):
-    groups = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"can't read {path}: {error}")
-    for line in lines:
-        if line.startswith("#") or not line.strip():
-            continue
-        fields = line.split()
-        if len(fields) != 8:
-            fail(f"{path}: unparsed line: {line}")
-        name, kind, sinks, low, mean, high, x, y = fields
-        groups[name] = dict(kind=kind, sinks=int(sinks), low=float(low), mean=float(mean), high=float(high),
-                            x=float(x), y=float(y))
-    if not groups:
-        fail(f"{path} holds no group")
-    return groups
-
-
 def read_rows(path, width):
     rows = []
     try:
@@ -54,6 +34,16 @@ def read_rows(path, width):
             fail(f"{path}: unparsed line: {line}")
         rows.append(fields)
     return rows
+
+
+def read_groups(path):
+    groups = {}
+    for name, kind, sinks, low, mean, high, x, y in read_rows(path, 8):
+        groups[name] = dict(kind=kind, sinks=int(sinks), low=float(low), mean=float(mean), high=float(high),
+                            x=float(x), y=float(y))
+    if not groups:
+        fail(f"{path} holds no group")
+    return groups
 
 
 def number(text):

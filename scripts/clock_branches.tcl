@@ -59,24 +59,13 @@ proc ps {value} {
 }
 set groups [dict create]
 set kinds [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set inst [get_cells -of_objects $pin]
-  if {[string match $spare_prefix* [get_full_name $inst]]} {
-    continue
-  }
-  set master [get_property $inst ref_name]
-  if {[string match fakeram* $master]} {
-    continue
-  }
-  if {$master in $block_cells} {
-    set key [list slice [get_full_name $inst]]
-  } else {
-    set key [leaf_group $pin]
-  }
-  # A slice's row gives its clock pin, since its registers lie inside its timing view.
+# A slice's row gives its clock pin, since its registers lie inside its timing view.
+foreach entry [lindex [register_groups [get_clocks clk]] 0] {
+  lassign $entry pin kind group
   set arrival [get_property $pin arrival_max_rise]
-  dict lappend groups [lindex $key 1] $arrival
-  if {[lindex $key 0] ne "slice"} {
+  dict lappend groups $group $arrival
+  dict set kinds $group $kind
+  if {$kind ne "slice"} {
     if {![info exists earliest] || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival [get_full_name $pin]]
     }
@@ -84,7 +73,6 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
       set latest [list $arrival [get_full_name $pin]]
     }
   }
-  dict set kinds [lindex $key 1] [lindex $key 0]
 }
 set channel [open $out w]
 puts $channel "# group kind sinks min_ps mean_ps max_ps x_um y_um ($corner, $parasitics, $db_file)"
