@@ -130,7 +130,8 @@ the simulator's four states, takes the slice through synthesis, floorplan, power
 placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and the top's synthesised netlist to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. It took 9 minutes 29 seconds on 15 cores from an empty build folder at commit aa844b9.
+through both slice chains. It took 8 minutes 17 seconds on 15 cores from an empty build folder and an
+empty HOME at commit d794a34.
 
     make signoff
 
