@@ -8,6 +8,13 @@ diagnosis-functional-hold`` and ``make diagnosis-hops``. ``make signoff`` built 
 to GDS, ran the sign-off command on both, then the project's checks and memory BIST on the final
 netlists, and exited 0 after 27 minutes 42 seconds on 15 cores at four threads a stage.
 
+Run confirm-1.3.1 repeated ``make signoff`` and ``make release`` in a fresh clone at commit fa45a0f,
+which only shares the routed sessions' code between the clock ECO and the route ECO: ``make signoff``
+exited 0 in 31 minutes 44 seconds with the same verdicts (29 and 30 passed, the record check
+included, so every recorded figure holds), both levels' final DEFs were identical to this run's, and
+the skew was again 33.5, 29.9 and 32.3 ps.
+``make release`` there gave ``SIGNOFF PASS`` for both again (29 and 30 passed).
+
 Release 1.3.1 changes no function and does not change the slice: its final DEF is byte for byte
 release 1.3's. The top differs from release 1.3 in one stage, the clock ECO after detailed routing
 (run record Clock ECO of release 1.3.1), and in what the route ECO then did on its changed clock.

@@ -131,3 +131,5 @@ diagnosis-clock-1.3,malinau_pcl,3,clock branches of the release-1.3 databases at
 clock-eco-1,malinau_pcl,3,sign-off of the final database (clock ECO at 34 ps),0.0753,0.000,0.0144,,0,,23958,clock_eco_release_1_3_1.rst
 release-1.3.1,pcl_slice,3,sign-off of the final database,0.0199,0.000,0.0119,,0,,19149,release_1_3_1.rst
 release-1.3.1,malinau_pcl,3,sign-off of the final database,0.0753,0.000,0.0144,,0,,23958,release_1_3_1.rst
+confirm-1.3.1,pcl_slice,3,sign-off of the final database at fa45a0f,0.0199,0.000,0.0119,,0,,19149,release_1_3_1.rst
+confirm-1.3.1,malinau_pcl,3,sign-off of the final database at fa45a0f,0.0753,0.000,0.0144,,0,,23958,release_1_3_1.rst

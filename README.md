@@ -20,7 +20,10 @@ release-1.3.1, `runs/release_1_3_1.rst`, at commit 1701c82, empty build folder) 
 minutes: `SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed`, every project
 check (`make checks`) and memory BIST on the final netlists pass. With the release bars (`make
 release`) both pass again with nothing open (29 and 30 passed), and `signoff/pending` holds no row.
-`make handoff` gives release 1.3.1's views with the spares in them as in release 1.3.
+`make handoff` gives release 1.3.1's views with the spares in them as in release 1.3. A confirmation
+run at commit fa45a0f (run confirm-1.3.1), which only shares the routed sessions' code, gave the same
+verdicts from a clean checkout (`make signoff` exit 0 in 32 minutes, `make release` 29 and 30 passed)
+and final layouts identical to run release-1.3.1's.
 
 Release 1.3.1 closes release 1.3's one miss, the hierarchy's clock skew at SS (43.0 ps against the
 tree's 40 ps bound), with no functional change and no change to the slice, whose final layout is
