@@ -249,8 +249,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5043_4C02
-     - block identity, release 1.2
+     - 0x5043_4C03
+     - block identity, release 1.4
    * - 0x004
      - ``CTRL``
      - RW
@@ -481,7 +481,7 @@ The counters count on ``clk`` from the core reset, are 32 bits wide and wrap.
    * - ``CNT_INTAKE_STALLS``
      - lost key slots, as defined below
    * - ``CNT_CREDIT_STALLS``
-     - cycles with ``key_valid = 1`` while a slice has no credit, the credit of a key taken at the previous edge counted as spent
+     - lost key slots in which a slice had no credit left, as defined below
 
 A key slot is lost when ``key_valid`` is high in its ready cycle (section Key link) and ``key_ready`` is held low in that cycle by one of these:
 
@@ -492,11 +492,15 @@ A key slot is lost when ``key_valid`` is high in its ready cycle (section Key li
 
 ``CNT_INTAKE_STALLS`` adds one for each lost slot. Slots in which the core is in reset or still leaving it are not counted. ``key_valid`` in the first cycle of a slot does not count, so a key that is withdrawn before the ready cycle loses no slot. A source that holds ``key_valid`` high at full rate leaves the counter at 0 while none of the conditions holds. Release 1.1 counted cycles instead, every cycle with ``key_valid = 1`` and ``key_ready = 0``, so such a source added one every two cycles although no slot was lost.
 
-``CNT_CREDIT_STALLS`` still counts cycles. A slice without credit in either cycle of a slot holds ``key_ready`` low in that slot's ready cycle, so every cycle that it counts lies in a slot held low, and a slot has two cycles. With W the number of slots held low in which ``key_valid`` was high in the first cycle and low in the ready cycle, a snapshot therefore gives
+``CNT_CREDIT_STALLS`` adds one for each slot that ``CNT_INTAKE_STALLS`` counts in which a slice had no credit left when the slot was decided. The slot is decided in the cycle before its ready cycle, and the credit of a key taken at the first edge of that cycle counts as spent. A slot lost to several causes counts once in each counter whose cause it has, so a slot lost to a table command while a slice was short of credit adds one to both. Slots in which the core is in reset or still leaving it count in neither.
 
-``CNT_CREDIT_STALLS <= 2 * CNT_INTAKE_STALLS + W + 1``
+Both counters start from 0 at the same core reset and wrap at 2^32. At every snapshot
 
-where the 1 allows for a slot whose first cycle is in the snapshot and whose ready cycle is not. W is 0 for a source that holds ``key_valid`` until its key is taken. ``CNT_CREDIT_STALLS`` stays at 0 while ``match_ready`` is high and every lookup is without conflict and gives at most two beats.
+``(CNT_INTAKE_STALLS - CNT_CREDIT_STALLS) mod 2^32``
+
+is therefore the number of lost slots in which every slice had credit. The difference must be taken modulo 2^32, because either counter can wrap first (a stalled source loses a slot every two cycles, so the counters wrap after about 7 s).
+
+Release 1.3.1 and earlier (``ID`` 0x5043_4C02) counted cycles in ``CNT_CREDIT_STALLS``: every cycle with ``key_valid = 1`` while a slice had no credit, the credit of a key taken at the previous edge counted as spent. Those counts are not comparable with ``CNT_INTAKE_STALLS``, so software checks ``ID`` before it uses the relation.
 
 A ``SNAP`` copies all six at one core edge between the first access cycle and the completing edge. Each ``CNT`` register then holds the events of every cycle up to that edge and none after it, the same edge for all six. The snapshot stays until the next ``SNAP``.
 
