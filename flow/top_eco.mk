@@ -1,62 +1,95 @@
-# FUNCTIONAL ECO OF THE TOP
-# The method of release 1.2, kept for the next change and left out of sign-off. The RTL patched by
-# eco/*.patch is synthesised, the registers whose next state changed are found against the top's own
-# synthesis netlist, and their patch is placed and routed into the top's final database. A later ECO
-# adds its own patches and sign-off configuration.
+# METAL-ONLY ECO OF THE TOP
+# Release 1.4 reconnects spare cells in release 1.3.1's final top, which make builds first from the
+# frozen sources. Every stage writes into build/malinau_pcl_eco and reads the top's final folder.
 ECO_LAYOUT := build/malinau_pcl_eco
+ECO_DIR := $(ECO_LAYOUT)/eco
 ECO_FINAL := $(ECO_LAYOUT)/final
-ECO_PLAN := $(ECO_LAYOUT)/plan
+ECO_CORNERS := SS TT FF
+ECO_PATH_RUNS := func_SS shift_SS func_FF shift_FF
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,'$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*')
 ECO_STAGE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/malinau_pcl_eco.tcl $(LAYOUT_COMMON)
+ECO_START := $(TOP_FINAL)/malinau_pcl.odb $(TOP_FINAL)/malinau_pcl.def
+eco_env = BUILD_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.txt
 
-.PHONY: eco-plan eco-layout eco-gds eco-final eco-picture
+.PHONY: eco-plan eco-layout eco-gds eco-paths eco-final eco-picture
 
-eco-plan: $(ECO_PLAN)/plan.txt
+eco-plan: $(ECO_DIR)/plan.txt
 eco-layout: $(ECO_FINAL)/malinau_pcl.def
 eco-gds: $(ECO_FINAL)/malinau_pcl.gds
-eco-final: eco-layout eco-gds
+eco-paths: $(foreach run,$(ECO_PATH_RUNS),$(ECO_DIR)/paths_before_$(run).rpt $(ECO_DIR)/paths_after_$(run).rpt)
+eco-final: eco-layout eco-gds eco-paths
 
-# Connections of both synthesis netlists and of the start database, with the layout's flat names.
-define eco_dump
-	mkdir -p $(ECO_PLAN)
-	$(RUN_STAGE) $(ECO_PLAN)/.$(1).stamp $@ $^ -- sh -c '$(call layout_env,malinau_pcl,$(TOP_SDC)) \
-	  BUILD_DIR=$(ECO_LAYOUT) $(2) $(PNR) -exit flow/netlist_dump.tcl > $(ECO_PLAN)/$(1).log 2>&1'
+# CHOICES
+# Clock arrivals of the start on its own extraction, one corner a session.
+$(ECO_DIR)/arrivals_%.txt: $(ECO_START) $(TOP_FINAL)/malinau_pcl_%.spef flow/spare_eco_arrivals.tcl $(ECO_STAGE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_eco_arrivals,arrivals_$*,$(eco_env) CORNER=$* \
+	  ECO_START_DB=$(TOP_FINAL)/malinau_pcl.odb ECO_START_SPEF=$(TOP_FINAL)/malinau_pcl_$*.spef ARRIVALS=$@)
+
+$(ECO_DIR)/plan.txt: $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/arrivals_$(corner).txt) $(TOP_FINAL)/malinau_pcl.v \
+  $(TOP_FINAL)/malinau_pcl.def $(TOP_LAYOUT)/cts/scan_chains.txt flow/malinau_pcl.tcl scripts/spare_eco_plan.py $(RUN_STAGE)
+	$(RUN_STAGE) $(ECO_DIR)/.plan.stamp $@ $^ -- sh -c 'python3 scripts/spare_eco_plan.py \
+	  --netlist $(TOP_FINAL)/malinau_pcl.v --def $(TOP_FINAL)/malinau_pcl.def \
+	  --arrivals $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/arrivals_$(corner).txt) \
+	  --chains $(TOP_LAYOUT)/cts/scan_chains.txt --liberty $(ECO_LIBERTY) \
+	  --reach $$(sed -n "s/^set spare_reach \([0-9.]*\).*/\1/p" flow/malinau_pcl.tcl) \
+	  --plan $@ --report $(ECO_DIR)/plan.rpt > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; exit 1; }'
+
+# EDIT
+$(ECO_DIR)/edit.odb: $(ECO_DIR)/plan.txt $(ECO_START) flow/spare_eco_edit.tcl $(ECO_STAGE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_eco_edit,edit,$(eco_env) \
+	  ECO_START_DB=$(TOP_FINAL)/malinau_pcl.odb)
+
+$(ECO_DIR)/edit.def $(ECO_DIR)/touched_nets.txt $(ECO_DIR)/used_spares.txt: $(ECO_DIR)/edit.odb
+
+# NEW PATHS
+# Before routing, the held nets keep the start's extraction and the touched nets are estimated. The
+# fast corner's sessions stop the ECO if a new path's hold is under the scan hold margin.
+$(ECO_DIR)/held_%.spef: $(TOP_FINAL)/malinau_pcl_%.spef $(ECO_DIR)/touched_nets.txt scripts/spef_filter.py
+	python3 scripts/spef_filter.py $< $(ECO_DIR)/touched_nets.txt $@
+
+# $(1) mode, $(2) corner
+define eco_paths
+$$(ECO_DIR)/paths_before_$(1)_$(2).rpt: $$(ECO_DIR)/edit.odb $$(ECO_DIR)/held_$(2).spef constraints/malinau_pcl_$(1).sdc \
+  flow/spare_eco_paths.tcl $$(ECO_STAGE)
+	$$(call layout_stage,malinau_pcl,constraints/malinau_pcl_$(1).sdc,spare_eco_paths,paths_before_$(1)_$(2), \
+	  $$(eco_env) MODE=$(1) CORNER=$(2) PATHS_DB=$$(ECO_DIR)/edit.odb PATHS_PARASITICS=estimate:$$(ECO_DIR)/held_$(2).spef \
+	  PATHS_REPORT=$$@ $(if $(filter FF,$(2)),PATHS_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)))
+
+$$(ECO_DIR)/paths_after_$(1)_$(2).rpt: $$(ECO_FINAL)/malinau_pcl.def constraints/malinau_pcl_$(1).sdc \
+  flow/spare_eco_paths.tcl $$(ECO_STAGE)
+	$$(call layout_stage,malinau_pcl,constraints/malinau_pcl_$(1).sdc,spare_eco_paths,paths_after_$(1)_$(2), \
+	  $$(eco_env) MODE=$(1) CORNER=$(2) PATHS_DB=$$(ECO_FINAL)/malinau_pcl.odb \
+	  PATHS_PARASITICS=extracted:$$(ECO_FINAL)/malinau_pcl_$(2).spef PATHS_REPORT=$$@ \
+	  $(if $(filter FF,$(2)),PATHS_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)))
 endef
+ECO_HOLD_MARGIN := $(shell sed -n 's/^set scan_hold_margin \([0-9.]*\).*/\1/p' flow/malinau_pcl_closure.tcl)
+$(foreach run,$(ECO_PATH_RUNS),$(eval $(call eco_paths,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))))))
 
-$(ECO_PLAN)/old_synth.txt: $(TOP_SYNTH)/synth.v flow/netlist_dump.tcl $(ECO_STAGE)
-	$(call eco_dump,old_synth,DUMP_NETLIST=$< DUMP_OUT=$@)
+# ROUTE
+# The scratch session holds every other net as special wiring and routes the touched ones below the
+# frozen layers. Their wiring is spliced back into the edited DEF, which fails if a held net moved.
+$(ECO_DIR)/route.def: $(ECO_DIR)/edit.odb $(ECO_DIR)/paths_before_func_FF.rpt $(ECO_DIR)/paths_before_shift_FF.rpt \
+  flow/spare_eco_route.tcl $(ECO_STAGE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_eco_route,route,$(eco_env))
 
-$(ECO_PLAN)/new_synth.txt: $(ECO_SYNTH)/synth.v flow/netlist_dump.tcl $(ECO_STAGE)
-	$(call eco_dump,new_synth,DUMP_NETLIST=$< DUMP_OUT=$@)
+$(ECO_DIR)/splice.def: $(ECO_DIR)/edit.def $(ECO_DIR)/route.def $(ECO_DIR)/touched_nets.txt flow/malinau_pcl_eco.tcl \
+  scripts/def_splice.py $(RUN_STAGE)
+	$(RUN_STAGE) $(ECO_DIR)/.splice.stamp $@ $^ -- sh -c 'python3 scripts/def_splice.py --edited $(ECO_DIR)/edit.def \
+	  --routed $(ECO_DIR)/route.def --touched $(ECO_DIR)/touched_nets.txt \
+	  --layers $$(sed -n "s/^set eco_route_layers M[0-9]*-M\([0-9]*\).*/\1/p" flow/malinau_pcl_eco.tcl) \
+	  --out $@ --report $(ECO_DIR)/splice.rpt > $(ECO_DIR)/splice.log 2>&1 || { cat $(ECO_DIR)/splice.log; exit 1; }'
 
-$(ECO_PLAN)/start.txt: $(TOP_FINAL)/malinau_pcl.def flow/netlist_dump.tcl $(ECO_STAGE)
-	$(call eco_dump,start,DUMP_DB=$(TOP_FINAL)/malinau_pcl.odb DUMP_OUT=$@)
+# FINAL
+$(ECO_FINAL)/malinau_pcl.def: $(ECO_DIR)/splice.def $(ECO_DIR)/used_spares.txt flow/spare_eco_final.tcl $(ECO_STAGE)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_eco_final,final,$(eco_env))
 
-# The plan's proofs run in an SMT solver beside the script.
-$(ECO_PLAN)/plan.txt: $(ECO_PLAN)/old_synth.txt $(ECO_PLAN)/new_synth.txt $(ECO_PLAN)/start.txt $(ECO_SYNTH)/synth.v \
-  $(ECO_PATCHES) scripts/eco_cones.py $(RUN_STAGE)
-	$(RUN_STAGE) $(ECO_PLAN)/.plan.stamp $@ $^ -- sh -c '$(PYTHON_EXE) scripts/eco_cones.py --top malinau_pcl \
-	  --prefix eco1 --old $(ECO_PLAN)/old_synth.txt --new $(ECO_PLAN)/new_synth.txt --layout $(ECO_PLAN)/start.txt \
-	  --netlist $(ECO_SYNTH)/synth.v --patches $(ECO_PATCHES) --liberty $(ECO_LIBERTY) --plan $@ \
-	  > $(ECO_PLAN)/plan.log 2>&1 || { cat $(ECO_PLAN)/plan.log; exit 1; }'
-
-# The session holds the fast corner, at which the changed registers' hold is read.
-$(ECO_FINAL)/malinau_pcl.def: $(ECO_PLAN)/plan.txt $(TOP_FINAL)/malinau_pcl.def $(TOP_SDC) flow/top_functional_eco.tcl \
-  $(ECO_STAGE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_functional_eco,eco,BUILD_DIR=$(ECO_LAYOUT) CORNER=FF \
-	  ECO_PLAN=$(ECO_PLAN)/plan.txt)
-
-$(ECO_FINAL)/malinau_pcl.odb $(ECO_FINAL)/malinau_pcl.v: $(ECO_FINAL)/malinau_pcl.def
+$(ECO_FINAL)/malinau_pcl.odb $(ECO_FINAL)/malinau_pcl.v $(ECO_FINAL)/used_spares.txt \
+  $(foreach corner,$(ECO_CORNERS),$(ECO_FINAL)/malinau_pcl_$(corner).spef): $(ECO_FINAL)/malinau_pcl.def
 
 $(ECO_FINAL)/malinau_pcl.gds: $(ECO_FINAL)/malinau_pcl.def $(TOP_SLICE_GDS) $(SLICE_VIEWS)/pcl_slice.lef $(GDS_MERGE) \
   $(RUN_STAGE)
 	$(RUN_STAGE) $(ECO_FINAL)/.gds.stamp $@ $^ -- sh -c '$(PYTHON_EXE) $(GDS_MERGE) --def $< --top malinau_pcl \
 	  $(TOP_GDS_SOURCES) --out $@ > $(ECO_FINAL)/gds.log 2>&1'
-
-# Timing and clock reports of the ECO'd top at each corner, one corner a session.
-$(ECO_FINAL)/malinau_pcl_check_%.rpt: $(ECO_FINAL)/malinau_pcl.def $(TOP_SDC) flow/top_stage_check.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_stage_check,check_$*,BUILD_DIR=$(ECO_LAYOUT) CORNER=$* \
-	  STAGE=final/malinau_pcl)
 
 # PICTURE
 eco-picture: runs/malinau_pcl_eco_routed.png
@@ -66,19 +99,3 @@ runs/malinau_pcl_eco_routed.png: $(ECO_FINAL)/malinau_pcl.def flow/picture.tcl f
 	  DEF=$< PICTURE=$(ECO_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 	convert $(ECO_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
-
-# TIMING AT THE CHANGED REGISTERS
-# Before and after the ECO, for its record: the start database with its own extraction, and the ECO'd one.
-.PHONY: eco-endpoints
-
-eco-endpoints: $(foreach corner,SS FF,$(ECO_LAYOUT)/eco/endpoints_start_$(corner).rpt $(ECO_LAYOUT)/eco/endpoints_eco_$(corner).rpt)
-
-$(ECO_LAYOUT)/eco/endpoints_start_%.rpt: $(ECO_PLAN)/plan.txt $(TOP_FINAL)/malinau_pcl.def flow/eco_endpoints.tcl $(ECO_STAGE)
-	$(call layout_env,malinau_pcl,$(TOP_SDC)) BUILD_DIR=$(ECO_LAYOUT) CORNER=$* ECO_PLAN=$< \
-	  ENDPOINT_DB=$(TOP_FINAL)/malinau_pcl.odb ENDPOINT_SPEF=$(TOP_FINAL)/malinau_pcl_$*.spef ENDPOINT_REPORT=$@ \
-	  $(PNR) -exit flow/eco_endpoints.tcl > $(ECO_LAYOUT)/eco/endpoints_start_$*.log 2>&1
-
-$(ECO_LAYOUT)/eco/endpoints_eco_%.rpt: $(ECO_PLAN)/plan.txt $(ECO_FINAL)/malinau_pcl.def flow/eco_endpoints.tcl $(ECO_STAGE)
-	$(call layout_env,malinau_pcl,$(TOP_SDC)) BUILD_DIR=$(ECO_LAYOUT) CORNER=$* ECO_PLAN=$< \
-	  ENDPOINT_DB=$(ECO_FINAL)/malinau_pcl.odb ENDPOINT_SPEF=$(ECO_FINAL)/malinau_pcl_$*.spef ENDPOINT_REPORT=$@ \
-	  $(PNR) -exit flow/eco_endpoints.tcl > $(ECO_LAYOUT)/eco/endpoints_eco_$*.log 2>&1

@@ -33,4 +33,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 13
