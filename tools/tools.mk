@@ -237,6 +237,32 @@ bench-4state:
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
 
+# FOUR-STATE SIMULATION OF THE ECO
+# The same runs on the patched copy, from its own folder so that the bench reads the copy's cases, with
+# the internal checks on. ECO_SIM_RTL names the folder whose RTL is simulated, the patched copy unless
+# set otherwise, so that the patched bench can be run on the frozen RTL as a bad input.
+ECO_SIM_OUT ?= build/sim4_eco
+ECO_SIM_TREE := build/eco/tree
+ECO_SIM_RTL ?= $(ECO_SIM_TREE)
+ECO_SIM_RTL_FILES = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv))
+
+.PHONY: bench-4state-eco
+
+bench-4state-eco: eco-tree
+	mkdir -p $(ECO_SIM_OUT)
+	printf '$(abspath $(ECO_SIM_RTL))/%s\n' $(ECO_SIM_RTL_FILES) > $(ECO_SIM_OUT)/files.f
+	echo $(CURDIR)/$(ECO_SIM_TREE)/tb/pcl_tb.sv >> $(ECO_SIM_OUT)/files.f
+	python3 -c 'import json; [print(run) for run in json.load(open("eco/design.json"))["bench"]["plusargs"]]' \
+	  > $(ECO_SIM_OUT)/runs.txt
+	start=$$(date +%s); status=0; number=0; while read -r run; do number=$$((number + 1)); \
+	  (cd $(ECO_SIM_TREE) && $(SIM) sim -DPCL_RTL_HIERARCHY --threads $(TOOL_THREADS) \
+	    -f $(CURDIR)/$(ECO_SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833) \
+	    > $(ECO_SIM_OUT)/run$$number.log 2>&1; \
+	  if [ "$$(tail -n 1 $(ECO_SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($(ECO_SIM_OUT)/run$$number.log)"; status=1; fi; \
+	done < $(ECO_SIM_OUT)/runs.txt; \
+	echo "four-state runs of $(ECO_SIM_RTL): $$(( $$(date +%s) - start )) s"; exit $$status
+
 # SCAN SHIFT
 # Every chain of the tree stage's netlists, where the chains are stitched, is flushed with zeros and
 # ones and then shifts a random pattern, in the simulator's four states from an unknown start. The
