@@ -27,7 +27,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  
    int  ready_mode;                // 0 always, 1 mostly, 2 half, 3 bursts of stalls, 4 held low
    int  ready_left;
-@@ -332,6 +335,37 @@
+@@ -332,6 +335,40 @@
    longint withdrawn_unsure;
    bit     valid_before;
    longint extra_taken;
@@ -55,6 +55,9 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
 +  int     bist_quiet;                    // edges since mbist_en was last high
 +  bit     table_maybe;                   // a table command may still take a slot
 +  bit     bank_maybe;                    // and it may be a bank access, which spends a credit
++  bit     table_cut;                     // a command cut by an APB reset may still be in the core
++  bit     bank_cut;
++  real    cut_time;
 +  longint counter_offset [6];            // counter values set under the bench, modulo 2^32
 +`ifdef PCL_RTL_HIERARCHY
 +  logic   credit_short_before;           // a slice had no credit in the decision cycle
@@ -65,7 +68,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    longint extra_done;
    longint lookups_done;
  
-@@ -489,9 +523,130 @@
+@@ -489,9 +526,130 @@
      end
    endfunction
  
@@ -81,8 +84,8 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
 +    bit bank_possible;
 +    bit short_possible;
 +    bit other_possible;
-+    table_possible = table_maybe || table_history[0] || table_history[1] || table_history[2];
-+    bank_possible = bank_maybe || bank_history[0] || bank_history[1] || bank_history[2];
++    table_possible = table_maybe || table_cut || table_history[0] || table_history[1] || table_history[2];
++    bank_possible = bank_maybe || bank_cut || bank_history[0] || bank_history[1] || bank_history[2];
 +    short_possible = flight_history[1] + int'(bank_possible) >= CREDITS;
 +    other_possible = table_possible || flight_history[1] >= TAG_ENTRIES || mbist_en || bist_quiet <= 5;
 +    if (!short_possible) begin
@@ -196,7 +199,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      cycle++;
      beat_now = {match_tag, match_rule, match_hit, match_last, 3'b000};
      if (core_reset_active) begin
-@@ -539,8 +694,14 @@
+@@ -539,8 +697,14 @@
        if (!slot_known) begin
          count[CNT_STALLS] += stalls_early[cycle[0]];
          withdrawn += withdrawn_early[cycle[0]];
@@ -211,7 +214,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        end
        slot_known = 1'b1;
        slot_parity = cycle[0];
-@@ -594,21 +755,30 @@
+@@ -594,21 +758,30 @@
      // A slot is lost when key_valid is high in its ready cycle and key_ready is low. Until the first
      // key_ready after a reset shows the parity, both parities are kept apart.
      if (key_ready === 1'b0 && (key_valid || valid_before)) begin
@@ -242,13 +245,13 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
          end else begin
            withdrawn++;
          end
-@@ -616,6 +786,15 @@
+@@ -616,6 +789,15 @@
      end
      valid_before = key_valid === 1'b1;
  
 +    // A key taken, or a bank command that may have started, spends a credit, so open slots before it
 +    // can no longer be found short by a later slot.
-+    if (key_taken || bank_maybe) begin
++    if (key_taken || bank_maybe || bank_cut) begin
 +      credit_pending = 0;
 +`ifdef PCL_RTL_HIERARCHY
 +      pending_short_design = 0;
@@ -258,13 +261,15 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      // MATCH HANDSHAKE
      if (!match_ready) begin
        ready_low_seen = 1'b1;
-@@ -642,15 +821,35 @@
+@@ -642,15 +824,37 @@
        withdrawn = 0;
        withdrawn_early = '{0, 0};
        withdrawn_unsure = 0;
 +      clear_credit_counts();
 +      table_maybe = 1'b0;
 +      bank_maybe = 1'b0;
++      table_cut = 1'b0;
++      bank_cut = 1'b0;
        extra_taken = 0;
        extra_done = 0;
        held_valid = 1'b0;
@@ -295,7 +300,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        key_valid <= 1'b1;
        key_data <= rand_key();
        key_tag <= rand32();
-@@ -830,6 +1029,7 @@
+@@ -830,6 +1034,7 @@
    logic [31:0] apb_result_data;
    apb_status_t apb_result_status;
    longint      snap_setup_count [6];     // own counts at the setup edge of the latest SNAP
@@ -303,7 +308,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  
    initial begin : apb_master
      int waited;
-@@ -860,6 +1060,12 @@
+@@ -860,6 +1065,12 @@
        if (apb_request_write && apb_request_addr[11:2] == ADDR_SNAP[11:2]) begin
          snap_setup_count = count;
          snap_setup_count[CNT_EXTRA] = extra_done;
@@ -316,7 +321,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        end
        ready_low_seen = 1'b0;
        mbist_seen = mbist_en;
-@@ -903,6 +1109,10 @@
+@@ -903,6 +1114,10 @@
        apb_result_status = apb_sample_error ? APB_ERROR : APB_OK;
        apb_result_data = apb_sample_data;
        versioned_pending = 1'b0;
@@ -327,7 +332,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  
        // Core reset windows seen from APB
        if (core_reset_active ? core_reset_pclk_edges >= 2 : core_release_pclk_edges <= 2) begin
-@@ -1038,7 +1248,9 @@
+@@ -1038,7 +1253,9 @@
    logic [31:0]  count_credit_read;
    logic [31:0]  count_extra_read;
    logic [31:0]  count_intake_read;
@@ -338,16 +343,24 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  
    // POSTED COMMANDS
    // TBL_CMD completes at once and tbl_busy stays set until the core has done the access. The next
-@@ -1064,6 +1276,8 @@
+@@ -1062,8 +1279,16 @@
+     return 10 + int'((8.0 * slowest_slice * core_ns + PCLK_NS - 0.001) / PCLK_NS);
+   endfunction
  
++  // A command cut by an APB reset is carried out ahead of the next one, so it is known done once a
++  // command started after the cut is done.
    function automatic void command_done();
      command_pending = 1'b0;
 +    table_maybe = 1'b0;
 +    bank_maybe = 1'b0;
++    if (command_time > cut_time) begin
++      table_cut = 1'b0;
++      bank_cut = 1'b0;
++    end
      command_length = apb_setup_cycle - command_setup;
      if (command_length > command_worst) begin
        command_worst = command_length;
-@@ -1161,6 +1375,8 @@
+@@ -1161,6 +1386,8 @@
      versioned_pending = 1'b0;
      if (status == APB_OK) begin
        command_pending = 1'b1;
@@ -356,7 +369,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
        command_setup = apb_setup_cycle;
        command_time = apb_setup_time;
        command_target = target;
-@@ -1259,7 +1475,9 @@
+@@ -1259,7 +1486,9 @@
      snap_high = count;
      snap_high[CNT_EXTRA] = extra_taken;
      snap_high[CNT_STALLS] = count[CNT_STALLS] + stalls_unsure + stalls_early[0] + stalls_early[1];
@@ -367,7 +380,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      if (status != APB_OK) begin
        return;
      end
-@@ -1270,10 +1488,19 @@
+@@ -1270,10 +1499,19 @@
  
    // Checks every counter against the bench's own count, within the window of the snapshot. As the first
    // access after a reset, the snapshot is retried while the core may still refuse it.
@@ -387,7 +400,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      names = '{"lookups", "hit beats", "no-match lookups", "extra cycles", "intake stalls", "credit stalls"};
      tries = 0;
      do begin
-@@ -1285,22 +1512,29 @@
+@@ -1285,22 +1523,29 @@
        fail($sformatf("snapshot answered %s", status.name()));
        return;
      end
@@ -429,7 +442,17 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      end
      count_credit_read = snap_values[CNT_CREDIT];
      count_intake_read = snap_values[CNT_STALLS];
-@@ -1762,8 +1996,12 @@
+@@ -1415,6 +1660,9 @@
+       rst_n = 1'b0;
+     end
+     if (apb) begin
++      table_cut |= table_maybe;
++      bank_cut |= bank_maybe;
++      cut_time = $realtime;
+       apb_assert_time = $realtime;
+       apb_reset_active = 1'b1;
+       apb_reset_edges = 0;
+@@ -1762,8 +2010,12 @@
      if (queued == 0 || queued >= 16) begin
        fail($sformatf("%0d lookups queued behind the stopped match stream, expected 1 to 15", queued));
      end
@@ -444,7 +467,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      end
      if (ring_size() != queued || match_ready !== 1'b0) begin
        fail("the match stream moved while it was held");
-@@ -1948,16 +2186,40 @@
+@@ -1948,16 +2200,40 @@
    // Each phase begins and ends with the intake idle, so that both snapshots are exact, and the counter
    // must have risen by the slots that the bench counted at the ports. A full-rate source with match_ready
    // high loses none, and each table command takes exactly one slot from it.
@@ -488,7 +511,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      check_counters(1'b1, 1'b1);
  `ifdef PCL_RTL_HIERARCHY
      if (cause >= 0 && cause_count[cause] == cause_base[cause]) begin
-@@ -1968,10 +2230,14 @@
+@@ -1968,10 +2244,14 @@
               cause_count[3] - cause_base[3]);
      cause_base = cause_count;
  `endif
@@ -506,7 +529,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      end
      if (expected >= 0 && lost != expected) begin
        fail($sformatf("%s: %0d slots lost, expected %0d", what, lost, expected));
-@@ -1980,10 +2246,20 @@
+@@ -1980,10 +2260,20 @@
        fail($sformatf("%s: %0d slots lost, the phase must hold the source off for at least %0d", what, lost,
                       least));
      end
@@ -529,7 +552,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    endtask
  
    // Keys of the loaded case with at least the given beats, or with one beat and no match for 0
-@@ -2003,17 +2279,87 @@
+@@ -2003,17 +2293,87 @@
      end
    endtask
  
@@ -619,7 +642,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    task automatic test_intake_stalls();
      logic [255:0] data;
      apb_status_t status;
-@@ -2022,22 +2368,18 @@
+@@ -2022,22 +2382,18 @@
      load_tables();
      gap_mode = 0;
      ready_mode = 0;
@@ -648,7 +671,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      commands = 0;
      traffic_add(0, key_count, 1);
      core_cycles(20 + rand_below(20));
-@@ -2052,18 +2394,28 @@
+@@ -2052,18 +2408,28 @@
        fail("the keys ran out before the last table command");
      end
      drain();
@@ -685,7 +708,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    endtask
  
    task automatic test_apb_errors();
-@@ -2441,6 +2793,9 @@
+@@ -2441,6 +2807,9 @@
          reset_behind_stall(which, trial[0], trial[1]);
        end
      end
@@ -695,7 +718,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  
      // CTRL is cleared by the APB reset alone
      if (which != 0) begin
-@@ -2460,6 +2815,41 @@
+@@ -2460,6 +2829,41 @@
      end
    endtask
  
@@ -737,7 +760,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
    // ROOTS THROUGH A CORE RESET
    // Source-address roots at 1000, 2000 and 3000, with keys on both sides of each, give the same
    // matches before and after a core reset without a reload.
-@@ -2713,6 +3103,9 @@
+@@ -2713,6 +3117,9 @@
          fail($sformatf("intake stall counter reads %0d after BIST, the ports give %0d over %0d cycles",
                         count_intake_read, count[CNT_STALLS], waited));
        end
@@ -747,7 +770,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
  `ifdef PCL_RTL_HIERARCHY
        if (cause_count[3] - cause_base[3] < waited / 2) begin
          fail($sformatf("%0d slots lost to BIST over %0d cycles", cause_count[3] - cause_base[3], waited));
-@@ -2884,6 +3277,7 @@
+@@ -2884,6 +3291,7 @@
      key_taken = 1'b0;
      key_force = 1'b0;
      key_forced = 1'b0;
@@ -755,7 +778,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      mbist_edges = 0;
      ready_before = 1'b0;
      ready_since_release = 1'b1;
-@@ -2915,7 +3309,17 @@
+@@ -2915,7 +3323,20 @@
      withdrawn = 0;
      withdrawn_early = '{0, 0};
      withdrawn_unsure = 0;
@@ -771,10 +794,13 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
 +    bist_quiet = 1000;
 +    table_maybe = 1'b0;
 +    bank_maybe = 1'b0;
++    table_cut = 1'b0;
++    bank_cut = 1'b0;
++    cut_time = -1.0;
      valid_before = 1'b0;
      extra_taken = 0;
      extra_done = 0;
-@@ -2961,6 +3365,8 @@
+@@ -2961,6 +3382,8 @@
      drain();
      $display("%0d lookups checked, %0d core cycles, slowest table command or snapshot %0d pclk cycles", lookups_done,
               cycle, command_worst);
@@ -783,7 +809,7 @@ diff -ru a/tb/pcl_tb.sv b/tb/pcl_tb.sv
      finish_run();
    end
  
-@@ -3009,6 +3415,12 @@
+@@ -3009,6 +3432,12 @@
      end
    end
  
