@@ -137,7 +137,10 @@ the same way with the same figures and a simulation time of 28.9 s.
      -
 
 The machine was shared with another layout job during these runs, so the sign-off figure is above the
-one-after-another time. The ``counters`` run of the sign-off bench printed::
+one-after-another time. The frozen bench, run alone under sign-off in the same session
+(``--only lock,design,bench``), still passes, with a simulation figure of 25.3 s and 20.8 s one run after
+another (``counters`` 3.2 s). The new phases and the resets in a credit stall therefore add about 3.5 s,
+most of it the extra table loads. The ``counters`` run of the sign-off bench printed::
 
     full rate: 0 slots lost, 0 at the ports, 0 to credit, 0 open at the ports, counters 0 and 0
     table commands: 4 slots lost, 4 at the ports, 0 to credit, 4 open at the ports, counters 4 and 0
