@@ -8,6 +8,8 @@ Findings R9 to R13 come from a second review of the plan, made in the same way. 
 
 Findings R14 to R18 come from a review of the release 1.3 respin, made on the plan's new section before any design work on it. It read the statement of work and the whole plan and worked its cases through the respin against the design of release 1.2. Each finding fixed the plan, and no target was eased for setup or for the functional modes.
 
+Findings R19 to R23 come from a review of the release 1.4 metal-only ECO, made in the same way on the plan's new section before design work. Its cases were worked cycle by cycle through the change, at resets and mode changes, and against the timing, skew, scan and layer budgets. The counter's logic itself held, and no target was eased.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 27 22 13
@@ -126,3 +128,33 @@ Findings R14 to R18 come from a review of the release 1.3 respin, made on the pl
      - The order is taken at FF on global routes of the clock nets. Once it is taken, every cell of the tree is kept from the timing repairs and from the route ECO's slew sizing. A tree cell may change after that only if every hop is timed again and its misses repaired: the one such change is the top's clock ECO after detailed routing, which takes tree buffers to another threshold flavour, and the route ECO's fast-corner session after it times every scan input and repairs those within the 7 ps margin (Malinau-PCL specification, sections Scan and Clock changes after the scan stitch).
      - hold at FF in ``shift`` at sign-off, and the listing of each chain's hops with the launch and capture arrivals at FF in the respin's record; after the clock ECO, the route ECO's timing of the scan inputs and the hops at sign-off's extraction
      - closed on run release-1.3.1: the clock ECO changed ten tree buffers, the route ECO's fast-corner session then timed every scan input and gave delay cells to the one within 7 ps, hold at FF in ``shift`` at sign-off is +11.9 ps in the slice and +14.4 ps at the top, no hop captures more than 20 ps after it launches on sign-off's extraction and the worst hop holds +14.46 ps (runs/release_1_3_1.rst); first closed on run release-1.3 with the hop tables of runs/scan_chains_release_1_3.rst
+   * - R19
+     - Stitched into the nearest chain by distance, the used flop can land on the APB chain, which would mix ``clk`` and ``pclk``, or at a hop whose order by FF arrival it breaks, which would need delay cells that only spares can give. The chain also gains a flop and an inversion, so release 1.3.1's shift patterns fail at its ``scan_out``.
+     - serious
+     - The flop joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own, and both new hops are timed at FF in ``shift`` before routing. The new length and polarity are given as the release's one change at the test ports, and the scan shift simulation reads the chains from the ECO's netlist (Malinau-PCL specification, section Metal-only ECO of release 1.4).
+     - the scan shift simulation through every chain on the ECO's netlist, hold at FF in ``shift`` at sign-off of ``malinau_pcl_eco`` and flat, the hop listing of the changed chain in the ECO's record
+     - STATUS_R19
+   * - R20
+     - The checks exempt every ``spare_`` instance, so the used flop would never count in the flat skew. Had release 1.3.1 closed at 37 ps with the flop 4 ps ahead of the earliest register, the skew would be 41 ps with no legal repair, since tree, placement and sizes are frozen.
+     - serious
+     - The flop is chosen by its extracted arrival at SS, TT and FF inside the registers' window, and the stage stops before any edit if none fits. The stage writes the list of used spares, and the checks count those and exempt only spares still on their tie cell.
+     - the flat skew check on the ECO'd hierarchy at SS, TT and FF; the scan check seen to fail once on a used spare left off its chain
+     - STATUS_R20
+   * - R21
+     - The split scan hop and the ``scan_en`` branch can carry M6 or M7 wire, since chains cross the spine and ``scan_en`` reaches it over the slices on M7. Routed again on M1 to M5 their M6 wire disappears, and on every layer M6 and M7 metal moves, which fails the frozen check. With only M6 to M9 and the vias between them held, a V5 dropped under an M6 run would pass and leave floating metal.
+     - serious
+     - Touched nets are chosen or tapped where their wiring lies below M6, and routed on M1 to M5 only. The stage lists their layers and stops on any at M6 or above, and V5 joins the frozen layers.
+     - the frozen check of ``malinau_pcl_eco`` with M6 to M9 and V5 to V8, LVS and DRC of the ECO's GDS, the touched nets' layers in the ECO's record
+     - STATUS_R21
+   * - R22
+     - Proving the ECO netlist only against the patched RTL's synthesis leaves the new counter resting on an unchecked run, and the new register has its RTL name in one design and a spare's name, with only ``QN``, in the other, so a proof by names finds no partner.
+     - serious
+     - Sign-off proves the ECO netlist against the patched RTL and against its synthesis, and the project's proof uses the patched RTL with the register mapped to the used flop. The patched register holds what the flop stores, so no state is inverted.
+     - sign-off ``equiv`` and ``rtl`` of ``malinau_pcl_eco``, and the project's equivalence proof on the ECO's netlist
+     - STATUS_R22
+   * - R23
+     - With 32-bit wrapping counters, ``CNT_INTAKE_STALLS`` at 0xFFFF_FFFF and ``CNT_CREDIT_STALLS`` at 0xFFFF_FFFD become 0x0000_0000 and 0xFFFF_FFFE after one slot lost to credit, so ``CNT_CREDIT_STALLS <= CNT_INTAKE_STALLS`` is false. A stalled source loses a slot every 1.67 ns, so the counters wrap in about 7 s.
+     - minor
+     - The relation is stated modulo 2^32: the difference of the two counters is the number of lost slots in which every slice had credit (Malinau-PCL interface, section Counters).
+     - the patched testbench's check of that form and of the exact count at every snapshot; the four-state ``counters`` run with both counters started near 2^32
+     - STATUS_R23

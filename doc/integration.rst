@@ -328,15 +328,15 @@ The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each 
    * - 0 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - chain i mod 2 of slice i / 2 (2,149 flops), then 519 or 520 of the top's core flops
-     - 2,668 (chains 0, 1, 3, 4, 6), 2,669 (chains 2, 5, 7)
+     - chain i mod 2 of slice i / 2 (2,149 flops), then 519 to 521 of the top's core flops
+     - 2,668 (chains 0, 1, 3, 4, 6), 2,669 (chains 2, 7), 2,670 (chain 5)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
      - the flops of the APB domain
      - 512
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2, 5 and 7 return the complement of the data shifted in and the others return it unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells). The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2 and 7 return the complement of the data shifted in and the others return it unchanged. Release 1.4 put one spare flop into chain 5 (section Release 1.4), which had returned the complement up to release 1.3.1, so patterns for chain 5 must be made again for release 1.4. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells), but for the one that release 1.4 uses. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
 
 
 Spare cells
@@ -410,8 +410,40 @@ A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconne
 
 To put a spare flop on a chain, cut ``SE`` and ``SI`` off the tie net, connect ``SE`` to the ``scan_en`` net that serves the flops around it and ``SI`` to the output of the chain's element before it, and move the next element's ``SI`` to the spare's ``QN``. The chain then holds one flop more and its output polarity flips. The stitch's chain record (``build/LEVEL/cts/scan_chains.txt``) must list the flop at its place, because the scan shift check compares the traced chains with that record element by element. The new hops' hold in ``shift`` at FF must be checked with the rest.
 
-The ECO method of release 1.2 stays in the flow, out of ``make signoff``, for such a change (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database). The RTL change is a patch in ``eco/``, which make applies to a copy of the sources (``make eco-tree``), and the copy is synthesised. The cone finder (``make eco-plan``) finds the registers whose next state changed and the cells of their new cones, and the ECO stage (``make eco-layout``) puts them into the top's final database. A later ECO adds its own patches and a sign-off configuration of its own with the same limits. Release 1.2's stage placed its new cells into runs of fill, which changes the base layers, so for a metal-only change the stage must map the new cells onto spares instead. The stage works on the top only.
+Release 1.4 made such a change with a stage of the flow (``make eco-final``, Malinau-PCL specification, section Metal-only ECO of release 1.4). The RTL change is a patch in ``eco/``, which make applies to a copy of the sources (``make eco-tree``), and the copy is synthesised for the equivalence proofs. The stage finds the nets by name and connectivity, chooses the spares by group, distance and clock arrival, reconnects them, and routes the touched nets below M6 with every other net held. It writes the used spares to ``build/malinau_pcl_eco/final/used_spares.txt``, which the skew and scan checks read. A later change adds its own patches, plan and sign-off configuration.
 
+
+Release 1.4
+===========
+
+Release 1.4 changes only the top, in metal, and keeps release 1.3.1's slice, outlines, pins, grid, clock tree and every cell. For integration and test:
+
+- ``CNT_CREDIT_STALLS`` counts lost key slots in which a slice was short of credit, and the difference of ``CNT_INTAKE_STALLS`` and ``CNT_CREDIT_STALLS`` modulo 2^32 is the number of slots lost with credit at every slice (Malinau-PCL interface, section Counters). Software reads ``ID`` (0x5043_4C03) before it uses the relation.
+- Scan chain 5 holds one flop more, 2,670, and returns the data shifted in without inversion. Every other chain, port and mode is as in release 1.3.1.
+- The views of the top are new files with the same names, ports and pins. The slice's views are release 1.3.1's.
+
+The ECO used four spare cells, and the other 276 of the top and all the slice's stay tied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_g26_c7``
+     - ``SDFHx1_ASAP7_75t_R``
+     - the credit state at the slot decision, on chain 5
+   * - ``spare_g26_c4``
+     - ``AO21x1_ASAP7_75t_R``
+     - the credit stall event, ``B`` still on ``spare_g26_low``
+   * - ``spare_g03_c0``
+     - ``INVx1_ASAP7_75t_R``
+     - bit 0 of the ``ID`` read
+   * - ``spare_g03_c2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - bit 0 of the ``ID`` read
+
+The top's spare table marks them (section Spare cells).
 
 Hand-off views
 ==============
