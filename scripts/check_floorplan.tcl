@@ -309,19 +309,27 @@ odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $scan_def
 read_sdc $sdc
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] used_spares.tcl]
+set used_spares [read_used_spares]
 set cells {}
 set spares {}
+set used {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
     continue
   }
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[$inst getName] in $used_spares} {
+    lappend used $inst
+    lappend cells $inst
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
     lappend spares $inst
   } else {
     lappend cells $inst
   }
 }
+check [expr {[llength $used] == [llength $used_spares]}] \
+  "every listed used spare is a cell of $level ([llength $used] of [llength $used_spares] found)"
 set scan_flops [dict create]
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -425,7 +433,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   check [expr {$ended && $length > 0 && [llength $clocks] <= 1}] \
     "chain $chain from scan_in to scan_out: $length flops, clock $clocks, last $last"
   check [expr {![string match *_sync* $last]}] "chain $chain does not end on a synchroniser"
+  # Used spare flops join the chains after the stitch, so they are taken out before the comparison.
   set stitched [expr {[dict exists $record $chain] ? [dict get $record $chain] : {}}]
+  set traced $elements
+  set elements {}
+  foreach name $traced {
+    if {$name in $used_spares} {
+      puts "INFO used spare $name is element [lsearch -exact $traced $name] of chain $chain"
+    } else {
+      lappend elements $name
+    }
+  }
   set index 0
   while {$index < [llength $elements] && [lindex $elements $index] eq [lindex $stitched $index]} {
     incr index
@@ -466,10 +484,17 @@ foreach inst $cells {
 check [expr {$plain == 0}] "no flop but the synchronisers left without scan ($plain found)"
 
 # SPARE CELLS
-# A spare is known by its name alone. Every input but a flop's clock must hang on a tie cell's net,
-# and no output may drive anything, so a spare flop is never on a chain.
+# Every input of a spare but a flop's clock must hang on its group's tie cell, and no output may
+# drive anything, so a spare flop is never on a chain. A used spare, which the list names, must have
+# left its tie cell.
 set spare_flops 0
 set loose {}
+foreach inst $used {
+  lassign [spare_role [$inst getName] [spare_untied_iterms $inst] 1] role reason
+  if {$role eq "fault"} {
+    lappend loose $reason
+  }
+}
 foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -493,25 +518,16 @@ foreach inst $spares {
       if {$net eq "NULL"} {
         lappend loose "$name/$pin has no clock"
       }
-    } else {
-      set tied 0
-      if {$net ne "NULL"} {
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-            set tied 1
-          }
-        }
-      }
-      if {!$tied} {
-        lappend loose "$name/$pin is not tied"
-      }
     }
+  }
+  foreach pin [spare_untied_iterms $inst] {
+    lappend loose "$name/$pin is not on its tie cell"
   }
 }
 check [expr {[llength $spares_chained] == 0}] \
   "no spare flop on a chain ([llength $spares_chained] found[expr {[llength $spares_chained] ? ", first [lindex $spares_chained 0]" : ""}])"
 check [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
-  "spares ($spare_prefix*) tied and open: [llength $spares] cells, $spare_flops of them flops\
+  "spares ($spare_prefix*) tied and open: [llength $spares] cells, $spare_flops of them flops, [llength $used] used\
   ([llength $loose] pins astray[expr {[llength $loose] ? ": [lrange $loose 0 2]" : ""}])"
 
 puts "$failures failures"

@@ -14,10 +14,35 @@ if {[info exists ::env(MAX_SKEW)]} {
 }
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 
+# SPARE FLOPS
+# A spare flop that is wholly tied carries no data path and is left out of the skew. A used spare
+# flop is a register like any other.
+source [file join [file dirname [info script]] used_spares.tcl]
+set failures 0
+set used_spares [read_used_spares]
+foreach name $used_spares {
+  if {[llength [get_cells -quiet $name]] != 1} {
+    puts "FAIL $name is listed as used, but $level has no such cell"
+    incr failures
+  }
+}
+set spare_roles [dict create]
+proc spare_flop_role {inst} {
+  set name [get_full_name $inst]
+  if {![dict exists $::spare_roles $name]} {
+    lassign [spare_role $name [spare_untied_pins $inst] [expr {$name in $::used_spares}]] role reason
+    dict set ::spare_roles $name $role
+    if {$role eq "fault"} {
+      puts "FAIL $reason"
+      incr ::failures
+    }
+  }
+  return [dict get $::spare_roles $name]
+}
+
 # ARRIVALS
 # Late arrivals of the rising edge at every register and bank clock pin. A level that holds a
 # hardened block is measured flat, with the block's netlist, in the flat timing session.
-set failures 0
 set rows {}
 foreach clock [get_clocks *] {
   set name [get_full_name $clock]
@@ -25,13 +50,16 @@ foreach clock [get_clocks *] {
   set registers {}
   set banks {}
   set spares 0
+  set used 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [get_cells -of_objects $pin]
     set cell [get_property $inst ref_name]
-    # Spare flops carry no data path until an ECO uses them, and the ECO times the flop it uses.
     if {[string match $spare_prefix* [lindex [split [get_full_name $inst] /] end]]} {
-      incr spares
-      continue
+      if {[spare_flop_role $inst] eq "spare"} {
+        incr spares
+        continue
+      }
+      incr used
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -45,7 +73,7 @@ foreach clock [get_clocks *] {
       lappend registers $arrival
     }
   }
-  puts "INFO $name $spares spare flops left out of the skew"
+  puts "INFO $name $spares tied spare flops left out of the skew, $used used or astray counted"
   if {[llength $registers] == 0} {
     puts "INFO $name reaches no register in this mode"
     continue

@@ -45,12 +45,29 @@ read_verilog $slice_netlist
 
 # SKEW TARGET
 # The top's tree bound in its closure settings holds for every register of the hierarchy.
-# Spare flops carry no data path until an ECO uses them, so they are left out of the skew, and the
-# ECO times the flop it uses.
+# A spare flop that is wholly tied carries no data path, so it is left out of the skew. The top's
+# used spares, which an ECO lists, are registers like any other.
 if {"skew" in $checks} {
   source $closure
   set max_skew $clock_max_skew
   source $::env(FLOW_DIR)/malinau_pcl.tcl
+  source [file join [file dirname [info script]] used_spares.tcl]
+  set used_spares [read_used_spares]
+}
+set spare_faults 0
+set spare_roles [dict create]
+proc spare_flop_role {inst} {
+  set name [get_full_name $inst]
+  if {![dict exists $::spare_roles $name]} {
+    set listed [expr {$name in $::used_spares}]
+    lassign [spare_role $name [spare_untied_pins $inst] $listed] role reason
+    dict set ::spare_roles $name $role
+    if {$role eq "fault"} {
+      puts "FAIL $reason"
+      incr ::spare_faults
+    }
+  }
+  return [dict get $::spare_roles $name]
 }
 
 # TOP SIGN-OFF FIGURES
@@ -141,11 +158,16 @@ proc clock_skew {mode} {
     set banks [dict create]
     set unclocked 0
     set spares 0
+    set used 0
     set top_pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[string match $::spare_prefix* [lindex [split [get_full_name [get_cells -of_objects $pin]] /] end]]} {
-        incr spares
-        continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match $::spare_prefix* [lindex [split [get_full_name $inst] /] end]]} {
+        if {[spare_flop_role $inst] eq "spare"} {
+          incr spares
+          continue
+        }
+        incr used
       }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -165,7 +187,7 @@ proc clock_skew {mode} {
     if {$unclocked} {
       puts "INFO $mode $corner $name $unclocked register clock pins without an arrival"
     }
-    puts "INFO $mode $corner $name $spares spare flops left out of the skew"
+    puts "INFO $mode $corner $name $spares tied spare flops left out of the skew, $used used or astray counted"
     if {[dict size $registers] == 0} {
       puts "INFO $mode $corner $name reaches no register"
       continue
@@ -255,6 +277,14 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 
   if {"skew" in $checks} {
+    if {$mode eq [lindex $modes 0]} {
+      foreach name $used_spares {
+        if {[llength [get_cells -quiet $name]] != 1} {
+          puts "FAIL $name is listed as used, but the top has no such cell"
+          incr spare_faults
+        }
+      }
+    }
     clock_skew $mode
   }
   if {"timing" ni $checks} {
@@ -332,10 +362,11 @@ proc write_table {file header rows} {
 if {"skew" in $checks} {
   write_table $skew_table [format "%-5s %-3s %-6s %-8s %7s %7s %7s %7s %7s %6s %6s %-14s %s" mode cor clock part \
     sinks min_ps max_ps mean_ps skew_ps target 5%win banks_ps verdict] $skew_rows
+  puts "$spare_faults spare faults"
   puts "$skew_failures skew failures"
 }
 if {"timing" in $checks} {
   write_table $table [format "%-5s %-3s %-5s %9s %11s %9s  %s" mode cor check wns_ps tns_ps top_ps verdict] $rows
   puts "$failures timing failures"
 }
-exit [expr {$failures + $skew_failures > 0}]
+exit [expr {$failures + $skew_failures + $spare_faults > 0}]

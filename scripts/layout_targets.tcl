@@ -259,23 +259,52 @@ if {$setup_buffer_limit ne ""} {
 }
 
 # SPARE CELLS
-# Logic cells are the standard cells less fill, tap and decap cells and less the spares. A group's
-# centre is the mean of its cells' centres.
+# Logic cells are the standard cells less fill, tap and decap cells and less the spares. A spare that
+# an ECO used and lists is a logic cell, and a used flop needs a group in reach like any flop. A
+# group's centre is the mean of its cells' centres.
+source [file join [file dirname [info script]] used_spares.tcl]
+set used_spares [read_used_spares]
+set missing {}
+foreach name $used_spares {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend missing $name
+  }
+}
+check [expr {[llength $missing] == 0}] "every listed used spare is a cell of $level\
+  ([llength $missing] missing[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}])"
 set groups [dict create]
 set spare_cells 0
+set used_cells 0
+set spare_faults {}
 set flops {}
 foreach inst $cells {
   set name [$inst getName]
   set box [$inst getBBox]
   set centre [list [$box xCenter] [$box yCenter]]
+  set role logic
   if {[string match $spare_prefix* $name]} {
+    lassign [spare_role $name [spare_untied_iterms $inst] [expr {$name in $used_spares}]] role reason
+    if {$role eq "fault"} {
+      lappend spare_faults $reason
+      set role spare
+    }
+  }
+  if {$role eq "spare"} {
     incr spare_cells
     set group [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
     dict lappend groups $group $centre
-  } elseif {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$role eq "used"} {
+    incr used_cells
+  }
+  if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
     lappend flops $centre
   }
 }
+figure used_spare_cells $used_cells
+check [expr {[llength $spare_faults] == 0}] "spares wholly on their tie cells, or listed as used and reconnected\
+  ($used_cells used, [llength $spare_faults] astray[expr {[llength $spare_faults] ? ", first: [lindex $spare_faults 0]" : ""}])"
 set logic_cells [expr {[llength $cells] - $spare_cells}]
 set share [expr {double($spare_cells) / $logic_cells}]
 figure spare_cells $spare_cells

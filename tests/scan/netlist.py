@@ -282,15 +282,42 @@ def has_inputs(master, masters):
     return any(pin["direction"] == "INPUT" and pin["use"] == "SIGNAL" for pin in masters.get(master, {}).values())
 
 
-def check_spares(module, connectivity, masters, prefix):
-    # Every input of a spare but a clock hangs on a tie cell's net, and no output drives anything.
+def read_used(file, prefix):
+    # The spares that an ECO reconnected, one instance name a line.
+    names = []
+    with open(file) as handle:
+        text = handle.read().rstrip("\n")
+    for line in text.split("\n") if text else []:
+        if not re.fullmatch(re.escape(prefix) + r"[A-Za-z0-9_]+", line):
+            sys.exit(f"netlist: {file}: '{line}' is no spare instance name")
+        if line in names:
+            sys.exit(f"netlist: {file} lists {line} twice")
+        names.append(line)
+    return names
+
+
+def tie_name(name):
+    # The group's tie cell of a spare, by the names that the spare stage gives.
+    return re.sub(r"_[^_/]+$", "_tie", name)
+
+
+def check_spares(module, connectivity, masters, prefix, used):
+    # Every input of an unused spare but a clock hangs on its group's tie cell, and no output drives
+    # anything. A listed spare must exist and have an input off its tie cell.
     problems = []
     cells = flops = 0
+    names = {plain(name) for name in module.instances}
+    for name in sorted(set(used) - names):
+        problems.append(f"used spare {name} is no cell of {module.name}")
     for name, (master, signal) in module.instances.items():
         if not plain(name).startswith(prefix):
             continue
-        cells += 1
-        flops += name in connectivity.flops
+        listed = plain(name) in used
+        cells += not listed
+        flops += name in connectivity.flops and not listed
+        tie = tie_name(plain(name))
+        untied = []
+        driving = []
         # An unconnected pin is missing from the netlist, so the pins are taken from the cell's view.
         for pin, view in masters.get(master, {}).items():
             net = signal.get(pin)
@@ -299,22 +326,25 @@ def check_spares(module, connectivity, masters, prefix):
             if view["direction"] == "OUTPUT":
                 if net is not None and has_inputs(master, masters) and (
                         connectivity.loads.get(net) or net in connectivity.assigned or net in connectivity.outputs):
-                    problems.append(f"spare {plain(name)} {pin} drives {net}")
-            else:
-                drivers = [module.instances[driver][0] for driver, _ in connectivity.drivers.get(net, [])]
-                if not any(not has_inputs(driver, masters) for driver in drivers):
-                    problems.append(f"spare {plain(name)} {pin} is not tied")
-    if cells == 0:
+                    driving.append(f"spare {plain(name)} {pin} drives {net}")
+            elif not any(plain(driver) == tie for driver, _ in connectivity.drivers.get(net, [])):
+                untied.append(pin)
+        if listed and not untied:
+            problems.append(f"used spare {plain(name)} has every input on its tie cell {tie}")
+        elif not listed:
+            problems += driving
+            problems += [f"spare {plain(name)} {pin} is not on its tie cell {tie}" for pin in untied]
+    if cells + len(used) == 0:
         problems.append(f"no spare cell named {prefix}*")
     return cells, flops, problems
 
 
-def trace(module, masters, blocks, block_chains, prefix):
+def trace(module, masters, blocks, block_chains, prefix, used=()):
     connectivity = Connectivity(module, masters, blocks)
     chains = []
     problems = []
     on_chain = {}
-    spares = {name for name in connectivity.flops if plain(name).startswith(prefix)}
+    spares = {name for name in connectivity.flops if plain(name).startswith(prefix) and plain(name) not in used}
     for chain, scan_in in enumerate(reversed(module.nets(["scan_in"]))):
         elements = []
         net = scan_in
@@ -346,11 +376,19 @@ def trace(module, masters, blocks, block_chains, prefix):
                 net = signal[f"scan_out[{block_chain}]"]
         chains.append(elements)
     missing = sorted(connectivity.flops - spares - set(on_chain))
+    for name in missing:
+        if plain(name) in used:
+            problems.append(f"used spare flop {plain(name)} is on no chain")
+    missing = [name for name in missing if plain(name) not in used]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {plain(missing[0])}")
-    cells, flops, spare_problems = check_spares(module, connectivity, masters, prefix)
+    cells, flops, spare_problems = check_spares(module, connectivity, masters, prefix, used)
     problems += spare_problems
     print(f"{module.name}: {cells} spare cells ({prefix}*), {flops} of them scan flops, off the chains", file=sys.stderr)
+    for chain, elements in enumerate(chains):
+        for index, (name, _) in enumerate(elements):
+            if plain(name) in used:
+                print(f"{module.name}: used spare {plain(name)} is element {index} of chain {chain}", file=sys.stderr)
     lengths = []
     for elements in chains:
         length = 0
@@ -383,12 +421,13 @@ def read_record(file):
     return chains
 
 
-def compare(chains, record):
+def compare(chains, record, used=()):
+    # Used spare flops join the chains after the stitch, so they are taken out before the comparison.
     differences = []
     if len(chains) != len(record):
         return [f"{len(chains)} chains in the netlist and {len(record)} in the stitching record"]
     for chain, (elements, stitched) in enumerate(zip(chains, record)):
-        elements = [(plain(name), block_chain) for name, block_chain in elements]
+        elements = [(plain(name), block_chain) for name, block_chain in elements if plain(name) not in used]
         if elements == stitched:
             continue
         index = next((i for i, (a, b) in enumerate(zip(elements, stitched)) if a != b),
@@ -411,18 +450,22 @@ def trace_chains(args):
         problems += [f"{block.name}: {problem}" for problem in block_problems]
         blocks[block.name] = block
     module = Module(read_text(args.netlist), masters)
-    chains, lengths, top_problems = trace(module, masters, blocks, block_chains, spare_prefix(args.settings))
+    prefix = spare_prefix(args.settings)
+    used = read_used(args.used, prefix) if args.used else []
+    print(f"{module.name}: {len(used)} used spares listed" + (f" in {args.used}" if args.used else ""), file=sys.stderr)
+    chains, lengths, top_problems = trace(module, masters, blocks, block_chains, prefix, used)
     problems += [f"{module.name}: {problem}" for problem in top_problems]
     compared = []
     if args.record:
-        compared.append((module.name, chains, args.record))
+        compared.append((module.name, chains, args.record, used))
     if args.block_record and args.block:
-        compared.append((block.name, block_chains, args.block_record))
-    for name, traced, record in compared:
-        differences = compare(traced, read_record(record))
+        compared.append((block.name, block_chains, args.block_record, []))
+    for name, traced, record, skipped in compared:
+        differences = compare(traced, read_record(record), skipped)
         problems += [f"{name}: {difference}" for difference in differences]
         if not differences:
-            print(f"{name}: {len(traced)} chains follow {record} element by element", file=sys.stderr)
+            print(f"{name}: {len(traced)} chains follow {record} element by element"
+                  + (", the used spares aside" if skipped else ""), file=sys.stderr)
 
     with open(args.report, "w") as handle:
         for chain, elements in enumerate(chains):
@@ -452,6 +495,7 @@ def main():
     chains.add_argument("--block-settings")
     chains.add_argument("--record")
     chains.add_argument("--block-record")
+    chains.add_argument("--used", help="used spare list of the netlist's module")
     chains.add_argument("--report", required=True)
     chains.add_argument("netlist")
     args = parser.parse_args()
