@@ -292,9 +292,12 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_RECORD) $(S
 # Fill and tap cells have no function and no model, so the bench reads copies of the netlists
 # without them. The chains are traced through the final netlists, which gives the lengths, and
 # must follow the stitching records element by element, since buffers or a new stitch may have
-# come in after the tree stage. Spare flops are known by their level's spare prefix and must stay
-# off the chains, tied and with open outputs. Like the project checks, these rules read the layouts
-# that are there and never start the flow.
+# come in after the tree stage. A spare must keep every input but its clock on its group's tie cell
+# and its output open, so a spare flop stays off the chains. The top's used spares, listed in the
+# file that USED_SPARES names, are exempt from that: a used flop must be on a chain, and is taken out
+# of the chains before they are compared with the stitching record, which an ECO after the stitch
+# does not rewrite. Like the project checks, these rules read the layouts that are there and never
+# start the flow.
 SCAN_FINAL_OUT ?= build/scan_final
 SCAN_FINAL_SLICE_NETLIST ?= build/pcl_slice/final/final.v
 SCAN_FINAL_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
@@ -322,7 +325,7 @@ scan-shift-final-top: $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(
 	$(call scan_shift,$(SCAN_FINAL_OUT)/top,top,$(SCAN_FINAL_OUT)/malinau_pcl.v $(SCAN_FINAL_OUT)/pcl_slice.v, \
 	  $(trace_chains) --settings flow/malinau_pcl.tcl --block $(SCAN_FINAL_OUT)/pcl_slice.v \
 	  --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(SCAN_TOP_RECORD) \
-	  --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
+	  $(if $(USED_SPARES),--used $(USED_SPARES)) --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # The top's netlist with the slice's, from an unknown start in the simulator's four states, after
