@@ -25,6 +25,12 @@ level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(T
 # The top's final layout folder, whose netlist the scan shift reads.
 CHECKS_TOP_FINAL ?= $(TOP_FINAL)
 
+# The top's spare cells that an ECO reconnected, in a file with one instance name a line. The checks
+# count them as logic, registers and chain flops, and every other spare must be wholly on its tie
+# cell. Empty when no spare is used.
+USED_SPARES ?=
+level_used = $(if $(filter malinau_pcl,$(1)),USED_SPARES=$(USED_SPARES))
+
 # IR sum and maps: the sign-off drop analysis of each level, scaled to 1.25 times peak power.
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
@@ -35,12 +41,12 @@ TOP_PEAK_MW ?=
 
 check_env = FLOW_DIR=flow BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final
+.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final chains-final
 
 # Every check runs, and the target fails after them if any failed.
 checks:
 	@status=0; \
-	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final; do \
+	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final chains-final; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
@@ -55,7 +61,7 @@ layout-targets:
 	  FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt $(check_env) \
 	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/pcl_slice_layout.log 2>&1 || status=1; \
 	LEVEL=malinau_pcl LAYOUT=$(TOP_FINAL_DEF) SLICE_FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt \
-	  FIGURES=$(CHECKS_OUT)/malinau_pcl_layout.txt $(check_env) \
+	  FIGURES=$(CHECKS_OUT)/malinau_pcl_layout.txt USED_SPARES=$(USED_SPARES) $(check_env) \
 	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/malinau_pcl_layout.log 2>&1 || status=1; \
 	grep -h -E '^(PASS|FAIL|INFO|Error)' $(CHECKS_OUT)/pcl_slice_layout.log $(CHECKS_OUT)/malinau_pcl_layout.log; \
 	exit $$status
@@ -68,7 +74,8 @@ define clock_sessions
 	@status=0; \
 	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
 	LEVEL=$(level) MODE=$(mode) CORNER=$(corner) LAYOUT=$(call final_def,$(level)) \
-	  SPEF=$(call level_spef,$(level),$(corner)) SDC=constraints/$(level)_$(mode).sdc TABLE=$(2) $(check_env) \
+	  SPEF=$(call level_spef,$(level),$(corner)) SDC=constraints/$(level)_$(mode).sdc TABLE=$(2) \
+	  $(call level_used,$(level)) $(check_env) \
 	  $(PNR) -exit scripts/$(1).tcl > $(CHECKS_OUT)/clock/$(1)_$(level)_$(mode)_$(corner).log 2>&1 \
 	  || { status=1; grep -h -E '^(FAIL|Error)' $(CHECKS_OUT)/clock/$(1)_$(level)_$(mode)_$(corner).log | head -5; }; \
 	))) \
@@ -97,9 +104,9 @@ flat-timing:
 	  TOP_SPEF=$(subst CORNER,$(corner),$(TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(corner),$(SLICE_SPEF)) \
 	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/malinau_pcl_MODE.sdc TOP_REPORT=$(TOP_SIGNOFF_REPORT) \
 	  CHECKS="$(if $(filter $(corner),$(FLAT_CORNERS)),timing skew,skew)" \
-	  TABLE=$(CHECKS_OUT)/flat_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_flat.txt $(check_env) \
-	  $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/flat_$(corner).log 2>&1 || status=1; \
-	grep -h -E '^(INFO|Error)' $(CHECKS_OUT)/flat/flat_$(corner).log; \
+	  TABLE=$(CHECKS_OUT)/flat_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_flat.txt USED_SPARES=$(USED_SPARES) \
+	  $(check_env) $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/flat_$(corner).log 2>&1 || status=1; \
+	grep -h -E '^(INFO|FAIL|Error)' $(CHECKS_OUT)/flat/flat_$(corner).log; \
 	) \
 	touch $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
 	cat $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
@@ -123,6 +130,23 @@ ir-sum:
 scan-final:
 	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
 	  SCAN_FINAL_TOP_NETLIST=$(CHECKS_TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
+
+# CHAINS IN THE FINAL LAYOUTS
+# The floorplan and chain check of each level on its final DEF: every chain followed through the
+# layout from scan_in to scan_out and compared with the stitching record, and every spare tied and
+# open unless it is listed as used.
+scan_record = $(if $(filter pcl_slice,$(1)),$(SCAN_SLICE_RECORD),$(SCAN_TOP_RECORD))
+
+chains-final:
+	mkdir -p $(CHECKS_OUT)/chains
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS), \
+	SCAN_DEF=$(call final_def,$(level)) SCAN_RECORD=$(call scan_record,$(level)) LEVEL=$(level) \
+	  $(call level_used,$(level)) $(check_env) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS_OUT)/chains/$(level).log 2>&1 || status=1; \
+	grep -h -E '^(FAIL|Error)|^INFO used|failures$$' $(CHECKS_OUT)/chains/$(level).log | sed 's/^/$(level): /'; \
+	) \
+	exit $$status
 
 # BAD INPUTS
 # Each chain check and release target must fail on a copy of the slice's layout with one fault: a
@@ -217,11 +241,52 @@ ir-maps:
 	) \
 	exit $$status
 
+# CHECKS OF THE ECO'D TOP
+# The same checks on the ECO'd hierarchy: the ECO'd top's whole sign-off run and final layout, with
+# the slice's own run, which the ECO leaves as it is. Every top input of the checks above comes from
+# SIGNOFF_TOP or CHECKS_TOP_FINAL, and both are set here. The ECO's list of used spares goes to every
+# check. The ECO stitches a used flop into a chain after the stitch, so the chains are traced through
+# the ECO's netlist and compared with the frozen top's stitching record once the used flops are taken
+# out. A missing or empty list fails, and the checks still run.
+ECO_TOP_FINAL ?= build/malinau_pcl_eco/final
+ECO_SIGNOFF_TOP ?= build/signoff/eco_full
+ECO_CHECKS_OUT ?= build/checks_eco
+ECO_USED_SPARES ?= $(ECO_TOP_FINAL)/used_spares.txt
+
+.PHONY: checks-eco bist-final-eco signoff-eco
+
+checks-eco:
+	@status=0; \
+	if [ ! -s $(ECO_USED_SPARES) ]; then echo "FAIL the ECO's list of used spares $(ECO_USED_SPARES) is missing or empty"; status=1; fi; \
+	$(MAKE) --no-print-directory checks CHECKS_OUT=$(ECO_CHECKS_OUT) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
+	  CHECKS_TOP_FINAL=$(ECO_TOP_FINAL) USED_SPARES=$(ECO_USED_SPARES) || status=1; \
+	exit $$status
+
+# MEMORY BIST OF THE ECO'D TOP
+# The ECO's final netlist with the slice's. The bench is taken from the ECO tree, so that a patch of
+# the bench is run here.
+BIST_ECO_OUT ?= build/bist_final_eco
+BIST_ECO_TOP_NETLIST ?= $(ECO_TOP_FINAL)/malinau_pcl.v
+
+bist-final-eco:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory bist-final BIST_TOP_NETLIST=$(BIST_ECO_TOP_NETLIST) BIST_OUT=$(BIST_ECO_OUT) \
+	  BIST_BENCH="$(addprefix $(ECO_TREE)/,$(BIST_BENCH))"
+
+# SIGN-OFF OF THE ECO'D TOP
+# Its configuration reads the ECO tree and the patched RTL's synthesis beside the ECO's layout.
+signoff-eco: eco-final eco-tree synth-eco
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/malinau_pcl_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP) > $(BUILD)/signoff_eco.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff_eco.log; exit $$status
+
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, the checks above and memory
-# BIST on the final netlists. The slice's whole run comes first, since the top's run judges its level
-# against it. A release run records its figures (make signoff SIGNOFF_FLAGS=--record), and make release
-# then applies the release bars to both, which compare their figures with that record.
+# Both levels from a clean checkout to GDS, then the ECO on the top's final database, the sign-off
+# command on the slice, the top and the ECO'd top, the checks above on both hierarchies and memory
+# BIST on both tops' final netlists. The slice's whole run comes first, since the top runs judge
+# their levels against it. A release run records its figures (make signoff SIGNOFF_FLAGS=--record),
+# and make release then applies the release bars to all three, which compare their figures with that
+# record.
 .PHONY: signoff
 
 signoff:
@@ -230,8 +295,12 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) eco-final || exit 1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	$(MAKE) bist-final || status=1; \
+	$(MAKE) bist-final-eco || status=1; \
 	exit $$status
 
 # RELEASE
@@ -246,6 +315,9 @@ release:
 	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
 	  > build/signoff/top_release.log 2>&1 || status=1; \
 	tail -3 build/signoff/top_release.log; \
+	signoff run signoff/malinau_pcl_eco.toml --release --out build/signoff/eco_release \
+	  > build/signoff/eco_release.log 2>&1 || status=1; \
+	tail -3 build/signoff/eco_release.log; \
 	exit $$status
 
 # SPARE TABLES
