@@ -151,9 +151,15 @@ chains-final:
 # BAD INPUTS
 # Each chain check and release target must fail on a copy of the slice's layout with one fault: a
 # design flop's scan input taken off its net, a spare flop renamed without the spare prefix, a spare
-# flop's input taken off its tie net, or every spare group but one removed. The count targets, which no small fault exceeds, must fail on the flow's
-# own final layouts with each limit set one below the layout's figure. The target fails if any check
-# passes.
+# flop's input taken off its tie net, or every spare group but one removed. The count targets, which
+# no small fault exceeds, must fail on the flow's own final layouts with each limit set one below the
+# layout's figure. The used spare list is tried on copies of the top's final layout in which a spare
+# flop is used as an ECO would use it: stitched into a chain, where the chain checks, the scan shift
+# and the flat skew must pass with the list and fail without it, and left off the chains with its
+# scan input back on its tie cell, where the chain checks and the scan shift must fail. A list that
+# names a spare still wholly on its tie cell must fail the chain tracer, the flat skew and the layout
+# targets on the top as built. The target fails if any check passes that must fail, or fails that
+# must pass.
 BAD_OUT ?= $(CHECKS_OUT)/bad
 BAD_TREE_DEF ?= $(SLICE_LAYOUT)/cts/tree.def
 BAD_FINAL_DEF ?= $(SLICE_FINAL)/final.def
@@ -163,15 +169,33 @@ BAD_TOP_DEF ?= $(TOP_FINAL)/malinau_pcl.def
 bad_layout = FAULT=$(2) LEVEL=pcl_slice LAYOUT=$(1) RECORD=$(SCAN_SLICE_RECORD) OUT=$(BAD_OUT)/$(3) $(check_env) \
   $(OPENROAD) -no_init -no_splash -exit tests/scan/bad_layout.tcl > $(BAD_OUT)/$(3).log 2>&1 \
   || { tail -5 $(BAD_OUT)/$(3).log; exit 1; }; grep -h '^bad layout' $(BAD_OUT)/$(3).log
+bad_top_layout = FAULT=$(2) LEVEL=malinau_pcl LAYOUT=$(1) RECORD=$(SCAN_TOP_RECORD) OUT=$(BAD_OUT)/$(3) $(check_env) \
+  $(OPENROAD) -no_init -no_splash -exit tests/scan/bad_layout.tcl > $(BAD_OUT)/$(3).log 2>&1 \
+  || { tail -5 $(BAD_OUT)/$(3).log; exit 1; }; grep -h '^bad layout' $(BAD_OUT)/$(3).log
 # $(1) run name, $(2) command that must fail
 expect_failure = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "FAIL $(1) passed"; status=1; \
   else echo "$(1) failed as it must:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; fi
+# $(1) run name, $(2) command that must pass
+expect_pass = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "$(1) passed as it must"; \
+  else echo "FAIL $(1) failed:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; status=1; fi
 floorplan_on = SCAN_DEF=$(1) LEVEL=pcl_slice $(check_env) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 targets_on = LEVEL=$(1) LAYOUT=$(2) $(check_env) $(PNR) -exit scripts/layout_targets.tcl
+# The top's checks with a used spare list: $(1) layout or netlist, $(2) list
+top_chains_on = SCAN_DEF=$(1) LEVEL=malinau_pcl USED_SPARES=$(2) $(check_env) $(OPENROAD) -no_init -no_splash -exit \
+  scripts/check_floorplan.tcl
+top_trace_on = $(trace_chains) --settings flow/malinau_pcl.tcl --block $(SLICE_FINAL)/final.v \
+  --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(SCAN_TOP_RECORD) \
+  $(if $(2),--used $(2)) --report $(basename $(1)).chains $(1)
+top_skew_on = CORNER=SS TOP_NETLIST=$(1) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) TOP_SPEF=$(subst CORNER,SS,$(TOP_SPEF)) \
+  SLICE_SPEF=$(subst CORNER,SS,$(SLICE_SPEF)) MODES=func SDC_PATTERN=constraints/malinau_pcl_MODE.sdc CHECKS=skew \
+  USED_SPARES=$(2) $(check_env) $(PNR) -exit scripts/flat_timing.tcl
+top_shift_on = $(MAKE) --no-print-directory scan-shift-final-top SCAN_FINAL_TOP_NETLIST=$(1) USED_SPARES=$(2) \
+  SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v SCAN_FINAL_OUT=$(basename $(1))_shift
 
 .PHONY: bad-inputs
 
-bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD) tests/scan/bad_layout.tcl $(SIM_NETLIST)
+bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD) $(SCAN_TOP_RECORD) \
+  $(TOP_FINAL)/malinau_pcl.v tests/scan/bad_layout.tcl $(SIM_NETLIST)
 	rm -rf $(BAD_OUT)
 	mkdir -p $(BAD_OUT)
 	$(call bad_layout,$(BAD_TREE_DEF),scan_input,tree_scan_input)
@@ -181,6 +205,9 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_name,final_spare_name)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_tie,final_spare_tie)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_groups,final_spare_groups)
+	$(call bad_top_layout,$(BAD_TOP_DEF),spare_chained,top_spare_chained)
+	$(call bad_top_layout,$(BAD_TOP_DEF),spare_off_chain,top_spare_off_chain)
+	cp $(BAD_OUT)/top_spare_chained.used $(BAD_OUT)/top_spare_tied.used
 	@status=0; \
 	$(call expect_failure,chains_scan_input,$(call floorplan_on,$(BAD_OUT)/tree_scan_input.def)); \
 	$(call expect_failure,chains_spare_name,$(call floorplan_on,$(BAD_OUT)/tree_spare_name.def)); \
@@ -201,6 +228,20 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	  ENTRY_STAGE_LIMIT=$$(below entry_delay_stages $(BAD_OUT)/top_figures.txt) \
 	  SETUP_BUFFER_LIMIT=$$(below setup_repair_buffers $(BAD_OUT)/top_figures.txt) \
 	  $(call targets_on,malinau_pcl,$(BAD_TOP_DEF))); \
+	chained=$(BAD_OUT)/top_spare_chained; off_chain=$(BAD_OUT)/top_spare_off_chain; tied=$(BAD_OUT)/top_spare_tied.used; \
+	$(call expect_pass,chains_top_spare_chained,$(call top_chains_on,$${chained}.def,$${chained}.used)); \
+	$(call expect_failure,chains_top_spare_unlisted,$(call top_chains_on,$${chained}.def,)); \
+	$(call expect_failure,chains_top_spare_off_chain,$(call top_chains_on,$${off_chain}.def,$${off_chain}.used)); \
+	$(call expect_pass,netlist_top_spare_chained,$(call top_trace_on,$${chained}.v,$${chained}.used)); \
+	$(call expect_failure,netlist_top_spare_unlisted,$(call top_trace_on,$${chained}.v)); \
+	$(call expect_failure,netlist_top_spare_off_chain,$(call top_trace_on,$${off_chain}.v,$${off_chain}.used)); \
+	$(call expect_failure,netlist_top_spare_tied,$(call top_trace_on,$(TOP_FINAL)/malinau_pcl.v,$${tied})); \
+	$(call expect_pass,shift_top_spare_chained,$(call top_shift_on,$${chained}.v,$${chained}.used)); \
+	$(call expect_failure,shift_top_spare_off_chain,$(call top_shift_on,$${off_chain}.v,$${off_chain}.used)); \
+	$(call expect_pass,skew_top_spare_chained,$(call top_skew_on,$${chained}.v,$${chained}.used)); \
+	$(call expect_failure,skew_top_spare_unlisted,$(call top_skew_on,$${chained}.v,)); \
+	$(call expect_failure,skew_top_spare_tied,$(call top_skew_on,$(TOP_FINAL_NETLIST),$${tied})); \
+	$(call expect_failure,targets_top_spare_tied,USED_SPARES=$${tied} $(call targets_on,malinau_pcl,$(BAD_TOP_DEF))); \
 	exit $$status
 
 # IR MAPS

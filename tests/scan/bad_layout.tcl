@@ -17,27 +17,90 @@ proc spares_matching {pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# The middle flop of chain 0 in the stitching record.
+proc middle_flop {} {
+  set channel [open $::env(RECORD)]
+  set flops {}
+  foreach line [lrange [split [read $channel] "\n"] 1 end] {
+    if {[string match chain* $line]} {
+      break
+    }
+    if {[llength $line] == 1} {
+      lappend flops [string trim $line]
+    }
+  }
+  close $channel
+  set inst [$::block findInst [lindex $flops [expr {[llength $flops] / 2}]]]
+  if {$inst eq "NULL"} {
+    error "no flop [lindex $flops [expr {[llength $flops] / 2}]] in the layout"
+  }
+  return $inst
+}
+
+# The spare flop nearest to a flop is stitched into the chain ahead of it, as an ECO would use it:
+# its scan input takes the flop's, its scan enable the flop's, and its output feeds the flop's
+# scan input. The list of used spares is written beside the copy.
+proc chain_spare {flop} {
+  set box [$flop getBBox]
+  set spare ""
+  set nearest ""
+  foreach inst [spares_matching *] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set other [$inst getBBox]
+    set distance [expr {abs([$other xMin] + [$other xMax] - [$box xMin] - [$box xMax]) / 2.0 + \
+      abs([$other yMin] + [$other yMax] - [$box yMin] - [$box yMax]) / 2.0}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set spare $inst
+      set nearest $distance
+    }
+  }
+  set scan_input [$flop findITerm SI]
+  set previous [$scan_input getNet]
+  foreach pin {SI SE} net [list $previous [[$flop findITerm SE] getNet]] {
+    [$spare findITerm $pin] disconnect
+    [$spare findITerm $pin] connect $net
+  }
+  set output [odb::dbNet_create $::block "[$spare getName]_scan"]
+  [$spare findITerm QN] connect $output
+  $scan_input disconnect
+  $scan_input connect $output
+  set channel [open $::env(OUT).used w]
+  puts $channel [$spare getName]
+  close $channel
+  puts "bad layout: [$spare getName] stitched ahead of [$flop getName] in chain 0,\
+    [format %.1f [expr {$nearest / double([$::block getDbUnitsPerMicron])}]] um away"
+  return $spare
+}
+
 # FAULTS
 # scan_input: the middle flop of chain 0 in the stitching record loses its scan input.
 # spare_name: the first spare flop loses the spare prefix from its name.
 # spare_tie: the first spare flop's scan enable is taken off its tie net.
 # spare_groups: every spare group but the first is removed.
+# spare_chained: no fault, but a spare flop used and stitched into chain 0, with its list.
+# spare_off_chain: a used spare flop, listed and on the scan enable, whose scan input is put back on
+# its tie net while the chain closes behind it.
 switch $fault {
   scan_input {
-    set channel [open $::env(RECORD)]
-    set flops {}
-    foreach line [lrange [split [read $channel] "\n"] 1 end] {
-      if {[string match chain* $line]} {
-        break
-      }
-      if {[llength $line] == 1} {
-        lappend flops [string trim $line]
-      }
-    }
-    close $channel
-    set inst [$block findInst [lindex $flops [expr {[llength $flops] / 2}]]]
+    set inst [middle_flop]
     [$inst findITerm SI] disconnect
     puts "bad layout: [$inst getName] SI disconnected"
+  }
+  spare_chained {
+    chain_spare [middle_flop]
+  }
+  spare_off_chain {
+    set flop [middle_flop]
+    set spare [chain_spare $flop]
+    set previous [[$spare findITerm SI] getNet]
+    set tie [[$spare findITerm D] getNet]
+    [$spare findITerm SI] disconnect
+    [$spare findITerm SI] connect $tie
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $previous
+    puts "bad layout: [$spare getName] SI back on [$tie getName], [$flop getName] SI on [$previous getName] again"
   }
   spare_name {
     foreach inst [spares_matching *] {
