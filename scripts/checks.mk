@@ -27,9 +27,10 @@ CHECKS_TOP_FINAL ?= $(TOP_FINAL)
 
 # The top's spare cells that an ECO reconnected, in a file with one instance name a line. The checks
 # count them as logic, registers and chain flops, and every other spare must be wholly on its tie
-# cell. Empty when no spare is used.
+# cell. Empty when no spare is used. The list holds the top's cells, and a slice's session is given
+# an empty one, since a variable set on the command line reaches every session's environment.
 USED_SPARES ?=
-level_used = $(if $(filter malinau_pcl,$(1)),USED_SPARES=$(USED_SPARES))
+level_used = USED_SPARES=$(if $(filter malinau_pcl,$(1)),$(USED_SPARES))
 
 # IR sum and maps: the sign-off drop analysis of each level, scaled to 1.25 times peak power.
 IR_SCALE ?= 1.25
@@ -58,10 +59,10 @@ layout-targets:
 	mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	LEVEL=pcl_slice LAYOUT=$(SLICE_FINAL_DEF) START_LAYOUT=$(SLICE_START_DEF) ABSTRACT=$(SLICE_ABSTRACT) \
-	  FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt $(check_env) \
+	  FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt $(call level_used,pcl_slice) $(check_env) \
 	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/pcl_slice_layout.log 2>&1 || status=1; \
 	LEVEL=malinau_pcl LAYOUT=$(TOP_FINAL_DEF) SLICE_FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt \
-	  FIGURES=$(CHECKS_OUT)/malinau_pcl_layout.txt USED_SPARES=$(USED_SPARES) $(check_env) \
+	  FIGURES=$(CHECKS_OUT)/malinau_pcl_layout.txt $(call level_used,malinau_pcl) $(check_env) \
 	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/malinau_pcl_layout.log 2>&1 || status=1; \
 	grep -h -E '^(PASS|FAIL|INFO|Error)' $(CHECKS_OUT)/pcl_slice_layout.log $(CHECKS_OUT)/malinau_pcl_layout.log; \
 	exit $$status
@@ -362,9 +363,14 @@ release:
 	exit $$status
 
 # SPARE TABLES
-# The integration notes list each level's spare groups from its final DEF.
+# The integration notes list each level's spare groups from its final DEF. The top's table is taken
+# from the ECO's DEF, with the cells that the ECO used in each group.
+SPARE_TOP_DEF ?= $(ECO_TOP_FINAL)/malinau_pcl.def
+SPARE_TOP_USED ?= $(ECO_USED_SPARES)
+
 .PHONY: spare-tables
 
 spare-tables:
 	python3 scripts/spare_table.py $(SLICE_FINAL_DEF) --prefix spare_ --title Slice > doc/spare_cells_pcl_slice.rst
-	python3 scripts/spare_table.py $(TOP_FINAL_DEF) --prefix spare_ --title Top > doc/spare_cells_malinau_pcl.rst
+	python3 scripts/spare_table.py $(SPARE_TOP_DEF) --prefix spare_ --title Top $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED)) \
+	  > doc/spare_cells_malinau_pcl.rst
