@@ -138,9 +138,10 @@ empty HOME at commit d794a34.
 
     make signoff
 
-rebuilds both levels to GDS, runs the sign-off command on the slice and the top, then the project's
-own checks (`make checks`) and memory BIST on the final netlists. `make signoff SIGNOFF_FLAGS=--record`
-records the figures in `runs/signoff.csv`, and `make release` then applies the release bars to both.
+rebuilds both levels to GDS and the ECO on the top's final database, runs the sign-off command on the
+slice, the top and the ECO'd top, then the project's own checks on both hierarchies (`make checks`,
+`make checks-eco`) and memory BIST on both tops' final netlists. `make signoff SIGNOFF_FLAGS=--record`
+records the figures in `runs/signoff.csv`, and `make release` then applies the release bars to all three.
 Other targets:
 
 | Target | What it builds |
@@ -149,16 +150,18 @@ Other targets:
 | `make place` | both levels through spare cells and detailed placement, a database and DEF a stage |
 | `make slice-final` | the slice through clock tree, stitch, routing, route ECO, fill, GDS and its final views in `build/pcl_slice/final/` |
 | `make top-final` | the top through clock tree, stitch, routing, clock ECO, route ECO, fill and GDS in `build/malinau_pcl/final/` |
-| `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
+| `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the whole sign-off run of one level, or of the ECO'd top |
 | `make checks` | the project's own checks on both levels' sign-off outputs |
-| `make bad-inputs` | the scan and floorplan checks on faulty copies of the slice's layouts, each of which must fail |
-| `make release` | the release bars on the slice and the top, after a run that recorded its figures |
-| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/` |
+| `make checks-eco` | the same checks on the ECO'd hierarchy, with the ECO's list of used spares, in `build/checks_eco/` |
+| `make bad-inputs` | the scan, floorplan and skew checks on faulty copies of the slice's and the top's layouts and on wrong lists of used spares, each of which must fail |
+| `make release` | the release bars on the slice, the top and the ECO'd top, after a run that recorded their figures |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/`, the top's from the ECO (`HANDOFF_TOP=frozen` gives the frozen top's in `build/handoff_frozen/`) |
 | `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
+| `make bist-final-eco` | memory BIST on the ECO'd top's final netlist with the slice's, in `build/bist_final_eco/` |
 | `make diagnosis` | cells and power by class and stage, scan hold and hops, spine rows and rebuffer chains of a build, in `build/diagnosis/` |
 | `make diagnosis-clock-branches` | the top's leaf-group clock arrivals at SS from the built tree to sign-off, with the clock paths of the earliest and latest registers |
 | `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode beside sign-off's figure |
-| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs |
+| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs, the top's from the ECO's with the used cells |
 | `make eco-final`, `make equiv-eco` | the ECO method of release 1.2 (patches in `eco/`, cone finder, ECO stage), kept for the next change and out of sign-off |
 | `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
