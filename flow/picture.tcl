@@ -14,9 +14,20 @@ foreach lef $block_lefs {
 read_def $::env(DEF)
 
 # PICTURE
-# The supply wires would cover the cells, so the picture leaves them out.
+# The supply wires would cover the cells, so the picture leaves them out. With AREAS, one picture is
+# written for each window of that file into PICTURE_DIR instead of the whole die.
 set options {}
 foreach {control value} {Nets/Power false Nets/Ground false Misc/Instances/Names false} {
   lappend options -display_option [list $control $value]
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
+if {[info exists ::env(AREAS)]} {
+  set channel [open $::env(AREAS)]
+  while {[gets $channel line] >= 0} {
+    lassign $line name x0 y0 x1 y1
+    save_image -width $::env(PICTURE_WIDTH) -area [list $x0 $y0 $x1 $y1] {*}$options $::env(PICTURE_DIR)/$name.png
+    puts "picture: $name from $x0 $y0 to $x1 $y1 um"
+  }
+  close $channel
+} else {
+  save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)
+}

@@ -10,25 +10,25 @@ set out $::env(ECO_DIR)
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
-proc find_inst {name} {
+proc find_object {kind name} {
   global block
   foreach form [list $name [escaped $name]] {
-    set inst [$block findInst $form]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  error "eco: no cell $name"
-}
-proc find_net {name} {
-  global block
-  foreach form [list $name [escaped $name]] {
-    set net [$block findNet $form]
-    if {$net ne "NULL"} {
-      return $net
+    set object [$block find$kind $form]
+    if {$object ne "NULL"} {
+      return $object
     }
   }
   return NULL
+}
+proc find_inst {name} {
+  set inst [find_object Inst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $inst
+}
+proc find_net {name} {
+  return [find_object Net $name]
 }
 
 # PLAN

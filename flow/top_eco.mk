@@ -102,12 +102,12 @@ runs/malinau_pcl_eco_routed.png: $(ECO_FINAL)/malinau_pcl.def flow/picture.tcl f
 	convert $(ECO_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
 
 runs/malinau_pcl_eco_nets.png: $(ECO_FINAL)/malinau_pcl.def $(ECO_DIR)/touched_nets.txt $(ECO_FINAL)/used_spares.txt \
-  scripts/eco_net_picture.py flow/eco_picture.tcl flow/malinau_pcl.tcl
+  scripts/eco_net_picture.py flow/picture.tcl flow/malinau_pcl.tcl
 	mkdir -p $(ECO_FINAL)/pictures
 	python3 scripts/eco_net_picture.py $< --touched $(ECO_DIR)/touched_nets.txt --used $(ECO_FINAL)/used_spares.txt \
 	  --out $(ECO_FINAL)/pictures/touched.def --areas $(ECO_FINAL)/pictures/areas.txt
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=malinau_pcl BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
 	  DEF=$(ECO_FINAL)/pictures/touched.def AREAS=$(ECO_FINAL)/pictures/areas.txt PICTURE_DIR=$(ECO_FINAL)/pictures \
-	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit flow/eco_picture.tcl > $(ECO_FINAL)/pictures/picture.log 2>&1
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_FINAL)/pictures/picture.log 2>&1
 	convert $$(awk '{print "$(ECO_FINAL)/pictures/" $$1 ".png"}' $(ECO_FINAL)/pictures/areas.txt) -resize x600 +append \
 	  -strip -colors 64 $@
