@@ -324,7 +324,8 @@ signoff-eco: eco-final eco-tree synth-eco
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, then the ECO on the top's final database, the sign-off
-# command on the slice, the top and the ECO'd top, the checks above on both hierarchies and memory
+# command on the slice, the top and the ECO'd top, the project's equivalence proof of the ECO'd top
+# against the patched sources, the checks above on both hierarchies and memory
 # BIST on both tops' final netlists. The slice's whole run comes first, since the top runs judge
 # their levels against it. A release run records its figures (make signoff SIGNOFF_FLAGS=--record),
 # and make release then applies the release bars to all three, which compare their figures with that
@@ -339,6 +340,7 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) eco-final || exit 1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) bist-final || status=1; \
