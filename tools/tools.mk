@@ -87,9 +87,13 @@ $(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_NETLIST) $(EQUIV_SCRIPT) tools/librar
 # designs. The slices and the macros are compared at their pins. One proof from the sources to the final
 # netlist stays undecided, because layout copies clock gates, so the proof takes two steps through the
 # ECO's synthesis netlist: the sources against it, then it against the final netlist register by register.
-# Both must pass, and an undecided step fails. The target reads the netlists that are there and never
-# starts the flow.
+# A register that the patch adds is built from a used spare flop, which keeps its spare name, so the
+# second step's copy of the final netlist gives that flop the register's name from synthesis
+# (EQUIV_ECO_REGISTERS, each instance/register or instance/register=spare). Both steps must pass, and an
+# undecided step fails. The target reads the netlists that are there and never starts the flow.
 EQUIV_ECO_NETLIST ?= build/malinau_pcl_eco/final/malinau_pcl.v
+EQUIV_ECO_SPARES ?= $(dir $(EQUIV_ECO_NETLIST))used_spares.txt
+EQUIV_ECO_REGISTERS ?= u_intake/slot_credit
 EQUIV_ECO_SYNTH ?= build/malinau_pcl_eco/synth/synth.v
 EQUIV_ECO_STAGES ?= $(dir $(EQUIV_ECO_SYNTH))stages
 EQUIV_ECO_SOURCES ?= build/eco/tree
@@ -104,15 +108,18 @@ equiv-eco: $(EQUIV_SCRIPT) $(EQUIV_NETLISTS_SCRIPT) tools/libraries.tcl
 	$(MAKE) --no-print-directory eco-tree
 	rm -rf $(EQUIV_ECO_OUT)/rtl $(EQUIV_ECO_OUT)/final $(EQUIV_ECO_OUT)/pass
 	mkdir -p $(EQUIV_ECO_OUT)
-	sha256sum $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_SYNTH) $(EQUIV_ECO_RTL) > $(EQUIV_ECO_OUT)/inputs.sha256
+	sha256sum $(EQUIV_ECO_NETLIST) $(if $(EQUIV_ECO_REGISTERS),$(EQUIV_ECO_SPARES)) $(EQUIV_ECO_SYNTH) $(EQUIV_ECO_RTL) \
+	  > $(EQUIV_ECO_OUT)/inputs.sha256
 	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top malinau_pcl -netlist $(EQUIV_ECO_SYNTH) -clocks "clk pclk" \
 	  -blackboxes pcl_slice -constants "$(EQUIV_ECO_CONSTANTS)" -stages $(EQUIV_ECO_STAGES) -work $(EQUIV_ECO_OUT)/rtl \
 	  -threads $(TOOL_THREADS) -files "$(EQUIV_ECO_RTL)" > $(EQUIV_ECO_OUT)/rtl.job.log 2>&1 \
 	  || { tail -5 $(EQUIV_ECO_OUT)/rtl.job.log; exit 1; }
 	tclsh tools/equiv_netlists.tcl -top malinau_pcl -golden $(EQUIV_ECO_SYNTH) -netlist $(EQUIV_ECO_NETLIST) \
 	  -boxes $(EQUIV_ECO_OUT)/rtl/in/reference.v.boxes -scan 1 -clocks "clk pclk" -constants "$(EQUIV_ECO_CONSTANTS)" \
-	  -work $(EQUIV_ECO_OUT)/final -threads $(TOOL_THREADS) > $(EQUIV_ECO_OUT)/final.job.log 2>&1 \
+	  -registers "$(EQUIV_ECO_REGISTERS)" -spares "$(EQUIV_ECO_SPARES)" -work $(EQUIV_ECO_OUT)/final \
+	  -threads $(TOOL_THREADS) > $(EQUIV_ECO_OUT)/final.job.log 2>&1 \
 	  || { tail -5 $(EQUIV_ECO_OUT)/final.job.log; exit 1; }
+	@grep -h '^register: ' $(EQUIV_ECO_OUT)/final.job.log || echo "register: none mapped to a spare flop"
 	@status=0; \
 	for step in rtl final; do \
 	  start=$$(date +%s); \
