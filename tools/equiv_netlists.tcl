@@ -82,7 +82,12 @@ if {[llength $option(-registers)] > 0} {
   set golden_text [read_text $option(-golden)]
   set flops [spare_flops [read_text $option(-netlist)] $option(-spares)]
   set named [lmap entry $option(-registers) {lindex [split $entry =] 1}]
-  set free [lmap flop $flops {expr {$flop in $named ? [continue] : $flop}}]
+  set free {}
+  foreach flop $flops {
+    if {$flop ni $named} {
+      lappend free $flop
+    }
+  }
   set pairs [open $inputs/registers.txt w]
   foreach entry $option(-registers) {
     lassign [split $entry =] path spare
