@@ -133,28 +133,28 @@ Findings R19 to R23 come from a review of the release 1.4 metal-only ECO, made i
      - serious
      - The flop joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own, and both new hops are timed at FF in ``shift`` before routing. The new length and polarity are given as the release's one change at the test ports, and the scan shift simulation reads the chains from the ECO's netlist (Malinau-PCL specification, section Metal-only ECO of release 1.4).
      - the scan shift simulation through every chain on the ECO's netlist, hold at FF in ``shift`` at sign-off of ``malinau_pcl_eco`` and flat, the hop listing of the changed chain in the ECO's record
-     - STATUS_R19
+     - closed on run release-1.4: the flop joins chain 5 between ``part[127]`` and ``part[190]``, whose FF arrivals (240.2 and 238.7 ps) bracket its own (240.0 ps); both new hops hold +25.8 and +26.4 ps at FF in ``shift`` after routing (+24.7 and +25.3 ps before); the scan shift passes through all nine top chains read from the ECO's netlist, chain 5 with 2,670 flops and no inversion; hold at FF in ``shift`` is +14.4 ps at sign-off of ``malinau_pcl_eco`` and +11.9 ps flat (runs/eco_credit_slots.rst, runs/release_1_4.rst)
    * - R20
      - The checks exempt every ``spare_`` instance, so the used flop would never count in the flat skew. Had release 1.3.1 closed at 37 ps with the flop 4 ps ahead of the earliest register, the skew would be 41 ps with no legal repair, since tree, placement and sizes are frozen.
      - serious
      - The flop is chosen by its extracted arrival at SS, TT and FF inside the registers' window, and the stage stops before any edit if none fits. The stage writes the list of used spares, and the checks count those and exempt only spares still on their tie cell.
      - the flat skew check on the ECO'd hierarchy at SS, TT and FF; the scan check seen to fail once on a used spare left off its chain
-     - STATUS_R20
+     - closed on run release-1.4: the flop's arrival lies inside the top registers' window at SS, TT and FF (423.4, 304.8, 240.0 ps); the flat skew with the used flop counted is 33.5, 29.7 and 32.2 ps in every mode; ``make bad-inputs`` shows the chain, netlist and shift checks failing on a used spare left off its chain and the skew and layout checks failing on a listed spare still on its tie (runs/eco_credit_slots.rst)
    * - R21
      - The split scan hop and the ``scan_en`` branch can carry M6 or M7 wire, since chains cross the spine and ``scan_en`` reaches it over the slices on M7. Routed again on M1 to M5 their M6 wire disappears, and on every layer M6 and M7 metal moves, which fails the frozen check. With only M6 to M9 and the vias between them held, a V5 dropped under an M6 run would pass and leave floating metal.
      - serious
      - Touched nets are chosen or tapped where their wiring lies below M6, and routed on M1 to M5 only. The stage lists their layers and stops on any at M6 or above, and V5 joins the frozen layers.
      - the frozen check of ``malinau_pcl_eco`` with M6 to M9 and V5 to V8, LVS and DRC of the ECO's GDS, the touched nets' layers in the ECO's record
-     - STATUS_R21
+     - closed on run release-1.4: sign-off's frozen check of ``malinau_pcl_eco`` passes 15 of 15 items with M6 to M9 and V5 to V8 unchanged and 13 nets rerouted; the 13 touched nets had wire on M1 to M4 only and are routed on M2 to M5; DRC and LVS of the ECO's GDS pass (runs/eco_credit_slots.rst)
    * - R22
      - Proving the ECO netlist only against the patched RTL's synthesis leaves the new counter resting on an unchecked run, and the new register has its RTL name in one design and a spare's name, with only ``QN``, in the other, so a proof by names finds no partner.
      - serious
      - Sign-off proves the ECO netlist against the patched RTL and against its synthesis, and the project's proof uses the patched RTL with the register mapped to the used flop. The patched register holds what the flop stores, so no state is inverted.
      - sign-off ``equiv`` and ``rtl`` of ``malinau_pcl_eco``, and the project's equivalence proof on the ECO's netlist
-     - STATUS_R22
+     - closed on run release-1.4: sign-off's ``equiv`` and ``rtl`` of ``malinau_pcl_eco`` pass, and ``make equiv-eco`` proves the ECO'd netlist against the patched RTL in two steps with ``slot_credit`` mapped to ``spare_g26_c7``; with the map left out, and on release 1.3.1's netlist, it fails; the one-step proof from the patched RTL stays undecided (runs/eco_equivalence.rst)
    * - R23
      - With 32-bit wrapping counters, ``CNT_INTAKE_STALLS`` at 0xFFFF_FFFF and ``CNT_CREDIT_STALLS`` at 0xFFFF_FFFD become 0x0000_0000 and 0xFFFF_FFFE after one slot lost to credit, so ``CNT_CREDIT_STALLS <= CNT_INTAKE_STALLS`` is false. A stalled source loses a slot every 1.67 ns, so the counters wrap in about 7 s.
      - minor
      - The relation is stated modulo 2^32: the difference of the two counters is the number of lost slots in which every slice had credit (Malinau-PCL interface, section Counters).
      - the patched testbench's check of that form and of the exact count at every snapshot; the four-state ``counters`` run with both counters started near 2^32
-     - STATUS_R23
+     - closed on run eco-bench-1 and release-1.4: the bench takes the difference in 32-bit arithmetic at every snapshot in all twelve runs; the four-state ``counters`` run starts both counters near 2^32, so each wraps alone, and a 64-bit difference fails there; the exact count is checked at every snapshot in the four-state runs and within a range at the ports where they cannot tell a slice's credit (runs/eco_credit_slots_bench.rst)

@@ -448,7 +448,7 @@ The top's spare table marks them (section Spare cells).
 Hand-off views
 ==============
 
-The views are built from a clean checkout with the whole flow and both sign-off runs, and then gathered by one target::
+The views are built from a clean checkout with the whole flow, the ECO and the three sign-off runs, and then gathered by one target::
 
     make signoff
     make handoff HANDOFF_RUN=<run>
@@ -475,6 +475,8 @@ The views are built from a clean checkout with the whole flow and both sign-off 
      - every cell of the layout, fillers and taps included, with the supply pins
    * - ``netlist/simulation/LEVEL.v``
      - the cells with a function, without supply pins, for simulation and timing
+   * - ``netlist/used_spares.txt``
+     - the top's spare cells that release 1.4's ECO uses, one instance a line
    * - ``spef/LEVEL_CORNER.spef``
      - the sign-off run's extraction at SS, TT and FF
    * - ``sdc/LEVEL_MODE.sdc``, ``sdc/LEVEL_common.sdc``
@@ -486,7 +488,7 @@ The views are built from a clean checkout with the whole flow and both sign-off 
 
 The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
 
-``make handoff`` takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, the top from ``build/malinau_pcl/final`` and its run ``build/signoff/top_full``, and the IR maps from ``make checks`` in ``build/checks``. The hand-off of release 1.2, with its ECO'd top, is rebuilt from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
+``make handoff`` builds release 1.4's views. It takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, as in release 1.3.1, the top from the ECO's database ``build/malinau_pcl_eco/final`` and its run ``build/signoff/eco_full``, with the list of used spares, and the IR maps from ``make checks-eco`` in ``build/checks_eco``. ``make handoff HANDOFF_TOP=frozen`` gives release 1.3.1's form from the frozen top (``build/malinau_pcl/final``, ``build/signoff/top_full``) in ``build/handoff_frozen``. The hand-off of release 1.2, with its ECO'd top, is rebuilt from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
 
 
 Estimates

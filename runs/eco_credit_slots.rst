@@ -13,8 +13,9 @@ release 1.4).
 The figures below are from run eco-1: the ECO stage at commit 1ff474b on the build of release 1.3.1
 that run confirm-1.3.1 made (final DEFs identical to run release-1.3.1's), the sign-off command on
 ``signoff/malinau_pcl_eco.toml`` and ``make checks-eco``, ``make bist-final-eco`` and ``make
-diagnosis-functional-hold`` on its outputs at commit a51e422. The release run repeats all of it from a
-clean checkout (``runs/release_1_4.rst``).
+diagnosis-functional-hold`` on its outputs at commit a51e422. Run release-1.4 repeated all of it from a
+clean checkout at commit 4641f22 (``runs/release_1_4.rst``), with the same plan and a final DEF and
+netlist identical to eco-1's, and gave the same sign-off and check figures.
 
 The stage
 ---------

@@ -133,3 +133,8 @@ release-1.3.1,pcl_slice,3,sign-off of the final database,0.0199,0.000,0.0119,,0,
 release-1.3.1,malinau_pcl,3,sign-off of the final database,0.0753,0.000,0.0144,,0,,23958,release_1_3_1.rst
 confirm-1.3.1,pcl_slice,3,sign-off of the final database at fa45a0f,0.0199,0.000,0.0119,,0,,19149,release_1_3_1.rst
 confirm-1.3.1,malinau_pcl,3,sign-off of the final database at fa45a0f,0.0753,0.000,0.0144,,0,,23958,release_1_3_1.rst
+eco-bench-1,malinau_pcl_eco,3,patched bench under sign-off (bench mutants coverage) at f4f3984,,,,,,,,eco_credit_slots_bench.rst
+eco-1,malinau_pcl_eco,3,sign-off of the ECO'd top (spares reconnected; 13 nets rerouted),0.0385,0.000,0.0144,,0,,23958,eco_credit_slots.rst
+release-1.4,pcl_slice,3,sign-off of the final database (release 1.3.1's),0.0199,0.000,0.0119,,0,,19149,release_1_4.rst
+release-1.4,malinau_pcl,3,sign-off of release 1.3.1's top rebuilt from the frozen sources,0.0753,0.000,0.0144,,0,,23958,release_1_4.rst
+release-1.4,malinau_pcl_eco,3,sign-off of the ECO'd top (4 spares used; 13 nets rerouted),0.0385,0.000,0.0144,,0,,23958,release_1_4.rst

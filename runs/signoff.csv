@@ -20,19 +20,19 @@ malinau_pcl_eco,bench_cycles_per_lookup,2
 malinau_pcl_eco,bench_first_match_cycles,21
 malinau_pcl_eco,bench_traffic_end_ns,45251.4
 malinau_pcl_eco,bench_traffic_start_ns,44235.1
-malinau_pcl_eco,cell_area_um2,4397.05
+malinau_pcl_eco,cell_area_um2,3745.95
 malinau_pcl_eco,core_area_um2,31390.1
 malinau_pcl_eco,die_area_um2,105782
 malinau_pcl_eco,excepted_endpoints,4518
 malinau_pcl_eco,exceptions,15
-malinau_pcl_eco,hold_slack_ns,0.013067
+malinau_pcl_eco,hold_slack_ns,0.014444
 malinau_pcl_eco,max_delays_ns,0.833
 malinau_pcl_eco,period_ns,0.833
-malinau_pcl_eco,power_mw,328.301
-malinau_pcl_eco,setup_slack_ns,0.012505
-malinau_pcl_eco,synth_cells,18393
-malinau_pcl_eco,timed_endpoints,36701
-malinau_pcl_eco,wire_length_um,611887
+malinau_pcl_eco,power_mw,327.032
+malinau_pcl_eco,setup_slack_ns,0.038484
+malinau_pcl_eco,synth_cells,18771
+malinau_pcl_eco,timed_endpoints,36629
+malinau_pcl_eco,wire_length_um,549841
 pcl_slice,bench_cycles_per_lookup,2
 pcl_slice,bench_first_match_cycles,21
 pcl_slice,bench_traffic_end_ns,45251.4
