@@ -148,8 +148,8 @@ the simulator's four states, for the frozen sources and for the patched copy of 
 placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and the top's synthesised netlist to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. It took 15 minutes 30 seconds on 15 cores from an empty build folder and an
-empty HOME at commit 3d71b9e.
+through both slice chains. It took 15 minutes 55 seconds on 15 cores from an empty build folder and an
+empty HOME at commit 877dfe3.
 
     make signoff
 
@@ -204,8 +204,9 @@ targets and is never committed.
 | `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/` and `rtl/top/` |
 | `sim/` | the simulation model of the three macro types and of the clock gate |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and its generated cases |
+| `eco/` | release 1.4's patches of the RTL and testbench, applied to a copy of the sources, and the patched design description |
 | `constraints/` | one SDC per mode at each level |
-| `flow/` | layout scripts and per-level settings, `flow.mk`, and the ECO method with `top_eco.mk` |
+| `flow/` | layout scripts and per-level settings, `flow.mk`, and release 1.4's metal-only ECO with `top_eco.mk` |
 | `scripts/` | the stage runner, the floorplan check, the project's own sign-off checks, the diagnosis and the ECO's planner |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/`, `design.json` | the slice's and the top's design descriptions |
