@@ -37,7 +37,7 @@ module pcl_apb (
   input  logic [14:0]         status
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5043_4C02;
+  localparam logic [31:0] ID_VALUE = 32'h5043_4C03;
 
   // WORD ADDRESSES
   localparam logic [9:0] WORD_ID = 10'h000;

@@ -53,6 +53,7 @@ module pcl_intake
   logic [1:0]        table_slice;
   logic              table_credit;
   logic              start_next;
+  logic              slot_credit;       // every slice had credit when the coming slot was decided
   logic              take_key;
   logic [8:0]        key_pipe;
   logic [8:0]        table_pipe;
@@ -96,6 +97,14 @@ module pcl_intake
       table_start <= start_next;
       key_ready <= !slot && !start_next && !bist_run && (&credit_left) && tag_room;
     end
+  end
+
+  // CREDIT AT THE DECISION
+  // The credit state that key_ready's register reads is kept for the ready cycle, so that the credit
+  // stall event counts the slots lost while a slice was short. It needs no reset: the event is
+  // qualified by the slot register and key_ready, which are reset.
+  always_ff @(posedge clk) begin
+    slot_credit <= &credit_left;
   end
 
   // KEY REGISTER
@@ -157,7 +166,7 @@ module pcl_intake
     end else begin
       evt_lookup <= take_key;
       evt_intake_stall <= slot && key_valid && !key_ready;
-      evt_credit_stall <= key_valid && !(&credit_left);
+      evt_credit_stall <= slot && key_valid && !key_ready && !slot_credit;
     end
   end
 
