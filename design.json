@@ -3,7 +3,7 @@
   "files": ["rtl/pcl_pkg.sv", "rtl/pcl_[!p]*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk", "period_ns": 0.769, "target_ns": 0.769},
     {"port": "pclk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -55,17 +55,17 @@ set_output_delay {*}$core_clock -min 0 $bist_outputs
 
 # CLOCK CROSSINGS
 # Table commands cross from APB to the core by a toggle synchroniser with held data, which one core period bounds.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 769 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between the unrelated clocks means nothing, since the synchroniser takes the data only once it has settled.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Read data and counter snapshots cross back by the same handshake, so one core period bounds them too.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 769 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The APB side samples the held data only after its synchroniser, so no hold applies across the clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS INPUTS
 # Each reset enters its own synchronisers, which must see the pin within one core period.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 769 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The resets assert at any time and release through the synchronisers, so they have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # test_mode, scan_en and mbist_en are held by case analysis in every mode, so no path starts at them to bound.

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 
 # MODE
 # Functional mode holds the test inputs static.

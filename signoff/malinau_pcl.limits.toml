@@ -7,12 +7,12 @@ cells = 32000                   # twice the 16,000-cell estimate of the top's ow
 ir_drop_pct = 1.8               # this level's share of 3% at 1.25 times peak, which is 2.4% at peak
 
 [timing]
-max_delay_ns = 0.833            # crossings and asynchronous inputs, one core period
+max_delay_ns = 0.769            # crossings and asynchronous inputs, one core period
 
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.833               # 1.2 GHz
+period_ns = 0.769               # 1.3 GHz speed grade
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -64,7 +64,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram_256x128 = 5.0, fakeram7_64x256 = 5.0 }   # each record and tree macro at peak rate
+macro_mw = { fakeram_256x128 = 5.46, fakeram7_64x256 = 5.46 } # each record and tree macro, 5 mW at 595 Mpps scaled to 650 Mpps
 
 [[goal]]
 figure = "bench_cycles_per_lookup"

@@ -11,7 +11,7 @@ ir_drop_pct = 0.6               # this level's share of 3% at 1.25 times peak, w
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.833               # 1.2 GHz
+period_ns = 0.769               # 1.3 GHz speed grade
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -25,7 +25,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw = { fakeram_256x64 = 3.0 }   # each bank at peak rate
+macro_mw = { fakeram_256x64 = 3.28 }  # each bank, 3 mW at 595 Mpps scaled to 650 Mpps
 
 [[goal]]
 figure = "die_area_um2"
