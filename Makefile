@@ -3,8 +3,6 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-include scripts/eco_tree.mk
-include scripts/eco_bench.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/top_eco.mk
@@ -15,8 +13,8 @@ include flow/handoff.mk
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff bench-4state bench-signoff-eco bench-4state-eco ci-flow early-slice equiv-slice-placed \
-  check-floorplan-slice scan-shift-slice early-top
+ci: lint bench-signoff bench-4state ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
+  early-top
 
 lint:
 	mkdir -p $(BUILD)

@@ -4,32 +4,13 @@
 # the command line (make handoff HANDOFF_RUN=release-1) and goes into the manifest.
 HANDOFF_RUN ?=
 
-# RELEASE
-# Release 1.4 hands off the ECO'd top, from its own final folder, sign-off run and checks, beside the
-# slice's views, which the ECO leaves as release 1.3.1's. The ECO'd top keeps the module name and
-# ports, so every hand-off file keeps its name. HANDOFF_TOP=frozen gives release 1.3.1's form from the
-# frozen top. Each form has a folder of its own, because make copies a file only when its source is
-# newer, and a copy of one form would otherwise stand in the other's folder.
-HANDOFF_TOP ?= eco
-ifeq ($(HANDOFF_TOP),eco)
 HANDOFF := build/handoff
-HANDOFF_TOP_FINAL := $(ECO_TOP_FINAL)
-HANDOFF_TOP_REPORT := $(ECO_SIGNOFF_TOP)/report.json
-HANDOFF_TOP_SPEF := $(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef
-HANDOFF_CHECKS := $(ECO_CHECKS_OUT)
-HANDOFF_TOP_CONFIG := signoff/malinau_pcl_eco.toml
-HANDOFF_BUILD ?= slice-final eco-final
-else ifeq ($(HANDOFF_TOP),frozen)
-HANDOFF := build/handoff_frozen
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
 HANDOFF_TOP_REPORT := $(TOP_SIGNOFF_REPORT)
 HANDOFF_TOP_SPEF := $(TOP_SPEF)
 HANDOFF_CHECKS := $(CHECKS_OUT)
 HANDOFF_TOP_CONFIG := signoff/malinau_pcl.toml
 HANDOFF_BUILD ?= slice-final top-final
-else
-$(error HANDOFF_TOP is eco or frozen, not $(HANDOFF_TOP))
-endif
 HANDOFF_LOGS := $(HANDOFF)_logs
 HANDOFF_LEVELS := pcl_slice malinau_pcl
 HANDOFF_CORNERS := SS TT FF
@@ -81,12 +62,6 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_MODES) common, \
 
 # IR MAPS
 $(foreach map,$(IR_MAP_FILES),$(eval $(call handoff_copy,$(HANDOFF)/ir/$(notdir $(map)),$(map))))
-
-# USED SPARES
-# The ECO's list of the spare cells that it reconnected, which the integration notes name.
-ifeq ($(HANDOFF_TOP),eco)
-$(eval $(call handoff_copy,$(HANDOFF)/netlist/used_spares.txt,$(ECO_USED_SPARES)))
-endif
 
 # NETLISTS
 # The layout netlist keeps every cell and the supply pins. The simulation netlist leaves out the

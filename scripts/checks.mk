@@ -283,53 +283,12 @@ ir-maps:
 	) \
 	exit $$status
 
-# CHECKS OF THE ECO'D TOP
-# The same checks on the ECO'd hierarchy: the ECO'd top's whole sign-off run and final layout, with
-# the slice's own run, which the ECO leaves as it is. Every top input of the checks above comes from
-# SIGNOFF_TOP or CHECKS_TOP_FINAL, and both are set here. The ECO's list of used spares goes to every
-# check. The ECO stitches a used flop into a chain after the stitch, so the chains are traced through
-# the ECO's netlist and compared with the frozen top's stitching record once the used flops are taken
-# out. A missing or empty list fails, and the checks still run.
-ECO_TOP_FINAL ?= build/malinau_pcl_eco/final
-ECO_SIGNOFF_TOP ?= build/signoff/eco_full
-ECO_CHECKS_OUT ?= build/checks_eco
-ECO_USED_SPARES ?= $(ECO_TOP_FINAL)/used_spares.txt
-
-.PHONY: checks-eco bist-final-eco signoff-eco
-
-checks-eco:
-	@status=0; \
-	if [ ! -s $(ECO_USED_SPARES) ]; then echo "FAIL the ECO's list of used spares $(ECO_USED_SPARES) is missing or empty"; status=1; fi; \
-	$(MAKE) --no-print-directory checks CHECKS_OUT=$(ECO_CHECKS_OUT) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
-	  CHECKS_TOP_FINAL=$(ECO_TOP_FINAL) USED_SPARES=$(ECO_USED_SPARES) || status=1; \
-	exit $$status
-
-# MEMORY BIST OF THE ECO'D TOP
-# The ECO's final netlist with the slice's. The bench is taken from the ECO tree, so that a patch of
-# the bench is run here.
-BIST_ECO_OUT ?= build/bist_final_eco
-BIST_ECO_TOP_NETLIST ?= $(ECO_TOP_FINAL)/malinau_pcl.v
-
-bist-final-eco:
-	$(MAKE) --no-print-directory eco-tree
-	$(MAKE) --no-print-directory bist-final BIST_TOP_NETLIST=$(BIST_ECO_TOP_NETLIST) BIST_OUT=$(BIST_ECO_OUT) \
-	  BIST_BENCH="$(addprefix $(ECO_TREE)/,$(BIST_BENCH))"
-
-# SIGN-OFF OF THE ECO'D TOP
-# Its configuration reads the ECO tree and the patched RTL's synthesis beside the ECO's layout.
-signoff-eco: eco-final eco-tree synth-eco
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/malinau_pcl_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP) > $(BUILD)/signoff_eco.log 2>&1; \
-	  status=$$?; tail -40 $(BUILD)/signoff_eco.log; exit $$status
-
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, then the ECO on the top's final database, the sign-off
-# command on the slice, the top and the ECO'd top, the project's equivalence proof of the ECO'd top
-# against the patched sources, the checks above on both hierarchies and memory
-# BIST on both tops' final netlists. The slice's whole run comes first, since the top runs judge
-# their levels against it. A release run records its figures (make signoff SIGNOFF_FLAGS=--record),
-# and make release then applies the release bars to all three, which compare their figures with that
-# record.
+# Both levels from a clean checkout to GDS, the sign-off command on each, the checks above on the
+# hierarchy and memory BIST on the final netlists. The slice's whole run comes first, since the top's
+# run judges its level against it. A release run records its figures (make signoff
+# SIGNOFF_FLAGS=--record), and make release then applies the release bars to both, which compare their
+# figures with that record.
 .PHONY: signoff
 
 signoff:
@@ -338,13 +297,8 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) eco-final || exit 1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco || status=1; \
 	$(MAKE) bist-final || status=1; \
-	$(MAKE) bist-final-eco || status=1; \
 	exit $$status
 
 # RELEASE
@@ -359,16 +313,13 @@ release:
 	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
 	  > build/signoff/top_release.log 2>&1 || status=1; \
 	tail -3 build/signoff/top_release.log; \
-	signoff run signoff/malinau_pcl_eco.toml --release --out build/signoff/eco_release \
-	  > build/signoff/eco_release.log 2>&1 || status=1; \
-	tail -3 build/signoff/eco_release.log; \
 	exit $$status
 
 # SPARE TABLES
-# The integration notes list each level's spare groups from its final DEF. The top's table is taken
-# from the ECO's DEF, with the cells that the ECO used in each group.
-SPARE_TOP_DEF ?= $(ECO_TOP_FINAL)/malinau_pcl.def
-SPARE_TOP_USED ?= $(ECO_USED_SPARES)
+# The integration notes list each level's spare groups from its final DEF, with the cells in use
+# marked where USED_SPARES lists them.
+SPARE_TOP_DEF ?= $(TOP_FINAL_DEF)
+SPARE_TOP_USED ?= $(USED_SPARES)
 
 .PHONY: spare-tables
 
