@@ -5,7 +5,6 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/top_eco.mk
 include scripts/checks.mk
 include scripts/diagnosis.mk
 include flow/handoff.mk
