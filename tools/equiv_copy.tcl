@@ -43,43 +43,10 @@ proc physical_cells {lef_files} {
   return $physical
 }
 
-proc quoted {name} {
-  return [regsub -all {[][\\$.*+?(){}^|]} $name {\\&}]
-}
-
-# Name ranges of the instances called name, plain or escaped, in a netlist's text.
-proc instance_starts {text name} {
-  set quoted [quoted $name]
-  set ranges {}
-  foreach pattern [list "\\\\$quoted\\s" "$quoted\\s"] {
-    foreach match [regexp -all -inline -indices -line "^\\s*\\S+\\s+($pattern)\\s*\\(" $text] {
-      lappend ranges $match
-    }
-  }
-  set names {}
-  foreach {whole name_range} $ranges {
-    lappend names $name_range
-  }
-  return $names
-}
-
-proc copy_netlist {netlist copy top scan lef_files {renames {}}} {
+proc copy_netlist {netlist copy top scan lef_files} {
   set source [open $netlist]
   set text [read $source]
   close $source
-
-  # Each instance in renames takes the name of its partner, so that registers pair by name.
-  foreach {name partner} $renames {
-    if {[llength [instance_starts $text $partner]] > 0} {
-      error "$netlist already holds an instance $partner"
-    }
-    set starts [instance_starts $text $name]
-    if {[llength $starts] != 1} {
-      error "$netlist holds [llength $starts] instances named $name, not one"
-    }
-    lassign [lindex $starts 0] first last
-    set text [string replace $text $first $last "\\$partner "]
-  }
 
   if {$scan} {
     if {![regexp -indices "module\\s+$top\\s*\\(\[^;\]*;" $text header]} {

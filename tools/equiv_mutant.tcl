@@ -2,11 +2,14 @@
 array set option {-synth gatesyn -clocks clk -reset {} -reset_cycles 3 -constants {} -kept_constants {} -keys {}
   -wall 1800 -threads 4}
 array set option $argv
-foreach word {-top -original -mutated -work} {
+foreach word {-top -original -mutated -work -period} {
   if {![info exists option($word)]} {
-    error "equiv_mutant.tcl: $word is missing; give -top -original -mutated -work and optionally -synth -clocks -reset\
-      -reset_cycles -constants -kept_constants -keys -wall -threads"
+    error "equiv_mutant.tcl: $word is missing; give -top -original -mutated -work -period and optionally -synth -clocks\
+      -reset -reset_cycles -constants -kept_constants -keys -wall -threads"
   }
+}
+if {![string is integer -strict $option(-period)] || $option(-period) <= 0} {
+  error "equiv_mutant.tcl: -period is the core clock's period in ps, not '$option(-period)'"
 }
 source [file join [file dirname [info script]] libraries.tcl]
 
@@ -33,7 +36,7 @@ exec {*}$command >@ stdout 2>@ stderr
 # MUTANT
 # The checker takes word-level cells in the golden alone, so the mutated sources are synthesised with
 # their registers kept, and synthesis proves its own netlist against them.
-set command [list $option(-synth) --top $option(-top) --threads $option(-threads) --period 833 --registers keep \
+set command [list $option(-synth) --top $option(-top) --threads $option(-threads) --period $option(-period) --registers keep \
   --same-polarity --provable --stages $inputs/stages -o $inputs/mutated.v]
 foreach file $liberty_files {
   lappend command --lib $file

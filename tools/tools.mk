@@ -14,6 +14,12 @@ SHARED_RTL = rtl/pcl_pkg.sv $(sort $(filter-out rtl/pcl_pkg.sv,$(wildcard rtl/*.
 SLICE_RTL = $(SHARED_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL = $(SHARED_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/pcl_slice.sv
 
+# CORE CLOCK
+# The period of clk as design.json gives it, in ns and in ps.
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
+  json.load(open("design.json"))["clocks"] if clock["port"] == "clk"))')
+CORE_PERIOD_PS := $(shell python3 -c 'print(round($(CORE_PERIOD_NS) * 1000))')
+
 # SYNTHESIS
 # The slice is synthesised alone, and the top keeps it as a black box with its ports.
 SLICE_SYNTH := build/pcl_slice/synth
@@ -38,20 +44,6 @@ $(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
 	$(RUN_STAGE) $(TOP_SYNTH)/stamp $@ $^ -- sh -c '$(SYNTH) tools/synth.tcl -top malinau_pcl -out $(TOP_SYNTH) \
 	  -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP_SYNTH)/stages \
 	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP_SYNTH)/synth.log 2>&1'
-
-# The ECO's top, from the patched copy of the sources, by the same script and settings as the top.
-ECO_SYNTH := build/malinau_pcl_eco/synth
-ECO_TOP_RTL = $(addprefix $(ECO_TREE)/,$(TOP_RTL))
-
-.PHONY: synth-eco
-
-synth-eco: $(ECO_SYNTH)/synth.v
-
-$(ECO_SYNTH)/synth.v: $(ECO_TREE)/patched $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
-	mkdir -p $(ECO_SYNTH)
-	$(RUN_STAGE) $(ECO_SYNTH)/stamp $@ $(ECO_TOP_RTL) $(filter-out $(ECO_TREE)/patched,$^) -- sh -c '$(SYNTH) tools/synth.tcl \
-	  -top malinau_pcl -out $(ECO_SYNTH) -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice \
-	  -stages $(ECO_SYNTH)/stages -threads $(TOOL_THREADS) -files "$(ECO_TOP_RTL)" > $(ECO_SYNTH)/synth.log 2>&1'
 
 # EQUIVALENCE
 # The slice's netlist is proved against its RTL, with the banks compared at their pins.
@@ -81,58 +73,6 @@ $(SLICE_PLACED_EQUIV)/pass: $(SLICE_PLACED_NETLIST) $(EQUIV_SCRIPT) tools/librar
 	cd $$(cd $(SLICE_PLACED_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
 
-# ECO'D TOP
-# The ECO'd top's final netlist against the patched sources of the ECO tree, in functional mode: the test
-# inputs are held as the functional constraints hold them, and the scan outputs are taken off both
-# designs. The slices and the macros are compared at their pins. One proof from the sources to the final
-# netlist stays undecided, because layout copies clock gates, so the proof takes two steps through the
-# ECO's synthesis netlist: the sources against it, then it against the final netlist register by register.
-# A register that the patch adds is built from a used spare flop, which keeps its spare name, so the
-# second step's copy of the final netlist gives that flop the register's name from synthesis
-# (EQUIV_ECO_REGISTERS, each instance/register or instance/register=spare). Both steps must pass, and an
-# undecided step fails. The target reads the netlists that are there and never starts the flow.
-EQUIV_ECO_NETLIST ?= build/malinau_pcl_eco/final/malinau_pcl.v
-EQUIV_ECO_SPARES ?= $(dir $(EQUIV_ECO_NETLIST))used_spares.txt
-EQUIV_ECO_REGISTERS ?= u_intake/slot_credit
-EQUIV_ECO_SYNTH ?= build/malinau_pcl_eco/synth/synth.v
-EQUIV_ECO_STAGES ?= $(dir $(EQUIV_ECO_SYNTH))stages
-EQUIV_ECO_SOURCES ?= build/eco/tree
-EQUIV_ECO_CONSTANTS ?= test_mode 0 scan_en 0 mbist_en 0
-EQUIV_ECO_OUT ?= build/malinau_pcl_eco/equiv
-EQUIV_ECO_RTL = $(addprefix $(EQUIV_ECO_SOURCES)/,$(TOP_RTL))
-EQUIV_NETLISTS_SCRIPT := tools/equiv_netlists.tcl tools/equiv_copy.tcl
-
-.PHONY: equiv-eco
-
-equiv-eco: $(EQUIV_SCRIPT) $(EQUIV_NETLISTS_SCRIPT) tools/libraries.tcl
-	$(MAKE) --no-print-directory eco-tree
-	rm -rf $(EQUIV_ECO_OUT)/rtl $(EQUIV_ECO_OUT)/final $(EQUIV_ECO_OUT)/pass
-	mkdir -p $(EQUIV_ECO_OUT)
-	sha256sum $(EQUIV_ECO_NETLIST) $(if $(EQUIV_ECO_REGISTERS),$(EQUIV_ECO_SPARES)) $(EQUIV_ECO_SYNTH) $(EQUIV_ECO_RTL) \
-	  > $(EQUIV_ECO_OUT)/inputs.sha256
-	tclsh $(EQUIV_SCRIPT) -synth $(SYNTH) -top malinau_pcl -netlist $(EQUIV_ECO_SYNTH) -clocks "clk pclk" \
-	  -blackboxes pcl_slice -constants "$(EQUIV_ECO_CONSTANTS)" -stages $(EQUIV_ECO_STAGES) -work $(EQUIV_ECO_OUT)/rtl \
-	  -threads $(TOOL_THREADS) -files "$(EQUIV_ECO_RTL)" > $(EQUIV_ECO_OUT)/rtl.job.log 2>&1 \
-	  || { tail -5 $(EQUIV_ECO_OUT)/rtl.job.log; exit 1; }
-	tclsh tools/equiv_netlists.tcl -top malinau_pcl -golden $(EQUIV_ECO_SYNTH) -netlist $(EQUIV_ECO_NETLIST) \
-	  -boxes $(EQUIV_ECO_OUT)/rtl/in/reference.v.boxes -scan 1 -clocks "clk pclk" -constants "$(EQUIV_ECO_CONSTANTS)" \
-	  -registers "$(EQUIV_ECO_REGISTERS)" -spares "$(EQUIV_ECO_SPARES)" -work $(EQUIV_ECO_OUT)/final \
-	  -threads $(TOOL_THREADS) > $(EQUIV_ECO_OUT)/final.job.log 2>&1 \
-	  || { tail -5 $(EQUIV_ECO_OUT)/final.job.log; exit 1; }
-	@grep -h '^register: ' $(EQUIV_ECO_OUT)/final.job.log || echo "register: none mapped to a spare flop"
-	@status=0; \
-	for step in rtl final; do \
-	  start=$$(date +%s); \
-	  (cd $$(cd $(EQUIV_ECO_OUT)/$$step && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
-	  verdict=$$(grep -h -o 'Verdict: [A-Z-]*' $(EQUIV_ECO_OUT)/$$step/run.log | tail -n 1); \
-	  echo "equivalence $$step: $$verdict, exit $$result in $$(( $$(date +%s) - start )) s ($(EQUIV_ECO_OUT)/$$step/run.log)"; \
-	  [ $$result -eq 0 ] || status=1; \
-	done; \
-	[ $$status -eq 0 ] && outcome=PASS || outcome=FAIL; \
-	echo "equivalence of $(EQUIV_ECO_NETLIST) with $(EQUIV_ECO_SOURCES): $$outcome"; \
-	exit $$status
-	date -u > $(EQUIV_ECO_OUT)/pass
-
 # EQUIVALENT MUTANTS
 # A mutant that no test can catch is proved equal to the original RTL in the surroundings that the design
 # gives it. The crossbar's load_end without its reset sits behind the top's core reset synchroniser,
@@ -158,7 +98,8 @@ $(LOAD_END_WORK)/pass: $(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD
 	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top crossbar_with_reset -work $(LOAD_END_WORK) \
 	  -original "$(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER)" \
 	  -mutated "$(LOAD_END_SHARED) $(LOAD_END_WORK)/mutated/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER)" \
-	  -reset "arst_n 0" -constants "test_mode 0" -threads $(TOOL_THREADS) > $(LOAD_END_WORK).job.log 2>&1
+	  -reset "arst_n 0" -constants "test_mode 0" -period $(CORE_PERIOD_PS) -threads $(TOOL_THREADS) \
+	  > $(LOAD_END_WORK).job.log 2>&1
 	cd $$(cd $(LOAD_END_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
 	  && $(EQUIV) --config job.yaml > run.log 2>&1
 	grep -h Verdict $(LOAD_END_WORK)/run_free.log $(LOAD_END_WORK)/run.log
@@ -189,7 +130,8 @@ $(ANSWER_WRITE_WORK)/pass: $(ANSWER_WRITE_SHARED) rtl/top/pcl_table_entry.sv $(A
 	  -original "$(ANSWER_WRITE_SHARED) rtl/top/pcl_table_entry.sv $(ANSWER_WRITE_WRAPPER)" \
 	  -mutated "$(ANSWER_WRITE_SHARED) $(ANSWER_WRITE_WORK)/mutated/pcl_table_entry.sv $(ANSWER_WRITE_WRAPPER)" \
 	  -reset "rst_n 0 presetn 0" -constants "test_mode 0 scan_en 0 slices_follow_entries 1" \
-	  -kept_constants "test_mode 0 scan_en 0" -threads $(TOOL_THREADS) > $(ANSWER_WRITE_WORK).job.log 2>&1
+	  -kept_constants "test_mode 0 scan_en 0" -period $(CORE_PERIOD_PS) -threads $(TOOL_THREADS) \
+	  > $(ANSWER_WRITE_WORK).job.log 2>&1
 	cd $$(cd $(ANSWER_WRITE_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
 	  && $(EQUIV) --config job.yaml > run.log 2>&1
 	grep -h Verdict $(ANSWER_WRITE_WORK)/run_free.log $(ANSWER_WRITE_WORK)/run.log
@@ -216,7 +158,7 @@ $(DRAIN_WORK)/pass: $(DRAIN_SHARED) rtl/top/pcl_top_bist.sv $(DRAIN_WRAPPER) tes
 	  -mutated "$(DRAIN_SHARED) $(DRAIN_WORK)/mutated/pcl_mbist_drain_stuck.sv $(DRAIN_WORK)/mutated/pcl_top_bist.sv \
 	  $(DRAIN_WRAPPER)" -clocks "clk pclk" -reset "arst_n 0" -reset_cycles 1 \
 	  -constants "test_mode 0 slices_run_bist 1" -kept_constants "test_mode 0" \
-	  -keys "settle_on two_clocks unset_registers chosen_after_reset" -threads $(TOOL_THREADS) \
+	  -keys "settle_on two_clocks unset_registers chosen_after_reset" -period $(CORE_PERIOD_PS) -threads $(TOOL_THREADS) \
 	  > $(DRAIN_WORK).job.log 2>&1
 	cd $$(cd $(DRAIN_WORK) && pwd -P) && { $(EQUIV) --config job_free.yaml > run_free.log 2>&1; test $$? -eq 1; } \
 	  && $(EQUIV) --config job.yaml > run.log 2>&1
@@ -233,42 +175,17 @@ SIM_OUT := build/sim4
 .PHONY: bench-4state
 
 bench-4state:
+	test -n "$(CORE_PERIOD_NS)" || { echo "bench-4state: design.json gives no period of clk"; exit 1; }
 	mkdir -p $(SIM_OUT)
 	printf '%s\n' $(SIM_FILES) > $(SIM_OUT)/files.f
 	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(SIM_OUT)/runs.txt
 	status=0; number=0; while read -r run; do number=$$((number + 1)); \
-	  $(SIM) sim -DPCL_RTL_HIERARCHY -f $(SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833 \
+	  $(SIM) sim -DPCL_RTL_HIERARCHY -f $(SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=$(CORE_PERIOD_NS) \
 	    > $(SIM_OUT)/run$$number.log 2>&1; \
 	  if [ "$$(tail -n 1 $(SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
-
-# FOUR-STATE SIMULATION OF THE ECO
-# The same runs on the patched copy, from its own folder so that the bench reads the copy's cases, with
-# the internal checks on. ECO_SIM_RTL names the folder whose RTL is simulated, the patched copy unless
-# set otherwise, so that the patched bench can be run on the frozen RTL as a bad input.
-ECO_SIM_OUT ?= build/sim4_eco
-ECO_SIM_TREE := build/eco/tree
-ECO_SIM_RTL ?= $(ECO_SIM_TREE)
-ECO_SIM_RTL_FILES = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv))
-
-.PHONY: bench-4state-eco
-
-bench-4state-eco: eco-tree
-	mkdir -p $(ECO_SIM_OUT)
-	printf '$(abspath $(ECO_SIM_RTL))/%s\n' $(ECO_SIM_RTL_FILES) > $(ECO_SIM_OUT)/files.f
-	echo $(CURDIR)/$(ECO_SIM_TREE)/tb/pcl_tb.sv >> $(ECO_SIM_OUT)/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("eco/design.json"))["bench"]["plusargs"]]' \
-	  > $(ECO_SIM_OUT)/runs.txt
-	start=$$(date +%s); status=0; number=0; while read -r run; do number=$$((number + 1)); \
-	  (cd $(ECO_SIM_TREE) && $(SIM) sim -DPCL_RTL_HIERARCHY --threads $(TOOL_THREADS) \
-	    -f $(CURDIR)/$(ECO_SIM_OUT)/files.f --top pcl_tb --seed $$number $$run +period_ns=0.833) \
-	    > $(ECO_SIM_OUT)/run$$number.log 2>&1; \
-	  if [ "$$(tail -n 1 $(ECO_SIM_OUT)/run$$number.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
-	  else echo "FAIL $$run ($(ECO_SIM_OUT)/run$$number.log)"; status=1; fi; \
-	done < $(ECO_SIM_OUT)/runs.txt; \
-	echo "four-state runs of $(ECO_SIM_RTL): $$(( $$(date +%s) - start )) s"; exit $$status
 
 # SCAN SHIFT
 # Every chain of the tree stage's netlists, where the chains are stitched, is flushed with zeros and
