@@ -144,20 +144,19 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It lints the RTL, runs the testbench, mutants and coverage under sign-off and every bench run in
-the simulator's four states, for the frozen sources and for the patched copy of release 1.4, takes the slice through synthesis, floorplan, power grid, scan,
-placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
-and the top's synthesised netlist to their constraints with `signoff run --early`, proves the
-slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. It took 15 minutes 55 seconds on 15 cores from an empty build folder and an
+the simulator's four states at the period of `clk` in `design.json`, takes the slice through
+synthesis, floorplan, power grid, scan, placement, spare cells, its clock tree and the stitch of its
+chains, holds the slice's tree stage and the top's synthesised netlist to their constraints with
+`signoff run --early`, proves the slice's stitched netlist equal to its RTL, checks the floorplan
+and the chains, and shifts a pattern through both slice chains. It took 15 minutes 55 seconds on 15 cores from an empty build folder and an
 empty HOME at commit 877dfe3.
 
     make signoff
 
-rebuilds both levels to GDS and the ECO on the top's final database, runs the sign-off command on the
-slice, the top and the ECO'd top, the project's equivalence proof of the ECO'd top (`make equiv-eco`),
-then the project's own checks on both hierarchies (`make checks`,
-`make checks-eco`) and memory BIST on both tops' final netlists. `make signoff SIGNOFF_FLAGS=--record`
-records the figures in `runs/signoff.csv`, and `make release` then applies the release bars to all three.
+rebuilds both levels to GDS, runs the sign-off command on the slice and the top, then the project's
+own checks on the hierarchy (`make checks`) and memory BIST on the final netlists, and fails at the end
+if any step failed. `make signoff SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`,
+and `make release` then applies the release bars to both levels.
 Other targets:
 
 | Target | What it builds |
@@ -166,21 +165,16 @@ Other targets:
 | `make place` | both levels through spare cells and detailed placement, a database and DEF a stage |
 | `make slice-final` | the slice through clock tree, stitch, routing, route ECO, fill, GDS and its final views in `build/pcl_slice/final/` |
 | `make top-final` | the top through clock tree, stitch, routing, clock ECO, route ECO, fill and GDS in `build/malinau_pcl/final/` |
-| `make signoff-slice`, `make signoff-top`, `make signoff-eco` | the whole sign-off run of one level, or of the ECO'd top |
+| `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
 | `make checks` | the project's own checks on both levels' sign-off outputs |
-| `make checks-eco` | the same checks on the ECO'd hierarchy, with the ECO's list of used spares, in `build/checks_eco/` |
 | `make bad-inputs` | the scan, floorplan and skew checks on faulty copies of the slice's and the top's layouts and on wrong lists of used spares, each of which must fail |
-| `make release` | the release bars on the slice, the top and the ECO'd top, after a run that recorded their figures |
-| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/`, the top's from the ECO (`HANDOFF_TOP=frozen` gives the frozen top's in `build/handoff_frozen/`) |
+| `make release` | the release bars on the slice and the top, after a run that recorded their figures |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/`, each from its own final folder and sign-off run |
 | `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
-| `make bist-final-eco` | memory BIST on the ECO'd top's final netlist with the slice's, in `build/bist_final_eco/` |
 | `make diagnosis` | cells and power by class and stage, scan hold and hops, spine rows and rebuffer chains of a build, in `build/diagnosis/` |
 | `make diagnosis-clock-branches` | the top's leaf-group clock arrivals at SS from the built tree to sign-off, with the clock paths of the earliest and latest registers |
 | `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode beside sign-off's figure |
-| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs, the top's from the ECO's with the used cells |
-| `make eco-final` | release 1.4's metal-only ECO on the top's final database: plan, edit, new paths before and after routing, scratch route and splice, final database, netlist, SPEF and GDS in `build/malinau_pcl_eco/` |
-| `make equiv-eco` | the project's equivalence proof of the ECO'd netlist against the patched sources, with the patched register mapped to the used spare flop |
-| `make eco-picture` | `runs/malinau_pcl_eco_routed.png` and `runs/malinau_pcl_eco_nets.png` |
+| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs, with any cells that `USED_SPARES` lists marked as used |
 | `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
 | `make check-floorplan` | the floorplan, layer and scan checks on both levels |
@@ -193,7 +187,7 @@ Other targets:
 
 The project needs the `signoff` command (the sign-off tool, configured in `signoff/`), the
 OpenROAD flow scripts' ASAP7 platform (`FLOW_HOME`), Verilator, OpenROAD, Python with the KLayout module (`PYTHON_EXE`) for the GDS merge, ImageMagick for the
-pictures, Python 3, Tcl and `patch`. The team's synthesis, layout, simulation and equivalence tools, their
+pictures, Python 3 and Tcl. The team's synthesis, layout, simulation and equivalence tools, their
 versions and the steps each runs are described in `tools/README.rst`. `build/` is made by the
 targets and is never committed.
 
@@ -204,10 +198,9 @@ targets and is never committed.
 | `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/` and `rtl/top/` |
 | `sim/` | the simulation model of the three macro types and of the clock gate |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and its generated cases |
-| `eco/` | release 1.4's patches of the RTL and testbench, applied to a copy of the sources, and the patched design description |
 | `constraints/` | one SDC per mode at each level |
-| `flow/` | layout scripts and per-level settings, `flow.mk`, and release 1.4's metal-only ECO with `top_eco.mk` |
-| `scripts/` | the stage runner, the floorplan check, the project's own sign-off checks, the diagnosis and the ECO's planner |
+| `flow/` | layout scripts and per-level settings, and `flow.mk` |
+| `scripts/` | the stage runner, the floorplan check, the project's own sign-off checks and the diagnosis |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/`, `design.json` | the slice's and the top's design descriptions |
 | `runs/` | run table, run records and the layout pictures |
