@@ -148,8 +148,8 @@ the simulator's four states at the period of `clk` in `design.json`, takes the s
 synthesis, floorplan, power grid, scan, placement, spare cells, its clock tree and the stitch of its
 chains, holds the slice's tree stage and the top's synthesised netlist to their constraints with
 `signoff run --early`, proves the slice's stitched netlist equal to its RTL, checks the floorplan
-and the chains, and shifts a pattern through both slice chains. It took 15 minutes 55 seconds on 15 cores from an empty build folder and an
-empty HOME at commit 877dfe3.
+and the chains, and shifts a pattern through both slice chains. It took 7 minutes 28 seconds on 15 cores from an empty build folder and an
+empty HOME at commit c6de6c2.
 
     make signoff
 
