@@ -250,7 +250,7 @@ Registers
      - ``ID``
      - RO
      - 0x5043_4C03
-     - block identity, release 1.4
+     - block identity
    * - 0x004
      - ``CTRL``
      - RW
@@ -490,7 +490,7 @@ A key slot is lost when ``key_valid`` is high in its ready cycle (section Key li
 - the tag FIFO is full
 - ``mbist_en`` is high
 
-``CNT_INTAKE_STALLS`` adds one for each lost slot. Slots in which the core is in reset or still leaving it are not counted. ``key_valid`` in the first cycle of a slot does not count, so a key that is withdrawn before the ready cycle loses no slot. A source that holds ``key_valid`` high at full rate leaves the counter at 0 while none of the conditions holds. Release 1.1 counted cycles instead, every cycle with ``key_valid = 1`` and ``key_ready = 0``, so such a source added one every two cycles although no slot was lost.
+``CNT_INTAKE_STALLS`` adds one for each lost slot. Slots in which the core is in reset or still leaving it are not counted. ``key_valid`` in the first cycle of a slot does not count, so a key that is withdrawn before the ready cycle loses no slot. A source that holds ``key_valid`` high at full rate leaves the counter at 0 while none of the conditions holds.
 
 ``CNT_CREDIT_STALLS`` adds one for each slot that ``CNT_INTAKE_STALLS`` counts in which a slice had no credit left when the slot was decided. The slot is decided in the cycle before its ready cycle, and the credit of a key taken at the first edge of that cycle counts as spent. A slot lost to several causes counts once in each counter whose cause it has, so a slot lost to a table command while a slice was short of credit adds one to both. Slots in which the core is in reset or still leaving it count in neither.
 
@@ -500,9 +500,9 @@ Both counters start from 0 at the same core reset and wrap at 2^32. At every sna
 
 is therefore the number of lost slots in which every slice had credit. The difference must be taken modulo 2^32, because either counter can wrap first (a stalled source loses a slot every two cycles, so the counters wrap after about 7 s).
 
-Release 1.3.1 and earlier (``ID`` 0x5043_4C02) counted cycles in ``CNT_CREDIT_STALLS``: every cycle with ``key_valid = 1`` while a slice had no credit, the credit of a key taken at the previous edge counted as spent. Those counts are not comparable with ``CNT_INTAKE_STALLS``, so software checks ``ID`` before it uses the relation.
-
 A ``SNAP`` copies all six at one core edge between the first access cycle and the completing edge. Each ``CNT`` register then holds the events of every cycle up to that edge and none after it, the same edge for all six. The snapshot stays until the next ``SNAP``.
+
+Parts with an earlier ``ID`` count some stalls in cycles rather than slots. With ``ID`` 0x5043_4C01 ``CNT_INTAKE_STALLS`` counts every cycle with ``key_valid = 1`` and ``key_ready = 0``. With 0x5043_4C01 or 0x5043_4C02 ``CNT_CREDIT_STALLS`` counts every cycle with ``key_valid = 1`` while a slice has no credit, the credit of a key taken at the previous edge counted as spent. Those counts do not obey the relation above, so software reads ``ID`` before it uses it.
 
 
 Errors

@@ -394,7 +394,9 @@ A command withdrawn by an APB reset may already be in the core, waiting for its 
 Counters
 ========
 
-Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, lost key slots and lost key slots in which a slice was short of credit. They are 32 bits wide, wrap, and are cleared by the core reset. The intake counts a lost slot in the slot's ready cycle, the cycle in which its slot flag is set, when ``key_valid`` is high and ``key_ready`` low, so a full-rate source that is never held off adds nothing. Release 1.1 counted every cycle with ``key_valid`` high and ``key_ready`` low. The credit stall counter adds one for each such slot in which a slice had no credit left when the slot was decided, the cycle before the ready cycle, so the difference of the two counters modulo 2^32 gives the slots lost with credit everywhere. Releases up to 1.3.1 counted credit stall cycles instead. The exact rules are given in the Malinau-PCL interface, section Counters. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 166 APB cycles.
+Six counters run on ``clk``: lookups, match beats with a hit, no-match lookups, extra bank cycles, lost key slots and lost key slots in which a slice was short of credit. They are 32 bits wide, wrap, and are cleared together by the core reset. Counting on ``pclk`` would lose counts, since 1,000 back-to-back lookups take 2,000 core cycles but only 153 APB cycles.
+
+The intake counts a lost slot in the slot's ready cycle, the cycle in which its slot flag is set, when ``key_valid`` is high and ``key_ready`` low, so a full-rate source that is never held off adds nothing. In the same cycle it counts a credit stall when, in addition, a slice had no credit left when the slot was decided. The decision is made in the cycle before the ready cycle, where ``key_ready``'s register reads the credit state, and the intake keeps that state for the ready cycle in a register of its own (``slot_credit``, every slice has credit). A credit shortage at the decision always holds ``key_ready`` low, so every credit stall is also a lost slot, and the difference of the two counters modulo 2^32 is the number of slots lost with credit at every slice. The exact rules are given in the Malinau-PCL interface, section Counters.
 
 Each event is registered where it occurs and again at the counters, so every event is counted the same number of edges after its cycle. A counter is four 8-bit parts with registered carries, to keep the adds short. Part k is copied k edges after part 0, which gives exactly the count at the edge of part 0.
 
@@ -461,7 +463,7 @@ Every control bit that crosses passes two synchroniser stages, and multi-bit dat
 Clock tree
 ----------
 
-The registers of the whole hierarchy, read flat with the slices, spread over at most 40 ps at SS, TT and FF in every mode: the 5% window of the port registers, which the project's check ``flat-timing`` applies. Spare flops stay out of that figure until an ECO uses them. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
+The registers of the whole hierarchy, read flat with the slices, spread over at most 40 ps at SS, TT and FF in every mode: the 5% window of the port registers, which the project's check ``flat-timing`` applies. Spare flops still on their tie cell stay out of that figure. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
 
 After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3). The slice's tree, with shorter branches, stays under 20 ps.
 
@@ -689,65 +691,7 @@ A square grid of pitch p leaves no point farther than p from a grid point, half 
 
 At the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
 
-The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced. Where the tree builder gives the spares of two groups a leaf of their own, as in the empty east of the top's spine, that leaf runs about 10 ps ahead of the other registers at SS. The project's skew checks leave out the spare flops that are still on their tie cell, since they carry no data path, and count those that an ECO uses, which the ECO stage lists. Hanging the spare flops on the nearest leaf after the tree was tried and dropped, because the tree builder then built another tree whose top registers spread 8 ps wider.
-
-
-Metal-only ECO of release 1.4
------------------------------
-
-Release 1.4 changes what ``CNT_CREDIT_STALLS`` counts and sets ``ID`` to 0x5043_4C03 (Malinau-PCL interface, section Counters), in metal only, on release 1.3.1's routed top. The slice is release 1.3.1's. In RTL the change is one register and two lines, kept as a patch in ``eco/`` so that ``make`` still builds release 1.3.1 from the frozen sources. The intake keeps the credit state that ``key_ready``'s register reads (``slot_credit``, every slice has credit, loaded at every edge), and the credit stall event becomes the lost-slot event qualified by its complement:
-
-``evt_credit_stall <= slot && key_valid && !key_ready && !slot_credit``
-
-The ECO stage (``flow/top_eco.mk``) finds the nets by name and connectivity in the final netlist, maps the change onto four spare cells and reconnects them. No cell is added, moved, resized or changed in flavour.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Role
-     - Inputs
-     - Output
-   * - ``spare_g26_c7`` (``SDFHx1``)
-     - ``slot_credit``, stored true, so ``QN`` gives the shortage
-     - ``D`` on the intake's credit state (the ``AND4`` that ``key_ready`` reads), ``SE`` on ``scan_en``, ``SI`` from the chain
-     - ``QN`` to the ``AO21`` and to the next flop's ``SI``
-   * - ``spare_g26_c4`` (``AO21x1``)
-     - the new credit stall event
-     - ``A1`` on the intake stall event's next state, ``A2`` on the flop's ``QN``, ``B`` still on the tie
-     - ``Y`` to ``D`` of ``evt_credit_stall``
-   * - ``spare_g03_c0`` (``INVx1``)
-     - bit 0 of the read data, inverted
-     - ``A`` on the old next state of ``read_data[0]``
-     - ``Y`` to the ``NAND2``
-   * - ``spare_g03_c2`` (``NAND2x1``)
-     - bit 0 set on a read of ``ID``
-     - ``A`` on the read select (low on a read of ``ID`` that loads), ``B`` from the inverter
-     - ``Y`` to ``D`` of ``read_data[0]``
-
-The old event's ``AND3`` and inverter stay in place with their output unloaded. The ``ID`` select is found by evaluating the read register's cones: it is the net that, held low, sets every bit that ``ID`` has at 1 and clears every other, whatever the other inputs are.
-
-The flop is chosen by distance and by its extracted clock arrival in release 1.3.1, which must lie inside the window of the top's registers at each corner, so that the hierarchy's skew cannot grow (finding R20). The nearest spare flop to the event register, ``spare_g26_c7`` at 27.4 um, fits, and the stage stops before any edit when none within the 48 um reach does:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Registers' window (ps)
-     - ``spare_g26_c7`` (ps)
-   * - SS
-     - 412.3 to 445.3
-     - 423.4
-   * - TT
-     - 291.5 to 321.7
-     - 304.8
-   * - FF
-     - 223.3 to 255.5
-     - 240.0
-
-The flop joins chain 5, a ``clk`` chain, between ``u_control.u_counters/part[127]`` (240.2 ps at FF) and ``part[190]`` (238.7 ps), whose arrivals bracket its own, so that neither new hop launches before it captures (finding R19). That hop is 0.5 um longer with the flop in it. Chain 5 grows from 2,669 to 2,670 flops and gains one inversion, so it now returns the data shifted in unchanged. This is the release's one change at the test ports. ``SE`` is taken from the ``scan_en`` branch of the flop's neighbours.
-
-The thirteen touched nets are the four new nets, the old nets that lose or gain a pin and the two groups' tie nets. None had wire on M6 or above in release 1.3.1, and the stage stops if one does. They are routed again on M2 to M5, with access on M1, in a scratch session in which every other net is held as special wiring, and their routes are spliced back into the edited DEF, which fails if any held net was routed differently. M6 to M9 and the vias from V5 up are unchanged, and sign-off's frozen check compares them, with the base layers, placement and clock tree, against release 1.3.1's final top. The touched nets' layers and lengths, and the new paths' slack before and after routing, are in the run record of the ECO.
+The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced. Where the tree builder gives the spares of two groups a leaf of their own, as in the empty east of the top's spine, that leaf runs about 10 ps ahead of the other registers at SS. The project's skew checks leave out the spare flops that are still on their tie cell, since they carry no data path. A spare flop that a metal-only change takes into use carries data and counts as a register (finding R20). Hanging the spare flops on the nearest leaf after the tree was tried and dropped, because the tree builder then built another tree whose top registers spread 8 ps wider.
 
 
 Power grid
@@ -849,7 +793,7 @@ A hop whose capture clock splits from its launch clock near the root loses 12 to
 
 The development runs were made on the slice before commit 4e0a95d, while the stitch was written.
 
-Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops stay out of the chains. Those of the reset synchronisers have an asynchronous reset, which no ASAP7 scan flop has. The spare flops (section Spare cells) are scan flops on no chain, and the stitch and the project's scan checks know them by their name prefix. A spare flop that an ECO takes into use joins a chain (section Metal-only ECO of release 1.4). In ``test_mode`` the synchronised resets are held inactive. In RTL the top passes ``scan_in[7:0]`` to the slices' scan inputs, two to each slice. The other scan inputs are unread and the scan outputs are tied to 0, and the flow connects them.
+Clock gates have their test enable on ``scan_en`` and pass the clock while the chains shift. The synchroniser flops stay out of the chains. Those of the reset synchronisers have an asynchronous reset, which no ASAP7 scan flop has. The spare flops (section Spare cells) are scan flops on no chain, and the stitch and the project's scan checks know them by their name prefix. A spare flop that a metal-only change takes into use joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own (finding R19, and the Malinau-PCL integration notes, section Using the spares). In ``test_mode`` the synchronised resets are held inactive. In RTL the top passes ``scan_in[7:0]`` to the slices' scan inputs, two to each slice. The other scan inputs are unread and the scan outputs are tied to 0, and the flow connects them.
 
 Scan hold margin
 ----------------
@@ -948,3 +892,9 @@ Every path across the slice boundary runs from a register on one side to a regis
 The slice keeps at least 383 ps of each period, less the uncertainty, from pin to register.
 
 The crossing bound of one core period is a timing exception with a written reason. The data of a crossing are held for at least two cycles of the receiving clock before its toggle is seen, and a bound of one core period lets them settle first.
+
+
+Release history
+===============
+
+Release 1.4 changed the credit stall counter and ``ID`` in metal only, on four spare cells of release 1.3.1's routed top, and kept release 1.3.1's slice. It was signed off in a configuration of its own, and it rebuilds from its own commit, 877dfe3, which holds its record (run release-1.4). That recorded sign-off stands. A new sign-off run at that commit fails the lock check, because the locked limits are now release 2.0's. Release 2.0 took the change into the sources, so the ECO's patches, its stage and scripts and its sign-off configuration were retired with it.
