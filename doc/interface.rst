@@ -23,7 +23,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 0.833 ns
+     - core clock, 0.769 ns (1.3 GHz) in ``func`` and ``bist``, 10 ns in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -33,7 +33,7 @@ Top ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns in every mode, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -155,7 +155,7 @@ Top ports
      - ``clk``
      - BIST found a fault, valid with ``mbist_done``
 
-``key_ready``, ``match_valid``, ``apb_ready``, ``apb_slverr``, ``mbist_done`` and ``mbist_fail`` are never unknown once the reset of their domain has acted. The other outputs are undefined while their qualifier is low.
+``key_ready``, ``match_valid``, ``apb_ready``, ``apb_slverr``, ``mbist_done`` and ``mbist_fail`` are never unknown once the reset of their domain has acted. The other outputs are undefined while their qualifier is low. The timing budgets at the ports are given in the Malinau-PCL integration notes, section Clocks and port budgets.
 
 
 Lookup
@@ -221,7 +221,7 @@ On a steady stream of lookups the cycles per lookup are the largest of these fig
 - the slowest slice's time ``T``
 - the number of beats of the lookup
 
-A slice with surviving positions makes one pass for each ``LANES`` of them, rounded up. Each pass reads five chunks per position and lasts the larger of 2 and the reads in its busiest bank. ``T`` is the sum over the passes, and 0 for a slice without survivors. The peak workload (three dense positions in every slice, no bank read more than twice, at most two beats per lookup) therefore runs at 2.0 cycles per lookup.
+A slice with surviving positions makes one pass for each ``LANES`` of them, rounded up. Each pass reads five chunks per position and lasts the larger of 2 and the reads in its busiest bank. ``T`` is the sum over the passes, and 0 for a slice without survivors. The peak workload (three dense positions in every slice, no bank read more than twice, at most two beats per lookup) therefore runs at 2.0 cycles per lookup, 650 million lookups a second at 1.3 GHz.
 
 
 APB
@@ -498,7 +498,7 @@ Both counters start from 0 at the same core reset and wrap at 2^32. At every sna
 
 ``(CNT_INTAKE_STALLS - CNT_CREDIT_STALLS) mod 2^32``
 
-is therefore the number of lost slots in which every slice had credit. The difference must be taken modulo 2^32, because either counter can wrap first (a stalled source loses a slot every two cycles, so the counters wrap after about 7 s).
+is therefore the number of lost slots in which every slice had credit. The difference must be taken modulo 2^32, because either counter can wrap first (a stalled source loses a slot every two cycles, so the counters wrap after about 6.6 s).
 
 A ``SNAP`` copies all six at one core edge between the first access cycle and the completing edge. Each ``CNT`` register then holds the events of every cycle up to that edge and none after it, the same edge for all six. The snapshot stays until the next ``SNAP``.
 

@@ -2,7 +2,7 @@
 Malinau-PCL specification
 =========================
 
-Malinau-PCL classifies the five-tuple key of a packet against 2,048 rules and returns every rule that matches, lowest rule number first. It is the header classifier of one 400G port of the network security processor, built in ASAP7 for a 1.2 GHz core clock. The parser hands it a 104-bit key and a 16-bit tag on a valid/ready link, and the action engine takes the matches on a second valid/ready link. APB on its own clock loads the tables and reads the counters.
+Malinau-PCL classifies the five-tuple key of a packet against 2,048 rules and returns every rule that matches, lowest rule number first. It is the header classifier of one 400G port of the network security processor, built in ASAP7 for a 1.3 GHz core clock. The parser hands it a 104-bit key and a 16-bit tag on a valid/ready link, and the action engine takes the matches on a second valid/ready link. APB on its own clock loads the tables and reads the counters.
 
 The classifier works on bit vectors. Each field value falls into an interval between sorted boundaries, and each interval carries the vector of rules whose range covers it. A key matches the rules whose bits are set in all five vectors. We cut each vector into chunks of 64 rules and store only the chunks that the interval needs, with an 8-bit summary of which chunk positions are present.
 
@@ -119,7 +119,7 @@ The two levels moved in opposite directions:
 - The slice synthesises to 66% of its estimate. At ``LANES = 3`` its crossbar, operand registers, AND tree and encoder are as wide as the function needs, and only a larger ``LANES`` would widen them. Placement, the clock tree, hold repair and the routed ECO add 21%, of which the ECO's 244 port buffers and 726 hold buffers are the largest single step.
 - The top's own logic grew from 13,595 cells to 18,369 with the second compare set of the field search, the key copies, the tree read-back register and the pipelined counters, which its timing needed. Placement adds 57%, most of it buffers on the long wires across the spine and around the slices (6,051 at first placement), and hold repair (781 buffers) and the route ECO (1,027 buffers) add more.
 
-The whole design thus places 108,743 cells, 94% of the estimated 116,000, and 48,761 unique cells against the estimated 41,000. The planned size is 20,000 placed cells per slice and 28,800 for the top's own logic, and we track the synthesised counts of about 16,500 and 18,400 against it. The ceiling in each level's limits stays at twice the first estimate (50,000 and 32,000), because synthesis settings alone move the count by half, and the synthesised counts of both levels lie well inside it.
+The whole design thus places 108,743 cells, 94% of the estimated 116,000, and 48,761 unique cells against the estimated 41,000. The planned size is 20,000 placed cells per slice and 28,800 for the top's own logic, and we track the synthesised counts of about 16,500 and 18,400 against it. The ceiling in each level's limits stays at twice the first estimate (50,000 and 32,000), because synthesis settings alone move the count by half, and the synthesised counts of both levels lie well inside it. Release 2.0's counts at 0.769 ns are recorded in its run record.
 
 
 Lookup pipeline
@@ -202,11 +202,18 @@ Because keys arrive in even cycles, each tree macro reads level one in even cycl
 
 The first match is taken at edge 21, one cycle inside the specification's bound of 22. The bound is set by the action engine, and an added stage cannot absorb a long wire. The record fan-out to four slices (edges 9 to 10) and the merge across the spine (edges 18 to 20) therefore get no added stage, and the floorplan keeps both short. A third read in a bank, or more than ``LANES`` positions, adds cycles in the slice only.
 
+No stage has been added for the 1.3 GHz grade. A stage may be added only where a path report shows that no layout change can close the path. It must keep the latency within 22 cycles and keep the rate too, because the buffers are sized to the loops that they serve (finding R24):
+
+- a stage between pass issue (edge 11) and the encoder's slot release (edge 19) stretches the slot turn from 10 to 11 cycles, so the encoder needs a sixth pass slot
+- a stage ahead of address generation stretches the credit loop from 14 to 16 cycles, so the intake needs a ninth credit and the dispatch FIFO a ninth entry to keep the spare credit
+
+The buffer table and the cycle counts of the Malinau-PCL interface are then derived again.
+
 
 Rate
 ----
 
-The core clock follows from the line. 595 Mpps of minimum frames at two cycles per lookup needs 1.19 GHz, and we run at 1.2 GHz (0.833 ns).
+The core clock follows from the line. The statement of work's 595 Mpps of minimum frames at two cycles per lookup needs 1.19 GHz, which it sets at 1.2 GHz. Release 2.0 is the 1.3 GHz speed grade (0.769 ns), which takes 650 Mpps at two cycles per lookup. Every setup check has 64 ps less than at 1.2 GHz, and hold and the port budgets in picoseconds do not depend on the period, so a part that meets 1.3 GHz also serves the 1.2 GHz grade.
 
 On a steady stream of lookups the cycles per lookup are the largest of these figures:
 
@@ -216,7 +223,7 @@ On a steady stream of lookups the cycles per lookup are the largest of these fig
 
 A slice with ``p`` surviving positions makes ``ceil(p / LANES)`` passes and reads five chunks per position, one per field. A slice without surviving positions makes one pass of two cycles without reads, which carries its no-hit entry to the encoder. It therefore never sets the rate, and we count its time as 0.
 
-At ``LANES = 3`` the rate is therefore one lookup per two cycles while at most three positions survive in each slice, no bank serves more than two reads of a pass, and the lookup gives at most two beats. Each further read in a bank costs a cycle, and so does each further beat. The peak workload stays inside these rules. It has three dense positions in every slice and no bank read more than twice, and its chunks AND to at most two beats per lookup.
+At ``LANES = 3`` the rate is therefore one lookup per two cycles (650 Mpps) while at most three positions survive in each slice, no bank serves more than two reads of a pass, and the lookup gives at most two beats. Each further read in a bank costs a cycle, and so does each further beat. The peak workload stays inside these rules. It has three dense positions in every slice and no bank read more than twice, and its chunks AND to at most two beats per lookup.
 
 
 Credit loop
@@ -350,6 +357,10 @@ Buffer sizes
      - 1
      - ``match_ready`` reaches only the output and skid registers and never the merge
 
+The entries hold for the pipeline above. If release 2.0's trial and closure runs add a stage, the entries are derived here again.
+
+.. TODO(release-2.0): derive the buffer table again if the closure adds a pipeline stage (finding R24)
+
 
 Table access
 ============
@@ -416,7 +427,7 @@ Clocking
      - Domain
    * - core
      - ``clk``
-     - 0.833 ns
+     - 0.769 ns (1.3 GHz)
      - 10 ns
      - all logic but APB, both levels
    * - APB
@@ -463,18 +474,18 @@ Every control bit that crosses passes two synchroniser stages, and multi-bit dat
 Clock tree
 ----------
 
-The registers of the whole hierarchy, read flat with the slices, spread over at most 40 ps at SS, TT and FF in every mode: the 5% window of the port registers, which the project's check ``flat-timing`` applies. Spare flops still on their tie cell stay out of that figure. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
+The registers of the whole hierarchy, read flat with the slices, spread over at most 38 ps at SS, TT and FF in every mode. That is the 5% window of the port registers, 38.4 ps at 769 ps, from which the key and match budgets count (finding R25), and the project's check ``flat-timing`` applies it. Spare flops still on their tie cell stay out of that figure. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
 
 After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3). The slice's tree, with shorter branches, stays under 20 ps.
 
 The top therefore takes its skew back after detailed routing, in a clock ECO on the flow's extraction at SS:
 
 - the registers fall into leaf groups, each clock gate or layout copy of one with its registers and each plain leaf buffer with its registers, and each group's earliest and latest arrival is read;
-- a window of 34 ps is centred on the mean arrival of the top's registers, behind which the tree stage set the slices' registers;
+- a window of 32 ps is centred on the mean arrival of the top's registers, behind which the tree stage set the slices' registers;
 - for each group outside the window, the highest tree buffer above it below which every group lies outside on the same side goes to the next threshold flavour: faster (LVT to SLVT) for late groups, slower (LVT to RVT) for early ones. The flavours share their layout, so no cell moves and no wire changes, and the extraction stays valid;
 - a change that pushes a group below it outside the other edge, or gives a slower buffer an output slew above the tree's aim of 45 ps, is taken back. Rounds repeat until the spread fits the window.
 
-The 6 ps between the ECO's 34 ps and the bound cover TT, FF and sign-off's own extraction. The buffers above a slice's clock pin, the clock port buffers, the slices' and macros' tap and delay buffers and the clock gates keep their cells.
+The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, FF and sign-off's own extraction. The buffers above a slice's clock pin, the clock port buffers, the slices' and macros' tap and delay buffers and the clock gates keep their cells.
 
 Clock changes after the scan stitch
 -----------------------------------
@@ -515,7 +526,7 @@ The floor is set by the crossings, because their ``pcl_sync`` stages have no res
 
 - w > Tp + clock-to-output + setup, about 10.1 ns
 
-The core clears its answer toggles at the first ``clk`` edge, and the two ``pclk`` release edges cover the APB side's stages in the same way. The 30 ns leave about two ``pclk`` periods above the floor. The core domain sees 36 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
+The core clears its answer toggles at the first ``clk`` edge, and the two ``pclk`` release edges cover the APB side's stages in the same way. The 30 ns leave about two ``pclk`` periods above the floor. The core domain sees 39 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
 
 One domain alone
 ----------------
@@ -574,7 +585,7 @@ Modes
      - 0
      - 0
      - 0
-     - 0.833 ns
+     - 0.769 ns
      - 10 ns
    * - ``shift``
      - 1
@@ -586,7 +597,7 @@ Modes
      - 0
      - 0
      - 1
-     - 0.833 ns
+     - 0.769 ns
      - 10 ns
 
 Each mode has its own SDC with case analysis on the three pins, and the names are the same at both levels. In ``func`` the block classifies keys and APB loads tables and reads counters. In ``shift`` the chains shift, the synchronised resets are held inactive and the clock gates are open. In ``bist`` the BIST controllers own every macro, the intake takes no keys and no table command, and APB reads the BIST status.
@@ -691,6 +702,10 @@ A square grid of pitch p leaves no point farther than p from a grid point, half 
 
 At the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
 
+The table gives the layout of release 1.3, which releases 1.3.1 and 1.4 kept. The spares follow the rule, not a fixed count (finding R28). Release 2.0 places both levels again at 0.769 ns, and its grid is derived by the same rule from its own count of logic cells at global placement, which its run record gives.
+
+.. TODO(release-2.0): the spare table from release 2.0's global placement at both levels
+
 The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced. Where the tree builder gives the spares of two groups a leaf of their own, as in the empty east of the top's spine, that leaf runs about 10 ps ahead of the other registers at SS. The project's skew checks leave out the spare flops that are still on their tie cell, since they carry no data path. A spare flop that a metal-only change takes into use carries data and counts as a register (finding R20). Hanging the spare flops on the nearest leaf after the tree was tried and dropped, because the tree builder then built another tree whose top registers spread 8 ps wider.
 
 
@@ -705,7 +720,7 @@ The top grid is sized from the current that it carries. The drop analysis feeds 
 
 The drops of the two levels add. The 3% limit at 1.25 times peak power is shared out as 0.75% in the slice and 2.25% in the top, because the top carries the whole die's current from the bumps through M9, M8 and M7 while a slice carries only its own from its M6 pins down. Static drop scales with load current, and the limits hold 0.6% and 1.8% at peak power.
 
-Peak power is the logic power of the workload run plus the macros at the peak rate:
+Peak power is the logic power of the workload run plus the macros at the peak rate. The statement of work gives 3 mW per bank and 5 mW per tree or record macro at back-to-back minimum frames, 595.2 Mpps. At 1.3 GHz the workload takes a key every two cycles, 650 Mpps, so we scale both figures by the frame rate (650 / 595.2), not by the clock ratio, which would read them as if they had been given at 600 Mpps (finding R26):
 
 .. list-table::
    :header-rows: 1
@@ -715,15 +730,17 @@ Peak power is the logic power of the workload run plus the macros at the peak ra
      - Count
      - Total
    * - bank
-     - 3 mW
+     - 3.28 mW
      - 32
-     - 96 mW
+     - 105.0 mW
    * - tree and record
-     - 5 mW
+     - 5.46 mW
      - 9
-     - 45 mW
+     - 49.1 mW
 
-The macro figures rest on abstract models, and any IR figure that uses them is an estimate. BIST accesses every macro in every cycle, twice the record macros' peak rate, while the datapath logic is idle. Its power is to be compared with the workload's once that is measured. The grid keeps its size through routing and timing closure.
+The static drop stays within 3% per rail at 1.25 times this peak, with the same shares for the two levels. The macro figures rest on abstract models, and any IR figure that uses them is an estimate.
+
+The workload's power at sign-off must be at most 366 mW, of which leakage at most 16.2 mW. The bar starts from release 1.4's 327.03 mW at the workload (run release-1.4), of which about 5.4 mW is leakage. Its 321.6 mW of switching power scaled to 1.3 GHz gives 348.4 mW, the macro figures above the clock ratio add 1.2 mW, and leakage may reach three times 5.4 mW for the faster cells, which makes 365.8 mW. Release 2.0's figures are recorded in its run record. BIST accesses every macro in every cycle, twice the record macros' peak rate, while the datapath logic is idle. Its power is to be compared with the workload's once that is measured. The grid keeps its size through routing and timing closure.
 
 
 Test
@@ -837,7 +854,7 @@ BIST runs March C- at speed on all 41 macros in parallel:
 
 - up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0)
 - ten operations per word, so 10N cycles for N words and a few to drain
-- about 2,570 cycles (2.1 us) for the 256-word macros, 640 and a few for the trees
+- about 2,570 cycles (2.0 us) for the 256-word macros, 640 and a few for the trees
 
 Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word and issues the compare controls with each read. The wrapper registers them beside its macro, compares the read data over the next two cycles and holds a sticky fail until reset. ``mbist_done`` rises when the last controller is done, and ``mbist_fail`` is the OR of all fails. The ``STATUS`` register gives both and a fail map by unit.
 
@@ -874,27 +891,45 @@ Setup is closed at SS (0.63 V, 100 C) and hold at every corner. Constraints are 
    * - drivers and loads
      - every input driven by ``BUFx2_ASAP7_75t_R``, every output loaded with 4 fF
    * - crossings and asynchronous inputs
-     - bounded by one core period, 0.833 ns
+     - bounded by one core period, 0.769 ns
    * - Vt mix
      - SLVT at most 35% of cells at each level
 
 Port delays count from the mean clock arrival at the registers. The key and match budgets apply in ``func`` and ``bist``. The budget on the ready of each link assumes that the neighbour keeps the same share of the period on its side.
 
-A macro stage has 833 - 25 - 240 = 568 ps left for the wire to its register and the register's setup. The key budget leaves 478 ps from the west pins to the intake registers, and the match budget 388 ps from the output registers to the east pins. Both sets of registers therefore sit at their edges.
+The key and match budgets stay in picoseconds at 1.3 GHz, because the parser and the action engine do not get faster. A key input therefore has 769 - 330 - 25 = 414 ps from the west pins to its first register, and a match output 769 - 420 - 25 = 324 ps from its register to the east pins, 64 ps less each than at 1.2 GHz, so both sets of registers sit at their edges. A macro stage has 769 - 25 - 240 = 504 ps left for the wire to its register and the register's setup.
 
-Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC gives the top a share of the period on each port, 1.6 to 3 times the top's own path at SS:
+Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC gives the top a share of the period on each port. The shares were set at 0.833 ns, at 1.6 to 3 times the top's own path at SS:
 
 - 450 ps on the dispatch and table inputs, which leave the record registers at edge 9 and cross the spine, the dispatch inputs through the five-input AND
 - 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, which come from top registers near the slice
 - 400 ps on ``rst_n``, which crosses the die from the reset synchroniser
 - 400 ps on every output, which the top registers after its wire and a load multiplexer
 
-The slice keeps at least 383 ps of each period, less the uncertainty, from pin to register.
+At 0.833 ns these shares left the slice at least 383 ps of each period, less the uncertainty, from pin to register, and at 0.769 ns they leave it 319 ps. Release 2.0 derives the shares again from the flat paths across the boundary at 0.769 ns, in its trial and closure runs.
+
+.. TODO(release-2.0): slice port shares at 0.769 ns from the flat paths of the trial and closure runs
 
 The crossing bound of one core period is a timing exception with a written reason. The data of a crossing are held for at least two cycles of the receiving clock before its toggle is seen, and a bound of one core period lets them settle first.
+
+Setup at 1.3 GHz
+----------------
+
+Every setup check loses 64 ps against 1.2 GHz. On release 1.3.1's layout the slice's worst setup at SS was +19.9 ps and the flat paths across the boundary +18.7 ps (run release-1.3.1), so they would miss by about 44 and 45 ps at 0.769 ns. We find the time in this order:
+
+#. Both levels are placed on trial at 0.769 ns, and the failing paths are listed by unit and cause.
+#. A path whose logic depth alone exceeds the period, once its placed delay is counted, is changed in RTL. A pipeline stage is the last resort and follows the rules of section Lookup pipeline.
+#. A threshold voltage policy keeps RVT where there is slack and uses LVT, then SLVT, on the paths that need it, within the 35% SLVT limit.
+#. The floorplan and the clock tree change only where a path report names them. Outline, macro places, pin sides and the power grid stay those of release 1.3.1.
+
+The failing paths and the cells that the policy moves are derived in release 2.0's trial and closure runs.
+
+.. TODO(release-2.0): failing paths by unit and cause, and the threshold voltage policy with its SLVT share, from the trial and closure runs
 
 
 Release history
 ===============
+
+Release 2.0 is the 1.3 GHz speed grade, laid out again at both levels from the sources with release 1.4's function. Release 1.4 stays the 1.2 GHz reference.
 
 Release 1.4 changed the credit stall counter and ``ID`` in metal only, on four spare cells of release 1.3.1's routed top, and kept release 1.3.1's slice. It was signed off in a configuration of its own, and it rebuilds from its own commit, 877dfe3, which holds its record (run release-1.4). That recorded sign-off stands. A new sign-off run at that commit fails the lock check, because the locked limits are now release 2.0's. Release 2.0 took the change into the sources, so the ECO's patches, its stage and scripts and its sign-off configuration were retired with it.
