@@ -2,11 +2,11 @@
 Malinau-PCL integration notes
 =============================
 
-Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.2 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
+Malinau-PCL is the 2,048-rule header classifier of one 400G port, and the processor holds two, one per port. Each is delivered as one hard block, ``malinau_pcl``, which contains its four rule slices (``pcl_slice``, hardened once and placed four times) and its 41 SRAM macros. The core runs at 1.3 GHz, takes keys from the parser on the west edge and gives matches to the action engine on the east edge. Tables and counters are reached over APB at 100 MHz on the south edge.
 
-Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 was release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which left the figures below as they were to within 0.2 ps and 0.1 mW. Its patches are now part of the sources.
+Release 2.0 is the 1.3 GHz speed grade. It lays both levels out again from the sources, with release 1.4's function and register map, and keeps the outlines, pin sides, macro placement and power grid (section Release history).
 
-Release 1.3 lays both levels out again from release 1.2's function, with spare cells (section Spare cells) and the chains stitched in the clock tree's order. It keeps the outlines, pins, macro placement, power grid and clock structure of release 1.2, and the figures below stay those of the releases named with them until release 1.3 signs off.
+Figures marked release-1 come from the release run of both levels, described in the run record Release run: both levels from a clean checkout, those marked release-1.0 from the run record Release 1.0: both levels from a clean checkout, and those marked release-1.1 from the run record Release 1.1: the top's clock tree rebuilt. Release 1.2 was release 1.1 with one functional ECO of the top (run record ECO of release 1.2: lost key slots and ID 0x5043_4C02 in the top's final database), which left the figures below as they were to within 0.2 ps and 0.1 mW. The figures below stay those of the releases named with them, all measured at 1.2 GHz, and release 2.0's figures are recorded in its run record.
 
 
 Placement and pins
@@ -55,7 +55,7 @@ Clocks and port budgets
      - ``shift``
      - Domain
    * - ``clk``
-     - 0.833 ns
+     - 0.769 ns (1.3 GHz)
      - 10 ns
      - core, both levels
    * - ``pclk``
@@ -63,7 +63,7 @@ Clocks and port budgets
      - 10 ns
      - APB, asynchronous to ``clk``
 
-Every port budget counts from the mean clock arrival at the block's registers, so the chip balances its own registers on each link to that arrival. The block's mean register latency from each clock pin, as the sign-off run of release-1 measured it:
+Every port budget counts from the mean clock arrival at the block's registers, so the chip balances its own registers on each link to that arrival. The block's mean register latency from each clock pin, as the sign-off run of release-1 measured it at 1.2 GHz:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,11 @@ Every port budget counts from the mean clock arrival at the block's registers, s
      - 216.0 ps
      - 168.0 ps
 
-The block was closed against these budgets, which leave the rest of each period to the chip. Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+Release 2.0's latencies come from its own layout and are recorded in its run record.
+
+.. TODO(release-2.0): mean register latency of both clocks at SS, TT and FF from release 2.0's sign-off
+
+The block is closed against these budgets, which leave the rest of each period to the chip. The key and match budgets stay in picoseconds at 1.3 GHz, so inside the block a key pin has 769 - 330 - 25 = 414 ps to its first register and a match register 769 - 420 - 25 = 324 ps to its pin, after the 25 ps of setup uncertainty (Malinau-PCL specification, section Constraints). Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +113,7 @@ The block was closed against these budgets, which leave the rest of each period 
      - 45% of ``clk``
      - every mode
    * - ``rst_n``, ``presetn``
-     - asynchronous, to reach the synchronisers within 0.833 ns
+     - asynchronous, to reach the synchronisers within 0.769 ns
      - every mode
    * - ``test_mode``, ``scan_en``, ``mbist_en``
      - static within a mode
@@ -136,7 +140,9 @@ The top's clock tree is balanced against the slice's clock insertion, which the 
      - 112.0 ps
      - 102.8 to 132.2 ps
 
-The slice's own SDC gives the top 450 ps on the dispatch and table inputs, 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, 400 ps on ``rst_n`` and 400 ps on every output, counted from the slice's mean register arrival. A reuse of the slice views must keep these shares.
+The slice's own SDC gives the top 450 ps on the dispatch and table inputs, 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, 400 ps on ``rst_n`` and 400 ps on every output, counted from the slice's mean register arrival. These shares were set at 0.833 ns, and release 2.0 derives them again from the flat paths at 0.769 ns (Malinau-PCL specification, section Constraints). A reuse of the slice views must keep the shares that its views were closed with.
+
+.. TODO(release-2.0): the slice's port shares at 0.769 ns and the latency table of its views
 
 
 Power
@@ -183,9 +189,9 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M7, M8 an
 
 The block expects bumps at a 50 um pitch in both directions, in an array centred on it, with VDD where column plus row is even and VSS elsewhere. The release-1 die takes 7 x 7 bumps, 25 VDD and 24 VSS, the first at (12.3, 12.9) um. Each bump lands on the M9 and M8 straps of its own net under a pad that we assume to be 20 um square. If the package's pad differs, the IR analysis is run again with it.
 
-The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1.1, at peak power, the slice drops 0.31% and the top 1.01% on VDD and 1.33% on VSS, and the two levels together 1.63% and 2.05% at 1.25 times peak power. Both levels meet their shares.
+The static drop is limited to 3% per rail at 1.25 times peak power, measured from the bump pads. Peak power counts 3.28 mW per bank and 5.46 mW per tree or record macro, the statement of work's 3 and 5 mW at 595 Mpps scaled to the 650 Mpps of 1.3 GHz. The slice takes 0.75% of that and the top 2.25%, which is 0.6% and 1.8% at peak power. The drop in the package and bumps is outside this share, and the chip's supply budget must allow for it on top. In release-1.1, at peak power, the slice drops 0.31% and the top 1.01% on VDD and 1.33% on VSS, and the two levels together 1.63% and 2.05% at 1.25 times peak power. Both levels meet their shares.
 
-Peak power is that of back-to-back minimum frames. The sign-off of release-1.3 gives 327.0 mW for the block over the workload's peak traffic at TT, of which each slice takes 59.7 mW. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
+Peak power is that of back-to-back minimum frames. The sign-off of release-1.3 gives 327.0 mW for the block over the workload's peak traffic at TT and 1.2 GHz, of which each slice takes 59.7 mW. At 1.3 GHz the block must stay within 366 mW at the workload, of which at most 16.2 mW is leakage (Malinau-PCL specification, section Power grid), and release 2.0's power and drops are recorded in its run record. These figures, and the IR maps delivered with the block, rest on the macros' abstract models and are estimates (section Estimates).
 
 
 M6 bands over the slices
@@ -238,7 +244,7 @@ Modes
      - 0
      - 0
      - 0
-     - ``clk`` 1.2 GHz, ``pclk`` 100 MHz
+     - ``clk`` 1.3 GHz, ``pclk`` 100 MHz
    * - ``shift``
      - 1
      - 1
@@ -248,7 +254,7 @@ Modes
      - 0
      - 0
      - 1
-     - ``clk`` 1.2 GHz, ``pclk`` 100 MHz
+     - ``clk`` 1.3 GHz, ``pclk`` 100 MHz
 
 The three pins are static within a mode, and each mode has its own SDC at both levels.
 
@@ -281,7 +287,9 @@ Reading counters
 #. Write ``SNAP`` (0x100). The write completes once the core has copied its counters, within 10 ``pclk`` periods.
 #. Read the six ``CNT`` registers (0x104 to 0x118).
 
-The six values are one cut of the core's counters, taken at one core edge. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. ``CNT_INTAKE_STALLS`` gives the key slots that the parser lost to the block, and stays at 0 while a full-rate parser is never held off. Release 1.2 (``ID`` 0x5043_4C02) introduced this meaning. Release 1.1 (``ID`` 0x5043_4C01) counted stalled cycles there, about one in two cycles of a full-rate parser, so software that reads the counter checks ``ID`` first. At the full rate of 600 million lookups a second the lookup counter wraps after 7.2 s, so it must be read more often than that. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
+The six values are one cut of the core's counters, taken at one core edge. The counters are 32 bits wide and wrap, and rates are taken as differences modulo 2^32. ``CNT_INTAKE_STALLS`` gives the key slots that the parser lost to the block, and stays at 0 while a full-rate parser is never held off. ``CNT_CREDIT_STALLS`` gives those of the lost slots in which a slice was short of credit, so ``(CNT_INTAKE_STALLS - CNT_CREDIT_STALLS) mod 2^32`` is the number of lost slots in which every slice had credit (Malinau-PCL interface, section Counters). At the full rate of 650 million lookups a second the lookup counter wraps after 6.6 s, so it must be read more often than that. The ``CNT`` registers read 0 after either reset until a ``SNAP`` completes.
+
+Parts that read ``ID`` 0x5043_4C01 or 0x5043_4C02 count some stalls in cycles, as the interface gives, so software that uses the stall counters reads ``ID`` first.
 
 Rule compiler
 -------------
@@ -305,7 +313,7 @@ BIST runs March C- at speed on all 41 macros in parallel:
 
 #. Hold ``rst_n`` low, set ``mbist_en`` to 1 with ``test_mode`` and ``scan_en`` at 0, and run both clocks at their functional rates.
 #. Release the resets.
-#. Wait for ``mbist_done``, within 3,000 core cycles (2.5 us).
+#. Wait for ``mbist_done``, within 3,000 core cycles (2.3 us).
 #. Read ``mbist_fail``, or ``STATUS`` over APB for the failing unit.
 #. Set ``mbist_en`` to 0 and load the tables.
 
@@ -315,7 +323,7 @@ To see a failure reported, release the resets with ``mbist_en`` at 0, write ``CT
 Scan
 ====
 
-The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each begin with one chain of a slice and continue through the top's core flops. Chain 8 holds the flops of the APB domain. The lengths are those of release-1.
+The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each begin with one chain of a slice and continue through the top's core flops. Chain 8 holds the flops of the APB domain. The lengths are those of release 1.4's final netlists (run release-1.4).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +344,9 @@ The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each 
      - the flops of the APB domain
      - 512
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so chains 2 and 7 return the complement of the data shifted in and the others return it unchanged. Release 1.4 put one spare flop into chain 5 (section Release 1.4), which had returned the complement up to release 1.3.1, so patterns for chain 5 must be made again for release 1.4. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells), but for the one that release 1.4 uses. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists) and of release-1.2.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so a chain returns the data shifted in either unchanged or complemented. In release 1.4 chains 2 and 7 return the complement and the others the data unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells). Release 2.0 stitches its chains again on its own tree, so its lengths and polarities come from its final netlists and are recorded in its run record, and patterns are made again for it. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists), release-1.2, release-1.3 and release-1.4.
+
+.. TODO(release-2.0): chain lengths and output polarities from release 2.0's final netlists
 
 
 Spare cells
@@ -389,7 +399,9 @@ The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets ar
 Locations
 ---------
 
-The tables give the origin of each group's tie cell in the level's frame, from the final DEF of each level. The other nine cells of a group stand within a few microns of it. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180). The tables are written by ``make spare-tables``.
+The tables give the origin of each group's tie cell in the level's frame, from the final DEF of each level. The other nine cells of a group stand within a few microns of it. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180). The tables are written by ``make spare-tables``. They give release 1.4's final layout, in which the top's table marks the four spares that release 1.4 used. Release 2.0 places both levels again, and its tables are written from its own final DEFs.
+
+.. TODO(release-2.0): spare tables from release 2.0's final DEFs
 
 .. include:: spare_cells_pcl_slice.rst
 
@@ -408,47 +420,27 @@ A metal-only ECO changes wires and vias only, and the base layers stay as they a
 
 A spare flop takes its data on ``D`` and gives it inverted on ``QN``, so reconnecting those two pins is enough. Its ``CLK`` is already on the tree and balanced. With ``SE`` and ``SI`` still tied, the flop captures ``D`` in all modes and is on no chain.
 
-To put a spare flop on a chain, cut ``SE`` and ``SI`` off the tie net, connect ``SE`` to the ``scan_en`` net that serves the flops around it and ``SI`` to the output of the chain's element before it, and move the next element's ``SI`` to the spare's ``QN``. The chain then holds one flop more and its output polarity flips. The stitch's chain record (``build/LEVEL/cts/scan_chains.txt``) must list the flop at its place, because the scan shift check compares the traced chains with that record element by element. The new hops' hold in ``shift`` at FF must be checked with the rest.
+To put a spare flop on a chain, cut ``SE`` and ``SI`` off the tie net, connect ``SE`` to the ``scan_en`` net that serves the flops around it and ``SI`` to the output of the chain's element before it, and move the next element's ``SI`` to the spare's ``QN``. The flop joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own, so that neither new hop launches earlier than it captures. The chain then holds one flop more and its output polarity flips. The stitch's chain record (``build/LEVEL/cts/scan_chains.txt``) must list the flop at its place, because the scan shift check compares the traced chains with that record element by element. The new hops' hold in ``shift`` at FF must be checked with the rest.
 
-Release 1.4 made such a change with a stage of the flow (``make eco-final``, Malinau-PCL specification, section Metal-only ECO of release 1.4). The RTL change is a patch in ``eco/``, which make applies to a copy of the sources (``make eco-tree``), and the copy is synthesised for the equivalence proofs. The stage finds the nets by name and connectivity, chooses the spares by group, distance and clock arrival, reconnects them, and routes the touched nets below M6 with every other net held. It writes the used spares to ``build/malinau_pcl_eco/final/used_spares.txt``, which the skew and scan checks read. A later change adds its own patches, plan and sign-off configuration.
+A spare flop taken into use must count as a register in the skew checks and as a chain flop in the scan checks, so the change lists the spares that it uses for them. Release 1.4 made such a change (section Release history), and its stage was retired at release 2.0, so a later change brings its own stage, patches and sign-off configuration.
 
 
-Release 1.4
-===========
+Release history
+===============
 
-Release 1.4 changes only the top, in metal, and keeps release 1.3.1's slice, outlines, pins, grid, clock tree and every cell. For integration and test:
+Release 2.0 is the 1.3 GHz speed grade, with release 1.4's function, register map and ``ID`` (0x5043_4C03). For integration and test it changes these:
 
-- ``CNT_CREDIT_STALLS`` counts lost key slots in which a slice was short of credit, and the difference of ``CNT_INTAKE_STALLS`` and ``CNT_CREDIT_STALLS`` modulo 2^32 is the number of slots lost with credit at every slice (Malinau-PCL interface, section Counters). Software reads ``ID`` (0x5043_4C03) before it uses the relation.
-- Scan chain 5 holds one flop more, 2,670, and returns the data shifted in without inversion. Every other chain, port and mode is as in release 1.3.1.
-- The views of the top are new files with the same names, ports and pins. The slice's views are release 1.3.1's.
+- ``clk`` runs at 0.769 ns in ``func`` and ``bist``. Every cycle count at the ports stays as it was, and the key and match budgets outside the block stay 330 and 420 ps.
+- The views of both levels are new files with the same names, ports and pin sides, and the slice's timing model is made at the new period.
+- The scan chains are stitched again, so their lengths and polarities change (section Scan).
 
-The ECO used four spare cells, and the other 276 of the top and all the slice's stay tied:
+Release 1.4 changed the credit stall counter and ``ID`` in metal only, on four spare cells of release 1.3.1's routed top (``spare_g26_c7``, ``spare_g26_c4``, ``spare_g03_c0`` and ``spare_g03_c2``), with the spare flop on chain 5. Its hand-off, with the changed top, rebuilds from commit 877dfe3, which holds its record (run release-1.4). Release 2.0 took the change into the sources, and the ECO's stage and scripts were retired with it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Cell
-     - Use
-   * - ``spare_g26_c7``
-     - ``SDFHx1_ASAP7_75t_R``
-     - the credit state at the slot decision, on chain 5
-   * - ``spare_g26_c4``
-     - ``AO21x1_ASAP7_75t_R``
-     - the credit stall event, ``B`` still on ``spare_g26_low``
-   * - ``spare_g03_c0``
-     - ``INVx1_ASAP7_75t_R``
-     - bit 0 of the ``ID`` read
-   * - ``spare_g03_c2``
-     - ``NAND2x1_ASAP7_75t_R``
-     - bit 0 of the ``ID`` read
-
-The top's spare table marks them (section Spare cells).
 
 Hand-off views
 ==============
 
-The views are built from a clean checkout with the whole flow, the ECO and the three sign-off runs, and then gathered by one target::
+The views are built from a clean checkout with the whole flow and both sign-off runs, and then gathered by one target::
 
     make signoff
     make handoff HANDOFF_RUN=<run>
@@ -475,8 +467,6 @@ The views are built from a clean checkout with the whole flow, the ECO and the t
      - every cell of the layout, fillers and taps included, with the supply pins
    * - ``netlist/simulation/LEVEL.v``
      - the cells with a function, without supply pins, for simulation and timing
-   * - ``netlist/used_spares.txt``
-     - the top's spare cells that release 1.4's ECO uses, one instance a line
    * - ``spef/LEVEL_CORNER.spef``
      - the sign-off run's extraction at SS, TT and FF
    * - ``sdc/LEVEL_MODE.sdc``, ``sdc/LEVEL_common.sdc``
@@ -488,7 +478,7 @@ The views are built from a clean checkout with the whole flow, the ECO and the t
 
 The top's netlists hold the slices as instances of ``pcl_slice``, so a simulation of the block reads the slice's netlist with it, with the kit's cell models and a model of each macro. The kit has one set of extraction rules, so the three SPEF files of a level hold the same values, and the corners differ only in their Liberty. A mode's SDC sources the level's common SDC from its own folder, and the common SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which place each port budget at the mean register arrival. The BIST simulation on the final netlist is part of each level's sign-off run and is not copied.
 
-``make handoff`` builds release 1.4's views. It takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, as in release 1.3.1, the top from the ECO's database ``build/malinau_pcl_eco/final`` and its run ``build/signoff/eco_full``, with the list of used spares, and the IR maps from ``make checks-eco`` in ``build/checks_eco``. ``make handoff HANDOFF_TOP=frozen`` gives release 1.3.1's form from the frozen top (``build/malinau_pcl/final``, ``build/signoff/top_full``) in ``build/handoff_frozen``. The hand-off of release 1.2, with its ECO'd top, is rebuilt from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
+``make handoff`` takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, the top from ``build/malinau_pcl/final`` and its run ``build/signoff/top_full``, and the IR maps from ``make checks`` in ``build/checks``. It builds release 2.0's views, the slice's timing model at 0.769 ns included. The hand-off of release 1.4, with its changed top, is rebuilt from commit 877dfe3, that of release 1.2 from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
 
 
 Estimates
@@ -497,7 +487,7 @@ Estimates
 The three macro types (``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_64x256``) have abstract views and one typical Liberty view each. Every figure that rests on them is an estimate:
 
 - Timing through the macros. Every corner uses the typical view, derated by 10% early and late, and macro stages were budgeted with 240 ps of clock to output. Setup at SS and hold at FF are met in release-1 on that basis.
-- Power. The macros draw 3 mW per bank and 5 mW per tree or record macro at the peak rate, 141 mW in all, and the block's 327.0 mW at the workload (release-1.3) includes the macros' modelled power.
+- Power. The macros draw 3.28 mW per bank and 5.46 mW per tree or record macro at the peak rate of 1.3 GHz, 154.1 mW in all. The block's 327.0 mW at the workload (release-1.3, at 1.2 GHz) includes the macros' modelled power at the 3 and 5 mW of that rate.
 - IR drop and the IR maps, which take that power.
 - Area and the floorplan around the macros, which take the abstracts' sizes.
 - The macros' layout. The kit ships only their abstracts, so each macro is an empty cell in the GDS, and DRC and LVS take it as a black box with the abstract's pins.
