@@ -10,6 +10,8 @@ Findings R14 to R18 come from a review of the release 1.3 respin, made on the pl
 
 Findings R19 to R23 come from a review of the release 1.4 metal-only ECO, made in the same way on the plan's new section before design work. Its cases were worked cycle by cycle through the change, at resets and mode changes, and against the timing, skew, scan and layer budgets. The counter's logic itself held, and no target was eased.
 
+Findings R24 to R29 come from a review of the release 2.0 speed grade, made in the same way on the plan's new section before design work. Its cases were worked through the loops, the clock bounds, the power figures and the lock. R27 did not hold on checking, and no target was eased.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 27 22 13
@@ -158,3 +160,39 @@ Findings R19 to R23 come from a review of the release 1.4 metal-only ECO, made i
      - The relation is stated modulo 2^32: the difference of the two counters is the number of lost slots in which every slice had credit (Malinau-PCL interface, section Counters).
      - the patched testbench's check of that form and of the exact count at every snapshot; the four-state ``counters`` run with both counters started near 2^32
      - closed on run eco-bench-1 and release-1.4: the bench takes the difference in 32-bit arithmetic at every snapshot in all twelve runs; the four-state ``counters`` run starts both counters near 2^32, so each wraps alone, and a 64-bit difference fails there; the exact count is checked at every snapshot in the four-state runs and within a range at the ports where they cannot tell a slice's credit (runs/eco_credit_slots_bench.rst)
+   * - R24
+     - The plan allowed an added stage on the latency bound alone. A stage between pass issue (edge 11) and the encoder's slot release (edge 19) makes the slot turn 11 cycles, so five pass slots carry five passes per 11 cycles, 2.2 cycles per lookup on the peak workload, while key to first match reads 22 and passes. A stage ahead of address generation makes the credit loop 16 cycles and uses all eight credits, so the spare credit that absorbs a third read in a bank is gone.
+     - serious
+     - A stage is added only where a path report shows that no layout change can close the path. A stage in the slot loop brings a sixth pass slot, and one ahead of address generation a ninth credit and dispatch FIFO entry. The buffer table and the interface's cycle counts are then derived again (Malinau-PCL specification, sections Lookup pipeline and Buffer sizes).
+     - the bench at 0.769 ns: ``workload`` run (``cycles_per_lookup`` at 2.0, ``first_match_cycles`` at most 22), ``conflict`` and ``backpressure`` runs
+     - open: no stage has been added, and the bench's runs at 0.769 ns will cover it
+   * - R25
+     - The skew bound was the 5% window of the port registers, 40 ps at 833 ps. At 769 ps the window is 38.4 ps. With the clock ECO at 34 ps on the top at SS and 39.5 ps read at FF, a 40 ps bound passes a tree 1.1 ps outside the window that the key and match budgets count from.
+     - serious
+     - The bound is 38 ps at SS, TT and FF in every mode, and the clock ECO's window on the top's registers is 32 ps, which keeps its 6 ps for TT, FF and extraction (Malinau-PCL specification, section Clock tree).
+     - the flat skew check at SS, TT and FF in every mode on release 2.0's hierarchy, and sign-off's port register window at each level
+     - open: to be covered by the flat skew check on release 2.0's final hierarchy
+   * - R26
+     - The statement of work gives 3 and 5 mW per macro at 595 Mpps. Scaled by the clock ratio (1.3 / 1.2) they become 3.25 and 5.42 mW, as if given at 600 Mpps, which counts the 41 macros 1.2 mW low in power and IR. With the right figures the power bar comes to 365.8 mW, over the 365 mW first planned.
+     - minor
+     - The limits carry 3.28 and 5.46 mW (650 / 595.2), and the power bar is 366 mW with leakage at most 16.2 mW (Malinau-PCL specification, section Power grid).
+     - sign-off power and IR of both levels with the locked macro figures, and the summed IR at 1.25 times the new peak
+     - open: both limits files carry 3.28 and 5.46 mW, and release 2.0's sign-off power and IR have not run
+   * - R27
+     - The plan said that release 1.4's model change was a patch, and the fold named only the RTL and the testbench, so the reference model would count a stall of four cycles as four where the RTL counts two slots.
+     - did not hold
+     - None needed. Release 1.4 had no model patch, and the reference model holds no counters: it gives each key's expected beats and its extra bank cycles, and nothing of slots, credits or stalls. The fold makes release 1.4's counter text the base text of the specification and the interface (Malinau-PCL interface, section Counters).
+     - the folded testbench, which counts the events itself and at each counter check compares all six counters, and the difference of the two stall counters modulo 2^32, with its own counts
+     - did not hold on checking: the model has no counter, and the folded testbench checks all six counters and their relation at each of its counter checks, exactly in the four-state RTL run and within a range at the ports where these cannot tell a slice's credit
+   * - R28
+     - The slice's 14 groups are 1% of 13,929 logic cells at global placement, and the rule adds a group past 14,000. A synthesis at 0.769 ns with more buffering can pass that, so a spare count held at 140 per slice would break the rule.
+     - minor
+     - Spares follow the specification's rule (at least 1% of logic cells at global placement, on the same grid), not a fixed count (Malinau-PCL specification, section Spare cells).
+     - the layout targets check of spare groups at both levels
+     - open: to be covered by the layout targets check on release 2.0's placement
+   * - R29
+     - The locked limits move to 0.769 ns while the project's copies hold 0.833 ns, so the lock check fails on every landing until they are copied, and a new sign-off run at release 1.4's commit fails the lock check in every configuration. The lock cannot go back to 0.833 ns, since no target is relaxed.
+     - minor
+     - The first landing of release 2.0 carries the limits, the period in ``design.json``, the ``func`` and ``bist`` constraints and the fold together, with misses listed in ``signoff/pending``. Release 1.4's recorded sign-off stands and is not run again, and 1.2 GHz parts come from release 2.0, with 64 ps more setup slack at that clock (Malinau-PCL specification, section Release history).
+     - CI's lock check on the first landing, and the README's release table
+     - covered by the first landing's CI: the lock check within ``make ci``'s bench-signoff step
