@@ -133,7 +133,7 @@ Findings R24 to R29 come from a review of the release 2.0 speed grade, made in t
    * - R19
      - Stitched into the nearest chain by distance, the used flop can land on the APB chain, which would mix ``clk`` and ``pclk``, or at a hop whose order by FF arrival it breaks, which would need delay cells that only spares can give. The chain also gains a flop and an inversion, so release 1.3.1's shift patterns fail at its ``scan_out``.
      - serious
-     - The flop joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own, and both new hops are timed at FF in ``shift`` before routing. The new length and polarity are given as the release's one change at the test ports, and the scan shift simulation reads the chains from the ECO's netlist (Malinau-PCL specification, section Metal-only ECO of release 1.4).
+     - The flop joins a ``clk`` chain at a hop whose launch and capture arrivals at FF bracket its own, and both new hops are timed at FF in ``shift`` before routing. The new length and polarity are given as the release's one change at the test ports, and the scan shift simulation reads the chains from the ECO's netlist (run record ECO of release 1.4: lost credit slots and ID 0x5043_4C03 on the top's spare cells).
      - the scan shift simulation through every chain on the ECO's netlist, hold at FF in ``shift`` at sign-off of ``malinau_pcl_eco`` and flat, the hop listing of the changed chain in the ECO's record
      - closed on run release-1.4: the flop joins chain 5 between ``part[127]`` and ``part[190]``, whose FF arrivals (240.2 and 238.7 ps) bracket its own (240.0 ps); both new hops hold +25.8 and +26.4 ps at FF in ``shift`` after routing (+24.7 and +25.3 ps before); the scan shift passes through all nine top chains read from the ECO's netlist, chain 5 with 2,670 flops and no inversion; hold at FF in ``shift`` is +14.4 ps at sign-off of ``malinau_pcl_eco`` and +11.9 ps flat (runs/eco_credit_slots.rst, runs/release_1_4.rst)
    * - R20
