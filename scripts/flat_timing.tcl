@@ -9,6 +9,14 @@ set top_report [expr {[info exists ::env(TOP_REPORT)] ? $::env(TOP_REPORT) : ""}
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 set skew_table [expr {[info exists ::env(SKEW_TABLE)] ? $::env(SKEW_TABLE) : ""}]
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "timing skew"}]
+set paths_file [expr {[info exists ::env(PATHS_FILE)] ? $::env(PATHS_FILE) : ""}]
+if {$paths_file ne ""} {
+  source [file join [file dirname [info script]] path_classes.tcl]
+}
+set budgets_file [expr {[info exists ::env(BUDGETS_FILE)] ? $::env(BUDGETS_FILE) : ""}]
+if {$budgets_file ne ""} {
+  source [file join [file dirname [info script]] port_budgets.tcl]
+}
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count 4
 set inputs [list $top_netlist $slice_netlist $top_spef $slice_spef]
@@ -338,6 +346,13 @@ foreach mode $modes {
   }
   report_checks -path_delay max -through [get_pins -hierarchical u_slice*/*] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
+  if {$paths_file ne ""} {
+    report_path_classes [string map [list MODE $mode] $paths_file] "flat hierarchy, mode $mode, corner $corner"
+  }
+  if {$budgets_file ne "" && $mode eq "func"} {
+    report_port_budgets $budgets_file "slice port shares of the top, flat, mode $mode, corner $corner" \
+      [get_property [get_clocks clk] period]
+  }
 }
 
 proc write_table {file header rows} {
