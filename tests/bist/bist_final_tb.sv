@@ -2,7 +2,7 @@
 
 module bist_final_tb;
 
-  localparam real CORE_NS = 0.833;
+  localparam real CORE_NS = 0.769;
   localparam real APB_NS = 10.0;
   localparam real RESET_NS = 30.0;      // the specified minimum length of either reset
   localparam int DONE_CYCLES = 3000;    // core cycles from mbist_en to mbist_done at most

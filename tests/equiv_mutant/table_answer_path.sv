@@ -110,8 +110,8 @@ module table_answer_path
   logic [CHUNK_W-1:0]     bank_rdata;
 
   // APB CLOCK
-  // pclk ticks at most once in twelve core cycles (10 ns against 0.833 ns), in any phase, since
-  // pclk_wait can hold it back.
+  // pclk ticks at most once in twelve core cycles, in any phase, since pclk_wait can hold it back.
+  // At 10 ns against 0.769 ns the gap is thirteen cycles, which twelve covers.
   always_ff @(posedge clk) begin
     if (!pclk_wait) begin
       pclk_count <= (pclk_count >= 4'd11) ? 4'd0 : pclk_count + 4'd1;

@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_NS = 0.833;
+  localparam real CORE_NS = 0.769;
   localparam real APB_NS = 10.0;
   localparam real RESET_START_NS = 5.0;
   localparam real RESET_NS = 30.0;      // the specified minimum length of either reset
