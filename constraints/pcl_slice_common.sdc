@@ -20,32 +20,48 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # PORT BUDGETS
-# Each budget is the top's share of the 833 ps period, taken from its pipeline at SS.
-# dsp_* leave the top's record registers at edge 9 and pass a five-input AND and about 100 um of the spine
-# into the dispatch FIFO at edge 10 (clock to output 60, AND 50, wire 100, so about 210 ps), and tw_* take
-# the same way without the AND. hit_ready, mbist_en and mbist_inject come from top registers near the slice
-# (about 140 ps), and rst_n from the reset synchroniser through a tree across the die (about 250 ps).
-# Every output leaves a slice register, and the top registers it after up to 100 um of wire and a load
-# multiplexer (about 135 ps, the hit stream at edge 19). The top's share is 1.6 to 3 times its path, and
-# the slice keeps at least 383 ps of each period.
+# Each budget is the top's share of the 769 ps period, counted from the slice's mean register arrival.
+# They come from flat timing of the whole hierarchy at SS (run record of the 1.3 GHz trial): the top's
+# share and the slice's need at each port, with what the period leaves over split evenly between them.
+# The shift mode keeps the same values against its 10 ns clock.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 set dispatch_inputs [get_ports {dsp_valid dsp_pos[*] dsp_summary[*] dsp_pointer[*]}]
-set_input_delay {*}$core_clock -max 450 $dispatch_inputs
+set_input_delay {*}$core_clock -max 380 $dispatch_inputs
 set_input_delay {*}$core_clock -min 0 $dispatch_inputs
 
-set table_inputs [get_ports {tw_valid tw_write tw_bank[*] tw_addr[*] tw_wdata[*]}]
+set_input_delay {*}$core_clock -max 360 [get_ports tw_valid]
+set_input_delay {*}$core_clock -min 0 [get_ports tw_valid]
+set table_inputs [get_ports {tw_write tw_bank[*] tw_addr[*] tw_wdata[*]}]
 set_input_delay {*}$core_clock -max 450 $table_inputs
 set_input_delay {*}$core_clock -min 0 $table_inputs
 
-set near_inputs [get_ports {hit_ready mbist_en mbist_inject[*]}]
-set_input_delay {*}$core_clock -max 300 $near_inputs
-set_input_delay {*}$core_clock -min 0 $near_inputs
+set_input_delay {*}$core_clock -max 260 [get_ports hit_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports hit_ready]
 
-set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
+set bist_inputs [get_ports {mbist_en mbist_inject[*]}]
+set_input_delay {*}$core_clock -max 400 $bist_inputs
+set_input_delay {*}$core_clock -min 0 $bist_inputs
+
+set_input_delay {*}$core_clock -max 350 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
-set slice_outputs [get_ports {dsp_credit hit_valid hit_rule[*] hit_any hit_last tw_ack tw_rdata[*] stat_extra mbist_done mbist_fail}]
-set_output_delay {*}$core_clock -max 400 $slice_outputs
-set_output_delay {*}$core_clock -min 0 $slice_outputs
+set lookup_outputs [get_ports {hit_rule[*] hit_any hit_last}]
+set_output_delay {*}$core_clock -max 360 $lookup_outputs
+set_output_delay {*}$core_clock -min 0 $lookup_outputs
+
+set stream_outputs [get_ports {hit_valid stat_extra}]
+set_output_delay {*}$core_clock -max 470 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+set_output_delay {*}$core_clock -max 500 [get_ports dsp_credit]
+set_output_delay {*}$core_clock -min 0 [get_ports dsp_credit]
+
+set answer_outputs [get_ports {tw_ack tw_rdata[*]}]
+set_output_delay {*}$core_clock -max 500 $answer_outputs
+set_output_delay {*}$core_clock -min 0 $answer_outputs
+
+set bist_outputs [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_clock -max 430 $bist_outputs
+set_output_delay {*}$core_clock -min 0 $bist_outputs

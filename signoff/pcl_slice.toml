@@ -23,34 +23,42 @@ sdc = ["constraints/pcl_slice_bist.sdc"]
 
 [[timing.port]]
 name = "hit_ready"
-input_ns = [0.0, 0.300]         # from a merge register in the top
+input_ns = [0.0, 0.260]         # from a merge register in the top
 
 [[timing.port]]
 name = "mbist_*"
-input_ns = [0.0, 0.300]         # mbist_en and mbist_inject from control registers in the top
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.400]         # mbist_en and mbist_inject from control registers in the top
+output_ns = [0.0, 0.430]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.400]         # the synchronised reset through its tree across the die
+input_ns = [0.0, 0.350]         # the synchronised reset through its tree across the die
 
 [[timing.port]]
 name = "dsp_*"
-input_ns = [0.0, 0.450]         # record registers, five-input AND and the spine
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.380]         # record registers, five-input AND and the spine
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "tw_valid"
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = "tw_*"
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "hit_valid"
+output_ns = [0.0, 0.470]        # registered in the top at edge 19
 
 [[timing.port]]
 name = "hit_*"
-output_ns = [0.0, 0.400]        # registered in the top at edge 19
+output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = "stat_extra"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = "scan_in*"
