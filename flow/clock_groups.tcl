@@ -36,12 +36,13 @@ proc clock_chain {pin} {
   return $chain
 }
 
-# Kind and name of the leaf group of a register's clock pin.
-proc leaf_group {pin} {
+# Kind and name of the leaf group of a register's clock pin: the clock gate above it, or with
+# the granularity leaf, the cell that drives its clock pin.
+proc leaf_group {pin {granularity gate}} {
   set chain [clock_chain $pin]
   foreach cell $chain {
     if {[string match ICG* [get_property [get_cells $cell] ref_name]]} {
-      return [list gate $cell]
+      return [list gate [expr {$granularity eq "leaf" ? [lindex $chain 0] : $cell}]]
     }
   }
   return [list leaf [lindex $chain 0]]
@@ -50,7 +51,7 @@ proc leaf_group {pin} {
 # The register clock pins of a clock, each as {pin kind group}, with a slice's clock pin as kind
 # slice; macros are left out, and so are spare flops, which carry no data path until an ECO uses
 # them. Returns the list and the number of spare flops left out.
-proc register_groups {clock} {
+proc register_groups {clock {granularity gate}} {
   global spare_prefix block_cells
   set entries {}
   set spares 0
@@ -67,7 +68,7 @@ proc register_groups {clock} {
     if {$master in $block_cells} {
       lappend entries [list $pin slice [get_full_name $inst]]
     } else {
-      lappend entries [list $pin {*}[leaf_group $pin]]
+      lappend entries [list $pin {*}[leaf_group $pin $granularity]]
     }
   }
   return [list $entries $spares]

@@ -124,7 +124,7 @@ runs/%_placed.png: build/%/place/dplace.def flow/picture.tcl flow/%.tcl
 
 # CLOCK TREE AND ROUTING OF THE SLICE
 # Settings of these stages stand in a file of their own, which the placement stages do not read.
-SLICE_CLOSURE := flow/pcl_slice.tcl flow/pcl_slice_closure.tcl flow/stage_report.tcl $(LAYOUT_COMMON)
+SLICE_CLOSURE := flow/pcl_slice.tcl flow/pcl_slice_closure.tcl flow/stage_report.tcl flow/flavours.tcl $(LAYOUT_COMMON)
 
 .PHONY: cts-slice groute-slice droute-slice
 
@@ -150,9 +150,9 @@ $(SLICE_LAYOUT)/cts/tree.odb: $(SLICE_LAYOUT)/cts/stitch.odb $(SLICE_SDC) flow/t
 
 $(SLICE_LAYOUT)/cts/tree.def $(SLICE_LAYOUT)/cts/tree.v: $(SLICE_LAYOUT)/cts/tree.odb
 
-# Hold is repaired in a session of the fast corner alone.
+# Hold is repaired at the fast corner in a session that keeps setup at the slow one.
 $(SLICE_LAYOUT)/cts/cts.odb: $(SLICE_LAYOUT)/cts/tree.odb $(SLICE_SDC) flow/hold_repair.tcl $(SLICE_CLOSURE)
-	$(call layout_stage,pcl_slice,$(SLICE_SDC),hold_repair,hold,CORNER=FF)
+	$(call layout_stage,pcl_slice,$(SLICE_SDC),hold_repair,hold,CORNERS="SS FF")
 
 $(SLICE_LAYOUT)/cts/cts.def: $(SLICE_LAYOUT)/cts/cts.odb
 

@@ -3,8 +3,8 @@
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
-# At 40 ps the tree came out at 27 ps on the placement estimate and the routed top registers spread
+set clock_max_skew 38                 ;# ps, the port registers' window of 5% of the 769 ps period
+# At a bound of 40 ps (1.2 GHz) the tree came out at 27 ps on the placement estimate and the routed top registers spread
 # by 40.2 ps at SS (trial skew-2), so the tree itself aims at 25 ps.
 set clock_tree_skew 25                ;# ps
 # The slew aim is below the clock pin limit of 60 ps at TT, because the routed leaves came out 26 ps
@@ -14,7 +14,10 @@ set macro_clock_pin clk
 
 # CLOCK GATE COPIES
 set clock_gate_span 40                ;# um of half-perimeter over a gate's registers
-set clock_gate_min_sinks 8            ;# registers at least behind each copy
+# Groups under 16 registers were not split, and gate copies of 8 to 12 registers then sat between
+# register halves 80 um apart, with the latest registers of the hierarchy at FF behind them
+# (closure-7), so copies may hold as few as 4 registers.
+set clock_gate_min_sinks 4            ;# registers at least behind each copy
 # Delay buffers that level the slices' clock pins. Levelled to the latest pin alone, the slices'
 # registers came out 19 ps ahead of the top's at SS in flat timing and the hierarchy spread over 53 ps
 # (development run at dd1cff7). The slices' registers are now aimed a little behind the top's mean
@@ -54,8 +57,16 @@ set scan_order_tie 0.0                ;# ps at FF
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # HOLD
+set setup_corner SS
 set hold_corner FF
 set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block
+
+# PORT HOLD
+# Hold misses from input ports are mended at their endpoints when the endpoint's setup allows it.
+set port_hold_cell BUFx2_ASAP7_75t_R
+set port_hold_step 10                 ;# ps at FF that each cell is counted for
+set port_hold_setup_cost 35           ;# ps at SS that each cell takes from setup
+set port_hold_setup_margin 40         ;# ps at SS left at the endpoint
 
 # GLOBAL ROUTE
 # The spine carries the lookup from west to east on the horizontal layers M2, M4 and M6, and with
@@ -65,12 +76,18 @@ set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # CLOCK ECO
 # On extracted wires, tree buffers change threshold flavour until the top's registers spread over
-# at most this aim at SS. The 6 ps left to the tree's bound of 40 ps cover sign-off's own
+# at most this aim at SS. The 6 ps left to the tree's bound of 38 ps cover sign-off's own
 # extraction, which read the release 1.3 top within 1 ps of the flow's at each corner, and TT and
 # FF, where a flavour changes a buffer's delay by a different share (run record Clock branches of
 # release 1.3).
-set clock_eco_skew 34                 ;# ps at SS
+set clock_eco_skew 32                 ;# ps at SS
 set clock_eco_rounds 8
+set clock_eco_clocks {clk pclk}        ;# pclk's gated copies spread 46 ps at SS in closure-2
+set clock_late_derate 1.05            ;# the constraints' late derate on cells and wires
+# The slices' pins come out later against the top at FF than at SS: aimed at the top's latest
+# register at SS, their registers ended 1.2 ps past it at SS and 11.1 ps at FF (closure-4).
+set slice_pin_margin 6.0              ;# ps at SS ahead of the top's latest register
+set slice_pin_tolerance 2.0           ;# ps at SS around each slice clock pin's aim
 
 # ROUTE ECO
 # Scan inputs are held to sign-off's margin plus the worst gap by which sign-off read a scan input
@@ -85,7 +102,9 @@ set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 set scan_hold_step 50                 ;# ps at FF that each cell is counted for, its falling delay
 set scan_hold_rounds 3
 set eco_hold_margin $hold_margin      ;# ps at FF on extracted wires
-set eco_hold_setup_derate 2.0         ;# data delays for setup in the hold session, SS over FF
+# At 2.0 the hold session's buffers took 22 ps of setup at SS from a table crossing path (closure-4):
+# a BUFx2 takes 11 to 12 ps at FF and 29 to 33 ps at SS.
+set eco_hold_setup_derate 2.7         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
 
@@ -106,3 +125,14 @@ set spef_corners {SS TT FF}
 
 # GDS
 set slice_gds $::env(BUILD_ROOT)/pcl_slice/final/pcl_slice.gds
+
+# THRESHOLD FLAVOURS
+# RVT where there is slack, LVT and then SLVT on the paths short of the setup margin, in the route
+# ECO on extracted wires. The SLVT share is held below the 35% limit with room for the repairs.
+# The fast corner's hold session after it costs setup at SS: 12 ps on a reset path in closure-3,
+# so the top keeps more in hand than the slice, whose ECO mends hold in the same session.
+set flavour_setup_margin 20           ;# ps at SS
+set flavour_rounds 3
+set flavour_recover_margin 30         ;# ps at SS that a slower cell must keep
+set flavour_max_slew 250              ;# ps at SS at a slower cell's output, below the Liberty limit of 320
+set slvt_cap 0.30

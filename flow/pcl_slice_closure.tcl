@@ -4,7 +4,10 @@
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 40                 ;# ps, the port registers' window of 5% of the period
+set clock_max_skew 38                 ;# ps, the port registers' window of 5% of the 769 ps period
+# Bounded at 38 ps, the tree's registers spread over 26 ps, which with the top's 30 ps left the
+# hierarchy 0.5 ps over the bound at FF (closure-5), so the slice's tree aims lower.
+set clock_tree_skew 18                ;# ps
 set clock_max_slew 60                 ;# ps at SS, the clock pin limit at TT
 
 # BANK CLOCKS
@@ -24,6 +27,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set hold_corner FF
 set hold_margin 6                     ;# ps, what flat timing across the hierarchy loses in a block
 
+# PORT HOLD
+# Hold misses from input ports are mended at their endpoints when the endpoint's setup allows it.
+set port_hold_cell BUFx2_ASAP7_75t_R
+set port_hold_step 10                 ;# ps at FF that each cell is counted for
+set port_hold_setup_cost 35           ;# ps at SS that each cell takes from setup
+set port_hold_setup_margin 40         ;# ps at SS left at the endpoint
+
 # GLOBAL ROUTE
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 
@@ -42,8 +52,20 @@ foreach vt {R L SL} {
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
+# Outputs drive the top's wires, which reached 27 fF at tw_ack and took 438 ps from the slice's clock
+# pin at SS behind a BUFx2 (closure-2), so they get a stronger buffer.
+set output_port_buffer BUFx6f_ASAP7_75t_R
 set unbuffered_ports {clk}            ;# the tree's root buffer stands at the clock port
 
 # SUPPLY FROM THE TOP
 set top_strap_pitch 5.4               ;# the top's M7 straps of one net
 set top_strap_offset 1.0
+
+# THRESHOLD FLAVOURS
+# RVT where there is slack, LVT and then SLVT on the paths short of the setup margin, in the route
+# ECO on extracted wires. The SLVT share is held below the 35% limit with room for the repairs.
+set flavour_setup_margin 10           ;# ps at SS
+set flavour_rounds 3
+set flavour_recover_margin 30         ;# ps at SS that a slower cell must keep
+set flavour_max_slew 250              ;# ps at SS at a slower cell's output, below the Liberty limit of 320
+set slvt_cap 0.30

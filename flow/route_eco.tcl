@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/flavours.tcl
 
 # Hold is repaired at the fast corner while setup is kept at the slow one, so the session loads both.
 if {$corners ne [list $setup_corner $hold_corner]} {
@@ -63,14 +64,16 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location -buffer_name port_buffer \
+  set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $output_port_buffer : $port_buffer}]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location -buffer_name port_buffer \
     -net_name port_net
   incr port_buffers
 }
 puts "eco: $port_buffers port buffers"
 
 # REPAIR ON EXTRACTED WIRES
-# Setup is repaired first, where the port buffers lengthened input paths.
+# Flavours first, since they change no wire; then setup, where the port buffers lengthened input paths.
+speed_up_paths $flavour_setup_margin $flavour_rounds $slvt_cap
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -126,4 +129,6 @@ foreach spef_corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+recover_flavours $flavour_recover_margin $flavour_max_slew
 report_stage_slack $build_dir/eco/eco_timing.rpt $corners
+write_db $build_dir/eco/eco.odb

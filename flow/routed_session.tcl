@@ -16,10 +16,16 @@ proc open_routed_stage {stage} {
 # Extracts the routed wires into SPEF and times the design on them, with the constraints read again
 # once the clock tree counts, so that the port budgets count from the registers' mean arrival.
 proc time_extracted {spef} {
-  global platform_dir
+  global platform_dir corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  if {[llength $corners] > 1} {
+    foreach spef_corner $corners {
+      read_spef -corner $spef_corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]

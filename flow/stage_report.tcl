@@ -34,7 +34,7 @@ proc report_clock_structure {file corner} {
   append text [captured {report_clock_latency -digits 1}]
   append text [captured {report_clock_skew -digits 1}]
   append text [captured {report_clock_skew -hold -digits 1}]
-  append text [format "mean register latency %.1f ps\n" [mean_clock_arrival clk]]
+  append text [format "mean register latency %.1f ps\n" [mean_clock_arrival clk [expr {[llength $::corners] > 1 ? $corner : ""}]]]
 
   set worst [dict create]
   set count [dict create]

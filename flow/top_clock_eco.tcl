@@ -5,7 +5,9 @@
 # so that the top's registers spread over 43 ps at SS where the tree had built 23 ps (run record
 # Clock branches of release 1.3). This stage reads the spread on extracted wires and takes it
 # back by the threshold flavour of tree buffers: a late branch's buffer to the next faster
-# flavour, an early one's to the next slower. The flavours share their layout, so no cell moves
+# flavour, an early one's to the next slower. The session holds SS and FF, since the wires, which
+# one set of extraction rules gives every corner, weigh more at FF: a window met at SS alone left
+# the top's registers over 44 ps at FF (closure-6). The flavours share their layout, so no cell moves
 # and no wire changes, and the extracted parasitics stay valid for the new cells.
 #
 # The buffer taken is the highest one on the tree below which every leaf group lies outside the
@@ -33,65 +35,78 @@ set db [ord::get_db]
 time_extracted $build_dir/${stage_out}_$corner.spef
 report_stage_slack $build_dir/${stage_out}_before_$corner.rpt $corner
 
-# LEAF GROUPS AND THE BUFFERS ABOVE THEM
-set group_pins [dict create]
-set group_kind [dict create]
-set node_groups [dict create]
-lassign [register_groups [get_clocks clk]] registers spares
-foreach entry $registers {
-  lassign $entry pin kind group
-  dict lappend group_pins $group $pin
-  dict set group_kind $group $kind
-  foreach node [clock_chain $pin] {
-    if {![dict exists $node_groups $node] || $group ni [dict get $node_groups $node]} {
-      dict lappend node_groups $node $group
-    }
+# Late rising arrival at a clock pin at one corner of the session, in ps.
+proc arrival {pin corner} {
+  global corners
+  if {[llength $corners] == 1} {
+    return [get_property $pin arrival_max_rise]
   }
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin] at $corner"
+  }
+  return $late
 }
-puts [format "clock eco: %d leaf groups, %d buffers and gates above them, %d spare flops left out" \
-  [dict size $group_pins] [dict size $node_groups] $spares]
 
-# Earliest and latest register arrival of each group of the top, in ps, and the mean arrival of
-# all the top's registers.
+# Earliest and latest register arrival of each group of the top at each corner, in ps, and the
+# mean arrival of all the top's registers at each corner.
 proc group_ranges {} {
-  global group_pins group_kind
+  global group_pins group_kind corners
   set ranges [dict create]
-  set sum 0.0
-  set count 0
-  dict for {group pins} $group_pins {
-    if {[dict get $group_kind $group] eq "slice"} {
-      continue
+  set means [dict create]
+  foreach corner $corners {
+    set sum 0.0
+    set count 0
+    dict for {group pins} $group_pins {
+      if {[dict get $group_kind $group] eq "slice"} {
+        continue
+      }
+      set arrivals {}
+      foreach pin $pins {
+        lappend arrivals [arrival $pin $corner]
+      }
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
+      incr count [llength $arrivals]
+      dict set ranges $group $corner [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
-    set arrivals {}
-    foreach pin $pins {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
-    incr count [llength $arrivals]
-    dict set ranges $group [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    dict set means $corner [expr {$sum / $count}]
   }
-  return [list [dict create {*}$ranges] [expr {$sum / $count}]]
+  return [list $ranges $means]
 }
 
-proc spread_of {ranges} {
+proc spread_of {ranges corner} {
   set lows {}
   set highs {}
   dict for {group range} $ranges {
-    lappend lows [lindex $range 0]
-    lappend highs [lindex $range 1]
+    lappend lows [lindex [dict get $range $corner] 0]
+    lappend highs [lindex [dict get $range $corner] 1]
   }
   return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
 }
 
 proc write_ranges {file ranges} {
-  global group_kind group_pins
+  global group_kind group_pins corners
   set channel [open $file w]
-  puts $channel "# group kind sinks min_ps max_ps"
+  puts $channel "# group kind sinks [join [lmap corner $corners {string cat min_ps_$corner " " max_ps_$corner}]]"
   dict for {group range} $ranges {
-    puts $channel [format "%s %s %d %.2f %.2f" $group [dict get $group_kind $group] \
-      [llength [dict get $group_pins $group]] {*}$range]
+    set values {}
+    foreach corner $corners {
+      lappend values {*}[lmap value [dict get $range $corner] {format %.2f $value}]
+    }
+    puts $channel [format "%s %s %d %s" $group [dict get $group_kind $group] [llength [dict get $group_pins $group]] \
+      [join $values]]
   }
   close $channel
+}
+
+proc spread_text {ranges} {
+  global corners
+  set parts {}
+  foreach corner $corners {
+    lassign [spread_of $ranges $corner] low high
+    lappend parts [format "%s %.1f to %.1f ps, spread %.1f ps" $corner $low $high [expr {$high - $low}]]
+  }
+  return [join $parts "; "]
 }
 
 # The window of the round: the aim wide and centred on the mean of the top's registers. The slices
@@ -106,7 +121,7 @@ proc window {mean} {
 proc next_flavour {inst side} {
   global db
   set name [[$inst getMaster] getName]
-  if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+  if {![regexp {^((?:BUF|ICG)\w+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
     return ""
   }
   set order {R L SL}
@@ -127,130 +142,225 @@ proc swap_kept {inst master} {
   $inst setDoNotTouch $kept
 }
 
-# The tree buffers that the stage may change: those the tree builder placed. The clock port
-# buffers, the slices' and banks' tap and delay buffers and the clock gates keep their cells.
+# The cells that the stage may change: the buffers that the tree builder placed and the clock
+# gates. At 1.3 GHz three gated groups stayed late with every buffer below their gates already
+# SLVT (development run closure-1), so a gate changes flavour as a buffer does. The clock port
+# buffers and the slices' and banks' tap and delay buffers keep their cells here.
 proc changeable {node} {
-  return [string match clkbuf* $node]
+  return [expr {[string match clkbuf* $node] || [string match *u_icg* $node]}]
 }
 
-lassign [group_ranges] before before_mean
-write_ranges $build_dir/${stage_out}_groups_before.txt $before
-lassign [spread_of $before] low high
-puts [format "clock eco: before, top registers from %.1f to %.1f ps, mean %.1f, spread %.1f ps, aim %.1f ps" $low $high \
-  $before_mean [expr {$high - $low}] $clock_eco_skew]
-foreach slice [dict keys $group_kind] {
-  if {[dict get $group_kind $slice] eq "slice"} {
-    puts [format "clock eco: %s clock pin at %.1f ps" $slice \
-      [get_property [lindex [dict get $group_pins $slice] 0] arrival_max_rise]]
-  }
-}
-
+# Each clock in turn, clk first, with its own groups, window and rounds.
 set changes {}
-set tried [dict create]
-set ranges $before
-set mean $before_mean
-for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
-  lassign [spread_of $ranges] low high
-  if {$high - $low <= $clock_eco_skew} {
-    break
-  }
-  lassign [window $mean] start end
-  set side_of [dict create]
-  dict for {group range} $ranges {
-    if {[lindex $range 1] > $end} {
-      dict set side_of $group late
-    } elseif {[lindex $range 0] < $start} {
-      dict set side_of $group early
+foreach eco_clock $clock_eco_clocks {
+  set suffix [expr {$eco_clock eq "clk" ? "" : "_$eco_clock"}]
+  puts "clock eco: clock $eco_clock"
+  # LEAF GROUPS AND THE BUFFERS ABOVE THEM
+  set group_pins [dict create]
+  set group_kind [dict create]
+  set node_groups [dict create]
+  # Groups are the registers of each leaf cell, under a gate too, so that one late leaf of a gate's
+  # registers can be taken faster alone: a gate copy of six registers spread over 15 ps at SS by
+  # itself (closure-8).
+  lassign [register_groups [get_clocks $eco_clock] leaf] registers spares
+  foreach entry $registers {
+    lassign $entry pin kind group
+    dict lappend group_pins $group $pin
+    dict set group_kind $group $kind
+    foreach node [clock_chain $pin] {
+      if {![dict exists $node_groups $node] || $group ni [dict get $node_groups $node]} {
+        dict lappend node_groups $node $group
+      }
     }
   }
-  # For each group out of the window, the highest changeable buffer on its chain below which
-  # every group is out on the same side.
-  set picks [dict create]
-  dict for {group side} $side_of {
-    set pin [lindex [dict get $group_pins $group] 0]
-    foreach node [lreverse [clock_chain $pin]] {
-      if {![changeable $node] || [dict exists $tried $node,$side]} {
-        continue
+  puts [format "clock eco: %d leaf groups, %d buffers and gates above them, %d spare flops left out" \
+    [dict size $group_pins] [dict size $node_groups] $spares]
+
+  lassign [group_ranges] before before_mean
+  write_ranges $build_dir/${stage_out}_groups_before$suffix.txt $before
+  puts [format "clock eco: before, top registers at %s, aim %.1f ps" [spread_text $before] $clock_eco_skew]
+  foreach slice [dict keys $group_kind] {
+    if {[dict get $group_kind $slice] eq "slice"} {
+      set pin [lindex [dict get $group_pins $slice] 0]
+      puts "clock eco: $slice clock pin at [join [lmap eco_corner $corners {format {%s %.1f ps} $eco_corner [arrival $pin $eco_corner]}] {, }]"
+    }
+  }
+
+  set tried [dict create]
+  set ranges $before
+  set mean $before_mean
+  for {set round 1} {$round <= $clock_eco_rounds} {incr round} {
+    # A group is late if it passes the window's end at some corner and early if it starts before
+    # the window at some corner; a group that is both is left alone.
+    set wide 0
+    foreach eco_corner $corners {
+      lassign [spread_of $ranges $eco_corner] low high
+      if {$high - $low > $clock_eco_skew} {
+        set wide 1
       }
-      set same 1
-      foreach other [dict get $node_groups $node] {
-        if {![dict exists $side_of $other] || [dict get $side_of $other] ne $side} {
-          set same 0
-          break
-        }
-      }
-      if {!$same} {
-        continue
-      }
-      set inst [$block findInst $node]
-      if {[next_flavour $inst $side] eq ""} {
-        continue
-      }
-      dict set picks $node $side
+      dict set windows $eco_corner [window [dict get $mean $eco_corner]]
+    }
+    if {!$wide} {
       break
     }
-  }
-  if {![dict size $picks]} {
-    puts [format "clock eco round %d: window %.1f to %.1f ps, %d groups out, no buffer left to change" $round \
-      $start $end [dict size $side_of]]
-    break
-  }
-  set applied [dict create]
-  dict for {node side} $picks {
-    set inst [$block findInst $node]
-    set old [$inst getMaster]
-    swap_kept $inst [next_flavour $inst $side]
-    dict set applied $node [list $side $old]
-    dict set tried $node,$side 1
-  }
-  # Changes that push a group under them across the other edge, or leave a slower buffer's output
-  # slew over the aim, are taken back.
-  lassign [group_ranges] ranges mean
-  set undone 0
-  dict for {node entry} $applied {
-    lassign $entry side old
-    set inst [$block findInst $node]
-    set bad 0
-    foreach group [dict get $node_groups $node] {
-      lassign [dict get $ranges $group] group_low group_high
-      if {($side eq "late" && $group_low < $start) || ($side eq "early" && $group_high > $end)} {
-        set bad 1
+    set side_of [dict create]
+    dict for {group range} $ranges {
+      set late 0
+      set early 0
+      foreach eco_corner $corners {
+        lassign [dict get $windows $eco_corner] start end
+        lassign [dict get $range $eco_corner] group_low group_high
+        if {$group_high > $end} {
+          set late 1
+        }
+        if {$group_low < $start} {
+          set early 1
+        }
+      }
+      if {$late && !$early} {
+        dict set side_of $group late
+      } elseif {$early && !$late} {
+        dict set side_of $group early
       }
     }
-    if {$side eq "early" && [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $node]] -filter "direction == output"] slew_max] > $clock_max_slew} {
-      set bad 1
+    # For each group out of the window, the highest changeable buffer on its chain below which
+    # every group is out on the same side.
+    set picks [dict create]
+    dict for {group side} $side_of {
+      set pin [lindex [dict get $group_pins $group] 0]
+      foreach node [lreverse [clock_chain $pin]] {
+        if {![changeable $node] || [dict exists $tried $node,$side]} {
+          continue
+        }
+        set same 1
+        foreach other [dict get $node_groups $node] {
+          if {![dict exists $side_of $other] || [dict get $side_of $other] ne $side} {
+            set same 0
+            break
+          }
+        }
+        if {!$same} {
+          continue
+        }
+        set inst [$block findInst $node]
+        if {[next_flavour $inst $side] eq ""} {
+          continue
+        }
+        dict set picks $node $side
+        break
+      }
     }
-    if {$bad} {
-      swap_kept $inst $old
-      incr undone
-    } else {
-      lappend changes [list $round $node $side [$old getName] [[$inst getMaster] getName] \
-        [llength [dict get $node_groups $node]]]
+    if {![dict size $picks]} {
+      puts [format "clock eco round %d: %d groups out, no buffer left to change" $round [dict size $side_of]]
+      break
     }
-  }
-  if {$undone} {
+    set applied [dict create]
+    dict for {node side} $picks {
+      set inst [$block findInst $node]
+      set old [$inst getMaster]
+      swap_kept $inst [next_flavour $inst $side]
+      dict set applied $node [list $side $old]
+      dict set tried $node,$side 1
+    }
+    # Changes that push a group under them across the other edge, or leave a slower buffer's output
+    # slew over the aim, are taken back.
     lassign [group_ranges] ranges mean
+    set undone 0
+    dict for {node entry} $applied {
+      lassign $entry side old
+      set inst [$block findInst $node]
+      set bad 0
+      foreach group [dict get $node_groups $node] {
+        foreach eco_corner $corners {
+          lassign [dict get $windows $eco_corner] start end
+          lassign [dict get $ranges $group $eco_corner] group_low group_high
+          if {($side eq "late" && $group_low < $start) || ($side eq "early" && $group_high > $end)} {
+            set bad 1
+          }
+        }
+      }
+      if {$side eq "early" && [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $node]] -filter "direction == output"] slew_max] > $clock_max_slew} {
+        set bad 1
+      }
+      if {$bad} {
+        swap_kept $inst $old
+        incr undone
+      } else {
+        lappend changes [list $round $node $side [$old getName] [[$inst getMaster] getName] \
+          [llength [dict get $node_groups $node]]]
+      }
+    }
+    if {$undone} {
+      lassign [group_ranges] ranges mean
+    }
+    puts [format "clock eco round %d: %d groups out, %d buffers changed, %d taken back, %s" $round [dict size $side_of] \
+      [expr {[dict size $applied] - $undone}] $undone [spread_text $ranges]]
   }
-  lassign [spread_of $ranges] new_low new_high
-  puts [format "clock eco round %d: window %.1f to %.1f ps, %d groups out, %d buffers changed, %d taken back, spread %.1f ps" \
-    $round $start $end [dict size $side_of] [expr {[dict size $applied] - $undone}] $undone [expr {$new_high - $new_low}]]
+
+
+  if {$eco_clock eq "clk"} {
+    # SLICE PINS
+    # Routing moved the slices' clock pins by up to 11 ps at SS (closure-1), and their registers came
+    # out 7 to 10 ps behind the top's mean (closure-3), where the tree's delay buffers, each worth
+    # 22 ps, cannot level them. Each slice's latest register is aimed a margin ahead of the top's
+    # latest one: its pin at that time less the view's longest insertion delay, under the late
+    # derate as flat timing reads it (the view's figure is without derate, and came within 1.4 ps of
+    # flat timing so). The buffers that serve that slice alone (its delay, tap and pin buffers) move
+    # one flavour at a time, and a change that takes the pin past the aim by more than the tolerance
+    # is taken back.
+    lassign [spread_of [lindex [group_ranges] 0] $setup_corner] top_low top_high
+    dict for {slice kind} $group_kind {
+      if {$kind ne "slice"} {
+        continue
+      }
+      set pin [lindex [dict get $group_pins $slice] 0]
+      set cell [get_property [get_cells $slice] ref_name]
+      set insertion [expr {$clock_late_derate * [view_insertion $cell $setup_corner max]}]
+      set aim [expr {$top_high - $slice_pin_margin - $insertion}]
+      set before_level [arrival $pin $setup_corner]
+      set side [expr {$before_level < $aim ? "early" : "late"}]
+      set sign [expr {$side eq "early" ? 1 : -1}]
+      set own {}
+      foreach node [clock_chain $pin] {
+        if {[dict get $node_groups $node] eq [list $slice]} {
+          lappend own $node
+        }
+      }
+      set moved 0
+      foreach node $own {
+        while {$sign * ($aim - [arrival $pin $setup_corner]) > $slice_pin_tolerance} {
+          set inst [$block findInst $node]
+          set next [next_flavour $inst $side]
+          if {$next eq ""} {
+            break
+          }
+          set old [$inst getMaster]
+          swap_kept $inst $next
+          if {$sign * ([arrival $pin $setup_corner] - $aim) > $slice_pin_tolerance} {
+            swap_kept $inst $old
+            break
+          }
+          lappend changes [list slices $node $side [$old getName] [$next getName] 1]
+          incr moved
+        }
+      }
+      puts [format "clock eco: %s clock pin from %.1f to %.1f ps, aim %.1f ps (top's latest register %.1f, insertion %.1f), %d buffers changed" \
+        $slice $before_level [arrival $pin $setup_corner] $aim $top_high $insertion $moved]
+    }
+  }
+
+  lassign [group_ranges] after after_mean
+  write_ranges $build_dir/${stage_out}_groups_after$suffix.txt $after
+  puts [format "clock eco: after, top registers at %s, %d cells changed in all" [spread_text $after] [llength $changes]]
+  puts "clock eco before: [spread_text $before]"
+  puts "clock eco after: [spread_text $after]"
 }
 
-lassign [group_ranges] after after_mean
-write_ranges $build_dir/${stage_out}_groups_after.txt $after
-lassign [spread_of $after] low high
-puts [format "clock eco: after, top registers from %.1f to %.1f ps, spread %.1f ps, %d buffers changed" $low $high \
-  [expr {$high - $low}] [llength $changes]]
 set text "# round buffer side from to groups\n"
 foreach change $changes {
   append text "[join $change { }]\n"
 }
 write_report $build_dir/${stage_out}_changes.txt $text
-foreach {name value} [list before [spread_of $before] after [spread_of $after]] {
-  lassign $value low high
-  puts [format "clock eco %s: %.1f to %.1f ps, spread %.1f ps" $name $low $high [expr {$high - $low}]]
-}
-
 report_stage_slack $build_dir/${stage_out}_timing_$corner.rpt $corner
 report_clock_structure $build_dir/${stage_out}_clock_$corner.rpt $corner
 write_db $build_dir/$stage_out.odb

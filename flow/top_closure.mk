@@ -1,6 +1,6 @@
 # CLOCK TREE AND ROUTING OF THE TOP
 # Settings of these stages stand in a file of their own, which the placement stages do not read.
-TOP_CLOSURE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/stage_report.tcl flow/top_report.tcl \
+TOP_CLOSURE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/stage_report.tcl flow/top_report.tcl flow/flavours.tcl \
   $(LAYOUT_COMMON)
 TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_SLICE_GDS ?= $(SLICE_LAYOUT)/final/pcl_slice.gds
@@ -41,9 +41,9 @@ $(TOP_LAYOUT)/cts/tree.odb: $(TOP_LAYOUT)/cts/stitch.odb $(TOP_SDC) flow/tree_re
 
 $(TOP_LAYOUT)/cts/tree.def $(TOP_LAYOUT)/cts/tree.v: $(TOP_LAYOUT)/cts/tree.odb
 
-# Hold is repaired in a session of the fast corner alone.
+# Hold is repaired at the fast corner in a session that keeps setup at the slow one.
 $(TOP_LAYOUT)/cts/cts.odb: $(TOP_LAYOUT)/cts/tree.odb $(TOP_SDC) flow/hold_repair.tcl $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),hold_repair,hold,CORNER=FF)
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),hold_repair,hold,CORNERS="SS FF")
 
 $(TOP_LAYOUT)/route/groute.odb: $(TOP_LAYOUT)/cts/cts.odb $(TOP_SDC) flow/top_global_route.tcl $(TOP_CLOSURE)
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_global_route,groute)
@@ -56,12 +56,12 @@ $(TOP_LAYOUT)/route/droute.odb: $(TOP_LAYOUT)/route/ghold.odb $(TOP_SDC) flow/de
 	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_route,droute,ROUTE_IN=route/ghold)
 
 # CLOCK ECO
-# On extracted wires at SS, tree buffers change threshold flavour until the top's registers spread
-# within the clock ECO's aim. No wire moves, and the route ECO's fast-corner session times the
+# On extracted wires at SS and FF, tree buffers and clock gates change threshold flavour until the
+# top's registers spread within the clock ECO's aim at both corners. No wire moves, and the route ECO's fast-corner session times the
 # scan hops again after it.
 $(TOP_LAYOUT)/route/clock.odb: $(TOP_LAYOUT)/route/droute.odb $(TOP_SDC) flow/top_clock_eco.tcl flow/clock_groups.tcl \
   flow/routed_session.tcl $(SLICE_VIEW_FILES) $(TOP_CLOSURE)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_eco,clock,CORNER=SS STAGE_IN=route/droute \
+	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_clock_eco,clock,CORNERS="SS FF" STAGE_IN=route/droute \
 	  STAGE_OUT=route/clock)
 
 # ROUTE ECO

@@ -3,6 +3,7 @@ source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/top_report.tcl
 source $flow_dir/routed_session.tcl
+source $flow_dir/flavours.tcl
 
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)
@@ -214,6 +215,11 @@ if {$corner ne $hold_corner} {
   puts "ports: [llength $bare_ports] meet logic without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
 }
 
+# Flavours first at the slow corner, since they change no wire.
+if {$corner ne $hold_corner} {
+  speed_up_paths $flavour_setup_margin $flavour_rounds $slvt_cap
+}
+
 set hold_left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
@@ -366,4 +372,8 @@ write_db $build_dir/$stage_out.odb
 
 # TIMING AFTER THE ECO
 time_extracted $build_dir/${stage_out}_$corner.spef
+if {$corner ne $hold_corner} {
+  recover_flavours $flavour_recover_margin $flavour_max_slew
+  write_db $build_dir/$stage_out.odb
+}
 report_stage_slack $build_dir/${stage_out}_timing_$corner.rpt $corner
