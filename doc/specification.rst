@@ -899,16 +899,75 @@ Port delays count from the mean clock arrival at the registers. The key and matc
 
 The key and match budgets stay in picoseconds at 1.3 GHz, because the parser and the action engine do not get faster. A key input therefore has 769 - 330 - 25 = 414 ps from the west pins to its first register, and a match output 769 - 420 - 25 = 324 ps from its register to the east pins, 64 ps less each than at 1.2 GHz, so both sets of registers sit at their edges. A macro stage has 769 - 25 - 240 = 504 ps left for the wire to its register and the register's setup.
 
-Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC gives the top a share of the period on each port. The shares were set at 0.833 ns, at 1.6 to 3 times the top's own path at SS:
+Every path across the slice boundary runs from a register on one side to a register on the other. The slice keeps its part short, since its outputs leave from registers and its inputs pass at most a few gates before their register. The slice's SDC gives the top a share of the period at each port, counted from the slice's mean register arrival:
 
-- 450 ps on the dispatch and table inputs, which leave the record registers at edge 9 and cross the spine, the dispatch inputs through the five-input AND
-- 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, which come from top registers near the slice
-- 400 ps on ``rst_n``, which crosses the die from the reset synchroniser
-- 400 ps on every output, which the top registers after its wire and a load multiplexer
+.. list-table::
+   :header-rows: 1
 
-At 0.833 ns these shares left the slice at least 383 ps of each period, less the uncertainty, from pin to register, and at 0.769 ns they leave it 319 ps. Release 2.0 derives the shares again from the flat paths across the boundary at 0.769 ns, in its trial and closure runs.
+   * - Ports
+     - Top's share
+     - Slice's need
+     - Budget at 0.833 ns
+     - Budget at 0.769 ns
+   * - ``dsp_valid``, ``dsp_pos``, ``dsp_summary``, ``dsp_pointer`` in
+     - 335 ps
+     - 306 ps
+     - 450 ps
+     - 380 ps
+   * - ``tw_valid`` in
+     - 311 ps
+     - 341 ps
+     - 450 ps
+     - 360 ps
+   * - ``tw_write``, ``tw_bank``, ``tw_addr``, ``tw_wdata`` in
+     - 436 ps
+     - 264 ps
+     - 450 ps
+     - 450 ps
+   * - ``hit_ready`` in
+     - 211 ps
+     - 441 ps
+     - 300 ps
+     - 260 ps
+   * - ``mbist_en``, ``mbist_inject`` in
+     - 308 ps
+     - 249 ps
+     - 300 ps
+     - 400 ps
+   * - ``rst_n`` in
+     - 275 ps
+     - 325 ps
+     - 400 ps
+     - 350 ps
+   * - ``hit_rule``, ``hit_any``, ``hit_last`` out
+     - 216 ps
+     - 237 ps
+     - 400 ps
+     - 360 ps
+   * - ``hit_valid``, ``stat_extra`` out
+     - 406 ps
+     - 199 ps
+     - 400 ps
+     - 470 ps
+   * - ``dsp_credit`` out
+     - 455 ps
+     - 187 ps
+     - 400 ps
+     - 500 ps
+   * - ``tw_ack``, ``tw_rdata`` out
+     - 530 ps
+     - 223 ps
+     - 400 ps
+     - 500 ps
+   * - ``mbist_done``, ``mbist_fail`` out
+     - 320 ps
+     - 200 ps
+     - 400 ps
+     - 430 ps
 
-.. TODO(release-2.0): slice port shares at 0.769 ns from the flat paths of the trial and closure runs
+Release 1.4's budgets were set at 0.833 ns at 1.6 to 3 times estimates of the top's own paths. At 0.769 ns they left the slice 294 ps on its dispatch and table inputs, and the port budget was the first cause of nine of the trial's slice misses. We derived the budgets again from flat timing of the whole hierarchy at SS on the trial's layout (run record Trial at 1.3 GHz). The top's share at a port is counted from the slice's mean register arrival, as the slice's constraints count it. For an input it is the time from that arrival to the latest arrival at the pin, and for an output the period less the time from that arrival to the latest required time at the pin. The worst bit of any of the four slices stands for the port. The slice's own run gives what it needs at the same port, and each budget gives the top its share and half of what the period leaves over after both. The table write and answer ports have little left over, since their two figures add up to 700 and 753 ps. Flat timing passed both with more to spare (+61.9 ps into a slice, +55.0 ps out of one), because their worst bits do not lie on the same paths at both ends.
+
+The budgets apply in ``func`` and ``bist``, and ``shift`` keeps the same values against its 10 ns clock. The slice's sign-off configuration checks the same values.
 
 The crossing bound of one core period is a timing exception with a written reason. The data of a crossing are held for at least two cycles of the receiving clock before its toggle is seen, and a bound of one core period lets them settle first.
 
