@@ -974,16 +974,111 @@ The crossing bound of one core period is a timing exception with a written reaso
 Setup at 1.3 GHz
 ----------------
 
-Every setup check loses 64 ps against 1.2 GHz. On release 1.3.1's layout the slice's worst setup at SS was +19.9 ps and the flat paths across the boundary +18.7 ps (run release-1.3.1), so they would miss by about 44 and 45 ps at 0.769 ns. We find the time in this order:
+Every setup check loses 64 ps against 1.2 GHz. On release 1.3.1's layout the slice's worst setup at SS was +19.9 ps and the flat paths across the boundary +18.7 ps (run release-1.3.1), so they would miss by about 44 and 45 ps at 0.769 ns. We looked for the time in this order:
 
 #. Both levels are placed on trial at 0.769 ns, and the failing paths are listed by unit and cause.
 #. A path whose logic depth alone exceeds the period, once its placed delay is counted, is changed in RTL. A pipeline stage is the last resort and follows the rules of section Lookup pipeline.
 #. A threshold voltage policy keeps RVT where there is slack and uses LVT, then SLVT, on the paths that need it, within the 35% SLVT limit.
 #. The floorplan and the clock tree change only where a path report names them. Outline, macro places, pin sides and the power grid stay those of release 1.3.1.
 
-The failing paths and the cells that the policy moves are derived in release 2.0's trial and closure runs.
+The trial laid out both levels at 0.769 ns with release 1.4's flow (run record Trial at 1.3 GHz). Synthesis mapped 93.8% of the slice's 16,537 cells and 94.4% of the top's 18,500 to RVT. The placed levels were timed with ideal clocks, and the whole flow was then run once to its final databases. Every figure is at SS:
 
-.. TODO(release-2.0): failing paths by unit and cause, and the threshold voltage policy with its SLVT share, from the trial and closure runs
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - Stage
+     - Level
+     - Worst setup
+     - Failing endpoints by unit, class and first cause
+   * - placed, ideal clocks
+     - ``pcl_slice``
+     - +7.0 ps
+     - none
+   * - placed, ideal clocks
+     - ``malinau_pcl``
+     - -21.2 ps
+     - 1 in ``u_table_entry``, register to register, logic depth (``answer_root[1]`` to ``tbl_rdata[18]``, 9 cells, 555 ps of cells and 54 ps of wire)
+   * - routed
+     - ``pcl_slice``
+     - -47.0 ps
+     - 65 in ``u_input``, port to register: 48 hold buffers (-47.0 ps), 9 port budget (-11.6 ps), 8 fanout (-5.8 ps)
+   * - routed
+     - ``malinau_pcl``
+     - -15.0 ps
+     - 16 in ``u_merge``, port to register, hold buffers
+   * - routed
+     - flat
+     - -24.5 ps
+     - 17 in ``u_merge``, the same paths
+
+No path's logic alone came near the period. The deepest placed path of the top took 555 ps of cell delay, where the period leaves 769 - 25 - 30 = 714 ps after the uncertainty and the register's setup. No register-to-register path missed once the flow's repairs had run, at either level or flat, and the slice's encoder and scheduler paths, 15 to 19 gates of mostly RVT in release 1.3.1, met 0.769 ns. We therefore changed no RTL and added no pipeline stage.
+
+Every routed miss started at an input port:
+
+- In the slice, ``tw_valid`` and ``dsp_valid`` reach the dispatch FIFO's head and entry registers through 250 ps of cells. The budget of 450 ps left them 294 ps, and two hold buffers of 65 ps between them took the rest. The buffers were there for a short path from ``dsp_summary[13]`` through the same gate.
+- At the top, the hold repair ran in a session of the fast corner alone, which cannot see what a buffer costs at SS. It put two buffers (59 ps at SS) on ``match_ready``'s own net, ahead of every path from it into the match registers.
+
+The fixes were the slice's port budgets (section Constraints), the hold repair of section Hold at 1.3 GHz, the threshold flavour policy below and the slice's output buffers. The hierarchy's clock also spread over 68.8 ps against the 38 ps bound, which section Clock tree takes up.
+
+The policy runs in the route ECO of each level, on extracted wires, since a change of flavour moves no cell and no wire. The flavours of a cell share its footprint and pins. The ECO first takes cells faster, before its setup and hold repairs, and takes cells back towards RVT at its end, once the ECO's cells have been routed and extracted. At the top both steps run in the slow corner's session, ahead of the fast corner's hold session.
+
+- Faster. In each of up to three rounds, every cell on the worst path into each endpoint short of the setup margin moves one flavour faster. A path's RVT cells go to LVT first, and its LVT cells go to SLVT only in a round where the path has no RVT cell left. Flops are included, because the timing repairs may not touch the scan flops, and an RVT scan flop with 113 ps of clock to output launched the top's worst search path in a development run (run record Closure at 1.3 GHz). A move to SLVT is skipped once SLVT would pass 30% of the level's cells, which keeps room below the 35% limit for the repairs.
+- Slower. A cell whose worst setup slack over its pins is at least twice the recovery margin moves one flavour slower, SLVT cells first and then LVT cells, and the move is taken back when the cell keeps less than the recovery margin or its output slew passes 250 ps. A cell that went from SLVT to LVT and still has twice the margin goes on to RVT in the same step. A cell without a timed pin, such as a buffer of a test enable held by case analysis, keeps its flavour, because its slew was repaired with the case analysis lifted.
+- Cells left alone. The clock network, which the tree and the clock ECO set, the clock gates, kept cells such as the test enable trees, spare cells, ties and physical cells keep their flavour in both steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``pcl_slice``
+     - ``malinau_pcl``
+   * - setup margin (``flavour_setup_margin``)
+     - 10 ps
+     - 20 ps
+   * - rounds (``flavour_rounds``)
+     - 3
+     - 3
+   * - recovery margin (``flavour_recover_margin``)
+     - 30 ps
+     - 30 ps
+   * - output slew of a slower cell (``flavour_max_slew``)
+     - 250 ps
+     - 250 ps
+   * - SLVT share held by the flow (``slvt_cap``)
+     - 30%
+     - 30%
+
+The top keeps the larger setup margin, because its fast corner's hold session runs after the policy and costs setup at SS, 12 ps on a reset path in a development run (run record Closure at 1.3 GHz). The slice mends hold in the same session as the policy. The top's slow-corner session also keeps an older step ahead of the policy, which takes the logic cells of the paths within 10 ps of missing setup, up to 50 in each path group, straight to SLVT. That step leaves flops, clock gates, the clock network and kept cells alone, but it does not look at the SLVT share, so the 30% hold applies to the policy's own moves.
+
+The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz).
+
+.. TODO(release-2.0): SLVT share and cells moved by the flavour policy at both levels, from run release-2.0
+
+Hold at 1.3 GHz
+---------------
+
+Hold is repaired at FF to the flow's 6 ps margin. Release 2.0 makes each repair keep setup at SS:
+
+- The placed hold repair after the clock tree runs in a session that holds SS and FF, so that it sees what a hold buffer costs at SS. The slice's route ECO already held both corners.
+- Before that repair, a hold miss on a path from an input port is mended at its own endpoint, where the delay costs the short path alone. The repair would put its buffers on the port's net, ahead of the long paths from the port too. The endpoint gets ``BUFx2_ASAP7_75t_R`` cells in front of it, one for every 10 ps that it is short of the 6 ps margin at FF, rounded up, when its setup at SS keeps 40 ps after 35 ps for each cell. Otherwise it is left to the repair.
+- The top's route ECO repairs hold in a session of the fast corner alone, after the slow corner's session. For its repairs that session reads setup with data delays 2.7 times those at FF, so that it keeps off paths that have little setup at SS. A ``BUFx2`` takes 11 to 12 ps at FF and 29 to 33 ps at SS, and with a factor of 2.0 the session's buffers took 22 ps of setup at SS from a table crossing path (run record Closure at 1.3 GHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value, both levels
+   * - ``port_hold_cell``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``port_hold_step``
+     - 10 ps at FF counted for each cell
+   * - ``port_hold_setup_cost``
+     - 35 ps at SS counted for each cell
+   * - ``port_hold_setup_margin``
+     - 40 ps of setup at SS left at the endpoint
+   * - ``eco_hold_setup_derate`` (top)
+     - 2.7, data delays for setup in the fast corner's session
 
 
 Release history
