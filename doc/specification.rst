@@ -357,9 +357,7 @@ Buffer sizes
      - 1
      - ``match_ready`` reaches only the output and skid registers and never the merge
 
-The entries hold for the pipeline above. If release 2.0's trial and closure runs add a stage, the entries are derived here again.
-
-.. TODO(release-2.0): derive the buffer table again if the closure adds a pipeline stage (finding R24)
+Release 2.0 adds no stage (section Setup at 1.3 GHz), so these entries and the cycle counts of the Malinau-PCL interface stand as derived for the pipeline above (finding R24). A stage added later follows the rules of section Lookup pipeline.
 
 
 Table access
