@@ -140,9 +140,9 @@ The top's clock tree is balanced against the slice's clock insertion, which the 
      - 112.0 ps
      - 102.8 to 132.2 ps
 
-The slice's own SDC gives the top 450 ps on the dispatch and table inputs, 300 ps on ``hit_ready``, ``mbist_en`` and ``mbist_inject``, 400 ps on ``rst_n`` and 400 ps on every output, counted from the slice's mean register arrival. These shares were set at 0.833 ns, and release 2.0 derives them again from the flat paths at 0.769 ns (Malinau-PCL specification, section Constraints). A reuse of the slice views must keep the shares that its views were closed with.
+The slice's own SDC gives the top a share of the period at each port, counted from the slice's mean register arrival. Release 2.0 derives these budgets again at 0.769 ns from flat timing of the whole hierarchy at SS, from 260 ps on ``hit_ready`` to 500 ps on ``dsp_credit``, ``tw_ack`` and ``tw_rdata``, and the Malinau-PCL specification, section Constraints, gives them port by port. A reuse of the slice views must keep the budgets that its views were closed with.
 
-.. TODO(release-2.0): the slice's port shares at 0.769 ns and the latency table of its views
+.. TODO(release-2.0): the latency table of the slice's views from release 2.0's final database
 
 
 Power
@@ -430,9 +430,18 @@ Release history
 
 Release 2.0 is the 1.3 GHz speed grade, with release 1.4's function, register map and ``ID`` (0x5043_4C03). For integration and test it changes these:
 
-- ``clk`` runs at 0.769 ns in ``func`` and ``bist``. Every cycle count at the ports stays as it was, and the key and match budgets outside the block stay 330 and 420 ps.
-- The views of both levels are new files with the same names, ports and pin sides, and the slice's timing model is made at the new period.
-- The scan chains are stitched again, so their lengths and polarities change (section Scan).
+- Clock. ``clk`` runs at 0.769 ns (1.3 GHz) in ``func`` and ``bist`` and stays at 10 ns in ``shift``, and ``pclk`` stays at 10 ns. Every cycle count at the ports stays as it was, and the peak workload runs at 650 million lookups a second.
+- Key and match budgets. They stay 330 and 420 ps outside the block, because the parser and the action engine do not get faster. Inside the block a key pin has 414 ps to its first register and a match register 324 ps to its pin, 64 ps less each than at 1.2 GHz (section Clocks and port budgets).
+- Power. The block must stay within 366 mW at the workload, of which at most 16.2 mW is leakage, where release 1.4 drew 327.0 mW at 1.2 GHz.
+
+  .. TODO(release-2.0): figure from run release-2.0
+
+- IR drop. The limit stays 3% per rail at 1.25 times peak power, with the macros counted at 3.28 and 5.46 mW, and the grid keeps its size (section Power).
+
+  .. TODO(release-2.0): figure from run release-2.0
+
+- Timing model. The slice's Liberty views are made at the new period from the slice's final database, one corner a session, so that no view takes a figure from another corner. The views of both levels are new files with the same names, ports and pin sides, and the slice's port budgets are those of release 2.0 (section Slice latency).
+- Scan. The chains are stitched again, so their lengths and polarities change (section Scan).
 
 Release 1.4 changed the credit stall counter and ``ID`` in metal only, on four spare cells of release 1.3.1's routed top (``spare_g26_c7``, ``spare_g26_c4``, ``spare_g03_c0`` and ``spare_g03_c2``), with the spare flop on chain 5. Its hand-off, with the changed top, rebuilds from commit 877dfe3, which holds its record (run release-1.4). Release 2.0 took the change into the sources, and the ECO's stage and scripts were retired with it.
 
