@@ -472,24 +472,36 @@ Every control bit that crosses passes two synchroniser stages, and multi-bit dat
 Clock tree
 ----------
 
-The registers of the whole hierarchy, read flat with the slices, spread over at most 38 ps at SS, TT and FF in every mode. That is the 5% window of the port registers, 38.4 ps at 769 ps, from which the key and match budgets count (finding R25), and the project's check ``flat-timing`` applies it. Spare flops still on their tie cell stay out of that figure. Each level's tree is built at SS to 25 ps on the placement's wire estimate.
+The registers of the whole hierarchy, read flat with the slices, spread over at most 38 ps at SS, TT and FF in every mode. That is the 5% window of the port registers, 38.4 ps at 769 ps, from which the key and match budgets count (finding R25), and the project's check ``flat-timing`` applies it. Spare flops still on their tie cell stay out of that figure.
 
-After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3). The slice's tree, with shorter branches, stays under 20 ps.
+Each level's tree is built at SS on the placement's wire estimate, to an aim of its own below that bound: 25 ps at the top and 18 ps in the slice. Bounded at 38 ps, the slice's registers spread over 26 ps, and with the top's tree the hierarchy then ended 0.5 ps over the bound at FF. Aimed at 18 ps, they spread over 20.9 ps at SS and 17.0 ps at FF (run record Closure at 1.3 GHz).
 
-The top therefore takes its skew back after detailed routing, in a clock ECO on the flow's extraction at SS:
+At the top, a clock gate whose registers spread over more than 40 um of half-perimeter gets layout copies. Its registers are halved along the longer side until each group spans at most 40 um, and a group of fewer than four registers is not split, so every copy drives at least two. Every group but the one nearest the gate gets a copy of the gate, with the same clock, enable and test enable, at the group's centre. The table answer gate (``u_table_entry/u_answer_gate``) is not copied, because its enable comes from the slices' ``tw_ack`` late in the cycle and copies would spread its gating checks over the spine.
 
-- the registers fall into leaf groups, each clock gate or layout copy of one with its registers and each plain leaf buffer with its registers, and each group's earliest and latest arrival is read;
-- a window of 32 ps is centred on the mean arrival of the top's registers, behind which the tree stage set the slices' registers;
-- for each group outside the window, the highest tree buffer above it below which every group lies outside on the same side goes to the next threshold flavour: faster (LVT to SLVT) for late groups, slower (LVT to RVT) for early ones. The flavours share their layout, so no cell moves and no wire changes, and the extraction stays valid;
-- a change that pushes a group below it outside the other edge, or gives a slower buffer an output slew above the tree's aim of 45 ps, is taken back. Rounds repeat until the spread fits the window.
+The slices' clock pins and the macros are hung on the top's tree once it is built, each through a tap buffer on an ungated tree net and a buffer at its pin. A slice's tap net leads the top's register mean by at least the slice's insertion from its view and the two buffers' share. Delay buffers of about 22 ps each at SS, ahead of the tap buffers, then bring each slice's pin within half a step of the latest pin, or of the pin that puts the slice's registers 10 ps behind the top's mean, whichever is later.
 
-The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, FF and sign-off's own extraction. The buffers above a slice's clock pin, the clock port buffers, the slices' and macros' tap and delay buffers and the clock gates keep their cells.
+After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3).
+
+The top therefore takes its skew back after detailed routing, in a clock ECO on the flow's extraction, in one session that holds SS and FF. It balances ``clk`` and then ``pclk``, each with its own groups and window and at most eight rounds:
+
+- The registers fall into leaf groups, one for each cell that drives register clock pins: a plain leaf buffer, a clock gate or a copy of one, or a buffer below a gate. Each group's earliest and latest arrival is read at both corners. Macros, the slices' clock pins and spare flops are not in the groups.
+- At each corner a window of 32 ps is centred on the mean arrival of the top's registers at that corner.
+- A group is late when it passes the end of the window at either corner, and early when it starts before the window at either corner. A group that is both is left alone, so a group moves only when it lies outside the window on the same side at every corner where it lies outside.
+- For each late or early group, the highest tree buffer or clock gate above it below which every group is out on the same side goes to the next threshold flavour: faster for late groups (RVT to LVT, LVT to SLVT), slower for early ones. A cell is tried at most once on each side. The flavours share their layout, so no cell moves and no wire changes, and the extraction stays valid.
+- A change is taken back when a group below it crosses the other edge of the window at either corner, or when a slower cell's output slew passes the tree's aim of 45 ps. The rounds end when the spread fits the window at both corners or no cell is left to change.
+
+The leaf groups follow the leaf cells under a gate as well, so that one late leaf of a gate's registers can be taken faster alone. Clock gates change flavour as the buffers do, because the trial left three gated groups late with every buffer below their gates already SLVT (run record Trial at 1.3 GHz). FF is held in the same session, because a window met at SS alone left the top's registers over 44.4 ps at FF, where the late groups' delay was mostly wire that faster buffers did not take back. ``pclk`` is balanced as well, since its gated copies spread over 45.7 ps at SS in a development run (run record Closure at 1.3 GHz).
+
+After the rounds of ``clk`` the ECO aims each slice's clock pin at SS. The slice's latest register is to arrive 6 ps ahead of the top's latest register, so the pin's aim is the arrival of the top's latest register less 6 ps and less the longest clock insertion of the slice's SS view under the 1.05 late derate, as flat timing reads it. The buffers that serve that slice alone (its delay, tap and pin buffers) change flavour one step at a time, nearest the pin first, until the pin lies within 2 ps of its aim. A step that takes the pin more than 2 ps past the aim is taken back. Routing moved the slices' pins by up to 11 ps at SS, which the delay buffers of 22 ps cannot level. Aimed at the top's latest register itself, the slices' registers ended 1.2 ps past it at SS and 11.1 ps at FF, since wire delay does not scale with the corner as cell delay does, so the aim keeps 6 ps in hand.
+
+The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, which the session does not hold, and sign-off's own extraction. The clock port buffers and the macros' tap and pin buffers keep their cells. A buffer above a slice's clock pin changes only in the slices' step, and only when it serves that slice alone.
 
 Clock changes after the scan stitch
 -----------------------------------
 
-The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The clock ECO is the one change allowed after the stitch: it may take tree buffers of the top to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. No tree cell is resized, moved, added or removed after the stitch.
+The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The top's clock ECO is the one change to the clock network allowed after the stitch. It may take the top's tree buffers and clock gates, and the delay, tap and pin buffers that serve a single slice, to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. No clock cell is resized, moved, added or removed after the stitch, and the slice's tree does not change after its own stitch.
 
+The threshold flavour policy of the route ECO (section Setup at 1.3 GHz) may take a scan flop faster after the stitch, which shortens its clock to output. Its hops are timed again in the same way, in the slice by the route ECO's hold repair in the same session, and at the top by the fast corner's session.
 
 Resets
 ======
@@ -783,7 +795,7 @@ Each domain's flops are cut into chains by location as before. They are taken up
 
 Each slice chain heads its top chain, because the RTL connects the slices' scan inputs to the top's scan ports, and only the top's flops are ordered behind it. Each chain ends in a buffer (``BUFx2_ASAP7_75t_R``) at its scan output, because a port register at the end of a chain would otherwise share its output net with a functional port. Chain count, balance, ports and domains are those of release 1.2. The stitch lists every hop with its launch and capture clock arrivals at FF and its length.
 
-Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from the timing repairs and from the route ECO's slew sizing, since the order holds only while the arrivals stay as they were read. The top's clock ECO after detailed routing may still change tree buffers' threshold flavour, and every hop is then timed again and its misses repaired (section Clock changes after the scan stitch).
+Once the order is taken, every cell between the clock ports and the clock pins of the registers, macros and slices is kept (``dont_touch``) from the timing repairs and from the route ECO's slew sizing, since the order holds only while the arrivals stay as they were read. The top's clock ECO after detailed routing may still change the threshold flavour of tree buffers, clock gates and the buffers that serve a single slice, and every hop is then timed again and its misses repaired (section Clock changes after the scan stitch).
 
 A hop whose capture clock splits from its launch clock near the root loses 12 to 17 ps to the 5% derates at FF, so any hop that captures after it launches needs delay cells. We therefore count only equal arrivals as tied. A window of a few picoseconds lets the distance pick a group that captures after its predecessor launches, and the slice's scan inputs then took more hold cells:
 
