@@ -492,7 +492,7 @@ The top therefore takes its skew back after detailed routing, in a clock ECO on 
 
 The leaf groups follow the leaf cells under a gate as well, so that one late leaf of a gate's registers can be taken faster alone. Clock gates change flavour as the buffers do, because the trial left three gated groups late with every buffer below their gates already SLVT (run record Trial at 1.3 GHz). FF is held in the same session, because a window met at SS alone left the top's registers over 44.4 ps at FF, where the late groups' delay was mostly wire that faster buffers did not take back. ``pclk`` is balanced as well, since its gated copies spread over 45.7 ps at SS in a development run (run record Closure at 1.3 GHz).
 
-After the rounds of ``clk`` the ECO aims each slice's clock pin at SS. The slice's latest register is to arrive 6 ps ahead of the top's latest register, so the pin's aim is the arrival of the top's latest register less 6 ps and less the longest clock insertion of the slice's SS view under the 1.05 late derate, as flat timing reads it. The buffers that serve that slice alone (its delay, tap and pin buffers) change flavour one step at a time, nearest the pin first, until the pin lies within 2 ps of its aim. A step that takes the pin more than 2 ps past the aim is taken back. Routing moved the slices' pins by up to 11 ps at SS, which the delay buffers of 22 ps cannot level. Aimed at the top's latest register itself, the slices' registers ended 1.2 ps past it at SS and 11.1 ps at FF, since wire delay does not scale with the corner as cell delay does, so the aim keeps 6 ps in hand.
+After the rounds of ``clk`` the ECO aims each slice's clock pin at SS. The slice's latest register is to arrive 6 ps ahead of the top's latest register, so the pin's aim is the arrival of the top's latest register less 6 ps and less the longest clock insertion of the slice's SS view under the 1.05 late derate, as flat timing reads it. The buffers that serve that slice alone (its delay, tap and pin buffers) change flavour one step at a time, nearest the pin first, until the pin lies within 2 ps of its aim. A step that takes the pin more than 2 ps past the aim is taken back. Routing moved the slices' pins by up to 11 ps at SS in development run closure-1, which the delay buffers of 22 ps cannot level. Aimed at the top's latest register itself in development run closure-4, the slices' registers ended 1.2 ps past it at SS and 11.1 ps at FF, since wire delay does not scale with the corner as cell delay does, so the aim keeps 6 ps in hand.
 
 The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, which the session does not hold, and sign-off's own extraction. The clock port buffers and the macros' tap and pin buffers keep their cells. A buffer above a slice's clock pin changes only in the slices' step, and only when it serves that slice alone.
 
@@ -1059,7 +1059,7 @@ The policy runs in the route ECO of each level, on extracted wires, since a chan
      - 30%
      - 30%
 
-The top keeps the larger setup margin, because its fast corner's hold session runs after the policy and costs setup at SS, 12 ps on a reset path in a development run (run record Closure at 1.3 GHz). The slice mends hold in the same session as the policy. The top's slow-corner session also keeps an older step ahead of the policy, which takes the logic cells of the paths within 10 ps of missing setup, up to 50 in each path group, straight to SLVT. That step leaves flops, clock gates, the clock network and kept cells alone, but it does not look at the SLVT share, so the 30% hold applies to the policy's own moves.
+The top keeps the larger setup margin, because its fast corner's hold session runs after the policy and costs setup at SS, 12 ps on a reset path in development run closure-3. The slice mends hold in the same session as the policy. The top's slow-corner session also keeps an older step ahead of the policy, which takes the logic cells of the paths within 10 ps of missing setup, up to 50 in each path group, straight to SLVT. That step leaves flops, clock gates, the clock network and kept cells alone, but it does not look at the SLVT share, so the 30% hold applies to the policy's own moves.
 
 The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz).
 
@@ -1072,7 +1072,7 @@ Hold is repaired at FF to the flow's 6 ps margin. Release 2.0 makes each repair 
 
 - The placed hold repair after the clock tree runs in a session that holds SS and FF, so that it sees what a hold buffer costs at SS. The slice's route ECO already held both corners.
 - Before that repair, a hold miss on a path from an input port is mended at its own endpoint, where the delay costs the short path alone. The repair would put its buffers on the port's net, ahead of the long paths from the port too. The endpoint gets ``BUFx2_ASAP7_75t_R`` cells in front of it, one for every 10 ps that it is short of the 6 ps margin at FF, rounded up, when its setup at SS keeps 40 ps after 35 ps for each cell. Otherwise it is left to the repair.
-- The top's route ECO repairs hold in a session of the fast corner alone, after the slow corner's session. For its repairs that session reads setup with data delays 2.7 times those at FF, so that it keeps off paths that have little setup at SS. A ``BUFx2`` takes 11 to 12 ps at FF and 29 to 33 ps at SS, and with a factor of 2.0 the session's buffers took 22 ps of setup at SS from a table crossing path (run record Closure at 1.3 GHz).
+- The top's route ECO repairs hold in a session of the fast corner alone, after the slow corner's session. For its repairs that session reads setup with data delays 2.7 times those at FF, so that it keeps off paths that have little setup at SS. A ``BUFx2`` takes 11 to 12 ps at FF and 29 to 33 ps at SS (run record Closure at 1.3 GHz), and with a factor of 2.0 the session's buffers took 22 ps of setup at SS from a table crossing path in development run closure-4.
 
 .. list-table::
    :header-rows: 1
