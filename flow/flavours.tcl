@@ -150,9 +150,10 @@ proc recover_flavours {margin max_slew} {
   set block [ord::get_db_block]
   set slowed 0
   set kept 0
+  set moved [dict create]
   foreach from {SL L} to {L R} {
     foreach inst [$block getInsts] {
-      if {[flavour_fixed $inst]} {
+      if {[flavour_fixed $inst] || [dict exists $moved [$inst getName]]} {
         continue
       }
       set parts [flavour_of [[$inst getMaster] getName]]
@@ -175,6 +176,7 @@ proc recover_flavours {margin max_slew} {
         $inst swapMaster $old
         incr kept
       } else {
+        dict set moved [$inst getName] 1
         incr slowed
       }
     }

@@ -232,6 +232,17 @@ $(SLICE_SOURCES): $(SLICE_LAYOUT)/pdn/pdn.odb flow/power_sources.tcl $(SLICE_CLO
 	$(call layout_env,pcl_slice,$(SLICE_SDC)) SOURCES_FILE=$@ $(PNR) -exit flow/power_sources.tcl \
 	  > $(SLICE_LAYOUT)/pdn/power_sources.log 2>&1
 
+# PICTURE OF THE ROUTED SLICE
+.PHONY: slice-picture
+
+slice-picture: runs/pcl_slice_routed.png
+
+runs/pcl_slice_routed.png: $(SLICE_FINAL)/final.def flow/picture.tcl flow/pcl_slice.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=pcl_slice BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF=$< PICTURE=$(SLICE_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1
+	convert $(SLICE_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+
 # SIGN-OFF OF THE SLICE
 # The whole run, every mode and check, on the final database and GDS.
 signoff-slice: slice-final

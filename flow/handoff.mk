@@ -63,6 +63,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_MODES) common, \
 # IR MAPS
 $(foreach map,$(IR_MAP_FILES),$(eval $(call handoff_copy,$(HANDOFF)/ir/$(notdir $(map)),$(map))))
 
+# BIST RECORD
+# The memory BIST run on both final netlists (make bist-final), with the digests of the netlists it ran.
+$(eval $(call handoff_copy,$(HANDOFF)/bist/bist_final.log,$(BIST_OUT)/run.log))
+$(eval $(call handoff_copy,$(HANDOFF)/bist/netlists.sha256,$(BIST_OUT)/netlists.sha256))
+
 # NETLISTS
 # The layout netlist keeps every cell and the supply pins. The simulation netlist leaves out the
 # cells that have supply pins alone.

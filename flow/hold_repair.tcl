@@ -3,7 +3,7 @@ source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 
 # Hold is mended at the fast corner while setup is kept at the slow one. A session of the fast
-# corner alone put hold buffers on shared port nets and cost setup at SS up to 59 ps (1.3 GHz trial).
+# corner alone put hold buffers on shared port nets and cost setup at SS up to 65 ps (1.3 GHz trial).
 if {$corners ne [list $setup_corner $hold_corner]} {
   error "hold is repaired at $hold_corner with setup kept at $setup_corner, and this session holds $corners"
 }
@@ -25,7 +25,7 @@ report_stage_slack $build_dir/cts/hold_before.rpt $corners
 # PORT HOLD AT THE ENDPOINTS
 # A hold miss on a path from an input port gets delay cells in front of its own endpoint, where
 # they cost the short path alone. The repair put them on the port's net instead, ahead of the long
-# paths too: two on match_ready's net cost 66 ps of setup at SS in the top (closure-2).
+# paths too: two on match_ready's net took 66 ps at SS in the top (closure20-2).
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set port_hold_cells 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

@@ -16,8 +16,11 @@ set macro_clock_pin clk
 set clock_gate_span 40                ;# um of half-perimeter over a gate's registers
 # Groups under 16 registers were not split, and gate copies of 8 to 12 registers then sat between
 # register halves 80 um apart, with the latest registers of the hierarchy at FF behind them
-# (closure-7), so copies may hold as few as 4 registers.
-set clock_gate_min_sinks 4            ;# registers at least behind each copy
+# (closure20-7). Copies may hold two registers, which took the top's registers within 31 ps at SS and
+# 28 ps at FF (closure20-10b). The answer gate's enable comes from the slices' tw_ack late in the cycle,
+# and copies of two registers spread its gating checks over the spine, 100 ps short at SS.
+set clock_gate_min_sinks 2            ;# registers at least behind each copy
+set clock_gate_min_sinks_of {u_table_entry/u_answer_gate.u_icg 1000}
 # Delay buffers that level the slices' clock pins. Levelled to the latest pin alone, the slices'
 # registers came out 19 ps ahead of the top's at SS in flat timing and the hierarchy spread over 53 ps
 # (development run at dd1cff7). The slices' registers are now aimed a little behind the top's mean
@@ -25,7 +28,9 @@ set clock_gate_min_sinks 4            ;# registers at least behind each copy
 # to sign-off and that run 8.5 ps behind.
 set clock_delay_buffer BUFx3_ASAP7_75t_L
 set clock_delay_step 22               ;# ps, one delay buffer at SS
-set slice_register_offset 10          ;# ps after the top's register mean at the tree's estimate
+# Aimed 10 ps behind the top's mean, the slices' registers came out 7 to 10 ps later still after
+# routing (closure20-3), so they are aimed at the mean, and the clock ECO moves them either way.
+set slice_register_offset 0           ;# ps after the top's register mean at the tree's estimate
 
 # TEST ENABLES
 set test_enable_slew_margin 40        ;# percent of each slew and capacitance limit kept there
@@ -75,17 +80,16 @@ set port_hold_setup_margin 40         ;# ps at SS left at the endpoint
 set route_layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # CLOCK ECO
-# On extracted wires, tree buffers change threshold flavour until the top's registers spread over
-# at most this aim at SS. The 6 ps left to the tree's bound of 38 ps cover sign-off's own
-# extraction, which read the release 1.3 top within 1 ps of the flow's at each corner, and TT and
-# FF, where a flavour changes a buffer's delay by a different share (run record Clock branches of
-# release 1.3).
-set clock_eco_skew 32                 ;# ps at SS
+# On extracted wires, tree buffers and clock gates change threshold flavour until the top's
+# registers spread over at most this aim at SS and at FF. The 6 ps left to the tree's bound of 38 ps
+# cover sign-off's own extraction, which read the release 1.3 top within 1 ps of the flow's at each
+# corner, TT, which the session does not hold, and the slices' registers around the top's.
+set clock_eco_skew 32                 ;# ps at SS and FF
 set clock_eco_rounds 8
-set clock_eco_clocks {clk pclk}        ;# pclk's gated copies spread 46 ps at SS in closure-2
+set clock_eco_clocks {clk pclk}        ;# pclk's gated copies spread 46 ps at SS in closure20-2
 set clock_late_derate 1.05            ;# the constraints' late derate on cells and wires
 # The slices' pins come out later against the top at FF than at SS: aimed at the top's latest
-# register at SS, their registers ended 1.2 ps past it at SS and 11.1 ps at FF (closure-4).
+# register at SS, their registers ended 1.2 ps past it at SS and 11.1 ps at FF (closure20-4).
 set slice_pin_margin 6.0              ;# ps at SS ahead of the top's latest register
 set slice_pin_tolerance 2.0           ;# ps at SS around each slice clock pin's aim
 
@@ -102,7 +106,7 @@ set scan_hold_cell HB4xp67_ASAP7_75t_R ;# delay cell of the scan inputs
 set scan_hold_step 50                 ;# ps at FF that each cell is counted for, its falling delay
 set scan_hold_rounds 3
 set eco_hold_margin $hold_margin      ;# ps at FF on extracted wires
-# At 2.0 the hold session's buffers took 22 ps of setup at SS from a table crossing path (closure-4):
+# At 2.0 the hold session's buffers took 22 ps of setup at SS from a table crossing path (closure20-4):
 # a BUFx2 takes 11 to 12 ps at FF and 29 to 33 ps at SS.
 set eco_hold_setup_derate 2.7         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
@@ -129,7 +133,7 @@ set slice_gds $::env(BUILD_ROOT)/pcl_slice/final/pcl_slice.gds
 # THRESHOLD FLAVOURS
 # RVT where there is slack, LVT and then SLVT on the paths short of the setup margin, in the route
 # ECO on extracted wires. The SLVT share is held below the 35% limit with room for the repairs.
-# The fast corner's hold session after it costs setup at SS: 12 ps on a reset path in closure-3,
+# The fast corner's hold session after it costs setup at SS: 12 ps on a reset path in closure20-3,
 # so the top keeps more in hand than the slice, whose ECO mends hold in the same session.
 set flavour_setup_margin 20           ;# ps at SS
 set flavour_rounds 3

@@ -6,7 +6,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 38                 ;# ps, the port registers' window of 5% of the 769 ps period
 # Bounded at 38 ps, the tree's registers spread over 26 ps, which with the top's 30 ps left the
-# hierarchy 0.5 ps over the bound at FF (closure-5), so the slice's tree aims lower.
+# hierarchy 0.5 ps over the bound at FF (closure20-5), so the slice's tree aims lower.
 set clock_tree_skew 18                ;# ps
 set clock_max_slew 60                 ;# ps at SS, the clock pin limit at TT
 
@@ -53,7 +53,7 @@ foreach vt {R L SL} {
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
 # Outputs drive the top's wires, which reached 27 fF at tw_ack and took 438 ps from the slice's clock
-# pin at SS behind a BUFx2 (closure-2), so they get a stronger buffer.
+# pin at SS behind a BUFx2 (closure20-2), so they get a stronger buffer.
 set output_port_buffer BUFx6f_ASAP7_75t_R
 set unbuffered_ports {clk}            ;# the tree's root buffer stands at the clock port
 

@@ -7,15 +7,16 @@
 # back by the threshold flavour of tree buffers: a late branch's buffer to the next faster
 # flavour, an early one's to the next slower. The session holds SS and FF, since the wires, which
 # one set of extraction rules gives every corner, weigh more at FF: a window met at SS alone left
-# the top's registers over 44 ps at FF (closure-6). The flavours share their layout, so no cell moves
+# the top's registers over 44 ps at FF (closure20-6). The flavours share their layout, so no cell moves
 # and no wire changes, and the extracted parasitics stay valid for the new cells.
 #
-# The buffer taken is the highest one on the tree below which every leaf group lies outside the
+# The cell taken is the highest one on the tree below which every leaf group lies outside the
 # window on the same side, so that a common cause upstream is mended once. A change that pushes
 # any group under it out of the window on the other side, or a slower buffer whose output slew
-# passes the tree's slew aim, is taken back. No buffer above a slice's clock pin is changed, and
-# the window is centred on the mean of the top's registers, which the tree stage set the slices'
-# registers behind. Spare flops are left out, as in the skew checks. The scan hops that the changed branches clock are timed again at FF, and
+# passes the tree's slew aim, is taken back. The window is centred on the mean of the top's
+# registers at each corner. The rounds leave the buffers above a slice's clock pin alone; a step
+# of its own then aims each slice's pin from the top's latest register. Spare flops are left out,
+# as in the skew checks. The scan hops that the changed branches clock are timed again at FF, and
 # their misses repaired with the scan hold margin, by the route ECO's fast-corner session after
 # this stage.
 source $::env(FLOW_DIR)/platform.tcl
@@ -144,7 +145,7 @@ proc swap_kept {inst master} {
 
 # The cells that the stage may change: the buffers that the tree builder placed and the clock
 # gates. At 1.3 GHz three gated groups stayed late with every buffer below their gates already
-# SLVT (development run closure-1), so a gate changes flavour as a buffer does. The clock port
+# SLVT (development run closure20-1), so a gate changes flavour as a buffer does. The clock port
 # buffers and the slices' and banks' tap and delay buffers keep their cells here.
 proc changeable {node} {
   return [expr {[string match clkbuf* $node] || [string match *u_icg* $node]}]
@@ -161,7 +162,7 @@ foreach eco_clock $clock_eco_clocks {
   set node_groups [dict create]
   # Groups are the registers of each leaf cell, under a gate too, so that one late leaf of a gate's
   # registers can be taken faster alone: a gate copy of six registers spread over 15 ps at SS by
-  # itself (closure-8).
+  # itself (closure20-8).
   lassign [register_groups [get_clocks $eco_clock] leaf] registers spares
   foreach entry $registers {
     lassign $entry pin kind group
@@ -300,8 +301,8 @@ foreach eco_clock $clock_eco_clocks {
 
   if {$eco_clock eq "clk"} {
     # SLICE PINS
-    # Routing moved the slices' clock pins by up to 11 ps at SS (closure-1), and their registers came
-    # out 7 to 10 ps behind the top's mean (closure-3), where the tree's delay buffers, each worth
+    # Routing moved the slices' clock pins by up to 11 ps at SS (closure20-1), and their registers came
+    # out 7 to 10 ps behind the top's mean (closure20-3), where the tree's delay buffers, each worth
     # 22 ps, cannot level them. Each slice's latest register is aimed a margin ahead of the top's
     # latest one: its pin at that time less the view's longest insertion delay, under the late
     # derate as flat timing reads it (the view's figure is without derate, and came within 1.4 ps of

@@ -18,8 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 # estimate does not see. Each such gate's registers are split by location, halving the longer side
 # until a group spans at most clock_gate_span, and every group but the nearest takes a copy of the
 # gate with the same clock, enable and test enable, placed at its centre.
-proc sink_groups {sinks} {
-  global clock_gate_span clock_gate_min_sinks dbu
+proc sink_groups {sinks least} {
+  global clock_gate_span dbu
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -29,7 +29,7 @@ proc sink_groups {sinks} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $clock_gate_span * $dbu || [llength $sinks] < 2 * $clock_gate_min_sinks} {
+  if {$width + $height <= $clock_gate_span * $dbu || [llength $sinks] < 2 * $least} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -42,7 +42,8 @@ proc sink_groups {sinks} {
     lappend ordered [lindex $pair 1]
   }
   set half [expr {[llength $ordered] / 2}]
-  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]]] [sink_groups [lrange $ordered $half end]]]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $least] \
+    [sink_groups [lrange $ordered $half end] $least]]
 }
 
 set gate_copies 0
@@ -58,7 +59,11 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set groups [sink_groups $sinks]
+  set least $clock_gate_min_sinks
+  if {[dict exists $clock_gate_min_sinks_of [$gate getName]]} {
+    set least [dict get $clock_gate_min_sinks_of [$gate getName]]
+  }
+  set groups [sink_groups $sinks $least]
   if {[llength $groups] < 2} {
     continue
   }
@@ -213,6 +218,36 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_latency [mean_clock_arrival clk]
 puts [format "register mean latency %.1f ps" $register_latency]
+
+# TOP TREE DELAY
+# A slice's registers lie its view's insertion delay behind its clock pin, and the earliest a pin
+# can be hung is the port buffer's net. Where that is later than the top's register mean less the
+# slice's lead, the slices' registers came out up to 24 ps behind the top's and the hierarchy
+# spread over 41 ps (closure20-12). Delay buffers then stand between the port buffer and the top's
+# tree root, so that the top's registers move later by the shortfall and the slices keep their pins.
+set port_net_arrival [get_property [get_pins [get_name $port_buffer]/Y] arrival_max_rise]
+set shortfall 0.0
+foreach slice $slices {
+  set cell [[$slice getMaster] getName]
+  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+  set shortfall [expr {max($shortfall, $port_net_arrival - ($register_latency - $slice_clock_lead - $insertion))}]
+}
+set top_delays [expr {int(floor($shortfall / $clock_delay_step + 0.5))}]
+set tree_roots [get_pins -of_objects [get_nets [get_name [get_nets -of_objects [get_pins [get_name $port_buffer]/Y]]]] \
+  -filter "direction == input"]
+set tree_roots [lsearch -all -inline -glob [lmap pin $tree_roots {get_full_name $pin}] clkbuf*]
+for {set delay 0} {$delay < $top_delays} {incr delay} {
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $tree_roots] \
+    -buffer_name top_delay -net_name top_delay]
+  set_dont_touch [get_cells [get_name $buffer]]
+}
+if {$top_delays} {
+  detailed_placement
+  estimate_parasitics -placement
+  set register_latency [mean_clock_arrival clk]
+}
+puts [format "top tree delay: slices %.1f ps short, %d delay buffers, register mean latency %.1f ps" $shortfall \
+  $top_delays $register_latency]
 
 # UNGATED TREE NETS
 # Each net of the clk tree ahead of the clock gates and leaf buffers, with the arrival at its

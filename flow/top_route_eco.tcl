@@ -140,40 +140,6 @@ proc resize_slew_drivers {first} {
   }
 }
 
-# FASTER CELLS ON THE CLOSEST SETUP PATHS
-# At the slow corner, the cells of the paths within a few picoseconds of missing setup are taken to
-# their SLVT twins, which have the same layout, so that no wire moves. Sign-off read the table
-# write acknowledge from u_slice2 5 ps short, where the ECO's own extraction read it 12 ps short
-# and its setup repair, which may only add buffers, left it.
-set setup_vt_margin 10                ;# ps at SS
-set db [ord::get_db]
-if {$corner ne $hold_corner} {
-  set swapped 0
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_vt_margin -group_path_count 50 \
-    -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG)} $name]
-          || [[$iterm getNet] getSigType] eq "CLOCK"
-          || ![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} faster]} {
-        continue
-      }
-      set master [$db findMaster $faster]
-      if {$master ne "NULL"} {
-        $inst swapMaster $master
-        incr swapped
-      }
-    }
-  }
-  puts "setup: $swapped cells on paths within $setup_vt_margin ps taken to SLVT"
-}
-
 # SCAN INPUTS ON EXTRACTED WIRES
 # Scan inputs that the global routes passed can still miss hold once routed. At the fast corner every
 # scan input within its margin gets delay cells of its own in front of it, as on the global routes.
@@ -215,7 +181,9 @@ if {$corner ne $hold_corner} {
   puts "ports: [llength $bare_ports] meet logic without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
 }
 
-# Flavours first at the slow corner, since they change no wire.
+# Flavours first at the slow corner, since they change no wire. Sign-off once read the table write
+# acknowledge from u_slice2 5 ps short where this session read it 12 ps short, and the setup repair,
+# which may only add buffers, left it; the flavours take such paths faster.
 if {$corner ne $hold_corner} {
   speed_up_paths $flavour_setup_margin $flavour_rounds $slvt_cap
 }
