@@ -124,7 +124,8 @@ runs/%_placed.png: build/%/place/dplace.def flow/picture.tcl flow/%.tcl
 
 # CLOCK TREE AND ROUTING OF THE SLICE
 # Settings of these stages stand in a file of their own, which the placement stages do not read.
-SLICE_CLOSURE := flow/pcl_slice.tcl flow/pcl_slice_closure.tcl flow/stage_report.tcl flow/flavours.tcl $(LAYOUT_COMMON)
+SLICE_CLOSURE := flow/pcl_slice.tcl flow/pcl_slice_closure.tcl flow/stage_report.tcl flow/flavours.tcl flow/slew_sizing.tcl \
+  $(LAYOUT_COMMON)
 
 .PHONY: cts-slice groute-slice droute-slice
 
@@ -232,16 +233,20 @@ $(SLICE_SOURCES): $(SLICE_LAYOUT)/pdn/pdn.odb flow/power_sources.tcl $(SLICE_CLO
 	$(call layout_env,pcl_slice,$(SLICE_SDC)) SOURCES_FILE=$@ $(PNR) -exit flow/power_sources.tcl \
 	  > $(SLICE_LAYOUT)/pdn/power_sources.log 2>&1
 
-# PICTURE OF THE ROUTED SLICE
+# PICTURES OF THE ROUTED LEVELS
+# $(1) level, $(2) its final DEF
+define routed_picture
+runs/$(1)_routed.png: $(2) flow/picture.tcl flow/$(1).tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=$(1) BUILD_ROOT=build PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  DEF=$$< PICTURE=$(dir $(2))routed.png PICTURE_WIDTH=$$$$(( 2 * $$(PICTURE_WIDTH) )) \
+	  $$(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $(2))picture.log 2>&1
+	convert $(dir $(2))routed.png -resize $$(PICTURE_WIDTH)x -strip -colors 32 $$@
+endef
+
 .PHONY: slice-picture
 
 slice-picture: runs/pcl_slice_routed.png
-
-runs/pcl_slice_routed.png: $(SLICE_FINAL)/final.def flow/picture.tcl flow/pcl_slice.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=pcl_slice BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
-	  DEF=$< PICTURE=$(SLICE_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(SLICE_FINAL)/picture.log 2>&1
-	convert $(SLICE_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+$(eval $(call routed_picture,pcl_slice,$(SLICE_FINAL)/final.def))
 
 # SIGN-OFF OF THE SLICE
 # The whole run, every mode and check, on the final database and GDS.

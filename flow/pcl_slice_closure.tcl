@@ -42,6 +42,8 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set setup_corner SS
 set eco_setup_margin 10               ;# ps, kept on the paths that the port buffers lengthen
 set eco_hold_margin $hold_margin
+set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
+set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
 
 # FILL
 # Each threshold flavour has fillers of its own, which the gaps between cells of that flavour take.

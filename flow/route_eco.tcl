@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/flavours.tcl
+source $flow_dir/slew_sizing.tcl
 
 # Hold is repaired at the fast corner while setup is kept at the slow one, so the session loads both.
 if {$corners ne [list $setup_corner $hold_corner]} {
@@ -71,6 +72,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
+# SLEW OF THE TEST ENABLES
+# The functional constraints hold scan_en, so no repair saw its nets, and an inverter from the tree
+# stage's repair drove 17 scan enables at 344 ps at SS against the limit of 320 ps in sign-off's
+# electrical check (development run at 2ed3d7d).
+set slew_cells [dict create]
+resize_slew_drivers [slew_drivers $eco_max_slew]
+
 # REPAIR ON EXTRACTED WIRES
 # Flavours first, since they change no wire; then setup, where the port buffers lengthened input paths.
 speed_up_paths $flavour_setup_margin $flavour_rounds $slvt_cap
@@ -86,7 +94,7 @@ foreach inst $placed_cells {
 set new_cells {}
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
+  if {[dict exists $old_cells [$inst getName]] && ![dict exists $slew_cells [$inst getName]]} {
     continue
   }
   lappend new_cells $inst
@@ -103,7 +111,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $new_cells] cells added, [dict size $touched] nets routed again"
+puts "eco: [llength $new_cells] cells added or resized, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE

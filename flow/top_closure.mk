@@ -1,6 +1,6 @@
 # CLOCK TREE AND ROUTING OF THE TOP
 # Settings of these stages stand in a file of their own, which the placement stages do not read.
-TOP_CLOSURE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/stage_report.tcl flow/top_report.tcl flow/flavours.tcl \
+TOP_CLOSURE := flow/malinau_pcl.tcl flow/malinau_pcl_closure.tcl flow/stage_report.tcl flow/top_report.tcl flow/flavours.tcl flow/slew_sizing.tcl \
   $(LAYOUT_COMMON)
 TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_SLICE_GDS ?= $(SLICE_LAYOUT)/final/pcl_slice.gds
@@ -100,12 +100,7 @@ $(foreach stage,cts/cts route/groute route/droute route/eco,$(eval $(call top_ch
 
 # PICTURE
 top-picture: runs/malinau_pcl_routed.png
-
-runs/malinau_pcl_routed.png: $(TOP_FINAL)/malinau_pcl.def flow/picture.tcl flow/malinau_pcl.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow LEVEL=malinau_pcl BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) \
-	  DEF=$< PICTURE=$(TOP_FINAL)/routed.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
-	convert $(TOP_FINAL)/routed.png -resize $(PICTURE_WIDTH)x -strip -colors 32 $@
+$(eval $(call routed_picture,malinau_pcl,$(TOP_FINAL)/malinau_pcl.def))
 
 # SIGN-OFF
 signoff-top: top-final
