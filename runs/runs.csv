@@ -138,3 +138,20 @@ eco-1,malinau_pcl_eco,3,sign-off of the ECO'd top (spares reconnected; 13 nets r
 release-1.4,pcl_slice,3,sign-off of the final database (release 1.3.1's),0.0199,0.000,0.0119,,0,,19149,release_1_4.rst
 release-1.4,malinau_pcl,3,sign-off of release 1.3.1's top rebuilt from the frozen sources,0.0753,0.000,0.0144,,0,,23958,release_1_4.rst
 release-1.4,malinau_pcl_eco,3,sign-off of the ECO'd top (4 spares used; 13 nets rerouted),0.0385,0.000,0.0144,,0,,23958,release_1_4.rst
+trial20,pcl_slice,3,placement (ideal clocks),0.0070,0.000,,,,,,trial_1_3_ghz.rst
+trial20,malinau_pcl,3,placement (ideal clocks),-0.0212,-0.021,,,,,,trial_1_3_ghz.rst
+trial20,pcl_slice,3,final database (flow's extraction),-0.0470,-0.682,,,,,,trial_1_3_ghz.rst
+trial20,malinau_pcl,3,final database (flow's extraction),-0.0150,-0.076,,,,,,trial_1_3_ghz.rst
+trial20,hierarchy,3,flat timing of the final databases,-0.0245,-0.234,,,,,,trial_1_3_ghz.rst
+closure20-1,hierarchy,3,flat timing of the final databases,-0.0058,-0.012,0.0120,,,,,closure_1_3_ghz.rst
+closure20-2,hierarchy,3,flat timing of the final databases,-0.0118,-0.022,0.0130,,,,,closure_1_3_ghz.rst
+closure20-3,hierarchy,3,flat timing of the final databases,-0.0007,-0.001,0.0137,,,,,closure_1_3_ghz.rst
+closure20-4,hierarchy,3,flat timing of the final databases,0.0001,0.000,0.0137,,,,,closure_1_3_ghz.rst
+closure20-5,hierarchy,3,flat timing of the final databases,0.0218,0.000,0.0114,,,,,closure_1_3_ghz.rst
+closure20-6,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0102,,,,,closure_1_3_ghz.rst
+closure20-10,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0102,,,,,closure_1_3_ghz.rst
+closure20-10b,hierarchy,3,flat timing of the final databases,-0.1011,-0.236,0.0079,,,,,closure_1_3_ghz.rst
+closure20-11,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0137,,,,,closure_1_3_ghz.rst
+closure20-12,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0142,,,,,closure_1_3_ghz.rst
+closure20-14,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0132,,,,,closure_1_3_ghz.rst
+closure20-15,hierarchy,3,flat timing of the final databases,0.0114,0.000,0.0110,,,,,closure_1_3_ghz.rst

@@ -1,7 +1,7 @@
 Trial at 1.3 GHz
 ================
 
-The trial laid out both levels at 0.769 ns with release 1.4's flow unchanged, after the fold of release 1.4's function into the sources and the new period in the constraints (commits 8c50e18 and 2457302). Scan flops, clock gates, 5% OCV and the 25 ps setup uncertainty were in from synthesis on. We first timed the placed databases with ideal clocks, as the plan asks, and then ran the whole flow once to its final databases, since the placed view hid the two failures that mattered. Every figure below is at SS, 0.63 V, 100 C, on the flow's own extraction, from ``scripts/stage_paths.tcl`` on each level and ``scripts/flat_timing.tcl`` on the flat hierarchy (run trial-2.0 in ``runs/runs.csv``).
+The trial laid out both levels at 0.769 ns with release 1.4's flow unchanged, after the fold of release 1.4's function into the sources and the new period in the constraints (commits 8c50e18 and 2457302). Scan flops, clock gates, 5% OCV and the 25 ps setup uncertainty were in from synthesis on. We first timed the placed databases with ideal clocks, and then ran the whole flow once to its final databases, since the placed view hid the two failures that mattered. Every figure below is at SS, 0.63 V, 100 C, on the flow's own extraction, from ``scripts/stage_paths.tcl`` on each level and ``scripts/flat_timing.tcl`` on the flat hierarchy (run trial20 in ``runs/runs.csv``).
 
 Causes
 ------
@@ -60,7 +60,7 @@ No register-to-register path missed at either level or flat once the flow's repa
 Slice port budgets
 ------------------
 
-Flat timing measures how much of the period the top takes at each slice port, counted from the slice's mean register arrival as the slice's constraints count it, and the slice's own run gives what the slice needs at the same port. The budget gives the top its share and half of what the period leaves over (``scripts/port_budgets.tcl``, shares of the trial's layout):
+Flat timing measures how much of the period the top takes at each slice port, counted from the slice's mean register arrival as the slice's constraints count it, and the slice's own run gives what the slice needs at the same port (``scripts/port_budgets.tcl`` and ``scripts/stage_paths.tcl`` on the trial's layout). The budget gives each side its figure and splits what is left of 744 ps (the period less the 25 ps of setup uncertainty) about evenly, rounded to 10 ps, one value for each group of ports:
 
 .. list-table::
    :header-rows: 1
@@ -70,63 +70,87 @@ Flat timing measures how much of the period the top takes at each slice port, co
      - Slice's need
      - Budget before
      - Budget at 0.769 ns
+     - Left to the top
+     - Left to the slice
    * - ``dsp_*`` inputs
      - 335 ps
      - 306 ps
      - 450 ps
      - 380 ps
+     - 45 ps
+     - 58 ps
    * - ``tw_valid``
      - 311 ps
      - 341 ps
      - 450 ps
      - 360 ps
+     - 49 ps
+     - 43 ps
    * - ``tw_write``, ``tw_bank``, ``tw_addr``, ``tw_wdata``
      - 436 ps
      - 264 ps
      - 450 ps
      - 450 ps
+     - 14 ps
+     - 30 ps
    * - ``hit_ready``
      - 211 ps
      - 441 ps
      - 300 ps
      - 260 ps
+     - 49 ps
+     - 43 ps
    * - ``mbist_en``, ``mbist_inject``
      - 308 ps
      - 249 ps
      - 300 ps
      - 400 ps
+     - 92 ps
+     - 95 ps
    * - ``rst_n``
      - 275 ps
      - 325 ps
      - 400 ps
      - 350 ps
+     - 75 ps
+     - 69 ps
    * - ``hit_rule``, ``hit_any``, ``hit_last``
      - 216 ps
      - 237 ps
      - 400 ps
      - 360 ps
+     - 144 ps
+     - 147 ps
    * - ``hit_valid``, ``stat_extra``
      - 406 ps
      - 199 ps
      - 400 ps
      - 470 ps
+     - 64 ps
+     - 75 ps
    * - ``dsp_credit``
      - 455 ps
      - 187 ps
      - 400 ps
      - 500 ps
+     - 45 ps
+     - 57 ps
    * - ``tw_ack``, ``tw_rdata``
      - 530 ps
      - 223 ps
      - 400 ps
      - 500 ps
+     - -30 ps
+     - 21 ps
    * - ``mbist_done``, ``mbist_fail``
      - 320 ps
      - 200 ps
      - 400 ps
      - 430 ps
+     - 110 ps
+     - 114 ps
 
-The table write and answer ports keep little over: their two shares add up to 700 and 753 ps. Flat timing passed both with more to spare (into a slice +61.9 ps, out of a slice +55.0 ps), because their worst bits are not on the same paths at both ends.
+The table write inputs kept 450 ps, since only 44 ps was left over there. The table answers add up to 753 ps, 9 ps over, yet flat timing passed them by 55 ps, because the worst bit at the slice is not the worst bit at the top. There the slice keeps its need and 21 ps, and the top's share stays 30 ps over the budget. The flat check, not the slice's budget, judges that path.
 
 Fixes
 -----
@@ -137,7 +161,7 @@ Each fix answers a cause above; none needed the RTL or the floorplan:
 - hold is repaired in a session that holds SS and FF, so that a hold buffer keeps setup at SS;
 - a hold miss from an input port gets delay cells in front of its own endpoint, before the timing repair runs;
 - a threshold flavour policy in the route ECO of each level: cells on paths short of the setup margin go one flavour faster, flops included, and cells with slack go back towards RVT;
-- the top's clock ECO takes clock gates as well as buffers, balances ``pclk`` as well as ``clk``, and aims each slice's clock pin at the top's register mean less the slice's insertion delay;
+- the top's clock ECO takes clock gates as well as buffers, balances ``pclk`` as well as ``clk``, and levels the slices' clock pins (the closure runs settled how);
 - the skew bound of 38 ps and the clock ECO's window of 32 ps (finding R25).
 
 The closure runs that followed are in the run record Closure at 1.3 GHz.
