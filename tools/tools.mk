@@ -169,7 +169,9 @@ $(DRAIN_WORK)/pass: $(DRAIN_SHARED) rtl/top/pcl_top_bist.sv $(DRAIN_WRAPPER) tes
 # Every run of the bench in the simulator's four states, where an unknown control output after
 # reset shows as X and fails the bench's checks. PCL_RTL_HIERARCHY turns on the bench's checks of
 # signals inside the design, which the sign-off bench leaves out. Each run must end with BENCH PASS.
-SIM_FILES = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/*.sv)) tb/pcl_tb.sv
+SIM_RTL = $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+SIM_MODELS = $(sort $(wildcard sim/*.sv))
+SIM_FILES = $(SIM_RTL) $(SIM_MODELS) tb/pcl_tb.sv
 SIM_OUT := build/sim4
 
 .PHONY: bench-4state
@@ -309,6 +311,18 @@ BIST_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
 BIST_SLICE_NETLIST ?= build/pcl_slice/final/final.v
 BIST_BENCH := tests/bist/bist_macro_monitor.sv tests/bist/bist_final_tb.sv
 
+# One run of the bench: $(1) output folder, $(2) design and models, $(3) the last line that passes
+define bist_run
+	printf '%s\n' $(2) $(BIST_BENCH) > $(1)/files.f
+	start=$$(date +%s); \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f --top bist_final_tb --seed $(BIST_SEED) \
+	  > $(1)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(run [0-9]+ |[0-9]+ macros|[0-9]+ runs)' $(1)/run.log; \
+	echo "memory BIST: $$(tail -n 1 $(1)/run.log) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
+	[ "$$(tail -n 1 $(1)/run.log)" = "$(3)" ] && { [ $$status -eq 0 ] || [ "$(3)" = "BIST FAIL" ]; }
+endef
+
 .PHONY: bist-final
 
 bist-final: $(SCAN_OUT)/vt_cells.v $(BIST_BENCH) $(SIM_NETLIST)
@@ -316,14 +330,31 @@ bist-final: $(SCAN_OUT)/vt_cells.v $(BIST_BENCH) $(SIM_NETLIST)
 	sha256sum $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) > $(BIST_OUT)/netlists.sha256
 	$(call sim_netlist,$(BIST_SLICE_NETLIST),$(BIST_OUT)/pcl_slice.v)
 	$(call sim_netlist,$(BIST_TOP_NETLIST),$(BIST_OUT)/malinau_pcl.v)
-	printf '%s\n' $(BIST_OUT)/malinau_pcl.v $(BIST_OUT)/pcl_slice.v $(SCAN_MODELS) $(BIST_BENCH) > $(BIST_OUT)/files.f
-	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(BIST_OUT)/files.f --top bist_final_tb --seed $(BIST_SEED) \
-	  > $(BIST_OUT)/run.log 2>&1; \
-	status=$$?; \
-	grep -E '^(run [0-9]+ |[0-9]+ macros|[0-9]+ runs)' $(BIST_OUT)/run.log; \
-	echo "memory BIST: $$(tail -n 1 $(BIST_OUT)/run.log) in $$(( $$(date +%s) - start )) s ($(BIST_OUT)/run.log)"; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BIST_OUT)/run.log)" = "BIST PASS" ]
+	$(call bist_run,$(BIST_OUT),$(BIST_OUT)/malinau_pcl.v $(BIST_OUT)/pcl_slice.v $(SCAN_MODELS),BIST PASS)
+
+# MEMORY BIST ON THE RTL
+# The same bench on the RTL with the behavioural macros, clean and with one mutant of the inject
+# decode. Sign-off's mutant 20 holds slice_bist_inject[19] (macro 28, bank 3 of slice 2) at 0, which
+# the locked bench's single random bank per slice can miss. The mutant target passes only when the
+# clean RTL passes and exactly the run that injects into macro 28 fails.
+BIST_RTL_OUT ?= build/bist_rtl
+BIST_MUTANT_OUT ?= build/bist_mutant_20
+BIST_MUTANT_PATCH := tests/bist/bank_19_inject_stuck.patch
+
+.PHONY: bist-rtl bist-mutant-20
+
+bist-rtl: $(SIM_RTL) $(SIM_MODELS) $(BIST_BENCH)
+	mkdir -p $(BIST_RTL_OUT)
+	$(call bist_run,$(BIST_RTL_OUT),$(SIM_RTL) $(SIM_MODELS),BIST PASS)
+
+bist-mutant-20: bist-rtl $(BIST_MUTANT_PATCH)
+	rm -rf $(BIST_MUTANT_OUT)
+	mkdir -p $(BIST_MUTANT_OUT)
+	cp -r rtl $(BIST_MUTANT_OUT)/rtl
+	patch -s -d $(BIST_MUTANT_OUT) -p1 < $(BIST_MUTANT_PATCH)
+	$(call bist_run,$(BIST_MUTANT_OUT),$(addprefix $(BIST_MUTANT_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
+	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 1
+	grep -E '^run [0-9]+ .*CTRL 11c .* FAIL' $(BIST_MUTANT_OUT)/run.log > /dev/null
 
 # LAYOUT HOOKS
 # Options that only the place-and-route tool takes, added to the flow's own commands.
