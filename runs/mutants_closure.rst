@@ -119,6 +119,69 @@ sign-off's bench does not. We then ran the function checks at 9afc95f::
 The score and survivors are those of mut1. The twelve bench runs took 15.8 s of simulation together,
 against the limit of 40 s. ``make bench-4state`` passed all twelve runs with the checks on, in 9 s.
 
+Slice inject decode after release 2.0 (20)
+------------------------------------------
+
+The CI run of release 2.0, on the design with both ECOs folded into the sources and a 0.769 ns
+clock, passed the mutant check at the bars of 26 and 14 with 28 of 30 and 18 of 20 caught. It read
+the same 39 sources as b16b1d1, by the sha256 sums in its report. Besides 19, 95 and 98 it listed a
+new survivor::
+
+    PASS  mutants      2 of 2 items passed, 428 s
+            note: survivor 20 (all): rtl/top/pcl_top_bist.sv:85: 'macro_sync == 6'(FIRST_BANK + bank)' stuck at 0 in 'inject_sync && (macro_sync == 6'(FIRST_BANK + bank))', in the logic of u_control.u_bist.slice_bist_inject
+
+The loop at that line decodes the macro number of CTRL into the 32 inject bits of the slices' banks.
+The mutant is a single iteration of it. In the mutated netlist the mutant's select bit gates only
+the compare with 28 (``macro_sync == 5'h1c``), which drives ``slice_bist_inject[19]``. With it, a
+fault injected into macro 28 (bank 3 of slice 2) never reaches the bank, so that bank's March C-
+passes, ``mbist_fail`` stays low and STATUS lacks bit 13. Every other macro behaves as before.
+
+The ``bist`` run of the testbench injects into no macro, since it either leaves ``inject_en`` low
+or names a number above 40. The ``bist_inject`` run injects into one tree macro, one record macro
+and one random bank of each slice, so it reaches macro 28 with a chance of one in eight. The mutant
+and its text are the same in the release 1.4 draw, where the run happened to pick macro 28:
+
+=================================== ======== ================== ===================
+Run of ``bist_inject``              Clock    Bank of slice 2    Mutant 20
+=================================== ======== ================== ===================
+release 1.4 sign-off, mutant runs   0.833 ns macro 28 (11c)     caught
+release 2.0 CI, mutant runs         0.769 ns macro 27 (11b)     survived
+release 2.0 CI, bench check         0.769 ns macro 25 (119)     not applied
+=================================== ======== ================== ===================
+
+The picks follow the bench's random stream, which moves with the clock period and with the initial
+values of the build (the mutant runs start with every variable at ones, the bench check at zeros),
+not with the seed alone.
+
+The sign-off bench is locked, so ``bist_inject`` cannot be widened to every bank, and the test that
+catches the mutant stands outside sign-off. It is the memory BIST bench of the final netlists
+(``tests/bist/bist_final_tb.sv``), which after a clean run from reset injects into each of the 41
+macros in turn and checks ``mbist_fail`` and STATUS after each. We run it on the RTL with the
+behavioural macros:
+
+- ``make bist-rtl`` runs the bench on the RTL, which must end with ``BIST PASS``.
+- ``make bist-mutant-20`` runs ``bist-rtl`` first, then the bench on a copy of the RTL with
+  ``tests/bist/bank_19_inject_stuck.patch`` applied, which holds ``slice_bist_inject[19]`` at 0. It
+  passes only when the copy ends with ``BIST FAIL`` and the run for macro 28 is the only one that
+  fails.
+
+With the patch pointed at bank 40, which does not exist, the copy passed and the mutant target
+failed, as it must. The run at 14284d4, in the simulator's four states with a 0.769 ns clock::
+
+    make bist-mutant-20
+
+    41 macros seen, 41 passed: 4 of 64x256, 5 of 256x128, 32 of 256x64; slices 8 8 8 8
+    44 runs, 0 failed, macro coverage PASS
+    memory BIST: BIST PASS in 2 s (build/bist_rtl/run.log)
+    41 macros seen, 41 passed: 4 of 64x256, 5 of 256x128, 32 of 256x64; slices 8 8 8 8
+    run 30  after CTRL  CTRL 11c  done after 2568 cycles  mbist_fail 0  STATUS 00000001  FAIL mbist_fail 0 STATUS 00000001, expected 00002003
+    44 runs, 1 failed, macro coverage PASS
+    memory BIST: BIST FAIL in 1 s (build/bist_mutant_20/run.log)
+
+The sign-off's mutant runs use the locked bench alone, so it still counts 20 as a survivor, which
+the bars allow. Its option of a further bench of the same top does not count at a release. We did
+not rerun the sign-off's mutant check, nor the bench on the release 2.0 final netlists.
+
 Results
 -------
 
@@ -129,6 +192,7 @@ release-1               1530b7f  28 of 30     18 of 20      four, as above
 mut0                    795b65f  29 of 30     18 of 20      19, 95, 98
 mut1                    795b65f  29 of 30     18 of 20      19, 95, 98
 mut2                    9afc95f  29 of 30     18 of 20      19, 95, 98
+release-2.0 CI          b16b1d1  28 of 30     18 of 20      19, 20, 95, 98
 ======================= ======== ============ ============= =========================
 
 The bars are 26 and 14. The sign-off counts 95 as a survivor although the project proves it, since
@@ -150,6 +214,8 @@ Open
   mutant after the change to its job writer.
 - Until then 19 and 98 stay survivors for the sign-off, which the bars allow. Only the four-state
   simulation catches them, with the internal checks.
+- Mutant 20 stays a survivor for the sign-off, since the locked bench draws one bank of each slice.
+  ``make bist-mutant-20`` catches it outside sign-off.
 - The sign-off runs of both levels, gate-level simulation included, build the bench without
   ``PCL_RTL_HIERARCHY`` and so without the checks. Run release-1.1 passed both with this bench
   (``release_1_1.rst``).
