@@ -478,7 +478,7 @@ Each level's tree is built at SS on the placement's wire estimate, to an aim of 
 
 At the top, a clock gate whose registers spread over more than 40 um of half-perimeter gets layout copies. Its registers are halved along the longer side until each group spans at most 40 um, and a group of fewer than four registers is not split, so every copy drives at least two. Every group but the one nearest the gate gets a copy of the gate, with the same clock, enable and test enable, at the group's centre. The table answer gate (``u_table_entry/u_answer_gate``) is not copied, because its enable comes from the slices' ``tw_ack`` late in the cycle and copies would spread its gating checks over the spine.
 
-The slices' clock pins and the macros are hung on the top's tree once it is built, each through a tap buffer on an ungated tree net and a buffer at its pin. A slice's tap net leads the top's register mean by at least the slice's insertion from its view and the two buffers' share. Delay buffers of about 22 ps each at SS, ahead of the tap buffers, then bring each slice's pin within half a step of the latest pin, or of the pin that puts the slice's registers 10 ps behind the top's mean, whichever is later.
+The slices' clock pins and the macros are hung on the top's tree once it is built, each through a tap buffer on an ungated tree net and a buffer at its pin. A slice's tap net leads the top's register mean by at least the slice's insertion from its view and the two buffers' share. The earliest net a pin can hang on is the clock port buffer's, and where even that comes later than a slice needs, delay buffers of about 22 ps each at SS stand between the port buffer and the top's tree root, as many as the shortfall rounds to, so that the top's registers start later and the slices keep their pins. The slices' lead was 24.2 ps short in development run closure20-12, whose slices' registers then lay 10 ps behind the top's latest, and one buffer closed it in closure20-14. Delay buffers ahead of the tap buffers then bring each slice's pin within half a step of the latest pin, or of the pin that puts the slice's registers at the top's mean, whichever is later.
 
 After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3).
 
@@ -492,7 +492,7 @@ The top therefore takes its skew back after detailed routing, in a clock ECO on 
 
 The leaf groups follow the leaf cells under a gate as well, so that one late leaf of a gate's registers can be taken faster alone. Clock gates change flavour as the buffers do, because the trial left three gated groups late with every buffer below their gates already SLVT (run record Trial at 1.3 GHz). FF is held in the same session, because a window met at SS alone left the top's registers over 44.4 ps at FF, where the late groups' delay was mostly wire that faster buffers did not take back. ``pclk`` is balanced as well, since its gated copies spread over 45.7 ps at SS in a development run (run record Closure at 1.3 GHz).
 
-After the rounds of ``clk`` the ECO aims each slice's clock pin at SS. The slice's latest register is to arrive 6 ps ahead of the top's latest register, so the pin's aim is the arrival of the top's latest register less 6 ps and less the longest clock insertion of the slice's SS view under the 1.05 late derate, as flat timing reads it. The buffers that serve that slice alone (its delay, tap and pin buffers) change flavour one step at a time, nearest the pin first, until the pin lies within 2 ps of its aim. A step that takes the pin more than 2 ps past the aim is taken back. Routing moved the slices' pins by up to 11 ps at SS in development run closure-1, which the delay buffers of 22 ps cannot level. Aimed at the top's latest register itself in development run closure-4, the slices' registers ended 1.2 ps past it at SS and 11.1 ps at FF, since wire delay does not scale with the corner as cell delay does, so the aim keeps 6 ps in hand.
+After the rounds of ``clk`` the ECO aims each slice's clock pin at SS. The slice's latest register is to arrive 6 ps ahead of the top's latest register, so the pin's aim is the arrival of the top's latest register less 6 ps and less the longest clock insertion of the slice's SS view under the 1.05 late derate, as flat timing reads it. The buffers that serve that slice alone (its delay, tap and pin buffers) change flavour one step at a time, nearest the pin first, until the pin lies within 2 ps of its aim. A step that takes the pin more than 2 ps past the aim is taken back. Routing moved the slices' pins by up to 11 ps at SS in development run closure20-1, which the delay buffers of 22 ps cannot level. Aimed at the top's latest register itself in development run closure20-4, the slices' registers ended 1.2 ps past it at SS and 11.1 ps at FF, since wire delay does not scale with the corner as cell delay does, so the aim keeps 6 ps in hand.
 
 The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, which the session does not hold, and sign-off's own extraction. The clock port buffers and the macros' tap and pin buffers keep their cells. A buffer above a slice's clock pin changes only in the slices' step, and only when it serves that slice alone.
 
@@ -1034,7 +1034,7 @@ The fixes were the slice's port budgets (section Constraints), the hold repair o
 The policy runs in the route ECO of each level, on extracted wires, since a change of flavour moves no cell and no wire. The flavours of a cell share its footprint and pins. The ECO first takes cells faster, before its setup and hold repairs, and takes cells back towards RVT at its end, once the ECO's cells have been routed and extracted. At the top both steps run in the slow corner's session, ahead of the fast corner's hold session.
 
 - Faster. In each of up to three rounds, every cell on the worst path into each endpoint short of the setup margin moves one flavour faster. A path's RVT cells go to LVT first, and its LVT cells go to SLVT only in a round where the path has no RVT cell left. Flops are included, because the timing repairs may not touch the scan flops, and an RVT scan flop with 113 ps of clock to output launched the top's worst search path in a development run (run record Closure at 1.3 GHz). A move to SLVT is skipped once SLVT would pass 30% of the level's cells, which keeps room below the 35% limit for the repairs.
-- Slower. A cell whose worst setup slack over its pins is at least twice the recovery margin moves one flavour slower, SLVT cells first and then LVT cells, and the move is taken back when the cell keeps less than the recovery margin or its output slew passes 250 ps. A cell that went from SLVT to LVT and still has twice the margin goes on to RVT in the same step. A cell without a timed pin, such as a buffer of a test enable held by case analysis, keeps its flavour, because its slew was repaired with the case analysis lifted.
+- Slower. A cell whose worst setup slack over its pins is at least twice the recovery margin moves one flavour slower, SLVT cells first and then LVT cells, and the move is taken back when the cell keeps less than the recovery margin or its output slew passes 250 ps. A cell moves one flavour at most in a session. A cell without a timed pin, such as a buffer of a test enable held by case analysis, keeps its flavour, because its slew was repaired with the case analysis lifted.
 - Cells left alone. The clock network, which the tree and the clock ECO set, the clock gates, kept cells such as the test enable trees, spare cells, ties and physical cells keep their flavour in both steps.
 
 .. list-table::
@@ -1059,9 +1059,9 @@ The policy runs in the route ECO of each level, on extracted wires, since a chan
      - 30%
      - 30%
 
-The top keeps the larger setup margin, because its fast corner's hold session runs after the policy and costs setup at SS, 12 ps on a reset path in development run closure-3. The slice mends hold in the same session as the policy. The top's slow-corner session also keeps an older step ahead of the policy, which takes the logic cells of the paths within 10 ps of missing setup, up to 50 in each path group, straight to SLVT. That step leaves flops, clock gates, the clock network and kept cells alone, but it does not look at the SLVT share, so the 30% hold applies to the policy's own moves.
+The top keeps the larger setup margin, because its fast corner's hold session runs after the policy and costs setup at SS, 12 ps on a reset path in development run closure20-3. The slice mends hold in the same session as the policy. An older step of the top's slow-corner session, which took near paths straight to SLVT, was removed in development run closure20-12, so every flavour change now follows the policy.
 
-The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz).
+The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz). The slice's route ECO also sizes the drivers of nets whose slew at SS passes 272 ps (85% of the Liberty limit) with the test inputs' case analysis lifted, as the top's does, because the functional constraints hold ``scan_en`` and no repair saw its nets: an inverter from the tree stage drove 17 scan enables at 344 ps in a sign-off run of development run closure20-14.
 
 .. TODO(release-2.0): SLVT share and cells moved by the flavour policy at both levels, from run release-2.0
 
@@ -1072,7 +1072,7 @@ Hold is repaired at FF to the flow's 6 ps margin. Release 2.0 makes each repair 
 
 - The placed hold repair after the clock tree runs in a session that holds SS and FF, so that it sees what a hold buffer costs at SS. The slice's route ECO already held both corners.
 - Before that repair, a hold miss on a path from an input port is mended at its own endpoint, where the delay costs the short path alone. The repair would put its buffers on the port's net, ahead of the long paths from the port too. The endpoint gets ``BUFx2_ASAP7_75t_R`` cells in front of it, one for every 10 ps that it is short of the 6 ps margin at FF, rounded up, when its setup at SS keeps 40 ps after 35 ps for each cell. Otherwise it is left to the repair.
-- The top's route ECO repairs hold in a session of the fast corner alone, after the slow corner's session. For its repairs that session reads setup with data delays 2.7 times those at FF, so that it keeps off paths that have little setup at SS. A ``BUFx2`` takes 11 to 12 ps at FF and 29 to 33 ps at SS (run record Closure at 1.3 GHz), and with a factor of 2.0 the session's buffers took 22 ps of setup at SS from a table crossing path in development run closure-4.
+- The top's route ECO repairs hold in a session of the fast corner alone, after the slow corner's session. For its repairs that session reads setup with data delays 2.7 times those at FF, so that it keeps off paths that have little setup at SS. A ``BUFx2`` takes 11 to 12 ps at FF and 29 to 33 ps at SS (run record Closure at 1.3 GHz), and with a factor of 2.0 the session's buffers took 22 ps of setup at SS from a table crossing path in development run closure20-4.
 
 .. list-table::
    :header-rows: 1
