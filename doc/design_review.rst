@@ -165,19 +165,19 @@ Findings R24 to R29 come from a review of the release 2.0 speed grade, made in t
      - serious
      - A stage is added only where a path report shows that no layout change can close the path. A stage in the slot loop brings a sixth pass slot, and one ahead of address generation a ninth credit and dispatch FIFO entry. The buffer table and the interface's cycle counts are then derived again (Malinau-PCL specification, sections Lookup pipeline and Buffer sizes).
      - the bench at 0.769 ns: ``workload`` run (``cycles_per_lookup`` at 2.0, ``first_match_cycles`` at most 22), ``conflict`` and ``backpressure`` runs
-     - open: no stage has been added, and the bench's runs at 0.769 ns will cover it
+     - closed: no stage was added (run record Trial at 1.3 GHz), and under sign-off at 0.769 ns the ``workload`` run gives 2.000 cycles per lookup and 21 cycles to the first match, and every bench run passes at both levels (run release-2.0)
    * - R25
      - The skew bound was the 5% window of the port registers, 40 ps at 833 ps. At 769 ps the window is 38.4 ps. With the clock ECO at 34 ps on the top at SS and 39.5 ps read at FF, a 40 ps bound passes a tree 1.1 ps outside the window that the key and match budgets count from.
      - serious
      - The bound is 38 ps at SS, TT and FF in every mode, and the clock ECO's window on the top's registers is 32 ps, which keeps its 6 ps for TT, FF and extraction (Malinau-PCL specification, section Clock tree).
      - the flat skew check at SS, TT and FF in every mode on release 2.0's hierarchy, and sign-off's port register window at each level
-     - open: to be covered by the flat skew check on release 2.0's final hierarchy
+     - closed: ``make checks`` reads the hierarchy's registers within 32.6, 26.6 and 27.0 ps at SS, TT and FF in every mode, and sign-off's ``clocks`` check passes at both levels (run release-2.0)
    * - R26
      - The statement of work gives 3 and 5 mW per macro at 595 Mpps. Scaled by the clock ratio (1.3 / 1.2) they become 3.25 and 5.42 mW, as if given at 600 Mpps, which counts the 41 macros 1.2 mW low in power and IR. With the right figures the power bar comes to 365.8 mW, over the 365 mW first planned.
      - minor
      - The limits carry 3.28 and 5.46 mW (650 / 595.2), and the power bar is 366 mW with leakage at most 16.2 mW (Malinau-PCL specification, section Power grid).
      - sign-off power and IR of both levels with the locked macro figures, and the summed IR at 1.25 times the new peak
-     - open: both limits files carry 3.28 and 5.46 mW, and release 2.0's sign-off power and IR have not run
+     - closed: sign-off power at the workload is 357.43 mW against the 366 mW goal, the leakage goal passes (1.18 mW for the top's own cells and macros, 5.3 mW with the slices' own runs), and the summed IR drop is 1.78% on VDD and 2.23% on VSS at 1.25 times peak, all with 3.28 and 5.46 mW a macro (run release-2.0)
    * - R27
      - The plan said that release 1.4's model change was a patch, and the fold named only the RTL and the testbench, so the reference model would count a stall of four cycles as four where the RTL counts two slots.
      - did not hold
@@ -189,10 +189,10 @@ Findings R24 to R29 come from a review of the release 2.0 speed grade, made in t
      - minor
      - Spares follow the specification's rule (at least 1% of logic cells at global placement, on the same grid), not a fixed count (Malinau-PCL specification, section Spare cells).
      - the layout targets check of spare groups at both levels
-     - open: to be covered by the layout targets check on release 2.0's placement
+     - closed: the slice's 14,008 logic cells at global placement took 23 groups (230 cells, 1.15% of its 20,004 final logic cells), and the top's 18,841 took 28 (280 cells, 1.19%), and ``layout-targets`` passes both (run release-2.0)
    * - R29
      - The locked limits move to 0.769 ns while the project's copies hold 0.833 ns, so the lock check fails on every landing until they are copied, and a new sign-off run at release 1.4's commit fails the lock check in every configuration. The lock cannot go back to 0.833 ns, since no target is relaxed.
      - minor
      - The first landing of release 2.0 carries the limits, the period in ``design.json``, the ``func`` and ``bist`` constraints and the fold together, with misses listed in ``signoff/pending``. Release 1.4's recorded sign-off stands and is not run again, and 1.2 GHz parts come from release 2.0, with 64 ps more setup slack at that clock (Malinau-PCL specification, section Release history).
      - CI's lock check on the first landing, and the README's release table
-     - covered by the first landing's CI: the lock check within ``make ci``'s bench-signoff step
+     - closed: the lock check passes in CI from the first landing on (commit 2ed3d7d), and at release 1.4's commit (98e4c7a) the lock check (``signoff run --only lock``) fails in all three configurations on the two limits files and the testbench, as the finding expects; release 1.4's other checks were not run again

@@ -63,7 +63,7 @@ Clocks and port budgets
      - 10 ns
      - APB, asynchronous to ``clk``
 
-Every port budget counts from the mean clock arrival at the block's registers, so the chip balances its own registers on each link to that arrival. The block's mean register latency from each clock pin, as the sign-off run of release-1 measured it at 1.2 GHz:
+Every port budget counts from the mean clock arrival at the block's registers, so the chip balances its own registers on each link to that arrival. The block's mean register latency from each clock pin, as the sign-off run of release 2.0 measured it (run release-2.0):
 
 .. list-table::
    :header-rows: 1
@@ -73,17 +73,13 @@ Every port budget counts from the mean clock arrival at the block's registers, s
      - TT
      - FF
    * - ``clk``
-     - 365.5 ps
-     - 262.5 ps
-     - 207.0 ps
+     - 367.1 ps
+     - 263.5 ps
+     - 206.7 ps
    * - ``pclk``
-     - 304.5 ps
-     - 216.0 ps
-     - 168.0 ps
-
-Release 2.0's latencies come from its own layout and are recorded in its run record.
-
-.. TODO(release-2.0): mean register latency of both clocks at SS, TT and FF from release 2.0's sign-off
+     - 329.1 ps
+     - 239.9 ps
+     - 191.2 ps
 
 The block is closed against these budgets, which leave the rest of each period to the chip. The key and match budgets stay in picoseconds at 1.3 GHz, so inside the block a key pin has 769 - 330 - 25 = 414 ps to its first register and a match register 769 - 420 - 25 = 324 ps to its pin, after the 25 ps of setup uncertainty (Malinau-PCL specification, section Constraints). Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
 
@@ -122,7 +118,7 @@ The block is closed against these budgets, which leave the rest of each period t
 Slice latency
 -------------
 
-The top's clock tree is balanced against the slice's clock insertion, which the slice's Liberty views give as clock tree paths from its ``clk`` pin. The table gives the mean register latency of each view and the range of its clock tree paths at a 40 ps slew on ``clk`` (release-1). The slice's sign-off measured a mean of 203.1, 148.7 and 118.3 ps on its own extraction.
+The top's clock tree is balanced against the slice's clock insertion, which the slice's Liberty views give as clock tree paths from its ``clk`` pin. The table gives the mean register latency of each view and the range of its clock tree paths at a 40 ps slew on ``clk``, from release 2.0's final database (run release-2.0). The shortest paths are the banks', whose clock is taken early on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -131,18 +127,16 @@ The top's clock tree is balanced against the slice's clock insertion, which the 
      - Mean register latency
      - Clock tree paths at 40 ps
    * - SS
-     - 189.8 ps
-     - 166.6 to 217.0 ps
+     - 198.8 ps
+     - 176.3 to 226.1 ps
    * - TT
-     - 139.7 ps
-     - 125.9 to 162.9 ps
+     - 146.3 ps
+     - 132.2 to 169.4 ps
    * - FF
-     - 112.0 ps
-     - 102.8 to 132.2 ps
+     - 117.2 ps
+     - 107.2 to 137.0 ps
 
 The slice's own SDC gives the top a share of the period at each port, counted from the slice's mean register arrival. Release 2.0 derives these budgets again at 0.769 ns from flat timing of the whole hierarchy at SS, from 260 ps on ``hit_ready`` to 500 ps on ``dsp_credit``, ``tw_ack`` and ``tw_rdata``, and the Malinau-PCL specification, section Constraints, gives them port by port. A reuse of the slice views must keep the budgets that its views were closed with.
-
-.. TODO(release-2.0): the latency table of the slice's views from release 2.0's final database
 
 
 Power
@@ -323,7 +317,7 @@ To see a failure reported, release the resets with ``mbist_en`` at 0, write ``CT
 Scan
 ====
 
-The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each begin with one chain of a slice and continue through the top's core flops. Chain 8 holds the flops of the APB domain. The lengths are those of release 1.4's final netlists (run release-1.4).
+The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each begin with one chain of a slice and continue through the top's core flops. Chain 8 holds the flops of the APB domain. The lengths are those of release 2.0's final netlists (run release-2.0).
 
 .. list-table::
    :header-rows: 1
@@ -336,17 +330,15 @@ The block has nine chains, and no chain mixes clock domains. Chains 0 to 7 each 
    * - 0 to 7
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - chain i mod 2 of slice i / 2 (2,149 flops), then 519 to 521 of the top's core flops
-     - 2,668 (chains 0, 1, 3, 4, 6), 2,669 (chains 2, 7), 2,670 (chain 5)
+     - chain i mod 2 of slice i / 2 (2,149 flops), then 519 or 520 of the top's core flops
+     - 2,668 (even chains), 2,669 (odd chains)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
      - the flops of the APB domain
      - 512
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so a chain returns the data shifted in either unchanged or complemented. In release 1.4 chains 2 and 7 return the complement and the others the data unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells). Release 2.0 stitches its chains again on its own tree, so its lengths and polarities come from its final netlists and are recorded in its run record, and patterns are made again for it. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists), release-1.2, release-1.3 and release-1.4.
-
-.. TODO(release-2.0): chain lengths and output polarities from release 2.0's final netlists
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and drives both clocks at 100 MHz. The synchronised resets are then held inactive and the clock gates pass the clock. Synchroniser flops are not in the chains. The kit's scan flop has an inverting output, so a chain returns the data shifted in either unchanged or complemented. In release 2.0 the odd chains (1, 3, 5 and 7) return the complement and the others the data unchanged. The chains are stitched after the clock tree, in the order of its clock arrivals (Malinau-PCL specification, section Scan), and the order of the flops in a chain is given by the final netlist's connections. The spare flops are on no chain (section Spare cells). Release 2.0 stitched its chains again on its own tree, so patterns are made again for it. The shift simulation through every chain passed on the final netlists of release-1 (run record Scan shift on the final netlists), release-1.2, release-1.3, release-1.4 and release-2.0.
 
 
 Spare cells
@@ -399,9 +391,7 @@ The outputs are open. The gates, the tie cells and the ``spare_gNN_low`` nets ar
 Locations
 ---------
 
-The tables give the origin of each group's tie cell in the level's frame, from the final DEF of each level. The other nine cells of a group stand within a few microns of it. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180). The tables are written by ``make spare-tables``. They give release 1.4's final layout, in which the top's table marks the four spares that release 1.4 used. Release 2.0 places both levels again, and its tables are written from its own final DEFs.
-
-.. TODO(release-2.0): spare tables from release 2.0's final DEFs
+The tables give the origin of each group's tie cell in the level's frame, from the final DEF of each level. The other nine cells of a group stand within a few microns of it. Each copy of the slice carries its groups in its own orientation (``u_slice0`` R0, ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180). The tables are written by ``make spare-tables``. They give release 2.0's final layout (run release-2.0): 23 groups in the slice and 28 at the top, none in use.
 
 .. include:: spare_cells_pcl_slice.rst
 
@@ -432,13 +422,9 @@ Release 2.0 is the 1.3 GHz speed grade, with release 1.4's function, register ma
 
 - Clock. ``clk`` runs at 0.769 ns (1.3 GHz) in ``func`` and ``bist`` and stays at 10 ns in ``shift``, and ``pclk`` stays at 10 ns. Every cycle count at the ports stays as it was, and the peak workload runs at 650 million lookups a second.
 - Key and match budgets. They stay 330 and 420 ps outside the block, because the parser and the action engine do not get faster. Inside the block a key pin has 414 ps to its first register and a match register 324 ps to its pin, 64 ps less each than at 1.2 GHz (section Clocks and port budgets).
-- Power. The block must stay within 366 mW at the workload, of which at most 16.2 mW is leakage, where release 1.4 drew 327.0 mW at 1.2 GHz.
+- Power. The block must stay within 366 mW at the workload, of which at most 16.2 mW is leakage, where release 1.4 drew 327.0 mW at 1.2 GHz. Release 2.0 draws 357.4 mW at the workload at TT, each slice 65.2 mW of it, and its leakage is 5.3 mW in all (1.2 mW in the top's own cells and macros, 1.0 mW in each slice; run release-2.0).
 
-  .. TODO(release-2.0): figure from run release-2.0
-
-- IR drop. The limit stays 3% per rail at 1.25 times peak power, with the macros counted at 3.28 and 5.46 mW, and the grid keeps its size (section Power).
-
-  .. TODO(release-2.0): figure from run release-2.0
+- IR drop. The limit stays 3% per rail at 1.25 times peak power, with the macros counted at 3.28 and 5.46 mW, and the grid keeps its size (section Power). Release 2.0's drops of both levels summed come to 1.78% on VDD and 2.23% on VSS at that load (run release-2.0).
 
 - Timing model. The slice's Liberty views are made at the new period from the slice's final database, one corner a session, so that no view takes a figure from another corner. The views of both levels are new files with the same names, ports and pin sides, and the slice's port budgets are those of release 2.0 (section Slice latency).
 - Scan. The chains are stitched again, so their lengths and polarities change (section Scan).

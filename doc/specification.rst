@@ -692,16 +692,16 @@ A square grid of pitch p leaves no point farther than p from a grid point, half 
      - Groups
      - Spare cells
    * - slice
-     - 13,929
-     - 14
-     - 6 x 5
-     - 25.3 x 21.7 um
-     - 14 of 30
+     - 14,008
+     - 15
+     - 7 x 5
+     - 21.7 x 21.7 um
+     - 23 of 35
      - 0
-     - 14
-     - 140
+     - 23
+     - 230
    * - top
-     - 18,850
+     - 18,841
      - 19
      - 9 x 10
      - 35.6 x 32.2 um
@@ -710,11 +710,9 @@ A square grid of pitch p leaves no point farther than p from a grid point, half 
      - 28
      - 280
 
-At the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
+In release 1.3, at the reach alone the slice took a 4 x 3 grid with 10 groups, 0.55% of its logic cells, and the top a 7 x 7 grid whose four points in the channels were legalised onto the rows of other groups. The README gives the spares' share of the final cell counts.
 
-The table gives the layout of release 1.3, which releases 1.3.1 and 1.4 kept. The spares follow the rule, not a fixed count (finding R28). Release 2.0 places both levels again at 0.769 ns, and its grid is derived by the same rule from its own count of logic cells at global placement, which its run record gives.
-
-.. TODO(release-2.0): the spare table from release 2.0's global placement at both levels
+The table gives release 2.0's global placement (run release-2.0). The spares follow the rule, not a fixed count (finding R28): the slice's 14,008 logic cells passed 14,000, so it wanted a fifteenth group, and its grid came out finer than release 1.3's 6 x 5 points and 14 groups of 13,929 cells, with 23 points on rows. The top's 18,841 cells kept release 1.3's grid.
 
 The spare flops' clock pins are on the core clock ``clk``, so the tree builder hangs them on the tree and balances them with the registers around them. A metal-only ECO then uses a spare flop without touching the tree, by reconnecting ``D`` and ``QN`` only. The cost is two clock pins per group, 0.45 fF each at SS plus their wire to the leaf, and their clock power, which is small beside the 4,298 scan flops of a slice and the top's 4,667. With ``CLK`` tied low, an ECO flop would have to be joined to whatever leaf net is nearest, on a branch that the tree never balanced. Where the tree builder gives the spares of two groups a leaf of their own, as in the empty east of the top's spine, that leaf runs about 10 ps ahead of the other registers at SS. The project's skew checks leave out the spare flops that are still on their tie cell, since they carry no data path. A spare flop that a metal-only change takes into use carries data and counts as a register (finding R20). Hanging the spare flops on the nearest leaf after the tree was tried and dropped, because the tree builder then built another tree whose top registers spread 8 ps wider.
 
@@ -1063,7 +1061,7 @@ The top keeps the larger setup margin, because its fast corner's hold session ru
 
 The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz). The slice's route ECO also sizes the drivers of nets whose slew at SS passes 272 ps (85% of the Liberty limit) with the test inputs' case analysis lifted, as the top's does, because the functional constraints hold ``scan_en`` and no repair saw its nets: an inverter from the tree stage drove 17 scan enables at 344 ps in a sign-off run of development run closure20-14.
 
-.. TODO(release-2.0): SLVT share and cells moved by the flavour policy at both levels, from run release-2.0
+In release 2.0 the policy took 72 of the slice's cells faster and 754 slower, and 9 of the top's cells faster and 3,586 slower. SLVT ends at 222 of the slice's 20,234 cells (1.1%), 383 of the top's 23,821 (1.6%) and 1,271 of the chip's 104,757 (1.2%), by the project's check ``layout-targets`` (run release-2.0).
 
 Hold at 1.3 GHz
 ---------------

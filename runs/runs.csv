@@ -155,3 +155,6 @@ closure20-11,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0137,
 closure20-12,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0142,,,,,closure_1_3_ghz.rst
 closure20-14,hierarchy,3,flat timing of the final databases,0.0152,0.000,0.0132,,,,,closure_1_3_ghz.rst
 closure20-15,hierarchy,3,flat timing of the final databases,0.0114,0.000,0.0110,,,,,closure_1_3_ghz.rst
+release-2.0,pcl_slice,3,sign-off of the final database,0.0103,0.000,0.0146,,0,,20234,release_2_0.rst
+release-2.0,malinau_pcl,3,sign-off of the final database,0.0362,0.000,0.0139,,0,,23821,release_2_0.rst
+release-2.0,hierarchy,3,flat timing of the sign-off runs (make checks),0.0239,0.000,0.0139,,,,104757,release_2_0.rst

@@ -1,21 +1,21 @@
 name,figure,value
 malinau_pcl,bench_cycles_per_lookup,2
 malinau_pcl,bench_first_match_cycles,21
-malinau_pcl,bench_traffic_end_ns,45251.4
-malinau_pcl,bench_traffic_start_ns,44235.1
-malinau_pcl,cell_area_um2,3745.95
+malinau_pcl,bench_traffic_end_ns,45172.2
+malinau_pcl,bench_traffic_start_ns,44234
+malinau_pcl,cell_area_um2,3730.74
 malinau_pcl,core_area_um2,31390.1
 malinau_pcl,die_area_um2,105782
 malinau_pcl,excepted_endpoints,4518
 malinau_pcl,exceptions,15
-malinau_pcl,hold_slack_ns,0.014444
-malinau_pcl,max_delays_ns,0.833
-malinau_pcl,period_ns,0.833
-malinau_pcl,power_mw,327.032
-malinau_pcl,setup_slack_ns,0.075258
-malinau_pcl,synth_cells,18393
-malinau_pcl,timed_endpoints,36623
-malinau_pcl,wire_length_um,549698
+malinau_pcl,hold_slack_ns,0.013903
+malinau_pcl,max_delays_ns,0.769
+malinau_pcl,period_ns,0.769
+malinau_pcl,power_mw,357.432
+malinau_pcl,setup_slack_ns,0.036222
+malinau_pcl,synth_cells,18500
+malinau_pcl,timed_endpoints,36770
+malinau_pcl,wire_length_um,542721
 malinau_pcl_eco,bench_cycles_per_lookup,2
 malinau_pcl_eco,bench_first_match_cycles,21
 malinau_pcl_eco,bench_traffic_end_ns,45251.4
@@ -35,17 +35,17 @@ malinau_pcl_eco,timed_endpoints,36629
 malinau_pcl_eco,wire_length_um,549841
 pcl_slice,bench_cycles_per_lookup,2
 pcl_slice,bench_first_match_cycles,21
-pcl_slice,bench_traffic_end_ns,45251.4
-pcl_slice,bench_traffic_start_ns,44235.1
-pcl_slice,cell_area_um2,3206.24
+pcl_slice,bench_traffic_end_ns,45172.2
+pcl_slice,bench_traffic_start_ns,44234
+pcl_slice,cell_area_um2,3294.7
 pcl_slice,core_area_um2,16493.3
 pcl_slice,die_area_um2,17060.6
 pcl_slice,excepted_endpoints,0
 pcl_slice,exceptions,9
-pcl_slice,hold_slack_ns,0.011868
-pcl_slice,period_ns,0.833
-pcl_slice,power_mw,59.6736
-pcl_slice,setup_slack_ns,0.019917
-pcl_slice,synth_cells,16484
+pcl_slice,hold_slack_ns,0.014611
+pcl_slice,period_ns,0.769
+pcl_slice,power_mw,65.2389
+pcl_slice,setup_slack_ns,0.010334
+pcl_slice,synth_cells,16530
 pcl_slice,timed_endpoints,27906
-pcl_slice,wire_length_um,171018
+pcl_slice,wire_length_um,175895

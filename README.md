@@ -1,140 +1,105 @@
 # Malinau-PCL
 
 Malinau-PCL is the 2,048-rule header classifier of one 400G port: it takes a 104-bit five-tuple
-key every two cycles at 1.2 GHz and returns every matching rule, lowest first. The top
+key every two cycles at 1.3 GHz and returns every matching rule, lowest first. The top
 (`malinau_pcl`) searches the four range fields in boundary trees, indexes the protocol, reads one
 interval record per field and dispatches the surviving chunk positions to four hardened rule
 slices (`pcl_slice`), which read, AND and encode 64-bit rule chunks from eight banks each. The
 design is SystemVerilog in ASAP7 with 41 SRAM macros. The specification, interface and
 integration notes are in `doc/`.
 
-![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_eco_routed.png)
+![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
 
-The routed top of release 1.4 (run release-1.4, commit 4641f22): slices in the corners, the tree and record macros in the
-spine, keys entering on the west edge and matches leaving on the east, clock, APB and test pins on the
-south edge. The ECO's wires are too short to see at this scale; `runs/malinau_pcl_eco_nets.png` shows
-them alone over the cells around the two spare groups used.
+The routed top of release 2.0 (run release-2.0, commit f24869a): slices in the corners, the tree and
+record macros in the spine, keys entering on the west edge and matches leaving on the east, clock, APB
+and test pins on the south edge. The routed slice is `runs/pcl_slice_routed.png`.
 
 ## Status
 
-**Release 1.4, metal-only ECO of release 1.3.1's top.** `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout (run release-1.4, `runs/release_1_4.rst`, at commit 4641f22, empty build folder) exits 0 in
-66 minutes: `SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed` (release
-1.3.1's top, rebuilt from the frozen sources), `SIGNOFF PASS malinau_pcl_eco: 30 passed`, the project's
-equivalence proof of the ECO'd top, every project check on both hierarchies (`make checks`, `make
-checks-eco`) and memory BIST on both tops' netlists pass. With the release bars (`make release`) all
-three pass again with nothing open (29, 30 and 31 passed), and `signoff/pending` holds no row. `make
-handoff` gives release 1.4's views: the top's from the ECO database, the slice's as release 1.3.1's.
+**Release 2.0, the 1.3 GHz speed grade.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+(run release-2.0, `runs/release_2_0.rst`, at commit f24869a, empty build folder) exits 0 in 40 minutes:
+`SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed`, every project check on the
+hierarchy (`make checks`) and memory BIST on the final netlists pass, all at `clk` 0.769 ns in `func`
+and `bist`. With the release bars (`make release`) both pass again with nothing open (29 and 30 passed). `signoff/pending` holds no row, and `make handoff` gives release 2.0's views.
 
-Release 1.4 changes what `CNT_CREDIT_STALLS` counts (lost key slots in which a slice had no credit
-when the slot was decided, so that `CNT_INTAKE_STALLS - CNT_CREDIT_STALLS` modulo 2^32 gives the slots
-lost with credit everywhere) and sets `ID` to 0x5043_4C03, in metal only on release 1.3.1's routed
-top; the slice is release 1.3.1's. The RTL, bench and their patches are in `eco/`, which make applies
-to a copy of the sources, so the frozen sources still build release 1.3.1 first. The ECO stage
-(`flow/top_eco.mk`, `runs/eco_credit_slots.rst`) finds the nets by name and connectivity, takes one
-spare flop whose clock arrival lies inside the registers' window at SS, TT and FF and three spare gates,
-stitches the flop into `clk` chain 5 between two flops whose FF arrivals bracket its own, and routes the
-13 touched nets on M2 to M5 with every other net held. No cell is added, removed, moved or resized, and
-M6 to M9 and V5 to V8 are unchanged (sign-off's frozen check). Chain 5 grows to 2,670 flops and no
-longer inverts, the release's one change at the test ports.
+Release 2.0 lays out both levels again from the sources, with release 1.4's function folded into
+`rtl/` and `tb/` (the credit stall counter counts lost slots, `ID` reads 0x5043_4C03); the testbench is
+the one the sign-off lock holds. No RTL changed beyond the fold and no pipeline stage was added: at
+0.769 ns every miss of the trial started at an input port (run record `runs/trial_1_3_ghz.rst`). The
+closure (`runs/closure_1_3_ghz.rst`, runs closure20-1 to closure20-15) derived the slice's port budgets
+again from flat timing, repairs hold with setup kept at SS and mends hold from input ports at their
+endpoints, adds a threshold flavour policy to each route ECO (faster on the paths that need it,
+back towards RVT where there is slack, SLVT held under 30%), copies clock gates down to two registers,
+starts the top's tree later where the slices' lead falls short, and balances both clocks at SS and FF
+in the top's clock ECO, gates included.
 
-Release 1.3.1 rebuilds at commit a31b72d and, with the frozen sources unchanged, as the first half of
-`make signoff` at this commit (`SIGNOFF PASS malinau_pcl` on `build/malinau_pcl/final`); release 1.3
-rebuilds at commit a8c2205, release 1.2 at 9adb446 and release 1.1 at 0dd8f8f. RTL is frozen at commit
-03bc295, with the slices' scan inputs from the top's scan ports (7fd6ed9) and the fold of release 1.2's
-patches (58ed312) after it. The slice's outline is 152.0 x 108.5 um of core and 154.1 x 110.7 um of
-die, and the top's 324.6 x 325.9 um.
+Release 1.4's recorded sign-off (run release-1.4, record at commit 877dfe3) stands, and release 1.4
+rebuilds at commit 98e4c7a. A sign-off run there fails the lock check, since the lock now holds release
+2.0's limits and testbench (checked with `signoff run --only lock` in all three of its configurations;
+its other checks were not run again). A 1.2 GHz part can come from release 2.0, with 64 ps more setup
+slack at that clock. The slice's outline is 152.0 x 108.5 um of core and 154.1 x 110.7 um of die, and
+the top's 324.6 x 325.9 um, both as in release 1.3.1.
 
-| Target | Limit | Release 1.4 (ECO'd top) | Release 1.3.1 | Run |
+| Target | Limit | Release 2.0 (0.769 ns) | Release 1.4 (0.833 ns) | Run |
 |---|---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS | `malinau_pcl_eco`: 30 passed, 31 with the release bars; frozen 15 of 15 | | release-1.4 |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 4 spares used | | sign-off `frozen`, release-1.4 |
-| Nets rerouted | the 13 that the change touches | 13, on M2 to M5 with M1 at pins | | sign-off `frozen`, `runs/eco_credit_slots.rst` |
-| Frozen layers | M6 to M9, V5 to V8 unchanged | 0 changes, with placement, base layers, clock tree, pins | | sign-off `frozen`, release-1.4 |
-| Equivalence | ECO netlist equal to the patched RTL and its synthesis | sign-off `equiv` and `rtl` pass; `make equiv-eco` passes with `slot_credit` mapped to `spare_g26_c7` (two steps) | | release-1.4 |
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 | 2.000 | bench `workload`, release-1.4 |
-| Key to first match | 22 cycles | 21 | 21 | bench `workload`, release-1.4 |
-| Bench runs on RTL and netlists | all pass, under 40 s | 12 of 12 on the patched RTL and on the ECO'd netlist | 12 of 12 | release-1.4 |
-| Mutants | 26 of 30, 14 of 20 in control | patched top 29 of 30 and 18 of 20 | top 29 of 30, 18 of 20 | release-1.4 |
-| Line and branch coverage | 90% | 100% and 100% (patched top) | 100% and 100% | release-1.4 |
-| Clock skew of the hierarchy, flat | at most 40 ps at SS, TT and FF, every mode | 33.5 SS, 29.7 TT, 32.2 FF, used flop counted (4,180 top sinks) | 33.5, 29.9, 32.3 | `make checks-eco`, release-1.4 |
-| Setup at SS, every mode | no worse than release 1.2 (top +12.5, flat +16.9 ps) | top +38.5 ps (the ECO's event register), flat +18.7 ps | top +75.3, flat +18.7 | release-1.4 |
-| Hold at FF, each of func, shift, bist | met with the 6 ps margin | top +14.4 ps, flat +11.9 ps | +14.4, +11.9 | release-1.4 |
-| Hold at FF, functional endpoints alone | no worse than release 1.2 (top +12.78 ps) | top +16.12 ps in each mode | +15.05 | `make diagnosis-functional-hold`, release-1.4 |
-| Hold at SS and TT | met | top +23.4 and +22.0 ps | +25.7, +21.3 | release-1.4 |
-| New paths (decision to flop, flop to event, two scan hops, `ID` bit) | listed before and after routing | SS setup +20.5 ps or more, FF hold +25.8 ps or more after routing | | `runs/eco_credit_slots.rst` |
-| Power at the workload | at most 328.3 mW | 327.03 mW | 327.03 mW | sign-off `power`, release-1.4 |
-| IR drop of both levels at 1.25 times peak | 3% per rail | 1.63% VDD, 2.04% VSS | the same | `make checks-eco` (`ir-sum`), release-1.4 |
-| SLVT share | at most 35% | 6.5% top, 2.1% in all | the same | `make checks-eco`, release-1.4 |
-| Scan shift on the final netlists | every chain, read from the ECO's netlist | 9 top chains and 2 slice chains pass; chain 5 2,670 flops, direct | chain 5 2,669, inverting | `make checks-eco` (`scan-final`), release-1.4 |
-| Unknown control outputs after reset | none | none after both resets | none | `make checks-eco`, release-1.4 |
-| Memory BIST on the final netlists | all 41 macros | 44 runs pass on the ECO'd netlists | 44 | `make bist-final-eco`, release-1.4 |
-| Router markers, DRC, LVS | none | 0, pass, pass | the same | release-1.4 |
-| Spare cells | the same elsewhere | 276 of 280 top spares on their ties, names and places unchanged; slice's 140 unchanged | 280, 140 | `make checks-eco` (`layout-targets`) |
-| Cells, whole design | about 116,000 placed (statement of work) | 100,554 placed (4 x 19,149 + 23,958), taps and fill aside | 100,554 | release-1.4 |
-
-Release 1.3.1's own figures (run release-1.3.1, commit 1701c82) stand in `runs/release_1_3_1.rst`;
-the slice's are unchanged in release 1.4: setup at SS +19.9 ps, hold at FF +11.9 ps, skew 18.7 ps,
-hold cells at scan inputs 27 slice and 47 top, 2 delay stages, 3,338 setup repair buffers.
-
-Cells by class at the final databases (`make diagnosis`, release-1.3 against the release-1.2 build;
-release 1.3.1's slice is release 1.3's, and its top has one hold cell more):
-
-| Class | Slice 1.2 | Slice 1.3 | Top 1.2 | Top 1.3 |
-|---|---|---|---|---|
-| logic | 12,072 | 12,066 | 13,428 | 13,559 |
-| scan flops, other flops | 4,298 | 4,298 | 4,667, 62 | 4,667, 62 |
-| clock gates (synthesis, layout copies) | 31 | 31 | 84, 164 | 84, 138 |
-| clock tree buffers | 358 | 313 | 664 | 569 |
-| setup repair buffers (`rebuffer`) | 1,758 | 1,807 | 7,375 | 3,338 |
-| other repair buffers (remap, length, slew) | 41 | 48 | 820 | 890 |
-| port buffers | 244 | 237 | 0 | 2 |
-| hold cells (`hold`, `scan_hold`) | 1,191 | 206 | 446, 2,671 | 339, 3 |
-| spare cells | 0 | 140 | 0 | 280 |
-| placed cells, taps and fill aside (SLVT) | 19,994 (66) | 19,149 (134) | 30,398 (2,132) | 23,957 (1,557) |
+| Sign-off | SIGNOFF PASS at both levels | `pcl_slice` 28 passed, `malinau_pcl` 29 passed | 28, 29 (and the ECO'd top 30) | release-2.0 |
+| Setup at SS, every mode | met at each level and flat | slice +10.3 ps, top +36.2 ps, flat +23.9 ps | slice +19.9, top +38.5, flat +18.7 | release-2.0 |
+| Hold at FF, every mode | met with the 6 ps and scan 7 ps margins | slice +14.6 ps, top +13.9 ps, flat +13.9 ps | +11.9, +14.4, +11.9 | release-2.0 |
+| Hold at FF, functional endpoints alone | reported | slice +17.13 ps, top +16.44 ps | top +16.12 | `make diagnosis-functional-hold`, release-2.0 |
+| Hold at SS and TT | met | slice +38.6, +24.5 ps; top +33.1, +22.2 ps | top +23.4, +22.0 | release-2.0 |
+| Clock skew of the hierarchy, flat | at most 38 ps at SS, TT and FF, every mode | 32.6, 26.6, 27.0 ps | 33.5, 29.7, 32.2 (bound 40) | `make checks`, release-2.0 |
+| Clock ECO window on the top's registers | 32 ps | 31.9 ps at SS and 26.1 ps at FF on the flow's extraction; 32.6, 26.6, 27.0 ps at SS, TT, FF on sign-off's (flat check) | 34 ps window | release-2.0 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 (650 Mpps) | 2.000 | bench `workload`, release-2.0 |
+| Key to first match | 22 cycles | 21 | 21 | bench `workload`, release-2.0 |
+| Power at the workload | at most 366 mW | 357.43 mW | 327.03 mW | sign-off `power`, release-2.0 |
+| Leakage | at most 16.2 mW | 1.18 mW (top's own; 5.33 mW with the slices) | 5.4 mW | sign-off `power`, release-2.0 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.78% VDD, 2.23% VSS | 1.63%, 2.04% | `make checks` (`ir-sum`), release-2.0 |
+| SLVT share | at most 35% | slice 1.1%, top 1.6%, chip 1.2% | top 6.5%, chip 2.1% | `make checks` (`layout-targets`), release-2.0 |
+| Die areas | 17,100 and 106,000 um2 | 17,061 and 105,782 um2 | the same | sign-off `goals`, release-2.0 |
+| Spare cells | at least 1% of logic cells at global placement | slice 230 in 23 groups, top 280 in 28 | 140, 280 | `make checks` (`layout-targets`), release-2.0 |
+| Router markers, DRC, LVS | none | 0, pass, pass | the same | release-2.0 |
+| Scan shift on the final netlists | every chain | 9 top chains (2,668 or 2,669 flops, 512 on `pclk`) and 2 slice chains pass | pass | `make checks` (`scan-final`), release-2.0 |
+| Unknown control outputs after reset | none | none after both resets | none | `make checks`, release-2.0 |
+| Memory BIST on the final netlists | all 41 macros | 44 runs pass | 44 | `make bist-final`, release-2.0 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20 | 29 of 30, 18 of 20 | release-2.0 |
+| Line and branch coverage | 90% | 100% and 100% (top) | 100%, 100% | release-2.0 |
+| Cells, whole design | about 116,000 placed (statement of work) | 104,757 placed (4 x 20,234 + 23,821), taps and fill aside | 100,554 | release-2.0 |
 
 The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`. Power
-and IR drop rest on the macros' abstract views and are estimates. IR maps of release 1.3 at 1.25
+and IR drop rest on the macros' abstract views and are estimates. The IR maps of release 2.0 at 1.25
 times peak power are `runs/ir_pcl_slice_VDD.png`, `runs/ir_pcl_slice_VSS.png`,
 `runs/ir_malinau_pcl_VDD.png`, `runs/ir_malinau_pcl_VSS.png` and, with each slice's drop added to the
 top's, `runs/ir_malinau_pcl_sum_VDD.png` and `runs/ir_malinau_pcl_sum_VSS.png`.
 
 Closed:
-- specification, interface, integration notes and the review table (`doc/`), with findings R1 to
-  R23 covered by runs that pass; the specification's section Metal-only ECO of release 1.4 gives the
-  logic on the spares, the flop's choice, chain 5's new length and polarity and the layers held, and
-  the interface gives the counters' relation modulo 2^32 and what release 1.3.1 counted;
-- the patched testbench (`eco/credit_slots_testbench.patch`, `runs/eco_credit_slots_bench.rst`),
-  written from the interface's new text, which checks the new count at every snapshot and the
-  relation in 32-bit arithmetic, with mutants and coverage at the base design's bars;
-- the ECO stage, its record, pictures and used spare list, the checks on the ECO'd hierarchy with used
-  spares counted (`make checks-eco`, `make bad-inputs`), memory BIST on its netlists and the project's
-  equivalence proof with the register mapped (`runs/eco_equivalence.rst`);
-- the hand-off of release 1.4 (`make handoff`): the top's views from the ECO database, the slice's as
-  release 1.3.1's;
-- CI runs the ECO's bench under sign-off and in four states beside the base design's.
+- the fold of release 1.4 into `rtl/` and `tb/`, the lock's limits in `signoff/`, `design.json` and the
+  `func` and `bist` constraints at 0.769 ns, and the retirement of release 1.4's ECO stage;
+- the trial's path record by unit, class and cause, each closure run that decided something, and the
+  release record;
+- specification, interface, integration notes and the review table (`doc/`), with findings R1 to R29
+  covered by runs that pass (R27 did not hold);
+- the hand-off of release 2.0 (`make handoff`), with the slice's Liberty at SS, TT and FF timed at the
+  new period and the BIST record;
+- a test that catches the new surviving mutant 20 (`make bist-mutant-20`, in CI).
 
 Open:
-- the sign-off bench sees only the ports, which cannot always tell whether a slice had credit, so it
-  checks `CNT_CREDIT_STALLS` exactly in the counters phases, the BIST runs and the reset-in-stall
-  checks and within a range elsewhere (up to 1,848 slots in `apb_reset`); the four-state runs read the
-  intake's credit state and check the count exactly at every snapshot (`runs/eco_credit_slots_bench.rst`);
-  the counters cannot wrap through the ports in a simulation, so the wrap is checked in the four-state
-  `counters` run, which starts both counters near 2^32;
-- the project's equivalence proof takes two steps through the patched RTL's synthesis: the one-step
-  proof from the patched RTL to the final netlist stayed undecided in five forms; sign-off's `rtl`
-  check compares the final netlist with the patched RTL directly and passes;
-- the ECO's window is the top's registers, inside the hierarchy's; the stage does not read the slices'
-  registers, as release 1.3.1's clock ECO does not, and the flat check confirms the skew;
-- two surviving mutants that no test at the ports can catch, the write flag of the table answer
-  register and the record BIST's drain counter; the four-state simulation catches both with checks
-  of internal signals, and their equivalence proofs are set up but undecided (`runs/mutants_closure.rst`);
+- sign-off's mutant check lists survivor 20, the inject decode of one slice bank, because the locked
+  testbench picks one random bank per slice; the project's every-macro BIST testbench catches it on the
+  RTL, outside the sign-off bench (`runs/mutants_closure.rst`);
+- two older surviving mutants that no test at the ports can catch, the write flag of the table answer
+  register and the record BIST's drain counter; the four-state simulation catches both with checks of
+  internal signals, and their equivalence proofs are set up but undecided;
+- the clock ECO closes the top's registers to 31.9 ps at SS on the flow's extraction, but sign-off's
+  extraction reads them over 32.6 ps at SS in the flat check (and 34.4 ps in sign-off's own clock skew
+  figure, which counts the top alone), 0.6 ps over the ECO's 32 ps window; the hierarchy's bound of
+  38 ps, which the window's 6 ps serve, holds at every corner;
 - sign-off times the scan inputs in every mode, because the kit's scan flops have no condition on
   their scan input checks, so its worst hold of `func` is that of `shift`; the project's slack script
   gives the functional endpoints alone beside it;
-- the job's figures of 1,702 chained rebuffers and of the top's cells at 12% of the spine's rows were
-  not reproduced by the diagnosis, which counts 1,945 and 18.0%;
-- 100,554 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
+- the top's clock tree came out differently from run to run while the closure changed other stages
+  (run record Closure at 1.3 GHz): the tree stage now starts the top later for the slices' lead, but
+  the hierarchy's spread still moved between 30 and 36 ps at SS across the last runs;
+- 104,757 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
   accepts; the specification gives the measured size.
 
 ## Using the repository
@@ -144,12 +109,13 @@ The test command, which CI runs on a clean checkout:
     make ci
 
 It lints the RTL, runs the testbench, mutants and coverage under sign-off and every bench run in
-the simulator's four states at the period of `clk` in `design.json`, takes the slice through
+the simulator's four states at the period of `clk` in `design.json`, runs the every-macro BIST bench on
+the RTL and on a copy with mutant 20, which it must catch, takes the slice through
 synthesis, floorplan, power grid, scan, placement, spare cells, its clock tree and the stitch of its
 chains, holds the slice's tree stage and the top's synthesised netlist to their constraints with
 `signoff run --early`, proves the slice's stitched netlist equal to its RTL, checks the floorplan
-and the chains, and shifts a pattern through both slice chains. It took 7 minutes 28 seconds on 15 cores from an empty build folder and an
-empty HOME at commit c6de6c2.
+and the chains, and shifts a pattern through both slice chains. It took 11 minutes 3 seconds on 15
+cores from an empty build folder and an empty HOME at commit 2ed3d7d.
 
     make signoff
 
@@ -182,7 +148,8 @@ Other targets:
 | `make scan-shift` | the scan shift simulation through every chain of both levels' tree stages |
 | `make bench-4state` | every bench run in the simulator's four states |
 | `make layout-pictures` | `runs/pcl_slice_placed.png` and `runs/malinau_pcl_placed.png` |
-| `make top-picture` | `runs/malinau_pcl_routed.png` |
+| `make top-picture`, `make slice-picture` | `runs/malinau_pcl_routed.png`, `runs/pcl_slice_routed.png` |
+| `make bist-rtl`, `make bist-mutant-20` | the every-macro BIST bench on the RTL, and on a copy with mutant 20, which it must catch |
 | `make -C model cases` | the test cases in `tests/cases/` from the reference model |
 
 The project needs the `signoff` command (the sign-off tool, configured in `signoff/`), the
