@@ -1,14 +1,11 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $flow_dir/$::env(LEVEL)_closure.tcl
+source $flow_dir/routed_session.tcl
 source [file join [file dirname [info script]] path_classes.tcl]
 
 # STAGE
 set stage $::env(STAGE)
-read_db $build_dir/$stage.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_routed_stage $stage
 
 # PARASITICS
 # Before the tree the clocks are ideal, as the placement stages time them.
@@ -23,6 +20,8 @@ if {[file exists $build_dir/${stage}_$corner.spef]} {
   estimate_parasitics -placement
   if {[string match cts/* $stage]} {
     set clocks propagated
+  } else {
+    unset_propagated_clock [all_clocks]
   }
 }
 set path_clocks_propagated [expr {$clocks eq "propagated"}]
