@@ -114,8 +114,8 @@ the RTL and on a copy with mutant 20, which it must catch, takes the slice throu
 synthesis, floorplan, power grid, scan, placement, spare cells, its clock tree and the stitch of its
 chains, holds the slice's tree stage and the top's synthesised netlist to their constraints with
 `signoff run --early`, proves the slice's stitched netlist equal to its RTL, checks the floorplan
-and the chains, and shifts a pattern through both slice chains. It took 11 minutes 3 seconds on 15
-cores from an empty build folder and an empty HOME at commit 2ed3d7d.
+and the chains, and shifts a pattern through both slice chains. It took 8 minutes 25 seconds on 15
+cores from an empty build folder and an empty HOME at commit 70752f7.
 
     make signoff
 
