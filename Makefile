@@ -9,7 +9,7 @@ include scripts/checks.mk
 include scripts/diagnosis.mk
 include flow/handoff.mk
 
-.PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
+.PHONY: ci lint bench-signoff mutants early early-slice early-top early-top4k ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
 ci: lint bench-signoff bench-4state bist-mutant-20 ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
@@ -27,7 +27,7 @@ bench-signoff:
 	signoff run signoff/malinau_pcl.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
 	  > $(BUILD)/bench_signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/bench_signoff.log; exit $$status
 
-early: early-slice early-top
+early: early-slice early-top early-top4k
 
 # The slice's check reads the tree stage, whose chains are stitched, so that the scan ports' paths
 # and the exceptions on them are judged too.
@@ -38,6 +38,10 @@ early-slice: $(SLICE_LAYOUT)/cts/tree.def
 early-top: $(TOP_SYNTH)/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/malinau_pcl.toml --early $< --out $(BUILD)/signoff/ci_early_top \
 	  > $(BUILD)/early_top.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top.log; exit $$status
+
+early-top4k: build/malinau_pcl_4k/synth/synth.v $(SLICE_VIEW_FILES)
+	signoff run signoff/malinau_pcl_4k.toml --early $< --out $(BUILD)/signoff/ci_early_top4k \
+	  > $(BUILD)/early_top4k.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top4k.log; exit $$status
 
 # The slice through its clock tree and the stitch of its chains, the flow's share of CI.
 ci-flow: $(SLICE_LAYOUT)/cts/tree.odb

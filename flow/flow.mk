@@ -22,17 +22,14 @@ define layout_stage
 	  $(PNR) -exit flow/$(3).tcl > $(dir $@)$(4).log 2>&1'
 endef
 
-.PHONY: floorplan place abstract ir check-floorplan layout-pictures place-slice place-top \
-  ir-slice ir-top check-floorplan-slice check-floorplan-top
+.PHONY: floorplan place abstract ir check-floorplan layout-pictures place-slice ir-slice check-floorplan-slice
 
 floorplan: $(SLICE_LAYOUT)/floorplan/floorplan.odb $(TOP_LAYOUT)/floorplan/floorplan.odb
 place: place-slice place-top
 place-slice: $(SLICE_LAYOUT)/place/dplace.odb
-place-top: $(TOP_LAYOUT)/place/dplace.odb
 abstract: $(SLICE_VIEW_FILES)
 ir: ir-slice ir-top
 ir-slice: $(SLICE_LAYOUT)/place/ir.rpt
-ir-top: $(TOP_LAYOUT)/place/ir.rpt
 
 # SLICE
 $(SLICE_LAYOUT)/floorplan/floorplan.odb: $(SLICE_SYNTH)/synth.v $(SLICE_SDC) flow/pcl_slice.tcl \
@@ -65,36 +62,60 @@ $(SLICE_LAYOUT)/place/ir.rpt: $(SLICE_LAYOUT)/place/dplace.odb $(SLICE_SDC) flow
   flow/ir_report.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,pcl_slice,$(SLICE_SDC),ir_report,ir,CORNER=TT)
 
-# TOP
-$(TOP_LAYOUT)/floorplan/floorplan.odb: $(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_VIEW_FILES) \
-  flow/malinau_pcl.tcl flow/top_floorplan.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_floorplan,floorplan)
+# TOP LEVELS
+# Both tops, the 2K part (malinau_pcl) and the 4K part (malinau_pcl_4k), are built by the same rules,
+# each from its own netlist, constraints and settings (flow/LEVEL.tcl). A top names its floorplan and
+# clock tree scripts, since the two parts arrange their slices differently.
+TOP_FLOORPLAN_malinau_pcl := top_floorplan
+TOP_FLOORPLAN_malinau_pcl_4k := top4k_floorplan
+TOP_CLOCK_TREE_malinau_pcl := top_clock_tree
+TOP_CLOCK_TREE_malinau_pcl_4k := top_clock_tree
+TOP_SRAMS_malinau_pcl := fakeram7_64x256 fakeram_256x128
+TOP_SRAMS_malinau_pcl_4k := fakeram7_64x256 fakeram7_256x256
+TOP4K_LAYOUT := build/malinau_pcl_4k
 
-$(TOP_LAYOUT)/pdn/pdn.odb: $(TOP_LAYOUT)/floorplan/floorplan.odb flow/malinau_pcl.tcl flow/top_pdn.tcl \
-  $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),top_pdn,pdn)
+# Placement of one top: $(1) level, $(2) its name in the targets (top, top4k)
+define top_placement
+$(1)_SDC := constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 
-$(TOP_LAYOUT)/scan/scan.odb: $(TOP_LAYOUT)/pdn/pdn.odb flow/malinau_pcl.tcl flow/scan_replace.tcl \
-  $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),scan_replace,scan)
+.PHONY: place-$(2) ir-$(2) check-floorplan-$(2)
 
-$(TOP_LAYOUT)/place/gplace.odb: $(TOP_LAYOUT)/scan/scan.odb $(TOP_SDC) flow/malinau_pcl.tcl \
-  flow/global_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),global_place,gplace)
+place-$(2): build/$(1)/place/dplace.odb
+ir-$(2): build/$(1)/place/ir.rpt
 
-$(TOP_LAYOUT)/place/spares.odb: $(TOP_LAYOUT)/place/gplace.odb $(TOP_SDC) flow/malinau_pcl.tcl \
-  flow/spare_cells.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),spare_cells,spares)
+build/$(1)/floorplan/floorplan.odb: build/$(1)/synth/synth.v $$($(1)_SDC) $$(SLICE_VIEW_FILES) \
+  flow/$(1).tcl flow/$$(TOP_FLOORPLAN_$(1)).tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),$$(TOP_FLOORPLAN_$(1)),floorplan)
 
-$(TOP_LAYOUT)/place/dplace.odb: $(TOP_LAYOUT)/place/spares.odb $(TOP_SDC) flow/malinau_pcl.tcl \
-  flow/detail_place.tcl flow/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),detail_place,dplace)
+build/$(1)/pdn/pdn.odb: build/$(1)/floorplan/floorplan.odb flow/$(1).tcl flow/top_pdn.tcl \
+  $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),top_pdn,pdn)
 
-$(TOP_LAYOUT)/place/dplace.def: $(TOP_LAYOUT)/place/dplace.odb
+build/$(1)/scan/scan.odb: build/$(1)/pdn/pdn.odb flow/$(1).tcl flow/scan_replace.tcl \
+  $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),scan_replace,scan)
 
-$(TOP_LAYOUT)/place/ir.rpt: $(TOP_LAYOUT)/place/dplace.odb $(SLICE_LAYOUT)/place/ir.rpt $(TOP_SDC) \
-  flow/malinau_pcl.tcl flow/ir_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,malinau_pcl,$(TOP_SDC),ir_report,ir,CORNER=TT)
+build/$(1)/place/gplace.odb: build/$(1)/scan/scan.odb $$($(1)_SDC) flow/$(1).tcl \
+  flow/global_place.tcl flow/timing_report.tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),global_place,gplace)
+
+build/$(1)/place/spares.odb: build/$(1)/place/gplace.odb $$($(1)_SDC) flow/$(1).tcl \
+  flow/spare_cells.tcl flow/timing_report.tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),spare_cells,spares)
+
+build/$(1)/place/dplace.odb: build/$(1)/place/spares.odb $$($(1)_SDC) flow/$(1).tcl \
+  flow/detail_place.tcl flow/timing_report.tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),detail_place,dplace)
+
+build/$(1)/place/dplace.def: build/$(1)/place/dplace.odb
+
+build/$(1)/place/ir.rpt: build/$(1)/place/dplace.odb $$(SLICE_LAYOUT)/place/ir.rpt $$($(1)_SDC) \
+  flow/$(1).tcl flow/ir_report.tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,$(1),$$($(1)_SDC),ir_report,ir,CORNER=TT)
+
+check-floorplan-$(2): build/$(1)/place/dplace.def build/$(1)/cts/tree.def build/$(1)/cts/scan_chains.txt
+	$$(call check_floorplan,$(1))
+endef
 
 # FLOORPLAN CHECK
 # The floorplan is judged on the placed layout, and the chains on the tree stage's with its
@@ -108,8 +129,8 @@ check-floorplan: check-floorplan-slice check-floorplan-top
 check-floorplan-slice: $(SLICE_LAYOUT)/place/dplace.def $(SLICE_LAYOUT)/cts/tree.def $(SLICE_LAYOUT)/cts/scan_chains.txt
 	$(call check_floorplan,pcl_slice)
 
-check-floorplan-top: $(TOP_LAYOUT)/place/dplace.def $(TOP_LAYOUT)/cts/tree.def $(TOP_LAYOUT)/cts/scan_chains.txt
-	$(call check_floorplan,malinau_pcl)
+$(eval $(call top_placement,malinau_pcl,top))
+$(eval $(call top_placement,malinau_pcl_4k,top4k))
 
 # PICTURES
 # The placed layouts of both levels, for the documents, drawn from the DEF. Cells narrower than a
