@@ -202,6 +202,71 @@ if {$level eq "pcl_slice"} {
   set corner_low [expr {[$die xMax] - round(($corner_span + $corner_keepout) * $dbu)}]
   set bad [ports_within [ports_matching $corner_ports] south $corner_low [$die xMax]]
   check [expr {[llength $bad] == 0}] "dispatch, hit and clock ports at the east end ([llength $bad] off: [lrange $bad 0 4])"
+} elseif {[info exists slice_rows]} {
+  # Rows of slices from the north edge down, each with its west and east slice, and the spine after
+  # the row that the settings name.
+  set rows {}
+  set placed 0
+  foreach slice_row $slice_rows {
+    set row {}
+    foreach {name orientation} $slice_row {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        check 0 "$name placed"
+        continue
+      }
+      incr placed
+      check [expr {[$inst getOrient] eq $orientation}] "$name in $orientation ([$inst getOrient])"
+      lappend row $inst
+    }
+    lappend rows $row
+  }
+  set slice_count 0
+  foreach macro $macros {
+    if {[lsearch -exact $block_cells [[$macro getMaster] getName]] >= 0} {
+      incr slice_count
+    }
+  }
+  check [expr {$placed == [llength [concat {*}$slice_rows]] / 2 && $slice_count == $placed}] \
+    "$slice_count slices, [llength $rows] rows of two"
+  set previous ""
+  set index 0
+  foreach row $rows {
+    lassign $row west east
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    check [expr {$channel > 0 && $channel <= 12.0 && [[$west getBBox] yMin] == [[$east getBBox] yMin]}] \
+      [format "channel between %s and %s %.3f um, at most 12" [$west getName] [$east getName] $channel]
+    # The pin corner of each slice, where its clock pin lies, faces the vertical channel and the spine.
+    foreach slice $row side {west east} {
+      set box [$slice getBBox]
+      lassign [[$slice findITerm clk] getAvgXY] found pin_x pin_y
+      set from_channel [expr {$side eq "west" ? [$box xMax] - $pin_x : $pin_x - [$box xMin]}]
+      set toward_spine [expr {$index <= $spine_after_row ? $pin_y - [$box yMin] : [$box yMax] - $pin_y}]
+      check [expr {$from_channel < [$box getDX] / 4 && $toward_spine < $dbu}] \
+        [format "%s pin corner by the vertical channel (%.1f um) on its edge toward the spine" [$slice getName] [um $from_channel]]
+    }
+    if {$previous ne "" && $index - 1 != $spine_after_row} {
+      set gap [um [expr {[[[lindex $previous 0] getBBox] yMin] - [[$west getBBox] yMax]}]]
+      check [expr {$gap > 0 && $gap <= 12.0}] [format "channel between rows %d and %d %.3f um, at most 12" \
+        [expr {$index - 1}] $index $gap]
+    }
+    set previous $row
+    incr index
+  }
+  set spine_top [[[lindex $rows $spine_after_row 0] getBBox] yMin]
+  set spine_bottom [[[lindex $rows [expr {$spine_after_row + 1}] 0] getBBox] yMax]
+  set spine [um [expr {$spine_top - $spine_bottom}]]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  check [expr {$spine <= $spine_limit}] [format "spine %.3f um, at most %.0f" $spine $spine_limit]
+  puts [format "INFO die %.3f x %.3f um, %.0f um2" [um [$die dx]] [um [$die dy]] $die_area]
+  set bad [ports_within [ports_matching $west_ports] west $spine_bottom $spine_top]
+  check [expr {[llength $bad] == 0}] "key and clock ports on the west edge within the spine ([llength $bad] off)"
+  set bad [ports_within [ports_matching $east_ports] east $spine_bottom $spine_top]
+  check [expr {[llength $bad] == 0}] "match ports on the east edge within the spine ([llength $bad] off)"
+  set south_row [lindex $rows end]
+  set bad [ports_within [ports_matching $south_ports] south [[[lindex $south_row 0] getBBox] xMax] \
+    [[[lindex $south_row 1] getBBox] xMin]]
+  check [expr {[llength $bad] == 0}] "APB clock, reset, APB and test ports at the vertical channel ([llength $bad] off: [lrange $bad 0 4])"
 } else {
   set slices {}
   foreach macro $macros {
@@ -355,7 +420,7 @@ close $channel
 check [expr {[dict size $record] == $chains}] "$scan_record lists [dict size $record] chains of $chains"
 
 # A chain is followed from its scan input through scan flops, block chains, and the buffers
-# that repair put on its nets, to its scan output.
+# that repair put on its nets (a dozen or more on the wire to an outer slice), to its scan output.
 proc scan_successor {net chain depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -372,7 +437,7 @@ proc scan_successor {net chain depth} {
       return [list block "[$inst getName] chain $block_chain" [[$inst findITerm "scan_out\[$block_chain\]"] getNet]]
     }
   }
-  if {$depth < 6} {
+  if {$depth < 32} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
