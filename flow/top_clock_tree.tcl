@@ -193,24 +193,65 @@ if {[info exists ::env(PNR_HOOKS)]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
 # CLOCK PORT BUFFERS
-# The clock ports lie on the south edge, 110 um below the spine, and the channel between the
-# southern slices holds no rows. The port's driver alone gave that wire 240 ps of slew with the
-# root buffer and the slices' taps on it, so one strong buffer takes each clock's wire where it
-# reaches the spine and drives them.
+# A clock port on the south edge lies a slice or more below the spine, and the channels between the
+# slices of a row hold no rows. The port's driver alone gave that wire 240 ps of slew with the root
+# buffer and the slices' taps on it, so one strong buffer takes each clock's wire where it reaches
+# the spine and drives them, and each row channel that the wire crosses on the way gets a buffer of
+# its own. A clock port on the west edge enters within the spine: its buffer stands at the edge, and
+# the root of its tree at the spine's centre, where the tree builder's first buffer joins it.
+set die [$block getDieArea]
 set spine_bottom 0
+set spine_top [$die yMax]
+set south_rows {}
 foreach slice $slices {
   set box [$slice getBBox]
   if {[$box yMax] < [[$block getDieArea] yCenter]} {
     set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    lappend south_rows [list [$box yMin] [$box yMax]]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
   }
 }
+set south_rows [lsort -unique -integer -index 0 $south_rows]
+set spine_centre [list [expr {[$die xCenter] / double($dbu)}] [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]]
+set roots_moved 0
 foreach clock_port {pclk clk} {
   set port_box [[$block findBTerm $clock_port] getBBox]
-  set port_location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$spine_bottom / double($dbu) + 1.0}]]
-  set root_loads [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"]
-  set port_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $root_loads -location $port_location \
-    -buffer_name ${clock_port}_port -net_name ${clock_port}_port]
-  set_dont_touch [get_cells [get_name $port_buffer]]
+  if {[$port_box xMin] == [$die xMin]} {
+    set feeds [list [list root $spine_centre] \
+      [list port [list [expr {[$port_box xMax] / double($dbu) + 1.0}] [expr {[$port_box yCenter] / double($dbu)}]]]]
+  } else {
+    set feeds [list [list port [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$spine_bottom / double($dbu) + 1.0}]]]]
+    foreach lower [lrange $south_rows 0 end-1] upper [lrange $south_rows 1 end] {
+      set channel_y [expr {([lindex $lower 1] + [lindex $upper 0]) / 2.0 / $dbu}]
+      lappend feeds [list feed [list [expr {[$port_box xCenter] / double($dbu)}] $channel_y]]
+    }
+  }
+  set loads [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"]
+  set port_buffer ""
+  set feed_buffers {}
+  foreach feed $feeds {
+    lassign $feed role location
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $location \
+      -buffer_name ${clock_port}_$role -net_name ${clock_port}_$role]
+    lappend feed_buffers [get_name $buffer]
+    if {$port_buffer eq ""} {
+      set port_buffer $buffer
+    }
+    if {$role eq "root"} {
+      foreach pin $loads {
+        set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+        $inst setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
+        puts "clock root: [$inst getName] moved beside [get_name $buffer]"
+        incr roots_moved
+      }
+    }
+    set loads [get_pins [get_name $buffer]/A]
+  }
+  set_dont_touch [get_cells $feed_buffers]
+}
+if {$roots_moved} {
+  detailed_placement
 }
 
 set_propagated_clock [all_clocks]
@@ -219,35 +260,156 @@ set ::clock_tree_built 1
 set register_latency [mean_clock_arrival clk]
 puts [format "register mean latency %.1f ps" $register_latency]
 
-# TOP TREE DELAY
-# A slice's registers lie its view's insertion delay behind its clock pin, and the earliest a pin
-# can be hung is the port buffer's net. Where that is later than the top's register mean less the
-# slice's lead, the slices' registers came out up to 24 ps behind the top's and the hierarchy
-# spread over 41 ps (closure20-12). Delay buffers then stand between the port buffer and the top's
-# tree root, so that the top's registers move later by the shortfall and the slices keep their pins.
-set port_net_arrival [get_property [get_pins [get_name $port_buffer]/Y] arrival_max_rise]
-set shortfall 0.0
-foreach slice $slices {
-  set cell [[$slice getMaster] getName]
-  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
-  set shortfall [expr {max($shortfall, $port_net_arrival - ($register_latency - $slice_clock_lead - $insertion))}]
+# SLICE CLOCK TREE
+# The slices' clock pins stand in pairs by the vertical channel: the inner pairs at the spine's
+# edges and the outer pairs a slice row further out, in the row channels. Each pair gets a buffer
+# between its two pins and each pin a buffer beside it. Two trunk buffers on the root's net feed the
+# pairs, each at the midpoint between the outer pair of one half and the inner pair of the other,
+# so that every pin is reached through the same buffers over the same wire length in each stage,
+# and the north and south halves mirror each other. The outer slices' extra distance is thus taken
+# up by wire, which tracks wire from SS to FF, and no delay cell levels one slice against another.
+proc clock_buffer {master name location input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
 }
-set top_delays [expr {int(floor($shortfall / $clock_delay_step + 0.5))}]
-set tree_roots [get_pins -of_objects [get_nets [get_name [get_nets -of_objects [get_pins [get_name $port_buffer]/Y]]]] \
-  -filter "direction == input"]
-set tree_roots [lsearch -all -inline -glob [lmap pin $tree_roots {get_full_name $pin}] clkbuf*]
-for {set delay 0} {$delay < $top_delays} {incr delay} {
-  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $tree_roots] \
-    -buffer_name top_delay -net_name top_delay]
-  set_dont_touch [get_cells [get_name $buffer]]
+proc tree_slice_clocks {} {
+  global slices block dbu spine_bottom spine_top spine_centre slice_pair_inset slice_trunk_buffer \
+    slice_pair_buffer slice_clock_buffer macro_clock_pin port_buffer
+  set rows [dict create]
+  foreach slice $slices {
+    dict lappend rows [[$slice getBBox] yMin] $slice
+  }
+  set north {}
+  set south {}
+  foreach y [lsort -integer [dict keys $rows]] {
+    if {$y >= $spine_top} {
+      lappend north $y
+    } else {
+      set south [linsert $south 0 $y]
+    }
+  }
+  if {[llength $north] != 2 || [llength $south] != 2} {
+    error "the mirror tree needs two slice rows in each half, found [llength $north] north and [llength $south] south"
+  }
+  set height [[[lindex [dict get $rows [lindex $north 0]] 0] getBBox] dy]
+  set centre_x [lindex $spine_centre 0]
+  set pair_y [dict create \
+    north_inner [expr {$spine_top / double($dbu) - $slice_pair_inset}] \
+    north_outer [expr {([lindex $north 0] + $height + [lindex $north 1]) / 2.0 / $dbu}] \
+    south_inner [expr {$spine_bottom / double($dbu) + $slice_pair_inset}] \
+    south_outer [expr {([lindex $south 1] + $height + [lindex $south 0]) / 2.0 / $dbu}]]
+  set pair_rows [dict create north_inner [lindex $north 0] north_outer [lindex $north 1] \
+    south_inner [lindex $south 0] south_outer [lindex $south 1]]
+  set root_net [[[$block findInst [get_name $port_buffer]] findITerm Y] getNet]
+  foreach {trunk pairs} {north {north_outer south_inner} south {south_outer north_inner}} {
+    lassign $pairs first second
+    set trunk_y [expr {([dict get $pair_y $first] + [dict get $pair_y $second]) / 2.0}]
+    set trunk_net [clock_buffer $slice_trunk_buffer slice_trunk_$trunk [list $centre_x $trunk_y] $root_net]
+    foreach pair $pairs {
+      set y [dict get $pair_y $pair]
+      set pair_net [clock_buffer $slice_pair_buffer slice_pair_$pair [list $centre_x $y] $trunk_net]
+      foreach slice [dict get $rows [dict get $pair_rows $pair]] {
+        lassign [[$slice findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+        set pin_net [clock_buffer $slice_clock_buffer slice_pin_[$slice getName] [list [expr {$pin_x / double($dbu)}] $y] \
+          $pair_net]
+        [$slice findITerm $macro_clock_pin] connect $pin_net
+        puts [format "slice clock: %s from trunk %s and pair %s, trunk at %.1f um, pair at %.1f um, pin at %.1f um" \
+          [$slice getName] $trunk $pair $trunk_y $y [expr {$pin_y / double($dbu)}]]
+      }
+    }
+  }
 }
-if {$top_delays} {
+
+# Mean register arrival of the slices through their views, in ps.
+proc slice_register_mean {} {
+  global slices corner macro_clock_pin
+  set sum 0.0
+  foreach slice $slices {
+    set cell [[$slice getMaster] getName]
+    set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+    set sum [expr {$sum + [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] + $insertion}]
+  }
+  return [expr {$sum / [llength $slices]}]
+}
+
+set mirror_tree [expr {[info exists slice_clock_tree] && $slice_clock_tree eq "mirror"}]
+if {$mirror_tree} {
+  # SLICE LEAD
+  # The slices' registers are aimed at the top's register mean plus the offset. Where they come out
+  # early, delay buffers stand ahead of both trunks, which moves every slice alike. Where they come
+  # out late, delay buffers stand between the root and the top's tree root, so that the top's
+  # registers move later instead.
+  tree_slice_clocks
   detailed_placement
   estimate_parasitics -placement
-  set register_latency [mean_clock_arrival clk]
+  set lead_error [expr {$register_latency + $slice_register_offset - [slice_register_mean]}]
+  set delays [expr {int(floor(abs($lead_error) / $clock_delay_step + 0.5))}]
+  if {$lead_error > 0} {
+    set trunks [get_pins {slice_trunk_north/A slice_trunk_south/A}]
+    set location [lmap value [[$block findInst [get_name $port_buffer]] getLocation] {expr {$value / double($dbu)}}]
+    for {set delay 0} {$delay < $delays} {incr delay} {
+      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $trunks -location $location \
+        -buffer_name slice_delay -net_name slice_delay]
+      set_dont_touch [get_cells [get_name $buffer]]
+      set trunks [get_pins [get_name $buffer]/A]
+    }
+  } else {
+    set tree_roots [get_pins -of_objects [get_nets [get_name [get_nets -of_objects [get_pins [get_name $port_buffer]/Y]]]] \
+      -filter "direction == input"]
+    set tree_roots [lsearch -all -inline -glob [lmap pin $tree_roots {get_full_name $pin}] clkbuf*]
+    for {set delay 0} {$delay < $delays} {incr delay} {
+      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $tree_roots] \
+        -buffer_name top_delay -net_name top_delay]
+      set_dont_touch [get_cells [get_name $buffer]]
+    }
+  }
+  if {$delays} {
+    detailed_placement
+    estimate_parasitics -placement
+    set register_latency [mean_clock_arrival clk]
+  }
+  puts [format "slice lead: slice registers %.1f ps %s, %d delay buffers %s, register mean latency %.1f ps, slices %.1f ps" \
+    [expr {abs($lead_error)}] [expr {$lead_error > 0 ? "early" : "late"}] $delays \
+    [expr {$lead_error > 0 ? "ahead of the slices" : "ahead of the top's tree"}] $register_latency [slice_register_mean]]
+} else {
+  # TOP TREE DELAY
+  # A slice's registers lie its view's insertion delay behind its clock pin, and the earliest a pin
+  # can be hung is the port buffer's net. Where that is later than the top's register mean less the
+  # slice's lead, the slices' registers came out up to 24 ps behind the top's and the hierarchy
+  # spread over 41 ps (closure20-12). Delay buffers then stand between the port buffer and the top's
+  # tree root, so that the top's registers move later by the shortfall and the slices keep their pins.
+  set port_net_arrival [get_property [get_pins [get_name $port_buffer]/Y] arrival_max_rise]
+  set shortfall 0.0
+  foreach slice $slices {
+    set cell [[$slice getMaster] getName]
+    set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+    set shortfall [expr {max($shortfall, $port_net_arrival - ($register_latency - $slice_clock_lead - $insertion))}]
+  }
+  set top_delays [expr {int(floor($shortfall / $clock_delay_step + 0.5))}]
+  set tree_roots [get_pins -of_objects [get_nets [get_name [get_nets -of_objects [get_pins [get_name $port_buffer]/Y]]]] \
+    -filter "direction == input"]
+  set tree_roots [lsearch -all -inline -glob [lmap pin $tree_roots {get_full_name $pin}] clkbuf*]
+  for {set delay 0} {$delay < $top_delays} {incr delay} {
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $tree_roots] \
+      -buffer_name top_delay -net_name top_delay]
+    set_dont_touch [get_cells [get_name $buffer]]
+  }
+  if {$top_delays} {
+    detailed_placement
+    estimate_parasitics -placement
+    set register_latency [mean_clock_arrival clk]
+  }
+  puts [format "top tree delay: slices %.1f ps short, %d delay buffers, register mean latency %.1f ps" $shortfall \
+    $top_delays $register_latency]
 }
-puts [format "top tree delay: slices %.1f ps short, %d delay buffers, register mean latency %.1f ps" $shortfall \
-  $top_delays $register_latency]
 
 # UNGATED TREE NETS
 # Each net of the clk tree ahead of the clock gates and leaf buffers, with the arrival at its
@@ -262,7 +424,7 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match slice_* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -337,49 +499,51 @@ foreach bank $banks {
 
 # SLICE CLOCKS
 # The lead holds the mean of the view's shortest and longest insertion.
-foreach slice $slices {
-  set cell [[$slice getMaster] getName]
-  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
-  hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
-}
+if {!$mirror_tree} {
+  foreach slice $slices {
+    set cell [[$slice getMaster] getName]
+    set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+    hang_clock_pin $slice [expr {$slice_clock_lead + $insertion}] $slice_tap_buffer $slice_clock_buffer slice
+  }
 
-# The northern slices' pins lie 100 um from the port buffer's net and the southern ones beside it,
-# which put the southern slices' registers 27 ps early. Delay buffers ahead of the slices' tap
-# buffers bring every slice's pin within half a step of the latest pin, or of the pin that puts the
-# slice's registers the offset behind the top's mean, whichever is later.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+  # The northern slices' pins lie 100 um from the port buffer's net and the southern ones beside it,
+  # which put the southern slices' registers 27 ps early. Delay buffers ahead of the slices' tap
+  # buffers bring every slice's pin within half a step of the latest pin, or of the pin that puts the
+  # slice's registers the offset behind the top's mean, whichever is later.
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
     }
+    return ""
   }
-  return ""
-}
-estimate_parasitics -placement
-set latest_pin 0
-set register_mean [mean_clock_arrival clk]
-foreach slice $slices {
-  set cell [[$slice getMaster] getName]
-  set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
-  set latest_pin [expr {max($latest_pin, [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise],
-    $register_mean + $slice_register_offset - $insertion)}]
-}
-foreach slice $slices {
-  set count 0
-  while {[get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] < $latest_pin - $clock_delay_step / 2.0} {
-    set near [driver_of [[$slice findITerm $macro_clock_pin] getNet]]
-    set tap [driver_of [[$near findITerm A] getNet]]
-    lassign [$tap getLocation] tap_x tap_y
-    unset_dont_touch [get_cells [$tap getName]]
-    set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
-      -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
-      -buffer_name slice_delay -net_name slice_delay]
-    set_dont_touch [get_cells [list [$tap getName] [get_name $delay]]]
-    incr count
-    estimate_parasitics -placement
+  estimate_parasitics -placement
+  set latest_pin 0
+  set register_mean [mean_clock_arrival clk]
+  foreach slice $slices {
+    set cell [[$slice getMaster] getName]
+    set insertion [expr {([view_insertion $cell $corner max] + [view_insertion $cell $corner min]) / 2.0}]
+    set latest_pin [expr {max($latest_pin, [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise],
+      $register_mean + $slice_register_offset - $insertion)}]
   }
-  puts [format "%s clock pin %.1f ps after %d delay buffers, latest %.1f ps" [$slice getName] \
-    [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] $count $latest_pin]
+  foreach slice $slices {
+    set count 0
+    while {[get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] < $latest_pin - $clock_delay_step / 2.0} {
+      set near [driver_of [[$slice findITerm $macro_clock_pin] getNet]]
+      set tap [driver_of [[$near findITerm A] getNet]]
+      lassign [$tap getLocation] tap_x tap_y
+      unset_dont_touch [get_cells [$tap getName]]
+      set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
+        -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+        -buffer_name slice_delay -net_name slice_delay]
+      set_dont_touch [get_cells [list [$tap getName] [get_name $delay]]]
+      incr count
+      estimate_parasitics -placement
+    }
+    puts [format "%s clock pin %.1f ps after %d delay buffers, latest %.1f ps" [$slice getName] \
+      [get_property [get_pins [$slice getName]/$macro_clock_pin] arrival_max_rise] $count $latest_pin]
+  }
 }
 detailed_placement
 
