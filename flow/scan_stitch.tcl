@@ -137,8 +137,10 @@ proc order_chain {flops x y} {
 }
 
 # BLOCK CHAINS
-# A hardened block's own chains begin the top's core chains, one each, as the RTL connects the
-# block's scan inputs to the top's scan input ports. Only the top's flops are ordered behind them.
+# A hardened block's own chains begin the top's core chains, as the RTL connects the blocks' scan
+# inputs to the top's scan input ports. Where the RTL runs a chain through several blocks, one block's
+# scan output driving the next one's scan input, all of them head the top's chain in that order. Only
+# the top's flops are ordered behind the last.
 set hardened {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $block_cells [[$inst getMaster] getName]] >= 0} {
@@ -150,6 +152,44 @@ foreach entry [lsort -dictionary -index 0 $hardened] {
   for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
     lappend block_chains [list [lindex $entry 1] $chain]
   }
+}
+proc block_chains_from {net} {
+  set found {}
+  while {$net ne "NULL"} {
+    set next [block_chain_on $net 0]
+    if {$next eq ""} {
+      break
+    }
+    lappend found $next
+    lassign $next inst chain
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+  }
+  return $found
+}
+# The block chain whose scan input a net reaches, through the buffers that repair put on it. An
+# outer slice of the 4K part lies about 500 um from the scan pins, which repair covers with a dozen.
+proc block_chain_on {net depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain] && [[$inst getMaster] isBlock]} {
+      return [list $inst $chain]
+    }
+  }
+  if {$depth < 32} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          set found [block_chain_on $output [expr {$depth + 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
 }
 
 # STITCH
@@ -220,16 +260,19 @@ foreach {domain count} $scan_domains {
       error "chain $chain has no scan_in\[$chain\] or scan_out\[$chain\] port"
     }
 
-    set leader {}
+    set leaders {}
     set entry [$scan_in getBBox]
-    if {$domain eq $block_scan_domain && $block_index < [llength $block_chains]} {
-      set leader [lindex $block_chains $block_index]
-      set entry [[[lindex $leader 0] findITerm "scan_out\[[lindex $leader 1]\]"] getBBox]
-      incr block_index
+    if {$domain eq $block_scan_domain && [$scan_in getNet] ne "NULL"} {
+      set leaders [block_chains_from [$scan_in getNet]]
+    }
+    if {[llength $leaders]} {
+      lassign [lindex $leaders end] leader_inst leader_chain
+      set entry [[$leader_inst findITerm "scan_out\[$leader_chain\]"] getBBox]
+      incr block_index [llength $leaders]
     }
     set segment [order_chain [lrange $flops $first $last] [$entry xCenter] [$entry yCenter]]
     set elements {}
-    if {$leader ne ""} {
+    foreach leader $leaders {
       lappend elements [concat $leader [list "" ""]]
     }
     foreach flop $segment {
@@ -241,6 +284,9 @@ foreach {domain count} $scan_domains {
     for {set hop 1} {$hop < [llength $elements]} {incr hop} {
       lassign [lindex $elements [expr {$hop - 1}]] from from_chain launch from_leaf
       lassign [lindex $elements $hop] to to_chain capture to_leaf
+      if {$to_chain ne ""} {
+        continue
+      }
       set from_pin [expr {$from_chain eq "" ? "QN" : "scan_out\[$from_chain\]"}]
       lassign [[$from findITerm $from_pin] getAvgXY] found x0 y0
       lassign [[$to findITerm SI] getAvgXY] found x1 y1
@@ -254,9 +300,14 @@ foreach {domain count} $scan_domains {
       set net [odb::dbNet_create $block "scan_in_$chain"]
       $scan_in connect $net
     }
+    # A block chain behind the first keeps the input that the RTL gave it.
+    set head 1
     foreach element $elements {
-      connect_input [input_iterm [lrange $element 0 1]] $net
+      if {$head || [lindex $element 1] eq ""} {
+        connect_input [input_iterm [lrange $element 0 1]] $net
+      }
       set net [output_net [lrange $element 0 1]]
+      set head 0
     }
     # The last flop may be a port register, whose output net then carried two ports, and the
     # slice's timing view gave that port 818 ps from the clock. The scan output takes a buffer.
