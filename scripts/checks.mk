@@ -96,22 +96,39 @@ clock-slew:
 # FLAT TIMING AND SKEW
 # One session for each corner links both levels' final netlists. It checks setup and hold at the
 # sign-off corners and the clock skew of the hierarchy at every corner.
-flat-timing:
+# One hierarchy: $(1) top level, $(2) its final netlist, $(3) its parasitics with CORNER for the corner,
+# $(4) its sign-off report, $(5) name of its tables and logs
+define flat_timing
 	mkdir -p $(CHECKS_OUT)/flat
-	rm -f $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt
+	rm -f $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS), \
-	CORNER=$(corner) TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
-	  TOP_SPEF=$(subst CORNER,$(corner),$(TOP_SPEF)) SLICE_SPEF=$(subst CORNER,$(corner),$(SLICE_SPEF)) \
-	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/malinau_pcl_MODE.sdc TOP_REPORT=$(TOP_SIGNOFF_REPORT) \
+	LEVEL=$(1) CORNER=$(corner) TOP_NETLIST=$(2) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	  TOP_SPEF=$(subst CORNER,$(corner),$(3)) SLICE_SPEF=$(subst CORNER,$(corner),$(SLICE_SPEF)) \
+	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/$(1)_MODE.sdc TOP_REPORT=$(4) \
 	  CHECKS="$(if $(filter $(corner),$(FLAT_CORNERS)),timing skew,skew)" \
-	  TABLE=$(CHECKS_OUT)/flat_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_flat.txt USED_SPARES=$(USED_SPARES) \
-	  $(check_env) $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/flat_$(corner).log 2>&1 || status=1; \
-	grep -h -E '^(INFO|FAIL|Error)' $(CHECKS_OUT)/flat/flat_$(corner).log; \
+	  TABLE=$(CHECKS_OUT)/$(5)_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_$(5).txt USED_SPARES=$(USED_SPARES) \
+	  $(check_env) $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(5)_$(corner).log 2>&1 || status=1; \
+	grep -h -E '^(INFO|FAIL|Error)' $(CHECKS_OUT)/flat/$(5)_$(corner).log; \
 	) \
-	touch $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
-	cat $(CHECKS_OUT)/flat_timing.txt $(CHECKS_OUT)/clock_skew_flat.txt; \
+	touch $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt; \
+	cat $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt; \
 	exit $$status
+endef
+
+flat-timing:
+	$(call flat_timing,malinau_pcl,$(TOP_FINAL_NETLIST),$(TOP_SPEF),$(TOP_SIGNOFF_REPORT),flat)
+
+# The 4K part's hierarchy, from its own whole sign-off run.
+SIGNOFF_TOP4K ?= build/signoff/top4k_full
+TOP4K_FINAL_NETLIST ?= $(SIGNOFF_TOP4K)/layout/final.v
+TOP4K_SPEF ?= $(SIGNOFF_TOP4K)/parasitics/CORNER.spef
+TOP4K_SIGNOFF_REPORT ?= $(SIGNOFF_TOP4K)/report.json
+
+.PHONY: flat-timing-top4k
+
+flat-timing-top4k:
+	$(call flat_timing,malinau_pcl_4k,$(TOP4K_FINAL_NETLIST),$(TOP4K_SPEF),$(TOP4K_SIGNOFF_REPORT),flat_4k)
 
 # UNKNOWN OUTPUTS AFTER RESET
 xcheck-final:

@@ -18,10 +18,11 @@ if {$budgets_file ne ""} {
   source [file join [file dirname [info script]] port_budgets.tcl]
 }
 set platform_dir $::env(PLATFORM_DIR)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "malinau_pcl"}]
 set_thread_count 4
 set inputs [list $top_netlist $slice_netlist $top_spef $slice_spef]
 if {"skew" in $checks} {
-  set closure $::env(FLOW_DIR)/malinau_pcl_closure.tcl
+  set closure $::env(FLOW_DIR)/${level}_closure.tcl
   lappend inputs $closure
 }
 foreach file $inputs {
@@ -44,9 +45,11 @@ foreach vt {RVT LVT SLVT} {
     }
   }
 }
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+source $::env(FLOW_DIR)/$level.tcl
+foreach macro [lsort -unique [concat fakeram_256x64 $sram_cells]] {
   read_liberty $library_dir/$macro.lib
 }
+set slice_count [expr {[info exists slice_rows] ? 2 * [llength $slice_rows] : 4}]
 
 read_verilog $top_netlist
 read_verilog $slice_netlist
@@ -58,7 +61,6 @@ read_verilog $slice_netlist
 if {"skew" in $checks} {
   source $closure
   set max_skew $clock_max_skew
-  source $::env(FLOW_DIR)/malinau_pcl.tcl
   source [file join [file dirname [info script]] used_spares.tcl]
   set used_spares [read_used_spares]
 }
@@ -268,12 +270,12 @@ foreach mode $modes {
   if {![file readable $sdc]} {
     error "can't read $sdc"
   }
-  link_design malinau_pcl
+  link_design $design
   set slices {}
   foreach cell [get_cells u_slice*] {
     lappend slices [get_full_name $cell]
   }
-  if {[llength $slices] != 4} {
+  if {[llength $slices] != $slice_count} {
     error "[llength $slices] slice instances linked"
   }
   set ::clock_tree_built 1
