@@ -15,11 +15,16 @@ include flow/handoff.mk
 ci: lint bench-signoff bench-4state bist-mutant-20 ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
   early-top
 
+# Both parts share the unit files, so each top is linted.
+LINT_TOPS := malinau_pcl malinau_pcl_4k
+
 lint:
 	mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  --top-module malinau_pcl $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) sim/*.sv > $(BUILD)/lint.log 2>&1 \
-	  || { cat $(BUILD)/lint.log; exit 1; }
+	for top in $(LINT_TOPS); do \
+	  verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	    --top-module $$top $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) sim/*.sv > $(BUILD)/lint_$$top.log 2>&1 \
+	    || { cat $(BUILD)/lint_$$top.log; exit 1; }; \
+	done
 
 # SIGN-OFF
 bench-signoff:

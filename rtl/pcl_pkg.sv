@@ -34,7 +34,12 @@ package pcl_pkg;
   localparam int TARGET_TREE = 0;    // 0..3
   localparam int TARGET_RECORD = 4;  // 4..8
   localparam int TARGET_ROOT = 9;    // 9..12
-  localparam int TARGET_BANK = 16;   // 16..47
+  localparam int TARGET_BANK = 16;   // 16..47, or 16..79 with eight slices
+
+  // BIST MACRO NUMBERS
+  localparam int MACRO_TREE = 0;     // 0..3
+  localparam int MACRO_RECORD = 4;   // 4..8
+  localparam int MACRO_BANK = 9;     // 9..40, or 9..72 with eight slices
 
   function automatic int field_width(input int field);
     case (field)
@@ -52,6 +57,28 @@ package pcl_pkg;
       3: field_lsb = 8;
       default: field_lsb = 0;
     endcase
+  endfunction
+
+  // PART SIZES
+  // The top's units take the slice count, four in the 2K part and eight in the 4K part.
+  function automatic int record_width(input int slices);
+    record_width = SLICE_RECORD_W * slices;
+  endfunction
+
+  function automatic int match_rule_width(input int slices);
+    match_rule_width = RULE_W + $clog2(slices);
+  endfunction
+
+  function automatic int target_width(input int slices);
+    target_width = $clog2(TARGET_BANK + BANKS * slices);
+  endfunction
+
+  function automatic int inject_width(input int slices);
+    inject_width = $clog2(MACRO_BANK + BANKS * slices);
+  endfunction
+
+  function automatic int fail_units(input int slices);
+    fail_units = RANGE_FIELDS + FIELDS + slices;
   endfunction
 
 endpackage

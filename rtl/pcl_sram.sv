@@ -85,6 +85,15 @@ module pcl_sram #(
       .wd_in(macro_wdata),
       .rd_out(rdata)
     );
+  end else if (WORDS == 256 && BITS == 256) begin : g_256x256
+    fakeram7_256x256 u_macro (
+      .clk(clk),
+      .ce_in(macro_ce),
+      .we_in(macro_we),
+      .addr_in(macro_addr),
+      .wd_in(macro_wdata),
+      .rd_out(rdata)
+    );
   end
 
   // READ COMPARE

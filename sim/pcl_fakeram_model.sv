@@ -1,4 +1,4 @@
-// Behavioural model shared by the three fakeram macro types.
+// Behavioural model shared by the fakeram macro types.
 module pcl_fakeram_model #(
   parameter int WORDS = 256,
   parameter int BITS = 64,

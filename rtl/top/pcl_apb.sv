@@ -1,5 +1,14 @@
 // APB3 slave with the control, status, table and counter registers.
-module pcl_apb (
+module pcl_apb
+  import pcl_pkg::*;
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int TARGET_W = target_width(SLICES),
+  localparam int INJECT_W = inject_width(SLICES),
+  localparam int UNITS = fail_units(SLICES)
+) (
   input  logic                pclk,
   input  logic                rst_n,          // presetn in the APB domain
   input  logic                core_rst_n,     // rst_n in the APB domain
@@ -20,7 +29,7 @@ module pcl_apb (
   // TABLE COMMAND
   output logic                table_start,
   output logic                table_write,
-  output logic [5:0]          table_target,
+  output logic [TARGET_W-1:0] table_target,
   output logic [7:0]          table_addr,
   output logic [7:0][31:0]    table_data,
   input  logic                table_done,
@@ -32,17 +41,23 @@ module pcl_apb (
   input  logic [5:0][31:0]    snapshot,
 
   // BIST
-  output logic [5:0]          inject_macro,
+  output logic [INJECT_W-1:0] inject_macro,
   output logic                inject_en,
-  input  logic [14:0]         status
+  input  logic [UNITS+1:0]    status
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5043_4C03;
+  // The 4K part sets bit 7 of the identity.
+  localparam logic [31:0] ID_VALUE = (SLICES == 8) ? 32'h5043_4C83 : 32'h5043_4C03;
+
+  // Past four slices the fail map no longer fits below tbl_busy in STATUS, so it moves to BIST_FAIL.
+  localparam bit FAIL_REGISTER = (SLICES > 4);
+  localparam int STATUS_W = FAIL_REGISTER ? 2 : UNITS + 2;
 
   // WORD ADDRESSES
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CTRL = 10'h001;
   localparam logic [9:0] WORD_STATUS = 10'h002;
+  localparam logic [9:0] WORD_BIST_FAIL = 10'h003;
   localparam logic [9:0] WORD_TBL_CMD = 10'h010;
   localparam logic [6:0] WORD_TBL_DATA = 7'h04;    // 0x080 to 0x09C
   localparam logic [9:0] WORD_SNAP = 10'h040;
@@ -58,9 +73,9 @@ module pcl_apb (
   logic       writable;
   logic [31:0] read_value;
 
-  logic [5:0] command_target;
-  logic [7:0] command_addr;
-  logic       target_valid;
+  logic [TARGET_W-1:0] command_target;
+  logic [7:0]          command_addr;
+  logic                target_valid;
 
   logic ready;
   logic error;
@@ -94,10 +109,13 @@ module pcl_apb (
     end else if (word == WORD_CTRL) begin
       readable = 1'b1;
       writable = 1'b1;
-      read_value = {23'd0, inject_en, 2'd0, inject_macro};
+      read_value = {23'd0, inject_en, 8'(inject_macro)};
     end else if (word == WORD_STATUS) begin
       readable = 1'b1;
-      read_value = {14'd0, table_dropped, table_busy, 1'b0, status};
+      read_value = {14'd0, table_dropped, table_busy, 16'(status[STATUS_W-1:0])};
+    end else if (FAIL_REGISTER && (word == WORD_BIST_FAIL)) begin
+      readable = 1'b1;
+      read_value = 32'(status[UNITS+1:2]);
     end else if (word == WORD_TBL_CMD) begin
       writable = 1'b1;
     end else if (is_data) begin
@@ -117,16 +135,17 @@ module pcl_apb (
   end
 
   // TABLE TARGET CHECK
-  assign command_target = apb_wdata[5:0];
+  assign command_target = apb_wdata[TARGET_W-1:0];
   assign command_addr = apb_wdata[15:8];
 
   always_comb begin
-    if (command_target < 6'd9) begin
+    if (command_target < TARGET_W'(TARGET_ROOT)) begin
       target_valid = 1'b1;
-    end else if (command_target < 6'd13) begin
-      target_valid = (command_addr < 8'd3);
+    end else if (command_target < TARGET_W'(TARGET_ROOT + RANGE_FIELDS)) begin
+      target_valid = (command_addr < 8'(ROOT_KEYS));
     end else begin
-      target_valid = (command_target >= 6'd16) && (command_target < 6'd48);
+      target_valid = (command_target >= TARGET_W'(TARGET_BANK))
+                  && (command_target < TARGET_W'(TARGET_BANK + BANKS * SLICES));
     end
   end
 
@@ -214,7 +233,7 @@ module pcl_apb (
       inject_macro <= '0;
       inject_en <= 1'b0;
     end else if (register_write && (word == WORD_CTRL)) begin
-      inject_macro <= apb_wdata[5:0];
+      inject_macro <= apb_wdata[INJECT_W-1:0];
       inject_en <= apb_wdata[8];
     end
   end

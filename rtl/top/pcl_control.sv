@@ -1,73 +1,82 @@
 // Control block of the top: resets, APB registers, table and counter crossings, and BIST.
-module pcl_control (
-  input  logic         clk,
-  input  logic         pclk,
-  input  logic         rst_n,
-  input  logic         presetn,
-  input  logic         test_mode,
-  input  logic         scan_en,
-  input  logic         mbist_en,
+module pcl_control
+  import pcl_pkg::*;
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int TARGET_W = target_width(SLICES),
+  localparam int INJECT_W = inject_width(SLICES),
+  localparam int UNITS = fail_units(SLICES)
+) (
+  input  logic                    clk,
+  input  logic                    pclk,
+  input  logic                    rst_n,
+  input  logic                    presetn,
+  input  logic                    test_mode,
+  input  logic                    scan_en,
+  input  logic                    mbist_en,
 
   // APB
-  input  logic [11:0]  apb_addr,
-  input  logic         apb_sel,
-  input  logic         apb_enable,
-  input  logic         apb_write,
-  input  logic [31:0]  apb_wdata,
-  output logic [31:0]  apb_rdata,
-  output logic         apb_ready,
-  output logic         apb_slverr,
+  input  logic [11:0]             apb_addr,
+  input  logic                    apb_sel,
+  input  logic                    apb_enable,
+  input  logic                    apb_write,
+  input  logic [31:0]             apb_wdata,
+  output logic [31:0]             apb_rdata,
+  output logic                    apb_ready,
+  output logic                    apb_slverr,
 
-  output logic         core_rst_n,
+  output logic                    core_rst_n,
 
   // TABLE COMMAND
-  output logic         tbl_valid,
-  output logic         tbl_write,
-  output logic [5:0]   tbl_target,
-  output logic [7:0]   tbl_addr,
-  output logic [255:0] tbl_wdata,
-  input  logic         tbl_ack,
-  input  logic [255:0] tbl_rdata,
+  output logic                    tbl_valid,
+  output logic                    tbl_write,
+  output logic [TARGET_W-1:0]     tbl_target,
+  output logic [7:0]              tbl_addr,
+  output logic [255:0]            tbl_wdata,
+  input  logic                    tbl_ack,
+  input  logic [255:0]            tbl_rdata,
 
   // EVENTS
-  input  logic         evt_lookup,
-  input  logic         evt_hit_beat,
-  input  logic         evt_nomatch,
-  input  logic         evt_intake_stall,
-  input  logic         evt_credit_stall,
-  input  logic [3:0]   evt_extra,
+  input  logic                    evt_lookup,
+  input  logic                    evt_hit_beat,
+  input  logic                    evt_nomatch,
+  input  logic                    evt_intake_stall,
+  input  logic                    evt_credit_stall,
+  input  logic [SLICES-1:0]       evt_extra,
 
-  output logic         bist_run,
+  output logic                    bist_run,
 
   // TREE MACRO BIST
-  output logic         tree_bist_active,
-  output logic         tree_bist_ce,
-  output logic         tree_bist_we,
-  output logic         tree_bist_data,
-  output logic         tree_bist_check,
-  output logic         tree_bist_expect,
-  output logic [5:0]   tree_bist_addr,
-  output logic [3:0]   tree_bist_inject,
-  input  logic [3:0]   tree_bist_fail,
+  output logic                    tree_bist_active,
+  output logic                    tree_bist_ce,
+  output logic                    tree_bist_we,
+  output logic                    tree_bist_data,
+  output logic                    tree_bist_check,
+  output logic                    tree_bist_expect,
+  output logic [5:0]              tree_bist_addr,
+  output logic [3:0]              tree_bist_inject,
+  input  logic [3:0]              tree_bist_fail,
 
   // RECORD MACRO BIST
-  output logic         record_bist_active,
-  output logic         record_bist_ce,
-  output logic         record_bist_we,
-  output logic         record_bist_data,
-  output logic         record_bist_check,
-  output logic         record_bist_expect,
-  output logic [7:0]   record_bist_addr,
-  output logic [4:0]   record_bist_inject,
-  input  logic [4:0]   record_bist_fail,
+  output logic                    record_bist_active,
+  output logic                    record_bist_ce,
+  output logic                    record_bist_we,
+  output logic                    record_bist_data,
+  output logic                    record_bist_check,
+  output logic                    record_bist_expect,
+  output logic [7:0]              record_bist_addr,
+  output logic [4:0]              record_bist_inject,
+  input  logic [4:0]              record_bist_fail,
 
   // SLICE BIST
-  output logic [31:0]  slice_bist_inject,
-  input  logic [3:0]   slice_bist_done,
-  input  logic [3:0]   slice_bist_fail,
+  output logic [SLICES*BANKS-1:0] slice_bist_inject,
+  input  logic [SLICES-1:0]       slice_bist_done,
+  input  logic [SLICES-1:0]       slice_bist_fail,
 
-  output logic         mbist_done,
-  output logic         mbist_fail
+  output logic                    mbist_done,
+  output logic                    mbist_fail
 );
 
   logic pclk_rst_n;
@@ -75,20 +84,20 @@ module pcl_control (
   logic clk_crossing_rst_n;
   logic pclk_crossing_rst_n;
 
-  logic             table_start;
-  logic             table_write;
-  logic [5:0]       table_target;
-  logic [7:0]       table_addr;
-  logic [7:0][31:0] table_data;
-  logic             table_done;
+  logic                table_start;
+  logic                table_write;
+  logic [TARGET_W-1:0] table_target;
+  logic [7:0]          table_addr;
+  logic [7:0][31:0]    table_data;
+  logic                table_done;
 
   logic             snap_start;
   logic             snap_done;
   logic [5:0][31:0] snapshot;
 
-  logic [5:0]       inject_macro;
-  logic             inject_en;
-  logic [14:0]      status;
+  logic [INJECT_W-1:0] inject_macro;
+  logic                inject_en;
+  logic [UNITS+1:0]    status;
 
   // RESETS
   pcl_resets u_resets (
@@ -105,7 +114,9 @@ module pcl_control (
   );
 
   // APB REGISTERS
-  pcl_apb u_apb (
+  pcl_apb #(
+    .SLICES(SLICES)
+  ) u_apb (
     .pclk(pclk),
     .rst_n(pclk_presetn),
     .core_rst_n(pclk_rst_n),
@@ -134,7 +145,9 @@ module pcl_control (
   );
 
   // TABLE CROSSING
-  pcl_table_cdc u_table_cdc (
+  pcl_table_cdc #(
+    .SLICES(SLICES)
+  ) u_table_cdc (
     .clk(clk),
     .pclk(pclk),
     .core_rst_n(core_rst_n),
@@ -157,7 +170,9 @@ module pcl_control (
   );
 
   // COUNTERS
-  pcl_counters u_counters (
+  pcl_counters #(
+    .SLICES(SLICES)
+  ) u_counters (
     .clk(clk),
     .pclk(pclk),
     .rst_n(core_rst_n),
@@ -176,7 +191,9 @@ module pcl_control (
   );
 
   // BIST
-  pcl_top_bist u_bist (
+  pcl_top_bist #(
+    .SLICES(SLICES)
+  ) u_bist (
     .clk(clk),
     .pclk(pclk),
     .rst_n(core_rst_n),

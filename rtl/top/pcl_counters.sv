@@ -1,30 +1,38 @@
 // Event counters on the core clock and their snapshot for the APB clock.
-module pcl_counters (
-  input  logic             clk,
-  input  logic             pclk,
-  input  logic             rst_n,                 // rst_n in the core domain
-  input  logic             core_crossing_rst_n,   // either reset in the core domain
-  input  logic             apb_crossing_rst_n,    // either reset in the APB domain
-  input  logic             scan_en,
+module pcl_counters
+  import pcl_pkg::*;
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int INCREMENT_W = $clog2(SLICES + 1)
+) (
+  input  logic              clk,
+  input  logic              pclk,
+  input  logic              rst_n,                // rst_n in the core domain
+  input  logic              core_crossing_rst_n,  // either reset in the core domain
+  input  logic              apb_crossing_rst_n,   // either reset in the APB domain
+  input  logic              scan_en,
 
   // EVENTS
-  input  logic             evt_lookup,
-  input  logic             evt_hit_beat,
-  input  logic             evt_nomatch,
-  input  logic [3:0]       evt_extra,
-  input  logic             evt_intake_stall,
-  input  logic             evt_credit_stall,
+  input  logic              evt_lookup,
+  input  logic              evt_hit_beat,
+  input  logic              evt_nomatch,
+  input  logic [SLICES-1:0] evt_extra,
+  input  logic              evt_intake_stall,
+  input  logic              evt_credit_stall,
 
   // SNAPSHOT
-  input  logic             snap_start,
-  output logic             snap_done,
-  output logic [5:0][31:0] snapshot
+  input  logic              snap_start,
+  output logic              snap_done,
+  output logic [5:0][31:0]  snapshot
 );
 
   localparam int PARTS = 4;
   localparam int PART_W = 8;
 
-  logic [5:0][2:0]                   increment;
+  logic [5:0][INCREMENT_W-1:0]       increment;
+  logic [INCREMENT_W-1:0]            extra_count;
   logic [5:0][PARTS-1:0][PART_W-1:0] part;
   logic [5:0][PARTS-1:1]             carry;    // carry into a part, not yet added to it
   logic [5:0][31:0]                  held;
@@ -41,16 +49,23 @@ module pcl_counters (
 
   // EVENT REGISTERS
   // The events are registered first to keep the datapath's event logic off the adders.
+  always_comb begin
+    extra_count = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      extra_count = extra_count + INCREMENT_W'(evt_extra[slice]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment <= '0;
     end else begin
-      increment[0] <= {2'd0, evt_lookup};
-      increment[1] <= {2'd0, evt_hit_beat};
-      increment[2] <= {2'd0, evt_nomatch};
-      increment[3] <= 3'(evt_extra[0]) + 3'(evt_extra[1]) + 3'(evt_extra[2]) + 3'(evt_extra[3]);
-      increment[4] <= {2'd0, evt_intake_stall};
-      increment[5] <= {2'd0, evt_credit_stall};
+      increment[0] <= INCREMENT_W'(evt_lookup);
+      increment[1] <= INCREMENT_W'(evt_hit_beat);
+      increment[2] <= INCREMENT_W'(evt_nomatch);
+      increment[3] <= extra_count;
+      increment[4] <= INCREMENT_W'(evt_intake_stall);
+      increment[5] <= INCREMENT_W'(evt_credit_stall);
     end
   end
 

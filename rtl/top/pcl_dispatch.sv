@@ -1,7 +1,10 @@
-// Chunk positions and table bank entries sent to the four slices.
+// Chunk positions and table bank entries sent to the slices.
 module pcl_dispatch
   import pcl_pkg::*;
 #(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
   localparam int ENTRY_W = POSITIONS + CHUNK_ADDR_W
 ) (
   input  logic                                       clk,

@@ -1,76 +1,90 @@
 // Key intake that paces lookups and table entries into two-cycle slots.
 module pcl_intake
   import pcl_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int SLICE_W = $clog2(SLICES),
+  localparam int TARGET_W = target_width(SLICES)
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
   // KEY LINK
-  input  logic               key_valid,
-  output logic               key_ready,
-  input  logic [KEY_W-1:0]   key_data,
-  input  logic [TAG_W-1:0]   key_tag,
+  input  logic                key_valid,
+  output logic                key_ready,
+  input  logic [KEY_W-1:0]    key_data,
+  input  logic [TAG_W-1:0]    key_tag,
 
   // PIPELINE ENTRY
-  output logic [KEY_W-1:0]   key,
-  output logic [TAG_W-1:0]   tag_copy,
-  output logic               key_stage0,
-  output logic               key_stage1,
-  output logic               key_stage3,
-  output logic               key_stage5,
-  output logic               key_stage7,
-  output logic               key_stage8,
-  output logic               table_stage0,
-  output logic               table_stage2,
-  output logic               table_stage3,
-  output logic               table_stage5,
-  output logic               table_stage7,
-  output logic               table_stage8,
+  output logic [KEY_W-1:0]    key,
+  output logic [TAG_W-1:0]    tag_copy,
+  output logic                key_stage0,
+  output logic                key_stage1,
+  output logic                key_stage3,
+  output logic                key_stage5,
+  output logic                key_stage7,
+  output logic                key_stage8,
+  output logic                table_stage0,
+  output logic                table_stage2,
+  output logic                table_stage3,
+  output logic                table_stage5,
+  output logic                table_stage7,
+  output logic                table_stage8,
 
   // FLOW CONTROL
-  input  logic [SLICES-1:0]  dsp_credit,
-  input  logic               tag_room,
-  input  logic               bist_run,
+  input  logic [SLICES-1:0]   dsp_credit,
+  input  logic                tag_room,
+  input  logic                bist_run,
 
   // TABLE COMMAND
-  input  logic               tbl_valid,
-  input  logic [5:0]         tbl_target,
-  input  logic               table_busy,
-  output logic               table_start,
+  input  logic                tbl_valid,
+  input  logic [TARGET_W-1:0] tbl_target,
+  input  logic                table_busy,
+  output logic                table_start,
 
   // EVENTS
-  output logic               evt_lookup,
-  output logic               evt_intake_stall,
-  output logic               evt_credit_stall
+  output logic                evt_lookup,
+  output logic                evt_intake_stall,
+  output logic                evt_credit_stall
 );
 
-  logic              slot;              // the coming edge starts a slot
-  logic [3:0]        credit [SLICES];
-  logic [SLICES-1:0] credit_left;
-  logic [SLICES-1:0] spend;
-  logic              table_bank;
-  logic [1:0]        table_slice;
-  logic              table_credit;
-  logic              start_next;
-  logic              slot_credit;       // every slice had credit when the coming slot was decided
-  logic              take_key;
-  logic [8:0]        key_pipe;
-  logic [8:0]        table_pipe;
-  logic              key_clk;
-  logic              tag_clk;
-  logic [TAG_W-1:0]  tag;
+  logic               slot;             // the coming edge starts a slot
+  logic [3:0]         credit [SLICES];
+  logic [SLICES-1:0]  credit_left;
+  logic [SLICES-1:0]  spend;
+  logic               table_bank;
+  logic [SLICE_W-1:0] table_slice;
+  logic               table_credit;
+  logic               start_next;
+  logic               slot_credit;      // every slice had credit when the coming slot was decided
+  logic               take_key;
+  logic [8:0]         key_pipe;
+  logic [8:0]         table_pipe;
+  logic               key_clk;
+  logic               tag_clk;
+  logic [TAG_W-1:0]   tag;
 
   // CREDITS
-  assign table_bank = tbl_target >= 6'(TARGET_BANK);
-  assign table_slice = {tbl_target[5], tbl_target[3]};
+  assign table_bank = tbl_target >= TARGET_W'(TARGET_BANK);
+
+  // Four slices keep release 2.0's decode from bits 5 and 3, so that the 2K part's netlist is unchanged.
+  // With more slices the slice is the target's bits from 3 up, less two.
+  if (SLICES == 4) begin : g_four_slices
+    assign table_slice = {tbl_target[5], tbl_target[3]};
+  end else begin : g_slices
+    assign table_slice = SLICE_W'(tbl_target[TARGET_W-1:3] - (TARGET_W-3)'(TARGET_BANK / BANKS));
+  end
+
   assign take_key = key_valid && key_ready;
 
   // A key's credits are taken off at the edge after its handshake, so that key_valid reaches only a few
   // registers. Until then the key stage flag stands for the credit.
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     assign credit_left[s] = key_stage0 ? (credit[s] > 4'd1) : (credit[s] != 4'd0);
-    assign spend[s] = key_stage0 || (table_start && table_bank && (table_slice == 2'(s)));
+    assign spend[s] = key_stage0 || (table_start && table_bank && (table_slice == SLICE_W'(s)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -1,7 +1,13 @@
-// Merge of the four slices' hits into one match stream in rule order.
+// Merge of the slices' hits into one match stream in rule order.
 module pcl_merge
   import pcl_pkg::*;
-(
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int SLICE_W = $clog2(SLICES),
+  localparam int MATCH_W = match_rule_width(SLICES)
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
@@ -21,7 +27,7 @@ module pcl_merge
   output logic                          match_valid,
   input  logic                          match_ready,
   output logic [TAG_W-1:0]              match_tag,
-  output logic [MATCH_RULE_W-1:0]       match_rule,
+  output logic [MATCH_W-1:0]            match_rule,
   output logic                          match_hit,
   output logic                          match_last,
 
@@ -49,10 +55,10 @@ module pcl_merge
   logic                          last;
   logic                          accept;
 
-  logic [MATCH_RULE_W-1:0]       beat_rule;
+  logic [MATCH_W-1:0]            beat_rule;
   logic                          skid_valid;
   logic [TAG_W-1:0]              skid_tag;
-  logic [MATCH_RULE_W-1:0]       skid_rule;
+  logic [MATCH_W-1:0]            skid_rule;
   logic                          skid_hit;
   logic                          skid_last;
   logic                          out_load;
@@ -145,7 +151,7 @@ module pcl_merge
     beat_rule = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
       if (select[slice]) begin
-        beat_rule = beat_rule | {2'(slice), head_rule[slice]};
+        beat_rule = beat_rule | {SLICE_W'(slice), head_rule[slice]};
       end
     end
   end

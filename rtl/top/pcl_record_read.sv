@@ -2,7 +2,11 @@
 module pcl_record_read
   import pcl_pkg::*;
 #(
-  localparam int ENTRY_W = POSITIONS + CHUNK_ADDR_W
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int ENTRY_W = POSITIONS + CHUNK_ADDR_W,
+  localparam int RECORD_W = record_width(SLICES)
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -20,8 +24,8 @@ module pcl_record_read
   input  logic [FIELDS-1:0]                          select_record,
   input  logic [7:0]                                 tbl_addr,
   input  logic                                       tbl_write,
-  input  logic [RECORD_BITS-1:0]                     tbl_wdata,
-  output logic [FIELDS-1:0][RECORD_BITS-1:0]         record_rdata,
+  input  logic [RECORD_W-1:0]                        tbl_wdata,
+  output logic [FIELDS-1:0][RECORD_W-1:0]            record_rdata,
 
   // BIST
   input  logic                                       bist_active,
@@ -56,7 +60,7 @@ module pcl_record_read
     // RECORD MACRO
     pcl_sram #(
       .WORDS(RECORD_WORDS),
-      .BITS(RECORD_BITS)
+      .BITS(RECORD_W)
     ) u_record (
       .clk(clk),
       .rst_n(rst_n),

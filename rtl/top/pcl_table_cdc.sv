@@ -1,28 +1,35 @@
 // Table command crossing from the APB clock to the core clock, with its answer crossing back.
-module pcl_table_cdc (
-  input  logic             clk,
-  input  logic             pclk,
-  input  logic             core_rst_n,            // rst_n in the core domain
-  input  logic             core_crossing_rst_n,   // either reset in the core domain
-  input  logic             apb_crossing_rst_n,    // either reset in the APB domain
-  input  logic             scan_en,
+module pcl_table_cdc
+  import pcl_pkg::*;
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int TARGET_W = target_width(SLICES)
+) (
+  input  logic                clk,
+  input  logic                pclk,
+  input  logic                core_rst_n,            // rst_n in the core domain
+  input  logic                core_crossing_rst_n,   // either reset in the core domain
+  input  logic                apb_crossing_rst_n,    // either reset in the APB domain
+  input  logic                scan_en,
 
   // APB SIDE
-  input  logic             start,
-  input  logic             command_write,
-  input  logic [5:0]       command_target,
-  input  logic [7:0]       command_addr,
-  input  logic [7:0][31:0] command_data,
-  output logic             done,
+  input  logic                start,
+  input  logic                command_write,
+  input  logic [TARGET_W-1:0] command_target,
+  input  logic [7:0]          command_addr,
+  input  logic [7:0][31:0]    command_data,
+  output logic                done,
 
   // CORE SIDE
-  output logic             tbl_valid,
-  output logic             tbl_write,
-  output logic [5:0]       tbl_target,
-  output logic [7:0]       tbl_addr,
-  output logic [7:0][31:0] tbl_wdata,
-  input  logic             tbl_ack,
-  input  logic [7:0][31:0] tbl_rdata
+  output logic                tbl_valid,
+  output logic                tbl_write,
+  output logic [TARGET_W-1:0] tbl_target,
+  output logic [7:0]          tbl_addr,
+  output logic [7:0][31:0]    tbl_wdata,
+  input  logic                tbl_ack,
+  input  logic [7:0][31:0]    tbl_rdata
 );
 
   logic request;          // toggles once per command

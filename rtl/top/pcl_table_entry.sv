@@ -1,38 +1,44 @@
 // Table command decode, answer capture and acknowledgement.
 module pcl_table_entry
   import pcl_pkg::*;
-(
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 scan_en,
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int TARGET_W = target_width(SLICES),
+  localparam int RECORD_W = record_width(SLICES)
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // COMMAND
-  input  logic                                 tbl_write,
-  input  logic [5:0]                           tbl_target,
-  input  logic [5:2]                           tbl_addr,
-  output logic                                 tbl_ack,
-  output logic [STAGE_BITS-1:0]                tbl_rdata,
+  input  logic                                   tbl_write,
+  input  logic [TARGET_W-1:0]                    tbl_target,
+  input  logic [5:2]                             tbl_addr,
+  output logic                                   tbl_ack,
+  output logic [STAGE_BITS-1:0]                  tbl_rdata,
 
   // TARGET SELECTS
-  output logic [RANGE_FIELDS-1:0]              select_tree,
-  output logic [RANGE_FIELDS-1:0]              select_root,
-  output logic [FIELDS-1:0]                    select_record,
-  output logic [SLICES-1:0]                    select_bank,
+  output logic [RANGE_FIELDS-1:0]                select_tree,
+  output logic [RANGE_FIELDS-1:0]                select_root,
+  output logic [FIELDS-1:0]                      select_record,
+  output logic [SLICES-1:0]                      select_bank,
 
   // ENTRY
-  input  logic                                 table_start,
-  input  logic                                 table_stage0,
-  input  logic                                 table_stage2,
-  input  logic                                 table_stage5,
-  input  logic                                 table_stage8,
-  output logic                                 table_busy,
+  input  logic                                   table_start,
+  input  logic                                   table_stage0,
+  input  logic                                   table_stage2,
+  input  logic                                   table_stage5,
+  input  logic                                   table_stage8,
+  output logic                                   table_busy,
 
   // ANSWERS
-  input  logic [RANGE_FIELDS-1:0][31:0]        root_rdata,
+  input  logic [RANGE_FIELDS-1:0][31:0]          root_rdata,
   input  logic [RANGE_FIELDS-1:0][TREE_BITS-1:0] tree_rdata,
-  input  logic [FIELDS-1:0][RECORD_BITS-1:0]   record_rdata,
-  input  logic                                 bank_ack,
-  input  logic [CHUNK_W-1:0]                   bank_rdata
+  input  logic [FIELDS-1:0][RECORD_W-1:0]        record_rdata,
+  input  logic                                   bank_ack,
+  input  logic [CHUNK_W-1:0]                     bank_rdata
 );
 
   logic                    level_two_word;
@@ -54,16 +60,16 @@ module pcl_table_entry
   // TARGET DECODE
   // The command and its fields are held until the ack, so the decode needs no register.
   for (genvar field = 0; field < RANGE_FIELDS; field++) begin : g_range
-    assign select_tree[field] = (tbl_target == 6'(TARGET_TREE + field));
-    assign select_root[field] = (tbl_target == 6'(TARGET_ROOT + field));
+    assign select_tree[field] = (tbl_target == TARGET_W'(TARGET_TREE + field));
+    assign select_root[field] = (tbl_target == TARGET_W'(TARGET_ROOT + field));
   end
 
   for (genvar field = 0; field < FIELDS; field++) begin : g_record
-    assign select_record[field] = (tbl_target == 6'(TARGET_RECORD + field));
+    assign select_record[field] = (tbl_target == TARGET_W'(TARGET_RECORD + field));
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_bank
-    assign select_bank[slice] = (tbl_target[5:3] == 3'(TARGET_BANK / BANKS + slice));
+    assign select_bank[slice] = (tbl_target[TARGET_W-1:3] == (TARGET_W-3)'(TARGET_BANK / BANKS + slice));
   end
 
   // ANSWER SELECTS

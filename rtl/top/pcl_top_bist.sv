@@ -1,57 +1,62 @@
 // Memory BIST of the top macros and the collection of every BIST result.
-module pcl_top_bist (
-  input  logic        clk,
-  input  logic        pclk,
-  input  logic        rst_n,          // rst_n in the core domain
-  input  logic        mbist_en,
+module pcl_top_bist
+  import pcl_pkg::*;
+#(
+  /* verilator lint_off VARHIDDEN */
+  parameter int SLICES = pcl_pkg::SLICES,
+  /* verilator lint_on VARHIDDEN */
+  localparam int INJECT_W = inject_width(SLICES),
+  localparam int UNITS = fail_units(SLICES)
+) (
+  input  logic                    clk,
+  input  logic                    pclk,
+  input  logic                    rst_n,          // rst_n in the core domain
+  input  logic                    mbist_en,
 
   // SELF-TEST CONTROL FROM APB
-  input  logic [5:0]  inject_macro,
-  input  logic        inject_en,
+  input  logic [INJECT_W-1:0]     inject_macro,
+  input  logic                    inject_en,
 
-  output logic        bist_run,
+  output logic                    bist_run,
 
   // TREE MACROS
-  output logic        tree_bist_active,
-  output logic        tree_bist_ce,
-  output logic        tree_bist_we,
-  output logic [5:0]  tree_bist_addr,
-  output logic        tree_bist_data,
-  output logic        tree_bist_check,
-  output logic        tree_bist_expect,
-  output logic [3:0]  tree_bist_inject,
-  input  logic [3:0]  tree_bist_fail,
+  output logic                    tree_bist_active,
+  output logic                    tree_bist_ce,
+  output logic                    tree_bist_we,
+  output logic [5:0]              tree_bist_addr,
+  output logic                    tree_bist_data,
+  output logic                    tree_bist_check,
+  output logic                    tree_bist_expect,
+  output logic [3:0]              tree_bist_inject,
+  input  logic [3:0]              tree_bist_fail,
 
   // RECORD MACROS
-  output logic        record_bist_active,
-  output logic        record_bist_ce,
-  output logic        record_bist_we,
-  output logic [7:0]  record_bist_addr,
-  output logic        record_bist_data,
-  output logic        record_bist_check,
-  output logic        record_bist_expect,
-  output logic [4:0]  record_bist_inject,
-  input  logic [4:0]  record_bist_fail,
+  output logic                    record_bist_active,
+  output logic                    record_bist_ce,
+  output logic                    record_bist_we,
+  output logic [7:0]              record_bist_addr,
+  output logic                    record_bist_data,
+  output logic                    record_bist_check,
+  output logic                    record_bist_expect,
+  output logic [4:0]              record_bist_inject,
+  input  logic [4:0]              record_bist_fail,
 
   // SLICES
-  output logic [31:0] slice_bist_inject,
-  input  logic [3:0]  slice_bist_done,
-  input  logic [3:0]  slice_bist_fail,
+  output logic [SLICES*BANKS-1:0] slice_bist_inject,
+  input  logic [SLICES-1:0]       slice_bist_done,
+  input  logic [SLICES-1:0]       slice_bist_fail,
 
   // RESULTS
-  output logic        mbist_done,
-  output logic        mbist_fail,
-  output logic [14:0] status          // APB domain
+  output logic                    mbist_done,
+  output logic                    mbist_fail,
+  output logic [UNITS+1:0]        status          // APB domain
 );
 
-  localparam int FIRST_RECORD = 4;
-  localparam int FIRST_BANK = 9;
-
-  logic [5:0]  macro_sync;
-  logic        inject_sync;
-  logic        tree_done;
-  logic        record_done;
-  logic [12:0] unit_fail;
+  logic [INJECT_W-1:0] macro_sync;
+  logic                inject_sync;
+  logic                tree_done;
+  logic                record_done;
+  logic [UNITS-1:0]    unit_fail;
 
   // ENABLE
   // The level synchronisers have no clear, since their outputs follow the reset state of their sources.
@@ -63,10 +68,10 @@ module pcl_top_bist (
   );
 
   // INJECT DECODE
-  // The seven bits cross as a group because CTRL is set before BIST starts.
+  // The bits cross as a group because CTRL is set before BIST starts.
   // A later change can show a mix of old and new bits for one cycle.
   pcl_sync #(
-    .WIDTH(7)
+    .WIDTH(INJECT_W + 1)
   ) u_inject_sync (
     .clk(clk),
     .rst_n(1'b1),
@@ -75,14 +80,14 @@ module pcl_top_bist (
   );
 
   always_ff @(posedge clk) begin
-    for (int field = 0; field < 4; field++) begin
-      tree_bist_inject[field] <= inject_sync && (macro_sync == 6'(field));
+    for (int field = 0; field < RANGE_FIELDS; field++) begin
+      tree_bist_inject[field] <= inject_sync && (macro_sync == INJECT_W'(MACRO_TREE + field));
     end
-    for (int field = 0; field < 5; field++) begin
-      record_bist_inject[field] <= inject_sync && (macro_sync == 6'(FIRST_RECORD + field));
+    for (int field = 0; field < FIELDS; field++) begin
+      record_bist_inject[field] <= inject_sync && (macro_sync == INJECT_W'(MACRO_RECORD + field));
     end
-    for (int bank = 0; bank < 32; bank++) begin
-      slice_bist_inject[bank] <= inject_sync && (macro_sync == 6'(FIRST_BANK + bank));
+    for (int bank = 0; bank < SLICES * BANKS; bank++) begin
+      slice_bist_inject[bank] <= inject_sync && (macro_sync == INJECT_W'(MACRO_BANK + bank));
     end
   end
 
@@ -128,7 +133,7 @@ module pcl_top_bist (
   end
 
   pcl_sync #(
-    .WIDTH(15)
+    .WIDTH(UNITS + 2)
   ) u_status_sync (
     .clk(pclk),
     .rst_n(1'b1),

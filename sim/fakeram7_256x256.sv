@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_256x256 macro.
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0]  wd_in,
+  output logic [255:0]  rd_out
+);
+
+  pcl_fakeram_model #(
+    .WORDS(256),
+    .BITS(256)
+  ) u_model (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we_in),
+    .addr_in(addr_in),
+    .wd_in(wd_in),
+    .rd_out(rd_out)
+  );
+
+endmodule
