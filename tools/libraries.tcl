@@ -8,7 +8,7 @@ foreach vt {RVT LVT SLVT} {
   }
   lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x256}
 foreach macro $macro_names {
   lappend liberty_files $platform/lib/NLDM/$macro.lib
 }

@@ -27,11 +27,19 @@ TOP_SYNTH := build/malinau_pcl/synth
 SLICE_SDC := constraints/pcl_slice_func.sdc constraints/pcl_slice_common.sdc
 TOP_SDC := constraints/malinau_pcl_func.sdc constraints/malinau_pcl_common.sdc
 
-.PHONY: synth synth-slice synth-top equiv-slice equiv-slice-placed
+# The 4K top shares the unit files and keeps the slice as a black box too. Its functional constraints
+# are the folder's malinau_pcl_4k_func.sdc, and every malinau_pcl_4k_*.sdc beside it counts as an input.
+TOP4K_SYNTH := build/malinau_pcl_4k/synth
+TOP4K_SDC_DIR ?= constraints
+TOP4K_FUNC_SDC = $(TOP4K_SDC_DIR)/malinau_pcl_4k_func.sdc
+TOP4K_SDC = $(TOP4K_FUNC_SDC) $(filter-out $(TOP4K_FUNC_SDC),$(sort $(wildcard $(TOP4K_SDC_DIR)/malinau_pcl_4k_*.sdc)))
+
+.PHONY: synth synth-slice synth-top synth-top4k equiv-slice equiv-slice-placed
 
 synth: synth-slice synth-top
 synth-slice: $(SLICE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
+synth-top4k: $(TOP4K_SYNTH)/synth.v
 
 $(SLICE_SYNTH)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
 	mkdir -p $(SLICE_SYNTH)
@@ -44,6 +52,12 @@ $(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
 	$(RUN_STAGE) $(TOP_SYNTH)/stamp $@ $^ -- sh -c '$(SYNTH) tools/synth.tcl -top malinau_pcl -out $(TOP_SYNTH) \
 	  -sdc constraints/malinau_pcl_func.sdc -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP_SYNTH)/stages \
 	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP_SYNTH)/synth.log 2>&1'
+
+$(TOP4K_SYNTH)/synth.v: $(TOP_RTL) $(TOP4K_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
+	mkdir -p $(TOP4K_SYNTH)
+	$(RUN_STAGE) $(TOP4K_SYNTH)/stamp $@ $^ -- sh -c '$(SYNTH) tools/synth.tcl -top malinau_pcl_4k -out $(TOP4K_SYNTH) \
+	  -sdc $(TOP4K_FUNC_SDC) -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP4K_SYNTH)/stages \
+	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP4K_SYNTH)/synth.log 2>&1'
 
 # EQUIVALENCE
 # The slice's netlist is proved against its RTL, with the banks compared at their pins.
