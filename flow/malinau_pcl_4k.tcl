@@ -18,6 +18,7 @@ set core_margin 2.16
 set slice_channel 12.0                ;# between the two slices of a row
 set row_channel 12.0                  ;# between the inner and the outer row of each half
 set spine_band 4.32                   ;# rows between the field columns and the slices, above and below
+set field_band 16.2                   ;# rows between the tree and the record of a column
 set field_channel 24.0                ;# between two field columns that face each other
 set macro_halo 1.08
 set channel_row_min 14.0

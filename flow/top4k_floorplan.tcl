@@ -26,15 +26,16 @@ proc instances_of {master_name count} {
 
 # SPINE
 # Each field's tree stands above its record in a column of its own, so the spine is as tall as a
-# record, a tree, the M4 spacing between them and a band of rows along each slice row. The field
-# search of the protocol has no tree, and its column holds the record alone.
+# record, a tree, a band of rows between them and a band along each slice row. The field search of
+# the protocol has no tree, and its column holds the record alone.
 set pin_pitch [expr {[[[$block getTech] findLayer M4] getPitch] / double($dbu)}]
 lassign [master_size fakeram7_64x256] tree_width tree_height
 lassign [master_size fakeram7_256x256] record_width record_height
 set m4 [[$block getTech] findLayer M4]
 set wide_spacing [expr {[$m4 getSpacing [[$db findMaster fakeram7_256x256] getWidth]] / double($dbu)}]
 set stack_gap [expr {ceil($wide_spacing / $pin_pitch - 1e-6) * $pin_pitch}]
-set spine_height [expr {$record_height + $stack_gap + $tree_height + 2 * $spine_band}]
+set field_gap [expr {max($stack_gap, $field_band)}]
+set spine_height [expr {$record_height + $field_gap + $tree_height + 2 * $spine_band}]
 
 # OUTLINE
 # The core holds four rows of slices, a channel between the two rows of each half and the spine
