@@ -272,7 +272,7 @@ proc clock_buffer {master name location input} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
@@ -348,6 +348,9 @@ if {$mirror_tree} {
   # out late, delay buffers stand between the root and the top's tree root, so that the top's
   # registers move later instead.
   tree_slice_clocks
+  if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/slice_clock_routing.tcl
+  }
   detailed_placement
   estimate_parasitics -placement
   set lead_error [expr {$register_latency + $slice_register_offset - [slice_register_mean]}]

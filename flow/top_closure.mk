@@ -31,7 +31,7 @@ gds-$(2): build/$(1)/final/$(1).gds
 $(2)-final: eco-$(2) final-$(2) gds-$(2)
 
 build/$(1)/cts/built.odb: build/$(1)/place/dplace.odb $$($(1)_SDC) $$(SLICE_VIEW_FILES) flow/$$(TOP_CLOCK_TREE_$(1)).tcl \
-  $$(PNR_HOOKS)/top_clock_tree.tcl $$($(1)_CLOSURE)
+  $$(TOP_CLOCK_HOOKS_$(1)) $$($(1)_CLOSURE)
 	$$(call layout_stage,$(1),$$($(1)_SDC),$$(TOP_CLOCK_TREE_$(1)),tree)
 
 build/$(1)/cts/stitch.odb: build/$(1)/cts/built.odb $$($(1)_SDC) flow/scan_stitch.tcl $$($(1)_CLOSURE)
