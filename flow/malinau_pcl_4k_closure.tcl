@@ -78,9 +78,6 @@ set eco_hold_margin $hold_margin      ;# ps at FF on extracted wires
 set eco_hold_setup_derate 2.7         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
-# Flops and gates with no stronger cell drove long wires at up to 405 ps at SS in the first routed run,
-# and sign-off read 17 pins over the 320 ps limit, so such a driver takes a buffer at its output.
-set slew_buffer_cell BUFx4f_ASAP7_75t_R
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R

@@ -78,34 +78,8 @@ proc drives_clock {inst} {
   return 0
 }
 
-# A flop or gate with no stronger cell of its family takes a buffer at its output, which drives its
-# loads. A buffer that is already the strongest of its family is left, since another would carry the
-# same wire.
-proc buffer_output {inst cell} {
-  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
-    return 0
-  }
-  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  if {[llength $outputs] != 1} {
-    return 0
-  }
-  set net [get_nets -of_objects $outputs]
-  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
-    return 0
-  }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {![llength $loads]} {
-    return 0
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name slew_buffer -net_name slew_net
-  return 1
-}
-
 proc resize_slew_drivers {first} {
-  global block eco_slew_rounds eco_max_slew slew_cells slew_buffer_cell
+  global block eco_slew_rounds eco_max_slew slew_cells
   set db [ord::get_db]
   set drivers $first
   for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
@@ -122,12 +96,6 @@ proc resize_slew_drivers {first} {
         continue
       }
       set stronger [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
-      if {$stronger eq "" && [info exists slew_buffer_cell] && [buffer_output $inst $slew_buffer_cell]} {
-        puts [format "slew: %s (%s) at %.1f ps drives its loads through a %s" $name [[$inst getMaster] getName] $slew \
-          $slew_buffer_cell]
-        incr resized
-        continue
-      }
       if {$stronger eq ""} {
         puts [format "slew: %s (%s) at %.1f ps has no stronger cell" $name [[$inst getMaster] getName] $slew]
         continue

@@ -310,6 +310,57 @@ foreach eco_clock $clock_eco_clocks {
     # one flavour at a time, and a change that takes the pin past the aim by more than the tolerance
     # is taken back.
     lassign [spread_of [lindex [group_ranges] 0] $setup_corner] top_low top_high
+    # Buffers that serve several slices and nothing else, as the pair buffers of a mirror tree do,
+    # move first: one flavour at a time while every slice below lies beyond the tolerance on the same
+    # side of its aim. A step that takes one of them past its aim by more than the tolerance is
+    # taken back.
+    set slice_aims [dict create]
+    dict for {slice kind} $group_kind {
+      if {$kind eq "slice"} {
+        set cell [get_property [get_cells $slice] ref_name]
+        dict set slice_aims $slice [expr {$top_high - $slice_pin_margin - $clock_late_derate * [view_insertion $cell $setup_corner max]}]
+      }
+    }
+    dict for {node groups} $node_groups {
+      set only_slices [expr {[llength $groups] > 1}]
+      foreach group $groups {
+        if {![dict exists $slice_aims $group]} {
+          set only_slices 0
+        }
+      }
+      if {!$only_slices} {
+        continue
+      }
+      set moved 0
+      while {1} {
+        set errors [lmap slice $groups {expr {[arrival [lindex [dict get $group_pins $slice] 0] $setup_corner] - [dict get $slice_aims $slice]}}]
+        if {[tcl::mathfunc::max {*}$errors] < -$slice_pin_tolerance} {
+          set side early
+        } elseif {[tcl::mathfunc::min {*}$errors] > $slice_pin_tolerance} {
+          set side late
+        } else {
+          break
+        }
+        set inst [$block findInst $node]
+        set next [next_flavour $inst $side]
+        if {$next eq ""} {
+          break
+        }
+        set old [$inst getMaster]
+        swap_kept $inst $next
+        set errors [lmap slice $groups {expr {[arrival [lindex [dict get $group_pins $slice] 0] $setup_corner] - [dict get $slice_aims $slice]}}]
+        if {($side eq "early" && [tcl::mathfunc::max {*}$errors] > $slice_pin_tolerance) ||
+            ($side eq "late" && [tcl::mathfunc::min {*}$errors] < -$slice_pin_tolerance)} {
+          swap_kept $inst $old
+          break
+        }
+        lappend changes [list slices $node $side [$old getName] [$next getName] [llength $groups]]
+        incr moved
+      }
+      if {$moved} {
+        puts [format "clock eco: %s, which serves %s, %d flavour steps" $node [join $groups {, }] $moved]
+      }
+    }
     dict for {slice kind} $group_kind {
       if {$kind ne "slice"} {
         continue

@@ -2,798 +2,864 @@
 # Copied from build/malinau_pcl_4k/final/power_sources.toml, which flow/top_final.tcl writes.
 [power]
 sources.VDD = [
-  ["M9", 17.560, 22.370],
-  ["M9", 17.560, 30.370],
-  ["M9", 17.560, 38.370],
-  ["M9", 11.160, 22.370],
-  ["M9", 11.160, 30.370],
-  ["M9", 11.160, 38.370],
-  ["M9", 4.760, 22.370],
-  ["M9", 4.760, 30.370],
-  ["M9", 4.760, 38.370],
-  ["M9", 17.560, 122.370],
-  ["M9", 17.560, 130.370],
-  ["M9", 17.560, 138.370],
-  ["M9", 11.160, 122.370],
-  ["M9", 11.160, 130.370],
-  ["M9", 11.160, 138.370],
-  ["M9", 4.760, 122.370],
-  ["M9", 4.760, 130.370],
-  ["M9", 4.760, 138.370],
-  ["M9", 17.560, 222.370],
-  ["M9", 17.560, 230.370],
-  ["M9", 17.560, 238.370],
-  ["M9", 11.160, 222.370],
-  ["M9", 11.160, 230.370],
-  ["M9", 11.160, 238.370],
-  ["M9", 4.760, 222.370],
-  ["M9", 4.760, 230.370],
-  ["M9", 4.760, 238.370],
-  ["M9", 17.560, 322.370],
-  ["M9", 17.560, 330.370],
-  ["M9", 17.560, 338.370],
-  ["M9", 11.160, 322.370],
-  ["M9", 11.160, 330.370],
-  ["M9", 11.160, 338.370],
-  ["M9", 4.760, 322.370],
-  ["M9", 4.760, 330.370],
-  ["M9", 4.760, 338.370],
-  ["M9", 17.560, 422.370],
-  ["M9", 17.560, 430.370],
-  ["M9", 17.560, 438.370],
-  ["M9", 11.160, 422.370],
-  ["M9", 11.160, 430.370],
-  ["M9", 11.160, 438.370],
-  ["M9", 4.760, 422.370],
-  ["M9", 4.760, 430.370],
-  ["M9", 4.760, 438.370],
-  ["M9", 17.560, 522.370],
-  ["M9", 17.560, 530.370],
-  ["M9", 17.560, 538.370],
-  ["M9", 11.160, 522.370],
-  ["M9", 11.160, 530.370],
-  ["M9", 11.160, 538.370],
-  ["M9", 4.760, 522.370],
-  ["M9", 4.760, 530.370],
-  ["M9", 4.760, 538.370],
-  ["M9", 68.760, 72.370],
-  ["M9", 68.760, 80.370],
-  ["M9", 68.760, 88.370],
-  ["M9", 62.360, 72.370],
-  ["M9", 62.360, 80.370],
-  ["M9", 62.360, 88.370],
-  ["M9", 55.960, 72.370],
-  ["M9", 55.960, 80.370],
-  ["M9", 55.960, 88.370],
-  ["M9", 68.760, 172.370],
-  ["M9", 68.760, 180.370],
-  ["M9", 68.760, 188.370],
-  ["M9", 62.360, 172.370],
-  ["M9", 62.360, 180.370],
-  ["M9", 62.360, 188.370],
-  ["M9", 55.960, 172.370],
-  ["M9", 55.960, 180.370],
-  ["M9", 55.960, 188.370],
-  ["M9", 68.760, 272.370],
-  ["M9", 68.760, 280.370],
-  ["M9", 68.760, 288.370],
-  ["M9", 62.360, 272.370],
-  ["M9", 62.360, 280.370],
-  ["M9", 62.360, 288.370],
-  ["M9", 55.960, 272.370],
-  ["M9", 55.960, 280.370],
-  ["M9", 55.960, 288.370],
-  ["M9", 68.760, 372.370],
-  ["M9", 68.760, 380.370],
-  ["M9", 68.760, 388.370],
-  ["M9", 62.360, 372.370],
-  ["M9", 62.360, 380.370],
-  ["M9", 62.360, 388.370],
-  ["M9", 55.960, 372.370],
-  ["M9", 55.960, 380.370],
-  ["M9", 55.960, 388.370],
-  ["M9", 68.760, 472.370],
-  ["M9", 68.760, 480.370],
-  ["M9", 68.760, 488.370],
-  ["M9", 62.360, 472.370],
-  ["M9", 62.360, 480.370],
-  ["M9", 62.360, 488.370],
-  ["M9", 55.960, 472.370],
-  ["M9", 55.960, 480.370],
-  ["M9", 55.960, 488.370],
-  ["M9", 68.760, 572.370],
-  ["M9", 68.760, 580.370],
-  ["M9", 68.760, 588.370],
-  ["M9", 62.360, 572.370],
-  ["M9", 62.360, 580.370],
-  ["M9", 62.360, 588.370],
-  ["M9", 55.960, 572.370],
-  ["M9", 55.960, 580.370],
-  ["M9", 55.960, 588.370],
-  ["M9", 119.960, 22.370],
-  ["M9", 119.960, 30.370],
-  ["M9", 119.960, 38.370],
-  ["M9", 113.560, 22.370],
-  ["M9", 113.560, 30.370],
-  ["M9", 113.560, 38.370],
-  ["M9", 107.160, 22.370],
-  ["M9", 107.160, 30.370],
-  ["M9", 107.160, 38.370],
-  ["M9", 119.960, 122.370],
-  ["M9", 119.960, 130.370],
-  ["M9", 119.960, 138.370],
-  ["M9", 113.560, 122.370],
-  ["M9", 113.560, 130.370],
-  ["M9", 113.560, 138.370],
-  ["M9", 107.160, 122.370],
-  ["M9", 107.160, 130.370],
-  ["M9", 107.160, 138.370],
-  ["M9", 119.960, 222.370],
-  ["M9", 119.960, 230.370],
-  ["M9", 119.960, 238.370],
-  ["M9", 113.560, 222.370],
-  ["M9", 113.560, 230.370],
-  ["M9", 113.560, 238.370],
-  ["M9", 107.160, 222.370],
-  ["M9", 107.160, 230.370],
-  ["M9", 107.160, 238.370],
-  ["M9", 119.960, 322.370],
-  ["M9", 119.960, 330.370],
-  ["M9", 119.960, 338.370],
-  ["M9", 113.560, 322.370],
-  ["M9", 113.560, 330.370],
-  ["M9", 113.560, 338.370],
-  ["M9", 107.160, 322.370],
-  ["M9", 107.160, 330.370],
-  ["M9", 107.160, 338.370],
-  ["M9", 119.960, 422.370],
-  ["M9", 119.960, 430.370],
-  ["M9", 119.960, 438.370],
-  ["M9", 113.560, 422.370],
-  ["M9", 113.560, 430.370],
-  ["M9", 113.560, 438.370],
-  ["M9", 107.160, 422.370],
-  ["M9", 107.160, 430.370],
-  ["M9", 107.160, 438.370],
-  ["M9", 119.960, 522.370],
-  ["M9", 119.960, 530.370],
-  ["M9", 119.960, 538.370],
-  ["M9", 113.560, 522.370],
-  ["M9", 113.560, 530.370],
-  ["M9", 113.560, 538.370],
-  ["M9", 107.160, 522.370],
-  ["M9", 107.160, 530.370],
-  ["M9", 107.160, 538.370],
-  ["M9", 171.160, 72.370],
-  ["M9", 171.160, 80.370],
-  ["M9", 171.160, 88.370],
-  ["M9", 164.760, 72.370],
-  ["M9", 164.760, 80.370],
-  ["M9", 164.760, 88.370],
-  ["M9", 158.360, 72.370],
-  ["M9", 158.360, 80.370],
-  ["M9", 158.360, 88.370],
-  ["M9", 171.160, 172.370],
-  ["M9", 171.160, 180.370],
-  ["M9", 171.160, 188.370],
-  ["M9", 164.760, 172.370],
-  ["M9", 164.760, 180.370],
-  ["M9", 164.760, 188.370],
-  ["M9", 158.360, 172.370],
-  ["M9", 158.360, 180.370],
-  ["M9", 158.360, 188.370],
-  ["M9", 171.160, 272.370],
-  ["M9", 171.160, 280.370],
-  ["M9", 171.160, 288.370],
-  ["M9", 164.760, 272.370],
-  ["M9", 164.760, 280.370],
-  ["M9", 164.760, 288.370],
-  ["M9", 158.360, 272.370],
-  ["M9", 158.360, 280.370],
-  ["M9", 158.360, 288.370],
-  ["M9", 171.160, 372.370],
-  ["M9", 171.160, 380.370],
-  ["M9", 171.160, 388.370],
-  ["M9", 164.760, 372.370],
-  ["M9", 164.760, 380.370],
-  ["M9", 164.760, 388.370],
-  ["M9", 158.360, 372.370],
-  ["M9", 158.360, 380.370],
-  ["M9", 158.360, 388.370],
-  ["M9", 171.160, 472.370],
-  ["M9", 171.160, 480.370],
-  ["M9", 171.160, 488.370],
-  ["M9", 164.760, 472.370],
-  ["M9", 164.760, 480.370],
-  ["M9", 164.760, 488.370],
-  ["M9", 158.360, 472.370],
-  ["M9", 158.360, 480.370],
-  ["M9", 158.360, 488.370],
-  ["M9", 171.160, 572.370],
-  ["M9", 171.160, 580.370],
-  ["M9", 171.160, 588.370],
-  ["M9", 164.760, 572.370],
-  ["M9", 164.760, 580.370],
-  ["M9", 164.760, 588.370],
-  ["M9", 158.360, 572.370],
-  ["M9", 158.360, 580.370],
-  ["M9", 158.360, 588.370],
-  ["M9", 215.960, 22.370],
-  ["M9", 215.960, 30.370],
-  ["M9", 215.960, 38.370],
-  ["M9", 209.560, 22.370],
-  ["M9", 209.560, 30.370],
-  ["M9", 209.560, 38.370],
-  ["M9", 203.160, 22.370],
-  ["M9", 203.160, 30.370],
-  ["M9", 203.160, 38.370],
-  ["M9", 215.960, 122.370],
-  ["M9", 215.960, 130.370],
-  ["M9", 215.960, 138.370],
-  ["M9", 209.560, 122.370],
-  ["M9", 209.560, 130.370],
-  ["M9", 209.560, 138.370],
-  ["M9", 203.160, 122.370],
-  ["M9", 203.160, 130.370],
-  ["M9", 203.160, 138.370],
-  ["M9", 215.960, 222.370],
-  ["M9", 215.960, 230.370],
-  ["M9", 215.960, 238.370],
-  ["M9", 209.560, 222.370],
-  ["M9", 209.560, 230.370],
-  ["M9", 209.560, 238.370],
-  ["M9", 203.160, 222.370],
-  ["M9", 203.160, 230.370],
-  ["M9", 203.160, 238.370],
-  ["M9", 215.960, 322.370],
-  ["M9", 215.960, 330.370],
-  ["M9", 215.960, 338.370],
-  ["M9", 209.560, 322.370],
-  ["M9", 209.560, 330.370],
-  ["M9", 209.560, 338.370],
-  ["M9", 203.160, 322.370],
-  ["M9", 203.160, 330.370],
-  ["M9", 203.160, 338.370],
-  ["M9", 215.960, 422.370],
-  ["M9", 215.960, 430.370],
-  ["M9", 215.960, 438.370],
-  ["M9", 209.560, 422.370],
-  ["M9", 209.560, 430.370],
-  ["M9", 209.560, 438.370],
-  ["M9", 203.160, 422.370],
-  ["M9", 203.160, 430.370],
-  ["M9", 203.160, 438.370],
-  ["M9", 215.960, 522.370],
-  ["M9", 215.960, 530.370],
-  ["M9", 215.960, 538.370],
-  ["M9", 209.560, 522.370],
-  ["M9", 209.560, 530.370],
-  ["M9", 209.560, 538.370],
-  ["M9", 203.160, 522.370],
-  ["M9", 203.160, 530.370],
-  ["M9", 203.160, 538.370],
-  ["M9", 267.160, 72.370],
-  ["M9", 267.160, 80.370],
-  ["M9", 267.160, 88.370],
-  ["M9", 260.760, 72.370],
-  ["M9", 260.760, 80.370],
-  ["M9", 260.760, 88.370],
-  ["M9", 254.360, 72.370],
-  ["M9", 254.360, 80.370],
-  ["M9", 254.360, 88.370],
-  ["M9", 267.160, 172.370],
-  ["M9", 267.160, 180.370],
-  ["M9", 267.160, 188.370],
-  ["M9", 260.760, 172.370],
-  ["M9", 260.760, 180.370],
-  ["M9", 260.760, 188.370],
-  ["M9", 254.360, 172.370],
-  ["M9", 254.360, 180.370],
-  ["M9", 254.360, 188.370],
-  ["M9", 267.160, 272.370],
-  ["M9", 267.160, 280.370],
-  ["M9", 267.160, 288.370],
-  ["M9", 260.760, 272.370],
-  ["M9", 260.760, 280.370],
-  ["M9", 260.760, 288.370],
-  ["M9", 254.360, 272.370],
-  ["M9", 254.360, 280.370],
-  ["M9", 254.360, 288.370],
-  ["M9", 267.160, 372.370],
-  ["M9", 267.160, 380.370],
-  ["M9", 267.160, 388.370],
-  ["M9", 260.760, 372.370],
-  ["M9", 260.760, 380.370],
-  ["M9", 260.760, 388.370],
-  ["M9", 254.360, 372.370],
-  ["M9", 254.360, 380.370],
-  ["M9", 254.360, 388.370],
-  ["M9", 267.160, 472.370],
-  ["M9", 267.160, 480.370],
-  ["M9", 267.160, 488.370],
-  ["M9", 260.760, 472.370],
-  ["M9", 260.760, 480.370],
-  ["M9", 260.760, 488.370],
-  ["M9", 254.360, 472.370],
-  ["M9", 254.360, 480.370],
-  ["M9", 254.360, 488.370],
-  ["M9", 267.160, 572.370],
-  ["M9", 267.160, 580.370],
-  ["M9", 267.160, 588.370],
-  ["M9", 260.760, 572.370],
-  ["M9", 260.760, 580.370],
-  ["M9", 260.760, 588.370],
-  ["M9", 254.360, 572.370],
-  ["M9", 254.360, 580.370],
-  ["M9", 254.360, 588.370],
-  ["M9", 318.360, 22.370],
-  ["M9", 318.360, 30.370],
-  ["M9", 318.360, 38.370],
-  ["M9", 311.960, 22.370],
-  ["M9", 311.960, 30.370],
-  ["M9", 311.960, 38.370],
-  ["M9", 305.560, 22.370],
-  ["M9", 305.560, 30.370],
-  ["M9", 305.560, 38.370],
-  ["M9", 318.360, 122.370],
-  ["M9", 318.360, 130.370],
-  ["M9", 318.360, 138.370],
-  ["M9", 311.960, 122.370],
-  ["M9", 311.960, 130.370],
-  ["M9", 311.960, 138.370],
-  ["M9", 305.560, 122.370],
-  ["M9", 305.560, 130.370],
-  ["M9", 305.560, 138.370],
-  ["M9", 318.360, 222.370],
-  ["M9", 318.360, 230.370],
-  ["M9", 318.360, 238.370],
-  ["M9", 311.960, 222.370],
-  ["M9", 311.960, 230.370],
-  ["M9", 311.960, 238.370],
-  ["M9", 305.560, 222.370],
-  ["M9", 305.560, 230.370],
-  ["M9", 305.560, 238.370],
-  ["M9", 318.360, 322.370],
-  ["M9", 318.360, 330.370],
-  ["M9", 318.360, 338.370],
-  ["M9", 311.960, 322.370],
-  ["M9", 311.960, 330.370],
-  ["M9", 311.960, 338.370],
-  ["M9", 305.560, 322.370],
-  ["M9", 305.560, 330.370],
-  ["M9", 305.560, 338.370],
-  ["M9", 318.360, 422.370],
-  ["M9", 318.360, 430.370],
-  ["M9", 318.360, 438.370],
-  ["M9", 311.960, 422.370],
-  ["M9", 311.960, 430.370],
-  ["M9", 311.960, 438.370],
-  ["M9", 305.560, 422.370],
-  ["M9", 305.560, 430.370],
-  ["M9", 305.560, 438.370],
-  ["M9", 318.360, 522.370],
-  ["M9", 318.360, 530.370],
-  ["M9", 318.360, 538.370],
-  ["M9", 311.960, 522.370],
-  ["M9", 311.960, 530.370],
-  ["M9", 311.960, 538.370],
-  ["M9", 305.560, 522.370],
-  ["M9", 305.560, 530.370],
-  ["M9", 305.560, 538.370]
+  ["M9", 17.560, 5.470],
+  ["M9", 17.560, 13.470],
+  ["M9", 17.560, 21.470],
+  ["M9", 11.160, 5.470],
+  ["M9", 11.160, 13.470],
+  ["M9", 11.160, 21.470],
+  ["M9", 4.760, 5.470],
+  ["M9", 4.760, 13.470],
+  ["M9", 4.760, 21.470],
+  ["M9", 17.560, 105.470],
+  ["M9", 17.560, 113.470],
+  ["M9", 17.560, 121.470],
+  ["M9", 11.160, 105.470],
+  ["M9", 11.160, 113.470],
+  ["M9", 11.160, 121.470],
+  ["M9", 4.760, 105.470],
+  ["M9", 4.760, 113.470],
+  ["M9", 4.760, 121.470],
+  ["M9", 17.560, 205.470],
+  ["M9", 17.560, 213.470],
+  ["M9", 17.560, 221.470],
+  ["M9", 11.160, 205.470],
+  ["M9", 11.160, 213.470],
+  ["M9", 11.160, 221.470],
+  ["M9", 4.760, 205.470],
+  ["M9", 4.760, 213.470],
+  ["M9", 4.760, 221.470],
+  ["M9", 17.560, 305.470],
+  ["M9", 17.560, 313.470],
+  ["M9", 17.560, 321.470],
+  ["M9", 11.160, 305.470],
+  ["M9", 11.160, 313.470],
+  ["M9", 11.160, 321.470],
+  ["M9", 4.760, 305.470],
+  ["M9", 4.760, 313.470],
+  ["M9", 4.760, 321.470],
+  ["M9", 17.560, 405.470],
+  ["M9", 17.560, 413.470],
+  ["M9", 17.560, 421.470],
+  ["M9", 11.160, 405.470],
+  ["M9", 11.160, 413.470],
+  ["M9", 11.160, 421.470],
+  ["M9", 4.760, 405.470],
+  ["M9", 4.760, 413.470],
+  ["M9", 4.760, 421.470],
+  ["M9", 17.560, 505.470],
+  ["M9", 17.560, 513.470],
+  ["M9", 17.560, 521.470],
+  ["M9", 11.160, 505.470],
+  ["M9", 11.160, 513.470],
+  ["M9", 11.160, 521.470],
+  ["M9", 4.760, 505.470],
+  ["M9", 4.760, 513.470],
+  ["M9", 4.760, 521.470],
+  ["M9", 17.560, 605.470],
+  ["M9", 17.560, 613.470],
+  ["M9", 17.560, 621.470],
+  ["M9", 11.160, 605.470],
+  ["M9", 11.160, 613.470],
+  ["M9", 11.160, 621.470],
+  ["M9", 4.760, 605.470],
+  ["M9", 4.760, 613.470],
+  ["M9", 4.760, 621.470],
+  ["M9", 68.760, 55.470],
+  ["M9", 68.760, 63.470],
+  ["M9", 68.760, 71.470],
+  ["M9", 62.360, 55.470],
+  ["M9", 62.360, 63.470],
+  ["M9", 62.360, 71.470],
+  ["M9", 55.960, 55.470],
+  ["M9", 55.960, 63.470],
+  ["M9", 55.960, 71.470],
+  ["M9", 68.760, 155.470],
+  ["M9", 68.760, 163.470],
+  ["M9", 68.760, 171.470],
+  ["M9", 62.360, 155.470],
+  ["M9", 62.360, 163.470],
+  ["M9", 62.360, 171.470],
+  ["M9", 55.960, 155.470],
+  ["M9", 55.960, 163.470],
+  ["M9", 55.960, 171.470],
+  ["M9", 68.760, 255.470],
+  ["M9", 68.760, 263.470],
+  ["M9", 68.760, 271.470],
+  ["M9", 62.360, 255.470],
+  ["M9", 62.360, 263.470],
+  ["M9", 62.360, 271.470],
+  ["M9", 55.960, 255.470],
+  ["M9", 55.960, 263.470],
+  ["M9", 55.960, 271.470],
+  ["M9", 68.760, 355.470],
+  ["M9", 68.760, 363.470],
+  ["M9", 68.760, 371.470],
+  ["M9", 62.360, 355.470],
+  ["M9", 62.360, 363.470],
+  ["M9", 62.360, 371.470],
+  ["M9", 55.960, 355.470],
+  ["M9", 55.960, 363.470],
+  ["M9", 55.960, 371.470],
+  ["M9", 68.760, 455.470],
+  ["M9", 68.760, 463.470],
+  ["M9", 68.760, 471.470],
+  ["M9", 62.360, 455.470],
+  ["M9", 62.360, 463.470],
+  ["M9", 62.360, 471.470],
+  ["M9", 55.960, 455.470],
+  ["M9", 55.960, 463.470],
+  ["M9", 55.960, 471.470],
+  ["M9", 68.760, 555.470],
+  ["M9", 68.760, 563.470],
+  ["M9", 68.760, 571.470],
+  ["M9", 62.360, 555.470],
+  ["M9", 62.360, 563.470],
+  ["M9", 62.360, 571.470],
+  ["M9", 55.960, 555.470],
+  ["M9", 55.960, 563.470],
+  ["M9", 55.960, 571.470],
+  ["M9", 119.960, 5.470],
+  ["M9", 119.960, 13.470],
+  ["M9", 119.960, 21.470],
+  ["M9", 113.560, 5.470],
+  ["M9", 113.560, 13.470],
+  ["M9", 113.560, 21.470],
+  ["M9", 107.160, 5.470],
+  ["M9", 107.160, 13.470],
+  ["M9", 107.160, 21.470],
+  ["M9", 119.960, 105.470],
+  ["M9", 119.960, 113.470],
+  ["M9", 119.960, 121.470],
+  ["M9", 113.560, 105.470],
+  ["M9", 113.560, 113.470],
+  ["M9", 113.560, 121.470],
+  ["M9", 107.160, 105.470],
+  ["M9", 107.160, 113.470],
+  ["M9", 107.160, 121.470],
+  ["M9", 119.960, 205.470],
+  ["M9", 119.960, 213.470],
+  ["M9", 119.960, 221.470],
+  ["M9", 113.560, 205.470],
+  ["M9", 113.560, 213.470],
+  ["M9", 113.560, 221.470],
+  ["M9", 107.160, 205.470],
+  ["M9", 107.160, 213.470],
+  ["M9", 107.160, 221.470],
+  ["M9", 119.960, 305.470],
+  ["M9", 119.960, 313.470],
+  ["M9", 119.960, 321.470],
+  ["M9", 113.560, 305.470],
+  ["M9", 113.560, 313.470],
+  ["M9", 113.560, 321.470],
+  ["M9", 107.160, 305.470],
+  ["M9", 107.160, 313.470],
+  ["M9", 107.160, 321.470],
+  ["M9", 119.960, 405.470],
+  ["M9", 119.960, 413.470],
+  ["M9", 119.960, 421.470],
+  ["M9", 113.560, 405.470],
+  ["M9", 113.560, 413.470],
+  ["M9", 113.560, 421.470],
+  ["M9", 107.160, 405.470],
+  ["M9", 107.160, 413.470],
+  ["M9", 107.160, 421.470],
+  ["M9", 119.960, 505.470],
+  ["M9", 119.960, 513.470],
+  ["M9", 119.960, 521.470],
+  ["M9", 113.560, 505.470],
+  ["M9", 113.560, 513.470],
+  ["M9", 113.560, 521.470],
+  ["M9", 107.160, 505.470],
+  ["M9", 107.160, 513.470],
+  ["M9", 107.160, 521.470],
+  ["M9", 119.960, 605.470],
+  ["M9", 119.960, 613.470],
+  ["M9", 119.960, 621.470],
+  ["M9", 113.560, 605.470],
+  ["M9", 113.560, 613.470],
+  ["M9", 113.560, 621.470],
+  ["M9", 107.160, 605.470],
+  ["M9", 107.160, 613.470],
+  ["M9", 107.160, 621.470],
+  ["M9", 171.160, 55.470],
+  ["M9", 171.160, 63.470],
+  ["M9", 171.160, 71.470],
+  ["M9", 164.760, 55.470],
+  ["M9", 164.760, 63.470],
+  ["M9", 164.760, 71.470],
+  ["M9", 158.360, 55.470],
+  ["M9", 158.360, 63.470],
+  ["M9", 158.360, 71.470],
+  ["M9", 171.160, 155.470],
+  ["M9", 171.160, 163.470],
+  ["M9", 171.160, 171.470],
+  ["M9", 164.760, 155.470],
+  ["M9", 164.760, 163.470],
+  ["M9", 164.760, 171.470],
+  ["M9", 158.360, 155.470],
+  ["M9", 158.360, 163.470],
+  ["M9", 158.360, 171.470],
+  ["M9", 171.160, 255.470],
+  ["M9", 171.160, 263.470],
+  ["M9", 171.160, 271.470],
+  ["M9", 164.760, 255.470],
+  ["M9", 164.760, 263.470],
+  ["M9", 164.760, 271.470],
+  ["M9", 158.360, 255.470],
+  ["M9", 158.360, 263.470],
+  ["M9", 158.360, 271.470],
+  ["M9", 171.160, 355.470],
+  ["M9", 171.160, 363.470],
+  ["M9", 171.160, 371.470],
+  ["M9", 164.760, 355.470],
+  ["M9", 164.760, 363.470],
+  ["M9", 164.760, 371.470],
+  ["M9", 158.360, 355.470],
+  ["M9", 158.360, 363.470],
+  ["M9", 158.360, 371.470],
+  ["M9", 171.160, 455.470],
+  ["M9", 171.160, 463.470],
+  ["M9", 171.160, 471.470],
+  ["M9", 164.760, 455.470],
+  ["M9", 164.760, 463.470],
+  ["M9", 164.760, 471.470],
+  ["M9", 158.360, 455.470],
+  ["M9", 158.360, 463.470],
+  ["M9", 158.360, 471.470],
+  ["M9", 171.160, 555.470],
+  ["M9", 171.160, 563.470],
+  ["M9", 171.160, 571.470],
+  ["M9", 164.760, 555.470],
+  ["M9", 164.760, 563.470],
+  ["M9", 164.760, 571.470],
+  ["M9", 158.360, 555.470],
+  ["M9", 158.360, 563.470],
+  ["M9", 158.360, 571.470],
+  ["M9", 215.960, 5.470],
+  ["M9", 215.960, 13.470],
+  ["M9", 215.960, 21.470],
+  ["M9", 209.560, 5.470],
+  ["M9", 209.560, 13.470],
+  ["M9", 209.560, 21.470],
+  ["M9", 203.160, 5.470],
+  ["M9", 203.160, 13.470],
+  ["M9", 203.160, 21.470],
+  ["M9", 215.960, 105.470],
+  ["M9", 215.960, 113.470],
+  ["M9", 215.960, 121.470],
+  ["M9", 209.560, 105.470],
+  ["M9", 209.560, 113.470],
+  ["M9", 209.560, 121.470],
+  ["M9", 203.160, 105.470],
+  ["M9", 203.160, 113.470],
+  ["M9", 203.160, 121.470],
+  ["M9", 215.960, 205.470],
+  ["M9", 215.960, 213.470],
+  ["M9", 215.960, 221.470],
+  ["M9", 209.560, 205.470],
+  ["M9", 209.560, 213.470],
+  ["M9", 209.560, 221.470],
+  ["M9", 203.160, 205.470],
+  ["M9", 203.160, 213.470],
+  ["M9", 203.160, 221.470],
+  ["M9", 215.960, 305.470],
+  ["M9", 215.960, 313.470],
+  ["M9", 215.960, 321.470],
+  ["M9", 209.560, 305.470],
+  ["M9", 209.560, 313.470],
+  ["M9", 209.560, 321.470],
+  ["M9", 203.160, 305.470],
+  ["M9", 203.160, 313.470],
+  ["M9", 203.160, 321.470],
+  ["M9", 215.960, 405.470],
+  ["M9", 215.960, 413.470],
+  ["M9", 215.960, 421.470],
+  ["M9", 209.560, 405.470],
+  ["M9", 209.560, 413.470],
+  ["M9", 209.560, 421.470],
+  ["M9", 203.160, 405.470],
+  ["M9", 203.160, 413.470],
+  ["M9", 203.160, 421.470],
+  ["M9", 215.960, 505.470],
+  ["M9", 215.960, 513.470],
+  ["M9", 215.960, 521.470],
+  ["M9", 209.560, 505.470],
+  ["M9", 209.560, 513.470],
+  ["M9", 209.560, 521.470],
+  ["M9", 203.160, 505.470],
+  ["M9", 203.160, 513.470],
+  ["M9", 203.160, 521.470],
+  ["M9", 215.960, 605.470],
+  ["M9", 215.960, 613.470],
+  ["M9", 215.960, 621.470],
+  ["M9", 209.560, 605.470],
+  ["M9", 209.560, 613.470],
+  ["M9", 209.560, 621.470],
+  ["M9", 203.160, 605.470],
+  ["M9", 203.160, 613.470],
+  ["M9", 203.160, 621.470],
+  ["M9", 267.160, 55.470],
+  ["M9", 267.160, 63.470],
+  ["M9", 267.160, 71.470],
+  ["M9", 260.760, 55.470],
+  ["M9", 260.760, 63.470],
+  ["M9", 260.760, 71.470],
+  ["M9", 254.360, 55.470],
+  ["M9", 254.360, 63.470],
+  ["M9", 254.360, 71.470],
+  ["M9", 267.160, 155.470],
+  ["M9", 267.160, 163.470],
+  ["M9", 267.160, 171.470],
+  ["M9", 260.760, 155.470],
+  ["M9", 260.760, 163.470],
+  ["M9", 260.760, 171.470],
+  ["M9", 254.360, 155.470],
+  ["M9", 254.360, 163.470],
+  ["M9", 254.360, 171.470],
+  ["M9", 267.160, 255.470],
+  ["M9", 267.160, 263.470],
+  ["M9", 267.160, 271.470],
+  ["M9", 260.760, 255.470],
+  ["M9", 260.760, 263.470],
+  ["M9", 260.760, 271.470],
+  ["M9", 254.360, 255.470],
+  ["M9", 254.360, 263.470],
+  ["M9", 254.360, 271.470],
+  ["M9", 267.160, 355.470],
+  ["M9", 267.160, 363.470],
+  ["M9", 267.160, 371.470],
+  ["M9", 260.760, 355.470],
+  ["M9", 260.760, 363.470],
+  ["M9", 260.760, 371.470],
+  ["M9", 254.360, 355.470],
+  ["M9", 254.360, 363.470],
+  ["M9", 254.360, 371.470],
+  ["M9", 267.160, 455.470],
+  ["M9", 267.160, 463.470],
+  ["M9", 267.160, 471.470],
+  ["M9", 260.760, 455.470],
+  ["M9", 260.760, 463.470],
+  ["M9", 260.760, 471.470],
+  ["M9", 254.360, 455.470],
+  ["M9", 254.360, 463.470],
+  ["M9", 254.360, 471.470],
+  ["M9", 267.160, 555.470],
+  ["M9", 267.160, 563.470],
+  ["M9", 267.160, 571.470],
+  ["M9", 260.760, 555.470],
+  ["M9", 260.760, 563.470],
+  ["M9", 260.760, 571.470],
+  ["M9", 254.360, 555.470],
+  ["M9", 254.360, 563.470],
+  ["M9", 254.360, 571.470],
+  ["M9", 318.360, 5.470],
+  ["M9", 318.360, 13.470],
+  ["M9", 318.360, 21.470],
+  ["M9", 311.960, 5.470],
+  ["M9", 311.960, 13.470],
+  ["M9", 311.960, 21.470],
+  ["M9", 305.560, 5.470],
+  ["M9", 305.560, 13.470],
+  ["M9", 305.560, 21.470],
+  ["M9", 318.360, 105.470],
+  ["M9", 318.360, 113.470],
+  ["M9", 318.360, 121.470],
+  ["M9", 311.960, 105.470],
+  ["M9", 311.960, 113.470],
+  ["M9", 311.960, 121.470],
+  ["M9", 305.560, 105.470],
+  ["M9", 305.560, 113.470],
+  ["M9", 305.560, 121.470],
+  ["M9", 318.360, 205.470],
+  ["M9", 318.360, 213.470],
+  ["M9", 318.360, 221.470],
+  ["M9", 311.960, 205.470],
+  ["M9", 311.960, 213.470],
+  ["M9", 311.960, 221.470],
+  ["M9", 305.560, 205.470],
+  ["M9", 305.560, 213.470],
+  ["M9", 305.560, 221.470],
+  ["M9", 318.360, 305.470],
+  ["M9", 318.360, 313.470],
+  ["M9", 318.360, 321.470],
+  ["M9", 311.960, 305.470],
+  ["M9", 311.960, 313.470],
+  ["M9", 311.960, 321.470],
+  ["M9", 305.560, 305.470],
+  ["M9", 305.560, 313.470],
+  ["M9", 305.560, 321.470],
+  ["M9", 318.360, 405.470],
+  ["M9", 318.360, 413.470],
+  ["M9", 318.360, 421.470],
+  ["M9", 311.960, 405.470],
+  ["M9", 311.960, 413.470],
+  ["M9", 311.960, 421.470],
+  ["M9", 305.560, 405.470],
+  ["M9", 305.560, 413.470],
+  ["M9", 305.560, 421.470],
+  ["M9", 318.360, 505.470],
+  ["M9", 318.360, 513.470],
+  ["M9", 318.360, 521.470],
+  ["M9", 311.960, 505.470],
+  ["M9", 311.960, 513.470],
+  ["M9", 311.960, 521.470],
+  ["M9", 305.560, 505.470],
+  ["M9", 305.560, 513.470],
+  ["M9", 305.560, 521.470],
+  ["M9", 318.360, 605.470],
+  ["M9", 318.360, 613.470],
+  ["M9", 318.360, 621.470],
+  ["M9", 311.960, 605.470],
+  ["M9", 311.960, 613.470],
+  ["M9", 311.960, 621.470],
+  ["M9", 305.560, 605.470],
+  ["M9", 305.560, 613.470],
+  ["M9", 305.560, 621.470]
 ]
 sources.VSS = [
-  ["M9", 20.760, 72.370],
-  ["M9", 20.760, 80.370],
-  ["M9", 20.760, 88.370],
-  ["M9", 14.360, 72.370],
-  ["M9", 14.360, 80.370],
-  ["M9", 14.360, 88.370],
-  ["M9", 7.960, 72.370],
-  ["M9", 7.960, 80.370],
-  ["M9", 7.960, 88.370],
-  ["M9", 20.760, 172.370],
-  ["M9", 20.760, 180.370],
-  ["M9", 20.760, 188.370],
-  ["M9", 14.360, 172.370],
-  ["M9", 14.360, 180.370],
-  ["M9", 14.360, 188.370],
-  ["M9", 7.960, 172.370],
-  ["M9", 7.960, 180.370],
-  ["M9", 7.960, 188.370],
-  ["M9", 20.760, 272.370],
-  ["M9", 20.760, 280.370],
-  ["M9", 20.760, 288.370],
-  ["M9", 14.360, 272.370],
-  ["M9", 14.360, 280.370],
-  ["M9", 14.360, 288.370],
-  ["M9", 7.960, 272.370],
-  ["M9", 7.960, 280.370],
-  ["M9", 7.960, 288.370],
-  ["M9", 20.760, 372.370],
-  ["M9", 20.760, 380.370],
-  ["M9", 20.760, 388.370],
-  ["M9", 14.360, 372.370],
-  ["M9", 14.360, 380.370],
-  ["M9", 14.360, 388.370],
-  ["M9", 7.960, 372.370],
-  ["M9", 7.960, 380.370],
-  ["M9", 7.960, 388.370],
-  ["M9", 20.760, 472.370],
-  ["M9", 20.760, 480.370],
-  ["M9", 20.760, 488.370],
-  ["M9", 14.360, 472.370],
-  ["M9", 14.360, 480.370],
-  ["M9", 14.360, 488.370],
-  ["M9", 7.960, 472.370],
-  ["M9", 7.960, 480.370],
-  ["M9", 7.960, 488.370],
-  ["M9", 20.760, 572.370],
-  ["M9", 20.760, 580.370],
-  ["M9", 20.760, 588.370],
-  ["M9", 14.360, 572.370],
-  ["M9", 14.360, 580.370],
-  ["M9", 14.360, 588.370],
-  ["M9", 7.960, 572.370],
-  ["M9", 7.960, 580.370],
-  ["M9", 7.960, 588.370],
-  ["M9", 71.960, 22.370],
-  ["M9", 71.960, 30.370],
-  ["M9", 71.960, 38.370],
-  ["M9", 65.560, 22.370],
-  ["M9", 65.560, 30.370],
-  ["M9", 65.560, 38.370],
-  ["M9", 59.160, 22.370],
-  ["M9", 59.160, 30.370],
-  ["M9", 59.160, 38.370],
-  ["M9", 52.760, 22.370],
-  ["M9", 52.760, 30.370],
-  ["M9", 52.760, 38.370],
-  ["M9", 71.960, 122.370],
-  ["M9", 71.960, 130.370],
-  ["M9", 71.960, 138.370],
-  ["M9", 65.560, 122.370],
-  ["M9", 65.560, 130.370],
-  ["M9", 65.560, 138.370],
-  ["M9", 59.160, 122.370],
-  ["M9", 59.160, 130.370],
-  ["M9", 59.160, 138.370],
-  ["M9", 52.760, 122.370],
-  ["M9", 52.760, 130.370],
-  ["M9", 52.760, 138.370],
-  ["M9", 71.960, 222.370],
-  ["M9", 71.960, 230.370],
-  ["M9", 71.960, 238.370],
-  ["M9", 65.560, 222.370],
-  ["M9", 65.560, 230.370],
-  ["M9", 65.560, 238.370],
-  ["M9", 59.160, 222.370],
-  ["M9", 59.160, 230.370],
-  ["M9", 59.160, 238.370],
-  ["M9", 52.760, 222.370],
-  ["M9", 52.760, 230.370],
-  ["M9", 52.760, 238.370],
-  ["M9", 71.960, 322.370],
-  ["M9", 71.960, 330.370],
-  ["M9", 71.960, 338.370],
-  ["M9", 65.560, 322.370],
-  ["M9", 65.560, 330.370],
-  ["M9", 65.560, 338.370],
-  ["M9", 59.160, 322.370],
-  ["M9", 59.160, 330.370],
-  ["M9", 59.160, 338.370],
-  ["M9", 52.760, 322.370],
-  ["M9", 52.760, 330.370],
-  ["M9", 52.760, 338.370],
-  ["M9", 71.960, 422.370],
-  ["M9", 71.960, 430.370],
-  ["M9", 71.960, 438.370],
-  ["M9", 65.560, 422.370],
-  ["M9", 65.560, 430.370],
-  ["M9", 65.560, 438.370],
-  ["M9", 59.160, 422.370],
-  ["M9", 59.160, 430.370],
-  ["M9", 59.160, 438.370],
-  ["M9", 52.760, 422.370],
-  ["M9", 52.760, 430.370],
-  ["M9", 52.760, 438.370],
-  ["M9", 71.960, 522.370],
-  ["M9", 71.960, 530.370],
-  ["M9", 71.960, 538.370],
-  ["M9", 65.560, 522.370],
-  ["M9", 65.560, 530.370],
-  ["M9", 65.560, 538.370],
-  ["M9", 59.160, 522.370],
-  ["M9", 59.160, 530.370],
-  ["M9", 59.160, 538.370],
-  ["M9", 52.760, 522.370],
-  ["M9", 52.760, 530.370],
-  ["M9", 52.760, 538.370],
-  ["M9", 116.760, 72.370],
-  ["M9", 116.760, 80.370],
-  ["M9", 116.760, 88.370],
-  ["M9", 110.360, 72.370],
-  ["M9", 110.360, 80.370],
-  ["M9", 110.360, 88.370],
-  ["M9", 103.960, 72.370],
-  ["M9", 103.960, 80.370],
-  ["M9", 103.960, 88.370],
-  ["M9", 116.760, 172.370],
-  ["M9", 116.760, 180.370],
-  ["M9", 116.760, 188.370],
-  ["M9", 110.360, 172.370],
-  ["M9", 110.360, 180.370],
-  ["M9", 110.360, 188.370],
-  ["M9", 103.960, 172.370],
-  ["M9", 103.960, 180.370],
-  ["M9", 103.960, 188.370],
-  ["M9", 116.760, 272.370],
-  ["M9", 116.760, 280.370],
-  ["M9", 116.760, 288.370],
-  ["M9", 110.360, 272.370],
-  ["M9", 110.360, 280.370],
-  ["M9", 110.360, 288.370],
-  ["M9", 103.960, 272.370],
-  ["M9", 103.960, 280.370],
-  ["M9", 103.960, 288.370],
-  ["M9", 116.760, 372.370],
-  ["M9", 116.760, 380.370],
-  ["M9", 116.760, 388.370],
-  ["M9", 110.360, 372.370],
-  ["M9", 110.360, 380.370],
-  ["M9", 110.360, 388.370],
-  ["M9", 103.960, 372.370],
-  ["M9", 103.960, 380.370],
-  ["M9", 103.960, 388.370],
-  ["M9", 116.760, 472.370],
-  ["M9", 116.760, 480.370],
-  ["M9", 116.760, 488.370],
-  ["M9", 110.360, 472.370],
-  ["M9", 110.360, 480.370],
-  ["M9", 110.360, 488.370],
-  ["M9", 103.960, 472.370],
-  ["M9", 103.960, 480.370],
-  ["M9", 103.960, 488.370],
-  ["M9", 116.760, 572.370],
-  ["M9", 116.760, 580.370],
-  ["M9", 116.760, 588.370],
-  ["M9", 110.360, 572.370],
-  ["M9", 110.360, 580.370],
-  ["M9", 110.360, 588.370],
-  ["M9", 103.960, 572.370],
-  ["M9", 103.960, 580.370],
-  ["M9", 103.960, 588.370],
-  ["M9", 167.960, 22.370],
-  ["M9", 167.960, 30.370],
-  ["M9", 167.960, 38.370],
-  ["M9", 161.560, 22.370],
-  ["M9", 161.560, 30.370],
-  ["M9", 161.560, 38.370],
-  ["M9", 155.160, 22.370],
-  ["M9", 155.160, 30.370],
-  ["M9", 155.160, 38.370],
-  ["M9", 167.960, 122.370],
-  ["M9", 167.960, 130.370],
-  ["M9", 167.960, 138.370],
-  ["M9", 161.560, 122.370],
-  ["M9", 161.560, 130.370],
-  ["M9", 161.560, 138.370],
-  ["M9", 155.160, 122.370],
-  ["M9", 155.160, 130.370],
-  ["M9", 155.160, 138.370],
-  ["M9", 167.960, 222.370],
-  ["M9", 167.960, 230.370],
-  ["M9", 167.960, 238.370],
-  ["M9", 161.560, 222.370],
-  ["M9", 161.560, 230.370],
-  ["M9", 161.560, 238.370],
-  ["M9", 155.160, 222.370],
-  ["M9", 155.160, 230.370],
-  ["M9", 155.160, 238.370],
-  ["M9", 167.960, 322.370],
-  ["M9", 167.960, 330.370],
-  ["M9", 167.960, 338.370],
-  ["M9", 161.560, 322.370],
-  ["M9", 161.560, 330.370],
-  ["M9", 161.560, 338.370],
-  ["M9", 155.160, 322.370],
-  ["M9", 155.160, 330.370],
-  ["M9", 155.160, 338.370],
-  ["M9", 167.960, 422.370],
-  ["M9", 167.960, 430.370],
-  ["M9", 167.960, 438.370],
-  ["M9", 161.560, 422.370],
-  ["M9", 161.560, 430.370],
-  ["M9", 161.560, 438.370],
-  ["M9", 155.160, 422.370],
-  ["M9", 155.160, 430.370],
-  ["M9", 155.160, 438.370],
-  ["M9", 167.960, 522.370],
-  ["M9", 167.960, 530.370],
-  ["M9", 167.960, 538.370],
-  ["M9", 161.560, 522.370],
-  ["M9", 161.560, 530.370],
-  ["M9", 161.560, 538.370],
-  ["M9", 155.160, 522.370],
-  ["M9", 155.160, 530.370],
-  ["M9", 155.160, 538.370],
-  ["M9", 219.160, 72.370],
-  ["M9", 219.160, 80.370],
-  ["M9", 219.160, 88.370],
-  ["M9", 212.760, 72.370],
-  ["M9", 212.760, 80.370],
-  ["M9", 212.760, 88.370],
-  ["M9", 206.360, 72.370],
-  ["M9", 206.360, 80.370],
-  ["M9", 206.360, 88.370],
-  ["M9", 219.160, 172.370],
-  ["M9", 219.160, 180.370],
-  ["M9", 219.160, 188.370],
-  ["M9", 212.760, 172.370],
-  ["M9", 212.760, 180.370],
-  ["M9", 212.760, 188.370],
-  ["M9", 206.360, 172.370],
-  ["M9", 206.360, 180.370],
-  ["M9", 206.360, 188.370],
-  ["M9", 219.160, 272.370],
-  ["M9", 219.160, 280.370],
-  ["M9", 219.160, 288.370],
-  ["M9", 212.760, 272.370],
-  ["M9", 212.760, 280.370],
-  ["M9", 212.760, 288.370],
-  ["M9", 206.360, 272.370],
-  ["M9", 206.360, 280.370],
-  ["M9", 206.360, 288.370],
-  ["M9", 219.160, 372.370],
-  ["M9", 219.160, 380.370],
-  ["M9", 219.160, 388.370],
-  ["M9", 212.760, 372.370],
-  ["M9", 212.760, 380.370],
-  ["M9", 212.760, 388.370],
-  ["M9", 206.360, 372.370],
-  ["M9", 206.360, 380.370],
-  ["M9", 206.360, 388.370],
-  ["M9", 219.160, 472.370],
-  ["M9", 219.160, 480.370],
-  ["M9", 219.160, 488.370],
-  ["M9", 212.760, 472.370],
-  ["M9", 212.760, 480.370],
-  ["M9", 212.760, 488.370],
-  ["M9", 206.360, 472.370],
-  ["M9", 206.360, 480.370],
-  ["M9", 206.360, 488.370],
-  ["M9", 219.160, 572.370],
-  ["M9", 219.160, 580.370],
-  ["M9", 219.160, 588.370],
-  ["M9", 212.760, 572.370],
-  ["M9", 212.760, 580.370],
-  ["M9", 212.760, 588.370],
-  ["M9", 206.360, 572.370],
-  ["M9", 206.360, 580.370],
-  ["M9", 206.360, 588.370],
-  ["M9", 270.360, 22.370],
-  ["M9", 270.360, 30.370],
-  ["M9", 270.360, 38.370],
-  ["M9", 263.960, 22.370],
-  ["M9", 263.960, 30.370],
-  ["M9", 263.960, 38.370],
-  ["M9", 257.560, 22.370],
-  ["M9", 257.560, 30.370],
-  ["M9", 257.560, 38.370],
-  ["M9", 270.360, 122.370],
-  ["M9", 270.360, 130.370],
-  ["M9", 270.360, 138.370],
-  ["M9", 263.960, 122.370],
-  ["M9", 263.960, 130.370],
-  ["M9", 263.960, 138.370],
-  ["M9", 257.560, 122.370],
-  ["M9", 257.560, 130.370],
-  ["M9", 257.560, 138.370],
-  ["M9", 270.360, 222.370],
-  ["M9", 270.360, 230.370],
-  ["M9", 270.360, 238.370],
-  ["M9", 263.960, 222.370],
-  ["M9", 263.960, 230.370],
-  ["M9", 263.960, 238.370],
-  ["M9", 257.560, 222.370],
-  ["M9", 257.560, 230.370],
-  ["M9", 257.560, 238.370],
-  ["M9", 270.360, 322.370],
-  ["M9", 270.360, 330.370],
-  ["M9", 270.360, 338.370],
-  ["M9", 263.960, 322.370],
-  ["M9", 263.960, 330.370],
-  ["M9", 263.960, 338.370],
-  ["M9", 257.560, 322.370],
-  ["M9", 257.560, 330.370],
-  ["M9", 257.560, 338.370],
-  ["M9", 270.360, 422.370],
-  ["M9", 270.360, 430.370],
-  ["M9", 270.360, 438.370],
-  ["M9", 263.960, 422.370],
-  ["M9", 263.960, 430.370],
-  ["M9", 263.960, 438.370],
-  ["M9", 257.560, 422.370],
-  ["M9", 257.560, 430.370],
-  ["M9", 257.560, 438.370],
-  ["M9", 270.360, 522.370],
-  ["M9", 270.360, 530.370],
-  ["M9", 270.360, 538.370],
-  ["M9", 263.960, 522.370],
-  ["M9", 263.960, 530.370],
-  ["M9", 263.960, 538.370],
-  ["M9", 257.560, 522.370],
-  ["M9", 257.560, 530.370],
-  ["M9", 257.560, 538.370],
-  ["M9", 321.560, 72.370],
-  ["M9", 321.560, 80.370],
-  ["M9", 321.560, 88.370],
-  ["M9", 315.160, 72.370],
-  ["M9", 315.160, 80.370],
-  ["M9", 315.160, 88.370],
-  ["M9", 308.760, 72.370],
-  ["M9", 308.760, 80.370],
-  ["M9", 308.760, 88.370],
-  ["M9", 302.360, 72.370],
-  ["M9", 302.360, 80.370],
-  ["M9", 302.360, 88.370],
-  ["M9", 321.560, 172.370],
-  ["M9", 321.560, 180.370],
-  ["M9", 321.560, 188.370],
-  ["M9", 315.160, 172.370],
-  ["M9", 315.160, 180.370],
-  ["M9", 315.160, 188.370],
-  ["M9", 308.760, 172.370],
-  ["M9", 308.760, 180.370],
-  ["M9", 308.760, 188.370],
-  ["M9", 302.360, 172.370],
-  ["M9", 302.360, 180.370],
-  ["M9", 302.360, 188.370],
-  ["M9", 321.560, 272.370],
-  ["M9", 321.560, 280.370],
-  ["M9", 321.560, 288.370],
-  ["M9", 315.160, 272.370],
-  ["M9", 315.160, 280.370],
-  ["M9", 315.160, 288.370],
-  ["M9", 308.760, 272.370],
-  ["M9", 308.760, 280.370],
-  ["M9", 308.760, 288.370],
-  ["M9", 302.360, 272.370],
-  ["M9", 302.360, 280.370],
-  ["M9", 302.360, 288.370],
-  ["M9", 321.560, 372.370],
-  ["M9", 321.560, 380.370],
-  ["M9", 321.560, 388.370],
-  ["M9", 315.160, 372.370],
-  ["M9", 315.160, 380.370],
-  ["M9", 315.160, 388.370],
-  ["M9", 308.760, 372.370],
-  ["M9", 308.760, 380.370],
-  ["M9", 308.760, 388.370],
-  ["M9", 302.360, 372.370],
-  ["M9", 302.360, 380.370],
-  ["M9", 302.360, 388.370],
-  ["M9", 321.560, 472.370],
-  ["M9", 321.560, 480.370],
-  ["M9", 321.560, 488.370],
-  ["M9", 315.160, 472.370],
-  ["M9", 315.160, 480.370],
-  ["M9", 315.160, 488.370],
-  ["M9", 308.760, 472.370],
-  ["M9", 308.760, 480.370],
-  ["M9", 308.760, 488.370],
-  ["M9", 302.360, 472.370],
-  ["M9", 302.360, 480.370],
-  ["M9", 302.360, 488.370],
-  ["M9", 321.560, 572.370],
-  ["M9", 321.560, 580.370],
-  ["M9", 321.560, 588.370],
-  ["M9", 315.160, 572.370],
-  ["M9", 315.160, 580.370],
-  ["M9", 315.160, 588.370],
-  ["M9", 308.760, 572.370],
-  ["M9", 308.760, 580.370],
-  ["M9", 308.760, 588.370],
-  ["M9", 302.360, 572.370],
-  ["M9", 302.360, 580.370],
-  ["M9", 302.360, 588.370]
+  ["M9", 20.760, 55.470],
+  ["M9", 20.760, 63.470],
+  ["M9", 20.760, 71.470],
+  ["M9", 14.360, 55.470],
+  ["M9", 14.360, 63.470],
+  ["M9", 14.360, 71.470],
+  ["M9", 7.960, 55.470],
+  ["M9", 7.960, 63.470],
+  ["M9", 7.960, 71.470],
+  ["M9", 20.760, 155.470],
+  ["M9", 20.760, 163.470],
+  ["M9", 20.760, 171.470],
+  ["M9", 14.360, 155.470],
+  ["M9", 14.360, 163.470],
+  ["M9", 14.360, 171.470],
+  ["M9", 7.960, 155.470],
+  ["M9", 7.960, 163.470],
+  ["M9", 7.960, 171.470],
+  ["M9", 20.760, 255.470],
+  ["M9", 20.760, 263.470],
+  ["M9", 20.760, 271.470],
+  ["M9", 14.360, 255.470],
+  ["M9", 14.360, 263.470],
+  ["M9", 14.360, 271.470],
+  ["M9", 7.960, 255.470],
+  ["M9", 7.960, 263.470],
+  ["M9", 7.960, 271.470],
+  ["M9", 20.760, 355.470],
+  ["M9", 20.760, 363.470],
+  ["M9", 20.760, 371.470],
+  ["M9", 14.360, 355.470],
+  ["M9", 14.360, 363.470],
+  ["M9", 14.360, 371.470],
+  ["M9", 7.960, 355.470],
+  ["M9", 7.960, 363.470],
+  ["M9", 7.960, 371.470],
+  ["M9", 20.760, 455.470],
+  ["M9", 20.760, 463.470],
+  ["M9", 20.760, 471.470],
+  ["M9", 14.360, 455.470],
+  ["M9", 14.360, 463.470],
+  ["M9", 14.360, 471.470],
+  ["M9", 7.960, 455.470],
+  ["M9", 7.960, 463.470],
+  ["M9", 7.960, 471.470],
+  ["M9", 20.760, 555.470],
+  ["M9", 20.760, 563.470],
+  ["M9", 20.760, 571.470],
+  ["M9", 14.360, 555.470],
+  ["M9", 14.360, 563.470],
+  ["M9", 14.360, 571.470],
+  ["M9", 7.960, 555.470],
+  ["M9", 7.960, 563.470],
+  ["M9", 7.960, 571.470],
+  ["M9", 71.960, 5.470],
+  ["M9", 71.960, 13.470],
+  ["M9", 71.960, 21.470],
+  ["M9", 65.560, 5.470],
+  ["M9", 65.560, 13.470],
+  ["M9", 65.560, 21.470],
+  ["M9", 59.160, 5.470],
+  ["M9", 59.160, 13.470],
+  ["M9", 59.160, 21.470],
+  ["M9", 52.760, 5.470],
+  ["M9", 52.760, 13.470],
+  ["M9", 52.760, 21.470],
+  ["M9", 71.960, 105.470],
+  ["M9", 71.960, 113.470],
+  ["M9", 71.960, 121.470],
+  ["M9", 65.560, 105.470],
+  ["M9", 65.560, 113.470],
+  ["M9", 65.560, 121.470],
+  ["M9", 59.160, 105.470],
+  ["M9", 59.160, 113.470],
+  ["M9", 59.160, 121.470],
+  ["M9", 52.760, 105.470],
+  ["M9", 52.760, 113.470],
+  ["M9", 52.760, 121.470],
+  ["M9", 71.960, 205.470],
+  ["M9", 71.960, 213.470],
+  ["M9", 71.960, 221.470],
+  ["M9", 65.560, 205.470],
+  ["M9", 65.560, 213.470],
+  ["M9", 65.560, 221.470],
+  ["M9", 59.160, 205.470],
+  ["M9", 59.160, 213.470],
+  ["M9", 59.160, 221.470],
+  ["M9", 52.760, 205.470],
+  ["M9", 52.760, 213.470],
+  ["M9", 52.760, 221.470],
+  ["M9", 71.960, 305.470],
+  ["M9", 71.960, 313.470],
+  ["M9", 71.960, 321.470],
+  ["M9", 65.560, 305.470],
+  ["M9", 65.560, 313.470],
+  ["M9", 65.560, 321.470],
+  ["M9", 59.160, 305.470],
+  ["M9", 59.160, 313.470],
+  ["M9", 59.160, 321.470],
+  ["M9", 52.760, 305.470],
+  ["M9", 52.760, 313.470],
+  ["M9", 52.760, 321.470],
+  ["M9", 71.960, 405.470],
+  ["M9", 71.960, 413.470],
+  ["M9", 71.960, 421.470],
+  ["M9", 65.560, 405.470],
+  ["M9", 65.560, 413.470],
+  ["M9", 65.560, 421.470],
+  ["M9", 59.160, 405.470],
+  ["M9", 59.160, 413.470],
+  ["M9", 59.160, 421.470],
+  ["M9", 52.760, 405.470],
+  ["M9", 52.760, 413.470],
+  ["M9", 52.760, 421.470],
+  ["M9", 71.960, 505.470],
+  ["M9", 71.960, 513.470],
+  ["M9", 71.960, 521.470],
+  ["M9", 65.560, 505.470],
+  ["M9", 65.560, 513.470],
+  ["M9", 65.560, 521.470],
+  ["M9", 59.160, 505.470],
+  ["M9", 59.160, 513.470],
+  ["M9", 59.160, 521.470],
+  ["M9", 52.760, 505.470],
+  ["M9", 52.760, 513.470],
+  ["M9", 52.760, 521.470],
+  ["M9", 71.960, 605.470],
+  ["M9", 71.960, 613.470],
+  ["M9", 71.960, 621.470],
+  ["M9", 65.560, 605.470],
+  ["M9", 65.560, 613.470],
+  ["M9", 65.560, 621.470],
+  ["M9", 59.160, 605.470],
+  ["M9", 59.160, 613.470],
+  ["M9", 59.160, 621.470],
+  ["M9", 52.760, 605.470],
+  ["M9", 52.760, 613.470],
+  ["M9", 52.760, 621.470],
+  ["M9", 116.760, 55.470],
+  ["M9", 116.760, 63.470],
+  ["M9", 116.760, 71.470],
+  ["M9", 110.360, 55.470],
+  ["M9", 110.360, 63.470],
+  ["M9", 110.360, 71.470],
+  ["M9", 103.960, 55.470],
+  ["M9", 103.960, 63.470],
+  ["M9", 103.960, 71.470],
+  ["M9", 116.760, 155.470],
+  ["M9", 116.760, 163.470],
+  ["M9", 116.760, 171.470],
+  ["M9", 110.360, 155.470],
+  ["M9", 110.360, 163.470],
+  ["M9", 110.360, 171.470],
+  ["M9", 103.960, 155.470],
+  ["M9", 103.960, 163.470],
+  ["M9", 103.960, 171.470],
+  ["M9", 116.760, 255.470],
+  ["M9", 116.760, 263.470],
+  ["M9", 116.760, 271.470],
+  ["M9", 110.360, 255.470],
+  ["M9", 110.360, 263.470],
+  ["M9", 110.360, 271.470],
+  ["M9", 103.960, 255.470],
+  ["M9", 103.960, 263.470],
+  ["M9", 103.960, 271.470],
+  ["M9", 116.760, 355.470],
+  ["M9", 116.760, 363.470],
+  ["M9", 116.760, 371.470],
+  ["M9", 110.360, 355.470],
+  ["M9", 110.360, 363.470],
+  ["M9", 110.360, 371.470],
+  ["M9", 103.960, 355.470],
+  ["M9", 103.960, 363.470],
+  ["M9", 103.960, 371.470],
+  ["M9", 116.760, 455.470],
+  ["M9", 116.760, 463.470],
+  ["M9", 116.760, 471.470],
+  ["M9", 110.360, 455.470],
+  ["M9", 110.360, 463.470],
+  ["M9", 110.360, 471.470],
+  ["M9", 103.960, 455.470],
+  ["M9", 103.960, 463.470],
+  ["M9", 103.960, 471.470],
+  ["M9", 116.760, 555.470],
+  ["M9", 116.760, 563.470],
+  ["M9", 116.760, 571.470],
+  ["M9", 110.360, 555.470],
+  ["M9", 110.360, 563.470],
+  ["M9", 110.360, 571.470],
+  ["M9", 103.960, 555.470],
+  ["M9", 103.960, 563.470],
+  ["M9", 103.960, 571.470],
+  ["M9", 167.960, 5.470],
+  ["M9", 167.960, 13.470],
+  ["M9", 167.960, 21.470],
+  ["M9", 161.560, 5.470],
+  ["M9", 161.560, 13.470],
+  ["M9", 161.560, 21.470],
+  ["M9", 155.160, 5.470],
+  ["M9", 155.160, 13.470],
+  ["M9", 155.160, 21.470],
+  ["M9", 167.960, 105.470],
+  ["M9", 167.960, 113.470],
+  ["M9", 167.960, 121.470],
+  ["M9", 161.560, 105.470],
+  ["M9", 161.560, 113.470],
+  ["M9", 161.560, 121.470],
+  ["M9", 155.160, 105.470],
+  ["M9", 155.160, 113.470],
+  ["M9", 155.160, 121.470],
+  ["M9", 167.960, 205.470],
+  ["M9", 167.960, 213.470],
+  ["M9", 167.960, 221.470],
+  ["M9", 161.560, 205.470],
+  ["M9", 161.560, 213.470],
+  ["M9", 161.560, 221.470],
+  ["M9", 155.160, 205.470],
+  ["M9", 155.160, 213.470],
+  ["M9", 155.160, 221.470],
+  ["M9", 167.960, 305.470],
+  ["M9", 167.960, 313.470],
+  ["M9", 167.960, 321.470],
+  ["M9", 161.560, 305.470],
+  ["M9", 161.560, 313.470],
+  ["M9", 161.560, 321.470],
+  ["M9", 155.160, 305.470],
+  ["M9", 155.160, 313.470],
+  ["M9", 155.160, 321.470],
+  ["M9", 167.960, 405.470],
+  ["M9", 167.960, 413.470],
+  ["M9", 167.960, 421.470],
+  ["M9", 161.560, 405.470],
+  ["M9", 161.560, 413.470],
+  ["M9", 161.560, 421.470],
+  ["M9", 155.160, 405.470],
+  ["M9", 155.160, 413.470],
+  ["M9", 155.160, 421.470],
+  ["M9", 167.960, 505.470],
+  ["M9", 167.960, 513.470],
+  ["M9", 167.960, 521.470],
+  ["M9", 161.560, 505.470],
+  ["M9", 161.560, 513.470],
+  ["M9", 161.560, 521.470],
+  ["M9", 155.160, 505.470],
+  ["M9", 155.160, 513.470],
+  ["M9", 155.160, 521.470],
+  ["M9", 167.960, 605.470],
+  ["M9", 167.960, 613.470],
+  ["M9", 167.960, 621.470],
+  ["M9", 161.560, 605.470],
+  ["M9", 161.560, 613.470],
+  ["M9", 161.560, 621.470],
+  ["M9", 155.160, 605.470],
+  ["M9", 155.160, 613.470],
+  ["M9", 155.160, 621.470],
+  ["M9", 219.160, 55.470],
+  ["M9", 219.160, 63.470],
+  ["M9", 219.160, 71.470],
+  ["M9", 212.760, 55.470],
+  ["M9", 212.760, 63.470],
+  ["M9", 212.760, 71.470],
+  ["M9", 206.360, 55.470],
+  ["M9", 206.360, 63.470],
+  ["M9", 206.360, 71.470],
+  ["M9", 219.160, 155.470],
+  ["M9", 219.160, 163.470],
+  ["M9", 219.160, 171.470],
+  ["M9", 212.760, 155.470],
+  ["M9", 212.760, 163.470],
+  ["M9", 212.760, 171.470],
+  ["M9", 206.360, 155.470],
+  ["M9", 206.360, 163.470],
+  ["M9", 206.360, 171.470],
+  ["M9", 219.160, 255.470],
+  ["M9", 219.160, 263.470],
+  ["M9", 219.160, 271.470],
+  ["M9", 212.760, 255.470],
+  ["M9", 212.760, 263.470],
+  ["M9", 212.760, 271.470],
+  ["M9", 206.360, 255.470],
+  ["M9", 206.360, 263.470],
+  ["M9", 206.360, 271.470],
+  ["M9", 219.160, 355.470],
+  ["M9", 219.160, 363.470],
+  ["M9", 219.160, 371.470],
+  ["M9", 212.760, 355.470],
+  ["M9", 212.760, 363.470],
+  ["M9", 212.760, 371.470],
+  ["M9", 206.360, 355.470],
+  ["M9", 206.360, 363.470],
+  ["M9", 206.360, 371.470],
+  ["M9", 219.160, 455.470],
+  ["M9", 219.160, 463.470],
+  ["M9", 219.160, 471.470],
+  ["M9", 212.760, 455.470],
+  ["M9", 212.760, 463.470],
+  ["M9", 212.760, 471.470],
+  ["M9", 206.360, 455.470],
+  ["M9", 206.360, 463.470],
+  ["M9", 206.360, 471.470],
+  ["M9", 219.160, 555.470],
+  ["M9", 219.160, 563.470],
+  ["M9", 219.160, 571.470],
+  ["M9", 212.760, 555.470],
+  ["M9", 212.760, 563.470],
+  ["M9", 212.760, 571.470],
+  ["M9", 206.360, 555.470],
+  ["M9", 206.360, 563.470],
+  ["M9", 206.360, 571.470],
+  ["M9", 270.360, 5.470],
+  ["M9", 270.360, 13.470],
+  ["M9", 270.360, 21.470],
+  ["M9", 263.960, 5.470],
+  ["M9", 263.960, 13.470],
+  ["M9", 263.960, 21.470],
+  ["M9", 257.560, 5.470],
+  ["M9", 257.560, 13.470],
+  ["M9", 257.560, 21.470],
+  ["M9", 270.360, 105.470],
+  ["M9", 270.360, 113.470],
+  ["M9", 270.360, 121.470],
+  ["M9", 263.960, 105.470],
+  ["M9", 263.960, 113.470],
+  ["M9", 263.960, 121.470],
+  ["M9", 257.560, 105.470],
+  ["M9", 257.560, 113.470],
+  ["M9", 257.560, 121.470],
+  ["M9", 270.360, 205.470],
+  ["M9", 270.360, 213.470],
+  ["M9", 270.360, 221.470],
+  ["M9", 263.960, 205.470],
+  ["M9", 263.960, 213.470],
+  ["M9", 263.960, 221.470],
+  ["M9", 257.560, 205.470],
+  ["M9", 257.560, 213.470],
+  ["M9", 257.560, 221.470],
+  ["M9", 270.360, 305.470],
+  ["M9", 270.360, 313.470],
+  ["M9", 270.360, 321.470],
+  ["M9", 263.960, 305.470],
+  ["M9", 263.960, 313.470],
+  ["M9", 263.960, 321.470],
+  ["M9", 257.560, 305.470],
+  ["M9", 257.560, 313.470],
+  ["M9", 257.560, 321.470],
+  ["M9", 270.360, 405.470],
+  ["M9", 270.360, 413.470],
+  ["M9", 270.360, 421.470],
+  ["M9", 263.960, 405.470],
+  ["M9", 263.960, 413.470],
+  ["M9", 263.960, 421.470],
+  ["M9", 257.560, 405.470],
+  ["M9", 257.560, 413.470],
+  ["M9", 257.560, 421.470],
+  ["M9", 270.360, 505.470],
+  ["M9", 270.360, 513.470],
+  ["M9", 270.360, 521.470],
+  ["M9", 263.960, 505.470],
+  ["M9", 263.960, 513.470],
+  ["M9", 263.960, 521.470],
+  ["M9", 257.560, 505.470],
+  ["M9", 257.560, 513.470],
+  ["M9", 257.560, 521.470],
+  ["M9", 270.360, 605.470],
+  ["M9", 270.360, 613.470],
+  ["M9", 270.360, 621.470],
+  ["M9", 263.960, 605.470],
+  ["M9", 263.960, 613.470],
+  ["M9", 263.960, 621.470],
+  ["M9", 257.560, 605.470],
+  ["M9", 257.560, 613.470],
+  ["M9", 257.560, 621.470],
+  ["M9", 321.560, 55.470],
+  ["M9", 321.560, 63.470],
+  ["M9", 321.560, 71.470],
+  ["M9", 315.160, 55.470],
+  ["M9", 315.160, 63.470],
+  ["M9", 315.160, 71.470],
+  ["M9", 308.760, 55.470],
+  ["M9", 308.760, 63.470],
+  ["M9", 308.760, 71.470],
+  ["M9", 302.360, 55.470],
+  ["M9", 302.360, 63.470],
+  ["M9", 302.360, 71.470],
+  ["M9", 321.560, 155.470],
+  ["M9", 321.560, 163.470],
+  ["M9", 321.560, 171.470],
+  ["M9", 315.160, 155.470],
+  ["M9", 315.160, 163.470],
+  ["M9", 315.160, 171.470],
+  ["M9", 308.760, 155.470],
+  ["M9", 308.760, 163.470],
+  ["M9", 308.760, 171.470],
+  ["M9", 302.360, 155.470],
+  ["M9", 302.360, 163.470],
+  ["M9", 302.360, 171.470],
+  ["M9", 321.560, 255.470],
+  ["M9", 321.560, 263.470],
+  ["M9", 321.560, 271.470],
+  ["M9", 315.160, 255.470],
+  ["M9", 315.160, 263.470],
+  ["M9", 315.160, 271.470],
+  ["M9", 308.760, 255.470],
+  ["M9", 308.760, 263.470],
+  ["M9", 308.760, 271.470],
+  ["M9", 302.360, 255.470],
+  ["M9", 302.360, 263.470],
+  ["M9", 302.360, 271.470],
+  ["M9", 321.560, 355.470],
+  ["M9", 321.560, 363.470],
+  ["M9", 321.560, 371.470],
+  ["M9", 315.160, 355.470],
+  ["M9", 315.160, 363.470],
+  ["M9", 315.160, 371.470],
+  ["M9", 308.760, 355.470],
+  ["M9", 308.760, 363.470],
+  ["M9", 308.760, 371.470],
+  ["M9", 302.360, 355.470],
+  ["M9", 302.360, 363.470],
+  ["M9", 302.360, 371.470],
+  ["M9", 321.560, 455.470],
+  ["M9", 321.560, 463.470],
+  ["M9", 321.560, 471.470],
+  ["M9", 315.160, 455.470],
+  ["M9", 315.160, 463.470],
+  ["M9", 315.160, 471.470],
+  ["M9", 308.760, 455.470],
+  ["M9", 308.760, 463.470],
+  ["M9", 308.760, 471.470],
+  ["M9", 302.360, 455.470],
+  ["M9", 302.360, 463.470],
+  ["M9", 302.360, 471.470],
+  ["M9", 321.560, 555.470],
+  ["M9", 321.560, 563.470],
+  ["M9", 321.560, 571.470],
+  ["M9", 315.160, 555.470],
+  ["M9", 315.160, 563.470],
+  ["M9", 315.160, 571.470],
+  ["M9", 308.760, 555.470],
+  ["M9", 308.760, 563.470],
+  ["M9", 308.760, 571.470],
+  ["M9", 302.360, 555.470],
+  ["M9", 302.360, 563.470],
+  ["M9", 302.360, 571.470]
 ]
