@@ -158,3 +158,13 @@ closure20-15,hierarchy,3,flat timing of the final databases,0.0114,0.000,0.0110,
 release-2.0,pcl_slice,3,sign-off of the final database,0.0103,0.000,0.0146,,0,,20234,release_2_0.rst
 release-2.0,malinau_pcl,3,sign-off of the final database,0.0362,0.000,0.0139,,0,,23821,release_2_0.rst
 release-2.0,hierarchy,3,flat timing of the sign-off runs (make checks),0.0239,0.000,0.0139,,,,104757,release_2_0.rst
+trial4k-1,malinau_pcl_4k,3,detailed placement (ideal clocks),-0.349,-30.377,,,,,,trial_4k.rst
+trial4k-1,malinau_pcl_4k,3,global route,-0.143,-10.965,,43250,,,,trial_4k.rst
+trial4k-2,malinau_pcl_4k,3,detailed placement (ideal clocks),-0.203,-6.993,,,,,,trial_4k.rst
+trial4k-2,malinau_pcl_4k,3,global route,-0.026,-0.067,-0.0002,3431,,,,trial_4k.rst
+trial4k-2,malinau_pcl_4k,3,route ECO,0.0006,0.000,0.0136,,0,,,trial_4k.rst
+trial4k-2,malinau_pcl_4k,3,sign-off timing and layout,-0.0161,-0.034,-0.0001,,0,,34266,trial_4k.rst
+trial4k-3,malinau_pcl_4k,3,global route,0.0211,0.000,0.0018,3922,,,,trial_4k.rst
+trial4k-3,malinau_pcl_4k,3,route ECO,0.0288,0.000,0.0126,,0,,,trial_4k.rst
+trial4k-3,malinau_pcl_4k,3,sign-off timing and layout,0.0224,0.000,0.0127,,0,5196.9,33899,trial_4k.rst
+trial4k-3,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0246,0.000,0.0127,,,,,trial_4k.rst
