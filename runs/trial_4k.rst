@@ -29,7 +29,7 @@ The spine's height follows from a column: a record (84 um), a tree (46.8 um), an
      - 3,431
      - 6%, up to 145%
 
-A band of 16.2 um (60 rows) between each tree and its record opens M2 and M4 across every column, and the router's total congestion fell from 51,299 to 1,635 (release 2.0's 2K top: 2,799 overflow). The spine is then 84 + 16.4 + 46.8 + 2 x 4.32 = 155.8 um, within the plan's 157 um, and the die 324.6 x 626.9 um, 203,501 um2 against the limit of 210,000. The spine holds 20,190 um2 of macros in 49,905 um2. The top's cells took 5,193 um2 in trial4k-2 (sign-off's figure), 1.39 times the 2K top's 3,731 um2 of release 2.0 where the plan assumed 1.5, and would fill 17% of the rows that the macros leave even if every one of them stood in the spine. The band also holds the read registers, since the trees' and records' read pins face it.
+A band of 16.2 um (60 rows) between each tree and its record opens M2 and M4 across every column, and the router's total congestion fell from 51,299 to 1,635 (release 2.0's 2K top: 2,799 overflow). The spine is then 84 + 16.4 + 46.8 + 2 x 4.32 = 155.8 um (the band comes to 16.4 um once the spine is rounded to whole rows), within the plan's 157 um, and the die 324.6 x 626.9 um, 203,501 um2 against the limit of 210,000. The spine holds 20,190 um2 of macros in 49,905 um2. The top's cells took 5,193 um2 in trial4k-2 (sign-off's figure), 1.39 times the 2K top's 3,731 um2 of release 2.0 where the plan assumed 1.5, and would fill 17% of the rows that the macros leave even if every one of them stood in the spine.
 
 The first floorplan of the power grid used the 2K part's M6 and mesh offsets. An M8 strap then crossed the top edge of the inner north slices, whose M7 straps reached 1.5 um past the slice onto a core M6 strap, and routing a trial floorplan of the slices and macros alone left 784 cut spacing markers on V6 there. The 4K settings shift the M6 straps by 1.0 um and the mesh by 1.6 um, which left none.
 
