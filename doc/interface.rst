@@ -603,6 +603,131 @@ BIST starts when ``mbist_en`` is high and the core is out of reset, and runs onc
 For a self-test, ``CTRL`` is written with ``inject_en = 1`` and a macro number after the core leaves reset and before ``mbist_en`` rises. BIST then ends with ``mbist_fail = 1`` and the unit's bit set in the fail map of ``STATUS``.
 
 
+Malinau-PCL 4K
+==============
+
+Malinau-PCL 4K classifies against 4,096 rules with eight copies of the slice. It keeps every port, transfer, table format and rule of the sections above, with the differences given here. Its core clock is 0.833 ns (1.2 GHz) in ``func`` and ``bist``, and the peak workload therefore runs at 600 million lookups a second.
+
+Function
+--------
+
+- ``match_rule`` is 12 bits wide, ``{slice[2:0], rule[8:0]}``, and the rule number of section Lookup is ``512s + 64c + j`` for slices s = 0 to 7.
+- A lookup gives the hits of slice 0 first and those of slice 7 last, each slice's in increasing rule order, so the beats stay in increasing ``match_rule``.
+- A record word is 256 bits wide. Slice s takes bits ``[32s +: 32]``, with ``summary`` in bits 7:0 and ``pointer`` in bits 18:8 as before.
+- The rate and latency of section Rate and latency hold over the eight slices. The first beat of a lookup without conflict is taken at the 21st rising edge after its key, within the bound of 22.
+- ``mbist_done`` covers all 73 macros: 4 tree macros, 5 record macros and the 64 banks.
+
+Registers
+---------
+
+The register map is that of section Registers, with these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 20 34
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5043_4C83
+     - block identity
+   * - 0x00C
+     - ``BIST_FAIL``
+     - RO
+     - 0x0000_0000
+     - BIST fail map
+
+.. list-table:: Fields of the 4K part
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - ``CTRL``
+     - 6:0
+     - ``inject_macro``
+     - macro whose BIST compare is inverted, numbered as below, 73 to 127 select none
+   * - ``STATUS``
+     - 15:2
+     - none
+     - read 0, since the fail map has a register of its own
+   * - ``BIST_FAIL``
+     - 16:0
+     - fail map
+     - bit u is set when unit u failed: u = 0 to 3 tree macro of field u, 4 to 8 record macro of field u - 4, 9 to 16 any bank of slice u - 9
+   * - ``TBL_CMD``
+     - 6:0
+     - ``target``
+     - table, as below
+
+``BIST_FAIL`` follows the core's BIST state through synchronisers, up to three ``pclk`` periods late, and is reset by ``rst_n`` as ``STATUS`` bits 1:0 are. A write to it is refused, as a write to ``STATUS`` is. A self-test ends with ``mbist_fail = 1`` and the unit's bit set in ``BIST_FAIL``.
+
+BIST macro numbers for ``CTRL.inject_macro`` are 0 to 3 for the tree macros of fields 0 to 3, 4 to 8 for the record macros of fields 0 to 4, and ``9 + 8s + b`` for bank b of slice s, up to 72 for bank 7 of slice 7.
+
+.. list-table:: Table targets of the 4K part
+   :header-rows: 1
+   :widths: 26 14 20 12 28
+
+   * - Table
+     - ``target``
+     - ``addr``
+     - Bits
+     - Staging bits used
+   * - tree of field f = 0 to 3
+     - f
+     - 0 to 63, bits 7:6 ignored
+     - 256
+     - ``TBL_DATA0`` to ``TBL_DATA7``
+   * - record of field f = 0 to 4
+     - 4 + f
+     - 0 to 255
+     - 256
+     - ``TBL_DATA0`` to ``TBL_DATA7``
+   * - root of field f = 0 to 3
+     - 9 + f
+     - 0 to 2
+     - 32 or 16
+     - ``TBL_DATA0[W-1:0]``
+   * - bank b of slice s = 0 to 7
+     - 16 + 8s + b
+     - 0 to 255
+     - 64
+     - ``TBL_DATA0``, ``TBL_DATA1``
+
+Targets 13 to 15 and 80 to 127 are unused, and a ``TBL_CMD`` with one of them is refused with ``apb_slverr``. The bound of section Requests that meet for a bank target counts the lookups ahead in the target slice, as before.
+
+Test
+----
+
+The nine scan ports stay. Chains 0 to 7 each run through the chains of two slices and then through the top's core flops, and chain 8 holds the APB flops. Chain ``k = 2p + c`` (c = 0 or 1) enters chain c of the first slice of pair p and continues into chain c of the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair p
+     - First slice
+     - Second slice
+   * - 0
+     - 0
+     - 2
+   * - 1
+     - 1
+     - 3
+   * - 2
+     - 6
+     - 4
+   * - 3
+     - 7
+     - 5
+
+
 Slice ports
 ===========
 
