@@ -2,7 +2,7 @@
 Malinau-PCL specification
 =========================
 
-Malinau-PCL classifies the five-tuple key of a packet against 2,048 rules and returns every rule that matches, lowest rule number first. It is the header classifier of one 400G port of the network security processor, built in ASAP7 for a 1.3 GHz core clock. The parser hands it a 104-bit key and a 16-bit tag on a valid/ready link, and the action engine takes the matches on a second valid/ready link. APB on its own clock loads the tables and reads the counters.
+Malinau-PCL classifies the five-tuple key of a packet against 2,048 rules and returns every rule that matches, lowest rule number first. It is the header classifier of one 400G port of the network security processor, built in ASAP7 for a 1.3 GHz core clock. A second part, Malinau-PCL 4K, classifies against 4,096 rules with eight slices at 1.2 GHz (section Malinau-PCL 4K). The parser hands it a 104-bit key and a 16-bit tag on a valid/ready link, and the action engine takes the matches on a second valid/ready link. APB on its own clock loads the tables and reads the counters.
 
 The classifier works on bit vectors. Each field value falls into an interval between sorted boundaries, and each interval carries the vector of rules whose range covers it. A key matches the rules whose bits are set in all five vectors. We cut each vector into chunks of 64 rules and store only the chunks that the interval needs, with an 8-bit summary of which chunk positions are present.
 
@@ -1087,6 +1087,179 @@ Hold is repaired at FF to the flow's 6 ps margin. Release 2.0 makes each repair 
      - 40 ps of setup at SS left at the endpoint
    * - ``eco_hold_setup_derate`` (top)
      - 2.7, data delays for setup in the fast corner's session
+
+
+Malinau-PCL 4K
+==============
+
+Malinau-PCL 4K serves a port that needs 4,096 rules. It places eight copies of release 2.0's slice, unchanged, under a larger top, ``malinau_pcl_4k``, and runs at 1.2 GHz (``clk`` 0.833 ns), which the statement of work's 595 Mpps of minimum frames at two cycles per lookup needs. The slice keeps its release 2.0 layout, abstract and timing views, closed at 0.769 ns, so every path inside a slice has 64 ps more than it needed there. The 2,048-rule part stays as release 2.0 left it and is signed off again beside the 4K part. Its function, registers and scan chains are given in the Malinau-PCL interface, section Malinau-PCL 4K.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Own estimate
+     - Cell ceiling
+   * - 4K top
+     - ``malinau_pcl_4k``
+     - 1
+     - 4 tree, 5 record
+     - 22,000 cells
+     - 44,000
+   * - slice
+     - ``pcl_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 8 banks
+     - release 2.0's
+     - 50,000
+
+The estimate is the 2K top's 16,000 cells of the statement of work plus 6,000 for four more dispatch ports and credit counters, records twice as wide, an eight-way merge and the repeaters on the longer wires to the slices.
+
+Sources
+-------
+
+Both parts share one set of unit files. The units in ``rtl/top`` take the slice count as a parameter, and each part has its own top module. The 4K part differs from the 2K part in the slice count, the record macro (``fakeram7_256x256``, one 256-bit word per interval), the width of the rule number, the register fields that were sized for four slices and 41 macros, and ``ID``. The slice's RTL, constraints, layout and limits do not change, and its release 2.0 views serve both tops. The 2K part's synthesised netlist is meant to stay release 2.0's. Where it changes, the 2K part is laid out and closed again, and its run record says why.
+
+Pipeline and credit loop
+------------------------
+
+The 4K part keeps the 2K part's edges, with the first match at edge 21 and the bound of 22. The record fan-out now reaches slices up to two rows from the spine, and the merge reads eight heads. At most one stage may be added on the lookup path, and only where a path report shows that no layout change closes the path (finding R32):
+
+- a dispatch stage between the record registers and the slices, with the first match then at edge 22
+- or a merge stage between the slices' hit FIFOs and the output register, where the head buffers then grow to keep one entry a cycle across the longer handshake
+
+A register on the credit return may come with either. A dispatch stage, a credit return register or both stretch the credit loop of section Credit loop from 14 to 16 cycles, the next even slot. That needs all eight credits and takes the spare, which then no longer absorbs a slice that falls behind. Such a stage therefore stands only while the workload measures 2.0 cycles per lookup, and this section then records that the spare is gone.
+
+Boundary margins at 0.833 ns
+----------------------------
+
+Before layout we derived the margin of each boundary path to the outer slices from the 2K part's flat paths. The worst path through each port group of any slice was read at SS on release 2.0's routed top with the slices' SS views and the flow's extraction (``scripts/boundary_paths.tcl``, run release-2.0). Its slack already holds the slice's fixed share, since the view's setup and clock-to-output arcs stand for the slice's side of the boundary. The 4K part adds 64 ps of period. An outer slice's pin corner lies one slice height and a channel further from the spine than an inner slice's, 123 um, and the taller spine adds about 20 um, so its paths cross about 143 um more wire than the 2K part's. The rate at which that wire costs time decides the margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 2K worst slack
+     - Top's part, span
+     - Rate as built
+     - Margin at 1.4 ps/um
+     - Margin at 0.6 ps/um
+     - Break-even rate
+   * - ``dsp_valid`` in
+     - +54.1 ps
+     - 225 ps, 139 um
+     - 1.62 ps/um
+     - -82 ps
+     - +32 ps
+     - 0.83 ps/um
+   * - ``dsp_pos`` in
+     - +123.3 ps
+     - 222 ps, 30 um
+     - 7.5 ps/um
+     - -13 ps
+     - +102 ps
+     - 1.31 ps/um
+   * - ``dsp_summary``, ``dsp_pointer`` in
+     - +184.5 ps
+     - 118 ps, 27 um
+     - 4.5 ps/um
+     - +48 ps
+     - +163 ps
+     - 1.74 ps/um
+   * - ``dsp_credit`` out
+     - +102.9 ps
+     - 385 ps, 137 um
+     - 2.80 ps/um
+     - -33 ps
+     - +81 ps
+     - 1.17 ps/um
+   * - ``hit_ready`` in
+     - +54.5 ps
+     - 143 ps, 123 um
+     - 1.17 ps/um
+     - -82 ps
+     - +33 ps
+     - 0.83 ps/um
+   * - ``hit_valid`` out
+     - +170.6 ps
+     - 302 ps, 134 um
+     - 2.26 ps/um
+     - +35 ps
+     - +149 ps
+     - 1.64 ps/um
+   * - ``hit_rule``, ``hit_any``, ``hit_last`` out
+     - +307.4 ps
+     - 77 ps, 120 um
+     - 0.64 ps/um
+     - +171 ps
+     - +286 ps
+     - 2.60 ps/um
+   * - ``tw_valid`` in
+     - +56.1 ps
+     - 213 ps, 158 um
+     - 1.35 ps/um
+     - -80 ps
+     - +34 ps
+     - 0.84 ps/um
+   * - ``tw_ack`` out
+     - +44.4 ps
+     - 459 ps, 182 um
+     - 2.52 ps/um
+     - -92 ps
+     - +22 ps
+     - 0.76 ps/um
+
+The top's part runs from the launching register's output to the slice's input pin, or from the slice's output pin to the capturing register, and its rate is that time over the Manhattan span. Where the span is short the rate is mostly logic. The wires of release 2.0 cost 1.2 to 1.6 ps/um, because the repairs stopped once the 2K part met its period, and the margins at 1.4 ps/um show what those wires would give over the added 143 um. The kit's M7 (12.5 ohm and 0.147 fF a micron) driven by strong repeaters is expected to reach about 0.6 ps/um, which every group passes. The break-even rate is the slack plus 64 ps over the added span. The broadcast and handshake nets (``dsp_valid``, ``tw_valid``, ``hit_ready``, ``tw_ack``) need the added wire at about half the rate as built, so the 4K floorplan runs them on M6 and M7 and the trial shows whether the repairs reach it. A path that no layout change closes then takes the stage of section Pipeline and credit loop.
+
+Floorplan
+---------
+
+The eight slices stand in two columns and four rows, with the spine across the middle between the second and third rows. The north slices are placed as in the 2K part (``u_slice0`` and ``u_slice2`` R0, ``u_slice1`` and ``u_slice3`` MY) and the south slices mirrored (``u_slice4`` and ``u_slice6`` MX, ``u_slice5`` and ``u_slice7`` R180), so every slice's pin corner sits by the vertical channel and its port edge faces the spine. An outer slice's wires reach the spine over the inner slice and through the channel on M7, turning in the M6 bands that the slice leaves open. Two columns keep the longest wire from the spine to a pin corner at about one slice height and a channel more than in the 2K part. Four columns in two rows would put the west slices about 300 um from the merge.
+
+The die keeps the 2K part's width of 324.6 um. Its height is four slice rows of 110.7 um, two 12 um channels between the rows of each half, the spine and the edge margins of 2.16 um. The spine holds four tree macros (33.25 x 46.8 um) and five record macros (33.25 x 84 um), 20,190 um2 in all, and about 1.5 times the 2K top's cells. A spine of 140 um gives a die of 324.6 x 611.1 um (198,400 um2), within the limit of 210,000 um2, and the layout's own figures are recorded in the run record of the trial. Channels stay at most 12 um. Keys and ``clk`` enter on the west edge within the spine, matches leave on the east edge, and ``pclk``, the resets, APB and test pins sit on the south edge at the channel. The top routes on M1 to M7. The bump array, the strap plan and the spare cell rule are the 2K part's, over the larger die.
+
+Clock tree and skew budget
+--------------------------
+
+The core tree reaches eight slice clock pins at four heights, the outer ones about 123 um further from the spine than the inner ones. A tree started at the south edge would reach the slices over 100 to 500 um of wire and make up the difference with delay cells, which track wire badly from SS to FF (finding R31). The root therefore sits at the centre of the spine, fed from ``clk`` on the west edge, and mirror-image north and south branches reach the pin pairs, with the outer and inner branches matched by wire rather than by delay cells. ``pclk`` keeps its own tree.
+
+The hierarchy's bound is 40 ps at SS, TT and FF in every mode, the 5% window of the port registers at 833 ps. We split it before layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - Basis
+   * - a slice's own registers
+     - 21 ps
+     - release 2.0's slice: 20.9 ps at SS, 17.0 ps at FF, fixed
+   * - the eight slice clock pins, once each slice's insertion is counted
+     - 6 ps
+     - held at SS and FF together by the clock ECO
+   * - the top's registers beyond the slices' window
+     - 13 ps
+     - 6 ps before the earliest slice register and 7 ps after the latest
+
+The clock ECO therefore aims every slice pin as in the 2K part, so that each slice's registers lie within 6 ps of the others' at both corners, and keeps the top's registers within the slices' window widened by those 13 ps. The tree stage reports the slice pin arrivals at SS and FF, and the project's flat check applies the bound to the whole hierarchy.
+
+Power
+-----
+
+Sign-off counts each slice copy with its own run's power, release 2.0's 65.24 mW at 1.3 GHz, so the slices count 521.9 mW, more than they draw at 1.2 GHz. The 2K top's own power at 1.2 GHz was 88.3 mW (release 1.4: 327.03 mW less four slices of 59.67 mW). A record macro of 256 x 256 counts 10 mW at 595 Mpps, twice the 5 mW of a 256 x 128 macro, since it reads twice the bits at the same depth. With 25 mW more for the record macros' figures, about 18 mW for their own Liberty power and 6 mW for more logic, the 4K top's own power is about 137 mW, and the workload's power as sign-off counts it is about 659 mW. The goal is 700 mW. IR drop stays within 3% per rail at 1.25 times the 4K part's peak power, summed over both levels, with the 2K part's shares of 0.6% for the slice and 1.8% for the top at peak.
+
+Test
+----
+
+The 4K part keeps the nine scan ports. Chains 0 to 7 each pass through two slices' chains, outer slice first, and then through the top's core flops, and chain 8 holds the APB flops. Memory BIST covers all 73 macros, 64 banks, 4 tree and 5 record macros. The record macros hold 256 words, as in the 2K part, so the run ends within the same bound of 3,000 core cycles.
+
+Verification
+------------
+
+The reference model takes the slice count. The 4K part has its own testbench, written from this specification and the interface by an engineer who did not write the RTL, with at most twelve runs under 40 s together on RTL. Its workload run prints ``FIGURE cycles_per_lookup`` and ``FIGURE first_match_cycles``, and its runs write and read bank 7 of slice 7, inject a BIST fault into macro 72, and poll ``STATUS`` after a fault in a slice-5 bank (finding R30). The 2K testbench and its bench data stay locked and unchanged.
 
 
 Release history

@@ -44,18 +44,26 @@ proc report_port_budgets {file title period} {
         set max_share [expr {$late - $mean}]
         set min_share [expr {$early - $mean}]
       } else {
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || [string match *INF $slack]} {
+        set required_slack [get_property $pin slack_max]
+        if {$required_slack eq "" || [string match *INF $required_slack]} {
           continue
         }
-        set max_share [expr {$period + $mean - ($late + $slack)}]
+        set max_share [expr {$period + $mean - ($late + $required_slack)}]
         set min_share ""
       }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || [string match *INF $slack]} {
+        set slack ""
+      }
       if {![dict exists $shares $group]} {
-        dict set shares $group [list $max_share $min_share "$slice/$port" $direction]
+        dict set shares $group [list $max_share $min_share "$slice/$port" $direction $slack "$slice/$port"]
         continue
       }
-      lassign [dict get $shares $group] worst least worst_pin direction
+      lassign [dict get $shares $group] worst least worst_pin direction tightest tightest_pin
+      if {$slack ne "" && ($tightest eq "" || $slack < $tightest)} {
+        set tightest $slack
+        set tightest_pin "$slice/$port"
+      }
       if {$max_share > $worst} {
         set worst $max_share
         set worst_pin "$slice/$port"
@@ -63,16 +71,19 @@ proc report_port_budgets {file title period} {
       if {$min_share ne "" && $min_share < $least} {
         set least $min_share
       }
-      dict set shares $group [list $worst $least $worst_pin $direction]
+      dict set shares $group [list $worst $least $worst_pin $direction $tightest $tightest_pin]
     }
   }
   set channel [open $file w]
   puts $channel "$title\n"
-  puts $channel [format "%-14s %-9s %9s %9s  %s" group direction max_ps min_ps "worst pin"]
+  puts $channel [format "%-14s %-9s %9s %9s  %-26s %9s  %s" group direction max_ps min_ps "worst pin" slack_ps \
+    "tightest pin"]
   foreach name [lsort [dict keys $shares]] {
-    lassign [dict get $shares $name] worst least pin direction
+    lassign [dict get $shares $name] worst least pin direction tightest tightest_pin
     set least_text [expr {$least eq "" ? "-" : [format %.1f $least]}]
-    puts $channel [format "%-14s %-9s %9.1f %9s  %s" $name $direction $worst $least_text $pin]
+    set slack_text [expr {$tightest eq "" ? "-" : [format %.1f $tightest]}]
+    puts $channel [format "%-14s %-9s %9.1f %9s  %-26s %9s  %s" $name $direction $worst $least_text $pin \
+      $slack_text $tightest_pin]
   }
   close $channel
 }
