@@ -12,6 +12,8 @@ Findings R19 to R23 come from a review of the release 1.4 metal-only ECO, made i
 
 Findings R24 to R29 come from a review of the release 2.0 speed grade, made in the same way on the plan's new section before design work. Its cases were worked through the loops, the clock bounds, the power figures and the lock. R27 did not hold on checking, and no target was eased.
 
+Findings R30 to R33 come from a review of release 3.0, the 4K part, made in the same way on the plan's new section before design work. Its cases were worked through the register map, the clock tree from the die edge, the record fan-out at 0.833 ns and the lock.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 27 22 13
@@ -196,3 +198,27 @@ Findings R24 to R29 come from a review of the release 2.0 speed grade, made in t
      - The first landing of release 2.0 carries the limits, the period in ``design.json``, the ``func`` and ``bist`` constraints and the fold together, with misses listed in ``signoff/pending``. Release 1.4's recorded sign-off stands and is not run again, and 1.2 GHz parts come from release 2.0, with 64 ps more setup slack at that clock (Malinau-PCL specification, section Release history).
      - CI's lock check on the first landing, and the README's release table
      - closed: the lock check passes in CI from the first landing on (commit 2ed3d7d), and at release 1.4's commit (98e4c7a) the lock check (``signoff run --only lock``) fails in all three configurations on the two limits files and the testbench, as the finding expects; release 1.4's other checks were not run again
+   * - R30
+     - Bank b of slice s is table target 16 + 8s + b, but the 2K part's target field is 6 bits, so bank 0 of slice 6 (target 64) wraps or is refused and rules 3,072 to 4,095 cannot be loaded. The fail-map bit of slice s is 11 + s, so a bank fault in slice 5 sets bit 16, which is ``tbl_busy``, and software polling it hangs. The inject field cannot name macros 64 to 72.
+     - serious
+     - The 4K part's target field takes the 80 targets and its inject field macro 72, and the fail map moves to ``BIST_FAIL``, a register of its own (Malinau-PCL interface, section Malinau-PCL 4K).
+     - the 4K testbench's runs that write and read bank 7 of slice 7, inject a BIST fault into macro 72, and poll ``STATUS`` after a fault in a slice-5 bank
+     - open
+   * - R31
+     - With the clock port at the south channel, the slice pin corners lie about 113, 236, 376 and 498 um from it. Delay cells standing in for 385 um of wire would put the outer slices about 20 to 25 ps apart at FF, which with a slice's own 17 ps spread uses the 40 ps bound before the top's registers count.
+     - serious
+     - ``clk`` enters on the west edge within the spine, the tree's root sits at the spine's centre, mirror north and south branches reach the pin pairs matched by wire, the skew budget is split before layout, and the clock ECO holds the slice pins at SS and FF together (Malinau-PCL specification, section Clock tree and skew budget).
+     - the flat skew check of the 4K hierarchy at SS, TT and FF in every mode, and the tree stage's report of slice pin arrivals at SS and FF
+     - open
+   * - R32
+     - The record fan-out grows by about 185 um. The 2K top's share of that path is 335 ps and the slice's fixed need 306 ps, which leaves about 502 ps at 0.833 ns against about 480 to 490 ps of logic and buffered wire. The plan allowed a stage only in the merge, on the claim that a dispatch stage needs a ninth slice entry, which it needs only to keep the spare credit.
+     - serious
+     - One stage on the lookup path, at dispatch or in the merge, with an optional credit return register; the 16-cycle loop takes the spare credit and stands only while the workload measures 2.0 cycles per lookup. The boundary margins to the outer slices are derived before layout (Malinau-PCL specification, sections Pipeline and credit loop, and Boundary margins at 0.833 ns).
+     - the 4K workload's rate and first match figures, the backpressure and conflict runs, and flat timing of the 4K hierarchy at SS
+     - open
+   * - R33
+     - Every locked file must have an equal copy in the project. Release 2.0's commit has no copy of the 4K part's limits, so a new sign-off run there fails the lock check in every configuration, against the plan's claim that it passes.
+     - minor
+     - Release 2.0's recorded sign-off stands and its commit builds. The release record shows the lock failure with ``signoff run --only lock`` at that commit.
+     - the lock check at release 2.0's commit, recorded in the release record
+     - closed: at release 2.0's commit (f24869a) ``signoff run --only lock`` fails for ``pcl_slice`` and ``malinau_pcl`` on the one missing file, the 4K part's limits, and passes its other items; the other checks were not run again there
