@@ -72,6 +72,32 @@ $(SLICE_EQUIV)/pass: $(SLICE_SYNTH)/synth.v $(EQUIV_SCRIPT) tools/libraries.tcl
 	cd $$(cd $(SLICE_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
 	date -u > $@
 
+# The 2K top's netlist against the RTL of an earlier release, taken from that release's commit, with the
+# slice a black box in both. Release 3.0 shares the top's unit files with the 4K part, and this shows
+# that the 2K netlist still implements release 2.0's design.
+# With two clocks the job turns the checker's control rule off, so glitches and crossings are not
+# judged there. The crossings check of sign-off covers them.
+RELEASE_COMMIT ?= f24869a
+RELEASE_EQUIV := build/malinau_pcl/equiv_$(RELEASE_COMMIT)
+RELEASE_SOURCES := $(RELEASE_EQUIV)/sources
+
+.PHONY: equiv-top-release
+
+equiv-top-release: $(RELEASE_EQUIV)/pass
+
+$(RELEASE_EQUIV)/pass: $(TOP_SYNTH)/synth.v $(EQUIV_SCRIPT) tools/libraries.tcl
+	rm -rf $@ $(RELEASE_SOURCES)
+	mkdir -p $(RELEASE_SOURCES)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SOURCES)
+	cd $(RELEASE_SOURCES) && tclsh $(CURDIR)/$(EQUIV_SCRIPT) -synth $(SYNTH) -top malinau_pcl \
+	  -netlist $(CURDIR)/$(TOP_SYNTH)/synth.v -stages $(CURDIR)/$(TOP_SYNTH)/stages -blackboxes pcl_slice -clocks "clk pclk" \
+	  -work $(CURDIR)/$(RELEASE_EQUIV) -threads $(TOOL_THREADS) \
+	  -files "rtl/pcl_pkg.sv $$(ls rtl/pcl_[!p]*.sv rtl/top/*.sv) rtl/slice/pcl_slice.sv" \
+	  > $(CURDIR)/$(RELEASE_EQUIV).job.log 2>&1
+	cd $$(cd $(RELEASE_EQUIV) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
+	grep -h Verdict $(RELEASE_EQUIV)/run.log
+	date -u > $@
+
 # The slice after its clock tree, with its scan chains stitched, against its RTL in functional mode.
 # The spare flops have no counterpart in the RTL and drive nothing.
 SLICE_PLACED_EQUIV := build/pcl_slice/equiv_placed
