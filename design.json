@@ -1,6 +1,6 @@
 {
   "top": "malinau_pcl",
-  "files": ["rtl/pcl_pkg.sv", "rtl/pcl_[!p]*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": ["rtl/pcl_pkg.sv", "rtl/pcl_[!p]*.sv", "rtl/slice/*.sv", "rtl/top/pcl_*.sv", "rtl/top/malinau_pcl.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.769, "target_ns": 0.769},

@@ -8,7 +8,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pcl_tb",
-    "files": ["rtl/top/*.sv", "tb/pcl_tb.sv"],
+    "files": ["rtl/top/pcl_*.sv", "rtl/top/malinau_pcl.sv", "tb/pcl_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
