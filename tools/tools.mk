@@ -374,27 +374,27 @@ bist-final: $(SCAN_OUT)/vt_cells.v $(BIST_BENCH) $(SIM_NETLIST)
 
 # MEMORY BIST ON THE RTL
 # The same bench on the RTL with the behavioural macros, clean and with one mutant of the inject
-# decode. Sign-off's mutant 20 holds slice_bist_inject[19] (macro 28, bank 3 of slice 2) at 0, which
-# the locked bench's single random bank per slice can miss. The mutant target passes only when the
-# clean RTL passes and exactly the run that injects into macro 28 fails.
+# decode. Sign-off's mutant 17 holds inject_sync at 0 in the tree macros' decode, so no tree macro's
+# compare is ever inverted, which the locked bench's bist_inject run does not reach. The mutant target
+# passes only when the clean RTL passes and exactly the four runs that inject into a tree macro fail.
 BIST_RTL_OUT ?= build/bist_rtl
-BIST_MUTANT_OUT ?= build/bist_mutant_20
-BIST_MUTANT_PATCH := tests/bist/bank_19_inject_stuck.patch
+BIST_MUTANT_OUT ?= build/bist_mutant_17
+BIST_MUTANT_PATCH := tests/bist/tree_inject_stuck.patch
 
-.PHONY: bist-rtl bist-mutant-20
+.PHONY: bist-rtl bist-mutant-17
 
 bist-rtl: $(SIM_RTL) $(SIM_MODELS) $(BIST_BENCH)
 	mkdir -p $(BIST_RTL_OUT)
 	$(call bist_run,$(BIST_RTL_OUT),$(SIM_RTL) $(SIM_MODELS),BIST PASS)
 
-bist-mutant-20: bist-rtl $(BIST_MUTANT_PATCH)
+bist-mutant-17: bist-rtl $(BIST_MUTANT_PATCH)
 	rm -rf $(BIST_MUTANT_OUT)
 	mkdir -p $(BIST_MUTANT_OUT)
 	cp -r rtl $(BIST_MUTANT_OUT)/rtl
 	patch -s -d $(BIST_MUTANT_OUT) -p1 < $(BIST_MUTANT_PATCH)
 	$(call bist_run,$(BIST_MUTANT_OUT),$(addprefix $(BIST_MUTANT_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
-	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 1
-	grep -E '^run [0-9]+ .*CTRL 11c .* FAIL' $(BIST_MUTANT_OUT)/run.log > /dev/null
+	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 4
+	test "$$(grep -E '^run [0-9]+ .*CTRL 10[0-3] .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 4
 
 # LAYOUT HOOKS
 # Options that only the place-and-route tool takes, added to the flow's own commands.
