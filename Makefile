@@ -12,7 +12,7 @@ include flow/handoff.mk
 .PHONY: ci lint bench-signoff mutants early early-slice early-top ci-flow equiv-ci cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff bench-4state bist-mutant-20 ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
+ci: lint bench-signoff bench-4state bist-mutant-17 ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
   early-top
 
 # Both parts share the unit files, so each top is linted.
