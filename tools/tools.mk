@@ -203,6 +203,20 @@ bench-4state:
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
 
+# TOP LEVELS OF THE BENCHES
+# The scan, reset and BIST benches take the top's module, its slice count and the period of clk in
+# its functional constraints. A bench of the 2K part (malinau_pcl) runs by default, and each target of
+# the 4K part (malinau_pcl_4k, named top4k) runs it again with that level's inputs.
+SLICES_malinau_pcl := 4
+SLICES_malinau_pcl_4k := 8
+functional_period_ns = $(shell awk '$$1 == "create_clock" && $$3 == "clk" {print $$5 / 1000}' constraints/$(1)_func.sdc)
+bench_module = -DPCL_TOP=$(1)
+# The last line of a bench's log that the simulator's own summary of warnings does not take.
+bench_verdict = grep -v '^poppy: ' $(1) | tail -n 1
+bench_top = $(call bench_module,$(1)) -G SLICES=$(SLICES_$(1)) -G CORE_NS=$(call functional_period_ns,$(1))
+TOP4K_LEVEL := malinau_pcl_4k
+TOP4K_BUILD := build/$(TOP4K_LEVEL)
+
 # SCAN SHIFT
 # Every chain of the tree stage's netlists, where the chains are stitched, is flushed with zeros and
 # ones and then shifts a random pattern, in the simulator's four states from an unknown start. The
@@ -210,17 +224,19 @@ bench-4state:
 # must end with SCAN PASS.
 SCAN_OUT ?= build/scan
 SCAN_SEED ?= 1
+SCAN_TOP_LEVEL ?= malinau_pcl
 SCAN_SLICE_NETLIST ?= build/pcl_slice/cts/tree.v
-SCAN_TOP_NETLIST ?= build/malinau_pcl/cts/tree.v
+SCAN_TOP_NETLIST ?= build/$(SCAN_TOP_LEVEL)/cts/tree.v
 SCAN_SLICE_RECORD ?= build/pcl_slice/cts/scan_chains.txt
-SCAN_TOP_RECORD ?= build/malinau_pcl/cts/scan_chains.txt
+SCAN_TOP_RECORD ?= build/$(SCAN_TOP_LEVEL)/cts/scan_chains.txt
+SCAN_TOP_OUT ?= $(SCAN_OUT)/top
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS := $(sort $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v))
 SCAN_MODELS = $(SCAN_CELL_MODELS) $(SCAN_CELLS)/empty.v $(SCAN_OUT)/vt_cells.v \
   $(sort $(wildcard sim/fakeram*.sv)) sim/pcl_fakeram_model.sv
 SCAN_BENCH := tests/scan/scan_shift_tb.sv tests/scan/chain_lengths.tcl
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-top4k
 
 scan-shift: scan-shift-slice scan-shift-top
 
@@ -228,20 +244,21 @@ $(SCAN_OUT)/vt_cells.v: tests/scan/vt_aliases.tcl $(SCAN_CELL_MODELS)
 	mkdir -p $(SCAN_OUT)
 	tclsh tests/scan/vt_aliases.tcl $@ $(SCAN_CELL_MODELS)
 
-# One level: $(1) output folder, $(2) bench folder, $(3) netlists, $(4) command that writes the chain lengths
+# One level: $(1) output folder, $(2) bench folder, $(3) netlists, $(4) command that writes the chain
+# lengths, $(5) options of the bench's top
 define scan_shift
 	mkdir -p $(1)
 	printf '%s\n' $(3) $(SCAN_MODELS) tests/scan/$(2)/scan_shift_dut.sv tests/scan/scan_shift_tb.sv \
 	  > $(1)/files.f
 	$(4) > $(1)/lengths.f
 	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f -f $(1)/lengths.f \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f -f $(1)/lengths.f $(5) \
 	  --top scan_shift_tb -G CHAINS=$$(wc -l < $(1)/lengths.f) --seed $(SCAN_SEED) \
 	  > $(1)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^chain [0-9]+ ' $(1)/run.log; \
-	echo "scan shift $(2): $$(tail -n 1 $(1)/run.log) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "SCAN PASS" ]
+	echo "scan shift $(2): $$($(call bench_verdict,$(1)/run.log)) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$($(call bench_verdict,$(1)/run.log))" = "SCAN PASS" ]
 endef
 
 scan-shift-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_RECORD) $(SCAN_OUT)/vt_cells.v \
@@ -251,8 +268,11 @@ scan-shift-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_RECORD) $(SCAN_OUT)/vt_cell
 
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_RECORD) $(SCAN_SLICE_RECORD) \
   $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH)
-	$(call scan_shift,$(SCAN_OUT)/top,top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
-	  tclsh tests/scan/chain_lengths.tcl $(SCAN_TOP_RECORD) $(SCAN_SLICE_RECORD))
+	$(call scan_shift,$(SCAN_TOP_OUT),top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST), \
+	  tclsh tests/scan/chain_lengths.tcl $(SCAN_TOP_RECORD) $(SCAN_SLICE_RECORD),$(call bench_module,$(SCAN_TOP_LEVEL)))
+
+scan-shift-top4k:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_LEVEL=$(TOP4K_LEVEL) SCAN_TOP_OUT=$(SCAN_OUT)/top4k
 
 # SCAN SHIFT ON THE FINAL NETLISTS
 # Fill and tap cells have no function and no model, so the bench reads copies of the netlists
@@ -266,14 +286,15 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_RECORD) $(S
 # start the flow.
 SCAN_FINAL_OUT ?= build/scan_final
 SCAN_FINAL_SLICE_NETLIST ?= build/pcl_slice/final/final.v
-SCAN_FINAL_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
+SCAN_FINAL_TOP_NETLIST ?= build/$(SCAN_TOP_LEVEL)/final/$(SCAN_TOP_LEVEL).v
+SCAN_FINAL_TOP_OUT ?= $(SCAN_FINAL_OUT)/top
 SIM_NETLIST := tests/scan/netlist.py
 SIM_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 sim_netlist = python3 $(SIM_NETLIST) simulation $(addprefix --lef ,$(SIM_LEFS)) $(1) $(2)
 trace_chains = python3 $(SIM_NETLIST) chains $(addprefix --lef ,$(SIM_LEFS))
 
-.PHONY: scan-shift-final scan-shift-final-slice scan-shift-final-top
+.PHONY: scan-shift-final scan-shift-final-slice scan-shift-final-top scan-shift-final-top4k
 
 scan-shift-final: scan-shift-final-slice scan-shift-final-top
 
@@ -287,64 +308,79 @@ scan-shift-final-slice: $(SCAN_OUT)/vt_cells.v tests/scan/slice/scan_shift_dut.s
 scan-shift-final-top: $(SCAN_OUT)/vt_cells.v tests/scan/top/scan_shift_dut.sv $(SCAN_BENCH) $(SIM_NETLIST)
 	mkdir -p $(SCAN_FINAL_OUT)
 	$(call sim_netlist,$(SCAN_FINAL_SLICE_NETLIST),$(SCAN_FINAL_OUT)/pcl_slice.v)
-	$(call sim_netlist,$(SCAN_FINAL_TOP_NETLIST),$(SCAN_FINAL_OUT)/malinau_pcl.v)
-	$(call scan_shift,$(SCAN_FINAL_OUT)/top,top,$(SCAN_FINAL_OUT)/malinau_pcl.v $(SCAN_FINAL_OUT)/pcl_slice.v, \
-	  $(trace_chains) --settings flow/malinau_pcl.tcl --block $(SCAN_FINAL_OUT)/pcl_slice.v \
+	$(call sim_netlist,$(SCAN_FINAL_TOP_NETLIST),$(SCAN_FINAL_OUT)/$(SCAN_TOP_LEVEL).v)
+	$(call scan_shift,$(SCAN_FINAL_TOP_OUT),top,$(SCAN_FINAL_OUT)/$(SCAN_TOP_LEVEL).v $(SCAN_FINAL_OUT)/pcl_slice.v, \
+	  $(trace_chains) --settings flow/$(SCAN_TOP_LEVEL).tcl --block $(SCAN_FINAL_OUT)/pcl_slice.v \
 	  --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(SCAN_TOP_RECORD) \
-	  $(if $(USED_SPARES),--used $(USED_SPARES)) --report $(SCAN_FINAL_OUT)/top/chains.txt $(SCAN_FINAL_OUT)/malinau_pcl.v)
+	  $(if $(USED_SPARES),--used $(USED_SPARES)) --report $(SCAN_FINAL_TOP_OUT)/chains.txt \
+	  $(SCAN_FINAL_OUT)/$(SCAN_TOP_LEVEL).v,$(call bench_module,$(SCAN_TOP_LEVEL)))
+
+scan-shift-final-top4k:
+	$(MAKE) --no-print-directory scan-shift-final-top SCAN_TOP_LEVEL=$(TOP4K_LEVEL) \
+	  SCAN_FINAL_TOP_OUT=$(SCAN_FINAL_OUT)/top4k
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # The top's netlist with the slice's, from an unknown start in the simulator's four states, after
 # both resets of their least length in functional mode. The run must end with XCHECK PASS.
 XCHECK_OUT ?= build/xcheck
 XCHECK_SEED ?= 1
-XCHECK_TOP_NETLIST ?= build/malinau_pcl/cts/tree.v
+XCHECK_LEVEL ?= malinau_pcl
+XCHECK_TOP_NETLIST ?= build/$(XCHECK_LEVEL)/cts/tree.v
 XCHECK_SLICE_NETLIST ?= build/pcl_slice/cts/tree.v
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-top4k
 
 xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_OUT)/vt_cells.v $(XCHECK_BENCH)
 	mkdir -p $(XCHECK_OUT)
 	printf '%s\n' $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_MODELS) $(XCHECK_BENCH) > $(XCHECK_OUT)/files.f
 	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(XCHECK_OUT)/files.f --top xcheck_tb --seed $(XCHECK_SEED) \
-	  > $(XCHECK_OUT)/run.log 2>&1; \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(XCHECK_OUT)/files.f $(call bench_top,$(XCHECK_LEVEL)) \
+	  --top xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_OUT)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^(unknown|[0-9]+ core)' $(XCHECK_OUT)/run.log; \
-	echo "unknown outputs: $$(tail -n 1 $(XCHECK_OUT)/run.log) in $$(( $$(date +%s) - start )) s ($(XCHECK_OUT)/run.log)"; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_OUT)/run.log)" = "XCHECK PASS" ]
+	verdict=$$($(call bench_verdict,$(XCHECK_OUT)/run.log)); \
+	echo "unknown outputs: $$verdict in $$(( $$(date +%s) - start )) s ($(XCHECK_OUT)/run.log)"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "XCHECK PASS" ]
+
+xcheck-top4k:
+	$(MAKE) --no-print-directory xcheck XCHECK_LEVEL=$(TOP4K_LEVEL) XCHECK_OUT=build/xcheck_top4k
 
 # MEMORY BIST ON THE FINAL NETLISTS
-# The top's final netlist with the slice's in its four places, from an unknown start in the
+# The top's final netlist with the slice's in each of its places, from an unknown start in the
 # simulator's four states: a clean run that counts every macro's accesses, then a run with each
 # macro's compare inverted. The run must end with BIST PASS.
 BIST_OUT ?= build/bist_final
 BIST_SEED ?= 1
-BIST_TOP_NETLIST ?= build/malinau_pcl/final/malinau_pcl.v
+BIST_LEVEL ?= malinau_pcl
+BIST_TOP_NETLIST ?= build/$(BIST_LEVEL)/final/$(BIST_LEVEL).v
 BIST_SLICE_NETLIST ?= build/pcl_slice/final/final.v
+BIST_TOP4K_OUT ?= build/bist_final_top4k
 BIST_BENCH := tests/bist/bist_macro_monitor.sv tests/bist/bist_final_tb.sv
 
 # One run of the bench: $(1) output folder, $(2) design and models, $(3) the last line that passes
 define bist_run
 	printf '%s\n' $(2) $(BIST_BENCH) > $(1)/files.f
 	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f --top bist_final_tb --seed $(BIST_SEED) \
-	  > $(1)/run.log 2>&1; \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f $(call bench_top,$(BIST_LEVEL)) --top bist_final_tb \
+	  --seed $(BIST_SEED) > $(1)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^(run [0-9]+ |[0-9]+ macros|[0-9]+ runs)' $(1)/run.log; \
-	echo "memory BIST: $$(tail -n 1 $(1)/run.log) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
-	[ "$$(tail -n 1 $(1)/run.log)" = "$(3)" ] && { [ $$status -eq 0 ] || [ "$(3)" = "BIST FAIL" ]; }
+	echo "memory BIST: $$($(call bench_verdict,$(1)/run.log)) in $$(( $$(date +%s) - start )) s ($(1)/run.log)"; \
+	[ "$$($(call bench_verdict,$(1)/run.log))" = "$(3)" ] && { [ $$status -eq 0 ] || [ "$(3)" = "BIST FAIL" ]; }
 endef
 
-.PHONY: bist-final
+.PHONY: bist-final bist-final-top4k
 
 bist-final: $(SCAN_OUT)/vt_cells.v $(BIST_BENCH) $(SIM_NETLIST)
 	mkdir -p $(BIST_OUT)
 	sha256sum $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) > $(BIST_OUT)/netlists.sha256
 	$(call sim_netlist,$(BIST_SLICE_NETLIST),$(BIST_OUT)/pcl_slice.v)
-	$(call sim_netlist,$(BIST_TOP_NETLIST),$(BIST_OUT)/malinau_pcl.v)
-	$(call bist_run,$(BIST_OUT),$(BIST_OUT)/malinau_pcl.v $(BIST_OUT)/pcl_slice.v $(SCAN_MODELS),BIST PASS)
+	$(call sim_netlist,$(BIST_TOP_NETLIST),$(BIST_OUT)/$(BIST_LEVEL).v)
+	$(call bist_run,$(BIST_OUT),$(BIST_OUT)/$(BIST_LEVEL).v $(BIST_OUT)/pcl_slice.v $(SCAN_MODELS),BIST PASS)
+
+bist-final-top4k:
+	$(MAKE) --no-print-directory bist-final BIST_LEVEL=$(TOP4K_LEVEL) BIST_OUT=$(BIST_TOP4K_OUT)
 
 # MEMORY BIST ON THE RTL
 # The same bench on the RTL with the behavioural macros, clean and with one mutant of the inject
@@ -369,6 +405,29 @@ bist-mutant-20: bist-rtl $(BIST_MUTANT_PATCH)
 	$(call bist_run,$(BIST_MUTANT_OUT),$(addprefix $(BIST_MUTANT_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
 	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 1
 	grep -E '^run [0-9]+ .*CTRL 11c .* FAIL' $(BIST_MUTANT_OUT)/run.log > /dev/null
+
+# The 4K part's bench on its RTL, clean and with the inject field cut to six bits, the fault of
+# finding R30. Every run that names a macro of 64 or more then fails (macros 64 to 72 and the
+# numbers 73 and 127, which name none), and the target passes only when those eleven runs fail and
+# no other does.
+BIST_RTL_TOP4K_OUT ?= build/bist_rtl_top4k
+BIST_MUTANT_TOP4K_OUT ?= build/bist_mutant_top4k
+BIST_MUTANT_TOP4K_PATCH := tests/bist/inject_field_six_bits.patch
+
+.PHONY: bist-rtl-top4k bist-mutant-top4k
+
+bist-rtl-top4k:
+	$(MAKE) --no-print-directory bist-rtl BIST_LEVEL=$(TOP4K_LEVEL) BIST_RTL_OUT=$(BIST_RTL_TOP4K_OUT)
+
+bist-mutant-top4k: BIST_LEVEL := $(TOP4K_LEVEL)
+bist-mutant-top4k: bist-rtl-top4k $(BIST_MUTANT_TOP4K_PATCH)
+	rm -rf $(BIST_MUTANT_TOP4K_OUT)
+	mkdir -p $(BIST_MUTANT_TOP4K_OUT)
+	cp -r rtl $(BIST_MUTANT_TOP4K_OUT)/rtl
+	patch -s -d $(BIST_MUTANT_TOP4K_OUT) -p1 < $(BIST_MUTANT_TOP4K_PATCH)
+	$(call bist_run,$(BIST_MUTANT_TOP4K_OUT),$(addprefix $(BIST_MUTANT_TOP4K_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
+	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_TOP4K_OUT)/run.log | grep -c .)" -eq 11
+	test "$$(grep -E '^run [0-9]+ .*CTRL 1(4[0-9]|7f) .* FAIL' $(BIST_MUTANT_TOP4K_OUT)/run.log | grep -c .)" -eq 11
 
 # LAYOUT HOOKS
 # Options that only the place-and-route tool takes, added to the flow's own commands.
