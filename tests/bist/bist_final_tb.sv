@@ -1,18 +1,29 @@
 `timescale 1ns/1ps
 
+`ifndef PCL_TOP
+`define PCL_TOP malinau_pcl
+`endif
+
 module bist_final_tb;
 
-  localparam real CORE_NS = 0.769;
+  parameter real CORE_NS = 0.769;
+  parameter int SLICES = 4;
+
   localparam real APB_NS = 10.0;
   localparam real RESET_NS = 30.0;      // the specified minimum length of either reset
   localparam int DONE_CYCLES = 3000;    // core cycles from mbist_en to mbist_done at most
   localparam int APB_CYCLES = 16;
-  localparam int MACROS = 41;
   localparam int FIRST_BANK = 9;
   localparam int BANKS = 8;
-  localparam int SLICES = 4;
+  localparam int MACROS = FIRST_BANK + SLICES * BANKS;
+  localparam int INJECT_BITS = $clog2(MACROS);
+  localparam int RULE_BITS = 9 + $clog2(SLICES);
+  localparam int RECORD_BITS = 32 * SLICES;
+  // Past four slices the fail map has a register of its own, and STATUS keeps mbist_done and mbist_fail.
+  localparam bit FAIL_REGISTER = SLICES > 4;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h00C;
 
   // PINS
   logic         clk;
@@ -22,7 +33,7 @@ module bist_final_tb;
   logic         key_ready;
   logic         match_valid;
   logic [15:0]  match_tag;
-  logic [10:0]  match_rule;
+  logic [RULE_BITS-1:0] match_rule;
   logic         match_hit;
   logic         match_last;
   logic [11:0]  apb_addr;
@@ -38,7 +49,7 @@ module bist_final_tb;
   logic         mbist_done;
   logic         mbist_fail;
 
-  malinau_pcl dut (
+  `PCL_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -92,7 +103,7 @@ module bist_final_tb;
   event report_macros;
   int macros_seen;
   int macros_passed;
-  int type_count [3];                   // 64x256 trees, 256x128 records, 256x64 banks
+  int type_count [3];                   // 64x256 trees, records of 32 bits a slice, 256x64 banks
   int slice_count [SLICES];
 
   function automatic void macro_seen(string path, int words, int bits, bit pass);
@@ -103,7 +114,7 @@ module bist_final_tb;
     end
     if (words == 64 && bits == 256) begin
       type_count[0]++;
-    end else if (words == 256 && bits == 128) begin
+    end else if (words == 256 && bits == RECORD_BITS) begin
       type_count[1]++;
     end else if (words == 256 && bits == 64) begin
       type_count[2]++;
@@ -150,6 +161,7 @@ module bist_final_tb;
   int failures;
   int runs;
   bit coverage_pass;
+  string slices_seen;
 
   task automatic run_bist(input logic [8:0] ctrl, input bit count_macros, input bit start_in_reset);
     int macro;
@@ -157,15 +169,19 @@ module bist_final_tb;
     bit expect_fail;
     bit early_fail;
     logic [31:0] expected_status;
+    logic [31:0] expected_map;
     logic [31:0] data;
+    logic [31:0] map;
     logic slverr;
     string problems;
 
-    macro = int'(ctrl[5:0]);
+    macro = int'(ctrl[INJECT_BITS-1:0]);
     expect_fail = ctrl[8] && macro < MACROS;
     expected_status = 32'h1;
+    expected_map = '0;
     if (expect_fail) begin
-      expected_status = 32'h3 | (32'h1 << (2 + (macro < FIRST_BANK ? macro : FIRST_BANK + (macro - FIRST_BANK) / BANKS)));
+      expected_map = 32'h1 << (macro < FIRST_BANK ? macro : FIRST_BANK + (macro - FIRST_BANK) / BANKS);
+      expected_status = FAIL_REGISTER ? 32'h3 : 32'h3 | (expected_map << 2);
     end
     problems = "";
 
@@ -224,14 +240,20 @@ module bist_final_tb;
     if (slverr !== 1'b0 || data !== expected_status) begin
       problems = {problems, $sformatf(" STATUS %h, expected %h", data, expected_status)};
     end
+    if (FAIL_REGISTER) begin
+      apb_access(1'b0, ADDR_BIST_FAIL, 32'd0, map, slverr);
+      if (slverr !== 1'b0 || map !== expected_map) begin
+        problems = {problems, $sformatf(" BIST_FAIL %h, expected %h", map, expected_map)};
+      end
+    end
 
     runs++;
     if (problems != "") begin
       failures++;
     end
-    $display("run %0d  %s  CTRL %h  done after %0d cycles  mbist_fail %b  STATUS %h  %s%s", runs,
-      start_in_reset ? "from reset" : "after CTRL", ctrl, cycles, mbist_fail, data, problems == "" ? "PASS" : "FAIL",
-      problems);
+    $display("run %0d  %s  CTRL %h  done after %0d cycles  mbist_fail %b  STATUS %h%s  %s%s", runs,
+      start_in_reset ? "from reset" : "after CTRL", ctrl, cycles, mbist_fail, data,
+      FAIL_REGISTER ? $sformatf("  BIST_FAIL %h", map) : "", problems == "" ? "PASS" : "FAIL", problems);
   endtask
 
   // RUNS
@@ -252,18 +274,21 @@ module bist_final_tb;
     run_bist(9'h000, 1'b1, 1'b1);
     -> report_macros;
     #1;
-    $display("%0d macros seen, %0d passed: %0d of 64x256, %0d of 256x128, %0d of 256x64; slices %0d %0d %0d %0d",
-      macros_seen, macros_passed, type_count[0], type_count[1], type_count[2],
-      slice_count[0], slice_count[1], slice_count[2], slice_count[3]);
+    slices_seen = "";
     coverage_pass = macros_seen == MACROS && macros_passed == MACROS && type_count[0] == 4 && type_count[1] == 5
-      && type_count[2] == SLICES * BANKS && slice_count[0] == BANKS && slice_count[1] == BANKS
-      && slice_count[2] == BANKS && slice_count[3] == BANKS;
+      && type_count[2] == SLICES * BANKS;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slices_seen = {slices_seen, $sformatf(" %0d", slice_count[slice])};
+      coverage_pass &= slice_count[slice] == BANKS;
+    end
+    $display("%0d macros seen, %0d passed: %0d of 64x256, %0d of 256x%0d, %0d of 256x64; slices%s",
+      macros_seen, macros_passed, type_count[0], type_count[1], RECORD_BITS, type_count[2], slices_seen);
 
     for (int macro = 0; macro < MACROS; macro++) begin
-      run_bist({3'b100, 6'(macro)}, 1'b0, 1'b0);
+      run_bist(9'h100 | 9'(macro), 1'b0, 1'b0);
     end
-    run_bist({3'b100, 6'd41}, 1'b0, 1'b0);
-    run_bist({3'b100, 6'd63}, 1'b0, 1'b0);
+    run_bist(9'h100 | 9'(MACROS), 1'b0, 1'b0);
+    run_bist(9'h100 | 9'((1 << INJECT_BITS) - 1), 1'b0, 1'b0);
 
     $display("%0d runs, %0d failed, macro coverage %s", runs, failures, coverage_pass ? "PASS" : "FAIL");
     if (failures == 0 && coverage_pass) begin

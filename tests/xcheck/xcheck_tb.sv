@@ -1,8 +1,15 @@
 `timescale 1ns/1ps
 
+`ifndef PCL_TOP
+`define PCL_TOP malinau_pcl
+`endif
+
 module xcheck_tb;
 
-  localparam real CORE_NS = 0.769;
+  parameter real CORE_NS = 0.769;
+  parameter int SLICES = 4;
+
+  localparam int RULE_BITS = 9 + $clog2(SLICES);
   localparam real APB_NS = 10.0;
   localparam real RESET_START_NS = 5.0;
   localparam real RESET_NS = 30.0;      // the specified minimum length of either reset
@@ -16,7 +23,7 @@ module xcheck_tb;
   logic         key_ready;
   logic         match_valid;
   logic [15:0]  match_tag;
-  logic [10:0]  match_rule;
+  logic [RULE_BITS-1:0] match_rule;
   logic         match_hit;
   logic         match_last;
   logic [31:0]  apb_rdata;
@@ -26,7 +33,7 @@ module xcheck_tb;
   logic         mbist_done;
   logic         mbist_fail;
 
-  malinau_pcl dut (
+  `PCL_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),

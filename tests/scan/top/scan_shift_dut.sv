@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef PCL_TOP
+`define PCL_TOP malinau_pcl
+`endif
+
 module scan_shift_dut #(
   parameter int CHAINS = 9
 ) (
@@ -11,7 +15,7 @@ module scan_shift_dut #(
 );
 
   // Both clocks at the shift period, functional inputs idle and resets released
-  malinau_pcl u_top (
+  `PCL_TOP u_top (
     .clk(clk),
     .rst_n(1'b1),
     .pclk(clk),
