@@ -1,31 +1,37 @@
 # HAND-OFF
-# The views for chip integration, gathered into one folder from the final databases of both levels
-# and from the whole sign-off run of each, with a manifest of every file. The run's name is given on
-# the command line (make handoff HANDOFF_RUN=release-1) and goes into the manifest.
+# The views for chip integration of both parts, gathered into one folder from the final databases of
+# the slice and both tops and from the whole sign-off run of each, with a manifest of every file. The
+# run's name is given on the command line (make handoff HANDOFF_RUN=release-1) and goes into the
+# manifest.
 HANDOFF_RUN ?=
 
 HANDOFF := build/handoff
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TOP4K_FINAL := $(TOP4K_FINAL)
 HANDOFF_TOP_REPORT := $(TOP_SIGNOFF_REPORT)
-HANDOFF_TOP_SPEF := $(TOP_SPEF)
+HANDOFF_TOP4K_REPORT := $(TOP4K_SIGNOFF_REPORT)
 HANDOFF_CHECKS := $(CHECKS_OUT)
-HANDOFF_TOP_CONFIG := signoff/malinau_pcl.toml
-HANDOFF_BUILD ?= slice-final top-final
+HANDOFF_BUILD ?= slice-final top-final top4k-final
 HANDOFF_LOGS := $(HANDOFF)_logs
-HANDOFF_LEVELS := pcl_slice malinau_pcl
+HANDOFF_TOPS := malinau_pcl malinau_pcl_4k
+HANDOFF_LEVELS := pcl_slice $(HANDOFF_TOPS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 HANDOFF_RAILS := VDD VSS
 HANDOFF_PYTHON ?= python3
 
 # SOURCES
-handoff_odb = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL)/final.odb,$(HANDOFF_TOP_FINAL)/malinau_pcl.odb)
-handoff_gds = $(if $(filter pcl_slice,$(1)),$(SLICE_GDS),$(HANDOFF_TOP_FINAL)/malinau_pcl.gds)
-handoff_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(HANDOFF_TOP_SPEF)))
-HANDOFF_REPORTS := $(SIGNOFF_SLICE)/report.json $(HANDOFF_TOP_REPORT)
-HANDOFF_CONFIGS := signoff/pcl_slice.toml $(HANDOFF_TOP_CONFIG)
-# The IR maps at 1.25 times peak power come from the project's checks, one a level and rail.
-IR_MAP_FILES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_CHECKS)/ir/$(level)_$(rail).png))
+HANDOFF_FINAL_malinau_pcl = $(HANDOFF_TOP_FINAL)
+HANDOFF_FINAL_malinau_pcl_4k = $(HANDOFF_TOP4K_FINAL)
+handoff_odb = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL)/final.odb,$(HANDOFF_FINAL_$(1))/$(1).odb)
+handoff_gds = $(if $(filter pcl_slice,$(1)),$(SLICE_GDS),$(HANDOFF_FINAL_$(1))/$(1).gds)
+handoff_spef = $(call level_spef,$(1),$(2))
+HANDOFF_REPORTS := $(SIGNOFF_SLICE)/report.json $(HANDOFF_TOP_REPORT) $(HANDOFF_TOP4K_REPORT)
+HANDOFF_CONFIGS := $(foreach level,$(HANDOFF_LEVELS),signoff/$(level).toml)
+# The IR maps at 1.25 times peak power come from the project's checks, one a level and rail, and one
+# a part and rail with both levels' drops added.
+IR_MAP_FILES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_CHECKS)/ir/$(level)_$(rail).png)) \
+  $(foreach level,$(HANDOFF_TOPS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_CHECKS)/ir/$(level)_sum_$(rail).png))
 
 # One copied file: $(1) the copy, $(2) its source
 define handoff_copy
@@ -64,9 +70,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_MODES) common, \
 $(foreach map,$(IR_MAP_FILES),$(eval $(call handoff_copy,$(HANDOFF)/ir/$(notdir $(map)),$(map))))
 
 # BIST RECORD
-# The memory BIST run on both final netlists (make bist-final), with the digests of the netlists it ran.
+# The memory BIST run on each part's final netlists (make bist-final, make bist-final-top4k), with the
+# digests of the netlists it ran.
 $(eval $(call handoff_copy,$(HANDOFF)/bist/bist_final.log,$(BIST_OUT)/run.log))
 $(eval $(call handoff_copy,$(HANDOFF)/bist/netlists.sha256,$(BIST_OUT)/netlists.sha256))
+$(eval $(call handoff_copy,$(HANDOFF)/bist/bist_final_top4k.log,$(BIST_TOP4K_OUT)/run.log))
+$(eval $(call handoff_copy,$(HANDOFF)/bist/netlists_top4k.sha256,$(BIST_TOP4K_OUT)/netlists.sha256))
 
 # NETLISTS
 # The layout netlist keeps every cell and the supply pins. The simulation netlist leaves out the

@@ -1,6 +1,8 @@
 # PROJECT CHECKS
 # Measurements that the sign-off command does not make, on the outputs of a whole sign-off run of
-# each level: its final DEF and netlist under layout/ and its parasitics under parasitics/.
+# each level: its final DEF and netlist under layout/ and its parasitics under parasitics/. The
+# slice's own checks run once, and each top's run with the slice beneath it. The 2K part's targets
+# and results keep their names, and the 4K part's end in top4k.
 CHECKS_OUT := build/checks
 CHECK_LEVELS := pcl_slice malinau_pcl
 CHECK_MODES := func shift bist
@@ -8,163 +10,257 @@ CHECK_CORNERS := SS TT FF
 FLAT_CORNERS := SS FF
 SIGNOFF_SLICE ?= build/signoff/slice_full
 SIGNOFF_TOP ?= build/signoff/top_full
-signoff_out = $(if $(filter pcl_slice,$(1)),$(SIGNOFF_SLICE),$(SIGNOFF_TOP))
+SIGNOFF_TOP4K ?= build/signoff/top4k_full
 
 SLICE_FINAL_DEF ?= $(SIGNOFF_SLICE)/layout/final.def
 TOP_FINAL_DEF ?= $(SIGNOFF_TOP)/layout/final.def
+TOP4K_FINAL_DEF ?= $(SIGNOFF_TOP4K)/layout/final.def
 SLICE_FINAL_NETLIST ?= $(SIGNOFF_SLICE)/layout/final.v
 TOP_FINAL_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
+TOP4K_FINAL_NETLIST ?= $(SIGNOFF_TOP4K)/layout/final.v
 SLICE_SPEF ?= $(SIGNOFF_SLICE)/parasitics/CORNER.spef
 TOP_SPEF ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+TOP4K_SPEF ?= $(SIGNOFF_TOP4K)/parasitics/CORNER.spef
 TOP_SIGNOFF_REPORT ?= $(SIGNOFF_TOP)/report.json
+TOP4K_SIGNOFF_REPORT ?= $(SIGNOFF_TOP4K)/report.json
 SLICE_START_DEF ?= $(SLICE_LAYOUT)/scan/scan.def
 SLICE_ABSTRACT ?= $(SLICE_VIEWS)/pcl_slice.lef
-final_def = $(if $(filter pcl_slice,$(1)),$(SLICE_FINAL_DEF),$(TOP_FINAL_DEF))
-level_spef = $(subst CORNER,$(2),$(if $(filter pcl_slice,$(1)),$(SLICE_SPEF),$(TOP_SPEF)))
 
-# The top's final layout folder, whose netlist the scan shift reads.
+# Each top's final layout folder, whose netlist the scan shift reads.
 CHECKS_TOP_FINAL ?= $(TOP_FINAL)
+CHECKS_TOP4K_FINAL ?= $(TOP4K_FINAL)
 
 # The top's spare cells that an ECO reconnected, in a file with one instance name a line. The checks
 # count them as logic, registers and chain flops, and every other spare must be wholly on its tie
 # cell. Empty when no spare is used. The list holds the top's cells, and a slice's session is given
-# an empty one, since a variable set on the command line reaches every session's environment.
+# an empty one, since a variable set on the command line reaches every session's environment. The
+# 4K top has a list of its own.
 USED_SPARES ?=
-level_used = USED_SPARES=$(if $(filter malinau_pcl,$(1)),$(USED_SPARES))
+USED_SPARES_TOP4K ?=
 
 # IR sum and maps: the sign-off drop analysis of each level, scaled to 1.25 times peak power.
 IR_SCALE ?= 1.25
 IR_SUPPLY ?= 0.7
 IR_SUM ?= $(CHECKS_OUT)/ir/ir_sum.txt
 IR_COMBINED ?= $(CHECKS_OUT)/ir/combined
+IR_SUM_TOP4K ?= $(CHECKS_OUT)/ir/ir_sum_top4k.txt
+IR_COMBINED_TOP4K ?= $(CHECKS_OUT)/ir/combined_top4k
 SLICE_PEAK_MW ?=
 TOP_PEAK_MW ?=
+TOP4K_PEAK_MW ?=
+
+# Inputs of each level by its name
+SIGNOFF_RUN_pcl_slice = $(SIGNOFF_SLICE)
+SIGNOFF_RUN_malinau_pcl = $(SIGNOFF_TOP)
+SIGNOFF_RUN_malinau_pcl_4k = $(SIGNOFF_TOP4K)
+FINAL_DEF_pcl_slice = $(SLICE_FINAL_DEF)
+FINAL_DEF_malinau_pcl = $(TOP_FINAL_DEF)
+FINAL_DEF_malinau_pcl_4k = $(TOP4K_FINAL_DEF)
+FINAL_NETLIST_malinau_pcl = $(TOP_FINAL_NETLIST)
+FINAL_NETLIST_malinau_pcl_4k = $(TOP4K_FINAL_NETLIST)
+SPEF_pcl_slice = $(SLICE_SPEF)
+SPEF_malinau_pcl = $(TOP_SPEF)
+SPEF_malinau_pcl_4k = $(TOP4K_SPEF)
+REPORT_malinau_pcl = $(TOP_SIGNOFF_REPORT)
+REPORT_malinau_pcl_4k = $(TOP4K_SIGNOFF_REPORT)
+LAYOUT_FINAL_malinau_pcl = $(CHECKS_TOP_FINAL)
+LAYOUT_FINAL_malinau_pcl_4k = $(CHECKS_TOP4K_FINAL)
+USED_malinau_pcl = $(USED_SPARES)
+USED_malinau_pcl_4k = $(USED_SPARES_TOP4K)
+IR_SUM_malinau_pcl = $(IR_SUM)
+IR_SUM_malinau_pcl_4k = $(IR_SUM_TOP4K)
+IR_COMBINED_malinau_pcl = $(IR_COMBINED)
+IR_COMBINED_malinau_pcl_4k = $(IR_COMBINED_TOP4K)
+PEAK_MW_malinau_pcl = $(TOP_PEAK_MW)
+PEAK_MW_malinau_pcl_4k = $(TOP4K_PEAK_MW)
+signoff_out = $(SIGNOFF_RUN_$(1))
+final_def = $(FINAL_DEF_$(1))
+level_spef = $(subst CORNER,$(2),$(SPEF_$(1)))
+level_used = USED_SPARES=$(USED_$(1))
 
 check_env = FLOW_DIR=flow BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: checks layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final chains-final
+# Every check runs, and the target fails after them if any failed. The slice's own checks are those
+# of the 2K hierarchy, so the 4K part's list holds the 4K top and its hierarchy alone.
+CHECKS_2K := layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final chains-final
+CHECKS_TOP4K := $(addsuffix -top4k,layout-targets clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final \
+  chains-final)
 
-# Every check runs, and the target fails after them if any failed.
-checks:
+# $(1) checks
+define run_checks
 	@status=0; \
-	for check in layout-targets clock-skew clock-slew flat-timing xcheck-final ir-sum ir-maps scan-final chains-final; do \
+	for check in $(1); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: checks checks-2k checks-top4k clock-skew $(CHECKS_2K) $(CHECKS_TOP4K)
+
+checks:
+	$(call run_checks,$(CHECKS_2K) $(CHECKS_TOP4K))
+
+checks-2k:
+	$(call run_checks,$(CHECKS_2K))
+
+checks-top4k:
+	$(call run_checks,$(CHECKS_TOP4K))
 
 # LAYOUT TARGETS
-# The top takes the slice's cell counts from the slice's own run, for the chip's SLVT share.
+# The top takes the slice's cell counts from the slice's own run, for the chip's SLVT share and the
+# part's placed cells. The 4K top runs the slice's session first only where its figures are missing
+# or older than the slice's layout.
+# $(1) level, $(2) layout, $(3) further environment
+define layout_session
+LEVEL=$(1) LAYOUT=$(2) FIGURES=$(CHECKS_OUT)/$(1)_layout.txt $(call level_used,$(1)) $(3) $(check_env) \
+  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/$(1)_layout.log 2>&1 || status=1
+endef
+slice_layout_session = $(call layout_session,pcl_slice,$(SLICE_FINAL_DEF),START_LAYOUT=$(SLICE_START_DEF) \
+  ABSTRACT=$(SLICE_ABSTRACT))
+top_layout_session = $(call layout_session,$(1),$(call final_def,$(1)),SLICE_FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt)
+layout_lines = grep -h -E '^(PASS|FAIL|INFO|Error)' $(foreach level,$(1),$(CHECKS_OUT)/$(level)_layout.log)
+
 layout-targets:
 	mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	LEVEL=pcl_slice LAYOUT=$(SLICE_FINAL_DEF) START_LAYOUT=$(SLICE_START_DEF) ABSTRACT=$(SLICE_ABSTRACT) \
-	  FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt $(call level_used,pcl_slice) $(check_env) \
-	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/pcl_slice_layout.log 2>&1 || status=1; \
-	LEVEL=malinau_pcl LAYOUT=$(TOP_FINAL_DEF) SLICE_FIGURES=$(CHECKS_OUT)/pcl_slice_layout.txt \
-	  FIGURES=$(CHECKS_OUT)/malinau_pcl_layout.txt $(call level_used,malinau_pcl) $(check_env) \
-	  $(PNR) -exit scripts/layout_targets.tcl > $(CHECKS_OUT)/malinau_pcl_layout.log 2>&1 || status=1; \
-	grep -h -E '^(PASS|FAIL|INFO|Error)' $(CHECKS_OUT)/pcl_slice_layout.log $(CHECKS_OUT)/malinau_pcl_layout.log; \
+	$(slice_layout_session); \
+	$(call top_layout_session,malinau_pcl); \
+	$(call layout_lines,pcl_slice malinau_pcl); \
+	exit $$status
+
+layout-targets-top4k:
+	mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	if [ ! $(CHECKS_OUT)/pcl_slice_layout.txt -nt $(SLICE_FINAL_DEF) ]; then \
+	  $(slice_layout_session); \
+	  $(call layout_lines,pcl_slice); \
+	fi; \
+	$(call top_layout_session,malinau_pcl_4k); \
+	$(call layout_lines,malinau_pcl_4k); \
 	exit $$status
 
 # CLOCK TREE
-# One session for each level, mode and corner. $(1) script, $(2) table
+# One session for each level, mode and corner. $(1) script, $(2) table, $(3) levels
 define clock_sessions
 	mkdir -p $(CHECKS_OUT)/clock
 	rm -f $(2)
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
+	$(foreach level,$(3),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
 	LEVEL=$(level) MODE=$(mode) CORNER=$(corner) LAYOUT=$(call final_def,$(level)) \
 	  SPEF=$(call level_spef,$(level),$(corner)) SDC=constraints/$(level)_$(mode).sdc TABLE=$(2) \
 	  $(call level_used,$(level)) $(check_env) \
 	  $(PNR) -exit scripts/$(1).tcl > $(CHECKS_OUT)/clock/$(1)_$(level)_$(mode)_$(corner).log 2>&1 \
 	  || { status=1; grep -h -E '^(FAIL|Error)' $(CHECKS_OUT)/clock/$(1)_$(level)_$(mode)_$(corner).log | head -5; }; \
 	))) \
-	grep -h -m1 -E '^(INFO no SDC)' $(CHECKS_OUT)/clock/$(1)_*.log | head -1; \
+	grep -h -m1 -E '^(INFO no SDC)' $(foreach level,$(3),$(CHECKS_OUT)/clock/$(1)_$(level)_*.log) | head -1; \
 	touch $(2); cat $(2); \
 	exit $$status
 endef
 
-# The top's skew is measured flat, slices included, in the flat timing sessions.
-clock-skew: CHECK_LEVELS := pcl_slice
+# The tops' skew is measured flat, slices included, in the flat timing sessions.
 clock-skew:
-	$(call clock_sessions,clock_skew,$(CHECKS_OUT)/clock_skew.txt)
+	$(call clock_sessions,clock_skew,$(CHECKS_OUT)/clock_skew.txt,pcl_slice)
 
 clock-slew:
-	$(call clock_sessions,clock_slew,$(CHECKS_OUT)/clock_slew.txt)
+	$(call clock_sessions,clock_slew,$(CHECKS_OUT)/clock_slew.txt,pcl_slice malinau_pcl)
+
+clock-slew-top4k:
+	$(call clock_sessions,clock_slew,$(CHECKS_OUT)/clock_slew_top4k.txt,malinau_pcl_4k)
 
 # FLAT TIMING AND SKEW
 # One session for each corner links both levels' final netlists. It checks setup and hold at the
 # sign-off corners and the clock skew of the hierarchy at every corner.
-# One hierarchy: $(1) top level, $(2) its final netlist, $(3) its parasitics with CORNER for the corner,
-# $(4) its sign-off report, $(5) name of its tables and logs
+# $(1) top level, $(2) name of its tables and logs
 define flat_timing
 	mkdir -p $(CHECKS_OUT)/flat
-	rm -f $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt
+	rm -f $(CHECKS_OUT)/$(2)_timing.txt $(CHECKS_OUT)/clock_skew_$(2).txt
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS), \
-	LEVEL=$(1) CORNER=$(corner) TOP_NETLIST=$(2) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
-	  TOP_SPEF=$(subst CORNER,$(corner),$(3)) SLICE_SPEF=$(subst CORNER,$(corner),$(SLICE_SPEF)) \
-	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/$(1)_MODE.sdc TOP_REPORT=$(4) \
+	LEVEL=$(1) CORNER=$(corner) TOP_NETLIST=$(FINAL_NETLIST_$(1)) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	  TOP_SPEF=$(call level_spef,$(1),$(corner)) SLICE_SPEF=$(call level_spef,pcl_slice,$(corner)) \
+	  MODES="$(CHECK_MODES)" SDC_PATTERN=constraints/$(1)_MODE.sdc TOP_REPORT=$(REPORT_$(1)) \
 	  CHECKS="$(if $(filter $(corner),$(FLAT_CORNERS)),timing skew,skew)" \
-	  TABLE=$(CHECKS_OUT)/$(5)_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_$(5).txt USED_SPARES=$(USED_SPARES) \
-	  $(check_env) $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(5)_$(corner).log 2>&1 || status=1; \
-	grep -h -E '^(INFO|FAIL|Error)' $(CHECKS_OUT)/flat/$(5)_$(corner).log; \
+	  TABLE=$(CHECKS_OUT)/$(2)_timing.txt SKEW_TABLE=$(CHECKS_OUT)/clock_skew_$(2).txt $(call level_used,$(1)) \
+	  $(check_env) $(PNR) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(2)_$(corner).log 2>&1 || status=1; \
+	grep -h -E '^(INFO|FAIL|Error)' $(CHECKS_OUT)/flat/$(2)_$(corner).log; \
 	) \
-	touch $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt; \
-	cat $(CHECKS_OUT)/$(5)_timing.txt $(CHECKS_OUT)/clock_skew_$(5).txt; \
+	touch $(CHECKS_OUT)/$(2)_timing.txt $(CHECKS_OUT)/clock_skew_$(2).txt; \
+	cat $(CHECKS_OUT)/$(2)_timing.txt $(CHECKS_OUT)/clock_skew_$(2).txt; \
 	exit $$status
 endef
 
 flat-timing:
-	$(call flat_timing,malinau_pcl,$(TOP_FINAL_NETLIST),$(TOP_SPEF),$(TOP_SIGNOFF_REPORT),flat)
-
-# The 4K part's hierarchy, from its own whole sign-off run.
-SIGNOFF_TOP4K ?= build/signoff/top4k_full
-TOP4K_FINAL_NETLIST ?= $(SIGNOFF_TOP4K)/layout/final.v
-TOP4K_SPEF ?= $(SIGNOFF_TOP4K)/parasitics/CORNER.spef
-TOP4K_SIGNOFF_REPORT ?= $(SIGNOFF_TOP4K)/report.json
-
-.PHONY: flat-timing-top4k
+	$(call flat_timing,malinau_pcl,flat)
 
 flat-timing-top4k:
-	$(call flat_timing,malinau_pcl_4k,$(TOP4K_FINAL_NETLIST),$(TOP4K_SPEF),$(TOP4K_SIGNOFF_REPORT),flat_4k)
+	$(call flat_timing,malinau_pcl_4k,flat_top4k)
 
 # UNKNOWN OUTPUTS AFTER RESET
+# $(1) top level, $(2) output folder
+xcheck_final = $(MAKE) --no-print-directory xcheck XCHECK_LEVEL=$(1) XCHECK_TOP_NETLIST=$(FINAL_NETLIST_$(1)) \
+  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) XCHECK_OUT=$(2)
+
 xcheck-final:
-	$(MAKE) --no-print-directory xcheck XCHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) XCHECK_OUT=$(CHECKS_OUT)/xcheck
+	$(call xcheck_final,malinau_pcl,$(CHECKS_OUT)/xcheck)
+
+xcheck-final-top4k:
+	$(call xcheck_final,malinau_pcl_4k,$(CHECKS_OUT)/xcheck_top4k)
 
 # IR SUM
-# The slice's drop and the top's drop at each slice add up on each rail, against 3% at 1.25 times peak power.
+# The slice's drop and the top's drop at each slice add up on each rail, against 3% at 1.25 times peak
+# power. $(1) top level
+define ir_sum
+	mkdir -p $(dir $(IR_SUM_$(1)))
+	rm -rf $(IR_SUM_$(1)) $(IR_COMBINED_$(1))
+	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(PEAK_MW_$(1)) \
+	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(call signoff_out,$(1)) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM_$(1)) \
+	  $(IR_COMBINED_$(1))
+endef
+
 ir-sum:
-	mkdir -p $(dir $(IR_SUM))
-	rm -rf $(IR_SUM) $(IR_COMBINED)
-	SLICE_PEAK_MW=$(SLICE_PEAK_MW) TOP_PEAK_MW=$(TOP_PEAK_MW) \
-	  tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(SIGNOFF_TOP) $(IR_SUPPLY) $(IR_SCALE) $(IR_SUM) $(IR_COMBINED)
+	$(call ir_sum,malinau_pcl)
+
+ir-sum-top4k:
+	$(call ir_sum,malinau_pcl_4k)
 
 # SCAN SHIFT ON THE FINAL NETLISTS
 # The layout's own final netlists, with their fill and tap cells, and the chains traced through them.
+# The 4K top's chains run through the slice's copy that the 2K part's run leaves in the same folder.
+scan_final = SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v SCAN_TOP_LEVEL=$(1) \
+  SCAN_FINAL_TOP_NETLIST=$(LAYOUT_FINAL_$(1))/$(1).v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan $(call level_used,$(1))
+
 scan-final:
-	$(MAKE) --no-print-directory scan-shift-final SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v \
-	  SCAN_FINAL_TOP_NETLIST=$(CHECKS_TOP_FINAL)/malinau_pcl.v SCAN_FINAL_OUT=$(CHECKS_OUT)/scan
+	$(MAKE) --no-print-directory scan-shift-final $(call scan_final,malinau_pcl)
+
+scan-final-top4k:
+	$(MAKE) --no-print-directory scan-shift-final-top $(call scan_final,malinau_pcl_4k) \
+	  SCAN_FINAL_TOP_OUT=$(CHECKS_OUT)/scan/top4k
 
 # CHAINS IN THE FINAL LAYOUTS
 # The floorplan and chain check of each level on its final DEF: every chain followed through the
 # layout from scan_in to scan_out and compared with the stitching record, and every spare tied and
 # open unless it is listed as used.
-scan_record = $(if $(filter pcl_slice,$(1)),$(SCAN_SLICE_RECORD),$(SCAN_TOP_RECORD))
+scan_record = $(if $(filter pcl_slice,$(1)),$(SCAN_SLICE_RECORD),build/$(1)/cts/scan_chains.txt)
 
-chains-final:
+# $(1) levels
+define chains_final
 	mkdir -p $(CHECKS_OUT)/chains
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS), \
+	$(foreach level,$(1), \
 	SCAN_DEF=$(call final_def,$(level)) SCAN_RECORD=$(call scan_record,$(level)) LEVEL=$(level) \
 	  $(call level_used,$(level)) $(check_env) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS_OUT)/chains/$(level).log 2>&1 || status=1; \
 	grep -h -E '^(FAIL|Error)|^INFO used|failures$$' $(CHECKS_OUT)/chains/$(level).log | sed 's/^/$(level): /'; \
 	) \
 	exit $$status
+endef
+
+chains-final:
+	$(call chains_final,pcl_slice malinau_pcl)
+
+chains-final-top4k:
+	$(call chains_final,malinau_pcl_4k)
 
 # BAD INPUTS
 # Each chain check and release target must fail on a copy of the slice's layout with one fault: a
@@ -263,8 +359,9 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	exit $$status
 
 # IR MAPS
-# Each level's drop at 1.25 times peak power, with the scale that ir-sum found for that run, and the die
-# with each slice's drop added to the top's, which ir-sum writes already scaled.
+# Each level's drop at 1.25 times peak power, with the scale that the hierarchy's IR sum found for that
+# run, and the die with each slice's drop added to the top's, which the IR sum writes already scaled.
+# The slice's map is drawn with the 2K part's, since both parts hold the same slice run.
 # $(1) voltage file, $(2) net, $(3) scale, $(4) picture name, $(5) title
 define ir_map
 	summary=$$(tclsh scripts/ir_map.tcl $(1) $(2) $(IR_SUPPLY) $(3) $(CHECKS_OUT)/ir/$(4).ppm $(CHECKS_OUT)/ir/$(4).csv) \
@@ -275,37 +372,46 @@ define ir_map
 	  $(CHECKS_OUT)/ir/$(4).png
 endef
 
-ir_scale = $$(awk '$$1 == "SCALE" && $$2 == "$(1)" && $$4 == "$(call signoff_out,$(1))" {print $$3}' $(IR_SUM) 2>/dev/null)
+# $(1) level, $(2) IR sum
+ir_scale = $$(awk '$$1 == "SCALE" && $$2 == "$(1)" && $$4 == "$(call signoff_out,$(1))" {print $$3}' $(2) 2>/dev/null)
 
-ir-maps:
+# $(1) top level, $(2) levels drawn alone
+define ir_maps
 	mkdir -p $(CHECKS_OUT)/ir
 	@status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(foreach net,VDD VSS, \
-	scale=$(call ir_scale,$(level)); \
+	$(foreach level,$(2),$(foreach net,VDD VSS, \
+	scale=$(call ir_scale,$(level),$(IR_SUM_$(1))); \
 	if [ -z "$$scale" ]; then \
-	  echo "FAIL $(level) $(net): $(IR_SUM) gives no peak scale for $(call signoff_out,$(level))"; status=1; \
+	  echo "FAIL $(level) $(net): $(IR_SUM_$(1)) gives no peak scale for $(call signoff_out,$(level))"; status=1; \
 	else \
 	  $(call ir_map,$(call signoff_out,$(level))/ir/$(net).voltage.csv,$(net),$$scale,$(level)_$(net),$(level) $(net) drop) \
 	  || status=1; \
 	fi; \
 	)) \
 	$(foreach net,VDD VSS, \
-	if [ -n "$(call ir_scale,pcl_slice)" ] && [ -n "$(call ir_scale,malinau_pcl)" ] \
-	  && grep -q "^COMBINED $(IR_COMBINED)$$" $(IR_SUM); then \
-	  $(call ir_map,$(IR_COMBINED)/$(net).voltage.csv,$(net),1.0,malinau_pcl_sum_$(net),$(net) drop of both levels) \
+	if [ -n "$(call ir_scale,pcl_slice,$(IR_SUM_$(1)))" ] && [ -n "$(call ir_scale,$(1),$(IR_SUM_$(1)))" ] \
+	  && grep -q "^COMBINED $(IR_COMBINED_$(1))$$" $(IR_SUM_$(1)); then \
+	  $(call ir_map,$(IR_COMBINED_$(1))/$(net).voltage.csv,$(net),1.0,$(1)_sum_$(net),$(1) $(net) drop of both levels) \
 	  || status=1; \
 	else \
-	  echo "FAIL $(net) drop of both levels: $(IR_SUM) holds no map of both runs at their peak"; status=1; \
+	  echo "FAIL $(1) $(net) drop of both levels: $(IR_SUM_$(1)) holds no map of both runs at their peak"; status=1; \
 	fi; \
 	) \
 	exit $$status
+endef
+
+ir-maps:
+	$(call ir_maps,malinau_pcl,pcl_slice malinau_pcl)
+
+ir-maps-top4k:
+	$(call ir_maps,malinau_pcl_4k,malinau_pcl_4k)
 
 # WHOLE SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, the checks above on the
-# hierarchy and memory BIST on the final netlists. The slice's whole run comes first, since the top's
-# run judges its level against it. A release run records its figures (make signoff
-# SIGNOFF_FLAGS=--record), and make release then applies the release bars to both, which compare their
-# figures with that record.
+# The slice and both tops from a clean checkout to GDS, the sign-off command on each, the checks above
+# on both hierarchies and memory BIST on every final netlist. The slice's whole run comes first, since
+# each top's run judges its level against it. A release run records its figures (make signoff
+# SIGNOFF_FLAGS=--record), and make release then applies the release bars to all three, which compare
+# their figures with that record.
 .PHONY: signoff
 
 signoff:
@@ -314,22 +420,26 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) top-final || exit 1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) top4k-final || exit 1; \
+	$(MAKE) signoff-top4k || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) bist-final || status=1; \
+	$(MAKE) bist-final-top4k || status=1; \
 	exit $$status
 
 # RELEASE
+# $(1) configuration, $(2) run name
+release_run = signoff run signoff/$(1).toml --release --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
+  || status=1; tail -3 build/signoff/$(2).log
+
 .PHONY: release
 
 release:
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pcl_slice.toml --release --out build/signoff/slice_release \
-	  > build/signoff/slice_release.log 2>&1 || status=1; \
-	tail -3 build/signoff/slice_release.log; \
-	signoff run signoff/malinau_pcl.toml --release --out build/signoff/top_release \
-	  > build/signoff/top_release.log 2>&1 || status=1; \
-	tail -3 build/signoff/top_release.log; \
+	$(call release_run,pcl_slice,slice_release); \
+	$(call release_run,malinau_pcl,top_release); \
+	$(call release_run,malinau_pcl_4k,top4k_release); \
 	exit $$status
 
 # SPARE TABLES

@@ -77,7 +77,7 @@ foreach inst [get_cells *] {
     if {![llength [get_property $pin clocks]]} {
       continue
     }
-    if {[lsearch -exact $sram_cells $cell] >= 0 || $cell eq "pcl_slice"} {
+    if {[lsearch -exact $sram_cells $cell] >= 0 || [lsearch -exact $block_cells $cell] >= 0} {
       set kind macro
     } elseif {[string match ICG* $cell]} {
       set kind gate

@@ -126,18 +126,29 @@ if {[info exists ::env(SLICE_FIGURES)]} {
   figure chip_slvt_cells $chip_slvt
   check [expr {$share <= $max_slvt_share}] [format "SLVT across the chip with %d slices %d of %d cells, %.1f%%" \
     $copies $chip_slvt $chip_cells [expr {100 * $share}]]
+  puts [format "INFO placed cells of %s: %d slices of %d and the top's %d, %d in all" $design $copies \
+    [dict get $slice_figures cells] [llength $cells] $chip_cells]
 }
 
 # RELEASE 1.3 TARGETS
 # Hold cells at scan inputs and the top's setup repair buffers are told by the names that repair
 # gives them. The spares are told by the level's spare prefix, and about 1% of the logic cells is
 # read as half to twice that share. The environment can lower a count limit, to see its check fail.
+# The count limits are release 1.3's goals for the 2K part, so the 4K top's counts are reported
+# without a limit unless the environment gives one.
 proc limit {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set scan_hold_limit [limit SCAN_HOLD_LIMIT [dict get {pcl_slice 100 malinau_pcl 300} $level]]
-set entry_stage_limit [limit ENTRY_STAGE_LIMIT 8]   ;# delay stages on all the slice-to-top hops together
-set setup_buffer_limit [limit SETUP_BUFFER_LIMIT [dict get {pcl_slice {} malinau_pcl 5500} $level]]
+set scan_hold_limit [limit SCAN_HOLD_LIMIT [dict get {pcl_slice 100 malinau_pcl 300 malinau_pcl_4k {}} $level]]
+set entry_stage_limit [limit ENTRY_STAGE_LIMIT [dict get {pcl_slice 8 malinau_pcl 8 malinau_pcl_4k {}} $level]]
+set setup_buffer_limit [limit SETUP_BUFFER_LIMIT [dict get {pcl_slice {} malinau_pcl 5500 malinau_pcl_4k {}} $level]]
+proc count_check {ok limit message} {
+  if {$limit eq ""} {
+    puts "INFO $message, no limit at this level"
+  } else {
+    check $ok "$message, at most $limit"
+  }
+}
 set spare_share_low 0.005
 set spare_share_high 0.02
 
@@ -157,8 +168,12 @@ proc output_net {inst} {
 }
 
 # The repeaters from a net to the first scan input that it reaches through buffers and delay
-# cells, or "none".
+# cells, or "none". A slice's scan input counts, since the 4K part runs a chain through two slices.
 set path_memo [dict create]
+proc is_scan_input {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  return [expr {$pin eq "SI" || ([[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin])}]
+}
 proc scan_path {net} {
   if {$net eq "NULL"} {
     return none
@@ -170,7 +185,7 @@ proc scan_path {net} {
   dict set ::path_memo $key none
   set path none
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    if {[$iterm isInputSignal] && [is_scan_input $iterm]} {
       set path {}
       break
     }
@@ -192,8 +207,9 @@ proc scan_path {net} {
 }
 
 # HOLD CELLS AT SCAN INPUTS
-# The delay stages of a slice-to-top hop are the hold cells between a slice's scan output and the
-# first scan input of the top. Repair buffers on that hop are no delay stages.
+# The delay stages of a hop out of a slice are the hold cells between the slice's scan output and the
+# next scan input, of the top or of the chain's second slice. Repair buffers on that hop are no delay
+# stages.
 proc is_hold_cell {inst} {
   return [regexp {^(scan_)?hold} [leaf_name $inst]]
 }
@@ -209,7 +225,7 @@ foreach macro $macros {
     }
     set path [scan_path [$iterm getNet]]
     if {$path eq "none"} {
-      check 0 "[$macro getName] [[$iterm getMTerm] getName] reaches a scan input of the top"
+      check 0 "[$macro getName] [[$iterm getMTerm] getName] reaches a scan input"
       continue
     }
     set stages 0
@@ -225,8 +241,9 @@ foreach macro $macros {
 if {[llength $entry_stages]} {
   set total [tcl::mathop::+ {*}$entry_stages]
   figure entry_delay_stages $total
-  check [expr {$total <= $entry_stage_limit}] [format "%d delay stages on the %d slice-to-top hops, at most %d (%s by hop)" \
-    $total [llength $entry_stages] $entry_stage_limit [join $entry_stages " "]]
+  count_check [expr {$entry_stage_limit eq "" || $total <= $entry_stage_limit}] $entry_stage_limit \
+    [format "%d delay stages on the %d hops out of slices (%s by hop)" $total [llength $entry_stages] \
+    [join $entry_stages " "]]
 }
 
 set hold_cells 0
@@ -241,8 +258,9 @@ foreach inst $cells {
   }
 }
 figure scan_hold_cells $scan_hold_cells
-check [expr {$scan_hold_cells <= $scan_hold_limit}] [format "%d of %d hold cells feed scan inputs%s, at most %d" \
-  $scan_hold_cells $hold_cells [expr {[llength $entry_stages] ? " beside the slice-to-top hops" : ""}] $scan_hold_limit]
+count_check [expr {$scan_hold_limit eq "" || $scan_hold_cells <= $scan_hold_limit}] $scan_hold_limit \
+  [format "%d of %d hold cells feed scan inputs%s" $scan_hold_cells $hold_cells \
+  [expr {[llength $entry_stages] ? " beside the hops out of slices" : ""}]]
 
 # SETUP REPAIR BUFFERS
 set setup_buffers 0
@@ -252,11 +270,8 @@ foreach inst $cells {
   }
 }
 figure setup_repair_buffers $setup_buffers
-if {$setup_buffer_limit ne ""} {
-  check [expr {$setup_buffers <= $setup_buffer_limit}] "$setup_buffers setup repair buffers (rebuffer*, split*), at most $setup_buffer_limit"
-} else {
-  puts "INFO $setup_buffers setup repair buffers (rebuffer*, split*)"
-}
+count_check [expr {$setup_buffer_limit eq "" || $setup_buffers <= $setup_buffer_limit}] $setup_buffer_limit \
+  "$setup_buffers setup repair buffers (rebuffer*, split*)"
 
 # SPARE CELLS
 # Logic cells are the standard cells less fill, tap and decap cells and less the spares. A spare that
@@ -403,14 +418,18 @@ if {$level eq "pcl_slice"} {
   lassign [ports_off_edge * south] count off
   check [expr {[llength $off] == 0}] "$count signal ports on the south edge ([llength $off] off: [lrange $off 0 4])"
 } else {
-  foreach {patterns edge label} [list $key_ports west keys $match_ports east matches $south_ports south \
-      "clock, reset, APB and test"] {
+  # The 4K part's settings name the west and east ports, since clk enters there with the keys.
+  set west [expr {[info exists west_ports] ? $west_ports : $key_ports}]
+  set east [expr {[info exists east_ports] ? $east_ports : $match_ports}]
+  foreach {patterns edge label} [list $west west "keys[expr {"clk" in $west ? " and clock" : ""}]" $east east matches \
+      $south_ports south "[expr {"clk" in $south_ports ? "clock, " : "APB clock, "}]reset, APB and test"] {
     lassign [ports_off_edge $patterns $edge] count off
     check [expr {[llength $off] == 0}] "$count $label ports on the $edge edge ([llength $off] off: [lrange $off 0 4])"
   }
 }
 
 # SLICES IN THE TOP
+# The spine is the widest gap between two rows of slices. Every other gap between rows is a channel.
 if {$level ne "pcl_slice"} {
   set slices {}
   foreach macro $macros {
@@ -418,13 +437,12 @@ if {$level ne "pcl_slice"} {
       lappend slices $macro
     }
   }
-  check [expr {[llength $slices] == 4}] "[llength $slices] slices placed"
+  set slice_count [expr {[info exists slice_rows] ? [llength [concat {*}$slice_rows]] / 2 : 4}]
+  check [expr {[llength $slices] == $slice_count}] "[llength $slices] slices placed, $slice_count in the settings"
   set rows [dict create]
   foreach slice $slices {
     dict lappend rows [[$slice getBBox] yMin] $slice
   }
-  set spine_low [expr {[$die yMax]}]
-  set spine_high [$die yMin]
   dict for {row members} $rows {
     set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
     for {set index 1} {$index < [llength $members]} {incr index} {
@@ -437,8 +455,21 @@ if {$level ne "pcl_slice"} {
     }
   }
   set ys [lsort -integer [dict keys $rows]]
-  set spine_low [[[lindex [dict get $rows [lindex $ys 0]] 0] getBBox] yMax]
-  set spine_high [[[lindex [dict get $rows [lindex $ys end]] 0] getBBox] yMin]
+  set gaps {}
+  for {set index 1} {$index < [llength $ys]} {incr index} {
+    set low [[[lindex [dict get $rows [lindex $ys [expr {$index - 1}]]] 0] getBBox] yMax]
+    set high [[[lindex [dict get $rows [lindex $ys $index]] 0] getBBox] yMin]
+    lappend gaps [list [expr {$high - $low}] $low $high]
+  }
+  set gaps [lsort -integer -decreasing -index 0 $gaps]
+  lassign [lindex $gaps 0] spine spine_low spine_high
+  foreach gap [lrange $gaps 1 end] {
+    lassign $gap width low
+    set width [um $width]
+    figure row_channel_um_[um $low] [format %.3f $width]
+    check [expr {$width > 0 && $width <= $max_channel}] [format "channel %.3f um between rows of slices at y %.3f um,\
+      at most %.0f" $width [um $low] $max_channel]
+  }
 
   # Every signal pin of a slice copy must lie on the copy's edge that faces the spine.
   foreach slice $slices {
