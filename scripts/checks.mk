@@ -279,30 +279,33 @@ BAD_TREE_DEF ?= $(SLICE_LAYOUT)/cts/tree.def
 BAD_FINAL_DEF ?= $(SLICE_FINAL)/final.def
 BAD_TOP_DEF ?= $(TOP_FINAL)/malinau_pcl.def
 
-# $(1) layout, $(2) fault, $(3) copy
-bad_layout = FAULT=$(2) LEVEL=pcl_slice LAYOUT=$(1) RECORD=$(SCAN_SLICE_RECORD) OUT=$(BAD_OUT)/$(3) $(check_env) \
+# $(1) layout, $(2) fault, $(3) copy, $(4) level
+bad_copy = FAULT=$(2) LEVEL=$(4) LAYOUT=$(1) RECORD=$(call scan_record,$(4)) OUT=$(BAD_OUT)/$(3) $(check_env) \
   $(OPENROAD) -no_init -no_splash -exit tests/scan/bad_layout.tcl > $(BAD_OUT)/$(3).log 2>&1 \
   || { tail -5 $(BAD_OUT)/$(3).log; exit 1; }; grep -h '^bad layout' $(BAD_OUT)/$(3).log
-bad_top_layout = FAULT=$(2) LEVEL=malinau_pcl LAYOUT=$(1) RECORD=$(SCAN_TOP_RECORD) OUT=$(BAD_OUT)/$(3) $(check_env) \
-  $(OPENROAD) -no_init -no_splash -exit tests/scan/bad_layout.tcl > $(BAD_OUT)/$(3).log 2>&1 \
-  || { tail -5 $(BAD_OUT)/$(3).log; exit 1; }; grep -h '^bad layout' $(BAD_OUT)/$(3).log
+bad_layout = $(call bad_copy,$(1),$(2),$(3),pcl_slice)
+bad_top_layout = $(call bad_copy,$(1),$(2),$(3),malinau_pcl)
 # $(1) run name, $(2) command that must fail
 expect_failure = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "FAIL $(1) passed"; status=1; \
-  else echo "$(1) failed as it must:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; fi
+  else echo "$(1) failed as it must:"; grep -h -E '^(FAIL|unknown )' $(BAD_OUT)/$(1).out | sed 's/^/  /'; fi
 # $(1) run name, $(2) command that must pass
 expect_pass = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "$(1) passed as it must"; \
   else echo "FAIL $(1) failed:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; status=1; fi
-floorplan_on = SCAN_DEF=$(1) LEVEL=pcl_slice $(check_env) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+floorplan_on = SCAN_DEF=$(1) LEVEL=$(or $(2),pcl_slice) $(check_env) $(OPENROAD) -no_init -no_splash -exit \
+  scripts/check_floorplan.tcl
 targets_on = LEVEL=$(1) LAYOUT=$(2) $(check_env) $(PNR) -exit scripts/layout_targets.tcl
+# A copy of a sign-off run with its VDD drop raised three times: $(1) run, $(2) copy
+raised_drop = python3 tests/ir/raised_drop.py $(1) $(2) --net VDD --factor 3 --supply $(IR_SUPPLY)
 # The top's checks with a used spare list: $(1) layout or netlist, $(2) list
 top_chains_on = SCAN_DEF=$(1) LEVEL=malinau_pcl USED_SPARES=$(2) $(check_env) $(OPENROAD) -no_init -no_splash -exit \
   scripts/check_floorplan.tcl
 top_trace_on = $(trace_chains) --settings flow/malinau_pcl.tcl --block $(SLICE_FINAL)/final.v \
   --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(SCAN_TOP_RECORD) \
   $(if $(2),--used $(2)) --report $(basename $(1)).chains $(1)
-top_skew_on = CORNER=SS TOP_NETLIST=$(1) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) TOP_SPEF=$(subst CORNER,SS,$(TOP_SPEF)) \
-  SLICE_SPEF=$(subst CORNER,SS,$(SLICE_SPEF)) MODES=func SDC_PATTERN=constraints/malinau_pcl_MODE.sdc CHECKS=skew \
-  USED_SPARES=$(2) $(check_env) $(PNR) -exit scripts/flat_timing.tcl
+top_skew_on = LEVEL=$(or $(3),malinau_pcl) CORNER=SS TOP_NETLIST=$(1) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+  TOP_SPEF=$(call level_spef,$(or $(3),malinau_pcl),SS) SLICE_SPEF=$(call level_spef,pcl_slice,SS) MODES=func \
+  SDC_PATTERN=constraints/$(or $(3),malinau_pcl)_MODE.sdc CHECKS=skew USED_SPARES=$(2) $(check_env) $(PNR) -exit \
+  scripts/flat_timing.tcl
 top_shift_on = $(MAKE) --no-print-directory scan-shift-final-top SCAN_FINAL_TOP_NETLIST=$(1) USED_SPARES=$(2) \
   SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v SCAN_FINAL_OUT=$(basename $(1))_shift
 
@@ -321,6 +324,8 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	$(call bad_layout,$(BAD_FINAL_DEF),spare_groups,final_spare_groups)
 	$(call bad_top_layout,$(BAD_TOP_DEF),spare_chained,top_spare_chained)
 	$(call bad_top_layout,$(BAD_TOP_DEF),spare_off_chain,top_spare_off_chain)
+	$(call bad_top_layout,$(TOP_FINAL_DEF),slice_clock_late,top_slice_clock_late)
+	$(call raised_drop,$(SIGNOFF_TOP),$(BAD_OUT)/top_raised_drop)
 	cp $(BAD_OUT)/top_spare_chained.used $(BAD_OUT)/top_spare_tied.used
 	@status=0; \
 	$(call expect_failure,chains_scan_input,$(call floorplan_on,$(BAD_OUT)/tree_scan_input.def)); \
@@ -356,6 +361,62 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	$(call expect_failure,skew_top_spare_unlisted,$(call top_skew_on,$${chained}.v,)); \
 	$(call expect_failure,skew_top_spare_tied,$(call top_skew_on,$(TOP_FINAL_NETLIST),$${tied})); \
 	$(call expect_failure,targets_top_spare_tied,USED_SPARES=$${tied} $(call targets_on,malinau_pcl,$(BAD_TOP_DEF))); \
+	$(call expect_failure,skew_top_slice_clock_late,$(call top_skew_on,$(BAD_OUT)/top_slice_clock_late.v)); \
+	$(call expect_failure,ir_top_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top_raised_drop \
+	  $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top_raised_drop.txt); \
+	exit $$status
+
+# BAD INPUTS OF THE 4K PART
+# Each check of the 4K hierarchy must fail on a copy of the 4K top's final layout, netlist or sign-off
+# run with one fault: the second slice of chain 0 off its hop (chain check, chain tracer with the scan
+# shift, layout targets), a south slice turned to face away from the spine, the second row of slices
+# moved to widen its channel, a slice removed, key_ready left undriven (unknown outputs after reset),
+# twenty buffers ahead of a slice's clock pin (flat skew) and the VDD drop of the run raised three
+# times (IR sum). The count figures, which have no limit at the 4K top, must fail when the
+# environment gives each one below the layout's figure.
+BAD_TOP4K_DEF ?= $(TOP4K_FINAL)/malinau_pcl_4k.def
+BAD_TOP4K_SIGNOFF_DEF ?= $(TOP4K_FINAL_DEF)
+
+top4k_trace_on = $(trace_chains) --settings flow/malinau_pcl_4k.tcl --block $(SLICE_FINAL)/final.v \
+  --block-settings flow/pcl_slice.tcl --block-record $(SCAN_SLICE_RECORD) --record $(call scan_record,malinau_pcl_4k) \
+  --report $(basename $(1)).chains $(1)
+top4k_shift_on = $(MAKE) --no-print-directory scan-shift-final-top SCAN_TOP_LEVEL=malinau_pcl_4k \
+  SCAN_FINAL_TOP_NETLIST=$(1) SCAN_FINAL_SLICE_NETLIST=$(SLICE_FINAL)/final.v SCAN_FINAL_OUT=$(basename $(1))_shift
+top4k_xcheck_on = $(MAKE) --no-print-directory xcheck XCHECK_LEVEL=malinau_pcl_4k XCHECK_TOP_NETLIST=$(1) \
+  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) XCHECK_OUT=$(basename $(1))_xcheck
+bad_top4k_layout = $(call bad_copy,$(BAD_TOP4K_DEF),$(1),top4k_$(1),malinau_pcl_4k)
+
+.PHONY: bad-inputs-top4k
+
+bad-inputs-top4k: BAD_OUT := $(CHECKS_OUT)/bad_top4k
+bad-inputs-top4k: $(BAD_TOP4K_DEF) $(SCAN_SLICE_RECORD) $(call scan_record,malinau_pcl_4k) tests/scan/bad_layout.tcl \
+  tests/ir/raised_drop.py $(SIM_NETLIST)
+	rm -rf $(BAD_OUT)
+	mkdir -p $(BAD_OUT)
+	$(call bad_top4k_layout,slice_hop)
+	$(call bad_top4k_layout,slice_orient)
+	$(call bad_top4k_layout,row_channel)
+	$(call bad_top4k_layout,slice_removed)
+	$(call bad_top4k_layout,output_undriven)
+	$(call bad_copy,$(BAD_TOP4K_SIGNOFF_DEF),slice_clock_late,top4k_slice_clock_late,malinau_pcl_4k)
+	$(call raised_drop,$(SIGNOFF_TOP4K),$(BAD_OUT)/top4k_raised_drop)
+	@status=0; \
+	$(call expect_failure,chains_top4k_slice_hop,$(call floorplan_on,$(BAD_OUT)/top4k_slice_hop.def,malinau_pcl_4k)); \
+	$(call expect_failure,netlist_top4k_slice_hop,$(call top4k_trace_on,$(BAD_OUT)/top4k_slice_hop.v)); \
+	$(call expect_failure,shift_top4k_slice_hop,$(call top4k_shift_on,$(BAD_OUT)/top4k_slice_hop.v)); \
+	$(foreach fault,slice_hop slice_orient row_channel slice_removed, \
+	$(call expect_failure,targets_top4k_$(fault),$(call targets_on,malinau_pcl_4k,$(BAD_OUT)/top4k_$(fault).def)); \
+	) \
+	FIGURES=$(BAD_OUT)/top4k_figures.txt $(call targets_on,malinau_pcl_4k,$(BAD_TOP4K_DEF)) > /dev/null 2>&1; \
+	below() { echo $$(( $$(awk -v name=$$1 '$$1 == name {print $$2}' $$2) - 1 )); }; \
+	$(call expect_failure,targets_top4k_counts,SCAN_HOLD_LIMIT=$$(below scan_hold_cells $(BAD_OUT)/top4k_figures.txt) \
+	  ENTRY_STAGE_LIMIT=$$(below entry_delay_stages $(BAD_OUT)/top4k_figures.txt) \
+	  SETUP_BUFFER_LIMIT=$$(below setup_repair_buffers $(BAD_OUT)/top4k_figures.txt) \
+	  $(call targets_on,malinau_pcl_4k,$(BAD_TOP4K_DEF))); \
+	$(call expect_failure,xcheck_top4k_output_undriven,$(call top4k_xcheck_on,$(BAD_OUT)/top4k_output_undriven.v)); \
+	$(call expect_failure,skew_top4k_slice_clock_late,$(call top_skew_on,$(BAD_OUT)/top4k_slice_clock_late.v,,malinau_pcl_4k)); \
+	$(call expect_failure,ir_top4k_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top4k_raised_drop \
+	  $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top4k_raised_drop.txt); \
 	exit $$status
 
 # IR MAPS

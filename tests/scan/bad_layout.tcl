@@ -74,6 +74,21 @@ proc chain_spare {flop} {
   return $spare
 }
 
+# Slices of the layout from the lowest row up, west first in each row.
+proc slices_by_row {} {
+  set slices {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::block_cells [[$inst getMaster] getName]] >= 0} {
+      lappend slices $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {
+    set ay [[$a getBBox] yMin]
+    set by [[$b getBBox] yMin]
+    expr {$ay != $by ? $ay - $by : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $slices]
+}
+
 # FAULTS
 # scan_input: the middle flop of chain 0 in the stitching record loses its scan input.
 # spare_name: the first spare flop loses the spare prefix from its name.
@@ -82,6 +97,15 @@ proc chain_spare {flop} {
 # spare_chained: no fault, but a spare flop used and stitched into chain 0, with its list.
 # spare_off_chain: a used spare flop, listed and on the scan enable, whose scan input is put back on
 # its tie net while the chain closes behind it.
+# slice_hop: the second slice of chain 0 in the stitching record loses its scan input, which the
+# first slice's scan output drives.
+# slice_orient: the west slice of the lowest row takes the north slices' R0, so that its ports face
+# away from the spine.
+# row_channel: the slices of the second row from the south move 4 um north, which widens the channel
+# below them.
+# slice_removed: the east slice of the lowest row is removed.
+# output_undriven: the driver of key_ready is taken off its net, so the port floats.
+# slice_clock_late: twenty buffers stand ahead of the clock pin of the west slice of the lowest row.
 switch $fault {
   scan_input {
     set inst [middle_flop]
@@ -132,6 +156,82 @@ switch $fault {
       }
     }
     puts "bad layout: $removed spare cells removed, group $kept kept"
+  }
+  slice_hop {
+    set channel [open $::env(RECORD)]
+    set pins {}
+    foreach line [lrange [split [read $channel] "\n"] 1 end] {
+      if {[string match chain* $line]} {
+        break
+      }
+      if {[llength $line] == 2} {
+        lappend pins $line
+      }
+    }
+    close $channel
+    if {[llength $pins] < 2} {
+      error "chain 0 of $::env(RECORD) runs through [llength $pins] slices"
+    }
+    lassign [lindex $pins 1] name pin
+    [[$block findInst $name] findITerm $pin] disconnect
+    puts "bad layout: $name $pin disconnected"
+  }
+  slice_orient {
+    set inst [lindex [slices_by_row] 0]
+    set box [$inst getBBox]
+    set low [list [$box xMin] [$box yMin]]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [lindex $low 0] - [$box xMin]}] [expr {$y + [lindex $low 1] - [$box yMin]}]
+    puts "bad layout: [$inst getName] turned to R0"
+  }
+  row_channel {
+    set slices [slices_by_row]
+    set rows [lsort -integer -unique [lmap inst $slices {[$inst getBBox] yMin}]]
+    if {[llength $rows] < 3} {
+      error "[llength $rows] rows of slices, no channel between rows"
+    }
+    set step [expr {4 * [$block getDbUnitsPerMicron]}]
+    foreach inst $slices {
+      set box [$inst getBBox]
+      if {[$box yMin] == [lindex $rows 1]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [$box xMin] [expr {[$box yMin] + $step}]
+        puts "bad layout: [$inst getName] moved 4 um north"
+      }
+    }
+  }
+  slice_removed {
+    set slices [slices_by_row]
+    set inst [lindex $slices 1]
+    puts "bad layout: [$inst getName] removed"
+    odb::dbInst_destroy $inst
+  }
+  output_undriven {
+    set net [[$block findBTerm key_ready] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        puts "bad layout: [[$iterm getInst] getName] [[$iterm getMTerm] getName] taken off [$net getName]"
+      }
+    }
+  }
+  slice_clock_late {
+    set inst [lindex [slices_by_row] 0]
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    $pin disconnect
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    for {set index 0} {$index < 20} {incr index} {
+      set buffer [odb::dbInst_create $block $master bad_clock_late_$index]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block bad_clock_late_$index]
+      [$buffer findITerm Y] connect $net
+    }
+    $pin connect $net
+    puts "bad layout: 20 buffers ahead of [$inst getName] clk"
   }
   default {
     error "unknown fault $fault"
