@@ -287,7 +287,8 @@ bad_layout = $(call bad_copy,$(1),$(2),$(3),pcl_slice)
 bad_top_layout = $(call bad_copy,$(1),$(2),$(3),malinau_pcl)
 # $(1) run name, $(2) command that must fail
 expect_failure = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "FAIL $(1) passed"; status=1; \
-  else echo "$(1) failed as it must:"; grep -h -E '^(FAIL|unknown )' $(BAD_OUT)/$(1).out | sed 's/^/  /'; fi
+  else echo "$(1) failed as it must:"; grep -h -E '^(FAIL|unknown )|^[1-9][0-9]* [a-z ]*failures$$' $(BAD_OUT)/$(1).out \
+    | sed 's/^/  /'; fi
 # $(1) run name, $(2) command that must pass
 expect_pass = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "$(1) passed as it must"; \
   else echo "FAIL $(1) failed:"; grep -h '^FAIL' $(BAD_OUT)/$(1).out | sed 's/^/  /'; status=1; fi
