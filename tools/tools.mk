@@ -321,7 +321,8 @@ scan-shift-final-top4k:
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # The top's netlist with the slice's, from an unknown start in the simulator's four states, after
-# both resets of their least length in functional mode. The run must end with XCHECK PASS.
+# both resets of their least length in functional mode. The run must end with XCHECK PASS. Like the
+# scan and BIST benches it reads copies of the netlists without the cells that have no function.
 XCHECK_OUT ?= build/xcheck
 XCHECK_SEED ?= 1
 XCHECK_LEVEL ?= malinau_pcl
@@ -331,9 +332,11 @@ XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 
 .PHONY: xcheck xcheck-top4k
 
-xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_OUT)/vt_cells.v $(XCHECK_BENCH)
+xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_OUT)/vt_cells.v $(XCHECK_BENCH) $(SIM_NETLIST)
 	mkdir -p $(XCHECK_OUT)
-	printf '%s\n' $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(SCAN_MODELS) $(XCHECK_BENCH) > $(XCHECK_OUT)/files.f
+	$(call sim_netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_OUT)/$(XCHECK_LEVEL).v)
+	$(call sim_netlist,$(XCHECK_SLICE_NETLIST),$(XCHECK_OUT)/pcl_slice.v)
+	printf '%s\n' $(XCHECK_OUT)/$(XCHECK_LEVEL).v $(XCHECK_OUT)/pcl_slice.v $(SCAN_MODELS) $(XCHECK_BENCH) > $(XCHECK_OUT)/files.f
 	start=$$(date +%s); \
 	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(XCHECK_OUT)/files.f $(call bench_top,$(XCHECK_LEVEL)) \
 	  --top xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_OUT)/run.log 2>&1; \
