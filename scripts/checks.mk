@@ -272,8 +272,9 @@ chains-final-top4k:
 # and the flat skew must pass with the list and fail without it, and left off the chains with its
 # scan input back on its tie cell, where the chain checks and the scan shift must fail. A list that
 # names a spare still wholly on its tie cell must fail the chain tracer, the flat skew and the layout
-# targets on the top as built. The target fails if any check passes that must fail, or fails that
-# must pass.
+# targets on the top as built. The flat skew must fail with twenty buffers ahead of a slice's clock
+# pin, the hold margins with 10 ps more hold uncertainty, and the IR sum with the top's VDD drop
+# raised three times. The target fails if any check passes that must fail, or fails that must pass.
 BAD_OUT ?= $(CHECKS_OUT)/bad
 BAD_TREE_DEF ?= $(SLICE_LAYOUT)/cts/tree.def
 BAD_FINAL_DEF ?= $(SLICE_FINAL)/final.def
@@ -295,6 +296,15 @@ expect_pass = if $(2) > $(BAD_OUT)/$(1).out 2>&1; then echo "$(1) passed as it m
 floorplan_on = SCAN_DEF=$(1) LEVEL=$(or $(2),pcl_slice) $(check_env) $(OPENROAD) -no_init -no_splash -exit \
   scripts/check_floorplan.tcl
 targets_on = LEVEL=$(1) LAYOUT=$(2) $(check_env) $(PNR) -exit scripts/layout_targets.tcl
+# The level's constraints with 10 ps more hold uncertainty, which the hold margins must not absorb,
+# and a flat session at FF on them: $(1) folder of the copy, $(2) top level
+hold_constraints = mkdir -p $(1) && cp constraints/$(2)_func.sdc $(1)/ \
+  && sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 18 /' constraints/$(2)_common.sdc \
+  > $(1)/$(2)_common.sdc && ! cmp -s constraints/$(2)_common.sdc $(1)/$(2)_common.sdc
+top_hold_on = LEVEL=$(2) CORNER=FF TOP_NETLIST=$(FINAL_NETLIST_$(2)) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+  TOP_SPEF=$(call level_spef,$(2),FF) SLICE_SPEF=$(call level_spef,pcl_slice,FF) MODES=func \
+  SDC_PATTERN=$(1)/$(2)_MODE.sdc CHECKS="timing skew" $(call level_used,$(2)) $(check_env) $(PNR) -exit \
+  scripts/flat_timing.tcl
 # A copy of a sign-off run with its VDD drop raised three times: $(1) run, $(2) copy
 raised_drop = python3 tests/ir/raised_drop.py $(1) $(2) --net VDD --factor 3 --supply $(IR_SUPPLY)
 # The top's checks with a used spare list: $(1) layout or netlist, $(2) list
@@ -327,6 +337,7 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	$(call bad_top_layout,$(BAD_TOP_DEF),spare_off_chain,top_spare_off_chain)
 	$(call bad_top_layout,$(TOP_FINAL_DEF),slice_clock_late,top_slice_clock_late)
 	$(call raised_drop,$(SIGNOFF_TOP),$(BAD_OUT)/top_raised_drop)
+	$(call hold_constraints,$(BAD_OUT)/top_hold_uncertainty,malinau_pcl)
 	cp $(BAD_OUT)/top_spare_chained.used $(BAD_OUT)/top_spare_tied.used
 	@status=0; \
 	$(call expect_failure,chains_scan_input,$(call floorplan_on,$(BAD_OUT)/tree_scan_input.def)); \
@@ -365,6 +376,7 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 	$(call expect_failure,skew_top_slice_clock_late,$(call top_skew_on,$(BAD_OUT)/top_slice_clock_late.v)); \
 	$(call expect_failure,ir_top_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top_raised_drop \
 	  $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top_raised_drop.txt); \
+	$(call expect_failure,hold_top_uncertainty,$(call top_hold_on,$(BAD_OUT)/top_hold_uncertainty,malinau_pcl)); \
 	exit $$status
 
 # BAD INPUTS OF THE 4K PART
@@ -372,9 +384,10 @@ bad-inputs: $(BAD_TREE_DEF) $(BAD_FINAL_DEF) $(BAD_TOP_DEF) $(SCAN_SLICE_RECORD)
 # run with one fault: the second slice of chain 0 off its hop (chain check, chain tracer with the scan
 # shift, layout targets), a south slice turned to face away from the spine, the second row of slices
 # moved to widen its channel, a slice removed, key_ready left undriven (unknown outputs after reset),
-# twenty buffers ahead of a slice's clock pin (flat skew) and the VDD drop of the run raised three
-# times (IR sum). The count figures, which have no limit at the 4K top, must fail when the
-# environment gives each one below the layout's figure.
+# twenty buffers ahead of a slice's clock pin (flat skew), the VDD drop of the run raised three
+# times (IR sum) and 10 ps more hold uncertainty in the constraints (hold margins). The count
+# figures, which have no limit at the 4K top, must fail when the environment gives each one below
+# the layout's figure.
 BAD_TOP4K_DEF ?= $(TOP4K_FINAL)/malinau_pcl_4k.def
 BAD_TOP4K_SIGNOFF_DEF ?= $(TOP4K_FINAL_DEF)
 
@@ -401,6 +414,7 @@ bad-inputs-top4k: $(BAD_TOP4K_DEF) $(SCAN_SLICE_RECORD) $(call scan_record,malin
 	$(call bad_top4k_layout,output_undriven)
 	$(call bad_copy,$(BAD_TOP4K_SIGNOFF_DEF),slice_clock_late,top4k_slice_clock_late,malinau_pcl_4k)
 	$(call raised_drop,$(SIGNOFF_TOP4K),$(BAD_OUT)/top4k_raised_drop)
+	$(call hold_constraints,$(BAD_OUT)/top4k_hold_uncertainty,malinau_pcl_4k)
 	@status=0; \
 	$(call expect_failure,chains_top4k_slice_hop,$(call floorplan_on,$(BAD_OUT)/top4k_slice_hop.def,malinau_pcl_4k)); \
 	$(call expect_failure,netlist_top4k_slice_hop,$(call top4k_trace_on,$(BAD_OUT)/top4k_slice_hop.v)); \
@@ -418,6 +432,7 @@ bad-inputs-top4k: $(BAD_TOP4K_DEF) $(SCAN_SLICE_RECORD) $(call scan_record,malin
 	$(call expect_failure,skew_top4k_slice_clock_late,$(call top_skew_on,$(BAD_OUT)/top4k_slice_clock_late.v,,malinau_pcl_4k)); \
 	$(call expect_failure,ir_top4k_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top4k_raised_drop \
 	  $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top4k_raised_drop.txt); \
+	$(call expect_failure,hold_top4k_uncertainty,$(call top_hold_on,$(BAD_OUT)/top4k_hold_uncertainty,malinau_pcl_4k)); \
 	exit $$status
 
 # IR MAPS

@@ -337,6 +337,37 @@ foreach mode $modes {
       incr failures
     }
     lappend rows [format "%-5s %-3s %-5s %9.1f %11.1f %9s  %s" $mode $corner $check $worst $total $signoff $verdict]
+
+    # HOLD MARGINS
+    # At the hold corner the flow's margins are judged apart at scan inputs and at every other
+    # endpoint. A class with no endpoint among the worst paths holds at least the last one's slack.
+    if {$side eq "min" && [info exists hold_corner] && $corner eq $hold_corner} {
+      foreach {class margin} [list hold_fn $hold_margin hold_si $scan_hold_margin] {
+        set class_worst ""
+        foreach path $paths {
+          set scan_input [string match */SI [get_full_name [get_property $path endpoint]]]
+          if {$scan_input == ($class eq "hold_si")} {
+            set class_worst [get_property $path slack]
+            break
+          }
+        }
+        set bound ""
+        if {$class_worst eq "" && [llength $paths]} {
+          set class_worst [get_property [lindex $paths end] slack]
+          set bound ">"
+        }
+        if {$class_worst eq ""} {
+          puts "INFO $mode $corner $class no endpoint"
+          continue
+        }
+        set verdict [expr {$class_worst >= $margin ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+          incr failures
+        }
+        lappend rows [format "%-5s %-3s %-7s %7s %11s %9s  %s at least %.0f ps" $mode $corner $class \
+          $bound[format %.1f $class_worst] - - $verdict $margin]
+      }
+    }
     foreach kind {into "out of" between} {
       if {[dict exists $crossing $kind]} {
         lassign [dict get $crossing $kind] slack start end
