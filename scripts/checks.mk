@@ -4,7 +4,6 @@
 # slice's own checks run once, and each top's run with the slice beneath it. The 2K part's targets
 # and results keep their names, and the 4K part's end in top4k.
 CHECKS_OUT := build/checks
-CHECK_LEVELS := pcl_slice malinau_pcl
 CHECK_MODES := func shift bist
 CHECK_CORNERS := SS TT FF
 FLAT_CORNERS := SS FF
