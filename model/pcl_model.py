@@ -10,6 +10,7 @@ POSITIONS = 8
 RULES_PER_POSITION = 64
 RULES_PER_SLICE = 512
 RULES = 2048
+RULE_BITS = 11
 BANKS = 8
 CHUNKS = 2048
 TREE_WORDS = 64
@@ -27,6 +28,23 @@ TARGET_ROOT = 9
 TARGET_BANK = 16
 
 CHUNK_MASK = (1 << 64) - 1
+
+# PARTS
+PART_IDS = {4: 0x50434C03, 8: 0x50434C83}
+
+
+def use_slices(count):
+    """Sizes of the part with the given slice count, 4 for Malinau-PCL and 8 for Malinau-PCL 4K."""
+    global SLICES, RULES, RULE_BITS
+    if count not in PART_IDS:
+        raise ValueError("a part has 4 or 8 slices, not %d" % count)
+    SLICES = count
+    RULES = RULES_PER_SLICE * count
+    RULE_BITS = RULES.bit_length() - 1
+
+
+def bank_target(slice_index, bank):
+    return TARGET_BANK + BANKS * slice_index + bank
 
 
 def field_max(field):
@@ -192,7 +210,7 @@ class Tables:
         for s in range(SLICES):
             for a in range(CHUNKS):
                 if self.chunks[s][a] is not None:
-                    result.append((TARGET_BANK + 8 * s + a % BANKS, a // BANKS, self.chunks[s][a], False))
+                    result.append((bank_target(s, a % BANKS), a // BANKS, self.chunks[s][a], False))
         return result
 
 
