@@ -766,14 +766,14 @@ def dense_case(seed, slices=None, key_limit=300):
     return Case("dense", rules, tables, keys)
 
 
-def reset_case(seed, positions=2, heavy_keys=0):
+def reset_case(seed, positions=2, heavy_keys=0, pool_sizes=(4, 4, 3, 3), any_proto=True, key_count=100):
     """Light traffic and scratch words for the reset runs.
 
     heavy_keys adds keys with at least 64 beats each, from a full chunk whose rules take a band of the
     source address that the other rules leave out, so that a reset run can also run out of credit.
     """
     rng = random.Random(seed)
-    pools = make_pools(rng, (4, 4, 3, 3), edges=False)
+    pools = make_pools(rng, pool_sizes, edges=False)
     protos = [6, 17]
     numbers = []
     for s in range(m.SLICES):
@@ -781,7 +781,7 @@ def reset_case(seed, positions=2, heavy_keys=0):
             base = m.RULES_PER_SLICE * s + m.RULES_PER_POSITION * c
             numbers += rng.sample(range(base, base + m.RULES_PER_POSITION), 5)
     rules = random_rules(rng, 0, pools, (0.3, 0.3, 0.6, 0.4), protos, sorted(numbers))
-    keys = keys_near_rules(rng, rules, 100, protos)
+    keys = keys_near_rules(rng, rules, key_count, protos, any_proto)
     if heavy_keys:
         band = (0xF000_0000, 0xF0FF_FFFF)
         s = rng.randrange(m.SLICES)
@@ -835,7 +835,8 @@ CASES_4K = {
     "conflict": (lambda seed: conflict_case(seed, key_count=200, more=(1, 5, 2, 1), class_fields=2), 43),
     "backpressure": (lambda seed: backpressure_case(seed, per_position=10, key_count=60), 55),
     "tables": (lambda seed: tables_case(seed, positions=2, hot_target=m.bank_target(7, 7)), 45),
-    "reset": (lambda seed: reset_case(seed, positions=1, heavy_keys=8), 46),
+    "reset": (lambda seed: reset_case(seed, positions=1, heavy_keys=8, pool_sizes=(2, 2, 2, 2), any_proto=False,
+                                      key_count=80), 46),
     "dense": (lambda seed: dense_case(seed, slices=[5], key_limit=150), 47),
     "multihit": (lambda seed: multihit_case(seed, slices=(6, 7, 1, 4)), 48),
     "roots": (roots_case, 49),
