@@ -766,6 +766,36 @@ def dense_case(seed, slices=None, key_limit=300):
     return Case("dense", rules, tables, keys)
 
 
+def lanes_case(seed, classes=6, spans=3, levels=2):
+    """Every lane bit of every slice, from three positions per slice whose rules cut two fields only.
+
+    A rule takes one to spans adjacent classes of the source address and the lowest levels of the
+    destination address, so that each key's hits are dense or sparse. The other fields are wildcards,
+    which keeps a slice at about 33 chunks.
+    """
+    rng = random.Random(seed)
+    space = ClassSpace(rng, classes)
+    wide = [(0, m.field_max(f)) for f in range(2, m.RANGE_FIELDS)]
+    rules = []
+    for s in range(m.SLICES):
+        for c in sorted(rng.sample(range(m.POSITIONS), m.LANES)):
+            for j in range(m.RULES_PER_POSITION):
+                first = rng.randrange(classes)
+                last = min(classes - 1, first + rng.randrange(spans))
+                level = rng.randrange(levels)
+                ranges = [space.span(0, first, last), space.span(1, 0, level)] + wide
+                rules.append(m.Rule(m.RULES_PER_SLICE * s + m.RULES_PER_POSITION * c + j, ranges, None))
+    keys = []
+    for q in range(classes):
+        for level in range(levels):
+            values = [rng.randint(space.low(0, q), space.high(0, q)), rng.randint(space.low(1, level), space.high(1, level))]
+            values += [rng.randrange(m.field_max(f) + 1) for f in range(2, m.RANGE_FIELDS)]
+            keys.append(m.join_key(values + [6]))
+    rng.shuffle(keys)
+    tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
+    return Case("lanes", rules, tables, keys)
+
+
 def reset_case(seed, positions=2, heavy_keys=0, pool_sizes=(4, 4, 3, 3), any_proto=True, key_count=100):
     """Light traffic and scratch words for the reset runs.
 
@@ -837,7 +867,7 @@ CASES_4K = {
     "tables": (lambda seed: tables_case(seed, positions=2, hot_target=m.bank_target(7, 7)), 45),
     "reset": (lambda seed: reset_case(seed, positions=1, heavy_keys=8, pool_sizes=(2, 2, 2, 2), any_proto=False,
                                       key_count=80), 46),
-    "dense": (lambda seed: dense_case(seed, slices=[5], key_limit=150), 47),
+    "lanes": (lanes_case, 47),
     "multihit": (lambda seed: multihit_case(seed, slices=(6, 7, 1, 4)), 48),
     "roots": (roots_case, 49),
 }

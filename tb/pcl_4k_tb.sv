@@ -1919,10 +1919,11 @@ module pcl_4k_tb;
     check_counters(1'b1, 1'b1);
     stalled_write();
 
-    // Every bit of every lane in every slice
-    load_case("dense");
+    // Every bit of every lane in every slice, with the slices' entries backed up behind back-pressure
+    load_case("lanes");
     load_tables();
-    traffic_add(0, key_count, 1);
+    traffic_add(0, key_count, 2);
+    traffic_shuffle(traffic_next);
     side_start(SIDE_READY_WANDER);
     drain();
     side_wait();
@@ -2124,22 +2125,45 @@ module pcl_4k_tb;
   // Words of the last bank that no key reads are written and read back, and commands to unused targets
   // are refused under traffic with other data staged. A refused command that reached the core would write
   // a word that the keys read, which the traffic after it would show.
+  function automatic bit word_loaded(input int target, input int addr);
+    for (int e = 0; e < entry_count; e++) begin
+      if (table_mem[e][7:0] == target && table_mem[e][15:8] == addr) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic last_bank_and_refusals();
     logic [255:0] data [4];
+    logic [255:0] staged;
     logic [31:0] rdata;
     apb_status_t status;
     int addr [4];
     int written;
     int target;
     int entry;
+    bit fresh;
     written = 0;
     while (written < 4) begin
       addr[written] = rand_below(256);
-      if (table_entry(TARGET_END - 1, addr[written]) < 0) begin
-        data[written] = {192'h0, rand32(), rand32()};
+      fresh = !word_loaded(TARGET_END - 1, addr[written]);
+      for (int i = 0; i < written; i++) begin
+        fresh &= addr[i] != addr[written];
+      end
+      if (fresh) begin
+        staged = {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+        data[written] = staged & target_mask(TARGET_END - 1);
         table_write(TARGET_END - 1, addr[written], data[written]);
         written++;
       end
+    end
+
+    // A write answer leaves all eight staging registers as they were
+    stage(TARGET_TREE, staged);
+    table_command(TARGET_END - 1, addr[3], 1'b1, 1'b0, status);
+    for (int w = 0; w < 8; w++) begin
+      apb_check(ADDR_TBL_DATA + 12'(4 * w), '1, staged[32*w +: 32]);
     end
     for (int i = 0; i < 4; i++) begin
       table_check(TARGET_END - 1, addr[i], data[i], 1'b1);
