@@ -302,7 +302,7 @@ hold_constraints = mkdir -p $(1) && cp constraints/$(2)_func.sdc $(1)/ \
   > $(1)/$(2)_common.sdc && ! cmp -s constraints/$(2)_common.sdc $(1)/$(2)_common.sdc
 top_hold_on = LEVEL=$(2) CORNER=FF TOP_NETLIST=$(FINAL_NETLIST_$(2)) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
   TOP_SPEF=$(call level_spef,$(2),FF) SLICE_SPEF=$(call level_spef,pcl_slice,FF) MODES=func \
-  SDC_PATTERN=$(1)/$(2)_MODE.sdc CHECKS="timing skew" $(call level_used,$(2)) $(check_env) $(PNR) -exit \
+  SDC_PATTERN=$(1)/$(2)_MODE.sdc CHECKS=timing $(call level_used,$(2)) $(check_env) $(PNR) -exit \
   scripts/flat_timing.tcl
 # A copy of a sign-off run with its VDD drop raised three times: $(1) run, $(2) copy
 raised_drop = python3 tests/ir/raised_drop.py $(1) $(2) --net VDD --factor 3 --supply $(IR_SUPPLY)
@@ -412,7 +412,6 @@ bad-inputs-top4k: $(BAD_TOP4K_DEF) $(SCAN_SLICE_RECORD) $(call scan_record,malin
 	$(call bad_top4k_layout,slice_removed)
 	$(call bad_top4k_layout,output_undriven)
 	$(call bad_copy,$(BAD_TOP4K_SIGNOFF_DEF),slice_clock_late,top4k_slice_clock_late,malinau_pcl_4k)
-	$(call raised_drop,$(SIGNOFF_TOP4K),$(BAD_OUT)/top4k_raised_drop)
 	$(call hold_constraints,$(BAD_OUT)/top4k_hold_uncertainty,malinau_pcl_4k)
 	@status=0; \
 	$(call expect_failure,chains_top4k_slice_hop,$(call floorplan_on,$(BAD_OUT)/top4k_slice_hop.def,malinau_pcl_4k)); \
@@ -429,8 +428,12 @@ bad-inputs-top4k: $(BAD_TOP4K_DEF) $(SCAN_SLICE_RECORD) $(call scan_record,malin
 	  $(call targets_on,malinau_pcl_4k,$(BAD_TOP4K_DEF))); \
 	$(call expect_failure,xcheck_top4k_output_undriven,$(call top4k_xcheck_on,$(BAD_OUT)/top4k_output_undriven.v)); \
 	$(call expect_failure,skew_top4k_slice_clock_late,$(call top_skew_on,$(BAD_OUT)/top4k_slice_clock_late.v,,malinau_pcl_4k)); \
-	$(call expect_failure,ir_top4k_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top4k_raised_drop \
-	  $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top4k_raised_drop.txt); \
+	if $(call raised_drop,$(SIGNOFF_TOP4K),$(BAD_OUT)/top4k_raised_drop) > $(BAD_OUT)/top4k_raised_drop.log 2>&1; then \
+	  $(call expect_failure,ir_top4k_raised_drop,tclsh scripts/ir_sum.tcl $(SIGNOFF_SLICE) $(BAD_OUT)/top4k_raised_drop \
+	    $(IR_SUPPLY) $(IR_SCALE) $(BAD_OUT)/ir_top4k_raised_drop.txt); \
+	else \
+	  echo "FAIL ir_top4k_raised_drop can't run: $$(tail -n 1 $(BAD_OUT)/top4k_raised_drop.log)"; status=1; \
+	fi; \
 	$(call expect_failure,hold_top4k_uncertainty,$(call top_hold_on,$(BAD_OUT)/top4k_hold_uncertainty,malinau_pcl_4k)); \
 	exit $$status
 

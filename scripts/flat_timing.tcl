@@ -21,10 +21,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "malinau_pcl"}]
 set_thread_count 4
 set inputs [list $top_netlist $slice_netlist $top_spef $slice_spef]
-if {"skew" in $checks} {
-  set closure $::env(FLOW_DIR)/${level}_closure.tcl
-  lappend inputs $closure
-}
+set closure $::env(FLOW_DIR)/${level}_closure.tcl
+lappend inputs $closure
 foreach file $inputs {
   if {![file readable $file]} {
     error "can't read $file"
@@ -55,11 +53,11 @@ read_verilog $top_netlist
 read_verilog $slice_netlist
 
 # SKEW TARGET
-# The top's tree bound in its closure settings holds for every register of the hierarchy.
+# The top's tree bound and hold margins in its closure settings hold for the whole hierarchy.
 # A spare flop that is wholly tied carries no data path, so it is left out of the skew. The top's
 # used spares, which an ECO lists, are registers like any other.
+source $closure
 if {"skew" in $checks} {
-  source $closure
   set max_skew $clock_max_skew
   source [file join [file dirname [info script]] used_spares.tcl]
   set used_spares [read_used_spares]
