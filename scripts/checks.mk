@@ -487,20 +487,21 @@ ir-maps-top4k:
 
 # WHOLE SIGN-OFF
 # The slice and both tops from a clean checkout to GDS, the sign-off command on each, the checks above
-# on both hierarchies and memory BIST on every final netlist. The slice's whole run comes first, since
-# each top's run judges its level against it. A release run records its figures (make signoff
-# SIGNOFF_FLAGS=--record), and make release then applies the release bars to all three, which compare
-# their figures with that record.
+# on both hierarchies and memory BIST on every final netlist. Each top's run judges its level against
+# the slice's whole run, so the slice's run ends before either top's starts, while both tops are laid
+# out beside it. The two tops' runs then go side by side. A release run records its figures (make
+# signoff SIGNOFF_FLAGS=--record), and make release then applies the release bars to all three, which
+# compare their figures with that record.
+PARALLEL = $(MAKE) -k --no-print-directory --output-sync=recurse -j$(1)
+
 .PHONY: signoff
 
 signoff:
 	status=0; \
 	$(MAKE) slice-final || exit 1; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) top-final || exit 1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) top4k-final || exit 1; \
-	$(MAKE) signoff-top4k || status=1; \
+	$(call PARALLEL,3) signoff-slice top-final top4k-final || status=1; \
+	test -f $(TOP_FINAL)/malinau_pcl.gds && test -f $(TOP4K_FINAL)/malinau_pcl_4k.gds || exit 1; \
+	$(call PARALLEL,2) signoff-top signoff-top4k || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) bist-final || status=1; \
 	$(MAKE) bist-final-top4k || status=1; \
@@ -508,18 +509,22 @@ signoff:
 
 # RELEASE
 # $(1) configuration, $(2) run name
-release_run = signoff run signoff/$(1).toml --release --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
-  || status=1; tail -3 build/signoff/$(2).log
+release_run = mkdir -p build/signoff; signoff run signoff/$(1).toml --release --out build/signoff/$(2) \
+  > build/signoff/$(2).log 2>&1; status=$$?; tail -3 build/signoff/$(2).log; exit $$status
 
-.PHONY: release
+.PHONY: release release-slice release-top release-top4k
 
 release:
-	mkdir -p build/signoff
-	status=0; \
-	$(call release_run,pcl_slice,slice_release); \
-	$(call release_run,malinau_pcl,top_release); \
-	$(call release_run,malinau_pcl_4k,top4k_release); \
-	exit $$status
+	$(call PARALLEL,3) release-slice release-top release-top4k
+
+release-slice:
+	$(call release_run,pcl_slice,slice_release)
+
+release-top:
+	$(call release_run,malinau_pcl,top_release)
+
+release-top4k:
+	$(call release_run,malinau_pcl_4k,top4k_release)
 
 # SPARE TABLES
 # The integration notes list each level's spare groups from its final DEF, with the cells in use
