@@ -2,7 +2,7 @@ PYTHON ?= python3
 CASES := ../tests/cases
 CASES_4K := ../tests/cases_4k
 NAMES := workload random conflict backpressure tables reset dense multihit roots
-NAMES_4K := workload random conflict backpressure tables reset lanes multihit roots
+NAMES_4K := workload random conflict tables reset lanes multihit roots
 
 .PHONY: cases cases_4k clean
 

@@ -349,13 +349,13 @@ def conflict_case(seed, key_count=240, more=(), class_fields=m.RANGE_FIELDS):
     return Case("conflict", rules, tables, keys)
 
 
-def backpressure_case(seed, per_position=16, key_count=100):
+def backpressure_case(seed):
     rng = random.Random(seed)
     numbers = []
     for s in range(m.SLICES):
         for c in rng.sample(range(m.POSITIONS), 2):
             base = m.RULES_PER_SLICE * s + m.RULES_PER_POSITION * c
-            numbers += rng.sample(range(base, base + m.RULES_PER_POSITION), per_position)
+            numbers += rng.sample(range(base, base + m.RULES_PER_POSITION), 16)
     numbers.sort()
     rules = []
     for n in numbers:
@@ -368,7 +368,7 @@ def backpressure_case(seed, per_position=16, key_count=100):
             ranges.append((low, high) if rng.random() < 0.8 else (0, maximum))
         rules.append(m.Rule(n, ranges, None if rng.random() < 0.8 else 6))
     keys = []
-    for _ in range(key_count):
+    for _ in range(100):
         values = []
         for f in range(m.RANGE_FIELDS):
             step = (m.field_max(f) + 1) // 16
@@ -766,12 +766,13 @@ def dense_case(seed, slices=None, key_limit=300):
     return Case("dense", rules, tables, keys)
 
 
-def lanes_case(seed, classes=6, spans=3, levels=2):
+def lanes_case(seed, classes=6, spans=3, levels=2, readers=14):
     """Every lane bit of every slice, from three positions per slice whose rules cut two fields only.
 
     A rule takes one to spans adjacent classes of the source address and the lowest levels of the
     destination address, so that each key's hits are dense or sparse. The other fields are wildcards,
-    which keeps a slice at about 33 chunks.
+    which keeps a slice at about 33 chunks. A second phase of the given number of keys reads a chunk
+    of a wildcard field that a versioned write changes, as in the backpressure case.
     """
     rng = random.Random(seed)
     space = ClassSpace(rng, classes)
@@ -793,7 +794,25 @@ def lanes_case(seed, classes=6, spans=3, levels=2):
             keys.append(m.join_key(values + [6]))
     rng.shuffle(keys)
     tables = m.compile_rules(rules, seed=seed, base=rng.randrange(m.CHUNKS))
-    return Case("lanes", rules, tables, keys)
+    case = Case("lanes", rules, tables, keys)
+    if not readers:
+        return case
+
+    # Second phase: one hit bit cleared in a chunk of the source port, which every key reads
+    hot_slice = rng.randrange(m.SLICES)
+    lane, (position, addresses) = rng.choice(list(enumerate(tables.slice_reads(keys[0], hot_slice))))
+    address = addresses[2]
+    hits = [h % m.RULES_PER_POSITION for h in tables.lookup(keys[0])
+            if h // m.RULES_PER_POSITION == hot_slice * m.POSITIONS + position]
+    changed = tables.copy()
+    changed.chunks[hot_slice][address] &= ~(1 << rng.choice(hits))
+    affected = [k for k in keys if tables.lookup(k) != changed.lookup(k)]
+    case.split = len(keys)
+    case.keys = keys + [rng.choice(affected) for _ in range(readers)]
+    case.versions.append(changed)
+    case.events.append((m.bank_target(hot_slice, address % m.BANKS), address // m.BANKS,
+                        changed.chunks[hot_slice][address], 1 << VERSIONED_BIT))
+    return case
 
 
 def reset_case(seed, positions=2, heavy_keys=0, pool_sizes=(4, 4, 3, 3), any_proto=True, key_count=100):
@@ -862,8 +881,7 @@ CASES = {
 CASES_4K = {
     "workload": (lambda seed: workload_case(seed, classes=3, key_count=400, spread=True), 41),
     "random": (lambda seed: random_case(seed, positions=1, key_count=200, any_proto=False), 42),
-    "conflict": (lambda seed: conflict_case(seed, key_count=200, more=(1, 5, 2, 1), class_fields=2), 43),
-    "backpressure": (lambda seed: backpressure_case(seed, per_position=10, key_count=60), 55),
+    "conflict": (lambda seed: conflict_case(seed, key_count=200, more=(1, 2, 1, 5), class_fields=2), 43),
     "tables": (lambda seed: tables_case(seed, positions=2, hot_target=m.bank_target(7, 7)), 45),
     "reset": (lambda seed: reset_case(seed, positions=1, heavy_keys=8, pool_sizes=(2, 2, 2, 2), any_proto=False,
                                       key_count=80), 46),

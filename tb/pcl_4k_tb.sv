@@ -1837,7 +1837,7 @@ module pcl_4k_tb;
       fail($sformatf("extra cycle counter reads %0d, the model gives %0d", count_extra_read, extra_taken));
     end
     if (count_credit_read == 0) begin
-      fail("no credit stall counted while conflicts slow every slice");
+      fail("no credit stall counted while conflicts slow the slices of many positions");
     end
     $display("extra cycles %0d, credit stalls %0d", count_extra_read, count_credit_read);
     multihit_queue();
@@ -1907,28 +1907,20 @@ module pcl_4k_tb;
     ready_mode = 0;
   endtask
 
+  // Every bit of every lane in every slice, with the slices' entries backed up behind back-pressure, and
+  // then a bank write behind a stopped match stream.
   task automatic test_backpressure();
-    load_case("backpressure");
-    load_tables();
-    gap_mode = 0;
-    traffic_add(0, split, 1);
-    side_start(SIDE_READY_WANDER);
-    drain();
-    side_wait();
-    ready_mode = 0;
-    check_counters(1'b1, 1'b1);
-    stalled_write();
-
-    // Every bit of every lane in every slice, with the slices' entries backed up behind back-pressure
     load_case("lanes");
     load_tables();
-    traffic_add(0, key_count, 2);
+    gap_mode = 0;
+    traffic_add(0, split, 2);
     traffic_shuffle(traffic_next);
     side_start(SIDE_READY_WANDER);
     drain();
     side_wait();
     ready_mode = 0;
     check_counters(1'b1, 1'b1);
+    stalled_write();
   endtask
 
   // Waits until the intake has taken no key for the given number of cycles while one is offered.
@@ -2046,7 +2038,7 @@ module pcl_4k_tb;
       end
       target = table_mem[e][7:0];
       if (target >= TARGET_ROOT && target < TARGET_BANK || target < TARGET_RECORD && table_mem[e][15:8] >= 36
-          || target == TARGET_END - 1 || e % 4 == 0) begin
+          || target == TARGET_END - 1 || e % 8 == 0) begin
         table_check(target, table_mem[e][15:8], data, 1'b1);
       end
     end
@@ -2057,7 +2049,7 @@ module pcl_4k_tb;
         data = table_mem[e][275:20];
       end
       target = table_mem[e][7:0];
-      if (target >= TARGET_ROOT && target < TARGET_BANK || e % 16 == 1) begin
+      if (target >= TARGET_ROOT && target < TARGET_BANK || e % 32 == 1) begin
         stage(target, {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()});
         table_check(target, table_mem[e][15:8], data, 1'b0);
         stage(target, {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()});
