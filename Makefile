@@ -9,11 +9,19 @@ include scripts/checks.mk
 include scripts/diagnosis.mk
 include flow/handoff.mk
 
-.PHONY: ci lint bench-signoff mutants early early-slice early-top early-top4k ci-flow equiv-ci cases
+.PHONY: ci ci-targets lint bench-signoff bench-signoff-top4k mutants early early-slice early-top early-top4k ci-flow equiv-ci \
+  cases
 
 # CONTINUOUS INTEGRATION
-ci: lint bench-signoff bench-4state bist-mutant-17 ci-flow early-slice equiv-slice-placed check-floorplan-slice scan-shift-slice \
-  early-top
+# The targets go three at a time, so that the two parts' benches, mutants and coverage run beside the
+# slice's flow. Every target runs, and the call fails at the end if any failed.
+CI_TARGETS := bench-signoff bench-signoff-top4k lint bench-4state bist-mutant-17 bist-mutant-top4k ci-flow early-slice \
+  equiv-slice-placed check-floorplan-slice scan-shift-slice early-top early-top4k
+
+ci:
+	$(MAKE) -k -j3 --output-sync=target --no-print-directory ci-targets
+
+ci-targets: $(CI_TARGETS)
 
 # Both parts share the unit files, so each top is linted.
 LINT_TOPS := malinau_pcl malinau_pcl_4k
@@ -32,6 +40,11 @@ bench-signoff:
 	signoff run signoff/malinau_pcl.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench \
 	  > $(BUILD)/bench_signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/bench_signoff.log; exit $$status
 
+bench-signoff-top4k:
+	mkdir -p $(BUILD)
+	signoff run signoff/malinau_pcl_4k.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_bench_top4k \
+	  > $(BUILD)/bench_signoff_top4k.log 2>&1; status=$$?; tail -40 $(BUILD)/bench_signoff_top4k.log; exit $$status
+
 early: early-slice early-top early-top4k
 
 # The slice's check reads the tree stage, whose chains are stitched, so that the scan ports' paths
@@ -44,7 +57,7 @@ early-top: $(TOP_SYNTH)/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/malinau_pcl.toml --early $< --out $(BUILD)/signoff/ci_early_top \
 	  > $(BUILD)/early_top.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top.log; exit $$status
 
-early-top4k: build/malinau_pcl_4k/synth/synth.v $(SLICE_VIEW_FILES)
+early-top4k: $(TOP4K_SYNTH)/synth.v $(SLICE_VIEW_FILES)
 	signoff run signoff/malinau_pcl_4k.toml --early $< --out $(BUILD)/signoff/ci_early_top4k \
 	  > $(BUILD)/early_top4k.log 2>&1; status=$$?; tail -20 $(BUILD)/early_top4k.log; exit $$status
 
