@@ -75,6 +75,12 @@ reason = "every access is 32 bits wide, so the slave ignores the byte address bi
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv", "sim/pcl_fakeram_model.sv"]
 
+# The SRAM wrapper names every record macro of both parts, so the 2K part's is modelled too, though
+# this level places none.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv", "sim/pcl_fakeram_model.sv"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv", "sim/pcl_fakeram_model.sv"]
