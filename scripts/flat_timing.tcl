@@ -21,10 +21,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "malinau_pcl"}]
 set_thread_count 4
 set inputs [list $top_netlist $slice_netlist $top_spef $slice_spef]
-if {"skew" in $checks} {
-  set closure $::env(FLOW_DIR)/${level}_closure.tcl
-  lappend inputs $closure
-}
+set closure $::env(FLOW_DIR)/${level}_closure.tcl
+lappend inputs $closure
 foreach file $inputs {
   if {![file readable $file]} {
     error "can't read $file"
@@ -55,11 +53,11 @@ read_verilog $top_netlist
 read_verilog $slice_netlist
 
 # SKEW TARGET
-# The top's tree bound in its closure settings holds for every register of the hierarchy.
+# The top's tree bound and hold margins in its closure settings hold for the whole hierarchy.
 # A spare flop that is wholly tied carries no data path, so it is left out of the skew. The top's
 # used spares, which an ECO lists, are registers like any other.
+source $closure
 if {"skew" in $checks} {
-  source $closure
   set max_skew $clock_max_skew
   source [file join [file dirname [info script]] used_spares.tcl]
   set used_spares [read_used_spares]
@@ -337,6 +335,37 @@ foreach mode $modes {
       incr failures
     }
     lappend rows [format "%-5s %-3s %-5s %9.1f %11.1f %9s  %s" $mode $corner $check $worst $total $signoff $verdict]
+
+    # HOLD MARGINS
+    # At the hold corner the flow's margins are judged apart at scan inputs and at every other
+    # endpoint. A class with no endpoint among the worst paths holds at least the last one's slack.
+    if {$side eq "min" && [info exists hold_corner] && $corner eq $hold_corner} {
+      foreach {class margin} [list hold_fn $hold_margin hold_si $scan_hold_margin] {
+        set class_worst ""
+        foreach path $paths {
+          set scan_input [string match */SI [get_full_name [get_property $path endpoint]]]
+          if {$scan_input == ($class eq "hold_si")} {
+            set class_worst [get_property $path slack]
+            break
+          }
+        }
+        set bound ""
+        if {$class_worst eq "" && [llength $paths]} {
+          set class_worst [get_property [lindex $paths end] slack]
+          set bound ">"
+        }
+        if {$class_worst eq ""} {
+          puts "INFO $mode $corner $class no endpoint"
+          continue
+        }
+        set verdict [expr {$class_worst >= $margin ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+          incr failures
+        }
+        lappend rows [format "%-5s %-3s %-7s %7s %11s %9s  %s at least %.0f ps" $mode $corner $class \
+          $bound[format %.1f $class_worst] - - $verdict $margin]
+      }
+    }
     foreach kind {into "out of" between} {
       if {[dict exists $crossing $kind]} {
         lassign [dict get $crossing $kind] slack start end
