@@ -1219,7 +1219,7 @@ Floorplan
 
 The eight slices stand in two columns and four rows, with the spine across the middle between the second and third rows. The north slices are placed as in the 2K part (``u_slice0`` and ``u_slice2`` R0, ``u_slice1`` and ``u_slice3`` MY) and the south slices mirrored (``u_slice4`` and ``u_slice6`` MX, ``u_slice5`` and ``u_slice7`` R180), so every slice's pin corner sits by the vertical channel and its port edge faces the spine. An outer slice's wires reach the spine over the inner slice and through the channel on M7, turning in the M6 bands that the slice leaves open. Two columns keep the longest wire from the spine to a pin corner at about one slice height and a channel more than in the 2K part. Four columns in two rows would put the west slices about 300 um from the merge.
 
-The die keeps the 2K part's width of 324.6 um. Its height is four slice rows of 110.7 um, two 12 um channels between the rows of each half, the spine and the edge margins of 2.16 um. The spine holds four tree macros (33.25 x 46.8 um) and five record macros (33.25 x 84 um), 20,190 um2 in all, and about 1.5 times the 2K top's cells. A spine of 140 um gives a die of 324.6 x 611.1 um (198,400 um2), within the limit of 210,000 um2, and the layout's own figures are recorded in the run record of the trial. Channels stay at most 12 um. Keys and ``clk`` enter on the west edge within the spine, matches leave on the east edge, and ``pclk``, the resets, APB and test pins sit on the south edge at the channel. The top routes on M1 to M7. The bump array, the strap plan and the spare cell rule are the 2K part's, over the larger die.
+The die keeps the 2K part's width of 324.6 um. Its height is four slice rows of 110.7 um, two 12 um channels between the rows of each half, the spine and the edge margins of 2.16 um. The spine holds four tree macros (33.25 x 46.8 um) and five record macros (33.25 x 84 um), 20,190 um2 in all, and about 1.5 times the 2K top's cells. Each field has a column of its own in the spine, its tree above its record, and the columns face channels of logic where the slices' pin corners meet the spine. A column stacked without a gap (a spine of 139.6 um, a die of 198,243 um2) left every bus across the spine only M6 over the macros, and global routing overflowed by 43,250 (run record Trial of the 4K part). A band of rows between each tree and its record opens M2 and M4 across the columns, so the spine is a record (84 um), the band (16.4 um), a tree (46.8 um) and a band of rows of 4.32 um along each slice row, 155.8 um in all. The die is then 324.6 x 626.9 um, 203,501 um2 against the limit of 210,000 um2. The top's cells took 5,193 um2, 1.39 times the 2K top's, and fill a sixth of the rows that the macros leave. Channels stay at most 12 um. Keys and ``clk`` enter on the west edge within the spine, matches leave on the east edge, and ``pclk``, the resets, APB and test pins sit on the south edge at the channel. The top routes on M1 to M7. The bump array, the strap plan and the spare cell rule are the 2K part's, over the larger die.
 
 Clock tree and skew budget
 --------------------------
