@@ -476,6 +476,43 @@ The top's netlists hold the slices as instances of ``pcl_slice``, so a simulatio
 ``make handoff`` takes the slice from ``build/pcl_slice/final`` and its sign-off run ``build/signoff/slice_full``, the top from ``build/malinau_pcl/final`` and its run ``build/signoff/top_full``, and the IR maps from ``make checks`` in ``build/checks``. It builds release 2.0's views, the slice's timing model at 0.769 ns included. The hand-off of release 1.4, with its changed top, is rebuilt from commit 877dfe3, that of release 1.2 from commit 9adb446, and that of release 1.1 from commit 0dd8f8f.
 
 
+Malinau-PCL 4K
+==============
+
+Malinau-PCL 4K is the 4,096-rule part for a port that needs twice the rules. It is delivered as one hard block, ``malinau_pcl_4k``, which contains eight copies of release 2.0's slice and 73 SRAM macros, and runs at 1.2 GHz (``clk`` 0.833 ns in ``func`` and ``bist``). Its ports, transfers and programming are those of the 2K part, with the differences of the Malinau-PCL interface, section Malinau-PCL 4K: a 12-bit ``match_rule``, 256-bit record words, ``BIST_FAIL`` at 0x00C, 7-bit table target and BIST inject fields, and ``ID`` 0x5043_4C83. Software that serves both parts reads ``ID`` first.
+
+The die is 324.6 x 626.9 um, the 2K part's width with four rows of slices and a taller spine. Signals route on M1 to M7, and M8 and M9 carry the supply mesh over the same bump array and strap plan as the 2K part. Every signal pin is on the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 12 24
+
+   * - Edge
+     - Signals
+     - Pins
+     - Layers
+     - Span along the edge, um from the south-west corner
+   * - west
+     - ``clk``, ``key_valid``, ``key_ready``, ``key_data[103:0]``, ``key_tag[15:0]``
+     - 123
+     - M4, M6
+     - 254.7 to 339.2
+   * - east
+     - ``match_valid``, ``match_ready``, ``match_tag[15:0]``, ``match_rule[11:0]``, ``match_hit``, ``match_last``
+     - 32
+     - M4, M6
+     - 330.3 to 337.1
+   * - south
+     - ``rst_n``, ``pclk``, ``presetn``, the APB ports, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 107
+     - M3, M5
+     - 156.8 to 167.8
+
+Unlike the 2K part, ``clk`` enters on the west edge within the spine, because the core tree's root stands at the spine's centre (Malinau-PCL specification, section Clock tree and skew budget). The key and match budgets are the 2K part's in picoseconds, 330 and 420 ps outside the block, so at 0.833 ns a key pin has 478 ps to its first register. The scan chains 0 to 7 each pass through two slices before the top's flops, so they are about twice as long as the 2K part's. Memory BIST runs on all 73 macros within 3,000 core cycles, and a fault in a slice past the fourth shows in ``BIST_FAIL`` without touching ``tbl_busy``.
+
+The hand-off of both parts comes from one run (section Hand-off views), with the 4K part's GDS, netlists, SPEF, SDC by mode and IR maps beside the 2K part's, and the slice's views serving both.
+
+
 Estimates
 =========
 
