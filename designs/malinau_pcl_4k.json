@@ -31,7 +31,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/pcl_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeram_256x64", "pcl_slice"],
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "pcl_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/malinau_pcl_4k.tcl", "sdc": ["constraints/malinau_pcl_4k_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_lookup", "claimed": null},
