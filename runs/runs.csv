@@ -168,3 +168,7 @@ trial4k-3,malinau_pcl_4k,3,global route,0.0211,0.000,0.0018,3922,,,,trial_4k.rst
 trial4k-3,malinau_pcl_4k,3,route ECO,0.0288,0.000,0.0126,,0,,,trial_4k.rst
 trial4k-3,malinau_pcl_4k,3,sign-off timing and layout,0.0224,0.000,0.0127,,0,5196.9,33899,trial_4k.rst
 trial4k-3,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0246,0.000,0.0127,,,,,trial_4k.rst
+rc30-1,pcl_slice,3,sign-off,0.0103,0.000,0.0146,,0,3294.7,20234,release_3_0.rst
+rc30-1,malinau_pcl,3,sign-off,0.0362,0.000,0.0139,,0,3730.7,23821,release_3_0.rst
+rc30-1,malinau_pcl_4k,3,sign-off,0.0224,0.000,0.0127,,0,5196.9,33899,release_3_0.rst
+rc30-1,hierarchy 4K,3,flat timing of the sign-off runs (make checks-top4k),0.0246,0.000,0.0127,,,,195771,release_3_0.rst

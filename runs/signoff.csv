@@ -16,6 +16,23 @@ malinau_pcl,setup_slack_ns,0.036222
 malinau_pcl,synth_cells,18500
 malinau_pcl,timed_endpoints,36770
 malinau_pcl,wire_length_um,542721
+malinau_pcl_4k,bench_cycles_per_lookup,2
+malinau_pcl_4k,bench_first_match_cycles,21
+malinau_pcl_4k,bench_traffic_end_ns,45519.6
+malinau_pcl_4k,bench_traffic_start_ns,44836.6
+malinau_pcl_4k,cell_area_um2,5196.9
+malinau_pcl_4k,core_area_um2,127809
+malinau_pcl_4k,die_area_um2,203501
+malinau_pcl_4k,excepted_endpoints,4554
+malinau_pcl_4k,exceptions,15
+malinau_pcl_4k,hold_slack_ns,0.012744
+malinau_pcl_4k,max_delays_ns,0.833
+malinau_pcl_4k,period_ns,0.833
+malinau_pcl_4k,power_mw,638.76
+malinau_pcl_4k,setup_slack_ns,0.022387
+malinau_pcl_4k,synth_cells,21594
+malinau_pcl_4k,timed_endpoints,45061
+malinau_pcl_4k,wire_length_um,989933
 malinau_pcl_eco,bench_cycles_per_lookup,2
 malinau_pcl_eco,bench_first_match_cycles,21
 malinau_pcl_eco,bench_traffic_end_ns,45251.4

@@ -1,0 +1,121 @@
+Release 3.0: first whole run of both parts
+==========================================
+
+Run rc30-1 built the slice and both tops from a clean checkout of commit c215b46 into an empty build folder, with ``make signoff SIGNOFF_FLAGS=--record``. Its 4K sign-off run was killed by the kernel for lack of memory while the 2K top's run, a CI run and a 4K skew experiment shared the machine, so we ran it again alone in the same build folder from commit 86b33c4 (``make signoff-top4k SIGNOFF_FLAGS=--record``). Between the two commits only documents, records and the 4K design file's macro list changed, and every layout stage of the second call was up to date. The 4K part's project checks and its memory BIST were then run again on that sign-off run's outputs (``make checks-top4k``, ``make bist-final-top4k``).
+
+Release 3.0 is not finished with this run. The 4K part misses the hierarchy's skew bound and six slew pins, and ``make release`` was not run. The figures below are those of run rc30-1.
+
+The 2K part stays release 2.0
+-----------------------------
+
+The units of ``rtl/top`` now take the slice count, and the 2K top passes none, so that its parameters stay at four slices. Its synthesised netlist is byte for byte release 2.0's (sha256 609966fe...), 18,513 cells and 4,730 registers, and so is the slice's (b6ac070d...). ``make equiv-top-release`` proves the 2K netlist equal to the RTL of release 2.0's commit f24869a, with the slice a black box in both::
+
+    Verdict: EQUIVALENT (exit 0): ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 13
+
+With two clocks the job turns the checker's control rule off, and sign-off's crossings check covers the crossings. The same job against release 1.3.1's RTL (``RELEASE_COMMIT=1701c82``, with the old stall counter and ``ID``) ends ``NOT-EQUIVALENT (exit 1)``, as it must. A layout of the 2K top from an empty folder at the shared flow scripts (commit 5435315, development run chk2k) gave a final DEF and netlist identical to release 2.0's, and run rc30-1 reads the same figures as release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup at SS
+     - Hold at FF
+     - Power
+   * - ``pcl_slice``
+     - SIGNOFF PASS, 28 passed
+     - +10.3 ps
+     - +14.6 ps
+     - 65.24 mW
+   * - ``malinau_pcl``
+     - SIGNOFF PASS, 29 passed
+     - +36.2 ps
+     - +13.9 ps
+     - 357.43 mW
+
+The project's checks of the 2K hierarchy pass with release 2.0's tables: flat setup +23.9 ps at SS, hold +13.9 ps at FF (functional endpoints +14.9, scan inputs +13.9 against the 6 and 7 ps margins), the registers within 32.6 ps at SS against 38 ps, no unknown output after reset, the IR sum, scan shift through every chain, and memory BIST of all 41 macros on the final netlists.
+
+Sign-off's mutant draw moved with the units' new text. The 2K part's survivors are now 17 (the tree macros' inject decode held off), 20 (the table answer register's write flag, release 2.0's survivor 19), 95 (the crossbar's ``load_end`` reset, proved equal by ``make equiv-mutant-load-end``) and 98 (the record BIST's drain counter), 28 of 30 and 18 of 20 caught. Release 2.0's survivor 20 is no longer drawn. ``make bist-mutant-17`` runs the every-macro BIST bench on a copy with mutant 17 and passes when exactly the four tree-macro runs fail, and CI runs it.
+
+Lock at release 2.0's commit
+----------------------------
+
+At release 2.0's commit f24869a, a clone beside the lock, ``signoff run --only lock`` fails for both of its configurations on the 4K part's limits, the one locked file it lacks (finding R33)::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 1 of 49 locked files are missing or changed: signoff/malinau_pcl_4k.limits.toml
+
+Its other checks were not run again there, and release 2.0's recorded sign-off stands.
+
+The 4K part
+-----------
+
+The 4K top went through the whole flow in run rc30-1, and its sign-off, project checks and BIST ran as above. Sign-off passes 28 checks and fails one::
+
+    FAIL  electrical   16 of 19 items passed, 933 s
+            fail slew/func/SS: 6 pins over; worst u_table_entry/_3257_/A 0.3233 ns (at most 0.32), rebuffer11206/A 0.3228 ns (at most 0.32)
+    SIGNOFF FAIL malinau_pcl_4k (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The six pins now stand in ``tb/pending`` in place of the lock's general row for the 4K part, so the configuration reads OPEN. Figures of the sign-off run and the project's checks (``make checks-top4k``, ``make bist-final-top4k``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Limit
+   * - setup at SS, top and flat
+     - +22.4 ps and +24.6 ps
+     - met
+   * - hold at FF, top and flat
+     - +12.7 ps; functional endpoints +16.4 ps, scan inputs +12.7 ps
+     - 6 and 7 ps margins
+   * - hierarchy skew at SS, TT, FF
+     - 44.0, 47.4, 52.8 ps
+     - 40 ps, missed
+   * - power at the workload
+     - 638.76 mW
+     - 700 mW
+   * - IR drop of both levels at 1.25 times peak
+     - 1.87% VDD, 2.25% VSS
+     - 3% per rail
+   * - SLVT
+     - top 0.7% (228 of 33,899), chip 1.0%
+     - 35%
+   * - die
+     - 203,500 um2
+     - 210,000 um2
+   * - cycles per lookup, first match
+     - 2.0, 21 cycles
+     - 2.0, 22
+   * - mutants, coverage
+     - 28 of 30 and 17 of 20; 100% lines and branches
+     - 26 of 30, 14 of 20; 90%
+   * - bench on RTL
+     - 34.7 s for twelve runs
+     - 40 s
+   * - BIST on the final netlist
+     - 76 runs, all 73 macros
+     - every macro
+   * - placed cells
+     - 195,771 (8 x 20,234 + 33,899)
+     - top at most 44,000
+
+The skew comes from three shares. At SS the top's own registers spread over 35.9 ps (452.6 to 488.5 ps), and the slices' registers run from 462.7 ps (``u_slice5``) to 496.6 ps (``u_slice6`` and ``u_slice7``), so the slices' pins spread over about 13 ps against their 6 ps share and the outer south pair ends 8 ps past the top's latest register::
+
+    func  SS  clk    top         4783   452.6   488.5   470.4    35.9
+    func  SS  clk    u_slice5    4298   462.7   483.3   472.9    20.6
+    func  SS  clk    u_slice6    4298   476.0   496.6   486.2    20.6
+    func  SS  clk    all        39167   452.6   496.6   478.2    44.0   40.0   41.7   FAIL
+
+At FF the spread grows to 52.8 ps, because the slices' clock paths are mostly wire and speed up less from SS to FF than the top's tree, and the clock ECO of run rc30-1 aimed the slice pins at SS alone. The flow's clock ECO now aims them at SS and FF together, and the route ECO mends slew drivers in place; those commits came after run rc30-1 and are not in its figures.
+
+Hand-off and release
+--------------------
+
+``make release`` was not run. ``make handoff HANDOFF_RUN=rc30-1`` stopped with ``gds/malinau_pcl.gds differs from every file that the sign-off runs judged``: the second checkout that ran the 4K sign-off again merged the 2K top's GDS once more, because the merge stage names the slice's LEF by its absolute path, so its stamp differs between checkouts, and the merged file carries a new date stamp. The judged GDS and the merged one differ only there, but the check compares bytes, and it was right to stop.
+
+Run times
+---------
+
+On 15 cores shared with CI runs and a 4K clock experiment: ``make signoff`` of rc30-1 took 70 minutes, with its 4K sign-off lost, and the 4K top's sign-off alone then took 33 minutes. CI took 17 minutes 15 seconds at commit ae9639c on the same shared machine.

@@ -1,44 +1,86 @@
 # Malinau-PCL
 
-Malinau-PCL is the 2,048-rule header classifier of one 400G port: it takes a 104-bit five-tuple
-key every two cycles at 1.3 GHz and returns every matching rule, lowest first. The top
-(`malinau_pcl`) searches the four range fields in boundary trees, indexes the protocol, reads one
-interval record per field and dispatches the surviving chunk positions to four hardened rule
-slices (`pcl_slice`), which read, AND and encode 64-bit rule chunks from eight banks each. The
-design is SystemVerilog in ASAP7 with 41 SRAM macros. The specification, interface and
-integration notes are in `doc/`.
+Malinau-PCL is a header classifier for a 400G port: it takes a 104-bit five-tuple key every two
+cycles and returns every matching rule, lowest first. The top searches the four range fields in
+boundary trees, indexes the protocol, reads one interval record per field and dispatches the
+surviving chunk positions to hardened rule slices (`pcl_slice`), which read, AND and encode 64-bit
+rule chunks from eight banks each, 512 rules a slice. The design is SystemVerilog in ASAP7, and both
+parts share one set of unit files that take the slice count:
 
-![Routed top level: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
+| Part | Top | Rules | Slices | SRAM macros | Clock |
+|---|---|---|---|---|---|
+| Malinau-PCL | `malinau_pcl` | 2,048 | 4 | 41 | 1.3 GHz (`clk` 0.769 ns), release 2.0 |
+| Malinau-PCL 4K | `malinau_pcl_4k` | 4,096 | 8 | 73 | 1.2 GHz (`clk` 0.833 ns), release 3.0 |
 
-The routed top of release 2.0 (run release-2.0, commit f24869a): slices in the corners, the tree and
-record macros in the spine, keys entering on the west edge and matches leaving on the east, clock, APB
-and test pins on the south edge. The routed slice is `runs/pcl_slice_routed.png`.
+The specification, interface and integration notes of both parts are in `doc/`.
+
+![Routed 2K top: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
+
+The routed 2K top of release 2.0 (run release-2.0, commit f24869a; run rc30-1 gives the same
+layout): slices in the corners, the tree and record macros in the spine, keys entering on the west
+edge and matches leaving on the east, clock, APB and test pins on the south edge.
+
+![Routed 4K top: eight slices in two columns and four rows around the spine](runs/malinau_pcl_4k_routed.png)
+
+The routed 4K top of run rc30-1 (commit c215b46): two columns and four rows of slices, the spine
+between the second and third rows with a column of tree over record for each field, keys and `clk`
+on the west edge, matches on the east, APB and test pins on the south edge. The routed slice is
+`runs/pcl_slice_routed.png`.
 
 ## Status
 
-**Release 2.0, the 1.3 GHz speed grade.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-(run release-2.0, `runs/release_2_0.rst`, at commit f24869a, empty build folder) exits 0 in 40 minutes:
-`SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed`, every project check on the
-hierarchy (`make checks`) and memory BIST on the final netlists pass, all at `clk` 0.769 ns in `func`
-and `bist`. With the release bars (`make release`) both pass again with nothing open (29 and 30 passed). `signoff/pending` holds no row, and `make handoff` gives release 2.0's views.
+**Release 3.0 in progress: the 4K part beside release 2.0.** Run rc30-1 (`runs/release_3_0.rst`) built
+the slice and both tops from a clean checkout of commit c215b46 into an empty build folder with
+`make signoff SIGNOFF_FLAGS=--record`. The 4K top's sign-off run was killed for lack of memory while
+other work shared the machine, and was run again alone in the same build folder from commit 86b33c4,
+whose layout stages were all up to date (only documents and the 4K design file's macro list had
+changed), followed by the 4K part's project checks and BIST. The verdicts:
 
-Release 2.0 lays out both levels again from the sources, with release 1.4's function folded into
-`rtl/` and `tb/` (the credit stall counter counts lost slots, `ID` reads 0x5043_4C03); the testbench is
-the one the sign-off lock holds. No RTL changed beyond the fold and no pipeline stage was added: at
-0.769 ns every miss of the trial started at an input port (run record `runs/trial_1_3_ghz.rst`). The
-closure (`runs/closure_1_3_ghz.rst`, runs closure20-1 to closure20-15) derived the slice's port budgets
-again from flat timing, repairs hold with setup kept at SS and mends hold from input ports at their
-endpoints, adds a threshold flavour policy to each route ECO (faster on the paths that need it,
-back towards RVT where there is slack, SLVT held under 30%), copies clock gates down to two registers,
-starts the top's tree later where the slices' lead falls short, and balances both clocks at SS and FF
-in the top's clock ECO, gates included.
+- `SIGNOFF PASS pcl_slice: 28 passed` and `SIGNOFF PASS malinau_pcl: 29 passed`, with release 2.0's
+  figures; every project check of the 2K hierarchy and BIST of its 41 macros pass.
+- `SIGNOFF FAIL malinau_pcl_4k: 28 passed; failed: electrical` (six slew pins, now a row of
+  `tb/pending`, so the configuration reads OPEN); the 4K part's project checks pass but for the
+  hierarchy's clock skew; BIST of all 73 macros passes on its final netlist.
+- `make release` was not run, and `make handoff` did not finish for this run (see Open).
 
-Release 1.4's recorded sign-off (run release-1.4, record at commit 877dfe3) stands, and release 1.4
-rebuilds at commit 98e4c7a. A sign-off run there fails the lock check, since the lock now holds release
-2.0's limits and testbench (checked with `signoff run --only lock` in all three of its configurations;
-its other checks were not run again). A 1.2 GHz part can come from release 2.0, with 64 ps more setup
-slack at that clock. The slice's outline is 152.0 x 108.5 um of core and 154.1 x 110.7 um of die, and
-the top's 324.6 x 325.9 um, both as in release 1.3.1.
+The 2K part stays release 2.0: the top's units now take the slice count, but the 2K part's
+synthesised netlist and the slice's are byte for byte release 2.0's, `make equiv-top-release` proves the
+2K netlist equal to release 2.0's RTL (and fails against release 1.3.1's), and the 2K top laid out from an
+empty folder at the shared flow scripts gives release 2.0's final DEF and netlist. At release 2.0's commit
+the lock check now fails on the 4K part's limits alone (finding R33), and release 2.0's recorded sign-off
+stands.
+
+The 4K part has its own top (`rtl/top/malinau_pcl_4k.sv`), testbench (`tb/pcl_4k_tb.sv`, written from the
+specification), design file, constraints, floorplan and clock tree. The trial (`runs/trial_4k.rst`,
+trial4k-1 to trial4k-3) found no path that a layout change could not close, so no pipeline stage was
+added and the credit loop keeps its spare credit. A band of rows between each tree and its record in the
+spine cleared global routing, and the core tree runs from the spine's centre to the slice pin pairs.
+
+Targets of the 4K part, run rc30-1 at 0.833 ns:
+
+| Target | Limit | Figure | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed; electrical (6 slew pins over 320 ps by at most 3.3 ps) | rc30-1 |
+| Setup at SS, every mode | met at the top and flat | top +22.4 ps, flat +24.6 ps | rc30-1 |
+| Hold at FF, every mode | 6 ps, scan 7 ps | top and flat +12.7 ps; functional endpoints +16.4 ps, scan inputs +12.7 ps | rc30-1 |
+| Clock skew of the hierarchy, flat | at most 40 ps at SS, TT and FF | **44.0, 47.4, 52.8 ps: missed** | `make checks-top4k`, rc30-1 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 (600 Mpps) | bench `workload`, rc30-1 |
+| Key to first match | 22 cycles | 21 | bench `workload`, rc30-1 |
+| Power at the workload | at most 700 mW | 638.76 mW (each slice at 65.24 mW) | sign-off `power`, rc30-1 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.87% VDD, 2.25% VSS | `make checks-top4k` (`ir-sum`), rc30-1 |
+| SLVT share | at most 35% | top 0.7%, chip 1.0% | `make checks-top4k`, rc30-1 |
+| Die area | at most 210,000 um2 | 203,500 um2 (324.6 x 626.9 um) | sign-off `goals`, rc30-1 |
+| Channels, pin sides, routing layers | the floorplan rules | pass | `make checks-top4k`, sign-off `routing`, rc30-1 |
+| Router markers, DRC, LVS | none | 0, pass, pass | rc30-1 |
+| Scan shift on the final netlists | every chain | 9 chains pass | `make checks-top4k`, rc30-1 |
+| Unknown control outputs after reset | none | none | `make checks-top4k`, rc30-1 |
+| Memory BIST on the final netlist | all 73 macros | 76 runs pass | `make bist-final-top4k`, rc30-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | rc30-1 |
+| Line and branch coverage | 90% | 100% and 100% | rc30-1 |
+| Bench time on RTL | under 40 s, at most twelve runs | 34.7 s, twelve runs | rc30-1 |
+| Placed cells | reported | 195,771 (8 x 20,234 + 33,899), top limit 44,000 | rc30-1 |
+
+Targets of the 2K part, release 2.0's figures, which run rc30-1 reproduces:
 
 | Target | Limit | Release 2.0 (0.769 ns) | Release 1.4 (0.833 ns) | Run |
 |---|---|---|---|---|
@@ -66,41 +108,37 @@ the top's 324.6 x 325.9 um, both as in release 1.3.1.
 | Cells, whole design | about 116,000 placed (statement of work) | 104,757 placed (4 x 20,234 + 23,821), taps and fill aside | 100,554 | release-2.0 |
 
 The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`. Power
-and IR drop rest on the macros' abstract views and are estimates. The IR maps of release 2.0 at 1.25
-times peak power are `runs/ir_pcl_slice_VDD.png`, `runs/ir_pcl_slice_VSS.png`,
-`runs/ir_malinau_pcl_VDD.png`, `runs/ir_malinau_pcl_VSS.png` and, with each slice's drop added to the
-top's, `runs/ir_malinau_pcl_sum_VDD.png` and `runs/ir_malinau_pcl_sum_VSS.png`.
+and IR drop rest on the macros' abstract views and are estimates. The IR maps at 1.25 times peak
+power are `runs/ir_*.png`: release 2.0's for the slice and the 2K top, and run rc30-1's for the 4K top
+(`runs/ir_malinau_pcl_4k_VDD.png`, `_VSS.png`, and with each slice's drop added, `_sum_VDD.png`,
+`_sum_VSS.png`).
 
 Closed:
-- the fold of release 1.4 into `rtl/` and `tb/`, the lock's limits in `signoff/`, `design.json` and the
-  `func` and `bist` constraints at 0.769 ns, and the retirement of release 1.4's ECO stage;
-- the trial's path record by unit, class and cause, each closure run that decided something, and the
-  release record;
-- specification, interface, integration notes and the review table (`doc/`), with findings R1 to R29
-  covered by runs that pass (R27 did not hold);
-- the hand-off of release 2.0 (`make handoff`), with the slice's Liberty at SS, TT and FF timed at the
-  new period and the BIST record;
-- a test that catches the new surviving mutant 20 (`make bist-mutant-20`, in CI).
+- the lock's 4K limits and pending list; the specification, interface, integration notes and review
+  table (`doc/`) for the 4K part, with findings R30 to R33 and the test or run that covers each (R33
+  closed);
+- one set of unit files for both parts, the 4K top with `fakeram7_256x256` records, `match_rule[11:0]`,
+  `ID` 0x5043_4C83, the `BIST_FAIL` register and BIST of all 73 macros; the 2K netlist unchanged;
+- the 4K reference model and testbench, mutants and coverage at their bars, and CI's 4K checks;
+- the 4K constraints, floorplan, mirror clock tree, flow, sign-off configuration, project checks,
+  BIST on the final netlist, and the trial record by unit, class and cause.
 
 Open:
-- sign-off's mutant check lists survivor 20, the inject decode of one slice bank, because the locked
-  testbench picks one random bank per slice; the project's every-macro BIST testbench catches it on the
-  RTL, outside the sign-off bench (`runs/mutants_closure.rst`);
-- two older surviving mutants that no test at the ports can catch, the write flag of the table answer
-  register and the record BIST's drain counter; the four-state simulation catches both with checks of
-  internal signals, and their equivalence proofs are set up but undecided;
-- the clock ECO closes the top's registers to 31.9 ps at SS on the flow's extraction, but sign-off's
-  extraction reads them over 32.6 ps at SS in the flat check (and 34.4 ps in sign-off's own clock skew
-  figure, which counts the top alone), 0.6 ps over the ECO's 32 ps window; the hierarchy's bound of
-  38 ps, which the window's 6 ps serve, holds at every corner;
-- sign-off times the scan inputs in every mode, because the kit's scan flops have no condition on
-  their scan input checks, so its worst hold of `func` is that of `shift`; the project's slack script
-  gives the functional endpoints alone beside it;
-- the top's clock tree came out differently from run to run while the closure changed other stages
-  (run record Closure at 1.3 GHz): the tree stage now starts the top later for the slices' lead, but
-  the hierarchy's spread still moved between 30 and 36 ps at SS across the last runs;
-- 104,757 placed cells against about 116,000 in the statement of work, at the largest `LANES` it
-  accepts; the specification gives the measured size.
+- the 4K hierarchy's clock skew: 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps. The top's own
+  registers spread over 35.9 ps at SS and the eight slices' pins over 13 ps against the 6 ps share, and
+  the slices' clock paths, mostly wire, speed up less from SS to FF than the top's tree. The flow's clock
+  ECO now aims the slice pins at SS and FF together (commits on the way, not in run rc30-1);
+- six slew pins of the 4K top over 320 ps at SS by at most 3.3 ps (`tb/pending`);
+- `make release` on the three configurations, and the hand-off of run rc30-1: the second checkout that
+  reran the 4K sign-off merged the 2K GDS again, because the merge's stage names the slice LEF by its
+  absolute path, and the new GDS differs from the judged one in its date stamps;
+- sign-off's mutant survivors: 2K 17 (caught by `make bist-mutant-17`), 20, 95 and 98; 4K 15 (one bank's
+  inject decode; the locked-style bench injects one random bank a slice), 20, 96, 103 (slice 7's
+  dispatch FIFO pointer) and 104;
+- the 4K testbench repeats much of the locked 2K testbench, and the 4K top much of the 2K top, since
+  neither the locked bench nor the 2K top's hierarchy may change (`duplicates`);
+- scan inputs timed in every mode; the 2K part's 104,757 placed cells against about 116,000; power and
+  IR are estimates on the macros' abstract views.
 
 ## Using the repository
 
@@ -108,49 +146,51 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It lints the RTL, runs the testbench, mutants and coverage under sign-off and every bench run in
-the simulator's four states at the period of `clk` in `design.json`, runs the every-macro BIST bench on
-the RTL and on a copy with mutant 20, which it must catch, takes the slice through
-synthesis, floorplan, power grid, scan, placement, spare cells, its clock tree and the stitch of its
-chains, holds the slice's tree stage and the top's synthesised netlist to their constraints with
-`signoff run --early`, proves the slice's stitched netlist equal to its RTL, checks the floorplan
-and the chains, and shifts a pattern through both slice chains. It took 8 minutes 25 seconds on 15
-cores from an empty build folder and an empty HOME at commit 70752f7.
+It lints both tops, runs each part's testbench, mutants and coverage under sign-off and every 2K bench
+run in the simulator's four states, runs the every-macro BIST bench on the RTL of both parts and on
+copies with a mutant that each must catch (sign-off's survivor 17 of the 2K part, and the 4K part's
+inject field cut to six bits, finding R30), takes the slice through synthesis, floorplan, power grid,
+scan, placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
+and both tops' synthesised netlists to their constraints with `signoff run --early`, proves the
+slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
+through both slice chains. The targets run three at a time. It took 17 minutes 15 seconds from an empty
+build folder and an empty HOME at commit ae9639c, on 15 cores that were also running layout work.
 
     make signoff
 
-rebuilds both levels to GDS, runs the sign-off command on the slice and the top, then the project's
-own checks on the hierarchy (`make checks`) and memory BIST on the final netlists, and fails at the end
-if any step failed. `make signoff SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`,
-and `make release` then applies the release bars to both levels.
-Other targets:
+rebuilds the slice and both tops to GDS, runs the sign-off command on all three, then the project's own
+checks on both hierarchies (`make checks`) and memory BIST on every final netlist, and fails at the end
+if any step failed. Both tops are laid out beside the slice's sign-off run, and the two tops' runs go
+side by side. `make signoff SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and
+`make release` then applies the release bars to the three configurations. Other targets (a target of
+the 4K part ends in `-top4k`, beside the 2K part's `-top`):
 
 | Target | What it builds |
 |---|---|
-| `make synth` | both levels' netlists in `build/<level>/synth/` |
-| `make place` | both levels through spare cells and detailed placement, a database and DEF a stage |
+| `make synth`, `make synth-top4k` | the slice's and the 2K top's netlists, and the 4K top's, in `build/<level>/synth/` |
+| `make place`, `make place-top4k` | the levels through spare cells and detailed placement, a database and DEF a stage |
 | `make slice-final` | the slice through clock tree, stitch, routing, route ECO, fill, GDS and its final views in `build/pcl_slice/final/` |
-| `make top-final` | the top through clock tree, stitch, routing, clock ECO, route ECO, fill and GDS in `build/malinau_pcl/final/` |
-| `make signoff-slice`, `make signoff-top` | the whole sign-off run of one level |
-| `make checks` | the project's own checks on both levels' sign-off outputs |
-| `make bad-inputs` | the scan, floorplan and skew checks on faulty copies of the slice's and the top's layouts and on wrong lists of used spares, each of which must fail |
-| `make release` | the release bars on the slice and the top, after a run that recorded their figures |
-| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels and their manifest in `build/handoff/`, each from its own final folder and sign-off run |
-| `make bist-final` | memory BIST of all 41 macros on the final netlists of both levels |
-| `make diagnosis` | cells and power by class and stage, scan hold and hops, spine rows and rebuffer chains of a build, in `build/diagnosis/` |
-| `make diagnosis-clock-branches` | the top's leaf-group clock arrivals at SS from the built tree to sign-off, with the clock paths of the earliest and latest registers |
-| `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode beside sign-off's figure |
-| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs, with any cells that `USED_SPARES` lists marked as used |
+| `make top-final`, `make top4k-final` | a top through clock tree, stitch, routing, clock ECO, route ECO, fill and GDS in `build/<level>/final/` |
+| `make signoff-slice`, `make signoff-top`, `make signoff-top4k` | the whole sign-off run of one configuration |
+| `make checks`, `make checks-top4k` | the project's own checks on both hierarchies' sign-off outputs, or on the 4K part's alone |
+| `make bad-inputs`, `make bad-inputs-top4k` | the scan, floorplan, skew, hold margin and IR checks on faulty copies of each part's layouts and outputs, each of which must fail |
+| `make flat-timing-top4k` | flat timing and the hierarchy's skew of the 4K part in every mode at SS, TT and FF |
+| `make release` | the release bars on all three configurations, after a run that recorded their figures |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both parts and their manifest in `build/handoff/`, each from its own final folder and sign-off run |
+| `make bist-final`, `make bist-final-top4k` | memory BIST of all 41 or 73 macros on a part's final netlists |
+| `make bist-rtl`, `make bist-mutant-17`, `make bist-rtl-top4k`, `make bist-mutant-top4k` | the every-macro BIST bench on the RTL, and on copies with a mutant, which it must catch |
+| `make scan-shift`, `make scan-shift-top4k`, `make xcheck-top4k` | scan shift through every chain of the tree stages, and the unknown-output check after reset |
+| `make equiv-top-release` | the 2K top's netlist proved against the RTL of release 2.0's commit (`RELEASE_COMMIT`) |
+| `make diagnosis` | cells and power by class and stage, scan hold and hops, spine rows and rebuffer chains of a 2K build, in `build/diagnosis/` |
+| `make diagnosis-clock-branches` | the 2K top's leaf-group clock arrivals at SS from the built tree to sign-off |
+| `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode |
+| `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs |
 | `make equiv-mutants` | the equivalence proof of the crossbar's `load_end` mutant |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
-| `make check-floorplan` | the floorplan, layer and scan checks on both levels |
-| `make ir` | the static IR estimate of both placed levels |
-| `make scan-shift` | the scan shift simulation through every chain of both levels' tree stages |
-| `make bench-4state` | every bench run in the simulator's four states |
-| `make layout-pictures` | `runs/pcl_slice_placed.png` and `runs/malinau_pcl_placed.png` |
-| `make top-picture`, `make slice-picture` | `runs/malinau_pcl_routed.png`, `runs/pcl_slice_routed.png` |
-| `make bist-rtl`, `make bist-mutant-20` | the every-macro BIST bench on the RTL, and on a copy with mutant 20, which it must catch |
-| `make -C model cases` | the test cases in `tests/cases/` from the reference model |
+| `make check-floorplan`, `make check-floorplan-top4k` | the floorplan, layer and scan checks |
+| `make bench-4state` | every 2K bench run in the simulator's four states |
+| `make top-picture`, `make top4k-picture`, `make slice-picture` | `runs/malinau_pcl_routed.png`, `runs/malinau_pcl_4k_routed.png`, `runs/pcl_slice_routed.png` |
+| `make -C model cases`, `make -C model cases_4k` | the test cases in `tests/cases/` and `tests/cases_4k/` from the reference model |
 
 The project needs the `signoff` command (the sign-off tool, configured in `signoff/`), the
 OpenROAD flow scripts' ASAP7 platform (`FLOW_HOME`), Verilator, OpenROAD, Python with the KLayout module (`PYTHON_EXE`) for the GDS merge, ImageMagick for the
@@ -162,14 +202,14 @@ targets and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/` and `rtl/top/` |
-| `sim/` | the simulation model of the three macro types and of the clock gate |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model and its generated cases |
+| `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/`, and `rtl/top/` with the units that take the slice count and both tops |
+| `sim/` | the simulation models of the four macro types and of the clock gate |
+| `tb/`, `model/`, `tests/cases/`, `tests/cases_4k/` | the 2K testbench (locked), the 4K testbench, the reference model and its generated cases for each part |
 | `constraints/` | one SDC per mode at each level |
 | `flow/` | layout scripts and per-level settings, and `flow.mk` |
 | `scripts/` | the stage runner, the floorplan check, the project's own sign-off checks and the diagnosis |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `designs/`, `design.json` | the slice's and the top's design descriptions |
+| `designs/`, `design.json` | the slice's, the 4K top's and the 2K top's design descriptions |
 | `runs/` | run table, run records and the layout pictures |
 | `doc/` | specification, interface, integration notes and design review |
 | `tools/` | everything that names the team's tools |
