@@ -203,19 +203,19 @@ Findings R30 to R33 come from a review of release 3.0, the 4K part, made in the 
      - serious
      - The 4K part's target field takes the 80 targets and its inject field macro 72, and the fail map moves to ``BIST_FAIL``, a register of its own (Malinau-PCL interface, section Malinau-PCL 4K).
      - the 4K testbench's runs that write and read bank 7 of slice 7, inject a BIST fault into macro 72, and poll ``STATUS`` after a fault in a slice-5 bank
-     - open
+     - closed: the 4K testbench's ``tables`` run writes and reads bank 7 of slice 7 (target 79) under traffic, ``apb_errors`` refuses targets 13 to 15 and 80 to 127, ``bist`` sees a fault in macro 72 set ``BIST_FAIL`` bit 16, and ``bist_inject``, after a fault in a slice-5 bank, polls ``STATUS`` with ``tbl_busy`` and ``tbl_dropped`` undisturbed and bit 14 of ``BIST_FAIL`` set; all pass in sign-off's bench, and ``make bist-mutant-top4k`` fails macros 64 to 72 with the inject field cut to six bits (run rc30-1)
    * - R31
      - With the clock port at the south channel, the slice pin corners lie about 113, 236, 376 and 498 um from it. Delay cells standing in for 385 um of wire would put the outer slices about 20 to 25 ps apart at FF, which with a slice's own 17 ps spread uses the 40 ps bound before the top's registers count.
      - serious
      - ``clk`` enters on the west edge within the spine, the tree's root sits at the spine's centre, mirror north and south branches reach the pin pairs matched by wire, the skew budget is split before layout, and the clock ECO holds the slice pins at SS and FF together (Malinau-PCL specification, section Clock tree and skew budget).
      - the flat skew check of the 4K hierarchy at SS, TT and FF in every mode, and the tree stage's report of slice pin arrivals at SS and FF
-     - open
+     - open: the flat skew check reads 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps; the tree stage put the slice pins within 2.3 ps at SS and 1.8 ps at FF, but routing and sign-off's extraction spread them over about 13 ps at SS, and the clock ECO of that run held them at SS only (run rc30-1)
    * - R32
      - The record fan-out grows by about 185 um. The 2K top's share of that path is 335 ps and the slice's fixed need 306 ps, which leaves about 502 ps at 0.833 ns against about 480 to 490 ps of logic and buffered wire. The plan allowed a stage only in the merge, on the claim that a dispatch stage needs a ninth slice entry, which it needs only to keep the spare credit.
      - serious
      - One stage on the lookup path, at dispatch or in the merge, with an optional credit return register; the 16-cycle loop takes the spare credit and stands only while the workload measures 2.0 cycles per lookup. The boundary margins to the outer slices are derived before layout (Malinau-PCL specification, sections Pipeline and credit loop, and Boundary margins at 0.833 ns).
      - the 4K workload's rate and first match figures, the backpressure and conflict runs, and flat timing of the 4K hierarchy at SS
-     - open
+     - closed: the trial found no path that a layout change could not close, so no stage was added and the spare credit stays; the 4K workload measures 2.0 cycles per lookup and the first match at 21 cycles, the backpressure and conflict runs pass, and flat timing of the 4K hierarchy at SS passes with +24.6 ps (runs trial4k-1 to trial4k-3, rc30-1)
    * - R33
      - Every locked file must have an equal copy in the project. Release 2.0's commit has no copy of the 4K part's limits, so a new sign-off run there fails the lock check in every configuration, against the plan's claim that it passes.
      - minor
