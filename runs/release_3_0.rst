@@ -118,4 +118,4 @@ Hand-off and release
 Run times
 ---------
 
-On 15 cores shared with CI runs and a 4K clock experiment: ``make signoff`` of rc30-1 took 70 minutes, with its 4K sign-off lost, and the 4K top's sign-off alone then took 33 minutes. CI took 17 minutes 15 seconds at commit ae9639c on the same shared machine.
+On 15 cores shared with CI runs and a 4K clock experiment: ``make signoff`` of rc30-1 took 70 minutes, with its 4K sign-off lost, and the 4K top's sign-off alone then took 33 minutes. CI took 13 minutes 19 seconds at commit d0331a5 on the same shared machine.

@@ -153,8 +153,8 @@ inject field cut to six bits, finding R30), takes the slice through synthesis, f
 scan, placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and both tops' synthesised netlists to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. The targets run three at a time. It took 17 minutes 15 seconds from an empty
-build folder and an empty HOME at commit ae9639c, on 15 cores that were also running layout work.
+through both slice chains. The targets run three at a time. It took 13 minutes 19 seconds from an empty
+build folder and an empty HOME at commit d0331a5, on 15 cores that were also running layout work.
 
     make signoff
 
