@@ -56,7 +56,7 @@ The 4K top went through the whole flow in run rc30-1, and its sign-off, project 
             fail slew/func/SS: 6 pins over; worst u_table_entry/_3257_/A 0.3233 ns (at most 0.32), rebuffer11206/A 0.3228 ns (at most 0.32)
     SIGNOFF FAIL malinau_pcl_4k (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The six pins now stand in ``tb/pending`` in place of the lock's general row for the 4K part, so the configuration reads OPEN. Figures of the sign-off run and the project's checks (``make checks-top4k``, ``make bist-final-top4k``):
+The six pins now stand in ``tb/pending`` in place of the lock's general row for the 4K part; no sign-off run has been made with that row yet. Figures of the sign-off run and the project's checks (``make checks-top4k``, ``make bist-final-top4k``):
 
 .. list-table::
    :header-rows: 1

@@ -38,8 +38,8 @@ changed), followed by the 4K part's project checks and BIST. The verdicts:
 
 - `SIGNOFF PASS pcl_slice: 28 passed` and `SIGNOFF PASS malinau_pcl: 29 passed`, with release 2.0's
   figures; every project check of the 2K hierarchy and BIST of its 41 macros pass.
-- `SIGNOFF FAIL malinau_pcl_4k: 28 passed; failed: electrical` (six slew pins, now a row of
-  `tb/pending`, so the configuration reads OPEN); the 4K part's project checks pass but for the
+- `SIGNOFF FAIL malinau_pcl_4k: 28 passed; failed: electrical` (six slew pins, listed since as a row of
+  `tb/pending`); the 4K part's project checks pass but for the
   hierarchy's clock skew; BIST of all 73 macros passes on its final netlist.
 - `make release` was not run, and `make handoff` did not finish for this run (see Open).
 
