@@ -30,10 +30,11 @@ set bank_tap_buffer BUFx12f_ASAP7_75t_L
 
 # SLICE CLOCKS
 # A tree of its own from the root at the spine's centre: two trunk buffers, a buffer between the two
-# pins of each pair and one beside each pin. A trunk drives two branches of about 130 um each.
+# pins of each pair and one beside each pin. A trunk drives two branches of about 136 um each.
 set slice_clock_tree mirror
 set slice_trunk_buffer BUFx16f_ASAP7_75t_L
 set slice_pair_buffer BUFx12f_ASAP7_75t_L
+set slice_clock_spacing 2             ;# times the layers' spacing on the trunk and pair nets
 set slice_clock_buffer BUFx12f_ASAP7_75t_L
 set slice_pair_inset 1.0              ;# um inside the spine for the inner pairs' buffers
 set slice_pin_slew 10                 ;# ps at the slice's clock pin, behind its own buffer
@@ -65,8 +66,10 @@ set clock_eco_skew 34                 ;# ps at SS and FF
 set clock_eco_rounds 8
 set clock_eco_clocks {clk pclk}
 set clock_late_derate 1.05            ;# the constraints' late derate on cells and wires
-set slice_pin_margin 6.0              ;# ps at SS ahead of the top's latest register
-set slice_pin_tolerance 2.0           ;# ps at SS around each slice clock pin's aim
+# The slices are aimed at SS and FF together. Their own registers spread as flat timing read them
+# in trial4k-3.
+set slice_pin_corners {SS FF}
+set slice_register_spread {SS 20.6 FF 16.8}   ;# ps
 
 # ROUTE ECO
 set scan_hold_margin 7                ;# ps at FF

@@ -151,6 +151,75 @@ proc changeable {node} {
   return [expr {[string match clkbuf* $node] || [string match *u_icg* $node]}]
 }
 
+# SLICES AT SEVERAL CORNERS
+# A slice's registers lie from its pin arrival plus the view's longest insertion, under the late
+# derate, back over the slice's own spread. Its cost at a corner is the span of its registers and
+# the top's together. The slices below a buffer are judged by the largest of their costs at every
+# corner, and then by the sum of those costs.
+proc slice_window {slice corner} {
+  global group_pins slice_insertions slice_register_spread
+  set last [expr {[arrival [lindex [dict get $group_pins $slice] 0] $corner] + [dict get $slice_insertions $slice $corner]}]
+  return [list [expr {$last - [dict get $slice_register_spread $corner]}] $last]
+}
+
+proc slice_cost {slices} {
+  global slice_pin_corners top_windows
+  set worst 0.0
+  set sum 0.0
+  foreach slice $slices {
+    foreach corner $slice_pin_corners {
+      lassign [dict get $top_windows $corner] low high
+      lassign [slice_window $slice $corner] first last
+      set span [expr {max($high, $last) - min($low, $first)}]
+      set worst [expr {max($worst, $span)}]
+      set sum [expr {$sum + $span}]
+    }
+  }
+  return [list $worst $sum]
+}
+
+# Whether the first cost is lower than the second by more than a tenth of a picosecond.
+proc cost_below {first second} {
+  lassign $first worst sum
+  lassign $second other_worst other_sum
+  return [expr {$worst < $other_worst - 0.1 || ($worst < $other_worst + 0.1 && $sum < $other_sum - 0.1)}]
+}
+
+# Steps a buffer's flavour while a step lowers the cost of the slices below it, and returns the
+# number of steps. A slower buffer must keep its output slew within the tree's aim.
+proc step_slice_buffer {node slices} {
+  global block changes clock_max_slew
+  set inst [$block findInst $node]
+  set output [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $node]] -filter "direction == output"]
+  set steps 0
+  while {1} {
+    set best [slice_cost $slices]
+    set best_side ""
+    foreach side {early late} {
+      set next [next_flavour $inst $side]
+      if {$next eq ""} {
+        continue
+      }
+      set old [$inst getMaster]
+      swap_kept $inst $next
+      set cost [slice_cost $slices]
+      set slew [get_property $output slew_max]
+      swap_kept $inst $old
+      if {[cost_below $cost $best] && ($side eq "late" || $slew <= $clock_max_slew)} {
+        set best $cost
+        set best_side $side
+      }
+    }
+    if {$best_side eq ""} {
+      return $steps
+    }
+    set old [$inst getMaster]
+    swap_kept $inst [next_flavour $inst $best_side]
+    lappend changes [list slices $node $best_side [$old getName] [[$inst getMaster] getName] [llength $slices]]
+    incr steps
+  }
+}
+
 # Each clock in turn, clk first, with its own groups, window and rounds.
 set changes {}
 foreach eco_clock $clock_eco_clocks {
@@ -299,7 +368,74 @@ foreach eco_clock $clock_eco_clocks {
   }
 
 
-  if {$eco_clock eq "clk"} {
+  if {$eco_clock eq "clk" && [info exists slice_pin_corners]} {
+    # SLICE PINS AT SEVERAL CORNERS
+    # The 4K part's slice clock paths hold more wire than the top's tree, which speeds up by about
+    # 1.7 from SS to FF. Aimed at SS alone, the slices' registers ended inside the top's window at SS
+    # and 29 ps past it at FF (trial4k-3), so each slice is aimed at every corner of the session at
+    # once. The buffers that serve several slices and nothing else step first, from the root down,
+    # and then each slice's own buffers.
+    lassign [group_ranges] top_ranges
+    set top_windows [dict create]
+    foreach eco_corner $slice_pin_corners {
+      dict set top_windows $eco_corner [spread_of $top_ranges $eco_corner]
+    }
+    set slices {}
+    set slice_insertions [dict create]
+    dict for {slice kind} $group_kind {
+      if {$kind eq "slice"} {
+        lappend slices $slice
+        foreach eco_corner $slice_pin_corners {
+          dict set slice_insertions $slice $eco_corner \
+            [expr {$clock_late_derate * [view_insertion [get_property [get_cells $slice] ref_name] $eco_corner max]}]
+        }
+      }
+    }
+    set slice_before [dict create]
+    foreach slice $slices {
+      dict set slice_before $slice [lmap eco_corner $slice_pin_corners {arrival [lindex [dict get $group_pins $slice] 0] $eco_corner}]
+    }
+    set shared {}
+    dict for {node groups} $node_groups {
+      set only_slices [expr {[llength $groups] > 1}]
+      foreach group $groups {
+        if {$group ni $slices} {
+          set only_slices 0
+        }
+      }
+      if {$only_slices} {
+        set pin [lindex [dict get $group_pins [lindex $groups 0]] 0]
+        lappend shared [list $node $groups [lsearch [lreverse [clock_chain $pin]] $node]]
+      }
+    }
+    foreach entry [lsort -integer -index 2 $shared] {
+      lassign $entry node groups
+      set steps [step_slice_buffer $node $groups]
+      if {$steps} {
+        puts [format "clock eco: %s, which serves %s, %d flavour steps" $node [join $groups {, }] $steps]
+      }
+    }
+    foreach slice $slices {
+      set pin [lindex [dict get $group_pins $slice] 0]
+      set steps 0
+      foreach node [lreverse [clock_chain $pin]] {
+        if {[dict get $node_groups $node] eq [list $slice]} {
+          incr steps [step_slice_buffer $node [list $slice]]
+        }
+      }
+      set parts {}
+      foreach eco_corner $slice_pin_corners before_arrival [dict get $slice_before $slice] {
+        lassign [dict get $top_windows $eco_corner] low high
+        lassign [slice_window $slice $eco_corner] first last
+        lappend parts [format "%s pin %.1f to %.1f ps, registers %.1f to %.1f against the top's %.1f to %.1f" \
+          $eco_corner $before_arrival [arrival $pin $eco_corner] $first $last $low $high]
+      }
+      puts [format "clock eco: %s, %s, span with the top at most %.1f ps, %d own buffer steps" $slice \
+        [join $parts "; "] [lindex [slice_cost [list $slice]] 0] $steps]
+    }
+  }
+
+  if {$eco_clock eq "clk" && ![info exists slice_pin_corners]} {
     # SLICE PINS
     # Routing moved the slices' clock pins by up to 11 ps at SS (closure20-1), and their registers came
     # out 7 to 10 ps behind the top's mean (closure20-3), where the tree's delay buffers, each worth

@@ -282,7 +282,7 @@ proc clock_buffer {master name location input} {
 }
 proc tree_slice_clocks {} {
   global slices block dbu spine_bottom spine_top spine_centre slice_pair_inset slice_trunk_buffer \
-    slice_pair_buffer slice_clock_buffer macro_clock_pin port_buffer
+    slice_pair_buffer slice_clock_buffer macro_clock_pin port_buffer clock_layers slice_clock_spacing
   set rows [dict create]
   foreach slice $slices {
     dict lappend rows [[$slice getBBox] yMin] $slice
@@ -309,6 +309,7 @@ proc tree_slice_clocks {} {
   set pair_rows [dict create north_inner [lindex $north 0] north_outer [lindex $north 1] \
     south_inner [lindex $south 0] south_outer [lindex $south 1]]
   set root_net [[[$block findInst [get_name $port_buffer]] findITerm Y] getNet]
+  set branch_nets {}
   foreach {trunk pairs} {north {north_outer south_inner} south {south_outer north_inner}} {
     lassign $pairs first second
     set trunk_y [expr {([dict get $pair_y $first] + [dict get $pair_y $second]) / 2.0}]
@@ -324,6 +325,19 @@ proc tree_slice_clocks {} {
         puts [format "slice clock: %s from trunk %s and pair %s, trunk at %.1f um, pair at %.1f um, pin at %.1f um" \
           [$slice getName] $trunk $pair $trunk_y $y [expr {$pin_y / double($dbu)}]]
       }
+      lappend branch_nets $pair_net
+    }
+    lappend branch_nets $trunk_net
+  }
+
+  # The branches run beside the spine's buses for most of their length. In trial4k-3 coupling made
+  # up 46 of the south trunk's 67 fF, and sign-off's extraction, which lumps a segment's coupling at
+  # one end, read the outer south pair 11 ps later than the flow's extraction. The trunk and pair
+  # nets therefore keep their neighbours a track away, as the tree builder's rule does for its root.
+  if {[info exists slice_clock_spacing]} {
+    create_ndr -name slice_clock -spacing "[string map {- :} $clock_layers] *$slice_clock_spacing"
+    foreach net $branch_nets {
+      assign_ndr -ndr slice_clock -net [$net getName]
     }
   }
 }

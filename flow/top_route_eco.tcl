@@ -6,6 +6,168 @@ source $flow_dir/routed_session.tcl
 source $flow_dir/flavours.tcl
 source $flow_dir/slew_sizing.tcl
 
+# SLEW LEFT OVER FROM THE SIZING
+# A scan flop has no stronger cell among those that the repairs may use, and a buffer at one end of
+# a long wire does not speed up its far end however strong it is. At the 4K top such nets stayed 1 to
+# 3 ps over the Liberty limit at sign-off, and a buffer added at each of them in this ECO rerouted
+# into 106 router markers (trial4k-3). A driver still over the aim after the sizing rounds takes the
+# next stronger cell of its own kind and flavour, scan flops included. A buffer that drives a slow
+# net alone, or is the only load of one, moves halfway between the cell or port that drives it and
+# the cells that it drives, so that it splits the wire.
+proc next_stronger {inst} {
+  global dont_use_cells
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+?)x\d+\w*_ASAP7_75t_(\w+)$} $name -> kind flavour]} {
+    return ""
+  }
+  set lib_cell [get_lib_cells -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]]
+  set area [get_property $lib_cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $lib_cell] {
+    set other_name [get_name $other]
+    if {![regexp "^${kind}x\\d+\\w*_ASAP7_75t_${flavour}\$" $other_name]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $other_name] && ![string match SDF* $other_name]} {
+        set skip 1
+      }
+    }
+    set other_area [get_property $other area]
+    if {$skip || $other_area <= $area} {
+      continue
+    }
+    if {$best eq "" || $other_area < $best_area} {
+      set best $other_name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+# The point nearest the middle of a straight line that lies on a row and off every macro and slice,
+# in database units.
+proc point_between {x0 y0 x1 y1} {
+  global block
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
+    set x [expr {round($x0 + ($x1 - $x0) * $share)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $share)}]
+    set free 0
+    foreach box $rows {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set free 1
+        break
+      }
+    }
+    foreach box $blocks {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
+proc mend_slew_leftovers {} {
+  global block eco_max_slew slew_cells
+  set db [ord::get_db]
+  set seen [dict create]
+  foreach {pin slew} [slew_violators $eco_max_slew] {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    if {[string first / $pin] < 0} {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_ports $pattern]]]]
+    } else {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pattern]]]]
+    }
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+    if {$driver_inst ne "" && ([[$driver_inst getMaster] isBlock] || [drives_clock $driver_inst])} {
+      continue
+    }
+
+    # A buffer that splits the wire: the net's driver where it is a buffer with one load, else its one
+    # load where that is a buffer and the net comes from a port or a cell with no stronger kind.
+    set stronger [expr {$driver_inst eq "" ? "" : [next_stronger $driver_inst]}]
+    set repeater ""
+    if {[llength $loads] == 1 && $driver_inst ne "" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+      set repeater $driver_inst
+    } elseif {[llength $loads] == 1 && $stronger eq "" && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set repeater [[lindex $loads 0] getInst]
+    }
+    if {$repeater ne "" && ![drives_clock $repeater]} {
+      set input [[$repeater findITerm A] getNet]
+      set source ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      foreach bterm [$input getBTerms] {
+        set box [$bterm getBBox]
+        set source [list [$box xCenter] [$box yCenter]]
+      }
+      set sinks {}
+      foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      set target ""
+      if {$source ne "" && [llength $sinks]} {
+        lassign $source x0 y0
+        set x1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])}]
+        set y1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+        set target [point_between $x0 $y0 $x1 $y1]
+      }
+      if {$target ne ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$repeater getLocation] old_x old_y
+        $repeater setLocation {*}$target
+        $repeater setPlacementStatus PLACED
+        dict set slew_cells [$repeater getName] $repeater
+        puts [format "slew: %s at %.1f ps, %s moved from (%.1f, %.1f) to (%.1f, %.1f) along its wire" [$net getName] \
+          $slew [$repeater getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+          [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}]]
+        continue
+      }
+    }
+    if {$stronger ne ""} {
+      puts [format "slew: %s at %.1f ps, %s to %s" [$driver_inst getName] $slew [[$driver_inst getMaster] getName] $stronger]
+      set kept [$driver_inst isDoNotTouch]
+      $driver_inst setDoNotTouch 0
+      $driver_inst swapMaster [$db findMaster $stronger]
+      $driver_inst setDoNotTouch $kept
+      $driver_inst setPlacementStatus PLACED
+      dict set slew_cells [$driver_inst getName] $driver_inst
+      continue
+    }
+    puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $slew]
+  }
+}
+
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)
 open_routed_stage $stage_in
@@ -95,6 +257,7 @@ if {$left} {
   global_route -start_incremental
   if {[dict size $slew_first]} {
     resize_slew_drivers $slew_first
+    mend_slew_leftovers
   }
   foreach bterm $bare_ports {
     set box [$bterm getBBox]
