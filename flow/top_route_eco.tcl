@@ -7,13 +7,16 @@ source $flow_dir/flavours.tcl
 source $flow_dir/slew_sizing.tcl
 
 # SLEW LEFT OVER FROM THE SIZING
-# A scan flop has no stronger cell among those that the repairs may use, and a buffer at one end of
-# a long wire does not speed up its far end however strong it is. At the 4K top such nets stayed 1 to
-# 3 ps over the Liberty limit at sign-off, and a buffer added at each of them in this ECO rerouted
+# A scan flop has no stronger cell among those that the repairs may use, a buffer at one end of a
+# long wire does not speed up its far end however strong it is, and a gate of the largest size can
+# drive a wire that the router took round a crowded channel. At the 4K top such nets stayed 1 to 3
+# ps over the Liberty limit at sign-off, and a buffer added at each of them in this ECO rerouted
 # into 106 router markers (trial4k-3). A driver still over the aim after the sizing rounds takes the
 # next stronger cell of its own kind and flavour, scan flops included. A buffer that drives a slow
 # net alone, or is the only load of one, moves halfway between the cell or port that drives it and
-# the cells that it drives, so that it splits the wire.
+# the cells that it drives, so that it splits the wire. Any other driver takes faster flavours,
+# which share its layout, and where the settings name a slew buffer, a net still over the aim
+# then gets one halfway along, as the last resort.
 proc next_stronger {inst} {
   global dont_use_cells
   set name [[$inst getMaster] getName]
@@ -79,8 +82,20 @@ proc point_between {x0 y0 x1 y1} {
   return ""
 }
 
+# The worst slew over a net's input pins, in ps.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc mend_slew_leftovers {} {
-  global block eco_max_slew slew_cells
+  global block eco_max_slew slew_cells slew_buffer
   set db [ord::get_db]
   set seen [dict create]
   foreach {pin slew} [slew_violators $eco_max_slew] {
@@ -114,7 +129,7 @@ proc mend_slew_leftovers {} {
     set repeater ""
     if {[llength $loads] == 1 && $driver_inst ne "" && [string match BUF* [[$driver_inst getMaster] getName]]} {
       set repeater $driver_inst
-    } elseif {[llength $loads] == 1 && $stronger eq "" && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    } elseif {[llength $loads] == 1 && $stronger eq "" && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set repeater [[lindex $loads 0] getInst]
     }
     if {$repeater ne "" && ![drives_clock $repeater]} {
@@ -164,7 +179,56 @@ proc mend_slew_leftovers {} {
       dict set slew_cells [$driver_inst getName] $driver_inst
       continue
     }
-    puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $slew]
+    if {$driver_inst eq ""} {
+      puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $slew]
+      continue
+    }
+
+    # Faster flavours keep the cell's place and wires.
+    set kept [$driver_inst isDoNotTouch]
+    $driver_inst setDoNotTouch 0
+    set from [[$driver_inst getMaster] getName]
+    set order {R L SL}
+    while {[net_slew $net] > $eco_max_slew} {
+      lassign [flavour_of [[$driver_inst getMaster] getName]] base flavour
+      set index [lsearch $order $flavour]
+      if {$index < 0 || $index == [llength $order] - 1} {
+        break
+      }
+      set faster [flavour_master $base [lindex $order [expr {$index + 1}]]]
+      if {$faster eq ""} {
+        break
+      }
+      $driver_inst swapMaster $faster
+    }
+    $driver_inst setDoNotTouch $kept
+    set left [net_slew $net]
+    if {[[$driver_inst getMaster] getName] ne $from} {
+      puts [format "slew: %s at %.1f ps, %s to %s, %.1f ps" [$driver_inst getName] $slew $from \
+        [[$driver_inst getMaster] getName] $left]
+    }
+    if {$left <= $eco_max_slew} {
+      continue
+    }
+
+    # The last resort: a buffer halfway along the wire that takes every load.
+    set sinks [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
+    lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+    set x1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])}]
+    set y1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+    set target [point_between $x0 $y0 $x1 $y1]
+    if {![info exists slew_buffer] || $target eq ""} {
+      puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $left]
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    if {[catch {insert_buffer -buffer_cell $slew_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location [lmap value $target {expr {$value / double($dbu)}}] -buffer_name slew_buffer -net_name slew_net} buffer]} {
+      puts [format "slew: %s at %.1f ps is left as it is: %s" [$net getName] $left $buffer]
+      continue
+    }
+    puts [format "slew: %s at %.1f ps, %s added at (%.1f, %.1f)" [$net getName] $left [get_full_name $buffer] \
+      [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}]]
   }
 }
 
