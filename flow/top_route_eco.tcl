@@ -105,7 +105,8 @@ proc mend_slew_leftovers {} {
     } else {
       set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pattern]]]]
     }
-    if {[dict exists $seen [$net getName]]} {
+    # A net without a wire is a new one, behind a buffer added here.
+    if {[dict exists $seen [$net getName]] || [$net getWire] eq "NULL"} {
       continue
     }
     dict set seen [$net getName] 1
@@ -394,7 +395,10 @@ if {$left} {
   # The hold ECO of a trial run left 13 to 28 shorts on M2 and M6 at the foot of the spine beside
   # the record macros, where the south pins' wires enter, and taking off the two nets of each
   # marker alone did not clear them. The wires of every net on a cell within a few microns of a
-  # marker are taken off and routed again on their guides, a few times at most.
+  # marker, and of the nets that the marker names, are taken off and routed again on their guides,
+  # a few times at most. Macros and slices count by the named nets alone: five markers over a
+  # record macro took the wires of all 1,005 nets of the cells and macro there off, and the next
+  # route left 41 (trial4k-5).
   set reroute_rounds 3
   set dbu [$block getDbUnitsPerMicron]
   set reroute_reach [expr {3 * $dbu}]
@@ -409,7 +413,16 @@ if {$left} {
         [expr {round($x1 * $dbu) + $reroute_reach}] [expr {round($y1 * $dbu) + $reroute_reach}]]
     }
     set nets [dict create]
+    foreach name [regexp -all -inline -line {net:\S+} $report] {
+      set net [$block findNet [string map {\\ ""} [string range $name 4 end]]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
     foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
       set box [$inst getBBox]
       foreach marker $markers {
         lassign $marker x0 y0 x1 y1
