@@ -9,14 +9,15 @@ source $flow_dir/slew_sizing.tcl
 # SLEW LEFT OVER FROM THE SIZING
 # A scan flop has no stronger cell among those that the repairs may use, a buffer at one end of a
 # long wire does not speed up its far end however strong it is, and a gate of the largest size can
-# drive a wire that the router took round a crowded channel. At the 4K top such nets stayed 1 to 3
-# ps over the Liberty limit at sign-off, and a buffer added at each of them in this ECO rerouted
-# into 106 router markers (trial4k-3). A driver still over the aim after the sizing rounds takes the
-# next stronger cell of its own kind and flavour, scan flops included. A buffer that drives a slow
-# net alone, or is the only load of one, moves halfway between the cell or port that drives it and
-# the cells that it drives, so that it splits the wire. Any other driver takes faster flavours,
-# which share its layout, and where the settings name a slew buffer, a net still over the aim
-# then gets one halfway along, as the last resort.
+# drive a wire that the router took round a crowded channel. At the 4K top such nets stayed up to 41
+# ps over the Liberty limit at sign-off. A buffer added at each of them in this ECO rerouted into
+# 106 router markers (trial4k-3), and one halfway along each of three such wires left a search path
+# 12 ps short of setup once the markers had been routed again (trial4k-6). A driver still over the
+# aim after the sizing rounds takes the next stronger cell of its own kind and flavour, scan flops
+# included. A buffer that drives a slow net alone, or is the only load of one, moves halfway between
+# the cell or port that drives it and the cells that it drives, so that it splits the wire. Where
+# the level's settings ask for it, any other driver still over the aim on the ECO's own extraction
+# takes faster flavours at the end of the session, which move no cell and no wire.
 proc next_stronger {inst} {
   global dont_use_cells
   set name [[$inst getMaster] getName]
@@ -95,7 +96,7 @@ proc net_slew {net} {
 }
 
 proc mend_slew_leftovers {} {
-  global block eco_max_slew slew_cells slew_buffer
+  global block eco_max_slew slew_cells
   set db [ord::get_db]
   set seen [dict create]
   foreach {pin slew} [slew_violators $eco_max_slew] {
@@ -105,8 +106,7 @@ proc mend_slew_leftovers {} {
     } else {
       set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pattern]]]]
     }
-    # A net without a wire is a new one, behind a buffer added here.
-    if {[dict exists $seen [$net getName]] || [$net getWire] eq "NULL"} {
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
@@ -180,18 +180,42 @@ proc mend_slew_leftovers {} {
       dict set slew_cells [$driver_inst getName] $driver_inst
       continue
     }
-    if {$driver_inst eq ""} {
+    puts [format "slew: %s at %.1f ps is left to the flavours" [$net getName] $slew]
+  }
+}
+
+# Faster flavours for the drivers of nets still over the aim, after the flavour recovery, which
+# would otherwise take them back.
+proc speed_up_slew_drivers {} {
+  global block eco_max_slew
+  set order {R L SL}
+  set seen [dict create]
+  foreach {pin slew} [slew_violators $eco_max_slew] {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    if {[string first / $pin] < 0} {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_ports $pattern]]]]
+    } else {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pattern]]]]
+    }
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [drives_clock $driver]} {
       puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $slew]
       continue
     }
-
-    # Faster flavours keep the cell's place and wires.
-    set kept [$driver_inst isDoNotTouch]
-    $driver_inst setDoNotTouch 0
-    set from [[$driver_inst getMaster] getName]
-    set order {R L SL}
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set from [[$driver getMaster] getName]
     while {[net_slew $net] > $eco_max_slew} {
-      lassign [flavour_of [[$driver_inst getMaster] getName]] base flavour
+      lassign [flavour_of [[$driver getMaster] getName]] base flavour
       set index [lsearch $order $flavour]
       if {$index < 0 || $index == [llength $order] - 1} {
         break
@@ -200,36 +224,11 @@ proc mend_slew_leftovers {} {
       if {$faster eq ""} {
         break
       }
-      $driver_inst swapMaster $faster
+      $driver swapMaster $faster
     }
-    $driver_inst setDoNotTouch $kept
-    set left [net_slew $net]
-    if {[[$driver_inst getMaster] getName] ne $from} {
-      puts [format "slew: %s at %.1f ps, %s to %s, %.1f ps" [$driver_inst getName] $slew $from \
-        [[$driver_inst getMaster] getName] $left]
-    }
-    if {$left <= $eco_max_slew} {
-      continue
-    }
-
-    # The last resort: a buffer halfway along the wire that takes every load.
-    set sinks [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
-    lassign [lrange [$driver getAvgXY] 1 2] x0 y0
-    set x1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])}]
-    set y1 [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
-    set target [point_between $x0 $y0 $x1 $y1]
-    if {![info exists slew_buffer] || $target eq ""} {
-      puts [format "slew: %s at %.1f ps is left as it is" [$net getName] $left]
-      continue
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    if {[catch {insert_buffer -buffer_cell $slew_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-      -location [lmap value $target {expr {$value / double($dbu)}}] -buffer_name slew_buffer -net_name slew_net} buffer]} {
-      puts [format "slew: %s at %.1f ps is left as it is: %s" [$net getName] $left $buffer]
-      continue
-    }
-    puts [format "slew: %s at %.1f ps, %s added at (%.1f, %.1f)" [$net getName] $left [get_full_name $buffer] \
-      [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}]]
+    $driver setDoNotTouch $kept
+    puts [format "slew: %s at %.1f ps, %s from %s to %s, %.1f ps" [$net getName] $slew [$driver getName] $from \
+      [[$driver getMaster] getName] [net_slew $net]]
   }
 }
 
@@ -464,6 +463,9 @@ write_db $build_dir/$stage_out.odb
 time_extracted $build_dir/${stage_out}_$corner.spef
 if {$corner ne $hold_corner} {
   recover_flavours $flavour_recover_margin $flavour_max_slew
+  if {[info exists eco_slew_flavours] && $eco_slew_flavours} {
+    speed_up_slew_drivers
+  }
   write_db $build_dir/$stage_out.odb
 }
 report_stage_slack $build_dir/${stage_out}_timing_$corner.rpt $corner
