@@ -126,8 +126,10 @@ Closed:
 Open:
 - the 4K hierarchy's clock skew: 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps. The top's own
   registers spread over 35.9 ps at SS and the eight slices' pins over 13 ps against the 6 ps share, and
-  the slices' clock paths, mostly wire, speed up less from SS to FF than the top's tree. The flow's clock
-  ECO now aims the slice pins at SS and FF together (commits on the way, not in run rc30-1);
+  the slices' clock paths, mostly wire, speed up less from SS to FF than the top's tree. The flow at HEAD
+  (merged at 2689586) aims the slice pins at SS and FF together in the clock ECO and mends slew drivers
+  in place in the route ECO; no whole run has judged those changes yet, and the 2K top laid out from an
+  empty folder at 2689586 gives release 2.0's final DEF and netlist (development run chk2k-2);
 - six slew pins of the 4K top over 320 ps at SS by at most 3.3 ps (`tb/pending`);
 - `make release` on the three configurations, and the hand-off of run rc30-1: the second checkout that
   reran the 4K sign-off merged the 2K GDS again, because the merge's stage names the slice LEF by its
