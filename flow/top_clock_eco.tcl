@@ -371,10 +371,10 @@ foreach eco_clock $clock_eco_clocks {
   if {$eco_clock eq "clk" && [info exists slice_pin_corners]} {
     # SLICE PINS AT SEVERAL CORNERS
     # The 4K part's slice clock paths hold more wire than the top's tree, which speeds up by about
-    # 1.7 from SS to FF. Aimed at SS alone, the slices' registers ended inside the top's window at SS
-    # and 29 ps past it at FF (trial4k-3), so each slice is aimed at every corner of the session at
-    # once. The buffers that serve several slices and nothing else step first, from the root down,
-    # and then each slice's own buffers.
+    # 1.7 from SS to FF. Aimed at SS alone, the slices' latest registers ended 8 ps past the top's
+    # latest at SS and 29 ps past it at FF (trial4k-3), so each slice is aimed at every corner of the
+    # session at once. The buffers that serve several slices and nothing else step first, from the
+    # root down, and then each slice's own buffers.
     lassign [group_ranges] top_ranges
     set top_windows [dict create]
     foreach eco_corner $slice_pin_corners {
