@@ -501,7 +501,7 @@ Clock changes after the scan stitch
 
 The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The top's clock ECO is the one change to the clock network allowed after the stitch. It may take the top's tree buffers and clock gates, and the delay, tap and pin buffers that serve a single slice, to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. No clock cell is resized, moved, added or removed after the stitch, and the slice's tree does not change after its own stitch.
 
-The threshold flavour policy of the route ECO (section Setup at 1.3 GHz) may take a scan flop faster after the stitch, which shortens its clock to output. Its hops are timed again in the same way, in the slice by the route ECO's hold repair in the same session, and at the top by the fast corner's session.
+The threshold flavour policy of the route ECO (section Setup at 1.3 GHz) may take a scan flop faster after the stitch, which shortens its clock to output, and at the top the route ECO's slew repair may take a scan flop to a stronger scan flop or a faster flavour. Its hops are timed again in the same way, in the slice by the route ECO's hold repair in the same session, and at the top by the fast corner's session.
 
 Resets
 ======
@@ -1061,6 +1061,8 @@ The top keeps the larger setup margin, because its fast corner's hold session ru
 
 The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz). The slice's route ECO also sizes the drivers of nets whose slew at SS passes 272 ps (85% of the Liberty limit) with the test inputs' case analysis lifted, as the top's does, because the functional constraints hold ``scan_en`` and no repair saw its nets: an inverter from the tree stage drove 17 scan enables at 344 ps in a sign-off run of development run closure20-14.
 
+At the top, a driver that the sizing rounds leave over the aim is taken in this order. It takes the next stronger cell of its own kind and flavour, which for a scan flop is a stronger scan flop, one that the repairs may not place. A buffer that alone drives the slow net, or is its only load where no stronger driver mends it, moves to a place on a row halfway between the cell or port that drives it and the cells that it drives. In the 4K part, any other driver still over the aim on the ECO's own extraction then takes faster flavours at the end of the slow corner's session, which move no cell and no wire. No buffer is added for slew after routing: at the 4K top, where the router takes wires round the tree macros of the crowded centre of the spine, buffers added there rerouted into router markers, or into a search path short of setup (run record Closure of the 4K part).
+
 In release 2.0 the policy took 72 of the slice's cells faster and 754 slower, and 9 of the top's cells faster and 3,586 slower. SLVT ends at 222 of the slice's 20,234 cells (1.1%), 383 of the top's 23,821 (1.6%) and 1,271 of the chip's 104,757 (1.2%), by the project's check ``layout-targets`` (run release-2.0).
 
 Hold at 1.3 GHz
@@ -1244,7 +1246,13 @@ The hierarchy's bound is 40 ps at SS, TT and FF in every mode, the 5% window of 
      - 13 ps
      - 6 ps before the earliest slice register and 7 ps after the latest
 
-The clock ECO therefore aims every slice pin as in the 2K part, so that each slice's registers lie within 6 ps of the others' at both corners, and keeps the top's registers within the slices' window widened by those 13 ps. The tree stage reports the slice pin arrivals at SS and FF, and the project's flat check applies the bound to the whole hierarchy.
+A slice's clock path from the root is about 225 um of wire and three buffers of the slice tree, and wire delay stays the same from SS to FF, while the top's tree and the slice's own tree are mostly cells, which speed up about 1.7 times. Aimed at SS alone, as in the 2K part, the slices' latest registers came 8 ps after the top's latest at SS and 29 ps after it at FF (run record Trial of the 4K part). The 4K part's clock ECO therefore aims each slice at SS and FF together:
+
+- A slice's registers lie from its pin arrival plus the view's longest insertion under the late derate back over the slice's own spread, which flat timing reads as 20.6 ps at SS and 16.8 ps at FF.
+- At each corner the slice's cost is the span of its registers and the top's together. Flavour steps are kept where they lower the larger of the two costs, or their sum where the larger stays, first on the trunk and pair buffers, from the root down, and then on each pin buffer.
+- The slices then sit early in the top's window at SS and late in it at FF, so that neither corner takes the whole difference.
+
+The trunk and pair nets keep twice the layers' spacing to their neighbours. Without it the south trunk ran beside signal wires for most of its length, coupling made up 46 of its 67 fF, and sign-off's extraction read the outer south pair 11 ps later than the flow's extraction did. The tree stage reports the slice pin arrivals at SS and FF, and the project's flat check applies the bound to the whole hierarchy.
 
 Power
 -----

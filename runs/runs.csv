@@ -168,3 +168,11 @@ trial4k-3,malinau_pcl_4k,3,global route,0.0211,0.000,0.0018,3922,,,,trial_4k.rst
 trial4k-3,malinau_pcl_4k,3,route ECO,0.0288,0.000,0.0126,,0,,,trial_4k.rst
 trial4k-3,malinau_pcl_4k,3,sign-off timing and layout,0.0224,0.000,0.0127,,0,5196.9,33899,trial_4k.rst
 trial4k-3,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0246,0.000,0.0127,,,,,trial_4k.rst
+trial4k-4,malinau_pcl_4k,3,route ECO,0.0185,0.000,0.0139,,0,,,closure_4k.rst
+trial4k-4,malinau_pcl_4k,3,sign-off timing and layout,0.0254,0.000,0.0137,,0,5169.9,34299,closure_4k.rst
+trial4k-4,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0252,0.000,0.0137,,,,,closure_4k.rst
+trial4k-5,malinau_pcl_4k,3,route ECO (stopped in its second reroute round),,,,,41,,,closure_4k.rst
+trial4k-6,malinau_pcl_4k,3,route ECO,-0.0122,-0.0122,0.0140,,0,,,closure_4k.rst
+trial4k-7,malinau_pcl_4k,3,route ECO,0.0185,0.000,0.0139,,0,,,closure_4k.rst
+trial4k-7,malinau_pcl_4k,3,sign-off timing and layout,0.0254,0.000,0.0137,,0,5169.9,34299,closure_4k.rst
+trial4k-7,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0252,0.000,0.0137,,,,,closure_4k.rst

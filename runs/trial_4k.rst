@@ -289,8 +289,7 @@ Setup and hold pass flat in every mode. The skew fails at every corner, for thre
 Not run or left open
 --------------------
 
-- The skew of the hierarchy (44.0, 47.4 and 52.8 ps against 40 ps) is open.
-- Six pins over the slew limit at SS, by 3.3 ps at most.
+- The skew of the hierarchy (44.0, 47.4 and 52.8 ps against 40 ps) and six pins over the slew limit at SS, by 3.3 ps at most, were left to the runs of the run record Closure of the 4K part.
 - Power and drop, which need the 4K part's bench and design file. DRC, LVS and the function and logic groups were not run.
 - The project's other checks (``make checks``) have no 4K target yet beyond the floorplan and flat timing, and ``make handoff`` and the diagnosis targets serve the 2K part alone.
 - The floorplan check of the 4K top passed on the placed layout and the tree stage's chains, and failed as it must on a copy of the placed DEF with ``u_slice6`` turned to R0 (two failures: its orientation and its pin corner).
