@@ -127,10 +127,14 @@ Open:
 - the 4K hierarchy's clock skew: 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps. The top's own
   registers spread over 35.9 ps at SS and the eight slices' pins over 13 ps against the 6 ps share, and
   the slices' clock paths, mostly wire, speed up less from SS to FF than the top's tree. The flow at HEAD
-  (merged at 2689586) aims the slice pins at SS and FF together in the clock ECO and mends slew drivers
-  in place in the route ECO; no whole run has judged those changes yet, and the 2K top laid out from an
-  empty folder at 2689586 gives release 2.0's final DEF and netlist (development run chk2k-2);
-- six slew pins of the 4K top over 320 ps at SS by at most 3.3 ps (`tb/pending`);
+  aims the slice pins at SS and FF together in the clock ECO and keeps the slice tree's trunk at double
+  spacing; development run trial4k-7 then reads 37.4, 35.1 and 36.6 ps in every mode by flat timing of
+  its sign-off run, a margin of 2.6 ps at SS (`runs/closure_4k.rst`). No whole run and no `make checks`
+  have judged it yet. The 2K top laid out from an empty folder at 2689586 gives release 2.0's final DEF
+  and netlist (development run chk2k-2);
+- six slew pins of the 4K top over 320 ps at SS by at most 3.3 ps (`tb/pending`); in trial4k-7 one pin
+  is left, 322.2 ps on a driver already at its largest size and fastest flavour, which needs a shorter
+  route through the band at the spine's centre;
 - `make release` on the three configurations, and the hand-off of run rc30-1: the second checkout that
   reran the 4K sign-off merged the 2K GDS again, because the merge's stage names the slice LEF by its
   absolute path, and the new GDS differs from the judged one in its date stamps;
