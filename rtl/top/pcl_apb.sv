@@ -12,6 +12,8 @@ module pcl_apb
   input  logic                pclk,
   input  logic                rst_n,          // presetn in the APB domain
   input  logic                core_rst_n,     // rst_n in the APB domain
+  input  logic                rst_n_q,        // presetn in the APB domain, registered
+  input  logic                core_rst_n_q,   // rst_n in the APB domain, registered
   input  logic                scan_en,
 
   // APB PINS
@@ -81,6 +83,7 @@ module pcl_apb
   logic error;
   logic [31:0] read_data;
   logic table_busy;
+  logic table_answer;    // table_done, one edge later
   logic table_dropped;
   logic snap_wait;
   logic snapshot_valid;
@@ -150,18 +153,21 @@ module pcl_apb
   end
 
   // ACCESS DECODE
-  // A transfer in its access phase while the APB domain is in reset is not taken, so it writes nothing.
-  // While a table command is pending its fields and staging words feed the crossing, so they are locked.
-  assign access = rst_n && apb_sel && apb_enable && !ready && !snap_wait;
+  // An access is decided at its first access edge and takes effect at the edge that completes it. The core
+  // reset enters the decision through error alone, which answers the access by itself, and presetn only
+  // through registers that it clears. The effects follow from the registered answer and the registered
+  // copies of the resets, so that every register of an access, a command or a read's answer sees the
+  // same decision. While a table command is pending its fields and staging words feed the crossing, so
+  // they are locked.
+  assign access = rst_n && apb_sel && apb_enable && !ready && !error && !snap_wait;
   assign table_locked = table_busy && (is_data || (apb_write && (word == WORD_TBL_CMD)));
-  assign refused = !core_rst_n || (apb_write ? !writable : !readable) || table_locked
+  assign refused = (apb_write ? !writable : !readable) || table_locked
                 || (apb_write && (word == WORD_TBL_CMD) && !target_valid);
-  assign table_start = access && !refused && apb_write && (word == WORD_TBL_CMD);
   assign snap_start = access && !refused && apb_write && (word == WORD_SNAP);
   assign answer_now = access && !snap_start;
-  assign register_write = answer_now && !refused && apb_write;
-  // A read answer that meets either reset is not loaded, so the staging words keep their contents.
-  assign read_back = rst_n && core_rst_n && table_busy && table_done && !table_write;
+  assign register_write = ready && !error && rst_n_q && apb_write;
+  assign table_start = register_write && (word == WORD_TBL_CMD);
+  assign read_back = rst_n_q && core_rst_n_q && table_busy && table_answer && !table_write;
 
   // TRANSFER CONTROL
   // The answer is registered, so every transfer has at least one wait state.
@@ -175,9 +181,9 @@ module pcl_apb
       ready <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
-      if (answer_now) begin
-        ready <= 1'b1;
-        error <= refused;
+      if (access) begin
+        ready <= answer_now;
+        error <= refused || !core_rst_n;
         if (!refused && !apb_write) begin
           read_data <= read_value;
         end
@@ -186,19 +192,30 @@ module pcl_apb
         snap_wait <= 1'b1;
       end
 
-      // A core reset drops the pending snapshot and answers it with an error.
-      if (snap_wait && (snap_done || !core_rst_n)) begin
+      // A core reset drops a pending SNAP with an error, which answers it alone. A SNAP that error
+      // answers leaves the wait at the next edge.
+      if (snap_wait && error) begin
+        snap_wait <= 1'b0;
+      end else if (snap_wait && snap_done) begin
         snap_wait <= 1'b0;
         ready <= 1'b1;
         error <= !core_rst_n;
+      end else if (snap_wait && !core_rst_n) begin
+        error <= 1'b1;
       end
     end
   end
 
   // No transfer completes while the APB domain is in reset, including the cycle in which presetn falls.
-  assign apb_ready = ready && rst_n;
+  assign apb_ready = (ready || error) && rst_n;
   assign apb_slverr = error;
-  assign apb_rdata = read_data;
+  assign apb_rdata = error ? '0 : read_data;
+
+  // TABLE ANSWER
+  // The answer is taken one edge after it arrives, against the copies of the resets from that edge.
+  always_ff @(posedge pclk) begin
+    table_answer <= table_done;
+  end
 
   // TABLE BUSY
   // A core reset drops the pending command, which then never answers, and marks it dropped.
@@ -209,10 +226,10 @@ module pcl_apb
     end else if (table_start) begin
       table_busy <= 1'b1;
       table_dropped <= 1'b0;
-    end else if (table_busy && !core_rst_n) begin
+    end else if (table_busy && !core_rst_n_q) begin
       table_busy <= 1'b0;
       table_dropped <= 1'b1;
-    end else if (table_done) begin
+    end else if (table_answer) begin
       table_busy <= 1'b0;
     end
   end
@@ -220,7 +237,7 @@ module pcl_apb
   // SNAPSHOT VALID
   // The snapshot copy has no reset, so the counters read 0 after either reset until a SNAP completes.
   always_ff @(posedge pclk) begin
-    if (!rst_n || !core_rst_n) begin
+    if (!rst_n_q || !core_rst_n_q) begin
       snapshot_valid <= 1'b0;
     end else if (snap_wait && snap_done) begin
       snapshot_valid <= 1'b1;

@@ -81,8 +81,11 @@ module pcl_control
 
   logic pclk_rst_n;
   logic pclk_presetn;
-  logic clk_crossing_rst_n;
   logic pclk_crossing_rst_n;
+  logic clk_crossing_rst_n_q;
+  logic pclk_rst_n_q;
+  logic pclk_presetn_q;
+  logic pclk_crossing_rst_n_q;
 
   logic                table_start;
   logic                table_write;
@@ -109,8 +112,11 @@ module pcl_control
     .clk_rst_n(core_rst_n),
     .pclk_rst_n(pclk_rst_n),
     .pclk_presetn(pclk_presetn),
-    .clk_crossing_rst_n(clk_crossing_rst_n),
-    .pclk_crossing_rst_n(pclk_crossing_rst_n)
+    .pclk_crossing_rst_n(pclk_crossing_rst_n),
+    .clk_crossing_rst_n_q(clk_crossing_rst_n_q),
+    .pclk_rst_n_q(pclk_rst_n_q),
+    .pclk_presetn_q(pclk_presetn_q),
+    .pclk_crossing_rst_n_q(pclk_crossing_rst_n_q)
   );
 
   // APB REGISTERS
@@ -120,6 +126,8 @@ module pcl_control
     .pclk(pclk),
     .rst_n(pclk_presetn),
     .core_rst_n(pclk_rst_n),
+    .rst_n_q(pclk_presetn_q),
+    .core_rst_n_q(pclk_rst_n_q),
     .scan_en(scan_en),
     .apb_addr(apb_addr),
     .apb_sel(apb_sel),
@@ -151,8 +159,8 @@ module pcl_control
     .clk(clk),
     .pclk(pclk),
     .core_rst_n(core_rst_n),
-    .core_crossing_rst_n(clk_crossing_rst_n),
-    .apb_crossing_rst_n(pclk_crossing_rst_n),
+    .core_crossing_rst_n_q(clk_crossing_rst_n_q),
+    .apb_crossing_rst_n_q(pclk_crossing_rst_n_q),
     .scan_en(scan_en),
     .start(table_start),
     .command_write(table_write),
@@ -176,8 +184,9 @@ module pcl_control
     .clk(clk),
     .pclk(pclk),
     .rst_n(core_rst_n),
-    .core_crossing_rst_n(clk_crossing_rst_n),
+    .core_crossing_rst_n_q(clk_crossing_rst_n_q),
     .apb_crossing_rst_n(pclk_crossing_rst_n),
+    .apb_crossing_rst_n_q(pclk_crossing_rst_n_q),
     .scan_en(scan_en),
     .evt_lookup(evt_lookup),
     .evt_hit_beat(evt_hit_beat),

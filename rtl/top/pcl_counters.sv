@@ -10,8 +10,9 @@ module pcl_counters
   input  logic              clk,
   input  logic              pclk,
   input  logic              rst_n,                // rst_n in the core domain
-  input  logic              core_crossing_rst_n,  // either reset in the core domain
-  input  logic              apb_crossing_rst_n,   // either reset in the APB domain
+  input  logic              core_crossing_rst_n_q,  // either reset in the core domain, registered
+  input  logic              apb_crossing_rst_n,     // either reset in the APB domain
+  input  logic              apb_crossing_rst_n_q,   // either reset in the APB domain, registered
   input  logic              scan_en,
 
   // EVENTS
@@ -88,14 +89,21 @@ module pcl_counters
   end
 
   // REQUEST FROM APB
+  // The request toggle leaves reset with the APB slave, which starts a SNAP at its first access edge. The
+  // answer's copy and the core's end take the registered copies, which change at a clock edge, so that
+  // every register of a capture sees the same decision, and no cleared copy answers the slave early.
   always_ff @(posedge pclk) begin
     if (!apb_crossing_rst_n) begin
       request <= 1'b0;
+    end else if (snap_start) begin
+      request <= !request;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!apb_crossing_rst_n_q) begin
       answer_seen <= 1'b0;
     end else begin
-      if (snap_start) begin
-        request <= !request;
-      end
       answer_seen <= answer_sync;
     end
   end
@@ -109,10 +117,10 @@ module pcl_counters
   );
 
   // CORE COPY
-  assign capture = core_crossing_rst_n && (request_sync != request_seen);
+  assign capture = core_crossing_rst_n_q && (request_sync != request_seen);
 
   always_ff @(posedge clk) begin
-    if (!core_crossing_rst_n) begin
+    if (!core_crossing_rst_n_q) begin
       request_seen <= 1'b0;
       capture_part <= '0;
       answer <= 1'b0;

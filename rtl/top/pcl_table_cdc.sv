@@ -9,9 +9,9 @@ module pcl_table_cdc
 ) (
   input  logic                clk,
   input  logic                pclk,
-  input  logic                core_rst_n,            // rst_n in the core domain
-  input  logic                core_crossing_rst_n,   // either reset in the core domain
-  input  logic                apb_crossing_rst_n,    // either reset in the APB domain
+  input  logic                core_rst_n,              // rst_n in the core domain
+  input  logic                core_crossing_rst_n_q,   // either reset in the core domain, registered
+  input  logic                apb_crossing_rst_n_q,    // either reset in the APB domain, registered
   input  logic                scan_en,
 
   // APB SIDE
@@ -41,9 +41,12 @@ module pcl_table_cdc
   logic capture;
   logic load_data;
 
+  // The crossing's registers take either reset from the registered copies, which change at a clock edge:
+  // every register of a capture or of a read's answer then sees the same decision.
+
   // APB SIDE
   always_ff @(posedge pclk) begin
-    if (!apb_crossing_rst_n) begin
+    if (!apb_crossing_rst_n_q) begin
       request <= 1'b0;
       answer_seen <= 1'b0;
     end else begin
@@ -74,10 +77,10 @@ module pcl_table_cdc
 
   // A command still in the datapath when presetn alone falls keeps tbl_valid until its ack.
   // The next command waits for that ack, which copies the cleared request_seen and answers nothing.
-  assign capture = core_crossing_rst_n && (request_sync != request_seen) && !tbl_valid;
+  assign capture = core_crossing_rst_n_q && (request_sync != request_seen) && !tbl_valid;
 
   always_ff @(posedge clk) begin
-    if (!core_crossing_rst_n) begin
+    if (!core_crossing_rst_n_q) begin
       request_seen <= 1'b0;
       answer <= 1'b0;
     end else begin

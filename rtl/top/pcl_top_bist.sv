@@ -57,6 +57,8 @@ module pcl_top_bist
   logic                tree_done;
   logic                record_done;
   logic [UNITS-1:0]    unit_fail;
+  logic                units_done;   // every controller has ended
+  logic                all_done;     // units_done, one edge later
 
   // ENABLE
   // The level synchronisers have no clear, since their outputs follow the reset state of their sources.
@@ -124,11 +126,17 @@ module pcl_top_bist
     .done(record_done)
   );
 
+  assign units_done = tree_done && record_done && (&slice_bist_done);
+
   // RESULTS
-  // Registered so that the status synchroniser samples flops only.
+  // Registered so that the status synchroniser samples flops only. The units set their fail bits no later
+  // than their done, so the fail bit and the fail map are final one clk edge before mbist_done rises: a
+  // pclk edge that takes done from its synchroniser takes the final fail bit and map from theirs. Done
+  // still falls at the second edge of a core reset, with the fail bits.
   always_ff @(posedge clk) begin
     unit_fail <= {slice_bist_fail, record_bist_fail, tree_bist_fail};
-    mbist_done <= tree_done && record_done && (&slice_bist_done);
+    all_done <= units_done;
+    mbist_done <= all_done && units_done;
     mbist_fail <= (|tree_bist_fail) || (|record_bist_fail) || (|slice_bist_fail);
   end
 
