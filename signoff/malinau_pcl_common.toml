@@ -85,7 +85,7 @@ reason = "snapshot request and answer toggles, one register each"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_bist.mbist_done", "u_control.u_bist.mbist_fail", "u_control.u_bist.unit_fail"]
-reason = "BIST status into STATUS, registered levels that change once per run"
+reason = "BIST status into STATUS, registered levels that change once per run, the fail bit and map one clk edge before done rises"
 
 [[crossing]]
 scheme = "synchroniser"
