@@ -101,7 +101,10 @@ def main():
         if shapes:
             layers[f"{info.layer}/{info.datatype}"] = shapes
 
-    layout.write(options.out)
+    # Without time stamps the same inputs give the same file in any checkout.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(options.out, save_options)
     print(f"gds: {sum(masters.values())} components of {len(masters)} masters, "
           f"{def_vias} vias on nets, {gds_vias} via instances, {layout.cells()} cells in the file")
     for name, count in sorted(layers.items(), key=lambda item: [int(part) for part in item[0].split("/")]):

@@ -10,11 +10,12 @@ define top_closure
 $(1)_CLOSURE := flow/$(1).tcl flow/$(1)_closure.tcl flow/stage_report.tcl flow/top_report.tcl flow/flavours.tcl flow/slew_sizing.tcl \
   $$(LAYOUT_COMMON)
 # The reader takes a relative LEF path from the DEF's folder, and made the slice an empty cell with
-# only a warning, so the slice's LEF is named by its full path.
+# only a warning, so the slice's LEF is named by its full path. The shell expands it, so that the
+# stage's command, which its stamp holds, is the same in every checkout.
 $(1)_GDS_SOURCES := --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $$(foreach vt,R L SL,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
-  $$(foreach macro,$$(TOP_SRAMS_$(1)),$$(PLATFORM_DIR)/lef/$$(macro).lef) $$(abspath $$(SLICE_VIEWS)/pcl_slice.lef) \
+  $$(foreach macro,$$(TOP_SRAMS_$(1)),$$(PLATFORM_DIR)/lef/$$(macro).lef) $$$$(pwd)/$$(SLICE_VIEWS)/pcl_slice.lef \
   --gds $$(foreach vt,R L SL,$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$(TOP_SLICE_GDS) \
   --abstract $$(TOP_SRAMS_$(1)) fakeram_256x64
 
