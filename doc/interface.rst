@@ -108,7 +108,7 @@ Top ports
      - out
      - 32
      - ``pclk``
-     - read data in the cycle that completes a read without error, 0 in every other cycle
+     - read data in the cycle that completes a read without error, 0 in every other cycle (around ``presetn``, section Resets)
    * - ``apb_ready``
      - out
      - 1
@@ -118,7 +118,7 @@ Top ports
      - out
      - 1
      - ``pclk``
-     - error, high only in the cycle that completes a refused access
+     - error, high only in the cycle that completes a refused access (around ``presetn``, section Resets)
    * - ``test_mode``
      - in
      - 1
@@ -188,7 +188,7 @@ A key is taken at a rising ``clk`` edge where ``key_valid`` and ``key_ready`` ar
 - ``mbist_en`` is high, as seen through a synchroniser up to three cycles late
 - a table command takes the slot
 - a slice has no credit left
-- the tag FIFO is full, that is 16 keys have been taken whose last beat has not yet left the merge
+- the tag FIFO is full, that is 16 keys have been taken whose last beat has not yet entered the output or skid register
 
 Otherwise ``key_ready`` is high in every second cycle. The block does not need ``key_valid`` to be held until the key is taken, and tags need not be unique.
 
@@ -213,7 +213,7 @@ Rate and latency
 
 A lookup has no conflict when, in every slice, at most ``LANES`` positions survive and no bank serves more than two of the reads. ``LANES`` is 3 as built.
 
-With ``match_ready`` high and no earlier lookup holding a slice or the stream, the first beat of a lookup without conflict is taken at the 21st rising edge after its key. The specification's bound is 22.
+With ``match_ready`` high and no earlier lookup holding a slice or the stream, the first beat of a lookup without conflict is taken at the 21st rising edge after its key. The specification's bound is 22. A lookup waits behind earlier lookups that a slice has not yet served, and such a backlog drains only in key slots in which no key is taken.
 
 On a steady stream of lookups the cycles per lookup are the largest of these figures:
 
@@ -524,7 +524,7 @@ A refused ``TBL_CMD`` is never sent to the core. An access pending when ``preset
 Requests that meet
 ==================
 
-The bounds below are measured from the first access cycle of the ``TBL_CMD`` to the fall of ``tbl_busy``. For a root, tree or record target ``tbl_busy`` falls within 10 ``pclk`` periods, whatever ``match_ready`` does. For a bank target with ``match_ready`` high it falls within 10 ``pclk`` periods plus ``8 T`` core cycles, where ``T`` is the longest slice time in the target slice of the lookups taken before it. A ``SNAP`` completes within 10 ``pclk`` periods of its first access cycle.
+The bounds below are measured from the first access cycle of the ``TBL_CMD`` to the fall of ``tbl_busy``. For a root, tree or record target ``tbl_busy`` falls within 10 ``pclk`` periods, whatever ``match_ready`` does, unless a bank command withdrawn by ``presetn`` still waits in its slice, which it then follows. For a bank target with ``match_ready`` high it falls within 10 ``pclk`` periods of the first access cycle or of the last beat of the lookups taken before it, whichever is later. A ``SNAP`` completes within 10 ``pclk`` periods of its first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +563,7 @@ The bounds below are measured from the first access cycle of the ``TBL_CMD`` to 
    * - both resets together
      - ``apb_ready`` is low until APB leaves reset, then accesses get ``apb_slverr`` until the core leaves reset.
    * - ``mbist_en`` and traffic
-     - No key is taken while ``mbist_en`` is high. Lookups already taken still end with a ``match_last`` beat, but their rules are undefined, because BIST overwrites the tables. ``mbist_en`` is raised only while the core is in reset or idle.
+     - No key is taken while ``mbist_en`` is high. Lookups already taken still end with a ``match_last`` beat, but their rules are undefined, because BIST overwrites the tables.
    * - ``TBL_CMD`` and ``mbist_en``
      - The ``TBL_CMD`` completes at once. The command waits in the core with ``tbl_busy`` at 1 until the synchronised ``mbist_en`` is low, and is then carried out.
    * - ``CTRL`` and a running BIST
@@ -579,18 +579,18 @@ Each reset must be held low for at least 30 ns with both clocks running. Either 
 
 While ``rst_n`` is low:
 
-- ``key_ready`` and ``match_valid`` are low from the first rising ``clk`` edge after ``rst_n`` falls
+- ``key_ready`` and ``match_valid`` are low from the first rising ``clk`` edge after ``rst_n`` falls, and ``mbist_done`` and ``mbist_fail`` from the second
 - a key or beat transferred at that edge may or may not be counted, and such a key gives no beat
 - every lookup in flight is dropped, and no beat of a key taken before the reset appears afterwards
 - every APB access that completes after the first ``pclk`` edge after ``rst_n`` falls gets ``apb_slverr``
-- the counters, ``STATUS`` bits 14:0, ``mbist_done`` and ``mbist_fail`` are 0
+- the counters and ``STATUS`` bits 14:0 are 0
 - ``tbl_busy`` is 0, and ``tbl_dropped`` is 1 if a table command was pending
 
-While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``CTRL``, ``tbl_busy`` and ``tbl_dropped`` are 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. A ``TBL_CMD`` cut in this way may have reached the core. The core goes on with its lookups.
+While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``apb_rdata``, ``apb_slverr``, ``CTRL``, ``tbl_busy`` and ``tbl_dropped`` are 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. A ``TBL_CMD`` cut in this way may have reached the core. The core goes on with its lookups.
 
 After ``rst_n`` rises, ``key_ready`` is high again within 8 ``clk`` cycles, unless another condition of section Key link holds. An APB access that completes within two ``pclk`` edges of the release gets ``apb_slverr``, and one that completes from the fourth edge on is served. In between, either outcome is correct.
 
-After ``presetn`` rises, an access that was started in the first cycle waits and completes within four ``pclk`` periods.
+After ``presetn`` rises, an access other than a ``SNAP`` that was started in the first cycle waits and completes within four ``pclk`` periods. A ``SNAP`` keeps its bound of section Requests that meet.
 
 
 Modes and BIST
@@ -614,7 +614,7 @@ Function
 - ``match_rule`` is 12 bits wide, ``{slice[2:0], rule[8:0]}``, and the rule number of section Lookup is ``512s + 64c + j`` for slices s = 0 to 7.
 - A lookup gives the hits of slice 0 first and those of slice 7 last, each slice's in increasing rule order, so the beats stay in increasing ``match_rule``.
 - A record word is 256 bits wide. Slice s takes bits ``[32s +: 32]``, with ``summary`` in bits 7:0 and ``pointer`` in bits 18:8 as before.
-- The rate and latency of section Rate and latency hold over the eight slices. The first beat of a lookup without conflict is taken at the 21st rising edge after its key, within the bound of 22.
+- The rate and latency of section Rate and latency hold over the eight slices.
 - ``mbist_done`` covers all 73 macros: 4 tree macros, 5 record macros and the 64 banks.
 
 Registers
@@ -701,7 +701,7 @@ BIST macro numbers for ``CTRL.inject_macro`` are 0 to 3 for the tree macros of f
      - 64
      - ``TBL_DATA0``, ``TBL_DATA1``
 
-Targets 13 to 15 and 80 to 127 are unused, and a ``TBL_CMD`` with one of them is refused with ``apb_slverr``. The bound of section Requests that meet for a bank target counts the lookups ahead in the target slice, as before.
+Targets 13 to 15 and 80 to 127 are unused, and a ``TBL_CMD`` with one of them is refused with ``apb_slverr``. The bound of section Requests that meet for a bank target counts from the last beat of the lookups taken before it, as on the 2K part.
 
 Test
 ----

@@ -319,7 +319,7 @@ Back-pressure passes from the action engine to the parser in steps:
 - the slice frees no dispatch entry and returns no credit
 - the intake stops when any slice is out of credits or the tag FIFO is full
 
-No beat is lost, duplicated or reordered on the way, and the top pipeline ahead of dispatch keeps running on its credits. Under a long stop the tag FIFO fills first. A lookup returns its credits when its last pass is issued, but keeps its tag until its last beat leaves the merge, and the output and skid registers, head buffers, hit FIFOs and pass slots can hold 13 lookups of one beat each whose credits are already back.
+No beat is lost, duplicated or reordered on the way, and the top pipeline ahead of dispatch keeps running on its credits. Under a long stop the tag FIFO fills first. A lookup returns its credits when its last pass is issued, but keeps its tag until its last beat enters the output or skid register, and the output and skid registers, head buffers, hit FIFOs and pass slots can hold 13 lookups of one beat each whose credits are already back.
 
 Buffer sizes
 ------------
@@ -393,7 +393,7 @@ A command written while ``mbist_en`` is high waits in the core, with ``tbl_busy`
 
 Because every access takes a slot of its own, it never waits for a free macro cycle and it is ordered against the lookups. This answers finding R6 of the Malinau-PCL design review, where a write waited for a free cycle in a bank that traffic kept busy. Keys taken before it see the old word and keys taken after it see the new one. A read returns the word that a key in its slot would read.
 
-A top-macro or root access needs no credit, and the pipeline ahead of dispatch never stalls, so it is done within a fixed time whatever the match stream does. A bank access is a dispatch entry like a lookup. It spends a credit of its slice and waits for one when the slice has none, and it is then done in dispatch order behind the lookups ahead of it. It is bounded by the passes ahead of it while ``match_ready`` is high. While ``match_ready`` holds the slice, the bank access waits as long as the stall lasts. APB is not held meanwhile, because the command is posted, so only ``tbl_busy`` stays set and every other register is served. The bounds are given in the Malinau-PCL interface, section Requests that meet.
+A top-macro or root access needs no credit, and the pipeline ahead of dispatch never stalls, so it is done within a fixed time whatever the match stream does, unless it follows a bank command withdrawn by an APB reset that still waits in its slice (see below). A bank access is a dispatch entry like a lookup. It spends a credit of its slice and waits for one when the slice has none, and it is then done in dispatch order behind the lookups ahead of it. It is bounded by the lookups ahead of it and their beats while ``match_ready`` is high. While ``match_ready`` holds the slice, the bank access waits as long as the stall lasts. APB is not held meanwhile, because the command is posted, so only ``tbl_busy`` stays set and every other register is served. The bounds are given in the Malinau-PCL interface, section Requests that meet.
 
 Each access is ordered on its own. A rule change that spans several words is seen word by word. The rule compiler therefore orders the writes of an update, or traffic is held while it loads.
 
@@ -530,7 +530,7 @@ Minimum length
 
 Each reset must be held for at least 30 ns, three ``pclk`` periods, with both clocks running.
 
-The outputs of the reset synchronisers fall as soon as the input falls, in both domains, and the logic of each domain is reset at its next clock edge while the input is still low. The core logic needs one ``clk`` edge and the APB logic one ``pclk`` edge.
+The outputs of the reset synchronisers fall as soon as the input falls, in both domains, and the logic of each domain is reset at its next clock edge while the input is still low. ``mbist_done`` and ``mbist_fail`` are registered from the BIST controllers' results and follow one edge later, so the core logic needs two ``clk`` edges and the APB logic one ``pclk`` edge.
 
 The floor is set by the crossings, because their ``pcl_sync`` stages have no reset and are flushed by the cleared toggles. The APB side clears its request toggles at the first ``pclk`` edge after the reset starts, up to one ``pclk`` period (Tp) later. The cleared value then needs two ``clk`` edges through the core's stages, and the core end of the crossing leaves reset two ``clk`` edges after the input rises, so the two counts cancel. The length w must therefore cover the wait for that ``pclk`` edge:
 
