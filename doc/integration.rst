@@ -271,7 +271,7 @@ The ``TBL_CMD`` write completes at once and sets ``tbl_busy``, so a stalled matc
 
 A read is a ``TBL_CMD`` with ``write = 0``. Once ``tbl_busy`` is 0 the word stands in ``TBL_DATA`` in place of the staged data. A command written while ``mbist_en`` is high waits in the core until it falls. The other refusals are listed in the Malinau-PCL interface, section Errors.
 
-A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done, at most eleven cycles a command without traffic. A full load therefore takes at most about 1.7 ms.
+A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done. Without traffic the core answers within two ``pclk`` periods of the edge that completes the ``TBL_CMD``. The answer then passes two synchroniser stages and one more register (Malinau-PCL specification, section Table access), so ``tbl_busy`` falls at most five ``pclk`` edges after that edge. A ``STATUS`` read samples the bit at its first access edge, so the third read after the ``TBL_CMD`` sees it low at the latest, and a command with its reads takes at most twelve cycles. A full load therefore takes at most about 1.8 ms.
 
 The block orders each word against the lookups, but not a set of words. A change that adds or removes rules within the existing intervals can be made in traffic, by writing the new chunks into free chunk space first and then the records that point at them. A change that moves a boundary renumbers the intervals of its field, so traffic is held while it loads. Tables are undefined at power-up and after BIST, and a core reset keeps them.
 
@@ -307,8 +307,8 @@ BIST runs March C- at speed on all 41 macros in parallel:
 
 #. Hold ``rst_n`` low, set ``mbist_en`` to 1 with ``test_mode`` and ``scan_en`` at 0, and run both clocks at their functional rates.
 #. Release the resets.
-#. Wait for ``mbist_done``, within 3,000 core cycles (2.3 us).
-#. Read ``mbist_fail``, or ``STATUS`` over APB for the failing unit.
+#. Wait for ``mbist_done``, within 3,000 core cycles (2.3 us), or poll ``STATUS`` over APB until bit 0 is set.
+#. Read ``mbist_fail``, or take bit 1 and the fail map of the failing unit from the ``STATUS`` read that showed ``mbist_done``. That read already shows the final result, because ``mbist_fail`` and the fail map are final one ``clk`` cycle before ``mbist_done`` rises (Malinau-PCL interface, section Modes and BIST).
 #. Set ``mbist_en`` to 0 and load the tables.
 
 To see a failure reported, release the resets with ``mbist_en`` at 0, write ``CTRL`` (0x004) with ``inject_en = 1`` and the macro's number, and then raise ``mbist_en``. BIST ends with ``mbist_fail = 1`` and the unit's bit set in ``STATUS``. Clear ``CTRL`` and reset the core before a real run. The macro numbers are given in the Malinau-PCL interface, section Registers.

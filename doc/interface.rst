@@ -231,7 +231,7 @@ The slave follows APB3. An access starts with a setup cycle (``apb_sel = 1``, ``
 
 All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``SNAP`` holds ``apb_ready`` low until the core has copied the counters (section Requests that meet). Every other access, and every refused one, completes in its second access cycle, because the answer is registered. Every access therefore has at least one wait state. Around an APB reset, section Resets applies.
 
-A table command is posted. A ``TBL_CMD`` write that is not refused completes like any other write, hands the command to the core and sets ``tbl_busy`` in ``STATUS``. ``tbl_busy`` falls when the core's answer arrives, and for a read command ``TBL_DATA0`` to ``TBL_DATA7`` hold the word read from the same edge on. While ``tbl_busy`` is 1, a ``TBL_CMD`` write and every ``TBL_DATA`` access are refused, and all other registers are served as usual. Software therefore writes ``TBL_CMD`` and polls ``STATUS`` until ``tbl_busy`` reads 0, and it then checks ``tbl_dropped``.
+A table command is posted. A ``TBL_CMD`` write that is not refused completes like any other write, hands the command to the core and sets ``tbl_busy`` in ``STATUS``. ``tbl_busy`` falls once the core's answer has crossed back to ``pclk``, and for a read command ``TBL_DATA0`` to ``TBL_DATA7`` hold the word read from the same edge on. While ``tbl_busy`` is 1, a ``TBL_CMD`` write and every ``TBL_DATA`` access are refused, and all other registers are served as usual. Software therefore writes ``TBL_CMD`` and polls ``STATUS`` until ``tbl_busy`` reads 0, and it then checks ``tbl_dropped``.
 
 
 Registers
@@ -346,7 +346,7 @@ Registers
      - ``tbl_dropped``
      - the last command was dropped by a core reset
 
-Bits 14:0 follow the core's BIST state through synchronisers, up to three ``pclk`` periods late. Bits 16 and 17 are registers on ``pclk``:
+Bits 14:0 follow the core's BIST state through synchronisers, up to three ``pclk`` periods late. Because ``mbist_fail`` and the fail map are final one ``clk`` cycle before ``mbist_done`` rises (section Modes and BIST), a read that shows ``mbist_done = 1`` shows the final result. Bits 16 and 17 are registers on ``pclk``:
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ Bits 14:0 follow the core's BIST state through synchronisers, up to three ``pclk
      - 0
      - 0
 
-``tbl_busy`` is set at the first access edge of the ``TBL_CMD``, so a ``STATUS`` read that starts after the ``TBL_CMD`` completes always sees the command. Both bits are 0 after both resets.
+``tbl_busy`` is set at the edge that completes the ``TBL_CMD``, so a ``STATUS`` read that starts after the ``TBL_CMD`` completes always sees the command. Both bits are 0 after both resets.
 
 .. list-table:: TBL_CMD
    :header-rows: 1
@@ -586,7 +586,7 @@ While ``rst_n`` is low:
 - the counters and ``STATUS`` bits 14:0 are 0
 - ``tbl_busy`` is 0, and ``tbl_dropped`` is 1 if a table command was pending
 
-While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``apb_rdata``, ``apb_slverr``, ``CTRL``, ``tbl_busy`` and ``tbl_dropped`` are 0 from the first rising ``pclk`` edge after it. No access edge while ``presetn`` is low writes a register. A register write takes effect at the first edge of its access phase, one cycle before its answer, so a write whose first access edge came before ``presetn`` fell may have reached its register although it is never answered. A ``TBL_CMD`` cut in this way may have reached the core. The core goes on with its lookups.
+While ``presetn`` is low, ``apb_ready`` is low from the moment ``presetn`` falls, and ``apb_rdata``, ``apb_slverr``, ``CTRL``, ``tbl_busy`` and ``tbl_dropped`` are 0 from the first rising ``pclk`` edge after it. A register write (``CTRL``, ``TBL_DATA`` or ``TBL_CMD``) is decided at the first edge of its access phase and takes effect at the edge that completes the access, the second access edge, and only if ``presetn`` had not fallen before the first. A write cut by ``presetn`` between its first access edge and the edge that would complete it is never answered, but it may still reach its register. A ``TBL_DATA`` write cut in this way reaches its word. A ``CTRL`` write is lost, since ``presetn`` clears ``CTRL`` at that edge, and the command of a ``TBL_CMD`` is dropped, because the core's end of the crossing is already in reset when the command arrives. The core goes on with its lookups.
 
 After ``rst_n`` rises, ``key_ready`` is high again within 8 ``clk`` cycles, unless another condition of section Key link holds. An APB access that completes within two ``pclk`` edges of the release gets ``apb_slverr``, and one that completes from the fourth edge on is served. In between, either outcome is correct.
 
@@ -598,7 +598,7 @@ Modes and BIST
 
 ``test_mode``, ``scan_en`` and ``mbist_en`` are static within a mode. In ``func`` all three are 0, in ``shift`` ``test_mode`` and ``scan_en`` are 1, and in ``bist`` ``mbist_en`` is 1. Both clocks run at 10 ns in ``shift``.
 
-BIST starts when ``mbist_en`` is high and the core is out of reset, and runs once. ``mbist_done`` rises within 3,000 core cycles of that point and stays high, with ``mbist_fail`` valid, until the next core reset. ``mbist_en`` must stay high until ``mbist_done`` rises. When it falls the block returns to ``func``, and the tables must be loaded again.
+BIST starts when ``mbist_en`` is high and the core is out of reset, and runs once. ``mbist_done`` rises within 3,000 core cycles of that point and stays high, with ``mbist_fail`` valid, until the next core reset. ``mbist_fail`` and the fail map are final one ``clk`` cycle before ``mbist_done`` rises. ``mbist_en`` must stay high until ``mbist_done`` rises. When it falls the block returns to ``func``, and the tables must be loaded again.
 
 For a self-test, ``CTRL`` is written with ``inject_en = 1`` and a macro number after the core leaves reset and before ``mbist_en`` rises. BIST then ends with ``mbist_fail = 1`` and the unit's bit set in the fail map of ``STATUS``.
 
@@ -667,7 +667,7 @@ The register map is that of section Registers, with these changes.
      - ``target``
      - table, as below
 
-``BIST_FAIL`` follows the core's BIST state through synchronisers, up to three ``pclk`` periods late, and is reset by ``rst_n`` as ``STATUS`` bits 1:0 are. A write to it is refused, as a write to ``STATUS`` is. A self-test ends with ``mbist_fail = 1`` and the unit's bit set in ``BIST_FAIL``.
+``BIST_FAIL`` follows the core's BIST state through synchronisers, up to three ``pclk`` periods late, and is reset by ``rst_n`` as ``STATUS`` bits 1:0 are. A read of it made after a ``STATUS`` read that shows ``mbist_done = 1`` gives the final map. A write to it is refused, as a write to ``STATUS`` is. A self-test ends with ``mbist_fail = 1`` and the unit's bit set in ``BIST_FAIL``.
 
 BIST macro numbers for ``CTRL.inject_macro`` are 0 to 3 for the tree macros of fields 0 to 3, 4 to 8 for the record macros of fields 0 to 4, and ``9 + 8s + b`` for bank b of slice s, up to 72 for bank 7 of slice 7.
 

@@ -363,9 +363,9 @@ Release 2.0 adds no stage (section Setup at 1.3 GHz), so these entries and the c
 Table access
 ============
 
-The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command is posted. Its write completes in the second access cycle like any register write and sets ``tbl_busy`` in ``STATUS``, and software polls ``STATUS`` until the bit falls.
+The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command is posted. Its write completes in the second access cycle like any register write, and at that edge it sets ``tbl_busy`` in ``STATUS`` and the command leaves for the core. Software polls ``STATUS`` until the bit falls.
 
-The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, because it refuses a ``TBL_CMD`` and every ``TBL_DATA`` access while ``tbl_busy`` is 1, and only the toggle passes through synchronisers. The answer returns the same way and clears ``tbl_busy``. A read answer replaces the core's held copy of the staged data with the word read, and the APB side loads it into the staging registers at the edge where ``tbl_busy`` falls. A write answer carries no data and leaves the staging registers as they were.
+The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, because it refuses a ``TBL_CMD`` and every ``TBL_DATA`` access while ``tbl_busy`` is 1, and only the toggle passes through synchronisers. The answer returns the same way. The APB side registers it once more after its synchroniser and clears ``tbl_busy`` at the next edge, so that the fall and the load of a read's word are decided against the registered copies of the resets (section Resets). A read answer replaces the core's held copy of the staged data with the word read, and the APB side loads it into the staging registers at the edge where ``tbl_busy`` falls. A write answer carries no data and leaves the staging registers as they were.
 
 In the core the intake gives the command the next key slot. It skips the key, and the access travels down the lookup pipeline in that slot as a marked entry. A bank access also needs a credit of its slice, and takes it ahead of any key. Each macro is accessed when the entry reaches the stage that reads it:
 
@@ -459,7 +459,7 @@ Every crossing between the two domains is one of these:
      - toggles through ``pcl_sync``, values held
    * - BIST status and self-test selection
      - both
-     - ``pcl_sync`` on each bit, static while BIST runs
+     - ``pcl_sync`` on each bit, static while BIST runs, done one edge after the result (section Memory BIST)
    * - ``mbist_en`` pin
      - into ``clk``
      - ``pcl_sync``
@@ -523,6 +523,8 @@ Each reset (``rst_n`` for the core, ``presetn`` for APB) is an asynchronous inpu
 
 Assertion is asynchronous and release takes two edges of the receiving clock. All other flops use the synchronised reset synchronously, because ASAP7's scan flops have no reset pin, and only flops that need a reset get one. The tables (macros and root flops), the staging registers, the snapshot and the ``pcl_sync`` stages of the crossings have none. In ``test_mode`` the synchronised resets are held inactive, so that scan shift does not reset the logic it passes through.
 
+Each domain also has registered copies of its synchronised resets (``pcl_resets``), which change only at a clock edge and follow assertion and release one edge later. A synchronised reset falls at any point of a cycle and reaches its loads at different times. That is harmless where it clears a register, so the synchronised resets clear registers directly. Every load that spans several registers, or that decides for registers which the reset does not clear, takes its reset term from a copy instead, so that all of its registers see the same decision at one edge. Among them are the captures of both crossings, the register writes and table command of an APB access, the fall of ``tbl_busy`` with the load of a read's word, and the snapshot's valid flag. The APB slave's error register alone samples the core reset directly, for an access's answer, and the access's effects follow from the registered answer.
+
 Both ends of each crossing are reset by either reset. Without that, ``rst_n`` alone after a completed write would reset the core's toggle copy while the APB request stayed at 1, and the core would see an edge at release and write the word again from half-updated staging registers.
 
 Minimum length
@@ -530,13 +532,13 @@ Minimum length
 
 Each reset must be held for at least 30 ns, three ``pclk`` periods, with both clocks running.
 
-The outputs of the reset synchronisers fall as soon as the input falls, in both domains, and the logic of each domain is reset at its next clock edge while the input is still low. ``mbist_done`` and ``mbist_fail`` are registered from the BIST controllers' results and follow one edge later, so the core logic needs two ``clk`` edges and the APB logic one ``pclk`` edge.
+The outputs of the reset synchronisers fall as soon as the input falls, in both domains, and the logic of each domain is reset at its next clock edge while the input is still low. The loads that take a registered copy, and ``mbist_done`` and ``mbist_fail``, which are registered from the BIST controllers' results, follow one edge later. The core logic therefore needs two ``clk`` edges and the APB logic two ``pclk`` edges.
 
-The floor is set by the crossings, because their ``pcl_sync`` stages have no reset and are flushed by the cleared toggles. The APB side clears its request toggles at the first ``pclk`` edge after the reset starts, up to one ``pclk`` period (Tp) later. The cleared value then needs two ``clk`` edges through the core's stages, and the core end of the crossing leaves reset two ``clk`` edges after the input rises, so the two counts cancel. The length w must therefore cover the wait for that ``pclk`` edge:
+The floor is set by the table crossing, because the ``pcl_sync`` stages of the crossings have no reset and are flushed by the cleared toggles. Its APB side clears the request toggle from the registered copy, at the second ``pclk`` edge after the reset starts, up to two ``pclk`` periods (2 Tp) later. The cleared value then needs two ``clk`` edges through the core's stages. The core end of the crossing leaves reset on its registered copy three ``clk`` edges after the input rises, one edge more than those stages take, so one ``clk`` period (Tc) comes off the wait. The length w must therefore cover:
 
-- w > Tp + clock-to-output + setup, about 10.1 ns
+- w > 2 Tp - Tc + clock-to-output + setup, about 19.3 ns
 
-The core clears its answer toggles at the first ``clk`` edge, and the two ``pclk`` release edges cover the APB side's stages in the same way. The 30 ns leave about two ``pclk`` periods above the floor. The core domain sees 39 edges in that time, far more than the one edge that clears its synchronous flops, its pipeline, its FIFOs and its handshakes.
+The counters' request toggle clears from the synchronised reset at the first ``pclk`` edge, so the snapshot crossing needs one ``pclk`` period less. The core ends clear their answer toggles at the second ``clk`` edge, and the APB ends leave reset three ``pclk`` edges after the input rises, which covers the APB side's stages in the same way. The 30 ns leave about 10.7 ns, one ``pclk`` period, above the floor. The core domain sees 39 edges in that time, far more than the two edges that clear its synchronous flops, its pipeline, its FIFOs and its handshakes.
 
 One domain alone
 ----------------
@@ -864,7 +866,7 @@ BIST runs March C- at speed on all 41 macros in parallel:
 - ten operations per word, so 10N cycles for N words and a few to drain
 - about 2,570 cycles (2.0 us) for the 256-word macros, 640 and a few for the trees
 
-Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word and issues the compare controls with each read. The wrapper registers them beside its macro, compares the read data over the next two cycles and holds a sticky fail until reset. ``mbist_done`` rises when the last controller is done, and ``mbist_fail`` is the OR of all fails. The ``STATUS`` register gives both and a fail map by unit.
+Each controller (``pcl_mbist``) drives all macros of one depth in parallel. The top has two (trees and records) and each slice one for its banks. All start together when the synchronised ``mbist_en`` is high after reset, and run once. A controller writes the background bit over the whole word and issues the compare controls with each read. The wrapper registers them beside its macro, compares the read data over the next two cycles and holds a sticky fail until reset. ``mbist_fail`` is the OR of all fails. Each unit's fail bit is final no later than its done, and ``mbist_done`` rises one ``clk`` edge after ``mbist_fail`` and the fail map have taken their final values, because each bit crosses to ``pclk`` on its own synchroniser. A ``pclk`` edge that takes done from its synchroniser then takes the final fail bit and map from theirs. The ``STATUS`` register gives both and a fail map by unit.
 
 A self-test control inverts one macro's compare, selected in ``CTRL``, so that the testbench can show a failure being reported. The tables are loaded after BIST, which overwrites the macros.
 
