@@ -59,6 +59,31 @@ $(TOP4K_SYNTH)/synth.v: $(TOP_RTL) $(TOP4K_SDC) $(SYNTH_SCRIPT) $(RUN_STAGE)
 	  -sdc $(TOP4K_FUNC_SDC) -resets "rst_n presetn" -blackbox pcl_slice -stages $(TOP4K_SYNTH)/stages \
 	  -threads $(TOOL_THREADS) -files "$(TOP_RTL)" > $(TOP4K_SYNTH)/synth.log 2>&1'
 
+# NETLISTS AS JSON
+# Each synthesised netlist written as JSON with its cells' pin directions, for checks that read the
+# netlist with the cells' Liberty functions (SYNTH_LIBERTY).
+SYNTH_LIBERTY := $(shell echo 'source tools/libraries.tcl; puts $$liberty_files' | tclsh)
+
+.PHONY: synth-json
+
+synth-json: $(TOP_SYNTH)/synth.json $(TOP4K_SYNTH)/synth.json
+
+# One netlist: $(1) top module
+define netlist_json
+	@echo "netlist as JSON: $@"
+	@$(SYNTH) json $(addprefix --lib ,$(SYNTH_LIBERTY)) --top $(1) -o $@ $< > $(@:.json=_json.log) 2>&1 \
+	  || { cat $(@:.json=_json.log); rm -f $@; exit 1; }
+endef
+
+$(SLICE_SYNTH)/synth.json: $(SLICE_SYNTH)/synth.v tools/libraries.tcl
+	$(call netlist_json,pcl_slice)
+
+$(TOP_SYNTH)/synth.json: $(TOP_SYNTH)/synth.v tools/libraries.tcl
+	$(call netlist_json,malinau_pcl)
+
+$(TOP4K_SYNTH)/synth.json: $(TOP4K_SYNTH)/synth.v tools/libraries.tcl
+	$(call netlist_json,malinau_pcl_4k)
+
 # EQUIVALENCE
 # The slice's netlist is proved against its RTL, with the banks compared at their pins.
 SLICE_EQUIV := build/pcl_slice/equiv
