@@ -10,7 +10,7 @@ include scripts/diagnosis.mk
 include flow/handoff.mk
 
 .PHONY: ci ci-targets lint bench-signoff bench-signoff-top4k mutants early early-slice early-top early-top4k ci-flow equiv-ci \
-  cases
+  cases reset-loads reset-loads-top reset-loads-top4k reset-loads-slice
 
 # CONTINUOUS INTEGRATION
 # The targets go three at a time, so that the two parts' benches, mutants and coverage run beside the
@@ -33,6 +33,33 @@ lint:
 	    --top-module $$top $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv)) sim/*.sv > $(BUILD)/lint_$$top.log 2>&1 \
 	    || { cat $(BUILD)/lint_$$top.log; exit 1; }; \
 	done
+
+# RESET LOADS
+# A register whose next state depends on a reset synchroniser's output must be cleared by that reset,
+# since the output falls at any point of a cycle and reaches its loads at different times. The check
+# decides this for every register and macro pin of each top's netlist, and the allow-list gives the
+# registers that sample a reset on purpose with their reasons. The slice has no synchroniser, and its
+# run takes rst_n, which the top's core synchroniser drives, as the source.
+RESET_LOADS = python3 scripts/reset_loads.py --liberty $(SYNTH_LIBERTY) --constant test_mode=0 --constant scan_en=0
+RESET_LOADS_TOP = $(RESET_LOADS) --black-box pcl_slice --allow scripts/reset_loads.toml
+
+# One level: $(1) top module, $(2) name of the log, $(3) options
+define reset_loads
+	@mkdir -p $(BUILD)
+	@$(3) --top $(1) --details $(BUILD)/reset_loads_$(2)_bits.txt $< > $(BUILD)/reset_loads_$(2).log 2>&1; \
+	  status=$$?; cat $(BUILD)/reset_loads_$(2).log; exit $$status
+endef
+
+reset-loads: reset-loads-top reset-loads-top4k
+
+reset-loads-top: $(TOP_SYNTH)/synth.json scripts/reset_loads.py scripts/reset_loads.toml
+	$(call reset_loads,malinau_pcl,top,$(RESET_LOADS_TOP))
+
+reset-loads-top4k: $(TOP4K_SYNTH)/synth.json scripts/reset_loads.py scripts/reset_loads.toml
+	$(call reset_loads,malinau_pcl_4k,top4k,$(RESET_LOADS_TOP))
+
+reset-loads-slice: $(SLICE_SYNTH)/synth.json scripts/reset_loads.py
+	$(call reset_loads,pcl_slice,slice,$(RESET_LOADS) --reset-port rst_n)
 
 # SIGN-OFF
 bench-signoff:
