@@ -47,10 +47,11 @@ each made the check fail.
 Before and after the mend
 -------------------------
 
-We synthesised both tops from a checkout of 67c1401, wrote the netlists as JSON with the same command
-as ``make synth-json``, and ran the script and allow-list of 9c86e9a on them. Each top had 51
-findings. The registers are below, all under ``u_control``, with the 2K top's bit counts. The 4K top
-has one bit more in each target field and in ``inject_macro`` (603 bits against 600).
+We synthesised both tops from a checkout of 67c1401, wrote the netlists as JSON with the same
+command as ``make synth-json``, and ran the script and allow-list of this record's commit on them.
+Each top had 51 findings. The registers are below, all under ``u_control``, with the 2K top's bit
+counts. The 4K top has one bit more in each target field and in ``inject_macro`` (603 bits against
+600).
 
 =============================================== ==== ==================================
 Register                                        Bits Sources under which it still loads

@@ -333,7 +333,7 @@ class CellModel:
                 if 'function' not in pin['attributes']:
                     raise CheckError(f'cell {name}: output {pin["arguments"][0]} has no function')
                 self.functions[pin['arguments'][0]] = parse_function(pin['attributes']['function'], f'cell {name}')
-            self.inputs = sorted({variable for function in self.functions.values() for variable in variables_of(function)})
+            self.inputs = sorted(set().union(*(variables_of(function) for function in self.functions.values())))
             for variable in self.inputs:
                 if self.directions.get(variable) != 'input':
                     raise CheckError(f'cell {name}: function reads {variable}, which is not an input')
@@ -428,7 +428,8 @@ class CellModel:
             if len(outcomes) != 1:
                 raise CheckError(f'{where}: state table does not give the enable for every input')
             if outcomes == {'H'}:
-                minterms.append(('and', [('var', pin) if bit else ('not', ('var', pin)) for pin, bit in zip(others, bits)]))
+                literals = [('var', pin) if bit else ('not', ('var', pin)) for pin, bit in zip(others, bits)]
+                minterms.append(('and', literals))
         self.kind = 'gate'
         self.enable = ('or', minterms) if minterms else ('const', 0)
         self.enable_pins = others
@@ -463,7 +464,8 @@ class Design:
         self.expand(top, '', {}, top_level=True)
         for instance in self.instances:
             instance['pins'] = {pin: [self.find(net) for net in nets] for pin, nets in instance['pins'].items()}
-        self.ports = {name: (direction, [self.find(net) for net in nets]) for name, (direction, nets) in self.ports.items()}
+        self.ports = {name: (direction, [self.find(net) for net in nets])
+                      for name, (direction, nets) in self.ports.items()}
         names = {}
         for net, name in self.names.items():
             names.setdefault(self.find(net), name)
@@ -517,8 +519,8 @@ class Design:
             full_name = prefix + cell_name
             kind = cell['type']
             child = self.modules.get(kind)
-            if child is not None and not child.get('attributes', {}).get('blackbox') and child.get('cells') is not None \
-                    and kind not in self.models:
+            inner = child is not None and kind not in self.models and not child.get('attributes', {}).get('blackbox')
+            if inner:
                 child_binding = {}
                 for port, bits in cell['connections'].items():
                     for child_bit, bit in zip(child['ports'][port]['bits'], bits):
@@ -582,9 +584,9 @@ class Design:
             model = self.models.get(instance['type'])
             if model is None:
                 if instance['type'] not in black_boxes:
-                    raise CheckError(f'{instance["name"]}: cell {instance["type"]} is in no Liberty file and not a black box')
-                module = self.modules.get(instance['type'], {})
-                directions = instance['directions'] or {name: port.get('direction') for name, port in module.get('ports', {}).items()}
+                    raise CheckError(f'{instance["name"]}: {instance["type"]} is in no Liberty file and not a black box')
+                ports = self.modules.get(instance['type'], {}).get('ports', {})
+                directions = instance['directions'] or {name: port.get('direction') for name, port in ports.items()}
                 for pin, nets in instance['pins'].items():
                     direction = directions.get(pin)
                     for index, net in enumerate(nets):
@@ -679,7 +681,7 @@ class Design:
                     node = logic_driver[net]
                     function = node.model.functions[node.model.outputs[node.outputs.index(net)]]
                     if len(node.inputs) != 1 or function[0] not in ('var', 'not'):
-                        raise CheckError(f'{instance["name"]}: the clock passes {node.model.name}, which is not modelled')
+                        raise CheckError(f'{instance["name"]}: the clock passes {node.model.name}, not modelled')
                     net = node.inputs[0]
                 else:
                     break
@@ -698,8 +700,10 @@ class Design:
             if model.inverted:
                 next_value = ('not', next_value)
             if enables:
-                enable_terms = [rename(gate_model.enable, {pin: slot(gate_instance, pin) for pin in gate_model.enable_pins})
-                                for gate_instance, gate_model in enables]
+                enable_terms = []
+                for gate_instance, gate_model in enables:
+                    pins = {pin: slot(gate_instance, pin) for pin in gate_model.enable_pins}
+                    enable_terms.append(rename(gate_model.enable, pins))
                 next_value = choose(('and', enable_terms), next_value, ('var', 'i0'))
             register['node'] = Node(inputs, [next_value])
             register['asynchronous'] = []
@@ -715,8 +719,9 @@ class Design:
             self.clock_pins.append((f'{instance["name"]}.{model.clock_pin}', self.pin_net(instance, model.clock_pin)))
 
         # Nets that are read but never driven are free.
+        loads = [register['node'] for register in self.registers] + [sink['node'] for sink in self.sinks]
         read = set()
-        for node in self.nodes + [register['node'] for register in self.registers] + [sink['node'] for sink in self.sinks]:
+        for node in self.nodes + loads:
             read.update(node.inputs)
         for net in sorted(read):
             if net not in driver:
@@ -724,7 +729,7 @@ class Design:
                 self.leaves[net] = f'undriven {self.names.get(net, net)}'
                 driver[net] = 'nothing'
 
-        for node in self.nodes + [register['node'] for register in self.registers] + [sink['node'] for sink in self.sinks]:
+        for node in self.nodes + loads:
             if node.evaluate is None:
                 node.compile(code_cache)
         for register in self.registers:
@@ -1027,7 +1032,8 @@ class Checker:
                 if None not in result and result[0] != result[1]:
                     unknown.add(index)
             result = trial(unknown)
-        cube = [(design.leaves[free[index]], base[index]) for index in range(len(free)) if index not in unknown and index != flip]
+        kept = [index for index in range(len(free)) if index not in unknown and index != flip]
+        cube = [(design.leaves[free[index]], base[index]) for index in kept]
         return cube, design.leaves[free[flip]], result
 
     def evaluate_many(self, sink, nodes, free, fixed, patterns):
@@ -1075,7 +1081,8 @@ def read_allowed(path):
 
 def allowed_by(entries, group, source):
     for entry in entries:
-        if fnmatch.fnmatchcase(group, entry['register']) and any(fnmatch.fnmatchcase(source, pattern) for pattern in entry['sources']):
+        sources = entry['sources']
+        if fnmatch.fnmatchcase(group, entry['register']) and any(fnmatch.fnmatchcase(source, pattern) for pattern in sources):
             entry['matched'] += 1
             return entry
     return None
@@ -1117,7 +1124,7 @@ def main():
     allowed = read_allowed(arguments.allow)
 
     # SOURCES
-    # A flop whose clear or preset can be asserted while test_mode and scan_en are 0
+    # A flop whose clear or preset can be asserted with the constant inputs held
     leaf_values = {net: (1, 1) for net in design.leaves}
     values = design.simulate(leaf_values, 1)
     sources = []
