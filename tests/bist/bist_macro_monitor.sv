@@ -76,6 +76,50 @@ module bist_macro_monitor #(
     unclear <= unclear + odd;
   end
 
+  // LATE FAULT
+  // March C- reads every word five times, and the fifth read of the last word is the last read of the
+  // run. When the bench names this macro, that read returns bit 0 inverted for one cycle, which the
+  // wrapper's compare takes at the next edge. Its controls are seen at the falling edge before the read
+  // and its data at the falling edge after it.
+  localparam int LAST_WORD_READS = (ZERO_READS + ONE_READS) / WORDS;
+
+  int number;
+  int last_word_reads;
+  bit corrupt;
+  bit corrupted;
+  logic [BITS-1:0] faulty_data;
+
+  initial begin
+    number = bist_final_tb.macro_number($sformatf("%m"), WORDS, BITS);
+    last_word_reads = 0;
+    corrupt = 1'b0;
+    corrupted = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (corrupted) begin
+      release pcl_fakeram_model.rd_out;
+      corrupted = 1'b0;
+    end
+    if (corrupt) begin
+      faulty_data = rd_out;
+      faulty_data[0] = !rd_out[0];
+      force pcl_fakeram_model.rd_out = faulty_data;
+      corrupt = 1'b0;
+      corrupted = 1'b1;
+    end
+
+    if (number < 0 || bist_final_tb.late_fault != number) begin
+      last_word_reads = 0;
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && addr_in === AW'(WORDS - 1)) begin
+      last_word_reads++;
+      if (last_word_reads == LAST_WORD_READS) begin
+        corrupt = 1'b1;
+        bist_final_tb.late_faults_applied++;
+      end
+    end
+  end
+
   // REPORT
   always @(bist_final_tb.report_macros) begin
     int words_done;
