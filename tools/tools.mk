@@ -378,7 +378,9 @@ xcheck-top4k:
 # MEMORY BIST ON THE FINAL NETLISTS
 # The top's final netlist with the slice's in each of its places, from an unknown start in the
 # simulator's four states: a clean run that counts every macro's accesses, then a run with each
-# macro's compare inverted. The run must end with BIST PASS.
+# macro's compare inverted, then two runs with a fault that only the last read finds, in which STATUS
+# is polled to the end. In every run mbist_fail must not change once mbist_done is set, which the
+# netlists show at the pins only. The run must end with BIST PASS.
 BIST_OUT ?= build/bist_final
 BIST_SEED ?= 1
 BIST_LEVEL ?= malinau_pcl
@@ -387,11 +389,12 @@ BIST_SLICE_NETLIST ?= build/pcl_slice/final/final.v
 BIST_TOP4K_OUT ?= build/bist_final_top4k
 BIST_BENCH := tests/bist/bist_macro_monitor.sv tests/bist/bist_final_tb.sv
 
-# One run of the bench: $(1) output folder, $(2) design and models, $(3) the last line that passes
+# One run of the bench: $(1) output folder, $(2) design and models, $(3) the last line that passes,
+# $(4) options of the bench
 define bist_run
 	printf '%s\n' $(2) $(BIST_BENCH) > $(1)/files.f
 	start=$$(date +%s); \
-	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f $(call bench_top,$(BIST_LEVEL)) --top bist_final_tb \
+	$(SIM) sim -nospecify --timescale 1ns/1ps -f $(1)/files.f $(call bench_top,$(BIST_LEVEL)) $(4) --top bist_final_tb \
 	  --seed $(BIST_SEED) > $(1)/run.log 2>&1; \
 	status=$$?; \
 	grep -E '^(run [0-9]+ |[0-9]+ macros|[0-9]+ runs)' $(1)/run.log; \
@@ -416,7 +419,9 @@ bist-final-top4k:
 # decode. Sign-off's mutant 17 holds inject_sync at 0 in the tree macros' decode, so no tree macro's
 # compare is ever inverted, which the locked bench's bist_inject run does not reach. The mutant target
 # passes only when the clean RTL passes and exactly the four runs that inject into a tree macro fail.
+# PCL_RTL_HIERARCHY adds the checks of the top's BIST result registers, whose names the netlists lose.
 BIST_RTL_OUT ?= build/bist_rtl
+BIST_RTL_DEFINES := -DPCL_RTL_HIERARCHY
 BIST_MUTANT_OUT ?= build/bist_mutant_17
 BIST_MUTANT_PATCH := tests/bist/tree_inject_stuck.patch
 
@@ -424,14 +429,15 @@ BIST_MUTANT_PATCH := tests/bist/tree_inject_stuck.patch
 
 bist-rtl: $(SIM_RTL) $(SIM_MODELS) $(BIST_BENCH)
 	mkdir -p $(BIST_RTL_OUT)
-	$(call bist_run,$(BIST_RTL_OUT),$(SIM_RTL) $(SIM_MODELS),BIST PASS)
+	$(call bist_run,$(BIST_RTL_OUT),$(SIM_RTL) $(SIM_MODELS),BIST PASS,$(BIST_RTL_DEFINES))
 
 bist-mutant-17: bist-rtl $(BIST_MUTANT_PATCH)
 	rm -rf $(BIST_MUTANT_OUT)
 	mkdir -p $(BIST_MUTANT_OUT)
 	cp -r rtl $(BIST_MUTANT_OUT)/rtl
 	patch -s -d $(BIST_MUTANT_OUT) -p1 < $(BIST_MUTANT_PATCH)
-	$(call bist_run,$(BIST_MUTANT_OUT),$(addprefix $(BIST_MUTANT_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
+	$(call bist_run,$(BIST_MUTANT_OUT),$(addprefix $(BIST_MUTANT_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL,\
+	  $(BIST_RTL_DEFINES))
 	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 4
 	test "$$(grep -E '^run [0-9]+ .*CTRL 10[0-3] .* FAIL' $(BIST_MUTANT_OUT)/run.log | grep -c .)" -eq 4
 
@@ -454,7 +460,8 @@ bist-mutant-top4k: bist-rtl-top4k $(BIST_MUTANT_TOP4K_PATCH)
 	mkdir -p $(BIST_MUTANT_TOP4K_OUT)
 	cp -r rtl $(BIST_MUTANT_TOP4K_OUT)/rtl
 	patch -s -d $(BIST_MUTANT_TOP4K_OUT) -p1 < $(BIST_MUTANT_TOP4K_PATCH)
-	$(call bist_run,$(BIST_MUTANT_TOP4K_OUT),$(addprefix $(BIST_MUTANT_TOP4K_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL)
+	$(call bist_run,$(BIST_MUTANT_TOP4K_OUT),$(addprefix $(BIST_MUTANT_TOP4K_OUT)/,$(SIM_RTL)) $(SIM_MODELS),BIST FAIL,\
+	  $(BIST_RTL_DEFINES))
 	test "$$(grep -E '^run [0-9]+ .* FAIL' $(BIST_MUTANT_TOP4K_OUT)/run.log | grep -c .)" -eq 11
 	test "$$(grep -E '^run [0-9]+ .*CTRL 1(4[0-9]|7f) .* FAIL' $(BIST_MUTANT_TOP4K_OUT)/run.log | grep -c .)" -eq 11
 
