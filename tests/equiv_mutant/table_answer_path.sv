@@ -81,8 +81,10 @@ module table_answer_path
   logic                   core_rst_n;
   logic                   pclk_rst_n;
   logic                   pclk_presetn;
-  logic                   clk_crossing_rst_n;
-  logic                   pclk_crossing_rst_n;
+  logic                   clk_crossing_rst_n_q;
+  logic                   pclk_rst_n_q;
+  logic                   pclk_presetn_q;
+  logic                   pclk_crossing_rst_n_q;
   logic [STAGE_BITS-1:0]  tbl_wdata;
   logic                   tbl_ack;
   logic [STAGE_BITS-1:0]  tbl_rdata;
@@ -128,6 +130,8 @@ module table_answer_path
   );
 
   // RESETS
+  // The direct copy of either reset in the APB domain serves the counters alone, which are not here.
+  /* verilator lint_off PINCONNECTEMPTY */
   pcl_resets u_resets (
     .clk(clk),
     .pclk(pclk),
@@ -137,15 +141,21 @@ module table_answer_path
     .clk_rst_n(core_rst_n),
     .pclk_rst_n(pclk_rst_n),
     .pclk_presetn(pclk_presetn),
-    .clk_crossing_rst_n(clk_crossing_rst_n),
-    .pclk_crossing_rst_n(pclk_crossing_rst_n)
+    .pclk_crossing_rst_n(),
+    .clk_crossing_rst_n_q(clk_crossing_rst_n_q),
+    .pclk_rst_n_q(pclk_rst_n_q),
+    .pclk_presetn_q(pclk_presetn_q),
+    .pclk_crossing_rst_n_q(pclk_crossing_rst_n_q)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // APB SLAVE
   pcl_apb u_apb (
     .pclk(pclk),
     .rst_n(pclk_presetn),
     .core_rst_n(pclk_rst_n),
+    .rst_n_q(pclk_presetn_q),
+    .core_rst_n_q(pclk_rst_n_q),
     .scan_en(scan_en),
     .apb_addr(apb_addr),
     .apb_sel(apb_sel),
@@ -175,8 +185,8 @@ module table_answer_path
     .clk(clk),
     .pclk(pclk),
     .core_rst_n(core_rst_n),
-    .core_crossing_rst_n(clk_crossing_rst_n),
-    .apb_crossing_rst_n(pclk_crossing_rst_n),
+    .core_crossing_rst_n_q(clk_crossing_rst_n_q),
+    .apb_crossing_rst_n_q(pclk_crossing_rst_n_q),
     .scan_en(scan_en),
     .start(table_start_apb),
     .command_write(table_write_apb),
