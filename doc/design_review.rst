@@ -209,7 +209,7 @@ Findings R30 to R33 come from a review of release 3.0, the 4K part, made in the 
      - serious
      - ``clk`` enters on the west edge within the spine, the tree's root sits at the spine's centre, mirror north and south branches reach the pin pairs matched by wire, the skew budget is split before layout, and the clock ECO holds the slice pins at SS and FF together (Malinau-PCL specification, section Clock tree and skew budget).
      - the flat skew check of the 4K hierarchy at SS, TT and FF in every mode, and the tree stage's report of slice pin arrivals at SS and FF
-     - open: run rc30-1's flat skew check read 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps. With the clock ECO holding the slice pins at SS and FF together, development run trial4k-7 reads 37.4, 35.1 and 36.6 ps in every mode by flat timing of its sign-off run ``top4k_skew``, with the slice pins within 7.9 ps of each other; a whole run and ``make checks`` have not yet confirmed it
+     - closed: run rc30-1's flat skew check read 44.0, 47.4 and 52.8 ps at SS, TT and FF against 40 ps; with the clock ECO holding the slice pins at SS and FF together, run rc30-2's ``make checks`` reads 30.1, 34.7 and 38.5 ps in every mode, and its sign-off passes
    * - R32
      - The record fan-out grows by about 185 um. The 2K top's share of that path is 335 ps and the slice's fixed need 306 ps, which leaves about 502 ps at 0.833 ns against about 480 to 490 ps of logic and buffered wire. The plan allowed a stage only in the merge, on the claim that a dispatch stage needs a ninth slice entry, which it needs only to keep the spare credit.
      - serious

@@ -180,3 +180,11 @@ trial4k-6,malinau_pcl_4k,3,route ECO,-0.0122,-0.0122,0.0140,,0,,,closure_4k.rst
 trial4k-7,malinau_pcl_4k,3,route ECO,0.0185,0.000,0.0139,,0,,,closure_4k.rst
 trial4k-7,malinau_pcl_4k,3,sign-off timing and layout,0.0254,0.000,0.0137,,0,5169.9,34299,closure_4k.rst
 trial4k-7,hierarchy 4K,3,flat timing of the sign-off runs (make flat-timing-top4k),0.0252,0.000,0.0137,,,,,closure_4k.rst
+dev34,malinau_pcl,3,route ECO (first layout of the crossing mend),0.0207,0.000,0.0094,,0,,,crossing_mend.rst
+dev34,malinau_pcl_4k,3,route ECO (first layout of the crossing mend),0.0163,0.000,0.0092,,0,,,crossing_mend.rst
+dev34,hierarchy 4K,3,flat timing of a development sign-off run (slack electrical clocks),0.0255,0.000,0.0092,,,,,crossing_mend.rst
+rc30-2,pcl_slice,3,sign-off,0.0103,0.000,0.0146,,0,3294.7,20234,release_3_0.rst
+rc30-2,malinau_pcl,3,sign-off,0.0328,0.000,0.0092,,0,3795.3,24215,release_3_0.rst
+rc30-2,malinau_pcl_4k,3,sign-off,0.0281,0.000,0.0092,,0,5131.1,33688,release_3_0.rst
+rc30-2,hierarchy 2K,3,flat timing of the sign-off runs (make checks),0.0239,0.000,0.0092,,,,105151,release_3_0.rst
+rc30-2,hierarchy 4K,3,flat timing of the sign-off runs (make checks),0.0255,0.000,0.0092,,,,195560,release_3_0.rst
