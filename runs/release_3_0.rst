@@ -58,6 +58,17 @@ The 2K part now carries the crossing mend, so its netlist is no longer release 2
 
 Scan shift through every chain, the unknown-output check after both resets, the IR sum, the layout targets and the floorplan rules pass on both parts. The 4K part's six slew pins of run rc30-1 are gone (electrical 19 of 19), and its skew is within 40 ps at every corner with the clock ECO's SS and FF aim (finding R31), with 1.5 ps left at FF. The 2K part's hold at FF fell from +13.9 to +9.2 ps on a scan input, against the 7 ps margin.
 
+Release bars and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same folder, ``make release-slice`` and ``make release-top4k`` ran side by side, then ``make release-top``, each a whole run under the release bars against the figures that rc30-2 recorded::
+
+    SIGNOFF PASS pcl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS malinau_pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS malinau_pcl_4k: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The three did not run in parallel as ``make release`` runs them, to keep the memory of two top runs and the slice's apart. ``make handoff HANDOFF_RUN=rc30-2`` then wrote 51 files and their manifest, with every GDS equal to the file its sign-off run judged (``handoff: 51 files in build/handoff, manifest build/handoff/MANIFEST``). The manifest names commit aad9ae6 with the run's recorded figures, pictures and spare table still uncommitted in that checkout; they were committed afterwards.
+
 Run rc30-1
 ----------
 

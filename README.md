@@ -38,7 +38,10 @@ empty build folder with `make signoff SIGNOFF_FLAGS=--record`:
 - every project check of both hierarchies (`make checks`) passes, the 4K hierarchy's clock skew
   included (finding R31);
 - memory BIST passes on the final netlists of both parts, run again at aad9ae6 with the late-fault runs
-  (46 and 78 runs). The commits after b57a240 change only tests, records and documents.
+  (46 and 78 runs). The commits after b57a240 change only tests, records and documents;
+- the release bars pass on all three configurations (`SIGNOFF PASS` 29, 30 and 30 with the record
+  check), and `make handoff HANDOFF_RUN=rc30-2` wrote the hand-off views with every GDS equal to the
+  judged one.
 
 The top's clock crossings were mended in both parts (`runs/crossing_mend.rst`). A reset
 synchroniser's output no longer decides a load that spans several registers: each domain has registered
@@ -122,7 +125,6 @@ Closed:
   the shell), so the hand-off no longer merges a top's GDS again.
 
 Open:
-- `make release` and `make handoff` for run rc30-2 are recorded in `runs/release_3_0.rst` once run;
 - the 4K hierarchy's skew has 1.5 ps left at FF (38.5 against 40 ps), and the 2K top's hold at FF
   2.2 ps above the scan margin (+9.2 against 7 ps);
 - sign-off's mutant survivors: 2K 17 (caught by `make bist-mutant-17`), 20 and 100 (their equivalence
