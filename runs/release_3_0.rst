@@ -56,6 +56,19 @@ The 2K part now carries the crossing mend, so its netlist is no longer release 2
      - 78 runs, all 73 macros
      - every macro
 
+Lines of the 4K top's sign-off report (``build/signoff_top4k.log`` of the run)::
+
+    PASS  lvs          7 of 7 items passed, 915 s
+    PASS  crossings    13 of 13 items passed, 1689 s
+    PASS  power        4 of 4 items passed, 1714 s
+    PASS  electrical   19 of 19 items passed, 1742 s
+    PASS  slack        63 of 63 items passed, 1747 s
+    PASS  clocks       24 of 24 items passed, 2054 s
+    PASS  ir           2 of 2 items passed, 2193 s
+    PASS  drc          3 of 3 items passed, 2287 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=637.82 period_ns=0.833 setup_slack_ns=0.028111 hold_slack_ns=0.009175 ...
+
 Scan shift through every chain, the unknown-output check after both resets, the IR sum, the layout targets and the floorplan rules pass on both parts. The 4K part's six slew pins of run rc30-1 are gone (electrical 19 of 19), and its skew is within 40 ps at every corner with the clock ECO's SS and FF aim (finding R31), with 1.5 ps left at FF. The 2K part's hold at FF fell from +13.9 to +9.2 ps on a scan input, against the 7 ps margin.
 
 Release bars and hand-off
