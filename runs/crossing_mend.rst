@@ -44,3 +44,12 @@ Layout
 ------
 
 Both tops were laid out again from the new netlists in development build ``build-main`` at 1b26030, with the slice unchanged. The 2K top signed off but for the levels and record checks, which a recorded slice run settles (setup +32.8 ps, hold +9.2 ps). The 4K top's development sign-off (``--only slack,electrical,clocks`` at 9c29e5f) passed all three, with no slew pin over the limit, so the pending row of six pins was removed. Flat timing of the 4K hierarchy on those outputs read a skew of 30.1, 34.7 and 38.5 ps at SS, TT and FF against 40 ps, setup +25.5 ps and hold +9.2 ps. The whole run is run rc30-2 (``runs/release_3_0.rst``).
+
+Survivor 10
+-----------
+
+``make equiv-mutant-head-valid`` proves the 4K survivor 10 equal to the RTL on the merge with eight slices, where ``head_valid`` of slice 7's head buffer is set by the reset and ``rst_n`` is free after a single reset tick, so the proof holds for any reset length and does not rest on the core reset synchroniser. At 57c5c6c the proof took 11 s and the whole target 13 s, and the buffer alone must differ (``NOT-EQUIVALENT (exit 1)`` at ``head_valid``), as did the same job with the mutant moved to slice 0 (at ``match_rule``) in a single run outside the target::
+
+    Verdict: EQUIVALENT (exit 0): ... mode reset, with registers free (not paired one to one), assuming the run starts from a reset, 1 ticks of clk: rst_n=0; ...
+
+A first try with the merge behind the synchroniser also proved equal with ``test_mode`` held at 0 (17 s), but its job with ``test_mode`` free ended ``INCONCLUSIVE (exit 2)`` after 14 minutes, because in test mode the reset sets no register. That job therefore is not the one that must find the difference.
