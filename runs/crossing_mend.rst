@@ -38,7 +38,7 @@ Tests
 
 The record-macro fault runs (46 and 78) pass before the mend as well, since the record controller's fail bit settles one edge before its done. Polling ``STATUS`` back to back cannot show the tear in zero-delay simulation; it was seen to fail on a copy of the RTL whose ``STATUS`` takes done from the tree controller alone. The reset loads check reads the synthesised netlists, not the routed ones.
 
-Sign-off's mutant draw moved with the new text: the 2K survivors are 17, 20, 96 (the crossbar's ``load_end``, which ``make equiv-mutant-load-end`` proves equal) and 100 (the record BIST's drain counter); the 4K survivors are 10 (slice 7's merge head buffer with ``head_valid`` set in reset, newly drawn; by reading ``pcl_merge``, at the first edge after release no other head is valid, so ``clear`` of slices 0 to 6 is 0, slice 7 is never selected and nothing is emitted, and the flag is recomputed at that edge, so we take it as equivalent, which no tool has proved), 15, 20, 98, 106 and 107, 27 of 30 and 17 of 20 caught. ``make equiv-mutant-drain`` and ``make equiv-mutant-answer-write`` end without an answer (exit 2), as they did before the mend, so survivors 20 and 100 stay unproved.
+Sign-off's mutant draw moved with the new text: the 2K survivors are 17, 20, 96 (the crossbar's ``load_end``, which ``make equiv-mutant-load-end`` proves equal) and 100 (the record BIST's drain counter); the 4K survivors are 10 (slice 7's merge head buffer with ``head_valid`` set in reset, newly drawn and proved equal by ``make equiv-mutant-head-valid``, section Survivor 10), 15, 20, 98, 106 and 107, 27 of 30 and 17 of 20 caught. ``make equiv-mutant-drain`` and ``make equiv-mutant-answer-write`` end without an answer (exit 2), as they did before the mend, so survivors 20 and 100 stay unproved.
 
 Layout
 ------
