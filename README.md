@@ -129,7 +129,8 @@ Open:
   2.2 ps above the scan margin (+9.2 against 7 ps);
 - sign-off's mutant survivors: 2K 17 (caught by `make bist-mutant-17`), 20 and 100 (their equivalence
   jobs, `make equiv-mutant-answer-write` and `make equiv-mutant-drain`, end without an answer), and 96
-  (proved equal by `make equiv-mutant-load-end`); 4K 10 (proved equal by `make equiv-mutant-head-valid`), 15 (one bank's inject decode; the bench injects one random bank a slice), 20, 98, 106 (slice
+  (proved equal by `make equiv-mutant-load-end`); 4K 10 (proved equal by `make equiv-mutant-head-valid`),
+  15 (one bank's inject decode; the bench injects one random bank a slice), 20, 98, 106 (slice
   7's dispatch FIFO pointer) and 107;
 - the reset loads check reads the synthesised netlists, not the routed ones, and polling `STATUS` cannot
   show the BIST tear in zero-delay simulation, so the late-fault runs rest on the core-side assertion;
