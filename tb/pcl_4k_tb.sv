@@ -1224,6 +1224,7 @@ module pcl_4k_tb;
   real    command_time;
   int     command_target;
   longint command_length;               // pclk cycles from that setup edge to the access that saw it done
+  longint command_span;                 // pclk cycles from its setup cycle to the answer that saw it done
 
   // Pclk cycles within which tbl_busy falls, 0 where no bound applies.
   function automatic int busy_bound();
@@ -1248,6 +1249,7 @@ module pcl_4k_tb;
       bank_cut = 1'b0;
     end
     command_length = apb_setup_cycle - command_setup;
+    command_span = apb_answer_cycle - command_setup + 1;
     if (command_length > command_worst) begin
       command_worst = command_length;
     end
@@ -2111,7 +2113,60 @@ module pcl_4k_tb;
       fail("the last lookups did not see the last table version");
     end
     last_bank_and_refusals();
+    command_cycles();
   endtask
+
+  // COMMAND CYCLES
+  // Without traffic a table command and the STATUS reads that follow it back to back must end within
+  // COMMAND_CYCLES pclk cycles, counted from the command's setup cycle, which bounds a full load. Each
+  // word of every kind of target is read and written back, so the tables keep their contents.
+  localparam int COMMAND_CYCLES = 11;
+
+  task automatic command_cycles();
+    logic [255:0] data;
+    apb_status_t status;
+    int kinds [4][2];
+    int target;
+    int addr;
+    longint worst [4];
+    string names [4];
+    kinds = '{'{TARGET_TREE, TARGET_RECORD}, '{TARGET_RECORD, TARGET_ROOT}, '{TARGET_ROOT, TARGET_ROOT + 4},
+              '{TARGET_BANK, TARGET_END}};
+    names = '{"tree", "record", "root", "bank"};
+    drain();
+    for (int i = 0; i < 64; i++) begin
+      target = kinds[i % 4][0] + rand_below(kinds[i % 4][1] - kinds[i % 4][0]);
+      addr = (target >= TARGET_ROOT && target < TARGET_BANK) ? rand_below(3) : rand_below(256);
+      repeat (rand_below(4)) @(posedge pclk);
+      command_span = -1;
+      table_read(target, addr, 1'b0, data, status);
+      if (status != APB_OK) begin
+        fail($sformatf("table read of target %0d address %0d answered %s", target, addr, status.name()));
+      end
+      command_span_check(i % 4, target, 1'b0, worst);
+      command_span = -1;
+      table_command(target, addr, 1'b1, 1'b0, status);
+      if (status != APB_OK) begin
+        fail($sformatf("table write of target %0d address %0d answered %s", target, addr, status.name()));
+      end
+      command_span_check(i % 4, target, 1'b1, worst);
+    end
+    $display("command cycles without traffic, tree %0d, record %0d, root %0d, bank %0d, bound %0d", worst[0],
+             worst[1], worst[2], worst[3], COMMAND_CYCLES);
+  endtask
+
+  function automatic void command_span_check(input int kind, input int target, input bit write,
+                                             inout longint worst [4]);
+    if (command_span < 0) begin
+      fail($sformatf("table %s of target %0d was never seen done", write ? "write" : "read", target));
+    end else if (command_span > COMMAND_CYCLES) begin
+      fail($sformatf("table %s of target %0d took %0d pclk cycles with its STATUS reads, bound %0d",
+                     write ? "write" : "read", target, command_span, COMMAND_CYCLES));
+    end
+    if (command_span > worst[kind]) begin
+      worst[kind] = command_span;
+    end
+  endfunction
 
   // BANK 7 OF SLICE 7 AND UNUSED TARGETS
   // Words of the last bank that no key reads are written and read back, and commands to unused targets
