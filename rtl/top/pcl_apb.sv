@@ -83,7 +83,6 @@ module pcl_apb
   logic error;
   logic [31:0] read_data;
   logic table_busy;
-  logic table_answer;    // table_done, one edge later
   logic table_dropped;
   logic snap_wait;
   logic snapshot_valid;
@@ -167,7 +166,7 @@ module pcl_apb
   assign answer_now = access && !snap_start;
   assign register_write = ready && !error && rst_n_q && apb_write;
   assign table_start = register_write && (word == WORD_TBL_CMD);
-  assign read_back = rst_n_q && core_rst_n_q && table_busy && table_answer && !table_write;
+  assign read_back = rst_n_q && core_rst_n_q && table_busy && table_done && !table_write;
 
   // TRANSFER CONTROL
   // The answer is registered, so every transfer has at least one wait state.
@@ -211,12 +210,6 @@ module pcl_apb
   assign apb_slverr = error;
   assign apb_rdata = error ? '0 : read_data;
 
-  // TABLE ANSWER
-  // The answer is taken one edge after it arrives, against the copies of the resets from that edge.
-  always_ff @(posedge pclk) begin
-    table_answer <= table_done;
-  end
-
   // TABLE BUSY
   // A core reset drops the pending command, which then never answers, and marks it dropped.
   always_ff @(posedge pclk) begin
@@ -229,7 +222,7 @@ module pcl_apb
     end else if (table_busy && !core_rst_n_q) begin
       table_busy <= 1'b0;
       table_dropped <= 1'b1;
-    end else if (table_answer) begin
+    end else if (table_done) begin
       table_busy <= 1'b0;
     end
   end
