@@ -271,7 +271,7 @@ The ``TBL_CMD`` write completes at once and sets ``tbl_busy``, so a stalled matc
 
 A read is a ``TBL_CMD`` with ``write = 0``. Once ``tbl_busy`` is 0 the word stands in ``TBL_DATA`` in place of the staged data. A command written while ``mbist_en`` is high waits in the core until it falls. The other refusals are listed in the Malinau-PCL interface, section Errors.
 
-A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done. Without traffic the core answers within two ``pclk`` periods of the edge that completes the ``TBL_CMD``. The answer then passes two synchroniser stages and one more register (Malinau-PCL specification, section Table access), so ``tbl_busy`` falls at most five ``pclk`` edges after that edge. A ``STATUS`` read samples the bit at its first access edge, so the third read after the ``TBL_CMD`` sees it low at the latest, and a command with its reads takes at most twelve cycles. A full load therefore takes at most about 1.8 ms.
+A full load writes 144 tree words, 12 roots, 1,280 records and 8,192 chunks. That is 22,668 data writes of three ``pclk`` cycles (setup, one wait state and the completing cycle) and 9,628 commands, each followed by ``STATUS`` reads until the access is done. Without traffic the core answers within two ``pclk`` periods of the edge that completes the ``TBL_CMD``. The answer then passes two synchroniser stages (Malinau-PCL specification, section Table access), so ``tbl_busy`` falls at most four ``pclk`` edges after that edge. A ``STATUS`` read samples the bit at its first access edge, so the second read after the ``TBL_CMD`` sees it low. A command with its reads therefore takes nine cycles. Counting at most eleven cycles a command without traffic, a full load takes at most about 1.7 ms.
 
 The block orders each word against the lookups, but not a set of words. A change that adds or removes rules within the existing intervals can be made in traffic, by writing the new chunks into free chunk space first and then the records that point at them. A change that moves a boundary renumbers the intervals of its field, so traffic is held while it loads. Tables are undefined at power-up and after BIST, and a core reset keeps them.
 

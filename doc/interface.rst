@@ -231,7 +231,7 @@ The slave follows APB3. An access starts with a setup cycle (``apb_sel = 1``, ``
 
 All accesses are 32 bits wide and ``apb_addr[1:0]`` is ignored. A write to ``SNAP`` holds ``apb_ready`` low until the core has copied the counters (section Requests that meet). Every other access, and every refused one, completes in its second access cycle, because the answer is registered. Every access therefore has at least one wait state. Around an APB reset, section Resets applies.
 
-A table command is posted. A ``TBL_CMD`` write that is not refused completes like any other write, hands the command to the core and sets ``tbl_busy`` in ``STATUS``. ``tbl_busy`` falls once the core's answer has crossed back to ``pclk``, and for a read command ``TBL_DATA0`` to ``TBL_DATA7`` hold the word read from the same edge on. While ``tbl_busy`` is 1, a ``TBL_CMD`` write and every ``TBL_DATA`` access are refused, and all other registers are served as usual. Software therefore writes ``TBL_CMD`` and polls ``STATUS`` until ``tbl_busy`` reads 0, and it then checks ``tbl_dropped``.
+A table command is posted. A ``TBL_CMD`` write that is not refused completes like any other write, hands the command to the core and sets ``tbl_busy`` in ``STATUS``. The core's answer crosses back to ``pclk`` through two synchroniser stages, and ``tbl_busy`` falls at the next edge. For a read command ``TBL_DATA0`` to ``TBL_DATA7`` hold the word read from that edge on. While ``tbl_busy`` is 1, a ``TBL_CMD`` write and every ``TBL_DATA`` access are refused, and all other registers are served as usual. Software therefore writes ``TBL_CMD`` and polls ``STATUS`` until ``tbl_busy`` reads 0, and it then checks ``tbl_dropped``.
 
 
 Registers

@@ -365,7 +365,7 @@ Table access
 
 The APB slave and the table staging registers run on ``pclk``. A table access stages up to 256 bits in ``TBL_DATA0`` to ``TBL_DATA7``, and writing ``TBL_CMD`` starts it. The command is posted. Its write completes in the second access cycle like any register write, and at that edge it sets ``tbl_busy`` in ``STATUS`` and the command leaves for the core. Software polls ``STATUS`` until the bit falls.
 
-The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, because it refuses a ``TBL_CMD`` and every ``TBL_DATA`` access while ``tbl_busy`` is 1, and only the toggle passes through synchronisers. The answer returns the same way. The APB side registers it once more after its synchroniser and clears ``tbl_busy`` at the next edge, so that the fall and the load of a read's word are decided against the registered copies of the resets (section Resets). A read answer replaces the core's held copy of the staged data with the word read, and the APB side loads it into the staging registers at the edge where ``tbl_busy`` falls. A write answer carries no data and leaves the staging registers as they were.
+The command and the staged data cross to ``clk`` by a toggle synchroniser with held data. The APB side holds both steady until the core answers, because it refuses a ``TBL_CMD`` and every ``TBL_DATA`` access while ``tbl_busy`` is 1, and only the toggle passes through synchronisers. The answer returns the same way, and ``tbl_busy`` falls at the ``pclk`` edge after the answer's second synchroniser stage. The fall and the load of a read's word are decided at that edge against the registered copies of the resets (section Resets). A read answer replaces the core's held copy of the staged data with the word read, and the APB side loads it into the staging registers at the edge where ``tbl_busy`` falls. A write answer carries no data and leaves the staging registers as they were.
 
 In the core the intake gives the command the next key slot. It skips the key, and the access travels down the lookup pipeline in that slot as a marked entry. A bank access also needs a credit of its slice, and takes it ahead of any key. Each macro is accessed when the entry reaches the stage that reads it:
 
