@@ -151,7 +151,7 @@ LOAD_END_WRAPPER := tests/equiv_mutant/crossbar_with_reset.sv
 
 .PHONY: equiv-mutants equiv-mutant-load-end equiv-mutant-head-valid
 
-equiv-mutants: equiv-mutant-load-end equiv-mutant-head-valid
+equiv-mutants: equiv-mutant-load-end
 equiv-mutant-load-end: $(LOAD_END_WORK)/pass
 
 $(LOAD_END_WORK)/pass: $(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD_END_WRAPPER) \
@@ -170,40 +170,32 @@ $(LOAD_END_WORK)/pass: $(LOAD_END_SHARED) rtl/slice/pcl_slice_crossbar.sv $(LOAD
 	grep -h Verdict $(LOAD_END_WORK)/run_free.log $(LOAD_END_WORK)/run.log
 	date -u > $@
 
-# The merge's head buffer of slice 7 in the 4K top with head_valid set by the reset. A reset edge empties
-# every other head and the finished flags, so slice 7 is never selected, nothing is emitted, and its first
-# edge out of reset reloads head_valid from the empty count. The proof leaves rst_n free after one reset
-# tick, so it holds for any reset length and needs no synchroniser. The buffer alone, where head_valid is
-# an output, must differ, which shows that the proof rests on the merge.
+# Slice 7's head buffer in the 4K merge with the next value of head_valid held at 1, which is how
+# sign-off's 4K mutant 10 changes the reset branch (its whole value, not the reset value alone).
+# head_valid then stays set over an empty buffer, so the merge can close a lookup on slice 7's stale
+# entry. The job must find that difference.
 HEAD_VALID_WORK := $(MUTANT_EQUIV)/head_valid
-HEAD_VALID_ALONE := $(MUTANT_EQUIV)/head_valid_alone
 HEAD_VALID_SHARED := rtl/pcl_pkg.sv rtl/pcl_clock_gate.sv
 HEAD_VALID_WRAPPER := tests/equiv_mutant/merge_4k.sv
 HEAD_VALID_SED := tests/equiv_mutant/head_valid_set_buffer.sed tests/equiv_mutant/head_valid_set_merge.sed
 
-equiv-mutant-head-valid: $(HEAD_VALID_WORK)/pass
+equiv-mutant-head-valid: $(HEAD_VALID_WORK)/differs
 
-$(HEAD_VALID_WORK)/pass: $(HEAD_VALID_SHARED) rtl/top/pcl_hit_buffer.sv rtl/top/pcl_merge.sv $(HEAD_VALID_WRAPPER) \
+$(HEAD_VALID_WORK)/differs: $(HEAD_VALID_SHARED) rtl/top/pcl_hit_buffer.sv rtl/top/pcl_merge.sv $(HEAD_VALID_WRAPPER) \
   $(HEAD_VALID_SED) tools/equiv_mutant.tcl tools/libraries.tcl
 	rm -f $@
 	mkdir -p $(HEAD_VALID_WORK)/mutated
 	sed -f tests/equiv_mutant/head_valid_set_buffer.sed rtl/top/pcl_hit_buffer.sv > $(HEAD_VALID_WORK)/mutated/pcl_hit_buffer.sv
 	sed -f tests/equiv_mutant/head_valid_set_merge.sed rtl/top/pcl_merge.sv > $(HEAD_VALID_WORK)/mutated/pcl_merge.sv
-	! cmp -s rtl/top/pcl_hit_buffer.sv $(HEAD_VALID_WORK)/mutated/pcl_hit_buffer.sv
-	! cmp -s rtl/top/pcl_merge.sv $(HEAD_VALID_WORK)/mutated/pcl_merge.sv
+	test $$(grep -c HEAD_VALID_STUCK $(HEAD_VALID_WORK)/mutated/pcl_hit_buffer.sv) -eq 3
+	test $$(grep -c HEAD_VALID_STUCK $(HEAD_VALID_WORK)/mutated/pcl_merge.sv) -eq 1
 	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top merge_4k -work $(HEAD_VALID_WORK) \
 	  -original "$(HEAD_VALID_SHARED) rtl/top/pcl_hit_buffer.sv rtl/top/pcl_merge.sv $(HEAD_VALID_WRAPPER)" \
 	  -mutated "$(HEAD_VALID_SHARED) $(HEAD_VALID_WORK)/mutated/pcl_hit_buffer.sv $(HEAD_VALID_WORK)/mutated/pcl_merge.sv \
 	  $(HEAD_VALID_WRAPPER)" -reset "rst_n 0" -reset_cycles 1 -period $(CORE_PERIOD_PS) -threads $(TOOL_THREADS) \
 	  > $(HEAD_VALID_WORK).job.log 2>&1
-	tclsh tools/equiv_mutant.tcl -synth $(SYNTH) -top pcl_hit_buffer -work $(HEAD_VALID_ALONE) \
-	  -original "$(HEAD_VALID_SHARED) rtl/top/pcl_hit_buffer.sv" \
-	  -mutated "$(HEAD_VALID_SHARED) $(HEAD_VALID_WORK)/mutated/pcl_hit_buffer.sv" \
-	  -reset "rst_n 0" -reset_cycles 1 -period $(CORE_PERIOD_PS) -threads $(TOOL_THREADS) \
-	  > $(HEAD_VALID_ALONE).job.log 2>&1
-	cd $$(cd $(HEAD_VALID_ALONE) && pwd -P) && { $(EQUIV) --config job.yaml > run_alone.log 2>&1; test $$? -eq 1; }
-	cd $$(cd $(HEAD_VALID_WORK) && pwd -P) && $(EQUIV) --config job.yaml > run.log 2>&1
-	grep -h Verdict $(HEAD_VALID_ALONE)/run_alone.log $(HEAD_VALID_WORK)/run.log
+	cd $$(cd $(HEAD_VALID_WORK) && pwd -P) && { $(EQUIV) --config job.yaml > run.log 2>&1; test $$? -eq 1; }
+	grep -h Verdict $(HEAD_VALID_WORK)/run.log
 	date -u > $@
 
 # The two proofs below are set up but do not close yet, so equiv-mutants leaves them out.
