@@ -53,3 +53,5 @@ Survivor 10
     Verdict: EQUIVALENT (exit 0): ... mode reset, with registers free (not paired one to one), assuming the run starts from a reset, 1 ticks of clk: rst_n=0; ...
 
 A first try with the merge behind the synchroniser also proved equal with ``test_mode`` held at 0 (17 s), but its job with ``test_mode`` free ended ``INCONCLUSIVE (exit 2)`` after 14 minutes, because in test mode the reset sets no register. That job therefore is not the one that must find the difference.
+
+The proof above compared a reset value of 1, while sign-off's mutant 10 holds the next value of ``head_valid`` at 1 in every cycle. That mutant differs, and the bench catches it (run record "4K mutant 10 and its equivalence job").

@@ -129,9 +129,10 @@ Open:
   2.2 ps above the scan margin (+9.2 against 7 ps);
 - sign-off's mutant survivors: 2K 17 (caught by `make bist-mutant-17`), 20 and 100 (their equivalence
   jobs, `make equiv-mutant-answer-write` and `make equiv-mutant-drain`, end without an answer), and 96
-  (proved equal by `make equiv-mutant-load-end`); 4K 10 (proved equal by `make equiv-mutant-head-valid`),
-  15 (one bank's inject decode; the bench injects one random bank a slice), 20, 98, 106 (slice
-  7's dispatch FIFO pointer) and 107;
+  (proved equal by `make equiv-mutant-load-end`); 4K 20, 98, 106 (slice 7's dispatch FIFO pointer) and
+  107. The 4K mutant 10 (slice 7's merge `head_valid` held at 1) is a real difference, which
+  `make equiv-mutant-head-valid` now shows, and the random run catches it only by its timing
+  (`runs/mutant_10_head_valid.rst`);
 - the reset loads check reads the synthesised netlists, not the routed ones, and polling `STATUS` cannot
   show the BIST tear in zero-delay simulation, so the late-fault runs rest on the core-side assertion;
 - the 4K testbench repeats much of the locked 2K testbench, and the 4K top much of the 2K top, since
@@ -186,7 +187,7 @@ the 4K part ends in `-top4k`, beside the 2K part's `-top`):
 | `make diagnosis-clock-branches` | the 2K top's leaf-group clock arrivals at SS from the built tree to sign-off |
 | `make diagnosis-functional-hold` | the worst hold at FF of each level's functional endpoints, scan inputs left out, in each mode |
 | `make spare-tables` | the spare group tables of `doc/integration.rst` from the final DEFs |
-| `make equiv-mutants` | the equivalence proofs of the crossbar's `load_end` mutant and the 4K merge's `head_valid` mutant (`make equiv-mutant-load-end`, `make equiv-mutant-head-valid`) |
+| `make equiv-mutants`, `make equiv-mutant-head-valid` | the equivalence proof of the crossbar's `load_end` mutant (`make equiv-mutant-load-end`), and the equivalence job that must find the 4K merge's `head_valid` mutant different |
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
 | `make check-floorplan`, `make check-floorplan-top4k` | the floorplan, layer and scan checks |
 | `make bench-4state` | every 2K bench run in the simulator's four states |
