@@ -111,6 +111,7 @@ set eco_hold_margin $hold_margin      ;# ps at FF on extracted wires
 set eco_hold_setup_derate 2.7         ;# data delays for setup in the hold session, SS over FF
 set eco_max_slew 272                  ;# ps at SS, 85% of the Liberty limit, aim of the slew sizing
 set eco_slew_rounds 2                 ;# sizing rounds on the same extracted wires
+set cap_buffer BUFx4_ASAP7_75t_R      ;# takes the wire of a driver over its capacitance limit
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R

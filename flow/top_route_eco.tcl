@@ -232,6 +232,58 @@ proc speed_up_slew_drivers {} {
   }
 }
 
+# CAPACITANCE ON EXTRACTED WIRES
+# Each session finds the drivers over their Liberty capacitance limit at its own corner. A driver
+# takes a stronger cell of its flavour where there is one. Where there is none, a buffer at the
+# driver takes the wire and its loads, so that the driver sees only the buffer's input.
+proc cap_drivers {} {
+  set text [captured {report_check_types -max_capacitance -violators -digits 2}]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin limit cap slack]} {
+      continue
+    }
+    if {[string first / $pin] < 0} {
+      puts [format "capacitance: port %s at %.2f fF (at most %.2f) is left as it is" $pin $cap $limit]
+      continue
+    }
+    set inst [get_name [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+    dict set drivers $inst [list $pin $cap $limit]
+  }
+  return $drivers
+}
+
+proc mend_cap_drivers {drivers} {
+  global block cap_buffer slew_cells
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name found} $drivers {
+    lassign $found pin cap limit
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock] || [drives_clock $inst]} {
+      puts [format "capacitance: %s at %.2f fF (at most %.2f) is left as it is" $pin $cap $limit]
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set stronger [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
+    if {$stronger ne ""} {
+      puts [format "capacitance: %s at %.2f fF (at most %.2f), %s to %s" $pin $cap $limit \
+        [[$inst getMaster] getName] $stronger]
+      $inst swapMaster [$db findMaster $stronger]
+      $inst setPlacementStatus PLACED
+    } else {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+      lassign [$inst getLocation] x y
+      puts [format "capacitance: %s at %.2f fF (at most %.2f), %s takes the wire" $pin $cap $limit $cap_buffer]
+      insert_buffer -buffer_cell $cap_buffer -net $net -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name cap_buffer -net_name cap_net
+    }
+    $inst setDoNotTouch $kept
+    dict set slew_cells $name $inst
+  }
+}
+
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)
 open_routed_stage $stage_in
@@ -247,6 +299,9 @@ if {$corner ne $hold_corner} {
   set slew_first [slew_drivers $eco_max_slew]
   puts "slew: [dict size $slew_first] drivers over $eco_max_slew ps"
 }
+
+set cap_first [cap_drivers]
+puts "capacitance: [dict size $cap_first] drivers over their limit at $corner"
 
 # SCAN INPUTS ON EXTRACTED WIRES
 # Scan inputs that the global routes passed can still miss hold once routed. At the fast corner every
@@ -299,10 +354,11 @@ if {$corner ne $hold_corner} {
 set hold_left [expr {[sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin}]
 if {$corner eq $hold_corner} {
   set repairs [list [list repair_timing -hold -hold_margin $eco_hold_margin]]
-  set left [expr {$hold_left || [llength $scan_misses]}]
+  set left [expr {$hold_left || [llength $scan_misses] || [dict size $cap_first]}]
 } else {
   set repairs [list [list repair_timing -setup -skip_last_gasp] [list repair_timing -hold -hold_margin 0]]
-  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first] || [llength $bare_ports]}]
+  set left [expr {$hold_left || [sta::worst_slack_cmd max] < 0 || [dict size $slew_first] || [llength $bare_ports]
+    || [dict size $cap_first]}]
 }
 
 if {$left} {
@@ -323,6 +379,7 @@ if {$left} {
     resize_slew_drivers $slew_first
     mend_slew_leftovers
   }
+  mend_cap_drivers $cap_first
   foreach bterm $bare_ports {
     set box [$bterm getBBox]
     insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
