@@ -18,7 +18,14 @@ set dbu [$block getDbUnitsPerMicron]
 # estimate does not see. Each such gate's registers are split by location, halving the longer side
 # until a group spans at most clock_gate_span, and every group but the nearest takes a copy of the
 # gate with the same clock, enable and test enable, placed at its centre.
-proc sink_groups {sinks least} {
+#
+# A group of fewer registers than twice the least count stays whole, unless the level sets
+# clock_gate_far_span, the group spans more and the gate has no least count of its own. In the 4K
+# spine the record words lie between the record macros, and nine groups of two and three registers
+# spanned 114 to 130 um. Their copies were legalised beside one end, and one such branch reached its
+# far register 10 ps after every other register of the top at SS and FF, so that the hierarchy's
+# skew came to 48 ps (run rc31-2).
+proc sink_groups {sinks least far_span} {
   global clock_gate_span dbu
   set xs {}
   set ys {}
@@ -29,7 +36,9 @@ proc sink_groups {sinks least} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $clock_gate_span * $dbu || [llength $sinks] < 2 * $least} {
+  set span [expr {$width + $height}]
+  set far [expr {$far_span ne "" && $span > $far_span * $dbu}]
+  if {$span <= $clock_gate_span * $dbu || ([llength $sinks] < 2 * $least && !$far) || [llength $sinks] < 2} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -42,8 +51,8 @@ proc sink_groups {sinks least} {
     lappend ordered [lindex $pair 1]
   }
   set half [expr {[llength $ordered] / 2}]
-  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $least] \
-    [sink_groups [lrange $ordered $half end] $least]]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $least $far_span] \
+    [sink_groups [lrange $ordered $half end] $least $far_span]]
 }
 
 set gate_copies 0
@@ -60,10 +69,12 @@ foreach gate [$block getInsts] {
     }
   }
   set least $clock_gate_min_sinks
+  set far_span [expr {[info exists clock_gate_far_span] ? $clock_gate_far_span : ""}]
   if {[dict exists $clock_gate_min_sinks_of [$gate getName]]} {
     set least [dict get $clock_gate_min_sinks_of [$gate getName]]
+    set far_span ""
   }
-  set groups [sink_groups $sinks $least]
+  set groups [sink_groups $sinks $least $far_span]
   if {[llength $groups] < 2} {
     continue
   }
