@@ -12,7 +12,7 @@ set macro_clock_pin clk
 # CLOCK GATE COPIES
 set clock_gate_span 40                ;# um of half-perimeter over a gate's registers
 set clock_gate_min_sinks 2            ;# registers at least behind each copy
-set clock_gate_far_span 80            ;# um, past which a group under the least count is split too
+set clock_gate_far_span 80            ;# um, past which a small group's registers join other groups
 # The answer gate's enable comes from the slices' tw_ack late in the cycle, so it keeps one copy.
 set clock_gate_min_sinks_of {u_table_entry/u_answer_gate.u_icg 1000}
 set clock_delay_buffer BUFx3_ASAP7_75t_L

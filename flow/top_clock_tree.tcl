@@ -18,14 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 # estimate does not see. Each such gate's registers are split by location, halving the longer side
 # until a group spans at most clock_gate_span, and every group but the nearest takes a copy of the
 # gate with the same clock, enable and test enable, placed at its centre.
-#
-# A group of fewer registers than twice the least count stays whole, unless the level sets
-# clock_gate_far_span, the group spans more and the gate has no least count of its own. In the 4K
-# spine the record words lie between the record macros, and nine groups of two and three registers
-# spanned 114 to 130 um. Their copies were legalised beside one end, and one such branch reached its
-# far register 10 ps after every other register of the top at SS and FF, so that the hierarchy's
-# skew came to 48 ps (run rc31-2).
-proc sink_groups {sinks least far_span} {
+proc sink_groups {sinks least} {
   global clock_gate_span dbu
   set xs {}
   set ys {}
@@ -36,9 +29,7 @@ proc sink_groups {sinks least far_span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {$width + $height}]
-  set far [expr {$far_span ne "" && $span > $far_span * $dbu}]
-  if {$span <= $clock_gate_span * $dbu || ([llength $sinks] < 2 * $least && !$far) || [llength $sinks] < 2} {
+  if {$width + $height <= $clock_gate_span * $dbu || [llength $sinks] < 2 * $least} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -51,8 +42,60 @@ proc sink_groups {sinks least far_span} {
     lappend ordered [lindex $pair 1]
   }
   set half [expr {[llength $ordered] / 2}]
-  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $least $far_span] \
-    [sink_groups [lrange $ordered $half end] $least $far_span]]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $least] \
+    [sink_groups [lrange $ordered $half end] $least]]
+}
+
+# A group too small to split stays whole, however far apart its registers lie. In the 4K spine the
+# record words lie between the record macros, and nine groups of two and three registers spanned
+# 114 to 130 um. Their copies were legalised beside one end, and one such branch reached its far
+# register 10 ps after every other register of the top at SS and FF, so that the hierarchy's skew
+# came to 48 ps (run rc31-2). Copies of their own for such registers came out up to 20 ps early, as
+# a gate that drives one or two registers has no buffer behind it (run rc31-3). Where the level sets
+# clock_gate_far_span, the registers of a smaller group that spans more therefore join the nearest
+# of the gate's other groups.
+proc join_far_registers {groups least far_span} {
+  global dbu
+  set kept {}
+  set far {}
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 * $least && $span > $far_span * $dbu} {
+      lappend far $group
+    } else {
+      lappend kept [list $group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+  if {![llength $far] || ![llength $kept]} {
+    return $groups
+  }
+  foreach group $far {
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < [llength $kept]} {incr index} {
+        lassign [lindex $kept $index] members centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $kept $best] members centre_x centre_y
+      lset kept $best [list [concat $members [list $sink]] $centre_x $centre_y]
+    }
+  }
+  return [lmap entry $kept {lindex $entry 0}]
 }
 
 set gate_copies 0
@@ -74,7 +117,10 @@ foreach gate [$block getInsts] {
     set least [dict get $clock_gate_min_sinks_of [$gate getName]]
     set far_span ""
   }
-  set groups [sink_groups $sinks $least $far_span]
+  set groups [sink_groups $sinks $least]
+  if {$far_span ne ""} {
+    set groups [join_far_registers $groups $least $far_span]
+  }
   if {[llength $groups] < 2} {
     continue
   }
