@@ -9,6 +9,8 @@ PYTHON_EXE ?= python3
 define top_closure
 $(1)_CLOSURE := flow/$(1).tcl flow/$(1)_closure.tcl flow/stage_report.tcl flow/top_report.tcl flow/flavours.tcl flow/slew_sizing.tcl \
   $$(LAYOUT_COMMON)
+# A level's flavour ECO after routing, where it has one, is read by the final stage alone.
+$(1)_FINAL_ECO := $$(wildcard flow/$(1)_final_eco.tcl)
 # The reader takes a relative LEF path from the DEF's folder, and made the slice an empty cell with
 # only a warning, so the slice's LEF is named by its full path. The shell expands it, so that the
 # stage's command, which its stamp holds, is the same in every checkout.
@@ -84,7 +86,8 @@ build/$(1)/route/eco.odb: build/$(1)/route/eco_setup.odb $$($(1)_SDC) flow/top_r
 	  STAGE_OUT=route/eco)
 
 # FINAL DATABASE AND VIEWS
-build/$(1)/final/$(1).def: build/$(1)/route/eco.odb $$($(1)_SDC) flow/top_final.tcl $$($(1)_CLOSURE)
+build/$(1)/final/$(1).def: build/$(1)/route/eco.odb $$($(1)_SDC) flow/top_final.tcl $$($(1)_CLOSURE) \
+  $$($(1)_FINAL_ECO)
 	$$(call layout_stage,$(1),$$($(1)_SDC),top_final,final)
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).v build/$(1)/final/power_sources.toml: build/$(1)/final/$(1).def

@@ -6,6 +6,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# FLAVOUR ECO
+# The cells that the level's ECO file names take another threshold flavour, which moves no cell and
+# no wire. A cell that is missing, or is not of the master that the file gives, stops the stage,
+# since the list holds only for the layout that it was read from.
+if {[file exists $flow_dir/${design}_final_eco.tcl]} {
+  source $flow_dir/${design}_final_eco.tcl
+  foreach {name from to} $final_flavours {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "flavour ECO: $name is not a $from"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    $inst setDoNotTouch $kept
+    puts "flavour ECO: $name from $from to $to"
+  }
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
