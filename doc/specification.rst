@@ -478,6 +478,8 @@ Each level's tree is built at SS on the placement's wire estimate, to an aim of 
 
 At the top, a clock gate whose registers spread over more than 40 um of half-perimeter gets layout copies. Its registers are halved along the longer side until each group spans at most 40 um, and a group of fewer than four registers is not split, so every copy drives at least two. Every group but the one nearest the gate gets a copy of the gate, with the same clock, enable and test enable, at the group's centre. The table answer gate (``u_table_entry/u_answer_gate``) is not copied, because its enable comes from the slices' ``tw_ack`` late in the cycle and copies would spread its gating checks over the spine.
 
+In the 4K part a group of fewer than four registers that spans more than 80 um is not given a copy. Its registers join the nearest of the gate's other groups instead, because the record words lie between the record macros of the spine. A copy for two registers 113 um apart was legalised beside one of them, and the other's branch came 10 ps after every other register of the top, while copies of their own for one or two registers, with no buffer behind the gate, came up to 20 ps early (run record Release 3.1).
+
 The slices' clock pins and the macros are hung on the top's tree once it is built, each through a tap buffer on an ungated tree net and a buffer at its pin. A slice's tap net leads the top's register mean by at least the slice's insertion from its view and the two buffers' share. The earliest net a pin can hang on is the clock port buffer's, and where even that comes later than a slice needs, delay buffers of about 22 ps each at SS stand between the port buffer and the top's tree root, as many as the shortfall rounds to, so that the top's registers start later and the slices keep their pins. The slices' lead was 24.2 ps short in development run closure20-12, whose slices' registers then lay 10 ps behind the top's latest, and one buffer closed it in closure20-14. Delay buffers ahead of the tap buffers then bring each slice's pin within half a step of the latest pin, or of the pin that puts the slice's registers at the top's mean, whichever is later.
 
 After routing the estimate no longer holds. Each routed clock net comes out a few picoseconds faster or slower than estimated, -8.6 to +5.5 ps a stage with no bias in release 1.3, and along the top's longest branches these errors add up: its west leaves came out 20 to 24 ps late and its east leaves 5 to 9 ps early, 43.0 ps in all at SS where the tree had built 22.5 ps. Global routes do not show it (run record Clock branches of release 1.3).
@@ -499,7 +501,7 @@ The 6 ps between the ECO's 32 ps and the 38 ps bound cover TT, which the session
 Clock changes after the scan stitch
 -----------------------------------
 
-The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The top's clock ECO is the one change to the clock network allowed after the stitch. It may take the top's tree buffers and clock gates, and the delay, tap and pin buffers that serve a single slice, to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. No clock cell is resized, moved, added or removed after the stitch, and the slice's tree does not change after its own stitch.
+The chains are ordered on the tree's arrivals at FF (section Scan), so every cell between the clock ports and the clock pins is kept from the timing repairs and from the route ECO's slew sizing. The top's clock ECO is the one general change to the clock network allowed after the stitch. It may take the top's tree buffers and clock gates, and the delay, tap and pin buffers that serve a single slice, to another threshold flavour. It runs before the route ECO, whose fast-corner session then times every scan input again on extracted wires and gives each one within the 7 ps scan hold margin delay cells of its own (section Scan hold margin), as it does after every routing. Besides it, a level's flavour ECO after routing may name single cells, clock buffers among them, that its final stage takes to another flavour. The 4K part's takes one leaf buffer of the record words from LVT to RVT (run record Release 3.1). No repair follows it, so sign-off and the project's flat hold check at FF judge the scan hops that it clocks. No clock cell is resized, moved, added or removed after the stitch, and the slice's tree does not change after its own stitch.
 
 The threshold flavour policy of the route ECO (section Setup at 1.3 GHz) may take a scan flop faster after the stitch, which shortens its clock to output, and at the top the route ECO's slew repair may take a scan flop to a stronger scan flop or a faster flavour. Its hops are timed again in the same way, in the slice by the route ECO's hold repair in the same session, and at the top by the fast corner's session.
 
@@ -1064,6 +1066,8 @@ The top keeps the larger setup margin, because its fast corner's hold session ru
 The slice's route ECO gives each port but the clock a buffer of its own. Outputs now get ``BUFx6f_ASAP7_75t_R``, and inputs keep ``BUFx2_ASAP7_75t_R``. Behind a ``BUFx2`` the top's wire at ``tw_ack`` (27 fF) took 438 ps from the slice's clock pin at SS, with a slew of 232 ps, and reached the top's answer gate 14.4 ps late (run record Closure at 1.3 GHz). The slice's route ECO also sizes the drivers of nets whose slew at SS passes 272 ps (85% of the Liberty limit) with the test inputs' case analysis lifted, as the top's does, because the functional constraints hold ``scan_en`` and no repair saw its nets: an inverter from the tree stage drove 17 scan enables at 344 ps in a sign-off run of development run closure20-14.
 
 At the top, a driver that the sizing rounds leave over the aim is taken in this order. It takes the next stronger cell of its own kind and flavour, which for a scan flop is a stronger scan flop, one that the repairs may not place. A buffer that alone drives the slow net, or is its only load where no stronger driver mends it, moves to a place on a row halfway between the cell or port that drives it and the cells that it drives. In the 4K part, any other driver still over the aim on the ECO's own extraction then takes faster flavours at the end of the slow corner's session, which move no cell and no wire. No buffer is added for slew after routing: at the 4K top, where the router takes wires round the tree macros of the crowded centre of the spine, buffers added there rerouted into router markers, or into a search path short of setup (run record Closure of the 4K part).
+
+Each session of the top's route ECO also finds the drivers over their Liberty capacitance limit at its own corner. Such a driver takes the next stronger cell of its own kind and flavour, and where its kind has none, a ``BUFx4_ASAP7_75t_R`` placed at the driver takes the wire and its loads. Run rc31-1 left one such pin in the 2K top, an ``AOI21x1`` on a 37 um wire at 23.09 fF against 23.04 fF at FF, which the flow read at 23.50 fF at SS and now buffers (run record Release 3.1).
 
 In release 2.0 the policy took 72 of the slice's cells faster and 754 slower, and 9 of the top's cells faster and 3,586 slower. SLVT ends at 222 of the slice's 20,234 cells (1.1%), 383 of the top's 23,821 (1.6%) and 1,271 of the chip's 104,757 (1.2%), by the project's check ``layout-targets`` (run release-2.0).
 
