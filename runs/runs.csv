@@ -188,3 +188,16 @@ rc30-2,malinau_pcl,3,sign-off,0.0328,0.000,0.0092,,0,3795.3,24215,release_3_0.rs
 rc30-2,malinau_pcl_4k,3,sign-off,0.0281,0.000,0.0092,,0,5131.1,33688,release_3_0.rst
 rc30-2,hierarchy 2K,3,flat timing of the sign-off runs (make checks),0.0239,0.000,0.0092,,,,105151,release_3_0.rst
 rc30-2,hierarchy 4K,3,flat timing of the sign-off runs (make checks),0.0255,0.000,0.0092,,,,195560,release_3_0.rst
+rc31-1,pcl_slice,3,sign-off,0.0103,0.000,0.0146,,0,3294.7,20234,release_3_1.rst
+rc31-1,malinau_pcl,3,sign-off (electrical failed on one capacitance pin),0.0373,0.000,0.0097,,0,3848.2,24304,release_3_1.rst
+rc31-1,malinau_pcl_4k,3,sign-off,0.0321,0.000,0.0142,,0,5204.8,34532,release_3_1.rst
+rc31-2,pcl_slice,3,sign-off,0.0103,0.000,0.0146,,0,3294.7,20234,release_3_1.rst
+rc31-2,malinau_pcl,3,sign-off,0.0373,0.000,0.0097,,0,3848.1,24303,release_3_1.rst
+rc31-2,malinau_pcl_4k,3,sign-off,0.0321,0.000,0.0142,,0,5204.8,34532,release_3_1.rst
+rc31-2,hierarchy 2K,3,flat timing of the sign-off runs (make checks),0.0239,0.000,0.0096,,,,105239,release_3_1.rst
+rc31-2,hierarchy 4K,3,flat timing of the sign-off runs (make checks; skew failed),0.0319,0.000,0.0142,,,,196404,release_3_1.rst
+rc31-3,malinau_pcl_4k,3,clock ECO (stopped; top's registers 39.7 ps at SS),,,,,,,,release_3_1.rst
+rc31-4,malinau_pcl_4k,3,sign-off,0.0089,0.000,0.0050,,0,5114.8,33817,release_3_1.rst
+rc31-4,hierarchy 4K,3,flat timing of the sign-off runs (make checks-top4k; setup and FF skew failed),-0.0009,-0.0009,0.0050,,,,195689,release_3_1.rst
+rc31-5,malinau_pcl_4k,3,sign-off,0.0170,0.000,0.0050,,0,5114.8,33817,release_3_1.rst
+rc31-5,hierarchy 4K,3,flat timing of the sign-off runs (make checks-top4k),0.0082,0.000,0.0050,,,,195689,release_3_1.rst
