@@ -9,48 +9,55 @@ parts share one set of unit files that take the slice count:
 
 | Part | Top | Rules | Slices | SRAM macros | Clock |
 |---|---|---|---|---|---|
-| Malinau-PCL | `malinau_pcl` | 2,048 | 4 | 41 | 1.3 GHz (`clk` 0.769 ns), release 3.0 |
-| Malinau-PCL 4K | `malinau_pcl_4k` | 4,096 | 8 | 73 | 1.2 GHz (`clk` 0.833 ns), release 3.0 |
+| Malinau-PCL | `malinau_pcl` | 2,048 | 4 | 41 | 1.3 GHz (`clk` 0.769 ns), release 3.1 |
+| Malinau-PCL 4K | `malinau_pcl_4k` | 4,096 | 8 | 73 | 1.2 GHz (`clk` 0.833 ns), release 3.1 |
 
 The specification, interface and integration notes of both parts are in `doc/`.
 
 ![Routed 2K top: four slices around the spine of tree and record macros](runs/malinau_pcl_routed.png)
 
-The routed 2K top of run rc30-2 (commit b57a240): slices in the corners, the tree and record macros
+The routed 2K top of run rc31-2 (commit a9c6646): slices in the corners, the tree and record macros
 in the spine, keys entering on the west edge and matches leaving on the east, clock, APB and test pins
 on the south edge.
 
 ![Routed 4K top: eight slices in two columns and four rows around the spine](runs/malinau_pcl_4k_routed.png)
 
-The routed 4K top of run rc30-2 (commit b57a240): two columns and four rows of slices, the spine
+The routed 4K top of run rc31-5 (commit 0b601c2): two columns and four rows of slices, the spine
 between the second and third rows with a column of tree over record for each field, keys and `clk`
 on the west edge, matches on the east, APB and test pins on the south edge. The routed slice is
 `runs/pcl_slice_routed.png`.
 
 ## Status
 
-**Release 3.0: both parts signed off at run rc30-2, with the crossing mend.** Run rc30-2
-(`runs/release_3_0.rst`) built the slice and both tops from a clean checkout of commit b57a240 into an
-empty build folder with `make signoff SIGNOFF_FLAGS=--record`:
+**Release 3.1: table commands back to nine cycles, both parts signed off again.** The crossing mend
+of release 3.0 had made every table command two `pclk` edges slower. The APB slave now takes the
+table answer at the edge where it arrives, so a command with its `STATUS` reads takes nine cycles
+again without traffic, within the integration notes' eleven and about 1.7 ms a full load. The 4K
+bench's `tables` run holds 128 commands of every target kind to eleven cycles; it fails at release
+3.0 (twelve cycles) and passes now (`runs/release_3_1.rst`). Both tops were laid out anew from the
+new netlists; the slice is unchanged.
 
-- `SIGNOFF PASS pcl_slice: 28 passed`, `SIGNOFF PASS malinau_pcl: 29 passed` and
-  `SIGNOFF PASS malinau_pcl_4k: 29 passed`;
-- every project check of both hierarchies (`make checks`) passes, the 4K hierarchy's clock skew
-  included (finding R31);
-- memory BIST passes on the final netlists of both parts, run again at aad9ae6 with the late-fault runs
-  (46 and 78 runs). The commits after b57a240 change only tests, records and documents;
-- the release bars pass on all three configurations (`SIGNOFF PASS` 29, 30 and 30 with the record
-  check), and `make handoff HANDOFF_RUN=rc30-2` wrote the hand-off views with every GDS equal to the
-  judged one.
+- Run rc31-2 built the slice and both tops from a clean checkout of commit a9c6646 into an empty build
+  folder with `make signoff SIGNOFF_FLAGS=--record`: `SIGNOFF PASS pcl_slice: 28 passed` and
+  `SIGNOFF PASS malinau_pcl: 29 passed`, every project check of the 2K hierarchy and memory BIST on
+  its final netlists (46 runs) pass, and the release bars pass (`SIGNOFF PASS` 29 and 30). Its top-level
+  `make` was stopped by mistake during the final stages, and the rest of the recipe was called in the
+  same folder.
+- The 4K top of run rc31-2 met sign-off but not the hierarchy's skew (48.2 ps at SS). Its clock tree
+  now joins far-flung registers of small clock gate groups to nearby groups (43d814f), and a flavour
+  ECO of two cells after routing mends the last two misses of flat timing (0b601c2). Run rc31-5 laid
+  out the 4K top again in the same folder: `SIGNOFF PASS malinau_pcl_4k: 29 passed`, every project
+  check of the 4K hierarchy (skew 36.6, 38.0 and 39.3 ps at SS, TT and FF) and memory BIST on its
+  final netlists (78 runs) pass, and the release bar passes (`SIGNOFF PASS` 30).
+- `make handoff HANDOFF_RUN=rc31` wrote the hand-off views of both parts from that folder, with every
+  GDS equal to the judged one.
+- The route ECO now mends drivers over their Liberty capacitance limit (a 2K pin of run rc31-1 at
+  23.09 fF against 23.04 fF).
 
-The top's clock crossings were mended in both parts (`runs/crossing_mend.rst`). A reset
-synchroniser's output no longer decides a load that spans several registers: each domain has registered
-copies of its resets for those loads, the APB slave's `error` register alone samples the core reset for
-an access's answer, and an access takes effect at the edge that completes it. `mbist_done` rises one
-`clk` edge after `mbist_fail` and the fail map are final. `make reset-loads` (a structural check of both
-tops' netlists) and the BIST bench's late-fault runs fail on the old RTL and pass on the new, and both
-run in CI. The 2K part's netlist therefore differs from release 2.0's, and its figures below are run
-rc30-2's beside release 2.0's. The slice is unchanged.
+Release 3.0's crossing mend stands (`runs/crossing_mend.rst`): each domain has registered copies of
+its resets for loads that span several registers, the APB slave's `error` register alone samples the
+core reset for an access's answer, and `mbist_done` rises one `clk` edge after `mbist_fail` and the fail
+map are final. `make reset-loads` and the BIST bench's late-fault runs check it in CI.
 
 The 4K part has its own top (`rtl/top/malinau_pcl_4k.sv`), testbench (`tb/pcl_4k_tb.sv`, written from the
 specification), design file, constraints, floorplan and clock tree. The trial (`runs/trial_4k.rst`,
@@ -58,63 +65,67 @@ trial4k-1 to trial4k-3) found no path that a layout change could not close, so n
 added and the credit loop keeps its spare credit. A band of rows between each tree and its record in the
 spine cleared global routing, and the core tree runs from the spine's centre to the slice pin pairs.
 
-Targets of the 4K part, run rc30-2 at 0.833 ns:
+Targets of the 4K part, run rc31-5 at 0.833 ns:
 
 | Target | Limit | Figure | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 passed | rc30-2 |
-| Setup at SS, every mode | met at the top and flat | top +28.1 ps, flat +25.5 ps | rc30-2 |
-| Hold at FF, every mode | 6 ps, scan 7 ps | top and flat +9.2 ps; functional endpoints +14.3 ps, scan inputs +9.2 ps | rc30-2 |
-| Clock skew of the hierarchy, flat | at most 40 ps at SS, TT and FF | 30.1, 34.7, 38.5 ps | `make checks`, rc30-2 |
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 (600 Mpps) | bench `workload`, rc30-2 |
-| Key to first match | 22 cycles | 21 | bench `workload`, rc30-2 |
-| Power at the workload | at most 700 mW | 637.82 mW (each slice at 65.24 mW) | sign-off `power`, rc30-2 |
-| IR drop of both levels at 1.25 times peak | 3% per rail | 1.87% VDD, 2.25% VSS | `make checks` (`ir-sum`), rc30-2 |
-| SLVT share | at most 35% | top 0.8%, chip 1.0% | `make checks`, rc30-2 |
-| Die area | at most 210,000 um2 | 203,500 um2 (324.6 x 626.9 um) | sign-off `goals`, rc30-2 |
-| Channels, pin sides, routing layers | the floorplan rules | pass | `make checks`, sign-off `routing`, rc30-2 |
-| Router markers, DRC, LVS | none | 0, pass, pass | rc30-2 |
-| Scan shift on the final netlists | every chain | 9 chains pass | `make checks`, rc30-2 |
-| Unknown control outputs after reset | none | none | `make checks`, rc30-2 |
-| Memory BIST on the final netlist | all 73 macros | 78 runs pass | `make bist-final-top4k`, rc30-2 at aad9ae6 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | rc30-2 |
-| Line and branch coverage | 90% | 100% and 100% | rc30-2 |
-| Placed cells | reported | 195,560 (8 x 20,234 + 33,688), top limit 44,000 | rc30-2 |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed | rc31-5 |
+| Setup at SS, every mode | met at the top and flat | top +17.0 ps, flat +8.2 ps | rc31-5 |
+| Hold at FF, every mode | 6 ps, scan 7 ps | top and flat +13.5 ps; functional endpoints +14.5 ps, scan inputs +13.5 ps | rc31-5 |
+| Clock skew of the hierarchy, flat | at most 40 ps at SS, TT and FF | 36.6, 38.0, 39.3 ps | `make checks-top4k`, rc31-5 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 (600 Mpps) | bench `workload`, rc31-5 |
+| Key to first match | 22 cycles | 21 | bench `workload`, rc31-5 |
+| Power at the workload | at most 700 mW | 637.68 mW (each slice at 65.24 mW) | sign-off `power`, rc31-5 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.87% VDD, 2.25% VSS | `make checks-top4k` (`ir-sum`), rc31-5 |
+| SLVT share | at most 35% | top 0.7%, chip 1.0% | `make checks-top4k`, rc31-5 |
+| Die area | at most 210,000 um2 | 203,500 um2 (324.6 x 626.9 um) | sign-off `goals`, rc31-5 |
+| Channels, pin sides, routing layers | the floorplan rules | pass | `make checks-top4k`, sign-off `routing`, rc31-5 |
+| Router markers, DRC, LVS | none | 0, pass, pass | rc31-5 |
+| Scan shift on the final netlists | every chain | 9 chains pass | `make checks-top4k`, rc31-5 |
+| Unknown control outputs after reset | none | none | `make checks-top4k`, rc31-5 |
+| Memory BIST on the final netlist | all 73 macros | 78 runs pass | `make bist-final-top4k`, rc31-5 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | rc31-5 |
+| Line and branch coverage | 90% | 100% and 100% | rc31-5 |
+| Placed cells | reported | 195,689 (8 x 20,234 + 33,817), top limit 44,000 | rc31-5 |
 
-Targets of the 2K part, run rc30-2 beside release 2.0:
+Targets of the 2K part, run rc31-2 beside release 3.0:
 
-| Target | Limit | Run rc30-2 (0.769 ns) | Release 2.0 (0.769 ns) | Run |
+| Target | Limit | Run rc31-2 (0.769 ns) | Release 3.0, run rc30-2 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `pcl_slice` 28 passed, `malinau_pcl` 29 passed | 28, 29 | rc30-2 |
-| Setup at SS, every mode | met at each level and flat | slice +10.3 ps, top +32.8 ps, flat +23.9 ps | +10.3, +36.2, +23.9 | rc30-2 |
-| Hold at FF, every mode | met with the 6 ps and scan 7 ps margins | slice +14.6 ps, top +9.2 ps, flat +9.2 ps (functional endpoints +13.4 ps) | +14.6, +13.9, +13.9 | rc30-2 |
-| Clock skew of the hierarchy, flat | at most 38 ps at SS, TT and FF, every mode | 30.1, 31.3, 37.2 ps | 32.6, 26.6, 27.0 | `make checks`, rc30-2 |
-| Rate at peak workload | 2.0 cycles per lookup | 2.000 (650 Mpps) | 2.000 | bench `workload`, rc30-2 |
-| Key to first match | 22 cycles | 21 | 21 | bench `workload`, rc30-2 |
-| Power at the workload | at most 366 mW | 356.90 mW | 357.43 mW | sign-off `power`, rc30-2 |
-| Leakage | at most 16.2 mW | 1.18 mW (top's own) | 1.18 mW | sign-off `power`, rc30-2 |
-| IR drop of both levels at 1.25 times peak | 3% per rail | 1.77% VDD, 2.23% VSS | 1.78%, 2.23% | `make checks` (`ir-sum`), rc30-2 |
-| SLVT share | at most 35% | slice 1.1%, top 1.8%, chip 1.3% | 1.1%, 1.6%, 1.2% | `make checks` (`layout-targets`), rc30-2 |
-| Die areas | 17,100 and 106,000 um2 | 17,061 and 105,782 um2 | the same | sign-off `goals`, rc30-2 |
-| Spare cells | at least 1% of logic cells at global placement | slice 230 in 23 groups, top 280 in 28 | the same | `make checks` (`layout-targets`), rc30-2 |
-| Router markers, DRC, LVS | none | 0, pass, pass | the same | rc30-2 |
-| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | pass | `make checks` (`scan-final`), rc30-2 |
-| Unknown control outputs after reset | none | none after both resets | none | `make checks`, rc30-2 |
-| Memory BIST on the final netlists | all 41 macros | 46 runs pass | 44 runs | `make bist-final`, rc30-2 at aad9ae6 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 | 28, 18 | rc30-2 |
-| Line and branch coverage | 90% | 100% and 100% (top) | 100%, 100% | rc30-2 |
-| Cells, whole design | about 116,000 placed (statement of work) | 105,151 placed (4 x 20,234 + 24,215), taps and fill aside | 104,757 | rc30-2 |
+| Sign-off | SIGNOFF PASS at both levels | `pcl_slice` 28 passed, `malinau_pcl` 29 passed | 28, 29 | rc31-2 |
+| Setup at SS, every mode | met at each level and flat | slice +10.3 ps, top +37.3 ps, flat +23.9 ps | +10.3, +32.8, +23.9 | rc31-2 |
+| Hold at FF, every mode | met with the 6 ps and scan 7 ps margins | slice +14.6 ps, top +9.7 ps, flat +9.6 ps (functional endpoints +12.7 ps) | +14.6, +9.2, +9.2 | rc31-2 |
+| Clock skew of the hierarchy, flat | at most 38 ps at SS, TT and FF, every mode | 29.2, 28.5, 28.1 ps | 30.1, 31.3, 37.2 | `make checks`, rc31-2 |
+| Rate at peak workload | 2.0 cycles per lookup | 2.000 (650 Mpps) | 2.000 | bench `workload`, rc31-2 |
+| Key to first match | 22 cycles | 21 | 21 | bench `workload`, rc31-2 |
+| Power at the workload | at most 366 mW | 356.98 mW | 356.90 mW | sign-off `power`, rc31-2 |
+| Leakage | at most 16.2 mW | 1.18 mW (top's own) | 1.18 mW | sign-off `power`, rc31-2 |
+| IR drop of both levels at 1.25 times peak | 3% per rail | 1.77% VDD, 2.23% VSS | the same | `make checks` (`ir-sum`), rc31-2 |
+| SLVT share | at most 35% | slice 1.1%, top 1.6%, chip 1.2% | 1.1%, 1.8%, 1.3% | `make checks` (`layout-targets`), rc31-2 |
+| Die areas | 17,100 and 106,000 um2 | 17,061 and 105,782 um2 | the same | sign-off `goals`, rc31-2 |
+| Spare cells | at least 1% of logic cells at global placement | slice 230 in 23 groups, top 280 in 28 | the same | `make checks` (`layout-targets`), rc31-2 |
+| Router markers, DRC, LVS | none | 0, pass, pass | the same | rc31-2 |
+| Scan shift on the final netlists | every chain | 9 top chains and 2 slice chains pass | pass | `make checks` (`scan-final`), rc31-2 |
+| Unknown control outputs after reset | none | none after both resets | none | `make checks`, rc31-2 |
+| Memory BIST on the final netlists | all 41 macros | 46 runs pass | 46 runs | `make bist-final`, rc31-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 | 28, 18 | rc31-2 |
+| Line and branch coverage | 90% | 100% and 100% (top) | 100%, 100% | rc31-2 |
+| Cells, whole design | about 116,000 placed (statement of work) | 105,239 placed (4 x 20,234 + 24,303), taps and fill aside | 105,151 | rc31-2 |
 
 The run table is `runs/runs.csv`, and each run that decided something has a record in `runs/`. Power
 and IR drop rest on the macros' abstract views and are estimates. The IR maps at 1.25 times peak
-power are `runs/ir_*.png`, run rc30-2's for both tops (`runs/ir_malinau_pcl_VDD.png`, `_VSS.png`,
-`runs/ir_malinau_pcl_4k_VDD.png`, `_VSS.png`, and with each slice's drop added, `_sum_VDD.png`,
-`_sum_VSS.png`) and the slice's.
+power are `runs/ir_*.png`, run rc31-2's for the 2K top and rc31-5's for the 4K top
+(`runs/ir_malinau_pcl_VDD.png`, `_VSS.png`, `runs/ir_malinau_pcl_4k_VDD.png`, `_VSS.png`, and with each
+slice's drop added, `_sum_VDD.png`, `_sum_VSS.png`) and the slice's.
 
 Closed:
+- table commands within the integration notes' eleven cycles again (nine without traffic), with the
+  4K bench's `tables` run that fails at release 3.0 and passes now, on both parts' new layouts;
+- the route ECO's capacitance mend, and the 4K clock tree's far gate groups and flavour ECO, which
+  closed run rc31-2's capacitance pin and 4K skew (`runs/release_3_1.rst`);
 - the 4K part: the lock's 4K limits, its RTL, reference model, testbench, constraints, floorplan, mirror
   clock tree, flow, sign-off configuration, project checks and BIST on the final netlist, all passing in
-  run rc30-2; findings R30 to R33 closed with the test or run that covers each;
+  run rc31-5; findings R30 to R33 closed with the test or run that covers each;
 - the top's clock crossings in both parts: loads decided by registered copies of the resets, the APB
   answer sampled by one register, BIST done after its result, with a structural check and a BIST test
   that each fail on the old RTL (`runs/crossing_mend.rst`, `runs/reset_loads.rst`);
@@ -125,8 +136,9 @@ Closed:
   the shell), so the hand-off no longer merges a top's GDS again.
 
 Open:
-- the 4K hierarchy's skew has 1.5 ps left at FF (38.5 against 40 ps), and the 2K top's hold at FF
-  2.2 ps above the scan margin (+9.2 against 7 ps);
+- margins: the 4K hierarchy's skew has 0.7 ps left at FF (39.3 against 40 ps), its flat setup 8.2 ps
+  at SS, and the 4K top's hold +5.0 ps at SS (a tree macro's read into a node register); the 2K top's
+  hold at FF is 2.6 ps above the scan margin (+9.6 against 7 ps);
 - sign-off's mutant survivors: 2K 17 (caught by `make bist-mutant-17`), 20 and 100 (their equivalence
   jobs, `make equiv-mutant-answer-write` and `make equiv-mutant-drain`, end without an answer), and 96
   (proved equal by `make equiv-mutant-load-end`); 4K 20, 98, 106 (slice 7's dispatch FIFO pointer) and
@@ -137,7 +149,7 @@ Open:
   show the BIST tear in zero-delay simulation, so the late-fault runs rest on the core-side assertion;
 - the 4K testbench repeats much of the locked 2K testbench, and the 4K top much of the 2K top, since
   neither the locked bench nor the 2K top's hierarchy may change (`duplicates`);
-- scan inputs timed in every mode; the 2K part's 105,151 placed cells against about 116,000; power and
+- scan inputs timed in every mode; the 2K part's 105,239 placed cells against about 116,000; power and
   IR are estimates on the macros' abstract views.
 
 ## Using the repository
@@ -154,9 +166,9 @@ inject field cut to six bits, finding R30), takes the slice through synthesis, f
 scan, placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and both tops' synthesised netlists to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. The targets run three at a time. It took 21 minutes 46 seconds from an empty
-build folder and an empty HOME at commit aad9ae6, on 15 cores that were also running a whole sign-off
-run.
+through both slice chains. The targets run three at a time. It took 20 minutes 33 seconds from an
+empty build folder and an empty HOME at commit 0b601c2, on 15 cores that were also running a 4K
+release run.
 
     make signoff
 
