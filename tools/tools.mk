@@ -282,6 +282,56 @@ bench-4state:
 	  else echo "FAIL $$run ($(SIM_OUT)/run$$number.log)"; status=1; fi; \
 	done < $(SIM_OUT)/runs.txt; exit $$status
 
+# UNSORTED TREE WORDS
+# The locked 2K bench loads its cases by name from tests/cases. Its random run here starts in a folder
+# whose tests/cases is tests/cases_unsorted, which holds the 2K part's unsorted case under the random
+# case's name: every tree word's boundaries stored in a shuffled order at both levels of every range
+# field, and every table word loaded. The 4K bench's own random case stores its tree words shuffled
+# too, and its random run is taken as it stands. Each run passes on the RTL and must end in BENCH FAIL,
+# with a beat that differs from the reference model's, on a copy with the fault of
+# tests/mutants/field_search_first_sum.patch (the low bit of the sum of the first three compare flags
+# taken as an OR), which the other runs of both benches pass.
+UNSORTED_OUT ?= build/bench_unsorted
+UNSORTED_MUTANT_OUT ?= build/bench_unsorted_mutant
+UNSORTED_PATCH := tests/mutants/field_search_first_sum.patch
+TOP4K_PERIOD_NS = $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
+  json.load(open("designs/malinau_pcl_4k.json"))["clocks"] if clock["port"] == "clk"))')
+
+# One part's random run: $(1) run folder, $(2) folder of the RTL, $(3) bench module, $(4) bench file,
+# $(5) top module, $(6) clk period in ns, $(7) the last line that passes, $(8) the folder of cases that
+# the bench reads, $(9) the folder that it stands for
+define unsorted_run
+	mkdir -p $(dir $(1)/$(8))
+	ln -sfn $(abspath $(9)) $(1)/$(8)
+	printf '%s\n' $(abspath $(addprefix $(2)/,$(filter-out rtl/top/malinau_pcl%.sv,$(SIM_RTL))) \
+	  $(2)/rtl/top/$(5).sv $(SIM_MODELS) $(4)) > $(1)/files.f
+	cd $(1) && $(SIM) sim -f files.f --top $(3) --seed 1 +test=random +seed=1 +period_ns=$(6) > run.log 2>&1; \
+	  status=$$?; verdict="$$($(call bench_verdict,run.log))"; \
+	  echo "$(5) random run on $(2): $$verdict ($(1)/run.log)"; \
+	  [ "$$verdict" = "$(7)" ] && { [ $$status -eq 0 ] || [ "$(7)" = "BENCH FAIL" ]; }
+endef
+
+.PHONY: bench-unsorted bench-unsorted-mutant
+
+bench-unsorted:
+	rm -rf $(UNSORTED_OUT)
+	$(call unsorted_run,$(UNSORTED_OUT)/malinau_pcl,.,pcl_tb,tb/pcl_tb.sv,malinau_pcl,$(CORE_PERIOD_NS),BENCH PASS,$\
+	  tests/cases,tests/cases_unsorted)
+	$(call unsorted_run,$(UNSORTED_OUT)/malinau_pcl_4k,.,pcl_4k_tb,tb/pcl_4k_tb.sv,malinau_pcl_4k,$(TOP4K_PERIOD_NS),$\
+	  BENCH PASS,tests/cases_4k,tests/cases_4k)
+
+bench-unsorted-mutant: bench-unsorted $(UNSORTED_PATCH)
+	rm -rf $(UNSORTED_MUTANT_OUT)
+	mkdir -p $(UNSORTED_MUTANT_OUT)
+	cp -r rtl $(UNSORTED_MUTANT_OUT)/rtl
+	patch -s -d $(UNSORTED_MUTANT_OUT) -p1 < $(UNSORTED_PATCH)
+	$(call unsorted_run,$(UNSORTED_MUTANT_OUT)/malinau_pcl,$(UNSORTED_MUTANT_OUT),pcl_tb,tb/pcl_tb.sv,malinau_pcl,$\
+	  $(CORE_PERIOD_NS),BENCH FAIL,tests/cases,tests/cases_unsorted)
+	$(call unsorted_run,$(UNSORTED_MUTANT_OUT)/malinau_pcl_4k,$(UNSORTED_MUTANT_OUT),pcl_4k_tb,tb/pcl_4k_tb.sv,$\
+	  malinau_pcl_4k,$(TOP4K_PERIOD_NS),BENCH FAIL,tests/cases_4k,tests/cases_4k)
+	grep -q 'ERROR .* expected rule' $(UNSORTED_MUTANT_OUT)/malinau_pcl/run.log
+	grep -q 'ERROR .* expected rule' $(UNSORTED_MUTANT_OUT)/malinau_pcl_4k/run.log
+
 # TOP LEVELS OF THE BENCHES
 # The scan, reset and BIST benches take the top's module, its slice count and the period of clk in
 # its functional constraints. A bench of the 2K part (malinau_pcl) runs by default, and each target of
