@@ -16,7 +16,7 @@ include flow/handoff.mk
 # The targets go three at a time, so that the two parts' benches, mutants and coverage run beside the
 # slice's flow. Every target runs, and the call fails at the end if any failed.
 CI_TARGETS := bench-signoff bench-signoff-top4k lint bench-4state bist-mutant-17 bist-mutant-top4k ci-flow early-slice \
-  equiv-slice-placed check-floorplan-slice scan-shift-slice early-top early-top4k reset-loads
+  equiv-slice-placed check-floorplan-slice scan-shift-slice early-top early-top4k reset-loads bench-unsorted-mutant
 
 ci:
 	$(MAKE) -k -j3 --output-sync=target --no-print-directory ci-targets

@@ -1273,7 +1273,7 @@ The 4K part keeps the nine scan ports. Chains 0 to 7 each pass through two slice
 Verification
 ------------
 
-The reference model takes the slice count. The 4K part has its own testbench, written from this specification and the interface by an engineer who did not write the RTL, with at most twelve runs under 40 s together on RTL. Its workload run prints ``FIGURE cycles_per_lookup`` and ``FIGURE first_match_cycles``, and its runs write and read bank 7 of slice 7, inject a BIST fault into macro 72, and poll ``STATUS`` after a fault in a slice-5 bank (finding R30). The 2K testbench and its bench data stay locked and unchanged.
+The reference model takes the slice count. The 4K part has its own testbench, written from this specification and the interface by an engineer who did not write the RTL, with at most twelve runs under 40 s together on RTL. Its workload run prints ``FIGURE cycles_per_lookup`` and ``FIGURE first_match_cycles``, and its runs write and read bank 7 of slice 7, inject a BIST fault into macro 72, and poll ``STATUS`` after a fault in a slice-5 bank (finding R30). The 2K testbench and its bench data stay locked and unchanged. Tree words whose boundaries are stored out of order are read at level two by the 4K bench's random run, whose case stores every tree word shuffled, and at both levels of every range field by the locked 2K bench's random run on the 2K part's unsorted case in ``tests/cases_unsorted`` (``make bench-unsorted``), which holds 64 to 120 boundaries a field and loads every table word. ``make bench-unsorted-mutant`` requires both runs to fail, with a beat that differs from the reference model's, on a copy of the RTL that miscounts the first three compare flags of a word when they are out of order.
 
 
 Release history

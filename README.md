@@ -119,6 +119,10 @@ power are `runs/ir_*.png`, run rc31-2's for the 2K top and rc31-5's for the 4K t
 slice's drop added, `_sum_VDD.png`, `_sum_VSS.png`) and the slice's.
 
 Closed:
+- tree words whose boundaries are stored out of order: the 4K bench's random case stores every tree
+  word shuffled, and the locked 2K bench's random run reads the 2K part's unsorted case, with real
+  boundaries at both levels of every field; a miscount of the compare flags that every other test
+  passes fails both runs (`make bench-unsorted-mutant`, in CI);
 - table commands within the integration notes' eleven cycles again (nine without traffic), with the
   4K bench's `tables` run that fails at release 3.0 and passes now, on both parts' new layouts;
 - the route ECO's capacitance mend, and the 4K clock tree's far gate groups and flavour ECO, which
@@ -162,7 +166,9 @@ It lints both tops, runs each part's testbench, mutants and coverage under sign-
 run in the simulator's four states, checks that no register of either top's netlist loads on a term of
 an asynchronously asserted reset (`make reset-loads`), runs the every-macro BIST bench on the RTL of both parts and on
 copies with a mutant that each must catch (sign-off's survivor 17 of the 2K part, and the 4K part's
-inject field cut to six bits, finding R30), takes the slice through synthesis, floorplan, power grid,
+inject field cut to six bits, finding R30), runs the random run of each part's bench on tree words
+stored out of order, on the RTL and on a copy with a miscount of the compare flags that both must
+catch (`make bench-unsorted-mutant`), takes the slice through synthesis, floorplan, power grid,
 scan, placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and both tops' synthesised netlists to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
@@ -203,8 +209,9 @@ the 4K part ends in `-top4k`, beside the 2K part's `-top`):
 | `make abstract` | the slice's abstract LEF and its Liberty at SS, TT and FF, from its final database |
 | `make check-floorplan`, `make check-floorplan-top4k` | the floorplan, layer and scan checks |
 | `make bench-4state` | every 2K bench run in the simulator's four states |
+| `make bench-unsorted`, `make bench-unsorted-mutant` | the random run of the locked 2K bench on the 2K part's unsorted case (`tests/cases_unsorted`) and of the 4K bench, on the RTL and on a copy with the miscount of `tests/mutants/field_search_first_sum.patch`, which both must catch |
 | `make top-picture`, `make top4k-picture`, `make slice-picture` | `runs/malinau_pcl_routed.png`, `runs/malinau_pcl_4k_routed.png`, `runs/pcl_slice_routed.png` |
-| `make -C model cases`, `make -C model cases_4k` | the test cases in `tests/cases/` and `tests/cases_4k/` from the reference model |
+| `make -C model cases`, `make -C model cases_4k`, `make -C model cases_unsorted` | the test cases in `tests/cases/`, `tests/cases_4k/` and `tests/cases_unsorted/` from the reference model |
 
 The project needs the `signoff` command (the sign-off tool, configured in `signoff/`), the
 OpenROAD flow scripts' ASAP7 platform (`FLOW_HOME`), Verilator, OpenROAD, Python with the KLayout module (`PYTHON_EXE`) for the GDS merge, ImageMagick for the
@@ -218,7 +225,8 @@ targets and is never committed.
 |---|---|
 | `rtl/` | shared package, SRAM wrapper, BIST controller, synchronisers and clock gate; `rtl/slice/`, and `rtl/top/` with the units that take the slice count and both tops |
 | `sim/` | the simulation models of the four macro types and of the clock gate |
-| `tb/`, `model/`, `tests/cases/`, `tests/cases_4k/` | the 2K testbench (locked), the 4K testbench, the reference model and its generated cases for each part |
+| `tb/`, `model/`, `tests/cases/`, `tests/cases_4k/`, `tests/cases_unsorted/` | the 2K testbench (locked), the 4K testbench, the reference model and its generated cases for each part, and the 2K part's case of unsorted tree words |
+| `tests/mutants/` | RTL faults that a bench run must catch |
 | `constraints/` | one SDC per mode at each level |
 | `flow/` | layout scripts and per-level settings, and `flow.mk` |
 | `scripts/` | the stage runner, the floorplan check, the project's own sign-off checks and the diagnosis |
