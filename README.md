@@ -172,9 +172,8 @@ catch (`make bench-unsorted-mutant`), takes the slice through synthesis, floorpl
 scan, placement, spare cells, its clock tree and the stitch of its chains, holds the slice's tree stage
 and both tops' synthesised netlists to their constraints with `signoff run --early`, proves the
 slice's stitched netlist equal to its RTL, checks the floorplan and the chains, and shifts a pattern
-through both slice chains. The targets run three at a time. It took 20 minutes 33 seconds from an
-empty build folder and an empty HOME at commit 0b601c2, on 15 cores that were also running a 4K
-release run.
+through both slice chains. The targets run three at a time. It took 9 minutes 48 seconds from an
+empty build folder and an empty HOME at commit 7579fb3, on 15 cores with nothing else running.
 
     make signoff
 
